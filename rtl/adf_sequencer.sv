@@ -4,9 +4,10 @@
 // carries the +1 of a new remote at its fixed slot, or else an eviction's
 // -1. Lane 1 carries the join's filter operations and the sweep flag. The
 // sequencer mirrors each shard's write queues from its own reservations and
-// the drained bitmaps. It holds intake for a frame when a sweep step has
-// waited an interval, when a bank with a reserved write queued has been
-// busy for 16 frames, and when a table write or probe has waited 64 frames.
+// the drained bitmaps. It holds intake for a frame when one shard's filter
+// bank would otherwise go a whole sweep interval without an idle cycle,
+// when a bank with a reserved write queued has been busy for 16 frames,
+// and when a table write or probe has waited 64 frames.
 module adf_sequencer
   import adf_pkg::*;
   import adf_engine_pkg::*;
@@ -25,6 +26,7 @@ module adf_sequencer
 
   // Lane 0 sources
   input  logic slot_a_owned,
+  input  logic intake_hairpin,
   input  lane0_request_t lookup_a,
   input  logic slot_b_owned,
   input  lane0_request_t lookup_b,
@@ -90,6 +92,13 @@ module adf_sequencer
   // holds intake
   localparam int STARVE_CYCLES = 32;
   localparam int STARVE_BITS = $clog2(STARVE_CYCLES + 1);
+
+  // Hairpin frames in a row, each with both filter operations in one shard,
+  // that make the filter run of that shard trusted for the frames in flight
+  localparam int TRUST_FRAMES = 4;
+
+  // Frames from the intake register to the issue of lane 1 slot B
+  localparam int FILTER_FRAMES = 7;
 
   typedef enum logic [1:0] {
     TABLE_IDLE,
@@ -162,9 +171,22 @@ module adf_sequencer
   logic sweep_expired;
   logic steps_done;
   logic sweep_go;
-  logic sweep_starved;
+  logic sweep_enabled;
   logic sweep_hold;
-  logic sweep_held;
+
+  logic [FILTER_FRAMES-1:0] hairpin_line;
+  logic slot_a_busy;
+  logic [2:0] slot_a_shard;
+  logic frame_full;
+  logic [2:0] full_shard;
+  logic [2:0] full_frames;
+  logic full_trusted;
+  logic full_break;
+  logic intake_full;
+  logic full_restart;
+  logic [3:0][7:0] full_run;
+  logic [2:0] full_run_carry;
+  logic full_run_reached;
 
   logic next_slot_owned;
   logic free_slot;
@@ -638,7 +660,6 @@ module adf_sequencer
   assign sweep_due = core_ready && sweep_expired;
   assign steps_done = step_wait == '0;
   assign sweep_go = sweep_due && steps_done;
-  assign sweep_starved = sweep_due && !steps_done && !sweep_held;
 
   // The timer counts a byte per cycle with registered carries, so an upper
   // byte follows a carry a cycle late. It reads 2 in the flag's cycle, one
@@ -676,23 +697,108 @@ module adf_sequencer
     end
   end
 
-  // A shard starved of its sweep step gets one idle frame per interval
+  // Sweep holds. One flow whose hairpin operations all land in one shard
+  // keeps that filter bank busy in every cycle, and a step then waits for a
+  // held frame, whose empty lane 1 slots reach the bank 13 cycles after the
+  // hold. The hold is therefore planned at intake: it is taken when the
+  // frames already accepted would keep the bank busy for a whole interval
+  // up to the held frame's slots, so the step lands once every interval
+  // plus the held frame. A hairpin frame is assumed to keep the run while
+  // in flight, once the last TRUST_FRAMES hairpin frames issued on lane 1
+  // each had both operations in that shard.
+  always_ff @(posedge clk) begin
+    sweep_enabled <= sweep_interval != '0;
+  end
+
+  assign intake_full = slot_a_owned && intake_hairpin;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_hold <= 1'b0;
-      sweep_held <= 1'b0;
-    end else begin
-      if (sweep_starved) begin
-        sweep_hold <= 1'b1;
-        sweep_held <= 1'b1;
-      end else if (frame_last) begin
-        sweep_hold <= 1'b0;
-      end
-      if (sweep_go) begin
-        sweep_held <= 1'b0;
+      hairpin_line <= '0;
+    end else if (frame_last) begin
+      hairpin_line <= {hairpin_line[FILTER_FRAMES-2:0], intake_full};
+    end
+  end
+
+  // Slot A of a frame issues in its last cycle, slot B in the next
+  always_ff @(posedge clk) begin
+    if (frame_last) begin
+      slot_a_busy <= lane1_issue.valid;
+      slot_a_shard <= lane1_issue.hop;
+    end
+  end
+
+  assign frame_full = slot_a_busy && lane1_issue.valid && lane1_issue.hop == slot_a_shard;
+  assign full_break = !frame_last && hairpin_line[FILTER_FRAMES-1]
+                      && !(frame_full && (full_frames == '0 || lane1_issue.hop == full_shard));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_frames <= '0;
+      full_shard <= '0;
+    end else if (!frame_last && hairpin_line[FILTER_FRAMES-1]) begin
+      if (!frame_full) begin
+        full_frames <= '0;
+      end else if (full_break) begin
+        full_frames <= 3'd1;
+        full_shard <= lane1_issue.hop;
+      end else begin
+        full_shard <= lane1_issue.hop;
+        if (full_frames != 3'(TRUST_FRAMES)) begin
+          full_frames <= full_frames + 3'd1;
+        end
       end
     end
   end
+
+  assign full_trusted = full_frames == 3'(TRUST_FRAMES);
+
+  // Hairpin frames in a row up to the intake register, plus one. A frame
+  // found not full at issue starts the count again. Every frame counts, and
+  // a frame without a hairpin restarts the count a cycle later, so that the
+  // pool check reaches no counter bit; the compare ignores that cycle.
+  // Bytes count with registered carries, which only delays a hold by a
+  // frame at a byte boundary; the count stops once it covers any interval.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_restart <= 1'b0;
+    end else begin
+      full_restart <= frame_last && !intake_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || full_break || full_restart) begin
+      full_run <= 32'd1;
+      full_run_carry <= '0;
+    end else begin
+      if (frame_last && !full_run[3][7]) begin
+        full_run[0] <= full_run[0] + 8'd1;
+      end
+      full_run_carry[0] <= frame_last && !full_run[3][7] && full_run[0] == 8'hFF;
+      for (int byte_index = 1; byte_index < 4; byte_index++) begin
+        full_run[byte_index] <= full_run[byte_index] + {7'b0, full_run_carry[byte_index - 1]};
+        if (byte_index < 3) begin
+          full_run_carry[byte_index] <= full_run_carry[byte_index - 1] && full_run[byte_index] == 8'hFF;
+        end
+      end
+    end
+  end
+
+  // Two cycles per frame: the run with the frame at intake covers the
+  // interval when twice the count reaches it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_run_reached <= 1'b0;
+    end else begin
+      full_run_reached <= !full_break && !full_restart
+                          && (full_run[3][7]
+                              || at_least32({full_run[3][6:0], full_run[2], full_run[1], full_run[0], 1'b0},
+                                            sweep_interval));
+    end
+  end
+
+  assign sweep_hold = core_ready && sweep_enabled && full_trusted && full_run_reached && intake_full;
 
   // Holds take effect in the last cycle of a frame. A frame held for a
   // starved bank leaves its slots empty, so a waiting table write takes the
