@@ -20,8 +20,8 @@ SHARD_ENV = BUILD_DIR=$(SHARD_BUILD) SDC=$(SHARD_SDC) QT_QPA_PLATFORM=offscreen
 SHARD_CORNERS := SS TT FF
 SHARD_VIEWS := $(SHARD_BUILD)/adf_shard.lef $(SHARD_CORNERS:%=$(SHARD_BUILD)/adf_shard_%.lib)
 
-.PHONY: all ci shard-synth shard-floorplan shard-global shard-place shard-views shard-check FORCE
-all: shard-views engine-place
+.PHONY: all ci signoff shard-synth shard-floorplan shard-global shard-place shard-views shard-check FORCE
+all: shard-gds shard-views engine-gds engine-route
 
 # Stage checksums
 # A stage reruns when the content of its inputs changes, never on dates
@@ -81,16 +81,20 @@ $(SHARD_BUILD)/3_place.odb: $(SHARD_BUILD)/3_place.sum
 	@grep -h '^timing repair\|^supply:\|^3_place' $(SHARD_BUILD)/3_place.log
 	@grep -h -A4 '^cells ' $(SHARD_BUILD)/reports/3_place.rpt
 
-# Views for the engine from the placed shard, each in a session of its own:
-# the abstract, and a timing model for each corner
-$(SHARD_BUILD)/views.sum: FORCE | $(SHARD_BUILD)/3_place.odb
-	$(call checksum,$(SHARD_ENV),$(SHARD_BUILD)/3_place.odb $(SHARD_SDC) $(FLOW_LIB) $(addprefix flow/adf_shard/,setup.tcl views.tcl))
+# Views for the engine, each in a session of its own: the abstract, and a
+# timing model for each corner. They come from the routed shard with its
+# parasitics; CI takes them from the placed shard (SHARD_VIEW_STAGE=3_place).
+SHARD_VIEW_STAGE ?= 6_final
+SHARD_VIEW_INPUTS = $(SHARD_BUILD)/$(SHARD_VIEW_STAGE).odb $(if $(filter 6_final,$(SHARD_VIEW_STAGE)),$(SHARD_BUILD)/6_final.spef)
+SHARD_VIEW_ENV = $(SHARD_ENV) VIEW_STAGE=$(SHARD_VIEW_STAGE)
+$(SHARD_BUILD)/views.sum: FORCE | $(SHARD_VIEW_INPUTS)
+	$(call checksum,$(SHARD_VIEW_ENV),$(SHARD_VIEW_INPUTS) $(SHARD_SDC) $(FLOW_LIB) $(addprefix flow/adf_shard/,setup.tcl views.tcl))
 
 $(SHARD_BUILD)/adf_shard.lef: $(SHARD_BUILD)/views.sum
-	$(call run_stage,$(SHARD_ENV) VIEW=lef $(OPENROAD) flow/adf_shard/views.tcl,$(SHARD_BUILD)/views_lef)
+	$(call run_stage,$(SHARD_VIEW_ENV) VIEW=lef $(OPENROAD) flow/adf_shard/views.tcl,$(SHARD_BUILD)/views_lef)
 
 $(SHARD_BUILD)/adf_shard_%.lib: $(SHARD_BUILD)/views.sum
-	$(call run_stage,$(SHARD_ENV) VIEW=$* $(OPENROAD) flow/adf_shard/views.tcl,$(SHARD_BUILD)/views_$*)
+	$(call run_stage,$(SHARD_VIEW_ENV) VIEW=$* $(OPENROAD) flow/adf_shard/views.tcl,$(SHARD_BUILD)/views_$*)
 
 # Floorplan and scan targets on the placed shard
 shard-check: $(SHARD_BUILD)/3_place.odb
@@ -101,5 +105,11 @@ shard-check: $(SHARD_BUILD)/3_place.odb
 ci:
 	@flow/ci.sh
 
+# Both levels to GDS from a clean checkout, the sign-off command on each
+# and the project's own checks. It takes hours and runs outside CI.
+signoff:
+	@flow/signoff.sh
+
+include flow/adf_shard/backend.mk
 -include flow/adf_engine/engine.mk
 -include model/murphi/model.mk

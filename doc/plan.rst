@@ -187,20 +187,31 @@ bit.
 Sizes
 ~~~~~
 
-The derivation below uses the plan's figures and is set again from each
-trial run (the run records give the measured values).
+The shard's width is set by its SRAM band, and its height by the 52%
+utilization. The pin channels are wider than their wires need (21.6 um, the
+mouth about half full), because that widens the shard until the engine's two
+rows fill the 3:2 outline with little left over. With 16.2 um channels the
+shard was 100 x 228 um, and the outline grew to 702 x 468 um with a 134 um
+strip east of A4 that nothing used. The figures below are those of the
+floorplan scripts on the current netlists.
 
 ================================== ================================================
 quantity                           derivation
 ================================== ================================================
-shard core                         (SRAM area + cell area) / 0.52
 SRAM area per shard                2 x 16.72 x 84 + 4 x 16.72 x 42 = 5,618 um2
-shard outline                      about 93 x 177 um
-south row width                    hub 20 + 5 shards + 5 gaps of at most 12 um + 6
-outline height                     2 shards + channel of at most 12 um
-notch                              40% of the width, 50% of the height
+shard cell area                    5,649 um2 (scan netlist), 6% more after repair
+shard width                        2 x (16.72 + 16.72 + 21.6) + margins = 111.0 um
+shard height                       (1.06 x 5,649 + 5,618) / (0.52 x 110.2 um less
+                                   taps) = 206.3 um on the row grid
+south row                          hub 19.9 + 5 x 111.0 + 4 gaps of 11.7 + 6.0
+                                   = 627.7 um
+north row beside the notch         (19.9 + 3 x 111.0 + 2 x 11.7 + 6.0) / 0.6
+                                   = 637.2 um
+rows and channel, at 3:2           1.5 x (2 x 206.3 + 12.0) = 636.8 um
+die                                637.2 x 425.0 um (the widest of the three)
+notch                              254.9 x 212.5 um
+area of the L                      216,600 um2
 ================================== ================================================
-
 Layers and power
 ----------------
 

@@ -9,39 +9,8 @@ times=()
 total=$SECONDS
 mkdir -p "$build/ci"
 
-# A step runs with its own log, in the background where asked, and CI goes
-# on after a failure. Its verdict is the sign-off line or the stage's summary
-# line, otherwise the log's last line.
-start() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  date +%s > "$build/ci/$name.start"
-  "$@" > "$build/ci/$name.log" 2>&1
-}
-
-finish() {
-  local name=$1
-  local status=$2
-  local log=$build/ci/$name.log
-  local seconds=$(($(date +%s) - $(cat "$build/ci/$name.start")))
-  if [ "$status" -ne 0 ]; then
-    failed+=("$name")
-    tail -40 "$log"
-  else
-    grep -v '^SIGNOFF' "$log" | tail -12
-  fi
-  local verdict
-  verdict=$(grep -E '^(SIGNOFF |3_1_global_place: |3_place: |check_floorplan: |total )' "$log" | tail -1)
-  [ -n "$verdict" ] || verdict=$(tail -1 "$log")
-  printf '%s: %d s, exit %d: %s\n' "$name" "$seconds" "$status" "$verdict"
-  times+=("$(printf '%-14s %5d s  exit %d' "$name" "$seconds" "$status")")
-}
-
-step() {
-  start "$@"
-  finish "$1" $?
-}
+step_dir=$build/ci
+source flow/lib/steps.sh
 
 # Benches on the RTL. Mutants run at the engine, whose RTL holds the shard's,
 # beside the shard's flow, since they take the longest.
@@ -57,7 +26,7 @@ step shard-place make --no-print-directory shard-place
 # Early sign-off on the placed shard and on the engine's netlist, with the
 # shard's views, so that paths into the shards are judged too
 step shard-early signoff run signoff/adf_shard.toml --early "$build/adf_shard/3_place.odb" --out "$build/signoff/ci_shard_early"
-step shard-views make --no-print-directory -j2 shard-views
+step shard-views make --no-print-directory -j2 SHARD_VIEW_STAGE=3_place shard-views
 step engine-synth make --no-print-directory engine-synth
 step engine-early signoff run signoff/adf_engine.toml --early "$build/adf_engine/1_synth.v" --out "$build/signoff/ci_engine_early"
 

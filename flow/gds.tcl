@@ -1,6 +1,7 @@
-# Shard layout stream: tclsh flow/adf_shard/gds.tcl, with BUILD_DIR and KLAYOUT set
-source [file dirname [file normalize [info script]]]/../lib/platform.tcl
+# Layout stream of a level: tclsh flow/gds.tcl, with DESIGN, BUILD_DIR, KLAYOUT and optionally BLOCK_LEF and BLOCK_GDS set
+source [file dirname [file normalize [info script]]]/lib/platform.tcl
 
+set design $::env(DESIGN)
 set build_dir [file normalize $::env(BUILD_DIR)]
 set def $build_dir/6_final.def
 set gds $build_dir/6_final.gds
@@ -11,23 +12,34 @@ set flow_home $::env(FLOW_HOME)
 # written relative to the DEF's folder, where KLayout looks for them. From
 # any other folder the stream loses its vias with only a warning.
 set technology $build_dir/klayout.lyt
+set lefs [lef_files]
+if {[info exists ::env(BLOCK_LEF)]} {
+  foreach file $::env(BLOCK_LEF) {
+    lappend lefs [file normalize $file]
+  }
+}
 exec python3 $flow_home/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
-  --output $technology --lef-files {*}[lef_files] --reference-dir $build_dir
+  --output $technology --lef-files {*}$lefs --reference-dir $build_dir
 
 # Cell layouts
 # The kit ships no layout for the fakeram macros. As in the platform's own
 # stream, they stay empty cells, placed as instances, and the merge accepts
-# only those empty.
+# only those empty. A hardened block brings its own stream.
 set cell_layouts {}
 foreach vt $vt_list {
   lappend cell_layouts $platform_dir/gds/asap7sc7p5t_28_[vt_tag $vt]_220121a.gds
+}
+if {[info exists ::env(BLOCK_GDS)]} {
+  foreach file $::env(BLOCK_GDS) {
+    lappend cell_layouts [file normalize $file]
+  }
 }
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 
 # Merge
 file delete $gds
 set status [catch {
-  exec $::env(KLAYOUT) -zz -rd design_name=adf_shard -rd in_def=$def -rd in_files=[join $cell_layouts] \
+  exec $::env(KLAYOUT) -zz -rd design_name=$design -rd in_def=$def -rd in_files=[join $cell_layouts] \
     -rd seal_file= -rd out_file=$gds -rd tech_file=$technology -rd layer_map= \
     -r $flow_home/util/def2stream.py 2>@1
 } log]

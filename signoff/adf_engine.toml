@@ -1,4 +1,4 @@
-include = "signoff/adf_engine.limits.toml"
+include = ["signoff/adf_engine.limits.toml", "signoff/adf_engine.bumps.toml"]
 design = "designs/adf_engine.json"
 related_clocks = [["clk", "axi_clk"]]
 

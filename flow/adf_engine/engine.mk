@@ -50,3 +50,57 @@ engine-budget:
 	    || { tail -30 $(ENGINE_BUILD)/budget/$$corner.log; exit 1; }; \
 	  echo "$$corner corner"; cat $(ENGINE_BUILD)/budget/hops_$$corner.txt; \
 	done
+
+# Clock trees, routing and layout stream, on the shard's views of both corners
+SHARD_LIB_FAST ?= $(SHARD_BUILD)/adf_shard_FF.lib
+SHARD_GDS ?= $(SHARD_BUILD)/6_final.gds
+ENGINE_BACKEND_ENV = $(ENGINE_ENV) SHARD_LIB_FAST=$(SHARD_LIB_FAST)
+ENGINE_VIEWS := $(SHARD_LEF) $(SHARD_LIB) $(SHARD_LIB_FAST)
+ENGINE_ROUTE := $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl route.tcl)
+
+.PHONY: engine-cts engine-route engine-gds
+engine-cts: $(ENGINE_BUILD)/4_cts.odb
+engine-route: $(ENGINE_BUILD)/6_final.spef
+engine-gds: $(ENGINE_BUILD)/6_final.gds
+
+$(ENGINE_BUILD)/4_cts.sum: FORCE | $(ENGINE_BUILD)/3_place.odb $(SHARD_LIB_FAST)
+	$(call checksum,$(ENGINE_SDC),$(ENGINE_BUILD)/3_place.odb $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl clock.tcl))
+
+$(ENGINE_BUILD)/4_cts.odb: $(ENGINE_BUILD)/4_cts.sum
+	$(call run_stage,$(ENGINE_BACKEND_ENV) $(OPENROAD) flow/adf_engine/clock.tcl,$(ENGINE_BUILD)/4_cts)
+	@grep -h '^clock\|^hold buffers\|^4_cts' $(ENGINE_BUILD)/4_cts.log
+
+$(ENGINE_BUILD)/5_1_grt.sum: FORCE | $(ENGINE_BUILD)/4_cts.odb
+	$(call checksum,ROUTE_STEP=global,$(ENGINE_BUILD)/4_cts.odb $(ENGINE_VIEWS) $(ENGINE_ROUTE))
+
+$(ENGINE_BUILD)/5_1_grt.odb: $(ENGINE_BUILD)/5_1_grt.sum
+	$(call run_stage,$(ENGINE_BACKEND_ENV) FLOW_THREADS=8 ROUTE_STEP=global $(OPENROAD) flow/adf_engine/route.tcl,$(ENGINE_BUILD)/5_1_grt)
+	@grep -h '^5_1_grt\|^antenna' $(ENGINE_BUILD)/5_1_grt.log
+
+$(ENGINE_BUILD)/6_final.sum: FORCE | $(ENGINE_BUILD)/5_1_grt.odb
+	$(call checksum,ROUTE_STEP=detailed FLOW_THREADS=8,$(ENGINE_BUILD)/5_1_grt.odb $(ENGINE_ROUTE))
+
+$(ENGINE_BUILD)/6_final.odb: $(ENGINE_BUILD)/6_final.sum
+	$(call run_stage,$(ENGINE_BACKEND_ENV) FLOW_THREADS=8 ROUTE_STEP=detailed $(OPENROAD) flow/adf_engine/route.tcl,$(ENGINE_BUILD)/5_route)
+	@grep -h '^5_route\|^routing\|^antenna' $(ENGINE_BUILD)/5_route.log
+
+$(ENGINE_BUILD)/6_spef.sum: FORCE | $(ENGINE_BUILD)/6_final.odb
+	$(call checksum,ROUTE_STEP=final,$(ENGINE_BUILD)/6_final.odb $(ENGINE_VIEWS) $(ENGINE_ROUTE))
+
+$(ENGINE_BUILD)/6_final.spef: $(ENGINE_BUILD)/6_spef.sum
+	$(call run_stage,$(ENGINE_BACKEND_ENV) ROUTE_STEP=final $(OPENROAD) flow/adf_engine/route.tcl,$(ENGINE_BUILD)/6_final)
+	@grep -h '^6_final' $(ENGINE_BUILD)/6_final.log
+
+# Layout stream with the shard's own
+$(ENGINE_BUILD)/6_gds.sum: FORCE | $(ENGINE_BUILD)/6_final.odb $(SHARD_GDS)
+	$(call checksum,$(SHARD_LEF) $(SHARD_GDS),$(ENGINE_BUILD)/6_final.def $(SHARD_LEF) $(SHARD_GDS) flow/lib/platform.tcl flow/gds.tcl)
+
+$(ENGINE_BUILD)/6_final.gds: $(ENGINE_BUILD)/6_gds.sum
+	$(call run_stage,BUILD_DIR=$(ENGINE_BUILD) KLAYOUT=$(KLAYOUT) DESIGN=adf_engine BLOCK_LEF="$(SHARD_LEF)" BLOCK_GDS="$(SHARD_GDS)" tclsh flow/gds.tcl,$(ENGINE_BUILD)/6_gds)
+	@grep -h '^gds' $(ENGINE_BUILD)/6_gds.log
+
+# Bump feed points for the drop analysis. The fragment is committed; rewrite
+# it after a change to the outline or the M9 straps.
+.PHONY: engine-bumps
+engine-bumps: $(ENGINE_BUILD)/2_floorplan.odb
+	$(ENGINE_ENV) BUMPS_OUT=signoff/adf_engine.bumps.toml $(OPENROAD) flow/adf_engine/bumps.tcl 2>&1 | grep '^bumps'

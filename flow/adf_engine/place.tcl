@@ -24,6 +24,68 @@ buffer_ports -inputs -outputs
 global_placement -density $placement_density -timing_driven -pad_left 1 -pad_right 1 \
   -keep_resize_below_overflow 0
 
+# Port cells at their pins
+# Each port buffer, and the register right behind it, goes to the row
+# position nearest its pin, and detailed placement makes it legal. Left
+# where the placer put them, the punt buffers stood up to 300 um from their
+# pins, which cost 740 ps on the last wire. Pins above a shard get the
+# nearest channel or hub position.
+proc nearest_row_point {x y} {
+  set best ""
+  set best_distance 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
+    set row_y [expr {[$box yMin]}]
+    set distance [expr {abs($row_x - $x) + abs($row_y + [$box dy] / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $row_x $row_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc register_master {inst} {
+  return [expr {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]}]
+}
+
+set pinned {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[llength [$bterm getBPins]] == 0} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [llength [$net getITerms]] != 1} continue
+  set cells [list $buffer]
+  set inner [[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
+  set registers {}
+  foreach iterm [$inner getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $buffer && [register_master $inst] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      lappend registers $inst
+    }
+  }
+  if {[llength [$inner getITerms]] == 2 && [llength $registers] == 1} {
+    lappend cells [lindex $registers 0]
+  }
+  lassign [nearest_row_point $pin_x $pin_y] x y
+  foreach inst $cells {
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+    lappend pinned $inst
+  }
+}
+puts "port cells at their pins: [llength $pinned]"
+
 # Flops at the shard chains' ends
 # Each goes with its port buffer to its engine scan pin, so that the 420 ps
 # outside leave a short path to the pin, and the route to the shard has the

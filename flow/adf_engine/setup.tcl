@@ -7,6 +7,9 @@ set netlist $::env(NETLIST)
 set sdc $::env(SDC)
 set shard_lef $::env(SHARD_LEF)
 set shard_lib $::env(SHARD_LIB)
+if {[info exists ::env(SHARD_LIB_FAST)]} {
+  set shard_lib_fast $::env(SHARD_LIB_FAST)
+}
 set corners {slow}
 set shard_master adf_shard
 
@@ -53,3 +56,32 @@ set port_buffer_cell BUFx2_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
 
 # Timing during placement
 set placement_density 0.55
+
+# A saved stage with both corners, the shard's view of each among them
+proc load_engine_stage {odb sdc} {
+  read_db $odb
+  define_corners slow fast
+  source $::platform_dir/liberty_suppressions.tcl
+  foreach corner {slow fast} {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_liberty -corner slow $::shard_lib
+  read_liberty -corner fast $::shard_lib_fast
+  read_sdc $sdc
+  set_layer_rc_from_kit
+}
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup wns %s tns %s, hold wns %s tns %s" $stage $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]]
+  }
+}
+
+proc minutes_since {start} {
+  return [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
+}

@@ -20,17 +20,17 @@ $(SHARD_BUILD)/4_cts.odb: $(SHARD_BUILD)/4_cts.sum
 SHARD_ROUTE := $(SHARD_SDC) $(FLOW_LIB) $(addprefix flow/adf_shard/,setup.tcl route.tcl)
 
 $(SHARD_BUILD)/5_1_grt.sum: FORCE | $(SHARD_BUILD)/4_cts.odb
-	$(call checksum,$(SHARD_ENV) ROUTE_STEP=global,$(SHARD_BUILD)/4_cts.odb $(SHARD_ROUTE))
+	$(call checksum,$(SHARD_ENV) FLOW_THREADS=8 ROUTE_STEP=global,$(SHARD_BUILD)/4_cts.odb $(SHARD_ROUTE))
 
 $(SHARD_BUILD)/5_1_grt.odb: $(SHARD_BUILD)/5_1_grt.sum
-	$(call run_stage,$(SHARD_ENV) ROUTE_STEP=global $(OPENROAD) flow/adf_shard/route.tcl,$(SHARD_BUILD)/5_1_grt)
+	$(call run_stage,$(SHARD_ENV) FLOW_THREADS=8 ROUTE_STEP=global $(OPENROAD) flow/adf_shard/route.tcl,$(SHARD_BUILD)/5_1_grt)
 	@grep -h '^5_1_grt\|^antenna' $(SHARD_BUILD)/5_1_grt.log
 
 $(SHARD_BUILD)/5_route.sum: FORCE | $(SHARD_BUILD)/5_1_grt.odb
-	$(call checksum,$(SHARD_ENV) ROUTE_STEP=detailed,$(SHARD_BUILD)/5_1_grt.odb $(SHARD_ROUTE))
+	$(call checksum,$(SHARD_ENV) FLOW_THREADS=8 ROUTE_STEP=detailed,$(SHARD_BUILD)/5_1_grt.odb $(SHARD_ROUTE))
 
 $(SHARD_BUILD)/5_route.odb: $(SHARD_BUILD)/5_route.sum
-	$(call run_stage,$(SHARD_ENV) ROUTE_STEP=detailed $(OPENROAD) flow/adf_shard/route.tcl,$(SHARD_BUILD)/5_route)
+	$(call run_stage,$(SHARD_ENV) FLOW_THREADS=8 ROUTE_STEP=detailed $(OPENROAD) flow/adf_shard/route.tcl,$(SHARD_BUILD)/5_route)
 	@grep -h '^5_route\|^routing\|^antenna' $(SHARD_BUILD)/5_route.log
 
 $(SHARD_BUILD)/6_final.sum: FORCE | $(SHARD_BUILD)/5_route.odb
@@ -42,8 +42,11 @@ $(SHARD_BUILD)/6_final.spef: $(SHARD_BUILD)/6_final.sum
 
 # Layout stream from the final DEF and the kit's cell layouts
 $(SHARD_BUILD)/6_gds.sum: FORCE | $(SHARD_BUILD)/5_route.odb
-	$(call checksum,$(SHARD_BACKEND_ENV),$(SHARD_BUILD)/6_final.def flow/lib/platform.tcl flow/adf_shard/gds.tcl)
+	$(call checksum,$(SHARD_BACKEND_ENV),$(SHARD_BUILD)/6_final.def flow/lib/platform.tcl flow/gds.tcl)
 
 $(SHARD_BUILD)/6_final.gds: $(SHARD_BUILD)/6_gds.sum
-	$(call run_stage,$(SHARD_BACKEND_ENV) tclsh flow/adf_shard/gds.tcl,$(SHARD_BUILD)/6_gds)
+	$(call run_stage,$(SHARD_BACKEND_ENV) DESIGN=adf_shard tclsh flow/gds.tcl,$(SHARD_BUILD)/6_gds)
 	@grep -h '^gds' $(SHARD_BUILD)/6_gds.log
+
+# Written by the detailed routing session
+$(SHARD_BUILD)/6_final.odb $(SHARD_BUILD)/6_final.def $(SHARD_BUILD)/6_final.v: $(SHARD_BUILD)/5_route.odb ;

@@ -78,11 +78,12 @@ set filter_west_x [expr {$band_x + $map_width + $channel}]
 set filter_east_x [expr {$filter_west_x + $filter_width}]
 set map_east_x [expr {$filter_east_x + $filter_width + $channel}]
 set map_y [expr {$band_y + $pin_pitch / 2}]
+set filter_upper_y [expr {$band_y + $filter_height + $filter_gap_pitches * $pin_pitch}]
 place_macro -macro_name $map_way0 -location [list $band_x $map_y] -orientation R180
 place_macro -macro_name $filter_way0 -location [list $filter_west_x $band_y] -orientation R0
-place_macro -macro_name $filter_way1 -location [list $filter_west_x [expr {$band_y + $filter_height}]] -orientation R0
+place_macro -macro_name $filter_way1 -location [list $filter_west_x $filter_upper_y] -orientation R0
 place_macro -macro_name $filter_way2 -location [list $filter_east_x $band_y] -orientation MY
-place_macro -macro_name $filter_way3 -location [list $filter_east_x [expr {$band_y + $filter_height}]] -orientation MY
+place_macro -macro_name $filter_way3 -location [list $filter_east_x $filter_upper_y] -orientation MY
 place_macro -macro_name $map_way1 -location [list $map_east_x $map_y] -orientation MX
 foreach name [list $map_way0 $map_way1 $filter_way0 $filter_way1 $filter_way2 $filter_way3] {
   [$block findInst $name] setPlacementStatus FIRM

@@ -25,13 +25,18 @@ set size_offset_y 1.080
 
 # SRAM band
 # Each pin channel carries 545 signals out of a mapping way and two filter
-# ways. Only M3 and M5 run upright there, 48 tracks per um less the M5
-# straps, so 16.2 um keeps the channel mouth near 70% full. The channel
-# holds no rows, so no cell lands in it. The 2.16 um halo above the band and
+# ways, on M3 and M5 upright. The channels also set the shard's width. At
+# 21.6 um (the channel mouth about half full) the shard is about 111 um wide
+# and 208 um tall, and the engine's two rows then fill its 3:2 outline with
+# the least empty area. At 16.2 um it was 100 x 228 um, which left a 134 um
+# strip empty east of A4. The channel holds no rows, so no cell lands in it. The 2.16 um halo above the band and
 # at its ends gives those wires room to turn onto M2 and M4 before the first
 # row, whose rails and strap vias crowd M1 to M4.
-set sram_channel 16.2
+set sram_channel 21.6
 set sram_halo 2.16
+# Stacked filter ways stand 20 M4 pitches apart: abutted, the wires onto
+# their facing end pins broke M4 spacing (run r04).
+set filter_gap_pitches 20
 set map_master fakeram_256x128
 set filter_master fakeram_256x64
 

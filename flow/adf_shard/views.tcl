@@ -1,8 +1,12 @@
-# Shard views for the engine from the placed database: VIEW=lef, or the process tag of one corner (SS, TT, FF)
+# Shard views for the engine: VIEW=lef, or the process tag of one corner (SS, TT, FF), from VIEW_STAGE 6_final or 3_place
 source [file dirname [file normalize [info script]]]/setup.tcl
 
 set view $::env(VIEW)
-read_db $build_dir/3_place.odb
+set stage $::env(VIEW_STAGE)
+if {$stage ni {6_final 3_place}} {
+  utl::error FLW 503 "VIEW_STAGE is $stage, not 6_final or 3_place"
+}
+read_db $build_dir/$stage.odb
 
 if {$view eq "lef"} {
   # Abstract
@@ -14,7 +18,7 @@ if {$view eq "lef"} {
   # One corner a session: with several loaded, every view takes the slow
   # clock to output. The constraints are read without the port drivers,
   # which write_timing_model would otherwise count into every arc. The clock
-  # is ideal until the shard has its tree.
+  # is ideal in views of the placed shard.
   set corner ""
   dict for {name tag} $corner_process {
     if {$tag eq $view} {
@@ -26,9 +30,18 @@ if {$view eq "lef"} {
   }
   read_libraries [list $corner]
   set sdc_for_views 1
-  read_sdc $sdc
-  set_layer_rc_from_kit
-  estimate_parasitics -placement
+  if {$stage eq "6_final"} {
+    # Routed: the tree's latency goes into every arc
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_layer_rc_from_kit
+    read_spef $build_dir/6_final.spef
+    set_propagated_clock [all_clocks]
+  } else {
+    read_sdc $sdc
+    set_layer_rc_from_kit
+    estimate_parasitics -placement
+  }
   set model $build_dir/${level}_$view.lib
   write_timing_model -library_name ${level}_$view -cell_name $level $model
 

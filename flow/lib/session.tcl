@@ -3,7 +3,14 @@ set flow_lib [file dirname [file normalize [info script]]]
 set flow_dir [file dirname $flow_lib]
 source $flow_lib/platform.tcl
 
-set_thread_count 4
+# Threads
+# Pinned, since a run repeats exactly only at one count. Stages that take
+# more name it in the Makefile.
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+} else {
+  set_thread_count 4
+}
 
 proc read_libraries {corners} {
   source $::platform_dir/liberty_suppressions.tcl
