@@ -15,7 +15,7 @@ source flow/lib/steps.sh
 # Benches on the RTL. Mutants run at the engine, whose RTL holds the shard's,
 # beside the shard's flow, since they take the longest.
 step shard-bench signoff run signoff/adf_shard.toml --only lock,design,bench --out "$build/signoff/ci_shard"
-start engine-bench signoff run signoff/adf_engine.toml --only lock,design,bench,mutants --out "$build/signoff/ci_engine" &
+start engine-bench signoff run signoff/adf_engine.toml --only lock,design,bench,mutants,coverage -j 4 --out "$build/signoff/ci_engine" &
 engine_bench=$!
 
 # The shard through placement. Global placement stops on an unconstrained

@@ -227,6 +227,10 @@ module adf_tb;
   // Clock cycle in which a table write or echo was handed over, while it waits for its response
   longint slot_wait_since = -1;
 
+  // Lane 0 beats of that access still to take a free slot, and their shard
+  int beats_left = 0;
+  int beat_shard = -1;
+
   longint taken_in_reset_cycle = 0;
   longint outputs_in_reset_cycle = 0;
 
@@ -286,6 +290,7 @@ module adf_tb;
   function automatic void accept_descriptor();
     outcome_t outcome;
     expected_t item;
+    int lookup_shard;
     outcome = model.process(desc_data, cycle);
     if (send_queue[0].intended > 0 && send_queue[0].intended != outcome.code)
       fail($sformatf("test plan: %s descriptor meant to give %s, model gives %s", kind_name(outcome.kind),
@@ -309,9 +314,22 @@ module adf_tb;
       end
       saturated_last = cycle;
     end
+    // A waiting table write takes both slots of a frame left without a descriptor, or the free
+    // slot B of a descriptor with a forward lookup alone
+    if (beats_left > 0 && cycle - last_accept == 4) begin
+      if (busy_mapping_shard == beat_shard && busy_mapping_last == cycle - 4) busy_mapping_last = cycle - 2;
+      beats_left = 0;
+    end
+    lookup_shard = -1;
     if (outcome.forward_shard >= 0 && outcome.forward_shard == outcome.reverse_shard) begin
-      if (busy_mapping_shard != outcome.forward_shard || busy_mapping_last != cycle - 2) begin
-        busy_mapping_shard = outcome.forward_shard;
+      lookup_shard = outcome.forward_shard;
+    end else if (outcome.forward_shard >= 0 && outcome.reverse_shard < 0 && beats_left > 0) begin
+      if (outcome.forward_shard == beat_shard) lookup_shard = beat_shard;
+      beats_left--;
+    end
+    if (lookup_shard >= 0) begin
+      if (busy_mapping_shard != lookup_shard || busy_mapping_last != cycle - 2) begin
+        busy_mapping_shard = lookup_shard;
         busy_mapping_since = cycle;
       end
       busy_mapping_last = cycle;
@@ -546,10 +564,10 @@ module adf_tb;
     if (hold_explained()) return;
     holds_unexplained++;
     if (holds_unexplained <= 5)
-      fail($sformatf({"desc_ready low in the first cycle of a frame, %0d descriptors in flight, table write waiting ",
-                      "since %0d, filter bank %0d busy %0d to %0d, mapping bank %0d busy %0d to %0d"},
-                     outstanding_history[0], slot_wait_since, saturated_shard, saturated_since, saturated_last,
-                     busy_mapping_shard, busy_mapping_since, busy_mapping_last));
+      fail({$sformatf("desc_ready low in the first cycle of a frame, %0d descriptors in flight, ", outstanding_history[0]),
+            $sformatf("table write waiting since %0d, filter bank %0d busy %0d to %0d, ", slot_wait_since, saturated_shard,
+                      saturated_since, saturated_last),
+            $sformatf("mapping bank %0d busy %0d to %0d", busy_mapping_shard, busy_mapping_since, busy_mapping_last)});
   endfunction
 
   function automatic void sample_clk_outputs();
@@ -619,6 +637,7 @@ module adf_tb;
       starved_filter_last = '{default: -1000};
       starved_mapping_last = '{default: -1000};
       slot_wait_since = -1;
+      beats_left = 0;
     end
   endfunction
 
@@ -818,6 +837,8 @@ module adf_tb;
       $display("AXI request to %h taken in the first cycle of axi_rst_n", transactions[ticket].address);
     end else if (takes_a_slot(ticket)) begin
       slot_wait_since = cycle;
+      beats_left = (transactions[ticket].address == REG_TABLE_WRITE) ? 2 : 1;
+      beat_shard = int'(transactions[ticket].data[2:0]);
       if (transactions[ticket].address == REG_TABLE_WRITE) mapping_write_cycle[transactions[ticket].data[2:0]] = cycle;
       transactions[ticket].under_load = full_hairpin_load && send_queue.size() > 200;
     end
@@ -866,6 +887,7 @@ module adf_tb;
       end
       if (takes_a_slot(write_active)) begin
         slot_wait_since = -1;
+        beats_left = 0;
         check_slot_latency(write_active);
       end
       write_active = -1;
@@ -2636,8 +2658,78 @@ module adf_tb;
         check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED");
       end
       send_alone(inbound(other, flow_remotes[other][0]), CODE_DROP);
+      sweep_beside_busy_bank();
       print_latency_figure();
       finish_run();
+    endtask
+
+    // A hairpin flow keeps one filter bank busy in two frames of every three, so that a sweep
+    // flag often reaches that shard in a busy cycle. Each step then waits for the next idle cycle
+    // and the epoch keeps its length: a remote planted there and never seen again is evicted
+    // within three epochs, while the flows that run stay.
+    task automatic sweep_beside_busy_bank();
+      int a;
+      int b;
+      int shard;
+      int planted;
+      int flow;
+      int step;
+      int next_quiet;
+      int quiet_flow[$];
+      bit [31:0] quiet_remote[$];
+      bit [31:0] planted_remote;
+      bit [31:0] remote;
+      longint sweep_start;
+      longint epoch;
+      shard = random_below(8);
+      shard_pair(shard, a, b);
+      install(a);
+      install(b);
+      planted = new_flow(8'd6);
+      install(planted);
+      planted_remote = remote_in_shard(planted, shard);
+      send_alone(outbound(planted, planted_remote), CODE_FORWARD);
+      for (int i = 0; i < 3; i++) begin
+        flow = new_flow(8'd6);
+        install(flow);
+        for (int r = 0; r < 2; r++) begin
+          for (int attempt = 0; attempt < 1000; attempt++) begin
+            remote = roomy_remote(flow);
+            if (filter_here(id_of(flow), remote).shard != shard) break;
+          end
+          send_alone(outbound(flow, remote), CODE_FORWARD);
+          quiet_flow.push_back(flow);
+          quiet_remote.push_back(remote);
+        end
+      end
+      send_alone(hairpin(b, a), CODE_DROP);
+      send_alone(hairpin(a, b), CODE_FORWARD);
+
+      // Every third frame carries a compare in another shard and leaves this bank idle
+      epoch = 256 * 8;
+      set_sweep(32'd8);
+      sweep_start = cycle;
+      step = 0;
+      next_quiet = 0;
+      while (cycle - sweep_start < 3 * epoch + epoch / 2) begin
+        if (send_queue.size() < 3) begin
+          if (step % 3 == 2) begin
+            send(inbound(quiet_flow[next_quiet], quiet_remote[next_quiet]), 0, CODE_FORWARD);
+            next_quiet = (next_quiet + 1) % quiet_flow.size();
+          end else begin
+            send(hairpin(a, b), 0, CODE_FORWARD);
+          end
+          step++;
+        end
+        @(posedge clk);
+      end
+      wait_idle();
+      $display("sweep beside the busy filter bank of shard %0d evicted %0d filter words", shard,
+               model.sweep_settle(sweep_start, cycle, epoch));
+      set_sweep(32'd0);
+      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED beside a busy filter bank");
+      send_alone(inbound(planted, planted_remote), CODE_DROP);
+      foreach (quiet_flow[i]) send_alone(inbound(quiet_flow[i], quiet_remote[i]), CODE_FORWARD);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2738,15 +2830,21 @@ module adf_tb;
       wait_idle();
       send_alone(hairpin(t, helper), CODE_LIMIT);
 
-      // New remotes of five mappings in one mapping shard, two cycles apart
-      shard = random_below(8);
-      burst.delete();
-      for (int i = 0; i < 5; i++) begin
-        burst.push_back(new_flow(8'd6, shard, -1));
-        install(burst[i]);
+      // New remotes of twelve mappings in one mapping shard, two cycles apart, after a table write
+      // to that shard. The twelfth meets eleven reservations of the bank, one short of the twelve
+      // that defer an insert.
+      for (shard = 0; shard < 8; shard++) begin
+        burst.delete();
+        for (int i = 0; i < 12; i++) begin
+          burst.push_back(new_flow(8'd6, shard, -1));
+          install(burst[i]);
+        end
+        write_word(flows[burst[0]].forward, model.mapping_forward_word(flows[burst[0]], 4'd0));
+        wait_cycles(40);
+        foreach (burst[i]) send(outbound(burst[i], roomy_remote(burst[i])), 0, CODE_FORWARD);
+        wait_idle();
       end
-      foreach (burst[i]) send(outbound(burst[i], random_remote()), 0, CODE_FORWARD);
-      wait_idle();
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), "INSERTED after twelve mappings of each shard");
 
       // Random bursts on one mapping, judged by the model alone
       q = new_flow(8'd6);
@@ -2768,8 +2866,52 @@ module adf_tb;
       wait_cycles(30);
       add_remotes(q, 15 - install_count(q));
       send_alone(outbound(q, random_remote()), CODE_LIMIT);
+
+      limit_triples();
+      limit_gap_after_nine();
       print_latency_figure();
       finish_run();
+    endtask
+
+    // Three new remotes of one mapping at a count of 13, the second two cycles before the third and
+    // the first d cycles before it. Whether the first is pending, resolved or read with the count,
+    // the third meets two inserts and is deferred, unless its remote is the first's.
+    task automatic limit_triples();
+      int flow;
+      bit [31:0] first;
+      bit repeated;
+      for (int d = 4; d <= 24; d += 2) begin
+        for (int variant = 0; variant < 2; variant++) begin
+          repeated = variant == 1;
+          if (repeated && d % 6 != 0) continue;
+          flow = new_flow(8'd6);
+          install(flow, 4'd13);
+          first = roomy_remote(flow);
+          send(outbound(flow, first), 0, CODE_FORWARD);
+          send(outbound(flow, roomy_remote(flow)), d - 3, CODE_FORWARD);
+          send(outbound(flow, repeated ? first : roomy_remote(flow)), 1, repeated ? CODE_FORWARD : CODE_DEFERRED);
+          wait_idle();
+          if (accepted_gap != 2) fail($sformatf("test plan: last two descriptors %0d cycles apart", accepted_gap));
+        end
+      end
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after triples");
+    endtask
+
+    // Nine new remotes back to back and a tenth after a free frame: from a count of 6 the tenth
+    // meets five resolved and four pending inserts, and no insert in the frame before it
+    task automatic limit_gap_after_nine();
+      int flow;
+      for (int count = 5; count <= 7; count++) begin
+        flow = new_flow(8'd6);
+        install(flow, 4'(count));
+        for (int i = 0; i < 9; i++) send(outbound(flow, roomy_remote(flow)), 0, count + i < 15 ? CODE_FORWARD : CODE_DEFERRED);
+        send(outbound(flow, roomy_remote(flow)), 3, count + 9 < 15 ? CODE_FORWARD : CODE_DEFERRED);
+        wait_idle();
+        if (accepted_gap != 4) fail($sformatf("test plan: tenth descriptor %0d cycles after the ninth", accepted_gap));
+        wait_cycles(30);
+        add_remotes(flow, 15 - install_count(flow));
+        send_alone(outbound(flow, roomy_remote(flow)), CODE_LIMIT);
+      end
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3261,6 +3403,64 @@ module adf_tb;
         add_remotes(twin, 15 - install_count(twin));
         send_alone(outbound(twin, random_remote()), CODE_LIMIT);
       end
+      queued_set(shard, a, b);
+    endtask
+
+    // Four new remotes of b in one empty filter set, one per way, inserted while the hairpin flow
+    // from a to b leaves the bank no idle cycle, and compared while all four writes are queued.
+    // Each partner's own set for b's address lies in this shard too, so every slot lands here.
+    task automatic queued_set(int shard, int a, int b);
+      int offsets[256][$];
+      int partners[$];
+      int chosen;
+      location_t set;
+      location_t own_set;
+      mapping_t m;
+      set.shard = shard;
+      set.way = -1;
+      for (int offset = 0; offset < int'(model.pool_size); offset++) begin
+        set = filter_here(id_of(b), external_here(16'(offset)));
+        if (set.shard == shard && free_ways_of(set) == 4 && offset != int'(flows[a].external_offset)
+            && offset != int'(flows[b].external_offset))
+          offsets[set.index].push_back(offset);
+      end
+      chosen = -1;
+      for (int index = 0; index < 256; index++) begin
+        if (offsets[index].size() >= 4 && (chosen < 0 || random_below(4) == 0)) chosen = index;
+      end
+      if (chosen < 0) begin
+        fail($sformatf("test plan: no empty filter set of shard %0d with four pool addresses", shard));
+        return;
+      end
+      set.shard = shard;
+      set.index = chosen;
+      for (int k = 0; k < offsets[chosen].size() && partners.size() < 4; k++) begin
+        for (int attempt = 0; attempt < 400; attempt++) begin
+          m = candidate_mapping(8'd6);
+          m.external_offset = 16'(offsets[chosen][k]);
+          if (!keys_free(m) || !model.place_mapping(m, 1'b0)) continue;
+          own_set = filter_here(mapping_id_of(m.forward), external_here(flows[b].external_offset));
+          if (own_set.shard != shard || free_ways_of(own_set) == 0) continue;
+          model.reserve_mapping(m);
+          partners.push_back(add_flow(m));
+          install(partners[partners.size() - 1]);
+          break;
+        end
+      end
+      if (partners.size() < 4) begin
+        fail($sformatf("test plan: no partners found for a filter set of shard %0d", shard));
+        return;
+      end
+      for (int i = 0; i < 4; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+      foreach (partners[k]) send(hairpin(b, partners[k]), 0, CODE_DROP);
+      foreach (partners[k]) send(hairpin(partners[k], b), 0, CODE_FORWARD);
+      for (int i = 0; i < 4; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+      wait_idle();
+      if (free_ways_of(set) != 0) fail($sformatf("test plan: filter set of shard %0d not filled", shard));
+      check_register(REG_COUNTERS + 12'(4 * CNT_CORRECTED), $sformatf("CORRECTED after queued words of shard %0d", shard));
+      check_register(REG_COUNTERS + 12'(4 * CNT_UNCORRECTABLE), $sformatf("UNCORRECTABLE after queued words of shard %0d",
+                                                                         shard));
+      foreach (partners[k]) send_alone(inbound(b, external_here(flows[partners[k]].external_offset)), CODE_FORWARD);
     endtask
 
     // A mapping whose forward word shares the index of another's, in the other way
@@ -3305,11 +3505,78 @@ module adf_tb;
         end
         wait_idle();
       end
+      rewritten_count(shard, a, b);
       wait_cycles(30);
       add_remotes(a, 15 - install_count(a));
       send_alone(outbound(a, random_remote()), CODE_LIMIT);
       add_remotes(twin, 15 - install_count(twin));
       send_alone(outbound(twin, random_remote()), CODE_LIMIT);
+    endtask
+
+    // A +1 waits behind the hairpin flow from a to b, which takes both lane 0 slots of every frame
+    // in this shard, when software rewrites that forward word with its generation and a count of
+    // 13. A frame left empty carries the write's two beats. A new remote
+    // after the write response adds to 13, and a third, 24 cycles later, reads 14 and is still
+    // allowed: the first +1 ended with the rewrite. Both ways of one index are tried.
+    task automatic rewritten_count(int shard, int a, int b);
+      int counted[2];
+      int partners[$];
+      int flow;
+      int ticket;
+      mapping_t m;
+      bit [127:0] word;
+      counted[0] = new_flow(8'd6, shard, -1);
+      counted[1] = twin_of(counted[0]);
+      if (counted[1] < 0) begin
+        $display("no free way beside a forward word of shard %0d", shard);
+        return;
+      end
+      install(counted[0]);
+      install(counted[1]);
+
+      // Partners' reverse words lie in this shard, and their addresses in sets elsewhere
+      for (int attempt = 0; attempt < 20000 && partners.size() < 6; attempt++) begin
+        m = candidate_mapping(8'd6);
+        if (!keys_free(m) || !model.place_mapping(m, 1'b0)) continue;
+        if (m.reverse.shard != shard) continue;
+        if (filter_here(id_of(counted[0]), external_here(m.external_offset)).shard == shard
+            || filter_here(id_of(counted[1]), external_here(m.external_offset)).shard == shard) continue;
+        if (free_ways_of(filter_here(id_of(counted[0]), external_here(m.external_offset))) == 0
+            || free_ways_of(filter_here(id_of(counted[1]), external_here(m.external_offset))) == 0) continue;
+        model.reserve_mapping(m);
+        partners.push_back(add_flow(m));
+        install(partners[partners.size() - 1]);
+      end
+      if (partners.size() < 6) begin
+        fail($sformatf("test plan: no partners found for shard %0d", shard));
+        return;
+      end
+
+      foreach (counted[k]) begin
+        flow = counted[k];
+        word = model.mapping_forward_word(flows[flow], 4'd13);
+        for (int i = 0; i < 4; i++) axi_write(REG_TABLE_DATA0 + 12'(4 * i), word[32*i+:32]);
+        for (int i = 0; i < 8; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        send(hairpin(flow, partners[3 * k]), 0, CODE_DROP);
+        for (int i = 0; i < 11; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        send(hairpin(a, b), 3, CODE_FORWARD);
+        while (send_queue.size() > 12) @(posedge clk);
+        ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[flow].forward.index), 1'(flows[flow].forward.way),
+                                                  3'(flows[flow].forward.shard)});
+        while (!axi_ticket_done(ticket)) begin
+          if (send_queue.size() < 3) send(hairpin(a, b), 0, CODE_FORWARD);
+          @(posedge clk);
+        end
+        send(hairpin(flow, partners[3 * k + 1]), 0, CODE_DROP);
+        for (int i = 0; i < 11; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        send(hairpin(flow, partners[3 * k + 2]), 0, CODE_DROP);
+        for (int i = 0; i < 3; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        wait_idle();
+        if (install_count(flow) != 15) fail($sformatf("test plan: rewritten count reads %0d", install_count(flow)));
+        check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), $sformatf("INSERTED after a rewrite in shard %0d", shard));
+        check_register(REG_COUNTERS + 12'(4 * CNT_LIMITED), $sformatf("LIMITED after a rewrite in shard %0d", shard));
+        send_alone(outbound(flow, roomy_remote(flow)), CODE_LIMIT);
+      end
     endtask
 
     task automatic run_shards();
