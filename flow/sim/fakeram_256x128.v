@@ -1,0 +1,17 @@
+// Behavioural model of the 256 x 128 fakeram macro: registered read of the old word, write on enable
+module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
+  output reg [127:0] rd_out;
+  input [7:0] addr_in;
+  input we_in;
+  input [127:0] wd_in;
+  input clk;
+  input ce_in;
+  reg [127:0] memory [0:255];
+
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+endmodule
