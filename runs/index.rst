@@ -13,9 +13,14 @@ run                    commit   level     stage         WNS (ps)   TNS  hold    
 r01_shard_trial        35b9b16  shard     placement     -248.5     -50  \-       \-  18,242 um2 core, 51.4%
 r02_engine_trial       35b9b16  engine    placement     -672.5     -138 \-       \-  583 x 389 um die
 r03_shard_repair       cda330d  shard     placement     -11.0      -0.1 \-       \-  22,840 um2 core, 51%
+r04_shard_backend      75423b2  shard     extracted     -37.3      -3.0 +5.4 FF 2   first routed shard
+r05_shard_route        19749b1  shard     global route  -40.2      -0.8 +2.2 FF \-  111.0 x 206.3 um, ovf 360
+r06_engine_place       19749b1  engine    placement     \-         \-   \-       \-  GPL-0305, not placed
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
-The records of these runs are the ``.rst`` files beside this one.
+The records of these runs are the ``.rst`` files beside this one. In r05
+the placed shard had -10.0 ps and the tree -51.8 ps; its detailed route was
+stopped unfinished.
 
 The clean-checkout run of commit ``e63607c`` (``bash .ci/run``) passed in
 677 s: bench 11 of 12 runs with ``test=cases`` open, shard global placement
