@@ -62,7 +62,7 @@ $(SHARD_BUILD)/2_floorplan.sum: FORCE | $(SHARD_BUILD)/1_synth.v
 
 $(SHARD_BUILD)/2_floorplan.odb: $(SHARD_BUILD)/2_floorplan.sum
 	$(call run_stage,$(SHARD_ENV) $(OPENROAD) flow/adf_shard/floorplan.tcl,$(SHARD_BUILD)/2_floorplan)
-	@grep -h '^outline\|^scan swap' $(SHARD_BUILD)/2_floorplan.log
+	@grep -h '^outline\|^scan swap\|^keep-outs' $(SHARD_BUILD)/2_floorplan.log
 
 # Global placement stops on an unconstrained endpoint, an illegal macro or a
 # supply pin off the grid, and the stage rule on a name that matches nothing

@@ -93,6 +93,61 @@ foreach name [list $map_way0 $map_way1 $filter_way0 $filter_way1 $filter_way2 $f
 # Rows left in the pin channels are shorter than a channel, and go too, so
 # the logic band above the SRAMs holds every row.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width $sram_channel
+
+# Keep-outs
+# Each SRAM keeps its halo all round and the whole channel on its pin side.
+# cut_rows leaves the rows just above a mapping way, which reach over the
+# channel beside the taller filter stack: those rows are cut back here.
+set keepouts {}
+foreach name [list $map_way0 $map_way1 $filter_way0 $filter_way1 $filter_way2 $filter_way3] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set west [expr {[$inst getOrient] in {R0 MX}}]
+  set halo [expr {round($sram_halo * $dbu)}]
+  set reach [expr {round($sram_channel * $dbu)}]
+  lappend keepouts [list [expr {[$box xMin] - ($west ? $reach : $halo)}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + ($west ? $halo : $reach)}] [expr {[$box yMax] + $halo}]]
+}
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach keepout $keepouts {
+    lassign $keepout x_low y_low x_high y_high
+    if {[$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
+    set remaining {}
+    foreach span $spans {
+      lassign $span left right
+      if {$right <= $x_low || $left >= $x_high} {
+        lappend remaining $span
+        continue
+      }
+      if {$x_low > $left} {
+        lappend remaining [list $left [expr {$left + ($x_low - $left) / $site_width * $site_width}]]
+      }
+      if {$x_high < $right} {
+        lappend remaining [list [expr {$left + ($x_high - $left + $site_width - 1) / $site_width * $site_width}] $right]
+      }
+    }
+    set spans $remaining
+  }
+  if {$spans eq [list [list [$box xMin] [$box xMax]]]} continue
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set part 0
+  foreach span $spans {
+    lassign $span left right
+    if {$right - $left < round($sram_channel * $dbu)} continue
+    odb::dbRow_create $block ${name}_$part $site $left $y $orient HORIZONTAL [expr {($right - $left) / $site_width}] $site_width
+    incr part
+  }
+  incr trimmed
+}
+puts "keep-outs: $trimmed rows cut back"
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # Bus pins
