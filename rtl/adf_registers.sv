@@ -2,8 +2,8 @@
 // command_toggle differs from response_toggle, decoded in the next cycle, and answered by
 // copying command_toggle into response_toggle. Table writes and echoes are answered once
 // the core reports them done, and every access is answered SLVERR with data 0 while the
-// core is not ready. During rst_n the answer follows the command at once, so the AXI port
-// keeps working through a core reset.
+// core is not ready. During rst_n and one cycle after it the answer follows the command at
+// once, so the AXI port keeps working through a core reset.
 module adf_registers (
   input  logic clk,
   input  logic rst_n,
@@ -95,6 +95,8 @@ module adf_registers (
 
   state_t state;
 
+  logic reset_delayed_n;
+  logic toggle_reset_n;
   logic command_pending;
   logic [5:0] command_word;
   logic address_aligned;
@@ -143,8 +145,21 @@ module adf_registers (
     end
   end
 
+  // Toggle reset, one cycle longer than rst_n
+  // After a one-edge reset of both domains the AXI port clears command_toggle at the last
+  // edge of rst_n, which the copy in rst_n alone would miss.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_delayed_n <= 1'b0;
+    end else begin
+      reset_delayed_n <= 1'b1;
+    end
+  end
+
+  assign toggle_reset_n = rst_n & reset_delayed_n;
+
   // Address check
-  assign command_pending = (command_toggle != response_toggle) && (state == IDLE);
+  assign command_pending = toggle_reset_n && (command_toggle != response_toggle) && (state == IDLE);
   assign command_word = command_address[7:2];
   assign address_aligned = (command_address[11:8] == 4'h0) && (command_address[1:0] == 2'b00);
   assign word_in_status = command_word <= WORD_STATUS;
@@ -228,10 +243,10 @@ module adf_registers (
     endcase
   end
 
-  // In reset the answer copies the toggle every cycle, so any command outstanding or
-  // arriving while rst_n is low is answered SLVERR.
+  // In reset and one cycle after it the answer copies the toggle every cycle, so any
+  // command outstanding or arriving then is answered SLVERR without a decode.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!toggle_reset_n) begin
       response_toggle <= command_toggle;
       response_error <= 1'b1;
       response_data <= '0;
