@@ -175,7 +175,16 @@ chain. Shards 0 to 4 (A0 to A4) stand in the south row, unrotated, and shards
 5 to 7 (B2 to B0) in the north row, rotated by 180 degrees, so that both rows
 turn their logic bands and bus pins to the row channel between them and their
 SRAMs to the die edges. The chain runs east along the south row, round the
-notch's inner corner into B2, and west back to the hub.
+notch's inner corner into B2, and west back to the hub. The south row stands
+on a strip of rows 4.32 um tall, where the registers and buffers of the punt,
+AXI, scan and clock pins sit under their pins, since those pins lie on the
+south edge below shards 0 and 1.
+
+The engine's logic is fenced into the hub during global placement, and the
+port registers stand at their pins (the verdict registers at the notch's
+south edge). The hub is 32 um wide rather than the 20 um first planned,
+because the engine netlist has about 28,700 cells against the 16,000 of the
+plan. At 20 um its rows would be 78% full before repair.
 
 Inside a shard the six SRAMs stand in one band along the south edge, in two
 facing pairs, each pair a 256x128 beside two stacked 256x64 with their pin
@@ -203,14 +212,14 @@ shard cell area                    5,649 um2 (scan netlist), 6% more after repai
 shard width                        2 x (16.72 + 16.72 + 21.6) + margins = 111.0 um
 shard height                       (1.06 x 5,649 + 5,618) / (0.52 x 110.2 um less
                                    taps) = 206.3 um on the row grid
-south row                          hub 19.9 + 5 x 111.0 + 4 gaps of 11.7 + 6.0
-                                   = 627.7 um
-north row beside the notch         (19.9 + 3 x 111.0 + 2 x 11.7 + 6.0) / 0.6
-                                   = 637.2 um
-rows and channel, at 3:2           1.5 x (2 x 206.3 + 12.0) = 636.8 um
-die                                637.2 x 425.0 um (the widest of the three)
-notch                              254.9 x 212.5 um
-area of the L                      216,600 um2
+south row                          hub 32.0 + 5 x 111.0 + 4 gaps of 11.7 + 6.0
+                                   = 639.8 um
+north row beside the notch         (32.0 + 3 x 111.0 + 2 x 11.7 + 6.0) / 0.6
+                                   = 657.5 um
+rows and channel, at 3:2           1.5 x (4.3 + 2 x 206.3 + 12.0) = 643.3 um
+die                                657.5 x 438.5 um (the widest of the three)
+notch                              262.7 x 219.2 um
+area of the L                      230,700 um2
 ================================== ================================================
 Layers and power
 ----------------

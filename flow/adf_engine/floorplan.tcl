@@ -54,6 +54,7 @@ set shard_height [expr {[$shard getHeight] / double($dbu)}]
 set hub_width [snap $hub_width $origin_grid nearest]
 set shard_gap [snap $shard_gap $origin_grid down]
 set access_strip [snap $access_strip $origin_grid up]
+set south_strip [snap $south_strip $origin_grid up]
 set shard_pitch [expr {$shard_width + $shard_gap}]
 
 # Outline
@@ -61,7 +62,7 @@ set shard_pitch [expr {$shard_width + $shard_gap}]
 # notch, and the 3:2 rectangle round both rows and their channel.
 set south_row [expr {$hub_width + 5 * $shard_width + 4 * $shard_gap + $access_strip}]
 set north_row [expr {$hub_width + 3 * $shard_width + 2 * $shard_gap + $access_strip}]
-set rows_height [expr {2 * $shard_height + $row_channel}]
+set rows_height [expr {$south_strip + 2 * $shard_height + $row_channel}]
 set die_width [expr {max($south_row, $north_row / (1 - $notch_width_share), $rows_height * $aspect)}]
 set die_width [snap $die_width $origin_grid up]
 set die_height [snap [expr {max($die_width / $aspect, $rows_height)}] $row_height up]
@@ -110,7 +111,7 @@ if {[llength $shards] != 8} {
 # its origin lies half an M4 pitch off the grid. The channel then loses that
 # half track.
 set m4_pitch 0.048
-set north_y [expr {$shard_height + $row_channel - $m4_pitch / 2}]
+set north_y [expr {$south_strip + $shard_height + $row_channel - $m4_pitch / 2}]
 proc place_shard {name x y orientation} {
   set inst [[ord::get_db_block] findInst $name]
   $inst setOrient $orientation
@@ -118,7 +119,7 @@ proc place_shard {name x y orientation} {
   $inst setPlacementStatus FIRM
 }
 foreach index {0 1 2 3 4} {
-  place_shard [lindex $shards $index] [expr {$hub_width + $index * $shard_pitch}] 0 R0
+  place_shard [lindex $shards $index] [expr {$hub_width + $index * $shard_pitch}] $south_strip R0
 }
 foreach index {7 6 5} column {0 1 2} {
   place_shard [lindex $shards $index] [expr {$hub_width + $column * $shard_pitch}] $north_y R180
@@ -132,7 +133,7 @@ foreach name $shards {
     utl::error FLW 305 "$name has its pins off the M4 tracks"
   }
 }
-set channel [expr {([[[$block findInst [lindex $shards 7]] getBBox] yMin] - [um $shard_height]) / double($dbu)}]
+set channel [expr {([[[$block findInst [lindex $shards 7]] getBBox] yMin] - [um [expr {$south_strip + $shard_height}]]) / double($dbu)}]
 if {$channel > $row_channel} {
   utl::error FLW 304 "row channel is $channel um, more than $row_channel um"
 }
@@ -150,12 +151,14 @@ puts $report [format "die            %8.3f x %8.3f um" $die_width $die_height]
 puts $report [format "notch          x %8.3f to %8.3f, y %8.3f to %8.3f um" $notch_x $die_width $notch_y $die_height]
 puts $report [format "shard          %8.3f x %8.3f um" $shard_width $shard_height]
 puts $report [format "hub strip      %8.3f um" $hub_width]
+puts $report [format "south strip    %8.3f um" $south_strip]
 puts $report [format "shard gap      %8.3f um" $shard_gap]
 puts $report [format "row channel    %8.3f um" $channel]
 set a4_east [expr {[[[$block findInst [lindex $shards 4]] getBBox] xMax] / double($dbu)}]
 set b2_east [expr {[[[$block findInst [lindex $shards 5]] getBBox] xMax] / double($dbu)}]
 puts $report [format "strip east of A4 %6.3f um, between B2 and the notch %6.3f um" \
   [expr {$die_width - $a4_east}] [expr {$notch_x - $b2_east}]]
+puts $report [format "channel east of B2 to the notch %6.3f um" [expr {$notch_y - $south_strip - $shard_height}]]
 puts $report [format "strip north of the B row %6.3f um" \
   [expr {$die_height - [[[$block findInst [lindex $shards 7]] getBBox] yMax] / double($dbu)}]]
 foreach name $shards {

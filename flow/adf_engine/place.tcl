@@ -16,13 +16,7 @@ set_placement_padding -global -left 1 -right 1
 
 # Port buffers
 buffer_ports -inputs -outputs
-
-# Global placement
-# The buffers of the placer's timing passes are not kept. Kept, they made
-# the placer diverge on this netlist, with the overflow near 0.5 after 5,000
-# iterations. Electrical repair buffers the placed cells below instead.
-global_placement -density $placement_density -timing_driven -pad_left 1 -pad_right 1 \
-  -keep_resize_below_overflow 0
+set core [$block getCoreArea]
 
 # Port cells at their pins
 # Each port buffer, and the register right behind it, goes to the row
@@ -109,7 +103,6 @@ proc port_side {inst end} {
   }
   return [list [lindex [$net getBTerms] 0] $cells]
 }
-set core [$block getCoreArea]
 set hub_flops 0
 foreach shard [get_cells -filter "ref_name == $shard_master"] {
   foreach port [concat $shard_scan_inputs $shard_scan_outputs] {
@@ -120,11 +113,44 @@ foreach shard [get_cells -filter "ref_name == $shard_master"] {
     foreach inst [lreverse $cells] {
       $inst setLocation $x [$core yMin]
       set x [expr {$x + [[$inst getMaster] getWidth]}]
+      lappend pinned $inst
     }
     incr hub_flops
   }
 }
 puts "scan hub flops: $hub_flops at their pins"
+foreach inst $pinned {
+  $inst setPlacementStatus FIRM
+}
+
+# Hub fence
+# During global placement the engine's logic sees only the hub: everything
+# east of it is blocked, and the port cells stand pinned at their pins.
+# Unfenced, the placer diverged (GPL-0305) once the overflow fell below
+# about 0.3, with any bin grid, density or penalty growth tried, and,
+# stopped at 0.3, it spread the logic over every strip and channel (WNS
+# -1.2 ns after repair, hub 30% full). The placer's own regions gave the hub
+# a negative free area, so the fence is a blockage. It goes after global
+# placement, so that repair buffers and legalization can use the channels.
+set hub_right [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set hub_right [expr {min($hub_right, [[$inst getBBox] xMin])}]
+  }
+}
+set hub_right [expr {$hub_right - round($shard_halo * $dbu)}]
+set fence [odb::dbBlockage_create $block $hub_right [$core yMin] [$core xMax] [$core yMax]]
+
+# Global placement
+# The buffers of the placer's timing passes are not kept. Kept, they made
+# the placer diverge on this netlist, with the overflow near 0.5 after 5,000
+# iterations. Electrical repair buffers the placed cells below instead.
+global_placement -density $placement_density -timing_driven -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow 0
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
+odb::dbBlockage_destroy $fence
 
 # Scan chains of the engine's own flops, one set for each clock, folded so
 # that every chain begins and ends near the scan pins in the south-west
@@ -148,8 +174,11 @@ estimate_parasitics -placement
 # Electrical and timing repair, then legal positions
 # Timing repair here buffers the long shard-to-shard nets for delay, which
 # electrical repair alone buffers only for slew and load.
+# A second pass, bounded by iterations, works on the total: the first
+# alone left -537 ps and 1,578 failing endpoints, both passes -330 ps and 533.
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 5
+repair_timing -setup -repair_tns 100 -max_iterations 3000 -setup_margin 10
 
 # Repair buffers long nets where their wires cross a shard, which has no
 # rows, so legalization may move a cell up to half a shard's width (50 um)
@@ -176,7 +205,6 @@ report_stage 3_place $build_dir/reports
 # Hub utilization
 # Cells, taps and endcaps whose centres lie west of the shards, over the row
 # area there.
-set hub_right [expr {round($hub_width * $dbu)}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

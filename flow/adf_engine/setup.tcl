@@ -24,10 +24,14 @@ set notch_height_share 0.5
 # Strips and channels
 # Shard origins sit on a 0.432 um grid (M5 pitch and site width), so the hub
 # and the gaps are rounded to it, the gaps downwards.
-set hub_width 20.0
+set hub_width 32.0
 set shard_gap 12.0
 set row_channel 12.0
 set access_strip 6.0
+# The south row stands on a strip of rows for the cells of the punt, AXI,
+# scan and clock pins, which lie on the south edge under shards 0 and 1, so
+# that their registers stand under the pins rather than in the hub or a gap.
+set south_strip 4.32
 set origin_grid 0.432
 set shard_halo 1.08
 set core_margin_x 0.432
