@@ -8,12 +8,12 @@ to the packet buffer or punts the descriptor to the slow path. It is built as
 the engine logic (`adf_engine`) and eight copies of one hardened shard
 (`adf_shard`), 48 SRAM macros in all, in an L-shaped outline.
 
-![Placed shard](runs/figures/shard_place_r05.png)
+![Placed engine](runs/figures/engine_place_r08.png)
 
 ## Targets and results
 
 Bench figures from the sign-off command's bench, mutant and coverage run on
-commit `4d77b46`; flow figures from the run records in `runs/` (r05, r06).
+commit `4d77b46`; flow figures from the run records in `runs/` (r07, r08).
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -23,26 +23,30 @@ commit `4d77b46`; flow figures from the run records in `runs/` (r05, r06).
 | bench | every run passes | 16 of 16 | met |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | met; survivors below |
 | coverage | as the limits give | lines 99.5%, branches 98.8% | met |
-| shard timing at placement | WNS no worse than -42 ps | -10.0 ps, TNS -0.057 ns at SS (r05) | met |
-| shard timing at global route | | -40.2 ps SS, hold +2.2 ps FF (r05) | detailed route unfinished |
-| engine placement | placed at full size, WNS no worse than -42 ps | global placement diverges (GPL-0305, r06) | open |
-| SLVT share | at most 35% of cells | shard 5.7% placed, engine 6.4% synthesized | met |
-| cells | about 22,000 per shard, 16,000 engine | 38,220 per shard, 28,586 engine (synthesis) | over plan, under the limits |
-| outline | 557 x 371 um L | 637.2 x 425.0 um L (shard 111.0 x 206.3 um) | over plan |
-| scan flush | every chain shifts | shard: 4 chains, 5,733 flops pass; engine not run | open |
-| reset | one clk edge of reset suffices | fails at one edge (register block), passes at two | open, see `tb/pending` |
+| shard timing at placement | WNS no worse than -42 ps | +0.5 ps, TNS 0 at SS (r07) | met |
+| shard timing at global route | | -70.9 ps SS, hold +5.8 ps FF (r07) | detailed route unfinished (710 violations at pass 10) |
+| engine placement | placed at full size, WNS no worse than -42 ps | placed and legal; -330.4 ps, TNS -63.0 ns at SS (r08) | placed; timing open |
+| A4 to B2 hop at placement | meets its budget | +249.5 ps slack (r08) | met |
+| SLVT share | at most 35% of cells | shard 5.5% placed, engine 6.7% synthesized | met |
+| cells | about 22,000 per shard, 16,000 engine | 38,220 per shard, 28,755 engine (synthesis) | over plan, under the limits |
+| outline | 557 x 371 um L | 657.5 x 438.5 um L (shard 111.0 x 206.3 um, hub 32.0 um) | over plan |
+| scan flush | every chain shifts | shard: 4 chains, 5,733 flops; engine: 37 chains, 9,700 engine and 8 x 5,733 shard flops, on the placed databases | met |
+| reset | one clk edge of reset suffices | four-state check passes at 1, 2 and 3 edges | met at RTL |
 
 The design is not signed off, and no full sign-off run has been made at
 either level. Open, in order of what they block:
 
-- Engine global placement diverges on the 637.2 x 425.0 um outline (r06).
-- Shard detailed route, GDS and routed views (r05 stopped in detailed
-  route at 770 violations), then the full sign-off runs of both levels.
-- A one-edge reset leaves the register block's `response_toggle` unknown.
+- Engine timing at placement: -330.4 ps against -42 ps (r08). The verdict
+  path needs a register in the hub ahead of its 360 um wire to the notch,
+  and the join and sequencer paths of 12 to 14 gates need shorter logic.
+- Shard detailed route (r07: 710 violations at pass 10, all at the east
+  edge where the bus outputs leave), then GDS, routed views, the engine's
+  tree and route, and the full sign-off runs of both levels.
 - Mutant survivors: register block `state == IDLE` (12), filter bank
   `queue_valid[0]` in the queued check (24), mapping bank `superseded`
   selection (30), and the filter bank notice queue's reset (106, control).
-- The mapping ways' SRAM clock pins see about 200 ps of slew at SS.
+- The mapping ways' SRAM clock pins hang on the shard tree's root net and
+  see up to 237.5 ps of slew at SS (r07).
 
 ## Layout of the repository
 
