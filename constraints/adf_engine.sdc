@@ -23,8 +23,11 @@ if {$sdc_mode eq "flow"} {
   # scan_en changes only between shift and capture, and has a 10 ns shift
   # cycle to settle. Timing it over twelve core cycles keeps repair from
   # chasing it at the core rate, while its hold stays at the core edge.
+  # The hold is counted in capture cycles (-end): counted in the launch
+  # clock's, it stood 9.2 ns late at axi_clk registers, and hold repair
+  # after the tree added 17,975 buffers for it.
   set_multicycle_path -setup 12 -from [get_ports scan_en]
-  set_multicycle_path -hold 11 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 11 -from [get_ports scan_en]
 } elseif {$sdc_mode eq "func"} {
   # Functional mode: the scan muxes select the functional data
   set_case_analysis 0 [get_ports scan_en]

@@ -1,10 +1,10 @@
-# Shard views for the engine: VIEW=lef, or the process tag of one corner (SS, TT, FF), from VIEW_STAGE 6_final or 3_place
+# Shard views for the engine: VIEW=lef, or the process tag of one corner (SS, TT, FF), from VIEW_STAGE 6_final, 4_cts or 3_place
 source [file dirname [file normalize [info script]]]/setup.tcl
 
 set view $::env(VIEW)
 set stage $::env(VIEW_STAGE)
-if {$stage ni {6_final 3_place}} {
-  utl::error FLW 503 "VIEW_STAGE is $stage, not 6_final or 3_place"
+if {$stage ni {6_final 4_cts 3_place}} {
+  utl::error FLW 503 "VIEW_STAGE is $stage, not 6_final, 4_cts or 3_place"
 }
 read_db $build_dir/$stage.odb
 
@@ -36,6 +36,14 @@ if {$view eq "lef"} {
     read_sdc $sdc
     set_layer_rc_from_kit
     read_spef $build_dir/6_final.spef
+    set_propagated_clock [all_clocks]
+  } elseif {$stage eq "4_cts"} {
+    # Tree built, not routed: its latency from placement parasitics, and
+    # the clock pin loads only the tree's first buffer
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_layer_rc_from_kit
+    estimate_parasitics -placement
     set_propagated_clock [all_clocks]
   } else {
     read_sdc $sdc

@@ -42,7 +42,7 @@ either level. Open, in order of what they block:
 - Shard detailed route (r07: 710 violations at pass 10, all at the east
   edge where the bus outputs leave), then GDS, routed views, the engine's
   tree and route, and the full sign-off runs of both levels.
-- Mutant survivors: register block `state == IDLE` (12), filter bank
+- Mutant survivors: register block `state == IDLE` (13), filter bank
   `queue_valid[0]` in the queued check (24), mapping bank `superseded`
   selection (30), and the filter bank notice queue's reset (106, control).
 - The mapping ways' SRAM clock pins hang on the shard tree's root net and
