@@ -16,8 +16,9 @@ r03_shard_repair       cda330d  shard     placement     -11.0      -0.1 \-      
 r04_shard_backend      75423b2  shard     extracted     -37.3      -3.0 +5.4 FF 2   first routed shard
 r05_shard_route        19749b1  shard     global route  -40.2      -0.8 +2.2 FF \-  111.0 x 206.3 um, ovf 360
 r06_engine_place       19749b1  engine    placement     \-         \-   \-       \-  GPL-0305, not placed
-r07_shard_keepout      778a5c1  shard     global route  -70.9      -2.4 +5.8 FF \-  placed +0.5 ps; ovf 392; DRT 710 at pass 10
+r07_shard_keepout      778a5c1  shard     global route  -70.9      -2.4 +5.8 FF 549 placed +0.5 ps; ovf 392; DRT stopped at pass 19
 r08_engine_place       778a5c1  engine    placement     -330.4     -63  \-       \-  657.5 x 438.5 um die, hub 46%
+r09_engine_tree        41aef71  engine    clock tree    -347.0     -143 -477 SS \-  16,892 hold buffers; axi_clk 571 ps early
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

@@ -42,11 +42,14 @@ The incremental route after electrical repair stopped on GRT-0232 with this
 placement, so the repaired cells are now routed again in full with
 ``-allow_congestion``, as after hold repair.
 
-The detailed router's violations by pass (12 minutes a pass, 17 GB)::
+The detailed router's violations by pass (12 minutes a pass at first,
+17 GB)::
 
-    30,625  10,501  9,256  2,057  1,211  1,097  1,035  995  932  780  710
+    30,625  10,501  9,256  2,057  1,211  1,097  1,035  995  932  780
+       710     698    623    595    571    553    537  2,336  769  549
 
-At pass 10 every violation lay within x 100 to 110 um and y 160 to 200 um,
+It was stopped after pass 19, still at 549, so this shard has no routed
+database, GDS or routed views. At pass 10 every violation lay within x 100 to 110 um and y 160 to 200 um,
 the east edge where the 512 bus outputs leave on every second M4 track:
 275 end-of-line keep-outs, 247 shorts, 78 spacing, mostly on M2 and M4.
 The output station registers and their buffers stand in the last columns

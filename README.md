@@ -12,8 +12,9 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 
 ## Targets and results
 
-Bench figures from the sign-off command's bench, mutant and coverage run on
-commit `4d77b46`; flow figures from the run records in `runs/` (r07, r08).
+Bench figures from the sign-off command's bench, mutant and coverage run in
+the clean-checkout CI run of commit `fb50b2d`; flow figures from the run
+records in `runs/` (r07 to r09).
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -24,9 +25,10 @@ commit `4d77b46`; flow figures from the run records in `runs/` (r07, r08).
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | met; survivors below |
 | coverage | as the limits give | lines 99.5%, branches 98.8% | met |
 | shard timing at placement | WNS no worse than -42 ps | +0.5 ps, TNS 0 at SS (r07) | met |
-| shard timing at global route | | -70.9 ps SS, hold +5.8 ps FF (r07) | detailed route unfinished (710 violations at pass 10) |
+| shard timing at global route | | -70.9 ps SS, hold +5.8 ps FF (r07) | detailed route unfinished (549 violations at pass 19) |
 | engine placement | placed at full size, WNS no worse than -42 ps | placed and legal; -330.4 ps, TNS -63.0 ns at SS (r08) | placed; timing open |
 | A4 to B2 hop at placement | meets its budget | +249.5 ps slack (r08) | met |
+| engine clock tree | | SS -347.0 ps, hold -477.1 ps; 16,892 hold buffers (r09) | open |
 | SLVT share | at most 35% of cells | shard 5.5% placed, engine 6.7% synthesized | met |
 | cells | about 22,000 per shard, 16,000 engine | 38,220 per shard, 28,755 engine (synthesis) | over plan, under the limits |
 | outline | 557 x 371 um L | 657.5 x 438.5 um L (shard 111.0 x 206.3 um, hub 32.0 um) | over plan |
@@ -39,9 +41,12 @@ either level. Open, in order of what they block:
 - Engine timing at placement: -330.4 ps against -42 ps (r08). The verdict
   path needs a register in the hub ahead of its 360 um wire to the notch,
   and the join and sequencer paths of 12 to 14 gates need shorter logic.
-- Shard detailed route (r07: 710 violations at pass 10, all at the east
-  edge where the bus outputs leave), then GDS, routed views, the engine's
-  tree and route, and the full sign-off runs of both levels.
+- Shard detailed route (r07: stopped at 549 violations after pass 19, all
+  at the east edge where the bus outputs leave), then GDS, routed views,
+  the engine's route, and the full sign-off runs of both levels.
+- Engine clock tree (r09): the axi_clk tree arrives 571 ps before clk's,
+  which leaves -477 ps of hold at the crossings into the register block,
+  and the clk registers' skew is 116 ps.
 - Mutant survivors: register block `state == IDLE` (13), filter bank
   `queue_valid[0]` in the queued check (24), mapping bank `superseded`
   selection (30), and the filter bank notice queue's reset (106, control).
