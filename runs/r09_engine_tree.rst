@@ -40,3 +40,10 @@ synchronous. Its root needs a delay that brings its registers level with
 clk's, ahead of hold repair. Skew among the clk registers (116 ps) is also
 far over the shard's 25 ps. Neither is done in this run, and the tree
 stage is not the flow's final form.
+
+A trial after this run put 24 BUFx4 on the axi_clk root (a loop on the
+measured register means, not committed). The axi_clk registers then came
+to 783.7 ps at SS, and before repair hold was -135.5 ps (SS) and -86.6 ps
+(FF) against -552.7 and -375.3 ps, setup -477.1 ps. Hold repair then
+stopped on RSZ-0060 (buffer limit) after 10,588 buffers, so the remaining
+hold misses lie elsewhere and were not read before the session ended.
