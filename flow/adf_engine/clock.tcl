@@ -25,6 +25,60 @@ detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
+# axi_clk root delay
+# The two clocks are synchronous and every crossing is timed, so the
+# axi_clk tree's root gets a chain of delay buffers, added one at a time
+# until its registers' mean late arrival at SS reaches clk's. Its tree
+# alone arrives about 570 ps earlier.
+proc mean_late_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $::shard_master} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set axi_loads [[[$block findBTerm axi_clk] getNet] getITerms]
+if {[llength $axi_loads] != 1} {
+  utl::error FLW 801 "axi_clk drives [llength $axi_loads] pins after the tree, not its root buffer alone"
+}
+set axi_root [[lindex $axi_loads 0] getInst]
+set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set clk_mean [mean_late_arrival [register_clock_pins clk]]
+set axi_registers [register_clock_pins axi_clk]
+set axi_mean [mean_late_arrival $axi_registers]
+set delays 0
+while {$axi_mean < $clk_mean} {
+  set input [[$axi_root findITerm A] getNet]
+  set net [odb::dbNet_create $block axi_clk_delay_$delays]
+  $net setSigType CLOCK
+  set pin [$axi_root findITerm A]
+  $pin disconnect
+  $pin connect $net
+  set buffer [odb::dbInst_create $block $delay_master axi_clk_delay_$delays]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$axi_root getLocation]
+  $buffer setPlacementStatus PLACED
+  incr delays
+  estimate_parasitics -placement
+  set axi_mean [mean_late_arrival $axi_registers]
+}
+puts [format "clock: axi_clk root behind %d delay buffers, register mean %.1f ps against clk's %.1f ps at SS" $delays $axi_mean $clk_mean]
+detailed_placement -max_displacement $legal_reach
+global_connect
+estimate_parasitics -placement
+
 # Port budgets after the tree
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -61,11 +115,16 @@ close $file
 report_corners 4_cts_tree
 
 # Timing repair
-# Setup first, then hold at both corners with the margin the shards keep too
+# Setup first, then hold at both corners with the margin the shards keep too.
+# The kit's hold-buffer cells (HB*xp67) are barred for layout by default;
+# hold repair gets them, since buffers alone reached the repair's cell limit
+# (RSZ-0060) after 10,588.
 set hold_margin 10
 repair_timing -setup -verbose
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # Legal placement

@@ -23,9 +23,16 @@ global_placement -timing_driven -routability_driven -density 0.60
 
 # Output stations
 # The output budget leaves 120 ps from a station register to its pin, the
-# input side 485 ps. Each station register is upsized and goes next to its
-# output pin, behind its port buffer and any buffer between them. Detailed
-# placement makes them legal.
+# input side 485 ps. Each station register is upsized and goes in line with
+# its output pin, behind its port buffer and any buffer between them.
+# Packed against the edge, two stations a row on pins every second track,
+# they left the router no room: it stopped at 549 violations there. They
+# now stand in four columns 4 um apart, pin by pin in turn, from 1.5 um
+# inside the core edge. Detailed placement makes them legal.
+set station_columns 4
+set station_pitch 4.0
+set station_inset 1.5
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -59,7 +66,8 @@ foreach port [$block getBTerms] {
   $station swapMaster $station_master
   lappend cells $station
   set pin [[lindex [$port getBPins] 0] getBBox]
-  set x [[$block getCoreArea] xMax]
+  set column [expr {$stations % $station_columns}]
+  set x [expr {[[$block getCoreArea] xMax] - round(($station_inset + $column * $station_pitch) * $dbu)}]
   foreach inst $cells {
     set master [$inst getMaster]
     set x [expr {$x - [$master getWidth]}]
@@ -67,7 +75,7 @@ foreach port [$block getBTerms] {
   }
   incr stations
 }
-puts "output stations: $stations next to their pins, constant or other drivers: $others"
+puts "output stations: $stations in $station_columns columns by their pins, constant or other drivers: $others"
 
 # Scan chains
 set flops {}

@@ -125,6 +125,19 @@ if {$step eq "global"} {
   puts "antenna: $antenna_nets nets over the rules after detailed routing"
   write_db $build_dir/5_route.odb
 
+  # Net names
+  # A scan port's buffer and the net behind it share a name, which the
+  # parasitics writer joins with node numbers into names that read back as
+  # pins of that cell (STA-1652). Such nets are renamed.
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  puts "routing: $renamed nets renamed apart from cells"
+
   # Final database and views
   write_db $build_dir/6_final.odb
   write_def $build_dir/6_final.def
