@@ -326,7 +326,7 @@ The engine accepts at most one descriptor every two cycles. ``desc_ready`` is
 high only in the first cycle of each two-cycle frame, so a descriptor is
 accepted only in such a cycle. With ``verdict_ready`` and ``punt_ready``
 high, the verdict or punt of a descriptor accepted in cycle ``a`` is valid
-first in cycle ``a + 25``, for every kind and outcome. Verdicts leave in the
+first in cycle ``a + 26``, for every kind and outcome. Verdicts leave in the
 order of their descriptors, and so do punts; the order between a verdict and
 a punt is free only under back-pressure, when one output stalls while the
 other moves.
@@ -605,7 +605,8 @@ a+14   lane 1 slot B issued: compare of an inbound or hairpin
 a+23   lane 1 slot A response
 a+24   lane 1 slot B response; outcome; count update of a new remote issued
        on lane 0
-a+25   verdict or punt register
+a+25   output register beside the context store
+a+26   verdict or punt register
 ====== ===================================================================
 
 The windows in Remote count and limit follow from this table. An insert's

@@ -29,7 +29,7 @@ package adf_model;
 
   localparam bit [31:0] ID_VALUE = 32'hADF00001;
   localparam int NUMBER_OF_COUNTERS = 12;
-  localparam int LATENCY = 25;
+  localparam int LATENCY = 26;
   localparam int REMOTE_LIMIT = 15;
   localparam int ECHO_ROUND_TRIP = 10;
 

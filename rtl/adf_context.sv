@@ -45,6 +45,7 @@ module adf_context
   window_entry_t final_entry;
   logic [5:0] held;
   logic [5:0] held_next;
+  logic [3:0] held_above;
 
   // Valid flags
   always_ff @(posedge clk) begin
@@ -136,14 +137,29 @@ module adf_context
   assign window_stage = {resolved_stage, final_entry};
 
   // Descriptors held
+  // The count changes by -2 to +1 in a cycle, so the limit is checked against flags of
+  // the registered count for each change, which keeps the adder off the path to
+  // desc_ready.
   assign held_next = held + {5'b0, intake_valid} - {5'b0, verdict_taken} - {5'b0, punt_taken};
-  assign context_full = held_next >= 6'(CONTEXT_ENTRIES);
+
+  always_comb begin
+    case ({intake_valid, verdict_taken, punt_taken})
+      3'b100: context_full = held_above[0];
+      3'b000, 3'b110, 3'b101: context_full = held_above[1];
+      3'b010, 3'b001, 3'b111: context_full = held_above[2];
+      default: context_full = held_above[3];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
+      held_above <= '0;
     end else begin
       held <= held_next;
+      for (int step = 0; step < 4; step++) begin
+        held_above[step] <= held_next >= 6'(CONTEXT_ENTRIES - 1 + step);
+      end
     end
   end
 

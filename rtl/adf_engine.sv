@@ -1,7 +1,7 @@
 // Filtering and hairpin engine: the engine logic, the register block and
 // eight shards chained on two lanes. Every descriptor crosses the chain
 // twice, once for its mapping lookups and once for its filter operation,
-// and leaves 25 cycles after acceptance as a verdict or a punt.
+// and leaves 26 cycles after acceptance as a verdict or a punt.
 module adf_engine
   import adf_pkg::*;
   import adf_engine_pkg::*;
@@ -143,11 +143,10 @@ module adf_engine
   logic result_valid;
   logic result_verdict;
   logic [127:0] result_word;
-  logic verdict_direct;
-  logic punt_direct;
-  logic verdict_queued;
-  logic punt_queued;
-  logic [127:0] queued_word;
+  logic verdict_send_valid;
+  logic [127:0] verdict_send_word;
+  logic punt_send_valid;
+  logic [127:0] punt_send_word;
   logic verdict_taken;
   logic punt_taken;
 
@@ -432,11 +431,10 @@ module adf_engine
     .result_word(result_word),
     .verdict_taken(verdict_taken),
     .punt_taken(punt_taken),
-    .verdict_direct(verdict_direct),
-    .punt_direct(punt_direct),
-    .verdict_queued(verdict_queued),
-    .punt_queued(punt_queued),
-    .queued_word(queued_word)
+    .verdict_send_valid(verdict_send_valid),
+    .verdict_send_word(verdict_send_word),
+    .punt_send_valid(punt_send_valid),
+    .punt_send_word(punt_send_word)
   );
 
   adf_output_port u_verdict_port (
@@ -444,10 +442,8 @@ module adf_engine
     .port_rst_n(rst_n),
     .block(block),
     .scan_en(scan_en),
-    .direct_valid(verdict_direct),
-    .direct_word(result_word),
-    .queued_valid(verdict_queued),
-    .queued_word(queued_word),
+    .in_valid(verdict_send_valid),
+    .in_word(verdict_send_word),
     .out_valid(verdict_valid),
     .out_ready(verdict_ready),
     .out_data(verdict_data),
@@ -459,10 +455,8 @@ module adf_engine
     .port_rst_n(rst_n),
     .block(block),
     .scan_en(scan_en),
-    .direct_valid(punt_direct),
-    .direct_word(result_word),
-    .queued_valid(punt_queued),
-    .queued_word(queued_word),
+    .in_valid(punt_send_valid),
+    .in_word(punt_send_word),
     .out_valid(punt_valid),
     .out_ready(punt_ready),
     .out_data(punt_data),

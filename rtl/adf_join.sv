@@ -133,6 +133,7 @@ module adf_join
   logic join_error;
   logic join_insert_issued;
   logic join_insert_allowed;
+  logic join_inject_ready;
   logic join_limit;
   logic [2:0] join_filter_shard;
   logic join_way;
@@ -313,19 +314,25 @@ module adf_join
   // Error injection rides on the next allowed insert, once per arming. The
   // bits go out with any insert, since the shard applies them only to a
   // written word, and only an allowed one takes them.
+  // Whether the insert was allowed is taken from the slot A register in
+  // the second cycle of the frame, which keeps the late insert decision
+  // to a single register. No decision reads inject_used in that cycle.
   assign inject_ready = (inject_arm_a || inject_arm_b) && !inject_used;
+  assign inject_taken = frame_last && join_insert_allowed && join_inject_ready;
+
+  always_ff @(posedge clk) begin
+    if (!frame_last) begin
+      join_inject_ready <= inject_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_taken <= 1'b0;
       inject_used <= 1'b0;
-    end else begin
-      inject_taken <= !frame_last && allowed && inject_ready;
-      if (!frame_last && allowed && inject_ready) begin
-        inject_used <= 1'b1;
-      end else if (!inject_arm_a && !inject_arm_b) begin
-        inject_used <= 1'b0;
-      end
+    end else if (inject_taken) begin
+      inject_used <= 1'b1;
+    end else if (!inject_arm_a && !inject_arm_b) begin
+      inject_used <= 1'b0;
     end
   end
 

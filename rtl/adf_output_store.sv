@@ -1,9 +1,9 @@
 // Waiting part of the context store. A result whose output has nothing
 // waiting and room in its port buffer goes straight to the port. Otherwise
 // it is kept in one of 31 entries and linked behind the last waiting entry
-// of its output. One entry per cycle is read into the buffer of a port with
-// room; the store counts that room from the transfers reported a cycle late,
-// so that no port input reaches its state.
+// of its output. One entry per cycle is read for a port with room, and
+// every word sent leaves through an output register of its port, so that
+// the wire to the port has a cycle of its own.
 module adf_output_store
   import adf_engine_pkg::*;
 (
@@ -20,14 +20,11 @@ module adf_output_store
   input  logic verdict_taken,
   input  logic punt_taken,
 
-  // Results sent straight to a port this cycle
-  output logic verdict_direct,
-  output logic punt_direct,
-
-  // Waiting entry read for a port this cycle
-  output logic verdict_queued,
-  output logic punt_queued,
-  output logic [127:0] queued_word
+  // Words to the ports
+  output logic verdict_send_valid,
+  output logic [127:0] verdict_send_word,
+  output logic punt_send_valid,
+  output logic [127:0] punt_send_word
 );
 
   // A result waits only while its port buffer is full or refilling, and at
@@ -62,16 +59,31 @@ module adf_output_store
 
   logic [1:0] verdict_credit;
   logic [1:0] punt_credit;
+  logic [1:0] verdict_credit_next;
+  logic [1:0] punt_credit_next;
+  logic verdict_room;
+  logic punt_room;
   logic verdict_credit_available;
   logic punt_credit_available;
   logic verdict_bypass;
   logic punt_bypass;
+  logic verdict_direct;
+  logic punt_direct;
+  logic [INDEX_BITS:0] verdict_count_next;
+  logic [INDEX_BITS:0] punt_count_next;
   logic verdict_read_ok;
   logic punt_read_ok;
   logic prefer_punt;
+  logic prefer_punt_next;
+  logic select_punt;
   logic read_verdict;
   logic read_punt;
   logic [ENTRIES-1:0] read_select;
+  logic [127:0] queued_word;
+  logic verdict_send;
+  logic punt_send;
+  logic verdict_send_clock;
+  logic punt_send_clock;
 
   // Every result is written to the free entry in allocate; it is kept only
   // when it is queued in the next cycle
@@ -100,9 +112,11 @@ module adf_output_store
     end
   end
 
-  // Port buffer credits; a transfer reported this cycle counts at once
-  assign verdict_credit_available = verdict_credit != 2'd0 || verdict_taken;
-  assign punt_credit_available = punt_credit != 2'd0 || punt_taken;
+  // Port buffer credits; a transfer reported this cycle counts at once.
+  // A transfer arrives late over the wire from its port, so it reaches the
+  // state registers below but never the read select.
+  assign verdict_credit_available = verdict_room || verdict_taken;
+  assign punt_credit_available = punt_room || punt_taken;
 
   // Straight to the port, or into the store. A result queued in the cycle
   // before counts as waiting, although no result can follow it that soon.
@@ -122,11 +136,14 @@ module adf_output_store
   end
 
   // Reads: one list head per cycle, taking turns when both wait
+  // The output is chosen a cycle ahead (select_punt), one with room before
+  // one that waits for a transfer. When neither has room, a transfer at the
+  // other output is used a cycle later.
   assign verdict_read_ok = verdict_waiting && verdict_credit_available;
   assign punt_read_ok = punt_waiting && punt_credit_available;
-  assign read_verdict = verdict_read_ok && !(punt_read_ok && prefer_punt);
-  assign read_punt = punt_read_ok && !read_verdict;
-  assign read_select = read_verdict ? verdict_select : punt_select;
+  assign read_verdict = verdict_read_ok && !select_punt;
+  assign read_punt = punt_read_ok && select_punt;
+  assign read_select = select_punt ? punt_select : verdict_select;
 
   always_comb begin
     queued_word = '0;
@@ -135,26 +152,85 @@ module adf_output_store
     end
   end
 
-  assign verdict_queued = read_verdict;
-  assign punt_queued = read_punt;
+  assign prefer_punt_next = (verdict_read_ok && punt_read_ok) ? read_verdict : prefer_punt;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefer_punt <= 1'b0;
-    end else if (verdict_read_ok && punt_read_ok) begin
-      prefer_punt <= read_verdict;
-    end
-  end
+  // Credits and waiting counts
+  assign verdict_send = verdict_direct || read_verdict;
+  assign punt_send = punt_direct || read_punt;
+  assign verdict_credit_next = verdict_credit + {1'b0, verdict_taken} - {1'b0, verdict_send};
+  assign punt_credit_next = punt_credit + {1'b0, punt_taken} - {1'b0, punt_send};
+  assign verdict_count_next = verdict_count + (INDEX_BITS + 1)'(enqueue_verdict) - (INDEX_BITS + 1)'(read_verdict);
+  assign punt_count_next = punt_count + (INDEX_BITS + 1)'(enqueue_punt) - (INDEX_BITS + 1)'(read_punt);
 
-  // Credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_credit <= 2'd2;
       punt_credit <= 2'd2;
+      verdict_room <= 1'b1;
+      punt_room <= 1'b1;
+      verdict_count <= '0;
+      punt_count <= '0;
+      verdict_waiting <= 1'b0;
+      punt_waiting <= 1'b0;
+      prefer_punt <= 1'b0;
+      select_punt <= 1'b0;
     end else begin
-      verdict_credit <= verdict_credit + {1'b0, verdict_taken} - {1'b0, verdict_direct || read_verdict};
-      punt_credit <= punt_credit + {1'b0, punt_taken} - {1'b0, punt_direct || read_punt};
+      verdict_credit <= verdict_credit_next;
+      punt_credit <= punt_credit_next;
+      verdict_room <= verdict_credit_next != 2'd0;
+      punt_room <= punt_credit_next != 2'd0;
+      verdict_count <= verdict_count_next;
+      punt_count <= punt_count_next;
+      verdict_waiting <= verdict_count_next != '0;
+      punt_waiting <= punt_count_next != '0;
+      prefer_punt <= prefer_punt_next;
+      select_punt <= next_select_punt(verdict_count_next != '0, punt_count_next != '0, verdict_credit_next != 2'd0,
+                                      punt_credit_next != 2'd0, prefer_punt_next);
     end
+  end
+
+  function automatic logic next_select_punt(input logic verdict_waits, input logic punt_waits,
+                                            input logic verdict_has_room, input logic punt_has_room,
+                                            input logic punt_preferred);
+    logic verdict_first;
+    verdict_first = verdict_waits && ((verdict_has_room && !punt_has_room)
+                                      || (verdict_has_room == punt_has_room && !punt_preferred));
+    return punt_waits && !verdict_first;
+  endfunction
+
+  // Output registers
+  // A word crosses to its port in the cycle after it is sent, and its
+  // credit is already taken, so the port buffer has room for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_send_valid <= 1'b0;
+      punt_send_valid <= 1'b0;
+    end else begin
+      verdict_send_valid <= verdict_send;
+      punt_send_valid <= punt_send;
+    end
+  end
+
+  adf_clock_gate verdict_send_gate (
+    .clk(clk),
+    .enable(verdict_send),
+    .scan_en(scan_en),
+    .clk_gated(verdict_send_clock)
+  );
+
+  always_ff @(posedge verdict_send_clock) begin
+    verdict_send_word <= verdict_waiting ? queued_word : result_word;
+  end
+
+  adf_clock_gate punt_send_gate (
+    .clk(clk),
+    .enable(punt_send),
+    .scan_en(scan_en),
+    .clk_gated(punt_send_clock)
+  );
+
+  always_ff @(posedge punt_send_clock) begin
+    punt_send_word <= punt_waiting ? queued_word : result_word;
   end
 
   // Each output's waiting entries form a list from its head to its tail. A
@@ -186,19 +262,6 @@ module adf_output_store
     end
 
     assign next_entry[index] = link_index;
-  end
-
-  assign verdict_waiting = verdict_count != '0;
-  assign punt_waiting = punt_count != '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      verdict_count <= '0;
-      punt_count <= '0;
-    end else begin
-      verdict_count <= verdict_count + (INDEX_BITS + 1)'(enqueue_verdict) - (INDEX_BITS + 1)'(read_verdict);
-      punt_count <= punt_count + (INDEX_BITS + 1)'(enqueue_punt) - (INDEX_BITS + 1)'(read_punt);
-    end
   end
 
   // The head of an emptied list is loaded from the entry being queued

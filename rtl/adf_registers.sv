@@ -1,9 +1,10 @@
 // Register map of the engine on clk. A command from the AXI port is taken when
 // command_toggle differs from response_toggle, decoded in the next cycle, and answered by
-// copying command_toggle into response_toggle. Table writes and echoes are answered once
-// the core reports them done, and every access is answered SLVERR with data 0 while the
-// core is not ready. During rst_n and one cycle after it the answer follows the command at
-// once, so the AXI port keeps working through a core reset.
+// copying command_toggle into response_toggle. A write is answered in its decode cycle and
+// a read in the cycle after, from a registered copy of its data. Table writes and echoes
+// are answered once the core reports them done, and every access is answered SLVERR with
+// data 0 while the core is not ready. During rst_n and one cycle after it the answer
+// follows the command at once, so the AXI port keeps working through a core reset.
 module adf_registers (
   input  logic clk,
   input  logic rst_n,
@@ -86,9 +87,10 @@ module adf_registers (
   localparam logic [5:0] WORD_FIRST_COUNTER = 6'h20;
   localparam logic [5:0] WORD_LAST_COUNTER = 6'h2B;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     DECODE,
+    READ_ANSWER,
     TABLE_WAIT,
     ECHO_WAIT
   } state_t;
@@ -104,16 +106,17 @@ module adf_registers (
   logic word_in_settings;
   logic word_in_counters;
   logic command_mapped;
+  logic command_allowed;
 
   logic [5:0] request_word;
-  logic request_mapped;
+  logic request_allowed;
   logic request_write;
-  logic request_strobe_all;
+  logic request_table;
+  logic request_echo;
 
   logic [31:0] read_data;
-  logic word_readable;
-  logic word_writable;
-  logic access_allowed;
+  logic [31:0] read_word;
+  logic read_error;
   logic access_ok;
   logic decode_write;
   logic table_launch;
@@ -167,37 +170,39 @@ module adf_registers (
   assign word_in_counters = (command_word >= WORD_FIRST_COUNTER) && (command_word <= WORD_LAST_COUNTER);
   assign command_mapped = address_aligned && (word_in_status || word_in_settings || word_in_counters);
 
+  // Access rights
+  // ID and the counters are read-only and TABLE_WRITE is write-only
+  assign command_allowed = command_mapped
+                           && (command_write ? (&command_strobe && !command_word[5] && command_word != WORD_ID)
+                                             : command_word != WORD_TABLE_WRITE);
+
   // Command capture
   // command_data is held by the AXI port until the answer, so the decode cycle reads it
   // without a copy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_word <= '0;
-      request_mapped <= 1'b0;
+      request_allowed <= 1'b0;
       request_write <= 1'b0;
-      request_strobe_all <= 1'b0;
+      request_table <= 1'b0;
+      request_echo <= 1'b0;
     end else if (command_pending) begin
       request_word <= command_word;
-      request_mapped <= command_mapped;
+      request_allowed <= command_allowed;
       request_write <= command_write;
-      request_strobe_all <= &command_strobe;
+      request_table <= command_word == WORD_TABLE_WRITE;
+      request_echo <= command_word == WORD_ECHO;
     end
   end
 
-  // Read data and access rights
+  // Read data
   always_comb begin
     read_data = '0;
-    word_readable = 1'b1;
-    word_writable = 1'b1;
     if (request_word[5]) begin
       read_data = {count_high[request_word[3:0]], count_low[request_word[3:0]]};
-      word_writable = 1'b0;
     end else begin
       case (request_word)
-        WORD_ID: begin
-          read_data = ID_VALUE;
-          word_writable = 1'b0;
-        end
+        WORD_ID: read_data = ID_VALUE;
         WORD_STATUS: read_data = {30'b0, tables_cleared_flag, core_ready};
         WORD_POOL_BASE: read_data = pool_base;
         WORD_POOL_SIZE: read_data = {15'b0, pool_size};
@@ -207,7 +212,6 @@ module adf_registers (
         WORD_TABLE_DATA1: read_data = table_data[1];
         WORD_TABLE_DATA2: read_data = table_data[2];
         WORD_TABLE_DATA3: read_data = table_data[3];
-        WORD_TABLE_WRITE: word_readable = 1'b0;
         WORD_ECHO: read_data = {echo_complete, 20'b0, echo_shard, echo_round_trip};
         WORD_INJECT: read_data = {18'b0, inject_bit_b, inject_arm_b, inject_bit_a, inject_arm_a};
         default: read_data = '0;
@@ -216,15 +220,22 @@ module adf_registers (
   end
 
   // Decode
-  assign access_allowed = request_mapped && (request_write ? (request_strobe_all && word_writable) : word_readable);
-  assign access_ok = access_allowed && core_ready;
+  assign access_ok = request_allowed && core_ready;
   assign decode_write = (state == DECODE) && access_ok && request_write;
-  assign table_launch = decode_write && (request_word == WORD_TABLE_WRITE);
-  assign echo_launch = decode_write && (request_word == WORD_ECHO);
+  assign table_launch = decode_write && request_table;
+  assign echo_launch = decode_write && request_echo;
 
   // A counter read waits one cycle while the carry of its low half is still on its way
   // to the high half, so that it never returns a half-updated value
   assign counter_settling = access_ok && !request_write && request_word[5] && carry_pending[request_word[3:0]];
+
+  // Read answer, registered in the decode cycle
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      read_word <= access_ok ? read_data : '0;
+      read_error <= ~access_ok;
+    end
+  end
 
   // Answer
   always_comb begin
@@ -233,9 +244,13 @@ module adf_registers (
     answer_data = '0;
     case (state)
       DECODE: begin
-        answer_now = ~table_launch & ~echo_launch & ~counter_settling;
+        answer_now = request_write & ~table_launch & ~echo_launch;
         answer_error = ~access_ok;
-        answer_data = (access_ok && !request_write) ? read_data : '0;
+      end
+      READ_ANSWER: begin
+        answer_now = 1'b1;
+        answer_error = read_error;
+        answer_data = read_word;
       end
       TABLE_WAIT: answer_now = table_done | ~core_ready;
       ECHO_WAIT: answer_now = echo_done | ~core_ready;
@@ -272,10 +287,13 @@ module adf_registers (
             state <= TABLE_WAIT;
           end else if (echo_launch) begin
             state <= ECHO_WAIT;
-          end else if (!counter_settling) begin
+          end else if (request_write) begin
             state <= IDLE;
+          end else if (!counter_settling) begin
+            state <= READ_ANSWER;
           end
         end
+        READ_ANSWER: state <= IDLE;
         default: begin
           if (answer_now) begin
             state <= IDLE;
@@ -407,9 +425,29 @@ module adf_registers (
   // 21,845 cycles, so at most one carry is ever pending.
   always_comb begin
     for (int index = 0; index < COUNTERS; index++) begin
-      {carry_now[index], low_next[index]} = {1'b0, count_low[index]} + 17'(event_count[index]);
+      {carry_now[index], low_next[index]} = add_low(count_low[index], event_count[index]);
     end
   end
+
+  // Low half plus 0 to 2 by carry select
+  // Only the lowest nibble adds, and the others are chosen between themselves and their
+  // increments by the carry into them, which keeps the carry chain four bits long.
+  function automatic logic [16:0] add_low(input logic [15:0] value, input logic [1:0] increment);
+    logic [4:0] nibble_sum;
+    logic [3:1] all_ones;
+    logic carry;
+    logic [16:0] sum;
+    nibble_sum = {1'b0, value[3:0]} + {3'b0, increment};
+    sum[3:0] = nibble_sum[3:0];
+    carry = nibble_sum[4];
+    for (int nibble = 1; nibble < 4; nibble++) begin
+      all_ones[nibble] = &value[4 * nibble +: 4];
+      sum[4 * nibble +: 4] = carry ? value[4 * nibble +: 4] + 4'd1 : value[4 * nibble +: 4];
+      carry = carry && all_ones[nibble];
+    end
+    sum[16] = carry;
+    return sum;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -2204,7 +2204,9 @@ module adf_tb;
       return target;
     endfunction
 
-    task automatic core_reset_in_traffic(int reset_cycles, bit with_access, bit second_half);
+    // Descriptors are taken in the first half of a frame, and outputs leave
+    // LATENCY cycles later, so their half follows the latency's parity.
+    task automatic core_reset_in_traffic(int reset_cycles, bit with_access, bit meet_output);
       int write_ticket;
       int read_ticket;
       int early_ticket;
@@ -2243,16 +2245,16 @@ module adf_tb;
       taken_before = taken_in_reset_cycle;
       outputs_before = outputs_in_reset_cycle;
       core_reset_length = reset_cycles;
-      core_reset_at = frame_cycle_ahead(second_half);
+      core_reset_at = frame_cycle_ahead(meet_output && LATENCY % 2 == 1);
       wait (rst_n == 1'b0);
       traffic_on = 1'b0;
       if (with_access) read_ticket = axi_start(1'b0, REG_COUNTERS, '0);
       wait (rst_n == 1'b1);
       core_reset_at = -1;
       active_flows.delete();
-      if (!second_half && taken_in_reset_cycle == taken_before)
+      if (!meet_output && taken_in_reset_cycle == taken_before)
         fail("test plan: no descriptor taken in the first cycle of rst_n");
-      if (second_half && outputs_in_reset_cycle == outputs_before)
+      if (meet_output && outputs_in_reset_cycle == outputs_before)
         fail("test plan: no output taken in the first cycle of rst_n");
 
       // First axi_clk cycle after the reset: the clear is still running

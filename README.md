@@ -19,7 +19,7 @@ records in `runs/` (r07 to r09).
 | target | requirement | measured | status |
 |---|---|---|---|
 | throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; 2.004 for one hairpin flow in one shard | open, see `tb/pending` |
-| latency | at most 26 cycles | 25 for every kind and outcome | met at RTL |
+| latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
 | bench | every run passes | 16 of 16 | met |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | met; survivors below |
