@@ -79,13 +79,20 @@ first round trip                                        10
 join and filter hash to second issue                    1
 hairpin's compare, one slot later                       1
 second round trip                                       10
-outcome to verdict or punt register                     1
-total, for every descriptor, against 26                 25
+outcome to the output register in the hub              1
+output register to verdict or punt register             1
+total, for every descriptor, against 26                 26
 ======================================================= ======
 
-Every descriptor is given the hairpin's schedule, so the latency is 25 for all
-kinds and the order holds. The spare cycle pays for a station on the longest
-hop if one is ever needed.
+Every descriptor is given the hairpin's schedule, so the latency is 26 for all
+kinds and the order holds. The output register gives the wire from the hub to
+the verdict pins at the notch (about 360 um) a cycle of its own, which uses
+the cycle that was kept spare for a station on the longest hop. Each port
+has a buffer of two words at its pins, and the context store sends a word
+only against a free place, counted from transfers that the port reports a
+cycle late. With the output register in between, a place comes back three
+cycles after its word was sent, so a port moves at most two words in three
+cycles, which is more than the one descriptor in two cycles that arrives.
 
 The insert decision
 ~~~~~~~~~~~~~~~~~~~
@@ -231,6 +238,20 @@ straps joined to each shard's M5 pins and an M8 and M9 mesh fed at bump pads
 of about 16 um on a pitch of about 50 um. The 3% static drop of each rail is
 shared out as 2.5% for the engine grid and 0.5% for a shard's own grid,
 because the drops of the two levels add.
+
+The drop analysis takes 2.8 mW for a 256x128 SRAM and 1.6 mW for a 256x64
+at full load, from the requirements. The sign-off command adds its macro
+power to what the macro's Liberty view already gives in the workload, so the
+shard's sign-off configuration adds the difference. The Liberty figures
+below are the means over the shard's instances in the sign-off workload of
+run r10 (15.5 us of the sustained bench).
+
+============== =============== ==================== ==============
+macro          full load (mW)  Liberty, workload    added (mW)
+============== =============== ==================== ==============
+256x128        2.8             0.364 (2 instances)  2.44
+256x64         1.6             0.364 (4 instances)  1.24
+============== =============== ==================== ==============
 
 Timing budgets
 --------------

@@ -61,6 +61,16 @@ foreach bterm [$block getBTerms] {
   if {$buffer eq "" || [llength [$net getITerms]] != 1} continue
   set cells [list $buffer]
   set inner [[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
+  # An output register's value leaves through the inverter after its QN
+  if {[$bterm getIoType] eq "OUTPUT" && [llength [$inner getITerms]] == 2} {
+    foreach iterm [$inner getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+        lappend cells $inst
+        set inner [[$inst findITerm A] getNet]
+      }
+    }
+  }
   set registers {}
   foreach iterm [$inner getITerms] {
     set inst [$iterm getInst]
@@ -151,6 +161,66 @@ foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 odb::dbBlockage_destroy $fence
+
+# Cells that serve only far loads
+# The fence holds every cell in the hub, those too whose loads all stand far
+# outside it, such as the clock-gate enables of the verdict port at the
+# notch, whose ready input then crossed the die twice (-56 ps). Such a cell
+# goes to the mean position of its loads, and so, in turn, does each cell
+# whose loads have all moved out. Shard pins count as no load, since the
+# shards' own cells stay at their edges.
+proc far_loads {inst hub_right reach} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      set cell [$load getInst]
+      if {[[$cell getMaster] isBlock]} {
+        return ""
+      }
+      lassign [$cell getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    foreach port [$net getBTerms] {
+      set box [[lindex [$port getBPins] 0] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  set x [expr {$sum_x / $count}]
+  if {$x < $hub_right + $reach} {
+    return ""
+  }
+  return [list $x [expr {$sum_y / $count}]]
+}
+set reach [expr {round(40.0 * $dbu)}]
+set moved_out 0
+for {set round 0} {$round < 20} {incr round} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    if {[lindex [$inst getLocation] 0] >= $hub_right} continue
+    set target [far_loads $inst $hub_right $reach]
+    if {$target ne ""} {
+      $inst setLocation {*}$target
+      incr moved
+    }
+  }
+  incr moved_out $moved
+  if {$moved == 0} break
+}
+puts "cells with far loads only: $moved_out moved out of the hub"
 
 # Scan chains of the engine's own flops, one set for each clock, folded so
 # that every chain begins and ends near the scan pins in the south-west

@@ -29,20 +29,24 @@ if {$step eq "global"} {
   report_corners 5_1_grt
 
   # Repair on routed lengths
+  # As at the shard, the repaired placement is routed again in full: the
+  # incremental route stops on GRT-0232 once cells have moved. Setup repair
+  # is bounded, and hold repair gets the kit's hold-buffer cells, as at the
+  # tree.
   set start [clock seconds]
   set legal_reach {60 120}
   repair_design
-  global_route -start_incremental
   detailed_placement -max_displacement $legal_reach
-  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
+  global_route -allow_congestion -congestion_report_file $report_dir/5_1_congestion_design.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -verbose
+  repair_timing -setup -repair_tns 0 -max_iterations 300 -verbose
   set cells_before [llength [[ord::get_db_block] getInsts]]
-  repair_timing -hold -hold_margin 10 -verbose
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   puts "5_1_grt: hold buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
-  global_route -start_incremental
   detailed_placement -max_displacement $legal_reach
-  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
+  global_route -allow_congestion -congestion_report_file $report_dir/5_1_congestion_timing.rpt -verbose
   check_placement -verbose
   estimate_parasitics -global_routing
   puts "5_1_grt: repair [minutes_since $start] min"
@@ -97,6 +101,19 @@ if {$step eq "global"} {
   global_connect
   set antenna_nets [check_antennas -report_file $report_dir/5_route_antennas.rpt]
   puts "antenna: $antenna_nets nets over the rules after detailed routing"
+
+  # Net names
+  # A scan port's buffer and the net behind it share a name, which the
+  # parasitics writer joins with node numbers into names that read back as
+  # pins of that cell (STA-1652). Such nets are renamed.
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  puts "routing: $renamed nets renamed apart from cells"
 
   write_db $build_dir/6_final.odb
   write_def $build_dir/6_final.def

@@ -24,7 +24,8 @@ global_placement -timing_driven -routability_driven -density 0.60
 # Output stations
 # The output budget leaves 120 ps from a station register to its pin, the
 # input side 485 ps. Each station register is upsized and goes in line with
-# its output pin, behind its port buffer and any buffer between them.
+# its output pin, behind its port buffer and any buffer or inverter between
+# them.
 # Packed against the edge, two stations a row on pins every second track,
 # they left the router no room: it stopped at 549 violations there. They
 # now stand in four columns 4 um apart, pin by pin in turn, from 1.5 um
@@ -55,7 +56,7 @@ foreach port [$block getBTerms] {
   }
   set cells [list $buffer]
   set station [driver_of [[$buffer findITerm A] getNet]]
-  while {$station ne "" && [string match BUF* [[$station getMaster] getName]]} {
+  while {$station ne "" && [regexp {^(BUF|INV)} [[$station getMaster] getName]]} {
     lappend cells $station
     set station [driver_of [[$station findITerm A] getNet]]
   }

@@ -35,16 +35,20 @@ splitnets -driver
 yosys rename -wire -suffix _reg {t:$_*DFF*} {t:$_DLATCH*}
 
 # Flops
-# Each flop takes its register's value inverted at D, so that its QN is the
-# register itself. The inverter then sits on the D side, where ABC merges it
-# into the logic, and never between a station register and its port.
+# The kit's scan flops have only QN, so each flop holds its register's value
+# and an inverter after QN gives the register's net. The state then matches
+# the RTL's bit for bit, which the RTL comparison at sign-off pairs by name:
+# with the value inverted at D instead, 5,401 of 5,721 shard registers read
+# as different. ABC merges most of these inverters into the logic.
 dfflegalize -cell {$_DFF_P_} x -cell {$_DFF_N_} x
 set flop_flavour [vt_tag [lindex $vt_list 0]]
 set flop_map $out_dir/flops.v
 set file [open $flop_map w]
 foreach {generic edge} {P H N L} {
   puts $file "module \\\$_DFF_${generic}_ (input D, input C, output Q);"
-  puts $file "  DFF${edge}QNx1_ASAP7_75t_$flop_flavour _TECHMAP_REPLACE_ (.CLK(C), .D(~D), .QN(Q));"
+  puts $file "  wire QN;"
+  puts $file "  DFF${edge}QNx1_ASAP7_75t_$flop_flavour _TECHMAP_REPLACE_ (.CLK(C), .D(D), .QN(QN));"
+  puts $file "  assign Q = ~QN;"
   puts $file "endmodule"
 }
 close $file
