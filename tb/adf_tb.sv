@@ -2558,6 +2558,73 @@ module adf_tb;
       send_alone(outbound(emptied, random_remote()), CODE_LIMIT);
     endtask
 
+    // Ten full filter sets in a row of one shard, held by four mappings of one mapping shard.
+    // The sweep evicts four words at each of ten steps, more -1s than one mapping bank takes
+    // in that time, so the engine holds the notices back and they wait in the shard.
+    int full_set_owners[$];
+    bit [31:0] full_set_remotes[$];
+
+    task automatic plant_full_sets();
+      location_t set;
+      int first;
+      int mapping_shard;
+      bit [31:0] remote;
+      set.shard = random_below(8);
+      set.way = -1;
+      mapping_shard = random_below(8);
+      full_set_owners.delete();
+      full_set_remotes.delete();
+      for (int k = 0; k < 4; k++) begin
+        full_set_owners.push_back(new_flow(8'd6, mapping_shard, -1));
+        install(full_set_owners[k], 4'd5);
+      end
+
+      // Ten empty sets in a row, none past index 255
+      first = -1;
+      for (int attempt = 0; attempt < 1000 && first < 0; attempt++) begin
+        first = random_below(256 - 10);
+        for (int j = 0; j < 10; j++) begin
+          set.index = first + j;
+          if (free_ways_of(set) != 4) begin
+            first = -1;
+            break;
+          end
+        end
+      end
+      if (first < 0) begin
+        fail("test plan: no ten empty filter sets in a row");
+        return;
+      end
+
+      // Spaced so that no bank holds many reservations
+      for (int j = 0; j < 10; j++) begin
+        set.index = first + j;
+        foreach (full_set_owners[k]) begin
+          remote = remote_in_set(full_set_owners[k], set);
+          if (j == 0) full_set_remotes.push_back(remote);
+          send(outbound(full_set_owners[k], remote), 6, CODE_FORWARD);
+        end
+      end
+      wait_idle();
+      for (int j = 0; j < 10; j++) begin
+        set.index = first + j;
+        if (free_ways_of(set) != 0) fail($sformatf("test plan: filter set %0d of shard %0d not full", set.index, set.shard));
+      end
+      $display("full filter sets %0d to %0d of shard %0d, mappings in shard %0d", first, first + 9, set.shard,
+               mapping_shard);
+    endtask
+
+    // Every evicted word took one off its own mapping's count, and no longer matches
+    task automatic check_full_sets();
+      foreach (full_set_owners[k]) begin
+        if (install_count(full_set_owners[k]) != 5)
+          fail($sformatf("test plan: count %0d after the full sets aged out", install_count(full_set_owners[k])));
+        send_alone(inbound(full_set_owners[k], full_set_remotes[k]), CODE_DROP);
+        add_remotes(full_set_owners[k], 15 - install_count(full_set_owners[k]));
+        send_alone(outbound(full_set_owners[k], random_remote()), CODE_LIMIT);
+      end
+    endtask
+
     // ---------------------------------------------------------------------------
     // Installs and removes during traffic; remove and reinstall at one location
 
@@ -2614,6 +2681,7 @@ module adf_tb;
 
       // Old entries age out while the new ones are kept fresh
       plant_keepers(emptied);
+      plant_full_sets();
       epoch = 256 * 8;
       set_sweep(32'd8);
       sweep_start = cycle;
@@ -2629,6 +2697,7 @@ module adf_tb;
       check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED");
       check_emptied(emptied);
       check_emptied_shards();
+      check_full_sets();
 
       // The evictions of the old generation left the new count at 2
       add_remotes(renewed, 13);
@@ -3099,6 +3168,112 @@ module adf_tb;
       send_alone(outbound(counted, random_remote()), CODE_LIMIT);
     endtask
 
+    // A table write issued while the hairpin flow from b to a keeps the mapping bank of their
+    // shard busy. That flow reads only b's forward word and a's reverse word, so the word written
+    // is read only by descriptors accepted after the write response, the first of them while it
+    // is still queued.
+    task automatic busy_table_write(location_t where, bit [127:0] word, bit invert_parity, int a, int b);
+      int ticket;
+      for (int i = 0; i < 4; i++) begin
+        if (model.register_value(REG_TABLE_DATA0 + 12'(4 * i)) != word[32*i+:32])
+          axi_write(REG_TABLE_DATA0 + 12'(4 * i), word[32*i+:32]);
+      end
+      ticket = axi_start(1'b1, REG_TABLE_WRITE, {15'b0, invert_parity, 4'b0, 8'(where.index), 1'(where.way),
+                                                3'(where.shard)});
+      while (!axi_ticket_done(ticket)) begin
+        if (send_queue.size() < 3) send(hairpin(b, a), 0, CODE_FORWARD);
+        @(posedge clk);
+      end
+    endtask
+
+    // Twelve rewrites of one forward word with new external ports, in a row, so that they take
+    // every slot of the shard's word store. The hairpin from flow to b reads each new word.
+    task automatic rewrite_ports(int flow, int a, int b, bit [15:0] ports[12]);
+      bit [127:0] word;
+      foreach (ports[k]) begin
+        word = forward_word(1'b1, flows[flow].generation, flows[flow].protocol, flows[flow].inside_port,
+                            flows[flow].inside_address, ports[k], flows[flow].external_offset,
+                            4'(install_count(flow)));
+        busy_table_write(flows[flow].forward, word, 1'b0, a, b);
+        send(hairpin(flow, b), 0, CODE_FORWARD);
+        send(hairpin(b, a), 0, CODE_FORWARD);
+        send(hairpin(flow, b), 0, CODE_FORWARD);
+        wait_idle();
+      end
+    endtask
+
+    // Table words read from the write queue: forward words in both ways of one index, each
+    // rewritten in every slot of the word store with a port and then with its inverse. Then
+    // copies with inverted parity in every slot, whose invalidation the next lookup must see,
+    // and a rewrite of another word of that way beside a lookup that finds a parity error.
+    task automatic queued_table_words();
+      int shard;
+      int a;
+      int b;
+      int twin;
+      int other;
+      bit [15:0] ports[12];
+      bit [15:0] twin_ports[12];
+      bit [127:0] word;
+      bit [31:0] remote;
+      shard = random_below(8);
+      shard_pair(shard, a, b);
+      install(a);
+      install(b);
+      send_alone(hairpin(b, a), CODE_DROP);
+      send_alone(hairpin(a, b), CODE_FORWARD);
+      twin = twin_of(a);
+      if (twin < 0) begin
+        $display("no free way beside a forward word of shard %0d", shard);
+      end else begin
+        install(twin);
+        send_alone(hairpin(b, twin), CODE_DROP);
+        send_alone(hairpin(twin, b), CODE_FORWARD);
+      end
+      foreach (ports[k]) ports[k] = 16'(random32());
+      foreach (twin_ports[k]) twin_ports[k] = 16'(random32());
+      for (int pass = 0; pass < 2; pass++) begin
+        rewrite_ports(a, a, b, ports);
+        if (twin >= 0) rewrite_ports(twin, a, b, twin_ports);
+        foreach (ports[k]) ports[k] = ~ports[k];
+        foreach (twin_ports[k]) twin_ports[k] = ~twin_ports[k];
+      end
+
+      word = model.mapping_forward_word(flows[a], 4'(install_count(a)));
+      for (int i = 0; i < 12; i++) begin
+        busy_table_write(flows[a].forward, word, 1'b1, a, b);
+        send(hairpin(a, b), 0, CODE_MAP_ERROR);
+        send(hairpin(a, b), 0, CODE_NO_FORWARD);
+        send(hairpin(b, a), 0, CODE_FORWARD);
+        wait_idle();
+      end
+
+      // Another forward word in the same way of this shard
+      other = -1;
+      for (int attempt = 0; attempt < 40 && other < 0; attempt++) begin
+        other = new_flow(8'd6, shard, -1);
+        if (flows[other].forward.way != flows[a].forward.way || flows[other].forward.index == flows[a].forward.index)
+          other = -1;
+      end
+      if (other < 0) begin
+        $display("no second forward word in way %0d of shard %0d", flows[a].forward.way, shard);
+        return;
+      end
+      install(other);
+      remote = roomy_remote(other);
+      send_alone(outbound(other, remote), CODE_FORWARD);
+      write_word(flows[a].forward, word, 1'b1);
+      word = forward_word(1'b1, flows[other].generation, flows[other].protocol, flows[other].inside_port,
+                          flows[other].inside_address, ~flows[other].external_port, flows[other].external_offset,
+                          4'(install_count(other)));
+      busy_table_write(flows[other].forward, word, 1'b0, a, b);
+      send(hairpin(a, b), 0, CODE_MAP_ERROR);
+      send(outbound(other, remote), 0, CODE_FORWARD);
+      send(hairpin(b, a), 0, CODE_FORWARD);
+      wait_idle();
+      send_alone(outbound(other, remote), CODE_FORWARD);
+    endtask
+
     task automatic run_cases();
       int reused;
       int quiet;
@@ -3167,6 +3342,8 @@ module adf_tb;
       starved_filter_bank(random_below(8));
       starved_mapping_bank(random_below(8));
       check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after banks kept busy");
+      queued_table_words();
+      check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after queued table words");
 
       print_latency_figure();
       finish_run();
