@@ -83,9 +83,10 @@ $(SHARD_BUILD)/3_place.odb: $(SHARD_BUILD)/3_place.sum
 
 # Views for the engine, each in a session of its own: the abstract, and a
 # timing model for each corner. They come from the routed shard with its
-# parasitics; CI takes them from the placed shard (SHARD_VIEW_STAGE=3_place).
-SHARD_VIEW_STAGE ?= 6_final
-SHARD_VIEW_INPUTS = $(SHARD_BUILD)/$(SHARD_VIEW_STAGE).odb $(if $(filter 6_final,$(SHARD_VIEW_STAGE)),$(SHARD_BUILD)/6_final.spef)
+# parasitics after the ECO; CI takes them from the placed shard
+# (SHARD_VIEW_STAGE=3_place).
+SHARD_VIEW_STAGE ?= 6_eco
+SHARD_VIEW_INPUTS = $(SHARD_BUILD)/$(SHARD_VIEW_STAGE).odb $(if $(filter 6_%,$(SHARD_VIEW_STAGE)),$(SHARD_BUILD)/$(SHARD_VIEW_STAGE).spef)
 SHARD_VIEW_ENV = $(SHARD_ENV) VIEW_STAGE=$(SHARD_VIEW_STAGE)
 $(SHARD_BUILD)/views.sum: FORCE | $(SHARD_VIEW_INPUTS)
 	$(call checksum,$(SHARD_VIEW_ENV),$(SHARD_VIEW_INPUTS) $(SHARD_SDC) $(FLOW_LIB) $(addprefix flow/adf_shard/,setup.tcl views.tcl))

@@ -3,8 +3,9 @@ source [file dirname [file normalize [info script]]]/lib/platform.tcl
 
 set design $::env(DESIGN)
 set build_dir [file normalize $::env(BUILD_DIR)]
-set def $build_dir/6_final.def
-set gds $build_dir/6_final.gds
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+set def $build_dir/$stage.def
+set gds $build_dir/$stage.gds
 set flow_home $::env(FLOW_HOME)
 
 # Technology file

@@ -53,7 +53,7 @@ engine-budget:
 
 # Clock trees, routing and layout stream, on the shard's views of both corners
 SHARD_LIB_FAST ?= $(SHARD_BUILD)/adf_shard_FF.lib
-SHARD_GDS ?= $(SHARD_BUILD)/6_final.gds
+SHARD_GDS ?= $(SHARD_BUILD)/$(SHARD_FINAL_STAGE).gds
 ENGINE_BACKEND_ENV = $(ENGINE_ENV) SHARD_LIB_FAST=$(SHARD_LIB_FAST)
 ENGINE_VIEWS := $(SHARD_LEF) $(SHARD_LIB) $(SHARD_LIB_FAST)
 ENGINE_ROUTE := $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl route.tcl)

@@ -167,14 +167,18 @@ odb::dbBlockage_destroy $fence
 # outside it, such as the clock-gate enables of the verdict port at the
 # notch, whose ready input then crossed the die twice (-56 ps). Such a cell
 # goes to the mean position of its loads, and so, in turn, does each cell
-# whose loads have all moved out. Shard pins count as no load, since the
-# shards' own cells stay at their edges.
+# whose loads have all moved out. Registers stay where the placer put them,
+# so that a register in the hub ahead of a long wire keeps its place, and
+# only logic and clock gates move: in a first try with registers too,
+# 10,426 cells left the hub along such chains. Shard pins count as no load,
+# since the shards' own cells stay at their edges.
 proc far_loads {inst hub_right reach} {
   set sum_x 0
   set sum_y 0
   set count 0
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    # A clock gate's output counts too, which isOutputSignal leaves out
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     foreach load [$net getITerms] {
@@ -209,7 +213,9 @@ set moved_out 0
 for {set round 0} {$round < 20} {incr round} {
   set moved 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] ne "PLACED" || [$master isBlock]} continue
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
     if {[lindex [$inst getLocation] 0] >= $hub_right} continue
     set target [far_loads $inst $hub_right $reach]
     if {$target ne ""} {

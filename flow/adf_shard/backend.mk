@@ -3,10 +3,14 @@
 KLAYOUT ?= klayout
 SHARD_BACKEND_ENV = $(SHARD_ENV) KLAYOUT=$(KLAYOUT)
 
-.PHONY: shard-cts shard-route shard-gds
+# The database that leaves the shard: the routed one after its ECO
+SHARD_FINAL_STAGE ?= 6_eco
+
+.PHONY: shard-cts shard-route shard-eco shard-gds
 shard-cts: $(SHARD_BUILD)/4_cts.odb
 shard-route: $(SHARD_BUILD)/6_final.spef
-shard-gds: $(SHARD_BUILD)/6_final.gds
+shard-eco: $(SHARD_BUILD)/6_eco.odb
+shard-gds: $(SHARD_BUILD)/$(SHARD_FINAL_STAGE).gds
 
 $(SHARD_BUILD)/4_cts.sum: FORCE | $(SHARD_BUILD)/3_place.odb
 	$(call checksum,$(SHARD_ENV),$(SHARD_BUILD)/3_place.odb $(SHARD_SDC) $(FLOW_LIB) $(addprefix flow/adf_shard/,setup.tcl clock.tcl))
@@ -40,12 +44,23 @@ $(SHARD_BUILD)/6_final.spef: $(SHARD_BUILD)/6_final.sum
 	$(call run_stage,$(SHARD_ENV) ROUTE_STEP=final $(OPENROAD) flow/adf_shard/route.tcl,$(SHARD_BUILD)/6_final)
 	@grep -h '^6_final' $(SHARD_BUILD)/6_final.log
 
-# Layout stream from the final DEF and the kit's cell layouts
-$(SHARD_BUILD)/6_gds.sum: FORCE | $(SHARD_BUILD)/5_route.odb
-	$(call checksum,$(SHARD_BACKEND_ENV),$(SHARD_BUILD)/6_final.def flow/lib/platform.tcl flow/gds.tcl)
+# ECO on the routed database: repair on extracted parasitics, local
+# re-route and extraction, in one session
+$(SHARD_BUILD)/6_eco.sum: FORCE | $(SHARD_BUILD)/6_final.spef
+	$(call checksum,$(SHARD_ENV) FLOW_THREADS=8,$(SHARD_BUILD)/6_final.odb $(SHARD_BUILD)/6_final.spef $(SHARD_SDC) $(FLOW_LIB) $(addprefix flow/adf_shard/,setup.tcl eco.tcl))
 
-$(SHARD_BUILD)/6_final.gds: $(SHARD_BUILD)/6_gds.sum
-	$(call run_stage,$(SHARD_BACKEND_ENV) DESIGN=adf_shard tclsh flow/gds.tcl,$(SHARD_BUILD)/6_gds)
+$(SHARD_BUILD)/6_eco.odb: $(SHARD_BUILD)/6_eco.sum
+	$(call run_stage,$(SHARD_ENV) FLOW_THREADS=8 $(OPENROAD) flow/adf_shard/eco.tcl,$(SHARD_BUILD)/6_eco)
+	@grep -h '^6_eco' $(SHARD_BUILD)/6_eco.log
+
+$(SHARD_BUILD)/6_eco.def $(SHARD_BUILD)/6_eco.v $(SHARD_BUILD)/6_eco.spef: $(SHARD_BUILD)/6_eco.odb ;
+
+# Layout stream from the final DEF and the kit's cell layouts
+$(SHARD_BUILD)/6_gds.sum: FORCE | $(SHARD_BUILD)/$(SHARD_FINAL_STAGE).def
+	$(call checksum,$(SHARD_BACKEND_ENV) STAGE=$(SHARD_FINAL_STAGE),$(SHARD_BUILD)/$(SHARD_FINAL_STAGE).def flow/lib/platform.tcl flow/gds.tcl)
+
+$(SHARD_BUILD)/$(SHARD_FINAL_STAGE).gds: $(SHARD_BUILD)/6_gds.sum
+	$(call run_stage,$(SHARD_BACKEND_ENV) DESIGN=adf_shard STAGE=$(SHARD_FINAL_STAGE) tclsh flow/gds.tcl,$(SHARD_BUILD)/6_gds)
 	@grep -h '^gds' $(SHARD_BUILD)/6_gds.log
 
 # Written by the detailed routing session

@@ -1,10 +1,10 @@
-# Shard views for the engine: VIEW=lef, or the process tag of one corner (SS, TT, FF), from VIEW_STAGE 6_final, 4_cts or 3_place
+# Shard views for the engine: VIEW=lef, or the process tag of one corner (SS, TT, FF), from VIEW_STAGE 6_eco, 6_final, 4_cts or 3_place
 source [file dirname [file normalize [info script]]]/setup.tcl
 
 set view $::env(VIEW)
 set stage $::env(VIEW_STAGE)
-if {$stage ni {6_final 4_cts 3_place}} {
-  utl::error FLW 503 "VIEW_STAGE is $stage, not 6_final, 4_cts or 3_place"
+if {$stage ni {6_eco 6_final 4_cts 3_place}} {
+  utl::error FLW 503 "VIEW_STAGE is $stage, not 6_eco, 6_final, 4_cts or 3_place"
 }
 read_db $build_dir/$stage.odb
 
@@ -30,12 +30,12 @@ if {$view eq "lef"} {
   }
   read_libraries [list $corner]
   set sdc_for_views 1
-  if {$stage eq "6_final"} {
+  if {$stage in {6_eco 6_final}} {
     # Routed: the tree's latency goes into every arc
     set ::clock_tree_built 1
     read_sdc $sdc
     set_layer_rc_from_kit
-    read_spef $build_dir/6_final.spef
+    read_spef $build_dir/$stage.spef
     set_propagated_clock [all_clocks]
   } elseif {$stage eq "4_cts"} {
     # Tree built, not routed: its latency from placement parasitics, and

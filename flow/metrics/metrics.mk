@@ -1,7 +1,7 @@
 # Figures of the final databases that sign-off does not measure, and flat timing across both levels
 
 METRICS_BUILD ?= $(BUILD)/metrics
-SHARD_FINAL ?= $(SHARD_BUILD)/6_final
+SHARD_FINAL ?= $(SHARD_BUILD)/$(SHARD_FINAL_STAGE)
 ENGINE_FINAL ?= $(ENGINE_BUILD)/6_final
 METRICS_ENV := FLOW_THREADS=2 QT_QPA_PLATFORM=offscreen
 STA ?= sta -no_init -exit
