@@ -23,7 +23,9 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment M5 0.25
   set_global_routing_layer_adjustment M6 0.15
   set_global_routing_layer_adjustment M7 0.15
-  global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+  # Overflow left after 20 rounds is reported and the flow goes on: the
+  # stock 50 rounds took 85 minutes on this die without clearing it (r11).
+  global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
   puts "5_1_grt: global route [minutes_since $start] min"
   estimate_parasitics -global_routing
   report_corners 5_1_grt

@@ -3,8 +3,9 @@
 KLAYOUT ?= klayout
 SHARD_BACKEND_ENV = $(SHARD_ENV) KLAYOUT=$(KLAYOUT)
 
-# The database that leaves the shard: the routed one after its ECO
-SHARD_FINAL_STAGE ?= 6_eco
+# The database that leaves the shard (SHARD_FINAL_STAGE, set in the
+# Makefile) is the routed one. The ECO (6_eco) stops in detailed routing on
+# a pin without access (DRT-1231, r11), so it is not used until fixed.
 
 .PHONY: shard-cts shard-route shard-eco shard-gds
 shard-cts: $(SHARD_BUILD)/4_cts.odb

@@ -64,9 +64,31 @@ foreach inst [$block getInsts] {
 }
 puts "6_eco: [llength $changed] cells added or resized"
 
-# Wires of every net on a changed cell go, and are routed again
-set nets {}
+# Wires of every net on a changed cell go, and are routed again. So do the
+# nets of the cells that abut a changed one, since the router stopped on an
+# untouched scan enable pin beside a moved cell (DRT-1231, no access point).
+# It still stops there with them (r11), so this stage is not yet in use.
+set touched $changed
+set rows {}
 foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] >= 0 || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach span [dict get $rows [$box yMin]] {
+    if {[$box xMax] >= [lindex $span 0] - 1000 && [$box xMin] <= [lindex $span 1] + 1000} {
+      lappend touched $inst
+      incr neighbours
+      break
+    }
+  }
+}
+set nets {}
+foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -81,7 +103,7 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
-puts "6_eco: [dict size $nets] nets routed again"
+puts "6_eco: [dict size $nets] nets routed again, on the changed cells and $neighbours beside them"
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
 
 set file [open $report_dir/6_eco_drc.rpt]
