@@ -86,7 +86,7 @@ total, for every descriptor, against 26                 26
 
 Every descriptor is given the hairpin's schedule, so the latency is 26 for all
 kinds and the order holds. The output register gives the wire from the hub to
-the verdict pins at the notch (about 360 um) a cycle of its own, which uses
+the verdict pins at the notch (about 480 um) a cycle of its own, which uses
 the cycle that was kept spare for a station on the longest hop. Each port
 has a buffer of two words at its pins, and the context store sends a word
 only against a free place, counted from transfers that the port reports a
@@ -188,8 +188,9 @@ AXI, scan and clock pins sit under their pins, since those pins lie on the
 south edge below shards 0 and 1.
 
 The engine's logic is fenced into the hub during global placement, and the
-port registers stand at their pins (the verdict registers at the notch's
-south edge). The hub is 32 um wide rather than the 20 um first planned,
+port registers stand at their pins (the verdict registers at the middle of
+the notch's south edge, clear of the inner corner where the A4 to B2 hop
+turns). The hub is 32 um wide rather than the 20 um first planned,
 because the engine netlist has about 28,700 cells against the 16,000 of the
 plan. At 20 um its rows would be 78% full before repair.
 
@@ -215,19 +216,25 @@ floorplan scripts on the current netlists.
 quantity                           derivation
 ================================== ================================================
 SRAM area per shard                2 x 16.72 x 84 + 4 x 16.72 x 42 = 5,618 um2
-shard cell area                    5,649 um2 (scan netlist), 6% more after repair
+shard cell area                    5,722 um2 (scan netlist), 6% more after repair
 shard width                        2 x (16.72 + 16.72 + 21.6) + margins = 111.0 um
-shard height                       (1.06 x 5,649 + 5,618) / (0.52 x 110.2 um less
-                                   taps) = 206.3 um on the row grid
+shard height                       (1.06 x 5,722 + 5,618) / (0.52 x 110.2 um less
+                                   taps) = 208.4 um on the row grid
 south row                          hub 32.0 + 5 x 111.0 + 4 gaps of 11.7 + 6.0
                                    = 639.8 um
 north row beside the notch         (32.0 + 3 x 111.0 + 2 x 11.7 + 6.0) / 0.6
                                    = 657.5 um
-rows and channel, at 3:2           1.5 x (4.3 + 2 x 206.3 + 12.0) = 643.3 um
+rows and channel, at 3:2           1.5 x (4.3 + 2 x 208.4 + 12.0) = 649.8 um
 die                                657.5 x 438.5 um (the widest of the three)
 notch                              262.7 x 219.2 um
 area of the L                      230,700 um2
 ================================== ================================================
+
+At 208.4 um the shard puts the row channel at y 212.8 to 224.7 um, so that
+the notch's south edge (half the die height, 219.2 um) cuts it, and only
+6.5 um of channel runs under the notch. That strip carries the A4 to B2 hop
+and the verdict registers, and the engine's global route overflowed there
+(run r11). The outline is still the widest of the three figures above.
 Layers and power
 ----------------
 

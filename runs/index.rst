@@ -19,7 +19,9 @@ r06_engine_place       19749b1  engine    placement     \-         \-   \-      
 r07_shard_keepout      778a5c1  shard     global route  -70.9      -2.4 +5.8 FF 549 placed +0.5 ps; ovf 392; DRT stopped at pass 19
 r08_engine_place       778a5c1  engine    placement     -330.4     -63  \-       \-  657.5 x 438.5 um die, hub 46%
 r09_engine_tree        41aef71  engine    clock tree    -347.0     -143 -477 SS \-  16,892 hold buffers; axi_clk 571 ps early
-r10_shard_signoff      bab54c7  shard     signed off    -80.0      -4.2 -7.9 FF 0   52.0%; DRT 0 after pass 9; sign-off FAIL
+r10_shard_signoff      bab54c7  shard     sign-off run  -80.0      -4.2 -7.9 FF 0   52.0%; DRT 0 after pass 9; sign-off FAIL
+r11_rebuild            24a9a75  shard     sign-off run  -79.7      -8.3 -4.9 FF 0   52.4%; sign-off FAIL on slack, electrical
+r11_rebuild            24a9a75  engine    global route  -450.0     -3.0 -14 FF  \-  tree +8,541 hold buffers; 52,854 edges over
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

@@ -46,8 +46,47 @@ resized, 1,555 nets re-routed) stopped in detailed routing::
 
     [ERROR DRT-1231] Pin filter_bank.queue\[57\]_reg/SE does not have access point
 
-on a pin that the ECO had not touched, beside a moved cell. The ECO now
-also re-routes the nets of every cell that abuts a changed one.
+on a pin that the ECO had not touched, beside a moved cell. A second try
+that also re-routed the nets of the 1,243 cells abutting a changed one
+(5,024 nets) stopped on the same pin, so the routed database leaves the
+shard and the ECO stage stays out of the final path.
+
+Shard sign-off
+--------------
+
+``signoff run signoff/adf_shard.toml -j 6 --record`` on the routed database
+(``SIGNOFF FAIL``, 25 passed)::
+
+    FAIL  electrical   7 of 13 items passed, 222 s
+            fail slew/func/SS: 11 pins over; worst _54069_/B 0.3647 ns (at most 0.32), ...
+    FAIL  slack        33 of 36 items passed, 223 s
+            fail setup/func/SS: -0.079718 ns (at least 0), filter_bank.s3_own[2]_reg/QN to
+                 filter_bank.queue[595]_reg/D; 475 of 12044 endpoints miss, by 8.319 ns in all
+            fail hold/func/FF: -0.004931 ns (at least 0), mapping_bank.rmw_word[52]_reg/QN to
+                 mapping_bank.ways[1].sram.macro/wd_in[52]; 1 of 12044 endpoints miss
+    PASS  rtl          7 of 7 items passed, 1240 s
+    PASS  mutants      2 of 2 items passed, 1457 s
+
+============================ ==========================================
+figure                       value
+============================ ==========================================
+utilization                  52.4% (own script: 52.41%, pass)
+SLVT share                   7.18% of 42,326 cells (own script)
+setup, func SS / TT / FF     -79.7 / +46.0 / +66.4 ps
+hold, func SS / TT / FF      +27.8 / +13.8 / -4.9 ps
+clock latency, skew          216.7 ps, 35.8 ps
+port skew                    16.4 ps SS, 14.8 ps FF from the mean (own script)
+power (workload, TT)         31.4 mW, of it SRAMs 12.0 mW with the adders
+static drop                  0.23%
+DRC, LVS                     0 violations (18,876 stock markers); LVS pass
+mutants                      26 of 30, 19 of 20
+============================ ==========================================
+
+The structure, RTL comparison and mutant checks that failed in r10 pass.
+The scan flush passes on the placed shard (4 chains of 1,433 and 1,434
+flops), and the four-state reset check passes on the new RTL.
+
+.. image:: figures/shard_route_r11.png
 
 Engine
 ------
@@ -78,6 +117,23 @@ the placer, which keeps them in the hub, and the far-load step then finds
 no cell whose loads all lie outside the hub (0 moved). In a first try that
 let registers move too, 10,426 cells left the hub along register chains,
 among them the new output registers, so registers now stay. This is open.
+
+Engine global route
+-------------------
+
+The flow's global route on this placement ran 40 rounds without clearing
+its overflow (the router restarted its rounds each time it dropped a clock
+net's rule) and was stopped. A five-round route of the same database left::
+
+    M2             1320239        261909           19.84%             6 /  0 / 22054
+    M6             2435879        231698            9.51%             8 /  0 / 19243
+    Total         12143729       1493085           12.30%            23 /  8 / 52854
+
+against 4,706 edges for r09's placement. Nearly all of it lies within
+x 400 to 550 um and y 175 to 275 um, under and at the notch's south edge:
+the taller shard leaves 6.5 um of row channel under the notch, and that
+strip now holds the verdict registers in its middle, their wires, and the
+A4 to B2 hop. The engine therefore has no routed database in this run.
 
 Verdict pins
 ------------

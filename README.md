@@ -8,50 +8,72 @@ to the packet buffer or punts the descriptor to the slow path. It is built as
 the engine logic (`adf_engine`) and eight copies of one hardened shard
 (`adf_shard`), 48 SRAM macros in all, in an L-shaped outline.
 
-![Placed engine](runs/figures/engine_place_r08.png)
+![Placed engine, r11](runs/figures/engine_place_r11.png)
 
 ## Targets and results
 
-Bench figures from the sign-off command's bench, mutant and coverage run in
-the clean-checkout CI run of commit `fb50b2d`; flow figures from the run
-records in `runs/` (r07 to r09).
+Bench, mutant and coverage figures from the engine's sign-off run in the
+clean-checkout CI run of commit `24a9a75`; shard sign-off figures from the
+full run of the command on the shard's routed database of r11; flow figures
+from the run records in `runs/` (r10, r11).
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; 2.004 for one hairpin flow in one shard | open, see `tb/pending` |
+| throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; 2.004 for one hairpin flow in one shard | open, see `signoff/pending` |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
 | bench | every run passes | 16 of 16 | met |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | met; survivors below |
-| coverage | as the limits give | lines 99.5%, branches 98.8% | met |
-| shard timing at placement | WNS no worse than -42 ps | +0.5 ps, TNS 0 at SS (r07) | met |
-| shard timing at global route | | -70.9 ps SS, hold +5.8 ps FF (r07) | detailed route unfinished (549 violations at pass 19) |
-| engine placement | placed at full size, WNS no worse than -42 ps | placed and legal; -330.4 ps, TNS -63.0 ns at SS (r08) | placed; timing open |
-| A4 to B2 hop at placement | meets its budget | +249.5 ps slack (r08) | met |
-| engine clock tree | | SS -347.0 ps, hold -477.1 ps; 16,892 hold buffers (r09) | open |
-| SLVT share | at most 35% of cells | shard 5.5% placed, engine 6.7% synthesized | met |
-| cells | about 22,000 per shard, 16,000 engine | 38,220 per shard, 28,755 engine (synthesis) | over plan, under the limits |
-| outline | 557 x 371 um L | 657.5 x 438.5 um L (shard 111.0 x 206.3 um, hub 32.0 um) | over plan |
-| scan flush | every chain shifts | shard: 4 chains, 5,733 flops; engine: 37 chains, 9,700 engine and 8 x 5,733 shard flops, on the placed databases | met |
-| reset | one clk edge of reset suffices | four-state check passes at 1, 2 and 3 edges | met at RTL |
+| mutants, engine | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | met; survivors below |
+| mutants, shard | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | met |
+| coverage | 90% of lines and branches | lines 99.6%, branches 99.0% | met, in CI |
+| shard sign-off | SIGNOFF PASS | FAIL on slack and electrical only; 25 checks pass, DRC, LVS and RTL comparison among them (r11) | open, `signoff/pending` |
+| shard setup, SS | no negative slack | -79.7 ps, 475 endpoints (r11) | open |
+| shard hold, FF | no negative slack | -4.9 ps, 1 endpoint (r11) | open |
+| shard slew | at most 320 ps | 11 pins over at SS, worst 364.7 ps (r11) | open |
+| shard static drop | at most 0.5% (its share of 3%) | 0.23% with the SRAM figures of the requirements | met |
+| shard utilization | 52% | 52.4% (own script, r11) | met |
+| shard clock | skew at the port registers | 16.4 ps from the mean at SS, 14.8 ps at FF (own script); insertion 216.7 ps at SS | met |
+| engine placement | WNS no worse than -42 ps | -250.7 ps, TNS -1.2 ns, all on the verdict port's control (r11) | open |
+| A4 to B2 hop at placement | meets its budget | +149.7 ps slack (r11) | met |
+| engine clock tree | hold met at both corners | hold +5.8 ps (SS), -14.0 ps (FF) after 8,541 hold buffers; setup -450.0 ps (r11) | open |
+| engine route | routed, no overflow | global routing did not clear its overflow (r11) | open |
+| SLVT share | at most 35% of cells | shard 7.2% routed (own script), engine 6.6% synthesized | met |
+| cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis) | over plan, under the limits |
+| outline | 557 x 371 um L | 657.5 x 438.5 um L (shard 111.0 x 208.4 um, hub 32.0 um) | over plan |
+| reset | one clk edge of reset suffices | four-state check passes | met at RTL |
 
-The design is not signed off, and no full sign-off run has been made at
-either level. Open, in order of what they block:
+The design is not signed off. Neither level has passed, and the engine has
+no routed database, GDS or sign-off report of its layout. Open, in order of
+what they block:
 
-- Engine timing at placement: -330.4 ps against -42 ps (r08). The verdict
-  path needs a register in the hub ahead of its 360 um wire to the notch,
-  and the join and sequencer paths of 12 to 14 gates need shorter logic.
-- Shard detailed route (r07: stopped at 549 violations after pass 19, all
-  at the east edge where the bus outputs leave), then GDS, routed views,
-  the engine's route, and the full sign-off runs of both levels.
-- Engine clock tree (r09): the axi_clk tree arrives 571 ps before clk's,
-  which leaves -477 ps of hold at the crossings into the register block,
-  and the clk registers' skew is 116 ps.
-- Mutant survivors: register block `state == IDLE` (13), filter bank
-  `queue_valid[0]` in the queued check (24), mapping bank `superseded`
-  selection (30), and the filter bank notice queue's reset (106, control).
-- The mapping ways' SRAM clock pins hang on the shard tree's root net and
-  see up to 237.5 ps of slew at SS (r07).
+- Engine global routing (r11): the overflow did not clear after 40 rounds,
+  and a five-round route left 52,854 edges over, nearly all under the
+  notch's south edge. The taller shard (208.4 um) lets the notch's edge cut
+  the row channel, which leaves 6.5 um of channel under the notch for the
+  verdict registers and the A4 to B2 hop. The outline needs the notch's
+  edge at the top of the row channel, or a shorter shard.
+- Engine placement: the verdict port's valid and skid registers stay in the
+  hub, so `verdict_ready` crosses the die twice (-250.7 ps).
+- Engine clock: the clk registers spread over 164 ps at SS (744.5 to
+  908.7 ps), which costs 8,541 hold buffers. Split trees for the shards,
+  the clock gates and the registers were tried and spread as much.
+- Shard closure: setup -79.7 ps, 11 slew pins and one hold endpoint. The
+  ECO stage (`make shard-eco`) stops in detailed routing on a pin without
+  access point (DRT-1231), so the routed database leaves the shard.
+- Flat timing across both levels and the engine's own figures (SLVT share,
+  clock skew, channels) need the engine's routed database.
+- Mutant survivors at the engine: filter bank `queue_valid[0]` in the
+  queued check (24), mapping bank `s1_update_way` in the superseded
+  selection (30), context store `held_above[2]` (99, control), the notice
+  queue's reset in `epoch` (108, control) and the sweep start in
+  `sweep_pending` (109, control). At the shard: the SRAM clock gate's test
+  enable (8, power only), the reset pipeline's first stage (10), the filter
+  bank's `s2_serve` selection (18), the eviction-register bypass (23),
+  which the bench cannot reach without the sweep's position, and the word
+  store's reset in `word_head` (109, control).
+
+RTL freeze: the RTL is frozen at commit `466583a`. Later RTL changes cite the
+report, review finding or failing test that needs them.
 
 ## Layout of the repository
 
@@ -77,7 +99,9 @@ constraint checks on both levels and the floorplan check.
 project's own checks on them: `make metrics` (utilization, SLVT share, clock
 skew and insertion, channels), `make flat-timing` (both levels' netlists and
 parasitics in one timer), `make scan-flush` and `make reset-check`. Each own
-check is seen to fail on the inputs in `tests/cases/`.
+check is seen to fail on the inputs in `tests/cases/`. At present it gets
+through the shard and its sign-off run, and stops at the engine's global
+route. The shard's ECO stage, `make shard-eco`, is not in that path.
 
 `make` rebuilds every result from the committed files into `build/`. The
 project needs the installed tools Yosys (with read_slang), OpenROAD, OpenSTA,
