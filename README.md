@@ -40,7 +40,8 @@ from the run records in `runs/` (r10, r11).
 | SLVT share | at most 35% of cells | shard 7.2% routed (own script), engine 6.6% synthesized | met |
 | cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis) | over plan, under the limits |
 | outline | 557 x 371 um L | 657.5 x 438.5 um L (shard 111.0 x 208.4 um, hub 32.0 um) | over plan |
-| reset | one clk edge of reset suffices | four-state check passes | met at RTL |
+| scan flush | every chain shifts | shard: 4 chains, 5,733 flops; engine: 37 chains, 10,002 engine and 8 x 5,733 shard flops, on the placed databases of r11 | met |
+| reset | one clk edge of reset suffices | four-state check passes on the RTL of `466583a` | met at RTL |
 
 The design is not signed off. Neither level has passed, and the engine has
 no routed database, GDS or sign-off report of its layout. Open, in order of
