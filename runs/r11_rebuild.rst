@@ -135,6 +135,14 @@ the taller shard leaves 6.5 um of row channel under the notch, and that
 strip now holds the verdict registers in its middle, their wires, and the
 A4 to B2 hop. The engine therefore has no routed database in this run.
 
+A full run of the command on the engine
+(``signoff run signoff/adf_engine.toml -j 8``) passed lock, design, size,
+bench (16 of 16), coverage and mutants, and failed every check that reads
+the routed database, since there is none::
+
+    ERROR drc          0 of 1 items passed, 0 s
+            error run: files.odb: there is no file build/adf_engine/6_final.odb
+
 Verdict pins
 ------------
 
