@@ -79,7 +79,7 @@ first round trip                                        10
 join and filter hash to second issue                    1
 hairpin's compare, one slot later                       1
 second round trip                                       10
-outcome to the output register in the hub              1
+outcome to the output register in the hub               1
 output register to verdict or punt register             1
 total, for every descriptor, against 26                 26
 ======================================================= ======

@@ -13,15 +13,15 @@ run                    commit   level     stage         WNS (ps)   TNS  hold    
 r01_shard_trial        35b9b16  shard     placement     -248.5     -50  \-       \-  18,242 um2 core, 51.4%
 r02_engine_trial       35b9b16  engine    placement     -672.5     -138 \-       \-  583 x 389 um die
 r03_shard_repair       cda330d  shard     placement     -11.0      -0.1 \-       \-  22,840 um2 core, 51%
-r04_shard_backend      75423b2  shard     extracted     -37.3      -3.0 +5.4 FF 2   first routed shard
-r05_shard_route        19749b1  shard     global route  -40.2      -0.8 +2.2 FF \-  111.0 x 206.3 um, ovf 360
+r04_shard_backend      75423b2  shard     extracted     -37.3      -3.0 +5.4 FF  2   first routed shard
+r05_shard_route        19749b1  shard     global route  -40.2      -0.8 +2.2 FF  \-  111.0 x 206.3 um, ovf 360
 r06_engine_place       19749b1  engine    placement     \-         \-   \-       \-  GPL-0305, not placed
-r07_shard_keepout      778a5c1  shard     global route  -70.9      -2.4 +5.8 FF 549 placed +0.5 ps; ovf 392; DRT stopped at pass 19
+r07_shard_keepout      778a5c1  shard     global route  -70.9      -2.4 +5.8 FF  549 placed +0.5 ps; ovf 392; DRT stopped at pass 19
 r08_engine_place       778a5c1  engine    placement     -330.4     -63  \-       \-  657.5 x 438.5 um die, hub 46%
-r09_engine_tree        41aef71  engine    clock tree    -347.0     -143 -477 SS \-  16,892 hold buffers; axi_clk 571 ps early
-r10_shard_signoff      bab54c7  shard     sign-off run  -80.0      -4.2 -7.9 FF 0   52.0%; DRT 0 after pass 9; sign-off FAIL
-r11_rebuild            24a9a75  shard     sign-off run  -79.7      -8.3 -4.9 FF 0   52.4%; sign-off FAIL on slack, electrical
-r11_rebuild            24a9a75  engine    global route  -450.0     -3.0 -14 FF  \-  tree +8,541 hold buffers; 52,854 edges over
+r09_engine_tree        41aef71  engine    clock tree    -347.0     -143 -477 SS  \-  16,892 hold buffers; axi_clk 571 ps early
+r10_shard_signoff      bab54c7  shard     sign-off run  -80.0      -4.2 -7.9 FF  0   52.0%; DRT 0 after pass 9; sign-off FAIL
+r11_rebuild            24a9a75  shard     sign-off run  -79.7      -8.3 -4.9 FF  0   52.4%; sign-off FAIL on slack, electrical
+r11_rebuild            24a9a75  engine    global route  -450.0     -3.0 -14 FF   \-  tree +8,541 hold buffers; 52,854 edges over
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05
