@@ -86,7 +86,7 @@ total, for every descriptor, against 26                 26
 
 Every descriptor is given the hairpin's schedule, so the latency is 26 for all
 kinds and the order holds. The output register gives the wire from the hub to
-the verdict pins at the notch (about 480 um) a cycle of its own, which uses
+the verdict pins at the notch (about 620 um) a cycle of its own, which uses
 the cycle that was kept spare for a station on the longest hop. Each port
 has a buffer of two words at its pins, and the context store sends a word
 only against a free place, counted from transfers that the port reports a
@@ -188,9 +188,10 @@ AXI, scan and clock pins sit under their pins, since those pins lie on the
 south edge below shards 0 and 1.
 
 The engine's logic is fenced into the hub during global placement, and the
-port registers stand at their pins (the verdict registers at the middle of
-the notch's south edge, clear of the inner corner where the A4 to B2 hop
-turns). The hub is 32 um wide rather than the 20 um first planned,
+port registers stand at their pins. The verdict pins stand on the notch's
+south edge above the strip east of A4, clear of the hop under the notch, and
+the verdict port's registers and clock gates, with every register that
+``verdict_ready`` reaches in its cycle, are placed in that strip. The hub is 32 um wide rather than the 20 um first planned,
 because the engine netlist has about 28,700 cells against the 16,000 of the
 plan. At 20 um its rows would be 78% full before repair.
 
@@ -225,16 +226,20 @@ south row                          hub 32.0 + 5 x 111.0 + 4 gaps of 11.7 + 6.0
 north row beside the notch         (32.0 + 3 x 111.0 + 2 x 11.7 + 6.0) / 0.6
                                    = 657.5 um
 rows and channel, at 3:2           1.5 x (4.3 + 2 x 208.4 + 12.0) = 649.8 um
-die                                657.5 x 438.5 um (the widest of the three)
-notch                              262.7 x 219.2 um
-area of the L                      230,700 um2
+notch edge at the channel's top    1.5 x 2 x (4.3 + 208.4 + 12.0) = 674.3 um
+die                                674.4 x 449.8 um (the widest of the four, on
+                                   the site grid)
+notch                              269.6 x 224.9 um
+area of the L                      242,700 um2
 ================================== ================================================
 
-At 208.4 um the shard puts the row channel at y 212.8 to 224.7 um, so that
-the notch's south edge (half the die height, 219.2 um) cuts it, and only
-6.5 um of channel runs under the notch. That strip carries the A4 to B2 hop
-and the verdict registers, and the engine's global route overflowed there
-(run r11). The outline is still the widest of the three figures above.
+The notch's south edge is half the die height, and it must not cut the row
+channel (y 212.8 to 224.7 um), since the A4 to B2 hop runs west under the
+notch. With the die sized by the north row alone (657.5 x 438.5 um) the edge
+stood at 219.2 um, 6.5 um of channel was left under the notch, and the
+engine's global route overflowed there by 52,854 edges (run r11). The fourth
+figure puts the edge at 224.9 um, which leaves a strip of 40.6 um east of A4,
+16.4 um between B2 and the notch and 16.6 um north of the B row.
 Layers and power
 ----------------
 

@@ -58,16 +58,21 @@ set south_strip [snap $south_strip $origin_grid up]
 set shard_pitch [expr {$shard_width + $shard_gap}]
 
 # Outline
-# The die is the widest of three: the south row, the north row beside the
-# notch, and the 3:2 rectangle round both rows and their channel.
+# The die is the widest of four: the south row, the north row beside the
+# notch, the 3:2 rectangle round both rows and their channel, and the one
+# whose notch edge stands at the channel's top. A notch edge inside the
+# channel left 6.5 um under it for the A4 to B2 hop and global routing
+# 52,854 edges over (r11).
 set south_row [expr {$hub_width + 5 * $shard_width + 4 * $shard_gap + $access_strip}]
 set north_row [expr {$hub_width + 3 * $shard_width + 2 * $shard_gap + $access_strip}]
 set rows_height [expr {$south_strip + 2 * $shard_height + $row_channel}]
-set die_width [expr {max($south_row, $north_row / (1 - $notch_width_share), $rows_height * $aspect)}]
+set channel_top [expr {$south_strip + $shard_height + $row_channel}]
+set die_width [expr {max($south_row, $north_row / (1 - $notch_width_share), $rows_height * $aspect,
+  $channel_top / (1 - $notch_height_share) * $aspect)}]
 set die_width [snap $die_width $origin_grid up]
 set die_height [snap [expr {max($die_width / $aspect, $rows_height)}] $row_height up]
 set notch_x [snap [expr {$die_width * (1 - $notch_width_share)}] $origin_grid up]
-set notch_y [snap [expr {$die_height * (1 - $notch_height_share)}] $row_height nearest]
+set notch_y [snap [expr {$die_height * (1 - $notch_height_share)}] $row_height up]
 
 # The core is an L inside the die and the notch, so no row enters the notch.
 # Its margins keep the outer rails and their vias off the edges.

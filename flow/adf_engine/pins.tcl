@@ -4,7 +4,7 @@
 # West edge: descriptors, centred on the row channel, which the hub logic
 # between the chain's head and tail faces. South edge, from the south-west
 # corner eastwards: clocks and resets, scan, punts, AXI4-Lite. Notch's south
-# edge, in its middle: verdicts.
+# edge, from the inner corner eastwards: verdicts.
 set axi_ports [concat \
   s_axi_awvalid s_axi_awready [bus_bits s_axi_awaddr 0 11] \
   s_axi_wvalid s_axi_wready [bus_bits s_axi_wdata 0 31] [bus_bits s_axi_wstrb 0 3] \
@@ -31,17 +31,17 @@ set track_step 2
 set channel_middle [expr {$shard_height + $row_channel / 2}]
 set m4_pitch [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
 set descriptor_span [expr {[llength $descriptor_ports] * $track_step * $m4_pitch}]
-# The verdicts stand in the middle of the notch's south edge. Next to the
-# inner corner, where the A4 to B2 hop turns into the strip beside B2, their
-# registers and wires left global routing 4,706 edges over (r11). Straps
-# take about a tenth of the M7 tracks.
-set verdict_count [llength [lindex $pin_groups end]]
-set m7_pitch [expr {[[$tech findLayer M7] getPitch] / double($dbu)}]
-set verdict_span [expr {$verdict_count * $track_step * $m7_pitch * 1.1}]
+# The verdicts stand on the notch's south edge next to its inner corner,
+# the nearest point of the notch's edges to the hub, since verdict_ready
+# acts on the hub's port registers in its own cycle. In the middle of the
+# edge (480 um of wire) it missed by 250.7 ps at placement, and with the
+# port's registers at the pins above the strip east of A4, the port's
+# other wires to the hub (block, taken) missed by up to 611.6 ps after the
+# tree (r12).
 set edges [dict create \
   west [list 0 -1 [expr {$channel_middle + $descriptor_span / 2}]] \
   south [list 0 1 1.0] \
-  notch [list $notch_y 1 [expr {($notch_x + $die_width - $verdict_span) / 2}]]]
+  notch [list $notch_y 1 [expr {$notch_x + 2.0}]]]
 
 # Tracks of a layer across an edge that keep clear of its supply straps
 proc free_tracks {layer edge} {

@@ -129,6 +129,7 @@ foreach shard [get_cells -filter "ref_name == $shard_master"] {
   }
 }
 puts "scan hub flops: $hub_flops at their pins"
+
 foreach inst $pinned {
   $inst setPlacementStatus FIRM
 }
@@ -167,7 +168,9 @@ odb::dbBlockage_destroy $fence
 # outside it, such as the clock-gate enables of the verdict port at the
 # notch, whose ready input then crossed the die twice (-56 ps). Such a cell
 # goes to the mean position of its loads, and so, in turn, does each cell
-# whose loads have all moved out. Registers stay where the placer put them,
+# whose loads have all moved out. Port cells stay at their pins: moved by
+# the mean of near and far loads, the rst_n buffer went 150 um into the die
+# (r12 placement). Registers stay where the placer put them,
 # so that a register in the hub ahead of a long wire keeps its place, and
 # only logic and clock gates move: in a first try with registers too,
 # 10,426 cells left the hub along such chains. Shard pins count as no load,
@@ -188,6 +191,9 @@ proc far_loads {inst hub_right reach} {
         return ""
       }
       lassign [$cell getLocation] x y
+      if {$x < $hub_right} {
+        return ""
+      }
       incr sum_x $x
       incr sum_y $y
       incr count
@@ -209,6 +215,10 @@ proc far_loads {inst hub_right reach} {
   return [list $x [expr {$sum_y / $count}]]
 }
 set reach [expr {round(40.0 * $dbu)}]
+set at_pins [dict create]
+foreach inst $pinned {
+  dict set at_pins $inst 1
+}
 set moved_out 0
 for {set round 0} {$round < 20} {incr round} {
   set moved 0
@@ -216,7 +226,7 @@ for {set round 0} {$round < 20} {incr round} {
     set master [$inst getMaster]
     if {[$inst getPlacementStatus] ne "PLACED" || [$master isBlock]} continue
     if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
-    if {[lindex [$inst getLocation] 0] >= $hub_right} continue
+    if {[lindex [$inst getLocation] 0] >= $hub_right || [dict exists $at_pins $inst]} continue
     set target [far_loads $inst $hub_right $reach]
     if {$target ne ""} {
       $inst setLocation {*}$target
@@ -227,6 +237,63 @@ for {set round 0} {$round < 20} {incr round} {
   if {$moved == 0} break
 }
 puts "cells with far loads only: $moved_out moved out of the hub"
+
+# Reset branches
+# The loads of a reset net outside the hub get a driver and a net of their
+# own at the root of the net's buffer tree, so that repair buffers that
+# branch alone. Synthesis had hung the shards' rst_n pins at the end of a
+# chain of ten buffers through the hub (-230.5 ps, r12).
+proc split_far_loads {net hub_right name} {
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([[$inst getMaster] isBlock] || [lindex [$inst getLocation] 0] >= $hub_right)} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    utl::error FLW 307 "[$net getName] has no loads outside the hub"
+  }
+
+  # Root of the tree, through buffers and inverters, short of a port
+  set inverted 0
+  set root $net
+  while 1 {
+    set driver ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master_name [[$driver getMaster] getName]
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [llength [[$input getNet] getBTerms]] > 0} break
+    if {[string match BUF* $master_name]} {
+      set root [[$driver findITerm A] getNet]
+    } elseif {[string match INV* $master_name] || [string match CKINV* $master_name]} {
+      set root [[$driver findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } else {
+      break
+    }
+  }
+
+  set cell [expr {$inverted ? "INVx4" : "BUFx4"}]_ASAP7_75t_[vt_tag [lindex $::vt_list 0]]
+  set block [ord::get_db_block]
+  set branch [odb::dbNet_create $block ${name}_far]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_far]
+  [$inst findITerm A] connect $root
+  [$inst findITerm Y] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $inst setLocation {*}[$driver getLocation]
+  $inst setPlacementStatus PLACED
+  puts "reset branch $name: [llength $far] loads outside the hub, driven from [$root getName]"
+}
+set shard_reset [[[$block findInst [get_full_name [lindex [get_cells -filter "ref_name == $shard_master"] 0]]] findITerm rst_n] getNet]
+split_far_loads $shard_reset $hub_right core_reset
 
 # Scan chains of the engine's own flops, one set for each clock, folded so
 # that every chain begins and ends near the scan pins in the south-west
