@@ -86,7 +86,7 @@ total, for every descriptor, against 26                 26
 
 Every descriptor is given the hairpin's schedule, so the latency is 26 for all
 kinds and the order holds. The output register gives the wire from the hub to
-the verdict pins at the notch (about 620 um) a cycle of its own, which uses
+the verdict pins at the notch (about 400 um) a cycle of its own, which uses
 the cycle that was kept spare for a station on the longest hop. Each port
 has a buffer of two words at its pins, and the context store sends a word
 only against a free place, counted from transfers that the port reports a
@@ -189,9 +189,11 @@ south edge below shards 0 and 1.
 
 The engine's logic is fenced into the hub during global placement, and the
 port registers stand at their pins. The verdict pins stand on the notch's
-south edge above the strip east of A4, clear of the hop under the notch, and
-the verdict port's registers and clock gates, with every register that
-``verdict_ready`` reaches in its cycle, are placed in that strip. The hub is 32 um wide rather than the 20 um first planned,
+south edge next to its inner corner, the nearest point of the notch to the
+hub, because ``verdict_ready`` acts on the verdict port's registers in the
+hub in its own cycle. With those registers at the pins instead, the port's
+other wires to the hub (``block`` and ``taken``) crossed the die in one
+cycle and missed by up to 611.6 ps after the tree (run r12). The hub is 32 um wide rather than the 20 um first planned,
 because the engine netlist has about 28,700 cells against the 16,000 of the
 plan. At 20 um its rows would be 78% full before repair.
 
@@ -239,7 +241,8 @@ notch. With the die sized by the north row alone (657.5 x 438.5 um) the edge
 stood at 219.2 um, 6.5 um of channel was left under the notch, and the
 engine's global route overflowed there by 52,854 edges (run r11). The fourth
 figure puts the edge at 224.9 um, which leaves a strip of 40.6 um east of A4,
-16.4 um between B2 and the notch and 16.6 um north of the B row.
+16.4 um between B2 and the notch and 16.6 um north of the B row. Five rounds
+of global routing on this outline left 580 edges over (run r12).
 Layers and power
 ----------------
 
