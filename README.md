@@ -8,14 +8,14 @@ to the packet buffer or punts the descriptor to the slow path. It is built as
 the engine logic (`adf_engine`) and eight copies of one hardened shard
 (`adf_shard`), 48 SRAM macros in all, in an L-shaped outline.
 
-![Placed engine, r11](runs/figures/engine_place_r11.png)
+![Placed engine, r12](runs/figures/engine_place_r12.png)
 
 ## Targets and results
 
 Bench, mutant and coverage figures from the engine's sign-off run in the
 clean-checkout CI run of commit `24a9a75`; shard sign-off figures from the
 full run of the command on the shard's routed database of r11; flow figures
-from the run records in `runs/` (r10, r11).
+from the run records in `runs/` (r10 to r12).
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -33,13 +33,13 @@ from the run records in `runs/` (r10, r11).
 | shard static drop | at most 0.5% (its share of 3%) | 0.23% with the SRAM figures of the requirements | met |
 | shard utilization | 52% | 52.4% (own script, r11) | met |
 | shard clock | skew at the port registers | 16.4 ps from the mean at SS, 14.8 ps at FF (own script); insertion 216.7 ps at SS | met |
-| engine placement | WNS no worse than -42 ps | -250.7 ps, TNS -1.2 ns, all on the verdict port's control (r11) | open |
-| A4 to B2 hop at placement | meets its budget | +149.7 ps slack (r11) | met |
-| engine clock tree | hold met at both corners | hold +5.8 ps (SS), -14.0 ps (FF) after 8,541 hold buffers; setup -450.0 ps (r11) | open |
-| engine route | routed, no overflow | global routing did not clear its overflow (r11) | open |
+| engine placement | WNS no worse than -42 ps | -26.1 ps, TNS -0.09 ns (r12) | met |
+| A4 to B2 hop at placement | meets its budget | +145.4 ps slack (r12) | met |
+| engine clock tree | hold met at both corners | hold +9.1 ps (SS), -11.3 ps (FF) after 8,001 hold buffers; setup -211.4 ps (r12) | open |
+| engine route | routed, no overflow | global route clears its overflow in 18 rounds; -710.3 ps after repair on routed lengths; detailed route not run (r12) | open |
 | SLVT share | at most 35% of cells | shard 7.2% routed (own script), engine 6.6% synthesized | met |
 | cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis) | over plan, under the limits |
-| outline | 557 x 371 um L | 657.5 x 438.5 um L (shard 111.0 x 208.4 um, hub 32.0 um) | over plan |
+| outline | 557 x 371 um L | 674.4 x 449.8 um L, 242,700 um2 (shard 111.0 x 208.4 um, hub 32.0 um) | over plan |
 | scan flush | every chain shifts | shard: 4 chains, 5,733 flops; engine: 37 chains, 10,002 engine and 8 x 5,733 shard flops, on the placed databases of r11 | met |
 | reset | one clk edge of reset suffices | four-state check passes on the RTL of `466583a` | met at RTL |
 
@@ -47,17 +47,17 @@ The design is not signed off. Neither level has passed, and the engine has
 no routed database, GDS or sign-off report of its layout. Open, in order of
 what they block:
 
-- Engine global routing (r11): the overflow did not clear after 40 rounds,
-  and a five-round route left 52,854 edges over, nearly all under the
-  notch's south edge. The taller shard (208.4 um) lets the notch's edge cut
-  the row channel, which leaves 6.5 um of channel under the notch for the
-  verdict registers and the A4 to B2 hop. The outline needs the notch's
-  edge at the top of the row channel, or a shorter shard.
-- Engine placement: the verdict port's valid and skid registers stay in the
-  hub, so `verdict_ready` crosses the die twice (-250.7 ps).
-- Engine clock: the clk registers spread over 164 ps at SS (744.5 to
-  908.7 ps), which costs 8,541 hold buffers. Split trees for the shards,
-  the clock gates and the registers were tried and spread as much.
+- Engine routing (r12): the outline now keeps the notch's south edge at
+  the top of the row channel (674.4 x 449.8 um, derived in the plan), and
+  global routing clears its overflow in 18 rounds. Detailed routing,
+  extraction, GDS and the engine's layout sign-off have not been run on it.
+- Engine timing (r12): on routed lengths `verdict_ready` misses by up to
+  710 ps at the verdict port's clock-gate enable in the hub, 400 um from the
+  pins at the notch's inner corner. With the port's registers at the pins
+  instead, `block` and `taken` crossed the die in one cycle (-611.6 ps after
+  the tree). Closing it needs a cycle on that wire in the port's handshake.
+- Engine clock: the clk registers spread over 167 ps at SS (699.4 to
+  866.8 ps), which costs 8,001 hold buffers.
 - Shard closure: setup -79.7 ps, 11 slew pins and one hold endpoint. The
   ECO stage (`make shard-eco`) stops in detailed routing on a pin without
   access point (DRT-1231), so the routed database leaves the shard.
@@ -101,8 +101,8 @@ project's own checks on them: `make metrics` (utilization, SLVT share, clock
 skew and insertion, channels), `make flat-timing` (both levels' netlists and
 parasitics in one timer), `make scan-flush` and `make reset-check`. Each own
 check is seen to fail on the inputs in `tests/cases/`. At present it gets
-through the shard and its sign-off run, and stops at the engine's global
-route. The shard's ECO stage, `make shard-eco`, is not in that path.
+through the shard and its sign-off run, and the engine through global
+routing; the engine's detailed route has not yet been run to its end. The shard's ECO stage, `make shard-eco`, is not in that path.
 
 `make` rebuilds every result from the committed files into `build/`. The
 project needs the installed tools Yosys (with read_slang), OpenROAD, OpenSTA,
