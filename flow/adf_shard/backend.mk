@@ -4,8 +4,7 @@ KLAYOUT ?= klayout
 SHARD_BACKEND_ENV = $(SHARD_ENV) KLAYOUT=$(KLAYOUT)
 
 # The database that leaves the shard (SHARD_FINAL_STAGE, set in the
-# Makefile) is the routed one. The ECO (6_eco) stops in detailed routing on
-# a pin without access (DRT-1231, r11), so it is not used until fixed.
+# Makefile) is the ECO's (6_eco).
 
 .PHONY: shard-cts shard-route shard-eco shard-gds
 shard-cts: $(SHARD_BUILD)/4_cts.odb
@@ -48,10 +47,10 @@ $(SHARD_BUILD)/6_final.spef: $(SHARD_BUILD)/6_final.sum
 # ECO on the routed database: repair on extracted parasitics, local
 # re-route and extraction, in one session
 $(SHARD_BUILD)/6_eco.sum: FORCE | $(SHARD_BUILD)/6_final.spef
-	$(call checksum,$(SHARD_ENV) FLOW_THREADS=8,$(SHARD_BUILD)/6_final.odb $(SHARD_BUILD)/6_final.spef $(SHARD_SDC) $(FLOW_LIB) $(addprefix flow/adf_shard/,setup.tcl eco.tcl))
+	$(call checksum,$(SHARD_ENV) FLOW_THREADS=6,$(SHARD_BUILD)/6_final.odb $(SHARD_BUILD)/6_final.spef $(SHARD_SDC) $(FLOW_LIB) $(addprefix flow/adf_shard/,setup.tcl eco.tcl))
 
 $(SHARD_BUILD)/6_eco.odb: $(SHARD_BUILD)/6_eco.sum
-	$(call run_stage,$(SHARD_ENV) FLOW_THREADS=8 $(OPENROAD) flow/adf_shard/eco.tcl,$(SHARD_BUILD)/6_eco)
+	$(call run_stage,$(SHARD_ENV) FLOW_THREADS=6 $(OPENROAD) flow/adf_shard/eco.tcl,$(SHARD_BUILD)/6_eco)
 	@grep -h '^6_eco' $(SHARD_BUILD)/6_eco.log
 
 $(SHARD_BUILD)/6_eco.def $(SHARD_BUILD)/6_eco.v $(SHARD_BUILD)/6_eco.spef: $(SHARD_BUILD)/6_eco.odb ;

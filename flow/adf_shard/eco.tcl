@@ -23,12 +23,26 @@ proc report_corners {stage corners} {
 }
 report_corners 6_eco_before $backend_corners
 
-# Cells as routed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+# Cells and connections as routed
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict set placed [$inst getName] [list [[$inst getMaster] getName] $x $y]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connections [$net getName] [net_pins $net]
+  }
 }
 
 # Repair
@@ -39,22 +53,33 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 0 -max_iterations 300
 # The shift mode gives the inputs no minimum delay, 20 ps under the
-# functional budget, and missed hold by up to 7.9 ps at FF (r10).
-set outside [at_mean_arrival clk]
+# functional budget, and missed hold by up to 7.9 ps at FF (r10). The
+# SDC's own reference register stays: picked again here, on the extracted
+# clock, another register moved every input budget by 7.6 ps.
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 repair_timing -hold -hold_margin 10
 
 # Only new and resized cells move
+# The kit's flavours of a cell differ in their implant layers alone, so a
+# cell swapped to another threshold stays, and so do its wires.
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  set master [[$inst getMaster] getName]
+  if {[dict exists $placed $name]} {
+    set before [lindex [dict get $placed $name] 0]
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $before {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+      if {$before ne $master} {
+        incr swapped
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+      continue
     }
-  } else {
-    lappend changed $inst
   }
+  lappend changed $inst
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -62,38 +87,95 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "6_eco: [llength $changed] cells added or resized"
+puts "6_eco: [llength $changed] cells added or resized, $swapped swapped in threshold only"
 
-# Wires of every net on a changed cell go, and are routed again. So do the
-# nets of the cells that abut a changed one, since the router stopped on an
-# untouched scan enable pin beside a moved cell (DRT-1231, no access point).
-# It still stops there with them (r11), so this stage is not yet in use.
-set touched $changed
-set rows {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $changed $inst] >= 0 || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach span [dict get $rows [$box yMin]] {
-    if {[$box xMax] >= [lindex $span 0] - 1000 && [$box xMin] <= [lindex $span 1] + 1000} {
-      lappend touched $inst
-      incr neighbours
-      break
-    }
-  }
-}
+# Wires of every net on a changed cell go, and are routed again
 set nets {}
-foreach inst $touched {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
+  }
+}
+set on_changed [dict size $nets]
+
+# So do the wires of new nets and of nets whose pins changed: setup repair
+# also swaps the inputs of cells that it does not resize.
+set rewired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $nets $name] || [$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set nets $name $net
+    incr rewired
+  }
+}
+
+# Nets cut over their own pin at a router tile edge
+# The router works in tiles of 7 by 7 gcells, shifted by 0, 2 and 5 gcells
+# from pass to pass, and cuts each tile's wires at its edges. A bare cut (no
+# via) on a pin that crosses the edge puts the pin into the tile beyond,
+# which holds none of its access points, and the router stops (DRT-1231 on
+# queue[57]_reg/SE, an untouched net, in r11). Those nets are routed again.
+set grid [$block getGCellGrid]
+set edges_x {}
+set edges_y {}
+foreach {edges lines} [list edges_x [$grid getGridX] edges_y [$grid getGridY]] {
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {$i % 7 in {0 2 5}} {
+      dict set $edges [lindex $lines $i] 1
+    }
+  }
+}
+set decoder [odb::dbWireDecoder]
+set on_edges 0
+foreach net [$block getNets] {
+  if {[dict exists $nets [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      dict lappend pins $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  $decoder begin [$net getWire]
+  set layer NULL
+  set cut 0
+  set found 0
+  while {!$found} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getBlockVia]}]
+      set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+      set cut 0
+      continue
+    }
+    set found $cut
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    }
+    set cut 0
+    if {$op == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } else {
+      continue
+    }
+    if {![dict exists $pins $layer] || !([dict exists $edges_x $x] || [dict exists $edges_y $y])} continue
+    foreach box [dict get $pins $layer] {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set cut 1
+      }
+    }
+  }
+  if {$found} {
+    dict set nets [$net getName] $net
+    incr on_edges
   }
 }
 dict for {name net} $nets {
@@ -103,8 +185,10 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
-puts "6_eco: [dict size $nets] nets routed again, on the changed cells and $neighbours beside them"
+puts "6_eco: [dict size $nets] nets routed again, $on_changed on the changed cells, $rewired with other pins and $on_edges cut over a pin at a tile edge"
+set start [clock seconds]
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+puts "6_eco: detailed route [format %.1f [expr {([clock seconds] - $start) / 60.0}]] min"
 
 set file [open $report_dir/6_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
