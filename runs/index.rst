@@ -23,7 +23,7 @@ r10_shard_signoff      bab54c7  shard     sign-off run  -80.0      -4.2 -7.9 FF 
 r11_rebuild            24a9a75  shard     sign-off run  -79.7      -8.3 -4.9 FF  0   52.4%; sign-off FAIL on slack, electrical
 r11_rebuild            24a9a75  engine    global route  -450.0     -3.0 -14 FF   \-  tree +8,541 hold buffers; 52,854 edges over
 r12_engine_outline     9f60abb  engine    clock tree    -211.4     -1.3 -11 FF   \-  674.4 x 449.8 um die; placed -26.1 ps; 8,001 hold buffers
-r12_engine_outline     9f60abb  engine    global route  -710.3     -6.8 \-       \-  0 edges over after 18 rounds; repair on routed lengths
+r12_engine_outline     9f60abb  engine    global route  -671.4     -6.6 -17 FF   \-  0 edges over after 18 rounds; repair on routed lengths
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

@@ -88,15 +88,21 @@ The committed placement's global route cleared its overflow in 18 rounds
 On routed lengths the slack fell to -482.9 ps at SS (TNS -10.1 ns), and to
 -247.6 ps at FF. The worst endpoint is the enable of the verdict port's
 output clock gate, at the end of ``verdict_ready``'s wire from the inner
-corner. Setup repair left -710.3 ps there (TNS -6.8 ns, 121 endpoints), and
-hold repair added 428 buffers.
+corner. Setup repair ended at -710.3 ps there (TNS -6.8 ns, 121 endpoints),
+and hold repair added 428 buffers. After the stage's last route the engine
+stands at -671.4 ps at SS (TNS -6.6 ns) and -420.5 ps at FF, with hold
+-0.2 ps (SS) and -16.7 ps (FF), and no antenna flagged::
+
+    5_1_grt slow: setup wns -671.4 tns -6581.2, hold wns -0.2 tns -0.2
+    5_1_grt fast: setup wns -420.5 tns -785.1, hold wns -16.7 tns -30.8
 
 Open
 ----
 
-- The global-route stage's last route, after repair, had not finished its
-  rounds when this record was written, and detailed routing, extraction,
-  GDS and the engine's layout sign-off were not run in this session.
+- Detailed routing was started on this database and stopped unfinished
+  (its first pass had 15,902 violations at 70%), so extraction, GDS and the
+  engine's layout sign-off were not run. The repair after global routing
+  took 129 minutes.
 - ``verdict_ready`` to the hub's port registers: 400 um of wire and the
   port's enable logic within the 546 ps that the 294 ps budget leaves.
   Neither place of the port closes it: at the pins, ``block`` and ``taken``

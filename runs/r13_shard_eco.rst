@@ -2,9 +2,11 @@ r13: shard ECO on the routed database
 =====================================
 
 The ECO stage (``make shard-eco``, ``flow/adf_shard/eco.tcl``) on the
-routed shard of r11, with 6 threads. It now runs through, and its database
-(6_eco) leaves the shard: ``SHARD_FINAL_STAGE`` is ``6_eco``, and the GDS,
-the LEF and the three timing views are written from it.
+routed shard of r11, with 6 threads. It now runs through to 0 routing
+violations. A full sign-off run on its database (GDS and views written from
+6_eco, ``signoff run signoff/adf_shard.toml -j 6`` with ``[files]`` pointing
+at it) found shorts at the SRAM clock pins, so the routed database of r11
+still leaves the shard (``SHARD_FINAL_STAGE = 6_final``).
 
 Cause of the DRT-1231 stop
 --------------------------
@@ -56,6 +58,29 @@ slew over 320 ps, SS        11 pins, worst 364.7    11 pins, worst 337.8
 
 Two earlier runs of the same stage during its repair, with other settings
 of the hold step, reached -42.3 and -42.2 ps at SS and also routed clean.
+
+Sign-off on the ECO database
+----------------------------
+
+``SIGNOFF FAIL``. Hold now passes in both modes, and DRC, LVS, IR, RTL
+comparison, equiv and gatesim pass as in r11. Three checks fail::
+
+    FAIL  slack        35 of 38 items passed
+            fail setup/func/SS: -0.056215 ns (at least 0), req_in_lane0[1] to
+              mapping_bank.ways[0].sram.clock_gate.gate/ENA; 37 of 12044 endpoints miss,
+              by 0.302 ns in all
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 8 pins over; worst _43449_/A1 0.3378 ns (at most 0.32)
+    FAIL  routing      5 of 10 items passed
+            fail rules/Short/M4: 12 ...: filter_bank.ways[0].sram.clk_gated and
+              inst:filter_bank.ways[0].sram.macro at 38.798 42.216 um, ...
+
+The shorts, spacing and end-of-line misses all lie on the ``clk_gated`` nets
+at the SRAMs' clock pins (M4, next to the macro's obstruction). The routed
+database of r11 passes this check, so these wires come from the ECO's route,
+which left them against the macro. Its own count was
+0 and the layout DRC passes, because the SRAM layouts are empty. The next
+try keeps the SRAM clock gates and their nets out of the ECO.
 
 Open
 ----

@@ -15,7 +15,7 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 Bench, mutant and coverage figures from the engine's sign-off run in the
 clean-checkout CI run of commit `24a9a75`; shard sign-off figures from the
 full run of the command on the shard's routed database of r11; flow figures
-from the run records in `runs/` (r10 to r12).
+from the run records in `runs/` (r10 to r13).
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -36,7 +36,7 @@ from the run records in `runs/` (r10 to r12).
 | engine placement | WNS no worse than -42 ps | -26.1 ps, TNS -0.09 ns (r12) | met |
 | A4 to B2 hop at placement | meets its budget | +145.4 ps slack (r12) | met |
 | engine clock tree | hold met at both corners | hold +9.1 ps (SS), -11.3 ps (FF) after 8,001 hold buffers; setup -211.4 ps (r12) | open |
-| engine route | routed, no overflow | global route clears its overflow in 18 rounds; -710.3 ps after repair on routed lengths; detailed route not run (r12) | open |
+| engine route | routed, no overflow | global route clears its overflow in 18 rounds; -671.4 ps at SS after the stages repair on routed lengths; detailed route not finished (r12) | open |
 | SLVT share | at most 35% of cells | shard 7.2% routed (own script), engine 6.6% synthesized | met |
 | cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis) | over plan, under the limits |
 | outline | 557 x 371 um L | 674.4 x 449.8 um L, 242,700 um2 (shard 111.0 x 208.4 um, hub 32.0 um) | over plan |
@@ -52,15 +52,17 @@ what they block:
   global routing clears its overflow in 18 rounds. Detailed routing,
   extraction, GDS and the engine's layout sign-off have not been run on it.
 - Engine timing (r12): on routed lengths `verdict_ready` misses by up to
-  710 ps at the verdict port's clock-gate enable in the hub, 400 um from the
+  671 ps at the verdict port's clock-gate enable in the hub, 400 um from the
   pins at the notch's inner corner. With the port's registers at the pins
   instead, `block` and `taken` crossed the die in one cycle (-611.6 ps after
   the tree). Closing it needs a cycle on that wire in the port's handshake.
 - Engine clock: the clk registers spread over 167 ps at SS (699.4 to
   866.8 ps), which costs 8,001 hold buffers.
-- Shard closure: setup -79.7 ps, 11 slew pins and one hold endpoint. The
-  ECO stage (`make shard-eco`) stops in detailed routing on a pin without
-  access point (DRT-1231), so the routed database leaves the shard.
+- Shard closure: setup -79.7 ps, 11 slew pins and one hold endpoint on the
+  routed database. The ECO stage (`make shard-eco`) now routes clean and
+  brings setup to -56.2 ps and hold to +9.8 ps, but sign-off finds shorts
+  where it re-routed the SRAM clock pins (r13), so the routed database still
+  leaves the shard.
 - Flat timing across both levels and the engine's own figures (SLVT share,
   clock skew, channels) need the engine's routed database.
 - Mutant survivors at the engine: filter bank `queue_valid[0]` in the
@@ -102,7 +104,7 @@ skew and insertion, channels), `make flat-timing` (both levels' netlists and
 parasitics in one timer), `make scan-flush` and `make reset-check`. Each own
 check is seen to fail on the inputs in `tests/cases/`. At present it gets
 through the shard and its sign-off run, and the engine through global
-routing; the engine's detailed route has not yet been run to its end. The shard's ECO stage, `make shard-eco`, is not in that path.
+routing; the engine's detailed route has not yet been run to its end. The shard's ECO stage, `make shard-eco`, is not in that path (r13).
 
 `make` rebuilds every result from the committed files into `build/`. The
 project needs the installed tools Yosys (with read_slang), OpenROAD, OpenSTA,
