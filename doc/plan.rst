@@ -241,8 +241,9 @@ notch. With the die sized by the north row alone (657.5 x 438.5 um) the edge
 stood at 219.2 um, 6.5 um of channel was left under the notch, and the
 engine's global route overflowed there by 52,854 edges (run r11). The fourth
 figure puts the edge at 224.9 um, which leaves a strip of 40.6 um east of A4,
-16.4 um between B2 and the notch and 16.6 um north of the B row. Five rounds
-of global routing on this outline left 580 edges over (run r12).
+16.4 um between B2 and the notch and 16.6 um north of the B row. On this
+outline the engine's global route clears its overflow in 18 rounds (run
+r12).
 Layers and power
 ----------------
 

@@ -36,7 +36,7 @@ from the run records in `runs/` (r10 to r13).
 | engine placement | WNS no worse than -42 ps | -26.1 ps, TNS -0.09 ns (r12) | met |
 | A4 to B2 hop at placement | meets its budget | +145.4 ps slack (r12) | met |
 | engine clock tree | hold met at both corners | hold +9.1 ps (SS), -11.3 ps (FF) after 8,001 hold buffers; setup -211.4 ps (r12) | open |
-| engine route | routed, no overflow | global route clears its overflow in 18 rounds; -671.4 ps at SS after the stages repair on routed lengths; detailed route not finished (r12) | open |
+| engine route | routed, no overflow | global route clears its overflow in 18 rounds; -671.4 ps at SS after the stage's repair on routed lengths; detailed route not finished (r12) | open |
 | SLVT share | at most 35% of cells | shard 7.2% routed (own script), engine 6.6% synthesized | met |
 | cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis) | over plan, under the limits |
 | outline | 557 x 371 um L | 674.4 x 449.8 um L, 242,700 um2 (shard 111.0 x 208.4 um, hub 32.0 um) | over plan |
@@ -50,7 +50,8 @@ what they block:
 - Engine routing (r12): the outline now keeps the notch's south edge at
   the top of the row channel (674.4 x 449.8 um, derived in the plan), and
   global routing clears its overflow in 18 rounds. Detailed routing,
-  extraction, GDS and the engine's layout sign-off have not been run on it.
+  extraction, GDS and the engine's layout sign-off have not been run to
+  their end on it.
 - Engine timing (r12): on routed lengths `verdict_ready` misses by up to
   671 ps at the verdict port's clock-gate enable in the hub, 400 um from the
   pins at the notch's inner corner. With the port's registers at the pins
