@@ -45,11 +45,96 @@ foreach net [$block getNets] {
   }
 }
 
+# SRAM clock gates
+# Re-routed by the ECO, the gated clock nets ended against the macros'
+# obstruction at their M4 clock pins, which sign-off read as shorts while
+# the router counted none (r13). The gates and their nets stay as routed.
+set sram_clock_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    # The macros' LEF marks clk as a signal pin
+    if {[[$iterm getMTerm] getName] ne "clk" || $net eq "NULL"} continue
+    dict set sram_clock_nets [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        [$driver getInst] setDoNotTouch 1
+      }
+    }
+    $net setDoNotTouch 1
+  }
+}
+puts "6_eco: [dict size $sram_clock_nets] SRAM clock nets and their gates held"
+if {[dict size $sram_clock_nets] == 0} {
+  utl::error FLW 521 "no SRAM clock net found"
+}
+
+# Slew on extracted wires
+# Eight pins on one BUFx6f net with 38 loads measured 328 ps extracted, where
+# repair's own wire estimate put them at 118 ps, so it buffered nothing
+# (r13). The pins over the limit get a buffer of their own, half-way
+# from the driver to their centre: at the centre it took the whole wire on
+# its input.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_loads {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    # Database names keep the netlist's escaped brackets
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 523 "slew pin $pin not found"
+    }
+    # A driver over the limit has loads over it too
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [dict exists $sram_clock_nets [$net getName]]} {
+      utl::error FLW 524 "slew pin $pin is on clock net [$net getName]"
+    }
+    dict set slew_loads [$net getName] [$iterm getId] [list $iterm [get_pins [string map {[ \\[ ] \\]} $pin]]]
+  }
+}
+
 # Repair
 # Slew and load first, then setup within a bound, then hold with the margin
 # of the route stage. The extracted parasitics stand for every net that
 # repair leaves alone.
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+set slew_buffers 0
+dict for {name loads} $slew_loads {
+  set x 0
+  set y 0
+  set pins {}
+  foreach load [dict values $loads] {
+    lassign $load iterm pin
+    lassign [[$iterm getInst] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    lappend pins $pin
+  }
+  set n [llength $pins]
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 525 "net $name has no driving cell"
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set x [expr {($x / $n + $dx) / 2.0}]
+  set y [expr {($y / $n + $dy) / 2.0}]
+  insert_buffer -buffer_cell [lindex [get_lib_cells BUFx6f_ASAP7_75t_L] 0] -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_slew_$slew_buffers
+  incr slew_buffers
+}
+set slew_pins 0
+dict for {name loads} $slew_loads {
+  incr slew_pins [dict size $loads]
+}
+puts "6_eco: $slew_buffers buffers for $slew_pins slew pins"
 repair_design
 repair_timing -setup -repair_tns 0 -max_iterations 300
 # The shift mode gives the inputs no minimum delay, 20 ps under the
@@ -106,7 +191,7 @@ set on_changed [dict size $nets]
 set rewired 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $nets $name] || [$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $nets $name] || [$net getSigType] in {POWER GROUND} || [dict exists $sram_clock_nets $name]} continue
   if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
     dict set nets $name $net
     incr rewired
@@ -133,6 +218,7 @@ set decoder [odb::dbWireDecoder]
 set on_edges 0
 foreach net [$block getNets] {
   if {[dict exists $nets [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[dict exists $sram_clock_nets [$net getName]]} continue
   set pins {}
   foreach iterm [$net getITerms] {
     foreach shape [$iterm getGeometries] {
@@ -178,6 +264,11 @@ foreach net [$block getNets] {
     incr on_edges
   }
 }
+foreach name [dict keys $nets] {
+  if {[dict exists $sram_clock_nets $name]} {
+    utl::error FLW 522 "SRAM clock net $name is to be routed again"
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -186,6 +277,37 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
 puts "6_eco: [dict size $nets] nets routed again, $on_changed on the changed cells, $rewired with other pins and $on_edges cut over a pin at a tile edge"
+# Wires of non-default rule nets
+# The router writes back every wire it loads, and drops the taper of a
+# non-default rule net's segments at the pins: the SRAM clock wires, at
+# the same points, then came out at the rule's width and shorted to the
+# macros (r13). Each such net that is not routed again is copied into its
+# global wire, which the router does not read, and put back after the
+# route where its points are unchanged.
+proc wire_points {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set points {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT} {
+      lappend points [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend points [$decoder getPoint_ext]
+    } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+      lappend points [[$decoder getLayer] getName]
+    }
+  }
+  return $points
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
+  if {[$net getGlobalWire] ne "NULL"} {
+    utl::error FLW 526 "net [$net getName] already has a global wire"
+  }
+  [odb::dbWire_create $net 1] append [$net getWire]
+  dict set held [$net getName] [wire_points $net]
+}
 set start [clock seconds]
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
 puts "6_eco: detailed route [format %.1f [expr {([clock seconds] - $start) / 60.0}]] min"
@@ -194,6 +316,21 @@ set file [open $report_dir/6_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "6_eco: $violations routing violations"
+set restored 0
+set moved {}
+dict for {name points} $held {
+  set net [$block findNet $name]
+  set copy [$net getGlobalWire]
+  if {[wire_points $net] eq $points} {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $copy
+    incr restored
+  } else {
+    lappend moved $name
+  }
+  odb::dbWire_destroy $copy
+}
+puts "6_eco: $restored of [dict size $held] non-default rule wires put back, moved by the route: $moved"
 
 # Fill and supply
 set fill_cells {}

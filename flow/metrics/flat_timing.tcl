@@ -65,8 +65,9 @@ set annotation [exec cat $annotation_file]
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 
-# An engine input without a load has no net to annotate. Every other driver
-# needs its parasitics.
+# A driver without a load has no net to annotate: an engine input, or a
+# shard cell output that synthesis left unread (the SRAM ways' spare
+# enables). Every other driver needs its parasitics.
 set unloaded 0
 set listed 0
 foreach line [split $annotation \n] {
@@ -79,10 +80,16 @@ foreach line [split $annotation \n] {
     set net [get_nets -quiet $name]
     if {[llength [get_ports -quiet $name]] && ([llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] == 0)} {
       incr unloaded
+    } elseif {[llength [set pin [get_pins -quiet $name]]] == 1 && [get_property $pin direction] eq "output"} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0 || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+          && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0)} {
+        incr unloaded
+      }
     }
   }
 }
-result "unannotated drivers, inputs without a load" $unloaded
+result "unannotated drivers without a load" $unloaded
 result "unannotated drivers, others" [expr {$unannotated - $unloaded}] 0 [expr {$unannotated == $unloaded}]
 result "partially annotated drivers" $partial 0 [expr {$partial == 0}]
 
