@@ -24,6 +24,9 @@ r11_rebuild            24a9a75  shard     sign-off run  -79.7      -8.3 -4.9 FF 
 r11_rebuild            24a9a75  engine    global route  -450.0     -3.0 -14 FF   \-  tree +8,541 hold buffers; 52,854 edges over
 r12_engine_outline     9f60abb  engine    clock tree    -211.4     -1.3 -11 FF   \-  674.4 x 449.8 um die; placed -26.1 ps; 8,001 hold buffers
 r12_engine_outline     9f60abb  engine    global route  -671.4     -6.6 -17 FF   \-  0 edges over after 18 rounds; repair on routed lengths
+r13_shard_eco          3e8cf2b  shard     sign-off run  -56.2      -0.3 pass     0   ECO; 50 routing misses at the SRAM clock pins
+r14_engine_route       b7669ca  engine    sign-off run  -716.9     -14  -28 SS  0   routed in 105.7 min; first engine layout sign-off
+r15_shard_eco          f81ca07  shard     sign-off run  -56.5      -0.4 pass     0   ECO, taper kept; 6 routing misses left
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

@@ -78,7 +78,8 @@ comparison, equiv and gatesim pass as in r11. Three checks fail::
 The shorts, spacing and end-of-line misses all lie on the ``clk_gated`` nets
 at the SRAMs' clock pins (M4, next to the macro's obstruction). The routed
 database of r11 passes this check, so these wires come from the ECO's route,
-which left them against the macro. Its own count was
+which left them against the macro (wrong: r15 finds the same wires, which
+lost their taper at the pins when the router wrote them back). Its own count was
 0 and the layout DRC passes, because the SRAM layouts are empty. The next
 try keeps the SRAM clock gates and their nets out of the ECO.
 

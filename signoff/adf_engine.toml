@@ -28,7 +28,20 @@ gds = "build/adf_shard/6_final.gds"
 lib = { slow = "build/adf_shard/adf_shard_SS.lib", typical = "build/adf_shard/adf_shard_TT.lib", fast = "build/adf_shard/adf_shard_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_shard_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after synthesis"
+reason = "scan chains are stitched after synthesis; a shard reads its scan inputs only while scan_en is high"
+
+# Descriptor bits 127:124 carry nothing on input (descriptor format in the
+# interface document), and the register block answers only OKAY and SLVERR,
+# whose low response bit is 0.
+[[allow]]
+what = "unread_input"
+names = ["desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "descriptor bits 127:124 are ignored on input"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, never EXOKAY or DECERR"

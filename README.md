@@ -8,14 +8,15 @@ to the packet buffer or punts the descriptor to the slow path. It is built as
 the engine logic (`adf_engine`) and eight copies of one hardened shard
 (`adf_shard`), 48 SRAM macros in all, in an L-shaped outline.
 
-![Placed engine, r12](runs/figures/engine_place_r12.png)
+![Routed engine, r14](runs/figures/engine_route_r14.png)
 
 ## Targets and results
 
 Bench, mutant and coverage figures from the engine's sign-off run in the
 clean-checkout CI run of commit `24a9a75`; shard sign-off figures from the
-full run of the command on the shard's routed database of r11; flow figures
-from the run records in `runs/` (r10 to r13).
+full run of the command on the shard's routed database of r11; engine
+sign-off, flat timing and own figures from r14; flow figures from the run
+records in `runs/` (r10 to r15).
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -26,7 +27,7 @@ from the run records in `runs/` (r10 to r13).
 | mutants, engine | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | met |
 | coverage | 90% of lines and branches | lines 99.6%, branches 99.0% | met, in CI |
-| shard sign-off | SIGNOFF PASS | FAIL on slack and electrical only; 25 checks pass, DRC, LVS and RTL comparison among them (r11) | open, `signoff/pending` |
+| shard sign-off | SIGNOFF PASS | FAIL on slack and electrical only; 25 checks pass, DRC, LVS and RTL comparison among them (r11). The ECO database fails on setup (-56.5 ps) and 6 routing misses only (r15) | open, `signoff/pending` |
 | shard setup, SS | no negative slack | -79.7 ps, 475 endpoints (r11) | open |
 | shard hold, FF | no negative slack | -4.9 ps, 1 endpoint (r11) | open |
 | shard slew | at most 320 ps | 11 pins over at SS, worst 364.7 ps (r11) | open |
@@ -36,36 +37,43 @@ from the run records in `runs/` (r10 to r13).
 | engine placement | WNS no worse than -42 ps | -26.1 ps, TNS -0.09 ns (r12) | met |
 | A4 to B2 hop at placement | meets its budget | +145.4 ps slack (r12) | met |
 | engine clock tree | hold met at both corners | hold +9.1 ps (SS), -11.3 ps (FF) after 8,001 hold buffers; setup -211.4 ps (r12) | open |
-| engine route | routed, no overflow | global route clears its overflow in 18 rounds; -671.4 ps at SS after the stage's repair on routed lengths; detailed route not finished (r12) | open |
-| SLVT share | at most 35% of cells | shard 7.2% routed (own script), engine 6.6% synthesized | met |
+| engine route | routed, no overflow | 0 edges over after 18 global-route rounds (r12); detailed route 0 violations in 105.7 min, routing rules, DRC and LVS pass at sign-off (r14) | met |
+| engine sign-off | SIGNOFF PASS | FAIL: open on slack, clocks, electrical, levels and the throughput goal; structure, equiv and RTL comparison pass in runs of their own with the configuration that r14 adds (r14) | open, `signoff/pending` |
+| engine setup, SS | no negative slack | -716.9 ps, 354 endpoints, worst `verdict_ready` to the verdict port's clock gate (r14) | open |
+| engine hold | no negative slack | -27.7 ps at SS (52 endpoints), -13.7 ps at FF (91) (r14) | open |
+| engine slew | at most 320 ps | 569 pins over at SS, 335 on one tie cell's net (r14) | open |
+| engine clock | port skew at most 42 ps | 70.7 ps at SS, 50.4 ps at FF, 124 of 456 port registers over (r14, own script agrees) | open |
+| flat timing | no negative slack at any hop | every 12 um hop meets setup and hold; A4 to B2 -144.0 ps setup at SS, B0 to hub hold -7.1 ps (SS) and -5.5 ps (FF) (r14) | open |
+| SLVT share | at most 35% of cells | shard 7.2%, engine 9.4%, routed (own script, r14) | met |
 | cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis) | over plan, under the limits |
 | outline | 557 x 371 um L | 674.4 x 449.8 um L, 242,700 um2 (shard 111.0 x 208.4 um, hub 32.0 um) | over plan |
+| channels | 12 um gaps and channel, 20 um hub | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script, r14) | hub over plan |
 | scan flush | every chain shifts | shard: 4 chains, 5,733 flops; engine: 37 chains, 10,002 engine and 8 x 5,733 shard flops, on the placed databases of r11 | met |
 | reset | one clk edge of reset suffices | four-state check passes on the RTL of `466583a` | met at RTL |
 
-The design is not signed off. Neither level has passed, and the engine has
-no routed database, GDS or sign-off report of its layout. Open, in order of
+The design is not signed off. Neither level has passed. Open, in order of
 what they block:
 
-- Engine routing (r12): the outline now keeps the notch's south edge at
-  the top of the row channel (674.4 x 449.8 um, derived in the plan), and
-  global routing clears its overflow in 18 rounds. Detailed routing,
-  extraction, GDS and the engine's layout sign-off have not been run to
-  their end on it.
-- Engine timing (r12): on routed lengths `verdict_ready` misses by up to
-  671 ps at the verdict port's clock-gate enable in the hub, 400 um from the
-  pins at the notch's inner corner. With the port's registers at the pins
-  instead, `block` and `taken` crossed the die in one cycle (-611.6 ps after
-  the tree). Closing it needs a cycle on that wire in the port's handshake.
-- Engine clock: the clk registers spread over 167 ps at SS (699.4 to
-  866.8 ps), which costs 8,001 hold buffers.
+- Engine timing (r14): `verdict_ready` misses by 716.9 ps at SS at the
+  verdict port's clock-gate enable in the hub, 400 um from the pins at the
+  notch's inner corner, and the verdict data registers at the end of that
+  wire miss by up to 383.5 ps. With the port's registers at the pins
+  instead (r12), `block` and `taken` crossed the die in one cycle. Closing
+  it needs a cycle on that wire in the port's handshake, an RTL change.
+- Engine slew (r14): one TIELOx1 drives the 335 constant inputs of shard
+  A0's chain ends (1.52 ns); the engine flow needs a tie cell a pin.
+- Engine clock (r14): clk port registers 70.7 ps from their mean at SS
+  (registers 666.1 to 772.7 ps); hold misses of 27.7 ps at SS on the punt
+  handshake and 13.7 ps at FF on the shard scan inputs.
 - Shard closure: setup -79.7 ps, 11 slew pins and one hold endpoint on the
-  routed database. The ECO stage (`make shard-eco`) now routes clean and
-  brings setup to -56.2 ps and hold to +9.8 ps, but sign-off finds shorts
-  where it re-routed the SRAM clock pins (r13), so the routed database still
-  leaves the shard.
-- Flat timing across both levels and the engine's own figures (SLVT share,
-  clock skew, channels) need the engine's routed database.
+  routed database (r11). The ECO stage (`make shard-eco`) now keeps the
+  non-default rule wires it does not route, which ends the SRAM clock
+  shorts of r13, and leaves setup -56.5 ps at the SRAM clock gates'
+  enables, hold and slew met, and 6 routing misses where the router moved
+  a clock trunk net (r15). Its database leaves the shard once those clear;
+  the engine is then rebuilt from the tree on its views.
+- Flat timing (r14): A4 to B2 setup -144.0 ps and hub to A0, B0 to hub
+  about -60 ps at SS, B0 to hub hold -7.1 ps, on the engine's misses above.
 - Mutant survivors at the engine: filter bank `queue_valid[0]` in the
   queued check (24), mapping bank `s1_update_way` in the superseded
   selection (30), context store `held_above[2]` (99, control), the notice
@@ -103,9 +111,10 @@ constraint checks on both levels and the floorplan check.
 project's own checks on them: `make metrics` (utilization, SLVT share, clock
 skew and insertion, channels), `make flat-timing` (both levels' netlists and
 parasitics in one timer), `make scan-flush` and `make reset-check`. Each own
-check is seen to fail on the inputs in `tests/cases/`. At present it gets
-through the shard and its sign-off run, and the engine through global
-routing; the engine's detailed route has not yet been run to its end. The shard's ECO stage, `make shard-eco`, is not in that path (r13).
+check is seen to fail on the inputs in `tests/cases/`. It has taken both
+levels to GDS and through their sign-off runs (r11 for the shard, r14 for
+the engine). The shard's ECO stage, `make shard-eco`, is not in that path
+(r15).
 
 `make` rebuilds every result from the committed files into `build/`. The
 project needs the installed tools Yosys (with read_slang), OpenROAD, OpenSTA,
