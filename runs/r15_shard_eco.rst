@@ -90,10 +90,13 @@ Open
   them too (as special nets during the route, or by routing only the
   changed nets in a scratch session) is the next step; the ECO database
   does not leave the shard until its routing passes.
-- Setup at the SRAM clock gates' enables: the mapping ways' gates hang on
-  the tree's first buffer (84 ps of insertion at SS, unchanged since r11),
-  while the SDC's reference register has 234 ps, so the input budget
-  reaches the enable 150 ps early in its cycle. The SRAM read paths of those ways have 30 to 41 ps
-  of slack, so delaying the gates' clock cannot close it alone. It needs the
-  gates on the register tree at the tree stage, with the read paths
-  re-timed, or a registered enable.
+- Setup at the SRAM clock gates' enables: the mapping ways' gates stand in
+  the logic band, up to 95 um from their SRAMs' clock pins, and the tree
+  stage hangs them on the root net (84 ps of insertion at SS) so that the
+  SRAM pins, 160 ps further on, arrive with the registers (+21 and +44 ps
+  from their mean at the tree stage). The SDC's reference register has
+  234 ps, so the enables, decoded from the request pins, see the clock
+  150 ps early. The SRAM read paths of those ways have 30 to 41 ps of slack
+  (first run of the stage in this record), so delaying the gates cannot
+  close it alone: it needs a registered enable, an RTL change, or the gate
+  beside its SRAM with the enable's wire in the path.

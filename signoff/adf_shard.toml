@@ -177,7 +177,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # SRAM power for the drop analysis: the requirement's full-load figure less
-# the Liberty power that the workload already gives each macro (doc/plan.rst,
+# the Liberty power that the workload already gives each macro (the plan,
 # Power grid)
 [power]
 macro_mw.fakeram_256x128 = 2.44
