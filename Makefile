@@ -115,5 +115,6 @@ signoff:
 include flow/adf_shard/backend.mk
 -include flow/adf_engine/engine.mk
 -include flow/metrics/metrics.mk
+include flow/handoff.mk
 -include model/murphi/model.mk
 -include flow/sim/sim.mk

@@ -1,8 +1,9 @@
-# Shard views for the engine: VIEW=lef, or the process tag of one corner (SS, TT, FF), from VIEW_STAGE 6_eco, 6_final, 4_cts or 3_place
+# Shard views for the engine and the hand-off: VIEW=lef, verilog, sdc (of the mode file in SDC) or the process tag of one corner (SS, TT, FF), from VIEW_STAGE 6_eco, 6_final, 4_cts or 3_place
 source [file dirname [file normalize [info script]]]/setup.tcl
 
 set view $::env(VIEW)
 set stage $::env(VIEW_STAGE)
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build_dir}]
 if {$stage ni {6_eco 6_final 4_cts 3_place}} {
   utl::error FLW 503 "VIEW_STAGE is $stage, not 6_eco, 6_final, 4_cts or 3_place"
 }
@@ -12,7 +13,24 @@ if {$view eq "lef"} {
   # Abstract
   # Every layer that the shard uses is blocked whole, so the engine routes
   # over it on M6 and M7 only and joins its M5 supply straps from M6.
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+} elseif {$view eq "verilog"} {
+  write_verilog $view_dir/$level.v
+} elseif {$view eq "sdc"} {
+  # Constraints of one mode, whole
+  # The parasitics come first, since the port budgets refer to the register
+  # nearest the mean clock arrival of the layout as built.
+  read_libraries $corners
+  set_layer_rc_from_kit
+  if {$stage in {6_eco 6_final}} {
+    set ::clock_tree_built 1
+    read_spef $build_dir/$stage.spef
+  } else {
+    set ::clock_tree_built [expr {$stage eq "4_cts"}]
+    estimate_parasitics -placement
+  }
+  read_sdc $sdc
+  write_sdc -no_timestamp $view_dir/[file tail $sdc]
 } else {
   # Timing model
   # One corner a session: with several loaded, every view takes the slow
@@ -50,7 +68,7 @@ if {$view eq "lef"} {
     set_layer_rc_from_kit
     estimate_parasitics -placement
   }
-  set model $build_dir/${level}_$view.lib
+  set model $view_dir/${level}_$view.lib
   write_timing_model -library_name ${level}_$view -cell_name $level $model
 
   # The model lists the supply ports as signal inputs, which the RTL and the

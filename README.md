@@ -98,7 +98,7 @@ report, review finding or failing test that needs them.
 | `flow/` | Tcl flow: synthesis, floorplan, power grid, placement, clock tree, routing, GDS; own checks in `flow/metrics`, `flow/sim` |
 | `signoff/` | sign-off configuration and open items |
 | `designs/` | design descriptions read by the sign-off command |
-| `doc/` | plan, interface, budgets, design review |
+| `doc/` | plan, interface, budgets, design review, integration notes |
 | `runs/` | run table and records |
 
 ## Use
@@ -115,6 +115,12 @@ check is seen to fail on the inputs in `tests/cases/`. It has taken both
 levels to GDS and through their sign-off runs (r11 for the shard, r14 for
 the engine). The shard's ECO stage, `make shard-eco`, is not in that path
 (r15).
+
+`make handoff` writes the views of both levels into `build/handoff/` from
+their final databases as they stand: GDS, LEF, Liberty at SS, TT and FF,
+gate netlist, SPEF, the SDC of each mode, and the engine's pin order tables
+for its neighbours (`doc/integration.rst`). It ends with a check that every
+view is there and that the LEF and each Liberty file agree on every pin.
 
 `make` rebuilds every result from the committed files into `build/`. The
 project needs the installed tools Yosys (with read_slang), OpenROAD, OpenSTA,
