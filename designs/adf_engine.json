@@ -22,7 +22,7 @@
   "rtl/adf_context.sv",
   "rtl/adf_outcome.sv",
   "rtl/adf_output_store.sv",
-  "rtl/adf_output_port.sv",
+  "rtl/adf_port_station.sv",
   "rtl/adf_axi_port.sv",
   "rtl/adf_registers.sv",
   "rtl/adf_engine.sv"

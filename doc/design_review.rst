@@ -150,3 +150,99 @@ Protocol models
      - A descriptor accepted before a removal's write response inserts with the old generation.
      - Generation reuse is counted from the removal's write response, and never allowed with the sweep stopped.
      - count model
+
+Review of the revision
+----------------------
+
+The revision after the first full pass, which moves the verdict port into a
+station at the notch, reschedules the count update, designs the engine clock
+and settles the outline, was reviewed by working cases through it before
+any of its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R13
+     - serious
+     - An outline goal fixed at the first frozen netlist leaves no area for closure fixes: each 0.27 um row of shard height adds about 730 um2 to the bounding box.
+     - The goal is the outline of the frozen netlist at exactly 52.0% shard utilization (shard 210.1 um tall), at most 308,000 um2.
+     - sign-off goal ``die_area_um2``; own utilization figure on every engine run
+   * - R14
+     - serious
+     - One hairpin flow whose words all land in one shard reads every way in every cycle, so a count update takes a held frame (2.004 cycles per descriptor), and writing it during a later lookup needs a compare behind the shard's input pins on the A4 to B2 hop.
+     - No logic between the shard's input pins and its SRAM controls; the sequencer grants the write slot by a bit in the request.
+     - bench ``test=throughput`` with the one-flow case in A0, A4 and B2; flat timing of the A4 to B2 hop
+   * - R15
+     - serious
+     - A verdict station built with a buffer ahead of its output register adds a cycle; a registered ready sends a word twice or loses one; a core reset with ready low leaves an old word on the pins and the credits wrong.
+     - The pin's ready moves the station's registers; a word from the wire loads the verdict register when it is empty or being emptied; three words of storage for the five-cycle credit loop; a core reset opens the gate, empties the station and restores the credits together.
+     - bench ``test=backpressure`` with ``verdict_ready`` in every pattern of 5 and 6 cycles, and after stalls; ``test=reset_core`` at every cycle of the loop and with ``verdict_ready`` low; ``test=latency`` at 26
+   * - R16
+     - minor
+     - Mirroring A4 shortens the A4 to B2 hop less than first estimated (195 um for the worst bit) and puts 1,024 nets crossing in the 11.664 um gap between A3 and A4.
+     - Mirroring stays a fallback, tried at global route with the crossing planned and the shard's input budget from the worst bit.
+     - global route of the trial and flat timing of both new hops, if chosen
+   * - R17
+     - minor
+     - Matching ``axi_clk`` to ``clk`` by a delay chain at its root puts about 500 um of wire delay into cells, which take the full derate and do not track wire delay between SS and FF.
+     - The ``axi_clk`` trunk is a twin of the ``clk`` trunk and distribution up to the hub's tap, with the same cells and spacing; the crossing skew is stated at SS and FF.
+     - hold and setup at the crossing registers at SS and FF; the clock figures in the run record
+
+Review of the verdict station
+-----------------------------
+
+The station's design (plan, Verdict station) was reviewed before its RTL was
+written, by cycle models of the hub and station run over every ready
+pattern of 14 cycles on both frame phases, 20,000 random runs and 60,000
+random core resets, and by a simulation of the store and port of the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - serious
+     - The note left ``rst_n`` on the station's valid flag and gate enable, about 620 um from the pin (the path that missed by 334.3 ps in r12).
+     - The station takes only the core reset, and no path runs from ``rst_n`` into it.
+     - bench ``test=reset_core``
+   * - V2
+     - serious
+     - With the core reset alone, a word loaded at edge k is on offer in cycle k+1, which the interface, the bench and the reset check forbade.
+     - The interface lets the verdict and punt ports offer a word until the edge after the first edge with ``rst_n`` low; bench and reset check follow it.
+     - bench ``test=reset_core``; own reset check
+   * - V3
+     - serious
+     - The store could not send an entry in the cycle after it was queued, so after a stall every later verdict left at 28 cycles under verdict-only traffic.
+     - With its list empty, the store reads the entry queued in the previous cycle, from hub registers.
+     - bench ``test=backpressure`` (back at 26 after stalls of 4, 10 and 40 cycles)
+   * - V4
+     - minor
+     - "The second edge with ``rst_n`` low" does not exist for a one-cycle reset.
+     - Worded as the edge after the first edge with ``rst_n`` low; what the receivers see is listed.
+     - bench ``test=reset_core`` with a one-cycle reset
+   * - V5
+     - minor
+     - Budgets of the paths into the station's clock gates and of the registers that ``verdict_ready`` reaches were not stated.
+     - Stated in the plan; those registers belong with the port registers for skew and hold.
+     - sign-off setup, hold and port skew
+   * - V6
+     - minor
+     - The plan's cycle budget and floorplan text still described the two-word port in the hub.
+     - Both paragraphs rewritten.
+     - \-
+   * - V7
+     - minor
+     - A drain check of "three words in every five cycles until the store is empty" could not end while intake ran.
+     - The drain is measured with intake stopped.
+     - bench ``test=backpressure``

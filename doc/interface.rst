@@ -423,20 +423,42 @@ Resets
 ------
 
 Both resets are synchronous. A reset takes effect at the first clock edge of
-its domain at which it is sampled low. The ports of that domain may still
-offer or accept a transfer in the cycle before that edge: a descriptor or an
-AXI request taken by the engine in that cycle is dropped, while a verdict,
-punt or AXI response taken by the receiver in that cycle counts as sent.
+its domain at which it is sampled low, edge ``k`` below. The ports of that
+domain may still offer or accept a transfer in the cycle before that edge: a
+descriptor or an AXI request taken by the engine in that cycle is dropped,
+while a verdict, punt or AXI response taken by the receiver in that cycle
+counts as sent.
+
+The verdict and punt ports stop one edge later. Their registers stand at the
+pins, far from ``rst_n``, and take the engine's core reset, which follows
+``rst_n`` by one edge. They offer no word from the edge after the first edge
+at which ``rst_n`` is sampled low (``k+1``), and a word taken in the cycle
+before edge ``k+1`` counts as sent, as one taken in the cycle before edge
+``k`` does. In the cycle before edge ``k+1`` both ports work as in any other
+cycle, so the packet buffer and the slow path must allow for the following.
+
+- ``verdict_valid`` or ``punt_valid`` can rise in that cycle, and the data can
+  change after a transfer in the cycle before.
+- A word on offer and not taken in that cycle is withdrawn at edge ``k+1``
+  without a transfer.
+- A receiver that keeps its ready input high through its own reset can take
+  one word in that cycle.
+- At power-on, ``verdict_valid`` and ``punt_valid`` are undefined until the
+  second ``clk`` edge at which ``rst_n`` is sampled low.
+
+A port that offers a word accepts nothing, so no port accepts a transfer while
+the logic behind it is in reset. Every word offered in the cycle before edge
+``k+1`` is the complete result of a descriptor accepted before the reset.
 
 ``rst_n`` resets everything on ``clk``: the settings, the counters, the
 sequencer and every descriptor in flight, whose verdicts and punts are never
-sent. After ``rst_n`` rises, every shard clears its tables, which takes 256
-cycles, and ``desc_ready`` stays low until the clear is done, at most 288
-cycles after the first cycle with ``rst_n`` high. The
-``ready`` bit is low from the first cycle of ``rst_n`` to the end of the clear.
-Every AXI access that is outstanding when ``ready`` falls, or that arrives
-while it is low, is answered SLVERR with read data 0. The AXI port itself keeps
-working during ``rst_n``.
+sent apart from those taken by edge ``k+1`` as above. After ``rst_n`` rises,
+every shard clears its tables, which takes 256 cycles, and ``desc_ready``
+stays low until the clear is done, at most 288 cycles after the first cycle
+with ``rst_n`` high. The ``ready`` bit is low from the first cycle of
+``rst_n`` to the end of the clear. Every AXI access that is outstanding when
+``ready`` falls, or that arrives while it is low, is answered SLVERR with read
+data 0. The AXI port itself keeps working during ``rst_n``.
 
 ``axi_rst_n`` resets only the AXI handshake and staging registers. While it is
 sampled low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,

@@ -88,11 +88,335 @@ Every descriptor is given the hairpin's schedule, so the latency is 26 for all
 kinds and the order holds. The output register gives the wire from the hub to
 the verdict pins at the notch (about 400 um) a cycle of its own, which uses
 the cycle that was kept spare for a station on the longest hop. Each port
-has a buffer of two words at its pins, and the context store sends a word
-only against a free place, counted from transfers that the port reports a
-cycle late. With the output register in between, a place comes back three
-cycles after its word was sent, so a port moves at most two words in three
-cycles, which is more than the one descriptor in two cycles that arrives.
+ends in a station of three words at its pins, and the context store sends a
+word only against one of three credits. A credit comes back five cycles after
+its word was sent, so a port moves at most three words in five cycles, which
+is more than the one descriptor in two cycles that arrives.
+
+Verdict station
+~~~~~~~~~~~~~~~
+
+The verdict port is a station at the notch's inner corner. It holds the
+verdict register, a buffer of two more words and the port's clock gate, and
+``verdict_ready`` reaches only these registers next to its pin. The pin's own
+``verdict_ready`` qualifies each transfer in its cycle. A registered copy
+would send a word twice when ready is high on two edges in a row. The hub
+sends a word only against a credit. The station reports each transfer in a
+register, and the hub registers that report again before it counts it, so each
+wire between the hub and the station runs from a register to a register. The
+RTL has one station module (``adf_port_station``), instanced as
+``u_verdict_station`` and ``u_punt_station``, in which the verdict register is
+``out_valid`` and ``out_data`` and the verdict gate is ``port_gate``.
+
+With ``verdict_ready`` high, the word of a descriptor accepted in cycle ``a``
+is sent in ``a+24``, crosses from the hub's output register in ``a+25`` and
+loads the verdict register at the end of that cycle, so ``verdict_valid``
+rises in ``a+26`` as in the engine schedule. A word from the wire loads the
+verdict register directly when the buffer is empty and the verdict register is
+empty or being emptied in that cycle. Otherwise it goes to the buffer, behind
+any word already there, because a word that overtook a buffered one would
+leave out of order. The buffer is therefore used only under back-pressure, and
+the latency stays 26 for every kind and outcome.
+
+In the tables, a word on the wire means ``verdict_send_valid`` high at the
+station, the buffer head is ``buffer_word[read_slot]`` with its valid flag,
+and a transfer is ``verdict_valid`` and ``verdict_ready`` high in one cycle.
+The station's registers are these.
+
+================== ==== ============ ====================== ===================================
+register           bits clock        loads at an edge when  from
+================== ==== ============ ====================== ===================================
+``verdict_valid``  1    verdict gate the gate is enabled    0 under the core reset, otherwise
+                                                            the buffer head's flag or a word on
+                                                            the wire
+``verdict_data``   128  verdict gate the gate is enabled    the buffer head if it is valid,
+                                                            otherwise the wire
+``buffer_word[i]`` 128  buffer gate  a word on the wire and the wire
+                        ``i``        ``write_slot`` = ``i``
+``buffer_valid``   2    ``clk``      every edge             set at ``write_slot`` for a word
+                                                            that goes to the buffer, cleared
+                                                            when the verdict register takes it
+                                                            and by the core reset
+``read_slot``      1    ``clk``      the verdict register   toggles, 0 under the core reset
+                                     takes the buffer head
+``write_slot``     1    ``clk``      a word goes to the     toggles, 0 under the core reset
+                                     buffer
+``taken``          1    ``clk``      every edge             a transfer, 0 under the core reset
+================== ==== ============ ====================== ===================================
+
+The verdict gate is enabled by a transfer, by a word on the wire while
+``verdict_valid`` is low and by the core reset. ``verdict_valid`` sits behind
+the same gate as ``verdict_data``, so that all 129 output registers hang from
+one gated clock and stay together for the port-skew limit. The core reset must
+therefore open the gate. A gate that opens only for a push or a transfer would
+leave the old word on offer after a reset with ``verdict_ready`` low (design
+review, R15). A buffer word is written on each arrival at ``write_slot``, also
+when the word goes straight to the verdict register, which keeps
+``verdict_ready`` out of the buffer gates' enables. This is safe because the
+credits leave the slot at ``write_slot`` free whenever a word arrives.
+
+The hub keeps its output register (``verdict_send_valid`` and
+``verdict_send_word``) and gains a second report register and a credit counter
+of three.
+
+======================== ======== ================================== ===============
+register                 bits     loads at every edge from           core reset
+======================== ======== ================================== ===============
+output register          1 + 128  a send, as before                  valid 0
+``verdict_taken``        1        the station's ``taken``            0
+``verdict_credit``       2        ``verdict_credit``, less a send,   3
+                                  plus ``verdict_taken``
+``verdict_room``         1        next ``verdict_credit`` not 0      1
+======================== ======== ================================== ===============
+
+A send needs ``verdict_room`` and nothing else from the port. The report is
+not added into the send decision in the cycle it arrives, so the store's read
+select and the output register's enable see only hub registers. The context
+store subtracts ``verdict_taken`` from its count of held descriptors, the same
+signal that returns the credit. Three credits and the later report only keep
+more words counted outside the store, so its 31 entries are still enough.
+
+A result that finds no credit is queued in the store, and its entry reaches
+the list head only when ``verdict_waiting`` rises, two cycles after the
+result. The next result would then find the list busy and be queued as well,
+so after a stall every verdict would leave two cycles late for as long as
+verdicts kept coming. The store therefore reads, while its list is empty, the
+entry queued in the cycle before, which ``written`` names. The one-hot select
+of a list that will be empty in the next cycle is loaded with the entry that
+will then be ``written``, so the read select still comes straight from hub
+registers. ``select_punt`` is chosen a cycle ahead and cannot know of that
+entry, but while the other output's list is empty both selects are
+``written``, so the entry is read whichever output ``select_punt`` names.
+While the punt list holds entries and ``select_punt`` names it, the verdict
+entry joins its own list and is read a cycle later, so verdicts can stay two
+cycles late for as long as punts wait in the store, and the same holds the
+other way round.
+
+Counted edge by edge from a send in cycle ``s``, the credit loop is five
+cycles.
+
+===== ========== ============================================ =============================
+edge  end of     register loaded                              from
+===== ========== ============================================ =============================
+1     ``s``      hub output register, credit taken            the send
+2     ``s+1``    verdict register                             the wire
+3     ``s+2``    ``taken`` in the station                     the earliest transfer
+4     ``s+3``    ``verdict_taken`` in the hub                 ``taken``, over the wire
+5     ``s+4``    ``verdict_credit`` and ``verdict_room``      ``verdict_taken``
+===== ========== ============================================ =============================
+
+The credit is used again from ``s+5`` on. At one word every two cycles the
+words sent in ``s``, ``s+2`` and ``s+4`` all go before it returns, so the hub
+needs three credits, and with ``verdict_ready`` low the station must hold
+three words. With two credits the port would move at most two words in five
+cycles. When ``verdict_ready`` is high on one cycle in two, out of phase with
+the words, each transfer comes a cycle later and the loop takes six cycles,
+which three credits still cover. Any ``verdict_ready`` pattern that repeats
+within six cycles and is high in at least half of them keeps up with full-rate
+intake. Longer stretches do not always, because no more than three words wait
+at the pins. Four cycles low and four high, for example, move three words in
+eight cycles.
+
+After a stall the port moves three words in five cycles while words wait in
+the store. Against one result every two cycles it gains a word every ten
+cycles, so a backlog of ``n`` words at the release is made up within ``10n``
+cycles, and from then on every verdict is again on offer in ``a+26``. With
+intake stopped, as when the store is full, the store empties at exactly three
+words in every five cycles.
+
+The example below starts with the port idle and three credits, stalls for four
+cycles and then toggles ``verdict_ready`` once. Cycle 0 is ``a+24`` of word A,
+and a result follows every two cycles. The credits column is
+``verdict_credit``, slots are the buffer words with their flags set, moved is
+the word transferred, and taken and hub are the station's and the hub's report
+registers. A simulation of the store and the station gives the same rows.
+
+===== ====== ======= ==== ==== ===== ======= ====== ====== ===== ===== ===
+cycle result credits sent wire ready verdict slot 0 slot 1 moved taken hub
+===== ====== ======= ==== ==== ===== ======= ====== ====== ===== ===== ===
+0     A      3       A    \-   1     \-      \-     \-     \-    \-    \-
+1     \-     2       \-   A    1     \-      \-     \-     \-    \-    \-
+2     B      2       B    \-   1     A       \-     \-     A     \-    \-
+3     \-     1       \-   B    1     \-      \-     \-     \-    1     \-
+4     C      1       C    \-   0     B       \-     \-     \-    \-    1
+5     \-     1       \-   C    0     B       \-     \-     \-    \-    \-
+6     D      1       D    \-   0     B       C      \-     \-    \-    \-
+7     \-     0       \-   D    0     B       C      \-     \-    \-    \-
+8     E      0       \-   \-   1     B       C      D      B     \-    \-
+9     \-     0       \-   \-   0     C       \-     D      \-    1     \-
+10    F      0       \-   \-   1     C       \-     D      C     \-    1
+11    \-     1       E    \-   1     D       \-     \-     D     1     \-
+12    G      0       \-   E    1     \-      \-     \-     \-    1     1
+13    \-     1       F    \-   1     E       \-     \-     E     \-    1
+14    H      1       G    F    1     \-      \-     \-     \-    1     \-
+15    \-     0       \-   G    1     F       \-     \-     F     \-    1
+16    I      1       H    \-   1     G       \-     \-     G     1     \-
+17    \-     0       \-   H    1     \-      \-     \-     \-    1     1
+18    J      1       I    \-   1     H       \-     \-     H     \-    1
+19    \-     1       J    I    1     \-      \-     \-     \-    1     \-
+20    K      0       \-   J    1     I       \-     \-     I     \-    1
+21    \-     1       K    \-   1     J       \-     \-     J     1     \-
+22    L      0       \-   K    1     \-      \-     \-     \-    1     1
+23    \-     1       L    \-   1     K       \-     \-     K     \-    1
+24    M      1       M    L    1     \-      \-     \-     \-    1     \-
+25    \-     0       \-   M    1     L       \-     \-     L     \-    1
+26    N      1       N    \-   1     M       \-     \-     M     1     \-
+===== ====== ======= ==== ==== ===== ======= ====== ====== ===== ===== ===
+
+A and B leave two cycles after their results. During the stall B, C and D fill
+the station, the credits reach 0 in cycle 7, and E and F wait in the store.
+The words leave in order and each once. From cycle 11 they leave at three in
+five cycles while the store holds any. J arrives while I is still read from the
+list, is queued and is read through ``written`` in cycle 19, and K and L, which
+find no credit, go the same way. M is again sent in its own result cycle and on
+offer two cycles later, as A and B were.
+
+Resets
+^^^^^^
+
+The station takes only the core reset. Let ``rst_n`` be sampled low at edges
+``k`` to ``m``. The core reset from the reset pipe acts at edges ``k+1`` to
+``m+2``, in the hub and in the station alike. It clears ``verdict_valid``,
+holds the gate open, empties the station and restores the credits at the same
+edges. The ``rst_n`` pin is on the south edge about 620 um of wire from the
+station, far more than its 420 ps budget leaves, so the station has no path
+from the pin and ``verdict_valid`` falls one edge later than the other ports'
+flags. The interface document states this in its Resets section. The verdict
+and punt ports offer no word from the edge after the first edge at which
+``rst_n`` is sampled low (``k+1``), and a word taken in the cycle before edge
+``k`` or in the cycle before edge ``k+1`` counts as sent. The punt port follows
+the same rule, so both stations are one design.
+
+=================================================== ==========
+register                                            core reset
+=================================================== ==========
+``verdict_valid``                                   cleared
+``buffer_valid``, ``read_slot``, ``write_slot``     cleared
+``taken``                                           cleared
+hub output register's valid                         cleared
+``verdict_taken``                                   cleared
+``verdict_credit``                                  3
+``verdict_room``                                    1
+``verdict_data`` and the buffer words               \-
+=================================================== ==========
+
+A word on the wire in the cycle before edge ``k+1`` was sent before the reset
+took effect, and it is dropped at edge ``k+1``. A transfer in the cycle before
+edge ``k`` or edge ``k+1`` counts as sent. Its report is lost at edge ``k+1``,
+in ``verdict_taken`` or in ``taken``, which is right because the counter is set
+to three there. The station needs no ``block`` signal from the hub, which
+stays in the sequencer for ``core_ready`` alone.
+
+``verdict_ready`` has no part in the reset. If it is low in the cycle before
+edge ``k+1``, the word on offer is not sent, and it and the buffered words are
+gone at edge ``k+1``. After the release the station is empty and the hub holds
+three credits, and the first word arrives only after the 256 cycles of the
+table clear. If ``verdict_ready`` is still low then, three words fill the
+station, the store keeps the rest and intake stops at 32 held descriptors, as
+in any stall.
+
+Wires and placement
+^^^^^^^^^^^^^^^^^^^
+
+These signals cross the wire of about 400 um between the hub and the station.
+Each starts and ends at a register and has a cycle, less the clock skew
+between the hub and the station. They run along the row channel on M6 and M7
+with repeaters.
+
+========================== ==== ================================ ==============================
+signal                     bits from                             to
+========================== ==== ================================ ==============================
+``verdict_send_valid``     1    hub output register              verdict gate, buffer flags and
+                                                                 gates, slot pointers
+``verdict_send_word``      128  hub output register              ``verdict_data`` multiplexer,
+                                                                 buffer words
+core reset                 1    last register of the reset pipe  station flags, verdict gate
+``taken``                  1    station                          ``verdict_taken``
+========================== ==== ================================ ==============================
+
+``verdict_send_valid`` and the core reset also end at clock-gate enables. A
+gate's clock arrives ahead of the gated tree behind it, so these two paths
+have less than a cycle less the skew, by the insertion delay of that tree.
+``verdict_ready``, ``verdict_valid`` and ``verdict_data`` stay inside the
+station's region, so the path from ``verdict_ready`` is a few gates long within
+the 546 ps that its 294 ps budget leaves. It ends at the verdict gate's enable
+and at ``taken``, ``buffer_valid``, ``read_slot`` and ``write_slot``, with a
+minimum input delay of 0 ps. These registers therefore belong with the port
+registers, within the port-skew limit of their mean clock arrival, and their
+hold is met there like that of the output registers. In run r14,
+``punt_ready`` to ``punt_taken`` missed hold by 27.7 ps.
+
+The station has no path from ``rst_n``. A timing check in the ``func`` mode on
+the synthesized netlist finds no path from the ``rst_n`` port to a cell of
+either station. In the first placement of run r12, with the port's registers
+in the strip east of A4 and reset from the pin, the engine's worst path at
+placement started at ``rst_n`` (-334.3 ps). In the ``shift`` mode the
+station's flops sit on one of the engine's ``clk`` chains, and the chain and
+``scan_en`` reach the corner at the 10 ns shift clock.
+
+The floorplan script places the station in a region of its own in the row
+channel under the verdict pins, over the channel's full 12 um and about 30 um
+east from the inner corner. Synthesis gives the station 1,120 cells and
+175 um2 (390 flops, three clock gates and the ``verdict_data`` multiplexers),
+and about 205 um2 once the flops are scan flops, so the region is a little
+over half full. Synthesis keeps the instance name on the station's flops and
+clock gates, with the output registers named after their ports, but not on the
+gates between them. The report register ``taken`` keeps its name through a
+``keep`` attribute, since its net is also named in the hub. The port buffers
+and the output registers stay pinned at their pins as before. The A4 to B2 hop
+passes over the region on M6 and M7, and any repeaters of the hop stand
+outside it.
+
+Punt port
+^^^^^^^^^
+
+The punt port is a second instance of the same station, with its own output
+register, report registers and three credits in the hub. The register tables,
+the credit loop, the direct load (26 cycles for punts too), the store's read
+through ``written``, the resets and the bench runs below apply to it
+unchanged. The placement differs. The punt pins lie on the south edge near the
+south-west corner, so the punt station stands in a separate region on the
+south strip under them, which already holds the punt port's registers. At
+4.32 um tall the strip needs about 95 um of length for the station at half
+fill. The wire from the store's punt output register is register to register
+at any length and gets repeaters where the store's place in the hub makes it
+long. The setup miss at ``punt_send_word`` in run r14 ends at the hub's output
+register, whose input comes from the store's entries and the outcome's result
+word and not from the port, so the station does not remove it.
+
+Bench runs
+^^^^^^^^^^
+
+================ ==============================================================
+run              what it checks for the stations
+================ ==============================================================
+``backpressure`` Every ``verdict_ready`` pattern of five and of six cycles in
+                 turn, for 40 cycles each, under full-rate intake of inbound
+                 descriptors that give only verdicts. The patterns high in at
+                 least half their cycles must cost intake no frame, and the
+                 others stall it. Then stalls of 4, 10 and 40 cycles with
+                 ``verdict_ready`` high around them. A backlog of ``n`` words
+                 at the release must be made up within ``10n`` cycles, after
+                 which every verdict is on offer after 26 cycles. Then 32
+                 descriptors with ``verdict_ready`` low fill the station and
+                 the store and stop intake, and after the release word ``j``
+                 must leave within ``5 (j / 3) + j mod 3`` cycles. The same
+                 follows for ``punt_ready`` with descriptors that give only
+                 punts. The testbench's model checks each word, its order,
+                 and that none is lost or repeated.
+``reset_core``   For each port, 32 descriptors with ready low fill the station
+                 and the store and leave no credit. ``rst_n`` then falls with
+                 ready low, which stays low past the clear and the next fill,
+                 and after that 0 to 4 cycles after ready rises, once for
+                 three cycles and otherwise for one. ``verdict_valid`` and
+                 ``punt_valid`` must be low from edge ``k+1``, a transfer
+                 before it counts as sent, and no word from before the reset
+                 may appear. After the last reset the port must keep up with
+                 full-rate intake at 26 cycles, which fails if a credit or a
+                 report survived.
+``latency``      every kind and outcome at 26 cycles with both ready inputs
+                 high (``latency_cycles`` 26)
+================ ==============================================================
 
 The insert decision
 ~~~~~~~~~~~~~~~~~~~
@@ -190,12 +514,15 @@ south edge below shards 0 and 1.
 The engine's logic is fenced into the hub during global placement, and the
 port registers stand at their pins. The verdict pins stand on the notch's
 south edge next to its inner corner, the nearest point of the notch to the
-hub, because ``verdict_ready`` acts on the verdict port's registers in the
-hub in its own cycle. With those registers at the pins instead, the port's
-other wires to the hub (``block`` and ``taken``) crossed the die in one
-cycle and missed by up to 611.6 ps after the tree (run r12). The hub is 32 um wide rather than the 20 um first planned,
-because the engine netlist has about 28,700 cells against the 16,000 of the
-plan. At 20 um its rows would be 78% full before repair.
+hub, which keeps the wire from the hub to the verdict station at about
+400 um. ``verdict_ready`` acts only on the station's registers at the pins,
+and every wire between the station and the hub runs from a register to a
+register with a cycle of its own. In run r12 the port's registers stood at
+the pins with ``block`` and ``taken`` crossing the die within a cycle, and
+those wires missed by up to 611.6 ps after the tree. The hub is 32 um wide
+rather than the 20 um first planned, because the engine netlist has about
+28,700 cells against the 16,000 of the plan. At 20 um its rows would be 78%
+full before repair.
 
 Inside a shard the six SRAMs stand in one band along the south edge, in two
 facing pairs, each pair a 256x128 beside two stacked 256x64 with their pin

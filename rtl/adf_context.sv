@@ -18,7 +18,7 @@ module adf_context
   input  late_context_t joined,
   input  final_context_t finished,
 
-  // Transfers at the ports, one cycle late
+  // Transfers at the ports, from the hub's report registers
   input  logic verdict_taken,
   input  logic punt_taken,
 

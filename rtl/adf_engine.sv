@@ -103,7 +103,6 @@ module adf_engine
 
   // Engine logic
   logic frame_last;
-  logic block;
   logic hold_intake;
   logic context_full;
   logic [10:0] seed_hash;
@@ -147,6 +146,8 @@ module adf_engine
   logic [127:0] verdict_send_word;
   logic punt_send_valid;
   logic [127:0] punt_send_word;
+  logic verdict_report;
+  logic punt_report;
   logic verdict_taken;
   logic punt_taken;
 
@@ -374,7 +375,7 @@ module adf_engine
     .port_rst_n(rst_n),
     .scan_en(scan_en),
     .frame_last(frame_last),
-    .block(block),
+    .block(),
     .core_ready(core_ready),
     .tables_cleared(tables_cleared),
     .hold_intake(hold_intake),
@@ -421,7 +422,7 @@ module adf_engine
     .event_uncorrectable(event_uncorrectable)
   );
 
-  // Waiting results and output ports
+  // Waiting results and output stations
   adf_output_store u_output_store (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -429,38 +430,41 @@ module adf_engine
     .result_valid(result_valid),
     .result_verdict(result_verdict),
     .result_word(result_word),
-    .verdict_taken(verdict_taken),
-    .punt_taken(punt_taken),
+    .verdict_report(verdict_report),
+    .punt_report(punt_report),
     .verdict_send_valid(verdict_send_valid),
     .verdict_send_word(verdict_send_word),
     .punt_send_valid(punt_send_valid),
-    .punt_send_word(punt_send_word)
+    .punt_send_word(punt_send_word),
+    .verdict_taken(verdict_taken),
+    .punt_taken(punt_taken)
   );
 
-  adf_output_port u_verdict_port (
+  // The stations stand at their pins, far from the hub, and take only the
+  // core reset. Their ports therefore stop offering one edge after the
+  // others when rst_n falls.
+  adf_port_station u_verdict_station (
     .clk(clk),
-    .port_rst_n(rst_n),
-    .block(block),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(verdict_send_valid),
     .in_word(verdict_send_word),
     .out_valid(verdict_valid),
     .out_ready(verdict_ready),
     .out_data(verdict_data),
-    .taken(verdict_taken)
+    .report(verdict_report)
   );
 
-  adf_output_port u_punt_port (
+  adf_port_station u_punt_station (
     .clk(clk),
-    .port_rst_n(rst_n),
-    .block(block),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(punt_send_valid),
     .in_word(punt_send_word),
     .out_valid(punt_valid),
     .out_ready(punt_ready),
     .out_data(punt_data),
-    .taken(punt_taken)
+    .report(punt_report)
   );
 
   // Shard chain

@@ -1,9 +1,9 @@
 // Waiting part of the context store. A result whose output has nothing
-// waiting and room in its port buffer goes straight to the port. Otherwise
-// it is kept in one of 31 entries and linked behind the last waiting entry
-// of its output. One entry per cycle is read for a port with room, and
-// every word sent leaves through an output register of its port, so that
-// the wire to the port has a cycle of its own.
+// waiting and a credit for its port station goes straight to the port.
+// Otherwise it is kept in one of 31 entries and linked behind the last
+// waiting entry of its output. One entry per cycle is read for a port with a
+// credit, and every word sent leaves through an output register of its port,
+// so that the wire to the station has a cycle of its own.
 module adf_output_store
   import adf_engine_pkg::*;
 (
@@ -16,19 +16,23 @@ module adf_output_store
   input  logic result_verdict,
   input  logic [127:0] result_word,
 
-  // Transfers at the ports, one cycle late
-  input  logic verdict_taken,
-  input  logic punt_taken,
+  // Transfers reported by the stations
+  input  logic verdict_report,
+  input  logic punt_report,
 
-  // Words to the ports
+  // Words to the stations
   output logic verdict_send_valid,
   output logic [127:0] verdict_send_word,
   output logic punt_send_valid,
-  output logic [127:0] punt_send_word
+  output logic [127:0] punt_send_word,
+
+  // Transfers, two cycles late
+  output logic verdict_taken,
+  output logic punt_taken
 );
 
-  // A result waits only while its port buffer is full or refilling, and at
-  // most 32 descriptors are held, so 31 entries suffice.
+  // A result waits only while its port has no credit or other results wait
+  // ahead of it, and at most 32 descriptors are held, so 31 entries suffice.
   localparam int ENTRIES = CONTEXT_ENTRIES - 1;
   localparam int INDEX_BITS = $clog2(ENTRIES);
 
@@ -38,6 +42,7 @@ module adf_output_store
   logic [ENTRIES-1:0] allocate_next;
   logic [INDEX_BITS-1:0] allocate_index;
   logic [ENTRIES-1:0] written;
+  logic [ENTRIES-1:0] written_next;
   logic [INDEX_BITS-1:0] written_index;
   logic enqueue_verdict;
   logic enqueue_punt;
@@ -63,14 +68,14 @@ module adf_output_store
   logic [1:0] punt_credit_next;
   logic verdict_room;
   logic punt_room;
-  logic verdict_credit_available;
-  logic punt_credit_available;
   logic verdict_bypass;
   logic punt_bypass;
   logic verdict_direct;
   logic punt_direct;
   logic [INDEX_BITS:0] verdict_count_next;
   logic [INDEX_BITS:0] punt_count_next;
+  logic verdict_listed;
+  logic punt_listed;
   logic verdict_read_ok;
   logic punt_read_ok;
   logic prefer_punt;
@@ -105,6 +110,8 @@ module adf_output_store
     assign entry[index] = entry_word;
   end
 
+  assign written_next = result_valid ? allocate : written;
+
   always_ff @(posedge clk) begin
     if (result_valid) begin
       written <= allocate;
@@ -112,16 +119,23 @@ module adf_output_store
     end
   end
 
-  // Port buffer credits; a transfer reported this cycle counts at once.
-  // A transfer arrives late over the wire from its port, so it reaches the
-  // state registers below but never the read select.
-  assign verdict_credit_available = verdict_room || verdict_taken;
-  assign punt_credit_available = punt_room || punt_taken;
+  // Transfer reports
+  // A station's report crosses the wire into a register here before it
+  // returns a credit, so the wire ends at a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_taken <= 1'b0;
+      punt_taken <= 1'b0;
+    end else begin
+      verdict_taken <= verdict_report;
+      punt_taken <= punt_report;
+    end
+  end
 
   // Straight to the port, or into the store. A result queued in the cycle
   // before counts as waiting, although no result can follow it that soon.
-  assign verdict_bypass = !verdict_waiting && !enqueue_verdict && verdict_credit_available;
-  assign punt_bypass = !punt_waiting && !enqueue_punt && punt_credit_available;
+  assign verdict_bypass = !verdict_waiting && !enqueue_verdict && verdict_room;
+  assign punt_bypass = !punt_waiting && !enqueue_punt && punt_room;
   assign verdict_direct = result_valid && result_verdict && verdict_bypass;
   assign punt_direct = result_valid && !result_verdict && punt_bypass;
 
@@ -135,14 +149,21 @@ module adf_output_store
     end
   end
 
-  // Reads: one list head per cycle, taking turns when both wait
+  // Reads: one entry per cycle, taking turns when both outputs wait
   // The output is chosen a cycle ahead (select_punt), one with room before
-  // one that waits for a transfer. When neither has room, a transfer at the
-  // other output is used a cycle later.
-  assign verdict_read_ok = verdict_waiting && verdict_credit_available;
-  assign punt_read_ok = punt_waiting && punt_credit_available;
-  assign read_verdict = verdict_read_ok && !select_punt;
-  assign read_punt = punt_read_ok && select_punt;
+  // one that waits for a credit. With its list empty, an output reads the
+  // entry queued in the cycle before (written), which would otherwise reach
+  // its list head a cycle later. Without that, a result queued behind a
+  // stall is sent two cycles late, and so is every later one while results
+  // keep coming. The select of an empty list holds written for this. The
+  // entry is read whichever output select_punt names, as long as the other
+  // output's list is empty too, since both selects are then written.
+  assign verdict_listed = verdict_waiting || enqueue_verdict;
+  assign punt_listed = punt_waiting || enqueue_punt;
+  assign verdict_read_ok = verdict_listed && verdict_room;
+  assign punt_read_ok = punt_listed && punt_room;
+  assign read_verdict = verdict_read_ok && (!select_punt || (!punt_listed && !verdict_waiting));
+  assign read_punt = punt_read_ok && (select_punt || (!verdict_listed && !punt_waiting));
   assign read_select = select_punt ? punt_select : verdict_select;
 
   always_comb begin
@@ -164,8 +185,8 @@ module adf_output_store
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      verdict_credit <= 2'd2;
-      punt_credit <= 2'd2;
+      verdict_credit <= 2'd3;
+      punt_credit <= 2'd3;
       verdict_room <= 1'b1;
       punt_room <= 1'b1;
       verdict_count <= '0;
@@ -199,8 +220,8 @@ module adf_output_store
   endfunction
 
   // Output registers
-  // A word crosses to its port in the cycle after it is sent, and its
-  // credit is already taken, so the port buffer has room for it.
+  // A word crosses to its station in the cycle after it is sent, and its
+  // credit is already taken, so the station has room for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_send_valid <= 1'b0;
@@ -219,7 +240,7 @@ module adf_output_store
   );
 
   always_ff @(posedge verdict_send_clock) begin
-    verdict_send_word <= verdict_waiting ? queued_word : result_word;
+    verdict_send_word <= verdict_listed ? queued_word : result_word;
   end
 
   adf_clock_gate punt_send_gate (
@@ -230,7 +251,7 @@ module adf_output_store
   );
 
   always_ff @(posedge punt_send_clock) begin
-    punt_send_word <= punt_waiting ? queued_word : result_word;
+    punt_send_word <= punt_listed ? queued_word : result_word;
   end
 
   // Each output's waiting entries form a list from its head to its tail. A
@@ -264,7 +285,9 @@ module adf_output_store
     assign next_entry[index] = link_index;
   end
 
-  // The head of an emptied list is loaded from the entry being queued
+  // The head of an emptied list is loaded from the entry being queued, and
+  // the select of a list that is empty in the next cycle from the entry that
+  // will then be written
   always_ff @(posedge clk) begin
     if (enqueue_verdict && (!verdict_waiting || (read_verdict && verdict_count == (INDEX_BITS + 1)'(1)))) begin
       verdict_head <= written_index;
@@ -279,6 +302,12 @@ module adf_output_store
     end else if (read_punt) begin
       punt_head <= next_entry[punt_head];
       punt_select <= punt_second_select;
+    end
+    if (verdict_count_next == '0) begin
+      verdict_select <= written_next;
+    end
+    if (punt_count_next == '0) begin
+      punt_select <= written_next;
     end
     if (enqueue_verdict) begin
       verdict_tail <= written_index;

@@ -97,3 +97,11 @@ max = 11
 [[goal]]
 figure = "bench_max_round_trip_spread_cycles"
 max = 0
+
+# Outline from RTL freeze on: the bounding box of the L, from the frozen
+# shard at exactly 52% utilization (111.0 x 210.1 um), gaps and row channel
+# of at most 12 um, and the notch's south edge at the row channel's top
+# (about 679.7 x 453.1 um)
+[[goal]]
+figure = "die_area_um2"
+max = 308000

@@ -207,7 +207,13 @@ module adf_tb;
   int holds_for_starvation = 0;
   int holds_for_context = 0;
   int holds_for_table_write = 0;
-  int outstanding_history[2] = '{0, 0};
+  int outstanding_last = 0;
+
+  // desc_ready is decided a cycle ahead, and the engine counts a descriptor as held until the
+  // hub has registered its transfer report, two cycles after the transfer. In the first cycle
+  // of a frame it has therefore seen every descriptor accepted so far and the transfers up
+  // to three cycles before.
+  longint delivered_history[3] = '{0, 0, 0};
 
   // Latest stretch of consecutive frames whose two filter operations both land in one shard, and
   // the same for the two lookups; with the last write that each bank was given
@@ -233,6 +239,27 @@ module adf_tb;
 
   longint taken_in_reset_cycle = 0;
   longint outputs_in_reset_cycle = 0;
+  longint outputs_in_late_cycle = 0;
+
+  // The output stations take the core reset, which acts one edge after rst_n, so the
+  // outputs are checked once more in the first cycle of the reset and dropped after it
+  bit station_reset_pending = 1'b0;
+
+  // Station runs: ready repeating a pattern of ready_period cycles, or low from one
+  // cycle up to another
+  int ready_period[2] = '{0, 0};
+  bit [7:0] ready_pattern[2] = '{8'h0, 8'h0};
+  longint ready_low_from[2] = '{-1, -1};
+  longint ready_low_until[2] = '{-1, -1};
+
+  // Station runs: the latency of every output of a descriptor accepted from a given
+  // cycle on, the cycles of transfers, and the outputs waiting at a given cycle
+  longint latency_due_from[2] = '{-1, -1};
+  int latency_due_checked[2] = '{0, 0};
+  bit record_transfers[2] = '{1'b0, 1'b0};
+  longint transfer_cycles[2][$];
+  longint backlog_at[2] = '{-1, -1};
+  int backlog[2] = '{0, 0};
 
   longint accepted_total = 0;
   longint first_accept_after_reset = -1;
@@ -282,6 +309,8 @@ module adf_tb;
     for (int c = 0; c < 2; c++) begin
       bit ready;
       ready = !ready_force_low[c] && !(ready_stall_percent[c] > 0 && chance(ready_stall_percent[c]));
+      if (ready_period[c] > 0) ready = ready_pattern[c][cycle % ready_period[c]];
+      if (cycle >= ready_low_from[c] && cycle < ready_low_until[c]) ready = 1'b0;
       if (c == 0) verdict_ready = ready;
       else punt_ready = ready;
     end
@@ -425,7 +454,7 @@ module adf_tb;
     name = (channel == 0) ? "verdict" : "punt";
     other = 1 - channel;
     other_name = (other == 0) ? "verdict" : "punt";
-    if (channel_previous_valid[channel] && !channel_previous_ready[channel] && rst_n) begin
+    if (channel_previous_valid[channel] && !channel_previous_ready[channel]) begin
       if (!valid) fail($sformatf("%s_valid fell before the transfer", name));
       else if (data !== channel_previous_data[channel]) fail($sformatf("%s_data changed while stalled", name));
     end
@@ -499,7 +528,7 @@ module adf_tb;
 
   // Reasons the specification gives for desc_ready low in the first cycle of a frame
   function automatic bit hold_explained();
-    if (outstanding_history[0] >= CONTEXT_ENTRIES || outstanding_history[1] >= CONTEXT_ENTRIES) begin
+    if (accepted_total - dropped_by_reset - delivered_history[2] >= CONTEXT_ENTRIES) begin
       holds_for_context++;
       return 1'b1;
     end
@@ -564,10 +593,28 @@ module adf_tb;
     if (hold_explained()) return;
     holds_unexplained++;
     if (holds_unexplained <= 5)
-      fail({$sformatf("desc_ready low in the first cycle of a frame, %0d descriptors in flight, ", outstanding_history[0]),
+      fail({$sformatf("desc_ready low in the first cycle of a frame, %0d descriptors in flight, ", outstanding_last),
             $sformatf("table write waiting since %0d, filter bank %0d busy %0d to %0d, ", slot_wait_since, saturated_shard,
                       saturated_since, saturated_last),
             $sformatf("mapping bank %0d busy %0d to %0d", busy_mapping_shard, busy_mapping_since, busy_mapping_last)});
+  endfunction
+
+  // Station runs: latency after a stall, transfer cycles and the words waiting at a release
+  function automatic void watch_station(int channel, logic valid, logic ready);
+    int latency;
+    if (cycle == backlog_at[channel]) begin
+      backlog[channel] = 0;
+      foreach (expected[channel][i]) if (expected[channel][i].accepted + LATENCY - 2 < cycle) backlog[channel]++;
+    end
+    if (valid !== 1'b1) return;
+    if (record_transfers[channel] && ready) transfer_cycles[channel].push_back(cycle);
+    if (latency_due_from[channel] < 0 || expected[channel].size() == 0 || expected[channel][0].seen >= 0
+        || expected[channel][0].accepted < latency_due_from[channel]) return;
+    latency = int'(cycle - expected[channel][0].accepted);
+    latency_due_checked[channel]++;
+    if (latency != LATENCY)
+      fail($sformatf("%s of the descriptor accepted in cycle %0d came after %0d cycles, expected %0d once the stall is made up",
+                     channel == 0 ? "verdict" : "punt", expected[channel][0].accepted, latency, LATENCY));
   endfunction
 
   function automatic void sample_clk_outputs();
@@ -577,16 +624,36 @@ module adf_tb;
     rst_n_sampled = rst_n;
     if (rst_n && clear_pending && core_reset_release < 0) core_reset_release = cycle;
 
-    // Once a reset has acted, handshakes stay low until the clear is done
+    // Once a reset has acted, handshakes stay low until the clear is done. The verdict and
+    // punt ports stop one edge later, so a transfer in the first cycle of the reset still
+    // counts as sent.
     if (reset_acting) begin
       if (cycle >= 2) begin
-        if (verdict_valid !== 1'b0) fail("verdict_valid high during rst_n");
-        if (punt_valid !== 1'b0) fail("punt_valid high during rst_n");
         if (desc_ready !== 1'b0) fail("desc_ready high during rst_n");
+        if (station_reset_pending) begin
+          if ((verdict_valid === 1'b1 && verdict_ready) || (punt_valid === 1'b1 && punt_ready)) begin
+            outputs_in_late_cycle++;
+            $display("output taken in the cycle after the first edge of rst_n, cycle %0d", cycle);
+          end
+          watch_station(0, verdict_valid, verdict_ready);
+          watch_station(1, punt_valid, punt_ready);
+          check_channel(0, verdict_valid, verdict_ready, verdict_data);
+          check_channel(1, punt_valid, punt_ready, punt_data);
+        end else begin
+          if (verdict_valid !== 1'b0) fail("verdict_valid high during rst_n");
+          if (punt_valid !== 1'b0) fail("punt_valid high during rst_n");
+        end
+      end
+      if (station_reset_pending) begin
+        dropped_by_reset += expected[0].size() + expected[1].size();
+        expected[0].delete();
+        expected[1].delete();
+        displaced.delete();
+        station_reset_pending = 1'b0;
       end
       channel_previous_valid = '{1'b0, 1'b0};
       desc_ready_previous_accept = !desc_valid;
-      outstanding_history = '{0, 0};
+      outstanding_last = 0;
       return;
     end
 
@@ -610,6 +677,8 @@ module adf_tb;
       outputs_in_reset_cycle++;
       $display("output taken in the first cycle of rst_n, cycle %0d", cycle);
     end
+    watch_station(0, verdict_valid, verdict_ready);
+    watch_station(1, punt_valid, punt_ready);
     check_channel(0, verdict_valid, verdict_ready, verdict_data);
     check_channel(1, punt_valid, punt_ready, punt_data);
 
@@ -617,15 +686,15 @@ module adf_tb;
     if (outstanding > outstanding_maximum) outstanding_maximum = outstanding;
     if (outstanding > CONTEXT_ENTRIES) fail($sformatf("%0d descriptors in flight, more than the context store holds",
                                                       outstanding));
-    outstanding_history[1] = outstanding_history[0];
-    outstanding_history[0] = outstanding;
+    outstanding_last = outstanding;
+    delivered_history[2] = delivered_history[1];
+    delivered_history[1] = delivered_history[0];
+    delivered_history[0] = delivered_total;
 
-    // The reset acts at the next edge: whatever is in flight is lost
+    // The reset acts at the next edge: whatever is in flight is lost, apart from outputs
+    // taken in the next cycle
     if (!rst_n) begin
-      dropped_by_reset += expected[0].size() + expected[1].size();
-      expected[0].delete();
-      expected[1].delete();
-      displaced.delete();
+      station_reset_pending = 1'b1;
       model.reset();
       clear_pending = 1'b1;
       clear_late_reported = 1'b0;
@@ -2190,7 +2259,218 @@ module adf_tb;
       wait_idle();
       ready_stall_percent = '{0, 0};
       response_stall_percent = 0;
+      run_station_backpressure();
       finish_run();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Output stations: ready patterns over the credit loop, stalls, drains and core resets
+
+    // A word on the wire returns its credit five cycles after it was sent, and the hub holds
+    // three credits, so after a stall a port moves three words in five cycles. Against one
+    // result in two cycles it gains a word every ten cycles.
+    localparam int CREDIT_LOOP = 5;
+    localparam int STATION_WORDS = 3;
+    localparam int CATCH_UP_CYCLES = 10;
+    localparam int PATTERN_CYCLES = 40;
+
+    bit station_feed_on = 1'b0;
+
+    // Inbound descriptors of installed mappings give only verdicts (FORWARD or DROP), and
+    // descriptors with a key that no mapping has give only punts
+    function automatic bit [127:0] station_descriptor(int channel);
+      int flow;
+      if (channel == 1) return pack_descriptor(blank_descriptor(8'd6));
+      flow = active_flows[random_below(active_flows.size())];
+      return inbound(flow, flow_remotes[flow][random_below(flow_remotes[flow].size())]);
+    endfunction
+
+    task automatic station_feed(int channel);
+      while (station_feed_on) begin
+        if (send_queue.size() < 3) send(station_descriptor(channel));
+        @(posedge clk);
+      end
+    endtask
+
+    task automatic start_station_feed(int channel);
+      station_feed_on = 1'b1;
+      fork
+        station_feed(channel);
+      join_none
+    endtask
+
+    task automatic stop_station_feed();
+      station_feed_on = 1'b0;
+      wait_cycles(2);
+      wait_idle();
+    endtask
+
+    // Every ready pattern of five and of six cycles, which meets each cycle of the credit
+    // loop and both halves of a frame. Those high in at least half of their cycles must
+    // keep up with full-rate intake, and the others stall it.
+    task automatic station_patterns(int channel, string name);
+      longint first_cycle;
+      longint first_accepted;
+      longint frames;
+      longint accepted;
+      strict_latency = 1'b0;
+      start_station_feed(channel);
+      wait_cycles(60);
+      first_cycle = cycle;
+      first_accepted = accepted_total;
+      for (int period = CREDIT_LOOP; period <= CREDIT_LOOP + 1; period++) begin
+        for (int value = 1; value < (1 << period); value++) begin
+          if (2 * $countones(value) < period) continue;
+          ready_pattern[channel] = 8'(value);
+          ready_period[channel] = period;
+          wait_cycles(PATTERN_CYCLES);
+        end
+      end
+      frames = (cycle - first_cycle) / 2;
+      accepted = accepted_total - first_accepted;
+      $display("%s_ready patterns high at least half the time: %0d descriptors in %0d frames", name, accepted, frames);
+      if (accepted < frames - 1)
+        fail($sformatf("%s_ready patterns high at least half the time: %0d frames of %0d lost", name, frames - accepted,
+                       frames));
+      for (int period = CREDIT_LOOP; period <= CREDIT_LOOP + 1; period++) begin
+        for (int value = 1; value < (1 << period); value++) begin
+          if (2 * $countones(value) >= period) continue;
+          ready_pattern[channel] = 8'(value);
+          ready_period[channel] = period;
+          wait_cycles(PATTERN_CYCLES);
+        end
+      end
+      ready_period[channel] = 0;
+      stop_station_feed();
+    endtask
+
+    // Stalls under full-rate intake with ready high around them. Once the port has made up
+    // the words waiting at the release, at ten cycles a word, every output is on time again.
+    task automatic station_stalls(int channel, string name);
+      int stalls[3] = '{4, 10, 40};
+      longint release_cycle;
+      strict_latency = 1'b0;
+      start_station_feed(channel);
+      wait_cycles(60);
+      foreach (stalls[i]) begin
+        release_cycle = cycle + 2 + stalls[i];
+        ready_low_from[channel] = cycle + 2;
+        ready_low_until[channel] = release_cycle;
+        backlog_at[channel] = release_cycle;
+        while (cycle <= release_cycle) @(posedge clk);
+        latency_due_from[channel] = release_cycle + CATCH_UP_CYCLES * backlog[channel] - (LATENCY - 2);
+        latency_due_checked[channel] = 0;
+        $display("%s stall of %0d cycles: %0d words waiting at the release", name, stalls[i], backlog[channel]);
+        while (cycle < release_cycle + CATCH_UP_CYCLES * backlog[channel] + 60) @(posedge clk);
+        if (latency_due_checked[channel] < 10)
+          fail($sformatf("test plan: %0d %ss checked after a stall of %0d cycles", latency_due_checked[channel], name,
+                         stalls[i]));
+      end
+      latency_due_from[channel] = -1;
+      ready_low_from[channel] = -1;
+      ready_low_until[channel] = -1;
+      backlog_at[channel] = -1;
+      stop_station_feed();
+    endtask
+
+    // A stalled port with the context store full and intake stopped. After the release the
+    // words leave three in every five cycles until the store is empty.
+    task automatic station_drain(int channel, string name);
+      longint release_cycle;
+      longint due;
+      strict_latency = 1'b0;
+      ready_low_from[channel] = 0;
+      ready_low_until[channel] = longint'(1) << 40;
+      for (int i = 0; i < CONTEXT_ENTRIES; i++) send(station_descriptor(channel));
+      wait_sent();
+      wait_cycles(LATENCY + 4);
+      transfer_cycles[channel].delete();
+      record_transfers[channel] = 1'b1;
+      release_cycle = cycle + 3;
+      ready_low_until[channel] = release_cycle;
+      wait_idle();
+      record_transfers[channel] = 1'b0;
+      ready_low_from[channel] = -1;
+      ready_low_until[channel] = -1;
+      $display("%s drain of %0d words: first in cycle %0d, last in %0d after the release", name,
+               transfer_cycles[channel].size(), transfer_cycles[channel][0] - release_cycle,
+               transfer_cycles[channel][$] - release_cycle);
+      if (transfer_cycles[channel].size() != CONTEXT_ENTRIES)
+        fail($sformatf("%s drain moved %0d words, expected %0d", name, transfer_cycles[channel].size(), CONTEXT_ENTRIES));
+      foreach (transfer_cycles[channel][j]) begin
+        due = release_cycle + CREDIT_LOOP * (j / STATION_WORDS) + j % STATION_WORDS;
+        if (transfer_cycles[channel][j] > due) begin
+          fail($sformatf("%s drain: word %0d left in cycle %0d after the release, due by %0d", name, j,
+                         transfer_cycles[channel][j] - release_cycle, due - release_cycle));
+          break;
+        end
+      end
+    endtask
+
+    task automatic run_station_backpressure();
+      for (int channel = 0; channel < 2; channel++) begin
+        station_patterns(channel, channel == 0 ? "verdict" : "punt");
+        station_stalls(channel, channel == 0 ? "verdict" : "punt");
+        station_drain(channel, channel == 0 ? "verdict" : "punt");
+      end
+    endtask
+
+    // Core resets against a full station with no credit left and words waiting in the store.
+    // The first reset comes with ready low, which stays low past the clear, and the next ones
+    // meet each cycle of the credit loop after a release. After the last, the port keeps up
+    // with full-rate intake at 26 cycles only if the station is empty and all three credits
+    // are back.
+    task automatic station_resets(int channel, string name, bit [31:0] hash_seed);
+      longint release_cycle;
+      longint late_before;
+      real cycles_per_descriptor;
+      late_before = outputs_in_late_cycle;
+      for (int step = -1; step <= CREDIT_LOOP; step++) begin
+        strict_latency = 1'b0;
+        ready_low_from[channel] = 0;
+        ready_low_until[channel] = longint'(1) << 40;
+        for (int i = 0; i < CONTEXT_ENTRIES; i++) send(station_descriptor(channel));
+        wait_sent();
+        wait_cycles(LATENCY + 4);
+        release_cycle = cycle + 3;
+        if (step >= 0) ready_low_until[channel] = release_cycle;
+        if (step < CREDIT_LOOP) begin
+          core_reset_length = (step == 1) ? 3 : 1;
+          core_reset_at = (step < 0) ? release_cycle : release_cycle + step;
+          wait (rst_n == 1'b0);
+          wait (rst_n == 1'b1);
+          core_reset_at = -1;
+          active_flows.delete();
+          wait_ready();
+          if (channel == 0) begin
+            configure(32'h64400000, 17'h4000, hash_seed, 32'd0);
+            for (int f = 0; f < 2; f++) begin
+              model.reserve_mapping(flows[f]);
+              install(f);
+              active_flows.push_back(f);
+            end
+          end
+        end else begin
+          wait_idle();
+        end
+      end
+      ready_low_from[channel] = -1;
+      ready_low_until[channel] = -1;
+      if (outputs_in_late_cycle == late_before)
+        fail($sformatf("test plan: no %s taken in the cycle after the first edge of rst_n", name));
+
+      strict_latency = 1'b1;
+      start_measure();
+      for (int i = 0; i < 24; i++) send(station_descriptor(channel));
+      finish_measure($sformatf("%s after the resets", name), cycles_per_descriptor);
+      if (cycles_per_descriptor != 2.0)
+        fail($sformatf("%s after the resets: %0.3f cycles per descriptor", name, cycles_per_descriptor));
+      wait_idle();
+    endtask
+
+    task automatic run_station_resets(bit [31:0] hash_seed);
+      station_resets(0, "verdict", hash_seed);
+      station_resets(1, "punt", hash_seed);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2368,6 +2648,7 @@ module adf_tb;
       start_traffic();
       wait_cycles(300);
       stop_traffic();
+      run_station_resets(hash_seed);
       print_latency_figure();
       finish_run();
     endtask

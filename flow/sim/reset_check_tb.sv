@@ -112,12 +112,15 @@ module reset_check_tb;
   string first_failure;
   int desc_ready_high = -1;
   bit core_reset_acting = 1'b0;
+  bit station_reset_acting = 1'b0;
   bit axi_reset_acting = 1'b0;
 
-  // Outputs sampled in the middle of each clk cycle, cycle n after the n-th edge
+  // Outputs sampled in the middle of each clk cycle, cycle n after the n-th edge. The
+  // verdict and punt stations take the core reset, one edge after rst_n.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     core_reset_acting <= !rst_n;
+    station_reset_acting <= core_reset_acting;
   end
   always @(posedge axi_clk)
     axi_reset_acting <= !axi_rst_n;
@@ -151,9 +154,11 @@ module reset_check_tb;
       fail($sformatf("s_axi_rdata is %h with s_axi_rvalid", s_axi_rdata));
 
     // Values that the specification fixes while a reset acts: the first three
-    // outputs are on clk, the others on axi_clk
+    // outputs are on clk, the others on axi_clk. verdict_valid and punt_valid
+    // are fixed from the edge after the first that samples rst_n low.
     for (int output_index = 0; output_index < OUTPUTS; output_index++)
-      if ((output_index < 3 ? core_reset_acting : axi_reset_acting) && controls[output_index] !== 1'b0)
+      if ((output_index == 0 ? core_reset_acting : output_index < 3 ? station_reset_acting : axi_reset_acting)
+          && controls[output_index] !== 1'b0)
         fail($sformatf("%s is %b during %s", names[output_index], controls[output_index],
           output_index < 3 ? "rst_n" : "axi_rst_n"));
   end
