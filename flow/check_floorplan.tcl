@@ -59,6 +59,22 @@ verdict [expr {abs($placed_utilization - $target_utilization) <= $utilization_to
   [format "utilization %.1f%% of %.0f um2 core, target %.0f%% +- %.0f" \
     [expr {100 * $placed_utilization}] $core_area [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 
+set islands {}
+foreach row [$block getRows] {
+  if {[string match gate_island_* [$row getName]]} {
+    lappend islands [$row getBBox]
+  }
+}
+proc on_island {cell} {
+  set box [$cell getBBox]
+  foreach island $::islands {
+    if {[$box xMin] >= [$island xMin] && [$box xMax] <= [$island xMax] && [$box yMin] >= [$island yMin] && [$box yMax] <= [$island yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SRAM band, orientation and keep-outs
 # A macro's pins are on its left edge, so R0 and MX face west, MY and R180
 # east. Each one must face a partner across a channel at least as wide as the
@@ -108,12 +124,39 @@ foreach macro $macros {
   set intruders 0
   foreach cell $cells {
     set cell_box [$cell getBBox]
+    if {[on_island $cell]} continue
     if {[$cell_box xMax] > $x_low && [$cell_box xMin] < $x_high && [$cell_box yMax] > $y_low && [$cell_box yMin] < $y_high} {
       incr intruders
     }
   }
-  verdict [expr {$intruders == 0}] "$name keep-out holds $intruders cells"
+  verdict [expr {$intruders == 0}] "$name keep-out holds $intruders cells off the clock gate islands"
 }
+
+# Clock gate islands
+# The channels hold rows only on the islands, each with the clock gate of
+# the SRAM beside it and its taps.
+set island_cells 0
+set island_gates 0
+foreach cell $cells {
+  if {![on_island $cell]} continue
+  set master_name [[$cell getMaster] getName]
+  if {[string match TAPCELL* $master_name]} continue
+  set drives_sram 0
+  if {[string match ICG* $master_name]} {
+    foreach iterm [[[$cell findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set drives_sram 1
+      }
+    }
+  }
+  if {$drives_sram} {
+    incr island_gates
+  } else {
+    incr island_cells
+  }
+}
+verdict [expr {$island_gates == [llength $macros] && $island_cells == 0}] \
+  "clock gate islands hold $island_gates SRAM clock gates and $island_cells other cells"
 
 # Bus pins
 # Inputs on the west edge, outputs on the east edge, on M4 within the band

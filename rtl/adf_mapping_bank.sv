@@ -156,9 +156,11 @@ module adf_mapping_bank
     assign idle_enable = clear_write || plan.enable[way];
     assign idle_write = clear_write || plan.write_mask[way];
 
+    // Any lane 0 request opens the gate, whatever its hop (r15, r16)
     adf_sram_256x128 sram (
       .clk(clk),
       .scan_en(scan_en),
+      .clock_enable(request.valid || idle_enable),
       .enable(at_hop || idle_enable),
       .write_enable(!at_hop && idle_write),
       .address(at_hop ? lookup.index : idle_address),

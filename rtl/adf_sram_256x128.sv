@@ -1,7 +1,8 @@
-// 256 x 128 single-port SRAM with its clock gated by its enable
+// 256 x 128 single-port SRAM with its clock gated apart from its enable
 module adf_sram_256x128 (
   input  logic clk,
   input  logic scan_en,
+  input  logic clock_enable,
   input  logic enable,
   input  logic write_enable,
   input  logic [7:0] address,
@@ -11,9 +12,13 @@ module adf_sram_256x128 (
 
   logic clk_gated;
 
+  // The gate may open in cycles without an access, in which the macro's
+  // own enable keeps it idle. Its enable needs less logic than the access
+  // enable, since the gate stands beside the macro, far from the request
+  // pins, and takes an early clock.
   adf_clock_gate clock_gate (
     .clk(clk),
-    .enable(enable),
+    .enable(clock_enable),
     .scan_en(scan_en),
     .clk_gated(clk_gated)
   );

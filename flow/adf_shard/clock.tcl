@@ -37,33 +37,18 @@ foreach pair $sram_gates {
   [[lindex $pair 0] findITerm CLK] disconnect
 }
 
-# Gate size and wire
-# A gate drives its SRAM's 25 fF clock pin from the logic band, up to 95 um
-# away for a mapping way, whose pin is at the foot of the band. An ICGx1
-# gave 540 ps of slew there, so the gates take the largest plain ICG, and
-# their wires the next width of each layer's width table, a fifth of the
-# resistance. The global router gives a net that ends on a clock pin the
-# signal layers, so the long run down the channel lands on M3, which the
-# rule must cover too.
-set gate_master [$db findMaster ICGx5_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
-create_ndr -name sram_clock -width {M3 0.090 M4 0.120 M5 0.120} -spacing {M3 0.036 M4 0.072 M5 0.072}
-set sram_rule [$block findNonDefaultRule sram_clock]
-foreach pair $sram_gates {
-  set gate [lindex $pair 0]
-  $gate swapMaster $gate_master
-  [[$gate findITerm GCLK] getNet] setNonDefaultRule $sram_rule
-}
-
 # Register tree
 # LVT buffers, as the flops. The dummy loads are left out, since with two
 # corners loaded the builder picks them from the fast corner's Liberty and
 # stops (CTS-0118). They made no difference to the skew in a one-corner trial.
+# No non-default rule: the detailed router drops a rule's taper at the pins
+# of a net it moves, which left the ECO's trunk nets in shorts (r15).
 set clock_buffers {}
 foreach size {BUFx4 BUFx8 BUFx12f} {
   lappend clock_buffers ${size}_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -92,9 +77,7 @@ set register_mean [register_mean_arrival $registers]
 # up to the root buffer, and keeps the one that brings its SRAM's late
 # arrival at SS closest to the registers' mean. The clock port's own net is
 # left out: a gate there saw the clock 170 ps before the registers, and its
-# enable, decoded from the request pins, missed the gate's 80 ps setup. The
-# estimate sees the gate's wire at minimum width, so the SRAM clocks come
-# somewhat earlier than chosen, the side that eases their hold and reads.
+# enable, decoded from the request pins, missed the gate's 80 ps setup.
 set leaf_drivers {}
 foreach register $registers {
   foreach iterm [[[$register findITerm CLK] getNet] getITerms] {

@@ -45,6 +45,19 @@ foreach net [$block getNets] {
   }
 }
 
+# No non-default rules
+# The detailed router drops a rule's taper at the pins of a net that it
+# moves, which put the SRAM clock and trunk wires into shorts (r13, r15).
+set rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr rules
+  }
+}
+if {$rules > 0} {
+  utl::error FLW 527 "$rules nets carry a non-default rule, which the router drops at the pins of a net it moves"
+}
+
 # SRAM clock gates
 # Re-routed by the ECO, the gated clock nets ended against the macros'
 # obstruction at their M4 clock pins, which sign-off read as shorts while
@@ -277,37 +290,6 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
 puts "6_eco: [dict size $nets] nets routed again, $on_changed on the changed cells, $rewired with other pins and $on_edges cut over a pin at a tile edge"
-# Wires of non-default rule nets
-# The router writes back every wire it loads, and drops the taper of a
-# non-default rule net's segments at the pins: the SRAM clock wires, at
-# the same points, then came out at the rule's width and shorted to the
-# macros (r13). Each such net that is not routed again is copied into its
-# global wire, which the router does not read, and put back after the
-# route where its points are unchanged.
-proc wire_points {net} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set points {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT} {
-      lappend points [$decoder getPoint]
-    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-      lappend points [$decoder getPoint_ext]
-    } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
-      lappend points [[$decoder getLayer] getName]
-    }
-  }
-  return $points
-}
-set held {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
-  if {[$net getGlobalWire] ne "NULL"} {
-    utl::error FLW 526 "net [$net getName] already has a global wire"
-  }
-  [odb::dbWire_create $net 1] append [$net getWire]
-  dict set held [$net getName] [wire_points $net]
-}
 set start [clock seconds]
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
 puts "6_eco: detailed route [format %.1f [expr {([clock seconds] - $start) / 60.0}]] min"
@@ -316,22 +298,6 @@ set file [open $report_dir/6_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "6_eco: $violations routing violations"
-set restored 0
-set moved {}
-dict for {name points} $held {
-  set net [$block findNet $name]
-  set copy [$net getGlobalWire]
-  if {[wire_points $net] eq $points} {
-    odb::dbWire_destroy [$net getWire]
-    [odb::dbWire_create $net] append $copy
-    incr restored
-  } else {
-    lappend moved $name
-  }
-  odb::dbWire_destroy $copy
-}
-puts "6_eco: $restored of [dict size $held] non-default rule wires put back, moved by the route: $moved"
-
 # Fill and supply
 set fill_cells {}
 foreach vt $vt_list {

@@ -148,7 +148,102 @@ foreach row [$block getRows] {
   incr trimmed
 }
 puts "keep-outs: $trimmed rows cut back"
+
+# SRAM clock gates
+# Each SRAM's clock gate stands on a short island of rows in the pin channel
+# beside the SRAM's clock pin, so the gated clock wire stays a few microns
+# long. The island is wide enough that a pair of M5 straps crosses it and
+# feeds its rails. Blockages over its free sites keep other cells off it,
+# since detailed placement takes a cell under a blockage as out of its row.
+# Each gate is an ICGx5, for the SRAM's 25 fF clock pin.
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set row_bottom [$core yMin]
+set lowest [lindex [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] [$row getOrient]}]] 0]
+proc row_orient {row} {
+  lassign $::lowest y orient
+  set other [expr {$orient eq "R0" ? "MX" : "R0"}]
+  return [expr {($row - ($y - $::row_bottom) / $::row_height) % 2 ? $other : $orient}]
+}
+set island_width [expr {round($gate_island_width * $dbu) / $site_width * $site_width}]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+set island_rows 2
+set gate_islands {}
+foreach name [list $map_way0 $map_way1 $filter_way0 $filter_way1 $filter_way2 $filter_way3] {
+  set sram [$block findInst $name]
+  set gate ""
+  foreach iterm [[[$sram findITerm clk] getNet] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    utl::error FLW 104 "$name has no clock gate on its clock pin"
+  }
+  $gate swapMaster $gate_master
+  set box [$sram getBBox]
+  set halo [expr {round($sram_halo * $dbu)}]
+  if {[$sram getOrient] in {R0 MX}} {
+    set right [expr {([$box xMin] - $halo - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
+    set left [expr {$right - $island_width}]
+  } else {
+    set left [expr {([$box xMax] + $halo - [$core xMin] + $site_width - 1) / $site_width * $site_width + [$core xMin]}]
+    set right [expr {$left + $island_width}]
+  }
+  set first_row [expr {max(0, ([[[$sram findITerm clk] getBBox] yMin] - $row_bottom) / $row_height - $island_rows / 2 + 1)}]
+  for {set row $first_row} {$row < $first_row + $island_rows} {incr row} {
+    odb::dbRow_create $block gate_island_[llength $gate_islands]_$row $site $left [expr {$row_bottom + $row * $row_height}] \
+      [row_orient $row] HORIZONTAL [expr {($right - $left) / $site_width}] $site_width
+  }
+  lappend gate_islands [list $gate $left $right $first_row]
+}
+puts "gate islands: [llength $gate_islands]"
+
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Each gate in the middle of its island's lower row, clear of the taps
+foreach island $gate_islands {
+  lassign $island gate left right row
+  set y [expr {$row_bottom + $row * $row_height}]
+  set width [[$gate getMaster] getWidth]
+  set x [expr {($left + $right - $width) / 2 / $site_width * $site_width}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {$inst ne $gate && [$inst isPlaced] && [$other yMin] == $y && [$other xMax] > $x && [$other xMin] < $x + $width} {
+      set x [$other xMax]
+    }
+  }
+  if {$x + $width > $right} {
+    utl::error FLW 105 "no room for [$gate getName] on its island"
+  }
+  $gate setOrient [row_orient $row]
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+}
+foreach row [$block getRows] {
+  if {![string match gate_island_* [$row getName]]} continue
+  set box [$row getBBox]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$inst isPlaced] && [$other yMin] == [$box yMin] && [$other xMax] > [$box xMin] && [$other xMin] < [$box xMax]} {
+      lappend taken [list [$other xMin] [$other xMax]]
+    }
+  }
+  set free_from [$box xMin]
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span low high
+    if {$low > $free_from} {
+      odb::dbBlockage_create $block $free_from [$box yMin] $low [$box yMax]
+    }
+    set free_from [expr {max($free_from, $high)}]
+  }
+  if {$free_from < [$box xMax]} {
+    odb::dbBlockage_create $block $free_from [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 
 # Bus pins
 # From the north edge down: lane 0 lookup fields (valid, hop, operation,

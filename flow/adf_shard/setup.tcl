@@ -34,6 +34,9 @@ set size_offset_y 1.080
 # row, whose rails and strap vias crowd M1 to M4.
 set sram_channel 21.6
 set sram_halo 2.16
+# Clock gate islands in the channels, wider than a strap pitch and pair, so
+# that one pair of M5 straps always crosses each
+set gate_island_width 5.184
 # Stacked filter ways stand 20 M4 pitches apart: abutted, the wires onto
 # their facing end pins broke M4 spacing (run r04).
 set filter_gap_pitches 20
