@@ -177,7 +177,7 @@ any of its RTL was written.
      - serious
      - One hairpin flow whose words all land in one shard reads every way in every cycle, so a count update takes a held frame (2.004 cycles per descriptor), and writing it during a later lookup needs a compare behind the shard's input pins on the A4 to B2 hop.
      - No logic between the shard's input pins and its SRAM controls; the sequencer grants the write slot by a bit in the request.
-     - bench ``test=throughput`` with the one-flow case in A0, A4 and B2; flat timing of the A4 to B2 hop
+     - bench ``test=throughput`` with the one-flow case in A0, A4 and B2; flat timing of the A4 to B2 hop (the scheme is reviewed below and not yet built)
    * - R15
      - serious
      - A verdict station built with a buffer ahead of its output register adds a cycle; a registered ready sends a word twice or loses one; a core reset with ready low leaves an old word on the pins and the credits wrong.
@@ -246,3 +246,56 @@ random core resets, and by a simulation of the store and port of the time.
      - A drain check of "three words in every five cycles until the store is empty" could not end while intake ran.
      - The drain is measured with intake stopped.
      - bench ``test=backpressure``
+
+Review of the write grants
+--------------------------
+
+The write-grant scheme for one hairpin flow (R14) was reviewed before its
+RTL was written, by cycle models of both banks under the scheme's rules
+(20,000 random streams on the mapping bank) and a bench run of the RTL of
+the time (one flow in shard 2: 1000 descriptors in 2002 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - serious
+     - A lookup's take-over of a count read and an idle count read in the same cycle convert one change twice, and a later grant drains a -1 without applying it (1,003 of 3,000 random streams).
+     - A count change is read exactly once: a take-over voids the idle read of its cycle.
+     - bench ``test=limits`` case with a -1 waiting; mapping lane model with a faulty variant
+   * - W2
+     - serious
+     - A sweep step that takes over the planned drain late is not kept out of arming, so a granted cycle writes a word and the next idle cycle writes another into the wrong way.
+     - The armed register is voided in a cycle whose plan turned into a sweep step or an eviction.
+     - bench ``test=tables`` at ``SWEEP_INTERVAL`` 8; filter lane model with a faulty variant
+   * - W3
+     - minor
+     - Arming from the head of the cycle before writes a second invalidation at the first one's index (321 of 3,000 streams).
+     - Arming is planned for each outcome of the previous cycle, from the head that outcome leaves.
+     - bench ``test=errors`` with two parity-inverted words
+   * - W4
+     - serious
+     - A grant compare on hashed indices sits behind the filter hash on the B0 to hub path, which already misses.
+     - The sequencer compares operands from registers (hash base, mapping ID with the remote share, key with the seed hash).
+     - flat timing of B0 to hub; bench ``HASH_SEED`` write under inbound traffic
+   * - W5
+     - minor
+     - A sweep step waiting in a saturated filter bank keeps an insert from any grant until the starvation hold.
+     - The exception is stated next to the 2.000 figure.
+     - throughput run starting a second flow in a saturated shard
+   * - W6
+     - serious
+     - The lane models still drain a count update in two idle cycles and carry no indices.
+     - The models gain indices, ways, grants, per-outcome arming, the take-over and the late sweep before the RTL.
+     - ``make model`` with faulty variants seen to fail
+   * - W7
+     - minor
+     - The bench runs its one-flow case in one random shard.
+     - The case runs in A0, A4 and B2.
+     - bench ``test=throughput``

@@ -476,6 +476,18 @@ remote with its mapping ID, generation and age in 57 data bits and seven
 SEC-DED check bits, exactly 64. The fakeram macros have no write mask, so a
 count change is a read-modify-write.
 
+Each SRAM's clock gate stands on a short island of two rows in the pin
+channel beside the SRAM's clock pin, placed by the floorplan script, so the
+gated clock wire is a few microns long and needs no non-default rule. The
+gate hangs on the shard's tree at the net that brings its SRAM's clock
+closest to the registers' mean. A mapping way's clock pin is at the foot of
+the band, about 200 um of wire from the request pins, and its gate takes the
+clock about 90 ps ahead of the SRAM. Its enable is therefore the lane 0
+request's valid bit, or the planned idle operation, whatever the hop; the
+SRAM's own enable keeps the hop decode, so the macro stays idle in a cycle
+when only the gate is open. With the hop decode in the gate's enable the
+path missed by 42 ps after the tree (run r16).
+
 Clocks and resets
 -----------------
 
@@ -494,6 +506,35 @@ two flops, and each resets only its own domain. Settings live on ``clk``.
 In the ``shift`` mode every clock runs at 10 ns with ``scan_en`` high. Each
 shard has four chains and the engine four on ``clk`` and one on ``axi_clk``,
 so no chain changes clock.
+
+Engine clock structure
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` and ``axi_clk`` pins stand side by side on the south edge under
+the gap between A1 and A2. From ``clk`` a trunk of BUFx12f, one every 100 um,
+rises through that gap to the row channel. There a binary tree runs along
+the channel: the eight shard clock pins, sorted west to east, are halved at
+every level, and each node stands midway between its two children, so both
+branches of a node are equally long. Each shard pin has a BUFx8 leaf beside
+it in the hub or the gap. The engine's registers fall into three groups by
+place, each with a root buffer at its centre and a tree of its own: the hub
+west of the shards, the verdict station under the verdict pins, and the
+south strip. A group's root takes its clock from the structure net whose
+arrival brings the group's registers, clock gates included, closest to a
+shard pin's arrival plus the shard's own insertion (the midpoint of the
+clock tree paths of its timing model), over a branch with a buffer every
+100 um. The ``axi_clk`` trunk and distribution are a twin of ``clk``'s up to
+the hub group's root, the same cells 2 um east of each, and the ``axi_clk``
+registers hang from there. The script (``flow/adf_engine/clock.tcl``) finds
+the shard pins, the groups and the station by query.
+
+================================== ============== ==============
+budget                             SS             FF
+================================== ============== ==============
+spread of the eight shard pins     20 ps          20 ps
+clk registers about their mean     42 ps          42 ps
+axi_clk to clk at the crossings    42 ps          42 ps
+================================== ============== ==============
 
 Floorplan
 ---------

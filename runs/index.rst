@@ -27,6 +27,8 @@ r12_engine_outline     9f60abb  engine    global route  -671.4     -6.6 -17 FF  
 r13_shard_eco          3e8cf2b  shard     sign-off run  -56.2      -0.3 pass     0   ECO; 50 routing misses at the SRAM clock pins
 r14_engine_route       b7669ca  engine    sign-off run  -716.9     -14  -28 SS  0   routed in 105.7 min; first engine layout sign-off
 r15_shard_eco          f81ca07  shard     sign-off run  -56.5      -0.4 pass     0   ECO, taper kept; 6 routing misses left
+r16_shard_islands      c111270  shard     sign-off run  -25.0      -0.2 pass     0   gates on islands, no NDR; LVS: 6 gate wells untapped
+r17_engine_clock       d087df2  engine    placement     +3.0       0    \-       \-  verdict station, 339 tie cells; clock structure trial
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

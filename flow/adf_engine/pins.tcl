@@ -3,8 +3,9 @@
 # Pin groups, in order along each edge
 # West edge: descriptors, centred on the row channel, which the hub logic
 # between the chain's head and tail faces. South edge, from the south-west
-# corner eastwards: clocks and resets, scan, punts, AXI4-Lite. Notch's south
-# edge, from the inner corner eastwards: verdicts.
+# corner eastwards: resets, scan, punts, AXI4-Lite, and the two clocks apart
+# under the gap between A1 and A2, where the clock trunks rise to the row
+# channel. Notch's south edge, from the inner corner eastwards: verdicts.
 set axi_ports [concat \
   s_axi_awvalid s_axi_awready [bus_bits s_axi_awaddr 0 11] \
   s_axi_wvalid s_axi_wready [bus_bits s_axi_wdata 0 31] [bus_bits s_axi_wstrb 0 3] \
@@ -15,11 +16,12 @@ set descriptor_ports [concat desc_valid desc_ready [bus_bits desc_data 0 127]]
 set scan_chains [llength [get_ports scan_in*]]
 set pin_groups [list \
   descriptors west M4 $descriptor_ports \
-  clocks south M7 {clk rst_n axi_clk axi_rst_n} \
+  resets south M7 {rst_n axi_rst_n} \
   scan south M7 [concat scan_en [bus_bits scan_in 0 [expr {$scan_chains - 1}]] \
     [bus_bits scan_out 0 [expr {$scan_chains - 1}]]] \
   punts south M7 [concat punt_valid punt_ready [bus_bits punt_data 0 127]] \
   axi south M7 $axi_ports \
+  clocks south M7 {clk axi_clk} \
   verdicts notch M7 [concat verdict_valid verdict_ready [bus_bits verdict_data 0 127]]]
 
 # Edges
@@ -42,6 +44,9 @@ set edges [dict create \
   west [list 0 -1 [expr {$channel_middle + $descriptor_span / 2}]] \
   south [list 0 1 1.0] \
   notch [list $notch_y 1 [expr {$notch_x + 2.0}]]]
+
+set trunk_gap_x [expr {([[[$block findInst [lindex $shards 1]] getBBox] xMax] + [[[$block findInst [lindex $shards 2]] getBBox] xMin]) / 2.0 / $dbu}]
+set group_starts [dict create clocks [expr {$trunk_gap_x - 0.5}]]
 
 # Tracks of a layer across an edge that keep clear of its supply straps
 proc free_tracks {layer edge} {
@@ -84,7 +89,9 @@ set next_position {}
 foreach {group edge layer_name ports} $pin_groups {
   set layer [$tech findLayer $layer_name]
   lassign [dict get $edges $edge] line direction start
-  if {[dict exists $next_position $edge]} {
+  if {[dict exists $group_starts $group]} {
+    set start [dict get $group_starts $group]
+  } elseif {[dict exists $next_position $edge]} {
     set start [dict get $next_position $edge]
   }
   set tracks {}

@@ -130,6 +130,62 @@ foreach shard [get_cells -filter "ref_name == $shard_master"] {
 }
 puts "scan hub flops: $hub_flops at their pins"
 
+# Verdict station region
+# The station's cells go to the row channel under the verdict pins, from the
+# notch's inner corner eastwards, packed at half density into the channel's
+# rows nearest the pins, and stay there through global placement.
+set verdict_x {}
+set notch_y [$core yMax]
+foreach bterm [$block getBTerms] {
+  if {![string match verdict_* [$bterm getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend verdict_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set notch_y [expr {min($notch_y, [$box yMin])}]
+}
+set south_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+    set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+  }
+}
+set station_left [expr {[tcl::mathfunc::min {*}$verdict_x] - round($station_margin * $dbu)}]
+set station_right [expr {[tcl::mathfunc::max {*}$verdict_x] + round($station_margin * $dbu)}]
+set station_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $south_top && [$box yMax] <= $notch_y && [$box xMax] > $station_left && [$box xMin] < $station_right} {
+    lappend station_rows [list [$box yMin] [expr {max([$box xMin], $station_left)}] [expr {min([$box xMax], $station_right)}]]
+  }
+}
+set station_rows [lsort -integer -decreasing -index 0 $station_rows]
+set at_pins_set [dict create]
+foreach inst $pinned {
+  dict set at_pins_set $inst 1
+}
+set station [lmap inst [$block getInsts] {
+  if {![regexp $station_cells [$inst getName]] || [dict exists $at_pins_set $inst]} continue
+  set inst
+}]
+if {[llength $station] == 0 || [llength $station_rows] == 0} {
+  utl::error FLW 308 "verdict station: [llength $station] cells, [llength $station_rows] rows under the pins"
+}
+set row_index 0
+lassign [lindex $station_rows 0] y x right
+foreach inst $station {
+  set width [[$inst getMaster] getWidth]
+  while {$x + $width > $right} {
+    incr row_index
+    if {$row_index >= [llength $station_rows]} {
+      utl::error FLW 309 "verdict station: [llength $station] cells do not fit the channel under the pins"
+    }
+    lassign [lindex $station_rows $row_index] y x right
+  }
+  $inst setLocation $x $y
+  set x [expr {$x + 2 * $width}]
+  lappend pinned $inst
+}
+puts "verdict station: [llength $station] cells in [expr {$row_index + 1}] rows under the pins"
+
 foreach inst $pinned {
   $inst setPlacementStatus FIRM
 }
@@ -163,18 +219,35 @@ foreach inst $pinned {
 }
 odb::dbBlockage_destroy $fence
 
+# Tie cells
+# Synthesis leaves one tie cell for every constant, and one TIELOx1 drove
+# 335 of shard A0's chain-end inputs (1.52 ns of slew, r14). Each load pin
+# gets a tie cell of its own beside it.
+set tie_ports [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match TIELO* $name]} {
+    dict set tie_ports $name L
+  } elseif {[string match TIEHI* $name]} {
+    dict set tie_ports $name H
+  }
+}
+dict for {cell port} $tie_ports {
+  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$cell/$port] 0]
+}
+
 # Cells that serve only far loads
 # The fence holds every cell in the hub, those too whose loads all stand far
-# outside it, such as the clock-gate enables of the verdict port at the
-# notch, whose ready input then crossed the die twice (-56 ps). Such a cell
-# goes to the mean position of its loads, and so, in turn, does each cell
-# whose loads have all moved out. Port cells stay at their pins: moved by
-# the mean of near and far loads, the rst_n buffer went 150 um into the die
-# (r12 placement). Registers stay where the placer put them,
-# so that a register in the hub ahead of a long wire keeps its place, and
-# only logic and clock gates move: in a first try with registers too,
-# 10,426 cells left the hub along such chains. Shard pins count as no load,
-# since the shards' own cells stay at their edges.
+# outside it. The station's registers are placed by name, but synthesis
+# leaves its multiplexers and enables unnamed, so such a cell goes to the
+# mean position of its loads, and so, in turn, does each cell whose loads
+# have all moved out. Port cells stay at their pins: moved by the mean of
+# near and far loads, the rst_n buffer went 150 um into the die (r12
+# placement). Registers stay where the placer put them, so that a register
+# in the hub ahead of a long wire keeps its place, and only logic and clock
+# gates move: in a first try with registers too, 10,426 cells left the hub
+# along such chains. Shard pins count as no load, since the shards' own
+# cells stay at their edges.
 proc far_loads {inst hub_right reach} {
   set sum_x 0
   set sum_y 0

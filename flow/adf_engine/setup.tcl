@@ -58,6 +58,17 @@ set scan_hub_flop SDFHx2_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
 set own_scan_chains {clk {32 33 34 35} axi_clk {36}}
 set port_buffer_cell BUFx2_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
 
+# Clock structure
+# Buffers every 100 um on the trunks and branches, axi_clk's twin 2 um east
+# of clk's. The station's registers are found by instance name. The shard's
+# own insertion at SS, from its final tree, is what the engine's registers
+# must add to a shard pin's arrival.
+set trunk_step 100.0
+set twin_spacing 2.0
+set station_cells {^u_verdict_station[./]}
+set station_margin 10.0
+set shard_insertion_slow 217.0
+
 # Timing during placement
 set placement_density 0.55
 

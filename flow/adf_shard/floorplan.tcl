@@ -188,35 +188,43 @@ foreach name [list $map_way0 $map_way1 $filter_way0 $filter_way1 $filter_way2 $f
   if {[$sram getOrient] in {R0 MX}} {
     set right [expr {([$box xMin] - $halo - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
     set left [expr {$right - $island_width}]
+    set side east
   } else {
     set left [expr {([$box xMax] + $halo - [$core xMin] + $site_width - 1) / $site_width * $site_width + [$core xMin]}]
     set right [expr {$left + $island_width}]
+    set side west
   }
   set first_row [expr {max(0, ([[[$sram findITerm clk] getBBox] yMin] - $row_bottom) / $row_height - $island_rows / 2 + 1)}]
   for {set row $first_row} {$row < $first_row + $island_rows} {incr row} {
     odb::dbRow_create $block gate_island_[llength $gate_islands]_$row $site $left [expr {$row_bottom + $row * $row_height}] \
       [row_orient $row] HORIZONTAL [expr {($right - $left) / $site_width}] $site_width
   }
-  lappend gate_islands [list $gate $left $right $first_row]
+  lappend gate_islands [list $gate $left $right $first_row $side]
 }
 puts "gate islands: [llength $gate_islands]"
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
-# Each gate in the middle of its island's lower row, clear of the taps
+# Each gate on its island's lower row, against the end cell on its SRAM's
+# side, whose tap then serves the gate's n-well too. In the middle of the
+# row, with blockages over the sites around it, no fill joined it to a tap
+# and sign-off's LVS found its n-well floating (r16).
 foreach island $gate_islands {
-  lassign $island gate left right row
+  lassign $island gate left right row side
   set y [expr {$row_bottom + $row * $row_height}]
   set width [[$gate getMaster] getWidth]
-  set x [expr {($left + $right - $width) / 2 / $site_width * $site_width}]
+  set x ""
   foreach inst [$block getInsts] {
     set other [$inst getBBox]
-    if {$inst ne $gate && [$inst isPlaced] && [$other yMin] == $y && [$other xMax] > $x && [$other xMin] < $x + $width} {
+    if {$inst eq $gate || ![$inst isPlaced] || [$other yMin] != $y} continue
+    if {$side eq "east" && [$other xMax] == $right} {
+      set x [expr {[$other xMin] - $width}]
+    } elseif {$side eq "west" && [$other xMin] == $left} {
       set x [$other xMax]
     }
   }
-  if {$x + $width > $right} {
-    utl::error FLW 105 "no room for [$gate getName] on its island"
+  if {$x eq ""} {
+    utl::error FLW 105 "no end cell on the island of [$gate getName]"
   }
   $gate setOrient [row_orient $row]
   $gate setLocation $x $y

@@ -10,13 +10,15 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 
 ![Routed engine, r14](runs/figures/engine_route_r14.png)
 
+![Routed shard, r16](runs/figures/shard_route_r16.png)
+
 ## Targets and results
 
 Bench, mutant and coverage figures from the engine's sign-off run in the
 clean-checkout CI run of commit `24a9a75`; shard sign-off figures from the
 full run of the command on the shard's routed database of r11; engine
 sign-off, flat timing and own figures from r14; flow figures from the run
-records in `runs/` (r10 to r15).
+records in `runs/` (r10 to r17).
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -27,14 +29,14 @@ records in `runs/` (r10 to r15).
 | mutants, engine | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | met |
 | coverage | 90% of lines and branches | lines 99.6%, branches 99.0% | met, in CI |
-| shard sign-off | SIGNOFF PASS | FAIL on slack and electrical only; 25 checks pass, DRC, LVS and RTL comparison among them (r11). The ECO database fails on setup (-56.5 ps) and 6 routing misses only (r15) | open, `signoff/pending` |
-| shard setup, SS | no negative slack | -79.7 ps, 475 endpoints (r11) | open |
-| shard hold, FF | no negative slack | -4.9 ps, 1 endpoint (r11) | open |
-| shard slew | at most 320 ps | 11 pins over at SS, worst 364.7 ps (r11) | open |
+| shard sign-off | SIGNOFF PASS | FAIL on setup (-25.0 ps) and on 6 clock-gate n-wells without a tap; electrical, hold, routing, equiv, clocks, power and IR among the passing checks (r16) | open, `signoff/pending` |
+| shard setup, SS | no negative slack | -25.0 ps, 37 endpoints, filter SRAM read data (r16; r11: -79.7 ps) | open |
+| shard hold, FF | no negative slack | +6.5 ps (r16) | met |
+| shard slew | at most 320 ps | no pin over (r16) | met |
 | shard static drop | at most 0.5% (its share of 3%) | 0.23% with the SRAM figures of the requirements | met |
 | shard utilization | 52% | 52.4% (own script, r11) | met |
 | shard clock | skew at the port registers | 16.4 ps from the mean at SS, 14.8 ps at FF (own script); insertion 216.7 ps at SS | met |
-| engine placement | WNS no worse than -42 ps | -26.1 ps, TNS -0.09 ns (r12) | met |
+| engine placement | WNS no worse than -42 ps | +3.0 ps with the verdict station (r17); -26.1 ps before it (r12) | met |
 | A4 to B2 hop at placement | meets its budget | +145.4 ps slack (r12) | met |
 | engine clock tree | hold met at both corners | hold +9.1 ps (SS), -11.3 ps (FF) after 8,001 hold buffers; setup -211.4 ps (r12) | open |
 | engine route | routed, no overflow | 0 edges over after 18 global-route rounds (r12); detailed route 0 violations in 105.7 min, routing rules, DRC and LVS pass at sign-off (r14) | met |
@@ -47,31 +49,33 @@ records in `runs/` (r10 to r15).
 | SLVT share | at most 35% of cells | shard 7.2%, engine 9.4%, routed (own script, r14) | met |
 | cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis) | over plan, under the limits |
 | outline | 557 x 371 um L | 674.4 x 449.8 um L, 242,700 um2 (shard 111.0 x 208.4 um, hub 32.0 um) | over plan |
-| channels | 12 um gaps and channel, 20 um hub | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script, r14) | hub over plan |
+| channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script, r14) | met |
 | scan flush | every chain shifts | shard: 4 chains, 5,733 flops; engine: 37 chains, 10,002 engine and 8 x 5,733 shard flops, on the placed databases of r11 | met |
 | reset | one clk edge of reset suffices | four-state check passes on the RTL of `466583a` | met at RTL |
 
 The design is not signed off. Neither level has passed. Open, in order of
 what they block:
 
-- Engine timing (r14): `verdict_ready` misses by 716.9 ps at SS at the
-  verdict port's clock-gate enable in the hub, 400 um from the pins at the
-  notch's inner corner, and the verdict data registers at the end of that
-  wire miss by up to 383.5 ps. With the port's registers at the pins
-  instead (r12), `block` and `taken` crossed the die in one cycle. Closing
-  it needs a cycle on that wire in the port's handshake, an RTL change.
-- Engine slew (r14): one TIELOx1 drives the 335 constant inputs of shard
-  A0's chain ends (1.52 ns); the engine flow needs a tie cell a pin.
-- Engine clock (r14): clk port registers 70.7 ps from their mean at SS
-  (registers 666.1 to 772.7 ps); hold misses of 27.7 ps at SS on the punt
-  handshake and 13.7 ps at FF on the shard scan inputs.
-- Shard closure: setup -79.7 ps, 11 slew pins and one hold endpoint on the
-  routed database (r11). The ECO stage (`make shard-eco`) now keeps the
-  non-default rule wires it does not route, which ends the SRAM clock
-  shorts of r13, and leaves setup -56.5 ps at the SRAM clock gates'
-  enables, hold and slew met, and 6 routing misses where the router moved
-  a clock trunk net (r15). Its database leaves the shard once those clear;
-  the engine is then rebuilt from the tree on its views.
+- Engine timing: r14 missed by 716.9 ps at SS from `verdict_ready` to the
+  old port's clock gate in the hub. The port is now a station under the
+  verdict pins (RTL change of `d087df2`, review R15 and V1 to V7), and the
+  engine places at +3.0 ps with it (r17). Not yet through the tree, routing
+  and sign-off.
+- Engine slew: the flow now gives each constant pin a tie cell of its own
+  (339, r17); r14's 569 slew pins are not yet rechecked on a routed engine.
+- Engine clock: the designed structure of the plan (trunk, channel tree,
+  register groups, `axi_clk` twin) is built by `flow/adf_engine/clock.tcl`.
+  Its eight shard pins arrive within 17.3 ps, but the registers spread over
+  144 ps and `axi_clk` lands 117 ps early (r17); the engine is not
+  rebuilt past the tree with it.
+- Shard closure: the routed shard of r16 fails sign-off on setup only
+  (-25.0 ps, filter SRAM read data) and on LVS: the six SRAM clock gates'
+  n-wells reach no tap. The floorplan now abuts each gate to its island's
+  end tap, which needs a new shard run. The ECO stage made setup worse
+  (-61.6 ps), so the routed database stays the final one.
+- Throughput: one hairpin flow in one shard runs at 2.004 cycles per
+  descriptor. The write-grant scheme of the plan's revision is designed and
+  reviewed but not built.
 - Flat timing (r14): A4 to B2 setup -144.0 ps and hub to A0, B0 to hub
   about -60 ps at SS, B0 to hub hold -7.1 ps, on the engine's misses above.
 - Mutant survivors at the engine: filter bank `queue_valid[0]` in the
@@ -85,7 +89,12 @@ what they block:
   store's reset in `word_head` (109, control).
 
 RTL freeze: the RTL is frozen at commit `466583a`. Later RTL changes cite the
-report, review finding or failing test that needs them.
+report, review finding or failing test that needs them:
+
+| commit | change | cause |
+|---|---|---|
+| `d087df2` | verdict and punt stations; ports offer no word from the edge after the first edge with `rst_n` low | r14 (-716.9 ps at `verdict_ready`), review R15 |
+| `c111270` | mapping ways' SRAM clock gates open on the lane 0 valid bit | r15 (-56.5 ps), r16 (-42.1 ps) at the gate enable |
 
 ## Layout of the repository
 
