@@ -115,8 +115,11 @@ Second review
 
 The one case left as a known limit is S1's residue: a new remote can be
 deferred below the limit while earlier inserts of other remotes of the same
-mapping are in flight and turn out to be hits. It lasts at most one round
-trip, and the packet reaches the slow path with its own code.
+mapping are in flight and turn out to be hits. It needs a count of 10 or
+more, since at most five inserts pend. At 10, with one flow sending to the
+10 remotes in turn at full rate, a new remote is deferred in one frame of six
+and inserted by its next descriptor (bench ``test=limits``). It lasts at most
+one round trip, and the packet reaches the slow path with its own code.
 
 Protocol models
 ---------------

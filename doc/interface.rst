@@ -252,9 +252,10 @@ each is ignored when it no longer matches, so the remotes of a removed mapping
 never match or change the count of a new mapping at the same place. The
 generation has 10 bits. A descriptor accepted before the write response of a
 removal can still insert a remote with the old generation, so software may
-give a generation to a location again only when three epochs (below) have
-passed since the write response of the removal that retired it, and never
-while ``SWEEP_INTERVAL`` is 0.
+give a generation to a location again only when four epochs of
+``256 * (SWEEP_INTERVAL + 2)`` cycles have passed since the write response of
+the removal that retired it, and never while ``SWEEP_INTERVAL`` is 0. Age and
+sweep (below) derives this figure.
 
 Filter words
 ~~~~~~~~~~~~
@@ -299,25 +300,62 @@ update (Write queues, below). A reservation lasts about 14 frames, so this
 needs a run of a dozen new remotes whose mappings or filter sets all lie in
 one shard, which the hash makes rare.
 
+A pending insert counts before its result is known, so an insert can also be
+deferred below the limit while the pending ones turn out to be hits. This is
+a known limit. The window holds one descriptor a frame, five at most, so it
+needs a count of 10 or more. Take a mapping with 10 remotes and one flow that
+sends to them in turn at full rate. Each of the flow's descriptors finds the
+five before it pending when all five were allowed, and its own insert is then
+refused, which does no harm since it hits, and leaves four pending for the
+next five frames. A new remote that arrives in the frame of such a refusal is
+deferred with 10 remotes held, in one frame of six, and its next descriptor,
+one frame later, meets four pending inserts and is inserted. From 11 remotes
+two frames in six refuse, and from 14 every frame with any other insert
+pending. The deferred packet reaches the slow path with DEFERRED, as one
+deferred by a real insert would.
+
 Age and sweep
 ~~~~~~~~~~~~~
 
 Each shard sweeps its filter bank one index at a time, one step for every
 ``SWEEP_INTERVAL`` cycles (0 stops the sweep). Every shard keeps a 2-bit epoch
-that advances when its sweep wraps from index 255 to 0. A filter word is
-written with the current epoch as its age, and a compare or insert that
-matches a word with an older age writes the age again. The sweep evicts a
-word whose age lags the epoch by 2 or more, and reports the eviction to the
-engine, which decrements the mapping's count if the generation still matches.
-A remote that is not seen again is therefore evicted between one and three
-epochs (``256 * SWEEP_INTERVAL`` cycles each) after its last packet.
+that advances when its sweep wraps from index 255 to 0, so an epoch is 256
+steps. A filter word is written with the current epoch as its age, and a
+compare or insert that matches a word with an older age writes the age again.
+The sweep evicts a word whose age lags the epoch by 2 or more, and reports the
+eviction to the engine, which decrements the mapping's count if the
+generation still matches. A step that finds a word with one wrong bit and
+does not evict it writes the word back corrected.
 
 The engine asks every shard for a step with the sweep flag of a lane 1 slot,
 and each shard takes the step in its next cycle without a filter request.
 Ordinary traffic leaves every bank idle in most cycles. Only when a shard's
 filter bank has had no idle cycle for a whole interval, as under one flow
 whose operations all land in that shard, does the engine hold intake for one
-frame, which costs one frame per ``SWEEP_INTERVAL`` at most.
+frame, which costs one frame per ``SWEEP_INTERVAL`` at most. The step then
+lands in the held frame, and while such a flow lasts a step comes every
+``SWEEP_INTERVAL + 2`` cycles.
+
+An epoch therefore lasts ``256 * SWEEP_INTERVAL`` cycles, or up to
+``256 * (SWEEP_INTERVAL + 2)`` under such a flow. In the 768 intervals of
+three nominal epochs the sweep then takes ``768 * SWEEP_INTERVAL /
+(SWEEP_INTERVAL + 2)`` steps, which is 762 at an interval of 256 and 614 at 8.
+A word not written again is evicted by the first step that finds it two
+epochs old, at most 768 steps after its last write. A step leaves a word
+alone while a write of it is queued (Write queues, below), and when that write
+is a corrected write-back, which keeps the old age, the word goes one round
+later, at most 1024 steps after its last write. A remote that is not seen
+again is therefore evicted between one and three epochs after its last
+packet, or four after such a step.
+
+The reuse rule for generations counts four epochs at the longer figure for
+this reason. A word of a removed generation is written last by a descriptor
+accepted before the removal's write response, within a round trip of it, and
+is gone 1024 steps later. Counted at ``SWEEP_INTERVAL + 2`` cycles a step,
+those steps have all been taken before software gives the generation again,
+whatever the traffic. Three nominal epochs would leave up to 6 steps of the
+768 untaken at an interval of 256 under one busy flow, and more at shorter
+intervals.
 
 Timing
 ------
@@ -387,7 +425,7 @@ offset name             acc. contents
 0x098  DEFERRED         RO   inserts refused with DEFERRED
 0x09C  FULL             RO   inserts refused with FULL
 0x0A0  EVICTED          RO   sweep evictions
-0x0A4  MAP_ERRORS       RO   mapping parity errors, on lookups and count updates
+0x0A4  MAP_ERRORS       RO   lookups and count updates that met a parity error
 0x0A8  CORRECTED        RO   filter words corrected
 0x0AC  UNCORRECTABLE    RO   filter words with an uncorrectable error
 ====== ================ ==== ===================================================
@@ -485,7 +523,13 @@ two descriptors inserting one remote         the first inserts, the second
                                              one
 sweep eviction and a compare of the same     ordered by the cycle in which each
 word                                         reaches the shard; a compare after
-                                             the eviction misses
+                                             the eviction misses, also while
+                                             the eviction waits in the eviction
+                                             register
+sweep step and a write of the same word      the step leaves the word for the
+queued in the shard                          next round; a word whose corrected
+                                             write-back was queued stays, with
+                                             its old age, one epoch more
 AXI access across ``rst_n``                  SLVERR, as in Resets
 AXI access across ``axi_rst_n``              dropped, as in Resets
 ============================================ ================================
@@ -493,15 +537,16 @@ AXI access across ``axi_rst_n``              dropped, as in Resets
 Errors
 ------
 
-A mapping word with a parity error is treated as a miss of that way, counted,
-and invalidated in the table, and the descriptor punts with MAP_ERROR, even
-when the other way hits, because the bad word may have been the match. A count
-update that reads a word with a parity error is dropped, the word is
-invalidated and the error counted. A filter word with one wrong bit is used
-corrected, written back corrected and counted. A filter word with two wrong
-bits is invalidated and counted, and the descriptor punts with FILTER_ERROR,
-whichever way of the set holds it.
-The sweep treats such words alike. A filter word that is invalidated this way
+A mapping word with a parity error is treated as a miss of that way and
+invalidated in the table, and the descriptor punts with MAP_ERROR, even when
+the other way hits, because the bad word may have been the match. MAP_ERRORS
+counts the lookup once, also when both ways of the index are bad, since the
+lookup's response carries one error flag. A count update that reads a word
+with a parity error is dropped, the word is invalidated and the error counted.
+A filter word with one wrong bit is used corrected, written back corrected and
+counted. A filter word with two wrong bits is invalidated and counted, and the
+descriptor punts with FILTER_ERROR, whichever way of the set holds it. The
+sweep treats such words alike. A filter word that is invalidated this way
 leaves its mapping's count one too high until software installs the mapping
 again.
 
@@ -633,5 +678,13 @@ a+26   verdict or punt register
 
 The windows in Remote count and limit follow from this table. An insert's
 result is known to the engine in cycle ``a+23`` and its count update reaches
-lookups issued from cycle ``a+24`` on. Eviction count updates and table writes
-take lane 0 slots and count-update fields that no descriptor uses.
+lookups issued from cycle ``a+24`` on. Eviction count updates take the
+count-update fields that no descriptor uses.
+
+Lane 0 slot A of a frame belongs to the descriptor accepted in it, whatever
+its kind, and slot B only to a descriptor with a reverse lookup (inbound or
+hairpin). Table beats and echo probes take the other slots: both slots of a
+frame without a descriptor, and slot B of an outbound descriptor's frame.
+Under inbound or hairpin traffic at full rate no slot is free, and a table
+write or probe waits until intake is held for it after 64 frames (Timing).
+Under outbound traffic it takes slot B of the next frames.

@@ -211,10 +211,17 @@ Eviction against a queued write-back. A corrected write-back of a word whose
 age lags by 2 waits in the queue. The sweep, reading through the queue,
 evicts the word through the eviction register, which drains first, and the
 write-back then makes the word valid again after its -1 has been sent. The
-count is one low from then on, and a second eviction takes it lower. The
-specification should say that an eviction cancels the shard's own writes
-queued for the same word. A reserved write to an evicted word cannot exist,
-because the sweep sees it and its age is fresh.
+count is one low from then on, and a second eviction takes it lower. A
+reserved write to an evicted word cannot exist, because the sweep sees it and
+its age is fresh. The design does not cancel the write-back. Instead a step
+leaves a word alone while a write of it is queued and takes it in the next
+round (Write queues), which the specification states. In the RTL a step also
+corrects a word that it does not evict, so the word reaches its evicting step
+with its wrong bit only when the step before found its own insert still
+queued. The bench sets that up in a bank that one flow keeps busy, where every
+step takes a held frame and the sweep's position is known from the holds,
+and reads the word's set at each timing that the case allows (run
+``test=cases``, the test case file gives the outcomes).
 
 Mapping queue starved by one flow. A hairpin flow whose forward and reverse
 words are both in one shard reads that mapping bank in every cycle. A

@@ -33,6 +33,10 @@ package adf_model;
   localparam int REMOTE_LIMIT = 15;
   localparam int ECHO_ROUND_TRIP = 10;
 
+  // A sweep step that waits for a held frame comes this many cycles after its interval
+  localparam int SWEEP_HOLD_CYCLES = 2;
+  localparam int EPOCH_STEPS = 256;
+
   // Counter indices, in register order
   localparam int CNT_DESCRIPTORS = 0;
   localparam int CNT_FORWARDED = 1;
@@ -318,6 +322,18 @@ package adf_model;
     return place_of_hash(crc32(seed, {20'b0, mapping_id, remote}));
   endfunction
 
+  // Longest time of one sweep step: the interval, and the held frame when one flow keeps the
+  // shard's filter bank busy
+  function automatic longint sweep_step_cycles(bit [31:0] interval, bit busy_bank);
+    return longint'(interval) + (busy_bank ? SWEEP_HOLD_CYCLES : 0);
+  endfunction
+
+  // Lane 0 slots of a descriptor's frame: slot A belongs to every descriptor, whatever its
+  // kind, and slot B to one with a reverse lookup. Table beats and probes take the others.
+  function automatic bit lane0_slot_owned(int kind, bit slot_b);
+    return !slot_b || kind != KIND_OUTBOUND;
+  endfunction
+
   function automatic int refused_code(int result, int decision);
     if (result == FILTER_REFUSED_FULL) return CODE_FULL;
     if (decision == DECIDE_LIMIT) return CODE_LIMIT;
@@ -406,9 +422,12 @@ package adf_model;
     bit [31:0] counter[NUMBER_OF_COUNTERS];
     insert_event_t events[$];
 
-    // Tracker inputs of the last insert decision, for failure reports
+    // Tracker inputs of the last insert decision, for failure reports and traces
     bit explain;
     string decision_note;
+    int last_count_read;
+    int last_resolved;
+    int last_pending;
 
     // Cases in which the specification leaves the outcome open, so a test must avoid them
     int open_cases;
@@ -512,7 +531,8 @@ package adf_model;
       end
     endfunction
 
-    // Lookup of both ways; a parity error invalidates the word and is counted
+    // Lookup of both ways; a parity error invalidates the word. MAP_ERRORS counts the lookup
+    // once, even when both ways are bad.
     function lookup_t lookup(bit kind, bit [55:0] key);
       lookup_t result;
       location_t where;
@@ -524,11 +544,11 @@ package adf_model;
       for (int w = 0; w < 2; w++) begin
         if (parity_bad[where.shard][w][where.index]) begin
           result.error = 1'b1;
-          counter[CNT_MAP_ERRORS]++;
           parity_bad[where.shard][w][where.index] = 1'b0;
           mapping_word[where.shard][w][where.index][0] = 1'b0;
         end
       end
+      if (result.error) counter[CNT_MAP_ERRORS]++;
       for (int w = 1; w >= 0; w--) begin
         word = mapping_word[where.shard][w][where.index];
         if (word[0] && word[1] == kind && key_of_word(word) == key) begin
@@ -562,6 +582,9 @@ package adf_model;
         end
       end
       if (odd_gap) note_open("insert 11 cycles apart");
+      last_count_read = count_read;
+      last_resolved = resolved;
+      last_pending = pending.size();
       if (explain) begin
         decision_note = $sformatf("mapping %0d/%0d/%0d generation %0d: count read %0d, resolved %0d, pending %0d",
                                   forward.shard, forward.way, forward.index, generation, count_read, resolved,
@@ -795,6 +818,15 @@ package adf_model;
       foreach (evicted_id[e]) count_update(location_of_id(evicted_id[e]), evicted_generation[e], -1);
       foreach (open_entries[e]) note_open(open_entries[e]);
       return int'(counter[CNT_EVICTED] - evicted_before);
+    endfunction
+
+    // One word evicted by a sweep step whose cycle the bench knows
+    function void evict(location_t where);
+      if (!filter[where.shard][where.index][where.way].valid) return;
+      filter[where.shard][where.index][where.way].valid = 1'b0;
+      counter[CNT_EVICTED]++;
+      count_update(location_of_id(filter[where.shard][where.index][where.way].mapping_id),
+                   filter[where.shard][where.index][where.way].generation, -1);
     endfunction
 
     // Mapping placement: a free way at both locations, reserved until removed

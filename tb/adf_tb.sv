@@ -202,6 +202,8 @@ module adf_tb;
 
   // Frame phase of desc_ready, learnt from its first rise after each clear
   longint frame_start = -1;
+  longint frames_held = 0;
+  longint last_hold = -1;
   int holds_unexplained = 0;
   int holds_for_sweep = 0;
   int holds_for_starvation = 0;
@@ -316,11 +318,19 @@ module adf_tb;
     end
   endfunction
 
+  // Tracker inputs of every insert, printed while a directed run asks for them
+  bit trace_inserts = 1'b0;
+
   function automatic void accept_descriptor();
     outcome_t outcome;
     expected_t item;
     int lookup_shard;
     outcome = model.process(desc_data, cycle);
+    if (trace_inserts && outcome.insert_shard >= 0)
+      $display("  cycle %0d: insert of %h, count read %0d, resolved %0d, pending %0d, %s, %s", cycle, desc_data[63:32],
+               model.last_count_read, model.last_resolved, model.last_pending,
+               (model.last_count_read + model.last_resolved + model.last_pending < REMOTE_LIMIT) ? "allowed" : "refused",
+               code_name(outcome.code));
     if (send_queue[0].intended > 0 && send_queue[0].intended != outcome.code)
       fail($sformatf("test plan: %s descriptor meant to give %s, model gives %s", kind_name(outcome.kind),
                      code_name(send_queue[0].intended), code_name(outcome.code)));
@@ -352,7 +362,7 @@ module adf_tb;
     lookup_shard = -1;
     if (outcome.forward_shard >= 0 && outcome.forward_shard == outcome.reverse_shard) begin
       lookup_shard = outcome.forward_shard;
-    end else if (outcome.forward_shard >= 0 && outcome.reverse_shard < 0 && beats_left > 0) begin
+    end else if (outcome.forward_shard >= 0 && !lane0_slot_owned(outcome.kind, 1'b1) && beats_left > 0) begin
       if (outcome.forward_shard == beat_shard) lookup_shard = beat_shard;
       beats_left--;
     end
@@ -590,6 +600,8 @@ module adf_tb;
       fail("desc_ready unknown");
       return;
     end
+    frames_held++;
+    last_hold = cycle;
     if (hold_explained()) return;
     holds_unexplained++;
     if (holds_unexplained <= 5)
@@ -754,6 +766,7 @@ module adf_tb;
     longint answered_axi_cycle;
     bit in_reset_cycle;
     bit under_load;
+    bit beside_load;
   } axi_transaction_t;
 
   axi_transaction_t transactions[int];
@@ -769,6 +782,10 @@ module adf_tb;
   int response_stall_percent = 0;
   int axi_skew_max = 0;
   bit full_hairpin_load = 1'b0;
+  // Traffic that leaves no lane 0 slot free, or slot B of every frame
+  bit full_inbound_load = 1'b0;
+  bit full_outbound_load = 1'b0;
+  int free_slot_latency_maximum = 0;
   int table_write_latency_maximum = 0;
   bit write_response_stalled = 1'b0;
   bit read_response_stalled = 1'b0;
@@ -795,6 +812,7 @@ module adf_tb;
     t.answered_axi_cycle = -1;
     t.in_reset_cycle = 1'b0;
     t.under_load = 1'b0;
+    t.beside_load = 1'b0;
     transactions[next_ticket] = t;
     if (write) write_queue.push_back(next_ticket);
     else read_queue.push_back(next_ticket);
@@ -884,6 +902,12 @@ module adf_tb;
     if (transactions[ticket].response != OKAY) return;
     if (transactions[ticket].address == REG_ECHO && latency < ECHO_ROUND_TRIP)
       fail($sformatf("ECHO answered %0d cycles after it was taken, before its probe could return", latency));
+    if (transactions[ticket].beside_load) begin
+      if (latency > free_slot_latency_maximum) free_slot_latency_maximum = int'(latency);
+      if (latency >= 2 * SLOT_WAIT_FRAMES)
+        fail($sformatf("write to %h answered %0d cycles after it was taken, with slot B of every frame free",
+                       transactions[ticket].address, latency));
+    end
     if (transactions[ticket].under_load) begin
       if (latency > table_write_latency_maximum) table_write_latency_maximum = int'(latency);
       if (latency < 2 * SLOT_WAIT_FRAMES)
@@ -909,7 +933,8 @@ module adf_tb;
       beats_left = (transactions[ticket].address == REG_TABLE_WRITE) ? 2 : 1;
       beat_shard = int'(transactions[ticket].data[2:0]);
       if (transactions[ticket].address == REG_TABLE_WRITE) mapping_write_cycle[transactions[ticket].data[2:0]] = cycle;
-      transactions[ticket].under_load = full_hairpin_load && send_queue.size() > 200;
+      transactions[ticket].under_load = (full_hairpin_load || full_inbound_load) && send_queue.size() > 200;
+      transactions[ticket].beside_load = full_outbound_load && send_queue.size() > 200;
     end
   endfunction
 
@@ -1771,8 +1796,40 @@ module adf_tb;
         send(hairpin(other, new_flows[i]), 0, CODE_DROP);
       end
       wait_idle();
+      installs_beside_one_kind();
       print_latency_figure();
       finish_run();
+    endtask
+
+    // Lane 0 slot A belongs to every descriptor, slot B only to one with a reverse lookup. Under
+    // inbound traffic at full rate no slot is free, and an install waits for intake to be held
+    // after 64 frames for each word; under outbound traffic it takes slot B of the next frames.
+    task automatic install_beside(bit inbound_traffic);
+      real cycles_per_descriptor;
+      int flow;
+      flow = new_flow(8'd6);
+      start_measure();
+      for (int i = 0; i < 600; i++) send(random_descriptor(0, inbound_traffic ? 100 : 0, 0));
+      wait_cycles(60);
+      full_inbound_load = inbound_traffic;
+      full_outbound_load = !inbound_traffic;
+      install(flow);
+      full_inbound_load = 1'b0;
+      full_outbound_load = 1'b0;
+      finish_measure(inbound_traffic ? "inbound only with an install" : "outbound only with an install",
+                     cycles_per_descriptor);
+      wait_idle();
+      send_alone(outbound(flow, flow_remotes[flow][0]), CODE_FORWARD);
+    endtask
+
+    task automatic installs_beside_one_kind();
+      table_write_latency_maximum = 0;
+      install_beside(1'b1);
+      install_beside(1'b0);
+      $display("installs under full inbound load answered within %0d cycles, under full outbound load within %0d",
+               table_write_latency_maximum, free_slot_latency_maximum);
+      if (table_write_latency_maximum == 0 || free_slot_latency_maximum == 0)
+        fail("test plan: an install was not made under load");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3011,8 +3068,78 @@ module adf_tb;
       end
       send_alone(inbound(other, flow_remotes[other][0]), CODE_DROP);
       sweep_beside_busy_bank();
+      queue_wrap_ages_out();
       print_latency_figure();
       finish_run();
+    endtask
+
+    // After a fresh clear, seventeen new remotes in each shard, so that each filter bank's write
+    // queue wraps once. The last one fills way (shard % 4) of a set whose lower ways hold the
+    // shard's first words, so every way is tried in the slot that the queue reuses. Nothing else
+    // is written while the sweep runs for three epochs and a half, and every word must leave.
+    task automatic queue_wrap_ages_out();
+      int owners[$];
+      int owner;
+      int next_owner;
+      location_t set[8];
+      location_t where;
+      bit [31:0] remote;
+      bit [31:0] last_remote[8];
+      int last_owner[8];
+      longint sweep_start;
+      longint epoch;
+      start_run(32'h64400000, 17'h4000, 32'd0);
+      for (int i = 0; i < 12; i++) begin
+        owners.push_back(new_flow(8'd6));
+        install(owners[i]);
+      end
+      foreach (set[shard]) begin
+        set[shard].shard = shard;
+        set[shard].way = -1;
+        set[shard].index = random_below(256);
+      end
+
+      // The lower ways of each set first, then other sets of the shard, and the set's last word
+      // as the seventeenth write of its shard
+      next_owner = 0;
+      for (int write = 0; write < 17; write++) begin
+        foreach (set[shard]) begin
+          owner = owners[next_owner];
+          next_owner = (next_owner + 1) % owners.size();
+          if (write < shard % 4 || write == 16) begin
+            remote = remote_in_set(owner, set[shard]);
+          end else begin
+            for (int attempt = 0; attempt < 1000; attempt++) begin
+              remote = remote_in_shard(owner, shard);
+              where = filter_here(id_of(owner), remote);
+              if (where.index != set[shard].index && free_ways_of(where) > 0) break;
+            end
+          end
+          if (write == 16) begin
+            last_remote[shard] = remote;
+            last_owner[shard] = owner;
+          end
+          send(outbound(owner, remote), 0, CODE_FORWARD);
+        end
+      end
+      wait_idle();
+      foreach (set[shard]) begin
+        if (free_ways_of(set[shard]) != 3 - shard % 4)
+          fail($sformatf("test plan: set %0d of shard %0d has %0d free ways", set[shard].index, shard,
+                         free_ways_of(set[shard])));
+      end
+
+      epoch = 256 * 8;
+      set_sweep(32'd8);
+      sweep_start = cycle;
+      wait_cycles(3 * epoch + epoch / 2);
+      $display("sweep after seventeen writes in every shard evicted %0d filter words",
+               model.sweep_settle(sweep_start, cycle, epoch));
+      set_sweep(32'd0);
+      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED after the write queues wrapped");
+      foreach (last_remote[shard]) send_alone(inbound(last_owner[shard], last_remote[shard]), CODE_DROP);
+      add_remotes(owners[0], 15);
+      send_alone(outbound(owners[0], random_remote()), CODE_LIMIT);
     endtask
 
     // A hairpin flow keeps one filter bank busy in two frames of every three, so that a sweep
@@ -3221,8 +3348,56 @@ module adf_tb;
 
       limit_triples();
       limit_gap_after_nine();
+      deferral_below_limit();
       print_latency_figure();
       finish_run();
+    endtask
+
+    // Ten remotes of one mapping that one flow sends to in turn, one descriptor a frame, and then
+    // an eleventh. Each of the flow's inserts hits, but while it is in flight it pends for the
+    // descriptors behind it, and five pending remotes and a count of 10 reach the limit. The
+    // flow's own insert is then refused, which is harmless for a hit and leaves the next window
+    // at four, so one frame in six has five allowed inserts pending. A new remote in that frame
+    // is deferred with ten remotes held; its retry in the next frame is inserted.
+    task automatic deferral_below_limit();
+      int flow;
+      int position;
+      bit [31:0] held[10];
+      bit [31:0] eleventh;
+      bit [31:0] twelfth;
+      flow = new_flow(8'd6);
+      install(flow);
+      foreach (held[i]) begin
+        held[i] = roomy_remote(flow);
+        send(outbound(flow, held[i]), 22, CODE_FORWARD);
+      end
+      wait_idle();
+      wait_cycles(30);
+      eleventh = roomy_remote(flow);
+      twelfth = roomy_remote(flow);
+      $display("ten remotes held at full rate, then an eleventh:");
+      trace_inserts = 1'b1;
+      position = 0;
+      for (int frame = 0; frame < 36; frame++) begin
+        if (frame == 11) begin
+          send(outbound(flow, eleventh), 0, CODE_DEFERRED);
+        end else if (frame == 12) begin
+          send(outbound(flow, eleventh), 0, CODE_FORWARD);
+        end else if (frame == 33) begin
+          send(outbound(flow, twelfth), 0, CODE_FORWARD);
+        end else begin
+          send(outbound(flow, held[position % 10]), 0, CODE_FORWARD);
+          position++;
+        end
+      end
+      wait_idle();
+      trace_inserts = 1'b0;
+      if (accepted_gap != 2) fail($sformatf("test plan: flow not at full rate, last gap %0d cycles", accepted_gap));
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after an insert deferred below the limit");
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), "INSERTED after an insert deferred below the limit");
+      if (install_count(flow) != 12) fail($sformatf("test plan: count %0d after the flow, expected 12", install_count(flow)));
+      add_remotes(flow, 3);
+      send_alone(outbound(flow, random_remote()), CODE_LIMIT);
     endtask
 
     // Three new remotes of one mapping at a count of 13, the second two cycles before the third and
@@ -3625,9 +3800,265 @@ module adf_tb;
       check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after banks kept busy");
       queued_table_words();
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after queued table words");
+      sweep_in_busy_bank(1);
 
       print_latency_figure();
       finish_run();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Sweep steps in a filter bank that one hairpin flow keeps busy. There every step takes a
+    // frame that the engine holds for it, and nothing else holds intake, so after a fresh clear
+    // the step of hold h is the sweep's step h - 1 at index (h - 1) % 256, in epoch (h - 1) / 256.
+    // The bench places descriptors between given holds, which reach the bank in the same order.
+
+    bit busy_flow_on = 1'b0;
+    bit [127:0] busy_flow_step;
+    bit [127:0] busy_specials[$];
+    int busy_special_codes[$];
+
+    task automatic busy_flow_loop();
+      while (busy_flow_on) begin
+        if (send_queue.size() == 0) begin
+          if (busy_specials.size() > 0) send(busy_specials.pop_front(), 0, busy_special_codes.pop_front());
+          else send(busy_flow_step, 0, CODE_FORWARD);
+        end
+        @(posedge clk);
+      end
+    endtask
+
+    // Descriptors sent in the interval after the given hold, which has room for three of them;
+    // each must be taken before the next hold
+    task automatic after_hold_all(longint base, longint hold, bit [127:0] data[$], int codes[$]);
+      while (frames_held - base < hold) @(posedge clk);
+      if (frames_held - base > hold) fail($sformatf("test plan: hold %0d already passed", hold));
+      foreach (data[i]) begin
+        busy_specials.push_back(data[i]);
+        busy_special_codes.push_back(codes[i]);
+      end
+      while (busy_specials.size() > 0 || send_queue.size() > 0) @(posedge clk);
+      if (frames_held - base != hold) fail($sformatf("test plan: descriptors after hold %0d were taken after hold %0d", hold,
+                                                     frames_held - base));
+    endtask
+
+    task automatic after_hold(longint base, longint hold, bit [127:0] data, int code);
+      bit [127:0] one[$];
+      int one_code[$];
+      one.push_back(data);
+      one_code.push_back(code);
+      after_hold_all(base, hold, one, one_code);
+    endtask
+
+    // A partner whose external address is a remote of owner in the given filter set, and whose
+    // own filter set for owner's address lies in the same shard, so a hairpin either way between
+    // them keeps both of the frame's filter slots in that shard. Its count is 15, so its own
+    // inserts are refused and only read.
+    function automatic int set_partner(int owner, location_t set);
+      mapping_t m;
+      location_t where;
+      for (int offset = 0; offset < int'(model.pool_size); offset++) begin
+        bit taken;
+        where = filter_here(id_of(owner), external_here(16'(offset)));
+        if (where.shard != set.shard || where.index != set.index) continue;
+        taken = 1'b0;
+        foreach (flows[f]) if (flows[f].external_offset == 16'(offset)) taken = 1'b1;
+        if (taken) continue;
+        for (int attempt = 0; attempt < 200; attempt++) begin
+          m = candidate_mapping(8'd6);
+          m.external_offset = 16'(offset);
+          if (!keys_free(m) || !model.place_mapping(m, 1'b0)) continue;
+          if (filter_here(mapping_id_of(m.forward), external_here(flows[owner].external_offset)).shard != set.shard)
+            continue;
+          model.reserve_mapping(m);
+          return add_flow(m);
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic location_t word_of(int flow, bit [31:0] remote);
+      location_t where;
+      where = filter_here(id_of(flow), remote);
+      where.way = -1;
+      for (int w = 0; w < 4; w++) begin
+        if (model.filter[where.shard][where.index][w].valid && model.filter[where.shard][where.index][w].remote == remote
+            && model.filter[where.shard][where.index][w].mapping_id == id_of(flow))
+          where.way = w;
+      end
+      if (where.way < 0) fail("test plan: word not found");
+      return where;
+    endfunction
+
+    // The eviction against a queued write-back of the protocol models, and reads of words whose
+    // eviction waits in the eviction register. A step corrects a word with one wrong bit that it
+    // does not evict, so a word reaches its evicting step with the bit still wrong only when the
+    // step before found a write queued for it. Each such word is therefore inserted right behind
+    // another shard write in the last interval of an epoch, and the first step of the next epoch
+    // leaves it alone. Words of owner, all in the busy shard:
+    //   E at index 200, inserted with one wrong bit in epoch 0 after its step there,
+    //   X2 at index 0, inserted with one wrong bit at the end of epoch 0 right behind the
+    //     corrected write-back that a read of E queues,
+    //   V at index 100, seen again at the end of epoch 1, which queues its age refresh,
+    //   X at index 0, inserted with one wrong bit at the end of epoch 1 right behind V's refresh,
+    //   Z, four words in each of two neighbouring sets, planted before the sweep.
+    // The sweep reaches each evicting step at these timings of the read that corrects the word:
+    //   X2: read 32 steps ahead, its write-back drained, evicted by the step of epoch 2 (a
+    //     compare of X2 waits until X's race is over, since it would correct X),
+    //   Z: no read ahead, evicted in epoch 2. Words of every way are compared while their
+    //     eviction waits in the eviction register, and the others after it has drained, a miss
+    //     every time,
+    //   X: read in the interval before its step of epoch 3, whose write-back is still queued
+    //     then, so the step leaves X for the next round; X still matches, and EVICTED and the
+    //     mapping's count stay as they were.
+    task automatic sweep_in_busy_bank(int shard);
+      int a;
+      int b;
+      int owner;
+      int partner_x;
+      int partner_x2;
+      int partner_y;
+      int partner_z[2][4];
+      int partner_v;
+      int partner_e;
+      int z_index;
+      bit [127:0] compares[$];
+      int codes[$];
+      longint base;
+      longint first_hold_cycle;
+      longint steps;
+      location_t set;
+      mapping_t m;
+      start_run(32'h64400000, 17'h4000, 32'd0);
+
+      // The flow's own two words keep out of the sets below
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        location_t first;
+        location_t second;
+        shard_pair(shard, a, b);
+        first = filter_here(id_of(a), external_here(flows[b].external_offset));
+        second = filter_here(id_of(b), external_here(flows[a].external_offset));
+        if (!(first.index inside {0, [20:95], 100, 200}) && !(second.index inside {0, [20:95], 100, 200})) break;
+      end
+      install(a, 4'd14);
+      install(b);
+      send_alone(hairpin(b, a), CODE_DROP);
+      send_alone(hairpin(a, b), CODE_FORWARD);
+
+      // Owner's words lie in other shards; partners for its remotes at indexes 0, 100, 200 and two
+      // neighbouring indexes from 20 on
+      partner_x = -1;
+      set.shard = shard;
+      set.way = -1;
+      for (int attempt = 0; attempt < 50 && partner_x < 0; attempt++) begin
+        owner = -1;
+        for (int inner = 0; inner < 2000 && owner < 0; inner++) begin
+          m = candidate_mapping(8'd6);
+          if (!keys_free(m) || !model.place_mapping(m, 1'b0)) continue;
+          if (m.forward.shard == shard || m.reverse.shard == shard) continue;
+          model.reserve_mapping(m);
+          owner = add_flow(m);
+        end
+        set.index = 0;
+        partner_x = set_partner(owner, set);
+        partner_x2 = partner_x < 0 ? -1 : set_partner(owner, set);
+        partner_y = partner_x2 < 0 ? -1 : set_partner(owner, set);
+        if (partner_y < 0) partner_x = -1;
+      end
+      z_index = -1;
+      for (int index = 20; index < 90 && z_index < 0; index += 2) begin
+        z_index = index;
+        for (int k = 0; k < 2; k++) begin
+          set.index = index + k;
+          for (int w = 0; w < 4; w++) begin
+            partner_z[k][w] = z_index < 0 ? -1 : set_partner(owner, set);
+            if (partner_z[k][w] < 0) z_index = -1;
+          end
+        end
+      end
+      set.index = 100;
+      partner_v = set_partner(owner, set);
+      set.index = 200;
+      partner_e = set_partner(owner, set);
+      if (partner_x < 0 || z_index < 0 || partner_v < 0 || partner_e < 0) begin
+        fail($sformatf("test plan: no partners for the sweep race in shard %0d", shard));
+        return;
+      end
+      install(owner);
+      install(partner_x, 4'd15);
+      install(partner_x2, 4'd15);
+      install(partner_y, 4'd15);
+      install(partner_v, 4'd15);
+      install(partner_e, 4'd15);
+      foreach (partner_z[k, w]) begin
+        install(partner_z[k][w], 4'd15);
+        send_alone(hairpin(owner, partner_z[k][w]), CODE_DROP);
+      end
+      send_alone(hairpin(owner, partner_v), CODE_DROP);
+
+      // The flow, then the sweep; the interval is known before its write response
+      busy_flow_step = hairpin(a, b);
+      busy_flow_on = 1'b1;
+      fork
+        busy_flow_loop();
+      join_none
+      wait_cycles(100);
+      base = frames_held;
+      model.sweep_interval = 32'd8;
+      set_sweep(32'd8);
+      while (frames_held == base) @(posedge clk);
+      first_hold_cycle = last_hold;
+
+      // Epoch 0: E after its step, then X2 behind E's write-back
+      while (frames_held - base < 185) @(posedge clk);
+      arm_inject(17);
+      after_hold(base, 205, hairpin(owner, partner_e), CODE_DROP);
+      wait_cycles(20);
+      arm_inject(45);
+      after_hold(base, 255, hairpin(partner_e, owner), CODE_LIMIT);
+      after_hold(base, 255, hairpin(owner, partner_x2), CODE_DROP);
+
+      // Epoch 1: X2's bit corrected well ahead of its step; V's refresh, then X
+      after_hold(base, 480, hairpin(partner_y, owner), CODE_DROP);
+      arm_inject(21);
+      after_hold(base, 511, hairpin(partner_v, owner), CODE_LIMIT);
+      after_hold(base, 511, hairpin(owner, partner_x), CODE_DROP);
+
+      // Epoch 2: X2 leaves at its step (hold 513), the two sets of Z at theirs, E at its own.
+      // Ways 3 to 1 of the first set and ways 0 and 1 of the second are compared while their
+      // eviction waits, the rest after it has drained.
+      while (frames_held - base < 513) @(posedge clk);
+      model.evict(word_of(owner, external_here(flows[partner_x2].external_offset)));
+      codes = '{CODE_DROP, CODE_DROP, CODE_DROP};
+      while (frames_held - base < 513 + z_index) @(posedge clk);
+      for (int w = 0; w < 4; w++) model.evict(word_of(owner, external_here(flows[partner_z[0][w]].external_offset)));
+      compares = '{hairpin(partner_z[0][3], owner), hairpin(partner_z[0][2], owner), hairpin(partner_z[0][1], owner)};
+      after_hold_all(base, 513 + z_index, compares, codes);
+      for (int w = 0; w < 4; w++) model.evict(word_of(owner, external_here(flows[partner_z[1][w]].external_offset)));
+      compares = '{hairpin(partner_z[1][0], owner), hairpin(partner_z[1][1], owner)};
+      after_hold_all(base, 514 + z_index, compares, codes);
+      compares = '{hairpin(partner_z[0][0], owner), hairpin(partner_z[1][2], owner), hairpin(partner_z[1][3], owner)};
+      after_hold_all(base, 517 + z_index, compares, codes);
+      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED after the steps at X2 and Z");
+      while (frames_held - base < 713) @(posedge clk);
+      model.evict(word_of(owner, external_here(flows[partner_e].external_offset)));
+
+      // Epoch 3: X's step is the one of hold 769, and a read of its set comes right before
+      after_hold(base, 768, hairpin(partner_y, owner), CODE_DROP);
+      after_hold(base, 772, hairpin(partner_x, owner), CODE_LIMIT);
+      after_hold(base, 774, hairpin(partner_x2, owner), CODE_DROP);
+      steps = frames_held - base;
+      $display("sweep in the busy bank of shard %0d: %0d steps in %0d cycles, %0.2f cycles a step", shard, steps - 1,
+               last_hold - first_hold_cycle, real'(last_hold - first_hold_cycle) / real'(steps - 1));
+      if (last_hold - first_hold_cycle > (steps - 1) * sweep_step_cycles(32'd8, 1'b1))
+        fail($sformatf("sweep took %0d cycles for %0d steps at SWEEP_INTERVAL 8 under one flow", last_hold - first_hold_cycle,
+                       steps - 1));
+      busy_flow_on = 1'b0;
+      set_sweep(32'd0);
+      wait_idle();
+      check_counters();
+      send_alone(hairpin(partner_x, owner), CODE_LIMIT);
+      add_remotes(owner, 15 - install_count(owner));
+      send_alone(outbound(owner, random_remote()), CODE_LIMIT);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3973,6 +4404,114 @@ module adf_tb;
       send_alone(outbound(twin, random_remote()), CODE_LIMIT);
     endtask
 
+    // A remote outside the pool that the filter bank holds for a flow, from the model
+    function automatic bit [31:0] permitted_remote(int flow);
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < 256; i++) begin
+          for (int w = 0; w < 4; w++) begin
+            if (model.filter[s][i][w].valid && model.filter[s][i][w].mapping_id == id_of(flow)
+                && model.filter[s][i][w].generation == flows[flow].generation
+                && !address_in_pool(model.filter[s][i][w].remote, model.pool_base, model.pool_size))
+              return model.filter[s][i][w].remote;
+          end
+        end
+      end
+      fail("test plan: flow holds no remote");
+      return '0;
+    endfunction
+
+    // A descriptor from flow to a pool address that no mapping holds, with a destination port
+    // whose reverse lookup lands in the given shard. The reverse lookup misses, and the insert of
+    // the new remote stands.
+    function automatic bit [127:0] reverse_miss(int flow, int shard);
+      descriptor_t d;
+      bit [15:0] offset;
+      bit taken;
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        offset = 16'(random_below(int'(model.pool_size)));
+        taken = 1'b0;
+        foreach (flows[f]) if (flows[f].external_offset == offset) taken = 1'b1;
+        if (taken || free_ways_of(filter_here(id_of(flow), external_here(offset))) == 0) continue;
+        d = unpack_descriptor(hairpin(flow, flow));
+        d.dst = external_here(offset);
+        for (int port = 0; port < 64; port++) begin
+          d.dport = 16'(random32());
+          if (model.mapping_place(1'b1, reverse_key(offset, d.dport, d.proto)).shard == shard
+              && !used_key.exists({1'b1, reverse_key(offset, d.dport, d.proto)}))
+            return pack_descriptor(d);
+        end
+      end
+      fail("test plan: no pool address for a reverse miss");
+      return pack_descriptor(d);
+    endfunction
+
+    // Count updates of a way 0 word at 13 wait behind the hairpin flow from a to b, which keeps
+    // both lane 0 slots of every frame in this shard, and between the first and the second
+    // software removes the way 1 word at the same index. The removal ends nothing of way 0, so
+    // a lookup in a slot after the second +1 must find the mapping full. The removal takes slot B
+    // of two outbound frames of a, which keep the bank busy in slot A. Each round queues five
+    // writes in that bank (the count written back to 13, a new remote of a or b, both +1s and
+    // the removal), so sixteen rounds place the first +1 in every entry of its write queue.
+    task automatic count_beside_removal(int shard);
+      int a;
+      int b;
+      int counted;
+      int twin;
+      int ticket;
+      int fillers;
+      bit [31:0] known;
+      bit [127:0] word;
+      shard_pair(shard, a, b);
+      install(a);
+      install(b);
+      counted = -1;
+      for (int attempt = 0; attempt < 40 && counted < 0; attempt++) begin
+        counted = new_flow(8'd6, shard, -1);
+        if (flows[counted].forward.way != 0) counted = -1;
+      end
+      twin = counted < 0 ? -1 : twin_of(counted);
+      if (twin < 0) begin
+        fail($sformatf("test plan: no two free ways at one index of shard %0d", shard));
+        return;
+      end
+      install(counted);
+      known = roomy_remote(a);
+      send_alone(outbound(a, known), CODE_FORWARD);
+      send_alone(hairpin(b, a), CODE_DROP);
+      send_alone(hairpin(a, b), CODE_FORWARD);
+      word = model.mapping_forward_word(flows[counted], 4'd13);
+
+      for (int round = 0; round < 16; round++) begin
+        write_word(flows[counted].forward, word);
+        axi_write(REG_TABLE_DATA0, {word[31:1], 1'b0});
+        send_alone(outbound(round % 2 == 0 ? a : b, roomy_remote(round % 2 == 0 ? a : b)), CODE_FORWARD);
+
+        // The removal waits behind full frames before the first +1 is issued
+        for (int i = 0; i < 20; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[twin].forward.index), 1'(flows[twin].forward.way),
+                                                  3'(flows[twin].forward.shard)});
+        while (transactions[ticket].state != AXI_WAITING && transactions[ticket].state != AXI_DONE) @(posedge clk);
+        wait_cycles(4);
+        fillers = send_queue.size();
+        send(reverse_miss(counted, shard), 0, CODE_NO_REVERSE);
+        for (int i = 0; i < 5; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        send(reverse_miss(counted, shard), 0, CODE_NO_REVERSE);
+        for (int i = 0; i < 5; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        send(outbound(a, known), 0, CODE_FORWARD);
+        send(outbound(a, known), 0, CODE_FORWARD);
+        for (int i = 0; i < 4; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        send(outbound(counted, roomy_remote(counted)), 0, CODE_LIMIT);
+        for (int i = 0; i < 3; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        if (fillers < 2) fail($sformatf("test plan: %0d frames left ahead of the +1s", fillers));
+        axi_wait(ticket);
+        if (send_queue.size() > 9) fail("test plan: the removal was answered before the outbound frames");
+        wait_idle();
+        if (install_count(counted) != 15) fail($sformatf("test plan: count %0d after two +1s from 13", install_count(counted)));
+      end
+      check_register(REG_COUNTERS + 12'(4 * CNT_LIMITED), $sformatf("LIMITED beside removals in shard %0d", shard));
+      send_alone(outbound(counted, roomy_remote(counted)), CODE_LIMIT);
+    endtask
+
     // A +1 waits behind the hairpin flow from a to b, which takes both lane 0 slots of every frame
     // in this shard, when software rewrites that forward word with its generation and a count of
     // 13. A frame left empty carries the write's two beats. A new remote
@@ -4056,6 +4595,7 @@ module adf_tb;
         check_counters();
         $display("shard %0d done at cycle %0d", shard, cycle);
       end
+      count_beside_removal(1);
       print_latency_figure();
       finish_run();
     endtask
@@ -4091,7 +4631,6 @@ module adf_tb;
       int emptied;
       bit [31:0] remote;
       bit [31:0] remote_two;
-      bit [31:0] value;
       longint sweep_start;
       longint epoch;
       watchdog_cycles = 60000;
@@ -4143,14 +4682,8 @@ module adf_tb;
       send_alone(inbound(p, remote_two), CODE_MAP_ERROR);
       send_alone(inbound(q, remote), CODE_NO_REVERSE);
 
-      // The response of a lookup carries one error flag, so one lookup that finds two bad words
-      // may count them once or twice
-      axi_read(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), value);
-      if (value != model.counter[CNT_MAP_ERRORS] && value != model.counter[CNT_MAP_ERRORS] - 1)
-        fail($sformatf("MAP_ERRORS reads %0d after a lookup with two bad words, expected %0d or %0d", value,
-                       model.counter[CNT_MAP_ERRORS] - 1, model.counter[CNT_MAP_ERRORS]));
-      $display("a lookup with two bad words counted %0d", value - (model.counter[CNT_MAP_ERRORS] - 2));
-      model.counter[CNT_MAP_ERRORS] = value;
+      // One lookup that finds both words bad counts once
+      check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after a lookup with both ways bad");
 
       // A hairpin whose reverse lookup meets a parity error still inserts
       write_word(flows[p].reverse, model.mapping_reverse_word(flows[p], 1'b0), 1'b1);

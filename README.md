@@ -26,9 +26,9 @@ records in `runs/` (r10 to r17).
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
 | bench | every run passes | 16 of 16 | met |
-| mutants, engine | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | met; survivors below |
-| mutants, shard | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | met |
-| coverage | 90% of lines and branches | lines 99.6%, branches 99.0% | met, in CI |
+| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | met; survivors below |
+| mutants, shard | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | met; survivors below |
+| coverage | 90% of lines and branches | lines 99.8%, branches 99.1% | met, in CI |
 | shard sign-off | SIGNOFF PASS | FAIL on setup (-25.0 ps) and on 6 clock-gate n-wells without a tap; electrical, hold, routing, equiv, clocks, power and IR among the passing checks (r16) | open, `signoff/pending` |
 | shard setup, SS | no negative slack | -25.0 ps, 37 endpoints, filter SRAM read data (r16; r11: -79.7 ps) | open |
 | shard hold, FF | no negative slack | +6.5 ps (r16) | met |
@@ -78,15 +78,36 @@ what they block:
   reviewed but not built.
 - Flat timing (r14): A4 to B2 setup -144.0 ps and hub to A0, B0 to hub
   about -60 ps at SS, B0 to hub hold -7.1 ps, on the engine's misses above.
-- Mutant survivors at the engine: filter bank `queue_valid[0]` in the
-  queued check (24), mapping bank `s1_update_way` in the superseded
-  selection (30), context store `held_above[2]` (99, control), the notice
-  queue's reset in `epoch` (108, control) and the sweep start in
-  `sweep_pending` (109, control). At the shard: the SRAM clock gate's test
-  enable (8, power only), the reset pipeline's first stage (10), the filter
-  bank's `s2_serve` selection (18), the eviction-register bypass (23),
-  which the bench cannot reach without the sweep's position, and the word
-  store's reset in `word_head` (109, control).
+- Mutant survivors. No input reaches those of the first four items, so no
+  bench run can catch them, and the bench does not drive the one case that
+  reaches the fifth:
+  - context store, `context_full = held_above[2]` stuck at 0 (engine 99,
+    control). That flag means 33 or more descriptors held after a cycle in
+    which one output leaves and none enters, and intake stops at 32, so it
+    is 0 in every state after reset;
+  - filter bank, `!rst_n` stuck at 0 in the block of `eviction_valid`,
+    `eviction_pop_pending` and `epoch` (engine 108, control), and mapping
+    bank, the same in the block of `word_valid`, `word_head` and
+    `word_tail` (shard 109, control). `clearing` resets both blocks one
+    edge later and holds them through the 256-cycle clear, and in that one
+    edge nothing reads them, since responses, sweep steps and plans are
+    reset by `rst_n` itself;
+  - SRAM clock gate, `scan_en` stuck at 1 at the gate's test enable (shard
+    8). The gate then clocks the macro in every cycle, and the macro model
+    changes its read data in cycles without a read, but a bank takes read
+    data only in the cycle after its read, which the gate clocks anyway.
+    Only power changes;
+  - reset pipeline, `first_n` stuck at 1 (shard 10). The shard leaves reset
+    one cycle early and ends its table clear a cycle early, and the engine
+    issues nothing to a shard until its own count of the clear has ended;
+  - filter bank, `s2_serve` stuck at 1 as the select of `s3_own_data`
+    (shard 18). It changes only a sweep step's corrected write-back, which
+    would take the fresh age when the request fields in the step's idle
+    slot equal the word's own. A slot that carries a word's fields without
+    reading it is a compare that the engine dropped after a parity error in
+    the reverse lookup. Its empty slot must then take the step, after the
+    frame's other empty slot has drained an eviction, on a word with one
+    wrong bit and no write queued, and a later eviction must show the age.
 
 RTL freeze: the RTL is frozen at commit `466583a`. Later RTL changes cite the
 report, review finding or failing test that needs them:
