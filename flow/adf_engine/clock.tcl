@@ -351,6 +351,11 @@ dict for {group root} $group_roots {
 # The axi_clk trunk and distribution copy clk's, buffer for buffer beside
 # it, from the pin up to the hub group's root, and its register tree hangs
 # from there as the hub's does.
+# The tree builder may replace a root buffer, so the roots are found again
+# by their nets.
+dict for {group root} $group_roots {
+  dict set group_roots $group [net_driver [$block findNet clk_${group}_root]]
+}
 set path {}
 set net [[[dict get $group_roots hub] findITerm A] getNet]
 while {$net ne $clock_net} {
