@@ -112,6 +112,11 @@ gate against the end cell on its SRAM's side; that change takes a new shard
 run and was not run here. The setup miss is on the filter SRAMs' read data,
 whose clocks stand 20 to 30 ps after the registers' mean.
 
-Passing in this run: lock, size, placement, structure, design, grid,
-macros, coverage, parasitics, corners, equiv, crossings, exceptions,
-constrained, clocks, sdc, power, routing, bench and ir.
+Passing in this run (24 checks, 63 minutes): lock, size, placement,
+structure, design, grid, macros, coverage, parasitics, corners, equiv,
+crossings, exceptions, constrained, clocks, sdc, power, routing, bench, ir,
+rtl, drc, gatesim and mutants. The recorded figures (``runs/signoff.csv``)
+give hold +0.3 ps at worst over the modes and corners, 38,774 cells after
+synthesis (38,756 in r11), and 33.6 mW in the workload against 31.4 mW in
+r11: the mapping SRAMs now take a clock edge whenever lane 0 carries a
+request.
