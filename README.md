@@ -14,11 +14,11 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 
 ## Targets and results
 
-Bench, mutant and coverage figures from the engine's sign-off run in the
-clean-checkout CI run of commit `24a9a75`; shard sign-off figures from the
-full run of the command on the shard's routed database of r11; engine
-sign-off, flat timing and own figures from r14; flow figures from the run
-records in `runs/` (r10 to r17).
+Bench, engine mutant and coverage figures from the clean-checkout CI run of
+commit `461c5c3` (1,319 s); shard mutant figures and shard sign-off from the
+full run of the command on the routed shard of r16; engine sign-off, flat
+timing and own figures from r14; flow figures from the run records in
+`runs/` (r10 to r17).
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -27,7 +27,7 @@ records in `runs/` (r10 to r17).
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
 | bench | every run passes | 16 of 16 | met |
 | mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | met; survivors below |
-| mutants, shard | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | met; survivors below |
+| mutants, shard | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 (r16, before this bench's new runs, which caught shard 23 on the RTL of `901c469`) | met; survivors below |
 | coverage | 90% of lines and branches | lines 99.8%, branches 99.1% | met, in CI |
 | shard sign-off | SIGNOFF PASS | FAIL on setup (-25.0 ps) and on 6 clock-gate n-wells without a tap; electrical, hold, routing, equiv, clocks, power and IR among the passing checks (r16) | open, `signoff/pending` |
 | shard setup, SS | no negative slack | -25.0 ps, 37 endpoints, filter SRAM read data (r16; r11: -79.7 ps) | open |
