@@ -83,8 +83,10 @@ hub              9,689       clk_node      -9.2 ps
 The second run then stopped at the ``axi_clk`` twin (``invalid command
 name "NULL"`` at the ``axi_clk`` group's root), so it has no tree figures.
 With ``-balance_levels`` the tree builder had replaced that root buffer, and
-the script still held the old one. The script now finds the group roots
-again by their nets after the tree; that change was not run.
+the script still held the old one. A third run, which finds the group
+roots again by their nets after the tree, stopped at the same point
+(``clock.tcl`` line 374), so the tree builder's root for that group has to
+be found another way; open.
 
 The group means match, but the tap choice measures means only. Open: the
 spread inside the hub group, the ``axi_clk`` match at the crossing
