@@ -28,6 +28,11 @@ if {$step eq "global"} {
   global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
   puts "5_1_grt: global route [minutes_since $start] min"
   estimate_parasitics -global_routing
+  # Port budgets again, on wires
+  # Read with the stage, the constraints count from the register nearest
+  # the mean arrival without any wire; at the shard that register stood
+  # 29 ps before the one that sign-off takes (r20).
+  read_sdc $sdc
   report_corners 5_1_grt
 
   # Repair on routed lengths
@@ -133,6 +138,8 @@ if {$step eq "global"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/6_final.spef
   }
+  # Port budgets on the extracted wires, as sign-off reads them
+  read_sdc $sdc
   report_corners 6_final
   report_stage 6_final $report_dir
   report_checks -path_delay min -group_path_count 20 -format end > $report_dir/6_final_hold.rpt

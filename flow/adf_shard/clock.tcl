@@ -56,6 +56,33 @@ foreach pair $sram_gates {
   lassign [hang_gate $gate $sram $leaf_drivers $register_mean] net offset
   puts [format "clock: %s on %s, %+.1f ps from the register mean at SS" [$sram getName] $net $offset]
 }
+
+# Repeaters to far gates
+# Both mapping gates stand at the south edge, about 180 um of wire from the
+# root buffer whose net they take, which left 250 ps of slew at their clock
+# pins at this estimate and 322 ps after routing (r20). A gate that sees
+# more than gate_slew_limit gets a repeater halfway along its wire.
+set gate_slew_limit 150
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set repeaters 0
+foreach pair $sram_gates {
+  lassign $pair gate sram
+  set pin [sta::find_pin [$gate getName]/CLK]
+  set slew [get_property $pin slew_max]
+  if {$slew <= $gate_slew_limit} {
+    continue
+  }
+  set net [[$gate findITerm CLK] getNet]
+  lassign [[net_driver $net] getLocation] x0 y0
+  lassign [$gate getLocation] x1 y1
+  insert_buffer -buffer_cell [lindex $clock_buffers end] -net [$net getName] -load_pins $pin \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name sram_clock_repeater_$repeaters
+  estimate_parasitics -placement
+  puts [format "clock: %s repeater on %s, slew %.1f to %.1f ps, %+.1f ps from the register mean at SS" [$sram getName] \
+    [$net getName] $slew [get_property $pin slew_max] [expr {[late_arrival [$sram getName]/clk] - $register_mean}]]
+  incr repeaters
+}
 detailed_placement
 estimate_parasitics -placement
 

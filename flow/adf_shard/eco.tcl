@@ -4,11 +4,12 @@ source [file dirname [file normalize [info script]]]/setup.tcl
 set backend_corners {slow fast}
 load_stage $build_dir/6_final.odb $sdc $backend_corners
 set ::clock_tree_built 1
-read_sdc $sdc
 set_propagated_clock [all_clocks]
 foreach corner $backend_corners {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+# Port budgets on the extracted wires, as sign-off reads them
+read_sdc $sdc
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -150,6 +151,66 @@ dict for {name loads} $slew_loads {
   incr slew_pins [dict size $loads]
 }
 puts "6_eco: $slew_buffers buffers for $slew_pins slew pins"
+# Output station clocks
+# The tree clocks the output stations 15 to 23 ps before the register mean
+# (r20). The response lanes' feedthrough paths into them missed by up to
+# 87 ps, while their output paths had 27 to 58 ps to spare. At the tree
+# the estimate showed neither, so this is done on the extracted wires: a
+# station leaf whose registers have over station_slack_gap ps less setup
+# slack at D than at their output pins, and over station_output_reserve
+# there, gets one buffer on those registers' clock pins.
+set station_slack_gap 10
+set station_output_reserve 35
+set station_leaves {}
+foreach port [$block getBTerms] {
+  if {![regexp {^(req|rsp)_out_lane} [$port getName]]} {
+    continue
+  }
+  set station [[[$port getNet] getFirstOutput] getInst]
+  while {[regexp {^(BUF|INV)} [[$station getMaster] getName]]} {
+    set station [[[[$station findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![string match SDFH* [[$station getMaster] getName]]} {
+    continue
+  }
+  set name [$station getName]
+  dict lappend station_leaves [[[$station findITerm CLK] getNet] getName] \
+    [list $station [get_property [sta::find_pin $name/D] slack_max] [get_property [sta::find_pin [$port getName]] slack_max]]
+}
+set station_buffer BUFx4_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
+set delayed 0
+dict for {leaf stations} $station_leaves {
+  set pins {}
+  set input_slack {}
+  set output_slack {}
+  set x 0
+  set y 0
+  foreach station $stations {
+    lassign $station inst d_slack out_slack
+    lappend pins [sta::find_pin [$inst getName]/CLK]
+    lappend input_slack $d_slack
+    lappend output_slack $out_slack
+    lassign [$inst getLocation] sx sy
+    set x [expr {$x + $sx}]
+    set y [expr {$y + $sy}]
+  }
+  set input_slack [tcl::mathfunc::min {*}$input_slack]
+  set output_slack [tcl::mathfunc::min {*}$output_slack]
+  if {$input_slack > $output_slack - $station_slack_gap || $output_slack <= $station_output_reserve} {
+    continue
+  }
+  set count [llength $stations]
+  insert_buffer -buffer_cell $station_buffer -net $leaf -load_pins $pins \
+    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+    -buffer_name eco_station_clock_$delayed
+  incr delayed
+  puts [format "6_eco: station leaf %s, %d registers, slack %.1f ps at D and %.1f ps at the pins, delayed" $leaf $count $input_slack $output_slack]
+}
+puts "6_eco: $delayed of [dict size $station_leaves] station leaves delayed"
+if {[dict size $station_leaves] == 0} {
+  utl::error FLW 528 "no output station register found"
+}
+
 repair_design
 repair_timing -setup -repair_tns 0 -max_iterations 300
 # The shift mode gives the inputs no minimum delay, 20 ps under the
@@ -322,6 +383,7 @@ write_spef $build_dir/6_eco.spef
 foreach corner $backend_corners {
   read_spef -corner $corner $build_dir/6_eco.spef
 }
+read_sdc $sdc
 report_corners 6_eco $backend_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_eco_electrical.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/6_eco_hold.rpt

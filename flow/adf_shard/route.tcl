@@ -38,6 +38,11 @@ if {$step eq "global"} {
   global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
   puts "5_1_grt: global route [minutes_since $start] min"
   estimate_parasitics -global_routing
+  # Port budgets again, on wires
+  # The constraints read with the stage count from the register nearest the
+  # mean arrival without any wire, which in r20 stood 29 ps before the one
+  # that sign-off takes, and the flow read the ports that much too well.
+  read_sdc $sdc
   report_corners 5_1_grt $backend_corners
 
   # Repair on routed lengths
@@ -157,6 +162,8 @@ if {$step eq "global"} {
   foreach corner $backend_corners {
     read_spef -corner $corner $build_dir/6_final.spef
   }
+  # Port budgets on the extracted wires, as sign-off reads them
+  read_sdc $sdc
   report_corners 6_final $backend_corners
   report_stage 6_final $report_dir
   report_checks -path_delay min -group_path_count 20 -format end > $report_dir/6_final_hold.rpt

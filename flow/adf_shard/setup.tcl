@@ -60,6 +60,10 @@ set bus_band 50.0
 set station_flop SDFHx4_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
 set port_buffer_cell BUFx2_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
 set setup_margin 10
+# Signal wires extracted 19% above the placement estimate on r20's routed
+# database (median over 9,260 nets of 2 fF and more, every size alike), and
+# 10% above the global routes. The placement estimate is scaled to match.
+set signal_cap_scale 1.19
 set repair_effort {-repair_tns 50 -max_iterations 1000}
 
 # Routing and supply

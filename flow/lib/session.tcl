@@ -49,8 +49,19 @@ proc load_stage {odb sdc corners} {
 }
 
 # Wire parasitics of the kit, and the cells that repair may not use
+# A level that sets signal_cap_scale scales the placement estimate's signal
+# wire capacitance by it, to the extraction of its own routed database.
 proc set_layer_rc_from_kit {} {
   source $::platform_dir/setRC.tcl
+  if {[info exists ::signal_cap_scale]} {
+    set file [open $::platform_dir/setRC.tcl]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> resistance capacitance]} {
+      utl::error FLW 11 "no signal wire RC in $::platform_dir/setRC.tcl"
+    }
+    set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $::signal_cap_scale}]
+  }
   set_dont_use [get_lib_cells $::dont_use_layout]
 }
 
