@@ -4,8 +4,8 @@ KLAYOUT ?= klayout
 SHARD_BACKEND_ENV = $(SHARD_ENV) KLAYOUT=$(KLAYOUT)
 
 # The database that leaves the shard (SHARD_FINAL_STAGE, set in the
-# Makefile) is the routed one. The ECO (6_eco) routes clean, but sign-off
-# finds shorts where it re-routed the SRAM clock pins (r13).
+# Makefile) is the ECO's (6_eco), which leaves the SRAM clock nets as
+# routed.
 
 .PHONY: shard-cts shard-route shard-eco shard-gds
 shard-cts: $(SHARD_BUILD)/4_cts.odb

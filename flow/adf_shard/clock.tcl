@@ -62,7 +62,10 @@ foreach pair $sram_gates {
 # root buffer whose net they take, which left 250 ps of slew at their clock
 # pins at this estimate and 322 ps after routing (r20). A gate that sees
 # more than gate_slew_limit gets a repeater halfway along its wire.
+# The wires of the hung gates are estimated first: in r21 the loop read
+# the estimate from before the hang, and passed a gate at 505 ps.
 set gate_slew_limit 150
+estimate_parasitics -placement
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set repeaters 0
 foreach pair $sram_gates {

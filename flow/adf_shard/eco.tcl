@@ -116,6 +116,35 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
+# Long wires on failing paths
+# In r22 a BUFx10 drove 18 loads with 82 ps of extracted wire to the far
+# one (249 ps of slew there), on 110 failing paths. Setup repair sizes
+# cells only (below), so the pins of failing paths with over
+# long_wire_slew ps of slew and long_wire_delay ps of wire join the slew
+# pins above, and get a buffer half-way.
+set long_wire_slew 150
+set long_wire_delay 20
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -fields {slew input_pin} -digits 1
+set path_report [sta::redirect_string_end]
+set long_wire_pins 0
+foreach line [split $path_report "\n"] {
+  if {![regexp {^\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+ [v^] (\S+) \(} $line -> slew delay pin]} continue
+  if {$slew <= $long_wire_slew || $delay <= $long_wire_delay} continue
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm $pin]
+  }
+  if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK" || [dict exists $sram_clock_nets [$net getName]]} continue
+  if {![dict exists $slew_loads [$net getName] [$iterm getId]]} {
+    dict set slew_loads [$net getName] [$iterm getId] [list $iterm [get_pins [string map {[ \\[ ] \\]} $pin]]]
+    incr long_wire_pins
+  }
+}
+puts "6_eco: $long_wire_pins pins at the end of long wires on failing paths"
+
 # Repair
 # Slew and load first, then setup within a bound, then hold with the margin
 # of the route stage. The extracted parasitics stand for every net that
@@ -156,12 +185,21 @@ puts "6_eco: $slew_buffers buffers for $slew_pins slew pins"
 # (r20). The response lanes' feedthrough paths into them missed by up to
 # 87 ps, while their output paths had 27 to 58 ps to spare. At the tree
 # the estimate showed neither, so this is done on the extracted wires: a
-# station leaf whose registers have over station_slack_gap ps less setup
-# slack at D than at their output pins, and over station_output_reserve
-# there, gets one buffer on those registers' clock pins.
+# station leaf whose registers have under station_input_floor ps of setup
+# slack at D, and over station_slack_gap ps less there than at their output
+# pins, gets one buffer on those registers' clock pins: LVT where the pins
+# keep station_output_floor ps after station_shift_lvt, else SLVT after
+# station_shift_slvt. The shifts are the largest seen in the r21 ECO trial,
+# with the port reference picked again. Leaves with slack at D were left
+# alone after that trial, which delayed them too and left their D pins 50
+# to 77 ps to spare.
+set station_input_floor 10
 set station_slack_gap 10
-set station_output_reserve 35
+set station_output_floor 8
+set station_shift_lvt 38
+set station_shift_slvt 33
 set station_leaves {}
+set station_buffers {}
 foreach port [$block getBTerms] {
   if {![regexp {^(req|rsp)_out_lane} [$port getName]]} {
     continue
@@ -175,10 +213,11 @@ foreach port [$block getBTerms] {
   }
   set name [$station getName]
   dict lappend station_leaves [[[$station findITerm CLK] getNet] getName] \
-    [list $station [get_property [sta::find_pin $name/D] slack_max] [get_property [sta::find_pin [$port getName]] slack_max]]
+    [list $station [get_property [sta::find_pin $name/D] slack_max] [get_property [sta::find_pin [$port getName]] slack_max] [$port getName]]
 }
-set station_buffer BUFx4_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
-set delayed 0
+if {[dict size $station_leaves] == 0} {
+  utl::error FLW 528 "no output station register found"
+}
 dict for {leaf stations} $station_leaves {
   set pins {}
   set input_slack {}
@@ -196,27 +235,65 @@ dict for {leaf stations} $station_leaves {
   }
   set input_slack [tcl::mathfunc::min {*}$input_slack]
   set output_slack [tcl::mathfunc::min {*}$output_slack]
-  if {$input_slack > $output_slack - $station_slack_gap || $output_slack <= $station_output_reserve} {
+  if {$input_slack >= $station_input_floor || $input_slack > $output_slack - $station_slack_gap} {
+    continue
+  }
+  if {$output_slack - $station_shift_lvt >= $station_output_floor} {
+    set vt LVT
+  } elseif {$output_slack - $station_shift_slvt >= $station_output_floor} {
+    set vt SLVT
+  } else {
     continue
   }
   set count [llength $stations]
-  insert_buffer -buffer_cell $station_buffer -net $leaf -load_pins $pins \
+  set buffer [get_full_name [insert_buffer -buffer_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_[vt_tag $vt]] 0] -net $leaf -load_pins $pins \
     -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
-    -buffer_name eco_station_clock_$delayed
-  incr delayed
-  puts [format "6_eco: station leaf %s, %d registers, slack %.1f ps at D and %.1f ps at the pins, delayed" $leaf $count $input_slack $output_slack]
+    -buffer_name eco_station_clock_]]
+  dict set station_buffers $buffer $stations
+  puts [format "6_eco: station leaf %s, %d registers, slack %.1f ps at D and %.1f ps at the pins, %s buffer" $leaf $count $input_slack $output_slack $vt]
 }
-puts "6_eco: $delayed of [dict size $station_leaves] station leaves delayed"
-if {[dict size $station_leaves] == 0} {
-  utl::error FLW 528 "no output station register found"
+# Sign-off picks the port reference register again on the final clock: in
+# r21 it moved by 8 ps, onto a delayed station.
+read_sdc $sdc
+dict for {buffer stations} $station_buffers {
+  set slack {}
+  foreach station $stations {
+    lappend slack [get_property [sta::find_pin [lindex $station 3]] slack_max]
+  }
+  puts [format "6_eco: %s leaves %.1f ps at the pins" $buffer [tcl::mathfunc::min {*}$slack]]
 }
+puts "6_eco: [dict size $station_buffers] of [dict size $station_leaves] station leaves delayed"
+
+# Scan inputs of the delayed stations
+# A delayed station captures its scan input from an undelayed register. In
+# r21 hold repair buffered that register's whole output net, and with it
+# the path to its output pin, which then missed setup by 29.1 ps. Each such
+# scan input gets a branch of its own for hold repair to work on.
+set scan_branches 0
+dict for {buffer stations} $station_buffers {
+  foreach station $stations {
+    lassign $station inst
+    set si [$inst findITerm SI]
+    set net [$si getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} continue
+    lassign [$inst getLocation] sx sy
+    set pin [sta::find_pin [$inst getName]/SI]
+    insert_buffer -buffer_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_[vt_tag [lindex $vt_list 0]]] 0] \
+      -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]] -buffer_name eco_scan_branch_$scan_branches
+    incr scan_branches
+  }
+}
+puts "6_eco: $scan_branches scan inputs of delayed stations on a branch of their own"
 
 repair_design
-repair_timing -setup -repair_tns 0 -max_iterations 300
+# Setup repair sizes cells only. A new or rewired net has no parasitics
+# here and is read at zero wire: after pin swaps the r21 ECO trial counted
+# -0.6 ps on a path whose cells it left as they were, and extraction read
+# -25.2 ps.
+repair_timing -setup -repair_tns 0 -max_iterations 300 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 # The shift mode gives the inputs no minimum delay, 20 ps under the
-# functional budget, and missed hold by up to 7.9 ps at FF (r10). The
-# SDC's own reference register stays: picked again here, on the extracted
-# clock, another register moved every input budget by 7.6 ps.
+# functional budget, and missed hold by up to 7.9 ps at FF (r10).
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 repair_timing -hold -hold_margin 10
 

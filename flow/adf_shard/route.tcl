@@ -24,6 +24,20 @@ if {$step eq "global"} {
   load_stage $build_dir/4_cts.odb $sdc $backend_corners
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set_wire_rc -clock -layer M5
+  # Layer capacitance
+  # Signal wires extracted 10% above the global routes on r20's routed
+  # database, and r21's input to filter SRAM address paths lost 27 ps from
+  # global route to extraction. The estimate is scaled to match.
+  set route_cap_scale 1.10
+  set file [open $platform_dir/setRC.tcl]
+  set layers [regexp -all -inline -line {^set_layer_rc -layer (M[0-9]+) -resistance (\S+) -capacitance (\S+)$} [read $file]]
+  close $file
+  if {[llength $layers] == 0} {
+    utl::error FLW 704 "no layer RC in $platform_dir/setRC.tcl"
+  }
+  foreach {-> layer resistance capacitance} $layers {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $route_cap_scale}]
+  }
 
   # Global route
   # M3, the main upright layer, keeps a quarter of its tracks in reserve
