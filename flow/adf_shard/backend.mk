@@ -4,13 +4,13 @@ KLAYOUT ?= klayout
 SHARD_BACKEND_ENV = $(SHARD_ENV) KLAYOUT=$(KLAYOUT)
 
 # The database that leaves the shard (SHARD_FINAL_STAGE, set in the
-# Makefile) is the ECO's (6_eco), which leaves the SRAM clock nets as
+# Makefile) is the second ECO pass (6_eco2), which leaves the SRAM clock nets as
 # routed.
 
 .PHONY: shard-cts shard-route shard-eco shard-gds
 shard-cts: $(SHARD_BUILD)/4_cts.odb
 shard-route: $(SHARD_BUILD)/6_final.spef
-shard-eco: $(SHARD_BUILD)/6_eco.odb
+shard-eco: $(SHARD_BUILD)/6_eco2.odb
 shard-gds: $(SHARD_BUILD)/$(SHARD_FINAL_STAGE).gds
 
 $(SHARD_BUILD)/4_cts.sum: FORCE | $(SHARD_BUILD)/3_place.odb
@@ -55,6 +55,18 @@ $(SHARD_BUILD)/6_eco.odb: $(SHARD_BUILD)/6_eco.sum
 	@grep -h '^6_eco' $(SHARD_BUILD)/6_eco.log
 
 $(SHARD_BUILD)/6_eco.def $(SHARD_BUILD)/6_eco.v $(SHARD_BUILD)/6_eco.spef: $(SHARD_BUILD)/6_eco.odb ;
+
+# Second pass on the first pass's database: the long-wire search takes
+# the 200 worst endpoints, and in r22 a failing SRAM write-data pin was
+# not among them
+$(SHARD_BUILD)/6_eco2.sum: FORCE | $(SHARD_BUILD)/6_eco.spef
+	$(call checksum,$(SHARD_ENV) FLOW_THREADS=6 ECO_FROM=6_eco ECO_TO=6_eco2,$(SHARD_BUILD)/6_eco.odb $(SHARD_BUILD)/6_eco.spef $(SHARD_SDC) $(FLOW_LIB) $(addprefix flow/adf_shard/,setup.tcl eco.tcl))
+
+$(SHARD_BUILD)/6_eco2.odb: $(SHARD_BUILD)/6_eco2.sum
+	$(call run_stage,$(SHARD_ENV) FLOW_THREADS=6 ECO_FROM=6_eco ECO_TO=6_eco2 $(OPENROAD) flow/adf_shard/eco.tcl,$(SHARD_BUILD)/6_eco2)
+	@grep -h '^6_eco2' $(SHARD_BUILD)/6_eco2.log
+
+$(SHARD_BUILD)/6_eco2.def $(SHARD_BUILD)/6_eco2.v $(SHARD_BUILD)/6_eco2.spef: $(SHARD_BUILD)/6_eco2.odb ;
 
 # Layout stream from the final DEF and the kit's cell layouts
 $(SHARD_BUILD)/6_gds.sum: FORCE | $(SHARD_BUILD)/$(SHARD_FINAL_STAGE).def

@@ -2,11 +2,14 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 
 set backend_corners {slow fast}
-load_stage $build_dir/6_final.odb $sdc $backend_corners
+# ECO_FROM and ECO_TO name the stages: a second pass starts from the first
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_eco"}]
+load_stage $build_dir/$eco_from.odb $sdc $backend_corners
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 foreach corner $backend_corners {
-  read_spef -corner $corner $build_dir/6_final.spef
+  read_spef -corner $corner $build_dir/$eco_from.spef
 }
 # Port budgets on the extracted wires, as sign-off reads them
 read_sdc $sdc
@@ -22,7 +25,7 @@ proc report_corners {stage corners} {
       [sta::format_time [sta::worst_slack_scene $scene min] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]]
   }
 }
-report_corners 6_eco_before $backend_corners
+report_corners ${eco_to}_before $backend_corners
 
 proc net_pins {net} {
   set pins {}
@@ -79,7 +82,7 @@ foreach inst [$block getInsts] {
     $net setDoNotTouch 1
   }
 }
-puts "6_eco: [dict size $sram_clock_nets] SRAM clock nets and their gates held"
+puts "$eco_to: [dict size $sram_clock_nets] SRAM clock nets and their gates held"
 if {[dict size $sram_clock_nets] == 0} {
   utl::error FLW 521 "no SRAM clock net found"
 }
@@ -109,7 +112,7 @@ foreach line [split $slew_report "\n"] {
     set net [$iterm getNet]
     # Clock pins stay as the tree left them, and the report keeps them
     if {[$net getSigType] eq "CLOCK" || [dict exists $sram_clock_nets [$net getName]]} {
-      puts "6_eco: slew pin $pin on clock net [$net getName] left to the tree"
+      puts "$eco_to: slew pin $pin on clock net [$net getName] left to the tree"
       continue
     }
     dict set slew_loads [$net getName] [$iterm getId] [list $iterm [get_pins [string map {[ \\[ ] \\]} $pin]]]
@@ -143,7 +146,7 @@ foreach line [split $path_report "\n"] {
     incr long_wire_pins
   }
 }
-puts "6_eco: $long_wire_pins pins at the end of long wires on failing paths"
+puts "$eco_to: $long_wire_pins pins at the end of long wires on failing paths"
 
 # Repair
 # Slew and load first, then setup within a bound, then hold with the margin
@@ -179,7 +182,7 @@ set slew_pins 0
 dict for {name loads} $slew_loads {
   incr slew_pins [dict size $loads]
 }
-puts "6_eco: $slew_buffers buffers for $slew_pins slew pins"
+puts "$eco_to: $slew_buffers buffers for $slew_pins slew pins"
 # Output station clocks
 # The tree clocks the output stations 15 to 23 ps before the register mean
 # (r20). The response lanes' feedthrough paths into them missed by up to
@@ -250,7 +253,7 @@ dict for {leaf stations} $station_leaves {
     -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
     -buffer_name eco_station_clock_]]
   dict set station_buffers $buffer $stations
-  puts [format "6_eco: station leaf %s, %d registers, slack %.1f ps at D and %.1f ps at the pins, %s buffer" $leaf $count $input_slack $output_slack $vt]
+  puts [format "$eco_to: station leaf %s, %d registers, slack %.1f ps at D and %.1f ps at the pins, %s buffer" $leaf $count $input_slack $output_slack $vt]
 }
 # Sign-off picks the port reference register again on the final clock: in
 # r21 it moved by 8 ps, onto a delayed station.
@@ -260,9 +263,9 @@ dict for {buffer stations} $station_buffers {
   foreach station $stations {
     lappend slack [get_property [sta::find_pin [lindex $station 3]] slack_max]
   }
-  puts [format "6_eco: %s leaves %.1f ps at the pins" $buffer [tcl::mathfunc::min {*}$slack]]
+  puts [format "$eco_to: %s leaves %.1f ps at the pins" $buffer [tcl::mathfunc::min {*}$slack]]
 }
-puts "6_eco: [dict size $station_buffers] of [dict size $station_leaves] station leaves delayed"
+puts "$eco_to: [dict size $station_buffers] of [dict size $station_leaves] station leaves delayed"
 
 # Scan inputs of the delayed stations
 # A delayed station captures its scan input from an undelayed register. In
@@ -284,7 +287,7 @@ dict for {buffer stations} $station_buffers {
     incr scan_branches
   }
 }
-puts "6_eco: $scan_branches scan inputs of delayed stations on a branch of their own"
+puts "$eco_to: $scan_branches scan inputs of delayed stations on a branch of their own"
 
 repair_design
 # Setup repair sizes cells only. A new or rewired net has no parasitics
@@ -325,7 +328,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "6_eco: [llength $changed] cells added or resized, $swapped swapped in threshold only"
+puts "$eco_to: [llength $changed] cells added or resized, $swapped swapped in threshold only"
 
 # Wires of every net on a changed cell go, and are routed again
 set nets {}
@@ -428,16 +431,16 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
-puts "6_eco: [dict size $nets] nets routed again, $on_changed on the changed cells, $rewired with other pins and $on_edges cut over a pin at a tile edge"
+global_route -end_incremental -congestion_report_file $report_dir/${eco_to}_congestion.rpt
+puts "$eco_to: [dict size $nets] nets routed again, $on_changed on the changed cells, $rewired with other pins and $on_edges cut over a pin at a tile edge"
 set start [clock seconds]
-detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
-puts "6_eco: detailed route [format %.1f [expr {([clock seconds] - $start) / 60.0}]] min"
+detailed_route -output_drc $report_dir/${eco_to}_drc.rpt -verbose 1
+puts "$eco_to: detailed route [format %.1f [expr {([clock seconds] - $start) / 60.0}]] min"
 
-set file [open $report_dir/6_eco_drc.rpt]
+set file [open $report_dir/${eco_to}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
-puts "6_eco: $violations routing violations"
+puts "$eco_to: $violations routing violations"
 # Fill and supply
 set fill_cells {}
 foreach vt $vt_list {
@@ -449,19 +452,19 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-write_db $build_dir/6_eco.odb
-write_def $build_dir/6_eco.def
-write_verilog $build_dir/6_eco.v
+write_db $build_dir/$eco_to.odb
+write_def $build_dir/$eco_to.def
+write_verilog $build_dir/$eco_to.v
 
 # Extracted timing at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
+write_spef $build_dir/$eco_to.spef
 foreach corner $backend_corners {
-  read_spef -corner $corner $build_dir/6_eco.spef
+  read_spef -corner $corner $build_dir/$eco_to.spef
 }
 read_sdc $sdc
-report_corners 6_eco $backend_corners
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_eco_electrical.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $report_dir/6_eco_hold.rpt
-report_checks -path_delay max -group_path_count 20 -format end > $report_dir/6_eco_setup.rpt
+report_corners $eco_to $backend_corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco_to}_electrical.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $report_dir/${eco_to}_hold.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/${eco_to}_setup.rpt

@@ -1,0 +1,67 @@
+r22: SRAM gate repeaters, heavier route estimate, ECO on long wires
+===================================================================
+
+The write-grant shard from r21's placement (same ``3_place``) with the flow
+of ``cb0fbb3``: the tree estimates the hung gates' wires before the
+repeater rule, the global-route estimate reads every layer's capacitance
+10% heavier (r20's extraction against its global routes), and the ECO
+stage delays only station leaves short at D, sizes cells only in setup
+repair, and buffers the long wires of failing paths half-way. Then a full
+run of the command with ``--record`` on the ECO's database (``6_eco``), and
+a second ECO pass (``6_eco2``). 8 threads to the route, 6 in the ECO. Slack
+at SS with 5% derates and 25 ps uncertainty.
+
+Flow figures
+------------
+
+================================ ============== ==============
+figure                           r21            r22
+================================ ============== ==============
+registers' clock skew, SS        54.6 ps        41.1 ps
+hold buffers at the tree         378            333
+SRAM gate repeaters              0              2
+global route, before repair      -41.4 ps       -66.1 ps
+global route, after repair       -5.3 ps        -30.3 ps
+hold buffers at global route     145            78
+detailed route                   55.9 min, 0    57.7 min, 0
+extracted setup, SS              -32.9 ps       -48.7 ps
+extracted TNS, SS                -1.21 ns       -2.66 ns
+extracted hold, FF               -3.2 ps        +5.5 ps
+ECO setup, SS                    -29.1 ps       -22.0 ps
+ECO TNS, SS                      -0.40 ns       -0.03 ns
+ECO hold, FF                     +9.2 ps        +9.9 ps
+================================ ============== ==============
+
+The repeaters took the mapping gates' clock slew from 246 and 220 ps to 57
+and 55 ps at the tree estimate; routed, no pin is over the slew limit.
+
+The heavier estimate at global route did not bring the routed figure
+nearer: repair reached -17.4 ps on it, the full route after hold repair
+took that to -30.3 ps, and extraction read -48.7 ps. The new worst class
+(110 endpoints) runs from ``filter_bank.s3_own[0]_reg`` through a BUFx10
+with 18 loads, whose far load sees 82.3 ps of wire and 249 ps of slew, into
+an XNOR tree to ``filter_bank.queue`` registers. In r21 this class did not
+miss.
+
+ECO
+---
+
+::
+
+    6_eco: 14 pins at the end of long wires on failing paths
+    6_eco: 6 buffers for 16 slew pins
+    6_eco: 0 of 67 station leaves delayed
+    6_eco: 79 cells added or resized, 7 swapped in threshold only
+    6_eco: detailed route 21.8 min
+    6_eco: 0 routing violations
+    6_eco slow: setup wns -22.0 tns -28.8, hold wns 27.4 tns 0.0
+    6_eco fast: setup wns 67.0 tns 0.0, hold wns 9.9 tns 0.0
+
+The half-way buffers on the long wires (the BUFx10 net above, the request
+decode's 49-load net to the filter SRAM addresses, and three more) clear
+both classes. Two endpoints are left: ``mapping_bank.word_head[5]`` to
+mapping way 1's ``wd_in[33]`` (-22.0 ps; a SDFHx4 and a BUFx3 drive 25 and
+23 loads at 135 and 145 ps of slew, then a BUFx16f drives 48.5 fF with
+94.6 ps of wire to the SRAM pin), and ``req_in_lane1`` to filter way 0's
+gate enable (-6.3 ps). The first was not among the 200 worst endpoints
+that the long-wire search took.
