@@ -32,6 +32,8 @@ r17_engine_clock       d087df2  engine    placement     +3.0       0    \-      
 r18_shard_rehang       e1fe0c6  shard     extracted     -20.8      -1.0 -13 FF   0   gate wells pass LVS; SRAM clocks 18 to 82 ps late
 r19_engine_balance     d087df2  engine    clock tree    -211.2     -14  -130 SS  \-  axi_clk twin to the hub leaf, +12.1 ps; clk spread 192 ps
 r20_shard_grants       f7b8ed2  shard     sign-off run  -87.2      -3.1 -1.9 FF  0   write grants; 25 checks pass; ECO -57.3 ps, TNS -0.17 ns
+r21_shard_reference    686267d  shard     sign-off run  -29.1      -0.4 +1.8 FF  0   ECO database; reference on wires, station clocks; 25 checks pass
+r22_shard_longwires    2cf3534  shard     sign-off run  -6.3       -0.0 +9.9 FF  0   second ECO pass; OPEN on setup only, 26 checks pass
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

@@ -65,3 +65,46 @@ mapping way 1's ``wd_in[33]`` (-22.0 ps; a SDFHx4 and a BUFx3 drive 25 and
 94.6 ps of wire to the SRAM pin), and ``req_in_lane1`` to filter way 0's
 gate enable (-6.3 ps). The first was not among the 200 worst endpoints
 that the long-wire search took.
+
+Sign-off of the first pass
+--------------------------
+
+The command's full run on ``6_eco`` agreed with the flow (-22.0 ps, 2
+endpoints) and passed electrical and hold; it was stopped for the second
+pass before its last checks.
+
+Second pass
+-----------
+
+``ECO_FROM=6_eco ECO_TO=6_eco2``, the same script::
+
+    6_eco2: 1 pins at the end of long wires on failing paths
+    6_eco2: 2 cells added or resized, 1 swapped in threshold only
+    6_eco2: detailed route 18.7 min
+    6_eco2: 0 routing violations
+    6_eco2 slow: setup wns -6.7 tns -11.8, hold wns 27.4 tns 0.0
+    6_eco2 fast: setup wns 67.0 tns 0.0, hold wns 9.9 tns 0.0
+
+The command's full run with ``--record`` on ``6_eco2`` (-j 8, 35 minutes)::
+
+    PASS  electrical   13 of 13 items passed, 346 s
+    OPEN  slack        35 of 36 items passed, 351 s
+            fail setup/func/SS: -0.006325 ns (at least 0), req_in_lane1[1] to filter_bank.ways[0].sram.clock_gate.gate/ENA; 2 of 12070 endpoints miss, by 0.01139 ns in all
+    SIGNOFF OPEN adf_shard (not signed off): 26 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every other check passes: lvs, drc, routing, equiv, rtl, gatesim, mutants,
+bench, coverage, clocks, sdc, constrained, exceptions, corners, power
+(34.1 mW), ir, macros, grid, placement, size, structure, design, crossings
+and parasitics. Hold +9.9 ps at FF.
+
+The two endpoints left:
+
+- ``req_in_lane1[1]`` to filter way 0's clock-gate enable, -6.3 ps. The
+  enable's cells are SLVT already. The gate takes its clock from
+  ``clknet_2_0_0_clk`` over 28 ps of wire, with 98 to 106 ps of slew at its
+  pin, which sets the ICG's enable setup at 64.4 ps.
+- ``mapping_bank.word_head[5]`` to mapping way 1's ``wd_in[33]``, about
+  -5 ps after the half-way buffer. Setup repair works on the worst endpoint
+  only (``-repair_tns 0``); when sizing could not mend the gate enable, it
+  stopped without sizing the BUFx3 that drives 23 loads at 145 ps of slew
+  on this path.

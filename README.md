@@ -10,15 +10,15 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 
 ![Routed engine, r14](runs/figures/engine_route_r14.png)
 
-![Routed shard, r20](runs/figures/shard_route_r20.png)
+![Routed shard, r22](runs/figures/shard_route_r22.png)
 
 ## Targets and results
 
 Bench, mutant and coverage figures from runs of the command on the
 write-grant RTL (`ec308ab` bench); shard sign-off from the full run of the
-command on the routed shard of r20; engine sign-off, flat timing and own
+command on the shard's second ECO pass of r22 (`6_eco2`); engine sign-off, flat timing and own
 figures from r14; flow figures from the run records in `runs/` (r10 to
-r20).
+r22).
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -29,10 +29,10 @@ r20).
 | mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (write-grant RTL, `ec308ab` bench) | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 (write-grant RTL, `ec308ab` bench) | met; survivors below |
 | coverage | 90% of lines and branches | lines 99.8%, branches 98.9% (write-grant RTL, before the W2 case) | met, in CI |
-| shard sign-off | SIGNOFF PASS | FAIL on setup (-87.2 ps), hold (-1.9 ps, one scan input) and slew (15 pins); 25 checks pass, among them lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power and IR (r20) | open, `signoff/pending` |
-| shard setup, SS | no negative slack | -87.2 ps at sign-off, 235 endpoints, response lane feedthrough to the output station (r20, write grants); -25.0 ps before the grants (r16); ECO -57.3 ps in the flow's timing, not signed off | open |
-| shard hold, FF | no negative slack | -1.9 ps on one scan input (r20); +10.0 ps after the ECO, not signed off | open |
-| shard slew | at most 320 ps | 15 pins over at SS, worst 330.6 ps (r20); no pin over in r16 | open |
+| shard sign-off | SIGNOFF PASS | OPEN on setup only (-6.3 ps, 2 endpoints); 26 checks pass, among them lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, electrical, power and IR (r22) | open, `signoff/pending` |
+| shard setup, SS | no negative slack | -6.3 ps at sign-off, 2 of 12,070 endpoints, -11.4 ps in all: a request pin to filter way 0's clock-gate enable, and a mapping way's write data (r22); -87.2 ps in r20 | open |
+| shard hold, FF | no negative slack | +9.9 ps at sign-off (r22) | met |
+| shard slew | at most 320 ps | no pin over at any corner (r22) | met |
 | shard static drop | at most 0.5% (its share of 3%) | 0.23% with the SRAM figures of the requirements | met |
 | shard utilization | 52% | 52.4% (own script, r11) | met |
 | shard clock | skew at the port registers | 16.4 ps from the mean at SS, 14.8 ps at FF (own script); insertion 216.7 ps at SS | met |
@@ -71,14 +71,16 @@ what they block:
   clock gate's tree apart from its group's ungated registers, and repair
   then adds 7,621 hold buffers. A gate rehang without wire estimates made
   it worse (r19). The engine is not routed with this tree.
-- Shard closure: the write-grant shard (r20) routes clean and passes 25
-  checks, the gate wells among them (fixed in r18), but fails on setup
-  (-87.2 ps at sign-off, the response lane's feedthrough to its output
-  station, then the grants' handover registers), on hold by 1.9 ps on one
-  scan input and on slew at 15 pins. The ECO stage clears hold and slew and
-  takes the total from -1.41 to -0.17 ns in the flow's timing, with the
-  worst path unchanged; it was not signed off. The shard's views for the
-  engine come from this database.
+- Shard closure: the write-grant shard of r22 routes clean, and its
+  second ECO pass is OPEN at sign-off on setup alone: -6.3 ps on two
+  endpoints, a request pin to filter way 0's clock-gate enable (the gate's
+  clock pin sees 98 to 106 ps of slew, which sets a 64.4 ps enable setup)
+  and a mapping way's write data. Hold and slew are met. The steps from
+  r20's -87.2 ps: the port reference read on extracted wires as sign-off
+  reads it, station clocks delayed by ECO where their D pins are short
+  (r21), repeaters to the far SRAM gates, and half-way buffers on the long
+  wires of failing paths (r22). The engine has not been run against this
+  database's views.
 - Flat timing (r14): A4 to B2 setup -144.0 ps and hub to A0, B0 to hub
   about -60 ps at SS, B0 to hub hold -7.1 ps, on the engine's misses above.
 - Mutant survivors. No input reaches those of the first four items, so no
@@ -147,8 +149,11 @@ skew and insertion, channels), `make flat-timing` (both levels' netlists and
 parasitics in one timer), `make scan-flush` and `make reset-check`. Each own
 check is seen to fail on the inputs in `tests/cases/`. It has taken both
 levels to GDS and through their sign-off runs (r11 for the shard, r14 for
-the engine). The shard's ECO stage, `make shard-eco`, is not in that path
-(r15).
+the engine). The shard's final database is now its second ECO pass
+(`6_eco2`, `make shard-eco`), which `make signoff` builds on the way to the
+shard's GDS; that path has not been run from a clean checkout since the
+ECO became the final stage. A clean-checkout run of `bash .ci/run` on `2cf3534`
+passed in 2,091 s.
 
 `make handoff` writes the views of both levels into `build/handoff/` from
 their final databases as they stand: GDS, LEF, Liberty at SS, TT and FF,
