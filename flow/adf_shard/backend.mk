@@ -4,13 +4,13 @@ KLAYOUT ?= klayout
 SHARD_BACKEND_ENV = $(SHARD_ENV) KLAYOUT=$(KLAYOUT)
 
 # The database that leaves the shard (SHARD_FINAL_STAGE, set in the
-# Makefile) is the second ECO pass (6_eco2), which leaves the SRAM clock nets as
-# routed.
+# Makefile) is the third ECO pass (6_eco3). Each pass leaves the SRAM clock
+# nets as routed.
 
 .PHONY: shard-cts shard-route shard-eco shard-gds
 shard-cts: $(SHARD_BUILD)/4_cts.odb
 shard-route: $(SHARD_BUILD)/6_final.spef
-shard-eco: $(SHARD_BUILD)/6_eco2.odb
+shard-eco: $(SHARD_BUILD)/6_eco3.odb
 shard-gds: $(SHARD_BUILD)/$(SHARD_FINAL_STAGE).gds
 
 $(SHARD_BUILD)/4_cts.sum: FORCE | $(SHARD_BUILD)/3_place.odb
@@ -67,6 +67,16 @@ $(SHARD_BUILD)/6_eco2.odb: $(SHARD_BUILD)/6_eco2.sum
 	@grep -h '^6_eco2' $(SHARD_BUILD)/6_eco2.log
 
 $(SHARD_BUILD)/6_eco2.def $(SHARD_BUILD)/6_eco2.v $(SHARD_BUILD)/6_eco2.spef: $(SHARD_BUILD)/6_eco2.odb ;
+
+# Third pass: the SRAM gate enable left by the second (r22)
+$(SHARD_BUILD)/6_eco3.sum: FORCE | $(SHARD_BUILD)/6_eco2.spef
+	$(call checksum,$(SHARD_ENV) FLOW_THREADS=6 ECO_FROM=6_eco2 ECO_TO=6_eco3,$(SHARD_BUILD)/6_eco2.odb $(SHARD_BUILD)/6_eco2.spef $(SHARD_SDC) $(FLOW_LIB) $(addprefix flow/adf_shard/,setup.tcl eco.tcl))
+
+$(SHARD_BUILD)/6_eco3.odb: $(SHARD_BUILD)/6_eco3.sum
+	$(call run_stage,$(SHARD_ENV) FLOW_THREADS=6 ECO_FROM=6_eco2 ECO_TO=6_eco3 $(OPENROAD) flow/adf_shard/eco.tcl,$(SHARD_BUILD)/6_eco3)
+	@grep -h '^6_eco3' $(SHARD_BUILD)/6_eco3.log
+
+$(SHARD_BUILD)/6_eco3.def $(SHARD_BUILD)/6_eco3.v $(SHARD_BUILD)/6_eco3.spef: $(SHARD_BUILD)/6_eco3.odb ;
 
 # Layout stream from the final DEF and the kit's cell layouts
 $(SHARD_BUILD)/6_gds.sum: FORCE | $(SHARD_BUILD)/$(SHARD_FINAL_STAGE).def

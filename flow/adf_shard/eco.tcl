@@ -267,6 +267,31 @@ dict for {buffer stations} $station_buffers {
 }
 puts "$eco_to: [dict size $station_buffers] of [dict size $station_leaves] station leaves delayed"
 
+# SRAM gate enables
+# Filter way 0's gate took its clock over 28 ps of wire with 98 to 106 ps
+# of slew, which put the ICG's enable setup at 64.4 ps, and its enable,
+# decoded from the request pins, missed by 6.3 ps at sign-off (r22). A gate
+# whose enable misses while its SRAM's read data keeps sram_read_reserve ps
+# gets a BUFx4 beside it on its clock pin; the gated net stays as routed.
+set sram_read_reserve 30
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set enable_slack [get_property [sta::find_pin [$gate getName]/ENA] slack_max]
+  set read_slack [get_property [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -group_path_count 1] slack]
+  if {$enable_slack >= 0 || $read_slack < $sram_read_reserve} continue
+  set pin [sta::find_pin [$gate getName]/CLK]
+  lassign [$gate getLocation] gx gy
+  $gate setDoNotTouch 0
+  insert_buffer -buffer_cell [lindex [get_lib_cells BUFx4_ASAP7_75t_[vt_tag LVT]] 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]] -buffer_name eco_gate_clock_
+  $gate setDoNotTouch 1
+  incr gate_buffers
+  puts [format "$eco_to: %s enable %.1f ps, read data %.1f ps, buffer on the gate's clock" [$gate getName] $enable_slack $read_slack]
+}
+puts "$eco_to: $gate_buffers SRAM gate clocks buffered"
+
 # Scan inputs of the delayed stations
 # A delayed station captures its scan input from an undelayed register. In
 # r21 hold repair buffered that register's whole output net, and with it
@@ -293,8 +318,9 @@ repair_design
 # Setup repair sizes cells only. A new or rewired net has no parasitics
 # here and is read at zero wire: after pin swaps the r21 ECO trial counted
 # -0.6 ps on a path whose cells it left as they were, and extraction read
-# -25.2 ps.
-repair_timing -setup -repair_tns 0 -max_iterations 300 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+# -25.2 ps. It works on every failing endpoint: in r22's second pass it
+# stopped on the worst, which sizing could not mend.
+repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 # The shift mode gives the inputs no minimum delay, 20 ps under the
 # functional budget, and missed hold by up to 7.9 ps at FF (r10).
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]

@@ -1,11 +1,11 @@
-# Shard views for the engine and the hand-off: VIEW=lef, verilog, sdc (of the mode file in SDC) or the process tag of one corner (SS, TT, FF), from VIEW_STAGE 6_eco, 6_final, 4_cts or 3_place
+# Shard views for the engine and the hand-off: VIEW=lef, verilog, sdc (of the mode file in SDC) or the process tag of one corner (SS, TT, FF), from VIEW_STAGE 6_final, an ECO pass (6_eco*), 4_cts or 3_place
 source [file dirname [file normalize [info script]]]/setup.tcl
 
 set view $::env(VIEW)
 set stage $::env(VIEW_STAGE)
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build_dir}]
-if {$stage ni {6_eco 6_final 4_cts 3_place}} {
-  utl::error FLW 503 "VIEW_STAGE is $stage, not 6_eco, 6_final, 4_cts or 3_place"
+if {![regexp {^(6_final|6_eco[0-9]*|4_cts|3_place)$} $stage]} {
+  utl::error FLW 503 "VIEW_STAGE is $stage, not 6_final, an ECO pass, 4_cts or 3_place"
 }
 read_db $build_dir/$stage.odb
 
@@ -22,7 +22,7 @@ if {$view eq "lef"} {
   # nearest the mean clock arrival of the layout as built.
   read_libraries $corners
   set_layer_rc_from_kit
-  if {$stage in {6_eco 6_final}} {
+  if {[string match 6_* $stage]} {
     set ::clock_tree_built 1
     read_spef $build_dir/$stage.spef
   } else {
@@ -48,7 +48,7 @@ if {$view eq "lef"} {
   }
   read_libraries [list $corner]
   set sdc_for_views 1
-  if {$stage in {6_eco 6_final}} {
+  if {[string match 6_* $stage]} {
     # Routed: the tree's latency goes into every arc
     set ::clock_tree_built 1
     read_sdc $sdc
