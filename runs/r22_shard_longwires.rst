@@ -1,5 +1,5 @@
-r22: SRAM gate repeaters, heavier route estimate, ECO on long wires
-===================================================================
+r22: SRAM gate repeaters, ECO on long wires, shard SIGNOFF PASS
+===============================================================
 
 The write-grant shard from r21's placement (same ``3_place``) with the flow
 of ``cb0fbb3``: the tree estimates the hung gates' wires before the
@@ -108,3 +108,41 @@ The two endpoints left:
   only (``-repair_tns 0``); when sizing could not mend the gate enable, it
   stopped without sizing the BUFx3 that drives 23 loads at 145 ps of slew
   on this path.
+
+Third pass
+----------
+
+Two changes to the ECO script for it: a BUFx4 beside an SRAM gate whose
+enable misses, on the gate's clock pin, while the SRAM's read data keeps
+30 ps (the gated net stays as routed); and setup repair on every failing
+endpoint (``-repair_tns 100``), still by sizing only.
+``ECO_FROM=6_eco2 ECO_TO=6_eco3``::
+
+    6_eco3: filter_bank.ways\[0\].sram.clock_gate.gate enable -6.7 ps, read data 80.1 ps, buffer on the gate's clock
+    6_eco3: 3 cells added or resized, 1 swapped in threshold only
+    6_eco3: detailed route 17.8 min
+    6_eco3: 0 routing violations
+    6_eco3 slow: setup wns 0.2 tns 0.0, hold wns 27.4 tns 0.0
+    6_eco3 fast: setup wns 67.3 tns 0.0, hold wns 9.5 tns 0.0
+
+In a trial session on ``6_eco2``, the buffer beside the gate took the
+gate's clock slew from 106 to 16 ps, and the enable from -6.7 to +8.3 ps,
+with the wire to the buffer read at zero. Setup repair took
+``mapping_bank.word_head[5]_reg``, where the write-data path starts, to
+SLVT and resized one BUFx2 to BUFx3; hold repair added one buffer.
+
+``6_eco`` and ``6_eco2`` were made by the ECO script of ``2cf3534``;
+``6_eco3`` by the script as committed with this record, which a rebuild
+runs for all three passes. That rebuild has not been run.
+
+The command's full run with ``--record`` on ``6_eco3`` (-j 12, 29 minutes),
+after the pending setup row was removed (a first run on it failed only on
+that row, under which nothing failed)::
+
+    PASS  electrical   13 of 13 items passed, 278 s
+    PASS  slack        36 of 36 items passed, 282 s
+    figures: ... cell_area_um2=6492.7 wire_length_um=5.302e+05 power_mw=34.075 period_ns=0.84 setup_slack_ns=0.000209 hold_slack_ns=0.009566 ...
+    SIGNOFF PASS adf_shard: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The margin at SS is 0.2 ps. The shard's LEF and Liberty views at SS, TT
+and FF were written from ``6_eco3`` (``VIEW_STAGE=6_eco3``).

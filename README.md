@@ -16,7 +16,7 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 
 Bench, mutant and coverage figures from runs of the command on the
 write-grant RTL (`ec308ab` bench); shard sign-off from the full run of the
-command on the shard's second ECO pass of r22 (`6_eco2`); engine sign-off, flat timing and own
+command on the shard's third ECO pass of r22 (`6_eco3`); engine sign-off, flat timing and own
 figures from r14; flow figures from the run records in `runs/` (r10 to
 r22).
 
@@ -29,9 +29,9 @@ r22).
 | mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (write-grant RTL, `ec308ab` bench) | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 (write-grant RTL, `ec308ab` bench) | met; survivors below |
 | coverage | 90% of lines and branches | lines 99.8%, branches 98.9% (write-grant RTL, before the W2 case) | met, in CI |
-| shard sign-off | SIGNOFF PASS | OPEN on setup only (-6.3 ps, 2 endpoints); 26 checks pass, among them lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, electrical, power and IR (r22) | open, `signoff/pending` |
-| shard setup, SS | no negative slack | -6.3 ps at sign-off, 2 of 12,070 endpoints, -11.4 ps in all: a request pin to filter way 0's clock-gate enable, and a mapping way's write data (r22); -87.2 ps in r20 | open |
-| shard hold, FF | no negative slack | +9.9 ps at sign-off (r22) | met |
+| shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (34.1 mW) and IR (r22, `6_eco3`) | met |
+| shard setup, SS | no negative slack | +0.2 ps at sign-off (r22, third ECO pass); -87.2 ps in r20 | met |
+| shard hold, FF | no negative slack | +9.6 ps at sign-off (r22) | met |
 | shard slew | at most 320 ps | no pin over at any corner (r22) | met |
 | shard static drop | at most 0.5% (its share of 3%) | 0.23% with the SRAM figures of the requirements | met |
 | shard utilization | 52% | 52.4% (own script, r11) | met |
@@ -53,7 +53,7 @@ r22).
 | scan flush | every chain shifts | shard: 4 chains, 5,733 flops; engine: 37 chains, 10,002 engine and 8 x 5,733 shard flops, on the placed databases of r11 | met |
 | reset | one clk edge of reset suffices | four-state check passes on the RTL of `466583a` | met at RTL |
 
-The design is not signed off. Neither level has passed. Open, in order of
+The design is not signed off. The shard passes (r22); the engine has not passed. Open, in order of
 what they block:
 
 - Engine timing: r14 missed by 716.9 ps at SS from `verdict_ready` to the
@@ -71,16 +71,15 @@ what they block:
   clock gate's tree apart from its group's ungated registers, and repair
   then adds 7,621 hold buffers. A gate rehang without wire estimates made
   it worse (r19). The engine is not routed with this tree.
-- Shard closure: the write-grant shard of r22 routes clean, and its
-  second ECO pass is OPEN at sign-off on setup alone: -6.3 ps on two
-  endpoints, a request pin to filter way 0's clock-gate enable (the gate's
-  clock pin sees 98 to 106 ps of slew, which sets a 64.4 ps enable setup)
-  and a mapping way's write data. Hold and slew are met. The steps from
-  r20's -87.2 ps: the port reference read on extracted wires as sign-off
-  reads it, station clocks delayed by ECO where their D pins are short
-  (r21), repeaters to the far SRAM gates, and half-way buffers on the long
-  wires of failing paths (r22). The engine has not been run against this
-  database's views.
+- Shard closure: the write-grant shard of r22, after three ECO passes on its
+  routed database, gives SIGNOFF PASS (setup +0.2 ps at SS, hold +9.6 ps at
+  FF, no slew pin over). The steps from r20's -87.2 ps:
+  the port reference read on extracted wires as sign-off reads it, station
+  clocks delayed by ECO where their D pins are short (r21), repeaters to
+  the far SRAM gates, half-way buffers on the long wires of failing paths,
+  and a buffer beside the one SRAM gate whose enable missed (r22, three ECO
+  passes). The shard's views (LEF, Liberty at SS, TT and FF) are written
+  from this database; the engine has not been run against them.
 - Flat timing (r14): A4 to B2 setup -144.0 ps and hub to A0, B0 to hub
   about -60 ps at SS, B0 to hub hold -7.1 ps, on the engine's misses above.
 - Mutant survivors. No input reaches those of the first four items, so no
@@ -149,8 +148,8 @@ skew and insertion, channels), `make flat-timing` (both levels' netlists and
 parasitics in one timer), `make scan-flush` and `make reset-check`. Each own
 check is seen to fail on the inputs in `tests/cases/`. It has taken both
 levels to GDS and through their sign-off runs (r11 for the shard, r14 for
-the engine). The shard's final database is now its second ECO pass
-(`6_eco2`, `make shard-eco`), which `make signoff` builds on the way to the
+the engine). The shard's final database is now its third ECO pass
+(`6_eco3`, `make shard-eco`), which `make signoff` builds on the way to the
 shard's GDS; that path has not been run from a clean checkout since the
 ECO became the final stage. A clean-checkout run of `bash .ci/run` on `2cf3534`
 passed in 2,091 s.
