@@ -34,7 +34,7 @@ r19_engine_balance     d087df2  engine    clock tree    -211.2     -14  -130 SS 
 r20_shard_grants       f7b8ed2  shard     sign-off run  -87.2      -3.1 -1.9 FF  0   write grants; 25 checks pass; ECO -57.3 ps, TNS -0.17 ns
 r21_shard_reference    686267d  shard     sign-off run  -29.1      -0.4 +1.8 FF  0   ECO database; reference on wires, station clocks; 25 checks pass
 r22_shard_longwires    2cf3534  shard     sign-off run  -6.3       -0.0 +9.9 FF  0   second ECO pass; OPEN on setup only, 26 checks pass
-r22_shard_longwires    ae2aca4 shard     sign-off run  +0.2       0.0  +9.6 FF  0   third ECO pass (6_eco3); SIGNOFF PASS, 27 checks
+r22_shard_longwires    ae2aca4  shard     sign-off run  +0.2       0.0  +9.6 FF  0   third ECO pass (6_eco3); SIGNOFF PASS, 27 checks
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05
