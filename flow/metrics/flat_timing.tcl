@@ -148,11 +148,42 @@ foreach side {max min} {
   }
 }
 
-# Hop table, chain hops first
+# Port wires
+# The descriptor pins to the intake and desc_ready back, and each port's
+# output register in the hub to its station. Synthesis names the station's
+# flops and gates after the instance and its output registers after the
+# port, and the punt side's send registers lose the store's prefix.
+set port_wires [list \
+  "descriptor wire" [list -from [get_ports -quiet {desc_valid desc_data*}]] \
+  "descriptor wire" [list -to [get_ports -quiet desc_ready]]]
+foreach port {verdict punt} {
+  lappend port_wires "$port wire" [list \
+    -from [get_cells -quiet "*${port}_send_valid_reg *${port}_send_word*_reg"] \
+    -to [get_cells -quiet "u_${port}_station.* ${port}_valid_reg ${port}_data*_reg"]]
+}
+# A pattern that matches nothing must leave its wire without a path, not
+# widen the search to every path.
+foreach {wire ends} $port_wires {
+  set matched 1
+  foreach {option objects} $ends {
+    if {[llength $objects] == 0} {
+      set matched 0
+    }
+  }
+  if {!$matched} continue
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side {*}$ends -group_path_count 1000000 -endpoint_path_count 1] {
+      dict lappend hops $wire $side [get_property $path slack]
+    }
+  }
+}
+
+# Hop table, chain hops and port wires first
 set ordered {}
 foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
   lappend ordered "$from to $to"
 }
+lappend ordered "descriptor wire" "verdict wire" "punt wire"
 foreach hop [lsort [dict keys $hops]] {
   if {$hop ni $ordered} {
     lappend ordered $hop

@@ -8,7 +8,7 @@ STA ?= sta -no_init -exit
 METRICS_CORNERS := slow fast
 METRICS_MODES := func shift
 
-.PHONY: metrics flat-timing
+.PHONY: metrics flat-timing bus-plan
 
 # Each script runs in a session of its own and writes its table to NAME.txt.
 # Every one runs before the target fails on a miss or a script that could not
@@ -63,4 +63,11 @@ metrics:
 flat-timing:
 	@$(metrics_runner); \
 	$(flat_runs); \
+	report
+
+# The bus plan reads the functional flat timing tables that metrics or
+# flat-timing left, so it runs after one of them.
+bus-plan:
+	@$(metrics_runner); \
+	run adf_engine/bus_plan bus_plan DATABASE=$(ENGINE_FINAL).odb FLAT_DIR=$(METRICS_BUILD)/flat; \
 	report

@@ -159,7 +159,7 @@ report, review finding or failing test that needs them:
 | `flow/` | Tcl flow: synthesis, floorplan, power grid, placement, clock tree, routing, GDS; own checks in `flow/metrics`, `flow/sim` |
 | `signoff/` | sign-off configuration and open items |
 | `designs/` | design descriptions read by the sign-off command |
-| `doc/` | plan, interface, budgets, design review, integration notes |
+| `doc/` | plan, interface, budgets, bus plan, design review, integration notes |
 | `runs/` | run table and records |
 
 ## Use
@@ -174,7 +174,10 @@ skew and insertion, channels), `make flat-timing` (both levels' netlists and
 parasitics in one timer), `make scan-flush`, `make reset-check` and
 `make netlist-latency` (the bench's latency and round trip runs, zero delay,
 on the engine's gate netlist with the shard's at all eight placements). Each own
-check is seen to fail on the inputs in `tests/cases/`. It has taken both
+check is seen to fail on the inputs in `tests/cases/`. `make bus-plan`, run
+after flat timing and outside `make signoff`, reads every bus segment's
+route, repeaters, stations and slack from the final engine database and
+the flat timing tables (`doc/bus_plan.rst`). It has taken both
 levels to GDS and through their sign-off runs (r11 for the shard, r14 for
 the engine). The shard's final database is now its third ECO pass
 (`6_eco3`, `make shard-eco`), which `make signoff` builds on the way to the
