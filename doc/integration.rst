@@ -5,7 +5,7 @@ The engine is one hard block, ``adf_engine``, which holds eight placements
 of the hardened shard ``adf_shard``. Its outline is the L described in the
 plan (Floorplan), and the port's packet buffer fills the notch in its
 north-east corner. Four neighbours meet it at its pins: the parser on the
-west edge, the packet buffer on the notch's south edge, and the slow path
+west edge, the packet buffer on the notch's west edge, and the slow path
 and the register bus on the south edge. This note gives what each of them
 needs at the boundary. What the ports carry, and when, is specified in the
 interface document.
@@ -57,8 +57,8 @@ into the die. On the south edge the groups follow each other 1 um apart.
 pins                       neighbour        edge                                       layer pitch
 ========================== ================ ========================================== ===== ========
 ``desc_*``                 parser           west, centred on the row channel           M4    0.096 um
-``verdict_*``              packet buffer    notch's south edge, from 2 um east of the  M7    0.128 um
-                                            notch's inner corner
+``verdict_*``              packet buffer    notch's west edge, from 6 um north of B2's M6    0.128 um
+                                            bus pins (y 281.9 to 300.0 um)
 ``punt_*``                 slow path        south, after the scan pins                 M7    0.128 um
 ``s_axi_*``                register bus     south, after the punt pins                 M7    0.128 um
 ``rst_n``, ``axi_rst_n``   chip reset       south, next to the south-west corner       M7    0.128 um
@@ -68,7 +68,7 @@ pins                       neighbour        edge                                
 ========================== ================ ========================================== ===== ========
 
 The pitch is wider where a track under a supply strap is skipped. The
-notch's west edge carries no pins.
+notch's south edge carries no pins.
 
 ``make handoff`` writes ``build/handoff/adf_engine/pin_orders.rst`` from the
 engine's DEF, one table per interface, and fails when a port has no pin or

@@ -97,7 +97,7 @@ is more than the one descriptor in two cycles that arrives.
 Verdict station
 ~~~~~~~~~~~~~~~
 
-The verdict port is a station at the notch's inner corner. It holds the
+The verdict port is a station on the notch's west edge. It holds the
 verdict register, a buffer of two more words and the port's clock gate, and
 ``verdict_ready`` reaches only these registers next to its pin. The pin's own
 ``verdict_ready`` qualifies each transfer in its cycle. A registered copy
@@ -817,9 +817,13 @@ south edge below shards 0 and 1.
 
 The engine's logic is fenced into the hub during global placement, and the
 port registers stand at their pins. The verdict pins stand on the notch's
-south edge next to its inner corner, the nearest point of the notch to the
-hub, which keeps the wire from the hub to the verdict station at about
-400 um. ``verdict_ready`` acts only on the station's registers at the pins,
+west edge, 6 um north of B2's bus pins, and the verdict station has the
+rows of the strip between B2 and the notch next to them as a region of its
+own, which keeps the wire from the hub to the station at about 450 um. At
+the inner corner of the notch's south edge, pins and station stood in the
+row channel under the notch, where the 512 wires of the A4 to B2 hop pass,
+and global route left 8,530 edges over there (run r23). ``verdict_ready``
+acts only on the station's registers at the pins,
 and every wire between the station and the hub runs from a register to a
 register with a cycle of its own. In run r12 the port's registers stood at
 the pins with ``block`` and ``taken`` crossing the die within a cycle, and
@@ -859,22 +863,29 @@ south row                          hub 32.0 + 5 x 111.0 + 4 gaps of 11.7 + 6.0
 north row beside the notch         (32.0 + 3 x 111.0 + 2 x 11.7 + 6.0) / 0.6
                                    = 657.5 um
 rows and channel, at 3:2           1.5 x (4.3 + 2 x 208.4 + 12.0) = 649.8 um
-notch edge at the channel's top    1.5 x 2 x (4.3 + 208.4 + 12.0) = 674.3 um
-die                                674.4 x 449.8 um (the widest of the four, on
-                                   the site grid)
-notch                              269.6 x 224.9 um
-area of the L                      242,700 um2
+notch edge at the channel's top    4.3 + 208.4 + 12.0 = 224.8 um, to the next
+                                   multiple of 5.13 um = 225.7 um
+die                                2 x 225.7 = 451.4 um tall, 1.5 x 451.4 =
+                                   677.4 um wide on the site grid
+notch                              272.1 x 225.7 um, its west edge at
+                                   405.3 um (0.6 of the width, to 5.13 um, so
+                                   the notch takes 40.2% of the width)
+bounding box                       305,795 um2, against the goal of 308,000
+area of the L                      244,375 um2
 ================================== ================================================
 
 The notch's south edge is half the die height, and it must not cut the row
 channel (y 212.8 to 224.7 um), since the A4 to B2 hop runs west under the
 notch. With the die sized by the north row alone (657.5 x 438.5 um) the edge
 stood at 219.2 um, 6.5 um of channel was left under the notch, and the
-engine's global route overflowed there by 52,854 edges (run r11). The fourth
-figure puts the edge at 224.9 um, which leaves a strip of 40.6 um east of A4,
-16.4 um between B2 and the notch and 16.6 um north of the B row. On this
-outline the engine's global route clears its overflow in 18 rounds (run
-r12).
+engine's global route overflowed there by 52,854 edges (run r11). Both edges
+of the notch also lie on the row and site grid and on the global router's
+tiles (0.57 um), whose least common multiple is 5.13 um. A tile cut by the
+notch counts as blocked on every layer, and the verdict pins in such tiles
+were 220 edges over in run r23 (trial e13). The outline leaves a strip of
+43.6 um east of A4, 16.9 um between B2 and the notch and 18.3 um north of
+the B row.
+
 Layers and power
 ----------------
 

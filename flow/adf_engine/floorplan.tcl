@@ -58,21 +58,30 @@ set south_strip [snap $south_strip $origin_grid up]
 set shard_pitch [expr {$shard_width + $shard_gap}]
 
 # Outline
-# The die is the widest of four: the south row, the north row beside the
-# notch, the 3:2 rectangle round both rows and their channel, and the one
-# whose notch edge stands at the channel's top. A notch edge inside the
-# channel left 6.5 um under it for the A4 to B2 hop and global routing
-# 52,854 edges over (r11).
+# The notch's south edge stands at the row channel's top. Both its edges lie
+# on rows or sites and on boundaries of the global router's tiles. The die's height follows from it,
+# and its width is the widest of 3:2 and the two rows. A notch edge inside
+# the channel left 6.5 um under it for the A4 to B2 hop and global routing
+# 52,854 edges over (r11). A tile cut by the edge counts as blocked on
+# every layer, which left the verdict pins in such tiles 220 edges over
+# (r23, trial e13).
 set south_row [expr {$hub_width + 5 * $shard_width + 4 * $shard_gap + $access_strip}]
 set north_row [expr {$hub_width + 3 * $shard_width + 2 * $shard_gap + $access_strip}]
 set rows_height [expr {$south_strip + 2 * $shard_height + $row_channel}]
 set channel_top [expr {$south_strip + $shard_height + $row_channel}]
-set die_width [expr {max($south_row, $north_row / (1 - $notch_width_share), $rows_height * $aspect,
-  $channel_top / (1 - $notch_height_share) * $aspect)}]
+set notch_grid [expr {round($row_height * $dbu)}]
+while {$notch_grid % round($gcell_size * $dbu) != 0} {
+  incr notch_grid [expr {round($row_height * $dbu)}]
+}
+set notch_grid [expr {$notch_grid / double($dbu)}]
+set notch_y [snap [expr {max($channel_top, $rows_height * (1 - $notch_height_share))}] $notch_grid up]
+set die_height [expr {$notch_y / (1 - $notch_height_share)}]
+set die_width [expr {max($south_row, $north_row / (1 - $notch_width_share), $die_height * $aspect)}]
 set die_width [snap $die_width $origin_grid up]
-set die_height [snap [expr {max($die_width / $aspect, $rows_height)}] $row_height up]
-set notch_x [snap [expr {$die_width * (1 - $notch_width_share)}] $origin_grid up]
-set notch_y [snap [expr {$die_height * (1 - $notch_height_share)}] $row_height up]
+set notch_x [snap [expr {$die_width * (1 - $notch_width_share)}] $notch_grid nearest]
+if {$notch_x < $north_row} {
+  set notch_x [snap $north_row $notch_grid up]
+}
 
 # The core is an L inside the die and the notch, so no row enters the notch.
 # Its margins keep the outer rails and their vias off the edges.

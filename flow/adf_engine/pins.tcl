@@ -5,7 +5,7 @@
 # between the chain's head and tail faces. South edge, from the south-west
 # corner eastwards: resets, scan, punts, AXI4-Lite, and the two clocks apart
 # under the gap between A1 and A2, where the clock trunks rise to the row
-# channel. Notch's south edge, from the inner corner eastwards: verdicts.
+# channel. Notch's west edge, from the inner corner northwards: verdicts.
 set axi_ports [concat \
   s_axi_awvalid s_axi_awready [bus_bits s_axi_awaddr 0 11] \
   s_axi_wvalid s_axi_wready [bus_bits s_axi_wdata 0 31] [bus_bits s_axi_wstrb 0 3] \
@@ -22,7 +22,7 @@ set pin_groups [list \
   punts south M7 [concat punt_valid punt_ready [bus_bits punt_data 0 127]] \
   axi south M7 $axi_ports \
   clocks south M7 {clk axi_clk} \
-  verdicts notch M7 [concat verdict_valid verdict_ready [bus_bits verdict_data 0 127]]]
+  verdicts notch M6 [concat verdict_valid verdict_ready [bus_bits verdict_data 0 127]]]
 
 # Edges
 # Each edge has a line, the direction in which its groups follow each other
@@ -33,17 +33,27 @@ set track_step 2
 set channel_middle [expr {$shard_height + $row_channel / 2}]
 set m4_pitch [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
 set descriptor_span [expr {[llength $descriptor_ports] * $track_step * $m4_pitch}]
-# The verdicts stand on the notch's south edge next to its inner corner,
-# the nearest point of the notch's edges to the hub, since verdict_ready
-# acts on the hub's port registers in its own cycle. In the middle of the
-# edge (480 um of wire) it missed by 250.7 ps at placement, and with the
-# port's registers at the pins above the strip east of A4, the port's
-# other wires to the hub (block, taken) missed by up to 611.6 ps after the
-# tree (r12).
+# The verdicts stand on the notch's west edge, facing the strip between B2
+# and the notch, which holds the verdict station, 6 um north of B2's bus
+# pins on the same strip. In the middle of the south edge (480 um from the
+# hub) the port missed by 250.7 ps at placement (r12). At the south edge's
+# inner corner, pins and station sat in the row channel where the A4 to B2
+# hop passes under the notch, and global route left 8,530 edges over there
+# (r23).
+set b2 [$block findInst [lindex $shards 5]]
+set b2_pins_top 0
+foreach iterm [$b2 getITerms] {
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+  set box [$iterm getBBox]
+  if {[$box xMax] >= [[$b2 getBBox] xMax]} {
+    set b2_pins_top [expr {max($b2_pins_top, [$box yMax])}]
+  }
+}
+set verdict_start [expr {max($notch_y + 2.0, $b2_pins_top / double($dbu) + 6.0)}]
 set edges [dict create \
   west [list 0 -1 [expr {$channel_middle + $descriptor_span / 2}]] \
   south [list 0 1 1.0] \
-  notch [list $notch_y 1 [expr {$notch_x + 2.0}]]]
+  notch [list $notch_x 1 $verdict_start]]
 
 set trunk_gap_x [expr {([[[$block findInst [lindex $shards 1]] getBBox] xMax] + [[[$block findInst [lindex $shards 2]] getBBox] xMin]) / 2.0 / $dbu}]
 set group_starts [dict create clocks [expr {$trunk_gap_x - 0.5}]]
@@ -52,7 +62,7 @@ set group_starts [dict create clocks [expr {$trunk_gap_x - 0.5}]]
 proc free_tracks {layer edge} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid $layer]
-  set across [expr {$edge eq "west" ? [$grid getGridY] : [$grid getGridX]}]
+  set across [expr {$edge in {west notch} ? [$grid getGridY] : [$grid getGridX]}]
   set clearance [expr {[$layer getWidth] + [$layer getSpacing]}]
   set blocked {}
   foreach net [$block getNets] {
@@ -60,7 +70,7 @@ proc free_tracks {layer edge} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne [$layer getName]} continue
-        if {$edge eq "west"} {
+        if {$edge in {west notch}} {
           lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
         } else {
           lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
@@ -120,9 +130,9 @@ foreach {group edge layer_name ports} $pin_groups {
       set y [expr {$pin_length / 2}]
       set size [list $width $pin_length]
     } else {
-      set x $along
-      set y [expr {$line - $pin_length / 2}]
-      set size [list $width $pin_length]
+      set x [expr {$line - $pin_length / 2}]
+      set y $along
+      set size [list $pin_length $width]
     }
     place_pin -pin_name $port -layer $layer_name -location [list $x $y] -pin_size $size
     incr index

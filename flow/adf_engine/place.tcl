@@ -131,33 +131,37 @@ foreach shard [get_cells -filter "ref_name == $shard_master"] {
 puts "scan hub flops: $hub_flops at their pins"
 
 # Verdict station region
-# The station's cells go to the row channel under the verdict pins, from the
-# notch's inner corner eastwards, packed at half density into the channel's
-# rows nearest the pins, and stay there through global placement.
-set verdict_x {}
-set notch_y [$core yMax]
+# The station's cells go to the strip between B2 and the notch, in the rows
+# nearest the verdict pins on the notch's west edge, packed at half density
+# west of the pins' own port cells, and stay there through global placement.
+# In the row channel under the notch they took the tracks of the A4 to B2
+# hop (r23).
+set verdict_y {}
+set notch_x [$core xMax]
 foreach bterm [$block getBTerms] {
   if {![string match verdict_* [$bterm getName]]} continue
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  lappend verdict_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set notch_y [expr {min($notch_y, [$box yMin])}]
+  lappend verdict_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set notch_x [expr {min($notch_x, [$box xMin])}]
 }
-set south_top 0
+set north_east 0
+set north_bottom [$core yMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
-    set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R180"} {
+    set north_east [expr {max($north_east, [[$inst getBBox] xMax])}]
+    set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin])}]
   }
 }
-set station_left [expr {[tcl::mathfunc::min {*}$verdict_x] - round($station_margin * $dbu)}]
-set station_right [expr {[tcl::mathfunc::max {*}$verdict_x] + round($station_margin * $dbu)}]
+set pins_middle [expr {([tcl::mathfunc::min {*}$verdict_y] + [tcl::mathfunc::max {*}$verdict_y]) / 2}]
+set station_right [expr {$notch_x - round($station_port_room * $dbu)}]
 set station_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $south_top && [$box yMax] <= $notch_y && [$box xMax] > $station_left && [$box xMin] < $station_right} {
-    lappend station_rows [list [$box yMin] [expr {max([$box xMin], $station_left)}] [expr {min([$box xMax], $station_right)}]]
+  if {[$box xMin] >= $north_east && [$box yMin] >= $north_bottom && [$box xMax] <= $notch_x} {
+    lappend station_rows [list [expr {abs([$box yMin] + [$box dy] / 2 - $pins_middle)}] [$box yMin] [$box xMin] $station_right]
   }
 }
-set station_rows [lsort -integer -decreasing -index 0 $station_rows]
+set station_rows [lsort -integer -increasing -index 0 $station_rows]
 set at_pins_set [dict create]
 foreach inst $pinned {
   dict set at_pins_set $inst 1
@@ -167,24 +171,24 @@ set station [lmap inst [$block getInsts] {
   set inst
 }]
 if {[llength $station] == 0 || [llength $station_rows] == 0} {
-  utl::error FLW 308 "verdict station: [llength $station] cells, [llength $station_rows] rows under the pins"
+  utl::error FLW 308 "verdict station: [llength $station] cells, [llength $station_rows] rows beside the pins"
 }
 set row_index 0
-lassign [lindex $station_rows 0] y x right
+lassign [lindex $station_rows 0] distance y x right
 foreach inst $station {
   set width [[$inst getMaster] getWidth]
   while {$x + $width > $right} {
     incr row_index
     if {$row_index >= [llength $station_rows]} {
-      utl::error FLW 309 "verdict station: [llength $station] cells do not fit the channel under the pins"
+      utl::error FLW 309 "verdict station: [llength $station] cells do not fit the strip beside the pins"
     }
-    lassign [lindex $station_rows $row_index] y x right
+    lassign [lindex $station_rows $row_index] distance y x right
   }
   $inst setLocation $x $y
   set x [expr {$x + 2 * $width}]
   lappend pinned $inst
 }
-puts "verdict station: [llength $station] cells in [expr {$row_index + 1}] rows under the pins"
+puts "verdict station: [llength $station] cells in [expr {$row_index + 1}] rows beside the pins"
 
 foreach inst $pinned {
   $inst setPlacementStatus FIRM

@@ -27,6 +27,24 @@ if {$step eq "global"} {
   # stock 50 rounds took 85 minutes on this die without clearing it (r11).
   global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
   puts "5_1_grt: global route [minutes_since $start] min"
+
+  # Notch edges on tile boundaries
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [$block getGCellGrid]
+  set notches 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} continue
+    if {[lsearch -integer [$grid getGridX] [$box xMin]] < 0 || [lsearch -integer [$grid getGridY] [$box yMin]] < 0} {
+      utl::error FLW 714 "notch corner ([$box xMin], [$box yMin]) is off the global-route tiles"
+    }
+    incr notches
+  }
+  if {$notches != 1} {
+    utl::error FLW 715 "$notches notch blockages found, expected 1"
+  }
+  puts "5_1_grt: notch corner on the global-route tiles"
   estimate_parasitics -global_routing
   # Port budgets again, on wires
   # Read with the stage, the constraints count from the register nearest

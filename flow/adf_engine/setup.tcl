@@ -36,6 +36,8 @@ set origin_grid 0.432
 set shard_halo 1.08
 set core_margin_x 0.432
 set core_margin_y 0.270
+# Global route tiles: 15 M2 pitches of 38 nm as the router rounds them
+set gcell_size 0.570
 
 # Routing and supply
 # Signals stay on M2 to M7, over the shards on M6 and M7. M8 and M9 carry the
@@ -60,13 +62,14 @@ set port_buffer_cell BUFx2_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
 
 # Clock structure
 # Buffers every 100 um on the trunks and branches, axi_clk's twin 2 um east
-# of clk's. The station's registers are found by instance name. The shard's
+# of clk's. The station's registers are found by instance name, and leave
+# 4 um of each row next to the verdict pins to the port's cells. The shard's
 # own insertion at SS, from its final tree, is what the engine's registers
 # must add to a shard pin's arrival.
 set trunk_step 100.0
 set twin_spacing 2.0
 set station_cells {^u_verdict_station[./]}
-set station_margin 10.0
+set station_port_room 4.0
 set shard_insertion_slow 217.0
 
 # Timing during placement
