@@ -32,26 +32,27 @@ face the channel with their pins.
 =============== ================================= =================================
 place           x (um)                            y (um)
 =============== ================================= =================================
-hub             0 to 32.0                         4.3 to 449.8
+hub             0 to 32.0                         4.3 to 451.4
 south row       A0 32.0 to 143.0, then every      4.3 to 212.8
                 122.7 um to A4 522.7 to 633.7
 north row       B0, B1, B2 over A0, A1, A2        224.7 to 433.2
-row channel     32.0 to 674.4                     212.8 to 224.7
-strip east of   633.7 to 674.4                    4.3 to 212.8
+row channel     32.0 to 677.4                     212.8 to 224.7
+strip east of   633.7 to 677.4                    4.3 to 212.8
 A4
-strip between   388.4 to 404.8                    224.7 to 449.8
+strip between   388.4 to 405.3                    224.7 to 451.4
 B2 and notch
-notch           404.8 to 674.4                    224.9 to 449.8
+notch           405.3 to 677.4                    225.7 to 451.4
 =============== ================================= =================================
 
 The row channel is 11.976 um wide, and its M6 grid has 187 tracks inside
 it (0.064 um pitch). Under the notch it must carry the 512 wires of the A4
-to B2 hop, which then turn north past the verdict station region, where the
-129 verdict wires end. What does not fit on M6 goes to M4 and M2 in the
-channel or to M6 over the north ends of A3 and A4. Global routing of run
-r23 left 8,530 edges of overflow at x 400 to 440 um, in that corner, and
-its record traces them to the verdict pins and the station's cells rather
-than to the hop.
+to B2 hop, which then turn north into the strip between B2 and the notch,
+to B2's bus pins on its east edge (y 225.3 to 275.9 um). The verdict pins
+stand on the notch's west edge 6 um north of those (y 281.9 to 300.0 um),
+with the verdict station's region in the strip beside them. When pins and
+station stood in the row channel under the notch (run r23), global route
+left 8,530 edges over in that corner; with them in the strip, global route
+of the placement of run r24 ends with none.
 
 Segments
 --------
@@ -76,16 +77,17 @@ A4 to B2         512  east from A4's east edge (x 633.6 um) into the   two BUFx1
                       west along the channel under the notch on M6     3 um past A4's pin,
                       and M7, north at the inner corner into the       the second half way
                       strip between B2 and the notch, to B2's pins
-                      (x 388.3 um, y 225.3 to 274.3 um); passes over
-                      the verdict station region, about 330 um
+                      (x 388.4 um, y 225.3 to 275.9 um), south of the
+                      verdict station region, about 330 um
 B0 to hub        512  from B0's west edge (x 32.1 um) into the hub,    as repair needs
                       M2 to M5
 descriptor wire  130  west pins on M4 (y 208 to 221 um), centred on    one port buffer
                       the row channel, to the intake registers beside  a pin
                       them in the hub
-verdict wire     129  hub output register along the row channel on     as repair needs
-                      M6 and M7 to the station region under the
-                      verdict pins (x 407 to 426 um), about 400 um
+verdict wire     129  hub output register to the station region in     as repair needs
+                      the strip between B2 and the notch beside the
+                      verdict pins (y 281.9 to 300.0 um), about
+                      450 um, over the shards on M6 and M7 only
 punt wire        129  hub output register to the punt station under    where the store's
                       the punt pins (x 15 to 33 um), south-west        place makes the
                       corner                                           wire long
@@ -117,7 +119,7 @@ descriptor wire  ``desc_data``, ``desc_valid`` pins, and      intake registers (
                  ``desc_ready_reg`` back to its pin           the hub beside the pins
 verdict wire     ``u_output_store.verdict_send_word`` and     ``u_verdict_station``: buffer words, the
                  ``verdict_send_valid`` in the hub            ``verdict_data`` multiplexers, gate enables
-                                                              and flags, in its region of the row channel
+                                                              and flags, in its region of the strip
 punt wire        ``punt_send_word``, ``punt_send_valid`` in   ``u_punt_station``, same registers
                  the hub (synthesis drops the store's prefix)
 ================ ============================================ ============================================

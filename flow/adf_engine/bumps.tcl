@@ -50,8 +50,11 @@ foreach net_name {VDD VSS} offset {0.0 25.0} {
     for {set y [expr {$bump_pitch / 2 + $offset}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
       set strap [strap_under [dict get $straps $net_name] $x $y]
       if {$strap eq "" || abs([lindex $strap 0] - $x) > $pad_size / 2} continue
+      # A pad whose outer feed points leave the strap stands off the die's edge
+      lassign $strap strap_x low high
+      if {$y + [lindex $pad_points 0] < $low || $y + [lindex $pad_points end] > $high} continue
       foreach point $pad_points {
-        lappend points [format {["M9", %.3f, %.3f]} [lindex $strap 0] [expr {$y + $point}]]
+        lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $point}]]
       }
     }
   }
