@@ -176,13 +176,44 @@ punt pins, and above the south strip rather than in it.
 Routed figures and slack
 ------------------------
 
-The route of each segment (length on each layer, the tracks each layer
-takes, the share over each shard, gap and channel, and the feedthrough) and
-its slack come from ``make bus-plan`` on the final engine database and the
-functional flat timing tables. The engine is not yet routed, so none of
-these figures has been measured, for any segment. The last flat timing of a
-routed engine (run r14) was made before the verdict station and the write
-grants, and does not describe this netlist.
+``make bus-plan`` on run r24's routed engine (``6_final``, before its
+ECO) with the functional flat timing tables of the same database and the
+signed shard (r22, ``6_eco3``). Lengths are the routed centre lines of the
+segment's nets, summed over its bits. Slack is in ps, the worst end of the
+segment, setup and hold at SS and FF.
+
+================ ==== ============================= ====== ========================= ============== ======= ====== ====== ======
+segment          bits repeaters                     path   longest layers (um)       over shards    setup   hold   setup  hold
+                                                    (um)                                            SS      SS     FF     FF
+================ ==== ============================= ====== ========================= ============== ======= ====== ====== ======
+hub to A0        182  323 (INVx1 133, BUFx12f 98,   84.6   M3 6,192, M5 5,809,       B0 247 um      -45.8   +81.8  +249.5 +42.1
+                      others 92)                           M7 2,832
+A0 to A1         512  none                          11.9   M4 5,935                  none           +216.8  +89.5  +409.2 +36.4
+A1 to A2         512  none                          11.9   M4 5,957                  none           +224.4  +63.3  +402.9 +31.1
+A2 to A3         512  none                          11.9   M4 5,392, M2 604          none           +228.2  +80.1  +421.0 +27.2
+A3 to A4         512  none                          11.9   M4 5,924                  none           +260.2  +59.8  +431.9 +23.1
+A4 to B2         512  1,097 BUFx16f                 308.6  M4 49,846, M2 48,069,     A3 508 um      -13.8   +262.4 +254.2 +159.8
+                                                           M6 33,405
+B2 to B1         512  none                          11.9   M4 5,931                  none           +203.2  +82.3  +398.3 +33.4
+B1 to B0         512  none                          11.9   M4 5,942                  none           +251.0  +54.7  +424.2 +22.0
+B0 to hub        126  125 (BUFx16f 46, HB4xp67 24,  156.8  M5 5,547, M3 5,511,       A0 79 um       +1.1    -8.1   +265.7 -20.2
+                      others 55)                           M7 2,336
+descriptor wire  126  378 (HB4xp67 249, BUFx2 126,  21.7   M3 1,050, M4 882          none           +71.5   +59.4  +299.7 -8.5
+                      others 3)
+verdict wire     129  559 (BUFx16f 428, INVx1 129,  459.4  M6 26,708, M2 17,350,     B2 12,324 um,  +41.7   +142.3 +300.6 +77.0
+                      others 2)                            M3 9,454                  B1 4,554 um
+punt wire        129  358 (INVx1 129, BUFx12f 122,  181.1  M5 12,878, M3 6,994,      B0 47 um,      +287.4  +105.9 +503.7 +38.6
+                      others 107)                          M7 3,732                  A0 37 um
+================ ==== ============================= ====== ========================= ============== ======= ====== ====== ======
+
+Every 12 um hop runs straight across its gap on M4 and meets setup and
+hold with room at both corners. The misses are the A4 to B2 hop at SS (4
+of 752 ends), hub to A0 at SS (95 of 582 ends), B0 to hub hold (4 ends at
+SS, 27 at FF) and the descriptor wire's hold at FF (29 of 126 ends). The
+verdict wire runs over B2 and B1 on M6, as the station now stands in the
+strip north of B2's pins. "Over shards" is the wire that passes over a
+shard that is not one of the segment's ends, which the table of the
+script calls feedthrough. No segment passes through a shard.
 
 Running the check
 -----------------
@@ -200,5 +231,5 @@ paths has no routed wire, or when a table, its title or the segment's setup
 or hold row is missing or cannot be read (``no timed path``, for example).
 Slack itself is only reported here, since flat timing judges it. On r23's
 placed database the script fails, as it must, on all twelve segments for
-want of routed wires. The test inputs and their expected lines are listed
+want of routed wires, and on r24's routed database it passes. The test inputs and their expected lines are listed
 with the other metric cases under ``tests/cases/metrics``.

@@ -422,8 +422,8 @@ run              what it checks for the stations
 The same two runs go on the gate netlists with ``make netlist-latency``: the
 engine's netlist with the shard's at all eight placements, zero delay, with a
 probe at the shard pins that times each request from shard 0's input to
-shard 7's output. On r23's placed engine and the signed shard (r22,
-``6_eco3``):
+shard 7's output. On r24's routed engine (``6_final``) and the signed
+shard (r22, ``6_eco3``), as on r23's placed engine before it:
 
 ========== ========== =============== =============== ===========
 placement  ECHO       lane 0 requests lane 1 requests latency

@@ -37,6 +37,9 @@ r22_shard_longwires    2cf3534  shard     sign-off run  -6.3       -0.0 +9.9 FF 
 r22_shard_longwires    ae2aca4  shard     sign-off run  +0.2       0.0  +9.6 FF  0   third ECO pass (6_eco3); SIGNOFF PASS, 27 checks
 r23_engine_delay       dfb535f  engine    placement     -35.2      -0.1 \-       \-  against the signed shard's views
 r23_engine_delay       dfb535f  engine    clock tree    -58.3      -19  -1.0 FF  \-  clk within 29.7 ps of mean; ovf 8,530
+r24_engine_strip       9bb94a2  engine    placement     -32.7      -0.1 \-       \-  station in the B2 strip; GR 0 ovf
+r24_engine_strip       9bb94a2  engine    clock tree    -146.9     -0.8 -12 FF   \-  1,211 delay cells; GR 0 ovf
+r24_engine_strip       9bb94a2  engine    sign-off run  -102.1     -7.8 -15 FF   0   routed in 59.8 min; LVS pass
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

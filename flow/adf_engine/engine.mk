@@ -100,6 +100,18 @@ $(ENGINE_BUILD)/6_final.spef: $(ENGINE_BUILD)/6_spef.sum
 	$(call run_stage,$(ENGINE_BACKEND_ENV) ROUTE_STEP=final $(OPENROAD) flow/adf_engine/route.tcl,$(ENGINE_BUILD)/6_final)
 	@grep -h '^6_final' $(ENGINE_BUILD)/6_final.log
 
+# ECO on the routed database: slew buffers, sizing and hold repair on the
+# extracted wires, local re-route and extraction
+.PHONY: engine-eco
+engine-eco: $(ENGINE_BUILD)/6_eco.spef
+
+$(ENGINE_BUILD)/6_eco.sum: FORCE | $(ENGINE_BUILD)/6_final.spef
+	$(call checksum,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4,$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.spef $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl eco.tcl))
+
+$(ENGINE_BUILD)/6_eco.spef: $(ENGINE_BUILD)/6_eco.sum
+	$(call run_stage,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4 $(OPENROAD) flow/adf_engine/eco.tcl,$(ENGINE_BUILD)/6_eco)
+	@grep -h '^6_eco' $(ENGINE_BUILD)/6_eco.log
+
 # Layout stream with the shard's own
 $(ENGINE_BUILD)/6_gds.sum: FORCE | $(ENGINE_BUILD)/6_final.odb $(SHARD_GDS)
 	$(call checksum,$(SHARD_LEF) $(SHARD_GDS),$(ENGINE_BUILD)/6_final.def $(SHARD_LEF) $(SHARD_GDS) flow/lib/platform.tcl flow/gds.tcl)

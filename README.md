@@ -8,7 +8,7 @@ to the packet buffer or punts the descriptor to the slow path. It is built as
 the engine logic (`adf_engine`) and eight copies of one hardened shard
 (`adf_shard`), 48 SRAM macros in all, in an L-shaped outline.
 
-![Routed engine, r14](runs/figures/engine_route_r14.png)
+![Routed engine, r24](runs/figures/engine_route_r24.png)
 
 ![Routed shard, r22](runs/figures/shard_route_r22.png)
 
@@ -18,8 +18,8 @@ Bench, mutant and coverage figures from runs of the command on the
 write-grant RTL with the bench that adds the eviction-against-write-back
 timings and the shard 17 case; shard sign-off from the full run of the
 command on the shard's third ECO pass of r22 (`6_eco3`); engine sign-off, flat timing and own
-figures from r14; flow figures from the run records in `runs/` (r10 to
-r23).
+figures from r24 (routed, before its ECO); flow figures from the run records in `runs/` (r10 to
+r24).
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -37,30 +37,30 @@ r23).
 | shard static drop | at most 0.5% (its share of 3%) | 0.23% with the SRAM figures of the requirements | met |
 | shard utilization | 52% | 52.4% (own script, r11) | met |
 | shard clock | skew at the port registers | 16.4 ps from the mean at SS, 14.8 ps at FF (own script); insertion 216.7 ps at SS | met |
-| engine placement | WNS no worse than -42 ps | -35.2 ps against the signed shard's views, write-grant RTL (r23); +3.0 ps against r16's tree-stage views (r17) | met |
-| A4 to B2 hop at placement | meets its budget | +77.0 ps slack placed, +162.3 ps on M6 and M7 (r23) | met |
-| engine clock tree | hold met at both corners | structure with delay-cell balance (r23): clk registers 624.3 to 675.3 ps at SS (mean 654.0), 386.3 to 439.1 ps at FF; `axi_clk` -3.5 ps (SS) from the clk mean; after 8,012 hold buffers hold -1.0 ps (FF), setup -58.3 ps (SS), placement parasitics | open |
-| engine route | routed, no overflow | r23: 8,530 edges over after 20 global-route rounds, at the verdict station where the A4 to B2 bundle crosses the row channel; r14 (before the station) routed with 0 violations in 105.7 min | open |
+| engine placement | WNS no worse than -42 ps | -32.7 ps against the signed shard's views (r24); -35.2 ps in r23 | met |
+| A4 to B2 hop at placement | meets its budget | +81.3 ps slack placed, +166.4 ps on M6 and M7 (r24) | met |
+| engine clock tree | hold met at both corners | structure with delay-cell balance (r24): clk registers 622.5 to 666.7 ps at SS (mean 643.1), 390.1 to 428.4 ps at FF (mean 408.0); `axi_clk` +5.3 ps (SS) from the clk mean; 1,211 delay cells; after 7,842 hold buffers hold -12.3 ps (FF), setup -146.9 ps (SS), placement parasitics | open |
+| engine route | routed, no overflow | r24: global route 0 edges over in 3.5 min, detailed route 0 violations in 59.8 min, no antenna flag; setup -102.1 ps at SS (TNS -7.7 ns), hold -14.7 ps at FF, 193 slew pins over, extracted (r23: 8,530 edges over) | routed; timing open |
 | engine sign-off | SIGNOFF PASS | FAIL: open on slack, clocks, electrical, levels and the throughput goal; structure, equiv and RTL comparison pass in runs of their own with the configuration that r14 adds (r14) | open, `signoff/pending` |
-| engine setup, SS | no negative slack | -716.9 ps, 354 endpoints, worst `verdict_ready` to the verdict port's clock gate (r14) | open |
-| engine hold | no negative slack | -27.7 ps at SS (52 endpoints), -13.7 ps at FF (91) (r14) | open |
-| engine slew | at most 320 ps | 569 pins over at SS, 335 on one tie cell's net (r14) | open |
-| engine clock | port skew at most 42 ps | 70.7 ps at SS, 50.4 ps at FF, 124 of 456 port registers over (r14, own script agrees) | open |
-| flat timing | no negative slack at any hop | every 12 um hop meets setup and hold; A4 to B2 -144.0 ps setup at SS, B0 to hub hold -7.1 ps (SS) and -5.5 ps (FF) (r14) | open |
+| engine setup, SS | no negative slack | -102.1 ps, 232 endpoints, TNS -7.75 ns, worst into `u_sequencer.full_restart_reg`, then the core reset into the verdict station's gate (r24); r14: -716.9 ps | open |
+| engine hold | no negative slack | met at SS; -7.9 ps at TT, -14.9 ps at FF (33 endpoints), `punt_ready` into the punt station (r24) | open |
+| engine slew | at most 320 ps | 193 pins over at SS, 40 at FF, up to 466 ps (r24); load and fanout met | open |
+| engine clock | port skew at most 42 ps | 83.8 ps at SS, 44.7 ps at FF, 66 of 462 port registers over, scan hub flops early (r24, own script agrees) | open |
+| flat timing | no negative slack at any hop | r24 routed, before its ECO: every 12 um hop meets setup and hold; A4 to B2 -13.8 ps setup at SS (4 ends), hub to A0 -45.8 ps setup at SS, B0 to hub hold -8.1 ps (SS) and -20.2 ps (FF), descriptor wire hold -8.5 ps (FF); whole-design WNS -102.1 ps setup (SS), -29.0 ps hold (FF) in func, -31.6 ps hold in shift (FF) | open |
 | SLVT share | at most 35% of cells | shard 7.2%, engine 9.4%, routed (own script, r14) | met |
 | cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis); 39,226 per shard with write grants | over plan, under the limits; the grants add 0.50% to the shard's synthesized area against 0.8% of margin |
-| outline | 557 x 371 um L | 674.4 x 449.8 um L, 242,700 um2 (shard 111.0 x 208.4 um, hub 32.0 um) | over plan |
+| outline | 557 x 371 um L; bounding box at most 308,000 um2 | 677.4 x 451.4 um L, box 305,795 um2, L 244,375 um2 (shard 111.0 x 208.4 um, hub 32.0 um, notch edges on the router's tiles, r24) | over plan, within the goal |
 | channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script, r14) | met |
-| scan flush | every chain shifts | shard: 4 chains, 5,746 flops (placed shard of r22); engine: 37 chains, 10,381 engine and 8 x 5,746 shard flops (r23 placement) | met |
+| scan flush | every chain shifts | shard: 4 chains, 5,746 flops (placed shard of r22); engine: 37 chains, 10,381 engine and 8 x 5,746 shard flops (r24 routed, `6_final`) | met |
 | reset | one clk edge of reset suffices | four-state check passes on the RTL of `466583a` | met at RTL |
 
 Round trip and latency on the gate netlists (`make netlist-latency`, zero
-delay): the engine's netlist of r23's placement with the signed shard's
-netlist (r22, `6_eco3`) at every placement, against 11 cycles for the round
-trip, equal for all shards, and 26 for the latency. Every one of the 23
-kinds and outcomes of the latency run took 26 cycles. The routed engine's
-netlist has not been run, since the engine is not routed; timing rests on
-flat timing, which this simulation does not cover.
+delay): the routed engine's netlist of r24 (`6_final`) with the signed
+shard's netlist (r22, `6_eco3`) at every placement, against 11 cycles for
+the round trip, equal for all shards, and 26 for the latency. Every one of
+the 23 kinds and outcomes of the latency run took 26 cycles. The engine's
+ECO netlist has not been run. The simulation has no delays, so timing
+rests on flat timing, which it does not cover.
 
 | shard placement | round trip (ECHO) | lane 0 requests | lane 1 requests | descriptor latency |
 |---|---|---|---|---|
@@ -76,31 +76,35 @@ flat timing, which this simulation does not cover.
 The design is not signed off. The shard passes (r22); the engine has not passed. Open, in order of
 what they block:
 
-- Engine routing: against the signed shard (r23), global route leaves
-  8,530 edges over after 20 rounds, nearly all at x 400 to 440 um, where
-  the 365-bit A4 to B2 bundle crosses the row channel under the 130
-  verdict pins and the verdict station's cells. The engine before the
-  station (r14) routed clean. Spreading the station along the channel
-  (15,820) and moving pins and station 40 um east (16,688, overflow moved
-  with them) were worse; the station needs a strip of its own under a
-  raised notch edge, which is not yet run.
-- Engine timing: r14 missed by 716.9 ps at SS from `verdict_ready` to the
-  old port's clock gate in the hub. The port is now a station under the
-  verdict pins (RTL change of `d087df2`, review R15 and V1 to V7). Against
-  the signed shard the engine places at -35.2 ps and has -58.3 ps at SS
-  after the tree and its repair (r23, placement parasitics), on the output
-  store's entries and the punt station. Not routed.
-- Engine slew: the flow gives each constant pin a tie cell of its own;
-  r14's 569 slew pins are not yet rechecked on a routed engine.
+- Engine routing: with the verdict pins on the notch's west edge and the
+  station in the strip between B2 and the notch (r24), global route ends
+  with no overflow and detailed route with 0 violations in 59.8 min. At
+  the inner corner of the south edge, pins and station stood in the row
+  channel that the A4 to B2 hop fills, and global route left 8,530 edges
+  over (r23).
+- Engine timing (r24, routed, extracted): setup -102.1 ps at SS (TNS
+  -7.75 ns), worst into `u_sequencer.full_restart_reg`, then the core
+  reset into the verdict station's gate enable (-92.6 ps), which crosses
+  about 450 um from the hub in one cycle; a reset copy beside the station
+  would need the `rst_n` pin there in the same cycle, so the fix is open.
+  Hold -14.9 ps at FF on the punt station. An ECO stage (`make
+  engine-eco`: slew buffers, sizing and hold repair on the extracted wires,
+  local re-route) is written; its run is recorded in r24.
+- Engine slew: 193 pins over 320 ps at SS on the routed engine (r14: 569).
+- Engine drop: 3.00% (VDD) and 3.12% (VSS) against the engine grid's 2.5%
+  (r24); r14 passed on the same pads with the shard's earlier power.
 - Engine clock: the designed structure of the plan (trunk, channel tree,
   register groups, `axi_clk` twin) is built by `flow/adf_engine/clock.tcl`
   and `clock_balance.tcl`. The tree builder balances every clock gate's
   tree apart from its group's ungated registers (192 ps of spread in r19);
-  delay cells in front of the early trees and group roots now hold every
-  clk register within 29.7 ps of the mean at SS and 29.0 ps at FF, with
-  `axi_clk` 3.5 ps from it (r23, 1,600 cells). Hold repair still adds
-  8,012 buffers; before it, the worst hold paths are the shard chains' scan
-  inputs and the AXI port's registers, where skew is not the cause.
+  delay cells in front of the early trees and group roots hold every clk
+  register within 23.6 ps of the mean at SS on placement parasitics (r24,
+  1,211 cells). Routed and extracted, the port registers spread 95 ps at
+  SS and the skew check misses by 83.8 ps against 42 ps, worst on the scan
+  hub flops under the south pins (571.3 ps against a mean of 655.1 ps).
+  Hold repair adds about 7,800 buffers; before it, the worst hold paths are
+  the shard chains' scan inputs and the AXI port's registers, where skew
+  is not the cause.
 - Shard closure: the write-grant shard of r22, after three ECO passes on its
   routed database, gives SIGNOFF PASS (setup +0.2 ps at SS, hold +9.6 ps at
   FF, no slew pin over). The steps from r20's -87.2 ps:
