@@ -140,7 +140,7 @@ Sign-off run
 beside the own checks above. Passed: lock, size, structure, design, equiv,
 bench (16 of 16), coverage, gatesim (24 of 24), rtl, placement, mutants,
 power, grid, parasitics, corners, lvs, macros, exceptions, constrained,
-sdc and crossings. Open or failing::
+sdc, crossings and routing. Open or failing::
 
     OPEN  electrical   7 of 13 items passed
             fail slew/func/SS: 193 pins over; worst event_map_error[0]_reg/D 0.466 ns (at most 0.32)
@@ -153,7 +153,9 @@ sdc and crossings. Open or failing::
     OPEN  clocks       13 of 16 items passed
             fail port_skew/func/SS/clk: 0.083827 ns (at most 0.042), u_shard_1_scan_in_0/CLK at 0.5713, mean 0.6551
 
-LVS passes on the routed engine with the eight shards. The drop is new: r14
+DRC (402 of 626 windows done) and the levels check had not finished when
+the session's runs ended, so the run has no verdict. LVS passes on the
+routed engine with the eight shards. The drop is new: r14
 passed with the same pads, and this run counts each shard at the
 34.08 mW of its signed run (294 mW in the drop run); the drop map was not
 read in this session. The clock skew on extracted wires (95 ps of spread
@@ -178,4 +180,8 @@ Open
   pin at a router tile edge routed again. The first run stopped on a held
   clock gate whose enable needed a slew buffer (RSZ-3006), the second on
   its own guard against re-routing clock nets, which resized registers
-  need. The third run's result is below if it finished in this session.
+  need. The third run placed 60 buffers for 163 slew pins, added or
+  resized 637 cells and routed 1,310 nets again (51 of them cut over a pin
+  at a tile edge, 6 clock nets); its detailed route left 7,009 violations
+  after the first pass over the design and was still running when the
+  session's runs ended. No result.

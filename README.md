@@ -41,7 +41,7 @@ r24).
 | A4 to B2 hop at placement | meets its budget | +81.3 ps slack placed, +166.4 ps on M6 and M7 (r24) | met |
 | engine clock tree | hold met at both corners | structure with delay-cell balance (r24): clk registers 622.5 to 666.7 ps at SS (mean 643.1), 390.1 to 428.4 ps at FF (mean 408.0); `axi_clk` +5.3 ps (SS) from the clk mean; 1,211 delay cells; after 7,842 hold buffers hold -12.3 ps (FF), setup -146.9 ps (SS), placement parasitics | open |
 | engine route | routed, no overflow | r24: global route 0 edges over in 3.5 min, detailed route 0 violations in 59.8 min, no antenna flag; setup -102.1 ps at SS (TNS -7.7 ns), hold -14.7 ps at FF, 193 slew pins over, extracted (r23: 8,530 edges over) | routed; timing open |
-| engine sign-off | SIGNOFF PASS | FAIL: open on slack, clocks, electrical, levels and the throughput goal; structure, equiv and RTL comparison pass in runs of their own with the configuration that r14 adds (r14) | open, `signoff/pending` |
+| engine sign-off | SIGNOFF PASS | r24 on `6_final`, no verdict (DRC and levels unfinished): 22 checks pass, among them equiv, rtl, gatesim, lvs, routing, power and grid; open on slack, electrical and clocks; ir fails at 3.0% against 2.5% (pending row added) | open, `signoff/pending` |
 | engine setup, SS | no negative slack | -102.1 ps, 232 endpoints, TNS -7.75 ns, worst into `u_sequencer.full_restart_reg`, then the core reset into the verdict station's gate (r24); r14: -716.9 ps | open |
 | engine hold | no negative slack | met at SS; -7.9 ps at TT, -14.9 ps at FF (33 endpoints), `punt_ready` into the punt station (r24) | open |
 | engine slew | at most 320 ps | 193 pins over at SS, 40 at FF, up to 466 ps (r24); load and fanout met | open |
@@ -89,7 +89,8 @@ what they block:
   would need the `rst_n` pin there in the same cycle, so the fix is open.
   Hold -14.9 ps at FF on the punt station. An ECO stage (`make
   engine-eco`: slew buffers, sizing and hold repair on the extracted wires,
-  local re-route) is written; its run is recorded in r24.
+  local re-route) is written; its third run had not finished routing when
+  this was written (r24).
 - Engine slew: 193 pins over 320 ps at SS on the routed engine (r14: 569).
 - Engine drop: 3.00% (VDD) and 3.12% (VSS) against the engine grid's 2.5%
   (r24); r14 passed on the same pads with the shard's earlier power.
