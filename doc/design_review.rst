@@ -302,3 +302,50 @@ the time (one flow in shard 2: 1000 descriptors in 2002 cycles).
      - The bench runs its one-flow case in one random shard.
      - The case runs in A0, A4 and B2.
      - bench ``test=throughput``
+
+Review of the station flag on the free clock
+--------------------------------------------
+
+After r24 the core reset no longer opens the station's port gate: the
+port's valid flag moved to the free clock with the gate's enable as its own
+and the reset's clear ahead of it (plan, Verdict station). The core reset's
+path to the gate enable had missed by 92.6 ps at SS. The change was reviewed
+after its RTL was written, by reading it against R15, the plan and the
+interface's Resets section, a bench run, the reset check with resets of one
+and two cycles, and timing of the old and new endpoints on r24's routed
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - none
+     - The flag's value is unchanged at every edge of a reset, for a one-cycle reset, for a reset with ready low and a word on offer, and for a word in the first cycle after a reset. The data register keeps its old word while the flag is low, which no transfer can show.
+     - \-
+     - bench ``test=reset_core``; own reset check
+   * - F2
+     - none
+     - The gate's enable loses the reset term. On r24 the remaining starts reach it with +12.4 ps (ready), +340.2 ps (the hub's send flag) and +407.9 ps (the flag), and the reset reaches the flag's input with +110.9 ps (verdict) and +291.6 ps (punt) at SS.
+     - \-
+     - sign-off setup
+   * - F3
+     - minor
+     - Ready now reaches the flag's input too, a new hold endpoint beside the punt station's ``buffer_valid[1]`` that missed by 14.65 ps at FF in r24.
+     - The flag joins the plan's list of registers that ready reaches; hold repair covers it.
+     - sign-off hold at FF
+   * - F4
+     - minor
+     - The flag is not named under the station instance, so the tree puts it in a group by its place. Its skew to the gated data registers was not measured.
+     - Measured after the tree (run record r25).
+     - sign-off port skew
+   * - F5
+     - minor
+     - The bench sees a word left on offer through a reset only later and indirectly: its check of the flag during a reset skips one-cycle resets, its only reset with ready low lasts one cycle, and the station's overflow assertion is not built.
+     - The bench checks both flags low from edge k+1 to m+2 for every reset length, takes a multi-cycle reset with both readies low and a word on offer at each port, and checks the three-word bound itself.
+     - bench ``test=reset_core``

@@ -127,8 +127,8 @@ The station's registers are these.
 ================== ==== ============ ====================== ===================================
 register           bits clock        loads at an edge when  from
 ================== ==== ============ ====================== ===================================
-``verdict_valid``  1    verdict gate the gate is enabled    0 under the core reset, otherwise
-                                                            the buffer head's flag or a word on
+``verdict_valid``  1    ``clk``      the gate is enabled or 0 under the core reset, otherwise
+                                     the core reset         the buffer head's flag or a word on
                                                             the wire
 ``verdict_data``   128  verdict gate the gate is enabled    the buffer head if it is valid,
                                                             otherwise the wire
@@ -145,13 +145,15 @@ register           bits clock        loads at an edge when  from
 ``taken``          1    ``clk``      every edge             a transfer, 0 under the core reset
 ================== ==== ============ ====================== ===================================
 
-The verdict gate is enabled by a transfer, by a word on the wire while
-``verdict_valid`` is low and by the core reset. ``verdict_valid`` sits behind
-the same gate as ``verdict_data``, so that all 129 output registers hang from
-one gated clock and stay together for the port-skew limit. The core reset must
-therefore open the gate. A gate that opens only for a push or a transfer would
-leave the old word on offer after a reset with ``verdict_ready`` low (design
-review, R15). A buffer word is written on each arrival at ``write_slot``, also
+The verdict gate is enabled by a transfer and by a word on the wire while
+``verdict_valid`` is low. ``verdict_valid`` runs on the free clock with the
+gate's enable as its own, so the core reset clears it at the same edge without
+opening the gate, and no old word stays on offer after a reset with
+``verdict_ready`` low (design review, R15). Up to r24 the flag sat behind the
+gate and the core reset opened it; that enable came from the hub across about
+450 um and missed setup at the gate by 92.6 ps at SS (r24). The flag and the 128
+gated data registers stand at the pins in one group of the tree, which
+balances its leaves for the port-skew limit. A buffer word is written on each arrival at ``write_slot``, also
 when the word goes straight to the verdict register, which keeps
 ``verdict_ready`` out of the buffer gates' enables. This is safe because the
 credits leave the slot at ``write_slot`` free whenever a word arrives.
@@ -278,8 +280,8 @@ Resets
 The station takes only the core reset. Let ``rst_n`` be sampled low at edges
 ``k`` to ``m``. The core reset from the reset pipe acts at edges ``k+1`` to
 ``m+2``, in the hub and in the station alike. It clears ``verdict_valid``,
-holds the gate open, empties the station and restores the credits at the same
-edges. The ``rst_n`` pin is on the south edge about 620 um of wire from the
+empties the station and restores the credits at the same edges. The
+``rst_n`` pin is on the south edge about 620 um of wire from the
 station, far more than its 420 ps budget leaves, so the station has no path
 from the pin and ``verdict_valid`` falls one edge later than the other ports'
 flags. The interface document states this in its Resets section. The verdict
@@ -331,17 +333,18 @@ signal                     bits from                             to
                                                                  gates, slot pointers
 ``verdict_send_word``      128  hub output register              ``verdict_data`` multiplexer,
                                                                  buffer words
-core reset                 1    last register of the reset pipe  station flags, verdict gate
+core reset                 1    last register of the reset pipe  station flags, ``verdict_valid``
 ``taken``                  1    station                          ``verdict_taken``
 ========================== ==== ================================ ==============================
 
-``verdict_send_valid`` and the core reset also end at clock-gate enables. A
-gate's clock arrives ahead of the gated tree behind it, so these two paths
-have less than a cycle less the skew, by the insertion delay of that tree.
+``verdict_send_valid`` also ends at clock-gate enables. A gate's clock
+arrives ahead of the gated tree behind it, so this path has less than a cycle
+less the skew, by the insertion delay of that tree.
 ``verdict_ready``, ``verdict_valid`` and ``verdict_data`` stay inside the
 station's region, so the path from ``verdict_ready`` is a few gates long within
 the 546 ps that its 294 ps budget leaves. It ends at the verdict gate's enable
-and at ``taken``, ``buffer_valid``, ``read_slot`` and ``write_slot``, with a
+and at ``verdict_valid``, ``taken``, ``buffer_valid``, ``read_slot`` and
+``write_slot``, with a
 minimum input delay of 0 ps. These registers therefore belong with the port
 registers, within the port-skew limit of their mean clock arrival, and their
 hold is met there like that of the output registers. In run r14,
@@ -401,20 +404,29 @@ run              what it checks for the stations
                  which every verdict is on offer after 26 cycles. Then 32
                  descriptors with ``verdict_ready`` low fill the station and
                  the store and stop intake, and after the release word ``j``
-                 must leave within ``5 (j / 3) + j mod 3`` cycles. The same
-                 follows for ``punt_ready`` with descriptors that give only
-                 punts. The testbench's model checks each word, its order,
-                 and that none is lost or repeated.
+                 must leave within ``5 (j / 3) + j mod 3`` cycles and in the
+                 order taken. The same follows for ``punt_ready`` with
+                 descriptors that give only punts. The testbench's model
+                 checks each word, its order, and that none is lost or
+                 repeated. In every run, no port may move more than three
+                 words in any five cycles, which a hub sending beyond its
+                 credits would show.
 ``reset_core``   For each port, 32 descriptors with ready low fill the station
                  and the store and leave no credit. ``rst_n`` then falls with
                  ready low, which stays low past the clear and the next fill,
                  and after that 0 to 4 cycles after ready rises, once for
-                 three cycles and otherwise for one. ``verdict_valid`` and
-                 ``punt_valid`` must be low from edge ``k+1``, a transfer
-                 before it counts as sent, and no word from before the reset
-                 may appear. After the last reset the port must keep up with
-                 full-rate intake at 26 cycles, which fails if a credit or a
-                 report survived.
+                 three cycles and otherwise for one. After the last reset the
+                 port must keep up with full-rate intake at 26 cycles, which
+                 fails if a credit or a report survived. Then both ports hold
+                 a word with ready low while ``rst_n`` falls for two cycles
+                 and again for five. Ready stays low past the clear, and each
+                 port must then drain 32 words as in ``backpressure``. In
+                 every reset of every run, ``verdict_valid`` and
+                 ``punt_valid`` must be low at edges ``k+1`` to ``m+2`` and
+                 after them until a descriptor is taken, and a transfer
+                 before edge ``k+1`` counts as sent. No word held at a reset
+                 may appear after it, and resets of one, two and five cycles
+                 must each have met a stalled word at both ports.
 ``latency``      every kind and outcome at 26 cycles with both ready inputs
                  high (``latency_cycles`` 26)
 ================ ==============================================================

@@ -49,10 +49,11 @@ module adf_port_station (
   assign take_head = transfer && head_valid;
 
   // Port register
-  // The valid flag hangs from the data's gated clock, so that all port
-  // registers share one gate. The core reset must therefore open the gate,
-  // or a word stalled at the reset would stay on offer.
-  assign port_load = transfer || (in_valid && !out_valid) || !rst_n;
+  // The valid flag runs on the free clock with the load as its enable, so
+  // that the core reset clears it without opening the data's gate: the
+  // reset comes from the hub, too far for a gate enable in one cycle (r24,
+  // -92.6 ps at SS).
+  assign port_load = transfer || (in_valid && !out_valid);
 
   adf_clock_gate port_gate (
     .clk(clk),
@@ -61,12 +62,15 @@ module adf_port_station (
     .clk_gated(port_clock)
   );
 
-  always_ff @(posedge port_clock) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else begin
+    end else if (port_load) begin
       out_valid <= head_valid || in_valid;
     end
+  end
+
+  always_ff @(posedge port_clock) begin
     out_data <= head_valid ? head_word : in_word;
   end
 

@@ -260,8 +260,29 @@ module adf_tb;
   int latency_due_checked[2] = '{0, 0};
   bit record_transfers[2] = '{1'b0, 1'b0};
   longint transfer_cycles[2][$];
+  bit [127:0] transfer_words[2][$];
   longint backlog_at[2] = '{-1, -1};
   int backlog[2] = '{0, 0};
+
+  // A word on the wire returns its credit five cycles after it was sent, and the hub holds
+  // three credits, which the port register and two buffer slots of a station match. No port
+  // can therefore move more than three words in any five cycles.
+  localparam int CREDIT_LOOP = 5;
+  localparam int STATION_WORDS = 3;
+  longint recent_transfers[2][$];
+
+  // Quiet ports around a core reset. With rst_n sampled low at edges k to m, neither port
+  // offers a word from edge k+1 through edge m+2, nor after it until a descriptor is taken.
+  // The power-on reset is sampled from edge 1 on.
+  longint quiet_from = 2;
+  longint quiet_through = 2;
+  int quiet_length = 1;
+  bit [1:0] quiet_stalled = 2'b00;
+
+  // Reset lengths that met a word stalled at each port at edge k, and the words held at a
+  // reset that must never be offered after it
+  bit [1:0] stalled_reset_lengths[16] = '{default: 2'b00};
+  bit [127:0] stale_words[2][$];
 
   longint accepted_total = 0;
   longint first_accept_after_reset = -1;
@@ -627,28 +648,81 @@ module adf_tb;
             $sformatf("mapping bank %0d busy %0d to %0d", busy_mapping_shard, busy_mapping_since, busy_mapping_last)});
   endfunction
 
-  // Station runs: latency after a stall, transfer cycles and the words waiting at a release
-  function automatic void watch_station(int channel, logic valid, logic ready);
+  // Quiet ports, also the reset lengths that met a stalled word
+  function automatic void check_quiet_ports(bit reset_starts);
+    if (!rst_n) begin
+      if (reset_starts) begin
+        quiet_from = cycle + 2;
+        quiet_length = 0;
+        quiet_stalled = 2'b00;
+      end
+      quiet_length++;
+      quiet_through = cycle + 3;
+    end
+    if (cycle == quiet_from - 1) quiet_stalled = {punt_valid === 1'b1 && !punt_ready, verdict_valid === 1'b1 && !verdict_ready};
+    if (cycle < quiet_from || (cycle > quiet_through && first_accept_after_reset >= 0)) return;
+
+    if (cycle <= quiet_through) begin
+      if (verdict_valid !== 1'b0)
+        fail($sformatf("verdict_valid high at edge k+%0d of rst_n, low for %0d cycles", cycle - quiet_from + 1, quiet_length));
+      if (punt_valid !== 1'b0)
+        fail($sformatf("punt_valid high at edge k+%0d of rst_n, low for %0d cycles", cycle - quiet_from + 1, quiet_length));
+      if (cycle == quiet_through) stalled_reset_lengths[quiet_length < 15 ? quiet_length : 15] |= quiet_stalled;
+    end else begin
+      if (verdict_valid !== 1'b0)
+        fail($sformatf("verdict_valid high %0d cycles after rst_n rose, with no descriptor taken since", cycle - quiet_through + 2));
+      if (punt_valid !== 1'b0)
+        fail($sformatf("punt_valid high %0d cycles after rst_n rose, with no descriptor taken since", cycle - quiet_through + 2));
+    end
+  endfunction
+
+  // Station runs: latency after a stall, transfer cycles and the words waiting at a release.
+  // In every run, no word held at a reset comes back, and no port moves more words in one
+  // credit loop than a station holds.
+  function automatic void watch_station(int channel, logic valid, logic ready, logic [127:0] data);
+    string name;
     int latency;
+    name = (channel == 0) ? "verdict" : "punt";
     if (cycle == backlog_at[channel]) begin
       backlog[channel] = 0;
       foreach (expected[channel][i]) if (expected[channel][i].accepted + LATENCY - 2 < cycle) backlog[channel]++;
     end
     if (valid !== 1'b1) return;
-    if (record_transfers[channel] && ready) transfer_cycles[channel].push_back(cycle);
+
+    // The words are listed before the reset, which takes them from edge k+1 on
+    if (cycle >= quiet_from) foreach (stale_words[channel][i]) begin
+      if (data === stale_words[channel][i]) begin
+        fail($sformatf("%s word held at rst_n offered after it: %s", name, describe(data)));
+        stale_words[channel].delete(i);
+        break;
+      end
+    end
+    if (ready) begin
+      while (recent_transfers[channel].size() > 0 && recent_transfers[channel][0] <= cycle - CREDIT_LOOP)
+        void'(recent_transfers[channel].pop_front());
+      recent_transfers[channel].push_back(cycle);
+      if (recent_transfers[channel].size() > STATION_WORDS)
+        fail($sformatf("%s port moved %0d words in cycles %0d to %0d, more than the %0d that a station holds",
+                       name, recent_transfers[channel].size(), recent_transfers[channel][0], cycle, STATION_WORDS));
+    end
+    if (record_transfers[channel] && ready) begin
+      transfer_cycles[channel].push_back(cycle);
+      transfer_words[channel].push_back(data);
+    end
     if (latency_due_from[channel] < 0 || expected[channel].size() == 0 || expected[channel][0].seen >= 0
         || expected[channel][0].accepted < latency_due_from[channel]) return;
     latency = int'(cycle - expected[channel][0].accepted);
     latency_due_checked[channel]++;
     if (latency != LATENCY)
       fail($sformatf("%s of the descriptor accepted in cycle %0d came after %0d cycles, expected %0d once the stall is made up",
-                     channel == 0 ? "verdict" : "punt", expected[channel][0].accepted, latency, LATENCY));
+                     name, expected[channel][0].accepted, latency, LATENCY));
   endfunction
 
   function automatic void sample_clk_outputs();
     int outstanding;
     bit reset_acting;
     reset_acting = !rst_n_sampled;
+    check_quiet_ports(!reset_acting);
     rst_n_sampled = rst_n;
     if (rst_n && clear_pending && core_reset_release < 0) core_reset_release = cycle;
 
@@ -663,13 +737,10 @@ module adf_tb;
             outputs_in_late_cycle++;
             $display("output taken in the cycle after the first edge of rst_n, cycle %0d", cycle);
           end
-          watch_station(0, verdict_valid, verdict_ready);
-          watch_station(1, punt_valid, punt_ready);
+          watch_station(0, verdict_valid, verdict_ready, verdict_data);
+          watch_station(1, punt_valid, punt_ready, punt_data);
           check_channel(0, verdict_valid, verdict_ready, verdict_data);
           check_channel(1, punt_valid, punt_ready, punt_data);
-        end else begin
-          if (verdict_valid !== 1'b0) fail("verdict_valid high during rst_n");
-          if (punt_valid !== 1'b0) fail("punt_valid high during rst_n");
         end
       end
       if (station_reset_pending) begin
@@ -705,8 +776,8 @@ module adf_tb;
       outputs_in_reset_cycle++;
       $display("output taken in the first cycle of rst_n, cycle %0d", cycle);
     end
-    watch_station(0, verdict_valid, verdict_ready);
-    watch_station(1, punt_valid, punt_ready);
+    watch_station(0, verdict_valid, verdict_ready, verdict_data);
+    watch_station(1, punt_valid, punt_ready, punt_data);
     check_channel(0, verdict_valid, verdict_ready, verdict_data);
     check_channel(1, punt_valid, punt_ready, punt_data);
 
@@ -2391,11 +2462,8 @@ module adf_tb;
     // ---------------------------------------------------------------------------
     // Output stations: ready patterns over the credit loop, stalls, drains and core resets
 
-    // A word on the wire returns its credit five cycles after it was sent, and the hub holds
-    // three credits, so after a stall a port moves three words in five cycles. Against one
-    // result in two cycles it gains a word every ten cycles.
-    localparam int CREDIT_LOOP = 5;
-    localparam int STATION_WORDS = 3;
+    // After a stall a port moves three words in five cycles. Against one result in two
+    // cycles it gains a word every ten cycles.
     localparam int CATCH_UP_CYCLES = 10;
     localparam int PATTERN_CYCLES = 40;
 
@@ -2503,13 +2571,16 @@ module adf_tb;
     task automatic station_drain(int channel, string name);
       longint release_cycle;
       longint due;
+      bit [127:0] order[$];
       strict_latency = 1'b0;
       ready_low_from[channel] = 0;
       ready_low_until[channel] = longint'(1) << 40;
       for (int i = 0; i < CONTEXT_ENTRIES; i++) send(station_descriptor(channel));
       wait_sent();
       wait_cycles(LATENCY + 4);
+      foreach (expected[channel][i]) order.push_back(expected[channel][i].data);
       transfer_cycles[channel].delete();
+      transfer_words[channel].delete();
       record_transfers[channel] = 1'b1;
       release_cycle = cycle + 3;
       ready_low_until[channel] = release_cycle;
@@ -2527,6 +2598,14 @@ module adf_tb;
         if (transfer_cycles[channel][j] > due) begin
           fail($sformatf("%s drain: word %0d left in cycle %0d after the release, due by %0d", name, j,
                          transfer_cycles[channel][j] - release_cycle, due - release_cycle));
+          break;
+        end
+      end
+
+      // A word that met a full station would take a held word's slot and leave ahead of it
+      foreach (transfer_words[channel][j]) begin
+        if (j >= order.size() || transfer_words[channel][j] !== order[j]) begin
+          fail($sformatf("%s drain: word %0d out of order, %s", name, j, describe(transfer_words[channel][j])));
           break;
         end
       end
@@ -2567,14 +2646,7 @@ module adf_tb;
           core_reset_at = -1;
           active_flows.delete();
           wait_ready();
-          if (channel == 0) begin
-            configure(32'h64400000, 17'h4000, hash_seed, 32'd0);
-            for (int f = 0; f < 2; f++) begin
-              model.reserve_mapping(flows[f]);
-              install(f);
-              active_flows.push_back(f);
-            end
-          end
+          if (channel == 0) station_flows(hash_seed);
         end else begin
           wait_idle();
         end
@@ -2593,9 +2665,62 @@ module adf_tb;
       wait_idle();
     endtask
 
+    // Two mappings for verdicts after a clear
+    task automatic station_flows(bit [31:0] hash_seed);
+      configure(32'h64400000, 17'h4000, hash_seed, 32'd0);
+      for (int f = 0; f < 2; f++) begin
+        model.reserve_mapping(flows[f]);
+        install(f);
+        active_flows.push_back(f);
+      end
+    endtask
+
+    // Both ports stalled with a word on offer and the store full, and ready still low well
+    // past the clear. None of the words held may come out after the reset, and both stations
+    // must drain at the full credit loop again.
+    task automatic stalled_reset(int reset_cycles, bit [31:0] hash_seed);
+      if (active_flows.size() == 0) station_flows(hash_seed);
+      strict_latency = 1'b0;
+      ready_low_from = '{0, 0};
+      ready_low_until = '{longint'(1) << 40, longint'(1) << 40};
+      for (int i = 0; i < CONTEXT_ENTRIES; i++) send(station_descriptor(i % 2));
+      wait_sent();
+      wait_cycles(LATENCY + 4);
+
+      core_reset_length = reset_cycles;
+      core_reset_at = cycle + 2;
+      wait (rst_n == 1'b0);
+      if (verdict_valid !== 1'b1 || punt_valid !== 1'b1)
+        fail($sformatf("test plan: no word on offer at both ports before a %0d-cycle rst_n", reset_cycles));
+      for (int channel = 0; channel < 2; channel++) begin
+        stale_words[channel].delete();
+        foreach (expected[channel][i]) stale_words[channel].push_back(expected[channel][i].data);
+      end
+      stale_words[0].push_back(verdict_data);
+      stale_words[1].push_back(punt_data);
+      wait (rst_n == 1'b1);
+      core_reset_at = -1;
+      active_flows.delete();
+      wait_ready();
+      station_flows(hash_seed);
+      station_drain(0, "verdict");
+      station_drain(1, "punt");
+      ready_low_from = '{-1, -1};
+      ready_low_until = '{-1, -1};
+      stale_words[0].delete();
+      stale_words[1].delete();
+      strict_latency = 1'b1;
+    endtask
+
     task automatic run_station_resets(bit [31:0] hash_seed);
+      int lengths[3] = '{1, 2, 5};
       station_resets(0, "verdict", hash_seed);
       station_resets(1, "punt", hash_seed);
+      stalled_reset(2, hash_seed);
+      stalled_reset(5, hash_seed);
+      foreach (lengths[i])
+        if (stalled_reset_lengths[lengths[i]] != 2'b11)
+          fail($sformatf("test plan: no %0d-cycle rst_n met a word stalled at each port", lengths[i]));
     endtask
 
     // ---------------------------------------------------------------------------
