@@ -178,13 +178,13 @@ Power
 -----
 
 The engine has one supply pair, ``VDD`` and ``VSS``, with pins on the M9
-straps of its grid. The M8 and M9 mesh has straps 1.6 um wide on a 25 um
+straps of its grid. The M8 and M9 mesh has straps 2 um wide on a 12.5 um
 pitch for each rail. The chip's bumps feed the M9 straps directly. Each rail
 has pads of about 16 um on a 50 um grid, the ``VSS`` grid offset by half a
 pitch both ways, and each pad feeds the strap under it at three points
 6 um apart. ``make engine-bumps`` writes these feed points into the sign-off
-configuration (``signoff/adf_engine.bumps.toml``), 92 pads for ``VDD`` and
-80 for ``VSS`` on the current outline. The notch carries no grid.
+configuration (``signoff/adf_engine.bumps.toml``), 96 pads for ``VDD`` and
+84 for ``VSS`` on the current outline. The notch carries no grid.
 
 The static drop limit of 3% per rail is shared out as 2.5% for the engine's
 grid and 0.5% for a shard's own grid, because the drops of the two levels

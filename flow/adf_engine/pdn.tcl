@@ -13,15 +13,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # M5 straps take the rails up in the hub and the channels. M6 straps cross
 # every shard's M5 supply pins at right angles. The M8 and M9 mesh carries
 # the bumps (about 16 um pads on a 50 um pitch), so each rail has a strap
-# under every pad.
+# under every pad. M8 and M9 carry no signals, so their straps are the
+# kit's widest (2 um) on a 12.5 um pitch. With 1.6 um straps on 25 um the
+# drop was 3.0% (r24), most of it in the M7 runs from the M8 straps to the
+# line across each shard's middle, where the drop analysis loads a shard.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.320 -offset 1.000
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 2.000
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.800 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 25.000 -offset 5.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 25.000 -offset 5.000
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 0.400 -pitch 12.500 -offset 5.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 0.400 -pitch 12.500 -offset 5.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
