@@ -932,3 +932,12 @@ on the SRAMs, whose only view is typical. The engine's port budgets are the
 specification's. The shard's budgets are derived in the budgets document from
 the A4 to B2 hop and a 12 um hop, and one budget serves all eight placements.
 Flat timing with both levels' parasitics judges the inter-shard paths.
+
+The shard's views give each input pin a scalar setup and hold, taken at an
+ideal edge, so the engine's own timing of a path into a shard is only as
+good as the edge it delivers. At a slew of 170 ps the path inside A0 took
+36.5 ps more than its view allowed (r24, hub to A0: +14.7 ps in the
+engine's timing, -21.8 ps flat). The engine's timing and flat timing are
+taken to agree on a hop within 10 ps, and the ECO stage buffers at the pin
+every engine-driven shard input with less than 60 ps of setup and a slew
+over 60 ps to bring such inputs inside that margin (measured from r25 on).

@@ -24,6 +24,14 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+proc worst_slack {args} {
+  set path [lindex [find_timing_paths {*}$args] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
 # Cells and connections as routed
 remove_fillers
 set placed {}
@@ -35,6 +43,52 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     dict set connections [$net getName] [net_pins $net]
   }
+}
+
+# Group alignment on extracted wires
+# The tree aligned the clk groups on placement parasitics, which read the
+# long branches slow: extracted, the south group's registers came 88.8 ps
+# and the station's 24.8 ps early of the mean of every clk register at SS,
+# the hub's 1.6 ps late (r24). A group whose registers' mean stands early by more
+# than half a delay cell takes delay cells ahead of its root. The new nets
+# are read at zero wire here; the cells stand at the root.
+source [file dirname [file normalize [info script]]]/clock_procs.tcl
+set db [ord::get_db]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+set delay_step 18.7
+set delay_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_delay_([0-9]+)$} [$inst getName] -> index]} {
+    set delay_count [expr {max($delay_count, $index)}]
+  }
+}
+set built {}
+proc clk_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set clk_mean [clk_register_mean]
+foreach group {south station hub} {
+  set root [$block findInst clk_${group}_root]
+  set registers [downstream_registers [[$root findITerm Y] getNet]]
+  set deficit [expr {$clk_mean - [mean_arrival $registers]}]
+  set count [expr {int(round($deficit / $delay_step))}]
+  if {$count > 8} {
+    utl::error FLW 731 "clk group $group needs $count delay cells, more than the tree step allows"
+  }
+  if {$count > 0} {
+    delay_before [clock_input $root] $count
+  }
+  puts [format "$eco_to: clk group %s, %d registers %+.1f ps from the clk mean at SS, %d delay cells, then %+.1f ps" \
+    $group [llength $registers] [expr {-$deficit}] [expr {max($count, 0)}] \
+    [expr {[mean_arrival $registers] - [clk_register_mean]}]]
 }
 
 # Clock nets and their cells stay as the tree left them
@@ -132,10 +186,109 @@ dict for {name loads} $slew_loads {
   incr slew_pins $count
 }
 puts "$eco_to: $slew_buffers buffers for $slew_pins slew pins"
+
+# Shard inputs
+# The shard's views hold scalar setup and hold, taken at an ideal input
+# edge. In r24 a hub wire reached A0 at 170 ps slew and its path inside the
+# shard took 36.5 ps more than the view allowed, so flat timing missed where
+# the engine met. A shard input that the engine drives, with less than
+# 60 ps of setup at SS and a slew over 60 ps, gets a buffer at the pin.
+set pin_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $shard_master"] -filter "direction == input"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [string match */clk [get_full_name $pin]]} continue
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] eq $shard_master} continue
+  if {[get_property $pin slew_max] <= 60.0 || [worst_slack -path_delay max -scenes slow -to $pin] >= 60.0} continue
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  insert_buffer -buffer_cell [lindex [get_lib_cells BUFx6f_ASAP7_75t_L] 0] -net $net -load_pins $pin \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name eco_pin_$pin_buffers
+  incr pin_buffers
+}
+puts "$eco_to: $pin_buffers buffers at shard inputs"
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+
+# Clock lent to registers that sizing left short
+# In r24's first ECO pass sizing left 20 registers in the hub short by up
+# to 61 ps, each caught behind a leaf that the routed tree made early. Such
+# a register takes delay cells on its own clock pin, one at a time, while
+# the paths it launches keep 5 ps at SS and its hold at FF stays met. A port
+# register stops 30 ps after the mean of the clk registers, inside the
+# port-skew limit of 42 ps.
+set port_registers [dict create]
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [get_property $path startpoint]
+  if {[string first / [get_full_name $pin]] >= 0} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set lent_registers 0
+set lent_cells 0
+# A path list lasts only until the next search, so endpoints go by name.
+proc failing_endpoints {args} {
+  set names {}
+  foreach path [find_timing_paths {*}$args -group_path_count 200 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[string first / $name] >= 0} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+foreach name [failing_endpoints -path_delay max -scenes slow -slack_max 0] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+  set latest [expr {[dict exists $port_registers [get_full_name $cell]] ? $clk_mean + 30.0 : 1e9}]
+  set clock_pin [clock_input $inst]
+  set leaf [$clock_pin getNet]
+  $leaf setDoNotTouch 0
+  set added {}
+  while {[llength $added] < 6 && [worst_slack -path_delay max -scenes slow -to $pin] < 0} {
+    lappend added {*}[delay_before $clock_pin 1]
+    if {[worst_slack -path_delay max -scenes slow -from $cell] < 5 || [worst_slack -path_delay min -scenes fast -to $cell] < 0
+        || [late_arrival $clock_pin] > $latest} {
+      remove_delay [lindex $added end]
+      set added [lrange $added 0 end-1]
+      break
+    }
+  }
+  $leaf setDoNotTouch 1
+  if {[llength $added] > 0} {
+    incr lent_registers
+    incr lent_cells [llength $added]
+  }
+  puts [format "$eco_to: %s, %d delay cells, setup %.1f ps" $name [llength $added] [worst_slack -path_delay max -scenes slow -to $pin]]
+}
+puts "$eco_to: $lent_cells delay cells lend clock to $lent_registers registers"
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+# Hold left by repair
+# repair_timing leaves a few endpoints in each round (RSZ-0064), the punt
+# station's ready paths in r24. Each gets hold cells of its own at the pin,
+# while its setup keeps 30 ps at SS.
+set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+set hold_cells 0
+foreach name [failing_endpoints -path_delay min -scenes fast -slack_max 0] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  for {set step 0} {$step < 4} {incr step} {
+    if {[worst_slack -path_delay min -scenes fast -to $pin] >= 0 || [worst_slack -path_delay max -scenes slow -to $pin] < 30} break
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name eco_hold_$hold_cells
+    incr hold_cells
+  }
+}
+puts "$eco_to: $hold_cells hold cells at pins that repair left"
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Only new and resized cells move
@@ -285,6 +438,16 @@ foreach vt $vt_list {
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# Net names apart from cells, as at the route stage (STA-1652)
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "$eco_to: $renamed nets renamed apart from cells"
 
 write_db $build_dir/$eco_to.odb
 write_def $build_dir/$eco_to.def

@@ -227,6 +227,12 @@ foreach side {max min} word {setup hold} {
   report_checks -path_delay $side -through [bus_pins [lindex $shards 4] out] -through [bus_pins [lindex $shards 5] in] \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths_file
 }
+heading "hub to A0, worst setup path"
+report_checks -path_delay max -through [bus_pins [lindex $shards 0] in] \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths_file
+heading "B0 to hub, worst hold path"
+report_checks -path_delay min -through [bus_pins $tail out] \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths_file
 foreach index {0 1 2 3 5 6} {
   set from [lindex $shards $index]
   set to [lindex $shards $index+1]
