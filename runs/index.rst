@@ -40,6 +40,12 @@ r23_engine_delay       dfb535f  engine    clock tree    -58.3      -19  -1.0 FF 
 r24_engine_strip       9bb94a2  engine    placement     -32.7      -0.1 \-       \-  station in the B2 strip; GR 0 ovf
 r24_engine_strip       9bb94a2  engine    clock tree    -146.9     -0.8 -12 FF   \-  1,211 delay cells; GR 0 ovf
 r24_engine_strip       9bb94a2  engine    sign-off run  -102.1     -7.8 -15 FF   0   routed in 59.8 min; LVS pass
+r25_engine_grid        (tree)   engine    ECO of r24    -80.3      -0.7 -15 FF   0   pass 1: groups aligned, 60 slew bufs
+r25_engine_grid        (tree)   engine    ECO of r24    -79.4      -0.2 -1.5 FF  0   pass 2: lending, hold cells; 6 slew
+r25_engine_grid        b80cb8a  engine    placement     -69.8      -0.2 \-       \-  flag on free clock; M8/M9 12.5 um
+r25_engine_grid        b80cb8a  engine    clock tree    -46.4      -0.7 -26 FF   \-  7,926 hold buffers; GR 0 ovf
+r25_engine_grid        b80cb8a  engine    sign-off run  -82.4      -3.1 -10 FF   0   no drc; ir 2.24/2.34% pass
+r25_engine_grid        a3cd5ec  engine    ECO pass 1    -21.6      -0.2 -4.5 FF  0   flow extraction; name check failed
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

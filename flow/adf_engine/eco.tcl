@@ -136,7 +136,13 @@ foreach line [split $slew_report "\n"] {
     puts "$eco_to: slew pin $pin on clock net [$net getName] left to the tree"
     continue
   }
-  dict set slew_loads [$net getName] [$iterm getId] [list $iterm [get_pins [string map {[ \\[ ] \\]} $pin]]]
+  # A cell pin's brackets belong to its instance and are escaped; a shard
+  # pin's belong to its bus and are not (r25's first pass stopped on them).
+  set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+  if {$sta_pin eq ""} {
+    set sta_pin [get_pins $pin]
+  }
+  dict set slew_loads [$net getName] [$iterm getId] [list $iterm $sta_pin]
 }
 
 # Repair

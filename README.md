@@ -8,26 +8,26 @@ to the packet buffer or punts the descriptor to the slow path. It is built as
 the engine logic (`adf_engine`) and eight copies of one hardened shard
 (`adf_shard`), 48 SRAM macros in all, in an L-shaped outline.
 
-![Routed engine, r24](runs/figures/engine_route_r24.png)
+![Routed engine, r25](runs/figures/engine_route_r25.png)
 
 ![Routed shard, r22](runs/figures/shard_route_r22.png)
 
 ## Targets and results
 
-Bench, mutant and coverage figures from runs of the command on the
-write-grant RTL with the bench that adds the eviction-against-write-back
-timings and the shard 17 case; shard sign-off from the full run of the
-command on the shard's third ECO pass of r22 (`6_eco3`); engine sign-off, flat timing and own
-figures from r24 (routed, before its ECO); flow figures from the run records in `runs/` (r10 to
-r24).
+Bench, mutant and coverage figures from the sign-off run on r25's engine
+(the RTL with the stations' flag on the free clock and the stronger reset
+checks); shard sign-off from the full run of the command on the shard's
+third ECO pass of r22 (`6_eco3`); engine sign-off, flat timing and own
+figures from r25 (routed, `6_final`), and its ECO pass where named; flow
+figures from the run records in `runs/` (r10 to r25).
 
 | target | requirement | measured | status |
 |---|---|---|---|
 | throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic, and for one hairpin flow in one shard (A0, A4 and B2) with write grants | met at RTL |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
-| bench | every run passes | 16 of 16 | met |
-| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (write-grant RTL) | met; survivors below |
+| bench | every run passes | 16 of 16 (r25 sign-off run; CI on the same RTL) | met |
+| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (r25 RTL and bench, CI) | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (write-grant RTL) | met; survivors below |
 | coverage | 90% of lines and branches | lines 99.8%, branches 98.9% (write-grant RTL) | met, in CI |
 | shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (34.1 mW) and IR (r22, `6_eco3`) | met |
@@ -35,27 +35,28 @@ r24).
 | shard hold, FF | no negative slack | +9.6 ps at sign-off (r22) | met |
 | shard slew | at most 320 ps | no pin over at any corner (r22) | met |
 | shard static drop | at most 0.5% (its share of 3%) | 0.23% with the SRAM figures of the requirements | met |
+| engine static drop | at most 2.5% (its share of 3%) | 2.24% (VDD), 2.34% (VSS) at sign-off with 96 and 84 pads (r25, M8 and M9 at 12.5 um); r24: 3.00%, 3.12% | met |
 | shard utilization | 52% | 52.4% (own script, r11) | met |
 | shard clock | skew at the port registers | 16.4 ps from the mean at SS, 14.8 ps at FF (own script); insertion 216.7 ps at SS | met |
-| engine placement | WNS no worse than -42 ps | -32.7 ps against the signed shard's views (r24); -35.2 ps in r23 | met |
-| A4 to B2 hop at placement | meets its budget | +81.3 ps slack placed, +166.4 ps on M6 and M7 (r24) | met |
-| engine clock tree | hold met at both corners | structure with delay-cell balance (r24): clk registers 622.5 to 666.7 ps at SS (mean 643.1), 390.1 to 428.4 ps at FF (mean 408.0); `axi_clk` +5.3 ps (SS) from the clk mean; 1,211 delay cells; after 7,842 hold buffers hold -12.3 ps (FF), setup -146.9 ps (SS), placement parasitics | open |
-| engine route | routed, no overflow | r24: global route 0 edges over in 3.5 min, detailed route 0 violations in 59.8 min, no antenna flag; setup -102.1 ps at SS (TNS -7.7 ns), hold -14.7 ps at FF, 193 slew pins over, extracted (r23: 8,530 edges over) | routed; timing open |
-| engine sign-off | SIGNOFF PASS | r24 on `6_final`, no verdict (DRC and levels unfinished): 22 checks pass, among them equiv, rtl, gatesim, lvs, routing, power and grid; open on slack, electrical and clocks; ir fails at 3.0% against 2.5% (pending row added) | open, `signoff/pending` |
-| engine setup, SS | no negative slack | -102.1 ps, 232 endpoints, TNS -7.75 ns, worst into `u_sequencer.full_restart_reg`, then the core reset into the verdict station's gate (r24); r14: -716.9 ps | open |
-| engine hold | no negative slack | met at SS; -7.9 ps at TT, -14.9 ps at FF (33 endpoints), `punt_ready` into the punt station (r24) | open |
-| engine slew | at most 320 ps | 193 pins over at SS, 40 at FF, up to 466 ps (r24); load and fanout met | open |
-| engine clock | port skew at most 42 ps | 83.8 ps at SS, 44.7 ps at FF, 66 of 462 port registers over, scan hub flops early (r24, own script agrees) | open |
-| flat timing | no negative slack at any hop | r24 routed, before its ECO: every 12 um hop meets setup and hold; A4 to B2 -13.8 ps setup at SS (4 ends), hub to A0 -45.8 ps setup at SS, B0 to hub hold -8.1 ps (SS) and -20.2 ps (FF), descriptor wire hold -8.5 ps (FF); whole-design WNS -102.1 ps setup (SS), -29.0 ps hold (FF) in func, -31.6 ps hold in shift (FF) | open |
+| engine placement | WNS no worse than -42 ps | -69.8 ps against the signed shard's views (r25), on the new flag `verdict_valid_reg` across the 450 um wire, which routing clears; -32.7 ps in r24 | missed at placement |
+| A4 to B2 hop at placement | meets its budget | +81.3 ps slack placed, +166.4 ps on M6 and M7 (r25, as r24) | met |
+| engine clock tree | hold met at both corners | structure with delay-cell balance (r25): clk registers 583.6 to 678.0 ps at SS (mean 655.5); after 7,926 hold buffers hold -25.9 ps (FF), setup -46.4 ps (SS), placement parasitics; on extracted wires the ECO stage aligns the groups (r25: south group -41.5 ps to -5.4 ps) | open |
+| engine route | routed, no overflow | r25: global route 0 edges over in 3.7 min, detailed route 0 violations in 58.5 min; ECO pass re-routed 897 nets with 0 violations in 55.7 min | met |
+| engine sign-off | SIGNOFF PASS | r25 on `6_final`, every check but drc: 24 pass, among them equiv, rtl, gatesim (24 of 24), bench, mutants, lvs, power, grid and ir (2.24% and 2.34%); open on slack, electrical and clocks (one clock pin's slew at TT) | open, `signoff/pending` |
+| engine setup, SS | no negative slack | -82.4 ps, 147 endpoints, TNS -3.12 ns (r25 `6_final`); -21.6 ps, TNS -0.25 ns after the ECO pass (`6_eco`, flow's extraction); r24: -102.1 ps | open |
+| engine hold | no negative slack | -10.4 ps at FF, 39 endpoints (r25 `6_final`); -4.5 ps after the ECO pass | open |
+| engine slew | at most 320 ps | 202 pins over at SS, 27 at TT and FF (r25 `6_final`); two ECO passes on r24 left 6 | open |
+| engine clock | port skew at most 42 ps | sign-off: passes at every corner (r25 `6_final`); own script 39.9 ps at SS, 24.5 ps at FF there and 27.8 ps, 25.7 ps after the ECO pass; r24: 83.8 ps | met on r25 |
+| flat timing | no negative slack at any hop | r25 routed, before its ECO: every 12 um hop meets; A4 to B2 -40.0 ps setup at SS (96 ends, B2's registers early), hub to A0 -29.5 ps, B0 to hub -29.9 ps setup (SS) and -7.2 ps hold (FF); whole design -82.4 ps setup (SS), -10.4 ps hold (FF) in func, -9.1 ps hold in shift (FF) | open |
 | SLVT share | at most 35% of cells | shard 7.2%, engine 9.4%, routed (own script, r14) | met |
 | cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis); 39,226 per shard with write grants | over plan, under the limits; the grants add 0.50% to the shard's synthesized area against 0.8% of margin |
 | outline | 557 x 371 um L; bounding box at most 308,000 um2 | 677.4 x 451.4 um L, box 305,795 um2, L 244,375 um2 (shard 111.0 x 208.4 um, hub 32.0 um, notch edges on the router's tiles, r24) | over plan, within the goal |
 | channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script, r14) | met |
-| scan flush | every chain shifts | shard: 4 chains, 5,746 flops (placed shard of r22); engine: 37 chains, 10,381 engine and 8 x 5,746 shard flops (r24 routed, `6_final`) | met |
+| scan flush | every chain shifts | shard: 4 chains, 5,746 flops (placed shard of r22); engine: 37 chains, 10,381 engine and 8 x 5,746 shard flops (r25 routed, `6_final`) | met |
 | reset | one clk edge of reset suffices | four-state check passes on the RTL of `466583a` | met at RTL |
 
 Round trip and latency on the gate netlists (`make netlist-latency`, zero
-delay): the routed engine's netlist of r24 (`6_final`) with the signed
+delay): the routed engine's netlist of r25 (`6_final`) with the signed
 shard's netlist (r22, `6_eco3`) at every placement, against 11 cycles for
 the round trip, equal for all shards, and 26 for the latency. Every one of
 the 23 kinds and outcomes of the latency run took 26 cycles. The engine's
@@ -76,36 +77,30 @@ rests on flat timing, which it does not cover.
 The design is not signed off. The shard passes (r22); the engine has not passed. Open, in order of
 what they block:
 
-- Engine routing: with the verdict pins on the notch's west edge and the
-  station in the strip between B2 and the notch (r24), global route ends
-  with no overflow and detailed route with 0 violations in 59.8 min. At
-  the inner corner of the south edge, pins and station stood in the row
-  channel that the A4 to B2 hop fills, and global route left 8,530 edges
-  over (r23).
-- Engine timing (r24, routed, extracted): setup -102.1 ps at SS (TNS
-  -7.75 ns), worst into `u_sequencer.full_restart_reg`, then the core
-  reset into the verdict station's gate enable (-92.6 ps), which crosses
-  about 450 um from the hub in one cycle; a reset copy beside the station
-  would need the `rst_n` pin there in the same cycle, so the fix is open.
-  Hold -14.9 ps at FF on the punt station. An ECO stage (`make
-  engine-eco`: slew buffers, sizing and hold repair on the extracted wires,
-  local re-route) is written; its third run had not finished routing when
-  this was written (r24).
-- Engine slew: 193 pins over 320 ps at SS on the routed engine (r14: 569).
-- Engine drop: 3.00% (VDD) and 3.12% (VSS) against the engine grid's 2.5%
-  (r24); r14 passed on the same pads with the shard's earlier power.
-- Engine clock: the designed structure of the plan (trunk, channel tree,
-  register groups, `axi_clk` twin) is built by `flow/adf_engine/clock.tcl`
-  and `clock_balance.tcl`. The tree builder balances every clock gate's
-  tree apart from its group's ungated registers (192 ps of spread in r19);
-  delay cells in front of the early trees and group roots hold every clk
-  register within 23.6 ps of the mean at SS on placement parasitics (r24,
-  1,211 cells). Routed and extracted, the port registers spread 95 ps at
-  SS and the skew check misses by 83.8 ps against 42 ps, worst on the scan
-  hub flops under the south pins (571.3 ps against a mean of 655.1 ps).
-  Hold repair adds about 7,800 buffers; before it, the worst hold paths are
-  the shard chains' scan inputs and the AXI port's registers, where skew
-  is not the cause.
+- Engine timing (r25, routed, extracted): setup -82.4 ps at SS (TNS
+  -2.90 ns, from -7.75 ns in r24), worst `u_output_store.entry_free[1]`,
+  then the sequencer's `map_run_cycles`, `lane1_issue[85]`, the send words
+  and the scan hub flops; hold -10.4 ps at FF on output store entry words.
+  The core reset no longer reaches a gate enable: the stations' valid flag
+  runs on the free clock (design review, F1 to F5). The ECO stage (`make
+  engine-eco`) aligns the clk groups on extracted wires, buffers slew pins
+  and tight shard inputs, sizes, lends clock to short registers and mends
+  hold. On r24 two passes took setup from -102.1 ps to -79.4 ps (TNS -7.73
+  to -0.16 ns, the rest being the core reset's path and `punt_ready`'s),
+  hold at FF from -14.7 ps to -1.5 ps and slew from 193 pins to 6, each
+  pass routing again with 0 violations.
+  On r25 one pass took setup from -82.4 ps to -21.6 ps and hold from
+  -10.4 ps to -4.5 ps; the stage then failed its own check on shard pin
+  names in its slew step (fixed, not yet run again), so `6_eco` is not yet
+  the signed database.
+- Engine clock: sign-off's port skew passes at every corner on r25; the
+  check stays open on one clock pin's slew at TT (74.1 ps on
+  `seed_hash[6]_reg/CLK`, 60 ps allowed). The r24 miss (83.8 ps) came from
+  the tree's estimate of the long branches, which extraction reads faster;
+  the ECO stage now aligns the groups on extracted wires.
+- Engine drop: met. The M8 and M9 mesh is now 2 um on 12.5 um; sign-off
+  reads 2.24% (VDD) and 2.34% (VSS) on r25 against 2.5%, from 3.00% and
+  3.12% in r24.
 - Shard closure: the write-grant shard of r22, after three ECO passes on its
   routed database, gives SIGNOFF PASS (setup +0.2 ps at SS, hold +9.6 ps at
   FF, no slew pin over). The steps from r20's -87.2 ps:
@@ -114,8 +109,13 @@ what they block:
   the far SRAM gates, half-way buffers on the long wires of failing paths,
   and a buffer beside the one SRAM gate whose enable missed (r22, three ECO
   passes). The engine of r23 is placed against this database's views.
-- Flat timing (r14): A4 to B2 setup -144.0 ps and hub to A0, B0 to hub
-  about -60 ps at SS, B0 to hub hold -7.1 ps, on the engine's misses above.
+- Flat timing: the shard's views carry scalar setup and hold taken at an
+  ideal input edge, so a slow edge into a shard costs time that the
+  engine's own timing does not see (36.5 ps inside A0 at 170 ps of slew,
+  r24). On r25's routed engine flat timing misses A4 to B2 by 40.0 ps, with
+  B2's registers about 49 ps before A4's, hub to A0 by 29.5 ps and B0 to
+  hub by 29.9 ps at SS.
+  B2's early clock is a shard pin that the ECO stage does not yet align.
 - Mutant survivors. No input reaches any of them, so no bench run can
   catch them:
   - context store, `context_full = held_above[2]` stuck at 0 (engine 99,
@@ -152,6 +152,7 @@ report, review finding or failing test that needs them:
 | `d087df2` | verdict and punt stations; ports offer no word from the edge after the first edge with `rst_n` low | r14 (-716.9 ps at `verdict_ready`), review R15 |
 | `c111270` | mapping ways' SRAM clock gates open on the lane 0 valid bit | r15 (-56.5 ps), r16 (-42.1 ps) at the gate enable |
 | `298e32d` | write grants in the lane 1 request; stage-2 handover flag per mapping way | goal `bench_max_cycles_per_descriptor` 2.004 (one hairpin flow in one shard), review R14, W1 to W7 |
+| `fca7fff` | output stations' valid flag on the free clock, the core reset no longer opening the port gate | r24 (-92.6 ps from the core reset to the verdict gate's enable), review F1 to F5 |
 
 ## Layout of the repository
 
