@@ -191,9 +191,9 @@ shard's GDS. `make shard-eco shard-views shard-gds` in a clean clone holding
 r22's build up to `6_final` made the three passes again, and the command
 gives SIGNOFF PASS on the result (setup +0.15 ps at SS, record r22); the
 whole of `make signoff` has not been run from a clean checkout since.
-A clean-checkout run of `bash .ci/run` on `ec54b5c` passed in 1,959 s, with
+A clean-checkout run of `bash .ci/run` on `741d58b` passed in 1,599 s, with
 other runs on the machine, over the aim of about 20 minutes; the mutants
-(1,304 s) run beside the shard's placement (1,527 s).
+(1,518 s with the bench) run beside the shard's placement (1,279 s).
 
 `make handoff` writes the views of both levels into `build/handoff/` from
 their final databases as they stand: GDS, LEF, Liberty at SS, TT and FF,
