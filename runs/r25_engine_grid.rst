@@ -269,9 +269,13 @@ check but drc, 8 jobs::
     N/A   faults       no [[fault]] is listed for this run
     FAIL  record       13 of 19 items passed, 0 s
 
-The run's remaining checks (routing, levels, goals, faults, record) had not
-reported when this record was written. The open items, as the run gives
-them::
+The run ended ``SIGNOFF FAIL``: 23 passed (routing and goals too); ir
+failed only on its pending row, now removed; levels failed because the
+shard's signed report predates the change to ``rtl/adf_port_station.sv``
+and the bench, which the shard's bench reads (pending row; the shard's run
+must be repeated); record failed because r14's recorded figures no longer
+hold (setup, hold, power, cell area, cells, endpoints). The open items, as
+the run gives them::
 
     slack: fail setup/func/SS: -0.082396 ns, u_output_store.select_punt_reg/QN to
       u_output_store.entry_free[1]_reg/D; 147 of 23620 endpoints miss, by 3.121 ns in all
