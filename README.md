@@ -42,7 +42,7 @@ figures from the run records in `runs/` (r10 to r25).
 | A4 to B2 hop at placement | meets its budget | +81.3 ps slack placed, +166.4 ps on M6 and M7 (r25, as r24) | met |
 | engine clock tree | hold met at both corners | structure with delay-cell balance (r25): clk registers 583.6 to 678.0 ps at SS (mean 655.5); after 7,926 hold buffers hold -25.9 ps (FF), setup -46.4 ps (SS), placement parasitics; on extracted wires the ECO stage aligns the groups (r25: south group -41.5 ps to -5.4 ps) | open |
 | engine route | routed, no overflow | r25: global route 0 edges over in 3.7 min, detailed route 0 violations in 58.5 min; ECO pass re-routed 897 nets with 0 violations in 55.7 min | met |
-| engine sign-off | SIGNOFF PASS | r25 on `6_final`, every check but drc: 24 pass, among them equiv, rtl, gatesim (24 of 24), bench, mutants, lvs, power, grid and ir (2.24% and 2.34%); open on slack, electrical and clocks (one clock pin's slew at TT) | open, `signoff/pending` |
+| engine sign-off | SIGNOFF PASS | r25 on `6_final`, every check but drc: SIGNOFF FAIL with 23 passing, among them equiv, rtl, gatesim (24 of 24), bench, mutants, lvs, routing, power and grid; ir within its limit (2.24%, 2.34%) and failing only on its old pending row, since removed; levels fails on the shard's report, which predates the bench change; record on r14's figures; open on slack, electrical and clocks (one clock pin's slew at TT) | open, `signoff/pending` |
 | engine setup, SS | no negative slack | -82.4 ps, 147 endpoints, TNS -3.12 ns (r25 `6_final`); -21.6 ps, TNS -0.25 ns after the ECO pass (`6_eco`, flow's extraction); r24: -102.1 ps | open |
 | engine hold | no negative slack | -10.4 ps at FF, 39 endpoints (r25 `6_final`); -4.5 ps after the ECO pass | open |
 | engine slew | at most 320 ps | 202 pins over at SS, 27 at TT and FF (r25 `6_final`); two ECO passes on r24 left 6 | open |
