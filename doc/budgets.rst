@@ -86,22 +86,25 @@ the design review).
 Reset and scan
 --------------
 
-``rst_n``, ``scan_en`` and ``scan_in`` come from registers in the hub. The
-longest such route, from the hub to A4's control pins, is under 500 um. We
-measured 560 um at 304.4 ps with its register (228 ps of it the wire). The budget
-is 120 ps for the register, 270 ps for the route and 30 ps of skew, so these
-inputs arrive at most 420 ps after the clock. ``scan_out`` is held to
-330 ps outside (the 270 ps route, the skew and the hub flop's setup), which
-leaves the shard 485 ps from its last chain flop to the pin.
+``rst_n`` and ``scan_in`` come from registers in the hub, the core reset
+from the engine's reset pipeline and each chain from the flop that the engine
+puts at both ends of every shard chain. The longest such route, from the hub
+to A4's control pins, is under 500 um. We measured 560 um at 304.4 ps with its
+register (228 ps of it the wire). The budget is 120 ps for the register,
+270 ps for the route and 30 ps of skew, so these inputs arrive at most 420 ps
+after the clock. ``scan_out`` is held to 330 ps outside (the 270 ps route, the
+skew and the hub flop's setup), which leaves the shard 485 ps from its last
+chain flop to the pin.
 
-This split holds only because the engine ends every shard chain on a flop of
-its own in the hub at both ends. The engine's scan ports have 420 ps outside,
-and a direct route from them to A4 takes up to 270 ps more, which would
-leave a shard nothing.
+This split holds only because of the hub flops at the chain ends. The
+engine's scan ports have 420 ps outside, and a direct route from them to A4
+takes up to 270 ps more, which would leave a shard nothing.
 
-Both sign-off modes hold ``scan_en`` constant. The flow leaves it free so that
-repair also sees the shift paths, and times it over twelve core cycles,
-since it changes only between shift and capture.
+``scan_en`` has no register in the hub. It goes from the engine's pin
+straight to all eight shards, and it needs no budget within one cycle, since
+it changes only between shift and capture. Both sign-off modes hold it
+constant. The flow leaves it free so that repair also sees the shift paths,
+and times it over twelve core cycles.
 
 Summary
 -------
@@ -111,7 +114,8 @@ ports                                    min (ps)  max (ps)  mode
 ======================================== ========= ========= =====================
 ``req_in_lane*``, ``rsp_in_lane*``       20        330       func, input
 ``req_out_lane*``, ``rsp_out_lane*``     -10       695       func, output
-``rst_n``, ``scan_en``, ``scan_in*``     20        420       func, input
+``rst_n``, ``scan_in*``                  20        420       func, input
+``scan_en``                              20        420       flow, over 12 cycles
 ``scan_out*``                            -10       330       func, output
 every port                               0         4000      shift (10 ns clock)
 ======================================== ========= ========= =====================

@@ -377,7 +377,9 @@ other moves.
 
 - ``rst_n`` is low, and until the tables have been cleared after it (256
   cycles),
-- the context store holds 32 descriptors in flight or waiting at an output,
+- the context store holds 32 descriptors in flight or waiting at an output.
+  A descriptor counts until its verdict or punt is taken, and with a word
+  taken in cycle ``t``, ``desc_ready`` can be high again from cycle ``t + 3``,
 - a sweep step has been starved for a whole interval (one frame per
   ``SWEEP_INTERVAL`` at most),
 - a bank has had no idle cycle for 16 frames while a write that the engine
@@ -415,8 +417,8 @@ offset name             acc. contents
 0x010  POOL_BASE        RW   first external address of the pool
 0x014  POOL_SIZE        RW   bits 16:0, number of pool addresses, 0 to 65536
 0x018  HASH_SEED        RW   initial value of both hashes
-0x01C  SWEEP_INTERVAL   RW   cycles per sweep step, 0 stops the sweep, 1 to 7
-                             reserved
+0x01C  SWEEP_INTERVAL   RW   bits 31:0, cycles per sweep step, 0 stops the
+                             sweep, 1 to 7 reserved
 0x020  TABLE_DATA0      RW   mapping word bits 31:0
 0x024  TABLE_DATA1      RW   mapping word bits 63:32
 0x028  TABLE_DATA2      RW   mapping word bits 95:64
@@ -441,7 +443,10 @@ offset name             acc. contents
 
 Counters are 32 bits and wrap. Each counts an event within a few cycles of
 the descriptor's output, so a counter read returns every event of
-descriptors whose output has left.
+descriptors whose output has left. LIMITED and DEFERRED count every refused
+insert whose remote is not found in a word without an uncorrectable error,
+whatever row of Outcomes decides the descriptor's output. A refused insert
+whose remote is found counts in neither.
 
 A write to TABLE_WRITE writes the word held in TABLE_DATA0 to TABLE_DATA3 to
 the given location. Its write response is sent once the word has been issued
@@ -461,7 +466,9 @@ bank. That insert takes the arm bits even when it finds its remote present
 and writes nothing.
 Each armed bit of the 64-bit filter word (bits 56:0 data, 63:57 check) is
 inverted in the written word, so one armed bit gives a correctable word and
-two give an uncorrectable one. The arm bits clear when the insert is issued.
+two give an uncorrectable one. When arm A and arm B name the same bit, the
+two inversions cancel and the word is written without error. The arm bits
+clear when the insert is issued, and the bit fields keep their values.
 
 A STATUS read of bit 1 shows that the tables have been cleared since software
 last wrote 1 to it. It is set at the end of every clear after ``rst_n``.
@@ -552,14 +559,24 @@ A mapping word with a parity error is treated as a miss of that way and
 invalidated in the table, and the descriptor punts with MAP_ERROR, even when
 the other way hits, because the bad word may have been the match. MAP_ERRORS
 counts the lookup once, also when both ways of the index are bad, since the
-lookup's response carries one error flag. A count update that reads a word
+lookup's response carries one error flag. Such a lookup counts as a miss for
+the filter operations, so a descriptor whose forward lookup met the error
+issues neither operation, and a hairpin whose reverse lookup met it compares
+nothing but still inserts, as when R misses. A count update that reads a word
 with a parity error is dropped, the word is invalidated and the error counted.
+
 A filter word with one wrong bit is used corrected, written back corrected and
 counted. A filter word with two wrong bits is invalidated and counted, and the
-descriptor punts with FILTER_ERROR, whichever way of the set holds it. The
-sweep treats such words alike. A filter word that is invalidated this way
-leaves its mapping's count one too high until software installs the mapping
-again.
+descriptor punts with FILTER_ERROR, whichever way of the set holds it. An
+allowed insert that meets such a word in its set writes nothing, so the
+remote count does not change. The sweep treats such words alike. A filter
+word that is invalidated this way leaves its mapping's count one too high
+until software installs the mapping again.
+
+An invalidation or corrected write-back that the shard queues after a lookup,
+compare, insert or sweep step found the error is seen by every access that
+reaches the bank after that one, whatever the spacing. A write that the shard
+dropped (Write queues) leaves the error to be found again by the next access.
 
 Shard network
 -------------
