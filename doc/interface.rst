@@ -577,6 +577,11 @@ An invalidation or corrected write-back that the shard queues after a lookup,
 compare, insert or sweep step found the error is seen by every access that
 reaches the bank after that one, whatever the spacing. A write that the shard
 dropped (Write queues) leaves the error to be found again by the next access.
+A count update's read is the exception. Its invalidation is queued only
+when the update's changed word is formed, so a lookup that reaches the
+mapping bank between that read and the update's write finds the error again,
+and so does a count update that arrives in the slot of the lookup that found
+it. Each such access counts the error in MAP_ERRORS once more.
 
 Shard network
 -------------
