@@ -431,6 +431,7 @@ package adf_model;
     int last_count_read;
     int last_resolved;
     int last_pending;
+    bit refused_beside_error;
 
     // Cases in which the specification leaves the outcome open, so a test must avoid them
     int open_cases;
@@ -639,7 +640,6 @@ package adf_model;
         inject[0] = 1'b0;
         inject[7] = 1'b0;
       end
-      if (uncorrectable) return FILTER_UNCORRECTABLE;
       hit_way = -1;
       free_way = -1;
       for (int w = 3; w >= 0; w--) begin
@@ -651,6 +651,8 @@ package adf_model;
           free_way = w;
         end
       end
+      refused_beside_error = uncorrectable && insert && !allowed && hit_way < 0;
+      if (uncorrectable) return FILTER_UNCORRECTABLE;
       if (hit_way >= 0) begin
         filter[where.shard][where.index][hit_way].touched = now;
         return FILTER_HIT;
@@ -675,7 +677,8 @@ package adf_model;
       decision = decide(forward.where, generation, count_read, remote, accepted);
       result = filter_operation(mapping_id_of(forward.where), generation, remote, 1'b1,
                                 decision == DECIDE_ALLOW, accepted + 13);
-      if (result == FILTER_REFUSED_LIMIT) begin
+      // A refused insert counts whatever row decides the output
+      if (result == FILTER_REFUSED_LIMIT || (result == FILTER_UNCORRECTABLE && refused_beside_error)) begin
         if (decision == DECIDE_LIMIT) counter[CNT_LIMITED]++;
         else counter[CNT_DEFERRED]++;
       end
