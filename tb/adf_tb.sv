@@ -172,6 +172,9 @@ module adf_tb;
     string note;
     bit [127:0] original;
     bit [127:0] forward_data;
+    bit [31:0] pool_base;
+    bit [127:0] alternates[4];
+    int alternate_count;
   } expected_t;
 
   send_item_t send_queue[$];
@@ -365,6 +368,8 @@ module adf_tb;
     item.note = outcome.note;
     item.original = desc_data;
     item.forward_data = outcome.forward_data;
+    item.pool_base = model.pool_base;
+    item.alternate_count = 0;
     expected[outcome.punt ? 1 : 0].push_back(item);
     void'(send_queue.pop_front());
 
@@ -483,6 +488,29 @@ module adf_tb;
     return 1'b0;
   endfunction
 
+  // The expected output, or another that the interface allows for it
+  function automatic bit expected_output(expected_t item, logic [127:0] data);
+    if (data === item.data) return 1'b1;
+    for (int i = 0; i < item.alternate_count; i++) if (data === item.alternates[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A descriptor accepted before the write response of POOL_BASE uses the old or the new base
+  // at each step, so an outbound verdict still due may carry either translated source
+  function automatic void allow_either_base(bit [31:0] new_base);
+    descriptor_t original;
+    descriptor_t verdict;
+    foreach (expected[0][i]) begin
+      if (expected[0][i].kind != KIND_OUTBOUND || expected[0][i].code != CODE_FORWARD
+          || expected[0][i].alternate_count == 4) continue;
+      original = unpack_descriptor(expected[0][i].original);
+      verdict = unpack_descriptor(expected[0][i].data);
+      expected[0][i].alternates[expected[0][i].alternate_count] =
+        rewrite(original, verdict.src - expected[0][i].pool_base + new_base, verdict.sport, verdict.dst, verdict.dport);
+      expected[0][i].alternate_count++;
+    end
+  endfunction
+
   function automatic void check_channel(int channel, logic valid, logic ready, logic [127:0] data);
     string name;
     string other_name;
@@ -548,9 +576,9 @@ module adf_tb;
         fail($sformatf("%s of the %s descriptor accepted in cycle %0d came after %0d cycles, expected %0d",
                        name, kind_name(expected[channel][0].kind), expected[channel][0].accepted, latency, LATENCY));
     end
-    if (ready && !strict_latency && data !== expected[channel][0].data && resynchronize(channel, data)) return;
+    if (ready && !strict_latency && !expected_output(expected[channel][0], data) && resynchronize(channel, data)) return;
     if (ready) begin
-      if (data !== expected[channel][0].data) begin
+      if (!expected_output(expected[channel][0], data)) begin
         fail($sformatf("%s of the %s descriptor accepted in cycle %0d differs", name,
                        kind_name(expected[channel][0].kind), expected[channel][0].accepted));
         if (errors <= 30) begin
@@ -560,7 +588,7 @@ module adf_tb;
         end
       end
       // Latency by kind and outcome, of outputs that carry what was expected
-      if (strict_latency && data === expected[channel][0].data) begin
+      if (strict_latency && expected_output(expected[channel][0], data)) begin
         kind = expected[channel][0].kind;
         code = expected[channel][0].code;
         latency = int'(expected[channel][0].seen - expected[channel][0].accepted);
@@ -1063,6 +1091,8 @@ module adf_tb;
       if (!axi_rst_n) $display("write response taken in the first cycle of axi_rst_n");
       if (s_axi_bresp != OKAY && s_axi_bresp != SLVERR) fail($sformatf("write response %0d", s_axi_bresp));
       if (s_axi_bresp == OKAY) begin
+        if (transactions[write_active].address == REG_POOL_BASE && transactions[write_active].data != model.pool_base)
+          allow_either_base(transactions[write_active].data);
         model.advance(cycle);
         model.register_write(transactions[write_active].address, transactions[write_active].data);
       end
@@ -1731,6 +1761,21 @@ module adf_tb;
     endfunction
 
     // Two flows whose lookups, inserts and compares with each other all land in one shard
+    // Each of two flows has room in its filter set for the other's address
+    function automatic bit pair_has_room(int a, int b);
+      return free_ways_of(filter_here(id_of(a), external_here(flows[b].external_offset))) > 0
+          && free_ways_of(filter_here(id_of(b), external_here(flows[a].external_offset))) > 0;
+    endfunction
+
+    // A partner for hairpins with a flow: the given one, or a new one if their sets are full
+    task automatic hairpin_partner(int flow, inout int partner);
+      for (int attempt = 0; attempt < 20 && !pair_has_room(flow, partner); attempt++) begin
+        partner = new_flow(8'd6);
+        install(partner);
+      end
+      if (!pair_has_room(flow, partner)) fail("test plan: no hairpin partner with room");
+    endtask
+
     task automatic shard_pair(int shard, output int a, output int b);
       mapping_t first;
       mapping_t second;
@@ -1748,6 +1793,9 @@ module adf_tb;
           if (second.external_offset == first.external_offset && second.external_port == first.external_port) continue;
           if (filter_here(mapping_id_of(first.forward), external_here(second.external_offset)).shard != shard) continue;
           if (filter_here(mapping_id_of(second.forward), external_here(first.external_offset)).shard != shard) continue;
+          if (free_ways_of(filter_here(mapping_id_of(first.forward), external_here(second.external_offset))) == 0
+              || free_ways_of(filter_here(mapping_id_of(second.forward), external_here(first.external_offset))) == 0)
+            continue;
           found = 1'b1;
         end
         if (!found) model.release_mapping(first);
@@ -2163,6 +2211,75 @@ module adf_tb;
     // ---------------------------------------------------------------------------
     // Latency of every kind and outcome, one descriptor at a time
 
+    // Pool writes under traffic. The pool's end is summed a byte per cycle, and each pair of
+    // settings below leaves an address outside both pools inside a partly summed pool for a
+    // cycle or two after the write, at either phase of the frame. An outbound descriptor to it
+    // in every frame is forwarded under either pool.
+    task automatic pool_traffic(int flow, bit [31:0] remote, bit [11:0] address, bit [31:0] first, bit [31:0] second);
+      if (address_in_pool(remote, model.pool_base, model.pool_size))
+        fail($sformatf("test plan: remote %h in the pool", remote));
+      send_alone(outbound(flow, remote), CODE_FORWARD);
+      for (int i = 0; i < 160; i++) send(outbound(flow, remote), 0, CODE_FORWARD);
+      wait_cycles(20);
+      for (int i = 0; i < 4; i++) begin
+        axi_write(address, second);
+        if (address_in_pool(remote, model.pool_base, model.pool_size))
+          fail($sformatf("test plan: remote %h in the pool", remote));
+        wait_cycles(1 + random_below(4));
+        axi_write(address, first);
+        wait_cycles(1 + random_below(4));
+      end
+      if (send_queue.size() == 0) fail("test plan: traffic ended before the pool writes");
+      wait_idle();
+    endtask
+
+    // A descriptor offered as soon as a write response is taken meets the new pool: an address
+    // only in the new pool makes a hairpin, one only in the old an outbound descriptor (0 for
+    // none)
+    task automatic after_pool_write(int flow, bit [11:0] address, bit [31:0] value, bit [31:0] only_new,
+                                    bit [31:0] only_old);
+      int ticket;
+      bit old_has_new;
+      bit old_has_old;
+      old_has_new = address_in_pool(only_new, model.pool_base, model.pool_size);
+      old_has_old = address_in_pool(only_old, model.pool_base, model.pool_size);
+      ticket = axi_start(1'b1, address, value);
+      if (only_new != 0) send(outbound(flow, only_new), 0, CODE_NO_REVERSE, ticket);
+      if (only_old != 0) send(outbound(flow, only_old), 0, CODE_FORWARD, ticket);
+      axi_wait(ticket);
+      wait_idle();
+      if ((only_new != 0 && (old_has_new || !address_in_pool(only_new, model.pool_base, model.pool_size)))
+          || (only_old != 0 && (!old_has_old || address_in_pool(only_old, model.pool_base, model.pool_size))))
+        fail("test plan: addresses not in the new pool alone and the old alone");
+    endtask
+
+    task automatic pool_writes();
+      int flow;
+      bit [31:0] remote;
+      flow = given_flow({8'd10, 24'(random32())}, 16'(1024 + random_below(60000)), 8'd6, 16'h0018,
+                        16'(1024 + random_below(60000)));
+      axi_write(REG_POOL_SIZE, 32'h20);
+      axi_write(REG_POOL_BASE, 32'h644000F0);
+      install(flow);
+      pool_traffic(flow, 32'h64400150, REG_POOL_BASE, 32'h644000F0, 32'h64400100);
+      axi_write(REG_POOL_BASE, 32'h6440FFF0);
+      pool_traffic(flow, 32'h6440FF80, REG_POOL_BASE, 32'h6440FFF0, 32'h6440FF00);
+      pool_traffic(flow, 32'h6441FFF0, REG_POOL_SIZE, 32'h20, 32'h10000);
+      axi_write(REG_POOL_BASE, 32'h640000F0);
+      pool_traffic(flow, 32'h65000000, REG_POOL_BASE, 32'h640000F0, 32'h64FFFF00);
+
+      // The translated source, whose high half is chosen by the carry out of its low half
+      axi_write(REG_POOL_BASE, 32'h64FF0000);
+      remote = random_remote();
+      if (address_in_pool(remote, 32'h6541FFF0, 17'h20)) fail("test plan: remote in the second pool");
+      pool_traffic(flow, remote, REG_POOL_BASE, 32'h64FF0000, 32'h6541FFF0);
+
+      axi_write(REG_POOL_BASE, 32'h644000F0);
+      after_pool_write(flow, REG_POOL_BASE, 32'h64400100, 32'h64400118, 32'h644000F8);
+      after_pool_write(flow, REG_POOL_SIZE, 32'h100, 32'h64400180, 32'h0);
+      after_pool_write(flow, REG_POOL_SIZE, 32'h20, 32'h0, 32'h644001F0);
+    endtask
+
     task automatic run_latency();
       int a;
       int b;
@@ -2321,6 +2438,7 @@ module adf_tb;
       send_alone(hairpin(a, c), CODE_DROP);
       send_alone(hairpin(c, a), CODE_FILTER_ERROR);
 
+      pool_writes();
       print_outcome_latency();
       print_latency_figure();
       finish_run();
@@ -3595,6 +3713,7 @@ module adf_tb;
 
       // Hairpin inserts in a burst at 14
       add_remotes(t, 14 - install_count(t));
+      hairpin_partner(t, helper);
       send_alone(hairpin(helper, t), CODE_DROP);
       send(outbound(t, random_remote()), 0, CODE_FORWARD);
       send(hairpin(t, helper), 0, CODE_DEFERRED);
