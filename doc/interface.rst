@@ -439,6 +439,10 @@ offset name             acc. contents
 0x0AC  UNCORRECTABLE    RO   filter words with an uncorrectable error
 ====== ================ ==== ===================================================
 
+A setting applies to every descriptor accepted after its write response, and
+a descriptor accepted earlier uses the old or the new value at each of its
+steps.
+
 Counters are 32 bits and wrap. Each counts an event within a few cycles of
 the descriptor's output, so a counter read returns every event of
 descriptors whose output has left.

@@ -748,6 +748,10 @@ The two clocks are synchronous. Commands cross from ``axi_clk`` to ``clk`` and
 answers back by toggles, timed by static timing at the 2:1 ratio, with no
 synchronizer. Both resets are synchronous and active low, each pipelined by
 two flops, and each resets only its own domain. Settings live on ``clk``.
+The pool's end and its base's high half plus one are summed a byte per
+cycle, and a write of ``POOL_BASE`` or ``POOL_SIZE`` is answered in the cycle
+in which the intake, once both sums have settled, takes the base, the end,
+the wrap flag and the high half together.
 
 In the ``shift`` mode every clock runs at 10 ns with ``scan_en`` high. Each
 shard has four chains and the engine four on ``clk`` and one on ``axi_clk``,

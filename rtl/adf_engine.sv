@@ -70,6 +70,7 @@ module adf_engine
   logic [16:0] pool_size;
   logic [31:0] hash_seed;
   logic [31:0] sweep_interval;
+  logic pool_apply;
   logic table_request;
   logic [127:0] table_word;
   logic [2:0] table_shard;
@@ -106,6 +107,8 @@ module adf_engine
   logic hold_intake;
   logic context_full;
   logic [10:0] seed_hash;
+  logic [31:0] applied_base;
+  logic [15:0] applied_high_next;
   logic intake_valid;
   early_context_t intake_context;
   lane0_request_t lookup_a;
@@ -220,6 +223,7 @@ module adf_engine
     .pool_size(pool_size),
     .hash_seed(hash_seed),
     .sweep_interval(sweep_interval),
+    .pool_apply(pool_apply),
     .table_request(table_request),
     .table_word(table_word),
     .table_shard(table_shard),
@@ -265,8 +269,11 @@ module adf_engine
     .accept_allowed(core_ready && !context_full && !hold_intake),
     .pool_base(pool_base),
     .pool_size(pool_size),
+    .pool_apply(pool_apply),
     .hash_seed(hash_seed),
     .seed_hash(seed_hash),
+    .applied_base(applied_base),
+    .applied_high_next(applied_high_next),
     .intake_valid(intake_valid),
     .intake_context(intake_context),
     .lookup_a(lookup_a),
@@ -312,7 +319,8 @@ module adf_engine
     .clk(clk),
     .rst_n(core_rst_n),
     .frame_last(frame_last),
-    .pool_base(pool_base),
+    .pool_base(applied_base),
+    .pool_high_next(applied_high_next),
     .seed_hash(seed_hash),
     .joiner_valid(early_valid[6]),
     .early_stage(early_stage[6:5]),

@@ -29,6 +29,10 @@ package adf_engine_pkg;
   localparam int RESERVE_LIMIT = WRITE_QUEUE_DEPTH - SHARD_OWN_LIMIT;
   localparam int RESERVE_BITS = $clog2(RESERVE_LIMIT + 1);
 
+  // Cycles in which a write of POOL_BASE or POOL_SIZE settles: the pool's
+  // end is summed a byte per cycle
+  localparam int POOL_SETTLE_CYCLES = 4;
+
   // Table clear after the core reset: the shards' 256-cycle clear behind
   // their own two-cycle reset pipeline, with margin
   localparam int CLEAR_CYCLES = 256 + 16;

@@ -28,8 +28,13 @@ module adf_intake
   // Settings
   input  logic [31:0] pool_base,
   input  logic [16:0] pool_size,
+  input  logic pool_apply,
   input  logic [31:0] hash_seed,
   output logic [10:0] seed_hash,
+
+  // Pool in use, for the translated address
+  output logic [31:0] applied_base,
+  output logic [15:0] applied_high_next,
 
   // Slot A
   output logic intake_valid,
@@ -49,6 +54,10 @@ module adf_intake
   logic [3:0][7:0] pool_end;
   logic [2:0] pool_carry;
   logic pool_wraps;
+  logic [15:0] high_next;
+  logic high_carry;
+  logic [31:0] applied_end;
+  logic applied_wraps;
   logic above_base;
   logic below_end;
   // verilator lint_off UNUSEDSIGNAL
@@ -98,21 +107,39 @@ module adf_intake
     seed_hash <= seed_term(hash_seed);
   end
 
-  // Pool and kind. The end of the pool is a register, so the check is two
-  // comparisons in parallel; a pool that wraps past 2^32 takes either side.
-  // The end is summed a byte per cycle and settles four cycles after a
-  // write of POOL_BASE or POOL_SIZE.
+  // Pool sums, a byte per cycle: the end, and POOL_BASE[31:16] + 1 for the
+  // translated address
   always_ff @(posedge clk) begin
     {pool_carry[0], pool_end[0]} <= {1'b0, pool_base[7:0]} + {1'b0, pool_size[7:0]};
     {pool_carry[1], pool_end[1]} <= {1'b0, pool_base[15:8]} + {1'b0, pool_size[15:8]} + {8'b0, pool_carry[0]};
     {pool_carry[2], pool_end[2]} <= {1'b0, pool_base[23:16]} + {8'b0, pool_size[16]} + {8'b0, pool_carry[1]};
     {pool_wraps, pool_end[3]} <= {1'b0, pool_base[31:24]} + {8'b0, pool_carry[2]};
+    {high_carry, high_next[7:0]} <= {1'b0, pool_base[23:16]} + 9'd1;
+    high_next[15:8] <= pool_base[31:24] + {7'b0, high_carry};
   end
 
-  assign above_base = at_least32(descriptor.destination, pool_base);
-  assign below_end = !at_least32(descriptor.destination, pool_end);
-  assign in_pool = pool_wraps ? (above_base || below_end) : (above_base && below_end);
-  assign offset_sum = select_sum16(descriptor.destination[15:0], ~pool_base[15:0], 1'b1);
+  // Pool in use. The register block applies a write once the sums have
+  // settled, and the base, the end and the wrap flag change in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      applied_base <= '0;
+      applied_end <= '0;
+      applied_wraps <= 1'b0;
+      applied_high_next <= 16'd1;
+    end else if (pool_apply) begin
+      applied_base <= pool_base;
+      applied_end <= pool_end;
+      applied_wraps <= pool_wraps;
+      applied_high_next <= high_next;
+    end
+  end
+
+  // Pool and kind. The end is a register, so the check is two comparisons
+  // in parallel; a pool that wraps past 2^32 takes either side.
+  assign above_base = at_least32(descriptor.destination, applied_base);
+  assign below_end = !at_least32(descriptor.destination, applied_end);
+  assign in_pool = applied_wraps ? (above_base || below_end) : (above_base && below_end);
+  assign offset_sum = select_sum16(descriptor.destination[15:0], ~applied_base[15:0], 1'b1);
 
   // Slot A: the forward key of an inside descriptor
   assign forward_key = {descriptor.source, descriptor.source_port, descriptor.protocol};

@@ -16,8 +16,9 @@ module adf_join
   input  logic rst_n,
   input  logic frame_last,
 
-  // Settings
+  // Settings: the pool's base in use and its high half plus one
   input  logic [31:0] pool_base,
+  input  logic [15:0] pool_high_next,
   input  logic [10:0] seed_hash,
 
   // Joiner in stage 5 (precompute) and 6 (join), window in stages 7 to 16
@@ -141,8 +142,6 @@ module adf_join
   logic [GEN_BITS-1:0] join_generation;
   logic [31:0] join_new_source;
   logic [15:0] join_new_source_port;
-  logic [15:0] base_high_next;
-  logic base_high_carry;
   logic [16:0] source_low;
 
   logic hit_b;
@@ -381,12 +380,6 @@ module adf_join
   // the low one
   assign source_low = select_sum16(pool_base[15:0], forward.external_offset, 1'b0);
 
-  // POOL_BASE[31:16] + 1 a byte per cycle, settled two cycles after a write
-  always_ff @(posedge clk) begin
-    {base_high_carry, base_high_next[7:0]} <= {1'b0, pool_base[23:16]} + 9'd1;
-    base_high_next[15:8] <= pool_base[31:24] + {7'b0, base_high_carry};
-  end
-
   // Slot A results
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -405,7 +398,7 @@ module adf_join
       join_filter_shard <= filter_shard;
       join_way <= response.way;
       join_generation <= forward.generation;
-      join_new_source <= {source_low[16] ? base_high_next : pool_base[31:16], source_low[15:0]};
+      join_new_source <= {source_low[16] ? pool_high_next : pool_base[31:16], source_low[15:0]};
       join_new_source_port <= forward.external_port;
     end
   end

@@ -1,11 +1,15 @@
 // Register map of the engine on clk. A command from the AXI port is taken when
 // command_toggle differs from response_toggle, decoded in the next cycle, and answered by
 // copying command_toggle into response_toggle. A write is answered in its decode cycle and
-// a read in the cycle after, from a registered copy of its data. Table writes and echoes
-// are answered once the core reports them done, and every access is answered SLVERR with
-// data 0 while the core is not ready. During rst_n and one cycle after it the answer
-// follows the command at once, so the AXI port keeps working through a core reset.
-module adf_registers (
+// a read in the cycle after, from a registered copy of its data. A write of POOL_BASE or
+// POOL_SIZE is answered in the cycle in which the intake applies it, once the pool's sums
+// have settled. Table writes and echoes are answered once the core reports them done, and
+// every access is answered SLVERR with data 0 while the core is not ready. During rst_n and
+// one cycle after it the answer follows the command at once, so the AXI port keeps working
+// through a core reset.
+module adf_registers
+  import adf_engine_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
 
@@ -25,6 +29,7 @@ module adf_registers (
   output logic [16:0] pool_size,
   output logic [31:0] hash_seed,
   output logic [31:0] sweep_interval,
+  output logic pool_apply,
 
   // Table writes
   output logic table_request,
@@ -92,7 +97,8 @@ module adf_registers (
     DECODE,
     READ_ANSWER,
     TABLE_WAIT,
-    ECHO_WAIT
+    ECHO_WAIT,
+    POOL_WAIT
   } state_t;
 
   state_t state;
@@ -113,6 +119,7 @@ module adf_registers (
   logic request_write;
   logic request_table;
   logic request_echo;
+  logic request_pool;
 
   logic [31:0] read_data;
   logic [31:0] read_word;
@@ -121,6 +128,8 @@ module adf_registers (
   logic decode_write;
   logic table_launch;
   logic echo_launch;
+  logic pool_launch;
+  logic [2:0] pool_wait;
   logic answer_now;
   logic answer_error;
   logic [31:0] answer_data;
@@ -186,12 +195,14 @@ module adf_registers (
       request_write <= 1'b0;
       request_table <= 1'b0;
       request_echo <= 1'b0;
+      request_pool <= 1'b0;
     end else if (command_pending) begin
       request_word <= command_word;
       request_allowed <= command_allowed;
       request_write <= command_write;
       request_table <= command_word == WORD_TABLE_WRITE;
       request_echo <= command_word == WORD_ECHO;
+      request_pool <= command_word == WORD_POOL_BASE || command_word == WORD_POOL_SIZE;
     end
   end
 
@@ -224,6 +235,18 @@ module adf_registers (
   assign decode_write = (state == DECODE) && access_ok && request_write;
   assign table_launch = decode_write && request_table;
   assign echo_launch = decode_write && request_echo;
+  assign pool_launch = decode_write && request_pool;
+
+  // A pool write waits while the intake sums the new end
+  always_ff @(posedge clk) begin
+    if (pool_launch) begin
+      pool_wait <= 3'(POOL_SETTLE_CYCLES);
+    end else if (pool_wait != '0) begin
+      pool_wait <= pool_wait - 3'd1;
+    end
+  end
+
+  assign pool_apply = (state == POOL_WAIT) && pool_wait == '0;
 
   // A counter read waits one cycle while the carry of its low half is still on its way
   // to the high half, so that it never returns a half-updated value
@@ -244,7 +267,7 @@ module adf_registers (
     answer_data = '0;
     case (state)
       DECODE: begin
-        answer_now = request_write & ~table_launch & ~echo_launch;
+        answer_now = request_write & ~table_launch & ~echo_launch & ~pool_launch;
         answer_error = ~access_ok;
       end
       READ_ANSWER: begin
@@ -254,6 +277,7 @@ module adf_registers (
       end
       TABLE_WAIT: answer_now = table_done | ~core_ready;
       ECHO_WAIT: answer_now = echo_done | ~core_ready;
+      POOL_WAIT: answer_now = pool_apply;
       default: answer_now = 1'b0;
     endcase
   end
@@ -287,6 +311,8 @@ module adf_registers (
             state <= TABLE_WAIT;
           end else if (echo_launch) begin
             state <= ECHO_WAIT;
+          end else if (pool_launch) begin
+            state <= POOL_WAIT;
           end else if (request_write) begin
             state <= IDLE;
           end else if (!counter_settling) begin
