@@ -1760,7 +1760,6 @@ module adf_tb;
       return 0;
     endfunction
 
-    // Two flows whose lookups, inserts and compares with each other all land in one shard
     // Each of two flows has room in its filter set for the other's address
     function automatic bit pair_has_room(int a, int b);
       return free_ways_of(filter_here(id_of(a), external_here(flows[b].external_offset))) > 0
@@ -1776,6 +1775,7 @@ module adf_tb;
       if (!pair_has_room(flow, partner)) fail("test plan: no hairpin partner with room");
     endtask
 
+    // Two flows whose lookups, inserts and compares with each other all land in one shard
     task automatic shard_pair(int shard, output int a, output int b);
       mapping_t first;
       mapping_t second;
@@ -2212,9 +2212,9 @@ module adf_tb;
     // Latency of every kind and outcome, one descriptor at a time
 
     // Pool writes under traffic. The pool's end is summed a byte per cycle, and each pair of
-    // settings below leaves an address outside both pools inside a partly summed pool for a
-    // cycle or two after the write, at either phase of the frame. An outbound descriptor to it
-    // in every frame is forwarded under either pool.
+    // settings below puts an address outside both pools inside a partly summed pool in some
+    // cycle after the write. An outbound descriptor to it in every frame is forwarded under
+    // either pool.
     task automatic pool_traffic(int flow, bit [31:0] remote, bit [11:0] address, bit [31:0] first, bit [31:0] second);
       if (address_in_pool(remote, model.pool_base, model.pool_size))
         fail($sformatf("test plan: remote %h in the pool", remote));
@@ -2253,6 +2253,7 @@ module adf_tb;
         fail("test plan: addresses not in the new pool alone and the old alone");
     endtask
 
+    // Pool writes beside one mapping whose offset carries out of a base of xxxxFFF0
     task automatic pool_writes();
       int flow;
       bit [31:0] remote;
