@@ -329,17 +329,20 @@ it in CORRECTED and, unless it evicts the word, writes it back corrected.
 
 The engine asks every shard for a step with the sweep flag of a lane 1 slot,
 and each shard takes the step in its next cycle without a filter request.
-Ordinary traffic leaves every bank idle in most cycles. Only when a shard's
-filter bank has had no idle cycle for a whole interval, as under one flow
-whose operations all land in that shard, does the engine hold intake for one
-frame, which costs one frame per ``SWEEP_INTERVAL`` at most. The step then
-lands in the held frame. The engine counts the interval in whole frames and
-the held frame starts on a frame boundary, so while such a flow lasts a step
-comes every ``SWEEP_INTERVAL + 2`` cycles at an even interval and every
+Ordinary traffic leaves every bank idle in most cycles, and one flow whose
+operations all land in one shard, or two such flows in alternate frames,
+leaves the empty slots of its repeats (Lane 1). Only when a shard's filter
+bank has had no idle cycle for a whole interval, as under three or more
+hairpin flows in turn whose filter operations all land in that shard, does
+the engine hold intake for one frame, which costs one frame per
+``SWEEP_INTERVAL`` at most. The step then lands in the held frame. The
+engine counts the interval in whole frames and the held frame starts on a
+frame boundary, so while such traffic lasts a step comes every
+``SWEEP_INTERVAL + 2`` cycles at an even interval and every
 ``SWEEP_INTERVAL + 3`` cycles at an odd one (12 cycles at an interval of 9).
 
 An epoch therefore lasts ``256 * SWEEP_INTERVAL`` cycles, or up to
-``256 * (SWEEP_INTERVAL + 3)`` under such a flow. In the 768 intervals of
+``256 * (SWEEP_INTERVAL + 3)`` under such traffic. In the 768 intervals of
 three nominal epochs the sweep then takes ``768 * SWEEP_INTERVAL`` cycles
 divided by the step time, which is 762 steps at an interval of 256, 759 at
 255 and 614 at 8.
@@ -358,7 +361,7 @@ is gone 1024 steps later. Counted at ``SWEEP_INTERVAL + 3`` cycles a step,
 the longer step time of the two parities, those steps have all been taken
 before software gives the generation again, whatever the traffic and the
 interval. Three nominal epochs would leave up to 6 steps of the 768 untaken
-at an interval of 256 under one busy flow, 9 at 255, and more at shorter
+at an interval of 256 under such traffic, 9 at 255, and more at shorter
 intervals.
 
 Timing
@@ -379,11 +382,13 @@ other moves.
   cycles),
 - the context store holds 32 descriptors in flight or waiting at an output,
 - a sweep step has been starved for a whole interval (one frame per
-  ``SWEEP_INTERVAL`` at most),
+  ``SWEEP_INTERVAL`` at most), which needs three or more hairpin flows in
+  turn whose filter operations all land in one shard (Age and sweep),
 - a bank has had no idle cycle for 16 frames while a write that the engine
   reserved there is queued or on its way. The engine counts these frames
   without regard to granted cycles (Bank schedule), so the hold needs
-  traffic that fills every slot of one lane in one shard for 16 frames and
+  traffic that fills every slot of one lane in one shard with issued
+  requests (a repeat of Lane 1 leaves its slot empty) for 16 frames and
   reserved writes that do not leave in that time, such as writes that no
   granted cycle can take or a run of count changes of one word. The held
   frame leaves both lanes' slots empty, so every bank drains one write. A
@@ -541,6 +546,10 @@ sweep step and a write of the same word      the step leaves the word for the
 queued in the shard                          next round; a word whose corrected
                                              write-back was queued stays, with
                                              its old age, one epoch more
+a write of a filter set between a repeat and the answer of the operation it
+the operation that it repeats                repeats, as if served right after
+                                             it; a compare after an INSERT of
+                                             its operands is issued (Lane 1)
 AXI access across ``rst_n``                  SLVERR, as in Resets
 AXI access across ``axi_rst_n``              dropped, as in Resets
 ============================================ ================================
@@ -623,6 +632,51 @@ the shard sweeps one index in its next cycle without a filter request, and
 writes any evictions in a dedicated register that drains ahead of the write
 queue.
 
+A filter operation is a repeat when it equals the operation of the same
+slot (A for inserts, B for compares) one or two frames earlier, that earlier
+operation was issued and was not itself a repeat, and neither operation
+takes an armed injection (INJECT in Registers). Equal operations have the
+same remote, mapping ID and generation, hash to the same shard and index,
+and have compatible kinds: COMPARE repeats COMPARE, INSERT repeats only
+INSERT, and INSERT_LIMITED repeats either insert. When both earlier frames
+match, the repeat takes the one a frame earlier. A COMPARE is not a repeat
+when an INSERT of the same remote, mapping ID and generation was issued
+after the compare it would repeat, in a frame between them or in slot A of
+its own frame. For example, an inbound descriptor from S misses in frame
+``f``, an outbound one to S inserts S in frame ``f+1``, and the inbound one
+from S in frame ``f+2`` is issued and hits. One flow issues each of its
+filter operations in one frame of three, and two flows in alternate frames
+in one frame of two.
+
+The engine does not issue a repeat. Its slot leaves empty (valid 0), with
+the grant bits and the sweep flag set as for any slot, and no bank reads or
+writes for it. When the slot reaches the tail, the engine forms its response
+from the response of the operation that it repeats:
+
+============== ==========================================================
+field          value
+============== ==========================================================
+hit            hit or inserted of that operation
+inserted       0
+refused_full   copied for an INSERT, 0 for an INSERT_LIMITED
+refused_limit  for an INSERT_LIMITED, 1 when that operation neither hit
+               nor inserted; otherwise copied
+uncorrectable  copied
+corrected      0
+write_queued   0
+============== ==========================================================
+
+The descriptor's outcome follows from this response as from a served one,
+so a repeat of an operation that met an uncorrectable word punts with
+FILTER_ERROR. The answer is the one that the repeat would have got if it had
+been served right after the operation it repeats, so an age refresh, a
+sweep eviction, an invalidation or an injected insert of that filter set
+between the two does not change it. A repeat refreshes no age, and CORRECTED
+and UNCORRECTABLE count only what the banks read, so a repeat adds to
+neither. An allowed INSERT that is a repeat reserves no write-queue entry
+and is not a pending insert of Remote count and limit, since it writes
+nothing.
+
 A lane 1 response also carries one eviction notice (mapping ID and
 generation), taken from the shard's own notice queue whenever the slot's
 notice field arrives empty. The engine holds back the shards' notices when
@@ -641,10 +695,11 @@ Write queues
 Each bank has a write queue of 16 entries. A write drains in a cycle in which
 no request of that bank's lane arrives with hop 0, or in a granted cycle
 (Bank schedule, below). The engine reserves entries for the writes it causes
-(table writes, count updates and allowed inserts) from the cycle it decides
-on them until the drained bitmap shows them written, or until the response
-shows that no write was queued (an insert that hit or was refused, and its
-count update), and keeps at most 12 reserved per bank. A +1 is reserved at
+(table writes, count updates and allowed inserts that are issued) from the
+cycle it decides on them until the drained bitmap shows them written, or
+until the response shows that no write was queued (an insert that hit or
+was refused, and its count update), and keeps at most 12 reserved per
+bank. A +1 is reserved at
 the insert decision, a table write at its first beat and a -1 when it is
 issued. When a -1 and a table write wait for the same bank, the older takes
 the next free entry, and a +1 never takes an entry that a waiting -1 or table
@@ -754,7 +809,9 @@ its bit from the lane 1 request that arrives beside its own, whatever that
 request's hop and valid flag. Every station adds one cycle, so the two
 requests that a rule compares reach their shard two cycles apart wherever
 it stands. The engine sets each bit on every request that meets its rule,
-whether or not a write waits, and on no other. A bank acts on its bit only
+whether or not a write waits, and on no other. A repeat (Lane 1) counts as
+a filter operation of its slot here, although its slot leaves empty, and a
+bank that served no request two cycles earlier is not armed. A bank acts on its bit only
 when its own lane's request arrives with hop 0 and the bank is armed, and
 every station passes both bits on unchanged. They come from the lane 1 zero
 field, which keeps bits 95:86.
@@ -768,20 +825,26 @@ traffic in one shard                 cycles for the bank's writes     frames hel
 flows spread by the hash             idle cycles, about seven in      none
                                      eight
 one flow, one slot per lane          every second cycle is idle       none
-one flow, both slots of a lane       granted cycles under the flow's  none
-                                     own requests, whose indices
+one flow, both slots of lane 0       granted cycles under the flow's  none
+                                     own lookups, whose indices
                                      repeat every frame
+one flow, both slots of lane 1       idle cycles in two frames of     none
+                                     three, left by its repeats
 one flow, count changes of one word  one every four cycles, its read  as in
                                      taken over and its write         Timing,
                                      granted                          once the
                                                                       run lasts
                                                                       16 frames
-flows in alternate frames            none for a write whose index     as in
+flows in alternate frames, lane 0    none for a write whose index     as in
                                      does not repeat two cycles apart Timing
-a write to another word              none                             as in
+flows in alternate frames, lane 1    idle cycles in every second      none
+                                     frame, left by their repeats
+a write to another word, lane 0      none                             as in
                                                                       Timing
-filter lane full, sweep running      the sweep step waits for a held  one per
-                                     frame, and the bank is not armed interval
+three or more flows in turn, lane 1  none for a write whose index     as in
+                                     does not repeat two cycles apart Timing
+three or more flows in turn, lane 1  the sweep step waits for a held  one per
+full, sweep running                  frame, and the bank is not armed interval
                                      while it waits
 ==================================== ================================ ===========
 
@@ -789,16 +852,15 @@ A flow takes one slot of a lane in a shard when it is outbound or inbound,
 or a hairpin whose two words (or two filter sets) lie in different shards,
 and both slots when a hairpin's two words (or two filter sets) lie in that
 shard. A write to another word is one to a word that the traffic does not
-read, such as a -1 or a table word for another mapping in that shard. The
-filter lane is full when every lane 1 slot goes to that shard.
+read, such as a -1 or a table word for another mapping in that shard. Lane
+1 is full when every lane 1 slot goes to that shard and is issued, so one
+flow or two in alternate frames never fill it.
 
 One flow of any kind and placement is therefore accepted at one descriptor
-every two cycles, with two exceptions. The sweep's hold (Age and sweep)
-costs one frame per interval, and while a step waits in a full filter bank
-for that hold (most of each interval under such a flow), the bank is not
-armed, so a new insert there waits for the same held frame or for the
-hold of Timing. A run of new remotes of one mapping whose words share one
-shard, faster than one every four cycles, can also reach the hold of Timing.
+every two cycles, with the sweep running, and so are two flows in alternate
+frames as far as the filter bank goes. A run of new remotes of one mapping
+whose words share one shard, faster than one every four cycles, can reach
+the hold of Timing.
 
 Engine schedule
 ~~~~~~~~~~~~~~~
@@ -825,6 +887,10 @@ a+24   lane 1 slot B response; outcome; count update of a new remote issued
 a+25   output register beside the context store
 a+26   verdict or punt register
 ====== ===================================================================
+
+A repeat (Lane 1) leaves its slot empty in cycle ``a+13`` or ``a+14``, and
+its response is formed in the cycle before it reaches the tail, from the
+tail response two or four cycles earlier.
 
 The windows in Remote count and limit follow from this table. An insert's
 result is known to the engine in cycle ``a+23`` and its count update reaches

@@ -36,7 +36,8 @@ engine    intake             frame-aligned ``desc_ready``, key, kind, pool check
 engine    sequencer          owns every slot of both lanes, count updates, table
                              writes, echo probes, sweep flags, write grants,
                              write-queue mirror
-engine    join               filter hash, insert decision from the tracker window
+engine    join               filter hash, insert decision from the tracker window,
+                             repeats of the last two frames' filter operations
 engine    context store      32 descriptors in flight or waiting at an output
 engine    verdict and punt   header rewrite, checksum adjustment, output stages
 engine    register block     AXI4-Lite port on ``axi_clk``, registers on ``clk``
@@ -486,9 +487,10 @@ insert decision until its drain shows at the tail, so a burst of new remotes
 whose mappings share one shard needs up to a dozen entries; the first design
 with four of eight deferred inserts in ordinary bench traffic. With the hash
 spreading flows over eight shards each bank is idle in about seven cycles of
-eight. One flow whose operations all land in one shard can keep a bank busy
-in every cycle, and write grants then give its writes their cycles. For the
-writes that no grant reaches, the engine holds one frame with empty slots
+eight. One flow whose operations all land in one shard can keep its mapping
+bank busy in every cycle, and write grants then give its writes their
+cycles. Its filter bank is left idle cycles by repeats (below). For the
+writes that neither reaches, the engine holds one frame with empty slots
 when a bank with a reserved write has had no idle cycle for 16 frames, which
 the lane models showed to be needed.
 
@@ -700,9 +702,42 @@ a planned drain into a step in the next cycle, after the bank was armed
 for it, and the plan for the granted outcome then assumes the step. The
 armed bit is therefore voided in any cycle whose plan became a step, a
 gate on registers only. Flows that repeat at longer distances would need
-more bits and older indices in the bank, and we leave them to the hold, as
-we do a step waiting in a full filter bank (Bank schedule states that
-exception to the 2.000 figure).
+more bits and older indices in the bank, and we leave them to the hold.
+
+Repeated filter operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Grants give writes at the flow's own indices their cycles, but a filter
+bank under one flow with all four filter words in its shard still has no
+idle cycle for a sweep step or for a write that no request repeats, such as
+the insert of a new remote. A held frame for each step would cost 2.016
+cycles per descriptor at an interval of 256 and 2.500 at 8. The flow's filter operations repeat every frame, and the answer to a
+repeated operation is already known, so the join keeps the operands of each
+lane 1 slot's last two operations and does not issue one that equals either
+(the rule is in the interface document, Lane 1). The slot leaves empty, and
+the outcome forms its response from the tail response of the operation it
+repeats, two or four cycles back, and ORs it into the raw tail from a
+register, so the tail path gains one gate. A repeat is never repeated, so
+one flow issues one operation per slot in three frames, and two flows in
+alternate frames one in two. Three flows in turn leave no repeat, and the
+sweep and starvation holds remain for them.
+
+The answer is what the repeat would have got served right after the
+operation it repeats. The one write that must not be missed is an insert
+of a compare's operands between two compares (an inbound miss, an outbound
+insert of that remote, and the next inbound packet must hit), so a served
+INSERT of those operands after the earlier compare makes the later one an
+issued compare. An operation that takes an armed injection is never a
+repeat, nor repeated, since the injection needs the real write. A repeat
+reserves no write-queue entry and counts as no pending insert in the
+tracker window.
+
+The insert decision is one of the slowest paths, so the remote and both
+ways' locations are compared a frame ahead, the hash and generation beside
+the count compare, and the decision picks between the INSERT and
+INSERT_LIMITED results through one multiplexer before the valid flag. The
+compare's tests are equality compares of the slot B response against
+registers, beside the mapping ID's hash term.
 
 Memories
 --------

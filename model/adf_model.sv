@@ -86,6 +86,8 @@ package adf_model;
     int forward_shard;
     int reverse_shard;
     bit inserted;
+    bit insert_repeat;
+    bit compare_repeat;
   } outcome_t;
 
   // One mapping as software keeps it
@@ -124,6 +126,19 @@ package adf_model;
     location_t where;
     bit [127:0] word;
   } lookup_t;
+
+  // A filter operation issued in a lane 1 slot, kept while a later one may repeat it
+  typedef struct {
+    longint accepted;
+    bit served;
+    bit insert;
+    bit injected;
+    bit [31:0] remote;
+    bit [11:0] mapping_id;
+    bit [9:0] generation;
+    location_t where;
+    int result;
+  } slot_operation_t;
 
   localparam int FILTER_HIT = 0;
   localparam int FILTER_MISS = 1;
@@ -323,8 +338,9 @@ package adf_model;
     return place_of_hash(crc32(seed, {20'b0, mapping_id, remote}));
   endfunction
 
-  // Time of one sweep step: the interval, or under one flow that keeps the shard's filter bank
-  // busy, the interval in whole frames and the held frame. The hold starts on a frame boundary,
+  // Time of one sweep step: the interval, or under traffic without repeats that keeps the
+  // shard's filter bank busy (three or more flows in turn), the interval in whole frames and
+  // the held frame. The hold starts on a frame boundary,
   // so an odd interval costs one cycle more.
   function automatic longint sweep_step_cycles(bit [31:0] interval, bit busy_bank);
     if (!busy_bank) return longint'(interval);
@@ -335,6 +351,14 @@ package adf_model;
   // kind, and slot B to one with a reverse lookup. Table beats and probes take the others.
   function automatic bit lane0_slot_owned(int kind, bit slot_b);
     return !slot_b || kind != KIND_OUTBOUND;
+  endfunction
+
+  // Answer of a repeat: a hit or an insert becomes a hit, and an INSERT_LIMITED that repeats a
+  // refused INSERT is refused for the limit
+  function automatic int repeated_result(int result, bit limited);
+    if (result == FILTER_INSERTED) return FILTER_HIT;
+    if (limited && result == FILTER_REFUSED_FULL) return FILTER_REFUSED_LIMIT;
+    return result;
   endfunction
 
   function automatic int refused_code(int result, int decision);
@@ -425,6 +449,10 @@ package adf_model;
     bit [31:0] counter[NUMBER_OF_COUNTERS];
     insert_event_t events[$];
 
+    // Lane 1 operations of the last frames, slot A (inserts) and slot B (compares)
+    slot_operation_t slot_history[2][$];
+    bit last_repeat;
+
     // Tracker inputs of the last insert decision, for failure reports and traces
     bit explain;
     string decision_note;
@@ -462,6 +490,8 @@ package adf_model;
       end
       for (int c = 0; c < NUMBER_OF_COUNTERS; c++) counter[c] = '0;
       events.delete();
+      slot_history[0].delete();
+      slot_history[1].delete();
       inject = '0;
       for (int i = 0; i < 4; i++) table_data[i] = '0;
       tables_cleared = 1'b1;
@@ -664,6 +694,77 @@ package adf_model;
       return FILTER_INSERTED;
     endfunction
 
+    // Operation of a slot one or two frames earlier that this one repeats: equal remote,
+    // mapping ID, generation and hash, issued and not itself a repeat, without an armed
+    // injection on either. An INSERT repeats only an INSERT. A compare does not repeat one
+    // that a served INSERT of its operands followed, in a frame between or in its own frame.
+    function int repeat_source(int slot, longint accepted, bit [31:0] remote, bit [11:0] mapping_id,
+                               bit [9:0] generation, bit insert, bit injected);
+      location_t where;
+      longint earlier;
+      bit hazard;
+      where = filter_location(hash_seed, mapping_id, remote);
+      while (slot_history[slot].size() > 0 && slot_history[slot][0].accepted < accepted - 4)
+        void'(slot_history[slot].pop_front());
+      if (injected) return -1;
+      for (int distance = 1; distance <= 2; distance++) begin
+        earlier = accepted - 2 * distance;
+        foreach (slot_history[slot][e]) begin
+          if (slot_history[slot][e].accepted != earlier) continue;
+          if (!slot_history[slot][e].served || slot_history[slot][e].injected) continue;
+          if (slot_history[slot][e].remote != remote || slot_history[slot][e].mapping_id != mapping_id
+              || slot_history[slot][e].generation != generation) continue;
+          if (slot_history[slot][e].where.shard != where.shard || slot_history[slot][e].where.index != where.index)
+            continue;
+          if (slot == 0 && insert && !slot_history[slot][e].insert) continue;
+          hazard = 1'b0;
+          if (slot == 1) begin
+            foreach (slot_history[0][i]) begin
+              if (slot_history[0][i].accepted > earlier && slot_history[0][i].accepted <= accepted
+                  && slot_history[0][i].served && slot_history[0][i].insert && slot_history[0][i].remote == remote
+                  && slot_history[0][i].mapping_id == mapping_id && slot_history[0][i].generation == generation)
+                hazard = 1'b1;
+            end
+          end
+          if (!hazard) return e;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void record_operation(int slot, longint accepted, bit served, bit insert, bit injected,
+                                   bit [31:0] remote, bit [11:0] mapping_id, bit [9:0] generation, int result);
+      slot_operation_t operation;
+      operation.accepted = accepted;
+      operation.served = served;
+      operation.insert = insert;
+      operation.injected = injected;
+      operation.remote = remote;
+      operation.mapping_id = mapping_id;
+      operation.generation = generation;
+      operation.where = filter_location(hash_seed, mapping_id, remote);
+      operation.result = result;
+      slot_history[slot].push_back(operation);
+    endfunction
+
+    // One filter operation of a slot, answered by the engine when it repeats an earlier one.
+    // A repeat reaches no bank: it counts no corrected or uncorrectable word and refreshes no
+    // age.
+    function int slot_operation(int slot, bit [11:0] mapping_id, bit [9:0] generation, bit [31:0] remote,
+                                bit allowed, longint accepted, longint now);
+      int source;
+      int result;
+      bit injected;
+      injected = slot == 0 && allowed && (inject[0] || inject[7]);
+      source = repeat_source(slot, accepted, remote, mapping_id, generation, slot == 0 && allowed, injected);
+      last_repeat = source >= 0;
+      if (last_repeat) result = repeated_result(slot_history[slot][source].result, slot == 0 && !allowed);
+      else result = filter_operation(mapping_id, generation, remote, slot == 0, allowed, now);
+      record_operation(slot, accepted, !last_repeat, slot == 0 && allowed, injected, remote, mapping_id, generation,
+                       result);
+      return result;
+    endfunction
+
     // Insert of a remote into the mapping that a forward lookup hit
     function int insert_remote(lookup_t forward, bit [31:0] remote, longint accepted, output int decision);
       int count_read;
@@ -673,8 +774,8 @@ package adf_model;
       generation = forward.word[11:2];
       count_read = int'(forward.word[105:102]);
       decision = decide(forward.where, generation, count_read, remote, accepted);
-      result = filter_operation(mapping_id_of(forward.where), generation, remote, 1'b1,
-                                decision == DECIDE_ALLOW, accepted + 13);
+      result = slot_operation(0, mapping_id_of(forward.where), generation, remote, decision == DECIDE_ALLOW,
+                              accepted, accepted + 13);
       if (result == FILTER_REFUSED_LIMIT) begin
         if (decision == DECIDE_LIMIT) counter[CNT_LIMITED]++;
         else counter[CNT_DEFERRED]++;
@@ -684,7 +785,7 @@ package adf_model;
       event_record.forward = forward.where;
       event_record.generation = generation;
       event_record.remote = remote;
-      event_record.allowed = decision == DECIDE_ALLOW;
+      event_record.allowed = decision == DECIDE_ALLOW && !last_repeat;
       event_record.inserted = result == FILTER_INSERTED;
       events.push_back(event_record);
       return result;
@@ -748,11 +849,15 @@ package adf_model;
       location_of_compare = filter_location(hash_seed, reverse.word[113:102], compare_remote);
       if (do_insert) out.insert_shard = location_of_insert.shard;
       if (do_compare) out.compare_shard = location_of_compare.shard;
+      last_repeat = 1'b0;
       if (do_insert) insert_result = insert_remote(forward, d.dst, accepted, decision);
       out.note = decision_note;
       out.inserted = insert_result == FILTER_INSERTED;
-      if (do_compare) compare_result = filter_operation(reverse.word[113:102], reverse.word[11:2], compare_remote, 1'b0, 1'b0,
-                                                        accepted + ((out.kind == KIND_HAIRPIN) ? 14 : 13));
+      out.insert_repeat = last_repeat;
+      last_repeat = 1'b0;
+      if (do_compare) compare_result = slot_operation(1, reverse.word[113:102], reverse.word[11:2], compare_remote, 1'b0,
+                                                      accepted, accepted + ((out.kind == KIND_HAIRPIN) ? 14 : 13));
+      out.compare_repeat = last_repeat;
 
       out.code = outcome_code(out.kind, destination_in_pool, forward, reverse, insert_result, decision, compare_result);
       out.punt = out.code != CODE_FORWARD && out.code != CODE_DROP;

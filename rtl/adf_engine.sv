@@ -346,7 +346,7 @@ module adf_engine
     .late_valid(late_valid[11:11]),
     .final_valid(final_valid),
     .final_stage(final_stage),
-    .response(lane1_tail),
+    .tail(lane1_tail),
     .finished(finished),
     .increment_owned(increment_owned),
     .increment_next(increment_next),

@@ -56,7 +56,9 @@ package adf_engine_pkg;
     logic [INDEX_BITS-1:0] index;
   } early_context_t;
 
-  // Stages 7 to 11: first-pass results through the second pass
+  // Stages 7 to 11: first-pass results through the second pass. A repeat
+  // field marks a filter operation that the engine answers itself, bit 0
+  // from the same slot one frame earlier and bit 1 from two frames earlier.
   typedef struct packed {
     descriptor_t descriptor;
     logic hairpin;
@@ -67,8 +69,10 @@ package adf_engine_pkg;
     logic [3:0] early_code;
     logic insert_issued;
     logic insert_allowed;
+    logic [1:0] insert_repeat;
     logic limit_refusal;
     logic compare_issued;
+    logic [1:0] compare_repeat;
     logic overflow;
     logic [2:0] filter_shard;
     logic [31:0] new_source;

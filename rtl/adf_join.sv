@@ -7,7 +7,10 @@
 // them, whose threshold counts them all, is compared with the count read.
 // Compares, of an inbound descriptor or a hairpin, follow one cycle later
 // from the slot B response. Each slot's filter_write_grant bit compares its
-// hash operands with those of the same slot one frame earlier.
+// hash operands with those of the same slot one frame earlier. An operation
+// equal to one issued in the same slot one or two frames earlier is a
+// repeat: it leaves as an empty slot, and the outcome answers it from the
+// earlier operation's response.
 module adf_join
   import adf_pkg::*;
   import adf_engine_pkg::*;
@@ -154,12 +157,40 @@ module adf_join
 
   // Filter operations of each slot one frame earlier
   logic previous_a_valid;
-  logic [10:0] previous_a_hash;
   logic previous_b_valid;
-  map_id_t previous_b_map_id;
-  logic [10:0] previous_b_remote_hash;
   logic same_a_way0;
   logic same_a_way1;
+
+  // Operations that a later one may repeat, one (1) and two (2) frames
+  // earlier: issued, not repeats and without an armed injection
+  logic [2:1] source_a;
+  logic [2:1] source_a_insert;
+  logic [2:1][31:0] source_a_remote;
+  map_id_t [2:1] source_a_map_id;
+  logic [2:1][GEN_BITS-1:0] source_a_generation;
+  logic [2:1][10:0] source_a_hash;
+  logic [2:1] source_b;
+  logic [2:1][31:0] source_b_remote;
+  map_id_t [2:1] source_b_map_id;
+  logic [2:1][GEN_BITS-1:0] source_b_generation;
+  logic [2:1][10:0] source_b_remote_hash;
+
+  // Repeat tests of slot A, the remote and location a frame ahead
+  logic [2:1][1:0] located_a_next;
+  logic [2:1][1:0] located_a;
+  logic [2:1] same_a;
+  logic repeat_limited;
+  logic repeat_insert;
+  logic near_insert;
+  logic [1:0] repeat_a;
+  logic [1:0] join_insert_repeat;
+  logic served_insert;
+  logic [2:1] insert_equal_b;
+  logic [2:1] hazard_b;
+
+  // Repeat tests of slot B
+  logic [31:0] remote_b;
+  logic [2:1] same_b;
 
   // Window entries at the next joiner's location, in the stages they hold
   // during its precompute frame
@@ -172,6 +203,7 @@ module adf_join
     position_equal[1] = joiner.descriptor.destination == precompute.descriptor.destination;
     for (int position = 2; position <= FIRST_RESOLVED; position++) begin
       entry_located[position] = late_valid[5 + position] && late_stage[5 + position].insert_allowed
+                                && late_stage[5 + position].insert_repeat == '0
                                 && late_stage[5 + position].location.shard == precompute.shard
                                 && late_stage[5 + position].location.index == precompute.index;
       entry_way[position] = late_stage[5 + position].location.way;
@@ -251,7 +283,7 @@ module adf_join
   always_comb begin
     logic sixth;
 
-    located_final[1] = class_joiner_located && join_insert_allowed;
+    located_final[1] = class_joiner_located && join_insert_allowed && join_insert_repeat == '0;
     way_final[1] = join_way;
     count_final[1] = {3'b0, !class_own_first};
     resolved_final[1] = '0;
@@ -349,12 +381,69 @@ module adf_join
   // Grant bit of slot A. Both ways' hashes are compared from registers, and
   // the response's way bit picks one, so the compare stays off the path
   // from the tail.
-  assign same_a_way0 = previous_a_valid && hash_base == previous_a_hash;
-  assign same_a_way1 = previous_a_valid && (hash_base ^ WAY_TERM) == previous_a_hash;
+  assign same_a_way0 = previous_a_valid && hash_base == source_a_hash[1];
+  assign same_a_way1 = previous_a_valid && (hash_base ^ WAY_TERM) == source_a_hash[1];
+
+  // Repeat of slot A. The remote and both ways' locations are compared a
+  // frame ahead, the hash and generation beside the count compare, and the
+  // insert decision picks between the tests for INSERT and INSERT_LIMITED
+  // with one multiplexer. An INSERT repeats only an INSERT, and one that
+  // takes an armed injection repeats nothing.
+  always_comb begin
+    for (int earlier = 1; earlier <= 2; earlier++) begin
+      for (int way = 0; way < 2; way++) begin
+        located_a_next[earlier][way] = source_a[earlier]
+                                       && precompute.descriptor.destination == source_a_remote[earlier]
+                                       && source_a_map_id[earlier] == {precompute.shard, 1'(way), precompute.index};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      located_a <= '0;
+    end else if (frame_last) begin
+      located_a <= located_a_next;
+    end
+  end
+
+  always_comb begin
+    for (int earlier = 1; earlier <= 2; earlier++) begin
+      same_a[earlier] = (response.way ? located_a[earlier][1] && (hash_base ^ WAY_TERM) == source_a_hash[earlier]
+                                      : located_a[earlier][0] && hash_base == source_a_hash[earlier])
+                        && forward.generation == source_a_generation[earlier];
+    end
+  end
+
+  assign repeat_limited = same_a[1] || same_a[2];
+  assign near_insert = !inject_ready && same_a[1] && source_a_insert[1];
+  assign repeat_insert = !inject_ready && ((same_a[1] && source_a_insert[1]) || (same_a[2] && source_a_insert[2]));
+  assign repeat_a[0] = allowed ? near_insert : insert_issued && same_a[1];
+  assign repeat_a[1] = allowed ? repeat_insert && !near_insert : insert_issued && !same_a[1] && same_a[2];
+  assign served_insert = allowed && !repeat_insert;
+
+  // A served INSERT of a compare's operands, after that compare, keeps the
+  // next compares of those operands from repeating it
+  always_comb begin
+    for (int earlier = 1; earlier <= 2; earlier++) begin
+      insert_equal_b[earlier] = joiner.descriptor.destination == source_b_remote[earlier]
+                                && source_b_map_id[earlier] == {joiner.shard, response.way, joiner.index}
+                                && forward.generation == source_b_generation[earlier];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hazard_b <= '0;
+    end else if (!frame_last) begin
+      hazard_b[1] <= served_insert && insert_equal_b[1];
+      hazard_b[2] <= (served_insert && insert_equal_b[2]) || hazard_b[1];
+    end
+  end
 
   always_comb begin
     request_a = '0;
-    request_a.valid = insert_issued;
+    request_a.valid = allowed ? !repeat_insert : insert_issued && !repeat_limited;
     request_a.filter_write_grant = insert_issued && (response.way ? same_a_way1 : same_a_way0);
     request_a.hop = insert_hash[2:0];
     request_a.index = insert_hash[10:3];
@@ -371,10 +460,10 @@ module adf_join
   end
 
   // Reservations of an issued insert, its filter write and its +1, from the
-  // slot A registers in the cycle after the join
-  assign reserve_filter = frame_last && join_insert_allowed;
+  // slot A registers in the cycle after the join. A repeat writes nothing.
+  assign reserve_filter = frame_last && join_insert_allowed && join_insert_repeat == '0;
   assign reserve_filter_shard = join_filter_shard;
-  assign reserve_map = frame_last && join_insert_allowed;
+  assign reserve_map = frame_last && join_insert_allowed && join_insert_repeat == '0;
   assign reserve_map_shard = joiner.shard;
 
   // The translated address: the high half is chosen by the carry out of
@@ -391,8 +480,10 @@ module adf_join
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       join_insert_allowed <= 1'b0;
+      join_insert_repeat <= '0;
     end else if (!frame_last) begin
       join_insert_allowed <= allowed;
+      join_insert_repeat <= repeat_a;
     end
   end
 
@@ -420,17 +511,30 @@ module adf_join
   assign remote_hash_b = joiner.inbound ? hash_base : seed_hash ^ remote_term(join_new_source);
   assign hash_b = remote_hash_b ^ map_id_term(reverse_b.map_id);
 
+  // Repeat of slot B, unless a served INSERT of its operands came after the
+  // compare that it would repeat
+  assign remote_b = joiner.inbound ? joiner.descriptor.source : join_new_source;
+
+  always_comb begin
+    for (int earlier = 1; earlier <= 2; earlier++) begin
+      same_b[earlier] = source_b[earlier] && !hazard_b[earlier] && remote_b == source_b_remote[earlier]
+                        && remote_hash_b == source_b_remote_hash[earlier]
+                        && reverse_b.map_id == source_b_map_id[earlier]
+                        && reverse_b.generation == source_b_generation[earlier];
+    end
+  end
+
   // Grant bit of slot B: equal operands hash to the same hop and index, and
   // the mapping ID is compared beside map_id_term rather than behind it
   always_comb begin
     request_b = '0;
-    request_b.valid = compare_b;
-    request_b.filter_write_grant = compare_b && previous_b_valid && reverse_b.map_id == previous_b_map_id
-                                   && remote_hash_b == previous_b_remote_hash;
+    request_b.valid = compare_b && !same_b[1] && !same_b[2];
+    request_b.filter_write_grant = compare_b && previous_b_valid && reverse_b.map_id == source_b_map_id[1]
+                                   && remote_hash_b == source_b_remote_hash[1];
     request_b.hop = hash_b[2:0];
     request_b.index = hash_b[10:3];
     request_b.op = OP1_COMPARE;
-    request_b.remote = joiner.inbound ? joiner.descriptor.source : join_new_source;
+    request_b.remote = remote_b;
     request_b.map_id = reverse_b.map_id;
     request_b.generation = reverse_b.generation;
   end
@@ -441,19 +545,30 @@ module adf_join
     if (!rst_n) begin
       previous_a_valid <= 1'b0;
       previous_b_valid <= 1'b0;
+      source_a <= '0;
+      source_a_insert <= '0;
+      source_b <= '0;
     end else if (frame_last) begin
       previous_b_valid <= compare_b;
+      source_b <= {source_b[1], request_b.valid};
     end else begin
       previous_a_valid <= insert_issued;
+      source_a <= {source_a[1], allowed ? !repeat_insert && !inject_ready : insert_issued && !repeat_limited};
+      source_a_insert <= {source_a_insert[1], served_insert && !inject_ready};
     end
   end
 
   always_ff @(posedge clk) begin
     if (frame_last) begin
-      previous_b_map_id <= reverse_b.map_id;
-      previous_b_remote_hash <= remote_hash_b;
+      source_b_remote <= {source_b_remote[1], remote_b};
+      source_b_map_id <= {source_b_map_id[1], reverse_b.map_id};
+      source_b_generation <= {source_b_generation[1], reverse_b.generation};
+      source_b_remote_hash <= {source_b_remote_hash[1], remote_hash_b};
     end else begin
-      previous_a_hash <= insert_hash;
+      source_a_remote <= {source_a_remote[1], joiner.descriptor.destination};
+      source_a_map_id <= {source_a_map_id[1], joiner.shard, response.way, joiner.index};
+      source_a_generation <= {source_a_generation[1], forward.generation};
+      source_a_hash <= {source_a_hash[1], insert_hash};
     end
   end
 
@@ -467,11 +582,13 @@ module adf_join
     joined.remote_equal = own_equal;
     joined.insert_issued = join_insert_issued;
     joined.insert_allowed = join_insert_allowed;
+    joined.insert_repeat = join_insert_repeat;
     joined.limit_refusal = join_limit;
     joined.filter_shard = join_filter_shard;
     joined.new_source = join_new_source;
     joined.new_source_port = join_new_source_port;
     joined.compare_issued = compare_b;
+    joined.compare_repeat = {compare_b && !same_b[1] && same_b[2], compare_b && same_b[1]};
     joined.overflow = reverse_b.overflow;
     joined.new_destination = reverse_b.inside_address;
     joined.new_destination_port = reverse_b.inside_port;

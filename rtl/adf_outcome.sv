@@ -3,7 +3,9 @@
 // an outbound descriptor's insert in stage 11. A compare, of an inbound
 // descriptor or a hairpin, returns in the final cycle in slot B and then
 // only selects between prepared codes and between the rewritten and the
-// unchanged fields.
+// unchanged fields. A repeat slot arrives empty and is answered from the
+// tail response of the operation that it repeats, two or four cycles
+// earlier, ORed into the raw tail from a register.
 module adf_outcome
   import adf_pkg::*;
   import adf_engine_pkg::*;
@@ -20,7 +22,7 @@ module adf_outcome
   input  final_context_t final_stage,
 
   // Tail response of lane 1; the eviction notice and drained bitmap are the sequencer's
-  input  lane1_response_t response,
+  input  lane1_response_t tail,
   // verilator lint_on UNUSEDSIGNAL
 
   // State into stage 12
@@ -83,6 +85,18 @@ module adf_outcome
   logic [15:0] total;
   logic udp_without_checksum;
   logic [15:0] new_checksum;
+
+  // Repeat answers
+  lane1_response_t [2:0] tail_history;
+  logic [1:0] repeat_slot;
+  // verilator lint_off UNUSEDSIGNAL
+  // An answer reads and forms operation fields only
+  lane1_response_t source;
+  lane1_response_t response;
+  // verilator lint_on UNUSEDSIGNAL
+  logic source_found;
+  logic limited_repeat;
+  lane1_response_t answer;
 
   logic stage_rewrite_source;
   logic stage_rewrite_destination;
@@ -213,6 +227,42 @@ module adf_outcome
   assign udp_without_checksum = stage.descriptor.protocol == 8'd17 && stage.descriptor.checksum == 16'h0;
   assign new_checksum = udp_without_checksum ? 16'h0 : ~total;
 
+  // Repeat answers. The operation fields of the raw tail wait three cycles,
+  // and in the cycle before a repeat slot reaches the tail its answer is
+  // formed from the response of the operation that it repeats: one frame
+  // earlier is two cycles back at the tail, two frames four. The stage 11
+  // descriptor owns slot A in the first cycle of the frame and slot B in
+  // the second.
+  always_ff @(posedge clk) begin
+    tail_history[0] <= '0;
+    tail_history[0].valid <= tail.valid;
+    tail_history[0].hit <= tail.hit;
+    tail_history[0].inserted <= tail.inserted;
+    tail_history[0].refused_full <= tail.refused_full;
+    tail_history[0].refused_limit <= tail.refused_limit;
+    tail_history[0].uncorrectable <= tail.uncorrectable;
+    tail_history[2:1] <= tail_history[1:0];
+  end
+
+  assign repeat_slot = !late_valid[11] ? 2'b00 : frame_last ? stage.compare_repeat : stage.insert_repeat;
+  assign source = repeat_slot[0] ? tail_history[0] : tail_history[2];
+  assign source_found = source.hit || source.inserted;
+  assign limited_repeat = !frame_last && !stage.insert_allowed;
+
+  always_ff @(posedge clk) begin
+    answer <= '0;
+    if (rst_n && repeat_slot != 2'b00) begin
+      answer.valid <= 1'b1;
+      answer.hit <= source_found;
+      answer.uncorrectable <= source.uncorrectable;
+      answer.refused_full <= !limited_repeat && source.refused_full;
+      answer.refused_limit <= limited_repeat ? !source_found : source.refused_limit;
+    end
+  end
+
+  // Only operation fields are answered, and an empty slot brings them as 0
+  assign response = tail | answer;
+
   // Slot A filter result
   assign stage_rewrite_source = !stage.inbound;
   assign stage_rewrite_destination = stage.inbound || stage.hairpin;
@@ -258,7 +308,7 @@ module adf_outcome
   // +1 in the lane 0 slot after the result; the slot's count-update field
   // is kept for it from the insert decision on, and is known to be kept in
   // the cycle before
-  assign increment_next = late_valid[11] && stage.insert_allowed;
+  assign increment_next = late_valid[11] && stage.insert_allowed && stage.insert_repeat == '0;
   assign increment_owned = frame_last && increment_next;
 
   always_comb begin
@@ -270,12 +320,12 @@ module adf_outcome
     increment.hop = stage.location.shard;
   end
 
-  assign release_filter = frame_last && late_valid[11] && stage.insert_allowed
+  assign release_filter = frame_last && late_valid[11] && stage.insert_allowed && stage.insert_repeat == '0
                           && !(response.valid && response.write_queued);
   assign written_filter = frame_last && late_valid[11] && stage.insert_allowed && response.valid
                           && response.write_queued;
   assign release_filter_shard = stage.filter_shard;
-  assign release_map = frame_last && late_valid[11] && stage.insert_allowed && !a_inserted;
+  assign release_map = frame_last && late_valid[11] && stage.insert_allowed && stage.insert_repeat == '0 && !a_inserted;
   assign release_map_shard = stage.location.shard;
 
   always_ff @(posedge clk) begin
@@ -287,9 +337,10 @@ module adf_outcome
     end else begin
       event_inserted <= frame_last && late_valid[11] && a_inserted;
       event_limited <= frame_last && late_valid[11] && stage.insert_issued && !stage.insert_allowed
-                       && stage.limit_refusal && response.valid && response.refused_limit;
+                       && stage.limit_refusal && response.valid && response.refused_limit && !response.uncorrectable;
       event_deferred <= frame_last && late_valid[11] && stage.insert_issued && !stage.insert_allowed
-                        && !stage.limit_refusal && response.valid && response.refused_limit;
+                        && !stage.limit_refusal && response.valid && response.refused_limit
+                        && !response.uncorrectable;
       event_full <= frame_last && late_valid[11] && stage.insert_allowed && response.valid && response.refused_full;
     end
   end

@@ -6,10 +6,11 @@
 // sequencer mirrors each shard's write queues from its own reservations and
 // the drained bitmaps, and sets the mapping banks' grant bit beside a lookup
 // that repeats the lookup of two cycles before. It holds intake for a frame
-// when one shard's filter
-// bank would otherwise go a whole sweep interval without an idle cycle,
-// when a bank with a reserved write queued has been busy for 16 frames,
-// and when a table write or probe has waited 64 frames.
+// when one shard's filter bank would otherwise go a whole sweep interval
+// without an idle cycle, when a bank with a reserved write queued has been
+// busy for 16 frames, and when a table write or probe has waited 64
+// frames. A filter operation that the join answers itself leaves an empty
+// slot, which every bank and both holds count as idle.
 module adf_sequencer
   import adf_pkg::*;
   import adf_engine_pkg::*;
@@ -495,7 +496,8 @@ module adf_sequencer
   // Busy slots in a row of a bank with a queued reserved write, counted at
   // the issue register, since a bank sees its slots in issue order. A lane
   // carries one request a cycle, so only one bank per lane can be in such a
-  // run, and a request for another bank starts the next run.
+  // run. A request for another bank starts the next run, and an empty slot,
+  // such as a repeat, ends it.
   always_ff @(posedge clk) begin
     if (!rst_n || drain_grant) begin
       map_run_cycles <= '0;
@@ -738,15 +740,17 @@ module adf_sequencer
     end
   end
 
-  // Sweep holds. One flow whose hairpin operations all land in one shard
-  // keeps that filter bank busy in every cycle, and a step then waits for a
-  // held frame, whose empty lane 1 slots reach the bank 13 cycles after the
-  // hold. The hold is therefore planned at intake: it is taken when the
-  // frames already accepted would keep the bank busy for a whole interval
-  // up to the held frame's slots, so the step lands once every interval
-  // plus the held frame. A hairpin frame is assumed to keep the run while
-  // in flight, once the last TRUST_FRAMES hairpin frames issued on lane 1
-  // each had both operations in that shard.
+  // Sweep holds. Hairpin frames whose operations all land in one shard and
+  // are all issued keep that filter bank busy in every cycle, and a step
+  // then waits for a held frame, whose empty lane 1 slots reach the bank 13
+  // cycles after the hold. One flow, or two in alternate frames, leaves
+  // repeats, whose empty slots break the run; three or more flows in turn
+  // leave none. The hold is therefore planned at intake: it is taken when
+  // the frames already accepted would keep the bank busy for a whole
+  // interval up to the held frame's slots, so the step lands once every
+  // interval plus the held frame. A hairpin frame is assumed to keep the
+  // run while in flight, once the last TRUST_FRAMES hairpin frames issued
+  // on lane 1 each had both operations issued to that shard.
   always_ff @(posedge clk) begin
     sweep_enabled <= sweep_interval != '0;
   end

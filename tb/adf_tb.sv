@@ -107,6 +107,17 @@ module adf_tb;
     return random_state[47:16];
   endfunction
 
+  // Data on idle ports comes from a generator of its own, so that the plan of a test does not
+  // depend on how many cycles its descriptors took
+  bit [63:0] noise_state = 64'hD1B54A32D192ED03;
+
+  function automatic bit [31:0] noise32();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 7);
+    noise_state = noise_state ^ (noise_state << 17);
+    return noise_state[47:16];
+  endfunction
+
   function automatic int random_below(int limit);
     return int'(random32() % 32'(limit));
   endfunction
@@ -327,7 +338,7 @@ module adf_tb;
         desc_data = send_queue[0].data;
       end else begin
         desc_valid = 1'b0;
-        desc_data = {random32(), random32(), random32(), random32()};
+        desc_data = {noise32(), noise32(), noise32(), noise32()};
       end
     end
 
@@ -354,9 +365,11 @@ module adf_tb;
                model.last_count_read, model.last_resolved, model.last_pending,
                (model.last_count_read + model.last_resolved + model.last_pending < REMOTE_LIMIT) ? "allowed" : "refused",
                code_name(outcome.code));
-    if (send_queue[0].intended > 0 && send_queue[0].intended != outcome.code)
+    if (send_queue[0].intended > 0 && send_queue[0].intended != outcome.code) begin
       fail($sformatf("test plan: %s descriptor meant to give %s, model gives %s", kind_name(outcome.kind),
                      code_name(send_queue[0].intended), code_name(outcome.code)));
+      if (errors <= 30) $display("    %s", describe(desc_data));
+    end
     item.accepted = cycle;
     item.data = outcome.data;
     item.code = outcome.code;
@@ -368,12 +381,14 @@ module adf_tb;
     expected[outcome.punt ? 1 : 0].push_back(item);
     void'(send_queue.pop_front());
 
-    // A bank has no idle cycle only while both slots of its lane in every frame land in its shard.
-    // The sweep hold is planned at intake, where a hairpin counts as filling both slots, so one
-    // whose compare is dropped after a parity error keeps the run that its insert continues.
-    if ((outcome.insert_shard >= 0 && outcome.insert_shard == outcome.compare_shard)
+    // A bank has no idle cycle only while both slots of its lane in every frame land in its shard
+    // and neither is a repeat, which the engine answers itself. The sweep hold is planned at
+    // intake, where a hairpin counts as filling both slots, so one whose compare is dropped after
+    // a parity error keeps the run that its insert continues.
+    if ((outcome.insert_shard >= 0 && outcome.insert_shard == outcome.compare_shard
+         && !outcome.insert_repeat && !outcome.compare_repeat)
         || (outcome.kind == KIND_HAIRPIN && outcome.insert_shard == saturated_shard && outcome.compare_shard < 0
-            && outcome.code == CODE_MAP_ERROR && saturated_last == cycle - 2)) begin
+            && !outcome.insert_repeat && outcome.code == CODE_MAP_ERROR && saturated_last == cycle - 2)) begin
       if (saturated_shard != outcome.insert_shard || saturated_last != cycle - 2) begin
         saturated_shard = outcome.insert_shard;
         saturated_since = cycle;
@@ -958,9 +973,9 @@ module adf_tb;
     end else begin
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
-      s_axi_awaddr = 12'(random32());
-      s_axi_wdata = random32();
-      s_axi_wstrb = 4'(random32());
+      s_axi_awaddr = 12'(noise32());
+      s_axi_wdata = noise32();
+      s_axi_wstrb = 4'(noise32());
     end
 
     if (read_active < 0 && may_start && read_queue.size() > 0) begin
@@ -974,7 +989,7 @@ module adf_tb;
       s_axi_araddr = transactions[read_active].address;
     end else begin
       s_axi_arvalid = 1'b0;
-      s_axi_araddr = 12'(random32());
+      s_axi_araddr = 12'(noise32());
     end
 
     s_axi_bready = !(response_stall_percent > 0 && chance(response_stall_percent));
@@ -1748,6 +1763,9 @@ module adf_tb;
           if (second.external_offset == first.external_offset && second.external_port == first.external_port) continue;
           if (filter_here(mapping_id_of(first.forward), external_here(second.external_offset)).shard != shard) continue;
           if (filter_here(mapping_id_of(second.forward), external_here(first.external_offset)).shard != shard) continue;
+          if (free_ways_of(filter_here(mapping_id_of(first.forward), external_here(second.external_offset))) == 0
+              || free_ways_of(filter_here(mapping_id_of(second.forward), external_here(first.external_offset))) == 0)
+            continue;
           found = 1'b1;
         end
         if (!found) model.release_mapping(first);
@@ -1825,8 +1843,10 @@ module adf_tb;
       wait_idle();
     endtask
 
-    // Two hairpin flows of one shard in alternate frames. A write of theirs finds no granted cycle,
-    // so the frames held for a busy bank are allowed here and the run reports them, not a figure.
+    // Two hairpin flows of one shard in alternate frames. Each repeats its own operations of two
+    // frames before, so the filter bank has idle cycles; a count update of a new remote finds no
+    // granted cycle in the busy mapping bank, and the frames held for it are allowed here and
+    // counted in the figure.
     task automatic alternate_flows_in_shard(int a, int b);
       bit [31:0] remote_a;
       bit [31:0] remote_b;
@@ -1844,6 +1864,7 @@ module adf_tb;
       end
       finish_measure($sformatf("two hairpin flows in alternate frames in shard %0d", flows[a].forward.shard),
                      cycles_per_descriptor);
+      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       $display("two hairpin flows in alternate frames: %0.3f cycles per descriptor, %0d frames held for a busy bank",
                cycles_per_descriptor, holds_for_starvation - holds);
       wait_idle();
@@ -1887,25 +1908,6 @@ module adf_tb;
       // Two hairpin flows of one shard in alternate frames, whose indexes repeat four cycles apart
       alternate_flows_in_shard(a, b);
 
-      // The same flow starves the sweep of that shard, which costs a frame per interval at most
-      set_sweep(32'd1024);
-      batch.delete();
-      for (int i = 0; i < 3000; i++) batch.push_back(hairpin(a, b));
-      holds = holds_for_sweep;
-      start_measure();
-      foreach (batch[i]) send(batch[i]);
-      finish_measure("one hairpin flow, SWEEP_INTERVAL 1024", cycles_per_descriptor);
-      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
-      holds = holds_for_sweep - holds;
-      $display("FIGURE sweep_hold_cycles_per_descriptor %0.3f", cycles_per_descriptor);
-      $display("sweep holds took %0d cycles over %0d, %0d frames", extra, measure_last - measure_first, holds);
-      if (extra > 2 * ((measure_last - measure_first) / 1024 + 1))
-        fail($sformatf("sweep holds took %0d cycles, more than one frame per interval", extra));
-      if (holds < (measure_last - measure_first) / (2 * 1024) - 1)
-        fail($sformatf("sweep starved for %0d cycles with %0d holds of intake", measure_last - measure_first, holds));
-      wait_idle();
-      set_sweep(32'd65536);
-
       // Installs of four mappings under full hairpin load
       batch.delete();
       for (int i = 0; i < 2000; i++) batch.push_back(random_descriptor(100, 0, 0));
@@ -1925,7 +1927,7 @@ module adf_tb;
       $display("table writes and echo under full hairpin load answered within %0d cycles", table_write_latency_maximum);
       finish_measure("hairpin only with four installs", cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
-      $display("FIGURE install_cycles_per_descriptor %0.3f", cycles_per_descriptor);
+      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       $display("four installs under full hairpin load held intake for %0d cycles", extra);
       wait_idle();
       foreach (new_flows[i]) begin
@@ -1935,8 +1937,106 @@ module adf_tb;
       end
       wait_idle();
       installs_beside_one_kind();
+
+      // One hairpin flow in one shard with the sweep running, at a long, a short and an odd interval
+      one_flow_with_sweep(32'd256);
+      one_flow_with_sweep(32'd8);
+      one_flow_with_sweep(32'd9);
       print_latency_figure();
       finish_run();
+    endtask
+
+    // One hairpin flow from a to b after b has sent one to a, in a fresh engine with a pool of 4096
+    // addresses. A's forward word, b's reverse word, a's insert set and b's compare set lie in one
+    // shard, so every lane 1 slot goes there. The flow is offered in every frame for 6000 cycles
+    // with the sweep on, and must be taken at one descriptor a frame. The sweep keeps its pace: a
+    // word planted before it at index i of that shard, age 0, is evicted by step 512 + i, the
+    // first that finds it two epochs old, so EVICTED is read before and after that step's time
+    // at the interval itself. A step that waited for a held frame would come two or three cycles
+    // late, over 1000 cycles by then.
+    task automatic one_flow_with_sweep(bit [31:0] interval);
+      longint run_cycles = 6000;
+      longint read_margin = 160;
+      int a;
+      int b;
+      int planted;
+      int shard;
+      int ticket_before;
+      int ticket_after;
+      bit check_pace;
+      bit [31:0] planted_remote;
+      bit [31:0] evicted_before;
+      location_t set;
+      location_t first;
+      location_t second;
+      longint sweep_start;
+      longint due;
+      real cycles_per_descriptor;
+      string label;
+      start_run(32'h64400000, 17'h1000, 32'd0);
+      shard = random_below(8);
+      shard_pair(shard, a, b);
+      install(a);
+      install(b);
+      first = filter_here(id_of(a), external_here(flows[b].external_offset));
+      second = filter_here(id_of(b), external_here(flows[a].external_offset));
+      check_pace = interval < 64;
+      planted = new_flow(8'd6);
+      install(planted);
+      set.shard = shard;
+      set.way = -1;
+      set.index = 1 + random_below(39);
+      while ((first.shard == shard && first.index == set.index) || (second.shard == shard && second.index == set.index))
+        set.index = 1 + random_below(39);
+      planted_remote = remote_in_set(planted, set);
+      send_alone(outbound(planted, planted_remote), CODE_FORWARD);
+      send_alone(hairpin(b, a), CODE_DROP);
+      evicted_before = model.counter[CNT_EVICTED];
+
+      label = $sformatf("one hairpin flow in shard %0d, SWEEP_INTERVAL %0d", shard, interval);
+      set_sweep(interval);
+      sweep_start = cycle;
+      due = sweep_start + (512 + longint'(set.index)) * longint'(interval);
+      ticket_before = -1;
+      ticket_after = -1;
+      start_measure();
+      while (cycle - sweep_start < run_cycles) begin
+        if (send_queue.size() < 3) send(hairpin(a, b), 0, CODE_FORWARD);
+        if (check_pace && cycle == due - read_margin)
+          ticket_before = axi_start(1'b0, REG_COUNTERS + 12'(4 * CNT_EVICTED), '0);
+        if (check_pace && cycle == due + read_margin)
+          ticket_after = axi_start(1'b0, REG_COUNTERS + 12'(4 * CNT_EVICTED), '0);
+        @(posedge clk);
+      end
+      finish_measure(label, cycles_per_descriptor);
+      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
+      if (measure_last - measure_first != 2 * longint'(measure_count - 1))
+        fail($sformatf("%s: %0.3f cycles per descriptor, not 2", label, cycles_per_descriptor));
+      set_sweep(32'd0);
+      wait_idle();
+
+      if (check_pace) begin
+        if (ticket_before < 0 || ticket_after < 0) begin
+          fail("test plan: EVICTED not read around the planted word's step");
+        end else begin
+          axi_wait(ticket_before);
+          axi_wait(ticket_after);
+          $display("%s: EVICTED %0d at cycle %0d, %0d at cycle %0d, planted word at index %0d", label,
+                   transactions[ticket_before].read_data, due - read_margin - sweep_start,
+                   transactions[ticket_after].read_data, due + read_margin - sweep_start, set.index);
+          if (transactions[ticket_before].read_data != evicted_before)
+            fail($sformatf("%s: EVICTED %0d before the planted word's step, expected %0d", label,
+                           transactions[ticket_before].read_data, evicted_before));
+          if (transactions[ticket_after].read_data != evicted_before + 1)
+            fail($sformatf("%s: EVICTED %0d after the planted word's step, expected %0d", label,
+                           transactions[ticket_after].read_data, evicted_before + 1));
+        end
+        model.evict(word_of(planted, planted_remote));
+        send_alone(inbound(planted, planted_remote), CODE_DROP);
+      end
+      send_alone(hairpin(a, b), CODE_FORWARD);
+      send_alone(inbound(b, external_here(flows[a].external_offset)), CODE_FORWARD);
+      check_counters();
     endtask
 
     // Lane 0 slot A belongs to every descriptor, slot B only to one with a reverse lookup. Under
@@ -3643,8 +3743,28 @@ module adf_tb;
       limit_gap_after_nine();
       deferral_below_limit();
       remotes_under_own_flow();
+      repeat_not_pending();
       print_latency_figure();
       finish_run();
+    endtask
+
+    // A repeat counts as no pending insert. At a count of 13, a new remote twelve cycles after a
+    // first insert of another and ten after its repeat meets that insert resolved and nothing
+    // pending, so it is inserted; counted as pending, the repeat would defer it.
+    task automatic repeat_not_pending();
+      int q;
+      bit [31:0] first;
+      q = new_flow(8'd6);
+      install(q, 4'd13);
+      first = roomy_remote(q);
+      send(outbound(q, first), 0, CODE_FORWARD);
+      send(outbound(q, first), 0, CODE_FORWARD);
+      send(outbound(q, roomy_remote(q)), 9, CODE_FORWARD);
+      wait_idle();
+      if (accepted_gap != 10) fail($sformatf("test plan: new remote accepted %0d cycles after the repeat", accepted_gap));
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after a new remote beside a repeat");
+      wait_cycles(30);
+      send_alone(outbound(q, roomy_remote(q)), CODE_LIMIT);
     endtask
 
     // Ten remotes of one mapping that one flow sends to in turn, one descriptor a frame, and then
@@ -4180,13 +4300,14 @@ module adf_tb;
     endtask
 
     // ---------------------------------------------------------------------------
-    // Sweep steps in a filter bank that one hairpin flow keeps busy. There every step takes a
+    // Sweep steps in a filter bank that hairpin flows in turn keep busy. There every step takes a
     // frame that the engine holds for it, and nothing else holds intake, so after a fresh clear
     // the step of hold h is the sweep's step h - 1 at index (h - 1) % 256, in epoch (h - 1) / 256.
     // The bench places descriptors between given holds, which reach the bank in the same order.
 
     bit busy_flow_on = 1'b0;
-    bit [127:0] busy_flow_step;
+    bit [127:0] busy_flow_steps[$];
+    int busy_flow_next = 0;
     bit [127:0] busy_specials[$];
     int busy_special_codes[$];
 
@@ -4194,7 +4315,10 @@ module adf_tb;
       while (busy_flow_on) begin
         if (send_queue.size() == 0) begin
           if (busy_specials.size() > 0) send(busy_specials.pop_front(), 0, busy_special_codes.pop_front());
-          else send(busy_flow_step, 0, CODE_FORWARD);
+          else begin
+            send(busy_flow_steps[busy_flow_next], 0, CODE_FORWARD);
+            busy_flow_next = (busy_flow_next + 1) % busy_flow_steps.size();
+          end
         end
         @(posedge clk);
       end
@@ -4294,11 +4418,15 @@ module adf_tb;
     // slot carries the dropped compare, whose fields are W's own. The write-back keeps W's old age
     // all the same, and the step of epoch 5 evicts W. F, a word without error inserted just
     // before W, takes way 0, so that W's write-back goes to way 1.
-    // The case runs at an odd interval, where a step under one flow takes the interval rounded
-    // up to whole frames and the held frame.
+    // The bank is kept busy by three hairpin flows in turn, between two pairs of mappings whose
+    // words all lie in the shard, so that no filter operation repeats one of the two frames
+    // before and every slot reaches the bank. Their inserts are refused at the limit and take no
+    // armed injection. The case runs at an odd interval, where a step under such traffic takes
+    // the interval rounded up to whole frames and the held frame.
     task automatic sweep_in_busy_bank(int shard);
       int a;
       int b;
+      int pair[2][2];
       int owner;
       int partner_x;
       int partner_x2;
@@ -4324,19 +4452,23 @@ module adf_tb;
       mapping_t m;
       start_run(32'h64400000, 17'h4000, 32'd0);
 
-      // The flow's own two words keep out of the sets below
-      for (int attempt = 0; attempt < 20; attempt++) begin
-        location_t first;
-        location_t second;
-        shard_pair(shard, a, b);
-        first = filter_here(id_of(a), external_here(flows[b].external_offset));
-        second = filter_here(id_of(b), external_here(flows[a].external_offset));
-        if (!(first.index inside {0, 10, [20:95], 100, 200}) && !(second.index inside {0, 10, [20:95], 100, 200})) break;
+      // The flows' own words keep out of the sets below
+      foreach (pair[p]) begin
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          location_t first;
+          location_t second;
+          shard_pair(shard, a, b);
+          first = filter_here(id_of(a), external_here(flows[b].external_offset));
+          second = filter_here(id_of(b), external_here(flows[a].external_offset));
+          if (!(first.index inside {0, 10, [20:95], 100, 200}) && !(second.index inside {0, 10, [20:95], 100, 200}))
+            break;
+        end
+        install(a, 4'd14);
+        install(b, 4'd14);
+        send_alone(hairpin(b, a), CODE_DROP);
+        send_alone(hairpin(a, b), CODE_FORWARD);
+        pair[p] = '{a, b};
       end
-      install(a, 4'd14);
-      install(b);
-      send_alone(hairpin(b, a), CODE_DROP);
-      send_alone(hairpin(a, b), CODE_FORWARD);
 
       // Owner's words lie in other shards; partners for its remotes at indexes 0, 100, 200 and two
       // neighbouring indexes from 20 on
@@ -4426,8 +4558,10 @@ module adf_tb;
       install(partner_f, 4'd15);
       install(blocker, 4'd0, 1'b0, 1'b0, 1'b1);
 
-      // The flow, then the sweep; the interval is known before its write response
-      busy_flow_step = hairpin(a, b);
+      // The flows, then the sweep; the interval is known before its write response
+      busy_flow_steps = '{hairpin(pair[0][0], pair[0][1]), hairpin(pair[0][1], pair[0][0]),
+                          hairpin(pair[1][0], pair[1][1])};
+      busy_flow_next = 0;
       busy_flow_on = 1'b1;
       fork
         busy_flow_loop();
@@ -4700,13 +4834,20 @@ module adf_tb;
       else install(twin);
 
       // Partners whose external address is a new remote of a in this shard, and whose own
-      // filter set for a's address lies here too
+      // filter set for a's address lies here too. Each takes two ways of a set of a's that no
+      // other partner and not b's address uses.
       for (int attempt = 0; attempt < 20000 && partners.size() < 5; attempt++) begin
+        bit shared;
         m = candidate_mapping(8'd6);
         if (!keys_free(m) || !model.place_mapping(m, 1'b0)) continue;
         if (filter_here(id_of(a), external_here(m.external_offset)).shard != shard) continue;
         if (filter_here(mapping_id_of(m.forward), external_here(flows[a].external_offset)).shard != shard) continue;
         if (free_ways_of(filter_here(id_of(a), external_here(m.external_offset))) < 2) continue;
+        set = filter_here(id_of(a), external_here(m.external_offset));
+        shared = set.index == filter_here(id_of(a), external_here(flows[b].external_offset)).index;
+        foreach (partners[k])
+          if (set.index == filter_here(id_of(a), external_here(flows[partners[k]].external_offset)).index) shared = 1'b1;
+        if (shared) continue;
         if (free_ways_of(filter_here(mapping_id_of(m.forward), external_here(flows[a].external_offset))) < 1) continue;
         model.reserve_mapping(m);
         partners.push_back(add_flow(m));
@@ -5191,6 +5332,57 @@ module adf_tb;
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after an invalidation under a hairpin flow");
     endtask
 
+    // Repeats answered by the engine. A compare or insert in each of the two frames after one that
+    // met a word with two wrong bits repeats it and punts with FILTER_ERROR too, while
+    // UNCORRECTABLE counts the word once; the next is issued and finds the word gone. An
+    // INSERT_LIMITED that repeats or meets such a word punts with FILTER_ERROR and is no LIMIT
+    // refusal. A compare after an insert of its operands is issued, also when the insert is slot
+    // A of its own frame (a hairpin to its own external address).
+    task automatic repeat_answers();
+      int f;
+      int m;
+      bit [31:0] remote;
+      bit [31:0] own;
+      f = new_flow(8'd6);
+      install(f);
+      arm_inject(3, 40);
+      remote = roomy_remote(f);
+      send_alone(outbound(f, remote), CODE_FORWARD);
+      for (int i = 0; i < 3; i++) send(inbound(f, remote), 0, CODE_FILTER_ERROR);
+      send(inbound(f, remote), 0, CODE_DROP);
+      wait_idle();
+      check_register(REG_COUNTERS + 12'(4 * CNT_UNCORRECTABLE), "UNCORRECTABLE after repeated compares");
+
+      arm_inject(0, 56);
+      remote = roomy_remote(f);
+      send_alone(outbound(f, remote), CODE_FORWARD);
+      for (int i = 0; i < 3; i++) send(outbound(f, remote), 0, CODE_FILTER_ERROR);
+      send(outbound(f, remote), 0, CODE_FORWARD);
+      wait_idle();
+      check_register(REG_COUNTERS + 12'(4 * CNT_UNCORRECTABLE), "UNCORRECTABLE after repeated inserts");
+
+      m = new_flow(8'd6);
+      install(m, 4'd14);
+      arm_inject(9, 63);
+      remote = roomy_remote(m);
+      send_alone(outbound(m, remote), CODE_FORWARD);
+      for (int i = 0; i < 3; i++) send(outbound(m, remote), 0, CODE_FILTER_ERROR);
+      send(outbound(m, remote), 0, CODE_LIMIT);
+      wait_idle();
+      check_counters();
+
+      remote = roomy_remote(f);
+      send(inbound(f, remote), 0, CODE_DROP);
+      send(outbound(f, remote), 0, CODE_FORWARD);
+      send(inbound(f, remote), 0, CODE_FORWARD);
+      send(inbound(f, remote), 0, CODE_FORWARD);
+      own = external_here(flows[f].external_offset);
+      send(inbound(f, own), 0, CODE_DROP);
+      send(hairpin(f, f), 0, CODE_FORWARD);
+      wait_idle();
+      check_counters();
+    endtask
+
     task automatic run_errors();
       int a;
       int b;
@@ -5326,6 +5518,8 @@ module adf_tb;
       send_alone(outbound(e, remote), CODE_FORWARD);
       check_register(REG_INJECT, "INJECT after an allowed insert");
       send_alone(inbound(e, remote), CODE_FILTER_ERROR);
+
+      repeat_answers();
 
       // Every bit of the filter word alone is corrected, and pairs whose bit numbers differ in one
       // place are not
