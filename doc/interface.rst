@@ -695,11 +695,11 @@ Write queues
 Each bank has a write queue of 16 entries. A write drains in a cycle in which
 no request of that bank's lane arrives with hop 0, or in a granted cycle
 (Bank schedule, below). The engine reserves entries for the writes it causes
-(table writes, count updates and allowed inserts that are issued) from the
-cycle it decides on them until the drained bitmap shows them written, or
-until the response shows that no write was queued (an insert that hit or
-was refused, and its count update), and keeps at most 12 reserved per
-bank. A +1 is reserved at
+(table writes, count updates and allowed inserts that are issued, not
+repeats) from the cycle it decides on them until the drained bitmap shows
+them written, or until the response shows that no write was queued (an
+insert that hit or was refused, and its count update), and keeps at most 12
+reserved per bank. A +1 is reserved at
 the insert decision, a table write at its first beat and a -1 when it is
 issued. When a -1 and a table write wait for the same bank, the older takes
 the next free entry, and a +1 never takes an entry that a waiting -1 or table
@@ -810,11 +810,10 @@ request's hop and valid flag. Every station adds one cycle, so the two
 requests that a rule compares reach their shard two cycles apart wherever
 it stands. The engine sets each bit on every request that meets its rule,
 whether or not a write waits, and on no other. A repeat (Lane 1) counts as
-a filter operation of its slot here, although its slot leaves empty, and a
-bank that served no request two cycles earlier is not armed. A bank acts on its bit only
-when its own lane's request arrives with hop 0 and the bank is armed, and
-every station passes both bits on unchanged. They come from the lane 1 zero
-field, which keeps bits 95:86.
+a filter operation of its slot here, although its slot leaves empty. A bank
+acts on its bit only when its own lane's request arrives with hop 0 and the
+bank is armed, and every station passes both bits on unchanged. They come
+from the lane 1 zero field, which keeps bits 95:86.
 
 Whether a bank runs short of cycles for its writes depends on how the
 traffic fills its slots:

@@ -1710,10 +1710,22 @@ module adf_tb;
     endtask
 
     // New remotes, spaced so that each count update has landed before the next lookup
+    // The remotes are chosen before any is inserted, so each set keeps a free way for every
+    // remote chosen for it
     task automatic add_remotes(int flow, int count, int intended = CODE_FORWARD);
       bit [31:0] remote;
+      location_t set;
+      location_t chosen[$];
+      int taken;
       for (int i = 0; i < count; i++) begin
-        remote = roomy_remote(flow);
+        for (int attempt = 0; attempt < 1000; attempt++) begin
+          remote = roomy_remote(flow);
+          set = filter_here(id_of(flow), remote);
+          taken = 0;
+          foreach (chosen[c]) if (chosen[c].shard == set.shard && chosen[c].index == set.index) taken++;
+          if (free_ways_of(set) > taken) break;
+        end
+        chosen.push_back(set);
         send(outbound(flow, remote), 22, intended);
       end
       wait_idle();
@@ -1953,7 +1965,8 @@ module adf_tb;
     // word planted before it at index i of that shard, age 0, is evicted by step 512 + i, the
     // first that finds it two epochs old, so EVICTED is read before and after that step's time
     // at the interval itself. A step that waited for a held frame would come two or three cycles
-    // late, over 1000 cycles by then.
+    // late, over 1000 cycles by then. At the short intervals both directions of the pair follow
+    // in alternate frames, at one descriptor a frame as well.
     task automatic one_flow_with_sweep(bit [31:0] interval);
       longint run_cycles = 6000;
       longint read_margin = 160;
@@ -1973,6 +1986,7 @@ module adf_tb;
       longint due;
       real cycles_per_descriptor;
       string label;
+      string pair_label;
       start_run(32'h64400000, 17'h1000, 32'd0);
       shard = random_below(8);
       shard_pair(shard, a, b);
@@ -2012,6 +2026,22 @@ module adf_tb;
       $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       if (measure_last - measure_first != 2 * longint'(measure_count - 1))
         fail($sformatf("%s: %0.3f cycles per descriptor, not 2", label, cycles_per_descriptor));
+
+      // The two directions of the pair in alternate frames: each repeats its own operations of
+      // two frames before, which leaves the bank every second frame
+      if (check_pace) begin
+        pair_label = $sformatf("two hairpin flows in alternate frames in shard %0d, SWEEP_INTERVAL %0d", shard,
+                               interval);
+        start_measure();
+        for (int i = 0; i < 500; i++) begin
+          send(hairpin(b, a), 0, CODE_FORWARD);
+          send(hairpin(a, b), 0, CODE_FORWARD);
+        end
+        finish_measure(pair_label, cycles_per_descriptor);
+        $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
+        if (measure_last - measure_first != 2 * longint'(measure_count - 1))
+          fail($sformatf("%s: %0.3f cycles per descriptor, not 2", pair_label, cycles_per_descriptor));
+      end
       set_sweep(32'd0);
       wait_idle();
 
@@ -3534,8 +3564,8 @@ module adf_tb;
       foreach (owners[i]) send_alone(inbound(owners[i], owner_remote[i]), CODE_FORWARD);
     endtask
 
-    // A hairpin flow keeps one filter bank busy in two frames of every three, so that a sweep
-    // flag often reaches that shard in a busy cycle. Each step then waits for the next idle cycle
+    // The two directions of a hairpin pair keep one filter bank busy in two frames of every three,
+    // neither repeating the other, so that a sweep flag often reaches that shard in a busy cycle. Each step then waits for the next idle cycle
     // and the epoch keeps its length: a remote planted there and never seen again is evicted
     // within three epochs, while the flows that run stay.
     task automatic sweep_beside_busy_bank();
@@ -3587,6 +3617,8 @@ module adf_tb;
           if (step % 3 == 2) begin
             send(inbound(quiet_flow[next_quiet], quiet_remote[next_quiet]), 0, CODE_FORWARD);
             next_quiet = (next_quiet + 1) % quiet_flow.size();
+          end else if (step % 3 == 1) begin
+            send(hairpin(b, a), 0, CODE_FORWARD);
           end else begin
             send(hairpin(a, b), 0, CODE_FORWARD);
           end
@@ -4039,8 +4071,8 @@ module adf_tb;
       wait_idle();
     endtask
 
-    // Inserts into a filter bank that one hairpin flow keeps busy; each leaves an idle cycle in
-    // which the queue drains, so none is deferred
+    // Inserts into a filter bank that one hairpin flow reaches in one frame of three, its repeats
+    // leaving the others idle; each outbound frame leaves an idle cycle too, so none is deferred
     task automatic starved_filter_bank(int shard);
       int a;
       int b;
@@ -4864,9 +4896,11 @@ module adf_tb;
       send_alone(hairpin(a, b), CODE_FORWARD);
       foreach (partners[k]) send_alone(hairpin(partners[k], a), CODE_DROP);
 
-      // Both filter slots of every frame land here, so nothing drains until the compares leave
-      // idle slots. A table write of a's forward word waits for a slot meanwhile; the count
-      // updates of the inserts after its response must add to the new word.
+      // Both lane 0 slots of every frame land here, and both lane 1 slots apart from the flow's
+      // repeats. A table write of a's forward word waits for a slot meanwhile; the count updates
+      // of the inserts after its response must add to the new word. The inserts to the partners'
+      // addresses and the compares after them repeat nothing, so their writes stay queued until
+      // those compares have read them.
       word = model.mapping_forward_word(flows[a], 4'(install_count(a) + 2));
       for (int i = 0; i < 4; i++) axi_write(REG_TABLE_DATA0 + 12'(4 * i), word[32*i+:32]);
       ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[a].forward.index), 1'(flows[a].forward.way),
@@ -4911,9 +4945,10 @@ module adf_tb;
       queued_set(shard, a, b);
     endtask
 
-    // Four new remotes of b in one empty filter set, one per way, inserted while the hairpin flow
-    // from a to b leaves the bank no idle cycle, and compared while all four writes are queued.
-    // Each partner's own set for b's address lies in this shard too, so every slot lands here.
+    // Four new remotes of b in one empty filter set, one per way, inserted and then compared by
+    // hairpins whose filter operations all land here and none repeats, so the bank has no idle
+    // cycle between them. Each partner's own set for b's address lies in this shard too, apart
+    // from that set and from the others'.
     task automatic queued_set(int shard, int a, int b);
       int offsets[256][$];
       int partners[$];
@@ -4945,7 +4980,15 @@ module adf_tb;
           m.external_offset = 16'(offsets[chosen][k]);
           if (!keys_free(m) || !model.place_mapping(m, 1'b0)) continue;
           own_set = filter_here(mapping_id_of(m.forward), external_here(flows[b].external_offset));
-          if (own_set.shard != shard || free_ways_of(own_set) == 0) continue;
+          if (own_set.shard != shard || free_ways_of(own_set) == 0 || own_set.index == chosen) continue;
+          if (partners.size() > 0) begin
+            bit shared;
+            shared = 1'b0;
+            foreach (partners[p])
+              if (own_set.index == filter_here(id_of(partners[p]), external_here(flows[b].external_offset)).index)
+                shared = 1'b1;
+            if (shared) continue;
+          end
           model.reserve_mapping(m);
           partners.push_back(add_flow(m));
           install(partners[partners.size() - 1]);
