@@ -265,8 +265,9 @@ leaves a word alone while a write of it is queued and takes it in the next
 round (Write queues), which the specification states. In the RTL a step also
 corrects a word that it does not evict, so the word reaches its evicting step
 with its wrong bit only when the step before found its own insert still
-queued. The bench sets that up in a bank that one flow keeps busy, where every
-step takes a held frame and the sweep's position is known from the holds. It
+queued. The bench sets that up in a bank that three hairpin flows in turn keep
+busy, where every step takes a held frame and the sweep's position is known
+from the holds. It
 reads the word's set at each timing that the case allows, from 32 steps ahead
 of the evicting step to right after it, and once not at all, so that the step
 itself meets the wrong bit (run ``test=cases``, the test case file gives the

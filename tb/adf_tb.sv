@@ -4109,6 +4109,39 @@ module adf_tb;
       wait_idle();
     endtask
 
+    // Three hairpin flows in turn, between two pairs whose words all lie in one shard, repeat
+    // nothing, so both banks of that shard have no idle cycle. The first descriptor of one of
+    // them inserts a new remote, whose filter write and +1 find no granted cycle and wait until
+    // intake is held for a busy bank (Timing); the remote is then found.
+    task automatic starved_without_repeats(int shard);
+      int pair[2][2];
+      int a;
+      int b;
+      int holds_before;
+      foreach (pair[p]) begin
+        shard_pair(shard, a, b);
+        install(a);
+        install(b);
+        pair[p] = '{a, b};
+      end
+      send_alone(hairpin(pair[0][1], pair[0][0]), CODE_DROP);
+      send_alone(hairpin(pair[0][0], pair[0][1]), CODE_FORWARD);
+      send_alone(hairpin(pair[1][1], pair[1][0]), CODE_DROP);
+      holds_before = holds_for_starvation;
+      for (int i = 0; i < 40; i++) begin
+        send(hairpin(pair[0][0], pair[0][1]), 0, CODE_FORWARD);
+        send(hairpin(pair[0][1], pair[0][0]), 0, CODE_FORWARD);
+        send(hairpin(pair[1][0], pair[1][1]), 0, CODE_FORWARD);
+      end
+      wait_idle();
+      $display("three hairpin flows in turn in shard %0d: intake held in %0d frames for a busy bank", shard,
+               holds_for_starvation - holds_before);
+      if (holds_for_starvation == holds_before) fail("a write under three flows in turn drained without a held frame");
+      send_alone(inbound(pair[1][0], external_here(flows[pair[1][1]].external_offset)), CODE_FORWARD);
+      add_remotes(pair[1][0], 15 - install_count(pair[1][0]));
+      send_alone(outbound(pair[1][0], random_remote()), CODE_LIMIT);
+    endtask
+
     // A -1 and then +1s for a mapping whose forward word sits in a mapping bank that one hairpin
     // flow keeps busy; they drain in held frames and the count stays exact
     task automatic starved_mapping_bank(int shard);
@@ -4317,11 +4350,12 @@ module adf_tb;
       if (table_write_latency > 2 * SLOT_WAIT_FRAMES + 64)
         fail($sformatf("a table write during evictions waited %0d cycles", table_write_latency));
 
-      // Banks kept busy by one flow. While the sweep runs, its steps may take the filter bank's
+      // Banks kept busy by hairpin flows. While the sweep runs, its steps may take the filter bank's
       // idle cycles, and whether inserts are deferred then is open, so that bank is tried with
       // the sweep stopped.
       starved_filter_bank(random_below(8));
       starved_mapping_bank(random_below(8));
+      starved_without_repeats(random_below(8));
       check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after banks kept busy");
       queued_table_words();
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after queued table words");
