@@ -1277,6 +1277,7 @@ module adf_tb;
       if (measure_valid_low != 0) fail($sformatf("%s: desc_valid fell in the window", label));
       cycles_per_descriptor = real'(measure_last - measure_first) / real'(measure_count - 1);
       $display("%s: %0d descriptors in %0d cycles", label, measure_count, measure_last - measure_first);
+      throughput_figure(cycles_per_descriptor);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1796,11 +1797,19 @@ module adf_tb;
       check_register(REG_INJECT, "INJECT");
     endtask
 
+    // Every throughput measurement is a figure, and a run that measures ends with the worst of
+    // them, so that the worst is its last figure of that name
+    real worst_cycles_per_descriptor = 0.0;
+
+    function automatic void throughput_figure(real cycles_per_descriptor);
+      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
+      if (cycles_per_descriptor > worst_cycles_per_descriptor) worst_cycles_per_descriptor = cycles_per_descriptor;
+    endfunction
+
     task automatic measure_batch(string label, bit [127:0] batch[$], output real cycles_per_descriptor);
       start_measure();
       foreach (batch[i]) send(batch[i]);
       finish_measure(label, cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1815,7 +1824,6 @@ module adf_tb;
       start_measure();
       for (int i = 0; i < 6000; i++) send(random_descriptor());
       finish_measure("workload", cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       wait_idle();
       print_latency_figure();
       finish_run();
@@ -1876,7 +1884,6 @@ module adf_tb;
       end
       finish_measure($sformatf("two hairpin flows in alternate frames in shard %0d", flows[a].forward.shard),
                      cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       $display("two hairpin flows in alternate frames: %0.3f cycles per descriptor, %0d frames held for a busy bank",
                cycles_per_descriptor, holds_for_starvation - holds);
       wait_idle();
@@ -1939,7 +1946,6 @@ module adf_tb;
       $display("table writes and echo under full hairpin load answered within %0d cycles", table_write_latency_maximum);
       finish_measure("hairpin only with four installs", cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       $display("four installs under full hairpin load held intake for %0d cycles", extra);
       wait_idle();
       foreach (new_flows[i]) begin
@@ -1954,6 +1960,8 @@ module adf_tb;
       one_flow_with_sweep(32'd256);
       one_flow_with_sweep(32'd8);
       one_flow_with_sweep(32'd9);
+      $display("worst throughput of the run");
+      throughput_figure(worst_cycles_per_descriptor);
       print_latency_figure();
       finish_run();
     endtask
@@ -2023,7 +2031,6 @@ module adf_tb;
         @(posedge clk);
       end
       finish_measure(label, cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       if (measure_last - measure_first != 2 * longint'(measure_count - 1))
         fail($sformatf("%s: %0.3f cycles per descriptor, not 2", label, cycles_per_descriptor));
 
@@ -2038,8 +2045,7 @@ module adf_tb;
           send(hairpin(a, b), 0, CODE_FORWARD);
         end
         finish_measure(pair_label, cycles_per_descriptor);
-        $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
-        if (measure_last - measure_first != 2 * longint'(measure_count - 1))
+          if (measure_last - measure_first != 2 * longint'(measure_count - 1))
           fail($sformatf("%s: %0.3f cycles per descriptor, not 2", pair_label, cycles_per_descriptor));
       end
       set_sweep(32'd0);
