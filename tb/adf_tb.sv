@@ -107,6 +107,17 @@ module adf_tb;
     return random_state[47:16];
   endfunction
 
+  // Data on idle ports comes from a generator of its own, so that the plan of a test does not
+  // depend on how many cycles its descriptors took
+  bit [63:0] noise_state = 64'hD1B54A32D192ED03;
+
+  function automatic bit [31:0] noise32();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 7);
+    noise_state = noise_state ^ (noise_state << 17);
+    return noise_state[47:16];
+  endfunction
+
   function automatic int random_below(int limit);
     return int'(random32() % 32'(limit));
   endfunction
@@ -330,7 +341,7 @@ module adf_tb;
         desc_data = send_queue[0].data;
       end else begin
         desc_valid = 1'b0;
-        desc_data = {random32(), random32(), random32(), random32()};
+        desc_data = {noise32(), noise32(), noise32(), noise32()};
       end
     end
 
@@ -357,9 +368,11 @@ module adf_tb;
                model.last_count_read, model.last_resolved, model.last_pending,
                (model.last_count_read + model.last_resolved + model.last_pending < REMOTE_LIMIT) ? "allowed" : "refused",
                code_name(outcome.code));
-    if (send_queue[0].intended > 0 && send_queue[0].intended != outcome.code)
+    if (send_queue[0].intended > 0 && send_queue[0].intended != outcome.code) begin
       fail($sformatf("test plan: %s descriptor meant to give %s, model gives %s", kind_name(outcome.kind),
                      code_name(send_queue[0].intended), code_name(outcome.code)));
+      if (errors <= 30) $display("    %s", describe(desc_data));
+    end
     item.accepted = cycle;
     item.data = outcome.data;
     item.code = outcome.code;
@@ -373,12 +386,14 @@ module adf_tb;
     expected[outcome.punt ? 1 : 0].push_back(item);
     void'(send_queue.pop_front());
 
-    // A bank has no idle cycle only while both slots of its lane in every frame land in its shard.
-    // The sweep hold is planned at intake, where a hairpin counts as filling both slots, so one
-    // whose compare is dropped after a parity error keeps the run that its insert continues.
-    if ((outcome.insert_shard >= 0 && outcome.insert_shard == outcome.compare_shard)
+    // A bank has no idle cycle only while both slots of its lane in every frame land in its shard
+    // and neither is a repeat, which the engine answers itself. The sweep hold is planned at
+    // intake, where a hairpin counts as filling both slots, so one whose compare is dropped after
+    // a parity error keeps the run that its insert continues.
+    if ((outcome.insert_shard >= 0 && outcome.insert_shard == outcome.compare_shard
+         && !outcome.insert_repeat && !outcome.compare_repeat)
         || (outcome.kind == KIND_HAIRPIN && outcome.insert_shard == saturated_shard && outcome.compare_shard < 0
-            && outcome.code == CODE_MAP_ERROR && saturated_last == cycle - 2)) begin
+            && !outcome.insert_repeat && outcome.code == CODE_MAP_ERROR && saturated_last == cycle - 2)) begin
       if (saturated_shard != outcome.insert_shard || saturated_last != cycle - 2) begin
         saturated_shard = outcome.insert_shard;
         saturated_since = cycle;
@@ -986,9 +1001,9 @@ module adf_tb;
     end else begin
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
-      s_axi_awaddr = 12'(random32());
-      s_axi_wdata = random32();
-      s_axi_wstrb = 4'(random32());
+      s_axi_awaddr = 12'(noise32());
+      s_axi_wdata = noise32();
+      s_axi_wstrb = 4'(noise32());
     end
 
     if (read_active < 0 && may_start && read_queue.size() > 0) begin
@@ -1002,7 +1017,7 @@ module adf_tb;
       s_axi_araddr = transactions[read_active].address;
     end else begin
       s_axi_arvalid = 1'b0;
-      s_axi_araddr = 12'(random32());
+      s_axi_araddr = 12'(noise32());
     end
 
     s_axi_bready = !(response_stall_percent > 0 && chance(response_stall_percent));
@@ -1292,6 +1307,7 @@ module adf_tb;
       if (measure_valid_low != 0) fail($sformatf("%s: desc_valid fell in the window", label));
       cycles_per_descriptor = real'(measure_last - measure_first) / real'(measure_count - 1);
       $display("%s: %0d descriptors in %0d cycles", label, measure_count, measure_last - measure_first);
+      throughput_figure(cycles_per_descriptor);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1725,10 +1741,22 @@ module adf_tb;
     endtask
 
     // New remotes, spaced so that each count update has landed before the next lookup
+    // The remotes are chosen before any is inserted, so each set keeps a free way for every
+    // remote chosen for it
     task automatic add_remotes(int flow, int count, int intended = CODE_FORWARD);
       bit [31:0] remote;
+      location_t set;
+      location_t chosen[$];
+      int taken;
       for (int i = 0; i < count; i++) begin
-        remote = roomy_remote(flow);
+        for (int attempt = 0; attempt < 1000; attempt++) begin
+          remote = roomy_remote(flow);
+          set = filter_here(id_of(flow), remote);
+          taken = 0;
+          foreach (chosen[c]) if (chosen[c].shard == set.shard && chosen[c].index == set.index) taken++;
+          if (free_ways_of(set) > taken) break;
+        end
+        chosen.push_back(set);
         send(outbound(flow, remote), 22, intended);
       end
       wait_idle();
@@ -1814,11 +1842,19 @@ module adf_tb;
       check_register(REG_INJECT, "INJECT");
     endtask
 
+    // Every throughput measurement is a figure, and a run that measures ends with the worst of
+    // them, so that the worst is its last figure of that name
+    real worst_cycles_per_descriptor = 0.0;
+
+    function automatic void throughput_figure(real cycles_per_descriptor);
+      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
+      if (cycles_per_descriptor > worst_cycles_per_descriptor) worst_cycles_per_descriptor = cycles_per_descriptor;
+    endfunction
+
     task automatic measure_batch(string label, bit [127:0] batch[$], output real cycles_per_descriptor);
       start_measure();
       foreach (batch[i]) send(batch[i]);
       finish_measure(label, cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1833,7 +1869,6 @@ module adf_tb;
       start_measure();
       for (int i = 0; i < 6000; i++) send(random_descriptor());
       finish_measure("workload", cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       wait_idle();
       print_latency_figure();
       finish_run();
@@ -1873,8 +1908,10 @@ module adf_tb;
       wait_idle();
     endtask
 
-    // Two hairpin flows of one shard in alternate frames. A write of theirs finds no granted cycle,
-    // so the frames held for a busy bank are allowed here and the run reports them, not a figure.
+    // Two hairpin flows of one shard in alternate frames. Each repeats its own operations of two
+    // frames before, so the filter bank has idle cycles; a count update of a new remote finds no
+    // granted cycle in the busy mapping bank, and the frames held for it are allowed here and
+    // counted in the figure.
     task automatic alternate_flows_in_shard(int a, int b);
       bit [31:0] remote_a;
       bit [31:0] remote_b;
@@ -1935,25 +1972,6 @@ module adf_tb;
       // Two hairpin flows of one shard in alternate frames, whose indexes repeat four cycles apart
       alternate_flows_in_shard(a, b);
 
-      // The same flow starves the sweep of that shard, which costs a frame per interval at most
-      set_sweep(32'd1024);
-      batch.delete();
-      for (int i = 0; i < 3000; i++) batch.push_back(hairpin(a, b));
-      holds = holds_for_sweep;
-      start_measure();
-      foreach (batch[i]) send(batch[i]);
-      finish_measure("one hairpin flow, SWEEP_INTERVAL 1024", cycles_per_descriptor);
-      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
-      holds = holds_for_sweep - holds;
-      $display("FIGURE sweep_hold_cycles_per_descriptor %0.3f", cycles_per_descriptor);
-      $display("sweep holds took %0d cycles over %0d, %0d frames", extra, measure_last - measure_first, holds);
-      if (extra > 2 * ((measure_last - measure_first) / 1024 + 1))
-        fail($sformatf("sweep holds took %0d cycles, more than one frame per interval", extra));
-      if (holds < (measure_last - measure_first) / (2 * 1024) - 1)
-        fail($sformatf("sweep starved for %0d cycles with %0d holds of intake", measure_last - measure_first, holds));
-      wait_idle();
-      set_sweep(32'd65536);
-
       // Installs of four mappings under full hairpin load
       batch.delete();
       for (int i = 0; i < 2000; i++) batch.push_back(random_descriptor(100, 0, 0));
@@ -1973,7 +1991,6 @@ module adf_tb;
       $display("table writes and echo under full hairpin load answered within %0d cycles", table_write_latency_maximum);
       finish_measure("hairpin only with four installs", cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
-      $display("FIGURE install_cycles_per_descriptor %0.3f", cycles_per_descriptor);
       $display("four installs under full hairpin load held intake for %0d cycles", extra);
       wait_idle();
       foreach (new_flows[i]) begin
@@ -1983,8 +2000,124 @@ module adf_tb;
       end
       wait_idle();
       installs_beside_one_kind();
+
+      // One hairpin flow in one shard with the sweep running, at a long, a short and an odd interval
+      one_flow_with_sweep(32'd256);
+      one_flow_with_sweep(32'd8);
+      one_flow_with_sweep(32'd9);
+      $display("worst throughput of the run");
+      throughput_figure(worst_cycles_per_descriptor);
       print_latency_figure();
       finish_run();
+    endtask
+
+    // One hairpin flow from a to b after b has sent one to a, in a fresh engine with a pool of 4096
+    // addresses. A's forward word, b's reverse word, a's insert set and b's compare set lie in one
+    // shard, so every lane 1 slot goes there. The flow is offered in every frame for 6000 cycles
+    // with the sweep on, and must be taken at one descriptor a frame. The sweep keeps its pace: a
+    // word planted before it at index i of that shard, age 0, is evicted by step 512 + i, the
+    // first that finds it two epochs old, so EVICTED is read before and after that step's time
+    // at the interval itself. A step that waited for a held frame would come two or three cycles
+    // late, over 1000 cycles by then. At the short intervals both directions of the pair follow
+    // in alternate frames, at one descriptor a frame as well.
+    task automatic one_flow_with_sweep(bit [31:0] interval);
+      longint run_cycles = 6000;
+      longint read_margin = 160;
+      int a;
+      int b;
+      int planted;
+      int shard;
+      int ticket_before;
+      int ticket_after;
+      bit check_pace;
+      bit [31:0] planted_remote;
+      bit [31:0] evicted_before;
+      location_t set;
+      location_t first;
+      location_t second;
+      longint sweep_start;
+      longint due;
+      real cycles_per_descriptor;
+      string label;
+      string pair_label;
+      start_run(32'h64400000, 17'h1000, 32'd0);
+      shard = random_below(8);
+      shard_pair(shard, a, b);
+      install(a);
+      install(b);
+      first = filter_here(id_of(a), external_here(flows[b].external_offset));
+      second = filter_here(id_of(b), external_here(flows[a].external_offset));
+      check_pace = interval < 64;
+      planted = new_flow(8'd6);
+      install(planted);
+      set.shard = shard;
+      set.way = -1;
+      set.index = 1 + random_below(39);
+      while ((first.shard == shard && first.index == set.index) || (second.shard == shard && second.index == set.index))
+        set.index = 1 + random_below(39);
+      planted_remote = remote_in_set(planted, set);
+      send_alone(outbound(planted, planted_remote), CODE_FORWARD);
+      send_alone(hairpin(b, a), CODE_DROP);
+      evicted_before = model.counter[CNT_EVICTED];
+
+      label = $sformatf("one hairpin flow in shard %0d, SWEEP_INTERVAL %0d", shard, interval);
+      set_sweep(interval);
+      sweep_start = cycle;
+      due = sweep_start + (512 + longint'(set.index)) * longint'(interval);
+      ticket_before = -1;
+      ticket_after = -1;
+      start_measure();
+      while (cycle - sweep_start < run_cycles) begin
+        if (send_queue.size() < 3) send(hairpin(a, b), 0, CODE_FORWARD);
+        if (check_pace && cycle == due - read_margin)
+          ticket_before = axi_start(1'b0, REG_COUNTERS + 12'(4 * CNT_EVICTED), '0);
+        if (check_pace && cycle == due + read_margin)
+          ticket_after = axi_start(1'b0, REG_COUNTERS + 12'(4 * CNT_EVICTED), '0);
+        @(posedge clk);
+      end
+      finish_measure(label, cycles_per_descriptor);
+      if (measure_last - measure_first != 2 * longint'(measure_count - 1))
+        fail($sformatf("%s: %0.3f cycles per descriptor, not 2", label, cycles_per_descriptor));
+
+      // The two directions of the pair in alternate frames: each repeats its own operations of
+      // two frames before, which leaves the bank every second frame
+      if (check_pace) begin
+        pair_label = $sformatf("two hairpin flows in alternate frames in shard %0d, SWEEP_INTERVAL %0d", shard,
+                               interval);
+        start_measure();
+        for (int i = 0; i < 500; i++) begin
+          send(hairpin(b, a), 0, CODE_FORWARD);
+          send(hairpin(a, b), 0, CODE_FORWARD);
+        end
+        finish_measure(pair_label, cycles_per_descriptor);
+          if (measure_last - measure_first != 2 * longint'(measure_count - 1))
+          fail($sformatf("%s: %0.3f cycles per descriptor, not 2", pair_label, cycles_per_descriptor));
+      end
+      set_sweep(32'd0);
+      wait_idle();
+
+      if (check_pace) begin
+        if (ticket_before < 0 || ticket_after < 0) begin
+          fail("test plan: EVICTED not read around the planted word's step");
+        end else begin
+          axi_wait(ticket_before);
+          axi_wait(ticket_after);
+          $display("%s: EVICTED %0d at cycle %0d, %0d at cycle %0d, planted word at index %0d", label,
+                   transactions[ticket_before].read_data, due - read_margin - sweep_start,
+                   transactions[ticket_after].read_data, due + read_margin - sweep_start, set.index);
+          if (transactions[ticket_before].read_data != evicted_before)
+            fail($sformatf("%s: EVICTED %0d before the planted word's step, expected %0d", label,
+                           transactions[ticket_before].read_data, evicted_before));
+          if (transactions[ticket_after].read_data != evicted_before + 1)
+            fail($sformatf("%s: EVICTED %0d after the planted word's step, expected %0d", label,
+                           transactions[ticket_after].read_data, evicted_before + 1));
+        end
+        model.evict(word_of(planted, planted_remote));
+        send_alone(inbound(planted, planted_remote), CODE_DROP);
+      end
+      send_alone(hairpin(a, b), CODE_FORWARD);
+      send_alone(inbound(b, external_here(flows[a].external_offset)), CODE_FORWARD);
+      check_counters();
     endtask
 
     // Lane 0 slot A belongs to every descriptor, slot B only to one with a reverse lookup. Under
@@ -3553,8 +3686,8 @@ module adf_tb;
       foreach (owners[i]) send_alone(inbound(owners[i], owner_remote[i]), CODE_FORWARD);
     endtask
 
-    // A hairpin flow keeps one filter bank busy in two frames of every three, so that a sweep
-    // flag often reaches that shard in a busy cycle. Each step then waits for the next idle cycle
+    // The two directions of a hairpin pair keep one filter bank busy in two frames of every three,
+    // neither repeating the other, so that a sweep flag often reaches that shard in a busy cycle. Each step then waits for the next idle cycle
     // and the epoch keeps its length: a remote planted there and never seen again is evicted
     // within three epochs, while the flows that run stay.
     task automatic sweep_beside_busy_bank();
@@ -3606,6 +3739,8 @@ module adf_tb;
           if (step % 3 == 2) begin
             send(inbound(quiet_flow[next_quiet], quiet_remote[next_quiet]), 0, CODE_FORWARD);
             next_quiet = (next_quiet + 1) % quiet_flow.size();
+          end else if (step % 3 == 1) begin
+            send(hairpin(b, a), 0, CODE_FORWARD);
           end else begin
             send(hairpin(a, b), 0, CODE_FORWARD);
           end
@@ -3763,8 +3898,28 @@ module adf_tb;
       limit_gap_after_nine();
       deferral_below_limit();
       remotes_under_own_flow();
+      repeat_not_pending();
       print_latency_figure();
       finish_run();
+    endtask
+
+    // A repeat counts as no pending insert. At a count of 13, a new remote twelve cycles after a
+    // first insert of another and ten after its repeat meets that insert resolved and nothing
+    // pending, so it is inserted; counted as pending, the repeat would defer it.
+    task automatic repeat_not_pending();
+      int q;
+      bit [31:0] first;
+      q = new_flow(8'd6);
+      install(q, 4'd13);
+      first = roomy_remote(q);
+      send(outbound(q, first), 0, CODE_FORWARD);
+      send(outbound(q, first), 0, CODE_FORWARD);
+      send(outbound(q, roomy_remote(q)), 9, CODE_FORWARD);
+      wait_idle();
+      if (accepted_gap != 10) fail($sformatf("test plan: new remote accepted %0d cycles after the repeat", accepted_gap));
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after a new remote beside a repeat");
+      wait_cycles(30);
+      send_alone(outbound(q, roomy_remote(q)), CODE_LIMIT);
     endtask
 
     // Ten remotes of one mapping that one flow sends to in turn, one descriptor a frame, and then
@@ -4039,8 +4194,8 @@ module adf_tb;
       wait_idle();
     endtask
 
-    // Inserts into a filter bank that one hairpin flow keeps busy; each leaves an idle cycle in
-    // which the queue drains, so none is deferred
+    // Inserts into a filter bank that one hairpin flow reaches in one frame of three, its repeats
+    // leaving the others idle; each outbound frame leaves an idle cycle too, so none is deferred
     task automatic starved_filter_bank(int shard);
       int a;
       int b;
@@ -4075,6 +4230,39 @@ module adf_tb;
                holds_for_starvation - starved_before);
       foreach (flow[i]) send(inbound(flow[i], remotes[i]), 0, CODE_FORWARD);
       wait_idle();
+    endtask
+
+    // Three hairpin flows in turn, between two pairs whose words all lie in one shard, repeat
+    // nothing, so both banks of that shard have no idle cycle. The first descriptor of one of
+    // them inserts a new remote, whose filter write and +1 find no granted cycle and wait until
+    // intake is held for a busy bank (Timing); the remote is then found.
+    task automatic starved_without_repeats(int shard);
+      int pair[2][2];
+      int a;
+      int b;
+      int holds_before;
+      foreach (pair[p]) begin
+        shard_pair(shard, a, b);
+        install(a);
+        install(b);
+        pair[p] = '{a, b};
+      end
+      send_alone(hairpin(pair[0][1], pair[0][0]), CODE_DROP);
+      send_alone(hairpin(pair[0][0], pair[0][1]), CODE_FORWARD);
+      send_alone(hairpin(pair[1][1], pair[1][0]), CODE_DROP);
+      holds_before = holds_for_starvation;
+      for (int i = 0; i < 40; i++) begin
+        send(hairpin(pair[0][0], pair[0][1]), 0, CODE_FORWARD);
+        send(hairpin(pair[0][1], pair[0][0]), 0, CODE_FORWARD);
+        send(hairpin(pair[1][0], pair[1][1]), 0, CODE_FORWARD);
+      end
+      wait_idle();
+      $display("three hairpin flows in turn in shard %0d: intake held in %0d frames for a busy bank", shard,
+               holds_for_starvation - holds_before);
+      if (holds_for_starvation == holds_before) fail("a write under three flows in turn drained without a held frame");
+      send_alone(inbound(pair[1][0], external_here(flows[pair[1][1]].external_offset)), CODE_FORWARD);
+      add_remotes(pair[1][0], 15 - install_count(pair[1][0]));
+      send_alone(outbound(pair[1][0], random_remote()), CODE_LIMIT);
     endtask
 
     // A -1 and then +1s for a mapping whose forward word sits in a mapping bank that one hairpin
@@ -4285,11 +4473,12 @@ module adf_tb;
       if (table_write_latency > 2 * SLOT_WAIT_FRAMES + 64)
         fail($sformatf("a table write during evictions waited %0d cycles", table_write_latency));
 
-      // Banks kept busy by one flow. While the sweep runs, its steps may take the filter bank's
+      // Banks kept busy by hairpin flows. While the sweep runs, its steps may take the filter bank's
       // idle cycles, and whether inserts are deferred then is open, so that bank is tried with
       // the sweep stopped.
       starved_filter_bank(random_below(8));
       starved_mapping_bank(random_below(8));
+      starved_without_repeats(random_below(8));
       check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after banks kept busy");
       queued_table_words();
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after queued table words");
@@ -4300,13 +4489,14 @@ module adf_tb;
     endtask
 
     // ---------------------------------------------------------------------------
-    // Sweep steps in a filter bank that one hairpin flow keeps busy. There every step takes a
+    // Sweep steps in a filter bank that hairpin flows in turn keep busy. There every step takes a
     // frame that the engine holds for it, and nothing else holds intake, so after a fresh clear
     // the step of hold h is the sweep's step h - 1 at index (h - 1) % 256, in epoch (h - 1) / 256.
     // The bench places descriptors between given holds, which reach the bank in the same order.
 
     bit busy_flow_on = 1'b0;
-    bit [127:0] busy_flow_step;
+    bit [127:0] busy_flow_steps[$];
+    int busy_flow_next = 0;
     bit [127:0] busy_specials[$];
     int busy_special_codes[$];
 
@@ -4314,7 +4504,10 @@ module adf_tb;
       while (busy_flow_on) begin
         if (send_queue.size() == 0) begin
           if (busy_specials.size() > 0) send(busy_specials.pop_front(), 0, busy_special_codes.pop_front());
-          else send(busy_flow_step, 0, CODE_FORWARD);
+          else begin
+            send(busy_flow_steps[busy_flow_next], 0, CODE_FORWARD);
+            busy_flow_next = (busy_flow_next + 1) % busy_flow_steps.size();
+          end
         end
         @(posedge clk);
       end
@@ -4414,11 +4607,15 @@ module adf_tb;
     // slot carries the dropped compare, whose fields are W's own. The write-back keeps W's old age
     // all the same, and the step of epoch 5 evicts W. F, a word without error inserted just
     // before W, takes way 0, so that W's write-back goes to way 1.
-    // The case runs at an odd interval, where a step under one flow takes the interval rounded
-    // up to whole frames and the held frame.
+    // The bank is kept busy by three hairpin flows in turn, between two pairs of mappings whose
+    // words all lie in the shard, so that no filter operation repeats one of the two frames
+    // before and every slot reaches the bank. Their inserts are refused at the limit and take no
+    // armed injection. The case runs at an odd interval, where a step under such traffic takes
+    // the interval rounded up to whole frames and the held frame.
     task automatic sweep_in_busy_bank(int shard);
       int a;
       int b;
+      int pair[2][2];
       int owner;
       int partner_x;
       int partner_x2;
@@ -4444,19 +4641,23 @@ module adf_tb;
       mapping_t m;
       start_run(32'h64400000, 17'h4000, 32'd0);
 
-      // The flow's own two words keep out of the sets below
-      for (int attempt = 0; attempt < 20; attempt++) begin
-        location_t first;
-        location_t second;
-        shard_pair(shard, a, b);
-        first = filter_here(id_of(a), external_here(flows[b].external_offset));
-        second = filter_here(id_of(b), external_here(flows[a].external_offset));
-        if (!(first.index inside {0, 10, [20:95], 100, 200}) && !(second.index inside {0, 10, [20:95], 100, 200})) break;
+      // The flows' own words keep out of the sets below
+      foreach (pair[p]) begin
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          location_t first;
+          location_t second;
+          shard_pair(shard, a, b);
+          first = filter_here(id_of(a), external_here(flows[b].external_offset));
+          second = filter_here(id_of(b), external_here(flows[a].external_offset));
+          if (!(first.index inside {0, 10, [20:95], 100, 200}) && !(second.index inside {0, 10, [20:95], 100, 200}))
+            break;
+        end
+        install(a, 4'd14);
+        install(b, 4'd14);
+        send_alone(hairpin(b, a), CODE_DROP);
+        send_alone(hairpin(a, b), CODE_FORWARD);
+        pair[p] = '{a, b};
       end
-      install(a, 4'd14);
-      install(b);
-      send_alone(hairpin(b, a), CODE_DROP);
-      send_alone(hairpin(a, b), CODE_FORWARD);
 
       // Owner's words lie in other shards; partners for its remotes at indexes 0, 100, 200 and two
       // neighbouring indexes from 20 on
@@ -4546,8 +4747,10 @@ module adf_tb;
       install(partner_f, 4'd15);
       install(blocker, 4'd0, 1'b0, 1'b0, 1'b1);
 
-      // The flow, then the sweep; the interval is known before its write response
-      busy_flow_step = hairpin(a, b);
+      // The flows, then the sweep; the interval is known before its write response
+      busy_flow_steps = '{hairpin(pair[0][0], pair[0][1]), hairpin(pair[0][1], pair[0][0]),
+                          hairpin(pair[1][0], pair[1][1])};
+      busy_flow_next = 0;
       busy_flow_on = 1'b1;
       fork
         busy_flow_loop();
@@ -4820,13 +5023,20 @@ module adf_tb;
       else install(twin);
 
       // Partners whose external address is a new remote of a in this shard, and whose own
-      // filter set for a's address lies here too
+      // filter set for a's address lies here too. Each takes two ways of a set of a's that no
+      // other partner and not b's address uses.
       for (int attempt = 0; attempt < 20000 && partners.size() < 5; attempt++) begin
+        bit shared;
         m = candidate_mapping(8'd6);
         if (!keys_free(m) || !model.place_mapping(m, 1'b0)) continue;
         if (filter_here(id_of(a), external_here(m.external_offset)).shard != shard) continue;
         if (filter_here(mapping_id_of(m.forward), external_here(flows[a].external_offset)).shard != shard) continue;
         if (free_ways_of(filter_here(id_of(a), external_here(m.external_offset))) < 2) continue;
+        set = filter_here(id_of(a), external_here(m.external_offset));
+        shared = set.index == filter_here(id_of(a), external_here(flows[b].external_offset)).index;
+        foreach (partners[k])
+          if (set.index == filter_here(id_of(a), external_here(flows[partners[k]].external_offset)).index) shared = 1'b1;
+        if (shared) continue;
         if (free_ways_of(filter_here(mapping_id_of(m.forward), external_here(flows[a].external_offset))) < 1) continue;
         model.reserve_mapping(m);
         partners.push_back(add_flow(m));
@@ -4843,9 +5053,11 @@ module adf_tb;
       send_alone(hairpin(a, b), CODE_FORWARD);
       foreach (partners[k]) send_alone(hairpin(partners[k], a), CODE_DROP);
 
-      // Both filter slots of every frame land here, so nothing drains until the compares leave
-      // idle slots. A table write of a's forward word waits for a slot meanwhile; the count
-      // updates of the inserts after its response must add to the new word.
+      // Both lane 0 slots of every frame land here, and both lane 1 slots apart from the flow's
+      // repeats. A table write of a's forward word waits for a slot meanwhile; the count updates
+      // of the inserts after its response must add to the new word. The inserts to the partners'
+      // addresses and the compares after them repeat nothing, so their writes stay queued until
+      // those compares have read them.
       word = model.mapping_forward_word(flows[a], 4'(install_count(a) + 2));
       for (int i = 0; i < 4; i++) axi_write(REG_TABLE_DATA0 + 12'(4 * i), word[32*i+:32]);
       ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[a].forward.index), 1'(flows[a].forward.way),
@@ -4890,9 +5102,10 @@ module adf_tb;
       queued_set(shard, a, b);
     endtask
 
-    // Four new remotes of b in one empty filter set, one per way, inserted while the hairpin flow
-    // from a to b leaves the bank no idle cycle, and compared while all four writes are queued.
-    // Each partner's own set for b's address lies in this shard too, so every slot lands here.
+    // Four new remotes of b in one empty filter set, one per way, inserted and then compared by
+    // hairpins whose filter operations all land here and none repeats, so the bank has no idle
+    // cycle between them. Each partner's own set for b's address lies in this shard too, apart
+    // from that set and from the others'.
     task automatic queued_set(int shard, int a, int b);
       int offsets[256][$];
       int partners[$];
@@ -4924,7 +5137,15 @@ module adf_tb;
           m.external_offset = 16'(offsets[chosen][k]);
           if (!keys_free(m) || !model.place_mapping(m, 1'b0)) continue;
           own_set = filter_here(mapping_id_of(m.forward), external_here(flows[b].external_offset));
-          if (own_set.shard != shard || free_ways_of(own_set) == 0) continue;
+          if (own_set.shard != shard || free_ways_of(own_set) == 0 || own_set.index == chosen) continue;
+          if (partners.size() > 0) begin
+            bit shared;
+            shared = 1'b0;
+            foreach (partners[p])
+              if (own_set.index == filter_here(id_of(partners[p]), external_here(flows[b].external_offset)).index)
+                shared = 1'b1;
+            if (shared) continue;
+          end
           model.reserve_mapping(m);
           partners.push_back(add_flow(m));
           install(partners[partners.size() - 1]);
@@ -5311,6 +5532,57 @@ module adf_tb;
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after an invalidation under a hairpin flow");
     endtask
 
+    // Repeats answered by the engine. A compare or insert in each of the two frames after one that
+    // met a word with two wrong bits repeats it and punts with FILTER_ERROR too, while
+    // UNCORRECTABLE counts the word once; the next is issued and finds the word gone. An
+    // INSERT_LIMITED that repeats or meets such a word punts with FILTER_ERROR and is no LIMIT
+    // refusal. A compare after an insert of its operands is issued, also when the insert is slot
+    // A of its own frame (a hairpin to its own external address).
+    task automatic repeat_answers();
+      int f;
+      int m;
+      bit [31:0] remote;
+      bit [31:0] own;
+      f = new_flow(8'd6);
+      install(f);
+      arm_inject(3, 40);
+      remote = roomy_remote(f);
+      send_alone(outbound(f, remote), CODE_FORWARD);
+      for (int i = 0; i < 3; i++) send(inbound(f, remote), 0, CODE_FILTER_ERROR);
+      send(inbound(f, remote), 0, CODE_DROP);
+      wait_idle();
+      check_register(REG_COUNTERS + 12'(4 * CNT_UNCORRECTABLE), "UNCORRECTABLE after repeated compares");
+
+      arm_inject(0, 56);
+      remote = roomy_remote(f);
+      send_alone(outbound(f, remote), CODE_FORWARD);
+      for (int i = 0; i < 3; i++) send(outbound(f, remote), 0, CODE_FILTER_ERROR);
+      send(outbound(f, remote), 0, CODE_FORWARD);
+      wait_idle();
+      check_register(REG_COUNTERS + 12'(4 * CNT_UNCORRECTABLE), "UNCORRECTABLE after repeated inserts");
+
+      m = new_flow(8'd6);
+      install(m, 4'd14);
+      arm_inject(9, 63);
+      remote = roomy_remote(m);
+      send_alone(outbound(m, remote), CODE_FORWARD);
+      for (int i = 0; i < 3; i++) send(outbound(m, remote), 0, CODE_FILTER_ERROR);
+      send(outbound(m, remote), 0, CODE_LIMIT);
+      wait_idle();
+      check_counters();
+
+      remote = roomy_remote(f);
+      send(inbound(f, remote), 0, CODE_DROP);
+      send(outbound(f, remote), 0, CODE_FORWARD);
+      send(inbound(f, remote), 0, CODE_FORWARD);
+      send(inbound(f, remote), 0, CODE_FORWARD);
+      own = external_here(flows[f].external_offset);
+      send(inbound(f, own), 0, CODE_DROP);
+      send(hairpin(f, f), 0, CODE_FORWARD);
+      wait_idle();
+      check_counters();
+    endtask
+
     task automatic run_errors();
       int a;
       int b;
@@ -5446,6 +5718,8 @@ module adf_tb;
       send_alone(outbound(e, remote), CODE_FORWARD);
       check_register(REG_INJECT, "INJECT after an allowed insert");
       send_alone(inbound(e, remote), CODE_FILTER_ERROR);
+
+      repeat_answers();
 
       // Every bit of the filter word alone is corrected, and pairs whose bit numbers differ in one
       // place are not
