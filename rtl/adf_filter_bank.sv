@@ -18,7 +18,7 @@ module adf_filter_bank
   input  logic clear_write,
   input  logic [INDEX_BITS-1:0] clear_index,
   // verilator lint_off UNUSEDSIGNAL
-  // The request's zero field and the mapping bank's grant bit
+  // The request's zero field and the mapping bank's grant bits
   input  lane1_request_t request,
   // verilator lint_on UNUSEDSIGNAL
   output logic respond,

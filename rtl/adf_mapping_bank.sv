@@ -7,7 +7,7 @@
 // beside it. A count change at the head reads its word in an idle cycle, or
 // takes over the read of a lookup of that word, and writes it back changed
 // three cycles later. The head's write may also take a granted cycle: the
-// lookup that arrives with the grant bit reads the other way, and the
+// lookup that arrives with a grant bit reads the other way, and the
 // written word is handed to it.
 module adf_mapping_bank
   import adf_pkg::*;
@@ -20,6 +20,7 @@ module adf_mapping_bank
   input  logic [INDEX_BITS-1:0] clear_index,
   input  lane0_request_t request,
   input  logic write_grant,
+  input  logic write_grant_far,
   output logic respond,
   output lane0_response_t response,
   output logic drained,
@@ -56,13 +57,15 @@ module adf_mapping_bank
   logic [MAP_WAYS-1:0][127:0] read_data;
 
   // Idle-cycle plan, kept for both outcomes of the cycle before, and whether
-  // its write may take a granted cycle
+  // its write may take a granted cycle under either grant bit
   plan_t [1:0] candidate;
   logic [1:0][MAP_WAYS-1:0][INDEX_BITS-1:0] candidate_address;
   logic [1:0] candidate_armed;
+  logic [1:0] candidate_armed_far;
   logic took;
   plan_t plan;
   logic armed;
+  logic armed_far;
   logic [MAP_WAYS-1:0][INDEX_BITS-1:0] way_address;
   logic read_now;
   logic write_now;
@@ -95,6 +98,8 @@ module adf_mapping_bank
   logic s1_lookup;
   logic s1_rmw;
   logic s2_lookup;
+  logic s3_lookup;
+  logic [INDEX_BITS-1:0] s3_index;
   logic s2_rmw;
   logic s2_takeover;
   logic takeover;
@@ -126,6 +131,7 @@ module adf_mapping_bank
   always_comb begin
     plan = took ? candidate[1] : candidate[0];
     armed = took ? candidate_armed[1] : candidate_armed[0];
+    armed_far = took ? candidate_armed_far[1] : candidate_armed_far[0];
     for (int way = 0; way < MAP_WAYS; way++) begin
       way_address[way] = took ? candidate_address[1][way] : candidate_address[0][way];
     end
@@ -133,7 +139,7 @@ module adf_mapping_bank
 
   assign read_now = plan.read && !at_hop && !takeover;
   assign write_now = plan.write && !at_hop;
-  assign granted = at_hop && write_grant && armed;
+  assign granted = at_hop && ((write_grant && armed) || (write_grant_far && armed_far));
   assign drain_now = write_now || granted;
 
   // A drain is reported a cycle late, so that the request pins do not reach
@@ -166,18 +172,21 @@ module adf_mapping_bank
   // SRAMs. A request at hop 0 takes the address from the pins and reads,
   // whatever its operation, so that no operation decode sits on this path;
   // only a lookup uses the word. Otherwise each way takes its planned
-  // address, or the clear's. The grant pin reaches the write enable
-  // through one AND with the way's armed bit, which comes from registers.
+  // address, or the clear's. Each grant pin reaches the write enable
+  // through one AND-OR with the way's armed bits, which come from
+  // registers.
   for (genvar way = 0; way < MAP_WAYS; way++) begin : ways
     (* keep *) logic [INDEX_BITS-1:0] idle_address;
     (* keep *) logic idle_enable;
     (* keep *) logic idle_write;
     (* keep *) logic armed_write;
+    (* keep *) logic armed_far_write;
 
     assign idle_address = clear_write ? clear_index : way_address[way];
     assign idle_enable = clear_write || plan.enable[way];
     assign idle_write = clear_write || plan.write_mask[way];
     assign armed_write = armed && plan.write_mask[way];
+    assign armed_far_write = armed_far && plan.write_mask[way];
 
     // Any lane 0 request opens the gate, whatever its hop (r15, r16)
     adf_sram_256x128 sram (
@@ -185,7 +194,7 @@ module adf_mapping_bank
       .scan_en(scan_en),
       .clock_enable(request.valid || idle_enable),
       .enable(at_hop || idle_enable),
-      .write_enable(at_hop ? write_grant && armed_write : idle_write),
+      .write_enable(at_hop ? (write_grant && armed_write) || (write_grant_far && armed_far_write) : idle_write),
       .address(at_hop ? lookup.index : idle_address),
       .write_data(write_word),
       .read_data(read_data[way])
@@ -198,11 +207,14 @@ module adf_mapping_bank
   // SRAMs and a few flops. A count change in progress plans its write when
   // its word has been changed, and keeps it until it is done. A write other
   // than a table word is armed when its index is that of the lookup now in
-  // stage 1, which the next request's grant bit compares with its own. A
-  // count read taken over in this cycle counts as done for both outcomes.
+  // stage 1, which the next request's grant bit compares with its own, and
+  // armed far when it is that of the lookup now in stage 3, for the far
+  // grant bit. A count read taken over in this cycle counts as done for
+  // both outcomes.
   plan_t [1:0] next_plan;
   logic [1:0][INDEX_BITS-1:0] next_address;
   logic [1:0] next_armed;
+  logic [1:0] next_armed_far;
 
   for (genvar idle = 0; idle < 2; idle++) begin : outcomes
     logic [DEPTH-1:0] next_head;
@@ -242,6 +254,8 @@ module adf_mapping_bank
       end
       next_armed[idle] = next_plan[idle].write && !next_plan[idle].table_data && s1_lookup
                          && next_address[idle] == s1_lookup_fields.index;
+      next_armed_far[idle] = next_plan[idle].write && !next_plan[idle].table_data && s3_lookup
+                             && next_address[idle] == s3_index;
     end
   end
 
@@ -250,10 +264,12 @@ module adf_mapping_bank
     if (!rst_n || clearing) begin
       candidate <= '0;
       candidate_armed <= '0;
+      candidate_armed_far <= '0;
       took <= 1'b0;
     end else begin
       candidate <= next_plan;
       candidate_armed <= next_armed;
+      candidate_armed_far <= next_armed_far;
       took <= !at_hop || granted;
     end
   end
@@ -507,6 +523,7 @@ module adf_mapping_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_lookup <= 1'b0;
+      s3_lookup <= 1'b0;
       s2_rmw <= 1'b0;
       s2_takeover <= 1'b0;
       s2_table_high <= 1'b0;
@@ -514,6 +531,7 @@ module adf_mapping_bank
       s2_respond <= 1'b0;
     end else begin
       s2_lookup <= s1_lookup;
+      s3_lookup <= s2_lookup;
       s2_rmw <= s1_rmw || takeover;
       s2_takeover <= takeover;
       s2_table_high <= s1_table_high;
@@ -538,6 +556,7 @@ module adf_mapping_bank
     s2_own_change <= own_change;
     s2_kind <= s1_lookup_fields.kind;
     s2_index <= s1_lookup_fields.index;
+    s3_index <= s2_index;
   end
 
   // Stage 2: hit and count. The sum of the selected class stays in its

@@ -116,10 +116,11 @@ package adf_pkg;
     logic [INDEX_BITS-1:0] index;
   } table_high_payload_t;
 
-  // Lane 1 request. Both grant bits ride here, the mapping bank's beside
+  // Lane 1 request. The grant bits ride here, the mapping bank's two beside
   // the lane 0 request of the same cycle, since lane 0 has no bit to spare.
   typedef struct packed {
-    logic [9:0] zero;
+    logic [8:0] zero;
+    logic map_write_grant_far;
     logic map_write_grant;
     logic filter_write_grant;
     logic sweep;

@@ -4,8 +4,9 @@
 // carries the +1 of a new remote at its fixed slot, or else an eviction's
 // -1. Lane 1 carries the join's filter operations and the sweep flag. The
 // sequencer mirrors each shard's write queues from its own reservations and
-// the drained bitmaps, and sets the mapping banks' grant bit beside a lookup
-// that repeats the lookup of two cycles before. It holds intake for a frame
+// the drained bitmaps, and sets the mapping banks' grant bits beside a
+// lookup that repeats the lookup of two or of four cycles before. It holds
+// intake for a frame
 // when one shard's filter
 // bank would otherwise go a whole sweep interval without an idle cycle,
 // when a bank with a reserved write queued has been busy for 16 frames,
@@ -368,10 +369,11 @@ module adf_sequencer
     end
   end
 
-  // Grant bit of the mapping banks: the next lane 0 request and the one
-  // issued two cycles before are lookups of one key and kind under one
-  // seed, so they have one hop and index. The operands are compared rather
-  // than the hashes, which keeps the compare beside the CRC.
+  // Grant bits of the mapping banks: the next lane 0 request and the one
+  // issued two cycles before (map_grant), or four cycles before
+  // (map_grant_far), are lookups of one key and kind under one seed, so
+  // they have one hop and index. The operands are compared rather than the
+  // hashes, which keeps the compares beside the CRC.
   // verilator lint_off UNUSEDSIGNAL
   // The index follows from the key, kind and seed
   lookup_payload_t next_payload;
@@ -382,19 +384,35 @@ module adf_sequencer
   logic [55:0] previous_key;
   logic previous_kind;
   logic [10:0] previous_seed;
+  logic third_lookup;
+  logic [55:0] third_key;
+  logic third_kind;
+  logic [10:0] third_seed;
+  logic far_lookup;
+  logic [55:0] far_key;
+  logic far_kind;
+  logic [10:0] far_seed;
   logic map_grant;
+  logic map_grant_far;
 
   assign next_payload = lookup_payload_t'(lane0_next.payload);
   assign issue_payload = lookup_payload_t'(lane0_issue.payload);
   assign map_grant = lane0_next.valid && lane0_next.op == OP0_LOOKUP && previous_lookup
                      && next_payload.key == previous_key && next_payload.kind == previous_kind
                      && seed_hash == previous_seed;
+  assign map_grant_far = lane0_next.valid && lane0_next.op == OP0_LOOKUP && far_lookup
+                         && next_payload.key == far_key && next_payload.kind == far_kind
+                         && seed_hash == far_seed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       previous_lookup <= 1'b0;
+      third_lookup <= 1'b0;
+      far_lookup <= 1'b0;
     end else begin
       previous_lookup <= lane0_issue.valid && lane0_issue.op == OP0_LOOKUP;
+      third_lookup <= previous_lookup;
+      far_lookup <= third_lookup;
     end
   end
 
@@ -403,6 +421,12 @@ module adf_sequencer
     previous_key <= issue_payload.key;
     previous_kind <= issue_payload.kind;
     previous_seed <= issue_seed;
+    third_key <= previous_key;
+    third_kind <= previous_kind;
+    third_seed <= previous_seed;
+    far_key <= third_key;
+    far_kind <= third_kind;
+    far_seed <= third_seed;
   end
 
   // Lane 1 for the next slot
@@ -410,6 +434,7 @@ module adf_sequencer
     lane1_next = filter_request;
     lane1_next.sweep = sweep_go;
     lane1_next.map_write_grant = map_grant;
+    lane1_next.map_write_grant_far = map_grant_far;
   end
 
   // Issue registers; only the valid flags reset

@@ -95,6 +95,7 @@ module adf_shard
     .clear_index(clear_index),
     .request(lane0_request),
     .write_grant(lane1_request.map_write_grant),
+    .write_grant_far(lane1_request.map_write_grant_far),
     .respond(map_respond),
     .response(map_response),
     .drained(map_drained),

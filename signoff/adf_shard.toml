@@ -20,14 +20,13 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
-# Bus fields that carry no information: the lane 1 request's 10 spare bits
+# Bus fields that carry no information: the lane 1 request's 9 spare bits
 # and the responses' zero padding leave every station as zero, and are not
 # read on the way in. Each response's drained flags shift by one station, so
 # the top flag that comes in is dropped.
 [[allow]]
 what = "constant_output"
 names = [
-  "req_out_lane1[86]",
   "req_out_lane1[87]", "req_out_lane1[88]", "req_out_lane1[89]",
   "req_out_lane1[90]", "req_out_lane1[91]", "req_out_lane1[92]",
   "req_out_lane1[93]", "req_out_lane1[94]", "req_out_lane1[95]",
@@ -83,7 +82,6 @@ reason = "zero padding of the lane 1 request and of both responses, driven low b
 [[allow]]
 what = "unread_input"
 names = [
-  "req_in_lane1[86]",
   "req_in_lane1[87]", "req_in_lane1[88]", "req_in_lane1[89]",
   "req_in_lane1[90]", "req_in_lane1[91]", "req_in_lane1[92]",
   "req_in_lane1[93]", "req_in_lane1[94]", "req_in_lane1[95]",

@@ -1851,6 +1851,69 @@ module adf_tb;
       send_alone(inbound(b, remote_b), CODE_FORWARD);
     endtask
 
+    // Two hairpin pairs, A1 to B1 and A2 to B2, whose eight operations all land in one shard, in
+    // alternate frames at full rate with the sweep stopped, each B having permitted its A and each A
+    // holding its B. Every lane 0 slot of the shard is taken and each word's index repeats four
+    // cycles apart. Once every 100 frames the host of A1 or A2 sends to a new remote whose filter
+    // set lies in that shard instead, whose +1 of the forward word finds no idle cycle. No frame may
+    // be held, and every new remote must be inserted and counted, which the limit then checks.
+    task automatic alternate_pairs_in_shard(int shard);
+      int a[2];
+      int b[2];
+      bit [31:0] fresh[2][$];
+      bit [31:0] remote;
+      int holds;
+      int pair;
+      longint extra;
+      real cycles_per_descriptor;
+      set_sweep(32'd0);
+      for (int p = 0; p < 2; p++) shard_pair(shard, a[p], b[p]);
+      for (int p = 0; p < 2; p++) begin
+        install(a[p]);
+        install(b[p]);
+      end
+      for (int p = 0; p < 2; p++) send_alone(hairpin(b[p], a[p]), CODE_DROP);
+      for (int p = 0; p < 2; p++) send_alone(hairpin(a[p], b[p]), CODE_FORWARD);
+      for (int p = 0; p < 2; p++)
+        if (install_count(a[p]) != 1) fail($sformatf("test plan: count %0d before the pairs, expected 1",
+                                                     install_count(a[p])));
+      holds = holds_for_starvation;
+      start_measure();
+      for (int frame = 0; frame < 2000; frame++) begin
+        pair = frame % 2;
+        if (frame % 100 == 50 + (frame / 100) % 2) begin
+          remote = 0;
+          for (int attempt = 0; attempt < 10000; attempt++) begin
+            remote = random_remote();
+            if (filter_here(id_of(a[pair]), remote).shard == shard
+                && free_ways_of(filter_here(id_of(a[pair]), remote)) > 0) break;
+          end
+          if (filter_here(id_of(a[pair]), remote).shard != shard) fail("test plan: no new remote in the shard");
+          fresh[pair].push_back(remote);
+          send(outbound(a[pair], remote), 0, CODE_FORWARD);
+        end else begin
+          send(hairpin(a[pair], b[pair]), 0, CODE_FORWARD);
+        end
+      end
+      finish_measure($sformatf("two hairpin pairs in alternate frames in shard %0d", shard), cycles_per_descriptor);
+      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
+      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
+      if (extra != 0)
+        fail($sformatf("two hairpin pairs in alternate frames: intake held for %0d cycles, %0d frames for a busy bank",
+                       extra, holds_for_starvation - holds));
+      wait_idle();
+      for (int p = 0; p < 2; p++) begin
+        if (fresh[p].size() != 10) fail($sformatf("test plan: %0d new remotes of A%0d", fresh[p].size(), p + 1));
+        if (install_count(a[p]) != 11)
+          fail($sformatf("test plan: count %0d after the pairs, expected 11", install_count(a[p])));
+        foreach (fresh[p][i]) send(inbound(a[p], fresh[p][i]), 0, CODE_FORWARD);
+        wait_idle();
+        add_remotes(a[p], 15 - install_count(a[p]));
+        send_alone(outbound(a[p], random_remote()), CODE_LIMIT);
+      end
+      set_sweep(32'd65536);
+    endtask
+
     task automatic run_throughput();
       real cycles_per_descriptor;
       bit [127:0] batch[$];
@@ -1886,6 +1949,9 @@ module adf_tb;
 
       // Two hairpin flows of one shard in alternate frames, whose indexes repeat four cycles apart
       alternate_flows_in_shard(a, b);
+
+      // Two hairpin pairs of one shard in alternate frames, with a new remote every 100 frames
+      alternate_pairs_in_shard(6);
 
       // The same flow starves the sweep of that shard, which costs a frame per interval at most
       set_sweep(32'd1024);
@@ -5191,6 +5257,53 @@ module adf_tb;
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after an invalidation under a hairpin flow");
     endtask
 
+    // The same beside two hairpin pairs of one shard in alternate frames, whose forward lookups
+    // repeat four cycles apart: the invalidation takes a granted cycle under A1's forward lookup
+    // of the frame after next, through the far grant bit. That lookup must see the invalidated
+    // word, and no frame may be held.
+    task automatic invalidation_granted_far();
+      int a[2];
+      int b[2];
+      int shard;
+      longint extra;
+      real cycles_per_descriptor;
+      bit [127:0] filler;
+      bit [127:0] probe;
+      location_t bad;
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        shard = random_below(8);
+        shard_pair(shard, a[0], b[0]);
+        if (flows[a[0]].forward.way == 0 && !model.reserved[shard][1][flows[a[0]].forward.index]) break;
+      end
+      if (flows[a[0]].forward.way != 0) fail("test plan: no flow pair with a free way 1 beside its forward word");
+      bad = flows[a[0]].forward;
+      bad.way = 1;
+      model.reserved[bad.shard][1][bad.index] = 1'b1;
+      shard_pair(shard, a[1], b[1]);
+      for (int p = 0; p < 2; p++) begin
+        install(a[p]);
+        install(b[p]);
+        send_alone(hairpin(b[p], a[p]), CODE_DROP);
+        send_alone(hairpin(a[p], b[p]), CODE_FORWARD);
+      end
+      probe = missing_at(bad.shard, bad.index);
+      filler = model.mapping_forward_word(flows[a[0]], 4'd0);
+      filler[69:54] = ~filler[69:54];
+      write_word(bad, filler, 1'b1);
+      start_measure();
+      send(probe, 0, CODE_MAP_ERROR);
+      for (int i = 0; i < 40; i++) begin
+        send(hairpin(a[1], b[1]), 0, CODE_FORWARD);
+        send(hairpin(a[0], b[0]), 0, CODE_FORWARD);
+      end
+      finish_measure("invalidation beside two hairpin pairs in alternate frames", cycles_per_descriptor);
+      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
+      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
+      if (extra != 0) fail($sformatf("invalidation beside two hairpin pairs: intake held for %0d cycles", extra));
+      wait_idle();
+      check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after an invalidation under two hairpin pairs");
+    endtask
+
     task automatic run_errors();
       int a;
       int b;
@@ -5268,6 +5381,7 @@ module adf_tb;
 
       invalidations_under_flow();
       invalidation_granted();
+      invalidation_granted_far();
 
       // One wrong bit: used corrected, written back, counted once
       arm_inject(5);
