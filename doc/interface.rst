@@ -617,7 +617,7 @@ INSERT            as COMPARE, and on a miss write the remote into the
 INSERT_LIMITED    as COMPARE, and on a miss respond refused_limit
 ================= ======================================================
 
-Every lane 1 slot also carries the two grant bits of Bank schedule. It
+Every lane 1 slot also carries the grant bits of Bank schedule. It
 carries the sweep flag as well, which every shard takes whatever the hop:
 the shard sweeps one index in its next cycle without a filter request, and
 writes any evictions in a dedicated register that drains ahead of the write
@@ -672,7 +672,7 @@ take. Writes wait in the write queue for cycles that no request needs, or
 for granted cycles. A bank plans its own operation for each cycle in the
 cycle before, from registers, once for each outcome of that cycle, so the
 only inputs that reach its SRAM controls from the shard's pins are the
-request's valid flag, hop and index and the bank's grant bit (below).
+request's valid flag, hop and index and the bank's grant bits (below).
 
 ========================= ======= ===============================================
 operation                 bank    SRAM cycles it may take
@@ -709,27 +709,29 @@ outcomes' plans for the next cycle count the update as read. The changed
 word is formed in stage 2 and written in the next idle or granted cycle.
 A parity error in a taken-over read is counted once, as the lookup's.
 
-A granted cycle is one in which a request arrives with hop 0 and its bank's
-grant bit set while the bank is armed. A bank is armed for a cycle when its
-plan for that cycle writes the queue head (a count write or an invalidation
-in the mapping bank, any queued write in the filter bank) and the head's
-index equals the index of the request of its lane that the bank served two
-cycles earlier, a LOOKUP for the mapping bank and a filter operation for
-the filter bank. Arming is planned like the rest of the plan, for each
-outcome of the cycle before, with the head that the outcome leaves. A filter
-bank whose plan is turned into a sweep step in the cycle itself, by a sweep
-flag seen at the pins in the cycle before, is not armed, and neither is one
-whose plan is an eviction. In a granted cycle the ways that the head writes
-take its word at the request's index, and the other ways read there. The
-written entry leaves the queue as after an idle write, and the written word
-is handed to the request, where it takes the place of the way it gave up
-for the parity, key, valid and generation checks and in the response. The request behaves
-exactly as if the write had drained in the cycle before it: it sees the
-written word and every write queued behind it, and counts the written
-count change once. Where the request selects a newer change of the written
-change's class (same way, index and generation), whose sum still holds the
-written change until it settles a cycle later, the written change is taken
-off that sum.
+A granted cycle is one in which a request arrives with hop 0 and a grant bit
+of its bank set while the bank is armed for that bit. A bank is armed for a
+cycle when its plan for that cycle writes the queue head (a count write or
+an invalidation in the mapping bank, any queued write in the filter bank)
+and the head's index equals the index of the request of its lane that the
+bank served two cycles earlier, a LOOKUP for the mapping bank and a filter
+operation for the filter bank. The mapping bank is armed far, for
+``map_write_grant_far``, when such a head's index equals the index of the
+LOOKUP that it served four cycles earlier. Arming is planned like the rest
+of the plan, for each outcome of the cycle before, with the head that the
+outcome leaves. A filter bank whose plan is turned into a sweep step in the
+cycle itself, by a sweep flag seen at the pins in the cycle before, is not
+armed, and neither is one whose plan is an eviction. In a granted cycle the
+ways that the head writes take its word at the request's index, and the
+other ways read there. The written entry leaves the queue as after an idle
+write, and the written word is handed to the request, where it takes the
+place of the way it gave up for the parity, key, valid and generation checks
+and in the response. The request behaves exactly as if the write had drained
+in the cycle before it: it sees the written word and every write queued
+behind it, and counts the written count change once. Where the request
+selects a newer change of the written change's class (same way, index and
+generation), whose sum still holds the written change until it settles a
+cycle later, the written change is taken off that sum.
 
 ==== ======================== =======================================================
 bit  field                    set when
@@ -743,21 +745,24 @@ bit  field                    set when
 85   ``map_write_grant``      the lane 0 request issued in the same cycle is a LOOKUP,
                               and the lane 0 request issued two cycles earlier was a
                               LOOKUP of the same key and kind under the same seed
+86   ``map_write_grant_far``  the lane 0 request issued in the same cycle is a LOOKUP,
+                              and the lane 0 request issued four cycles earlier was a
+                              LOOKUP of the same key and kind under the same seed
 ==== ======================== =======================================================
 
 Equal hash inputs give an equal hop and index, so the requests that a rule
 relates have the same hop and index, and a seed change between them clears
-the bit. Both bits ride in the lane 1 request, at the bits given, because
+the bit. The bits ride in the lane 1 request, at the bits given, because
 every bit of the lane 0 request is in use. The requests of both lanes
 issued in one cycle pass every station together, so the mapping bank takes
-its bit from the lane 1 request that arrives beside its own, whatever that
+its bits from the lane 1 request that arrives beside its own, whatever that
 request's hop and valid flag. Every station adds one cycle, so the two
-requests that a rule compares reach their shard two cycles apart wherever
-it stands. The engine sets each bit on every request that meets its rule,
-whether or not a write waits, and on no other. A bank acts on its bit only
-when its own lane's request arrives with hop 0 and the bank is armed, and
-every station passes both bits on unchanged. They come from the lane 1 zero
-field, which keeps bits 95:86.
+requests that a rule compares reach their shard as many cycles apart as
+they were issued, wherever it stands. The engine sets each bit on every
+request that meets its rule, whether or not a write waits, and on no other.
+A bank acts on a bit only when its own lane's request arrives with hop 0
+and the bank is armed for that bit, and every station passes the bits on
+unchanged. They come from the lane 1 zero field, which keeps bits 95:87.
 
 Whether a bank runs short of cycles for its writes depends on how the
 traffic fills its slots:
@@ -776,7 +781,10 @@ one flow, count changes of one word  one every four cycles, its read  as in
                                      granted                          once the
                                                                       run lasts
                                                                       16 frames
-flows in alternate frames            none for a write whose index     as in
+flows in alternate frames (mapping)  granted cycles under the flows'  none
+                                     own lookups, whose indices
+                                     repeat four cycles apart
+flows in alternate frames (filter)   none for a write whose index     as in
                                      does not repeat two cycles apart Timing
 a write to another word              none                             as in
                                                                       Timing

@@ -540,6 +540,8 @@ register             unit  contents
 previous lookup      seq.  LOOKUP flag, key and kind of the lane 0 request issued
                            one cycle before the one in the issue register, and the
                            seed share that both were hashed with
+far lookups          seq.  the same of the lane 0 requests issued two and three
+                           cycles before the one in the issue register
 previous slot A      join  valid insert and its filter hash, one frame back
 previous slot B      join  valid compare, the mapping ID from its reverse word and
                            the remote's share of the hash (``remote_hash_b``, which
@@ -547,8 +549,8 @@ previous slot B      join  valid compare, the mapping ID from its reverse word a
 ==================== ===== ========================================================
 
 For lane 0 the sequencer compares the next request's key, kind and the
-current seed share with the previous lookup. For slot A the join compares
-``hash_base`` and ``hash_base ^ WAY_TERM``, both registers, with the
+current seed share with the previous lookup, and for the far bit with the
+older far lookup. For slot A the join compares ``hash_base`` and ``hash_base ^ WAY_TERM``, both registers, with the
 previous filter hash and lets the response's way bit pick one. For slot B
 it compares the 12-bit mapping ID beside ``map_id_term``, and the remote
 share, which is ready early. The bit is set whether or not a
@@ -566,15 +568,15 @@ sooner, and the starvation hold remains for writes that no grant reaches.
 In the shard the SRAM controls keep their form. At hop 0 the address still
 comes from the pins, and the write data and the armed ways come from
 registers. Each way's write enable is the hop decode's choice between the
-grant pin, ANDed with the way's armed register, and the planned idle
-write. The hop decode stays two gates from the pins and one from the
-SRAM, and the grant bit reaches that last gate through one AND, so no
-compare is added and the paths from the valid and hop pins keep their
-depth. Both grant bits travel in the lane 1 request, since the lane 0
-request has no bit to spare, and the two lanes' requests of one cycle pass
-every station together. Their pins go with the fields that reach the SRAMs
-in the pin order, and flat timing of the A4 to B2 hop covers them like the
-index.
+grant pins, each ANDed with the way's armed register for it, and the
+planned idle write. The hop decode stays two gates from the pins and one
+from the SRAM, and a grant bit reaches that last gate through one AND (an
+AND-OR of both bits in the mapping bank), so no compare is added and the
+paths from the valid and hop pins keep their depth. The grant bits travel
+in the lane 1 request, since the lane 0 request has no bit to spare, and
+the two lanes' requests of one cycle pass every station together. Their
+pins go with the fields that reach the SRAMs in the pin order, and flat
+timing of the A4 to B2 hop covers them like the index.
 
 The flow also serves the count read. A lookup of the count update's word
 that the bank serves while the update waits unread at the queue head has
@@ -686,9 +688,19 @@ of ``d14`` in the written word and later ones in the SRAM. The inserts of
 ``d1`` and ``d2`` find ``d0``'s word in the queue and that of ``d3`` in the
 written word. No frame is held.
 
-The bit names one distance, two cycles, which is the period of one flow's
-slots. Two flows in alternate frames repeat their indices four cycles
-apart, and a -1 or a table word for another mapping has no request at its
+The first bit names one distance, two cycles, which is the period of one
+flow's slots. Two flows in alternate frames repeat their indices four
+cycles apart, so the mapping bank has a second bit for that distance,
+``map_write_grant_far``. The sequencer compares the next lookup with the
+one it issued four cycles earlier, and the bank arms its head also against
+the lookup that it served four cycles earlier, whose index it keeps one
+stage past stage 2. A far grant drains and hands over exactly as the
+other, since the granted request behaves as if the write had drained in
+the cycle before it, whatever lookup armed it. Under two such flows a
+count update is read by a lookup of its word, taken over, and written four
+cycles later under the next lookup of that word. The filter bank has no
+far bit, so its writes under flows in alternate frames wait for an idle
+cycle, and a -1 or a table word for another mapping has no request at its
 index at all, so such writes still wait for an idle cycle, with the
 starvation hold behind them. Table words are never granted, because the
 word store would then have to hand its word over as well. A filter bank
@@ -699,7 +711,7 @@ third outcome to prepare for. A sweep flag seen at the pins can still turn
 a planned drain into a step in the next cycle, after the bank was armed
 for it, and the plan for the granted outcome then assumes the step. The
 armed bit is therefore voided in any cycle whose plan became a step, a
-gate on registers only. Flows that repeat at longer distances would need
+gate on registers only. Flows that repeat at other distances would need
 more bits and older indices in the bank, and we leave them to the hold, as
 we do a step waiting in a full filter bank (Bank schedule states that
 exception to the 2.000 figure).
