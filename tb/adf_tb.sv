@@ -1914,6 +1914,48 @@ module adf_tb;
       set_sweep(32'd65536);
     endtask
 
+    // The same pairs two frames each in turn, so that each forward word is read twice four cycles
+    // apart and then not for eight: only the grant under the lookup two cycles later reaches its
+    // writes. A new remote of A1 and one of A2, whose filter sets lie in other shards, add +1s of
+    // those words; no frame may be held.
+    task automatic paired_frames_in_shard(int shard);
+      int a[2];
+      int b[2];
+      bit [31:0] remote;
+      int pair;
+      longint extra;
+      real cycles_per_descriptor;
+      set_sweep(32'd0);
+      for (int p = 0; p < 2; p++) shard_pair(shard, a[p], b[p]);
+      for (int p = 0; p < 2; p++) begin
+        install(a[p]);
+        install(b[p]);
+      end
+      for (int p = 0; p < 2; p++) send_alone(hairpin(b[p], a[p]), CODE_DROP);
+      for (int p = 0; p < 2; p++) send_alone(hairpin(a[p], b[p]), CODE_FORWARD);
+      start_measure();
+      for (int frame = 0; frame < 400; frame++) begin
+        pair = (frame / 2) % 2;
+        if (frame == 100 || frame == 202) begin
+          do remote = roomy_remote(a[pair]); while (filter_here(id_of(a[pair]), remote).shard == shard);
+          send(outbound(a[pair], remote), 0, CODE_FORWARD);
+        end else begin
+          send(hairpin(a[pair], b[pair]), 0, CODE_FORWARD);
+        end
+      end
+      finish_measure($sformatf("two hairpin pairs two frames each in shard %0d", shard), cycles_per_descriptor);
+      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
+      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
+      if (extra != 0) fail($sformatf("two hairpin pairs two frames each: intake held for %0d cycles", extra));
+      wait_idle();
+      for (int p = 0; p < 2; p++)
+        if (install_count(a[p]) != 2) fail($sformatf("test plan: count %0d after the pairs, expected 2",
+                                                     install_count(a[p])));
+      add_remotes(a[0], 13);
+      send_alone(outbound(a[0], random_remote()), CODE_LIMIT);
+      set_sweep(32'd65536);
+    endtask
+
     task automatic run_throughput();
       real cycles_per_descriptor;
       bit [127:0] batch[$];
@@ -1952,6 +1994,7 @@ module adf_tb;
 
       // Two hairpin pairs of one shard in alternate frames, with a new remote every 100 frames
       alternate_pairs_in_shard(6);
+      paired_frames_in_shard(3);
 
       // The same flow starves the sweep of that shard, which costs a frame per interval at most
       set_sweep(32'd1024);
