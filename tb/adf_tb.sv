@@ -1854,14 +1854,17 @@ module adf_tb;
     // Two hairpin pairs, A1 to B1 and A2 to B2, whose eight operations all land in one shard, in
     // alternate frames at full rate with the sweep stopped, each B having permitted its A and each A
     // holding its B. Every lane 0 slot of the shard is taken and each word's index repeats four
-    // cycles apart. Once every 100 frames the host of A1 or A2 sends to a new remote whose filter
-    // set lies in that shard instead, whose +1 of the forward word finds no idle cycle. No frame may
-    // be held, and every new remote must be inserted and counted, which the limit then checks.
-    task automatic alternate_pairs_in_shard(int shard);
+    // cycles apart. Once every 100 frames the host of A1 or A2 sends to a new remote instead, whose
+    // +1 of the forward word finds no idle cycle; its filter set lies in that shard, or elsewhere
+    // when sets_here is 0, which leaves the +1 the only write that the shard's traffic starves. No
+    // frame may be held, and every new remote must be inserted and counted, which the limit then
+    // checks.
+    task automatic alternate_pairs_in_shard(int shard, int frames, bit sets_here);
       int a[2];
       int b[2];
       bit [31:0] fresh[2][$];
       bit [31:0] remote;
+      string where_sets;
       int holds;
       int pair;
       longint extra;
@@ -1879,23 +1882,27 @@ module adf_tb;
                                                      install_count(a[p])));
       holds = holds_for_starvation;
       start_measure();
-      for (int frame = 0; frame < 2000; frame++) begin
+      for (int frame = 0; frame < frames; frame++) begin
         pair = frame % 2;
         if (frame % 100 == 50 + (frame / 100) % 2) begin
           remote = 0;
           for (int attempt = 0; attempt < 10000; attempt++) begin
             remote = random_remote();
-            if (filter_here(id_of(a[pair]), remote).shard == shard
+            if ((filter_here(id_of(a[pair]), remote).shard == shard) == sets_here
                 && free_ways_of(filter_here(id_of(a[pair]), remote)) > 0) break;
           end
-          if (filter_here(id_of(a[pair]), remote).shard != shard) fail("test plan: no new remote in the shard");
+          if ((filter_here(id_of(a[pair]), remote).shard == shard) != sets_here)
+            fail("test plan: no new remote with its filter set where planned");
           fresh[pair].push_back(remote);
           send(outbound(a[pair], remote), 0, CODE_FORWARD);
         end else begin
           send(hairpin(a[pair], b[pair]), 0, CODE_FORWARD);
         end
       end
-      finish_measure($sformatf("two hairpin pairs in alternate frames in shard %0d", shard), cycles_per_descriptor);
+      where_sets = "elsewhere";
+      if (sets_here) where_sets = "there";
+      finish_measure($sformatf("two hairpin pairs in alternate frames in shard %0d, new remotes' sets %s", shard,
+                               where_sets), cycles_per_descriptor);
       $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
       if (extra != 0)
@@ -1903,9 +1910,9 @@ module adf_tb;
                        extra, holds_for_starvation - holds));
       wait_idle();
       for (int p = 0; p < 2; p++) begin
-        if (fresh[p].size() != 10) fail($sformatf("test plan: %0d new remotes of A%0d", fresh[p].size(), p + 1));
-        if (install_count(a[p]) != 11)
-          fail($sformatf("test plan: count %0d after the pairs, expected 11", install_count(a[p])));
+        if (fresh[p].size() != frames / 200) fail($sformatf("test plan: %0d new remotes of A%0d", fresh[p].size(), p + 1));
+        if (install_count(a[p]) != 1 + frames / 200)
+          fail($sformatf("test plan: count %0d after the pairs, expected %0d", install_count(a[p]), 1 + frames / 200));
         foreach (fresh[p][i]) send(inbound(a[p], fresh[p][i]), 0, CODE_FORWARD);
         wait_idle();
         add_remotes(a[p], 15 - install_count(a[p]));
@@ -1992,8 +1999,10 @@ module adf_tb;
       // Two hairpin flows of one shard in alternate frames, whose indexes repeat four cycles apart
       alternate_flows_in_shard(a, b);
 
-      // Two hairpin pairs of one shard in alternate frames, with a new remote every 100 frames
-      alternate_pairs_in_shard(6);
+      // Two hairpin pairs of one shard in alternate frames, with a new remote every 100 frames whose
+      // filter set lies in that shard (20 in 4000 cycles), then elsewhere
+      alternate_pairs_in_shard(6, 2000, 1'b1);
+      alternate_pairs_in_shard(1, 600, 1'b0);
       paired_frames_in_shard(3);
 
       // The same flow starves the sweep of that shard, which costs a frame per interval at most
