@@ -6,11 +6,10 @@
 // sequencer mirrors each shard's write queues from its own reservations and
 // the drained bitmaps, and sets the mapping banks' grant bits beside a
 // lookup that repeats the lookup of two or of four cycles before. It holds
-// intake for a frame
-// when one shard's filter
-// bank would otherwise go a whole sweep interval without an idle cycle,
-// when a bank with a reserved write queued has been busy for 16 frames,
-// and when a table write or probe has waited 64 frames.
+// intake for a frame when one shard's filter bank would otherwise go a
+// whole sweep interval without an idle cycle, when a bank with a reserved
+// write queued has been busy for 16 frames, and when a table write or
+// probe has waited 64 frames.
 module adf_sequencer
   import adf_pkg::*;
   import adf_engine_pkg::*;
