@@ -16,17 +16,33 @@ const
   REMOVALS: true;
   BIT_ERRORS: true;
 
+  -- Values above the limit that the count field holds (none in the design)
+  COUNT_ROOM: 0;
+
+  -- A known-held descriptor inserts on a miss, as specified, or only
+  -- compares and punts a miss with DEFERRED
+  KNOWN_HELD_INSERTS: true;
+
   -- Faulty variants, each false in the design
   FAULT_WRAP: false;
   FAULT_EARLY_RELEASE: false;
   FAULT_REVIVE: false;
+
+  -- Held list variants: marks kept across a notice, a record that marks a
+  -- descriptor of any generation, a notice that reaches the engine ahead of
+  -- the result of an operation served before its step, and every pending
+  -- insert counted with no held list
+  FAULT_HELD_KEEP: false;
+  FAULT_HELD_ANY_GENERATION: false;
+  FAULT_NOTICE_OVERTAKES: false;
+  FAULT_PENDING_ALL: false;
 
 type
   Remote: scalarset(REMOTES);
   Way: 0..WAYS-1;
   Generation: 0..GENERATIONS-1;
   Lag: 0..3;
-  Count: 0..LIMIT;
+  Count: 0..LIMIT + COUNT_ROOM;
   Slot: 0..DESCRIPTORS-1;
   Position: 0..QUEUE_DEPTH-1;
   Waiting: 1..DESCRIPTORS;
@@ -67,8 +83,23 @@ type
     count: Count;
     retired: boolean;
     allowed: boolean;
+    known_held: boolean;
     outcome: Outcome;
     aged: boolean;
+  end;
+
+  -- Eviction notice on its way to the engine, behind the results of the
+  -- operations that the bank served before its step
+  Notice: record
+    generation: Generation;
+    retired: boolean;
+    ahead: 0..DESCRIPTORS;
+  end;
+
+  -- Remote seen held, with the generation of its result
+  Held: record
+    valid: boolean;
+    generation: Generation;
   end;
 
   View: array [Way] of FilterWord;
@@ -80,7 +111,12 @@ var
   queued: 0..QUEUE_DEPTH;
   evicting: array [Way] of boolean;
   visited: boolean;
-  notices: array [Generation] of array [boolean] of 0..NOTICE_DEPTH;
+  notices: array [0..NOTICE_DEPTH-1] of Notice;
+  notice_count: 0..NOTICE_DEPTH;
+
+  -- Engine: notices taken, their -1s not yet issued
+  decrements: array [Generation] of array [boolean] of 0..NOTICE_DEPTH;
+  held: array [Remote] of Held;
   pipeline: array [Slot] of Descriptor;
   inflight: 0..DESCRIPTORS;
 
@@ -127,24 +163,32 @@ begin
   return entries;
 end;
 
-function current_notices(): 0..NOTICE_DEPTH * GENERATIONS;
+-- -1s of the current mapping not yet issued
+function current_notices(): 0..NOTICE_DEPTH * (GENERATIONS + 1);
 var
-  total: 0..NOTICE_DEPTH * GENERATIONS;
+  total: 0..NOTICE_DEPTH * (GENERATIONS + 1);
 begin
   total := 0;
+  for i := 0 to NOTICE_DEPTH - 1 do
+    if i < notice_count then
+      if !notices[i].retired then
+        total := total + 1;
+      end;
+    end;
+  end;
   for g: Generation do
-    total := total + notices[g][false];
+    total := total + decrements[g][false];
   end;
   return total;
 end;
 
-function all_notices(): 0..NOTICE_DEPTH;
+function all_notices(): 0..NOTICE_DEPTH * (2 * GENERATIONS + 1);
 var
-  total: 0..NOTICE_DEPTH * GENERATIONS * 2;
+  total: 0..NOTICE_DEPTH * (2 * GENERATIONS + 1);
 begin
-  total := 0;
+  total := notice_count;
   for g: Generation do
-    total := total + notices[g][false] + notices[g][true];
+    total := total + decrements[g][false] + decrements[g][true];
   end;
   return total;
 end;
@@ -254,7 +298,14 @@ begin
       end;
     end;
   end;
-  if notices[g][false] + notices[g][true] > 0 then
+  for i := 0 to NOTICE_DEPTH - 1 do
+    if i < notice_count then
+      if notices[i].generation = g then
+        return true;
+      end;
+    end;
+  end;
+  if decrements[g][false] + decrements[g][true] > 0 then
     return true;
   end;
   return false;
@@ -294,6 +345,17 @@ begin
   undefine queue[queued];
 end;
 
+procedure pop_notice();
+begin
+  for i := 0 to NOTICE_DEPTH - 2 do
+    if i + 1 < notice_count then
+      notices[i] := notices[i + 1];
+    end;
+  end;
+  notice_count := notice_count - 1;
+  undefine notices[notice_count];
+end;
+
 procedure pop_descriptor();
 begin
   for i := 0 to DESCRIPTORS - 2 do
@@ -311,7 +373,7 @@ begin
   if mapping.valid & mapping.generation = generation then
     assert !retired "count update of a removed mapping changes the new mapping's count";
     if increment then
-      assert mapping.count < LIMIT "count passes the remote limit";
+      assert mapping.count < LIMIT + COUNT_ROOM "count passes the remote limit";
       mapping.count := mapping.count + 1;
     else
       assert mapping.count > 0 "count decremented below zero";
@@ -333,9 +395,15 @@ begin
   undefine queue;
   queued := 0;
   visited := false;
+  undefine notices;
+  notice_count := 0;
+  for r: Remote do
+    undefine held[r];
+    held[r].valid := false;
+  end;
   for g: Generation do
-    notices[g][false] := 0;
-    notices[g][true] := 0;
+    decrements[g][false] := 0;
+    decrements[g][true] := 0;
     for w: Waiting do
       resolved[g][w] := 0;
     end;
@@ -382,9 +450,14 @@ begin
       pipeline[i].retired := true;
     end;
   end;
+  for i := 0 to NOTICE_DEPTH - 1 do
+    if i < notice_count then
+      notices[i].retired := true;
+    end;
+  end;
   for g: Generation do
-    notices[g][true] := notices[g][true] + notices[g][false];
-    notices[g][false] := 0;
+    decrements[g][true] := decrements[g][true] + decrements[g][false];
+    decrements[g][false] := 0;
   end;
 end;
 
@@ -415,6 +488,8 @@ var
   resolved_inserts: 0..TRACKERS * DESCRIPTORS;
   pending_inserts: 0..REMOTES;
   allowed: boolean;
+  known_held: boolean;
+  new_remote: boolean;
   view: View;
   match: boolean;
   match_way: Way;
@@ -431,7 +506,7 @@ begin
     resolved_inserts := resolved_inserts + resolved[generation][w];
   end;
 
-  -- Pending inserts, each distinct other remote once
+  -- Pending inserts not known held, each distinct other remote once
   pending_inserts := 0;
   for x: Remote do
     if x != pipeline[slot].remote then
@@ -441,14 +516,45 @@ begin
         & pipeline[i].allowed
         & pipeline[i].generation = generation
         & pipeline[i].remote = x
+        & (FAULT_PENDING_ALL | !pipeline[i].known_held)
       endexists then
         pending_inserts := pending_inserts + 1;
       end;
     end;
   end;
 
+  -- Known held: the remote's record stands for this generation
+  known_held := held[pipeline[slot].remote].valid;
+  if known_held & !FAULT_HELD_ANY_GENERATION then
+    known_held := held[pipeline[slot].remote].generation = generation;
+  end;
+
   allowed := pipeline[slot].count + resolved_inserts + pending_inserts < LIMIT
-             & reservations() < RESERVED_LIMIT;
+             & reservations() < RESERVED_LIMIT
+             & (KNOWN_HELD_INSERTS | !known_held);
+
+  -- A new remote under the limit is refused by no known-held insert
+  view := forwarded();
+  new_remote := !known_held
+    & !(exists w: Way do
+          view[w].valid & view[w].remote = pipeline[slot].remote & view[w].generation = generation
+        endexists)
+    & !(exists i: Slot do
+          i < slot & pipeline[i].remote = pipeline[slot].remote & pipeline[i].generation = generation
+        endexists);
+  if new_remote
+     & pipeline[slot].count + resolved_inserts < LIMIT
+     & reservations() < RESERVED_LIMIT
+     & !(exists i: Slot do
+           i < slot
+           & pipeline[i].stage = ISSUED
+           & pipeline[i].allowed
+           & pipeline[i].generation = generation
+           & pipeline[i].remote != pipeline[slot].remote
+           & !pipeline[i].known_held
+         endexists) then
+    assert allowed "a new remote under the limit is allowed beside known-held inserts";
+  end;
 
   -- This descriptor has now decided
   for g: Generation do
@@ -500,6 +606,7 @@ begin
 
   pipeline[slot].stage := ISSUED;
   pipeline[slot].allowed := allowed;
+  pipeline[slot].known_held := known_held;
   pipeline[slot].aged := false;
   undefine pipeline[slot].count;
 end;
@@ -520,6 +627,21 @@ begin
       resolved[pipeline[0].generation][waiting] := resolved[pipeline[0].generation][waiting] + 1;
     end;
   end;
+
+  -- An allowed insert that hit or inserted records its remote as held
+  if pipeline[0].allowed & pipeline[0].outcome != REFUSED then
+    held[pipeline[0].remote].valid := true;
+    held[pipeline[0].remote].generation := pipeline[0].generation;
+  end;
+
+  -- Notices behind this result may now arrive
+  for i := 0 to NOTICE_DEPTH - 1 do
+    if i < notice_count then
+      if notices[i].ahead > 0 then
+        notices[i].ahead := notices[i].ahead - 1;
+      end;
+    end;
+  end;
   pop_descriptor();
 end;
 
@@ -535,7 +657,10 @@ begin
     if view[w].valid then
       if view[w].lag >= 2 then
         evicting[w] := true;
-        notices[view[w].generation][view[w].retired] := notices[view[w].generation][view[w].retired] + 1;
+        notices[notice_count].generation := view[w].generation;
+        notices[notice_count].retired := view[w].retired;
+        notices[notice_count].ahead := inflight - reads();
+        notice_count := notice_count + 1;
 
         -- An own write queued to the evicted word would bring it back
         if !FAULT_REVIVE then
@@ -619,13 +744,39 @@ ruleset w: Way do
   end;
 end;
 
--- Eviction notice reaches the engine, -1 issued with its generation
+-- Eviction notice reaches the engine and clears the mapping's held list
+-- A notice that rides the response of the last operation served before its
+-- step arrives with that result, which is then not recorded. Taking the
+-- result first and the notice after it has the same effect.
+rule "eviction notice arrives"
+  notice_count > 0 & (notices[0].ahead = 0 | FAULT_NOTICE_OVERTAKES)
+==>
+begin
+  decrements[notices[0].generation][notices[0].retired]
+    := decrements[notices[0].generation][notices[0].retired] + 1;
+  if !FAULT_HELD_KEEP then
+    for r: Remote do
+      undefine held[r];
+      held[r].valid := false;
+    end;
+    for i := 0 to DESCRIPTORS - 1 do
+      if i < inflight then
+        if pipeline[i].stage = ISSUED then
+          pipeline[i].known_held := false;
+        end;
+      end;
+    end;
+  end;
+  pop_notice();
+end;
+
+-- -1 issued with its generation, after its notice has arrived
 ruleset g: Generation; retired: boolean do
   rule "eviction count update"
-    notices[g][retired] > 0
+    decrements[g][retired] > 0
   ==>
   begin
-    notices[g][retired] := notices[g][retired] - 1;
+    decrements[g][retired] := decrements[g][retired] - 1;
     count_update(g, false, retired);
   end;
 end;

@@ -17,11 +17,6 @@ count-reuse.model := count
 count-reuse.set :=
 count-reuse.expect :=
 
-MODEL_RUNS += count-limit
-count-limit.model := count
-count-limit.set := LIMIT=2 WAYS=3 REMOTES=3 NOTICE_DEPTH=3 REMOVALS=false
-count-limit.expect :=
-
 MODEL_RUNS += count-wrap
 count-wrap.model := count
 count-wrap.set := FAULT_WRAP=true
@@ -36,6 +31,38 @@ MODEL_RUNS += count-revive
 count-revive.model := count
 count-revive.set := FAULT_REVIVE=true
 count-revive.expect := count balances the current filter words
+
+MODEL_RUNS += count-held-keep
+count-held-keep.model := count
+count-held-keep.set := FAULT_HELD_KEEP=true
+count-held-keep.expect := count never exceeds the limit
+
+MODEL_RUNS += count-held-any-generation
+count-held-any-generation.model := count
+count-held-any-generation.set := FAULT_HELD_ANY_GENERATION=true
+count-held-any-generation.expect := count never exceeds the limit
+
+MODEL_RUNS += count-notice-overtakes
+count-notice-overtakes.model := count
+count-notice-overtakes.set := FAULT_NOTICE_OVERTAKES=true
+count-notice-overtakes.expect := count never exceeds the limit
+
+COUNT_LIMIT := LIMIT=2 WAYS=3 REMOTES=3 NOTICE_DEPTH=3 REMOVALS=false
+
+MODEL_RUNS += count-pending-all
+count-pending-all.model := count
+count-pending-all.set := $(COUNT_LIMIT) FAULT_PENDING_ALL=true
+count-pending-all.expect := a new remote under the limit is allowed beside known-held inserts
+
+# Limit 2 with a count field one above the limit, and with known-held
+# descriptors that only compare
+MODEL_RUNS += count-limit-room count-held-compare
+count-limit-room.model := count
+count-limit-room.set := $(COUNT_LIMIT) COUNT_ROOM=1
+count-limit-room.expect :=
+count-held-compare.model := count
+count-held-compare.set := $(COUNT_LIMIT) KNOWN_HELD_INSERTS=false
+count-held-compare.expect :=
 
 # The protocol runs keep to index 0 and leave parity errors out; the grant
 # runs add the second index, X's -1s and parity errors on a saturated shard.
@@ -157,6 +184,14 @@ MODEL_RUNS += filter-late-sweep
 filter-late-sweep.model := filter_lane
 filter-late-sweep.set := FAULT_LATE_SWEEP=true INDICES=1 $(FILTER_GRANTS)
 filter-late-sweep.expect := write drains an empty queue
+
+# Limit 2 under the held list as specified: a known-held insert that finds
+# its word evicted takes the count past the limit. This run fails, and it
+# runs last so that every other run is seen.
+MODEL_RUNS += count-limit
+count-limit.model := count
+count-limit.set := $(COUNT_LIMIT)
+count-limit.expect :=
 
 # One run: set the constants, generate and compile the verifier, check the result
 # A constant that sed did not find fails the run, so a renamed constant
