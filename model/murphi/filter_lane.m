@@ -14,9 +14,19 @@ const
   HOLD_AFTER: 4;
   BUSY_BOUND: 16;
   STEP_BOUND: 32;
+  WRITE_BOUND: 32;
 
   -- Every filter slot at the modelled shard, with waits measured
   SATURATE: false;
+
+  -- Repeats: a filter operation equal to one that the bank served one or
+  -- two frames earlier in the same slot is answered by the engine and
+  -- leaves the slot empty at the bank. Operations are equal when kind and
+  -- index are, as under one flow.
+  REPEATS: false;
+
+  -- Intake holds for a pending sweep step and a starved bank
+  HOLD: true;
 
   -- Filter operations at the modelled shard use index 0 only, as under
   -- one flow, or both indices; writes take one way or either of two
@@ -98,6 +108,11 @@ var
   -- lane 1 issues, by index (2: none there)
   issued: array [0..1] of 0..2;
 
+  -- Engine: operations that the bank served in each slot (A, B) one and
+  -- two frames earlier (NONE: none served)
+  served: array [0..1] of array [0..1] of Operation;
+  served_index: array [0..1] of array [0..1] of Index;
+
   -- Sequencer's mirror and its view of the sweep
   mirror: 0..RESERVED_LIMIT;
   step_asked: boolean;
@@ -106,6 +121,7 @@ var
   -- Waits, measured only when saturated
   step_wait: 0..STEP_BOUND;
   starved: 0..BUSY_BOUND;
+  write_wait: 0..WRITE_BOUND;
 
 function reserved_queued(): 0..QUEUE_DEPTH;
 var
@@ -148,7 +164,32 @@ end;
 
 function ready(): boolean;
 begin
-  return busy_run < HOLD_AFTER;
+  return !HOLD | busy_run < HOLD_AFTER;
+end;
+
+-- A repeat of an operation that the bank served in this slot
+function repeats(slot: 0..1; operation: Operation; index: Index): boolean;
+begin
+  if !REPEATS | !(operation = PLAIN | operation = INSERT) then
+    return false;
+  end;
+  for k := 0 to 1 do
+    if served[slot][k] = operation & served_index[slot][k] = index then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+procedure record_served(slot: 0..1; operation: Operation; index: Index);
+begin
+  if !REPEATS then
+    return;
+  end;
+  served[slot][1] := served[slot][0];
+  served_index[slot][1] := served_index[slot][0];
+  served[slot][0] := ((operation = PLAIN | operation = INSERT) ? operation : NONE);
+  served_index[slot][0] := ((operation = PLAIN | operation = INSERT) ? index : 0);
 end;
 
 -- Engine's view: a step is pending from its flag to the bank's next idle cycle
@@ -215,11 +256,18 @@ begin
   queue_served := true;
   issued[0] := 2;
   issued[1] := 2;
+  for slot := 0 to 1 do
+    for k := 0 to 1 do
+      served[slot][k] := NONE;
+      served_index[slot][k] := 0;
+    end;
+  end;
   mirror := 0;
   step_asked := false;
   busy_run := 0;
   step_wait := 0;
   starved := 0;
+  write_wait := 0;
 end;
 
 -- One clock cycle
@@ -275,6 +323,8 @@ do
     armed: boolean;
     granted: boolean;
     drained_now: boolean;
+    wrote: boolean;
+    repeat: boolean;
     shift: 0..1;
     evict_waiting: boolean;
     sweep_allowed: boolean;
@@ -308,6 +358,7 @@ do
     armed := plan.armed & (plan_drain | FAULT_LATE_SWEEP);
     granted := at_hop & arriving.grant & armed;
     drained_now := false;
+    wrote := false;
 
     -- Plans for the next cycle, for the busy (0) and idle or granted (1)
     -- outcome of this one, from the head that each outcome leaves. A flag
@@ -341,6 +392,7 @@ do
       target := (granted ? arriving.index : plan.index);
       assert queue[0].way = plan.way & queue[0].index = target "write lands elsewhere than its queue entry";
       drained_now := queue[0].reserved;
+      wrote := true;
       for i := 0 to QUEUE_DEPTH - 2 do
         if i + 1 < queued then
           queue[i] := queue[i + 1];
@@ -356,6 +408,7 @@ do
       assert queued > 0 "write drains an empty queue";
       assert queue[0].way = plan.way & queue[0].index = arriving.index "write lands elsewhere than its queue entry";
       drained_now := queue[0].reserved;
+      wrote := true;
       for i := 0 to QUEUE_DEPTH - 2 do
         if i + 1 < queued then
           queue[i] := queue[i + 1];
@@ -426,15 +479,23 @@ do
     issue.release := false;
     if phase = 0 then
       -- Slot B: hairpin compare; slot A's insert decision, reserved now
+      -- unless the engine answers it
       issue.operation := (compare = COMPARE_HERE ? PLAIN : (compare = COMPARE_ELSEWHERE ? ELSEWHERE : NONE));
-      slot_a := decided;
-      slot_a_index := index_a;
-      if decided = INSERT then
+      if repeats(1, issue.operation, index) then
+        issue.operation := NONE;
+        issue.index := 0;
+      end;
+      record_served(1, issue.operation, index);
+      repeat := repeats(0, decided, index_a);
+      slot_a := (repeat ? NONE : decided);
+      slot_a_index := (repeat ? 0 : index_a);
+      if decided = INSERT & !repeat then
         mirror := mirror + 1;
       end;
     else
       issue.operation := slot_a;
       issue.index := slot_a_index;
+      record_served(0, slot_a, slot_a_index);
       slot_a := NONE;
       slot_a_index := 0;
     end;
@@ -476,6 +537,11 @@ do
         starved := 0;
       elsif starved < BUSY_BOUND then
         starved := starved + 1;
+      end;
+      if wrote | reserved_queued() = 0 then
+        write_wait := 0;
+      elsif write_wait < WRITE_BOUND then
+        write_wait := write_wait + 1;
       end;
     end;
 
@@ -524,3 +590,6 @@ invariant "a sweep step is taken within a bounded time"
 
 invariant "a bank with a reserved write queued drains it or gets an idle cycle within a bounded time"
   starved < BUSY_BOUND;
+
+invariant "a bank with a reserved write queued drains a write within a bounded time"
+  write_wait < WRITE_BOUND;

@@ -185,6 +185,29 @@ filter-late-sweep.model := filter_lane
 filter-late-sweep.set := FAULT_LATE_SWEEP=true INDICES=1 $(FILTER_GRANTS)
 filter-late-sweep.expect := write drains an empty queue
 
+# Repeats under one flow, with no intake hold: at the protocol's size at
+# both positions, with writes in either way, and 12 reserved of 16
+FILTER_REPEATS := SATURATE=true REPEATS=true HOLD=false INDICES=1
+
+MODEL_RUNS += filter-repeats-0 filter-repeats-1 filter-repeats-ways filter-repeats-16
+filter-repeats-0.model := filter_lane
+filter-repeats-0.set := POSITION=0 $(FILTER_REPEATS) WAYS_USED=1
+filter-repeats-0.expect :=
+filter-repeats-1.model := filter_lane
+filter-repeats-1.set := POSITION=1 $(FILTER_REPEATS) WAYS_USED=1
+filter-repeats-1.expect :=
+filter-repeats-ways.model := filter_lane
+filter-repeats-ways.set := POSITION=0 $(FILTER_REPEATS) WAYS_USED=2
+filter-repeats-ways.expect :=
+filter-repeats-16.model := filter_lane
+filter-repeats-16.set := RESERVED_LIMIT=12 QUEUE_DEPTH=16 POSITION=0 $(FILTER_REPEATS) WAYS_USED=1
+filter-repeats-16.expect :=
+
+MODEL_RUNS += filter-no-repeats
+filter-no-repeats.model := filter_lane
+filter-no-repeats.set := SATURATE=true HOLD=false $(FILTER_PROTOCOL)
+filter-no-repeats.expect := a bank with a reserved write queued drains it or gets an idle cycle within a bounded time
+
 # Limit 2 under the held list as specified: a known-held insert that finds
 # its word evicted takes the count past the limit. This run fails, and it
 # runs last so that every other run is seen.
