@@ -25,6 +25,14 @@ const
   -- The hairpin's reverse word at index 0 beside W, or at either index
   INDICES: 2;
 
+  -- Far grant: a LOOKUP of the key looked up four cycles earlier may take
+  -- the write of a bank armed for the index it served four cycles earlier
+  FAR_GRANT: true;
+
+  -- Saturated traffic in alternate frames: forward lookups of M (index 0)
+  -- and of X's mapping (index 1) take turns
+  ALTERNATE: false;
+
   -- Parity errors of way 1 words, which queue invalidations, or none
   ERROR_CHOICES: 2;
   EVENTUALLY_EMPTY: true;
@@ -73,6 +81,7 @@ type
     way: Way;
     index: Index;
     armed: boolean;
+    armed_far: boolean;
   end;
 
   Frame: record
@@ -86,7 +95,7 @@ type
 
   -- A lane 0 slot as the modelled shard sees it: an operation at hop 0
   -- here (busy), a LOOKUP here (read, at index), a lookup of M (lookup),
-  -- the count field, the second table beat, and the grant bit
+  -- the count field, the second table beat, and the grant bits
   Slot: record
     busy: boolean;
     read: boolean;
@@ -95,6 +104,7 @@ type
     update: Update;
     table: boolean;
     grant: boolean;
+    far_grant: boolean;
   end;
 
 var
@@ -131,8 +141,16 @@ var
   -- Ghost: the changed word belongs to the queue head
   rmw_for_head: boolean;
 
-  -- Sequencer: lookup indices of the last two lane 0 issues (2: no lookup here)
-  issued: array [0..1] of 0..2;
+  -- Bank: indices of the LOOKUPs served one to three cycles before this
+  -- one (2: none), kept only with the far grant
+  served: array [0..2] of 0..2;
+
+  -- Sequencer: lookup indices of the last four lane 0 issues (2: no lookup
+  -- here), the last two kept only with the far grant
+  issued: array [0..3] of 0..2;
+
+  -- Frame parity of the alternate traffic
+  parity: 0..1;
 
   mirror: 0..RESERVED_LIMIT;
   starve: 0..STARVE_WAIT;
@@ -283,6 +301,7 @@ begin
   undefine p;
   p.op := NO_OP;
   p.armed := false;
+  p.armed_far := false;
 end;
 
 -- A frame's ghost counts, adjusted by a decision or result of an older frame
@@ -328,7 +347,9 @@ begin
   plan := candidate[took];
   at_hop := arriving.busy;
   assert !plan.armed | plan.op = WRITE "armed without a planned write";
-  granted := at_hop & arriving.read & arriving.grant & plan.armed;
+  assert !plan.armed_far | plan.op = WRITE "armed without a planned write";
+  granted := at_hop & arriving.read
+             & ((arriving.grant & plan.armed) | (arriving.far_grant & plan.armed_far));
   read_now := plan.op = READ & !at_hop;
   write_now := plan.op = WRITE & !at_hop;
   head_valid := queued > 0;
@@ -391,6 +412,9 @@ begin
         arm_index := entry_index(head);
       end;
       next[outcome].armed := arm_index = s1_index;
+    end;
+    if next[outcome].op = WRITE & next[outcome].data != STORED_WORD & FAR_GRANT then
+      next[outcome].armed_far := served[2] = next[outcome].index;
     end;
     if next[outcome].op = NO_OP then
       clear_plan(next[outcome]);
@@ -459,6 +483,13 @@ begin
   end;
   assert reserved_queued() <= RESERVED_LIMIT "more writes queued than the engine reserves";
 
+  -- LOOKUPs served, for the far arming
+  if FAR_GRANT then
+    served[2] := served[1];
+    served[1] := served[0];
+    served[0] := (at_hop & arriving.read ? arriving.index : 2);
+  end;
+
   -- Stage registers
   s2_rmw := s1_rmw | takeover;
   s2_fresh := (s1_rmw ? s1_rmw_fresh : s1_fresh);
@@ -510,6 +541,7 @@ begin
     network[i].table := false;
     network[i].lookup := false;
     network[i].grant := false;
+    network[i].far_grant := false;
     drained[i] := false;
   end;
   undefine queue;
@@ -536,8 +568,13 @@ begin
   progress_in_frame := false;
   drain_report := false;
   drained_any := false;
-  issued[0] := 2;
-  issued[1] := 2;
+  for i := 0 to 3 do
+    issued[i] := 2;
+  end;
+  for i := 0 to 2 do
+    served[i] := 2;
+  end;
+  parity := 0;
   mirror := 0;
   starve := 0;
   undefine notices;
@@ -576,7 +613,8 @@ do
     & (reverse = 0 | (phase = 1 & first = HERE))
     & (phase = 0 | !flag
        | (pipeline[RESULT_AGE].accepted
-          & (pipeline[RESULT_AGE].target = OTHER | pipeline[RESULT_AGE].insert)))
+          & (pipeline[RESULT_AGE].target = OTHER
+             | (pipeline[RESULT_AGE].target = MAPPING & pipeline[RESULT_AGE].insert))))
     & (notice = NO_NOTICE | (NOTICES & notice_count < NOTICE_BUFFER))
     & (notice != NOTICE_NEIGHBOUR | NEIGHBOURS)
     & (table = NOTHING | (TABLE_WRITES & table_state = IDLE))
@@ -595,7 +633,7 @@ do
     if phase = 0 then
       if first != NOTHING then
         pipeline[0].accepted := true;
-        pipeline[0].target := (first = HERE ? MAPPING : OTHER);
+        pipeline[0].target := (first = HERE ? (parity = 0 ? MAPPING : NEIGHBOUR) : OTHER);
       elsif !FAULT_NO_STARVE_HOLD & starve >= STARVE_WAIT then
         -- Held for a starved queue: the frame's lane 0 slots stay empty
         pipeline[0].drain_hold := true;
@@ -659,6 +697,8 @@ do
     if phase = 1 & pipeline[RESULT_AGE].accepted then
       if pipeline[RESULT_AGE].target = OTHER then
         pipeline[RESULT_AGE].inserted := flag;
+      elsif pipeline[RESULT_AGE].target = NEIGHBOUR then
+        pipeline[RESULT_AGE].inserted := false;
       elsif pipeline[RESULT_AGE].insert then
         pipeline[RESULT_AGE].inserted := flag;
         if !flag then
@@ -679,15 +719,17 @@ do
     issue.table := false;
     issue.lookup := false;
     issue.grant := false;
+    issue.far_grant := false;
     op_free := false;
     field_free := true;
 
     if phase = 0 then
       -- Slot A: forward lookup, with the +1 of a new remote in its count field
       if pipeline[1].accepted then
-        issue.busy := pipeline[1].target = MAPPING;
+        issue.busy := pipeline[1].target != OTHER;
         issue.read := issue.busy;
-        issue.lookup := issue.busy;
+        issue.lookup := pipeline[1].target = MAPPING;
+        issue.index := (pipeline[1].target = NEIGHBOUR ? 1 : 0);
       elsif !pipeline[1].drain_hold then
         op_free := true;
       end;
@@ -748,6 +790,12 @@ do
     -- Grant bit: this slot and the one issued two cycles earlier are
     -- lookups at one hop and index
     issue.grant := issue.read & issued[1] = issue.index;
+    if FAR_GRANT then
+      -- Far grant bit: the same four cycles earlier
+      issue.far_grant := issue.read & issued[3] = issue.index;
+      issued[3] := issued[2];
+      issued[2] := issued[1];
+    end;
     issued[1] := issued[0];
     issued[0] := (issue.read ? issue.index : 2);
 
@@ -793,6 +841,7 @@ do
         network[i].table := false;
         network[i].lookup := false;
         network[i].grant := false;
+        network[i].far_grant := false;
       end;
       if i > SHARDS - 1 - POSITION then
         drained[i] := false;
@@ -823,6 +872,9 @@ do
       end;
       idle_in_frame := false;
       progress_in_frame := false;
+      if ALTERNATE then
+        parity := 1 - parity;
+      end;
 
       -- Frames advance, keeping only what a later step reads
       for f := FRAMES - 1 to 1 by -1 do

@@ -137,6 +137,23 @@ mapping-stale-arm.model := mapping_lane
 mapping-stale-arm.set := SATURATE=true TABLE_WRITES=false NOTICES=false NEIGHBOURS=false EVENTUALLY_EMPTY=false FAULT_STALE_ARM=true
 mapping-stale-arm.expect := write lands elsewhere than its queue entry
 
+# Flows in alternate frames, every lookup at the shard, no starvation hold:
+# with parity errors and -1s of M and X, and without the far grant
+MAPPING_ALTERNATE := SATURATE=true ALTERNATE=true FAULT_NO_STARVE_HOLD=true TABLE_WRITES=false EVENTUALLY_EMPTY=false
+
+MODEL_RUNS += mapping-far-grant-0 mapping-far-grant-1
+mapping-far-grant-0.model := mapping_lane
+mapping-far-grant-0.set := POSITION=0 $(MAPPING_ALTERNATE)
+mapping-far-grant-0.expect :=
+mapping-far-grant-1.model := mapping_lane
+mapping-far-grant-1.set := POSITION=1 $(MAPPING_ALTERNATE)
+mapping-far-grant-1.expect :=
+
+MODEL_RUNS += mapping-no-far-grant
+mapping-no-far-grant.model := mapping_lane
+mapping-no-far-grant.set := POSITION=0 $(MAPPING_ALTERNATE) ERROR_CHOICES=1 FAR_GRANT=false
+mapping-no-far-grant.expect := a queue holding a reserved write drains one within a bounded time
+
 FILTER_PROTOCOL := INDICES=1 WAYS_USED=1
 
 MODEL_RUNS += filter-0 filter-1
