@@ -13,18 +13,21 @@ file                              contents
 ``model/murphi/count.m``          the count protocol as messages: one mapping
                                   location, the filter set of its remotes, the
                                   filter write queue, the sweep, the insert
-                                  decision, count updates and table writes
+                                  decision with the held list, eviction
+                                  notices, count updates and table writes
 ``model/murphi/mapping_lane.m``   lane 0 cycle by cycle: frames and slots, one
                                   mapping bank's plan, write queue, count read
-                                  and write, takeover and write grants, the
-                                  mirror and drained bitmap, the +1 and -1
+                                  and write, takeover, near and far write
+                                  grants, the mirror and drained bitmap, the
+                                  +1 and -1
                                   count updates, table writes, the tracker
                                   windows, intake holds
 ``model/murphi/filter_lane.m``    lane 1 cycle by cycle: frames and slots, one
                                   filter bank's plan and write queue under the
                                   4-reserved, 8-deep rule, write grants, the
                                   mirror, the sweep flag, step and eviction
-                                  register, the starvation hold
+                                  register, repeats answered by the engine,
+                                  the starvation hold
 ================================= ==============================================
 
 ``make model`` builds and runs every configuration below and fails on an
@@ -32,7 +35,7 @@ invariant or assertion, a deadlock, or a run past fifteen minutes. Runs of a
 faulty variant pass only when the named property fails, so each
 counterexample stays reproducible. Verifiers are compiled with
 ``cc -O2 -mcx16`` and run on four threads (faulty variants on one, for the
-shortest trace). The whole target takes about an hour and a quarter, and logs with
+shortest trace). The whole target takes about fifty minutes, and logs with
 full traces are left in ``build/model``.
 
 Count protocol
@@ -44,8 +47,14 @@ Software removes the mapping and installs it again with the next
 generation. A descriptor reads the word, decides its insert, applies its
 filter operation and returns its result, which issues the +1. The sweep
 visits the set once per epoch, evicts words that lag by 2, and queues a
-notice, whose -1 carries the generation. Single-bit errors queue a
-corrected write-back.
+notice. The notice reaches the engine, which then issues the -1 with the
+generation. Single-bit errors queue a corrected write-back.
+
+The insert decision leaves out a pending insert that is marked known-held.
+An allowed insert whose result hit or inserted records its remote with the
+result's generation, a descriptor is marked at its decision when a record
+of its remote and generation stands, and a notice of the mapping that
+reaches the engine clears every record and mark.
 
 The model keeps only what decides the outcome:
 
@@ -60,6 +69,11 @@ The model keeps only what decides the outcome:
   before its +1 landed has decided. That is what the windows in the
   specification mean, and the mapping lane model checks that the windows
   count exactly these inserts.
+- A notice reaches the engine no earlier than the results of the
+  operations that the bank served before its step, since it rides the
+  first response that passes with its field clear. One that arrives with
+  such a result is taken after it, which the clearing makes the same as
+  leaving that result unrecorded.
 - An epoch is 256 sweep steps, so no write stays queued and no filter
   result stays in flight across two of them.
 - The reuse rule is the install guard: a generation is given again only
@@ -75,18 +89,29 @@ Properties, checked in every state:
 - no word of a removed mapping matches a lookup of the new mapping,
 - no count update of a removed mapping changes the new count,
 - the count never passes the limit or goes below zero,
+- a new remote whose count read and resolved inserts are under the limit
+  is allowed when every other pending insert of its generation is
+  known-held,
 - the write queue never overflows and no age wraps,
 - a quiet network is always reachable (liveness), and there is no deadlock.
 
 ======================= ===================================== ========== =====
 run                     size                                  states     time
 ======================= ===================================== ========== =====
-count-reuse             limit 1, 2 ways, 2 remotes, 3 in      937,608    15 s
+count-reuse             limit 1, 2 ways, 2 remotes, 3 in      1,795,364  34 s
                         flight, 1-bit generation, removals
                         and bit errors
-count-limit             limit 2, 3 ways, 3 remotes, 3 in      460,441    8 s
+count-limit             limit 2, 3 ways, 3 remotes, 3 in      fails      0 s
                         flight, no removals
+count-limit-room        as count-limit, with a count field    1,597,247  37 s
+                        that holds the limit plus one
+count-held-compare      as count-limit, with known-held       930,492    20 s
+                        descriptors that only compare
 ======================= ===================================== ========== =====
+
+count-limit fails under the held list as specified (Findings, below), so
+it runs last in ``make model``. The other two limit-2 runs bound what it
+finds.
 
 With removals the limit-2 size did not finish in five minutes (over 51
 million states), so removal and reinstall are checked at limit 1. The model
@@ -128,7 +153,14 @@ index 1), a table word (way 1, index 1) and invalidations of way 1 after
 parity errors, which the lookups of stage 2 may find. Lookups land at index
 0 or, for the hairpin's reverse word, at either index. The sequencer sets
 the grant bit beside a lookup at the index of the lookup issued two cycles
-earlier. The mirror reserves a +1 at the insert decision and releases it
+earlier, and the far grant bit at the index of the one issued four cycles
+earlier. A bank is armed-far for a cycle when its plan writes the head at
+the index of the LOOKUP that it served four cycles before it, planned like
+the near arming, and either pair grants. In the alternate runs the
+forward lookups go in turn to M's word and to X's mapping at index 1, as
+two flows in alternate frames. That second flow's inserts are left out,
+and X's -1s stand for its count writes. The mirror reserves a +1 at the
+insert decision and releases it
 with a result that shows no insert, a -1 at its issue and a table write at
 its first beat, and frees entries from the drained bitmap. Properties:
 
@@ -159,7 +191,11 @@ leaves has the index of the operation served two cycles earlier. A sweep
 flag is seen in the cycle after its arrival, where it may still turn a
 planned drain into a step. Filter operations land at one index, or at
 either of two, and the sequencer sets the grant bit beside an operation at
-the index of the one issued two cycles earlier. Properties:
+the index of the one issued two cycles earlier. In the repeat runs the
+engine answers an operation of the same kind and index as one that the
+bank served one or two frames earlier in the same slot, as under one flow,
+so the slot arrives empty, and an insert so answered reserves nothing.
+Properties:
 
 - the mirror equals the reserved writes,
 - no reserved write finds the queue full, and no more than the reserved
@@ -167,34 +203,44 @@ the index of the one issued two cycles earlier. Properties:
 - every write, idle or granted, drains the queue head at its way and index,
   and never an empty queue,
 - in the saturated runs a sweep step is taken, and a bank holding a
-  reserved write drains it or gets an idle cycle, within a bounded time.
+  reserved write drains it or gets an idle cycle and drains a write,
+  within a bounded time.
 
 =============================== =============================== ========== =====
 run                             configuration                   states     time
 =============================== =============================== ========== =====
-mapping-notices-0, -1           descriptors and -1s             3,782,130  128 s
-                                                                5,719,860  179 s
-mapping-tables-0, -1            descriptors and table writes    8,473,850  223 s
-                                                                11,797,879 323 s
-mapping-saturated-0, -1         every lookup at the shard, -1s  449,102    92 s
-                                and table writes, waits,        723,596    111 s
+mapping-notices-0, -1           descriptors and -1s             4,932,548  125 s
+                                                                7,614,936  176 s
+mapping-tables-0, -1            descriptors and table writes    10,127,417 202 s
+                                                                14,418,464 275 s
+mapping-saturated-0, -1         every lookup at the shard, -1s  446,017    43 s
+                                and table writes, waits,        726,230    72 s
                                 liveness
-mapping-grants-errors-0, -1     every lookup at the shard, both 110,849    5 s
-                                indexes, parity errors, waits   149,675    7 s
-mapping-grants-neighbours-0, -1 every lookup at the shard, both 337,553    12 s
-                                indexes, -1s of M and X, waits  587,883    20 s
-filter-0, -1                    free traffic and sweep          1,351,860  98 s
-                                                                2,404,759  203 s
-filter-saturated-0, -1          every operation at the shard,   215,504    9 s
-                                waits                           279,506    11 s
-filter-grants                   as filter-saturated-0, both     2,016,072  512 s
+mapping-grants-errors-0, -1     every lookup at the shard, both 153,050    4 s
+                                indexes, parity errors, waits   215,382    6 s
+mapping-grants-neighbours-0, -1 every lookup at the shard, both 470,313    10 s
+                                indexes, -1s of M and X, waits  850,756    18 s
+filter-0, -1                    free traffic and sweep          1,351,860  45 s
+                                                                2,404,759  87 s
+filter-saturated-0, -1          every operation at the shard,   264,375    8 s
+                                waits                           315,785    12 s
+filter-grants                   as filter-saturated-0, both     3,034,888  412 s
                                 indexes and ways, 2 of 3
-mapping-notices-16              as mapping-notices-0, 12 of 16  12,631,560 548 s
-mapping-saturated-16            as mapping-saturated-0, 12 of   38,560     1 s
+mapping-notices-16              as mapping-notices-0, 12 of 16  16,605,757 500 s
+mapping-saturated-16            as mapping-saturated-0, 12 of   37,696     1 s
                                 16, -1s only, no liveness
-filter-16                       as filter-0, 12 of 16           2,317,433  163 s
-filter-saturated-16-0           as filter-saturated-0, 12 of 16 311,707    21 s
-filter-saturated-16-1           as filter-saturated-1, 12 of 16 399,822    20 s
+mapping-far-grant-0, -1         every lookup at the shard in    2,988,485  98 s
+                                alternate frames, parity        6,390,725  220 s
+                                errors, -1s of M and X, waits,
+                                no starvation hold
+filter-16                       as filter-0, 12 of 16           2,317,433  90 s
+filter-saturated-16-0           as filter-saturated-0, 12 of 16 385,954    12 s
+filter-saturated-16-1           as filter-saturated-1, 12 of 16 451,332    16 s
+filter-repeats-0, -1            every operation at the shard as 35,352     1 s
+                                under one flow, repeats, waits, 36,182     1 s
+                                no intake hold
+filter-repeats-ways             as filter-repeats-0, either way 307,874    18 s
+filter-repeats-16               as filter-repeats-0, 12 of 16   35,761     1 s
 =============================== =============================== ========== =====
 
 The protocol runs keep every lookup and filter operation at index 0, the
@@ -210,33 +256,42 @@ deadlock check cannot fail there. The bounded waits of the saturated runs
 stand for "no permanent hold". Their bounds (16 frames, 16 and 32 cycles)
 only tell bounded from unbounded, since the hold thresholds are scaled down
 (2 frames for the table write's 64, 2 frames and 4 cycles for the
-starvation holds). Left out: other shards' banks, filter word errors, echo, output
-back-pressure, and the engine's handling of a full notice buffer, since
-these models let the engine take every notice. Notices and table writes
-are checked in separate runs, because together they did not finish in
-fifteen minutes. Both meet in the saturated runs.
+starvation holds). The alternate and repeat runs have no intake hold at
+all, so their writes and steps drain only through grants and the idle
+cycles that repeats leave. Left out: other shards' banks, filter word
+errors, echo, output back-pressure, and the engine's handling of a full
+notice buffer, since these models let the engine take every notice.
+Notices and table writes are checked in separate runs, because together
+they did not finish in fifteen minutes. Both meet in the saturated runs.
 
 Findings
 --------
 
-Each counterexample is a run of ``make model`` that must fail, and a
-directed test in ``tests/cases/murphi``. The first two confirm the design
-review, the next four were new with the first models, and the last three
-come from the write grants. The models pass with the change given for
-each.
+Each counterexample is a run of ``make model`` that must fail. The first
+nine also have a directed test in ``tests/cases/murphi``: the first two
+confirm the design review, the next four were new with the first models,
+and the next three come from the write grants. The last six check the held
+list, repeats and the far grant, and have no directed test of their own.
+The models pass with the change given for each.
 
 =========================== ======================================= ==========
 run                         test case                               states
 =========================== ======================================= ==========
-count-early-release         ``limit_windows.txt``                   174
+count-early-release         ``limit_windows.txt``                   175
 count-wrap                  ``generation_reuse.txt``                2,890
 count-revive                ``eviction_against_writeback.txt``      8,680
 mapping-no-starve-hold      ``mapping_queue_starved.txt``           42,319
-filter-sweep-hold-only      ``filter_queue_starved.txt``            103,251
-mapping-first-come          ``table_write_against_evictions.txt``   567,499
-mapping-double-read         ``count_read_twice.txt``                19,462
-mapping-stale-arm           ``stale_arming.txt``                    264
+filter-sweep-hold-only      ``filter_queue_starved.txt``            122,320
+mapping-first-come          ``table_write_against_evictions.txt``   572,104
+mapping-double-read         ``count_read_twice.txt``                23,053
+mapping-stale-arm           ``stale_arming.txt``                    332
 filter-late-sweep           ``late_sweep_grant.txt``                105,117
+count-held-keep             none                                    76,124
+count-held-any-generation   none                                    70,840
+count-notice-overtakes      none                                    186,587
+count-pending-all           none                                    307
+filter-no-repeats           none                                    79,042
+mapping-no-far-grant        none                                    253,321
 =========================== ======================================= ==========
 
 Early release (design review R3). Two new remotes of a mapping at the limit
@@ -318,6 +373,63 @@ head, so the next idle cycle drains the queue again with the old head's
 way and index. Voiding the armed bit in a cycle whose plan became a step
 fixes it.
 
+Held marks kept across a notice. A remote is inserted and recorded held,
+and the sweep evicts its word. Its notice arrives and the -1 lands, but the
+record stays, so the remote's next descriptor is marked, inserts again and
+is left out of the decision of a new remote beside it, which is allowed:
+two remotes at limit 1. Clearing every record and mark of the mapping when
+its notice arrives fixes it.
+
+Held record of another generation. A descriptor accepted before a removal
+inserts its remote with the old generation, and its result records the
+remote held. After the install, a descriptor of the new mapping to that
+remote is marked, and a new remote is allowed beside it: two remotes at
+limit 1. A record carries its result's generation and marks only a
+descriptor of that generation.
+
+Notice ahead of a result. A remote is recorded held, a second descriptor of
+it hits, and the sweep then evicts the word. If the notice could reach the
+engine before that hit's result, the result would record the remote again
+after the clearing, and the next descriptor of the remote, marked, would
+insert it beside a new remote allowed at limit 1. A notice rides the first
+response that passes with its field clear, so it never overtakes the
+result of an operation that the bank served before its step, and a result
+that arrives in the same response is not recorded.
+
+Every pending insert counted. At limit 2 a remote is inserted and its next
+descriptor is allowed and pending. A new remote that read a count of 0
+with one resolved insert is refused by that pending insert, although the
+mapping holds one remote. Leaving out known-held pending inserts fixes it.
+
+No repeats. One flow fills every filter slot at the shard and no intake
+hold is left. A queued insert never meets an idle cycle, since a waiting
+sweep step keeps the bank unarmed. With repeats the engine answers at least
+one slot in three frames of each slot. The bank then meets an idle or
+granted cycle within 4 cycles, a step waits at most 4 cycles, and a queue
+holding a reserved write drains one within 8.
+
+No far grant. Forward lookups take turns between M's word at index 0 and
+X's mapping at index 1, and the reverse lookups alternate as well, so no
+lookup index repeats two cycles apart. A -1 of M waits at the head for 16
+frames. With the far grant the lookup of M four cycles later takes the
+write, and every wait stays within its bound.
+
+Count past the limit (count-limit, the held list as specified). At limit 2
+a remote R is inserted (count 1) and its second descriptor hits, so R is
+recorded held. The sweep evicts R's word, and before its notice arrives a
+descriptor of R and one of a new remote N both read the count 1. R's
+descriptor is marked known-held and allowed, and its insert, finding the
+word gone, inserts R again. N's descriptor leaves R's pending insert out,
+1 + 0 + 0 < 2, and inserts N. Both +1s land before the -1 of the old word:
+the count word reaches 3 with two words in the set, and at limit 15 a
+4-bit count field wraps. The filter words stay within the limit, and the
+count comes back once the -1 lands: with one value of room in the field the
+model passes (count-limit-room). It also passes when a known-held
+descriptor only compares, a miss being deferred like a refused insert
+(count-held-compare). The room needed grows with the known-held remotes
+evicted within one notice's delay, which the model does not bound beyond
+its size.
+
 Decisions the models had to make, which the specification should state:
 
 - A count update is read once, in an idle cycle or by taking over a
@@ -338,6 +450,10 @@ Decisions the models had to make, which the specification should state:
   sees the flag a cycle late. A held frame gives two idle cycles in a row,
   so the step is taken even when the eviction register takes the first,
   and the next flag waits until the last step's evictions have drained.
+- A held record carries its result's generation, a notice never reaches
+  the engine ahead of the result of an operation that its bank served
+  before the step, and the engine answers a repeated insert without a
+  reservation.
 - The engine takes every eviction notice that reaches it. The placeholder
   by which it holds notices back (Shard network, Lane 1) is left out of
   the models, so the size of its decrement queue and the threshold at which
