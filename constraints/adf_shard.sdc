@@ -44,11 +44,48 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only
+# SRAM derates by corner
+# The SRAMs have a typical view only. At SS and FF they take the kit's own
+# scaling from TT with the 5% above (the plan, SRAM derates). Sign-off names
+# the one corner of its session. A flow session goes by the kit Liberty it
+# has read, and one with both SS and FF takes SS's late factors and FF's
+# early ones.
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set sram_corners [list $::env(SIGNOFF_CORNER)]
+} else {
+  set sram_corners {}
+  foreach library [get_libs -quiet asap7sc7p5t_*] {
+    if {[regexp {_(SS|TT|FF)_} [get_name $library] -> process]} {
+      lappend sram_corners $process
+    }
+  }
+  set sram_corners [lsort -unique $sram_corners]
+}
+set late_corner [expr {"SS" in $sram_corners ? "SS" : [lindex $sram_corners 0]}]
+set early_corner [expr {"FF" in $sram_corners ? "FF" : [lindex $sram_corners 0]}]
+
+# Corner: late delay, early delay, setup, hold
+# SS late 1.62: slowest SS/TT delay 1.535 (INVx1_R rising) x 1.05
+# SS early 0.90: the typical view's, under every SS/TT delay (1.29 up)
+# FF late 1.10: the typical view's, over every FF/TT delay (up to 0.80)
+# FF early 0.66: fastest FF/TT delay 0.702 (INVx1_R rising) x 0.95
+# Setup and hold inside the macro scale as its gates do: the slowest delay
+# ratio x 1.05 at SS, and at FF for hold (0.804 x 1.05); 1.10 otherwise.
+set sram_derates {
+  SS {1.62 0.90 1.62 1.62}
+  TT {1.10 0.90 1.10 1.10}
+  FF {1.10 0.66 1.10 0.85}
+}
+if {![dict exists $sram_derates $late_corner] || ![dict exists $sram_derates $early_corner]} {
+  error "SRAM derates: no corner of SS, TT or FF in the session ($sram_corners)"
+}
+lassign [dict get $sram_derates $late_corner] late_delay - setup_check -
+lassign [dict get $sram_derates $early_corner] - early_delay - hold_check
 set typical_only [get_lib_cells */fakeram_*]
-set_timing_derate -early 0.90 -cell_delay $typical_only
-set_timing_derate -late 1.10 -cell_delay $typical_only
-set_timing_derate -late 1.10 -cell_check $typical_only
+set_timing_derate -late $late_delay -cell_delay $typical_only
+set_timing_derate -early $early_delay -cell_delay $typical_only
+set_timing_derate -late $setup_check -cell_check $typical_only
+set_timing_derate -early $hold_check -cell_check $typical_only
 
 # Port budgets
 source /opt/signoff/sdc.tcl

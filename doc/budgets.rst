@@ -55,7 +55,7 @@ hop, pin to pin (W)                       180    123.1 ps measured for an ideal 
                                                  repeaters displaced by congestion
 skew between two shards' clock pins (S)   30     held by the engine's clock tree
 input, pin to SRAM or station (I)         485    the rest, with the SRAM's 50 ps setup and
-                                                 its 10% derate inside
+                                                 its derate inside
 ========================================= ====== ============================================
 
 So the input maximum is O + W + S = 330 ps after the clock, and the output

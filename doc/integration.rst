@@ -210,8 +210,9 @@ Known limits
   allow that overlap in the notch.
 - The kit has no layout for the SRAMs. The GDS holds them as empty cells
   (``fakeram_256x128``, ``fakeram_256x64``), which the chip must fill.
-- The SRAMs have a typical timing view only, derated by 10% at every
-  corner. Every timing figure that includes them is an estimate.
+- The SRAMs have a typical timing view only, derated by corner from the
+  kit's own scaling (1.62 late at SS, 0.66 early at FF, 1.10 and 0.90 at
+  TT). Every timing figure that includes them is an estimate.
 - The SDC files refer the port budgets to a register of the level by name
   (``-reference_pin``), so they apply to a session with its netlist. A chip
   session with the timing model needs no budgets, because the model's arcs

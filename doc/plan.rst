@@ -927,9 +927,9 @@ Timing budgets
 --------------
 
 The slow corner is SS at 0.63 V and 100 C, and hold is also checked at FF.
-Uncertainty is 25 ps for setup and 10 ps for hold, with 5% derates, and 10%
-on the SRAMs, whose only view is typical. The engine's port budgets are the
-specification's. The shard's budgets are derived in the budgets document from
+Uncertainty is 25 ps for setup and 10 ps for hold, with 5% derates, and the
+SRAMs, whose only view is typical, are derated by corner as below. The
+engine's port budgets are the specification's. The shard's budgets are derived in the budgets document from
 the A4 to B2 hop and a 12 um hop, and one budget serves all eight placements.
 Flat timing with both levels' parasitics judges the inter-shard paths.
 
@@ -941,3 +941,59 @@ engine's timing, -21.8 ps flat). The engine's timing and flat timing are
 taken to agree on a hop within 10 ps, and the ECO stage buffers at the pin
 every engine-driven shard input with less than 60 ps of setup and a slew
 over 60 ps to bring such inputs inside that margin (measured from r25 on).
+
+SRAM derates
+~~~~~~~~~~~~
+
+The fakeram views are characterised at TT only (0.7 V, 25 C): a 218 ps
+read, and 50 ps of setup and hold at every pin. The kit's own cells slow
+down by a third to a half from TT to SS and speed up by a quarter at FF, so
+a flat 10% would leave an SRAM read at SS about 95 ps short of what the
+kit's slowest cells suggest. We therefore derate the SRAMs as the kit's
+cells scale.
+``flow/metrics/corner_scaling.py`` reads the kit Liberty that the flow and
+sign-off use, and prints each arc of a flop, an inverter, a NAND and a
+buffer in all three flavours, rising and falling, at 10 ps of input slew
+(the SRAM's own first index is 9 ps) and 40 ps, with 5.76 fF of load (the
+SRAM's 5 fF):
+
+========================== =============== =============
+arc                        SS / TT         FF / TT
+========================== =============== =============
+DFFHQNx1 clock to output   1.39 to 1.52    0.71 to 0.77
+INVx1                      1.29 to 1.53    0.70 to 0.79
+NAND2x1                    1.32 to 1.53    0.71 to 0.80
+BUFx2                      1.31 to 1.47    0.73 to 0.80
+========================== =============== =============
+
+Each factor bounds the table on the side where it binds, with the 5% of
+on-chip variation that every other cell gets. Where the bound goes the safe
+way anyway (early at SS, late at FF), the typical view's 10% stays. The
+kit's flops have setups and holds of a few ps, whose ratios scatter from 0.5
+to 2.1, so they say nothing about the SRAM's 50 ps. Those are set by the
+macro's own clock and decode paths, and we scale them as delays.
+
+====== ============ ============= ======= ====== ==========================================
+corner read, late   read, early   setup   hold   from
+====== ============ ============= ======= ====== ==========================================
+SS     1.62         0.90          1.62    1.62   slowest ratio 1.535 (INVx1_R rising) x 1.05
+TT     1.10         0.90          1.10    1.10   the typical view with 10%
+FF     1.10         0.66          1.10    0.85   fastest 0.702 (INVx1_R rising) x 0.95, and
+                                                 slowest 0.804 x 1.05 for hold
+====== ============ ============= ======= ====== ==========================================
+
+At SS the read becomes 353 ps and the setup 81 ps, against 240 ps and 55 ps
+with the flat 10%. At FF the read can be as short as 144 ps, and the hold is
+42.5 ps.
+
+OpenSTA's derates have no corner, so each session must pick its row. The
+sign-off command times every corner in a session of its own and names it
+(``SIGNOFF_CORNER``). A flow session with one corner (floorplan to
+placement, each timing view of the shard) is told by the kit Liberty it has
+read. The tree, routing and ECO sessions load SS and FF together, and take
+the late factors of SS and the early ones of FF. That is pessimistic for
+setup at FF and for reads in hold at SS. The SRAMs' 81 ps hold at SS is
+left to sign-off alone, since taking it at FF as well would pad short input
+paths by about 40 ps more, which setup at SS then pays about twice over.
+The shard's timing views carry their corner's factors to the engine, whose
+own sessions have no SRAMs, and flat timing runs one corner a session.

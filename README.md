@@ -30,30 +30,35 @@ figures from the run records in `runs/` (r10 to r25).
 | mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (r25 RTL and bench, CI) | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (write-grant RTL) | met; survivors below |
 | coverage | 90% of lines and branches | lines 99.8%, branches 98.9% (write-grant RTL) | met, in CI |
-| shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (34.1 mW) and IR (r22, `6_eco3`) | met |
-| shard setup, SS | no negative slack | +0.2 ps at sign-off (r22, third ECO pass); -87.2 ps in r20 | met |
-| shard hold, FF | no negative slack | +9.6 ps at sign-off (r22) | met |
+| shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (34.1 mW) and IR (r22, `6_eco3`) | met (estimate) |
+| shard setup, SS | no negative slack | +0.2 ps at sign-off (r22, third ECO pass); -87.2 ps in r20 | met (estimate) |
+| shard hold, FF | no negative slack | +9.6 ps at sign-off (r22) | met (estimate) |
 | shard slew | at most 320 ps | no pin over at any corner (r22) | met |
 | shard static drop | at most 0.5% (its share of 3%) | 0.23% with the SRAM figures of the requirements | met |
 | engine static drop | at most 2.5% (its share of 3%) | 2.24% (VDD), 2.34% (VSS) at sign-off with 96 and 84 pads (r25, M8 and M9 at 12.5 um); r24: 3.00%, 3.12% | met |
 | shard utilization | 52% | 52.4% (own script, r11) | met |
 | shard clock | skew at the port registers | 16.4 ps from the mean at SS, 14.8 ps at FF (own script); insertion 216.7 ps at SS | met |
-| engine placement | WNS no worse than -42 ps | -69.8 ps against the signed shard's views (r25), on the new flag `verdict_valid_reg` across the 450 um wire, which routing clears; -32.7 ps in r24 | missed at placement |
-| A4 to B2 hop at placement | meets its budget | +81.3 ps slack placed, +166.4 ps on M6 and M7 (r25, as r24) | met |
-| engine clock tree | hold met at both corners | structure with delay-cell balance (r25): clk registers 583.6 to 678.0 ps at SS (mean 655.5); after 7,926 hold buffers hold -25.9 ps (FF), setup -46.4 ps (SS), placement parasitics; on extracted wires the ECO stage aligns the groups (r25: south group -41.5 ps to -5.4 ps) | open |
+| engine placement | WNS no worse than -42 ps | -69.8 ps against the signed shard's views (r25), on the new flag `verdict_valid_reg` across the 450 um wire, which routing clears; -32.7 ps in r24 | missed at placement (estimate) |
+| A4 to B2 hop at placement | meets its budget | +81.3 ps slack placed, +166.4 ps on M6 and M7 (r25, as r24) | met (estimate) |
+| engine clock tree | hold met at both corners | structure with delay-cell balance (r25): clk registers 583.6 to 678.0 ps at SS (mean 655.5); after 7,926 hold buffers hold -25.9 ps (FF), setup -46.4 ps (SS), placement parasitics; on extracted wires the ECO stage aligns the groups (r25: south group -41.5 ps to -5.4 ps) | open (estimate) |
 | engine route | routed, no overflow | r25: global route 0 edges over in 3.7 min, detailed route 0 violations in 58.5 min; ECO pass re-routed 897 nets with 0 violations in 55.7 min | met |
-| engine sign-off | SIGNOFF PASS | r25 on `6_final`, every check but drc: SIGNOFF FAIL with 23 passing, among them equiv, rtl, gatesim (24 of 24), bench, mutants, lvs, routing, power and grid; ir within its limit (2.24%, 2.34%) and failing only on its old pending row, since removed; levels fails on the shard's report, which predates the bench change; record on r14's figures; open on slack, electrical and clocks (one clock pin's slew at TT) | open, `signoff/pending` |
-| engine setup, SS | no negative slack | -82.4 ps, 147 endpoints, TNS -3.12 ns (r25 `6_final`); -21.6 ps, TNS -0.25 ns after the ECO pass (`6_eco`, flow's extraction); r24: -102.1 ps | open |
-| engine hold | no negative slack | -10.4 ps at FF, 39 endpoints (r25 `6_final`); -4.5 ps after the ECO pass | open |
+| engine sign-off | SIGNOFF PASS | r25 on `6_final`, every check but drc: SIGNOFF FAIL with 23 passing, among them equiv, rtl, gatesim (24 of 24), bench, mutants, lvs, routing, power and grid; ir within its limit (2.24%, 2.34%) and failing only on its old pending row, since removed; levels fails on the shard's report, which predates the bench change; record on r14's figures; open on slack, electrical and clocks (one clock pin's slew at TT) | open, `signoff/pending` (estimate) |
+| engine setup, SS | no negative slack | -82.4 ps, 147 endpoints, TNS -3.12 ns (r25 `6_final`); -21.6 ps, TNS -0.25 ns after the ECO pass (`6_eco`, flow's extraction); r24: -102.1 ps | open (estimate) |
+| engine hold | no negative slack | -10.4 ps at FF, 39 endpoints (r25 `6_final`); -4.5 ps after the ECO pass | open (estimate) |
 | engine slew | at most 320 ps | 202 pins over at SS, 27 at TT and FF (r25 `6_final`); two ECO passes on r24 left 6 | open |
 | engine clock | port skew at most 42 ps | sign-off: passes at every corner (r25 `6_final`); own script 39.9 ps at SS, 24.5 ps at FF there and 27.8 ps, 25.7 ps after the ECO pass; r24: 83.8 ps | met on r25 |
-| flat timing | no negative slack at any hop | r25 routed, before its ECO: every 12 um hop meets; A4 to B2 -40.0 ps setup at SS (96 ends, B2's registers early), hub to A0 -29.5 ps, B0 to hub -29.9 ps setup (SS) and -7.2 ps hold (FF); whole design -82.4 ps setup (SS), -10.4 ps hold (FF) in func, -9.1 ps hold in shift (FF) | open |
+| flat timing | no negative slack at any hop | r25 routed, before its ECO: every 12 um hop meets; A4 to B2 -40.0 ps setup at SS (96 ends, B2's registers early), hub to A0 -29.5 ps, B0 to hub -29.9 ps setup (SS) and -7.2 ps hold (FF); whole design -82.4 ps setup (SS), -10.4 ps hold (FF) in func, -9.1 ps hold in shift (FF) | open (estimate) |
 | SLVT share | at most 35% of cells | shard 7.2%, engine 9.4%, routed (own script, r14) | met |
 | cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis); 39,226 per shard with write grants | over plan, under the limits; the grants add 0.50% to the shard's synthesized area against 0.8% of margin |
 | outline | 557 x 371 um L; bounding box at most 308,000 um2 | 677.4 x 451.4 um L, box 305,795 um2, L 244,375 um2 (shard 111.0 x 208.4 um, hub 32.0 um, notch edges on the router's tiles, r24) | over plan, within the goal |
 | channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script, r14) | met |
 | scan flush | every chain shifts | shard: 4 chains, 5,746 flops (placed shard of r22); engine: 37 chains, 10,381 engine and 8 x 5,746 shard flops (r25 routed, `6_final`) | met |
 | reset | one clk edge of reset suffices | four-state check passes on the RTL of `466583a` | met at RTL |
+
+An estimate's figure includes paths into or out of the SRAMs, directly or
+through the shard's timing views, and so rests on the SRAMs' typical-only
+view. The runs named here derated that view by 10% at every corner, and the
+constraints now derate it by corner (the plan, SRAM derates).
 
 Round trip and latency on the gate netlists (`make netlist-latency`, zero
 delay): the routed engine's netlist of r25 (`6_final`) with the signed
