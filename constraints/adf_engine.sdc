@@ -18,22 +18,22 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Scan enable
-# The flow leaves scan_en free, so that repair also sees the shift paths.
+# The flow and the shift mode leave scan_en free, so that repair sees the
+# shift paths and sign-off times the switch between shift and capture.
 if {$sdc_mode eq "flow"} {
   # scan_en changes only between shift and capture, and has a 10 ns shift
-  # cycle to settle. Timing it over twelve core cycles keeps repair from
-  # chasing it at the core rate, while its hold stays at the core edge.
-  # The hold is counted in capture cycles (-end): counted in the launch
-  # clock's, it stood 9.2 ns late at axi_clk registers, and hold repair
-  # after the tree added 17,975 buffers for it.
-  set_multicycle_path -setup 12 -from [get_ports scan_en]
-  set_multicycle_path -hold -end 11 -from [get_ports scan_en]
+  # cycle to settle: twelve clk or six axi_clk cycles, by capture clock,
+  # while its hold stays at the edge it leaves. Both are counted in capture
+  # cycles (-end): a hold counted in the launch clock's stood 9.2 ns late
+  # at axi_clk registers, and hold repair after the tree added 17,975
+  # buffers for it.
+  set_multicycle_path -setup -end 12 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold -end 11 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup -end 6 -from [get_ports scan_en] -to [get_clocks axi_clk]
+  set_multicycle_path -hold -end 5 -from [get_ports scan_en] -to [get_clocks axi_clk]
 } elseif {$sdc_mode eq "func"} {
   # Functional mode: the scan muxes select the functional data
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-  # Shift mode: the scan muxes select the chain
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Port environment

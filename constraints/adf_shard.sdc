@@ -11,19 +11,17 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Scan enable
-# The flow leaves scan_en free, so that repair also sees the shift paths.
+# The flow and the shift mode leave scan_en free, so that repair sees the
+# shift paths and sign-off times the switch between shift and capture.
 if {$sdc_mode eq "flow"} {
   # scan_en changes only between shift and capture, and has a 10 ns shift
   # cycle to settle. Timing it over twelve core cycles keeps repair from
   # chasing it at the core rate, while its hold stays at the core edge.
-  set_multicycle_path -setup 12 -from [get_ports scan_en]
-  set_multicycle_path -hold 11 -from [get_ports scan_en]
+  set_multicycle_path -setup -end 12 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 11 -from [get_ports scan_en]
 } elseif {$sdc_mode eq "func"} {
   # Functional mode: the scan muxes select the functional data
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-  # Shift mode: the scan muxes select the chain
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Port environment
@@ -111,7 +109,11 @@ if {$sdc_mode eq "shift"} {
   # ends on a hub flop, so scan_out is timed like a bus output into a far
   # register.
   set_input_delay {*}$outside -max 420 $control_inputs
-  set_input_delay {*}$outside -min 20 $control_inputs
+  set_input_delay {*}$outside -min 20 [get_ports {rst_n scan_in*}]
+
+  # scan_en's hold is judged in the shift mode, with no minimum delay, so
+  # the flow repairs it to that
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
   set_output_delay {*}$outside -max 330 [get_ports scan_out*]
   set_output_delay {*}$outside -min -10 [get_ports scan_out*]
 }

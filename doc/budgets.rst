@@ -99,9 +99,12 @@ its own in the hub at both ends. The engine's scan ports have 420 ps outside,
 and a direct route from them to A4 takes up to 270 ps more, which would
 leave a shard nothing.
 
-Both sign-off modes hold ``scan_en`` constant. The flow leaves it free so that
-repair also sees the shift paths, and times it over twelve core cycles,
-since it changes only between shift and capture.
+The functional mode holds ``scan_en`` low. The shift mode leaves it free with
+the 4,000 ps of every port, so that the switch between shift and capture is
+timed against the 10 ns clock. The flow leaves it free as well, with the
+shift mode's minimum delay of 0 ps, so that repair also sees the shift paths
+and their hold, and times its setup over twelve core cycles, since it
+changes only between shift and capture.
 
 Summary
 -------
@@ -111,7 +114,8 @@ ports                                    min (ps)  max (ps)  mode
 ======================================== ========= ========= =====================
 ``req_in_lane*``, ``rsp_in_lane*``       20        330       func, input
 ``req_out_lane*``, ``rsp_out_lane*``     -10       695       func, output
-``rst_n``, ``scan_en``, ``scan_in*``     20        420       func, input
+``rst_n``, ``scan_in*``                  20        420       func, input
+``scan_en``                              0         420       func, input
 ``scan_out*``                            -10       330       func, output
 every port                               0         4000      shift (10 ns clock)
 ======================================== ========= ========= =====================

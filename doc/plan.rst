@@ -749,7 +749,9 @@ answers back by toggles, timed by static timing at the 2:1 ratio, with no
 synchronizer. Both resets are synchronous and active low, each pipelined by
 two flops, and each resets only its own domain. Settings live on ``clk``.
 
-In the ``shift`` mode every clock runs at 10 ns with ``scan_en`` high. Each
+In the ``shift`` mode every clock runs at 10 ns and ``scan_en`` is free, with
+the 4,000 ps input budget of every port, so that both the chains and the
+switch between shift and capture are timed. Each
 shard has four chains and the engine four on ``clk`` and one on ``axi_clk``,
 so no chain changes clock.
 
