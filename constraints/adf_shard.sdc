@@ -68,11 +68,12 @@ set early_corner [expr {"FF" in $sram_corners ? "FF" : [lindex $sram_corners 0]}
 # FF late 1.10: the typical view's, over every FF/TT delay (up to 0.80)
 # FF early 0.66: fastest FF/TT delay 0.702 (INVx1_R rising) x 0.95
 # Setup and hold inside the macro scale as its gates do: the slowest delay
-# ratio x 1.05 at SS, and at FF for hold (0.804 x 1.05); 1.10 otherwise.
+# ratio x 1.05 at SS, and 1.10 elsewhere, since no derate may shorten a
+# check (at FF the kit's scaling would give 0.85 for hold).
 set sram_derates {
   SS {1.62 0.90 1.62 1.62}
   TT {1.10 0.90 1.10 1.10}
-  FF {1.10 0.66 1.10 0.85}
+  FF {1.10 0.66 1.10 1.10}
 }
 if {![dict exists $sram_derates $late_corner] || ![dict exists $sram_derates $early_corner]} {
   error "SRAM derates: no corner of SS, TT or FF in the session ($sram_corners)"

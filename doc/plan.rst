@@ -980,13 +980,13 @@ corner read, late   read, early   setup   hold   from
 ====== ============ ============= ======= ====== ==========================================
 SS     1.62         0.90          1.62    1.62   slowest ratio 1.535 (INVx1_R rising) x 1.05
 TT     1.10         0.90          1.10    1.10   the typical view with 10%
-FF     1.10         0.66          1.10    0.85   fastest 0.702 (INVx1_R rising) x 0.95, and
-                                                 slowest 0.804 x 1.05 for hold
+FF     1.10         0.66          1.10    1.10   fastest 0.702 (INVx1_R rising) x 0.95
 ====== ============ ============= ======= ====== ==========================================
 
 At SS the read becomes 353 ps and the setup 81 ps, against 240 ps and 55 ps
-with the flat 10%. At FF the read can be as short as 144 ps, and the hold is
-42.5 ps.
+with the flat 10%. At FF the read can be as short as 144 ps. The hold stays
+at 55 ps there, although the kit's scaling would allow 0.85, since the
+sign-off command takes no derate that shortens a check.
 
 OpenSTA's derates have no corner, so each session must pick its row. The
 sign-off command times every corner in a session of its own and names it
@@ -996,6 +996,6 @@ read. The tree, routing and ECO sessions load SS and FF together, and take
 the late factors of SS and the early ones of FF. That is pessimistic for
 setup at FF and for reads in hold at SS. The SRAMs' 81 ps hold at SS is
 left to sign-off alone, since taking it at FF as well would pad short input
-paths by about 40 ps more, which setup at SS then pays about twice over.
+paths by about 26 ps more, which setup at SS then pays about twice over.
 The shard's timing views carry their corner's factors to the engine, whose
 own sessions have no SRAMs, and flat timing runs one corner a session.

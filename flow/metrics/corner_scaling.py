@@ -208,16 +208,16 @@ def main():
               f'FF/TT {min(r[1] for r in hold):.3f} to {max(r[1] for r in hold):.3f}')
     slowest_ss = max(r[0] for r in delay)
     fastest_ff = min(r[1] for r in delay)
-    slowest_ff = max(r[1] for r in delay)
     late_ss = ceil(slowest_ss * (1 + OCV))
     early_ff = floor(fastest_ff * (1 - OCV))
-    hold_ff = ceil(slowest_ff * (1 + OCV))
     print()
+    # No derate may shorten a check at sign-off, so 1.10 stays where the
+    # scaling would
     print('SRAM derates with the 5% of every other cell (setup and hold scale as delays do)')
     print(f'{"corner":6} {"late":>5} {"early":>5} {"setup":>5} {"hold":>5}')
     print(f'{"SS":6} {late_ss:5.2f} {0.90:5.2f} {late_ss:5.2f} {late_ss:5.2f}')
     print(f'{"TT":6} {1.10:5.2f} {0.90:5.2f} {1.10:5.2f} {1.10:5.2f}')
-    print(f'{"FF":6} {1.10:5.2f} {early_ff:5.2f} {1.10:5.2f} {hold_ff:5.2f}')
+    print(f'{"FF":6} {1.10:5.2f} {early_ff:5.2f} {1.10:5.2f} {1.10:5.2f}')
     return 0
 
 
