@@ -22,8 +22,8 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # shift paths and sign-off times the switch between shift and capture.
 if {$sdc_mode eq "flow"} {
   # scan_en changes only between shift and capture, and has a 10 ns shift
-  # cycle to settle: twelve clk or six axi_clk cycles, by capture clock,
-  # while its hold stays at the edge it leaves. Both are counted in capture
+  # cycle to settle, which is twelve clk or six axi_clk cycles by capture
+  # clock. Its hold stays at the launch edge. Both are counted in capture
   # cycles (-end): a hold counted in the launch clock's stood 9.2 ns late
   # at axi_clk registers, and hold repair after the tree added 17,975
   # buffers for it.

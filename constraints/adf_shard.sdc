@@ -111,12 +111,12 @@ if {$sdc_mode eq "shift"} {
   # register.
   set_input_delay {*}$outside -max 420 $control_inputs
   set_input_delay {*}$outside -min 20 [get_ports {rst_n scan_in*}]
+  set_output_delay {*}$outside -max 330 [get_ports scan_out*]
+  set_output_delay {*}$outside -min -10 [get_ports scan_out*]
 
   # scan_en's hold is judged in the shift mode, with no minimum delay, so
   # the flow repairs it to that
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
-  set_output_delay {*}$outside -max 330 [get_ports scan_out*]
-  set_output_delay {*}$outside -min -10 [get_ports scan_out*]
 }
 
 # The next file read starts from the flow mode again
