@@ -171,8 +171,8 @@ ports                                                   clock         max (ps)
 ======================================================= ============= ===========
 
 In the scan shift mode every port has 4,000 ps outside in the 10 ns cycle,
-and ``scan_en`` is free, so that its switch is timed too. Chains 0 to 35 are on ``clk`` and chain 36 is on
-``axi_clk``, so no chain changes clock.
+and ``scan_en`` is free, so that its switch is timed too. Chains 0 to 35
+are on ``clk`` and chain 36 is on ``axi_clk``, so no chain changes clock.
 
 Power
 -----
