@@ -55,7 +55,7 @@ hop, pin to pin (W)                       180    123.1 ps measured for an ideal 
                                                  repeaters displaced by congestion
 skew between two shards' clock pins (S)   30     held by the engine's clock tree
 input, pin to SRAM or station (I)         485    the rest, with the SRAM's 50 ps setup and
-                                                 its 10% derate inside
+                                                 its derate inside
 ========================================= ====== ============================================
 
 So the input maximum is O + W + S = 330 ps after the clock, and the output
@@ -101,10 +101,13 @@ engine's scan ports have 420 ps outside, and a direct route from them to A4
 takes up to 270 ps more, which would leave a shard nothing.
 
 ``scan_en`` has no register in the hub. It goes from the engine's pin
-straight to all eight shards, and it needs no budget within one cycle, since
-it changes only between shift and capture. Both sign-off modes hold it
-constant. The flow leaves it free so that repair also sees the shift paths,
-and times it over twelve core cycles.
+straight to all eight shards. The functional mode holds it low. The shift
+mode leaves it free with the 4,000 ps of every port, so that the switch
+between shift and capture is timed against the 10 ns clock. The flow leaves
+it free as well, with the
+shift mode's minimum delay of 0 ps, so that repair also sees the shift paths
+and their hold, and times its setup over twelve core cycles, since it
+changes only between shift and capture.
 
 Summary
 -------
@@ -115,7 +118,7 @@ ports                                    min (ps)  max (ps)  mode
 ``req_in_lane*``, ``rsp_in_lane*``       20        330       func, input
 ``req_out_lane*``, ``rsp_out_lane*``     -10       695       func, output
 ``rst_n``, ``scan_in*``                  20        420       func, input
-``scan_en``                              20        420       flow, over 12 cycles
+``scan_en``                              0         420       flow, over 12 cycles
 ``scan_out*``                            -10       330       func, output
 every port                               0         4000      shift (10 ns clock)
 ======================================== ========= ========= =====================
