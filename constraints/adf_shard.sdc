@@ -107,9 +107,9 @@ if {$sdc_mode eq "shift"} {
 
   # Reset and scan
   # rst_n and scan_in come from hub registers up to about 500 um away.
-  # scan_en comes straight from the engine's pin, and only the flow times
-  # it, over twelve cycles. Each shard chain ends on a hub flop, so scan_out
-  # is timed like a bus output into a far register.
+  # scan_en comes straight from the engine's pin, and the flow times it
+  # over twelve cycles. Each shard chain ends on a hub flop, so scan_out is
+  # timed like a bus output into a far register.
   set_input_delay {*}$outside -max 420 $control_inputs
   set_input_delay {*}$outside -min 20 [get_ports {rst_n scan_in*}]
   set_output_delay {*}$outside -max 330 [get_ports scan_out*]
