@@ -14,16 +14,23 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 
 ## Targets and results
 
-Bench, mutant and coverage figures from the sign-off run on r25's engine
-(the RTL with the stations' flag on the free clock and the stronger reset
-checks); shard sign-off from the full run of the command on the shard's
-third ECO pass of r22 (`6_eco3`); engine sign-off, flat timing and own
-figures from r25 (routed, `6_final`), and its ECO pass where named; flow
-figures from the run records in `runs/` (r10 to r25).
+The RTL and the constraints have changed since the last layouts of both
+levels. A filter operation that repeats one of its slot issued one or two
+frames earlier is answered by the engine and leaves its bank idle, the
+mapping bank also takes a write grant at four cycles, the pool check
+switches as a whole before the write response, the SRAMs' typical view is
+derated by corner from the kit's own scaling (the plan, SRAM derates), and
+`scan_en` is timed per capture clock in the flow and free in the shift mode.
+Neither level has been laid out and signed off on these. Bench, mutant,
+coverage and model figures, and rows marked "at RTL", are of the current
+RTL. Every layout figure is of the earlier RTL and constraints: the shard of
+r22 (`6_eco3`) and the engine of r25 (`6_final` and its ECO pass), with flow
+figures from the run records in `runs/` (r10 to r25). r26 is the first
+layout trial of the current shard (record `runs/r26_shard_derates.rst`).
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic, and for one hairpin flow in one shard (A0, A4 and B2) with write grants | met at RTL |
+| throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one hairpin flow in one shard (A0, A4, B2), also with the sweep at intervals 256, 9 and 8; two hairpin flows, and two hairpin pairs with a new remote every 100 frames, in alternate frames in one shard. Below 2.000: four installs under full hairpin load 2.009 and an install under full inbound load 2.007 (table writes wait 64 frames for a slot); three hairpin flows in turn in one shard hold a frame per sweep step (12.00 cycles a step at interval 9) and per starved write. Goal `bench_max_cycles_per_descriptor` reads 2.009 | missed for table writes under full load and three flows in turn, `signoff/pending`; met at RTL otherwise |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
 | bench | every run passes | 16 of 16 (r25 sign-off run; CI on the same RTL) | met |
