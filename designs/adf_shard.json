@@ -35,6 +35,7 @@
    "rtl/adf_engine_pkg.sv",
    "rtl/adf_intake.sv",
    "rtl/adf_sequencer.sv",
+   "rtl/adf_held_list.sv",
    "rtl/adf_join.sv",
    "rtl/adf_context.sv",
    "rtl/adf_outcome.sv",

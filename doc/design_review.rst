@@ -112,14 +112,11 @@ Second review
      - A hairpin whose halves disagree has no defined outcome, and its insert may issue before the reverse miss is known.
      - The outcome table covers every combination; the insert stands when the reverse lookup misses; the compare decides between drop and forward.
      - bench ``test=latency``, ``test=limits``
-
-The one case left as a known limit is S1's residue: a new remote can be
-deferred below the limit while earlier inserts of other remotes of the same
-mapping are in flight and turn out to be hits. It needs a count of 10 or
-more, since at most five inserts pend. At 10, with one flow sending to the
-10 remotes in turn at full rate, a new remote is deferred in one frame of six
-and inserted by its next descriptor (bench ``test=limits``). It lasts at most
-one round trip, and the packet reaches the slow path with its own code.
+   * - S5
+     - serious
+     - S1's residue: inserts of remotes that the mapping already holds pend as if new. With 10 remotes sent in turn at full rate and a new remote in every frame f with f mod 6 = 5, or 14 remotes with one of them sent every frame and a new remote in every seventh, the new remote is deferred for as long as the flow runs (95 of 95 and 43 of 43 descriptors).
+     - A list of 16 remotes known held, with mapping ID and generation, filled from hit and inserted results; a pending insert known held at its decision counts nothing; an eviction notice clears its mapping's entries and an uncorrectable word the whole list. A held remote missing from the list still pends (interface document, Held list).
+     - bench ``test=limits``: both cases, a stale listed remote evicted before it returns beside a new one, repeats, and an uncorrectable word
 
 Protocol models
 ---------------

@@ -284,7 +284,8 @@ same mapping and generation that is not yet part of that count:
 - Pending: an earlier descriptor, accepted 2 to 10 cycles before this one,
   whose insert was allowed and whose result has not returned. Each distinct
   remote other than this descriptor's own counts once, since a pending insert
-  of the same remote can only make this one a hit.
+  of the same remote can only make this one a hit, and none counts when the
+  newest pending insert of that remote was known held (Held list, below).
 
 With ``n`` the count read, ``r`` the resolved inserts and ``p`` the pending
 ones, the insert is allowed when ``n + r + p < 15``. It is refused with LIMIT
@@ -300,19 +301,55 @@ update (Write queues, below). A reservation lasts about 14 frames, so this
 needs a run of a dozen new remotes whose mappings or filter sets all lie in
 one shard, which the hash makes rare.
 
-A pending insert counts before its result is known, so an insert can also be
-deferred below the limit while the pending ones turn out to be hits. This is
-a known limit. The window holds one descriptor a frame, five at most, so it
-needs a count of 10 or more. Take a mapping with 10 remotes and one flow that
-sends to them in turn at full rate. Each of the flow's descriptors finds the
-five before it pending when all five were allowed, and its own insert is then
-refused, which does no harm since it hits, and leaves four pending for the
-next five frames. A new remote that arrives in the frame of such a refusal is
-deferred with 10 remotes held, in one frame of six, and its next descriptor,
-one frame later, meets four pending inserts and is inserted. From 11 remotes
-two frames in six refuse, and from 14 every frame with any other insert
-pending. The deferred packet reaches the slow path with DEFERRED, as one
-deferred by a real insert would.
+Held list
+~~~~~~~~~
+
+The engine keeps a list of 16 remotes that their mappings are known to hold,
+each with its mapping ID and generation. The result of a slot A insert
+(INSERT or INSERT_LIMITED) that the filter bank answers with hit or inserted,
+and without an uncorrectable word, adds its remote in place of the oldest
+entry, unless an equal entry is there. The entry is written in cycle ``a+25``
+of that descriptor, and the insert decision of a descriptor accepted 16 cycles
+or more later sees it. An insert is known held when its remote, mapping ID
+and generation equal an entry at its decision. The remote, shard and index
+are compared in cycle ``a+11``, and the way and generation with the lookup
+response in cycle ``a+12``.
+
+An eviction notice clears every entry of its mapping ID in the cycle in which
+it reaches the engine. An uncorrectable filter word, found by a filter
+operation or by the sweep, clears every entry a cycle after it is reported.
+
+A known-held insert adds no word that the count read leaves out:
+
+- An entry was added by a result that found or wrote its word. A descriptor
+  that sees the entry was accepted at least 16 cycles after that result's
+  descriptor, so the +1 that wrote the word is in its count read or among its
+  resolved inserts.
+- A word leaves the filter bank only by an eviction, whose notice clears its
+  entries, or by an invalidation after an uncorrectable error, which leaves
+  the count one high. A notice reaches the engine at least three cycles after
+  the response of any operation that read the word before the eviction, so
+  after that result's entry has been written, and an entry is never added
+  for a word that its notice has already passed.
+- The engine issues the -1 of an eviction at least three cycles after its
+  notice. A count read without an evicted remote therefore comes from a
+  lookup issued after the notice, and every insert that pends against it
+  decided at least two cycles after the notice, when the entry was gone.
+  Otherwise the count read still holds the remote, and a pending insert of it
+  only writes the evicted word again.
+- An entry never matches a new generation. A generation given again finds no
+  entry of its earlier use, since every word of that use has left by an
+  eviction or an invalidation, each of which cleared the entry.
+
+A mark therefore needs no change after its decision.
+
+A remote that is held but not in the list still counts while it pends. The
+16 entries serve every mapping, so a flow that sends to more remotes in turn
+than the list keeps, several busy mappings at once, or the first round of
+a flow after an eviction notice of its mapping or an uncorrectable word, can
+still defer a new remote of a mapping that holds 10 or more. The deferred
+packet reaches the slow path with DEFERRED, and the remote's next descriptor
+tries the insert again.
 
 Age and sweep
 ~~~~~~~~~~~~~

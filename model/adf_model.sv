@@ -115,8 +115,40 @@ package adf_model;
     bit [9:0] generation;
     bit [31:0] remote;
     bit allowed;
+    bit known_held;
+    bit held_unsure;
     bit inserted;
   } insert_event_t;
+
+  // Held list: remotes that a mapping is known to hold
+  localparam int HELD_ENTRIES = 16;
+
+  typedef struct {
+    bit valid;
+    bit [31:0] remote;
+    bit [11:0] mapping_id;
+    bit [9:0] generation;
+    longint written;
+  } held_entry_t;
+
+  // An insert decision that the held list could have turned, at its precompute cycle
+  typedef struct {
+    bit [11:0] mapping_id;
+    longint decided;
+  } held_decision_t;
+
+  // A change of the held list waiting for the first insert decision that sees it. An addition
+  // is seen by a descriptor accepted 16 cycles or more after its own, and the entry that it
+  // replaces is hidden already from one accepted 14 cycles after it. An uncorrectable word
+  // clears the list for descriptors accepted 14 cycles after a slot A result and 16 after a
+  // slot B one; the latter keeps an entry written in the same cycle.
+  typedef struct {
+    longint visible;
+    bit clear_all;
+    bit keep_written;
+    bit fresh;
+    held_entry_t entry;
+  } held_change_t;
 
   typedef struct {
     bit error;
@@ -425,12 +457,31 @@ package adf_model;
     bit [31:0] counter[NUMBER_OF_COUNTERS];
     insert_event_t events[$];
 
+    // Held list as the engine keeps it, the changes still on their way to it, every entry
+    // offered to it since the core reset, and the decisions that it could have turned. The model
+    // learns of an eviction only after the fact, within a span of cycles. A decision that a
+    // cleared entry could have turned after the span began is a case to avoid. Where the list may
+    // have taken an entry within the span, it is uncertain until it is next cleared whole or has
+    // taken 16 remotes in a row that it was never offered before. The mark of a remote offered
+    // before is then unsure, and a decision that unsure marks could turn is a case to avoid.
+    held_entry_t held[HELD_ENTRIES];
+    int held_oldest;
+    int held_last_written;
+    held_change_t held_changes[$];
+    held_entry_t held_offers[$];
+    longint held_offered[bit [53:0]];
+    held_decision_t held_turnable[$];
+    bit held_uncertain;
+    int held_fresh_run;
+
     // Tracker inputs of the last insert decision, for failure reports and traces
     bit explain;
     string decision_note;
     int last_count_read;
     int last_resolved;
     int last_pending;
+    bit last_known_held;
+    bit last_held_unsure;
 
     // Cases in which the specification leaves the outcome open, so a test must avoid them
     int open_cases;
@@ -462,6 +513,15 @@ package adf_model;
       end
       for (int c = 0; c < NUMBER_OF_COUNTERS; c++) counter[c] = '0;
       events.delete();
+      for (int e = 0; e < HELD_ENTRIES; e++) held[e] = '{default: 0};
+      held_oldest = 0;
+      held_last_written = -1;
+      held_changes.delete();
+      held_offers.delete();
+      held_offered.delete();
+      held_turnable.delete();
+      held_fresh_run = 0;
+      held_uncertain = 1'b0;
       inject = '0;
       for (int i = 0; i < 4; i++) table_data[i] = '0;
       tables_cleared = 1'b1;
@@ -564,34 +624,152 @@ package adf_model;
       return result;
     endfunction
 
-    // Insert decision of the tracker, in acceptance cycles
+    // Held list: one change applied as the engine applies it
+    function bit held_present(held_entry_t entry);
+      foreach (held[e])
+        if (held[e].valid && held[e].remote == entry.remote && held[e].mapping_id == entry.mapping_id
+            && held[e].generation == entry.generation) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void held_apply(held_change_t change);
+      if (change.clear_all) begin
+        foreach (held[e]) if (!(change.keep_written && e == held_last_written)) held[e].valid = 1'b0;
+        held_last_written = -1;
+        held_uncertain = held_uncertain && change.keep_written;
+        return;
+      end
+      held_last_written = -1;
+      held_fresh_run = change.fresh ? held_fresh_run + 1 : 0;
+      if (held_fresh_run >= HELD_ENTRIES) held_uncertain = 1'b0;
+      if (held_present(change.entry)) return;
+      held[held_oldest] = change.entry;
+      held[held_oldest].valid = 1'b1;
+      held_last_written = held_oldest;
+      held_oldest = (held_oldest + 1) % HELD_ENTRIES;
+    endfunction
+
+    // The list as a descriptor accepted in cycle accepted sees it at its insert decision, with
+    // the entry that an addition is replacing in that cycle hidden
+    function int held_catch_up(longint accepted);
+      while (held_changes.size() > 0 && held_changes[0].visible <= accepted) held_apply(held_changes.pop_front());
+      if (held_changes.size() > 0 && held_changes[0].visible == accepted + 2 && !held_changes[0].clear_all
+          && !held_present(held_changes[0].entry)) return held_oldest;
+      return -1;
+    endfunction
+
+    function bit known_held(bit [11:0] mapping_id, bit [9:0] generation, bit [31:0] remote, longint accepted);
+      int hidden;
+      hidden = held_catch_up(accepted);
+      foreach (held[e])
+        if (e != hidden && held[e].valid && held[e].remote == remote && held[e].mapping_id == mapping_id
+            && held[e].generation == generation) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A slot A insert answered hit or inserted offers its remote to the list
+    function void held_offer(bit [11:0] mapping_id, bit [9:0] generation, bit [31:0] remote, longint accepted);
+      held_change_t change;
+      change = '{visible: accepted + 16, clear_all: 1'b0, keep_written: 1'b0,
+                 fresh: !held_offered.exists({mapping_id, generation, remote}),
+                 entry: '{valid: 1'b1, remote: remote, mapping_id: mapping_id, generation: generation,
+                          written: accepted + 25}};
+      held_changes.push_back(change);
+      held_offers.push_back(change.entry);
+      if (change.fresh) held_offered[{mapping_id, generation, remote}] = accepted + 16;
+    endfunction
+
+    // An uncorrectable filter word in the result of a descriptor's slot A or slot B operation
+    function void held_clear(bit slot_b, longint accepted);
+      held_change_t change;
+      change = '{visible: accepted + (slot_b ? 16 : 14), clear_all: 1'b1, keep_written: slot_b, fresh: 1'b0,
+                 entry: '{default: 0}};
+      held_changes.push_back(change);
+    endfunction
+
+    // An eviction notice, or an uncorrectable word that the sweep found, that reached the list
+    // between cycles earliest and latest
+    function void held_notice(bit [11:0] mapping_id, bit clear_all, longint earliest, longint latest);
+      bit shifted;
+      shifted = 1'b0;
+      foreach (held[e]) begin
+        if (held[e].valid && (clear_all || held[e].mapping_id == mapping_id) && held[e].written <= latest) begin
+          held[e].valid = 1'b0;
+          if (held[e].written >= earliest) shifted = 1'b1;
+        end
+      end
+      foreach (held_offers[o]) begin
+        if ((clear_all || held_offers[o].mapping_id == mapping_id) && held_offers[o].written >= earliest
+            && held_offers[o].written <= latest) shifted = 1'b1;
+      end
+      if (shifted) begin
+        held_uncertain = 1'b1;
+        held_fresh_run = 0;
+      end
+      foreach (held_turnable[d])
+        if (held_turnable[d].decided >= earliest && (shifted || clear_all || held_turnable[d].mapping_id == mapping_id))
+          note_open("insert decision that an eviction notice may have turned");
+    endfunction
+
+    // Insert decision of the tracker, in acceptance cycles. A pending remote counts unless the
+    // newest pending insert of it was known held at its own decision.
     function int decide(location_t forward, bit [9:0] generation, int count_read, bit [31:0] remote, longint accepted);
       int resolved;
       bit [31:0] pending[$];
-      bit seen;
+      bit pending_held[$];
+      bit pending_unsure[$];
+      int counted;
+      int marked;
+      int unsure;
+      int sure_counted;
+      int seen;
       bit odd_gap;
       resolved = 0;
       odd_gap = 1'b0;
+      last_known_held = known_held(mapping_id_of(forward), generation, remote, accepted);
+      last_held_unsure = held_uncertain && held_offered.exists({mapping_id_of(forward), generation, remote})
+                         && held_offered[{mapping_id_of(forward), generation, remote}] <= accepted;
       foreach (events[e]) begin
         if (same_location(events[e].forward, forward) && events[e].generation == generation) begin
           if (events[e].inserted && events[e].accepted >= accepted - 20 && events[e].accepted <= accepted - 12) resolved++;
           if (events[e].allowed && events[e].accepted >= accepted - 10 && events[e].accepted <= accepted - 2
               && events[e].remote != remote) begin
-            seen = 1'b0;
-            foreach (pending[p]) if (pending[p] == events[e].remote) seen = 1'b1;
-            if (!seen) pending.push_back(events[e].remote);
+            seen = -1;
+            foreach (pending[p]) if (pending[p] == events[e].remote) seen = p;
+            if (seen < 0) begin
+              pending.push_back(events[e].remote);
+              pending_held.push_back(events[e].known_held);
+              pending_unsure.push_back(events[e].held_unsure);
+            end else begin
+              pending_held[seen] = events[e].known_held;
+              pending_unsure[seen] = events[e].held_unsure;
+            end
           end
           if (events[e].accepted > accepted - 12 && events[e].accepted < accepted - 10) odd_gap = 1'b1;
         end
       end
       if (odd_gap) note_open("insert 11 cycles apart");
+      counted = 0;
+      marked = 0;
+      unsure = 0;
+      sure_counted = 0;
+      foreach (pending_held[p]) begin
+        if (!pending_held[p]) counted++;
+        else marked++;
+        if (pending_unsure[p]) unsure++;
+        else if (!pending_held[p]) sure_counted++;
+      end
+      if (count_read + resolved + counted < REMOTE_LIMIT && count_read + resolved + counted + marked >= REMOTE_LIMIT)
+        held_turnable.push_back('{mapping_id: mapping_id_of(forward), decided: accepted + 11});
+      if (count_read + resolved + sure_counted < REMOTE_LIMIT && count_read + resolved + sure_counted + unsure >= REMOTE_LIMIT)
+        note_open("insert decision that unsure held marks could turn, after an eviction the list may have seen");
       last_count_read = count_read;
       last_resolved = resolved;
-      last_pending = pending.size();
+      last_pending = counted;
       if (explain) begin
-        decision_note = $sformatf("mapping %0d/%0d/%0d generation %0d: count read %0d, resolved %0d, pending %0d",
+        decision_note = $sformatf("mapping %0d/%0d/%0d generation %0d: count read %0d, resolved %0d, pending %0d of %0d",
                                   forward.shard, forward.way, forward.index, generation, count_read, resolved,
-                                  pending.size());
+                                  counted, pending.size());
         decision_note = {decision_note, $sformatf(", filter shard %0d", filter_location(hash_seed, mapping_id_of(forward), remote).shard)};
         foreach (events[e]) begin
           if (events[e].accepted >= accepted - 40 && events[e].allowed && !same_location(events[e].forward, forward))
@@ -605,7 +783,7 @@ package adf_model;
                                                       events[e].inserted)};
         end
       end
-      if (count_read + resolved + pending.size() < REMOTE_LIMIT) return DECIDE_ALLOW;
+      if (count_read + resolved + counted < REMOTE_LIMIT) return DECIDE_ALLOW;
       if (count_read + resolved >= REMOTE_LIMIT) return DECIDE_LIMIT;
       return DECIDE_DEFERRED;
     endfunction
@@ -685,8 +863,12 @@ package adf_model;
       event_record.generation = generation;
       event_record.remote = remote;
       event_record.allowed = decision == DECIDE_ALLOW;
+      event_record.known_held = last_known_held;
+      event_record.held_unsure = last_held_unsure;
       event_record.inserted = result == FILTER_INSERTED;
       events.push_back(event_record);
+      if (result == FILTER_HIT || result == FILTER_INSERTED) held_offer(mapping_id_of(forward.where), generation, remote, accepted);
+      if (result == FILTER_UNCORRECTABLE) held_clear(1'b0, accepted);
       return result;
     endfunction
 
@@ -753,6 +935,7 @@ package adf_model;
       out.inserted = insert_result == FILTER_INSERTED;
       if (do_compare) compare_result = filter_operation(reverse.word[113:102], reverse.word[11:2], compare_remote, 1'b0, 1'b0,
                                                         accepted + ((out.kind == KIND_HAIRPIN) ? 14 : 13));
+      if (compare_result == FILTER_UNCORRECTABLE) held_clear(1'b1, accepted);
 
       out.code = outcome_code(out.kind, destination_in_pool, forward, reverse, insert_result, decision, compare_result);
       out.punt = out.code != CODE_FORWARD && out.code != CODE_DROP;
@@ -782,7 +965,10 @@ package adf_model;
       bit [31:0] evicted_before;
       bit [11:0] evicted_id[$];
       bit [9:0] evicted_generation[$];
+      longint evicted_from[$];
       string open_entries[$];
+      bit uncorrectable_found;
+      uncorrectable_found = 1'b0;
       evicted_before = counter[CNT_EVICTED];
       margin = epoch_cycles / 4;
       advance(now);
@@ -801,6 +987,7 @@ package adf_model;
                 counter[CNT_UNCORRECTABLE]++;
                 filter[s][i][w].valid = 1'b0;
                 filter[s][i][w].error = 0;
+                uncorrectable_found = 1'b1;
                 continue;
               end
               counter[CNT_CORRECTED]++;
@@ -810,6 +997,7 @@ package adf_model;
               filter[s][i][w].valid = 1'b0;
               counter[CNT_EVICTED]++;
               evicted_id.push_back(filter[s][i][w].mapping_id);
+              evicted_from.push_back((filter[s][i][w].touched > sweep_start) ? filter[s][i][w].touched : sweep_start);
               evicted_generation.push_back(filter[s][i][w].generation);
             end else if (elapsed > epoch_cycles - margin) begin
               open_entries.push_back($sformatf("filter entry shard %0d index %0d way %0d %0d cycles old at the sweep check",
@@ -819,6 +1007,8 @@ package adf_model;
         end
       end
       foreach (evicted_id[e]) count_update(location_of_id(evicted_id[e]), evicted_generation[e], -1);
+      foreach (evicted_id[e]) held_notice(evicted_id[e], 1'b0, evicted_from[e], evicted_from[e] + 3 * epoch_cycles + margin + 40);
+      if (uncorrectable_found) held_notice(12'b0, 1'b1, sweep_start, now);
       foreach (open_entries[e]) note_open(open_entries[e]);
       return int'(counter[CNT_EVICTED] - evicted_before);
     endfunction
@@ -839,6 +1029,7 @@ package adf_model;
       error = filter[where.shard][where.index][where.way].error;
       filter[where.shard][where.index][where.way].valid = 1'b0;
       filter[where.shard][where.index][where.way].error = 0;
+      held_notice(filter[where.shard][where.index][where.way].mapping_id, error == 2, 0, 64'h7FFFFFFFFFFFFFFF);
       if (error == 2) begin
         counter[CNT_UNCORRECTABLE]++;
         return;

@@ -123,6 +123,12 @@ module adf_engine
   logic [16:12] window_valid;
   window_entry_t [16:12] window_stage;
   late_context_t joined;
+  // verilator lint_off UNUSEDSIGNAL
+  // The held list reads the generation of the lookup response
+  forward_word_t tail_forward;
+  // verilator lint_on UNUSEDSIGNAL
+  logic known_held;
+  logic notice_arrival;
   final_context_t finished;
   lane1_request_t filter_request;
   logic reserve_filter;
@@ -307,6 +313,29 @@ module adf_engine
     .context_full(context_full)
   );
 
+  // Remotes known to be held
+  assign tail_forward = forward_word_t'({1'b0, lane0_tail.word});
+
+  adf_held_list u_held_list (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .frame_last(frame_last),
+    .joiner_remote(early_stage[5].descriptor.destination),
+    .joiner_shard(early_stage[5].shard),
+    .joiner_index(early_stage[5].index),
+    .joiner_way(lane0_tail.way),
+    .joiner_generation(tail_forward.generation),
+    .held(known_held),
+    .response(lane1_tail),
+    .result_remote(final_stage.descriptor.destination),
+    .result_map_id(final_stage.location),
+    .result_generation(final_stage.generation),
+    .notice_arrival(notice_arrival),
+    .notice_map_id(lane1_tail.evict_map_id),
+    .uncorrectable(|event_uncorrectable)
+  );
+
   // First-pass join
   adf_join u_join (
     .clk(clk),
@@ -321,6 +350,7 @@ module adf_engine
     .window_valid(window_valid),
     .window_stage(window_stage),
     .resolved_inserted(finished.inserted),
+    .known_held(known_held),
     .response(lane0_tail),
     .filter_free(filter_free),
     .map_free(map_free),
@@ -417,6 +447,7 @@ module adf_engine
     .echo_shard(echo_shard),
     .echo_done(echo_done),
     .echo_cycles(echo_cycles),
+    .notice_arrival(notice_arrival),
     .event_evicted(event_evicted),
     .event_map_error(event_map_error),
     .event_corrected(event_corrected),

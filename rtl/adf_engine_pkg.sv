@@ -67,6 +67,7 @@ package adf_engine_pkg;
     logic [3:0] early_code;
     logic insert_issued;
     logic insert_allowed;
+    logic known_held;
     logic limit_refusal;
     logic compare_issued;
     logic overflow;

@@ -34,6 +34,9 @@ module adf_join
   // Insert result of the stage 11 descriptor, in the last cycle of a frame
   input  logic resolved_inserted,
 
+  // Joiner's remote found in the held list, in the join cycle
+  input  logic known_held,
+
   // verilator lint_off UNUSEDSIGNAL
   // Tail response of lane 0; the drained bitmap and the zero field are not the join's
   input  lane0_response_t response,
@@ -95,6 +98,7 @@ module adf_join
   logic [WINDOW_SPAN:2] class_with_sixth;
   logic class_own_first;
   logic class_joiner_located;
+  logic first_weight;
 
   // Thresholds, last cycle of the frame
   logic [WINDOW_SPAN:2] with_joiner;
@@ -134,6 +138,7 @@ module adf_join
   logic join_error;
   logic join_insert_issued;
   logic join_insert_allowed;
+  logic join_known_held;
   logic join_inject_ready;
   logic join_limit;
   logic [2:0] join_filter_shard;
@@ -193,9 +198,11 @@ module adf_join
   // generation only moves forward, and software gives none again within
   // three epochs, so the entries of one way with the joiner's generation
   // are the newest ones of that way, and the oldest of them counts them
-  // all. A pending entry counts unless it has the next joiner's remote or a
-  // newer entry of its way has its remote; each count is formed both with
-  // and without the descriptor joining now, which is position 1.
+  // all. A pending entry counts unless it has the next joiner's remote, a
+  // newer entry of its way has its remote, or its remote was known held at
+  // its own decision. Each count is formed both with and without the
+  // descriptor joining now, which is position 1 and is added with the
+  // thresholds, once its own mark is known.
   always_comb begin
     logic [PENDING_SPAN:2] weight;
     logic shadowed;
@@ -209,7 +216,7 @@ module adf_join
         shadowed = shadowed || (entry_located[newer] && entry_way[newer] == entry_way[position]
                                 && entry_remote_equal[newer][position - newer - 1]);
       end
-      weight[position] = !position_equal[position] && !shadowed;
+      weight[position] = !position_equal[position] && !shadowed && !late_stage[5 + position].known_held;
     end
     for (int oldest = 2; oldest <= WINDOW_SPAN; oldest++) begin
       counted_out = '0;
@@ -224,7 +231,6 @@ module adf_join
           counted_in[position - 3] = member;
         end
       end
-      counted_in[8] = !position_equal[1];
       count_out_next[oldest] = ones_count(counted_out);
       count_in_next[oldest] = ones_count(counted_in);
       resolved_next[oldest] = 3'(ones_count({5'b0, counted_out[7:4]}));
@@ -248,19 +254,22 @@ module adf_join
   // Thresholds, in the last cycle of the frame, once the joiner's own
   // result and the stage 11 insert result are known. Position 1, when it
   // is the oldest of its class, counts only itself.
+  assign first_weight = !class_own_first && !join_known_held;
+
   always_comb begin
     logic sixth;
 
     located_final[1] = class_joiner_located && join_insert_allowed;
     way_final[1] = join_way;
-    count_final[1] = {3'b0, !class_own_first};
+    count_final[1] = {3'b0, first_weight};
     resolved_final[1] = '0;
     for (int position = 2; position <= WINDOW_SPAN; position++) begin
       with_joiner[position] = located_final[1] && entry_way[position] == join_way;
       sixth = class_with_sixth[position] && resolved_inserted;
       located_final[position] = class_located[position] && (position != FIRST_RESOLVED || resolved_inserted);
       way_final[position] = entry_way[position];
-      count_final[position] = (with_joiner[position] ? class_count_in[position] : class_count_out[position])
+      count_final[position] = (with_joiner[position] ? class_count_in[position] + 4'(first_weight)
+                                                     : class_count_out[position])
                               + 4'(sixth);
       resolved_final[position] = class_resolved[position] + 3'(sixth);
     end
@@ -401,6 +410,7 @@ module adf_join
       join_hit <= hit;
       join_error <= error;
       join_insert_issued <= insert_issued;
+      join_known_held <= known_held;
       join_limit <= limit;
       join_filter_shard <= filter_shard;
       join_way <= response.way;
@@ -467,6 +477,7 @@ module adf_join
     joined.remote_equal = own_equal;
     joined.insert_issued = join_insert_issued;
     joined.insert_allowed = join_insert_allowed;
+    joined.known_held = join_known_held;
     joined.limit_refusal = join_limit;
     joined.filter_shard = join_filter_shard;
     joined.new_source = join_new_source;

@@ -78,7 +78,8 @@ module adf_sequencer
   output logic echo_done,
   output logic [7:0] echo_cycles,
 
-  // Events
+  // Eviction notices at the tail, and events
+  output logic notice_arrival,
   output logic event_evicted,
   output logic [1:0] event_map_error,
   output logic [1:0] event_corrected,
@@ -156,7 +157,6 @@ module adf_sequencer
   notice_t notice;
   logic notice_valid;
   notice_t arriving;
-  logic notice_arrival;
   logic notice_block;
   logic [7:0] dummy_line;
 

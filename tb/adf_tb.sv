@@ -3641,24 +3641,46 @@ module adf_tb;
 
       limit_triples();
       limit_gap_after_nine();
-      deferral_below_limit();
+      held_remotes_in_turn();
+      held_remote_every_frame();
+      held_list_without_repeats();
+      held_list_after_uncorrectable();
       remotes_under_own_flow();
+      held_list_after_eviction();
       print_latency_figure();
       finish_run();
     endtask
 
-    // Ten remotes of one mapping that one flow sends to in turn, one descriptor a frame, and then
-    // an eleventh. Each of the flow's inserts hits, but while it is in flight it pends for the
-    // descriptors behind it, and five pending remotes and a count of 10 reach the limit. The
-    // flow's own insert is then refused, which is harmless for a hit and leaves the next window
-    // at four, so one frame in six has five allowed inserts pending. A new remote in that frame
-    // is deferred with ten remotes held; its retry in the next frame is inserted.
-    task automatic deferral_below_limit();
+    // Filter words of a flow's current generation in the model, which must equal its count
+    function automatic int words_held(int flow);
+      int words;
+      words = 0;
+      for (int s = 0; s < 8; s++)
+        for (int i = 0; i < 256; i++)
+          for (int w = 0; w < 4; w++)
+            if (model.filter[s][i][w].valid && model.filter[s][i][w].mapping_id == id_of(flow)
+                && model.filter[s][i][w].generation == flows[flow].generation) words++;
+      return words;
+    endfunction
+
+    task automatic check_words_held(int flow, int expected, string when);
+      int words;
+      words = words_held(flow);
+      if (words != install_count(flow) || words != expected)
+        fail($sformatf("test plan: %0d filter words and a count of %0d %s, expected %0d", words,
+                       install_count(flow), when, expected));
+    endtask
+
+    // Ten remotes held, inserted one at a time, and one flow that sends to them in turn at full
+    // rate. From frame 31 on, every frame f with f mod 6 = 5 carries a new remote instead. Every
+    // insert of a held remote is known held while it pends, so the new remote meets a count of 10
+    // and nothing pending, and its first descriptor inserts it.
+    task automatic held_remotes_in_turn();
       int flow;
       int position;
       bit [31:0] held[10];
-      bit [31:0] eleventh;
-      bit [31:0] twelfth;
+      bit [31:0] fresh;
+      real cycles_per_descriptor;
       flow = new_flow(8'd6);
       install(flow);
       foreach (held[i]) begin
@@ -3667,31 +3689,159 @@ module adf_tb;
       end
       wait_idle();
       wait_cycles(30);
-      eleventh = roomy_remote(flow);
-      twelfth = roomy_remote(flow);
-      $display("ten remotes held at full rate, then an eleventh:");
-      trace_inserts = 1'b1;
+      fresh = roomy_remote(flow);
       position = 0;
-      for (int frame = 0; frame < 36; frame++) begin
-        if (frame == 11) begin
-          send(outbound(flow, eleventh), 0, CODE_DEFERRED);
-        end else if (frame == 12) begin
-          send(outbound(flow, eleventh), 0, CODE_FORWARD);
-        end else if (frame == 33) begin
-          send(outbound(flow, twelfth), 0, CODE_FORWARD);
+      start_measure();
+      for (int frame = 0; frame < 600; frame++) begin
+        if (frame >= 31 && frame % 6 == 5) begin
+          send(outbound(flow, fresh), 0, CODE_FORWARD);
         end else begin
           send(outbound(flow, held[position % 10]), 0, CODE_FORWARD);
           position++;
         end
       end
+      finish_measure("ten held remotes in turn and a new one", cycles_per_descriptor);
+      if (cycles_per_descriptor != 2.0)
+        fail($sformatf("test plan: flow at %0.3f cycles per descriptor, not at full rate", cycles_per_descriptor));
       wait_idle();
-      trace_inserts = 1'b0;
-      if (accepted_gap != 2) fail($sformatf("test plan: flow not at full rate, last gap %0d cycles", accepted_gap));
-      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after an insert deferred below the limit");
-      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), "INSERTED after an insert deferred below the limit");
-      if (install_count(flow) != 12) fail($sformatf("test plan: count %0d after the flow, expected 12", install_count(flow)));
-      add_remotes(flow, 3);
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after a new remote beside held ones");
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), "INSERTED after a new remote beside held ones");
+      check_words_held(flow, 11, "after the flow");
+      add_remotes(flow, 4);
       send_alone(outbound(flow, random_remote()), CODE_LIMIT);
+    endtask
+
+    // Fourteen remotes held and one flow that sends to the first in every frame, and to a new
+    // remote in every seventh. The new remote is inserted by its first descriptor.
+    task automatic held_remote_every_frame();
+      int flow;
+      bit [31:0] held[14];
+      bit [31:0] fresh;
+      real cycles_per_descriptor;
+      flow = new_flow(8'd6);
+      install(flow);
+      foreach (held[i]) begin
+        held[i] = roomy_remote(flow);
+        send(outbound(flow, held[i]), 22, CODE_FORWARD);
+      end
+      wait_idle();
+      wait_cycles(30);
+      fresh = roomy_remote(flow);
+      start_measure();
+      for (int frame = 0; frame < 300; frame++)
+        send(outbound(flow, frame % 7 == 3 ? fresh : held[0]), 0, CODE_FORWARD);
+      finish_measure("one held remote every frame and a new one", cycles_per_descriptor);
+      if (cycles_per_descriptor != 2.0)
+        fail($sformatf("test plan: flow at %0.3f cycles per descriptor, not at full rate", cycles_per_descriptor));
+      wait_idle();
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after a new remote beside one held remote");
+      check_words_held(flow, 15, "after the flow");
+      send_alone(outbound(flow, random_remote()), CODE_LIMIT);
+    endtask
+
+    // A result equal to an entry adds none, so forty hits of one remote leave the other thirteen
+    // remotes of the mapping in the list. A pending insert of one of them then counts nothing
+    // beside a new remote at a count of 14.
+    task automatic held_list_without_repeats();
+      int flow;
+      bit [31:0] held[14];
+      flow = new_flow(8'd6);
+      install(flow);
+      foreach (held[i]) begin
+        held[i] = roomy_remote(flow);
+        send(outbound(flow, held[i]), 22, CODE_FORWARD);
+      end
+      wait_idle();
+      for (int frame = 0; frame < 40; frame++) send(outbound(flow, held[0]), 0, CODE_FORWARD);
+      send(outbound(flow, held[5]), 0, CODE_FORWARD);
+      send(outbound(flow, roomy_remote(flow)), 0, CODE_FORWARD);
+      wait_idle();
+      check_words_held(flow, 15, "after a new remote beside repeated ones");
+      send_alone(outbound(flow, random_remote()), CODE_LIMIT);
+    endtask
+
+    // An uncorrectable filter word clears the list, since its mapping's count stays one high and
+    // its generation may be given again. Ten remotes held in turn then pend unknown for a round,
+    // and a new remote in the sixth frame is deferred; its retry a frame later is inserted. Their
+    // hits fill the list again, so a second new remote in frame 29 meets nothing pending.
+    task automatic held_list_after_uncorrectable();
+      int flow;
+      int other;
+      bit [31:0] held[10];
+      bit [31:0] victim;
+      bit [31:0] fresh;
+      bit [31:0] second;
+      flow = new_flow(8'd6);
+      install(flow);
+      other = new_flow(8'd6);
+      install(other);
+      foreach (held[i]) begin
+        held[i] = roomy_remote(flow);
+        send(outbound(flow, held[i]), 22, CODE_FORWARD);
+      end
+      wait_idle();
+      victim = roomy_remote(other);
+      arm_inject(3, 40);
+      send_alone(outbound(other, victim), CODE_FORWARD);
+      send_alone(outbound(other, victim), CODE_FILTER_ERROR);
+      wait_cycles(30);
+      fresh = roomy_remote(flow);
+      second = roomy_remote(flow);
+      for (int frame = 0; frame < 30; frame++) begin
+        if (frame == 5) send(outbound(flow, fresh), 0, CODE_DEFERRED);
+        else if (frame == 6) send(outbound(flow, fresh), 0, CODE_FORWARD);
+        else if (frame == 29) send(outbound(flow, second), 0, CODE_FORWARD);
+        else send(outbound(flow, held[frame % 10]), 0, CODE_FORWARD);
+      end
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: flow not at full rate, last gap %0d cycles", accepted_gap));
+      check_words_held(flow, 12, "after the list was cleared");
+    endtask
+
+    // The safety of the list: a remote in the list whose word the sweep evicts must not count as
+    // known held afterwards. The stale remote enters the list with its insert and is never sent
+    // again while the sweep runs for three epochs and more, which evicts it and every older word.
+    // Fourteen new remotes follow, so the list would still hold the stale one had its notice not
+    // cleared it. The stale remote and a new one then arrive a frame apart at a count of 14: the
+    // stale one's insert pends unknown, the new one is deferred, and the mapping ends with 15
+    // words and a count of 15. Taken as held, the new one would be inserted beside it, a 16th.
+    task automatic held_list_after_eviction();
+      int flow;
+      bit [31:0] stale;
+      bit [31:0] kept[14];
+      bit [31:0] fresh;
+      longint sweep_start;
+      longint epoch;
+      flow = new_flow(8'd6);
+      install(flow);
+      stale = roomy_remote(flow);
+      send_alone(outbound(flow, stale), CODE_FORWARD);
+      wait_cycles(30);
+      epoch = 256 * 8;
+      set_sweep(32'd8);
+      sweep_start = cycle;
+      wait_cycles(int'(3 * epoch + epoch / 4 + 100));
+      foreach (kept[i]) begin
+        kept[i] = roomy_remote(flow);
+        send(outbound(flow, kept[i]), 22, CODE_FORWARD);
+      end
+      wait_idle();
+      set_sweep(32'd0);
+      $display("remote evicted from the held list's mapping: %0d filter words evicted",
+               model.sweep_settle(sweep_start, cycle, epoch));
+      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED after the stale remote");
+      check_words_held(flow, 14, "after the stale remote's eviction");
+      fresh = roomy_remote(flow);
+      send(outbound(flow, stale), 0, CODE_FORWARD);
+      send(outbound(flow, fresh), 0, CODE_DEFERRED);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: descriptors %0d cycles apart", accepted_gap));
+      wait_cycles(30);
+      check_words_held(flow, 15, "after the stale remote's return");
+      send_alone(outbound(flow, roomy_remote(flow)), CODE_LIMIT);
+      send_alone(inbound(flow, stale), CODE_FORWARD);
+      foreach (kept[i]) send_alone(inbound(flow, kept[i]), CODE_FORWARD);
+      send_alone(inbound(flow, fresh), CODE_DROP);
     endtask
 
     // An outbound flow adds remotes to its mapping while the sweep's -1s for the same word wait
@@ -3856,8 +4006,10 @@ module adf_tb;
       bit [31:0] y;
       for (int d = 2; d <= 22; d += 2)
         limit_pair(14, 1'b0, d, CODE_FORWARD, d <= 10 ? CODE_DEFERRED : CODE_LIMIT, CODE_LIMIT);
+
+      // A first remote already held pends known held, so the second is inserted at any distance
       for (int d = 2; d <= 22; d += 2)
-        limit_pair(13, 1'b1, d, CODE_FORWARD, d <= 10 ? CODE_DEFERRED : CODE_FORWARD, CODE_FORWARD);
+        limit_pair(13, 1'b1, d, CODE_FORWARD, CODE_FORWARD, CODE_FORWARD);
 
       // One remote pending twice counts once
       flow = new_flow(8'd6);

@@ -1,0 +1,159 @@
+// Remotes that a mapping is known to hold. A slot A insert that a filter
+// bank answers with hit or inserted adds its remote, mapping ID and
+// generation in place of the oldest entry, unless an equal entry is there.
+// A joiner's insert is known held when an entry equals it: the remote,
+// shard and index are compared in the last cycle of the precompute frame,
+// the way and generation with the lookup response in the join. A new entry
+// takes the same two comparators in the other cycle of each frame. An
+// eviction notice clears the entries of its mapping ID, and an
+// uncorrectable filter word clears them all.
+module adf_held_list
+  import adf_pkg::*;
+  import adf_engine_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic frame_last,
+
+  // Next joiner, in the last cycle of its precompute frame
+  input  logic [31:0] joiner_remote,
+  input  logic [2:0] joiner_shard,
+  input  logic [INDEX_BITS-1:0] joiner_index,
+
+  // Joiner's way and generation, in the join cycle
+  input  logic joiner_way,
+  input  logic [GEN_BITS-1:0] joiner_generation,
+  output logic held,
+
+  // Lane 1 tail, whose slot A result in the last cycle of a frame is the
+  // insert of stage 11
+  // verilator lint_off UNUSEDSIGNAL
+  // Only the result flags are read
+  input  lane1_response_t response,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // The same descriptor in stage 12, through the next frame
+  input  logic [31:0] result_remote,
+  input  map_id_t result_map_id,
+  input  logic [GEN_BITS-1:0] result_generation,
+
+  // Eviction notice at the tail, and an uncorrectable filter word
+  input  logic notice_arrival,
+  input  map_id_t notice_map_id,
+  input  logic uncorrectable
+);
+
+  localparam int ENTRIES = 16;
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0][31:0] entry_remote;
+  map_id_t [ENTRIES-1:0] entry_map_id;
+  logic [ENTRIES-1:0][GEN_BITS-1:0] entry_generation;
+  logic [POINTER_BITS-1:0] oldest;
+
+  logic [31:0] key_remote;
+  logic [2:0] key_shard;
+  logic [INDEX_BITS-1:0] key_index;
+  logic key_way;
+  logic [GEN_BITS-1:0] key_generation;
+  logic [ENTRIES-1:0] place_equal;
+  logic [ENTRIES-1:0] class_equal;
+  logic [ENTRIES-1:0] joiner_equal;
+  logic [ENTRIES-1:0] result_equal;
+  logic result_held;
+  logic result_pending;
+  logic present;
+  logic add;
+  logic [ENTRIES-1:0] written;
+  logic [ENTRIES-1:0] cleared;
+
+  // Comparator operands: the joiner's remote, shard and index and the new
+  // entry's way and generation in the last cycle of a frame, the others in
+  // the first
+  assign key_remote = frame_last ? joiner_remote : result_remote;
+  assign key_shard = frame_last ? joiner_shard : result_map_id.shard;
+  assign key_index = frame_last ? joiner_index : result_map_id.index;
+  assign key_way = frame_last ? result_map_id.way : joiner_way;
+  assign key_generation = frame_last ? result_generation : joiner_generation;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      place_equal[entry] = entry_valid[entry] && entry_remote[entry] == key_remote
+                           && entry_map_id[entry].shard == key_shard && entry_map_id[entry].index == key_index;
+      class_equal[entry] = entry_map_id[entry].way == key_way && entry_generation[entry] == key_generation;
+    end
+  end
+
+  // An entry written at the end of the precompute cycle no longer holds
+  // what the joiner's operands were compared with
+  always_ff @(posedge clk) begin
+    if (frame_last) begin
+      joiner_equal <= place_equal & ~written;
+    end else begin
+      result_equal <= place_equal;
+    end
+  end
+
+  assign held = |(joiner_equal & class_equal);
+
+  // New entries, written in the last cycle of the frame after the result
+  assign result_held = response.valid && (response.hit || response.inserted) && !response.uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_pending <= 1'b0;
+    end else if (frame_last) begin
+      result_pending <= result_held;
+    end
+  end
+
+  assign present = |(result_equal & class_equal);
+  assign add = frame_last && result_pending && !present;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      written[entry] = add && oldest == POINTER_BITS'(entry);
+      cleared[entry] = uncorrectable || (notice_arrival && entry_map_id[entry] == notice_map_id);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      oldest <= '0;
+    end else begin
+      entry_valid <= written | (entry_valid & ~cleared);
+      if (add) begin
+        oldest <= oldest + 1'b1;
+      end
+    end
+  end
+
+  // Entry words, each loaded only by its own write
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : entries
+    logic entry_clock;
+    logic [31:0] remote;
+    map_id_t map_id;
+    logic [GEN_BITS-1:0] generation;
+
+    adf_clock_gate entry_gate (
+      .clk(clk),
+      .enable(written[entry]),
+      .scan_en(scan_en),
+      .clk_gated(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      remote <= result_remote;
+      map_id <= result_map_id;
+      generation <= result_generation;
+    end
+
+    assign entry_remote[entry] = remote;
+    assign entry_map_id[entry] = map_id;
+    assign entry_generation[entry] = generation;
+  end
+
+endmodule
