@@ -313,11 +313,13 @@ of that descriptor, and the insert decision of a descriptor accepted 16 cycles
 or more later sees it. An insert is known held when its remote, mapping ID
 and generation equal an entry at its decision. The remote, shard and index
 are compared in cycle ``a+11``, and the way and generation with the lookup
-response in cycle ``a+12``.
+response in cycle ``a+12``, so a decision does not see an entry that a new
+one replaces in its cycle ``a+11``.
 
 An eviction notice clears every entry of its mapping ID in the cycle in which
 it reaches the engine. An uncorrectable filter word, found by a filter
-operation or by the sweep, clears every entry a cycle after it is reported.
+operation or by the sweep, clears every entry in the cycle after its flag
+reaches the engine, except one written in that cycle.
 
 A known-held insert adds no word that the count read leaves out:
 

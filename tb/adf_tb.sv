@@ -3644,6 +3644,7 @@ module adf_tb;
       held_remotes_in_turn();
       held_remote_every_frame();
       held_list_without_repeats();
+      held_list_replaced_at_decision();
       held_list_after_uncorrectable();
       remotes_under_own_flow();
       held_list_after_eviction();
@@ -3758,6 +3759,46 @@ module adf_tb;
       wait_idle();
       check_words_held(flow, 15, "after a new remote beside repeated ones");
       send_alone(outbound(flow, random_remote()), CODE_LIMIT);
+    endtask
+
+    // An entry that an addition replaces in the last cycle of a joiner's precompute frame is not
+    // seen by that joiner, though its remote and place were compared before the write. The
+    // remote X of a mapping at 14 is the oldest entry when a new remote of another mapping of
+    // the same way and generation is inserted 14 cycles ahead of X's own descriptor. X's insert
+    // then pends unknown, and a new remote a frame after X is deferred. Were the new entry's way
+    // and generation taken with X's compare, X would pend as held and the new remote go in.
+    task automatic held_list_replaced_at_decision();
+      int flow;
+      int other;
+      bit [31:0] held[14];
+      other = -1;
+      flow = new_flow(8'd6);
+      for (int attempt = 0; attempt < 100 && other < 0; attempt++) begin
+        other = new_flow(8'd6);
+        if (flows[other].forward.way != flows[flow].forward.way) begin
+          model.release_mapping(flows[other]);
+          other = -1;
+        end
+      end
+      if (other < 0) begin
+        fail("test plan: no mapping in the way of the first");
+        return;
+      end
+      flows[other].generation = flows[flow].generation;
+      install(flow);
+      install(other);
+      foreach (held[i]) begin
+        held[i] = roomy_remote(flow);
+        send(outbound(flow, held[i]), 22, CODE_FORWARD);
+      end
+      for (int i = 0; i < 2; i++) send(outbound(other, roomy_remote(other)), 22, CODE_FORWARD);
+      wait_idle();
+      send(outbound(other, roomy_remote(other)), 0, CODE_FORWARD);
+      send(outbound(flow, held[0]), 13, CODE_FORWARD);
+      send(outbound(flow, roomy_remote(flow)), 1, CODE_DEFERRED);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: last descriptors %0d cycles apart", accepted_gap));
+      check_words_held(flow, 14, "after a new remote beside a replaced entry");
     endtask
 
     // An uncorrectable filter word clears the list, since its mapping's count stays one high and
