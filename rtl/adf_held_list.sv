@@ -9,7 +9,6 @@
 // uncorrectable filter word clears them all.
 module adf_held_list
   import adf_pkg::*;
-  import adf_engine_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
