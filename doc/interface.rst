@@ -368,17 +368,20 @@ it in CORRECTED and, unless it evicts the word, writes it back corrected.
 
 The engine asks every shard for a step with the sweep flag of a lane 1 slot,
 and each shard takes the step in its next cycle without a filter request.
-Ordinary traffic leaves every bank idle in most cycles. Only when a shard's
-filter bank has had no idle cycle for a whole interval, as under one flow
-whose operations all land in that shard, does the engine hold intake for one
-frame, which costs one frame per ``SWEEP_INTERVAL`` at most. The step then
-lands in the held frame. The engine counts the interval in whole frames and
-the held frame starts on a frame boundary, so while such a flow lasts a step
-comes every ``SWEEP_INTERVAL + 2`` cycles at an even interval and every
+Ordinary traffic leaves every bank idle in most cycles, and one flow whose
+operations all land in one shard, or two such flows in alternate frames,
+leaves the empty slots of its repeats (Lane 1). Only when a shard's filter
+bank has had no idle cycle for a whole interval, as under three or more
+hairpin flows in turn whose filter operations all land in that shard, does
+the engine hold intake for one frame, which costs one frame per
+``SWEEP_INTERVAL`` at most. The step then lands in the held frame. The
+engine counts the interval in whole frames and the held frame starts on a
+frame boundary, so while such traffic lasts a step comes every
+``SWEEP_INTERVAL + 2`` cycles at an even interval and every
 ``SWEEP_INTERVAL + 3`` cycles at an odd one (12 cycles at an interval of 9).
 
 An epoch therefore lasts ``256 * SWEEP_INTERVAL`` cycles, or up to
-``256 * (SWEEP_INTERVAL + 3)`` under such a flow. In the 768 intervals of
+``256 * (SWEEP_INTERVAL + 3)`` under such traffic. In the 768 intervals of
 three nominal epochs the sweep then takes ``768 * SWEEP_INTERVAL`` cycles
 divided by the step time, which is 762 steps at an interval of 256, 759 at
 255 and 614 at 8.
@@ -397,7 +400,7 @@ is gone 1024 steps later. Counted at ``SWEEP_INTERVAL + 3`` cycles a step,
 the longer step time of the two parities, those steps have all been taken
 before software gives the generation again, whatever the traffic and the
 interval. Three nominal epochs would leave up to 6 steps of the 768 untaken
-at an interval of 256 under one busy flow, 9 at 255, and more at shorter
+at an interval of 256 under such traffic, 9 at 255, and more at shorter
 intervals.
 
 Timing
@@ -416,13 +419,17 @@ other moves.
 
 - ``rst_n`` is low, and until the tables have been cleared after it (256
   cycles),
-- the context store holds 32 descriptors in flight or waiting at an output,
+- the context store holds 32 descriptors in flight or waiting at an output.
+  A descriptor counts until its verdict or punt is taken, and with a word
+  taken in cycle ``t``, ``desc_ready`` can be high again from cycle ``t + 3``,
 - a sweep step has been starved for a whole interval (one frame per
-  ``SWEEP_INTERVAL`` at most),
+  ``SWEEP_INTERVAL`` at most), which needs three or more hairpin flows in
+  turn whose filter operations all land in one shard (Age and sweep),
 - a bank has had no idle cycle for 16 frames while a write that the engine
   reserved there is queued or on its way. The engine counts these frames
   without regard to granted cycles (Bank schedule), so the hold needs
-  traffic that fills every slot of one lane in one shard for 16 frames and
+  traffic that fills every slot of one lane in one shard with issued
+  requests (a repeat of Lane 1 leaves its slot empty) for 16 frames and
   reserved writes that do not leave in that time, such as writes that no
   granted cycle can take or a run of count changes of one word. The held
   frame leaves both lanes' slots empty, so every bank drains one write. A
@@ -454,8 +461,8 @@ offset name             acc. contents
 0x010  POOL_BASE        RW   first external address of the pool
 0x014  POOL_SIZE        RW   bits 16:0, number of pool addresses, 0 to 65536
 0x018  HASH_SEED        RW   initial value of both hashes
-0x01C  SWEEP_INTERVAL   RW   cycles per sweep step, 0 stops the sweep, 1 to 7
-                             reserved
+0x01C  SWEEP_INTERVAL   RW   bits 31:0, cycles per sweep step, 0 stops the
+                             sweep, 1 to 7 reserved
 0x020  TABLE_DATA0      RW   mapping word bits 31:0
 0x024  TABLE_DATA1      RW   mapping word bits 63:32
 0x028  TABLE_DATA2      RW   mapping word bits 95:64
@@ -478,9 +485,16 @@ offset name             acc. contents
 0x0AC  UNCORRECTABLE    RO   filter words with an uncorrectable error
 ====== ================ ==== ===================================================
 
+A setting applies to every descriptor accepted after its write response, and
+a descriptor accepted earlier uses the old or the new value at each of its
+steps.
+
 Counters are 32 bits and wrap. Each counts an event within a few cycles of
 the descriptor's output, so a counter read returns every event of
-descriptors whose output has left.
+descriptors whose output has left. LIMITED and DEFERRED count every refused
+insert whose remote is not found in a word without an uncorrectable error,
+whatever row of Outcomes decides the descriptor's output. A refused insert
+whose remote is found counts in neither.
 
 A write to TABLE_WRITE writes the word held in TABLE_DATA0 to TABLE_DATA3 to
 the given location. Its write response is sent once the word has been issued
@@ -500,7 +514,9 @@ bank. That insert takes the arm bits even when it finds its remote present
 and writes nothing.
 Each armed bit of the 64-bit filter word (bits 56:0 data, 63:57 check) is
 inverted in the written word, so one armed bit gives a correctable word and
-two give an uncorrectable one. The arm bits clear when the insert is issued.
+two give an uncorrectable one. When arm A and arm B name the same bit, the
+two inversions cancel and the word is written without error. The arm bits
+clear when the insert is issued, and the bit fields keep their values.
 
 A STATUS read of bit 1 shows that the tables have been cleared since software
 last wrote 1 to it. It is set at the end of every clear after ``rst_n``.
@@ -580,6 +596,10 @@ sweep step and a write of the same word      the step leaves the word for the
 queued in the shard                          next round; a word whose corrected
                                              write-back was queued stays, with
                                              its old age, one epoch more
+a write of a filter set between a repeat and the answer of the operation it
+the operation that it repeats                repeats, as if served right after
+                                             it; a compare after an INSERT of
+                                             its operands is issued (Lane 1)
 AXI access across ``rst_n``                  SLVERR, as in Resets
 AXI access across ``axi_rst_n``              dropped, as in Resets
 ============================================ ================================
@@ -591,14 +611,29 @@ A mapping word with a parity error is treated as a miss of that way and
 invalidated in the table, and the descriptor punts with MAP_ERROR, even when
 the other way hits, because the bad word may have been the match. MAP_ERRORS
 counts the lookup once, also when both ways of the index are bad, since the
-lookup's response carries one error flag. A count update that reads a word
+lookup's response carries one error flag. Such a lookup counts as a miss for
+the filter operations, so a descriptor whose forward lookup met the error
+issues neither operation, and a hairpin whose reverse lookup met it compares
+nothing but still inserts, as when R misses. A count update that reads a word
 with a parity error is dropped, the word is invalidated and the error counted.
+
 A filter word with one wrong bit is used corrected, written back corrected and
 counted. A filter word with two wrong bits is invalidated and counted, and the
-descriptor punts with FILTER_ERROR, whichever way of the set holds it. The
-sweep treats such words alike. A filter word that is invalidated this way
-leaves its mapping's count one too high until software installs the mapping
-again.
+descriptor punts with FILTER_ERROR, whichever way of the set holds it. An
+allowed insert that meets such a word in its set writes nothing, so the
+remote count does not change. The sweep treats such words alike. A filter
+word that is invalidated this way leaves its mapping's count one too high
+until software installs the mapping again.
+
+An invalidation or corrected write-back that the shard queues after a lookup,
+compare, insert or sweep step found the error is seen by every access that
+reaches the bank after that one, whatever the spacing. A write that the shard
+dropped (Write queues) leaves the error to be found again by the next access.
+A count update's read is the exception. Its invalidation is queued only
+when the update's changed word is formed, so a lookup that reaches the
+mapping bank between that read and the update's write finds the error again,
+and so does a count update that arrives in the slot of the lookup that found
+it. Each such access counts the error in MAP_ERRORS once more.
 
 Shard network
 -------------
@@ -656,11 +691,56 @@ INSERT            as COMPARE, and on a miss write the remote into the
 INSERT_LIMITED    as COMPARE, and on a miss respond refused_limit
 ================= ======================================================
 
-Every lane 1 slot also carries the two grant bits of Bank schedule. It
+Every lane 1 slot also carries the grant bits of Bank schedule. It
 carries the sweep flag as well, which every shard takes whatever the hop:
 the shard sweeps one index in its next cycle without a filter request, and
 writes any evictions in a dedicated register that drains ahead of the write
 queue.
+
+A filter operation is a repeat when it equals the operation of the same
+slot (A for inserts, B for compares) one or two frames earlier, that earlier
+operation was issued and was not itself a repeat, and neither operation
+takes an armed injection (INJECT in Registers). Equal operations have the
+same remote, mapping ID and generation, hash to the same shard and index,
+and have compatible kinds: COMPARE repeats COMPARE, INSERT repeats only
+INSERT, and INSERT_LIMITED repeats either insert. When both earlier frames
+match, the repeat takes the one a frame earlier. A COMPARE is not a repeat
+when an INSERT of the same remote, mapping ID and generation was issued
+after the compare it would repeat, in a frame between them or in slot A of
+its own frame. For example, an inbound descriptor from S misses in frame
+``f``, an outbound one to S inserts S in frame ``f+1``, and the inbound one
+from S in frame ``f+2`` is issued and hits. One flow issues each of its
+filter operations in one frame of three, and two flows in alternate frames
+in one frame of two.
+
+The engine does not issue a repeat. Its slot leaves empty (valid 0), with
+the grant bits and the sweep flag set as for any slot, and no bank reads or
+writes for it. When the slot reaches the tail, the engine forms its response
+from the response of the operation that it repeats:
+
+============== ==========================================================
+field          value
+============== ==========================================================
+hit            hit or inserted of that operation
+inserted       0
+refused_full   copied for an INSERT, 0 for an INSERT_LIMITED
+refused_limit  for an INSERT_LIMITED, 1 when that operation neither hit
+               nor inserted; otherwise copied
+uncorrectable  copied
+corrected      0
+write_queued   0
+============== ==========================================================
+
+The descriptor's outcome follows from this response as from a served one,
+so a repeat of an operation that met an uncorrectable word punts with
+FILTER_ERROR. The answer is the one that the repeat would have got if it had
+been served right after the operation it repeats, so an age refresh, a
+sweep eviction, an invalidation or an injected insert of that filter set
+between the two does not change it. A repeat refreshes no age, and CORRECTED
+and UNCORRECTABLE count only what the banks read, so a repeat adds to
+neither. An allowed INSERT that is a repeat reserves no write-queue entry
+and is not a pending insert of Remote count and limit, since it writes
+nothing.
 
 A lane 1 response also carries one eviction notice (mapping ID and
 generation), taken from the shard's own notice queue whenever the slot's
@@ -680,10 +760,11 @@ Write queues
 Each bank has a write queue of 16 entries. A write drains in a cycle in which
 no request of that bank's lane arrives with hop 0, or in a granted cycle
 (Bank schedule, below). The engine reserves entries for the writes it causes
-(table writes, count updates and allowed inserts) from the cycle it decides
-on them until the drained bitmap shows them written, or until the response
-shows that no write was queued (an insert that hit or was refused, and its
-count update), and keeps at most 12 reserved per bank. A +1 is reserved at
+(table writes, count updates and allowed inserts that are issued, not
+repeats) from the cycle it decides on them until the drained bitmap shows
+them written, or until the response shows that no write was queued (an
+insert that hit or was refused, and its count update), and keeps at most 12
+reserved per bank. A +1 is reserved at
 the insert decision, a table write at its first beat and a -1 when it is
 issued. When a -1 and a table write wait for the same bank, the older takes
 the next free entry, and a +1 never takes an entry that a waiting -1 or table
@@ -711,7 +792,7 @@ take. Writes wait in the write queue for cycles that no request needs, or
 for granted cycles. A bank plans its own operation for each cycle in the
 cycle before, from registers, once for each outcome of that cycle, so the
 only inputs that reach its SRAM controls from the shard's pins are the
-request's valid flag, hop and index and the bank's grant bit (below).
+request's valid flag, hop and index and the bank's grant bits (below).
 
 ========================= ======= ===============================================
 operation                 bank    SRAM cycles it may take
@@ -748,27 +829,29 @@ outcomes' plans for the next cycle count the update as read. The changed
 word is formed in stage 2 and written in the next idle or granted cycle.
 A parity error in a taken-over read is counted once, as the lookup's.
 
-A granted cycle is one in which a request arrives with hop 0 and its bank's
-grant bit set while the bank is armed. A bank is armed for a cycle when its
-plan for that cycle writes the queue head (a count write or an invalidation
-in the mapping bank, any queued write in the filter bank) and the head's
-index equals the index of the request of its lane that the bank served two
-cycles earlier, a LOOKUP for the mapping bank and a filter operation for
-the filter bank. Arming is planned like the rest of the plan, for each
-outcome of the cycle before, with the head that the outcome leaves. A filter
-bank whose plan is turned into a sweep step in the cycle itself, by a sweep
-flag seen at the pins in the cycle before, is not armed, and neither is one
-whose plan is an eviction. In a granted cycle the ways that the head writes
-take its word at the request's index, and the other ways read there. The
-written entry leaves the queue as after an idle write, and the written word
-is handed to the request, where it takes the place of the way it gave up
-for the parity, key, valid and generation checks and in the response. The request behaves
-exactly as if the write had drained in the cycle before it: it sees the
-written word and every write queued behind it, and counts the written
-count change once. Where the request selects a newer change of the written
-change's class (same way, index and generation), whose sum still holds the
-written change until it settles a cycle later, the written change is taken
-off that sum.
+A granted cycle is one in which a request arrives with hop 0 and a grant bit
+of its bank set while the bank is armed for that bit. A bank is armed for a
+cycle when its plan for that cycle writes the queue head (a count write or
+an invalidation in the mapping bank, any queued write in the filter bank)
+and the head's index equals the index of the request of its lane that the
+bank served two cycles earlier, a LOOKUP for the mapping bank and a filter
+operation for the filter bank. The mapping bank is armed far, for
+``map_write_grant_far``, when such a head's index equals the index of the
+LOOKUP that it served four cycles earlier. Arming is planned like the rest
+of the plan, for each outcome of the cycle before, with the head that the
+outcome leaves. A filter bank whose plan is turned into a sweep step in the
+cycle itself, by a sweep flag seen at the pins in the cycle before, is not
+armed, and neither is one whose plan is an eviction. In a granted cycle the
+ways that the head writes take its word at the request's index, and the
+other ways read there. The written entry leaves the queue as after an idle
+write, and the written word is handed to the request, where it takes the
+place of the way it gave up for the parity, key, valid and generation checks
+and in the response. The request behaves exactly as if the write had drained
+in the cycle before it: it sees the written word and every write queued
+behind it, and counts the written count change once. Where the request
+selects a newer change of the written change's class (same way, index and
+generation), whose sum still holds the written change until it settles a
+cycle later, the written change is taken off that sum.
 
 ==== ======================== =======================================================
 bit  field                    set when
@@ -782,21 +865,25 @@ bit  field                    set when
 85   ``map_write_grant``      the lane 0 request issued in the same cycle is a LOOKUP,
                               and the lane 0 request issued two cycles earlier was a
                               LOOKUP of the same key and kind under the same seed
+86   ``map_write_grant_far``  the lane 0 request issued in the same cycle is a LOOKUP,
+                              and the lane 0 request issued four cycles earlier was a
+                              LOOKUP of the same key and kind under the same seed
 ==== ======================== =======================================================
 
 Equal hash inputs give an equal hop and index, so the requests that a rule
 relates have the same hop and index, and a seed change between them clears
-the bit. Both bits ride in the lane 1 request, at the bits given, because
+the bit. The bits ride in the lane 1 request, at the bits given, because
 every bit of the lane 0 request is in use. The requests of both lanes
 issued in one cycle pass every station together, so the mapping bank takes
-its bit from the lane 1 request that arrives beside its own, whatever that
+its bits from the lane 1 request that arrives beside its own, whatever that
 request's hop and valid flag. Every station adds one cycle, so the two
-requests that a rule compares reach their shard two cycles apart wherever
-it stands. The engine sets each bit on every request that meets its rule,
-whether or not a write waits, and on no other. A bank acts on its bit only
-when its own lane's request arrives with hop 0 and the bank is armed, and
-every station passes both bits on unchanged. They come from the lane 1 zero
-field, which keeps bits 95:86.
+requests that a rule compares reach their shard as many cycles apart as
+they were issued, wherever it stands. The engine sets each bit on every
+request that meets its rule, whether or not a write waits, and on no other.
+A repeat (Lane 1) counts as a filter operation of its slot here, although
+its slot leaves empty. A bank acts on a bit only when its own lane's request arrives with hop 0
+and the bank is armed for that bit, and every station passes the bits on
+unchanged. They come from the lane 1 zero field, which keeps bits 95:87.
 
 Whether a bank runs short of cycles for its writes depends on how the
 traffic fills its slots:
@@ -807,20 +894,27 @@ traffic in one shard                 cycles for the bank's writes     frames hel
 flows spread by the hash             idle cycles, about seven in      none
                                      eight
 one flow, one slot per lane          every second cycle is idle       none
-one flow, both slots of a lane       granted cycles under the flow's  none
-                                     own requests, whose indices
+one flow, both slots of lane 0       granted cycles under the flow's  none
+                                     own lookups, whose indices
                                      repeat every frame
+one flow, both slots of lane 1       idle cycles in two frames of     none
+                                     three, left by its repeats
 one flow, count changes of one word  one every four cycles, its read  as in
                                      taken over and its write         Timing,
                                      granted                          once the
                                                                       run lasts
                                                                       16 frames
-flows in alternate frames            none for a write whose index     as in
-                                     does not repeat two cycles apart Timing
-a write to another word              none                             as in
+flows in alternate frames, lane 0    granted cycles under the flows'  none
+                                     own lookups, whose indices
+                                     repeat four cycles apart
+flows in alternate frames, lane 1    idle cycles in every second      none
+                                     frame, left by their repeats
+a write to another word, lane 0      none                             as in
                                                                       Timing
-filter lane full, sweep running      the sweep step waits for a held  one per
-                                     frame, and the bank is not armed interval
+three or more flows in turn, lane 1  none for a write whose index     as in
+                                     does not repeat two cycles apart Timing
+three or more flows in turn, lane 1  the sweep step waits for a held  one per
+full, sweep running                  frame, and the bank is not armed interval
                                      while it waits
 ==================================== ================================ ===========
 
@@ -828,16 +922,15 @@ A flow takes one slot of a lane in a shard when it is outbound or inbound,
 or a hairpin whose two words (or two filter sets) lie in different shards,
 and both slots when a hairpin's two words (or two filter sets) lie in that
 shard. A write to another word is one to a word that the traffic does not
-read, such as a -1 or a table word for another mapping in that shard. The
-filter lane is full when every lane 1 slot goes to that shard.
+read, such as a -1 or a table word for another mapping in that shard. Lane
+1 is full when every lane 1 slot goes to that shard and is issued, so one
+flow or two in alternate frames never fill it.
 
 One flow of any kind and placement is therefore accepted at one descriptor
-every two cycles, with two exceptions. The sweep's hold (Age and sweep)
-costs one frame per interval, and while a step waits in a full filter bank
-for that hold (most of each interval under such a flow), the bank is not
-armed, so a new insert there waits for the same held frame or for the
-hold of Timing. A run of new remotes of one mapping whose words share one
-shard, faster than one every four cycles, can also reach the hold of Timing.
+every two cycles, with the sweep running, and so are two flows in alternate
+frames as far as the filter bank goes. A run of new remotes of one mapping
+whose words share one shard, faster than one every four cycles, can reach
+the hold of Timing.
 
 Engine schedule
 ~~~~~~~~~~~~~~~
@@ -864,6 +957,10 @@ a+24   lane 1 slot B response; outcome; count update of a new remote issued
 a+25   output register beside the context store
 a+26   verdict or punt register
 ====== ===================================================================
+
+A repeat (Lane 1) leaves its slot empty in cycle ``a+13`` or ``a+14``, and
+its response is formed in the cycle before it reaches the tail, from the
+tail response two or four cycles earlier.
 
 The windows in Remote count and limit follow from this table. An insert's
 result is known to the engine in cycle ``a+23`` and its count update reaches

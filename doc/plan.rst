@@ -36,7 +36,8 @@ engine    intake             frame-aligned ``desc_ready``, key, kind, pool check
 engine    sequencer          owns every slot of both lanes, count updates, table
                              writes, echo probes, sweep flags, write grants,
                              write-queue mirror
-engine    join               filter hash, insert decision from the tracker window
+engine    join               filter hash, insert decision from the tracker window,
+                             repeats of the last two frames' filter operations
 engine    context store      32 descriptors in flight or waiting at an output
 engine    verdict and punt   header rewrite, checksum adjustment, output stages
 engine    register block     AXI4-Lite port on ``axi_clk``, registers on ``clk``
@@ -490,9 +491,10 @@ insert decision until its drain shows at the tail, so a burst of new remotes
 whose mappings share one shard needs up to a dozen entries; the first design
 with four of eight deferred inserts in ordinary bench traffic. With the hash
 spreading flows over eight shards each bank is idle in about seven cycles of
-eight. One flow whose operations all land in one shard can keep a bank busy
-in every cycle, and write grants then give its writes their cycles. For the
-writes that no grant reaches, the engine holds one frame with empty slots
+eight. One flow whose operations all land in one shard can keep its mapping
+bank busy in every cycle, and write grants then give its writes their
+cycles. Its filter bank is left idle cycles by repeats (below). For the
+writes that neither reaches, the engine holds one frame with empty slots
 when a bank with a reserved write has had no idle cycle for 16 frames, which
 the lane models showed to be needed.
 
@@ -544,6 +546,8 @@ register             unit  contents
 previous lookup      seq.  LOOKUP flag, key and kind of the lane 0 request issued
                            one cycle before the one in the issue register, and the
                            seed share that both were hashed with
+far lookups          seq.  the same of the lane 0 requests issued two and three
+                           cycles before the one in the issue register
 previous slot A      join  valid insert and its filter hash, one frame back
 previous slot B      join  valid compare, the mapping ID from its reverse word and
                            the remote's share of the hash (``remote_hash_b``, which
@@ -551,8 +555,8 @@ previous slot B      join  valid compare, the mapping ID from its reverse word a
 ==================== ===== ========================================================
 
 For lane 0 the sequencer compares the next request's key, kind and the
-current seed share with the previous lookup. For slot A the join compares
-``hash_base`` and ``hash_base ^ WAY_TERM``, both registers, with the
+current seed share with the previous lookup, and for the far bit with the
+older far lookup. For slot A the join compares ``hash_base`` and ``hash_base ^ WAY_TERM``, both registers, with the
 previous filter hash and lets the response's way bit pick one. For slot B
 it compares the 12-bit mapping ID beside ``map_id_term``, and the remote
 share, which is ready early. The bit is set whether or not a
@@ -570,15 +574,15 @@ sooner, and the starvation hold remains for writes that no grant reaches.
 In the shard the SRAM controls keep their form. At hop 0 the address still
 comes from the pins, and the write data and the armed ways come from
 registers. Each way's write enable is the hop decode's choice between the
-grant pin, ANDed with the way's armed register, and the planned idle
-write. The hop decode stays two gates from the pins and one from the
-SRAM, and the grant bit reaches that last gate through one AND, so no
-compare is added and the paths from the valid and hop pins keep their
-depth. Both grant bits travel in the lane 1 request, since the lane 0
-request has no bit to spare, and the two lanes' requests of one cycle pass
-every station together. Their pins go with the fields that reach the SRAMs
-in the pin order, and flat timing of the A4 to B2 hop covers them like the
-index.
+grant pins, each ANDed with the way's armed register for it, and the
+planned idle write. The hop decode stays two gates from the pins and one
+from the SRAM, and a grant bit reaches that last gate through one AND (an
+AND-OR of both bits in the mapping bank), so no compare is added and the
+paths from the valid and hop pins keep their depth. The grant bits travel
+in the lane 1 request, since the lane 0 request has no bit to spare, and
+the two lanes' requests of one cycle pass every station together. Their
+pins go with the fields that reach the SRAMs in the pin order, and flat
+timing of the A4 to B2 hop covers them like the index.
 
 The flow also serves the count read. A lookup of the count update's word
 that the bank serves while the update waits unread at the queue head has
@@ -690,9 +694,19 @@ of ``d14`` in the written word and later ones in the SRAM. The inserts of
 ``d1`` and ``d2`` find ``d0``'s word in the queue and that of ``d3`` in the
 written word. No frame is held.
 
-The bit names one distance, two cycles, which is the period of one flow's
-slots. Two flows in alternate frames repeat their indices four cycles
-apart, and a -1 or a table word for another mapping has no request at its
+The first bit names one distance, two cycles, which is the period of one
+flow's slots. Two flows in alternate frames repeat their indices four
+cycles apart, so the mapping bank has a second bit for that distance,
+``map_write_grant_far``. The sequencer compares the next lookup with the
+one it issued four cycles earlier, and the bank arms its head also against
+the lookup that it served four cycles earlier, whose index it keeps one
+stage past stage 2. A far grant drains and hands over exactly as the
+other, since the granted request behaves as if the write had drained in
+the cycle before it, whatever lookup armed it. Under two such flows a
+count update is read by a lookup of its word, taken over, and written four
+cycles later under the next lookup of that word. The filter bank has no
+far bit, so its writes under flows in alternate frames wait for an idle
+cycle, and a -1 or a table word for another mapping has no request at its
 index at all, so such writes still wait for an idle cycle, with the
 starvation hold behind them. Table words are never granted, because the
 word store would then have to hand its word over as well. A filter bank
@@ -703,10 +717,43 @@ third outcome to prepare for. A sweep flag seen at the pins can still turn
 a planned drain into a step in the next cycle, after the bank was armed
 for it, and the plan for the granted outcome then assumes the step. The
 armed bit is therefore voided in any cycle whose plan became a step, a
-gate on registers only. Flows that repeat at longer distances would need
-more bits and older indices in the bank, and we leave them to the hold, as
-we do a step waiting in a full filter bank (Bank schedule states that
-exception to the 2.000 figure).
+gate on registers only. Flows that repeat at other distances would need
+more bits and older indices in the bank, and we leave them to the hold.
+
+Repeated filter operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Grants give writes at the flow's own indices their cycles, but a filter
+bank under one flow with all four filter words in its shard still has no
+idle cycle for a sweep step or for a write that no request repeats, such as
+the insert of a new remote. A held frame for each step would cost 2.016
+cycles per descriptor at an interval of 256 and 2.500 at 8. The flow's filter operations repeat every frame, and the answer to a
+repeated operation is already known, so the join keeps the operands of each
+lane 1 slot's last two operations and does not issue one that equals either
+(the rule is in the interface document, Lane 1). The slot leaves empty, and
+the outcome forms its response from the tail response of the operation it
+repeats, two or four cycles back, and ORs it into the raw tail from a
+register, so the tail path gains one gate. A repeat is never repeated, so
+one flow issues one operation per slot in three frames, and two flows in
+alternate frames one in two. Three flows in turn leave no repeat, and the
+sweep and starvation holds remain for them.
+
+The answer is what the repeat would have got served right after the
+operation it repeats. The one write that must not be missed is an insert
+of a compare's operands between two compares (an inbound miss, an outbound
+insert of that remote, and the next inbound packet must hit), so a served
+INSERT of those operands after the earlier compare makes the later one an
+issued compare. An operation that takes an armed injection is never a
+repeat, nor repeated, since the injection needs the real write. A repeat
+reserves no write-queue entry and counts as no pending insert in the
+tracker window.
+
+The insert decision is one of the slowest paths, so the remote and both
+ways' locations are compared a frame ahead, the hash and generation beside
+the count compare, and the decision picks between the INSERT and
+INSERT_LIMITED results through one multiplexer before the valid flag. The
+compare's tests are equality compares of the slot B response against
+registers, beside the mapping ID's hash term.
 
 Memories
 --------
@@ -752,6 +799,10 @@ The two clocks are synchronous. Commands cross from ``axi_clk`` to ``clk`` and
 answers back by toggles, timed by static timing at the 2:1 ratio, with no
 synchronizer. Both resets are synchronous and active low, each pipelined by
 two flops, and each resets only its own domain. Settings live on ``clk``.
+The pool's end and its base's high half plus one are summed a byte per
+cycle, and a write of ``POOL_BASE`` or ``POOL_SIZE`` is answered in the cycle
+in which the intake, once both sums have settled, takes the base, the end,
+the wrap flag and the high half together.
 
 In the ``shift`` mode every clock runs at 10 ns with ``scan_en`` high. Each
 shard has four chains and the engine four on ``clk`` and one on ``axi_clk``,

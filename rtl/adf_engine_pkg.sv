@@ -29,6 +29,10 @@ package adf_engine_pkg;
   localparam int RESERVE_LIMIT = WRITE_QUEUE_DEPTH - SHARD_OWN_LIMIT;
   localparam int RESERVE_BITS = $clog2(RESERVE_LIMIT + 1);
 
+  // Cycles in which a write of POOL_BASE or POOL_SIZE settles: the pool's
+  // end is summed a byte per cycle
+  localparam int POOL_SETTLE_CYCLES = 4;
+
   // Table clear after the core reset: the shards' 256-cycle clear behind
   // their own two-cycle reset pipeline, with margin
   localparam int CLEAR_CYCLES = 256 + 16;
@@ -56,7 +60,9 @@ package adf_engine_pkg;
     logic [INDEX_BITS-1:0] index;
   } early_context_t;
 
-  // Stages 7 to 11: first-pass results through the second pass
+  // Stages 7 to 11: first-pass results through the second pass. A repeat
+  // field marks a filter operation that the engine answers itself, bit 0
+  // from the same slot one frame earlier and bit 1 from two frames earlier.
   typedef struct packed {
     descriptor_t descriptor;
     logic hairpin;
@@ -68,8 +74,10 @@ package adf_engine_pkg;
     logic insert_issued;
     logic insert_allowed;
     logic known_held;
+    logic [1:0] insert_repeat;
     logic limit_refusal;
     logic compare_issued;
+    logic [1:0] compare_repeat;
     logic overflow;
     logic [2:0] filter_shard;
     logic [31:0] new_source;

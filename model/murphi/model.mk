@@ -17,11 +17,6 @@ count-reuse.model := count
 count-reuse.set :=
 count-reuse.expect :=
 
-MODEL_RUNS += count-limit
-count-limit.model := count
-count-limit.set := LIMIT=2 WAYS=3 REMOTES=3 NOTICE_DEPTH=3 REMOVALS=false
-count-limit.expect :=
-
 MODEL_RUNS += count-wrap
 count-wrap.model := count
 count-wrap.set := FAULT_WRAP=true
@@ -36,6 +31,38 @@ MODEL_RUNS += count-revive
 count-revive.model := count
 count-revive.set := FAULT_REVIVE=true
 count-revive.expect := count balances the current filter words
+
+MODEL_RUNS += count-held-keep
+count-held-keep.model := count
+count-held-keep.set := FAULT_HELD_KEEP=true
+count-held-keep.expect := count never exceeds the limit
+
+MODEL_RUNS += count-held-any-generation
+count-held-any-generation.model := count
+count-held-any-generation.set := FAULT_HELD_ANY_GENERATION=true
+count-held-any-generation.expect := count never exceeds the limit
+
+MODEL_RUNS += count-notice-overtakes
+count-notice-overtakes.model := count
+count-notice-overtakes.set := FAULT_NOTICE_OVERTAKES=true
+count-notice-overtakes.expect := count never exceeds the limit
+
+COUNT_LIMIT := LIMIT=2 WAYS=3 REMOTES=3 NOTICE_DEPTH=3 REMOVALS=false
+
+MODEL_RUNS += count-pending-all
+count-pending-all.model := count
+count-pending-all.set := $(COUNT_LIMIT) FAULT_PENDING_ALL=true
+count-pending-all.expect := a new remote under the limit is allowed beside known-held inserts
+
+# Limit 2 with a count field one above the limit, and with known-held
+# descriptors that only compare
+MODEL_RUNS += count-limit-room count-held-compare
+count-limit-room.model := count
+count-limit-room.set := $(COUNT_LIMIT) COUNT_ROOM=1
+count-limit-room.expect :=
+count-held-compare.model := count
+count-held-compare.set := $(COUNT_LIMIT) KNOWN_HELD_INSERTS=false
+count-held-compare.expect :=
 
 # The protocol runs keep to index 0 and leave parity errors out; the grant
 # runs add the second index, X's -1s and parity errors on a saturated shard.
@@ -110,6 +137,23 @@ mapping-stale-arm.model := mapping_lane
 mapping-stale-arm.set := SATURATE=true TABLE_WRITES=false NOTICES=false NEIGHBOURS=false EVENTUALLY_EMPTY=false FAULT_STALE_ARM=true
 mapping-stale-arm.expect := write lands elsewhere than its queue entry
 
+# Flows in alternate frames, every lookup at the shard, no starvation hold:
+# with parity errors and -1s of M and X, and without the far grant
+MAPPING_ALTERNATE := SATURATE=true ALTERNATE=true FAULT_NO_STARVE_HOLD=true TABLE_WRITES=false EVENTUALLY_EMPTY=false
+
+MODEL_RUNS += mapping-far-grant-0 mapping-far-grant-1
+mapping-far-grant-0.model := mapping_lane
+mapping-far-grant-0.set := POSITION=0 $(MAPPING_ALTERNATE)
+mapping-far-grant-0.expect :=
+mapping-far-grant-1.model := mapping_lane
+mapping-far-grant-1.set := POSITION=1 $(MAPPING_ALTERNATE)
+mapping-far-grant-1.expect :=
+
+MODEL_RUNS += mapping-no-far-grant
+mapping-no-far-grant.model := mapping_lane
+mapping-no-far-grant.set := POSITION=0 $(MAPPING_ALTERNATE) ERROR_CHOICES=1 FAR_GRANT=false
+mapping-no-far-grant.expect := a queue holding a reserved write drains one within a bounded time
+
 FILTER_PROTOCOL := INDICES=1 WAYS_USED=1
 
 MODEL_RUNS += filter-0 filter-1
@@ -157,6 +201,37 @@ MODEL_RUNS += filter-late-sweep
 filter-late-sweep.model := filter_lane
 filter-late-sweep.set := FAULT_LATE_SWEEP=true INDICES=1 $(FILTER_GRANTS)
 filter-late-sweep.expect := write drains an empty queue
+
+# Repeats under one flow, with no intake hold: at the protocol's size at
+# both positions, with writes in either way, and 12 reserved of 16
+FILTER_REPEATS := SATURATE=true REPEATS=true HOLD=false INDICES=1
+
+MODEL_RUNS += filter-repeats-0 filter-repeats-1 filter-repeats-ways filter-repeats-16
+filter-repeats-0.model := filter_lane
+filter-repeats-0.set := POSITION=0 $(FILTER_REPEATS) WAYS_USED=1
+filter-repeats-0.expect :=
+filter-repeats-1.model := filter_lane
+filter-repeats-1.set := POSITION=1 $(FILTER_REPEATS) WAYS_USED=1
+filter-repeats-1.expect :=
+filter-repeats-ways.model := filter_lane
+filter-repeats-ways.set := POSITION=0 $(FILTER_REPEATS) WAYS_USED=2
+filter-repeats-ways.expect :=
+filter-repeats-16.model := filter_lane
+filter-repeats-16.set := RESERVED_LIMIT=12 QUEUE_DEPTH=16 POSITION=0 $(FILTER_REPEATS) WAYS_USED=1
+filter-repeats-16.expect :=
+
+MODEL_RUNS += filter-no-repeats
+filter-no-repeats.model := filter_lane
+filter-no-repeats.set := SATURATE=true HOLD=false $(FILTER_PROTOCOL)
+filter-no-repeats.expect := a bank with a reserved write queued drains it or gets an idle cycle within a bounded time
+
+# Limit 2 under the held list as specified: a known-held insert that finds
+# its word evicted takes the count past the limit. This run fails, and it
+# runs last so that every other run is seen.
+MODEL_RUNS += count-limit
+count-limit.model := count
+count-limit.set := $(COUNT_LIMIT)
+count-limit.expect :=
 
 # One run: set the constants, generate and compile the verifier, check the result
 # A constant that sed did not find fails the run, so a renamed constant
