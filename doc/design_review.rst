@@ -115,8 +115,8 @@ Second review
    * - S5
      - serious
      - S1's residue: inserts of remotes that the mapping already holds pend as if new. With 10 remotes sent in turn at full rate and a new remote in every frame f with f mod 6 = 5, or 14 remotes with one of them sent every frame and a new remote in every seventh, the new remote is deferred for as long as the flow runs (95 of 95 and 43 of 43 descriptors).
-     - A list of 16 remotes known held, with mapping ID and generation, filled from hit and inserted results; a pending insert known held at its decision counts nothing; an eviction notice clears its mapping's entries and an uncorrectable word the whole list. A held remote missing from the list still pends (interface document, Held list).
-     - bench ``test=limits``: both cases, a stale listed remote evicted before it returns beside a new one, repeats, and an uncorrectable word
+     - A list of 16 remotes known held, with mapping ID and generation, filled from hit and inserted results; a known-held descriptor only compares (INSERT_LIMITED), so it never pends, and a wrong mark costs a deferral, never an insert; an eviction notice clears its mapping's entries and an uncorrectable word the whole list. A held remote just evicted is deferred until its notice clears the entry; a held remote missing from the list still pends (interface document, Held list).
+     - bench ``test=limits``: both cases, a stale listed remote evicted before it returns beside a new one, a stale mark of an uncorrectable word beside a new remote at 14, repeats, and an uncorrectable word; Murphi ``count-limit``, ``count-any-mark`` and ``count-held-inserts``
 
 Protocol models
 ---------------

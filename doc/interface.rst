@@ -284,13 +284,13 @@ same mapping and generation that is not yet part of that count:
 - Pending: an earlier descriptor, accepted 2 to 10 cycles before this one,
   whose insert was allowed and whose result has not returned. Each distinct
   remote other than this descriptor's own counts once, since a pending insert
-  of the same remote can only make this one a hit, and none counts when the
-  newest pending insert of that remote was known held (Held list, below).
+  of the same remote can only make this one a hit.
 
 With ``n`` the count read, ``r`` the resolved inserts and ``p`` the pending
-ones, the insert is allowed when ``n + r + p < 15``. It is refused with LIMIT
-when ``n + r >= 15``, and with DEFERRED otherwise, because then only inserts
-whose result is still unknown stand in the way. A deferred descriptor punts,
+ones, the insert is allowed when ``n + r + p < 15`` and its remote is not
+known held (Held list, below). It is refused with LIMIT when ``n + r >= 15``,
+and with DEFERRED otherwise, because then only inserts whose result is still
+unknown, or the remote's own mark, stand in the way. A deferred descriptor punts,
 and the next descriptor to the same remote tries the insert again. A refused
 insert still compares: a descriptor to a remote that is already permitted is
 forwarded whatever the count.
@@ -310,48 +310,41 @@ each with its mapping ID and generation. The result of a slot A insert
 and without an uncorrectable word, adds its remote in place of the oldest
 entry, unless an equal entry is there. The entry is written in cycle ``a+25``
 of that descriptor, and the insert decision of a descriptor accepted 16 cycles
-or more later sees it. An insert is known held when its remote, mapping ID
-and generation equal an entry at its decision. The remote, shard and index
-are compared in cycle ``a+11``, and the way and generation with the lookup
-response in cycle ``a+12``, so a decision does not see an entry that a new
-one replaces in its cycle ``a+11``.
+or more later sees it. A descriptor is known held when its remote, mapping ID
+and generation equal an entry at its insert decision. The remote, shard and
+index are compared in cycle ``a+11``, and the way and generation with the
+lookup response in cycle ``a+12``, so a decision does not see an entry that a
+new one replaces in its cycle ``a+11``.
+
+A known-held descriptor is never allowed: it issues INSERT_LIMITED, which
+only compares. A hit forwards it, and a miss refuses it with LIMIT or
+DEFERRED as the counts say, counted in LIMITED or DEFERRED. It is therefore
+never a pending insert, and a new remote beside a flow to held remotes meets
+only the count and the resolved inserts.
 
 An eviction notice clears every entry of its mapping ID in the cycle in which
 it reaches the engine. An uncorrectable filter word, found by a filter
 operation or by the sweep, clears every entry in the cycle after its flag
 reaches the engine, except one written in that cycle.
 
-A known-held insert adds no word that the count read leaves out:
+Safety does not rest on the list. A mark only turns an allowed insert into a
+compare, so every insert that the engine issues is allowed by the count rule
+above, whatever the list holds. A wrong or stale entry costs at most a
+deferral. The clears keep that cost short, and the generation keeps an entry
+from marking a later use of its mapping ID.
 
-- An entry was added by a result that found or wrote its word. A descriptor
-  that sees the entry was accepted at least 16 cycles after that result's
-  descriptor, so the +1 that wrote the word is in its count read or among its
-  resolved inserts.
-- A word leaves the filter bank only by an eviction, whose notice clears its
-  entries, or by an invalidation after an uncorrectable error, which leaves
-  the count one high. A notice reaches the engine at least three cycles after
-  the response of any operation that read the word before the eviction, so
-  after that result's entry has been written, and an entry is never added
-  for a word that its notice has already passed.
-- The engine issues the -1 of an eviction at least three cycles after its
-  notice. A count read without an evicted remote therefore comes from a
-  lookup issued after the notice, and every insert that pends against it
-  decided at least two cycles after the notice, when the entry was gone.
-  Otherwise the count read still holds the remote, and a pending insert of it
-  only writes the evicted word again.
-- An entry never matches a new generation. A generation given again finds no
-  entry of its earlier use, since every word of that use has left by an
-  eviction or an invalidation, each of which cleared the entry.
+Residual limits:
 
-A mark therefore needs no change after its decision.
-
-A remote that is held but not in the list still counts while it pends. The
-16 entries serve every mapping, so a flow that sends to more remotes in turn
-than the list keeps, several busy mappings at once, or the first round of
-a flow after an eviction notice of its mapping or an uncorrectable word, can
-still defer a new remote of a mapping that holds 10 or more. The deferred
-packet reaches the slow path with DEFERRED, and the remote's next descriptor
-tries the insert again.
+- A held remote whose word the sweep has just evicted is deferred until the
+  eviction notice clears its entry, a few cycles after the eviction; its next
+  descriptor then inserts it.
+- A remote that is held but not in the list still counts while it pends. The
+  16 entries serve every mapping, so a flow that sends to more remotes in turn
+  than the list keeps, several busy mappings at once, or the first round of a
+  flow after an eviction notice of its mapping or an uncorrectable word, can
+  still defer a new remote of a mapping that holds 10 or more. The deferred
+  packet reaches the slow path with DEFERRED, and the remote's next
+  descriptor tries the insert again.
 
 Age and sweep
 ~~~~~~~~~~~~~

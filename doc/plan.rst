@@ -461,13 +461,17 @@ update was issued after the lookup (descriptors 12 to 20 cycles older), and
 those still in flight (2 to 10 cycles older). Because every step has a fixed
 cycle, the engine keeps a window of the last ten frames' inserts and counts
 both kinds exactly. In-flight inserts count once per distinct remote, because
-a second insert of one remote can only find the first. An in-flight insert
-whose remote the mapping is known to hold counts nothing: the engine keeps a
-list of 16 remotes that recent insert results found or wrote, with their
-mapping IDs and generations, and clears a mapping's entries with its eviction
-notices (interface document, Held list). An insert that only in-flight
-inserts stand in the way of is deferred: the descriptor punts with its own
-code and the next packet to that remote tries again. The window has
+a second insert of one remote can only find the first. A descriptor whose
+remote the mapping is known to hold is never allowed and only compares, so it
+never pends: the engine keeps a list of 16 remotes that recent insert results
+found or wrote, with their mapping IDs and generations, and clears a
+mapping's entries with its eviction notices (interface document, Held list).
+Every issued insert is allowed by the count rule whatever the list holds, so
+a wrong mark costs a deferral and never a remote over the limit. The mark
+meets the count compare in the last gate of the insert decision. An insert
+that only in-flight inserts or its own mark stand in the way of is deferred:
+the descriptor punts with its own code and the next packet to that remote
+tries again. The window has
 one entry per frame and cannot overflow, so the tracker never holds intake.
 
 Count updates ride beside every lane 0 slot and never take a slot. The

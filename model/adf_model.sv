@@ -119,6 +119,7 @@ package adf_model;
     bit allowed;
     bit known_held;
     bit held_unsure;
+    bit unmarked_allowed;
     bit inserted;
   } insert_event_t;
 
@@ -510,6 +511,7 @@ package adf_model;
     int last_pending;
     bit last_known_held;
     bit last_held_unsure;
+    bit last_unmarked_allowed;
     bit last_found;
 
     // Cases in which the specification leaves the outcome open, so a test must avoid them
@@ -665,7 +667,9 @@ package adf_model;
 
     function void held_apply(held_change_t change);
       if (change.clear_all) begin
-        foreach (held[e]) if (!(change.keep_written && e == held_last_written)) held[e].valid = 1'b0;
+        foreach (held[e])
+          if (!(change.keep_written && e == held_last_written && held[e].written == change.entry.written))
+            held[e].valid = 1'b0;
         held_last_written = -1;
         held_uncertain = held_uncertain && change.keep_written;
         return;
@@ -714,7 +718,7 @@ package adf_model;
     function void held_clear(bit slot_b, longint accepted);
       held_change_t change;
       change = '{visible: accepted + (slot_b ? 16 : 14), clear_all: 1'b1, keep_written: slot_b, fresh: 1'b0,
-                 entry: '{default: 0}};
+                 entry: '{valid: 1'b0, remote: '0, mapping_id: '0, generation: '0, written: accepted + 25}};
       held_changes.push_back(change);
     endfunction
 
@@ -742,12 +746,16 @@ package adf_model;
           note_open("insert decision that an eviction notice may have turned");
     endfunction
 
-    // Insert decision of the tracker, in acceptance cycles. A pending remote counts unless the
-    // newest pending insert of it was known held at its own decision.
+    // Insert decision of the tracker, in acceptance cycles. Each distinct other remote with an
+    // allowed insert pending counts. A known-held descriptor only compares: its decision is LIMIT
+    // or DEFERRED as the counts say. A remote whose newest marked descriptor would have been
+    // allowed unmarked may pend if its mark was wrong, so a decision that such remotes could
+    // turn is recorded, and one that unsure marks could turn is a case to avoid.
     function int decide(location_t forward, bit [9:0] generation, int count_read, bit [31:0] remote, longint accepted);
       int resolved;
       bit [31:0] pending[$];
-      bit pending_held[$];
+      bit pending_allowed[$];
+      bit pending_marked[$];
       bit pending_unsure[$];
       int counted;
       int marked;
@@ -763,18 +771,21 @@ package adf_model;
       foreach (events[e]) begin
         if (same_location(events[e].forward, forward) && events[e].generation == generation) begin
           if (events[e].inserted && events[e].accepted >= accepted - 20 && events[e].accepted <= accepted - 12) resolved++;
-          if (events[e].allowed && events[e].accepted >= accepted - 10 && events[e].accepted <= accepted - 2
+          if ((events[e].allowed || (events[e].known_held && events[e].unmarked_allowed))
+              && events[e].accepted >= accepted - 10 && events[e].accepted <= accepted - 2
               && events[e].remote != remote) begin
             seen = -1;
             foreach (pending[p]) if (pending[p] == events[e].remote) seen = p;
             if (seen < 0) begin
               pending.push_back(events[e].remote);
-              pending_held.push_back(events[e].known_held);
-              pending_unsure.push_back(events[e].held_unsure);
-            end else begin
-              pending_held[seen] = events[e].known_held;
-              pending_unsure[seen] = events[e].held_unsure;
+              pending_allowed.push_back(1'b0);
+              pending_marked.push_back(1'b0);
+              pending_unsure.push_back(1'b0);
+              seen = pending.size() - 1;
             end
+            if (events[e].allowed) pending_allowed[seen] = 1'b1;
+            else pending_marked[seen] = 1'b1;
+            if (events[e].held_unsure) pending_unsure[seen] = 1'b1;
           end
           if (events[e].accepted > accepted - 12 && events[e].accepted < accepted - 10) odd_gap = 1'b1;
         end
@@ -784,11 +795,11 @@ package adf_model;
       marked = 0;
       unsure = 0;
       sure_counted = 0;
-      foreach (pending_held[p]) begin
-        if (!pending_held[p]) counted++;
+      foreach (pending[p]) begin
+        if (pending_allowed[p]) counted++;
         else marked++;
         if (pending_unsure[p]) unsure++;
-        else if (!pending_held[p]) sure_counted++;
+        else if (pending_allowed[p]) sure_counted++;
       end
       if (count_read + resolved + counted < REMOTE_LIMIT && count_read + resolved + counted + marked >= REMOTE_LIMIT)
         held_turnable.push_back('{mapping_id: mapping_id_of(forward), decided: accepted + 11});
@@ -797,10 +808,11 @@ package adf_model;
       last_count_read = count_read;
       last_resolved = resolved;
       last_pending = counted;
+      last_unmarked_allowed = count_read + resolved + counted < REMOTE_LIMIT;
       if (explain) begin
-        decision_note = $sformatf("mapping %0d/%0d/%0d generation %0d: count read %0d, resolved %0d, pending %0d of %0d",
+        decision_note = $sformatf("mapping %0d/%0d/%0d generation %0d: count read %0d, resolved %0d, pending %0d of %0d, known held %0d",
                                   forward.shard, forward.way, forward.index, generation, count_read, resolved,
-                                  counted, pending.size());
+                                  counted, pending.size(), last_known_held);
         decision_note = {decision_note, $sformatf(", filter shard %0d", filter_location(hash_seed, mapping_id_of(forward), remote).shard)};
         foreach (events[e]) begin
           if (events[e].accepted >= accepted - 40 && events[e].allowed && !same_location(events[e].forward, forward))
@@ -809,14 +821,14 @@ package adf_model;
                                                       filter_location(hash_seed, mapping_id_of(events[e].forward), events[e].remote).shard,
                                                       events[e].inserted)};
           if (same_location(events[e].forward, forward) && events[e].accepted >= accepted - 40)
-            decision_note = {decision_note, $sformatf("\n      insert accepted %0d remote %h allowed %0d new %0d",
+            decision_note = {decision_note, $sformatf("\n      insert accepted %0d remote %h allowed %0d known held %0d new %0d",
                                                       events[e].accepted, events[e].remote, events[e].allowed,
-                                                      events[e].inserted)};
+                                                      events[e].known_held, events[e].inserted)};
         end
       end
-      if (count_read + resolved + counted < REMOTE_LIMIT) return DECIDE_ALLOW;
       if (count_read + resolved >= REMOTE_LIMIT) return DECIDE_LIMIT;
-      return DECIDE_DEFERRED;
+      if (last_known_held || count_read + resolved + counted >= REMOTE_LIMIT) return DECIDE_DEFERRED;
+      return DECIDE_ALLOW;
     endfunction
 
     // One filter operation: read four ways, correct or drop errors, match, insert
@@ -968,6 +980,12 @@ package adf_model;
         else counter[CNT_DEFERRED]++;
       end
       if (result == FILTER_REFUSED_FULL) counter[CNT_FULL]++;
+      // A marked miss that its mark alone refused would have inserted unmarked
+      if (last_known_held && last_unmarked_allowed && result == FILTER_REFUSED_LIMIT)
+        held_turnable.push_back('{mapping_id: mapping_id_of(forward.where), decided: accepted + 11});
+      if (last_held_unsure && last_unmarked_allowed
+          && (result == FILTER_REFUSED_LIMIT || result == FILTER_INSERTED || result == FILTER_REFUSED_FULL))
+        note_open("insert that an unsure held mark could turn, after an eviction the list may have seen");
       event_record.accepted = accepted;
       event_record.forward = forward.where;
       event_record.generation = generation;
@@ -975,6 +993,7 @@ package adf_model;
       event_record.allowed = decision == DECIDE_ALLOW && !last_repeat;
       event_record.known_held = last_known_held;
       event_record.held_unsure = last_held_unsure;
+      event_record.unmarked_allowed = last_unmarked_allowed;
       event_record.inserted = result == FILTER_INSERTED;
       events.push_back(event_record);
       // A repeat reaches no bank, so it offers nothing to the list and clears nothing

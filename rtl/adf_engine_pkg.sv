@@ -73,7 +73,6 @@ package adf_engine_pkg;
     logic [3:0] early_code;
     logic insert_issued;
     logic insert_allowed;
-    logic known_held;
     logic [1:0] insert_repeat;
     logic limit_refusal;
     logic compare_issued;

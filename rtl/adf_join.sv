@@ -142,7 +142,6 @@ module adf_join
   logic join_error;
   logic join_insert_issued;
   logic join_insert_allowed;
-  logic join_known_held;
   logic join_inject_ready;
   logic join_limit;
   logic [2:0] join_filter_shard;
@@ -229,11 +228,10 @@ module adf_join
   // generation only moves forward, and software gives none again within
   // three epochs, so the entries of one way with the joiner's generation
   // are the newest ones of that way, and the oldest of them counts them
-  // all. A pending entry counts unless it has the next joiner's remote, a
-  // newer entry of its way has its remote, or its remote was known held at
-  // its own decision. Each count is formed both with and without the
-  // descriptor joining now, which is position 1 and is added with the
-  // thresholds, once its own mark is known.
+  // all. A pending entry counts unless it has the next joiner's remote or
+  // a newer entry of its way has its remote. Each count is formed both with
+  // and without the descriptor joining now, which is position 1 and is
+  // added with the thresholds.
   always_comb begin
     logic [PENDING_SPAN:2] weight;
     logic shadowed;
@@ -247,7 +245,7 @@ module adf_join
         shadowed = shadowed || (entry_located[newer] && entry_way[newer] == entry_way[position]
                                 && entry_remote_equal[newer][position - newer - 1]);
       end
-      weight[position] = !position_equal[position] && !shadowed && !late_stage[5 + position].known_held;
+      weight[position] = !position_equal[position] && !shadowed;
     end
     for (int oldest = 2; oldest <= WINDOW_SPAN; oldest++) begin
       counted_out = '0;
@@ -285,7 +283,7 @@ module adf_join
   // Thresholds, in the last cycle of the frame, once the joiner's own
   // result and the stage 11 insert result are known. Position 1, when it
   // is the oldest of its class, counts only itself.
-  assign first_weight = !class_own_first && !join_known_held;
+  assign first_weight = !class_own_first;
 
   always_comb begin
     logic sixth;
@@ -359,7 +357,9 @@ module adf_join
   assign filter_shard = response.way ? filter_shard_way1 : filter_shard_way0;
   assign queue_ok = (response.way ? filter_free[filter_shard_way1] : filter_free[filter_shard_way0])
                     && map_free[joiner.shard];
-  assign allowed = insert_issued && count_allowed && queue_ok;
+  // A remote known held only compares, so a wrong mark costs a deferral
+  // and never an insert. The mark meets the count compare in one gate.
+  assign allowed = insert_issued && count_allowed && queue_ok && !known_held;
 
   // Error injection rides on the next allowed insert, once per arming. The
   // bits go out with any insert, since the shard applies them only to a
@@ -494,7 +494,6 @@ module adf_join
       join_hit <= hit;
       join_error <= error;
       join_insert_issued <= insert_issued;
-      join_known_held <= known_held;
       join_limit <= limit;
       join_filter_shard <= filter_shard;
       join_way <= response.way;
@@ -585,7 +584,6 @@ module adf_join
     joined.remote_equal = own_equal;
     joined.insert_issued = join_insert_issued;
     joined.insert_allowed = join_insert_allowed;
-    joined.known_held = join_known_held;
     joined.insert_repeat = join_insert_repeat;
     joined.limit_refusal = join_limit;
     joined.filter_shard = join_filter_shard;

@@ -4021,6 +4021,7 @@ module adf_tb;
       held_list_without_repeats();
       held_list_replaced_at_decision();
       held_list_after_uncorrectable();
+      stale_mark_compares();
       remotes_under_own_flow();
       held_list_after_eviction();
       repeat_not_pending();
@@ -4232,6 +4233,39 @@ module adf_tb;
       wait_idle();
       if (accepted_gap != 2) fail($sformatf("test plan: flow not at full rate, last gap %0d cycles", accepted_gap));
       check_words_held(flow, 12, "after the list was cleared");
+    endtask
+
+    // A stale mark costs a deferral, never an insert. At a count of 13 remote R is inserted with
+    // two flipped bits, so the list holds R and its word is uncorrectable. R's next descriptor
+    // finds the error and drops the word, leaving the count one high at 14. Before that result
+    // clears the list, R's descriptor three frames later is still marked known held: it only
+    // compares, misses and is deferred. A new remote a frame after it then meets a count of 14 and
+    // nothing pending, and is inserted: a count of 15 over one word. Had the marked descriptor
+    // inserted R again and been left out of the new remote's pending inserts, both +1s would land
+    // and take the count word past 15.
+    task automatic stale_mark_compares();
+      int flow;
+      bit [31:0] stale;
+      bit [31:0] fresh;
+      flow = new_flow(8'd6);
+      install(flow, 4'd13);
+      stale = roomy_remote(flow);
+      arm_inject(3, 40);
+      send_alone(outbound(flow, stale), CODE_FORWARD);
+      wait_cycles(30);
+      fresh = roomy_remote(flow);
+      send(outbound(flow, stale), 0, CODE_FILTER_ERROR);
+      send(outbound(flow, stale), 4, CODE_DEFERRED);
+      send(outbound(flow, fresh), 0, CODE_FORWARD);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: new remote accepted %0d cycles after the stale one", accepted_gap));
+      wait_cycles(30);
+      if (install_count(flow) != 15 || words_held(flow) != 1)
+        fail($sformatf("stale mark: count %0d over %0d filter words, expected 15 over 1", install_count(flow),
+                       words_held(flow)));
+      send_alone(outbound(flow, roomy_remote(flow)), CODE_LIMIT);
+      send_alone(inbound(flow, fresh), CODE_FORWARD);
+      send_alone(inbound(flow, stale), CODE_DROP);
     endtask
 
     // The safety of the list: a remote in the list whose word the sweep evicts must not count as
@@ -5847,7 +5881,8 @@ module adf_tb;
 
     // Repeats answered by the engine. A compare or insert in each of the two frames after one that
     // met a word with two wrong bits repeats it and punts with FILTER_ERROR too, while
-    // UNCORRECTABLE counts the word once; the next is issued and finds the word gone. An
+    // UNCORRECTABLE counts the word once; the next is issued and finds the word gone, and an
+    // insert that the list still marks known held then only compares and is deferred. An
     // INSERT_LIMITED that repeats or meets such a word punts with FILTER_ERROR and is no LIMIT
     // refusal. A compare after an insert of its operands is issued, also when the insert is slot
     // A of its own frame (a hairpin to its own external address).
@@ -5870,9 +5905,10 @@ module adf_tb;
       remote = roomy_remote(f);
       send_alone(outbound(f, remote), CODE_FORWARD);
       for (int i = 0; i < 3; i++) send(outbound(f, remote), 0, CODE_FILTER_ERROR);
-      send(outbound(f, remote), 0, CODE_FORWARD);
+      send(outbound(f, remote), 0, CODE_DEFERRED);
       wait_idle();
       check_register(REG_COUNTERS + 12'(4 * CNT_UNCORRECTABLE), "UNCORRECTABLE after repeated inserts");
+      send_alone(outbound(f, remote), CODE_FORWARD);
 
       m = new_flow(8'd6);
       install(m, 4'd14);

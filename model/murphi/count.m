@@ -19,10 +19,6 @@ const
   -- Values above the limit that the count field holds (none in the design)
   COUNT_ROOM: 0;
 
-  -- A known-held descriptor inserts on a miss, as specified, or only
-  -- compares and punts a miss with DEFERRED
-  KNOWN_HELD_INSERTS: true;
-
   -- Faulty variants, each false in the design
   FAULT_WRAP: false;
   FAULT_EARLY_RELEASE: false;
@@ -30,12 +26,18 @@ const
 
   -- Held list variants: marks kept across a notice, a record that marks a
   -- descriptor of any generation, a notice that reaches the engine ahead of
-  -- the result of an operation served before its step, and every pending
-  -- insert counted with no held list
+  -- the result of an operation served before its step, no held list (a
+  -- known-held descriptor inserts and pends like any other), and a
+  -- known-held descriptor that inserts on a miss and is left out of the
+  -- pending inserts of the others
   FAULT_HELD_KEEP: false;
   FAULT_HELD_ANY_GENERATION: false;
   FAULT_NOTICE_OVERTAKES: false;
   FAULT_PENDING_ALL: false;
+  FAULT_HELD_INSERTS: false;
+
+  -- Marks chosen freely at every decision, in place of the held list
+  ANY_MARK: false;
 
 type
   Remote: scalarset(REMOTES);
@@ -479,8 +481,11 @@ ruleset remote: Remote do
 end;
 
 -- Insert decision and filter operation of the oldest undecided descriptor
+-- A known-held descriptor only compares: its miss is refused like an insert
+-- over the limit, so a wrong mark costs a deferral and never an insert.
+ruleset mark: boolean do
 rule "decide and issue"
-  reads() > 0
+  reads() > 0 & (ANY_MARK | !mark)
 ==>
 var
   slot: Slot;
@@ -516,7 +521,7 @@ begin
         & pipeline[i].allowed
         & pipeline[i].generation = generation
         & pipeline[i].remote = x
-        & (FAULT_PENDING_ALL | !pipeline[i].known_held)
+        & (FAULT_PENDING_ALL | !FAULT_HELD_INSERTS | !pipeline[i].known_held)
       endexists then
         pending_inserts := pending_inserts + 1;
       end;
@@ -528,10 +533,13 @@ begin
   if known_held & !FAULT_HELD_ANY_GENERATION then
     known_held := held[pipeline[slot].remote].generation = generation;
   end;
+  if ANY_MARK then
+    known_held := mark;
+  end;
 
   allowed := pipeline[slot].count + resolved_inserts + pending_inserts < LIMIT
              & reservations() < RESERVED_LIMIT
-             & (KNOWN_HELD_INSERTS | !known_held);
+             & (FAULT_PENDING_ALL | FAULT_HELD_INSERTS | !known_held);
 
   -- A new remote under the limit is refused by no known-held insert
   view := forwarded();
@@ -609,6 +617,7 @@ begin
   pipeline[slot].known_held := known_held;
   pipeline[slot].aged := false;
   undefine pipeline[slot].count;
+end;
 end;
 
 -- Filter response returns, +1 issued with its generation

@@ -32,20 +32,22 @@ count-revive.model := count
 count-revive.set := FAULT_REVIVE=true
 count-revive.expect := count balances the current filter words
 
+# Held list faults that broke the rule under which a known-held descriptor
+# inserted: with known-held descriptors only comparing, each is safe
 MODEL_RUNS += count-held-keep
 count-held-keep.model := count
 count-held-keep.set := FAULT_HELD_KEEP=true
-count-held-keep.expect := count never exceeds the limit
+count-held-keep.expect :=
 
 MODEL_RUNS += count-held-any-generation
 count-held-any-generation.model := count
 count-held-any-generation.set := FAULT_HELD_ANY_GENERATION=true
-count-held-any-generation.expect := count never exceeds the limit
+count-held-any-generation.expect :=
 
 MODEL_RUNS += count-notice-overtakes
 count-notice-overtakes.model := count
 count-notice-overtakes.set := FAULT_NOTICE_OVERTAKES=true
-count-notice-overtakes.expect := count never exceeds the limit
+count-notice-overtakes.expect :=
 
 COUNT_LIMIT := LIMIT=2 WAYS=3 REMOTES=3 NOTICE_DEPTH=3 REMOVALS=false
 
@@ -54,15 +56,26 @@ count-pending-all.model := count
 count-pending-all.set := $(COUNT_LIMIT) FAULT_PENDING_ALL=true
 count-pending-all.expect := a new remote under the limit is allowed beside known-held inserts
 
-# Limit 2 with a count field one above the limit, and with known-held
-# descriptors that only compare
-MODEL_RUNS += count-limit-room count-held-compare
-count-limit-room.model := count
-count-limit-room.set := $(COUNT_LIMIT) COUNT_ROOM=1
-count-limit-room.expect :=
-count-held-compare.model := count
-count-held-compare.set := $(COUNT_LIMIT) KNOWN_HELD_INSERTS=false
-count-held-compare.expect :=
+# Limit 2: the design, any mark in place of the held list, and the rule
+# under which a known-held descriptor inserts and pends for nobody, which
+# takes the count field past the limit and keeps the words within it
+MODEL_RUNS += count-limit count-any-mark count-held-inserts count-held-inserts-room
+count-limit.model := count
+count-limit.set := $(COUNT_LIMIT)
+count-limit.expect :=
+count-any-mark.model := count
+count-any-mark.set := $(COUNT_LIMIT) ANY_MARK=true
+count-any-mark.expect :=
+MODEL_RUNS += count-reuse-any-mark
+count-reuse-any-mark.model := count
+count-reuse-any-mark.set := ANY_MARK=true
+count-reuse-any-mark.expect :=
+count-held-inserts.model := count
+count-held-inserts.set := $(COUNT_LIMIT) FAULT_HELD_INSERTS=true
+count-held-inserts.expect := count passes the remote limit
+count-held-inserts-room.model := count
+count-held-inserts-room.set := $(COUNT_LIMIT) FAULT_HELD_INSERTS=true COUNT_ROOM=1
+count-held-inserts-room.expect :=
 
 # The protocol runs keep to index 0 and leave parity errors out; the grant
 # runs add the second index, X's -1s and parity errors on a saturated shard.
@@ -224,14 +237,6 @@ MODEL_RUNS += filter-no-repeats
 filter-no-repeats.model := filter_lane
 filter-no-repeats.set := SATURATE=true HOLD=false $(FILTER_PROTOCOL)
 filter-no-repeats.expect := a bank with a reserved write queued drains it or gets an idle cycle within a bounded time
-
-# Limit 2 under the held list as specified: a known-held insert that finds
-# its word evicted takes the count past the limit. This run fails, and it
-# runs last so that every other run is seen.
-MODEL_RUNS += count-limit
-count-limit.model := count
-count-limit.set := $(COUNT_LIMIT)
-count-limit.expect :=
 
 # One run: set the constants, generate and compile the verifier, check the result
 # A constant that sed did not find fails the run, so a renamed constant
