@@ -50,11 +50,12 @@ visits the set once per epoch, evicts words that lag by 2, and queues a
 notice. The notice reaches the engine, which then issues the -1 with the
 generation. Single-bit errors queue a corrected write-back.
 
-The insert decision leaves out a pending insert that is marked known-held.
-An allowed insert whose result hit or inserted records its remote with the
-result's generation, a descriptor is marked at its decision when a record
-of its remote and generation stands, and a notice of the mapping that
-reaches the engine clears every record and mark.
+A descriptor marked known-held at its decision is never allowed: it only
+compares, and a miss is refused. An allowed insert whose result hit or
+inserted records its remote with the result's generation, a descriptor is
+marked at its decision when a record of its remote and generation stands,
+and a notice of the mapping that reaches the engine clears every record and
+mark. With ``ANY_MARK`` the mark is chosen freely at every decision instead.
 
 The model keeps only what decides the outcome:
 
@@ -90,28 +91,38 @@ Properties, checked in every state:
 - no count update of a removed mapping changes the new count,
 - the count never passes the limit or goes below zero,
 - a new remote whose count read and resolved inserts are under the limit
-  is allowed when every other pending insert of its generation is
-  known-held,
+  is allowed when no other insert of its generation pends, whatever
+  known-held descriptors are in flight,
 - the write queue never overflows and no age wraps,
 - a quiet network is always reachable (liveness), and there is no deadlock.
 
-======================= ===================================== ========== =====
-run                     size                                  states     time
-======================= ===================================== ========== =====
-count-reuse             limit 1, 2 ways, 2 remotes, 3 in      1,795,364  34 s
-                        flight, 1-bit generation, removals
-                        and bit errors
-count-limit             limit 2, 3 ways, 3 remotes, 3 in      fails      0 s
-                        flight, no removals
-count-limit-room        as count-limit, with a count field    1,597,247  37 s
-                        that holds the limit plus one
-count-held-compare      as count-limit, with known-held       930,492    20 s
-                        descriptors that only compare
-======================= ===================================== ========== =====
+========================= ===================================== ========== =====
+run                       size                                  states     time
+========================= ===================================== ========== =====
+count-reuse               limit 1, 2 ways, 2 remotes, 3 in      1,795,364  34 s
+                          flight, 1-bit generation, removals
+                          and bit errors
+count-held-keep           as count-reuse, marks kept across a   2,494,180  87 s
+                          notice
+count-held-any-generation as count-reuse, a record marks any    1,879,800  62 s
+                          generation
+count-notice-overtakes    as count-reuse, a notice may arrive   3,374,948  123 s
+                          ahead of a result
+count-limit               limit 2, 3 ways, 3 remotes, 3 in      930,492    21 s
+                          flight, no removals
+count-any-mark            as count-limit, any mark at every     2,633,755  61 s
+                          decision
+count-held-inserts-room   as count-held-inserts (Findings),     1,597,247  37 s
+                          with a count field that holds the
+                          limit plus one
+========================= ===================================== ========== =====
 
-count-limit fails under the held list as specified (Findings, below), so
-it runs last in ``make model``. The other two limit-2 runs bound what it
-finds.
+The three held-list faults (timed on one thread) took the count past the
+limit while a known-held descriptor inserted. With known-held descriptors
+only comparing, each passes, as does any mark (count-any-mark): the count
+rule alone keeps the limit, and the list only decides what is deferred.
+count-held-inserts-room shows that the old rule kept the words within the
+limit while the count field passed it.
 
 With removals the limit-2 size did not finish in five minutes (over 51
 million states), so removal and reinstall are checked at limit 1. The model
@@ -270,8 +281,8 @@ Findings
 Each counterexample is a run of ``make model`` that must fail. The first
 nine also have a directed test in ``tests/cases/murphi``: the first two
 confirm the design review, the next four were new with the first models,
-and the next three come from the write grants. The last six check the held
-list, repeats and the far grant, and have no directed test of their own.
+and the next three come from the write grants. The last four check the held
+list, repeats and the far grant.
 The models pass with the change given for each.
 
 =========================== ======================================= ==========
@@ -286,10 +297,8 @@ mapping-first-come          ``table_write_against_evictions.txt``   572,104
 mapping-double-read         ``count_read_twice.txt``                23,053
 mapping-stale-arm           ``stale_arming.txt``                    332
 filter-late-sweep           ``late_sweep_grant.txt``                105,117
-count-held-keep             none                                    76,124
-count-held-any-generation   none                                    70,840
-count-notice-overtakes      none                                    186,587
 count-pending-all           none                                    307
+count-held-inserts          ``stale_mark_compares`` (bench)         29,457
 filter-no-repeats           none                                    79,042
 mapping-no-far-grant        none                                    253,321
 =========================== ======================================= ==========
@@ -374,33 +383,11 @@ head, so the next idle cycle drains the queue again with the old head's
 way and index. Voiding the armed bit in a cycle whose plan became a step
 fixes it.
 
-Held marks kept across a notice. A remote is inserted and recorded held,
-and the sweep evicts its word. Its notice arrives and the -1 lands, but the
-record stays, so the remote's next descriptor is marked, inserts again and
-is left out of the decision of a new remote beside it, which is allowed:
-two remotes at limit 1. Clearing every record and mark of the mapping when
-its notice arrives fixes it.
-
-Held record of another generation. A descriptor accepted before a removal
-inserts its remote with the old generation, and its result records the
-remote held. After the install, a descriptor of the new mapping to that
-remote is marked, and a new remote is allowed beside it: two remotes at
-limit 1. A record carries its result's generation and marks only a
-descriptor of that generation.
-
-Notice ahead of a result. A remote is recorded held, a second descriptor of
-it hits, and the sweep then evicts the word. If the notice could reach the
-engine before that hit's result, the result would record the remote again
-after the clearing, and the next descriptor of the remote, marked, would
-insert it beside a new remote allowed at limit 1. A notice rides the first
-response that passes with its field clear, so it never overtakes the
-result of an operation that the bank served before its step, and a result
-that arrives in the same response is not recorded.
-
-Every pending insert counted. At limit 2 a remote is inserted and its next
-descriptor is allowed and pending. A new remote that read a count of 0
-with one resolved insert is refused by that pending insert, although the
-mapping holds one remote. Leaving out known-held pending inserts fixes it.
+No held list. At limit 2 a remote is inserted and its next descriptor is
+allowed and pending. A new remote that read a count of 0 with one resolved
+insert is refused by that pending insert, although the mapping holds one
+remote. A known-held descriptor that only compares never pends, which fixes
+it.
 
 No repeats. One flow fills every filter slot at the shard and no intake
 hold is left. A queued insert never meets an idle cycle, since a waiting
@@ -415,21 +402,17 @@ lookup index repeats two cycles apart. A -1 of M waits at the head for 16
 frames. With the far grant the lookup of M four cycles later takes the
 write, and every wait stays within its bound.
 
-Count past the limit (count-limit, the held list as specified). At limit 2
-a remote R is inserted (count 1) and its second descriptor hits, so R is
-recorded held. The sweep evicts R's word, and before its notice arrives a
-descriptor of R and one of a new remote N both read the count 1. R's
-descriptor is marked known-held and allowed, and its insert, finding the
-word gone, inserts R again. N's descriptor leaves R's pending insert out,
-1 + 0 + 0 < 2, and inserts N. Both +1s land before the -1 of the old word:
-the count word reaches 3 with two words in the set, and at limit 15 a
-4-bit count field wraps. The filter words stay within the limit, and the
-count comes back once the -1 lands: with one value of room in the field the
-model passes (count-limit-room). It also passes when a known-held
-descriptor only compares, a miss being deferred like a refused insert
-(count-held-compare). The room needed grows with the known-held remotes
-evicted within one notice's delay, which the model does not bound beyond
-its size.
+Count past the limit (count-held-inserts: a known-held descriptor inserts
+on a miss and pends for nobody). At limit 2 a remote R is inserted (count 1)
+and its second descriptor hits, so R is recorded held. The sweep evicts R's
+word, and before its notice arrives a descriptor of R and one of a new
+remote N both read the count 1. R's descriptor is marked and allowed, and
+its insert, finding the word gone, inserts R again. N's descriptor leaves
+R's pending insert out, 1 + 0 + 0 < 2, and inserts N. Both +1s land before
+the -1 of the old word: the count word reaches 3 with two words in the set,
+and at limit 15 a 4-bit count field wraps. A known-held descriptor that only
+compares, its miss refused like an insert over the limit, fixes it: every
+issued insert is then allowed by the count rule alone.
 
 Decisions the models had to make, which the specification should state:
 

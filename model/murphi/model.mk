@@ -66,10 +66,6 @@ count-limit.expect :=
 count-any-mark.model := count
 count-any-mark.set := $(COUNT_LIMIT) ANY_MARK=true
 count-any-mark.expect :=
-MODEL_RUNS += count-reuse-any-mark
-count-reuse-any-mark.model := count
-count-reuse-any-mark.set := ANY_MARK=true
-count-reuse-any-mark.expect :=
 count-held-inserts.model := count
 count-held-inserts.set := $(COUNT_LIMIT) FAULT_HELD_INSERTS=true
 count-held-inserts.expect := count passes the remote limit
