@@ -287,9 +287,10 @@ same mapping and generation that is not yet part of that count:
   of the same remote can only make this one a hit.
 
 With ``n`` the count read, ``r`` the resolved inserts and ``p`` the pending
-ones, the insert is allowed when ``n + r + p < 15``. It is refused with LIMIT
-when ``n + r >= 15``, and with DEFERRED otherwise, because then only inserts
-whose result is still unknown stand in the way. A deferred descriptor punts,
+ones, the insert is allowed when ``n + r + p < 15`` and its remote is not
+known held (Held list, below). It is refused with LIMIT when ``n + r >= 15``,
+and with DEFERRED otherwise, because then only inserts whose result is still
+unknown, or the remote's own mark, stand in the way. A deferred descriptor punts,
 and the next descriptor to the same remote tries the insert again. A refused
 insert still compares: a descriptor to a remote that is already permitted is
 forwarded whatever the count.
@@ -300,19 +301,50 @@ update (Write queues, below). A reservation lasts about 14 frames, so this
 needs a run of a dozen new remotes whose mappings or filter sets all lie in
 one shard, which the hash makes rare.
 
-A pending insert counts before its result is known, so an insert can also be
-deferred below the limit while the pending ones turn out to be hits. This is
-a known limit. The window holds one descriptor a frame, five at most, so it
-needs a count of 10 or more. Take a mapping with 10 remotes and one flow that
-sends to them in turn at full rate. Each of the flow's descriptors finds the
-five before it pending when all five were allowed, and its own insert is then
-refused, which does no harm since it hits, and leaves four pending for the
-next five frames. A new remote that arrives in the frame of such a refusal is
-deferred with 10 remotes held, in one frame of six, and its next descriptor,
-one frame later, meets four pending inserts and is inserted. From 11 remotes
-two frames in six refuse, and from 14 every frame with any other insert
-pending. The deferred packet reaches the slow path with DEFERRED, as one
-deferred by a real insert would.
+Held list
+~~~~~~~~~
+
+The engine keeps a list of 16 remotes that their mappings are known to hold,
+each with its mapping ID and generation. The result of a slot A insert
+(INSERT or INSERT_LIMITED) that the filter bank answers with hit or inserted,
+and without an uncorrectable word, adds its remote in place of the oldest
+entry, unless an equal entry is there. The entry is written in cycle ``a+25``
+of that descriptor, and the insert decision of a descriptor accepted 16 cycles
+or more later sees it. A descriptor is known held when its remote, mapping ID
+and generation equal an entry at its insert decision. The remote, shard and
+index are compared in cycle ``a+11``, and the way and generation with the
+lookup response in cycle ``a+12``, so a decision does not see an entry that a
+new one replaces in its cycle ``a+11``.
+
+A known-held descriptor is never allowed: it issues INSERT_LIMITED, which
+only compares. A hit forwards it, and a miss refuses it with LIMIT or
+DEFERRED as the counts say, counted in LIMITED or DEFERRED. It is therefore
+never a pending insert, and a new remote beside a flow to held remotes meets
+only the count and the resolved inserts.
+
+An eviction notice clears every entry of its mapping ID in the cycle in which
+it reaches the engine. An uncorrectable filter word, found by a filter
+operation or by the sweep, clears every entry in the cycle after its flag
+reaches the engine, except one written in that cycle.
+
+Safety does not rest on the list. A mark only turns an allowed insert into a
+compare, so every insert that the engine issues is allowed by the count rule
+above, whatever the list holds. A wrong or stale entry costs at most a
+deferral. The clears keep that cost short, and the generation keeps an entry
+from marking a later use of its mapping ID.
+
+Residual limits:
+
+- A held remote whose word the sweep has just evicted is deferred until the
+  eviction notice clears its entry, a few cycles after the eviction; its next
+  descriptor then inserts it.
+- A remote that is held but not in the list still counts while it pends. The
+  16 entries serve every mapping, so a flow that sends to more remotes in turn
+  than the list keeps, several busy mappings at once, or the first round of a
+  flow after an eviction notice of its mapping or an uncorrectable word, can
+  still defer a new remote of a mapping that holds 10 or more. The deferred
+  packet reaches the slow path with DEFERRED, and the remote's next
+  descriptor tries the insert again.
 
 Age and sweep
 ~~~~~~~~~~~~~

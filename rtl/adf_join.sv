@@ -38,6 +38,9 @@ module adf_join
   // Insert result of the stage 11 descriptor, in the last cycle of a frame
   input  logic resolved_inserted,
 
+  // Joiner's remote found in the held list, in the join cycle
+  input  logic known_held,
+
   // verilator lint_off UNUSEDSIGNAL
   // Tail response of lane 0; the drained bitmap and the zero field are not the join's
   input  lane0_response_t response,
@@ -99,6 +102,7 @@ module adf_join
   logic [WINDOW_SPAN:2] class_with_sixth;
   logic class_own_first;
   logic class_joiner_located;
+  logic first_weight;
 
   // Thresholds, last cycle of the frame
   logic [WINDOW_SPAN:2] with_joiner;
@@ -224,9 +228,10 @@ module adf_join
   // generation only moves forward, and software gives none again within
   // three epochs, so the entries of one way with the joiner's generation
   // are the newest ones of that way, and the oldest of them counts them
-  // all. A pending entry counts unless it has the next joiner's remote or a
-  // newer entry of its way has its remote; each count is formed both with
-  // and without the descriptor joining now, which is position 1.
+  // all. A pending entry counts unless it has the next joiner's remote or
+  // a newer entry of its way has its remote. Each count is formed both with
+  // and without the descriptor joining now, which is position 1 and is
+  // added with the thresholds.
   always_comb begin
     logic [PENDING_SPAN:2] weight;
     logic shadowed;
@@ -255,7 +260,6 @@ module adf_join
           counted_in[position - 3] = member;
         end
       end
-      counted_in[8] = !position_equal[1];
       count_out_next[oldest] = ones_count(counted_out);
       count_in_next[oldest] = ones_count(counted_in);
       resolved_next[oldest] = 3'(ones_count({5'b0, counted_out[7:4]}));
@@ -279,19 +283,22 @@ module adf_join
   // Thresholds, in the last cycle of the frame, once the joiner's own
   // result and the stage 11 insert result are known. Position 1, when it
   // is the oldest of its class, counts only itself.
+  assign first_weight = !class_own_first;
+
   always_comb begin
     logic sixth;
 
     located_final[1] = class_joiner_located && join_insert_allowed && join_insert_repeat == '0;
     way_final[1] = join_way;
-    count_final[1] = {3'b0, !class_own_first};
+    count_final[1] = {3'b0, first_weight};
     resolved_final[1] = '0;
     for (int position = 2; position <= WINDOW_SPAN; position++) begin
       with_joiner[position] = located_final[1] && entry_way[position] == join_way;
       sixth = class_with_sixth[position] && resolved_inserted;
       located_final[position] = class_located[position] && (position != FIRST_RESOLVED || resolved_inserted);
       way_final[position] = entry_way[position];
-      count_final[position] = (with_joiner[position] ? class_count_in[position] : class_count_out[position])
+      count_final[position] = (with_joiner[position] ? class_count_in[position] + 4'(first_weight)
+                                                     : class_count_out[position])
                               + 4'(sixth);
       resolved_final[position] = class_resolved[position] + 3'(sixth);
     end
@@ -350,7 +357,9 @@ module adf_join
   assign filter_shard = response.way ? filter_shard_way1 : filter_shard_way0;
   assign queue_ok = (response.way ? filter_free[filter_shard_way1] : filter_free[filter_shard_way0])
                     && map_free[joiner.shard];
-  assign allowed = insert_issued && count_allowed && queue_ok;
+  // A remote known held only compares, so a wrong mark costs a deferral
+  // and never an insert. The mark meets the count compare in one gate.
+  assign allowed = insert_issued && count_allowed && queue_ok && !known_held;
 
   // Error injection rides on the next allowed insert, once per arming. The
   // bits go out with any insert, since the shard applies them only to a
