@@ -4070,8 +4070,8 @@ module adf_tb;
 
     // Ten remotes held, inserted one at a time, and one flow that sends to them in turn at full
     // rate. From frame 31 on, every frame f with f mod 6 = 5 carries a new remote instead. Every
-    // insert of a held remote is known held while it pends, so the new remote meets a count of 10
-    // and nothing pending, and its first descriptor inserts it.
+    // descriptor to a held remote is known held and only compares, so none pends, the new remote
+    // meets a count of 10 and nothing pending, and its first descriptor inserts it.
     task automatic held_remotes_in_turn();
       int flow;
       int position;
