@@ -85,7 +85,7 @@ $(SHARD_BUILD)/3_place.odb: $(SHARD_BUILD)/3_place.sum
 # timing model for each corner. They come from the routed shard with its
 # parasitics after the ECO; CI takes them from the placed shard
 # (SHARD_VIEW_STAGE=3_place).
-SHARD_FINAL_STAGE ?= 6_eco3
+SHARD_FINAL_STAGE ?= 6_eco
 SHARD_VIEW_STAGE ?= $(SHARD_FINAL_STAGE)
 SHARD_VIEW_INPUTS = $(SHARD_BUILD)/$(SHARD_VIEW_STAGE).odb $(if $(filter 6_%,$(SHARD_VIEW_STAGE)),$(SHARD_BUILD)/$(SHARD_VIEW_STAGE).spef)
 SHARD_VIEW_ENV = $(SHARD_ENV) VIEW_STAGE=$(SHARD_VIEW_STAGE)

@@ -24,7 +24,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "adf_shard"
 lef = "build/adf_shard/adf_shard.lef"
-gds = "build/adf_shard/6_eco3.gds"
+gds = "build/adf_shard/6_eco.gds"
 lib = { slow = "build/adf_shard/adf_shard_SS.lib", typical = "build/adf_shard/adf_shard_TT.lib", fast = "build/adf_shard/adf_shard_FF.lib" }
 
 [[inserted]]

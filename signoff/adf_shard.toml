@@ -3,8 +3,8 @@ design = "designs/adf_shard.json"
 
 [files]
 synth = "build/adf_shard/1_synth.v"
-odb = "build/adf_shard/6_eco3.odb"
-gds = "build/adf_shard/6_eco3.gds"
+odb = "build/adf_shard/6_eco.odb"
+gds = "build/adf_shard/6_eco.gds"
 
 [[mode]]
 name = "func"

@@ -4,13 +4,13 @@ KLAYOUT ?= klayout
 SHARD_BACKEND_ENV = $(SHARD_ENV) KLAYOUT=$(KLAYOUT)
 
 # The database that leaves the shard (SHARD_FINAL_STAGE, set in the
-# Makefile) is the third ECO pass (6_eco3). Each pass leaves the SRAM clock
+# Makefile) is the first ECO pass (6_eco). Each pass leaves the SRAM clock
 # nets as routed.
 
 .PHONY: shard-cts shard-route shard-eco shard-gds
 shard-cts: $(SHARD_BUILD)/4_cts.odb
 shard-route: $(SHARD_BUILD)/6_final.spef
-shard-eco: $(SHARD_BUILD)/6_eco3.odb
+shard-eco: $(SHARD_BUILD)/6_eco.odb
 shard-gds: $(SHARD_BUILD)/$(SHARD_FINAL_STAGE).gds
 
 $(SHARD_BUILD)/4_cts.sum: FORCE | $(SHARD_BUILD)/3_place.odb
@@ -56,6 +56,8 @@ $(SHARD_BUILD)/6_eco.odb: $(SHARD_BUILD)/6_eco.sum
 
 $(SHARD_BUILD)/6_eco.def $(SHARD_BUILD)/6_eco.v $(SHARD_BUILD)/6_eco.spef: $(SHARD_BUILD)/6_eco.odb ;
 
+# Second and third passes, which r22's layout needed (commit ae2aca4) and
+# r26's does not. They stay for that layout, outside the build.
 # Second pass on the first pass's database: the long-wire search takes
 # the 200 worst endpoints, and in r22 a failing SRAM write-data pin was
 # not among them
