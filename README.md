@@ -17,8 +17,9 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 The RTL and the constraints have changed since the last layouts of both
 levels. A filter operation that repeats one of its slot issued one or two
 frames earlier is answered by the engine and leaves its bank idle, the
-mapping bank also takes a write grant at four cycles, the pool check
-switches as a whole before the write response, the SRAMs' typical view is
+mapping bank also takes a write grant at four cycles, an insert whose
+remote the engine's held list knows to be held only compares, the pool
+check switches as a whole before the write response, the SRAMs' typical view is
 derated by corner from the kit's own scaling (the plan, SRAM derates), and
 `scan_en` is timed per capture clock in the flow and free in the shift mode.
 Neither level has been laid out and signed off on these. Bench, mutant,
@@ -56,7 +57,7 @@ layout trial of the current shard (record `runs/r26_shard_derates.rst`).
 | engine clock | port skew at most 42 ps | sign-off: passes at every corner (r25 `6_final`); own script 39.9 ps at SS, 24.5 ps at FF there and 27.8 ps, 25.7 ps after the ECO pass; r24: 83.8 ps | met on r25 |
 | flat timing | no negative slack at any hop | r25 routed, before its ECO: every 12 um hop meets; A4 to B2 -40.0 ps setup at SS (96 ends, B2's registers early), hub to A0 -29.5 ps, B0 to hub -29.9 ps setup (SS) and -7.2 ps hold (FF); whole design -82.4 ps setup (SS), -10.4 ps hold (FF) in func, -9.1 ps hold in shift (FF) | open (estimate) |
 | SLVT share | at most 35% of cells | shard 7.2%, engine 9.4%, routed (own script, r14) | met |
-| cells | about 22,000 per shard, 16,000 engine | 38,756 per shard, 29,654 engine (synthesis); 39,226 per shard with write grants | over plan, under the limits; the grants add 0.50% to the shard's synthesized area against 0.8% of margin |
+| cells | about 22,000 per shard, 16,000 engine | 39,279 per shard (r26 synthesis, far grant), 36,046 engine (synthesis of the current RTL; 30,783 before the repeats, the pool check, the far grant and the held list, of which the held list takes about 3,500) | over plan, under the limits (1.5 times 44,000 and 32,000) |
 | outline | 557 x 371 um L; bounding box at most 308,000 um2 | 677.4 x 451.4 um L, box 305,795 um2, L 244,375 um2 (shard 111.0 x 208.4 um, hub 32.0 um, notch edges on the router's tiles, r24) | over plan, within the goal |
 | channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script, r14) | met |
 | scan flush | every chain shifts | shard: 4 chains, 5,746 flops (placed shard of r22); engine: 37 chains, 10,381 engine and 8 x 5,746 shard flops (r25 routed, `6_final`) | met |
@@ -165,6 +166,10 @@ report, review finding or failing test that needs them:
 | `c111270` | mapping ways' SRAM clock gates open on the lane 0 valid bit | r15 (-56.5 ps), r16 (-42.1 ps) at the gate enable |
 | `298e32d` | write grants in the lane 1 request; stage-2 handover flag per mapping way | goal `bench_max_cycles_per_descriptor` 2.004 (one hairpin flow in one shard), review R14, W1 to W7 |
 | `fca7fff` | output stations' valid flag on the free clock, the core reset no longer opening the port gate | r24 (-92.6 ps from the core reset to the verdict gate's enable), review F1 to F5 |
+| `35843f8` | pool check and translated address from one held copy of the pool, loaded as a whole before the write response | bench `test=latency` pool writes: descriptors between the settings punted NO_REVERSE |
+| `a35159e` | lane 1 repeats answered by the engine, leaving the filter bank idle | goal `bench_max_cycles_per_descriptor`: 2.015 at SWEEP_INTERVAL 256, 2.498 at 8, 2.399 at 9 under one hairpin flow in one shard |
+| `131de37` | mapping bank write grant at four cycles, lane 1 bit 86 | goal `bench_max_cycles_per_descriptor`: 2.020 for two hairpin pairs in alternate frames |
+| `3f0aea5`, `c657e0e` | held list; a known-held insert only compares | bench `test=limits`: every descriptor to a new remote DEFERRED below the limit (cases of 10 and 14 remotes); Murphi run `count-held-inserts` |
 
 ## Layout of the repository
 
@@ -197,12 +202,11 @@ after flat timing and outside `make signoff`, reads every bus segment's
 route, repeaters, stations and slack from the final engine database and
 the flat timing tables (`doc/bus_plan.rst`). It has taken both
 levels to GDS and through their sign-off runs (r11 for the shard, r14 for
-the engine). The shard's final database is now its third ECO pass
-(`6_eco3`, `make shard-eco`), which `make signoff` builds on the way to the
-shard's GDS. `make shard-eco shard-views shard-gds` in a clean clone holding
-r22's build up to `6_final` made the three passes again, and the command
-gives SIGNOFF PASS on the result (setup +0.15 ps at SS, record r22); the
-whole of `make signoff` has not been run from a clean checkout since.
+the engine). The shard's final database is its first ECO pass (`6_eco`,
+`make shard-eco`), which `make signoff` builds on the way to the shard's
+GDS. The second and third passes that r22 needed (`6_eco2`, `6_eco3`, run
+at commit `ae2aca4`) stay as make targets outside the build. The whole of
+`make signoff` has not been run from a clean checkout since r14.
 A clean-checkout run of `bash .ci/run` on `741d58b` passed in 1,599 s, with
 other runs on the machine, over the aim of about 20 minutes; the mutants
 (1,518 s with the bench) run beside the shard's placement (1,279 s).
