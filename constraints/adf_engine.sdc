@@ -18,22 +18,22 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Scan enable
-# The flow leaves scan_en free, so that repair also sees the shift paths.
+# The flow and the shift mode leave scan_en free, so that repair sees the
+# shift paths and sign-off times the switch between shift and capture.
 if {$sdc_mode eq "flow"} {
   # scan_en changes only between shift and capture, and has a 10 ns shift
-  # cycle to settle. Timing it over twelve core cycles keeps repair from
-  # chasing it at the core rate, while its hold stays at the core edge.
-  # The hold is counted in capture cycles (-end): counted in the launch
-  # clock's, it stood 9.2 ns late at axi_clk registers, and hold repair
-  # after the tree added 17,975 buffers for it.
-  set_multicycle_path -setup 12 -from [get_ports scan_en]
-  set_multicycle_path -hold -end 11 -from [get_ports scan_en]
+  # cycle to settle, which is twelve clk or six axi_clk cycles by capture
+  # clock. Its hold stays at the launch edge. Both are counted in capture
+  # cycles (-end): a hold counted in the launch clock's stood 9.2 ns late
+  # at axi_clk registers, and hold repair after the tree added 17,975
+  # buffers for it.
+  set_multicycle_path -setup -end 12 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold -end 11 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup -end 6 -from [get_ports scan_en] -to [get_clocks axi_clk]
+  set_multicycle_path -hold -end 5 -from [get_ports scan_en] -to [get_clocks axi_clk]
 } elseif {$sdc_mode eq "func"} {
   # Functional mode: the scan muxes select the functional data
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-  # Shift mode: the scan muxes select the chain
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Port environment
@@ -51,13 +51,51 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# SRAMs have a typical view only. They sit inside the shards, so only a flat
-# session across both levels has them.
+# SRAM derates by corner
+# The SRAMs sit inside the shards, so only a flat session across both levels
+# has them, and the shards' views carry them otherwise. They have a typical
+# view only. At SS and FF they take the kit's own scaling from TT with the
+# 5% above (the plan, SRAM derates). Sign-off names the one corner of its
+# session. A flow session goes by the kit Liberty it has read, and one with
+# both SS and FF takes SS's late factors and FF's early ones.
 set typical_only [get_lib_cells -quiet */fakeram_*]
 if {[llength $typical_only]} {
-  set_timing_derate -early 0.90 -cell_delay $typical_only
-  set_timing_derate -late 1.10 -cell_delay $typical_only
-  set_timing_derate -late 1.10 -cell_check $typical_only
+  if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set sram_corners [list $::env(SIGNOFF_CORNER)]
+  } else {
+    set sram_corners {}
+    foreach library [get_libs -quiet asap7sc7p5t_*] {
+      if {[regexp {_(SS|TT|FF)_} [get_name $library] -> process]} {
+        lappend sram_corners $process
+      }
+    }
+    set sram_corners [lsort -unique $sram_corners]
+  }
+  set late_corner [expr {"SS" in $sram_corners ? "SS" : [lindex $sram_corners 0]}]
+  set early_corner [expr {"FF" in $sram_corners ? "FF" : [lindex $sram_corners 0]}]
+
+  # Corner: late delay, early delay, setup, hold
+  # SS late 1.62: slowest SS/TT delay 1.535 (INVx1_R rising) x 1.05
+  # SS early 0.90: the typical view's, under every SS/TT delay (1.29 up)
+  # FF late 1.10: the typical view's, over every FF/TT delay (up to 0.80)
+  # FF early 0.66: fastest FF/TT delay 0.702 (INVx1_R rising) x 0.95
+  # Setup and hold inside the macro scale as its gates do: the slowest delay
+  # ratio x 1.05 at SS, and 1.10 elsewhere, since no derate may shorten a
+  # check (at FF the kit's scaling would give 0.85 for hold).
+  set sram_derates {
+    SS {1.62 0.90 1.62 1.62}
+    TT {1.10 0.90 1.10 1.10}
+    FF {1.10 0.66 1.10 1.10}
+  }
+  if {![dict exists $sram_derates $late_corner] || ![dict exists $sram_derates $early_corner]} {
+    error "SRAM derates: no corner of SS, TT or FF in the session ($sram_corners)"
+  }
+  lassign [dict get $sram_derates $late_corner] late_delay - setup_check -
+  lassign [dict get $sram_derates $early_corner] - early_delay - hold_check
+  set_timing_derate -late $late_delay -cell_delay $typical_only
+  set_timing_derate -early $early_delay -cell_delay $typical_only
+  set_timing_derate -late $setup_check -cell_check $typical_only
+  set_timing_derate -early $hold_check -cell_check $typical_only
 }
 
 # Port budgets
