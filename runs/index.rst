@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow from committed files. Slack is at SS
-(0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 25 ps uncertainty,
+(0.63 V, 100 C) with 5% derates, 10% on the SRAMs up to r25 and the
+kit's corner scaling from r26 (the plan, SRAM derates), and 25 ps uncertainty,
 with ideal clocks and placement parasitics unless the stage says otherwise.
 Hold, overflow and DRC are given once the stage reaches them.
 
@@ -46,6 +47,10 @@ r25_engine_grid        b80cb8a  engine    placement     -69.8      -0.2 \-      
 r25_engine_grid        b80cb8a  engine    clock tree    -46.4      -0.7 -26 FF   \-  7,926 hold buffers; GR 0 ovf
 r25_engine_grid        b80cb8a  engine    sign-off run  -82.4      -3.1 -10 FF   0   no drc; ir 2.24/2.34% pass
 r25_engine_grid        a3cd5ec  engine    ECO pass 1    -21.6      -0.2 -4.5 FF  0   flow extraction; name check failed
+r26_shard_derates      1261fc7  shard     placement     -10.9      -0.1 \-       \-  42,124 cells; SRAMs 1.62 at SS
+r26_shard_derates      1261fc7  shard     clock tree    -22.3      -0.1 +8.8 FF  \-  280 hold buffers
+r26_shard_derates      1261fc7  shard     routed        -2.4       -0.0 +7.2 FF  0   8 slew pins; DRT 26.4 min
+r26_shard_derates      1261fc7  shard     sign-off run  +1.8       0.0  +9.9 FF  0   ECO pass 1 (6_eco); SIGNOFF PASS, 27 checks
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

@@ -18,20 +18,18 @@ adf_engine,synth_cells,29654
 adf_engine,timed_endpoints,46358
 adf_engine,wire_length_um,787782
 adf_shard,bench_cycles_per_descriptor,2
-adf_shard,bench_install_cycles_per_descriptor,2.009
 adf_shard,bench_latency_cycles,26
 adf_shard,bench_round_trip_cycles,10
 adf_shard,bench_round_trip_spread_cycles,0
-adf_shard,bench_sweep_hold_cycles_per_descriptor,2.003
-adf_shard,cell_area_um2,6492.66
+adf_shard,cell_area_um2,6401.8
 adf_shard,core_area_um2,22842.8
 adf_shard,die_area_um2,23141.8
 adf_shard,excepted_endpoints,0
-adf_shard,exceptions,2
-adf_shard,hold_slack_ns,0.009566
+adf_shard,exceptions,1
+adf_shard,hold_slack_ns,0.009859
 adf_shard,period_ns,0.84
-adf_shard,power_mw,34.0752
-adf_shard,setup_slack_ns,0.000209
-adf_shard,synth_cells,39226
-adf_shard,timed_endpoints,24878
-adf_shard,wire_length_um,530197
+adf_shard,power_mw,33.8789
+adf_shard,setup_slack_ns,0.001822
+adf_shard,synth_cells,39279
+adf_shard,timed_endpoints,30692
+adf_shard,wire_length_um,483636
