@@ -22,12 +22,12 @@ remote the engine's held list knows to be held only compares, the pool
 check switches as a whole before the write response, the SRAMs' typical view is
 derated by corner from the kit's own scaling (the plan, SRAM derates), and
 `scan_en` is timed per capture clock in the flow and free in the shift mode.
-Neither level has been laid out and signed off on these. Bench, mutant,
-coverage and model figures, and rows marked "at RTL", are of the current
-RTL. Every layout figure is of the earlier RTL and constraints: the shard of
-r22 (`6_eco3`) and the engine of r25 (`6_final` and its ECO pass), with flow
-figures from the run records in `runs/` (r10 to r25). r26 is the first
-layout trial of the current shard (record `runs/r26_shard_derates.rst`).
+The shard has been laid out and signed off on them (r26, `6_eco`, record
+`runs/r26_shard_derates.rst`); the engine has only been placed against the
+placed shard's views (r27). Bench, mutant, coverage and model figures, rows
+marked "at RTL" and the shard's rows are of the current RTL. The engine's
+layout rows are of the earlier RTL and constraints (r25, `6_final` and its
+ECO pass), with flow figures from the run records in `runs/`.
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -36,13 +36,13 @@ layout trial of the current shard (record `runs/r26_shard_derates.rst`).
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
 | bench | every run passes | 16 of 16 (r25 sign-off run; CI on the same RTL) | met |
 | mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (r25 RTL and bench, CI) | met; survivors below |
-| mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (write-grant RTL) | met; survivors below |
+| mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (r26 sign-off run) | met; survivors below |
 | coverage | 90% of lines and branches | lines 99.8%, branches 98.9% (write-grant RTL) | met, in CI |
-| shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (34.1 mW) and IR (r22, `6_eco3`) | met (estimate) |
-| shard setup, SS | no negative slack | +0.2 ps at sign-off (r22, third ECO pass); -87.2 ps in r20 | met (estimate) |
-| shard hold, FF | no negative slack | +9.6 ps at sign-off (r22) | met (estimate) |
-| shard slew | at most 320 ps | no pin over at any corner (r22) | met |
-| shard static drop | at most 0.5% (its share of 3%) | 0.23% with the SRAM figures of the requirements | met |
+| shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (33.9 mW) and IR (r26, `6_eco`, SRAMs derated by corner) | met (estimate) |
+| shard setup, SS | no negative slack | +1.8 ps at sign-off after one ECO pass, -2.4 ps routed (r26, SRAM read 353 ps at SS); r22: +0.2 ps with the 10% SRAM derate | met (estimate) |
+| shard hold, FF | no negative slack | +9.9 ps at sign-off (r26) | met (estimate) |
+| shard slew | at most 320 ps | no pin over at any corner (r26 sign-off; 8 pins at 321 to 327 ps before its ECO pass) | met |
+| shard static drop | at most 0.5% (its share of 3%) | 0.246% (VDD), 0.240% (VSS) with the SRAM figures of the requirements (r26 sign-off) | met |
 | engine static drop | at most 2.5% (its share of 3%) | 2.24% (VDD), 2.34% (VSS) at sign-off with 96 and 84 pads (r25, M8 and M9 at 12.5 um); r24: 3.00%, 3.12% | met |
 | shard utilization | 52% | 52.4% (own script, r11) | met |
 | shard clock | skew at the port registers | 16.4 ps from the mean at SS, 14.8 ps at FF (own script); insertion 216.7 ps at SS | met |
@@ -87,9 +87,20 @@ rests on flat timing, which it does not cover.
 | 6 | 10 | 10 | 10 | 26 |
 | 7 | 10 | 10 | 10 | 26 |
 
-The design is not signed off. The shard passes (r22); the engine has not passed. Open, in order of
-what they block:
+The design is not signed off. The shard passes on the current RTL and
+constraints (r26); the engine has not been laid out on them. Open, in order
+of what they block:
 
+- Engine layout of the current RTL: placed only, against the placed
+  shard's views (r27). The clock tree, route, ECO, sign-off and flat timing
+  against r26's routed shard are still to run, and the rows below on the
+  engine's timing, clock, slew and flat timing are of r25 until then.
+- Throughput below 2.000 (`signoff/pending`): table writes and probes under
+  full inbound or hairpin load wait 64 frames for a lane 0 slot (2.009 with
+  four installs, 2.007 with one), and three or more hairpin flows in turn
+  whose operations all land in one shard leave no repeat, so the sweep and
+  starvation holds still take a frame (12.00 cycles a sweep step at an
+  interval of 9).
 - Engine timing (r25, routed, extracted): setup -82.4 ps at SS (TNS
   -2.90 ns, from -7.75 ns in r24), worst `u_output_store.entry_free[1]`,
   then the sequencer's `map_run_cycles`, `lane1_issue[85]`, the send words
@@ -114,14 +125,11 @@ what they block:
 - Engine drop: met. The M8 and M9 mesh is now 2 um on 12.5 um; sign-off
   reads 2.24% (VDD) and 2.34% (VSS) on r25 against 2.5%, from 3.00% and
   3.12% in r24.
-- Shard closure: the write-grant shard of r22, after three ECO passes on its
-  routed database, gives SIGNOFF PASS (setup +0.2 ps at SS, hold +9.6 ps at
-  FF, no slew pin over). The steps from r20's -87.2 ps:
-  the port reference read on extracted wires as sign-off reads it, station
-  clocks delayed by ECO where their D pins are short (r21), repeaters to
-  the far SRAM gates, half-way buffers on the long wires of failing paths,
-  and a buffer beside the one SRAM gate whose enable missed (r22, three ECO
-  passes). The engine of r23 is placed against this database's views.
+- Shard closure: met on r26. The current shard under the SRAM derates by
+  corner routed at -2.4 ps (a filter-way read of 353 ps into the syndrome
+  tree), and one ECO pass took it to +1.8 ps at SS and +9.9 ps at FF, with
+  no slew pin over; the command gives SIGNOFF PASS. r22's second and third
+  ECO passes are not needed by this layout.
 - Flat timing: the shard's views carry scalar setup and hold taken at an
   ideal input edge, so a slow edge into a shard costs time that the
   engine's own timing does not see (36.5 ps inside A0 at 170 ps of slew,
