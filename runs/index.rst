@@ -51,6 +51,8 @@ r26_shard_derates      1261fc7  shard     placement     -10.9      -0.1 \-      
 r26_shard_derates      1261fc7  shard     clock tree    -22.3      -0.1 +8.8 FF  \-  280 hold buffers
 r26_shard_derates      1261fc7  shard     routed        -2.4       -0.0 +7.2 FF  0   8 slew pins; DRT 26.4 min
 r26_shard_derates      1261fc7  shard     sign-off run  +1.8       0.0  +9.9 FF  0   ECO pass 1 (6_eco); SIGNOFF PASS, 27 checks
+r27_engine_place       a35f748  engine    placement     -61.5      -0.8 \-       \-  no held list; 3_place shard views
+r27_engine_place       5e4e54a  engine    placement     -323.4     -1.8 \-       \-  held list; core reset chain
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05
