@@ -34,10 +34,10 @@ ECO pass), with flow figures from the run records in `runs/`.
 | throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one hairpin flow in one shard (A0, A4, B2), also with the sweep at intervals 256, 9 and 8; two hairpin flows, and two hairpin pairs with a new remote every 100 frames, in alternate frames in one shard. Below 2.000: four installs under full hairpin load 2.009 and an install under full inbound load 2.007 (table writes wait 64 frames for a slot); three hairpin flows in turn in one shard hold a frame per sweep step (12.00 cycles a step at interval 9) and per starved write. Goal `bench_max_cycles_per_descriptor` reads 2.009 | missed for table writes under full load and three flows in turn, `signoff/pending`; met at RTL otherwise |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
-| bench | every run passes | 16 of 16 (r25 sign-off run; CI on the same RTL) | met |
-| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (r25 RTL and bench, CI) | met; survivors below |
+| bench | every run passes | 16 of 16 (clean-checkout CI on `70c19ff`) | met |
+| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (CI on `70c19ff`) | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (r26 sign-off run) | met; survivors below |
-| coverage | 90% of lines and branches | lines 99.8%, branches 98.9% (write-grant RTL) | met, in CI |
+| coverage | 90% of lines and branches | lines 99.8%, branches 99.0% (CI on `70c19ff`) | met, in CI |
 | shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (33.9 mW) and IR (r26, `6_eco`, SRAMs derated by corner) | met (estimate) |
 | shard setup, SS | no negative slack | +1.8 ps at sign-off after one ECO pass, -2.4 ps routed (r26, SRAM read 353 ps at SS); r22: +0.2 ps with the 10% SRAM derate | met (estimate) |
 | shard hold, FF | no negative slack | +9.9 ps at sign-off (r26) | met (estimate) |
@@ -46,7 +46,7 @@ ECO pass), with flow figures from the run records in `runs/`.
 | engine static drop | at most 2.5% (its share of 3%) | 2.24% (VDD), 2.34% (VSS) at sign-off with 96 and 84 pads (r25, M8 and M9 at 12.5 um); r24: 3.00%, 3.12% | met |
 | shard utilization | 52% | 52.4% (own script, r11) | met |
 | shard clock | skew at the port registers | 16.4 ps from the mean at SS, 14.8 ps at FF (own script); insertion 216.7 ps at SS | met |
-| engine placement | WNS no worse than -42 ps | -69.8 ps against the signed shard's views (r25), on the new flag `verdict_valid_reg` across the 450 um wire, which routing clears; -32.7 ps in r24 | missed at placement (estimate) |
+| engine placement | WNS no worse than -42 ps | -323.4 ps with the current RTL against the placed shard's views (r27), on the core reset's repeater chain to the verdict station; -61.5 ps on the same path before the held list; r25: -69.8 ps | missed at placement (estimate) |
 | A4 to B2 hop at placement | meets its budget | +81.3 ps slack placed, +166.4 ps on M6 and M7 (r25, as r24) | met (estimate) |
 | engine clock tree | hold met at both corners | structure with delay-cell balance (r25): clk registers 583.6 to 678.0 ps at SS (mean 655.5); after 7,926 hold buffers hold -25.9 ps (FF), setup -46.4 ps (SS), placement parasitics; on extracted wires the ECO stage aligns the groups (r25: south group -41.5 ps to -5.4 ps) | open (estimate) |
 | engine route | routed, no overflow | r25: global route 0 edges over in 3.7 min, detailed route 0 violations in 58.5 min; ECO pass re-routed 897 nets with 0 violations in 55.7 min | met |
@@ -92,9 +92,14 @@ constraints (r26); the engine has not been laid out on them. Open, in order
 of what they block:
 
 - Engine layout of the current RTL: placed only, against the placed
-  shard's views (r27). The clock tree, route, ECO, sign-off and flat timing
-  against r26's routed shard are still to run, and the rows below on the
-  engine's timing, clock, slew and flat timing are of r25 until then.
+  shard's views (r27), at -323.4 ps. The core reset drives every engine
+  register from one flop in the hub, and repair builds its net as a chain
+  of 17 repeaters to the verdict station by the notch (1101.5 ps); the held
+  list's 3,142 cells lengthen it from -61.5 ps. The reset needs a tree or
+  local copies before the clock tree. The route, ECO, sign-off and flat
+  timing against r26's routed shard are still to run, and the rows below
+  on the engine's timing, clock, slew and flat timing are of r25 until
+  then.
 - Throughput below 2.000 (`signoff/pending`): table writes and probes under
   full inbound or hairpin load wait 64 frames for a lane 0 slot (2.009 with
   four installs, 2.007 with one), and three or more hairpin flows in turn
@@ -139,7 +144,7 @@ of what they block:
   B2's early clock is a shard pin that the ECO stage does not yet align.
 - Mutant survivors. No input reaches any of them, so no bench run can
   catch them:
-  - context store, `context_full = held_above[2]` stuck at 0 (engine 99,
+  - context store, `context_full = held_above[2]` stuck at 0 (engine 101,
     control). That flag means 33 or more descriptors held after a cycle in
     which one output leaves and none enters, and intake stops at 32, so it
     is 0 in every state after reset;
@@ -215,9 +220,9 @@ the engine). The shard's final database is its first ECO pass (`6_eco`,
 GDS. The second and third passes that r22 needed (`6_eco2`, `6_eco3`, run
 at commit `ae2aca4`) stay as make targets outside the build. The whole of
 `make signoff` has not been run from a clean checkout since r14.
-A clean-checkout run of `bash .ci/run` on `741d58b` passed in 1,599 s, with
-other runs on the machine, over the aim of about 20 minutes; the mutants
-(1,518 s with the bench) run beside the shard's placement (1,279 s).
+A clean-checkout run of `bash .ci/run` on `70c19ff` passed in 1,123 s, with
+an engine placement running beside it; the mutants (1,060 s with the bench)
+run beside the shard's placement.
 
 `make handoff` writes the views of both levels into `build/handoff/` from
 their final databases as they stand: GDS, LEF, Liberty at SS, TT and FF,
