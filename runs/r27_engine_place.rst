@@ -56,6 +56,13 @@ tree of its own or local copies of the reset register, whose effect on
 the reset sequence the bench must check. That is the next step before the
 engine's clock tree.
 
+A first try at local copies, outside the committed RTL: three copies of
+the pipe's second stage, for the output store, the port stations and the
+shards, each in an ``always_ff`` with ``(* keep *)``. The bench passed
+(16 of 16), but after synthesis only the shards' copy remained; the other
+two were merged into ``core_rst_n_reg``. Their placement was stopped. The
+copies need a form that the flow's synthesis keeps.
+
 Not checked
 -----------
 
