@@ -10,12 +10,12 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 
 ![Routed engine, r25](runs/figures/engine_route_r25.png)
 
-![Routed shard, r22](runs/figures/shard_route_r22.png)
+![Routed shard, r26](runs/figures/shard_route_r26.png)
 
 ## Targets and results
 
-The RTL and the constraints have changed since the last layouts of both
-levels. A filter operation that repeats one of its slot issued one or two
+The RTL and the constraints changed after the engine's last layout (r25).
+A filter operation that repeats one of its slot issued one or two
 frames earlier is answered by the engine and leaves its bank idle, the
 mapping bank also takes a write grant at four cycles, an insert whose
 remote the engine's held list knows to be held only compares, the pool
