@@ -3,6 +3,7 @@
  "files": [
   "rtl/adf_pkg.sv",
   "rtl/adf_reset_pipe.sv",
+  "rtl/adf_reset_fanout.sv",
   "rtl/adf_clock_gate.sv",
   "rtl/adf_sram_256x128.sv",
   "rtl/adf_sram_256x64.sv",

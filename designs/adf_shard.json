@@ -33,6 +33,7 @@
   "top": "adf_tb",
   "files": [
    "rtl/adf_engine_pkg.sv",
+   "rtl/adf_reset_fanout.sv",
    "rtl/adf_intake.sv",
    "rtl/adf_sequencer.sv",
    "rtl/adf_held_list.sv",

@@ -54,7 +54,15 @@ module adf_engine
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  logic core_rst_n;
+  // Core reset copies
+  localparam int RESET_HUB = 0;
+  localparam int RESET_HELD = 1;
+  localparam int RESET_SEQUENCE = 2;
+  localparam int RESET_STORE = 3;
+  localparam int RESET_VERDICT = 4;
+  localparam int RESET_PUNT = 5;
+  localparam int RESET_SHARDS = 6;
+  logic [6:0] core_rst_n;
 
   // Register block
   logic command_toggle;
@@ -175,7 +183,9 @@ module adf_engine
   lane1_response_t lane1_tail;
 
   // Core reset
-  adf_reset_pipe u_reset_pipe (
+  adf_reset_fanout #(
+    .COPIES(7)
+  ) u_reset_fanout (
     .clk(clk),
     .reset_in_n(rst_n),
     .reset_out_n(core_rst_n)
@@ -215,7 +225,7 @@ module adf_engine
 
   adf_registers u_registers (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_HUB]),
     .command_toggle(command_toggle),
     .command_write(command_write),
     .command_address(command_address),
@@ -265,7 +275,7 @@ module adf_engine
   // Intake
   adf_intake u_intake (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_HUB]),
     .port_rst_n(rst_n),
     .scan_en(scan_en),
     .desc_valid(desc_valid),
@@ -300,7 +310,7 @@ module adf_engine
   // Descriptors in flight
   adf_context u_context (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_HUB]),
     .scan_en(scan_en),
     .frame_last(frame_last),
     .intake_valid(intake_valid),
@@ -325,7 +335,7 @@ module adf_engine
 
   adf_held_list u_held_list (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_HELD]),
     .scan_en(scan_en),
     .frame_last(frame_last),
     .joiner_remote(early_stage[5].descriptor.destination),
@@ -346,7 +356,7 @@ module adf_engine
   // First-pass join
   adf_join u_join (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_SEQUENCE]),
     .frame_last(frame_last),
     .pool_base(applied_base),
     .pool_high_next(applied_high_next),
@@ -378,7 +388,7 @@ module adf_engine
   // Second-pass outcome
   adf_outcome u_outcome (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_HUB]),
     .frame_last(frame_last),
     .late_stage(late_stage[11:7]),
     .late_valid(late_valid[11:11]),
@@ -409,7 +419,7 @@ module adf_engine
   // Sequencer
   adf_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_SEQUENCE]),
     .port_rst_n(rst_n),
     .scan_en(scan_en),
     .frame_last(frame_last),
@@ -465,7 +475,7 @@ module adf_engine
   // Waiting results and output stations
   adf_output_store u_output_store (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_STORE]),
     .scan_en(scan_en),
     .result_valid(result_valid),
     .result_verdict(result_verdict),
@@ -485,7 +495,7 @@ module adf_engine
   // others when rst_n falls.
   adf_port_station u_verdict_station (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_VERDICT]),
     .scan_en(scan_en),
     .in_valid(verdict_send_valid),
     .in_word(verdict_send_word),
@@ -497,7 +507,7 @@ module adf_engine
 
   adf_port_station u_punt_station (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_PUNT]),
     .scan_en(scan_en),
     .in_valid(punt_send_valid),
     .in_word(punt_send_word),
@@ -517,7 +527,7 @@ module adf_engine
 
   adf_shard u_shard_0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_SHARDS]),
     .req_in_lane0(request_lane0[0]),
     .req_in_lane1(request_lane1[0]),
     .rsp_in_lane0(response_lane0[0]),
@@ -533,7 +543,7 @@ module adf_engine
 
   adf_shard u_shard_1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_SHARDS]),
     .req_in_lane0(request_lane0[1]),
     .req_in_lane1(request_lane1[1]),
     .rsp_in_lane0(response_lane0[1]),
@@ -549,7 +559,7 @@ module adf_engine
 
   adf_shard u_shard_2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_SHARDS]),
     .req_in_lane0(request_lane0[2]),
     .req_in_lane1(request_lane1[2]),
     .rsp_in_lane0(response_lane0[2]),
@@ -565,7 +575,7 @@ module adf_engine
 
   adf_shard u_shard_3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_SHARDS]),
     .req_in_lane0(request_lane0[3]),
     .req_in_lane1(request_lane1[3]),
     .rsp_in_lane0(response_lane0[3]),
@@ -581,7 +591,7 @@ module adf_engine
 
   adf_shard u_shard_4 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_SHARDS]),
     .req_in_lane0(request_lane0[4]),
     .req_in_lane1(request_lane1[4]),
     .rsp_in_lane0(response_lane0[4]),
@@ -597,7 +607,7 @@ module adf_engine
 
   adf_shard u_shard_5 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_SHARDS]),
     .req_in_lane0(request_lane0[5]),
     .req_in_lane1(request_lane1[5]),
     .rsp_in_lane0(response_lane0[5]),
@@ -613,7 +623,7 @@ module adf_engine
 
   adf_shard u_shard_6 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_SHARDS]),
     .req_in_lane0(request_lane0[6]),
     .req_in_lane1(request_lane1[6]),
     .rsp_in_lane0(response_lane0[6]),
@@ -629,7 +639,7 @@ module adf_engine
 
   adf_shard u_shard_7 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_n[RESET_SHARDS]),
     .req_in_lane0(request_lane0[7]),
     .req_in_lane1(request_lane1[7]),
     .rsp_in_lane0(response_lane0[7]),
