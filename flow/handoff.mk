@@ -4,7 +4,6 @@ HANDOFF_BUILD ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-ENGINE_FINAL_STAGE ?= 6_final
 
 # The views take the databases as they stand and never build them, so that
 # the hand-off cannot rerun a stage. A stage before routing has no SPEF and

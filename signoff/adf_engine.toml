@@ -2,10 +2,14 @@ include = ["signoff/adf_engine.limits.toml", "signoff/adf_engine.bumps.toml"]
 design = "designs/adf_engine.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# Final stage: the ECO pass (-D stage=6_final reads the routed database)
+[vars]
+stage = "6_eco"
+
 [files]
 synth = "build/adf_engine/1_synth.v"
-odb = "build/adf_engine/6_final.odb"
-gds = "build/adf_engine/6_final.gds"
+odb = "build/adf_engine/$stage.odb"
+gds = "build/adf_engine/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -4,6 +4,8 @@ ENGINE_BUILD ?= $(BUILD)/adf_engine
 ENGINE_SLANG_ARGS ?= --blackboxed-module adf_shard
 ENGINE_SDC ?= constraints/adf_engine.sdc
 ENGINE_NETLIST ?= $(ENGINE_BUILD)/1_synth.v
+# Database that sign-off reads: the ECO pass on the routed engine
+ENGINE_FINAL_STAGE ?= 6_eco
 SHARD_LEF ?= $(SHARD_BUILD)/adf_shard.lef
 SHARD_LIB ?= $(SHARD_BUILD)/adf_shard_SS.lib
 ENGINE_ENV = BUILD_DIR=$(ENGINE_BUILD) NETLIST=$(ENGINE_NETLIST) SDC=$(ENGINE_SDC) \
@@ -61,7 +63,7 @@ ENGINE_ROUTE := $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl
 .PHONY: engine-cts engine-route engine-gds
 engine-cts: $(ENGINE_BUILD)/4_cts.odb
 engine-route: $(ENGINE_BUILD)/6_final.spef
-engine-gds: $(ENGINE_BUILD)/6_final.gds
+engine-gds: $(ENGINE_BUILD)/$(ENGINE_FINAL_STAGE).gds
 
 # The tree in two sessions: structure, tree builder and taps, then the
 # balance of the gated trees, the axi_clk twin and timing repair
@@ -112,12 +114,14 @@ $(ENGINE_BUILD)/6_eco.spef: $(ENGINE_BUILD)/6_eco.sum
 	$(call run_stage,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4 $(OPENROAD) flow/adf_engine/eco.tcl,$(ENGINE_BUILD)/6_eco)
 	@grep -h '^6_eco' $(ENGINE_BUILD)/6_eco.log
 
-# Layout stream with the shard's own
-$(ENGINE_BUILD)/6_gds.sum: FORCE | $(ENGINE_BUILD)/6_final.odb $(SHARD_GDS)
-	$(call checksum,$(SHARD_LEF) $(SHARD_GDS),$(ENGINE_BUILD)/6_final.def $(SHARD_LEF) $(SHARD_GDS) flow/lib/platform.tcl flow/gds.tcl)
+$(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/6_eco.def $(ENGINE_BUILD)/6_eco.v: $(ENGINE_BUILD)/6_eco.spef ;
 
-$(ENGINE_BUILD)/6_final.gds: $(ENGINE_BUILD)/6_gds.sum
-	$(call run_stage,BUILD_DIR=$(ENGINE_BUILD) KLAYOUT=$(KLAYOUT) DESIGN=adf_engine BLOCK_LEF="$(SHARD_LEF)" BLOCK_GDS="$(SHARD_GDS)" tclsh flow/gds.tcl,$(ENGINE_BUILD)/6_gds)
+# Layout stream of the final stage with the shard's own
+$(ENGINE_BUILD)/6_gds.sum: FORCE | $(ENGINE_BUILD)/$(ENGINE_FINAL_STAGE).odb $(SHARD_GDS)
+	$(call checksum,$(SHARD_LEF) $(SHARD_GDS) STAGE=$(ENGINE_FINAL_STAGE),$(ENGINE_BUILD)/$(ENGINE_FINAL_STAGE).def $(SHARD_LEF) $(SHARD_GDS) flow/lib/platform.tcl flow/gds.tcl)
+
+$(ENGINE_BUILD)/$(ENGINE_FINAL_STAGE).gds: $(ENGINE_BUILD)/6_gds.sum
+	$(call run_stage,BUILD_DIR=$(ENGINE_BUILD) KLAYOUT=$(KLAYOUT) DESIGN=adf_engine STAGE=$(ENGINE_FINAL_STAGE) BLOCK_LEF="$(SHARD_LEF)" BLOCK_GDS="$(SHARD_GDS)" tclsh flow/gds.tcl,$(ENGINE_BUILD)/6_gds)
 	@grep -h '^gds' $(ENGINE_BUILD)/6_gds.log
 
 # Bump feed points for the drop analysis. The fragment is committed; rewrite

@@ -45,7 +45,7 @@ scan-flush-engine: $(ENGINE_SCAN_NETLIST) $(SHARD_SCAN_NETLIST)
 # shard's at every placement. Ready netlists can be given instead of the
 # final databases.
 LATENCY_BUILD ?= $(SIM_BUILD)/latency
-LATENCY_ENGINE_ODB ?= $(or $(ENGINE_BUILD),$(BUILD)/adf_engine)/6_final.odb
+LATENCY_ENGINE_ODB ?= $(or $(ENGINE_BUILD),$(BUILD)/adf_engine)/$(ENGINE_FINAL_STAGE).odb
 LATENCY_SHARD_ODB ?= $(SHARD_BUILD)/$(SHARD_FINAL_STAGE).odb
 LATENCY_ENGINE_NETLIST ?= $(LATENCY_BUILD)/adf_engine.v
 LATENCY_SHARD_NETLIST ?= $(LATENCY_BUILD)/adf_shard.v
