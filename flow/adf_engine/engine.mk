@@ -1,4 +1,5 @@
 # Engine top level: synthesis with the shard as a black box, floorplan, placement and the hop budgets
+# Thread counts are pinned per stage, since results differ between counts.
 
 ENGINE_BUILD ?= $(BUILD)/adf_engine
 ENGINE_SLANG_ARGS ?= --blackboxed-module adf_shard
@@ -37,10 +38,10 @@ $(ENGINE_BUILD)/2_floorplan.odb: $(ENGINE_BUILD)/2_floorplan.sum
 	@cat $(ENGINE_BUILD)/floorplan.txt
 
 $(ENGINE_BUILD)/3_place.sum: FORCE | $(ENGINE_BUILD)/2_floorplan.odb
-	$(call checksum,$(ENGINE_SDC),$(ENGINE_BUILD)/2_floorplan.odb $(SHARD_LIB) $(ENGINE_SDC) $(FLOW_LIB) $(ENGINE_PLACE))
+	$(call checksum,$(ENGINE_SDC) FLOW_THREADS=6,$(ENGINE_BUILD)/2_floorplan.odb $(SHARD_LIB) $(ENGINE_SDC) $(FLOW_LIB) $(ENGINE_PLACE))
 
 $(ENGINE_BUILD)/3_place.odb: $(ENGINE_BUILD)/3_place.sum
-	$(call run_stage,$(ENGINE_ENV) $(OPENROAD) flow/adf_engine/place.tcl,$(ENGINE_BUILD)/3_place)
+	$(call run_stage,$(ENGINE_ENV) FLOW_THREADS=6 $(OPENROAD) flow/adf_engine/place.tcl,$(ENGINE_BUILD)/3_place)
 	@grep -h '^scan\|^3_place' $(ENGINE_BUILD)/3_place.log
 	@cat $(ENGINE_BUILD)/reports/3_place_figures.txt $(ENGINE_BUILD)/reports/hop.txt
 
@@ -68,17 +69,17 @@ engine-gds: $(ENGINE_BUILD)/$(ENGINE_FINAL_STAGE).gds
 # The tree in two sessions: structure, tree builder and taps, then the
 # balance of the gated trees, the axi_clk twin and timing repair
 $(ENGINE_BUILD)/4_1_tree.sum: FORCE | $(ENGINE_BUILD)/3_place.odb $(SHARD_LIB_FAST)
-	$(call checksum,$(ENGINE_SDC),$(ENGINE_BUILD)/3_place.odb $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl clock.tcl clock_procs.tcl))
+	$(call checksum,$(ENGINE_SDC) FLOW_THREADS=6,$(ENGINE_BUILD)/3_place.odb $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl clock.tcl clock_procs.tcl))
 
 $(ENGINE_BUILD)/4_1_tree.odb: $(ENGINE_BUILD)/4_1_tree.sum
-	$(call run_stage,$(ENGINE_BACKEND_ENV) $(OPENROAD) flow/adf_engine/clock.tcl,$(ENGINE_BUILD)/4_1_tree)
+	$(call run_stage,$(ENGINE_BACKEND_ENV) FLOW_THREADS=6 $(OPENROAD) flow/adf_engine/clock.tcl,$(ENGINE_BUILD)/4_1_tree)
 	@grep -h '^clock' $(ENGINE_BUILD)/4_1_tree.log
 
 $(ENGINE_BUILD)/4_cts.sum: FORCE | $(ENGINE_BUILD)/4_1_tree.odb
-	$(call checksum,$(ENGINE_SDC),$(ENGINE_BUILD)/4_1_tree.odb $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl clock_balance.tcl clock_procs.tcl))
+	$(call checksum,$(ENGINE_SDC) FLOW_THREADS=6,$(ENGINE_BUILD)/4_1_tree.odb $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl clock_balance.tcl clock_procs.tcl))
 
 $(ENGINE_BUILD)/4_cts.odb: $(ENGINE_BUILD)/4_cts.sum
-	$(call run_stage,$(ENGINE_BACKEND_ENV) $(OPENROAD) flow/adf_engine/clock_balance.tcl,$(ENGINE_BUILD)/4_cts)
+	$(call run_stage,$(ENGINE_BACKEND_ENV) FLOW_THREADS=6 $(OPENROAD) flow/adf_engine/clock_balance.tcl,$(ENGINE_BUILD)/4_cts)
 	@grep -h '^clock\|^hold buffers\|^4_cts' $(ENGINE_BUILD)/4_cts.log
 
 $(ENGINE_BUILD)/5_1_grt.sum: FORCE | $(ENGINE_BUILD)/4_cts.odb
