@@ -443,7 +443,32 @@ foreach vt $vt_list {
 }
 filler_placement $fill_cells
 check_placement -verbose
+
+# Supply pins
+# global_connect skips do-not-touch cells (ODB-0383), such as the delay
+# cells added on the held clock nets above, so the holds end here
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  utl::error FLW 732 "$open_supplies supply pins on no net"
+}
 
 # Net names apart from cells, as at the route stage (STA-1652)
 set renamed 0
