@@ -87,7 +87,7 @@ Reset and scan
 --------------
 
 ``rst_n`` and ``scan_in`` come from registers in the hub, the core reset
-from the engine's reset pipeline and each chain from the flop that the engine
+from the shards' copy of the engine's reset pipeline and each chain from the flop that the engine
 puts at both ends of every shard chain. The longest such route, from the hub
 to A4's control pins, is under 500 um. We measured 560 um at 304.4 ps with its
 register (228 ps of it the wire). The budget is 120 ps for the register,

@@ -52,7 +52,10 @@ shard     write queues       sixteen entries per bank, drained in idle or
 
 SRAMs, clock gates and the reset pipeline sit behind wrappers
 (``adf_sram_256x128``, ``adf_sram_256x64``, ``adf_clock_gate``,
-``adf_reset_pipe``).
+``adf_reset_pipe``). The engine's core reset uses ``adf_reset_fanout``, the
+same two stages with one kept copy of the second for each group of loads:
+hub, held list, join and sequencer, output store, verdict station, punt
+station and the shards' ``rst_n`` pins.
 
 Network and cycle budget
 ------------------------

@@ -53,6 +53,11 @@ r26_shard_derates      1261fc7  shard     routed        -2.4       -0.0 +7.2 FF 
 r26_shard_derates      1261fc7  shard     sign-off run  +1.8       0.0  +9.9 FF  0   ECO pass 1 (6_eco); SIGNOFF PASS, 27 checks
 r27_engine_place       a35f748  engine    placement     -61.5      -0.8 \-       \-  no held list; 3_place shard views
 r27_engine_place       5e4e54a  engine    placement     -323.4     -1.8 \-       \-  held list; core reset chain
+r28_engine_reset       b2790b3  shard     sign-off run  +1.8       0.0  +9.9 FF  0   rebuilt, equal to r26; SIGNOFF PASS
+r28_engine_reset       b2790b3  engine    placement     -135.7     -12  \-       \-  reset in 7 copies; 58,753 cells
+r28_engine_reset       b2790b3  engine    clock tree    -121.8     -121 -27 FF   \-  8,866 hold buffers
+r28_engine_reset       b2790b3  engine    routed        -80.6      -9.8 -29 FF   0   DRT 42.5 min; GR 0 ovf
+r28_engine_reset       b2790b3  engine    ECO pass 1    -29.9      -0.3 -4.4 FF  0   flow extraction; 9 slew pins
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

@@ -1,22 +1,20 @@
 name,figure,value
 adf_engine,bench_cycles_per_descriptor,2
-adf_engine,bench_install_cycles_per_descriptor,2.009
 adf_engine,bench_latency_cycles,26
 adf_engine,bench_round_trip_cycles,10
 adf_engine,bench_round_trip_spread_cycles,0
-adf_engine,bench_sweep_hold_cycles_per_descriptor,2.003
-adf_engine,cell_area_um2,7934.95
-adf_engine,core_area_um2,302585
-adf_engine,die_area_um2,303337
+adf_engine,cell_area_um2,9407.53
+adf_engine,core_area_um2,305039
+adf_engine,die_area_um2,305795
 adf_engine,excepted_endpoints,0
-adf_engine,exceptions,2
-adf_engine,hold_slack_ns,-0.027707
+adf_engine,exceptions,1
+adf_engine,hold_slack_ns,-0.0045
 adf_engine,period_ns,0.84
-adf_engine,power_mw,20.9738
-adf_engine,setup_slack_ns,-0.716866
-adf_engine,synth_cells,29654
-adf_engine,timed_endpoints,46358
-adf_engine,wire_length_um,787782
+adf_engine,power_mw,296.427
+adf_engine,setup_slack_ns,-0.029924
+adf_engine,synth_cells,36120
+adf_engine,timed_endpoints,65533
+adf_engine,wire_length_um,809613
 adf_shard,bench_cycles_per_descriptor,2
 adf_shard,bench_latency_cycles,26
 adf_shard,bench_round_trip_cycles,10
