@@ -37,6 +37,9 @@ package adf_engine_pkg;
   // their own two-cycle reset pipeline, with margin
   localparam int CLEAR_CYCLES = 256 + 16;
 
+  // Frames back that a repeat may reach, on either lane
+  localparam int REPEAT_FRAMES = 4;
+
   // Descriptor bits 123:0
   typedef struct packed {
     logic [2:0] tag;
