@@ -134,6 +134,18 @@ package adf_model;
     longint written;
   } held_entry_t;
 
+  // Reservation of a mapping's room for a remote whose insert was refused only for pending
+  // inserts: seen by descriptors accepted 2 to 2 * RESERVE_FRAMES cycles after its own
+  localparam int RESERVATIONS = 4;
+  localparam int RESERVE_FRAMES = 128;
+
+  typedef struct {
+    bit [11:0] mapping_id;
+    bit [9:0] generation;
+    bit [31:0] remote;
+    longint created;
+  } reservation_t;
+
   // An insert decision that the held list could have turned, at its precompute cycle
   typedef struct {
     bit [11:0] mapping_id;
@@ -159,6 +171,9 @@ package adf_model;
     location_t where;
     bit [127:0] word;
   } lookup_t;
+
+  // Frames back that a repeat may reach
+  localparam int REPEAT_FRAMES = 4;
 
   // A filter operation issued in a lane 1 slot, kept while a later one may repeat it
   typedef struct {
@@ -499,6 +514,7 @@ package adf_model;
     held_decision_t held_turnable[$];
     bit held_uncertain;
     int held_fresh_run;
+    reservation_t reservations[$];
     // Lane 1 operations of the last frames, slot A (inserts) and slot B (compares)
     slot_operation_t slot_history[2][$];
     bit last_repeat;
@@ -510,6 +526,7 @@ package adf_model;
     int last_resolved;
     int last_pending;
     bit last_known_held;
+    bit last_reserved;
     bit last_held_unsure;
     bit last_unmarked_allowed;
     bit last_found;
@@ -553,6 +570,7 @@ package adf_model;
       held_turnable.delete();
       held_fresh_run = 0;
       held_uncertain = 1'b0;
+      reservations.delete();
       slot_history[0].delete();
       slot_history[1].delete();
       inject = '0;
@@ -763,9 +781,24 @@ package adf_model;
       int sure_counted;
       int seen;
       bit odd_gap;
+      int same_reservation;
+      int free_reservations;
+      int decision;
       resolved = 0;
       odd_gap = 1'b0;
       last_known_held = known_held(mapping_id_of(forward), generation, remote, accepted);
+      // Reservations: another remote's marks this one, and this remote's own ends
+      while (reservations.size() > 0 && accepted - reservations[0].created > 2 * RESERVE_FRAMES)
+        void'(reservations.pop_front());
+      last_reserved = 1'b0;
+      same_reservation = -1;
+      foreach (reservations[e]) begin
+        if (reservations[e].mapping_id != mapping_id_of(forward) || reservations[e].generation != generation) continue;
+        if (reservations[e].remote == remote) same_reservation = e;
+        else last_reserved = 1'b1;
+      end
+      free_reservations = RESERVATIONS - reservations.size();
+      if (same_reservation >= 0) reservations.delete(same_reservation);
       last_held_unsure = held_uncertain && held_offered.exists({mapping_id_of(forward), generation, remote})
                          && held_offered[{mapping_id_of(forward), generation, remote}] <= accepted;
       foreach (events[e]) begin
@@ -813,6 +846,7 @@ package adf_model;
         decision_note = $sformatf("mapping %0d/%0d/%0d generation %0d: count read %0d, resolved %0d, pending %0d of %0d, known held %0d",
                                   forward.shard, forward.way, forward.index, generation, count_read, resolved,
                                   counted, pending.size(), last_known_held);
+        if (last_reserved) decision_note = {decision_note, ", reserved for another remote"};
         decision_note = {decision_note, $sformatf(", filter shard %0d", filter_location(hash_seed, mapping_id_of(forward), remote).shard)};
         foreach (events[e]) begin
           if (events[e].accepted >= accepted - 40 && events[e].allowed && !same_location(events[e].forward, forward))
@@ -826,9 +860,14 @@ package adf_model;
                                                       events[e].known_held, events[e].inserted)};
         end
       end
-      if (count_read + resolved >= REMOTE_LIMIT) return DECIDE_LIMIT;
-      if (last_known_held || count_read + resolved + counted >= REMOTE_LIMIT) return DECIDE_DEFERRED;
-      return DECIDE_ALLOW;
+      if (count_read + resolved >= REMOTE_LIMIT) decision = DECIDE_LIMIT;
+      else if (last_known_held || last_reserved || count_read + resolved + counted >= REMOTE_LIMIT)
+        decision = DECIDE_DEFERRED;
+      else decision = DECIDE_ALLOW;
+      if (decision == DECIDE_DEFERRED && !last_known_held && !last_reserved && free_reservations > 0)
+        reservations.push_back('{mapping_id: mapping_id_of(forward), generation: generation, remote: remote,
+                                 created: accepted});
+      return decision;
     endfunction
 
     // One filter operation: read four ways, correct or drop errors, match, insert
@@ -886,9 +925,9 @@ package adf_model;
       return FILTER_INSERTED;
     endfunction
 
-    // Operation of a slot one or two frames earlier that this one repeats: equal remote,
-    // mapping ID, generation and hash, issued and not itself a repeat, without an armed
-    // injection on either. An INSERT repeats only an INSERT. A compare does not repeat one
+    // Operation of a slot up to REPEAT_FRAMES frames earlier that this one repeats, the
+    // nearest: equal remote, mapping ID, generation and hash, issued and not itself a repeat,
+    // without an armed injection on either. An INSERT repeats only an INSERT. A compare does not repeat one
     // that a served INSERT of its operands followed, in a frame between or in its own frame.
     function int repeat_source(int slot, longint accepted, bit [31:0] remote, bit [11:0] mapping_id,
                                bit [9:0] generation, bit insert, bit injected);
@@ -896,10 +935,10 @@ package adf_model;
       longint earlier;
       bit hazard;
       where = filter_location(hash_seed, mapping_id, remote);
-      while (slot_history[slot].size() > 0 && slot_history[slot][0].accepted < accepted - 4)
+      while (slot_history[slot].size() > 0 && slot_history[slot][0].accepted < accepted - 2 * REPEAT_FRAMES)
         void'(slot_history[slot].pop_front());
       if (injected) return -1;
-      for (int distance = 1; distance <= 2; distance++) begin
+      for (int distance = 1; distance <= REPEAT_FRAMES; distance++) begin
         earlier = accepted - 2 * distance;
         foreach (slot_history[slot][e]) begin
           if (slot_history[slot][e].accepted != earlier) continue;

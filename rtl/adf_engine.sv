@@ -139,6 +139,8 @@ module adf_engine
   forward_word_t tail_forward;
   // verilator lint_on UNUSEDSIGNAL
   logic known_held;
+  logic joiner_insert;
+  logic joiner_deferred;
   logic notice_arrival;
   final_context_t finished;
   lane1_request_t filter_request;
@@ -344,6 +346,8 @@ module adf_engine
     .joiner_way(lane0_tail.way),
     .joiner_generation(tail_forward.generation),
     .held(known_held),
+    .joiner_insert(joiner_insert),
+    .joiner_deferred(joiner_deferred),
     .response(lane1_tail),
     .result_remote(final_stage.descriptor.destination),
     .result_map_id(final_stage.location),
@@ -369,6 +373,8 @@ module adf_engine
     .window_stage(window_stage),
     .resolved_inserted(finished.inserted),
     .known_held(known_held),
+    .insert_issued(joiner_insert),
+    .deferred_by_pending(joiner_deferred),
     .response(lane0_tail),
     .filter_free(filter_free),
     .map_free(map_free),

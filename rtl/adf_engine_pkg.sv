@@ -64,8 +64,8 @@ package adf_engine_pkg;
   } early_context_t;
 
   // Stages 7 to 11: first-pass results through the second pass. A repeat
-  // field marks a filter operation that the engine answers itself, bit 0
-  // from the same slot one frame earlier and bit 1 from two frames earlier.
+  // field marks a filter operation that the engine answers itself, bit k-1
+  // from the same slot k frames earlier.
   typedef struct packed {
     descriptor_t descriptor;
     logic hairpin;
@@ -76,10 +76,10 @@ package adf_engine_pkg;
     logic [3:0] early_code;
     logic insert_issued;
     logic insert_allowed;
-    logic [1:0] insert_repeat;
+    logic [REPEAT_FRAMES-1:0] insert_repeat;
     logic limit_refusal;
     logic compare_issued;
-    logic [1:0] compare_repeat;
+    logic [REPEAT_FRAMES-1:0] compare_repeat;
     logic overflow;
     logic [2:0] filter_shard;
     logic [31:0] new_source;

@@ -7,6 +7,14 @@
 // takes the same two comparators in the other cycle of each frame. An
 // eviction notice clears the entries of its mapping ID, and an
 // uncorrectable filter word clears them all.
+//
+// Reservations: an insert refused only for pending inserts reserves its
+// mapping's room for its remote. While the reservation stands, the
+// mapping's inserts of other remotes are marked as known held, so none of
+// them pends, and the reserved remote's next insert meets only the count
+// and the resolved inserts. A reservation is written at the end of the
+// join and ends at the join of its remote's next insert, or after
+// RESERVE_FRAMES frames.
 module adf_held_list
   import adf_pkg::*;
 (
@@ -24,6 +32,11 @@ module adf_held_list
   input  logic joiner_way,
   input  logic [GEN_BITS-1:0] joiner_generation,
   output logic held,
+
+  // Joiner's insert issued, and refused only for pending inserts, in the
+  // join cycle
+  input  logic joiner_insert,
+  input  logic joiner_deferred,
 
   // Lane 1 tail, whose slot A result in the last cycle of a frame is the
   // insert of stage 11
@@ -45,6 +58,8 @@ module adf_held_list
 
   localparam int ENTRIES = 16;
   localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam int RESERVATIONS = 4;
+  localparam int RESERVE_FRAMES = 128;
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0][31:0] entry_remote;
@@ -67,6 +82,23 @@ module adf_held_list
   logic add;
   logic [ENTRIES-1:0] written;
   logic [ENTRIES-1:0] cleared;
+
+  logic [RESERVATIONS-1:0] reserve_valid;
+  logic [RESERVATIONS-1:0][31:0] reserve_remote;
+  map_id_t [RESERVATIONS-1:0] reserve_map_id;
+  logic [RESERVATIONS-1:0][GEN_BITS-1:0] reserve_generation;
+  logic [RESERVATIONS-1:0][7:0] reserve_frames;
+  logic [RESERVATIONS-1:0] reserve_place_next;
+  logic [RESERVATIONS-1:0] reserve_remote_next;
+  logic [RESERVATIONS-1:0] reserve_place;
+  logic [RESERVATIONS-1:0] reserve_same_remote;
+  logic [RESERVATIONS-1:0] reserve_class;
+  logic [RESERVATIONS-1:0] reserve_load;
+  logic [RESERVATIONS-1:0] reserve_end;
+  logic [31:0] candidate_remote;
+  logic [2:0] candidate_shard;
+  logic [INDEX_BITS-1:0] candidate_index;
+  logic reserved_other;
 
   // Comparator operands: the joiner's remote, shard and index and the new
   // entry's way and generation in the last cycle of a frame, the others in
@@ -95,7 +127,68 @@ module adf_held_list
     end
   end
 
-  assign held = |(joiner_equal & class_equal);
+  assign held = |(joiner_equal & class_equal) || reserved_other;
+
+  // Reservations: the joiner's remote, shard and index in the last cycle of
+  // the precompute frame, its way and generation in the join
+  always_comb begin
+    for (int entry = 0; entry < RESERVATIONS; entry++) begin
+      reserve_place_next[entry] = reserve_valid[entry] && reserve_map_id[entry].shard == joiner_shard
+                                  && reserve_map_id[entry].index == joiner_index;
+      reserve_remote_next[entry] = reserve_remote[entry] == joiner_remote;
+      reserve_class[entry] = reserve_map_id[entry].way == joiner_way && reserve_generation[entry] == joiner_generation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_last) begin
+      reserve_place <= reserve_place_next;
+      reserve_same_remote <= reserve_remote_next;
+      candidate_remote <= joiner_remote;
+      candidate_shard <= joiner_shard;
+      candidate_index <= joiner_index;
+    end
+  end
+
+  assign reserved_other = |(reserve_place & ~reserve_same_remote & reserve_class);
+
+  // The lowest free entry takes the joiner's operands in every join cycle,
+  // and becomes valid only for a refusal for pending inserts
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int entry = 0; entry < RESERVATIONS; entry++) begin
+      reserve_load[entry] = !frame_last && !reserve_valid[entry] && !taken;
+      taken = taken || !reserve_valid[entry];
+      reserve_end[entry] = reserve_frames[entry] == 8'(RESERVE_FRAMES)
+                           || (joiner_insert && reserve_place[entry] && reserve_same_remote[entry]
+                               && reserve_class[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_valid <= '0;
+    end else if (!frame_last) begin
+      for (int entry = 0; entry < RESERVATIONS; entry++) begin
+        reserve_valid[entry] <= (reserve_valid[entry] && !reserve_end[entry])
+                                || (reserve_load[entry] && joiner_deferred);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RESERVATIONS; entry++) begin
+      if (reserve_load[entry]) begin
+        reserve_remote[entry] <= candidate_remote;
+        reserve_map_id[entry] <= {candidate_shard, joiner_way, candidate_index};
+        reserve_generation[entry] <= joiner_generation;
+        reserve_frames[entry] <= '0;
+      end else if (frame_last) begin
+        reserve_frames[entry] <= reserve_frames[entry] + 8'd1;
+      end
+    end
+  end
 
   // New entries, written in the last cycle of the frame after the result
   assign result_held = response.valid && (response.hit || response.inserted) && !response.uncorrectable;

@@ -8,9 +8,9 @@
 // Compares, of an inbound descriptor or a hairpin, follow one cycle later
 // from the slot B response. Each slot's filter_write_grant bit compares its
 // hash operands with those of the same slot one frame earlier. An operation
-// equal to one issued in the same slot one or two frames earlier is a
-// repeat: it leaves as an empty slot, and the outcome answers it from the
-// earlier operation's response.
+// equal to one issued in the same slot up to REPEAT_FRAMES frames earlier
+// is a repeat: it leaves as an empty slot, and the outcome answers it from the
+// earlier operation's response. A repeat reaches REPEAT_FRAMES frames back.
 module adf_join
   import adf_pkg::*;
   import adf_engine_pkg::*;
@@ -38,8 +38,11 @@ module adf_join
   // Insert result of the stage 11 descriptor, in the last cycle of a frame
   input  logic resolved_inserted,
 
-  // Joiner's remote found in the held list, in the join cycle
+  // Joiner's remote found in the held list, in the join cycle, and the
+  // joiner's insert issued and refused only for pending inserts
   input  logic known_held,
+  output logic insert_issued,
+  output logic deferred_by_pending,
 
   // verilator lint_off UNUSEDSIGNAL
   // Tail response of lane 0; the drained bitmap and the zero field are not the join's
@@ -72,6 +75,7 @@ module adf_join
   // resolved. Position 1 is the descriptor joining now, position 6 learns
   // its insert result in the last cycle of the frame.
   localparam int FIRST_RESOLVED = PENDING_SPAN + 1;
+  localparam int R = REPEAT_FRAMES;
 
   // verilator lint_off UNUSEDSIGNAL
   // Stage structures and word formats are read in part
@@ -121,7 +125,6 @@ module adf_join
 
   logic hit;
   logic error;
-  logic insert_issued;
   logic [WINDOW_SPAN:1] selected;
   logic [WINDOW_SPAN:1] over;
   logic [WINDOW_SPAN:1] at_limit;
@@ -164,36 +167,36 @@ module adf_join
   logic same_a_way0;
   logic same_a_way1;
 
-  // Operations that a later one may repeat, one (1) and two (2) frames
-  // earlier: issued, not repeats and without an armed injection
-  logic [2:1] source_a;
-  logic [2:1] source_a_insert;
-  logic [2:1][31:0] source_a_remote;
-  map_id_t [2:1] source_a_map_id;
-  logic [2:1][GEN_BITS-1:0] source_a_generation;
-  logic [2:1][10:0] source_a_hash;
-  logic [2:1] source_b;
-  logic [2:1][31:0] source_b_remote;
-  map_id_t [2:1] source_b_map_id;
-  logic [2:1][GEN_BITS-1:0] source_b_generation;
-  logic [2:1][10:0] source_b_remote_hash;
+  // Operations that a later one may repeat, k frames earlier at entry k:
+  // issued, not repeats and without an armed injection
+  logic [R:1] source_a;
+  logic [R:1] source_a_insert;
+  logic [R:1][31:0] source_a_remote;
+  map_id_t [R:1] source_a_map_id;
+  logic [R:1][GEN_BITS-1:0] source_a_generation;
+  logic [R:1][10:0] source_a_hash;
+  logic [R:1] source_b;
+  logic [R:1][31:0] source_b_remote;
+  map_id_t [R:1] source_b_map_id;
+  logic [R:1][GEN_BITS-1:0] source_b_generation;
+  logic [R:1][10:0] source_b_remote_hash;
 
   // Repeat tests of slot A, the remote and location a frame ahead
-  logic [2:1][1:0] located_a_next;
-  logic [2:1][1:0] located_a;
-  logic [2:1] same_a;
+  logic [R:1][1:0] located_a_next;
+  logic [R:1][1:0] located_a;
+  logic [R:1] same_a;
+  logic [R:1] same_a_insert;
   logic repeat_limited;
   logic repeat_insert;
-  logic near_insert;
-  logic [1:0] repeat_a;
-  logic [1:0] join_insert_repeat;
+  logic [R-1:0] repeat_a;
+  logic [R-1:0] join_insert_repeat;
   logic served_insert;
-  logic [2:1] insert_equal_b;
-  logic [2:1] hazard_b;
+  logic [R:1] insert_equal_b;
+  logic [R:1] hazard_b;
 
   // Repeat tests of slot B
   logic [31:0] remote_b;
-  logic [2:1] same_b;
+  logic [R:1] same_b;
 
   // Window entries at the next joiner's location, in the stages they hold
   // during its precompute frame
@@ -360,6 +363,7 @@ module adf_join
   // A remote known held only compares, so a wrong mark costs a deferral
   // and never an insert. The mark meets the count compare in one gate.
   assign allowed = insert_issued && count_allowed && queue_ok && !known_held;
+  assign deferred_by_pending = insert_issued && !count_allowed && !limit && queue_ok && !known_held;
 
   // Error injection rides on the next allowed insert, once per arming. The
   // bits go out with any insert, since the shard applies them only to a
@@ -398,7 +402,7 @@ module adf_join
   // with one multiplexer. An INSERT repeats only an INSERT, and one that
   // takes an armed injection repeats nothing.
   always_comb begin
-    for (int earlier = 1; earlier <= 2; earlier++) begin
+    for (int earlier = 1; earlier <= R; earlier++) begin
       for (int way = 0; way < 2; way++) begin
         located_a_next[earlier][way] = source_a[earlier]
                                        && precompute.descriptor.destination == source_a_remote[earlier]
@@ -416,24 +420,24 @@ module adf_join
   end
 
   always_comb begin
-    for (int earlier = 1; earlier <= 2; earlier++) begin
+    for (int earlier = 1; earlier <= R; earlier++) begin
       same_a[earlier] = (response.way ? located_a[earlier][1] && (hash_base ^ WAY_TERM) == source_a_hash[earlier]
                                       : located_a[earlier][0] && hash_base == source_a_hash[earlier])
                         && forward.generation == source_a_generation[earlier];
     end
   end
 
-  assign repeat_limited = same_a[1] || same_a[2];
-  assign near_insert = !inject_ready && same_a[1] && source_a_insert[1];
-  assign repeat_insert = !inject_ready && ((same_a[1] && source_a_insert[1]) || (same_a[2] && source_a_insert[2]));
-  assign repeat_a[0] = allowed ? near_insert : insert_issued && same_a[1];
-  assign repeat_a[1] = allowed ? repeat_insert && !near_insert : insert_issued && !same_a[1] && same_a[2];
+  // The nearest earlier frame that matches is the source
+  assign same_a_insert = inject_ready ? '0 : same_a & source_a_insert;
+  assign repeat_limited = |same_a;
+  assign repeat_insert = |same_a_insert;
+  assign repeat_a = allowed ? nearest(same_a_insert) : insert_issued ? nearest(same_a) : '0;
   assign served_insert = allowed && !repeat_insert;
 
   // A served INSERT of a compare's operands, after that compare, keeps the
   // next compares of those operands from repeating it
   always_comb begin
-    for (int earlier = 1; earlier <= 2; earlier++) begin
+    for (int earlier = 1; earlier <= R; earlier++) begin
       insert_equal_b[earlier] = joiner.descriptor.destination == source_b_remote[earlier]
                                 && source_b_map_id[earlier] == {joiner.shard, response.way, joiner.index}
                                 && forward.generation == source_b_generation[earlier];
@@ -445,7 +449,9 @@ module adf_join
       hazard_b <= '0;
     end else if (!frame_last) begin
       hazard_b[1] <= served_insert && insert_equal_b[1];
-      hazard_b[2] <= (served_insert && insert_equal_b[2]) || hazard_b[1];
+      for (int earlier = 2; earlier <= R; earlier++) begin
+        hazard_b[earlier] <= (served_insert && insert_equal_b[earlier]) || hazard_b[earlier - 1];
+      end
     end
   end
 
@@ -518,7 +524,7 @@ module adf_join
   assign remote_b = joiner.inbound ? joiner.descriptor.source : join_new_source;
 
   always_comb begin
-    for (int earlier = 1; earlier <= 2; earlier++) begin
+    for (int earlier = 1; earlier <= R; earlier++) begin
       same_b[earlier] = source_b[earlier] && !hazard_b[earlier] && remote_b == source_b_remote[earlier]
                         && remote_hash_b == source_b_remote_hash[earlier]
                         && reverse_b.map_id == source_b_map_id[earlier]
@@ -530,7 +536,7 @@ module adf_join
   // the mapping ID is compared beside map_id_term rather than behind it
   always_comb begin
     request_b = '0;
-    request_b.valid = compare_b && !same_b[1] && !same_b[2];
+    request_b.valid = compare_b && !(|same_b);
     request_b.filter_write_grant = compare_b && previous_b_valid && reverse_b.map_id == source_b_map_id[1]
                                    && remote_hash_b == source_b_remote_hash[1];
     request_b.hop = hash_b[2:0];
@@ -552,25 +558,25 @@ module adf_join
       source_b <= '0;
     end else if (frame_last) begin
       previous_b_valid <= compare_b;
-      source_b <= {source_b[1], request_b.valid};
+      source_b <= {source_b[R-1:1], request_b.valid};
     end else begin
       previous_a_valid <= insert_issued;
-      source_a <= {source_a[1], allowed ? !repeat_insert && !inject_ready : insert_issued && !repeat_limited};
-      source_a_insert <= {source_a_insert[1], served_insert && !inject_ready};
+      source_a <= {source_a[R-1:1], allowed ? !repeat_insert && !inject_ready : insert_issued && !repeat_limited};
+      source_a_insert <= {source_a_insert[R-1:1], served_insert && !inject_ready};
     end
   end
 
   always_ff @(posedge clk) begin
     if (frame_last) begin
-      source_b_remote <= {source_b_remote[1], remote_b};
-      source_b_map_id <= {source_b_map_id[1], reverse_b.map_id};
-      source_b_generation <= {source_b_generation[1], reverse_b.generation};
-      source_b_remote_hash <= {source_b_remote_hash[1], remote_hash_b};
+      source_b_remote <= {source_b_remote[R-1:1], remote_b};
+      source_b_map_id <= {source_b_map_id[R-1:1], reverse_b.map_id};
+      source_b_generation <= {source_b_generation[R-1:1], reverse_b.generation};
+      source_b_remote_hash <= {source_b_remote_hash[R-1:1], remote_hash_b};
     end else begin
-      source_a_remote <= {source_a_remote[1], joiner.descriptor.destination};
-      source_a_map_id <= {source_a_map_id[1], joiner.shard, response.way, joiner.index};
-      source_a_generation <= {source_a_generation[1], forward.generation};
-      source_a_hash <= {source_a_hash[1], insert_hash};
+      source_a_remote <= {source_a_remote[R-1:1], joiner.descriptor.destination};
+      source_a_map_id <= {source_a_map_id[R-1:1], joiner.shard, response.way, joiner.index};
+      source_a_generation <= {source_a_generation[R-1:1], forward.generation};
+      source_a_hash <= {source_a_hash[R-1:1], insert_hash};
     end
   end
 
@@ -590,7 +596,7 @@ module adf_join
     joined.new_source = join_new_source;
     joined.new_source_port = join_new_source_port;
     joined.compare_issued = compare_b;
-    joined.compare_repeat = {compare_b && !same_b[1] && same_b[2], compare_b && same_b[1]};
+    joined.compare_repeat = compare_b ? nearest(same_b) : '0;
     joined.overflow = reverse_b.overflow;
     joined.new_destination = reverse_b.inside_address;
     joined.new_destination_port = reverse_b.inside_port;
@@ -624,6 +630,18 @@ module adf_join
       end
     end
   end
+
+  // Nearest matching frame, one-hot, bit k-1 for k frames back
+  function automatic logic [R-1:0] nearest(input logic [R:1] match);
+    logic [R-1:0] first;
+    logic nearer;
+    nearer = 1'b0;
+    for (int earlier = 1; earlier <= R; earlier++) begin
+      first[earlier - 1] = match[earlier] && !nearer;
+      nearer = nearer || match[earlier];
+    end
+    return first;
+  endfunction
 
   // Number of bits set, nine at most, by full adders
   function automatic logic [3:0] ones_count(input logic [8:0] bits);

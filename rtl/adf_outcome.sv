@@ -4,8 +4,8 @@
 // descriptor or a hairpin, returns in the final cycle in slot B and then
 // only selects between prepared codes and between the rewritten and the
 // unchanged fields. A repeat slot arrives empty and is answered from the
-// tail response of the operation that it repeats, two or four cycles
-// earlier, ORed into the raw tail from a register.
+// tail response of the operation that it repeats, two cycles earlier for
+// each frame back, ORed into the raw tail from a register.
 module adf_outcome
   import adf_pkg::*;
   import adf_engine_pkg::*;
@@ -87,8 +87,8 @@ module adf_outcome
   logic [15:0] new_checksum;
 
   // Repeat answers
-  lane1_response_t [2:0] tail_history;
-  logic [1:0] repeat_slot;
+  lane1_response_t [2*REPEAT_FRAMES-2:0] tail_history;
+  logic [REPEAT_FRAMES-1:0] repeat_slot;
   // verilator lint_off UNUSEDSIGNAL
   // An answer reads and forms operation fields only
   lane1_response_t source;
@@ -229,8 +229,8 @@ module adf_outcome
 
   // Repeat answers. The operation fields of the raw tail wait three cycles,
   // and in the cycle before a repeat slot reaches the tail its answer is
-  // formed from the response of the operation that it repeats: one frame
-  // earlier is two cycles back at the tail, two frames four. The stage 11
+  // formed from the response of the operation that it repeats: k frames
+  // earlier is 2k cycles back at the tail. The stage 11
   // descriptor owns slot A in the first cycle of the frame and slot B in
   // the second.
   always_ff @(posedge clk) begin
@@ -241,17 +241,27 @@ module adf_outcome
     tail_history[0].refused_full <= tail.refused_full;
     tail_history[0].refused_limit <= tail.refused_limit;
     tail_history[0].uncorrectable <= tail.uncorrectable;
-    tail_history[2:1] <= tail_history[1:0];
+    tail_history[2*REPEAT_FRAMES-2:1] <= tail_history[2*REPEAT_FRAMES-3:0];
   end
 
-  assign repeat_slot = !late_valid[11] ? 2'b00 : frame_last ? stage.compare_repeat : stage.insert_repeat;
-  assign source = repeat_slot[0] ? tail_history[0] : tail_history[2];
+  assign repeat_slot = !late_valid[11] ? '0 : frame_last ? stage.compare_repeat : stage.insert_repeat;
+
+  // One-hot select
+  always_comb begin
+    source = '0;
+    for (int earlier = 1; earlier <= REPEAT_FRAMES; earlier++) begin
+      if (repeat_slot[earlier - 1]) begin
+        source = source | tail_history[2 * earlier - 2];
+      end
+    end
+  end
+
   assign source_found = source.hit || source.inserted;
   assign limited_repeat = !frame_last && !stage.insert_allowed;
 
   always_ff @(posedge clk) begin
     answer <= '0;
-    if (rst_n && repeat_slot != 2'b00) begin
+    if (rst_n && repeat_slot != '0) begin
       answer.valid <= 1'b1;
       answer.hit <= source_found;
       answer.uncorrectable <= source.uncorrectable;
