@@ -135,15 +135,20 @@ package adf_model;
   } held_entry_t;
 
   // Reservation of a mapping's room for a remote whose insert was refused only for pending
-  // inserts: seen by descriptors accepted 2 to 2 * RESERVE_FRAMES cycles after its own
+  // inserts and found absent. It is written at the end of cycle a+24 of that descriptor, unless
+  // an equal one stands, and valid from the next cycle until the end of the cycle in which it
+  // ends: the same cycle of a later result that finds the remote held or inserts it, or
+  // 2 * RESERVE_FRAMES cycles after it was written.
   localparam int RESERVATIONS = 4;
-  localparam int RESERVE_FRAMES = 128;
+  localparam int RESERVE_FRAMES = 1024;
 
   typedef struct {
     bit [11:0] mapping_id;
     bit [9:0] generation;
     bit [31:0] remote;
-    longint created;
+    longint written;
+    longint ends;
+    bit create;
   } reservation_t;
 
   // An insert decision that the held list could have turned, at its precompute cycle
@@ -515,6 +520,8 @@ package adf_model;
     bit held_uncertain;
     int held_fresh_run;
     reservation_t reservations[$];
+    reservation_t reservations_due[$];
+    bit last_pending_refusal;
     // Lane 1 operations of the last frames, slot A (inserts) and slot B (compares)
     slot_operation_t slot_history[2][$];
     bit last_repeat;
@@ -571,6 +578,7 @@ package adf_model;
       held_fresh_run = 0;
       held_uncertain = 1'b0;
       reservations.delete();
+      reservations_due.delete();
       slot_history[0].delete();
       slot_history[1].delete();
       inject = '0;
@@ -781,24 +789,17 @@ package adf_model;
       int sure_counted;
       int seen;
       bit odd_gap;
-      int same_reservation;
-      int free_reservations;
       int decision;
       resolved = 0;
       odd_gap = 1'b0;
       last_known_held = known_held(mapping_id_of(forward), generation, remote, accepted);
-      // Reservations: another remote's marks this one, and this remote's own ends
-      while (reservations.size() > 0 && accepted - reservations[0].created > 2 * RESERVE_FRAMES)
-        void'(reservations.pop_front());
+      // A reservation valid in the precompute cycle a+11 for another remote marks this one
+      reservations_catch_up(accepted + 11);
       last_reserved = 1'b0;
-      same_reservation = -1;
-      foreach (reservations[e]) begin
-        if (reservations[e].mapping_id != mapping_id_of(forward) || reservations[e].generation != generation) continue;
-        if (reservations[e].remote == remote) same_reservation = e;
-        else last_reserved = 1'b1;
-      end
-      free_reservations = RESERVATIONS - reservations.size();
-      if (same_reservation >= 0) reservations.delete(same_reservation);
+      foreach (reservations[e])
+        if (reservation_valid(reservations[e], accepted + 11) && reservations[e].mapping_id == mapping_id_of(forward)
+            && reservations[e].generation == generation && reservations[e].remote != remote)
+          last_reserved = 1'b1;
       last_held_unsure = held_uncertain && held_offered.exists({mapping_id_of(forward), generation, remote})
                          && held_offered[{mapping_id_of(forward), generation, remote}] <= accepted;
       foreach (events[e]) begin
@@ -864,10 +865,37 @@ package adf_model;
       else if (last_known_held || last_reserved || count_read + resolved + counted >= REMOTE_LIMIT)
         decision = DECIDE_DEFERRED;
       else decision = DECIDE_ALLOW;
-      if (decision == DECIDE_DEFERRED && !last_known_held && !last_reserved && free_reservations > 0)
-        reservations.push_back('{mapping_id: mapping_id_of(forward), generation: generation, remote: remote,
-                                 created: accepted});
+      last_pending_refusal = decision == DECIDE_DEFERRED && !last_known_held && !last_reserved;
       return decision;
+    endfunction
+
+    function bit reservation_valid(reservation_t entry, longint at);
+      return entry.written < at && at <= entry.ends;
+    endfunction
+
+    // Results before the given cycle: a new reservation takes a free entry if there is one and
+    // no equal one stands, and a found or inserted remote ends its own
+    function void reservations_catch_up(longint limit);
+      int taken;
+      bit equal;
+      reservation_t change;
+      while (reservations_due.size() > 0 && reservations_due[0].written < limit) begin
+        change = reservations_due.pop_front();
+        taken = 0;
+        equal = 1'b0;
+        foreach (reservations[e]) begin
+          if (!reservation_valid(reservations[e], change.written)) continue;
+          taken++;
+          if (reservations[e].mapping_id == change.mapping_id && reservations[e].generation == change.generation
+              && reservations[e].remote == change.remote) begin
+            equal = 1'b1;
+            if (!change.create) reservations[e].ends = change.written;
+          end
+        end
+        if (change.create && taken < RESERVATIONS && !equal) reservations.push_back(change);
+      end
+      for (int e = reservations.size() - 1; e >= 0; e--)
+        if (reservations[e].ends < limit) reservations.delete(e);
     endfunction
 
     // One filter operation: read four ways, correct or drop errors, match, insert
@@ -1019,6 +1047,11 @@ package adf_model;
         else counter[CNT_DEFERRED]++;
       end
       if (result == FILTER_REFUSED_FULL) counter[CNT_FULL]++;
+      if ((last_pending_refusal && !last_repeat && result == FILTER_REFUSED_LIMIT)
+          || (!last_repeat && (result == FILTER_HIT || result == FILTER_INSERTED)))
+        reservations_due.push_back('{mapping_id: mapping_id_of(forward.where), generation: generation, remote: remote,
+                                     written: accepted + 24, ends: accepted + 24 + 2 * RESERVE_FRAMES,
+                                     create: result == FILTER_REFUSED_LIMIT});
       // A marked miss that its mark alone refused would have inserted unmarked
       if (last_known_held && last_unmarked_allowed && result == FILTER_REFUSED_LIMIT)
         held_turnable.push_back('{mapping_id: mapping_id_of(forward.where), decided: accepted + 11});

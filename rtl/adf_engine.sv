@@ -139,8 +139,6 @@ module adf_engine
   forward_word_t tail_forward;
   // verilator lint_on UNUSEDSIGNAL
   logic known_held;
-  logic joiner_insert;
-  logic joiner_deferred;
   logic notice_arrival;
   final_context_t finished;
   lane1_request_t filter_request;
@@ -346,12 +344,11 @@ module adf_engine
     .joiner_way(lane0_tail.way),
     .joiner_generation(tail_forward.generation),
     .held(known_held),
-    .joiner_insert(joiner_insert),
-    .joiner_deferred(joiner_deferred),
     .response(lane1_tail),
     .result_remote(final_stage.descriptor.destination),
     .result_map_id(final_stage.location),
     .result_generation(final_stage.generation),
+    .result_pending_refusal(final_stage.pending_refusal),
     .notice_arrival(notice_arrival),
     .notice_map_id(lane1_tail.evict_map_id),
     .uncorrectable(|event_uncorrectable)
@@ -373,8 +370,6 @@ module adf_engine
     .window_stage(window_stage),
     .resolved_inserted(finished.inserted),
     .known_held(known_held),
-    .insert_issued(joiner_insert),
-    .deferred_by_pending(joiner_deferred),
     .response(lane0_tail),
     .filter_free(filter_free),
     .map_free(map_free),

@@ -8,12 +8,14 @@
 // eviction notice clears the entries of its mapping ID, and an
 // uncorrectable filter word clears them all.
 //
-// Reservations: an insert refused only for pending inserts reserves its
-// mapping's room for its remote. While the reservation stands, the
-// mapping's inserts of other remotes are marked as known held, so none of
-// them pends, and the reserved remote's next insert meets only the count
-// and the resolved inserts. A reservation is written at the end of the
-// join and ends at the join of its remote's next insert, or after
+// Reservations: an insert refused only for pending inserts, whose filter
+// bank then finds its remote absent, reserves its mapping's room for that
+// remote. While the reservation stands, the mapping's inserts of other
+// remotes are marked as known held, so none of them pends, and the
+// reserved remote's next insert meets only the count and the resolved
+// inserts. A reservation is written in the first cycle of the frame after
+// the result, unless an equal one stands, and ends in that cycle of a
+// later result that finds its remote held or inserts it, or after
 // RESERVE_FRAMES frames.
 module adf_held_list
   import adf_pkg::*;
@@ -33,10 +35,6 @@ module adf_held_list
   input  logic [GEN_BITS-1:0] joiner_generation,
   output logic held,
 
-  // Joiner's insert issued, and refused only for pending inserts, in the
-  // join cycle
-  input  logic joiner_insert,
-  input  logic joiner_deferred,
 
   // Lane 1 tail, whose slot A result in the last cycle of a frame is the
   // insert of stage 11
@@ -49,6 +47,7 @@ module adf_held_list
   input  logic [31:0] result_remote,
   input  map_id_t result_map_id,
   input  logic [GEN_BITS-1:0] result_generation,
+  input  logic result_pending_refusal,
 
   // Eviction notice at the tail, and an uncorrectable filter word
   input  logic notice_arrival,
@@ -59,7 +58,7 @@ module adf_held_list
   localparam int ENTRIES = 16;
   localparam int POINTER_BITS = $clog2(ENTRIES);
   localparam int RESERVATIONS = 4;
-  localparam int RESERVE_FRAMES = 128;
+  localparam int RESERVE_FRAMES = 1024;
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0][31:0] entry_remote;
@@ -87,7 +86,8 @@ module adf_held_list
   logic [RESERVATIONS-1:0][31:0] reserve_remote;
   map_id_t [RESERVATIONS-1:0] reserve_map_id;
   logic [RESERVATIONS-1:0][GEN_BITS-1:0] reserve_generation;
-  logic [RESERVATIONS-1:0][7:0] reserve_frames;
+  logic [RESERVATIONS-1:0][10:0] reserve_frames;
+  logic [RESERVATIONS-1:0] reserve_result;
   logic [RESERVATIONS-1:0] reserve_place_next;
   logic [RESERVATIONS-1:0] reserve_remote_next;
   logic [RESERVATIONS-1:0] reserve_place;
@@ -95,9 +95,8 @@ module adf_held_list
   logic [RESERVATIONS-1:0] reserve_class;
   logic [RESERVATIONS-1:0] reserve_load;
   logic [RESERVATIONS-1:0] reserve_end;
-  logic [31:0] candidate_remote;
-  logic [2:0] candidate_shard;
-  logic [INDEX_BITS-1:0] candidate_index;
+  logic result_absent;
+  logic reserve_new;
   logic reserved_other;
 
   // Comparator operands: the joiner's remote, shard and index and the new
@@ -144,25 +143,39 @@ module adf_held_list
     if (frame_last) begin
       reserve_place <= reserve_place_next;
       reserve_same_remote <= reserve_remote_next;
-      candidate_remote <= joiner_remote;
-      candidate_shard <= joiner_shard;
-      candidate_index <= joiner_index;
     end
   end
 
   assign reserved_other = |(reserve_place & ~reserve_same_remote & reserve_class);
 
-  // The lowest free entry takes the joiner's operands in every join cycle,
-  // and becomes valid only for a refusal for pending inserts
+  // A refused insert's compare that found its remote absent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_absent <= 1'b0;
+    end else if (frame_last) begin
+      result_absent <= response.valid && response.refused_limit && !response.uncorrectable;
+    end
+  end
+
+  // Reservations equal to the stage 12 operands
+  always_comb begin
+    for (int entry = 0; entry < RESERVATIONS; entry++) begin
+      reserve_result[entry] = reserve_valid[entry] && reserve_remote[entry] == result_remote
+                              && reserve_map_id[entry] == result_map_id && reserve_generation[entry] == result_generation;
+    end
+  end
+
+  assign reserve_new = !frame_last && result_absent && result_pending_refusal && !(|reserve_result);
+
+  // The lowest free entry takes the stage 12 operands in the first cycle of
+  // every frame, and becomes valid only for a new reservation
   always_comb begin
     logic taken;
     taken = 1'b0;
     for (int entry = 0; entry < RESERVATIONS; entry++) begin
       reserve_load[entry] = !frame_last && !reserve_valid[entry] && !taken;
       taken = taken || !reserve_valid[entry];
-      reserve_end[entry] = reserve_frames[entry] == 8'(RESERVE_FRAMES)
-                           || (joiner_insert && reserve_place[entry] && reserve_same_remote[entry]
-                               && reserve_class[entry]);
+      reserve_end[entry] = reserve_frames[entry] == 11'(RESERVE_FRAMES) || (result_pending && reserve_result[entry]);
     end
   end
 
@@ -171,8 +184,7 @@ module adf_held_list
       reserve_valid <= '0;
     end else if (!frame_last) begin
       for (int entry = 0; entry < RESERVATIONS; entry++) begin
-        reserve_valid[entry] <= (reserve_valid[entry] && !reserve_end[entry])
-                                || (reserve_load[entry] && joiner_deferred);
+        reserve_valid[entry] <= (reserve_valid[entry] && !reserve_end[entry]) || (reserve_load[entry] && reserve_new);
       end
     end
   end
@@ -180,12 +192,12 @@ module adf_held_list
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < RESERVATIONS; entry++) begin
       if (reserve_load[entry]) begin
-        reserve_remote[entry] <= candidate_remote;
-        reserve_map_id[entry] <= {candidate_shard, joiner_way, candidate_index};
-        reserve_generation[entry] <= joiner_generation;
+        reserve_remote[entry] <= result_remote;
+        reserve_map_id[entry] <= result_map_id;
+        reserve_generation[entry] <= result_generation;
         reserve_frames[entry] <= '0;
       end else if (frame_last) begin
-        reserve_frames[entry] <= reserve_frames[entry] + 8'd1;
+        reserve_frames[entry] <= reserve_frames[entry] + 11'd1;
       end
     end
   end

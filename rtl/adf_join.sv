@@ -38,11 +38,8 @@ module adf_join
   // Insert result of the stage 11 descriptor, in the last cycle of a frame
   input  logic resolved_inserted,
 
-  // Joiner's remote found in the held list, in the join cycle, and the
-  // joiner's insert issued and refused only for pending inserts
+  // Joiner's remote found in the held list, in the join cycle
   input  logic known_held,
-  output logic insert_issued,
-  output logic deferred_by_pending,
 
   // verilator lint_off UNUSEDSIGNAL
   // Tail response of lane 0; the drained bitmap and the zero field are not the join's
@@ -125,11 +122,14 @@ module adf_join
 
   logic hit;
   logic error;
+  logic insert_issued;
   logic [WINDOW_SPAN:1] selected;
   logic [WINDOW_SPAN:1] over;
   logic [WINDOW_SPAN:1] at_limit;
   logic limit;
   logic count_allowed;
+  logic pending_refusal;
+  logic join_pending_refusal;
   logic [10:0] insert_hash;
   logic [2:0] filter_shard;
   logic [2:0] filter_shard_way0;
@@ -363,7 +363,7 @@ module adf_join
   // A remote known held only compares, so a wrong mark costs a deferral
   // and never an insert. The mark meets the count compare in one gate.
   assign allowed = insert_issued && count_allowed && queue_ok && !known_held;
-  assign deferred_by_pending = insert_issued && !count_allowed && !limit && queue_ok && !known_held;
+  assign pending_refusal = insert_issued && !count_allowed && !limit && queue_ok && !known_held;
 
   // Error injection rides on the next allowed insert, once per arming. The
   // bits go out with any insert, since the shard applies them only to a
@@ -501,6 +501,7 @@ module adf_join
       join_error <= error;
       join_insert_issued <= insert_issued;
       join_limit <= limit;
+      join_pending_refusal <= pending_refusal;
       join_filter_shard <= filter_shard;
       join_way <= response.way;
       join_generation <= forward.generation;
@@ -592,6 +593,7 @@ module adf_join
     joined.insert_allowed = join_insert_allowed;
     joined.insert_repeat = join_insert_repeat;
     joined.limit_refusal = join_limit;
+    joined.pending_refusal = join_pending_refusal;
     joined.filter_shard = join_filter_shard;
     joined.new_source = join_new_source;
     joined.new_source_port = join_new_source_port;

@@ -291,6 +291,7 @@ module adf_outcome
                                                               : stage.descriptor.destination_port;
     finished.new_checksum = new_checksum;
     finished.inserted = a_inserted;
+    finished.pending_refusal = stage.pending_refusal;
     finished.location = stage.location;
     finished.generation = stage.generation;
     finished.fixed = 1'b1;

@@ -4238,7 +4238,7 @@ module adf_tb;
     // A stale mark costs a deferral, never an insert. At a count of 13 remote R is inserted with
     // two flipped bits, so the list holds R and its word is uncorrectable. R's next descriptor
     // finds the error and drops the word, leaving the count one high at 14. Before that result
-    // clears the list, R's descriptor three frames later is still marked known held: it only
+    // clears the list, R's descriptor five frames later is still marked known held: it only
     // compares, misses and is deferred. A new remote a frame after it then meets a count of 14 and
     // nothing pending, and is inserted: a count of 15 over one word. Had the marked descriptor
     // inserted R again and been left out of the new remote's pending inserts, both +1s would land
@@ -4255,7 +4255,7 @@ module adf_tb;
       wait_cycles(30);
       fresh = roomy_remote(flow);
       send(outbound(flow, stale), 0, CODE_FILTER_ERROR);
-      send(outbound(flow, stale), 4, CODE_DEFERRED);
+      send(outbound(flow, stale), 8, CODE_DEFERRED);
       send(outbound(flow, fresh), 0, CODE_FORWARD);
       wait_idle();
       if (accepted_gap != 2) fail($sformatf("test plan: new remote accepted %0d cycles after the stale one", accepted_gap));
@@ -5879,8 +5879,8 @@ module adf_tb;
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after an invalidation under a hairpin flow");
     endtask
 
-    // Repeats answered by the engine. A compare or insert in each of the two frames after one that
-    // met a word with two wrong bits repeats it and punts with FILTER_ERROR too, while
+    // Repeats answered by the engine. A compare or insert in each of the REPEAT_FRAMES frames after
+    // one that met a word with two wrong bits repeats it and punts with FILTER_ERROR too, while
     // UNCORRECTABLE counts the word once; the next is issued and finds the word gone, and an
     // insert that the list still marks known held then only compares and is deferred. An
     // INSERT_LIMITED that repeats or meets such a word punts with FILTER_ERROR and is no LIMIT
@@ -5896,7 +5896,7 @@ module adf_tb;
       arm_inject(3, 40);
       remote = roomy_remote(f);
       send_alone(outbound(f, remote), CODE_FORWARD);
-      for (int i = 0; i < 3; i++) send(inbound(f, remote), 0, CODE_FILTER_ERROR);
+      for (int i = 0; i <= REPEAT_FRAMES; i++) send(inbound(f, remote), 0, CODE_FILTER_ERROR);
       send(inbound(f, remote), 0, CODE_DROP);
       wait_idle();
       check_register(REG_COUNTERS + 12'(4 * CNT_UNCORRECTABLE), "UNCORRECTABLE after repeated compares");
@@ -5904,7 +5904,7 @@ module adf_tb;
       arm_inject(0, 56);
       remote = roomy_remote(f);
       send_alone(outbound(f, remote), CODE_FORWARD);
-      for (int i = 0; i < 3; i++) send(outbound(f, remote), 0, CODE_FILTER_ERROR);
+      for (int i = 0; i <= REPEAT_FRAMES; i++) send(outbound(f, remote), 0, CODE_FILTER_ERROR);
       send(outbound(f, remote), 0, CODE_DEFERRED);
       wait_idle();
       check_register(REG_COUNTERS + 12'(4 * CNT_UNCORRECTABLE), "UNCORRECTABLE after repeated inserts");
@@ -5915,7 +5915,7 @@ module adf_tb;
       arm_inject(9, 63);
       remote = roomy_remote(m);
       send_alone(outbound(m, remote), CODE_FORWARD);
-      for (int i = 0; i < 3; i++) send(outbound(m, remote), 0, CODE_FILTER_ERROR);
+      for (int i = 0; i <= REPEAT_FRAMES; i++) send(outbound(m, remote), 0, CODE_FILTER_ERROR);
       send(outbound(m, remote), 0, CODE_LIMIT);
       wait_idle();
       check_counters();
