@@ -174,6 +174,24 @@ package adf_model;
     bit found;
   } slot_operation_t;
 
+  // A lookup issued in a lane 0 slot, kept while a later one may repeat it
+  localparam int LOOKUP_REPEAT_FRAMES = 4;
+
+  typedef struct {
+    longint issued;
+    bit served;
+    bit kind;
+    bit [55:0] key;
+    location_t where;
+    lookup_t result;
+  } slot_lookup_t;
+
+  // A count update issued on lane 0, at its hop and index
+  typedef struct {
+    longint issued;
+    location_t where;
+  } count_issue_t;
+
   localparam int FILTER_HIT = 0;
   localparam int FILTER_MISS = 1;
   localparam int FILTER_INSERTED = 2;
@@ -502,6 +520,12 @@ package adf_model;
     // Lane 1 operations of the last frames, slot A (inserts) and slot B (compares)
     slot_operation_t slot_history[2][$];
     bit last_repeat;
+    // Lane 0 lookups of the last frames, slot A (forward) and slot B (reverse), the +1s issued
+    // since, and the table writes, each at its write response
+    slot_lookup_t lookup_history[2][$];
+    count_issue_t count_issues[$];
+    longint table_writes[$];
+    longint advanced_to;
 
     // Tracker inputs of the last insert decision, for failure reports and traces
     bit explain;
@@ -555,6 +579,11 @@ package adf_model;
       held_uncertain = 1'b0;
       slot_history[0].delete();
       slot_history[1].delete();
+      lookup_history[0].delete();
+      lookup_history[1].delete();
+      count_issues.delete();
+      table_writes.delete();
+      advanced_to = 0;
       inject = '0;
       for (int i = 0; i < 4; i++) table_data[i] = '0;
       tables_cleared = 1'b1;
@@ -599,6 +628,7 @@ package adf_model;
 
     // Software's table write, taken at its write response
     function void table_write(int shard, int way, int index, bit [127:0] word, bit invert_parity);
+      table_writes.push_back(advanced_to);
       mapping_word[shard][way][index] = word;
       mapping_word[shard][way][index][127] = 1'b0;
       parity_bad[shard][way][index] = invert_parity;
@@ -606,8 +636,10 @@ package adf_model;
 
     // Count updates issued up to cycle now
     function void advance(longint now);
+      advanced_to = now;
       while (events.size() > 0 && events[0].accepted + 24 <= now) begin
         if (events[0].inserted) count_update(events[0].forward, events[0].generation, 1);
+        if (events[0].inserted) count_issues.push_back('{issued: events[0].accepted + 24, where: events[0].forward});
         void'(events.pop_front());
       end
     endfunction
@@ -654,6 +686,62 @@ package adf_model;
           result.where.way = w;
         end
       end
+      return result;
+    endfunction
+
+    // Lookup of the same slot one to LOOKUP_REPEAT_FRAMES frames earlier that this one repeats:
+    // the nearest served lookup of the same key, kind and place, with no +1 at its hop and index
+    // and no table write issued after it, up to this slot. The model knows the +1s by their
+    // issue cycles, takes a table write at its write response, and does not see the -1s.
+    function int lookup_source(int slot, longint issued, bit kind, bit [55:0] key);
+      location_t where;
+      longint earlier;
+      bit touched;
+      where = mapping_location(hash_seed, kind, key);
+      while (lookup_history[slot].size() > 0
+             && lookup_history[slot][0].issued < issued - 2 * LOOKUP_REPEAT_FRAMES)
+        void'(lookup_history[slot].pop_front());
+      while (count_issues.size() > 0 && count_issues[0].issued < issued - 2 * LOOKUP_REPEAT_FRAMES - 2)
+        void'(count_issues.pop_front());
+      while (table_writes.size() > 0 && table_writes[0] < issued - 2 * LOOKUP_REPEAT_FRAMES - 2)
+        void'(table_writes.pop_front());
+      for (int distance = 1; distance <= LOOKUP_REPEAT_FRAMES; distance++) begin
+        earlier = issued - 2 * distance;
+        foreach (lookup_history[slot][e]) begin
+          if (lookup_history[slot][e].issued != earlier || !lookup_history[slot][e].served) continue;
+          if (lookup_history[slot][e].kind != kind || lookup_history[slot][e].key != key) continue;
+          if (lookup_history[slot][e].where.shard != where.shard || lookup_history[slot][e].where.index != where.index)
+            continue;
+          touched = 1'b0;
+          foreach (count_issues[c])
+            if (count_issues[c].issued > earlier && count_issues[c].issued <= issued
+                && count_issues[c].where.shard == where.shard && count_issues[c].where.index == where.index)
+              touched = 1'b1;
+          foreach (table_writes[t])
+            if (table_writes[t] > earlier && table_writes[t] <= issued) touched = 1'b1;
+          if (!touched) return e;
+        end
+      end
+      return -1;
+    endfunction
+
+    // One lookup of a slot, answered by the engine when it repeats an earlier one. A repeat
+    // reaches no bank: it counts no MAP_ERRORS and invalidates nothing, and returns the earlier
+    // result, parity error included.
+    function lookup_t slot_lookup(int slot, bit kind, bit [55:0] key, longint issued);
+      slot_lookup_t entry;
+      lookup_t result;
+      int source;
+      source = lookup_source(slot, issued, kind, key);
+      if (source < 0) result = lookup(kind, key);
+      if (source >= 0) result = lookup_history[slot][source].result;
+      entry.issued = issued;
+      entry.served = source < 0;
+      entry.kind = kind;
+      entry.key = key;
+      entry.where = mapping_location(hash_seed, kind, key);
+      entry.result = result;
+      lookup_history[slot].push_back(entry);
       return result;
     endfunction
 
@@ -1040,8 +1128,9 @@ package adf_model;
       location_of_reverse = mapping_location(hash_seed, 1'b1, reverse_key(offset_in_pool(d.dst, pool_base), d.dport, d.proto));
       out.forward_shard = do_forward ? location_of_forward.shard : -1;
       out.reverse_shard = do_reverse ? location_of_reverse.shard : -1;
-      if (do_forward) forward = lookup(1'b0, forward_key(d.src, d.sport, d.proto));
-      if (do_reverse) reverse = lookup(1'b1, reverse_key(offset_in_pool(d.dst, pool_base), d.dport, d.proto));
+      if (do_forward) forward = slot_lookup(0, 1'b0, forward_key(d.src, d.sport, d.proto), accepted + 2);
+      if (do_reverse) reverse = slot_lookup(1, 1'b1, reverse_key(offset_in_pool(d.dst, pool_base), d.dport, d.proto),
+                                            accepted + 3);
 
       // Second pass: insert, then compare. A hairpin whose reverse word has a parity error still
       // inserts, as one whose reverse lookup misses.

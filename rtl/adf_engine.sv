@@ -180,6 +180,7 @@ module adf_engine
   logic [8:0][RSP_BITS-1:0] response_lane0;
   logic [8:0][RSP_BITS-1:0] response_lane1;
   lane0_response_t lane0_tail;
+  lane0_response_t lane0_response;
   lane1_response_t lane1_tail;
 
   // Core reset
@@ -331,7 +332,7 @@ module adf_engine
   );
 
   // Remotes known to be held
-  assign tail_forward = forward_word_t'({1'b0, lane0_tail.word});
+  assign tail_forward = forward_word_t'({1'b0, lane0_response.word});
 
   adf_held_list u_held_list (
     .clk(clk),
@@ -341,7 +342,7 @@ module adf_engine
     .joiner_remote(early_stage[5].descriptor.destination),
     .joiner_shard(early_stage[5].shard),
     .joiner_index(early_stage[5].index),
-    .joiner_way(lane0_tail.way),
+    .joiner_way(lane0_response.way),
     .joiner_generation(tail_forward.generation),
     .held(known_held),
     .response(lane1_tail),
@@ -369,7 +370,7 @@ module adf_engine
     .window_stage(window_stage),
     .resolved_inserted(finished.inserted),
     .known_held(known_held),
-    .response(lane0_tail),
+    .response(lane0_response),
     .filter_free(filter_free),
     .map_free(map_free),
     .inject_arm_a(inject_arm_a),
@@ -453,6 +454,7 @@ module adf_engine
     .lane1_idle(lane1_idle),
     .lane0_tail(lane0_tail),
     .lane1_tail(lane1_tail),
+    .lane0_response(lane0_response),
     .sweep_interval(sweep_interval),
     .table_request(table_request),
     .table_word(table_word),

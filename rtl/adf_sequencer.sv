@@ -10,7 +10,10 @@
 // whole sweep interval without an idle cycle, when a bank with a reserved
 // write queued has been busy for 16 frames, and when a table write or
 // probe has waited 64 frames. A filter operation that the join answers itself
-// leaves an empty slot, which every bank and both holds count as idle.
+// leaves an empty slot, which every bank and both holds count as idle, and
+// so does a lookup that repeats an issued lookup of its slot one to
+// REPEAT_FRAMES frames earlier; the sequencer answers it at the tail from
+// that lookup's response.
 module adf_sequencer
   import adf_pkg::*;
   import adf_engine_pkg::*;
@@ -57,10 +60,12 @@ module adf_sequencer
   output lane1_request_t lane1_issue,
   output lane1_response_t lane1_idle,
   // verilator lint_off UNUSEDSIGNAL
-  // The join and the outcome read the results; the sequencer reads flags, bitmaps and notices
+  // The outcome reads the filter results; the sequencer reads flags, bitmaps, notices and the
+  // lookup results that it keeps for repeats
   input  lane0_response_t lane0_tail,
   input  lane1_response_t lane1_tail,
   // verilator lint_on UNUSEDSIGNAL
+  output lane0_response_t lane0_response,
 
   // Settings and commands
   input  logic [31:0] sweep_interval,
@@ -207,6 +212,46 @@ module adf_sequencer
   lane0_request_t lane0_next;
   lane1_request_t lane1_next;
 
+  // Lane 0 repeats: the lookup history, the decision at issue and the
+  // answer at the tail
+  localparam int HISTORY = 2 * REPEAT_FRAMES - 1;
+  localparam int DISTANCE_BITS = $clog2(REPEAT_FRAMES);
+  localparam int TAIL_CYCLES = 10;
+
+  lane0_request_t owned_lookup;
+  count_update_t next_count_update;
+  // verilator lint_off UNUSEDSIGNAL
+  // The index follows from the key, kind and seed
+  lookup_payload_t owned_payload;
+  // verilator lint_on UNUSEDSIGNAL
+  lookup_payload_t issue_payload;
+  logic [10:0] issue_seed;
+  logic [HISTORY:1] history_lookup;
+  logic [HISTORY:1][55:0] history_key;
+  logic [HISTORY:1] history_kind;
+  logic [HISTORY:1][10:0] history_seed;
+  logic [HISTORY:1][2:0] history_hop;
+  logic [HISTORY:1][INDEX_BITS-1:0] history_index;
+  logic [HISTORY:1] history_touched;
+  logic table_beat_next;
+  logic [HISTORY:0] count_here;
+  logic [REPEAT_FRAMES-1:0] source_match;
+  logic [REPEAT_FRAMES-1:0] source_open;
+  logic [REPEAT_FRAMES-1:0] source_kept;
+  logic [REPEAT_FRAMES-1:0] source_taken;
+  logic [DISTANCE_BITS-1:0] source_distance;
+  logic lookup_repeat;
+  logic map_grant;
+  logic map_grant_far;
+  logic [TAIL_CYCLES-1:0] repeat_line;
+  logic [TAIL_CYCLES-1:0][DISTANCE_BITS-1:0] distance_line;
+  // verilator lint_off UNUSEDSIGNAL
+  // Only the operation fields are kept
+  lane0_response_t [HISTORY-1:0] tail_history;
+  lane0_response_t answer_source;
+  // verilator lint_on UNUSEDSIGNAL
+  lane0_response_t answer;
+
   // Frames
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -336,12 +381,30 @@ module adf_sequencer
   // Lane 0 for the next slot. The register block passes one access at a
   // time, so a table write and a probe never wait together, and a free slot
   // takes the fields of the one that waits; only its valid flag depends on
-  // the room check.
+  // the room check. A lookup that repeats leaves its slot empty.
+  assign owned_lookup = frame_last ? lookup_a : lookup_b;
+  assign owned_payload = lookup_payload_t'(owned_lookup.payload);
+
+  always_comb begin
+    next_count_update = '0;
+    if (increment_owned) begin
+      next_count_update = increment;
+    end else if (evict_slot_valid) begin
+      next_count_update.valid = 1'b1;
+      next_count_update.decrement = 1'b1;
+      next_count_update.hop = evict_slot.map_id.shard;
+      next_count_update.way = evict_slot.map_id.way;
+      next_count_update.index = evict_slot.map_id.index;
+      next_count_update.generation = evict_slot.generation;
+    end
+  end
+
   always_comb begin
     lane0_next = '0;
     lane0_next.op = OP0_NONE;
     if (next_slot_owned) begin
-      lane0_next = frame_last ? lookup_a : lookup_b;
+      lane0_next = owned_lookup;
+      lane0_next.valid = owned_lookup.valid && !lookup_repeat;
     end else if (table_state == TABLE_LOW) begin
       lane0_next.valid = table_low_go;
       lane0_next.op = OP0_TABLE_LOW;
@@ -357,77 +420,126 @@ module adf_sequencer
       lane0_next.op = OP0_ECHO;
       lane0_next.hop = echo_shard;
     end
-    if (increment_owned) begin
-      lane0_next.count_update = increment;
-    end else if (evict_slot_valid) begin
-      lane0_next.count_update.valid = 1'b1;
-      lane0_next.count_update.decrement = 1'b1;
-      lane0_next.count_update.hop = evict_slot.map_id.shard;
-      lane0_next.count_update.way = evict_slot.map_id.way;
-      lane0_next.count_update.index = evict_slot.map_id.index;
-      lane0_next.count_update.generation = evict_slot.generation;
-    end
+    lane0_next.count_update = next_count_update;
   end
 
-  // Grant bits of the mapping banks: the next lane 0 request and the one
-  // issued two cycles before (map_grant), or four cycles before
-  // (map_grant_far), are lookups of one key and kind under one seed, so
-  // they have one hop and index. The operands are compared rather than the
-  // hashes, which keeps the compares beside the CRC.
-  // verilator lint_off UNUSEDSIGNAL
-  // The index follows from the key, kind and seed
-  lookup_payload_t next_payload;
-  lookup_payload_t issue_payload;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [10:0] issue_seed;
-  logic previous_lookup;
-  logic [55:0] previous_key;
-  logic previous_kind;
-  logic [10:0] previous_seed;
-  logic third_lookup;
-  logic [55:0] third_key;
-  logic third_kind;
-  logic [10:0] third_seed;
-  logic far_lookup;
-  logic [55:0] far_key;
-  logic far_kind;
-  logic [10:0] far_seed;
-  logic map_grant;
-  logic map_grant_far;
-
-  assign next_payload = lookup_payload_t'(lane0_next.payload);
-  assign issue_payload = lookup_payload_t'(lane0_issue.payload);
-  assign map_grant = lane0_next.valid && lane0_next.op == OP0_LOOKUP && previous_lookup
-                     && next_payload.key == previous_key && next_payload.kind == previous_kind
-                     && seed_hash == previous_seed;
-  assign map_grant_far = lane0_next.valid && lane0_next.op == OP0_LOOKUP && far_lookup
-                         && next_payload.key == far_key && next_payload.kind == far_kind
-                         && seed_hash == far_seed;
-
+  // Lookup history. Entry d holds the lane 0 request issued d cycles
+  // before this one, so entry 2k-1 is the slot k frames before the next
+  // slot. An entry is touched once a count update at its hop and index, or
+  // any table beat, is issued after it. Keys, kinds and seeds are compared
+  // rather than hashes, which keeps the compares beside the CRC.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      previous_lookup <= 1'b0;
-      third_lookup <= 1'b0;
-      far_lookup <= 1'b0;
+      history_lookup <= '0;
     end else begin
-      previous_lookup <= lane0_issue.valid && lane0_issue.op == OP0_LOOKUP;
-      third_lookup <= previous_lookup;
-      far_lookup <= third_lookup;
+      history_lookup <= {history_lookup[HISTORY-1:1], lane0_issue.valid && lane0_issue.op == OP0_LOOKUP};
     end
   end
 
   always_ff @(posedge clk) begin
     issue_seed <= seed_hash;
-    previous_key <= issue_payload.key;
-    previous_kind <= issue_payload.kind;
-    previous_seed <= issue_seed;
-    third_key <= previous_key;
-    third_kind <= previous_kind;
-    third_seed <= previous_seed;
-    far_key <= third_key;
-    far_kind <= third_kind;
-    far_seed <= third_seed;
+    history_key <= {history_key[HISTORY-1:1], issue_payload.key};
+    history_kind <= {history_kind[HISTORY-1:1], issue_payload.kind};
+    history_seed <= {history_seed[HISTORY-1:1], issue_seed};
+    history_hop <= {history_hop[HISTORY-1:1], lane0_issue.hop};
+    history_index <= {history_index[HISTORY-1:1], issue_payload.index};
   end
+
+  assign issue_payload = lookup_payload_t'(lane0_issue.payload);
+  assign table_beat_next = table_low_go || table_high_go;
+
+  always_comb begin
+    count_here[0] = next_count_update.hop == lane0_issue.hop && next_count_update.index == issue_payload.index;
+    for (int entry = 1; entry <= HISTORY; entry++) begin
+      count_here[entry] = next_count_update.hop == history_hop[entry]
+                          && next_count_update.index == history_index[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_touched[1] <= table_beat_next || (next_count_update.valid && count_here[0]);
+    for (int entry = 2; entry <= HISTORY; entry++) begin
+      history_touched[entry] <= history_touched[entry - 1] || table_beat_next
+                                || (next_count_update.valid && count_here[entry - 1]);
+    end
+  end
+
+  // Repeat decision. The nearest issued lookup of the same key, kind and
+  // seed decides: its word has the next lookup's hop and index, and so has
+  // every farther one, whose window holds its own, so any untouched source
+  // decides alike. The count-update valid flag of the next slot comes late
+  // from the insert result and only selects between two prepared results.
+  always_comb begin
+    for (int frames = 1; frames <= REPEAT_FRAMES; frames++) begin
+      source_match[frames - 1] = history_lookup[2 * frames - 1]
+                                 && history_key[2 * frames - 1] == owned_payload.key
+                                 && history_kind[2 * frames - 1] == owned_payload.kind
+                                 && history_seed[2 * frames - 1] == seed_hash;
+      source_open[frames - 1] = source_match[frames - 1] && !history_touched[2 * frames - 1];
+      source_kept[frames - 1] = source_open[frames - 1] && !count_here[2 * frames - 1];
+    end
+  end
+
+  assign lookup_repeat = next_count_update.valid ? |source_kept : |source_open;
+  assign source_taken = next_count_update.valid ? source_kept : source_open;
+
+  always_comb begin
+    source_distance = '0;
+    for (int frames = REPEAT_FRAMES; frames >= 1; frames--) begin
+      if (source_taken[frames - 1]) begin
+        source_distance = DISTANCE_BITS'(frames - 1);
+      end
+    end
+  end
+
+  // Grant bits of the mapping banks: the next lane 0 request and the one
+  // issued two cycles before (map_grant), or four cycles before
+  // (map_grant_far), are issued lookups of one key and kind under one seed,
+  // so they have one hop and index
+  assign map_grant = lane0_next.valid && lane0_next.op == OP0_LOOKUP && source_match[0];
+  assign map_grant_far = lane0_next.valid && lane0_next.op == OP0_LOOKUP && source_match[1];
+
+  // Repeat answers. A repeat's marker follows it to the tail, which it
+  // reaches TAIL_CYCLES after issue. In the cycle before, the answer is
+  // formed from the raw tail of its source, 2k cycles before its own, and
+  // it is ORed into the raw tail, whose operation fields an empty slot
+  // brings as 0. Drained bitmaps and parity events stay the raw tail's.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      repeat_line <= '0;
+    end else begin
+      repeat_line <= {repeat_line[TAIL_CYCLES-2:0], next_slot_owned && owned_lookup.valid && lookup_repeat};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    distance_line <= {distance_line[TAIL_CYCLES-2:0], source_distance};
+  end
+
+  always_ff @(posedge clk) begin
+    tail_history[0] <= '0;
+    tail_history[0].valid <= lane0_tail.valid;
+    tail_history[0].hit <= lane0_tail.hit;
+    tail_history[0].way <= lane0_tail.way;
+    tail_history[0].error <= lane0_tail.error;
+    tail_history[0].word <= lane0_tail.word;
+    tail_history[HISTORY-1:1] <= tail_history[HISTORY-2:0];
+  end
+
+  assign answer_source = tail_history[{distance_line[TAIL_CYCLES-1], 1'b0}];
+
+  always_ff @(posedge clk) begin
+    answer <= '0;
+    if (rst_n && repeat_line[TAIL_CYCLES-1]) begin
+      answer.valid <= 1'b1;
+      answer.hit <= answer_source.hit;
+      answer.way <= answer_source.way;
+      answer.error <= answer_source.error;
+      answer.word <= answer_source.word;
+    end
+  end
+
+  assign lane0_response = lane0_tail | answer;
 
   // Lane 1 for the next slot
   always_comb begin
