@@ -2006,6 +2006,52 @@ module adf_tb;
       set_sweep(32'd65536);
     endtask
 
+    // One hairpin pair of one shard at full rate with the sweep at an interval of 8, beside six
+    // other mappings of that shard's mapping bank whose one remote each ages out. Both lane 0
+    // slots of every frame read that bank, and the -1s of the six forward words, which no
+    // lookup reads, must drain in the cycles that the pair's repeated lookups leave idle. No
+    // frame may be held, and the six counts must be 0 afterwards.
+    task automatic evictions_beside_pair(int shard);
+      int a;
+      int b;
+      int others[$];
+      longint sweep_start;
+      longint epoch;
+      longint extra;
+      real cycles_per_descriptor;
+      set_sweep(32'd0);
+      shard_pair(shard, a, b);
+      install(a);
+      install(b);
+      for (int i = 0; i < 6; i++) begin
+        others.push_back(new_flow(8'd6, shard, -1));
+        install(others[i]);
+      end
+      send_alone(hairpin(b, a), CODE_DROP);
+      send_alone(hairpin(a, b), CODE_FORWARD);
+      foreach (others[i]) send_alone(outbound(others[i], roomy_remote(others[i])), CODE_FORWARD);
+      foreach (others[i])
+        if (install_count(others[i]) != 1) fail($sformatf("test plan: count %0d before the sweep, expected 1",
+                                                          install_count(others[i])));
+
+      epoch = 256 * 8;
+      set_sweep(32'd8);
+      sweep_start = cycle;
+      start_measure();
+      for (int frame = 0; frame < 4500; frame++) send(hairpin(a, b), 0, CODE_FORWARD);
+      finish_measure($sformatf("one hairpin pair in shard %0d beside six evicted remotes", shard),
+                     cycles_per_descriptor);
+      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
+      if (extra != 0)
+        fail($sformatf("one hairpin pair beside evictions: intake held for %0d cycles", extra));
+      wait_idle();
+      $display("sweep evicted %0d filter words", model.sweep_settle(sweep_start, cycle, epoch));
+      set_sweep(32'd0);
+      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED after evictions beside a hairpin pair");
+      foreach (others[i]) check_emptied(others[i]);
+      set_sweep(32'd65536);
+    endtask
+
     // The same pairs two frames each in turn, so that each forward word is read twice four cycles
     // apart and then not for eight: only the grant under the lookup two cycles later reaches its
     // writes. A new remote of A1 and one of A2, whose filter sets lie in other shards, add +1s of
@@ -2118,6 +2164,7 @@ module adf_tb;
       end
       wait_idle();
       installs_beside_one_kind();
+      evictions_beside_pair(random_below(8));
 
       // One hairpin flow in one shard with the sweep running, at a long, a short and an odd interval
       one_flow_with_sweep(32'd256);
@@ -4688,8 +4735,10 @@ module adf_tb;
 
     // Table words read from the write queue: forward words in both ways of one index, each
     // rewritten in every slot of the word store with a port and then with its inverse. Then
-    // copies with inverted parity in every slot, whose invalidation the next lookup must see,
-    // and a rewrite of another word of that way beside a lookup that finds a parity error.
+    // copies with inverted parity in every slot. The lookup a frame after the one that finds the
+    // error repeats it and reports the error again, and the next lookup that reaches the bank must
+    // see the invalidation. Last, a rewrite of another word of that way beside a lookup that finds
+    // a parity error.
     task automatic queued_table_words();
       int shard;
       int a;
@@ -4727,6 +4776,8 @@ module adf_tb;
       for (int i = 0; i < 12; i++) begin
         busy_table_write(flows[a].forward, word, 1'b1, a, b);
         send(hairpin(a, b), 0, CODE_MAP_ERROR);
+        send(hairpin(a, b), 0, CODE_MAP_ERROR);
+        for (int frame = 0; frame < 3; frame++) send(hairpin(b, a), 0, CODE_FORWARD);
         send(hairpin(a, b), 0, CODE_NO_FORWARD);
         send(hairpin(b, a), 0, CODE_FORWARD);
         wait_idle();
