@@ -422,7 +422,8 @@ other moves.
   reserved there is queued or on its way. The engine counts these frames
   without regard to granted cycles (Bank schedule), so the hold needs
   traffic that fills every slot of one lane in one shard with issued
-  requests (a repeat of Lane 1 leaves its slot empty) for 16 frames and
+  requests (a repeat of Lane 0 or Lane 1 leaves its slot empty) for 16
+  frames and
   reserved writes that do not leave in that time, such as writes that no
   granted cycle can take or a run of count changes of one word. The held
   frame leaves both lanes' slots empty, so every bank drains one write. A
@@ -604,7 +605,9 @@ A mapping word with a parity error is treated as a miss of that way and
 invalidated in the table, and the descriptor punts with MAP_ERROR, even when
 the other way hits, because the bad word may have been the match. MAP_ERRORS
 counts the lookup once, also when both ways of the index are bad, since the
-lookup's response carries one error flag. Such a lookup counts as a miss for
+lookup's response carries one error flag. A repeat (Lane 0) of that lookup
+reports the error again, and its descriptor punts with MAP_ERROR too, but
+MAP_ERRORS counts only what the banks read. Such a lookup counts as a miss for
 the filter operations, so a descriptor whose forward lookup met the error
 issues neither operation, and a hairpin whose reverse lookup met it compares
 nothing but still inserts, as when R misses. A count update that reads a word
@@ -620,7 +623,8 @@ until software installs the mapping again.
 
 An invalidation or corrected write-back that the shard queues after a lookup,
 compare, insert or sweep step found the error is seen by every access that
-reaches the bank after that one, whatever the spacing. A write that the shard
+reaches the bank after that one, whatever the spacing. A repeat does not
+reach the bank. A write that the shard
 dropped (Write queues) leaves the error to be found again by the next access.
 A count update's read is the exception. Its invalidation is queued only
 when the update's changed word is formed, so a lookup that reaches the
@@ -671,6 +675,39 @@ index, which adds or removes one from the count when the word is a valid
 forward word of the same generation. A lookup sees every count update and
 table write that was issued in the same slot or earlier, because the shard
 forwards them from its write queue.
+
+A LOOKUP is a repeat when, for some k from 1 to 4, the lookup of the same
+slot k frames earlier (2k cycles earlier at the issue register) was an
+issued LOOKUP, not itself a repeat, of the same key and kind under the same
+seed, and no count update at the same hop and index and no table beat
+(TABLE_LOW or TABLE_HIGH) at all was issued after it, up to and including
+the repeat's own slot. The nearest such lookup is the one repeated. For
+example, one flow whose lookups both land in one shard issues its lookups in
+one frame of five, and two such flows in alternate frames issue theirs in
+one frame of six each.
+
+The engine does not issue a repeat. Its slot leaves empty (valid 0), with
+its count-update field used as in any slot, and no bank reads it. When the
+slot reaches the tail, the engine answers it with the tail response of the
+lookup that it repeats:
+
+============== =========================================================
+field          value
+============== =========================================================
+valid          1
+hit, way       copied
+error          copied
+word           copied
+write_queued   0, as for any LOOKUP
+echo           0, as for any LOOKUP
+drained        the tail's own
+parity_dropped the tail's own
+============== =========================================================
+
+No count update or table write reaches the word between the two lookups, so
+the answer is the one that a read in the repeat's slot would have returned.
+The exception is a parity error in the lookup repeated: the repeat reports
+it again (Errors).
 
 Lane 1
 ~~~~~~
@@ -874,7 +911,9 @@ requests that a rule compares reach their shard as many cycles apart as
 they were issued, wherever it stands. The engine sets each bit on every
 request that meets its rule, whether or not a write waits, and on no other.
 A repeat (Lane 1) counts as a filter operation of its slot here, although
-its slot leaves empty. A bank acts on a bit only when its own lane's request arrives with hop 0
+its slot leaves empty. A repeat (Lane 0) is not an issued LOOKUP, so its
+slot carries neither mapping bit, and a lookup two or four cycles later
+does not take it as the earlier LOOKUP. A bank acts on a bit only when its own lane's request arrives with hop 0
 and the bank is armed for that bit, and every station passes the bits on
 unchanged. They come from the lane 1 zero field, which keeps bits 95:87.
 
@@ -887,23 +926,24 @@ traffic in one shard                 cycles for the bank's writes     frames hel
 flows spread by the hash             idle cycles, about seven in      none
                                      eight
 one flow, one slot per lane          every second cycle is idle       none
-one flow, both slots of lane 0       granted cycles under the flow's  none
-                                     own lookups, whose indices
-                                     repeat every frame
+one flow, both slots of lane 0       idle cycles in four frames of    none
+                                     five, left by its repeats
 one flow, both slots of lane 1       idle cycles in two frames of     none
                                      three, left by its repeats
+one flow, count changes of one word  idle cycles left by the repeats  none
+                                     of the lookup that does not read
+                                     that word's index
 one flow, count changes of one word  one every four cycles, its read  as in
-                                     taken over and its write         Timing,
+read by both its lookups             taken over and its write         Timing,
                                      granted                          once the
                                                                       run lasts
                                                                       16 frames
-flows in alternate frames, lane 0    granted cycles under the flows'  none
-                                     own lookups, whose indices
-                                     repeat four cycles apart
+flows in alternate frames, lane 0    idle cycles in two frames of     none
+                                     three, left by their repeats
 flows in alternate frames, lane 1    idle cycles in every second      none
                                      frame, left by their repeats
-a write to another word, lane 0      none                             as in
-                                                                      Timing
+five or more flows in turn, lane 0   none for a write to a word that  as in
+                                     the lookups do not read          Timing
 three or more flows in turn, lane 1  none for a write whose index     as in
                                      does not repeat two cycles apart Timing
 three or more flows in turn, lane 1  the sweep step waits for a held  one per
@@ -914,16 +954,21 @@ full, sweep running                  frame, and the bank is not armed interval
 A flow takes one slot of a lane in a shard when it is outbound or inbound,
 or a hairpin whose two words (or two filter sets) lie in different shards,
 and both slots when a hairpin's two words (or two filter sets) lie in that
-shard. A write to another word is one to a word that the traffic does not
-read, such as a -1 or a table word for another mapping in that shard. Lane
-1 is full when every lane 1 slot goes to that shard and is issued, so one
-flow or two in alternate frames never fill it.
+shard. A write to a word that the lookups do not read is, for example, a -1
+or a table word for another mapping in that shard. A lane is full when
+every slot of that lane goes to that shard and is issued. One flow or two in
+alternate frames never fill lane 1, and four or fewer flows in turn never
+fill lane 0, since a flow's lookup that follows its issued lookup within
+four frames repeats it. A count change ends the repeats at its word's
+index, so a run of count changes of a word whose index both lookups of a
+flow read keeps lane 0 full.
 
 One flow of any kind and placement is therefore accepted at one descriptor
-every two cycles, with the sweep running, and so are two flows in alternate
-frames as far as the filter bank goes. A run of new remotes of one mapping
-whose words share one shard, faster than one every four cycles, can reach
-the hold of Timing.
+every two cycles, with the sweep running and with -1s of other mappings in
+its shard, and so are two flows in alternate frames as far as the filter
+bank goes. A run of new remotes of one mapping faster than one every four
+cycles can reach the hold of Timing when both lookups of its flow read the
+changed word's index.
 
 Engine schedule
 ~~~~~~~~~~~~~~~
@@ -953,7 +998,9 @@ a+26   verdict or punt register
 
 A repeat (Lane 1) leaves its slot empty in cycle ``a+13`` or ``a+14``, and
 its response is formed in the cycle before it reaches the tail, from the
-tail response two or four cycles earlier.
+tail response two or four cycles earlier. A repeat (Lane 0) leaves its slot
+empty in cycle ``a+2`` or ``a+3``, and its response is formed in cycle
+``a+11`` or ``a+12`` from the tail response ``2k`` cycles before its own.
 
 The windows in Remote count and limit follow from this table. An insert's
 result is known to the engine in cycle ``a+23`` and its count update reaches
