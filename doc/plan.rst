@@ -762,6 +762,29 @@ INSERT_LIMITED results through one multiplexer before the valid flag. The
 compare's tests are equality compares of the slot B response against
 registers, beside the mapping ID's hash term.
 
+Repeated lookups
+~~~~~~~~~~~~~~~~
+
+Grants reach only writes at the indices that the flow itself reads. A -1 of
+another mapping in the shard of a hairpin flow whose two lookups both land
+there, or a write under flows whose lookups repeat at other distances, has
+neither an idle nor a granted cycle, and waits for the starvation hold.
+Lookups repeat the same way as filter operations, so the sequencer answers
+them too (the rule is in the interface document, Lane 0). It keeps the key,
+kind, seed, hop and index of the last seven lane 0 requests, two cycles
+apart for each slot up to four frames back, and a touched flag for each,
+set by a count update at the entry's hop and index or by any table beat.
+The compares run from registers beside the grant compares, and the next
+slot's count-update flag, which the insert result drives late, only
+selects between two prepared decisions. The repeat leaves its slot empty
+and carries its source's distance to the tail, where the raw tail of the
+last seven cycles is kept and the answer is ORed in from a register, as for
+lane 1. A repeat is never repeated, so one flow in one shard issues its
+lookups in one frame of five and leaves the other four idle. Five or more
+flows in turn leave no repeat, and the starvation hold remains for them.
+The event counters read the raw tail, so MAP_ERRORS counts only lookups that
+a bank served.
+
 Memories
 --------
 
