@@ -290,10 +290,12 @@ With ``n`` the count read, ``r`` the resolved inserts and ``p`` the pending
 ones, the insert is allowed when ``n + r + p < 15`` and its remote is not
 known held (Held list, below). It is refused with LIMIT when ``n + r >= 15``,
 and with DEFERRED otherwise, because then only inserts whose result is still
-unknown, or the remote's own mark, stand in the way. A deferred descriptor punts,
-and the next descriptor to the same remote tries the insert again. A refused
-insert still compares: a descriptor to a remote that is already permitted is
-forwarded whatever the count.
+unknown, or the remote's own mark, stand in the way. A deferred descriptor
+punts. One refused for pending inserts alone, whose compare then finds its
+remote absent, reserves the mapping's room for that remote (Held list,
+below), so that the remote's next descriptor meets no pending insert of the
+mapping. A refused insert still compares: a descriptor to a remote that is
+already permitted is forwarded whatever the count.
 
 An insert is also deferred when the engine already holds 12 reservations in
 the write queue of its filter bank, or of its mapping bank for the count
@@ -322,14 +324,32 @@ DEFERRED as the counts say, counted in LIMITED or DEFERRED. It is therefore
 never a pending insert, and a new remote beside a flow to held remotes meets
 only the count and the resolved inserts.
 
+The engine also keeps four reservations, each a remote with its mapping ID
+and generation. The result of a slot A insert that was refused with DEFERRED
+for pending inserts alone (``n + r < 15``, not known held) and that the
+filter bank answers with refused_limit and without an uncorrectable word
+writes a reservation in cycle ``a+24``, in a free entry, unless an equal one
+stands. A descriptor accepted 14 cycles or more later sees it. While it
+stands, a descriptor of its mapping and generation whose remote differs is
+known held too: it only compares, and so never pends. A reservation ends in
+cycle ``a+24`` of a later result that finds its remote held or inserts it,
+or 1024 frames after it was written.
+
+A new remote whose descriptor is deferred for pending inserts is therefore
+inserted by its first descriptor accepted 24 cycles or more after that one,
+when the count and the resolved inserts leave room: by then every insert of
+its mapping that could pend was decided under the reservation. Its
+descriptors in between may be deferred too. A mapping's other new remotes
+are deferred while a reservation of that mapping stands.
+
 An eviction notice clears every entry of its mapping ID in the cycle in which
 it reaches the engine. An uncorrectable filter word, found by a filter
 operation or by the sweep, clears every entry in the cycle after its flag
 reaches the engine, except one written in that cycle.
 
-Safety does not rest on the list. A mark only turns an allowed insert into a
-compare, so every insert that the engine issues is allowed by the count rule
-above, whatever the list holds. A wrong or stale entry costs at most a
+Safety does not rest on the list or the reservations. A mark only turns an
+allowed insert into a compare, so every insert that the engine issues is
+allowed by the count rule above, whatever the list holds. A wrong or stale entry costs at most a
 deferral. The clears keep that cost short, and the generation keeps an entry
 from marking a later use of its mapping ID.
 
@@ -342,9 +362,11 @@ Residual limits:
   16 entries serve every mapping, so a flow that sends to more remotes in turn
   than the list keeps, several busy mappings at once, or the first round of a
   flow after an eviction notice of its mapping or an uncorrectable word, can
-  still defer a new remote of a mapping that holds 10 or more. The deferred
-  packet reaches the slow path with DEFERRED, and the remote's next
-  descriptor tries the insert again.
+  defer a new remote of a mapping that holds 10 or more. Its reservation then
+  lets its next descriptor accepted 24 cycles or more later in, as above.
+- A deferred remote whose next descriptor comes more than 1024 frames later,
+  or whose reservation finds all four entries taken, is deferred again
+  whenever an insert of its mapping pends at its decision.
 
 Age and sweep
 ~~~~~~~~~~~~~
@@ -361,10 +383,10 @@ it in CORRECTED and, unless it evicts the word, writes it back corrected.
 
 The engine asks every shard for a step with the sweep flag of a lane 1 slot,
 and each shard takes the step in its next cycle without a filter request.
-Ordinary traffic leaves every bank idle in most cycles, and one flow whose
-operations all land in one shard, or two such flows in alternate frames,
-leaves the empty slots of its repeats (Lane 1). Only when a shard's filter
-bank has had no idle cycle for a whole interval, as under three or more
+Ordinary traffic leaves every bank idle in most cycles, and up to four flows
+in turn whose operations all land in one shard leave the empty slots of their
+repeats (Lane 1). Only when a shard's filter
+bank has had no idle cycle for a whole interval, as under five or more
 hairpin flows in turn whose filter operations all land in that shard, does
 the engine hold intake for one frame, which costs one frame per
 ``SWEEP_INTERVAL`` at most. The step then lands in the held frame. The
@@ -416,7 +438,7 @@ other moves.
   A descriptor counts until its verdict or punt is taken, and with a word
   taken in cycle ``t``, ``desc_ready`` can be high again from cycle ``t + 3``,
 - a sweep step has been starved for a whole interval (one frame per
-  ``SWEEP_INTERVAL`` at most), which needs three or more hairpin flows in
+  ``SWEEP_INTERVAL`` at most), which needs five or more hairpin flows in
   turn whose filter operations all land in one shard (Age and sweep),
 - a bank has had no idle cycle for 16 frames while a write that the engine
   reserved there is queued or on its way. The engine counts these frames
@@ -728,20 +750,21 @@ writes any evictions in a dedicated register that drains ahead of the write
 queue.
 
 A filter operation is a repeat when it equals the operation of the same
-slot (A for inserts, B for compares) one or two frames earlier, that earlier
+slot (A for inserts, B for compares) one to four frames earlier, that earlier
 operation was issued and was not itself a repeat, and neither operation
 takes an armed injection (INJECT in Registers). Equal operations have the
 same remote, mapping ID and generation, hash to the same shard and index,
 and have compatible kinds: COMPARE repeats COMPARE, INSERT repeats only
-INSERT, and INSERT_LIMITED repeats either insert. When both earlier frames
-match, the repeat takes the one a frame earlier. A COMPARE is not a repeat
+INSERT, and INSERT_LIMITED repeats either insert. When several earlier frames
+match, the repeat takes the nearest. A COMPARE is not a repeat
 when an INSERT of the same remote, mapping ID and generation was issued
 after the compare it would repeat, in a frame between them or in slot A of
 its own frame. For example, an inbound descriptor from S misses in frame
 ``f``, an outbound one to S inserts S in frame ``f+1``, and the inbound one
 from S in frame ``f+2`` is issued and hits. One flow issues each of its
-filter operations in one frame of three, and two flows in alternate frames
-in one frame of two.
+filter operations in one frame of five, two flows in alternate frames each in
+one frame of six, and three or four flows in turn in half of the frames.
+Five or more flows in turn repeat nothing.
 
 The engine does not issue a repeat. Its slot leaves empty (valid 0), with
 the grant bits and the sweep flag set as for any slot, and no bank reads or
@@ -928,8 +951,8 @@ flows spread by the hash             idle cycles, about seven in      none
 one flow, one slot per lane          every second cycle is idle       none
 one flow, both slots of lane 0       idle cycles in four frames of    none
                                      five, left by its repeats
-one flow, both slots of lane 1       idle cycles in two frames of     none
-                                     three, left by its repeats
+one flow, both slots of lane 1       idle cycles in four frames of    none
+                                     five, left by its repeats
 one flow, count changes of one word  idle cycles left by the repeats  none
                                      of the lookup that does not read
                                      that word's index
@@ -940,13 +963,15 @@ read by both its lookups             taken over and its write         Timing,
                                                                       16 frames
 flows in alternate frames, lane 0    idle cycles in two frames of     none
                                      three, left by their repeats
-flows in alternate frames, lane 1    idle cycles in every second      none
+flows in alternate frames, lane 1    idle cycles in two frames of     none
+                                     three, left by their repeats
+three or four flows in turn, lane 1  idle cycles in every second      none
                                      frame, left by their repeats
 five or more flows in turn, lane 0   none for a write to a word that  as in
                                      the lookups do not read          Timing
-three or more flows in turn, lane 1  none for a write whose index     as in
+five or more flows in turn, lane 1   none for a write whose index     as in
                                      does not repeat two cycles apart Timing
-three or more flows in turn, lane 1  the sweep step waits for a held  one per
+five or more flows in turn, lane 1   the sweep step waits for a held  one per
 full, sweep running                  frame, and the bank is not armed interval
                                      while it waits
 ==================================== ================================ ===========
@@ -956,19 +981,19 @@ or a hairpin whose two words (or two filter sets) lie in different shards,
 and both slots when a hairpin's two words (or two filter sets) lie in that
 shard. A write to a word that the lookups do not read is, for example, a -1
 or a table word for another mapping in that shard. A lane is full when
-every slot of that lane goes to that shard and is issued. One flow or two in
-alternate frames never fill lane 1, and four or fewer flows in turn never
-fill lane 0, since a flow's lookup that follows its issued lookup within
-four frames repeats it. A count change ends the repeats at its word's
+every slot of that lane goes to that shard and is issued. Four or fewer
+flows in turn never fill either lane, since a flow's operation or lookup
+that follows its issued one within four frames repeats it. A count change ends the repeats at its word's
 index, so a run of count changes of a word whose index both lookups of a
 flow read keeps lane 0 full.
 
-One flow of any kind and placement is therefore accepted at one descriptor
-every two cycles, with the sweep running and with -1s of other mappings in
-its shard, and so are two flows in alternate frames as far as the filter
-bank goes. A run of new remotes of one mapping faster than one every four
-cycles can reach the hold of Timing when both lookups of its flow read the
-changed word's index.
+Up to four flows of any kind and placement in turn are therefore accepted
+at one descriptor every two cycles, with the sweep running and with -1s and
+new remotes of other mappings in their shard. A run of new remotes of one
+mapping faster than one every four cycles can reach the hold of Timing when
+both lookups of its flow read the changed word's index, and five or more
+flows in turn whose operations all land in one shard reach the holds of
+Timing.
 
 Engine schedule
 ~~~~~~~~~~~~~~~
@@ -998,7 +1023,7 @@ a+26   verdict or punt register
 
 A repeat (Lane 1) leaves its slot empty in cycle ``a+13`` or ``a+14``, and
 its response is formed in the cycle before it reaches the tail, from the
-tail response two or four cycles earlier. A repeat (Lane 0) leaves its slot
+tail response ``2k`` cycles before its own for a repeat of ``k`` frames. A repeat (Lane 0) leaves its slot
 empty in cycle ``a+2`` or ``a+3``, and its response is formed in cycle
 ``a+11`` or ``a+12`` from the tail response ``2k`` cycles before its own.
 

@@ -204,7 +204,7 @@ planned drain into a step. Filter operations land at one index, or at
 either of two, and the sequencer sets the grant bit beside an operation at
 the index of the one issued two cycles earlier. In the repeat runs the
 engine answers an operation of the same kind and index as one that the
-bank served one or two frames earlier in the same slot, as under one flow,
+bank served one to four frames earlier in the same slot, as under one flow,
 so the slot arrives empty, and an insert so answered reserves nothing.
 Properties:
 
@@ -247,11 +247,11 @@ mapping-far-grant-0, -1         every lookup at the shard in    2,988,485  98 s
 filter-16                       as filter-0, 12 of 16           2,317,433  90 s
 filter-saturated-16-0           as filter-saturated-0, 12 of 16 385,954    12 s
 filter-saturated-16-1           as filter-saturated-1, 12 of 16 451,332    16 s
-filter-repeats-0, -1            every operation at the shard as 35,352     1 s
-                                under one flow, repeats, waits, 36,182     1 s
+filter-repeats-0, -1            every operation at the shard as 46,106     2 s
+                                under one flow, repeats, waits, 48,718     2 s
                                 no intake hold
-filter-repeats-ways             as filter-repeats-0, either way 307,874    18 s
-filter-repeats-16               as filter-repeats-0, 12 of 16   35,761     1 s
+filter-repeats-ways             as filter-repeats-0, either way 177,461    9 s
+filter-repeats-16               as filter-repeats-0, 12 of 16   46,106     2 s
 =============================== =============================== ========== =====
 
 The protocol runs keep every lookup and filter operation at index 0, the

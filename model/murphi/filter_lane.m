@@ -19,11 +19,12 @@ const
   -- Every filter slot at the modelled shard, with waits measured
   SATURATE: false;
 
-  -- Repeats: a filter operation equal to one that the bank served one or
-  -- two frames earlier in the same slot is answered by the engine and
-  -- leaves the slot empty at the bank. Operations are equal when kind and
-  -- index are, as under one flow.
+  -- Repeats: a filter operation equal to one that the bank served one to
+  -- REPEAT_FRAMES frames earlier in the same slot is answered by the engine
+  -- and leaves the slot empty at the bank. Operations are equal when kind
+  -- and index are, as under one flow.
   REPEATS: false;
+  REPEAT_FRAMES: 4;
 
   -- Intake holds for a pending sweep step and a starved bank
   HOLD: true;
@@ -108,10 +109,10 @@ var
   -- lane 1 issues, by index (2: none there)
   issued: array [0..1] of 0..2;
 
-  -- Engine: operations that the bank served in each slot (A, B) one and
-  -- two frames earlier (NONE: none served)
-  served: array [0..1] of array [0..1] of Operation;
-  served_index: array [0..1] of array [0..1] of Index;
+  -- Engine: operations that the bank served in each slot (A, B) one to
+  -- REPEAT_FRAMES frames earlier (NONE: none served)
+  served: array [0..1] of array [0..REPEAT_FRAMES-1] of Operation;
+  served_index: array [0..1] of array [0..REPEAT_FRAMES-1] of Index;
 
   -- Sequencer's mirror and its view of the sweep
   mirror: 0..RESERVED_LIMIT;
@@ -173,7 +174,7 @@ begin
   if !REPEATS | !(operation = PLAIN | operation = INSERT) then
     return false;
   end;
-  for k := 0 to 1 do
+  for k := 0 to REPEAT_FRAMES-1 do
     if served[slot][k] = operation & served_index[slot][k] = index then
       return true;
     end;
@@ -186,8 +187,10 @@ begin
   if !REPEATS then
     return;
   end;
-  served[slot][1] := served[slot][0];
-  served_index[slot][1] := served_index[slot][0];
+  for k := REPEAT_FRAMES-1 to 1 by -1 do
+    served[slot][k] := served[slot][k-1];
+    served_index[slot][k] := served_index[slot][k-1];
+  end;
   served[slot][0] := ((operation = PLAIN | operation = INSERT) ? operation : NONE);
   served_index[slot][0] := ((operation = PLAIN | operation = INSERT) ? index : 0);
 end;
@@ -257,7 +260,7 @@ begin
   issued[0] := 2;
   issued[1] := 2;
   for slot := 0 to 1 do
-    for k := 0 to 1 do
+    for k := 0 to REPEAT_FRAMES-1 do
       served[slot][k] := NONE;
       served_index[slot][k] := 0;
     end;
