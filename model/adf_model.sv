@@ -88,6 +88,8 @@ package adf_model;
     bit inserted;
     bit insert_repeat;
     bit compare_repeat;
+    bit forward_repeat;
+    bit reverse_repeat;
   } outcome_t;
 
   // One mapping as software keeps it
@@ -195,8 +197,6 @@ package adf_model;
   } slot_operation_t;
 
   // A lookup issued in a lane 0 slot, kept while a later one may repeat it
-  localparam int LOOKUP_REPEAT_FRAMES = 4;
-
   typedef struct {
     longint issued;
     bit served;
@@ -543,6 +543,7 @@ package adf_model;
     // Lane 1 operations of the last frames, slot A (inserts) and slot B (compares)
     slot_operation_t slot_history[2][$];
     bit last_repeat;
+    bit last_lookup_repeat;
     // Lane 0 lookups of the last frames, slot A (forward) and slot B (reverse), the +1s issued
     // since, and the table writes, each at its write response
     slot_lookup_t lookup_history[2][$];
@@ -715,7 +716,7 @@ package adf_model;
       return result;
     endfunction
 
-    // Lookup of the same slot one to LOOKUP_REPEAT_FRAMES frames earlier that this one repeats:
+    // Lookup of the same slot one to REPEAT_FRAMES frames earlier that this one repeats:
     // the nearest served lookup of the same key, kind and place, with no +1 at its hop and index
     // and no table write issued after it, up to this slot. The model knows the +1s by their
     // issue cycles, takes a table write at its write response, and does not see the -1s.
@@ -725,13 +726,13 @@ package adf_model;
       bit touched;
       where = mapping_location(hash_seed, kind, key);
       while (lookup_history[slot].size() > 0
-             && lookup_history[slot][0].issued < issued - 2 * LOOKUP_REPEAT_FRAMES)
+             && lookup_history[slot][0].issued < issued - 2 * REPEAT_FRAMES)
         void'(lookup_history[slot].pop_front());
-      while (count_issues.size() > 0 && count_issues[0].issued < issued - 2 * LOOKUP_REPEAT_FRAMES - 2)
+      while (count_issues.size() > 0 && count_issues[0].issued < issued - 2 * REPEAT_FRAMES - 2)
         void'(count_issues.pop_front());
-      while (table_writes.size() > 0 && table_writes[0] < issued - 2 * LOOKUP_REPEAT_FRAMES - 2)
+      while (table_writes.size() > 0 && table_writes[0] < issued - 2 * REPEAT_FRAMES - 2)
         void'(table_writes.pop_front());
-      for (int distance = 1; distance <= LOOKUP_REPEAT_FRAMES; distance++) begin
+      for (int distance = 1; distance <= REPEAT_FRAMES; distance++) begin
         earlier = issued - 2 * distance;
         foreach (lookup_history[slot][e]) begin
           if (lookup_history[slot][e].issued != earlier || !lookup_history[slot][e].served) continue;
@@ -761,6 +762,7 @@ package adf_model;
       source = lookup_source(slot, issued, kind, key);
       if (source < 0) result = lookup(kind, key);
       if (source >= 0) result = lookup_history[slot][source].result;
+      last_lookup_repeat = source >= 0;
       entry.issued = issued;
       entry.served = source < 0;
       entry.kind = kind;
@@ -1200,9 +1202,13 @@ package adf_model;
       location_of_reverse = mapping_location(hash_seed, 1'b1, reverse_key(offset_in_pool(d.dst, pool_base), d.dport, d.proto));
       out.forward_shard = do_forward ? location_of_forward.shard : -1;
       out.reverse_shard = do_reverse ? location_of_reverse.shard : -1;
+      last_lookup_repeat = 1'b0;
       if (do_forward) forward = slot_lookup(0, 1'b0, forward_key(d.src, d.sport, d.proto), accepted + 2);
+      out.forward_repeat = last_lookup_repeat;
+      last_lookup_repeat = 1'b0;
       if (do_reverse) reverse = slot_lookup(1, 1'b1, reverse_key(offset_in_pool(d.dst, pool_base), d.dport, d.proto),
                                             accepted + 3);
+      out.reverse_repeat = last_lookup_repeat;
 
       // Second pass: insert, then compare. A hairpin whose reverse word has a parity error still
       // inserts, as one whose reverse lookup misses.

@@ -407,10 +407,11 @@ module adf_tb;
       beats_left = 0;
     end
     lookup_shard = -1;
-    if (outcome.forward_shard >= 0 && outcome.forward_shard == outcome.reverse_shard) begin
+    if (outcome.forward_shard >= 0 && outcome.forward_shard == outcome.reverse_shard && !outcome.forward_repeat
+        && !outcome.reverse_repeat) begin
       lookup_shard = outcome.forward_shard;
     end else if (outcome.forward_shard >= 0 && !lane0_slot_owned(outcome.kind, 1'b1) && beats_left > 0) begin
-      if (outcome.forward_shard == beat_shard) lookup_shard = beat_shard;
+      if (outcome.forward_shard == beat_shard && !outcome.forward_repeat) lookup_shard = beat_shard;
       beats_left--;
     end
     if (lookup_shard >= 0) begin
