@@ -1289,15 +1289,25 @@ module adf_tb;
       wait_idle();
     endtask
 
-    task automatic start_measure();
-      wait_sent();
+    // A measurement inside running traffic neither waits for the queue nor drains it
+    task automatic start_measure(bit drain = 1'b1);
+      if (drain) wait_sent();
       measuring = 1'b1;
       measure_count = 0;
       measure_valid_low = 0;
     endtask
 
-    task automatic finish_measure(string label, output real cycles_per_descriptor);
-      wait_sent();
+    // Every throughput measurement is a figure, and every run that measures ends with the worst
+    // of them, so that the worst is its last figure of that name
+    real worst_cycles_per_descriptor = 0.0;
+
+    function automatic void throughput_figure(real cycles_per_descriptor);
+      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
+      if (cycles_per_descriptor > worst_cycles_per_descriptor) worst_cycles_per_descriptor = cycles_per_descriptor;
+    endfunction
+
+    task automatic finish_measure(string label, output real cycles_per_descriptor, input bit drain = 1'b1);
+      if (drain) wait_sent();
       measuring = 1'b0;
       if (measure_count < 2) begin
         fail($sformatf("%s: too few descriptors measured", label));
@@ -1661,6 +1671,10 @@ module adf_tb;
       if (accepted_total != delivered_total + dropped_by_reset)
         fail($sformatf("%0d accepted, %0d delivered, %0d dropped by rst_n", accepted_total, delivered_total,
                        dropped_by_reset));
+      if (worst_cycles_per_descriptor > 0.0) begin
+        $display("worst throughput of the run");
+        throughput_figure(worst_cycles_per_descriptor);
+      end
       print_outcomes();
       $display("desc_ready held in %0d frames for a full context store, %0d for the sweep, %0d for a busy bank, %0d for a table write",
                holds_for_context, holds_for_sweep, holds_for_starvation, holds_for_table_write);
@@ -1842,15 +1856,6 @@ module adf_tb;
       check_register(REG_INJECT, "INJECT");
     endtask
 
-    // Every throughput measurement is a figure, and a run that measures ends with the worst of
-    // them, so that the worst is its last figure of that name
-    real worst_cycles_per_descriptor = 0.0;
-
-    function automatic void throughput_figure(real cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
-      if (cycles_per_descriptor > worst_cycles_per_descriptor) worst_cycles_per_descriptor = cycles_per_descriptor;
-    endfunction
-
     task automatic measure_batch(string label, bit [127:0] batch[$], output real cycles_per_descriptor);
       start_measure();
       foreach (batch[i]) send(batch[i]);
@@ -1988,7 +1993,6 @@ module adf_tb;
       if (sets_here) where_sets = "there";
       finish_measure($sformatf("two hairpin pairs in alternate frames in shard %0d, new remotes' sets %s", shard,
                                where_sets), cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
       if (extra != 0)
         fail($sformatf("two hairpin pairs in alternate frames: intake held for %0d cycles, %0d frames for a busy bank",
@@ -2036,7 +2040,6 @@ module adf_tb;
         end
       end
       finish_measure($sformatf("two hairpin pairs two frames each in shard %0d", shard), cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
       if (extra != 0) fail($sformatf("two hairpin pairs two frames each: intake held for %0d cycles", extra));
       wait_idle();
@@ -2123,8 +2126,6 @@ module adf_tb;
       one_flow_with_sweep(32'd256);
       one_flow_with_sweep(32'd8);
       one_flow_with_sweep(32'd9);
-      $display("worst throughput of the run");
-      throughput_figure(worst_cycles_per_descriptor);
       print_latency_figure();
       finish_run();
     endtask
@@ -3331,6 +3332,7 @@ module adf_tb;
       int read_ticket;
       bit [127:0] word;
       longint waited;
+      real cycles_per_descriptor;
       watchdog_cycles = 60000;
       start_run(32'h64400000, 17'h4000, 32'd0);
       install_flows(16, 0);
@@ -3345,6 +3347,7 @@ module adf_tb;
       miss_percent = 0;
       traffic_hairpin_percent = 100;
       wait_cycles(60);
+      start_measure(1'b0);
       flow = new_flow(8'd6);
       write_word(flows[flow].forward, model.mapping_forward_word(flows[flow], 0));
       word = model.mapping_reverse_word(flows[flow], 1'b0);
@@ -3365,6 +3368,7 @@ module adf_tb;
 
       // The table write completes on the clk side
       wait_cycles(400);
+      finish_measure("full hairpin load with a table write cut by axi_rst_n", cycles_per_descriptor, 1'b0);
       model.advance(cycle);
       model.table_write(flows[flow].reverse.shard, flows[flow].reverse.way, flows[flow].reverse.index, word, 1'b0);
       check_register(REG_STATUS, "STATUS after axi_rst_n");
@@ -4551,6 +4555,7 @@ module adf_tb;
       int starved_before;
       bit [31:0] remote;
       bit [31:0] remotes[$];
+      real cycles_per_descriptor;
       shard_pair(shard, a, b);
       install(a);
       install(b);
@@ -4561,6 +4566,7 @@ module adf_tb;
       send_alone(hairpin(b, a), CODE_DROP);
       send_alone(hairpin(a, b), CODE_FORWARD);
       starved_before = holds_for_starvation;
+      start_measure();
       for (int i = 0; i < 48; i++) begin
         for (int frame = 0; frame < 15; frame++) send(hairpin(a, b), 0, CODE_FORWARD);
         for (int attempt = 0; attempt < 100; attempt++) begin
@@ -4572,6 +4578,7 @@ module adf_tb;
         send(outbound(inserters[i % 4], remote), 0, CODE_FORWARD);
         while (send_queue.size() > 8) @(posedge clk);
       end
+      finish_measure($sformatf("inserts into the busy filter bank of shard %0d", shard), cycles_per_descriptor);
       wait_idle();
       $display("inserts into the busy filter bank of shard %0d: intake held in %0d frames", shard,
                holds_for_starvation - starved_before);
@@ -4588,6 +4595,7 @@ module adf_tb;
       int a;
       int b;
       int holds_before;
+      real cycles_per_descriptor;
       foreach (pair[p]) begin
         shard_pair(shard, a, b);
         install(a);
@@ -4598,11 +4606,14 @@ module adf_tb;
       send_alone(hairpin(pair[0][0], pair[0][1]), CODE_FORWARD);
       send_alone(hairpin(pair[1][1], pair[1][0]), CODE_DROP);
       holds_before = holds_for_starvation;
+      start_measure();
       for (int i = 0; i < 40; i++) begin
         send(hairpin(pair[0][0], pair[0][1]), 0, CODE_FORWARD);
         send(hairpin(pair[0][1], pair[0][0]), 0, CODE_FORWARD);
         send(hairpin(pair[1][0], pair[1][1]), 0, CODE_FORWARD);
       end
+      finish_measure($sformatf("three hairpin flows in turn in shard %0d with a new remote", shard),
+                     cycles_per_descriptor);
       wait_idle();
       $display("three hairpin flows in turn in shard %0d: intake held in %0d frames for a busy bank", shard,
                holds_for_starvation - holds_before);
@@ -4621,6 +4632,7 @@ module adf_tb;
       bit [31:0] gone;
       longint sweep_start;
       longint epoch;
+      real cycles_per_descriptor;
       shard_pair(shard, a, b);
       install(a);
       install(b);
@@ -4635,6 +4647,7 @@ module adf_tb;
       epoch = 256 * 8;
       set_sweep(32'd8);
       sweep_start = cycle;
+      start_measure();
       while (cycle - sweep_start < 3 * epoch + epoch / 2) begin
         if (send_queue.size() < 3) send(hairpin(a, b), 0, CODE_FORWARD);
         @(posedge clk);
@@ -4644,6 +4657,8 @@ module adf_tb;
         send(outbound(counted, roomy_remote(counted)), 0, CODE_FORWARD);
         while (send_queue.size() > 8) @(posedge clk);
       end
+      finish_measure($sformatf("one hairpin flow beside count changes of another mapping in shard %0d", shard),
+                     cycles_per_descriptor);
       wait_idle();
       $display("sweep evicted %0d filter words", model.sweep_settle(sweep_start, cycle, epoch));
       set_sweep(32'd0);
@@ -4978,6 +4993,7 @@ module adf_tb;
       int z_index;
       longint pacing_steps;
       longint pacing_cycles;
+      real cycles_per_descriptor;
       location_t word_w;
       bit [31:0] interval;
       bit [127:0] compares[$];
@@ -5102,6 +5118,7 @@ module adf_tb;
       fork
         busy_flow_loop();
       join_none
+      start_measure(1'b0);
       wait_cycles(100);
       base = frames_held;
       interval = 32'd9;
@@ -5194,6 +5211,7 @@ module adf_tb;
         fail($sformatf("sweep took %0d cycles for %0d steps at SWEEP_INTERVAL %0d under one flow, not %0d a step",
                        pacing_cycles, pacing_steps, interval, sweep_step_cycles(interval, 1'b1)));
       busy_flow_on = 1'b0;
+      finish_measure($sformatf("sweep in the busy bank of shard %0d", shard), cycles_per_descriptor);
       set_sweep(32'd0);
       wait_idle();
       check_counters();
@@ -5359,6 +5377,7 @@ module adf_tb;
       int frames;
       bit [31:0] olds[$];
       bit [127:0] word;
+      real cycles_per_descriptor;
       mapping_t m;
       location_t set;
       shard_pair(shard, a, b);
@@ -5410,6 +5429,7 @@ module adf_tb;
       ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[a].forward.index), 1'(flows[a].forward.way),
                                                 3'(flows[a].forward.shard)});
       frames = 0;
+      start_measure();
       while (!axi_ticket_done(ticket)) begin
         if (send_queue.size() < 3) begin
           frames++;
@@ -5418,6 +5438,8 @@ module adf_tb;
         end
         @(posedge clk);
       end
+      finish_measure($sformatf("one hairpin flow beside a table write in shard %0d", shard), cycles_per_descriptor,
+                     1'b0);
       for (int i = 0; i < 4; i++) send(hairpin(a, b), 0, CODE_FORWARD);
       foreach (partners[k]) send(hairpin(a, partners[k]), 0, CODE_FORWARD);
 
@@ -5683,6 +5705,8 @@ module adf_tb;
       int partners[$];
       int flow;
       int ticket;
+      longint gap_taken;
+      real cycles_per_descriptor;
       mapping_t m;
       bit [127:0] word;
       counted[0] = new_flow(8'd6, shard, -1);
@@ -5720,17 +5744,26 @@ module adf_tb;
         send(hairpin(flow, partners[3 * k]), 0, CODE_DROP);
         for (int i = 0; i < 11; i++) send(hairpin(a, b), 0, CODE_FORWARD);
         send(hairpin(a, b), 3, CODE_FORWARD);
+        gap_taken = accepted_total + send_queue.size();
         while (send_queue.size() > 12) @(posedge clk);
         ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[flow].forward.index), 1'(flows[flow].forward.way),
                                                   3'(flows[flow].forward.shard)});
+
+        // Measured from the descriptor after the gap
         while (!axi_ticket_done(ticket)) begin
           if (send_queue.size() < 3) send(hairpin(a, b), 0, CODE_FORWARD);
+          if (!measuring && accepted_total >= gap_taken) start_measure(1'b0);
           @(posedge clk);
         end
         send(hairpin(flow, partners[3 * k + 1]), 0, CODE_DROP);
         for (int i = 0; i < 11; i++) send(hairpin(a, b), 0, CODE_FORWARD);
         send(hairpin(flow, partners[3 * k + 2]), 0, CODE_DROP);
         for (int i = 0; i < 3; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        while (!measuring) begin
+          if (accepted_total >= gap_taken) start_measure(1'b0);
+          else @(posedge clk);
+        end
+        finish_measure($sformatf("one hairpin flow beside a count rewrite in shard %0d", shard), cycles_per_descriptor);
         wait_idle();
         if (install_count(flow) != 15) fail($sformatf("test plan: rewritten count reads %0d", install_count(flow)));
         check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), $sformatf("INSERTED after a rewrite in shard %0d", shard));
@@ -5972,7 +6005,6 @@ module adf_tb;
         send(hairpin(a[0], b[0]), 0, CODE_FORWARD);
       end
       finish_measure("invalidation beside two hairpin pairs in alternate frames", cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
       if (extra != 0) fail($sformatf("invalidation beside two hairpin pairs: intake held for %0d cycles", extra));
       wait_idle();
