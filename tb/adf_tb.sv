@@ -2060,7 +2060,7 @@ module adf_tb;
       int new_flows[$];
       int holds;
       longint extra;
-      watchdog_cycles = 90000;
+      watchdog_cycles = 160000;
       start_run(32'h64400000, 17'h4000, 32'd65536);
       install_flows(32, 0);
       for (int r = 0; r < 3; r++) begin
@@ -2126,6 +2126,14 @@ module adf_tb;
       one_flow_with_sweep(32'd256);
       one_flow_with_sweep(32'd8);
       one_flow_with_sweep(32'd9);
+
+      // Hairpin pairs in turn in one shard with the sweep running; five are a known residual hold
+      pairs_in_turn_with_sweep(3, 32'd256, 1'b0);
+      pairs_in_turn_with_sweep(3, 32'd8, 1'b0);
+      pairs_in_turn_with_sweep(3, 32'd9, 1'b0);
+      pairs_in_turn_with_sweep(4, 32'd8, 1'b0);
+      pairs_in_turn_with_sweep(5, 32'd8, 1'b1);
+      new_remotes_beside_pairs_in_turn();
       print_latency_figure();
       finish_run();
     endtask
@@ -2238,6 +2246,136 @@ module adf_tb;
       end
       send_alone(hairpin(a, b), CODE_FORWARD);
       send_alone(inbound(b, external_here(flows[a].external_offset)), CODE_FORWARD);
+      check_counters();
+    endtask
+
+    // Hairpin pairs whose operations all land in one shard, in a fresh engine with a pool of
+    // 4096 addresses, the sweep stopped. Each B has permitted its A and each A holds its B.
+    int turn_a[$];
+    int turn_b[$];
+
+    task automatic pairs_in_shard(int pairs, output int shard);
+      int a;
+      int b;
+      start_run(32'h64400000, 17'h1000, 32'd0);
+      shard = random_below(8);
+      turn_a.delete();
+      turn_b.delete();
+      for (int p = 0; p < pairs; p++) begin
+        shard_pair(shard, a, b);
+        install(a);
+        install(b);
+        turn_a.push_back(a);
+        turn_b.push_back(b);
+      end
+      for (int p = 0; p < pairs; p++) send_alone(hairpin(turn_b[p], turn_a[p]), CODE_DROP);
+      for (int p = 0; p < pairs; p++) send_alone(hairpin(turn_a[p], turn_b[p]), CODE_FORWARD);
+    endtask
+
+    // Hairpins A1 to B1, A2 to B2 and on in turn in every frame for 6000 cycles, the sweep
+    // running. Up to four pairs leave the filter bank the empty slots of their repeats, so no
+    // frame may be held. Five or more leave none, and their figure is a known residual hold,
+    // printed but not judged here.
+    task automatic pairs_in_turn_with_sweep(int pairs, bit [31:0] interval, bit residual);
+      longint run_cycles = 6000;
+      longint sweep_start;
+      longint held_before;
+      longint extra;
+      int shard;
+      int step;
+      real cycles_per_descriptor;
+      string label;
+      pairs_in_shard(pairs, shard);
+      label = $sformatf("%0d hairpin pairs in turn in shard %0d, SWEEP_INTERVAL %0d", pairs, shard, interval);
+      set_sweep(interval);
+      sweep_start = cycle;
+      held_before = frames_held;
+      step = 0;
+      start_measure();
+      while (cycle - sweep_start < run_cycles) begin
+        if (send_queue.size() < 3) begin
+          send(hairpin(turn_a[step % pairs], turn_b[step % pairs]), 0, CODE_FORWARD);
+          step++;
+        end
+        @(posedge clk);
+      end
+      finish_measure(label, cycles_per_descriptor);
+      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
+      $display("%s: %0.3f cycles per descriptor, %0d frames held", label, cycles_per_descriptor,
+               frames_held - held_before);
+      if (!residual && extra != 0)
+        fail($sformatf("%s: intake held for %0d cycles, %0.3f cycles per descriptor", label, extra,
+                       cycles_per_descriptor));
+      set_sweep(32'd0);
+      wait_idle();
+      check_counters();
+    endtask
+
+    // Three pairs in turn with the sweep stopped. In place of every 100th hairpin the host of A1,
+    // A2 or A3 sends to a new remote whose filter set lies in the shard (20 in 4000 cycles). Each
+    // filter write and +1 must drain without a held frame, and every new remote must be inserted
+    // and counted, which the limit then checks.
+    task automatic new_remotes_beside_pairs_in_turn();
+      int frames = 2000;
+      int shard;
+      int pair;
+      int taken;
+      bit [31:0] remote;
+      bit [31:0] fresh[$];
+      int fresh_pair[$];
+      int added;
+      location_t set;
+      location_t chosen[$];
+      longint held_before;
+      longint extra;
+      real cycles_per_descriptor;
+      string label;
+      pairs_in_shard(3, shard);
+      foreach (turn_a[p])
+        if (install_count(turn_a[p]) != 1) fail($sformatf("test plan: count %0d before the pairs, expected 1",
+                                                          install_count(turn_a[p])));
+      label = $sformatf("three hairpin pairs in turn in shard %0d with new remotes there", shard);
+      held_before = frames_held;
+      start_measure();
+      for (int frame = 0; frame < frames; frame++) begin
+        pair = frame % 3;
+        if (frame % 100 == 50) begin
+          for (int attempt = 0; attempt < 100; attempt++) begin
+            remote = remote_in_shard(turn_a[pair], shard);
+            set = filter_here(id_of(turn_a[pair]), remote);
+            taken = 0;
+            foreach (chosen[c]) if (chosen[c].shard == set.shard && chosen[c].index == set.index) taken++;
+            if (free_ways_of(set) > taken) break;
+          end
+          chosen.push_back(set);
+          fresh.push_back(remote);
+          fresh_pair.push_back(pair);
+          send(outbound(turn_a[pair], remote), 0, CODE_FORWARD);
+        end else begin
+          send(hairpin(turn_a[pair], turn_b[pair]), 0, CODE_FORWARD);
+        end
+      end
+      finish_measure(label, cycles_per_descriptor);
+      if (fresh.size() != 20) fail($sformatf("test plan: %0d new remotes, expected 20", fresh.size()));
+      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
+      $display("%s: %0.3f cycles per descriptor, %0d frames held", label, cycles_per_descriptor,
+               frames_held - held_before);
+      if (extra != 0)
+        fail($sformatf("%s: intake held for %0d cycles, %0.3f cycles per descriptor", label, extra,
+                       cycles_per_descriptor));
+      wait_idle();
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), "INSERTED after new remotes beside three pairs");
+      foreach (fresh[i]) send(inbound(turn_a[fresh_pair[i]], fresh[i]), 0, CODE_FORWARD);
+      wait_idle();
+      for (int p = 0; p < 3; p++) begin
+        added = 0;
+        foreach (fresh_pair[i]) if (fresh_pair[i] == p) added++;
+        if (install_count(turn_a[p]) != 1 + added)
+          fail($sformatf("test plan: count %0d of A%0d after the pairs, expected %0d", install_count(turn_a[p]), p + 1,
+                         1 + added));
+        add_remotes(turn_a[p], 15 - install_count(turn_a[p]));
+        send_alone(outbound(turn_a[p], random_remote()), CODE_LIMIT);
+      end
       check_counters();
     endtask
 
