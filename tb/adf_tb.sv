@@ -4159,6 +4159,9 @@ module adf_tb;
       limit_triples();
       limit_gap_after_nine();
       held_remotes_in_turn();
+      new_remote_beside_rotation(0);
+      new_remote_beside_rotation(2);
+      new_remote_beside_rotation(1);
       held_remote_every_frame();
       held_list_without_repeats();
       held_list_replaced_at_decision();
@@ -4248,6 +4251,148 @@ module adf_tb;
       check_words_held(flow, 11, "after the flow");
       add_remotes(flow, 4);
       send_alone(outbound(flow, random_remote()), CODE_LIMIT);
+    endtask
+
+    // Codes of the outputs that the engine gave descriptors to a remote while transfers were
+    // recorded, in the order of their descriptors, which the fixed latency keeps
+    function automatic void codes_to(bit [31:0] remote, output int codes[$]);
+      int code_at[longint];
+      descriptor_t d;
+      codes.delete();
+      for (int c = 0; c < 2; c++) begin
+        foreach (transfer_words[c][i]) begin
+          d = unpack_descriptor(transfer_words[c][i]);
+          if (!d.side && d.dst == remote) code_at[transfer_cycles[c][i]] = int'(d.top);
+        end
+      end
+      foreach (code_at[t]) codes.push_back(code_at[t]);
+    endfunction
+
+    // The code that the engine itself gives one descriptor sent alone
+    task automatic engine_code(bit [127:0] data, output int code);
+      descriptor_t d;
+      code = -1;
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      send_alone(data);
+      record_transfers = '{1'b0, 1'b0};
+      for (int c = 0; c < 2; c++) begin
+        foreach (transfer_words[c][i]) begin
+          d = unpack_descriptor(transfer_words[c][i]);
+          code = int'(d.top);
+        end
+      end
+    endtask
+
+    // Mapping M holds 14 remotes R1 to R14 and mapping O holds 10, Q1 to Q10, each inserted
+    // alone, with a pool of 4096 addresses. For 420 frames M's host sends to R1, R2 and on in
+    // turn in even frames and O's host to Q1, Q2 and on in odd ones, 24 remotes in rotation,
+    // more than the held list keeps. From M's descriptor j = 21 on, every one with j mod 3 equal
+    // to phase goes to a new remote N instead. At a count of 14 N must be inserted, with at most
+    // its first descriptor deferred and every one after the insert forwarded, and M must end at
+    // 15 words and a count of 15. The engine's own outputs and counters are judged here besides
+    // the model's check.
+    task automatic new_remote_beside_rotation(int phase);
+      int m;
+      int o;
+      int j;
+      int deferred;
+      int forwarded;
+      int others;
+      int code;
+      int codes[$];
+      int refused_late;
+      bit [31:0] held_m[14];
+      bit [31:0] held_o[10];
+      bit [31:0] fresh;
+      bit [31:0] inserted_before;
+      bit [31:0] deferred_before;
+      bit [31:0] inserted_after;
+      bit [31:0] deferred_after;
+      real cycles_per_descriptor;
+      string label;
+      axi_write(REG_POOL_SIZE, 32'h1000);
+      m = new_flow(8'd6);
+      o = new_flow(8'd6);
+      install(m);
+      install(o);
+      foreach (held_m[i]) begin
+        held_m[i] = roomy_remote(m);
+        send(outbound(m, held_m[i]), 22, CODE_FORWARD);
+      end
+      foreach (held_o[i]) begin
+        held_o[i] = roomy_remote(o);
+        send(outbound(o, held_o[i]), 22, CODE_FORWARD);
+      end
+      wait_idle();
+      wait_cycles(30);
+      fresh = roomy_remote(m);
+      label = $sformatf("new remote of a mapping at 14 beside 24 remotes in rotation, j mod 3 = %0d", phase);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_before);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_DEFERRED), deferred_before);
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      start_measure();
+      j = 0;
+      for (int frame = 0; frame < 420; frame++) begin
+        if (frame % 2 == 1) begin
+          send(outbound(o, held_o[(frame / 2) % 10]), 0, CODE_FORWARD);
+        end else begin
+          if (j >= 21 && j % 3 == phase) send(outbound(m, fresh));
+          else send(outbound(m, held_m[j % 14]), 0, CODE_FORWARD);
+          j++;
+        end
+      end
+      finish_measure(label, cycles_per_descriptor);
+      if (cycles_per_descriptor != 2.0)
+        fail($sformatf("%s: %0.3f cycles per descriptor, not at full rate", label, cycles_per_descriptor));
+      wait_idle();
+      record_transfers = '{1'b0, 1'b0};
+
+      // N's outputs: one DEFERRED at most, then FORWARD only
+      codes_to(fresh, codes);
+      if (codes.size() != 63) fail($sformatf("test plan: %s: %0d outputs to N, expected 63", label, codes.size()));
+      deferred = 0;
+      forwarded = 0;
+      others = 0;
+      refused_late = 0;
+      foreach (codes[i]) begin
+        if (codes[i] == CODE_FORWARD) forwarded++;
+        else if (codes[i] == CODE_DEFERRED) deferred++;
+        else others++;
+        if (codes[i] != CODE_FORWARD && forwarded > 0) refused_late++;
+      end
+      $display("%s: N forwarded %0d times, deferred %0d, other codes %0d", label, forwarded, deferred, others);
+      if (forwarded == 0 || deferred > 1 || others > 0 || refused_late > 0)
+        fail($sformatf("%s: N forwarded %0d times, deferred %0d times, %0d other codes, %0d refused after a forward",
+                       label, forwarded, deferred, others, refused_late));
+
+      // Counters read from the engine, then against the model
+      axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_after);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_DEFERRED), deferred_after);
+      if (inserted_after - inserted_before != 1)
+        fail($sformatf("%s: INSERTED rose by %0d, expected 1", label, inserted_after - inserted_before));
+      if (deferred_after - deferred_before > 1)
+        fail($sformatf("%s: DEFERRED rose by %0d, expected 1 at most", label, deferred_after - deferred_before));
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), {"INSERTED after ", label});
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), {"DEFERRED after ", label});
+
+      // M holds N and is at its limit, in the model and in the engine
+      if (words_held(m) != 15 || install_count(m) != 15)
+        fail($sformatf("%s: the model holds %0d filter words of M at a count of %0d, expected 15", label, words_held(m),
+                       install_count(m)));
+      engine_code(inbound(m, fresh), code);
+      if (code != CODE_FORWARD) fail($sformatf("%s: a reply from N gave %s, expected FORWARD", label, code_name(code)));
+      engine_code(outbound(m, roomy_remote(m)), code);
+      if (code != CODE_LIMIT)
+        fail($sformatf("%s: a further new remote of M gave %s, expected LIMIT", label, code_name(code)));
+      axi_write(REG_POOL_SIZE, 32'h4000);
     endtask
 
     // Fourteen remotes held and one flow that sends to the first in every frame, and to a new
