@@ -3948,17 +3948,19 @@ module adf_tb;
       foreach (owners[i]) send_alone(inbound(owners[i], owner_remote[i]), CODE_FORWARD);
     endtask
 
-    // The two directions of a hairpin pair keep one filter bank busy in two frames of every three,
-    // neither repeating the other, so that a sweep flag often reaches that shard in a busy cycle. Each step then waits for the next idle cycle
-    // and the epoch keeps its length: a remote planted there and never seen again is evicted
-    // within three epochs, while the flows that run stay.
+    // Both directions of three hairpin pairs, whose words all lie in one shard, keep its filter
+    // bank busy in two frames of every three. No operation repeats one of the four frames before,
+    // so a sweep flag often reaches that shard in a busy cycle. Each step then waits for the next
+    // idle cycle and the epoch keeps its length: a remote planted there and never seen again is
+    // evicted within three epochs, while the flows that run stay.
     task automatic sweep_beside_busy_bank();
-      int a;
-      int b;
+      int a[3];
+      int b[3];
       int shard;
       int planted;
       int flow;
       int step;
+      int busy_step;
       int next_quiet;
       int quiet_flow[$];
       bit [31:0] quiet_remote[$];
@@ -3967,9 +3969,11 @@ module adf_tb;
       longint sweep_start;
       longint epoch;
       shard = random_below(8);
-      shard_pair(shard, a, b);
-      install(a);
-      install(b);
+      foreach (a[p]) begin
+        shard_pair(shard, a[p], b[p]);
+        install(a[p]);
+        install(b[p]);
+      end
       planted = new_flow(8'd6);
       install(planted);
       planted_remote = remote_in_shard(planted, shard);
@@ -3987,24 +3991,27 @@ module adf_tb;
           quiet_remote.push_back(remote);
         end
       end
-      send_alone(hairpin(b, a), CODE_DROP);
-      send_alone(hairpin(a, b), CODE_FORWARD);
+      foreach (a[p]) begin
+        send_alone(hairpin(b[p], a[p]), CODE_DROP);
+        send_alone(hairpin(a[p], b[p]), CODE_FORWARD);
+      end
 
       // Every third frame carries a compare in another shard and leaves this bank idle
       epoch = 256 * 8;
       set_sweep(32'd8);
       sweep_start = cycle;
       step = 0;
+      busy_step = 0;
       next_quiet = 0;
       while (cycle - sweep_start < 3 * epoch + epoch / 2) begin
         if (send_queue.size() < 3) begin
           if (step % 3 == 2) begin
             send(inbound(quiet_flow[next_quiet], quiet_remote[next_quiet]), 0, CODE_FORWARD);
             next_quiet = (next_quiet + 1) % quiet_flow.size();
-          end else if (step % 3 == 1) begin
-            send(hairpin(b, a), 0, CODE_FORWARD);
           end else begin
-            send(hairpin(a, b), 0, CODE_FORWARD);
+            if (busy_step % 2 == 0) send(hairpin(a[busy_step / 2 % 3], b[busy_step / 2 % 3]), 0, CODE_FORWARD);
+            else send(hairpin(b[busy_step / 2 % 3], a[busy_step / 2 % 3]), 0, CODE_FORWARD);
+            busy_step++;
           end
           step++;
         end
@@ -4828,8 +4835,8 @@ module adf_tb;
       wait_idle();
     endtask
 
-    // Inserts into a filter bank that one hairpin flow reaches in one frame of three, its repeats
-    // leaving the others idle; each outbound frame leaves an idle cycle too, so none is deferred
+    // Inserts into a filter bank that one hairpin flow reaches only between its repeats, which
+    // leave the other frames idle; each outbound frame leaves an idle cycle too, so none is deferred
     task automatic starved_filter_bank(int shard);
       int a;
       int b;
@@ -4869,12 +4876,13 @@ module adf_tb;
       wait_idle();
     endtask
 
-    // Three hairpin flows in turn, between two pairs whose words all lie in one shard, repeat
-    // nothing, so both banks of that shard have no idle cycle. The first descriptor of one of
-    // them inserts a new remote, whose filter write and +1 find no granted cycle and wait until
-    // intake is held for a busy bank (Timing); the remote is then found.
+    // Five hairpin flows in turn, both ways of two pairs and one way of a third, whose words all
+    // lie in one shard. No lookup or filter operation repeats one of the four frames before, so
+    // both banks of that shard have no idle cycle. The first descriptor of the third pair inserts a
+    // new remote, whose filter write and +1 find no granted cycle and wait until intake is held for
+    // a busy bank (Timing); the remote is then found.
     task automatic starved_without_repeats(int shard);
-      int pair[2][2];
+      int pair[3][2];
       int a;
       int b;
       int holds_before;
@@ -4885,62 +4893,98 @@ module adf_tb;
         install(b);
         pair[p] = '{a, b};
       end
-      send_alone(hairpin(pair[0][1], pair[0][0]), CODE_DROP);
-      send_alone(hairpin(pair[0][0], pair[0][1]), CODE_FORWARD);
-      send_alone(hairpin(pair[1][1], pair[1][0]), CODE_DROP);
+      foreach (pair[p]) send_alone(hairpin(pair[p][1], pair[p][0]), CODE_DROP);
+      for (int p = 0; p < 2; p++) send_alone(hairpin(pair[p][0], pair[p][1]), CODE_FORWARD);
       holds_before = holds_for_starvation;
       start_measure();
       for (int i = 0; i < 40; i++) begin
-        send(hairpin(pair[0][0], pair[0][1]), 0, CODE_FORWARD);
-        send(hairpin(pair[0][1], pair[0][0]), 0, CODE_FORWARD);
-        send(hairpin(pair[1][0], pair[1][1]), 0, CODE_FORWARD);
+        for (int p = 0; p < 2; p++) begin
+          send(hairpin(pair[p][0], pair[p][1]), 0, CODE_FORWARD);
+          send(hairpin(pair[p][1], pair[p][0]), 0, CODE_FORWARD);
+        end
+        send(hairpin(pair[2][0], pair[2][1]), 0, CODE_FORWARD);
       end
-      finish_measure($sformatf("three hairpin flows in turn in shard %0d with a new remote", shard),
+      finish_measure($sformatf("five hairpin flows in turn in shard %0d with a new remote", shard),
                      cycles_per_descriptor);
       wait_idle();
-      $display("three hairpin flows in turn in shard %0d: intake held in %0d frames for a busy bank", shard,
+      $display("five hairpin flows in turn in shard %0d: intake held in %0d frames for a busy bank", shard,
                holds_for_starvation - holds_before);
-      if (holds_for_starvation == holds_before) fail("a write under three flows in turn drained without a held frame");
-      send_alone(inbound(pair[1][0], external_here(flows[pair[1][1]].external_offset)), CODE_FORWARD);
-      add_remotes(pair[1][0], 15 - install_count(pair[1][0]));
-      send_alone(outbound(pair[1][0], random_remote()), CODE_LIMIT);
+      if (holds_for_starvation == holds_before) fail("a write under five flows in turn drained without a held frame");
+      send_alone(inbound(pair[2][0], external_here(flows[pair[2][1]].external_offset)), CODE_FORWARD);
+      add_remotes(pair[2][0], 15 - install_count(pair[2][0]));
+      send_alone(outbound(pair[2][0], random_remote()), CODE_LIMIT);
     endtask
 
-    // A -1 and then +1s for a mapping whose forward word sits in a mapping bank that one hairpin
-    // flow keeps busy; they drain in held frames and the count stays exact
-    task automatic starved_mapping_bank(int shard);
+    // Five hairpin flows in turn whose lookups all land in one shard: both ways of two pairs and
+    // one way of a third, each pair with both words of each mapping there and its filter sets
+    // where the hash puts them. No lookup repeats one of the four frames before, so the shard's
+    // mapping bank has no idle cycle while they run.
+    int rotation_from[$];
+    int rotation_to[$];
+    int rotation_next = 0;
+
+    task automatic lookup_rotation(int shard);
       int a;
       int b;
+      rotation_from.delete();
+      rotation_to.delete();
+      rotation_next = 0;
+      for (int p = 0; p < 3; p++) begin
+        a = new_flow(8'd6, shard, shard);
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          b = new_flow(8'd6, shard, shard);
+          if (pair_has_room(a, b)) break;
+        end
+        if (!pair_has_room(a, b)) fail($sformatf("test plan: no pair of mappings with room in shard %0d", shard));
+        install(a);
+        install(b);
+        send_alone(hairpin(b, a), CODE_DROP);
+        send_alone(hairpin(a, b), CODE_FORWARD);
+        rotation_from.push_back(a);
+        rotation_to.push_back(b);
+        if (p < 2) begin
+          rotation_from.push_back(b);
+          rotation_to.push_back(a);
+        end
+      end
+    endtask
+
+    function automatic bit [127:0] rotation_hairpin();
+      int step;
+      step = rotation_next;
+      rotation_next = (rotation_next + 1) % rotation_from.size();
+      return hairpin(rotation_from[step], rotation_to[step]);
+    endfunction
+
+    // A -1 and then +1s for a mapping whose forward word sits in a mapping bank that five hairpin
+    // flows in turn keep busy; they drain in held frames and the count stays exact
+    task automatic starved_mapping_bank(int shard);
       int counted;
       bit [31:0] gone;
       longint sweep_start;
       longint epoch;
       real cycles_per_descriptor;
-      shard_pair(shard, a, b);
-      install(a);
-      install(b);
+      lookup_rotation(shard);
       counted = new_flow(8'd6, shard, -1);
       install(counted);
       gone = roomy_remote(counted);
       send_alone(outbound(counted, gone), CODE_FORWARD);
-      send_alone(hairpin(b, a), CODE_DROP);
-      send_alone(hairpin(a, b), CODE_FORWARD);
 
-      // The flow runs until the remote has aged out, then new remotes join
+      // The flows run until the remote has aged out, then new remotes join
       epoch = 256 * 8;
       set_sweep(32'd8);
       sweep_start = cycle;
       start_measure();
       while (cycle - sweep_start < 3 * epoch + epoch / 2) begin
-        if (send_queue.size() < 3) send(hairpin(a, b), 0, CODE_FORWARD);
+        if (send_queue.size() < 3) send(rotation_hairpin(), 0, CODE_FORWARD);
         @(posedge clk);
       end
       for (int i = 0; i < 12; i++) begin
-        for (int frame = 0; frame < 15; frame++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int frame = 0; frame < 15; frame++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(outbound(counted, roomy_remote(counted)), 0, CODE_FORWARD);
         while (send_queue.size() > 8) @(posedge clk);
       end
-      finish_measure($sformatf("one hairpin flow beside count changes of another mapping in shard %0d", shard),
+      finish_measure($sformatf("five hairpin flows beside count changes of another mapping in shard %0d", shard),
                      cycles_per_descriptor);
       wait_idle();
       $display("sweep evicted %0d filter words", model.sweep_settle(sweep_start, cycle, epoch));
@@ -5252,15 +5296,15 @@ module adf_tb;
     // slot carries the dropped compare, whose fields are W's own. The write-back keeps W's old age
     // all the same, and the step of epoch 5 evicts W. F, a word without error inserted just
     // before W, takes way 0, so that W's write-back goes to way 1.
-    // The bank is kept busy by three hairpin flows in turn, between two pairs of mappings whose
-    // words all lie in the shard, so that no filter operation repeats one of the two frames
-    // before and every slot reaches the bank. Their inserts are refused at the limit and take no
+    // The bank is kept busy by five hairpin flows in turn, both ways of two pairs and one way of a
+    // third, whose words all lie in the shard, so that no filter operation repeats one of the four
+    // frames before and every slot reaches the bank. Their inserts are refused at the limit and take no
     // armed injection. The case runs at an odd interval, where a step under such traffic takes
     // the interval rounded up to whole frames and the held frame.
     task automatic sweep_in_busy_bank(int shard);
       int a;
       int b;
-      int pair[2][2];
+      int pair[3][2];
       int owner;
       int partner_x;
       int partner_x2;
@@ -5395,7 +5439,8 @@ module adf_tb;
 
       // The flows, then the sweep; the interval is known before its write response
       busy_flow_steps = '{hairpin(pair[0][0], pair[0][1]), hairpin(pair[0][1], pair[0][0]),
-                          hairpin(pair[1][0], pair[1][1])};
+                          hairpin(pair[1][0], pair[1][1]), hairpin(pair[1][1], pair[1][0]),
+                          hairpin(pair[2][0], pair[2][1])};
       busy_flow_next = 0;
       busy_flow_on = 1'b1;
       fork
