@@ -4922,6 +4922,7 @@ module adf_tb;
     int rotation_from[$];
     int rotation_to[$];
     int rotation_next = 0;
+    int rotation_shard = -1;
 
     task automatic lookup_rotation(int shard);
       int a;
@@ -4929,6 +4930,7 @@ module adf_tb;
       rotation_from.delete();
       rotation_to.delete();
       rotation_next = 0;
+      rotation_shard = shard;
       for (int p = 0; p < 3; p++) begin
         a = new_flow(8'd6, shard, shard);
         for (int attempt = 0; attempt < 20; attempt++) begin
@@ -4994,11 +4996,10 @@ module adf_tb;
       send_alone(outbound(counted, random_remote()), CODE_LIMIT);
     endtask
 
-    // A table write issued while the hairpin flow from b to a keeps the mapping bank of their
-    // shard busy. That flow reads only b's forward word and a's reverse word, so the word written
-    // is read only by descriptors accepted after the write response, the first of them while it
-    // is still queued.
-    task automatic busy_table_write(location_t where, bit [127:0] word, bit invert_parity, int a, int b);
+    // A table write issued while five hairpin flows in turn keep the mapping bank of the shard
+    // busy. They read only their own words, so the word written is read only by descriptors
+    // accepted after the write response, the first of them while it is still queued.
+    task automatic busy_table_write(location_t where, bit [127:0] word, bit invert_parity);
       int ticket;
       for (int i = 0; i < 4; i++) begin
         if (model.register_value(REG_TABLE_DATA0 + 12'(4 * i)) != word[32*i+:32])
@@ -5007,7 +5008,7 @@ module adf_tb;
       ticket = axi_start(1'b1, REG_TABLE_WRITE, {15'b0, invert_parity, 4'b0, 8'(where.index), 1'(where.way),
                                                 3'(where.shard)});
       while (!axi_ticket_done(ticket)) begin
-        if (send_queue.size() < 3) send(hairpin(b, a), 0, CODE_FORWARD);
+        if (send_queue.size() < 3) send(rotation_hairpin(), 0, CODE_FORWARD);
         @(posedge clk);
       end
     endtask
@@ -5020,7 +5021,7 @@ module adf_tb;
         word = forward_word(1'b1, flows[flow].generation, flows[flow].protocol, flows[flow].inside_port,
                             flows[flow].inside_address, ports[k], flows[flow].external_offset,
                             4'(install_count(flow)));
-        busy_table_write(flows[flow].forward, word, 1'b0, a, b);
+        busy_table_write(flows[flow].forward, word, 1'b0);
         send(hairpin(flow, b), 0, CODE_FORWARD);
         send(hairpin(b, a), 0, CODE_FORWARD);
         send(hairpin(flow, b), 0, CODE_FORWARD);
@@ -5056,6 +5057,7 @@ module adf_tb;
         send_alone(hairpin(b, twin), CODE_DROP);
         send_alone(hairpin(twin, b), CODE_FORWARD);
       end
+      lookup_rotation(shard);
       foreach (ports[k]) ports[k] = 16'(random32());
       foreach (twin_ports[k]) twin_ports[k] = 16'(random32());
       for (int pass = 0; pass < 2; pass++) begin
@@ -5067,7 +5069,7 @@ module adf_tb;
 
       word = model.mapping_forward_word(flows[a], 4'(install_count(a)));
       for (int i = 0; i < 12; i++) begin
-        busy_table_write(flows[a].forward, word, 1'b1, a, b);
+        busy_table_write(flows[a].forward, word, 1'b1);
         send(hairpin(a, b), 0, CODE_MAP_ERROR);
         send(hairpin(a, b), 0, CODE_NO_FORWARD);
         send(hairpin(b, a), 0, CODE_FORWARD);
@@ -5092,7 +5094,7 @@ module adf_tb;
       word = forward_word(1'b1, flows[other].generation, flows[other].protocol, flows[other].inside_port,
                           flows[other].inside_address, ~flows[other].external_port, flows[other].external_offset,
                           4'(install_count(other)));
-      busy_table_write(flows[other].forward, word, 1'b0, a, b);
+      busy_table_write(flows[other].forward, word, 1'b0);
       send(hairpin(a, b), 0, CODE_MAP_ERROR);
       send(outbound(other, remote), 0, CODE_FORWARD);
       send(hairpin(b, a), 0, CODE_FORWARD);
@@ -5782,10 +5784,12 @@ module adf_tb;
       wait_idle();
       foreach (partners[k]) send_alone(hairpin(partners[k], a), CODE_FORWARD);
 
-      // New remotes of a near its limit while its +1s wait in the busy mapping bank
+      // New remotes of a near its limit while its +1s wait in the mapping bank, which five hairpin
+      // flows in turn keep busy
+      lookup_rotation(shard);
       for (int i = 0; i < 6; i++) begin
-        send(hairpin(a, b), 0, CODE_FORWARD);
-        send(hairpin(a, b), 0, CODE_FORWARD);
+        send(rotation_hairpin(), 0, CODE_FORWARD);
+        send(rotation_hairpin(), 0, CODE_FORWARD);
         send(outbound(a, roomy_remote(a)));
       end
       wait_idle();
@@ -5880,8 +5884,9 @@ module adf_tb;
       return -1;
     endfunction
 
-    // Count updates of two words at one index, queued behind a mapping bank that one hairpin
-    // flow keeps busy; the lookups read them through the queue, up to the limit
+    // Count updates of two words at one index, queued behind a mapping bank that the five hairpin
+    // flows in turn of queued_writes keep busy; the lookups read them through the queue, up to the
+    // limit
     task automatic queued_counts(int shard);
       int a;
       int b;
@@ -5892,22 +5897,29 @@ module adf_tb;
       install(b);
       twin = twin_of(a);
       if (twin < 0) begin
+        twin = a;
+        a = b;
+        b = twin;
+        twin = twin_of(a);
+      end
+      if (twin < 0) begin
         $display("no free way beside the pair's forward words in shard %0d", shard);
         return;
       end
       install(twin);
       send_alone(hairpin(b, a), CODE_DROP);
       send_alone(hairpin(a, b), CODE_FORWARD);
+      if (rotation_shard != shard) fail($sformatf("test plan: no flows in turn in shard %0d", shard));
       for (int round = 0; round < 3; round++) begin
         for (int i = 0; i < 8; i++) begin
           flow = (i % 2 == 0) ? a : twin;
-          send(hairpin(a, b), 0, CODE_FORWARD);
-          send(hairpin(a, b), 0, CODE_FORWARD);
+          send(rotation_hairpin(), 0, CODE_FORWARD);
+          send(rotation_hairpin(), 0, CODE_FORWARD);
           send(outbound(flow, roomy_remote(flow)));
         end
         wait_idle();
       end
-      rewritten_count(shard, a, b);
+      rewritten_count(shard);
       wait_cycles(30);
       add_remotes(a, 15 - install_count(a));
       send_alone(outbound(a, random_remote()), CODE_LIMIT);
@@ -5938,11 +5950,20 @@ module adf_tb;
       descriptor_t d;
       bit [15:0] offset;
       bit taken;
+      location_t set;
       for (int attempt = 0; attempt < 1000; attempt++) begin
         offset = 16'(random_below(int'(model.pool_size)));
         taken = 1'b0;
         foreach (flows[f]) if (flows[f].external_offset == offset) taken = 1'b1;
         if (taken || free_ways_of(filter_here(id_of(flow), external_here(offset))) == 0) continue;
+
+        // A pool address that the flow already holds would hit, not insert
+        set = filter_here(id_of(flow), external_here(offset));
+        for (int w = 0; w < 4; w++)
+          if (model.filter[set.shard][set.index][w].valid && model.filter[set.shard][set.index][w].mapping_id == id_of(flow)
+              && model.filter[set.shard][set.index][w].remote == external_here(offset))
+            taken = 1'b1;
+        if (taken) continue;
         d = unpack_descriptor(hairpin(flow, flow));
         d.dst = external_here(offset);
         for (int port = 0; port < 64; port++) begin
@@ -5956,11 +5977,11 @@ module adf_tb;
       return pack_descriptor(d);
     endfunction
 
-    // Count updates of a way 0 word at 13 wait behind the hairpin flow from a to b, which keeps
-    // both lane 0 slots of every frame in this shard, and between the first and the second
-    // software removes the way 1 word at the same index. The removal ends nothing of way 0, so
-    // a lookup in a slot after the second +1 must find the mapping full. The removal takes slot B
-    // of two outbound frames of a, which keep the bank busy in slot A. Each round queues five
+    // Count updates of a way 0 word at 13 wait behind five hairpin flows in turn, which keep both
+    // lane 0 slots of every frame in this shard, and between the first and the second software
+    // removes the way 1 word at the same index. The removal ends nothing of way 0, so a lookup in
+    // a slot after the second +1 must find the mapping full. The removal takes slot B of an
+    // outbound frame of a and one of b, which keep the bank busy in slot A. Each round queues five
     // writes in that bank (the count written back to 13, a new remote of a or b, both +1s and
     // the removal), so sixteen rounds place the first +1 in every entry of its write queue.
     task automatic count_beside_removal(int shard);
@@ -5971,6 +5992,7 @@ module adf_tb;
       int ticket;
       int fillers;
       bit [31:0] known;
+      bit [31:0] known_b;
       bit [127:0] word;
       shard_pair(shard, a, b);
       install(a);
@@ -5987,9 +6009,12 @@ module adf_tb;
       end
       install(counted);
       known = roomy_remote(a);
+      known_b = roomy_remote(b);
       send_alone(outbound(a, known), CODE_FORWARD);
+      send_alone(outbound(b, known_b), CODE_FORWARD);
       send_alone(hairpin(b, a), CODE_DROP);
       send_alone(hairpin(a, b), CODE_FORWARD);
+      lookup_rotation(shard);
       word = model.mapping_forward_word(flows[counted], 4'd13);
 
       for (int round = 0; round < 16; round++) begin
@@ -5998,21 +6023,21 @@ module adf_tb;
         send_alone(outbound(round % 2 == 0 ? a : b, roomy_remote(round % 2 == 0 ? a : b)), CODE_FORWARD);
 
         // The removal waits behind full frames before the first +1 is issued
-        for (int i = 0; i < 20; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 20; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[twin].forward.index), 1'(flows[twin].forward.way),
                                                   3'(flows[twin].forward.shard)});
         while (transactions[ticket].state != AXI_WAITING && transactions[ticket].state != AXI_DONE) @(posedge clk);
         wait_cycles(4);
         fillers = send_queue.size();
         send(reverse_miss(counted, shard), 0, CODE_NO_REVERSE);
-        for (int i = 0; i < 5; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 5; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(reverse_miss(counted, shard), 0, CODE_NO_REVERSE);
-        for (int i = 0; i < 5; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 5; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(outbound(a, known), 0, CODE_FORWARD);
-        send(outbound(a, known), 0, CODE_FORWARD);
-        for (int i = 0; i < 4; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        send(outbound(b, known_b), 0, CODE_FORWARD);
+        for (int i = 0; i < 4; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(outbound(counted, roomy_remote(counted)), 0, CODE_LIMIT);
-        for (int i = 0; i < 3; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 3; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         if (fillers < 2) fail($sformatf("test plan: %0d frames left ahead of the +1s", fillers));
         axi_wait(ticket);
         if (send_queue.size() > 9) fail("test plan: the removal was answered before the outbound frames");
@@ -6023,12 +6048,12 @@ module adf_tb;
       send_alone(outbound(counted, roomy_remote(counted)), CODE_LIMIT);
     endtask
 
-    // A +1 waits behind the hairpin flow from a to b, which takes both lane 0 slots of every frame
-    // in this shard, when software rewrites that forward word with its generation and a count of
-    // 13. A frame left empty carries the write's two beats. A new remote
+    // A +1 waits behind the five hairpin flows in turn of queued_writes, which take both lane 0
+    // slots of every frame in this shard, when software rewrites that forward word with its
+    // generation and a count of 13. A frame left empty carries the write's two beats. A new remote
     // after the write response adds to 13, and a third, 24 cycles later, reads 14 and is still
     // allowed: the first +1 ended with the rewrite. Both ways of one index are tried.
-    task automatic rewritten_count(int shard, int a, int b);
+    task automatic rewritten_count(int shard);
       int counted[2];
       int partners[$];
       int flow;
@@ -6037,8 +6062,11 @@ module adf_tb;
       real cycles_per_descriptor;
       mapping_t m;
       bit [127:0] word;
-      counted[0] = new_flow(8'd6, shard, -1);
-      counted[1] = twin_of(counted[0]);
+      counted[1] = -1;
+      for (int attempt = 0; attempt < 40 && counted[1] < 0; attempt++) begin
+        counted[0] = new_flow(8'd6, shard, -1);
+        if (flows[counted[0]].forward.way == 0) counted[1] = twin_of(counted[0]);
+      end
       if (counted[1] < 0) begin
         $display("no free way beside a forward word of shard %0d", shard);
         return;
@@ -6063,15 +6091,16 @@ module adf_tb;
         fail($sformatf("test plan: no partners found for shard %0d", shard));
         return;
       end
+      if (rotation_shard != shard) fail($sformatf("test plan: no flows in turn in shard %0d", shard));
 
       foreach (counted[k]) begin
         flow = counted[k];
         word = model.mapping_forward_word(flows[flow], 4'd13);
         for (int i = 0; i < 4; i++) axi_write(REG_TABLE_DATA0 + 12'(4 * i), word[32*i+:32]);
-        for (int i = 0; i < 8; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 8; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(hairpin(flow, partners[3 * k]), 0, CODE_DROP);
-        for (int i = 0; i < 11; i++) send(hairpin(a, b), 0, CODE_FORWARD);
-        send(hairpin(a, b), 3, CODE_FORWARD);
+        for (int i = 0; i < 11; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
+        send(rotation_hairpin(), 3, CODE_FORWARD);
         gap_taken = accepted_total + send_queue.size();
         while (send_queue.size() > 12) @(posedge clk);
         ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[flow].forward.index), 1'(flows[flow].forward.way),
@@ -6079,19 +6108,19 @@ module adf_tb;
 
         // Measured from the descriptor after the gap
         while (!axi_ticket_done(ticket)) begin
-          if (send_queue.size() < 3) send(hairpin(a, b), 0, CODE_FORWARD);
+          if (send_queue.size() < 3) send(rotation_hairpin(), 0, CODE_FORWARD);
           if (!measuring && accepted_total >= gap_taken) start_measure(1'b0);
           @(posedge clk);
         end
         send(hairpin(flow, partners[3 * k + 1]), 0, CODE_DROP);
-        for (int i = 0; i < 11; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 11; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(hairpin(flow, partners[3 * k + 2]), 0, CODE_DROP);
-        for (int i = 0; i < 3; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 3; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         while (!measuring) begin
           if (accepted_total >= gap_taken) start_measure(1'b0);
           else @(posedge clk);
         end
-        finish_measure($sformatf("one hairpin flow beside a count rewrite in shard %0d", shard), cycles_per_descriptor);
+        finish_measure($sformatf("five hairpin flows beside a count rewrite in shard %0d", shard), cycles_per_descriptor);
         wait_idle();
         if (install_count(flow) != 15) fail($sformatf("test plan: rewritten count reads %0d", install_count(flow)));
         check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), $sformatf("INSERTED after a rewrite in shard %0d", shard));
