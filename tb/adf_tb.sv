@@ -4532,8 +4532,8 @@ module adf_tb;
     // A stale mark costs a deferral, never an insert. At a count of 13 remote R is inserted with
     // two flipped bits, so the list holds R and its word is uncorrectable. R's next descriptor
     // finds the error and drops the word, leaving the count one high at 14. Before that result
-    // clears the list, R's descriptor three frames later is still marked known held: it only
-    // compares, misses and is deferred. A new remote a frame after it then meets a count of 14 and
+    // clears the list, R's descriptor five frames later, past the frames that a repeat reaches, is
+    // still marked known held: it only compares, misses and is deferred. A new remote a frame after it then meets a count of 14 and
     // nothing pending, and is inserted: a count of 15 over one word. Had the marked descriptor
     // inserted R again and been left out of the new remote's pending inserts, both +1s would land
     // and take the count word past 15.
@@ -4549,7 +4549,7 @@ module adf_tb;
       wait_cycles(30);
       fresh = roomy_remote(flow);
       send(outbound(flow, stale), 0, CODE_FILTER_ERROR);
-      send(outbound(flow, stale), 4, CODE_DEFERRED);
+      send(outbound(flow, stale), 8, CODE_DEFERRED);
       send(outbound(flow, fresh), 0, CODE_FORWARD);
       wait_idle();
       if (accepted_gap != 2) fail($sformatf("test plan: new remote accepted %0d cycles after the stale one", accepted_gap));
