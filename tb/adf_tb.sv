@@ -16,6 +16,8 @@ module adf_tb;
   // A table write takes two slots, each of which may wait 64 frames
   localparam int SLOT_HOLD_WINDOW = 2 * (2 * SLOT_WAIT_FRAMES + 64);
   localparam int CONTEXT_ENTRIES = 32;
+  // Frames back that a repeat of either lane reaches
+  localparam int REPEAT_FRAMES = 4;
 
   // Ports
   logic clk = 1'b0;
@@ -6269,7 +6271,7 @@ module adf_tb;
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after an invalidation under a hairpin flow");
     endtask
 
-    // Repeats answered by the engine. A compare or insert in each of the two frames after one that
+    // Repeats answered by the engine. A compare or insert in each of the four frames after one that
     // met a word with two wrong bits repeats it and punts with FILTER_ERROR too, while
     // UNCORRECTABLE counts the word once; the next is issued and finds the word gone, and an
     // insert that the list still marks known held then only compares and is deferred. An
@@ -6286,7 +6288,7 @@ module adf_tb;
       arm_inject(3, 40);
       remote = roomy_remote(f);
       send_alone(outbound(f, remote), CODE_FORWARD);
-      for (int i = 0; i < 3; i++) send(inbound(f, remote), 0, CODE_FILTER_ERROR);
+      for (int i = 0; i <= REPEAT_FRAMES; i++) send(inbound(f, remote), 0, CODE_FILTER_ERROR);
       send(inbound(f, remote), 0, CODE_DROP);
       wait_idle();
       check_register(REG_COUNTERS + 12'(4 * CNT_UNCORRECTABLE), "UNCORRECTABLE after repeated compares");
@@ -6294,7 +6296,7 @@ module adf_tb;
       arm_inject(0, 56);
       remote = roomy_remote(f);
       send_alone(outbound(f, remote), CODE_FORWARD);
-      for (int i = 0; i < 3; i++) send(outbound(f, remote), 0, CODE_FILTER_ERROR);
+      for (int i = 0; i <= REPEAT_FRAMES; i++) send(outbound(f, remote), 0, CODE_FILTER_ERROR);
       send(outbound(f, remote), 0, CODE_DEFERRED);
       wait_idle();
       check_register(REG_COUNTERS + 12'(4 * CNT_UNCORRECTABLE), "UNCORRECTABLE after repeated inserts");
@@ -6305,7 +6307,7 @@ module adf_tb;
       arm_inject(9, 63);
       remote = roomy_remote(m);
       send_alone(outbound(m, remote), CODE_FORWARD);
-      for (int i = 0; i < 3; i++) send(outbound(m, remote), 0, CODE_FILTER_ERROR);
+      for (int i = 0; i <= REPEAT_FRAMES; i++) send(outbound(m, remote), 0, CODE_FILTER_ERROR);
       send(outbound(m, remote), 0, CODE_LIMIT);
       wait_idle();
       check_counters();
