@@ -16,6 +16,8 @@ module adf_tb;
   // A table write takes two slots, each of which may wait 64 frames
   localparam int SLOT_HOLD_WINDOW = 2 * (2 * SLOT_WAIT_FRAMES + 64);
   localparam int CONTEXT_ENTRIES = 32;
+  // Frames back that a repeat of either lane reaches
+  localparam int REPEAT_FRAMES = 4;
 
   // Ports
   logic clk = 1'b0;
@@ -1290,15 +1292,25 @@ module adf_tb;
       wait_idle();
     endtask
 
-    task automatic start_measure();
-      wait_sent();
+    // A measurement inside running traffic neither waits for the queue nor drains it
+    task automatic start_measure(bit drain = 1'b1);
+      if (drain) wait_sent();
       measuring = 1'b1;
       measure_count = 0;
       measure_valid_low = 0;
     endtask
 
-    task automatic finish_measure(string label, output real cycles_per_descriptor);
-      wait_sent();
+    // Every throughput measurement is a figure, and every run that measures ends with the worst
+    // of them, so that the worst is its last figure of that name
+    real worst_cycles_per_descriptor = 0.0;
+
+    function automatic void throughput_figure(real cycles_per_descriptor);
+      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
+      if (cycles_per_descriptor > worst_cycles_per_descriptor) worst_cycles_per_descriptor = cycles_per_descriptor;
+    endfunction
+
+    task automatic finish_measure(string label, output real cycles_per_descriptor, input bit drain = 1'b1);
+      if (drain) wait_sent();
       measuring = 1'b0;
       if (measure_count < 2) begin
         fail($sformatf("%s: too few descriptors measured", label));
@@ -1662,6 +1674,10 @@ module adf_tb;
       if (accepted_total != delivered_total + dropped_by_reset)
         fail($sformatf("%0d accepted, %0d delivered, %0d dropped by rst_n", accepted_total, delivered_total,
                        dropped_by_reset));
+      if (worst_cycles_per_descriptor > 0.0) begin
+        $display("worst throughput of the run");
+        throughput_figure(worst_cycles_per_descriptor);
+      end
       print_outcomes();
       $display("desc_ready held in %0d frames for a full context store, %0d for the sweep, %0d for a busy bank, %0d for a table write",
                holds_for_context, holds_for_sweep, holds_for_starvation, holds_for_table_write);
@@ -1843,15 +1859,6 @@ module adf_tb;
       check_register(REG_INJECT, "INJECT");
     endtask
 
-    // Every throughput measurement is a figure, and a run that measures ends with the worst of
-    // them, so that the worst is its last figure of that name
-    real worst_cycles_per_descriptor = 0.0;
-
-    function automatic void throughput_figure(real cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
-      if (cycles_per_descriptor > worst_cycles_per_descriptor) worst_cycles_per_descriptor = cycles_per_descriptor;
-    endfunction
-
     task automatic measure_batch(string label, bit [127:0] batch[$], output real cycles_per_descriptor);
       start_measure();
       foreach (batch[i]) send(batch[i]);
@@ -1989,7 +1996,6 @@ module adf_tb;
       if (sets_here) where_sets = "there";
       finish_measure($sformatf("two hairpin pairs in alternate frames in shard %0d, new remotes' sets %s", shard,
                                where_sets), cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
       if (extra != 0)
         fail($sformatf("two hairpin pairs in alternate frames: intake held for %0d cycles, %0d frames for a busy bank",
@@ -2083,7 +2089,6 @@ module adf_tb;
         end
       end
       finish_measure($sformatf("two hairpin pairs two frames each in shard %0d", shard), cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
       if (extra != 0) fail($sformatf("two hairpin pairs two frames each: intake held for %0d cycles", extra));
       wait_idle();
@@ -2104,7 +2109,7 @@ module adf_tb;
       int new_flows[$];
       int holds;
       longint extra;
-      watchdog_cycles = 90000;
+      watchdog_cycles = 160000;
       start_run(32'h64400000, 17'h4000, 32'd65536);
       install_flows(32, 0);
       for (int r = 0; r < 3; r++) begin
@@ -2171,8 +2176,14 @@ module adf_tb;
       one_flow_with_sweep(32'd256);
       one_flow_with_sweep(32'd8);
       one_flow_with_sweep(32'd9);
-      $display("worst throughput of the run");
-      throughput_figure(worst_cycles_per_descriptor);
+
+      // Hairpin pairs in turn in one shard with the sweep running; five are a known residual hold
+      pairs_in_turn_with_sweep(3, 32'd256, 1'b0);
+      pairs_in_turn_with_sweep(3, 32'd8, 1'b0);
+      pairs_in_turn_with_sweep(3, 32'd9, 1'b0);
+      pairs_in_turn_with_sweep(4, 32'd8, 1'b0);
+      pairs_in_turn_with_sweep(5, 32'd8, 1'b1);
+      new_remotes_beside_pairs_in_turn();
       print_latency_figure();
       finish_run();
     endtask
@@ -2285,6 +2296,136 @@ module adf_tb;
       end
       send_alone(hairpin(a, b), CODE_FORWARD);
       send_alone(inbound(b, external_here(flows[a].external_offset)), CODE_FORWARD);
+      check_counters();
+    endtask
+
+    // Hairpin pairs whose operations all land in one shard, in a fresh engine with a pool of
+    // 4096 addresses, the sweep stopped. Each B has permitted its A and each A holds its B.
+    int turn_a[$];
+    int turn_b[$];
+
+    task automatic pairs_in_shard(int pairs, output int shard);
+      int a;
+      int b;
+      start_run(32'h64400000, 17'h1000, 32'd0);
+      shard = random_below(8);
+      turn_a.delete();
+      turn_b.delete();
+      for (int p = 0; p < pairs; p++) begin
+        shard_pair(shard, a, b);
+        install(a);
+        install(b);
+        turn_a.push_back(a);
+        turn_b.push_back(b);
+      end
+      for (int p = 0; p < pairs; p++) send_alone(hairpin(turn_b[p], turn_a[p]), CODE_DROP);
+      for (int p = 0; p < pairs; p++) send_alone(hairpin(turn_a[p], turn_b[p]), CODE_FORWARD);
+    endtask
+
+    // Hairpins A1 to B1, A2 to B2 and on in turn in every frame for 6000 cycles, the sweep
+    // running. Up to four pairs leave the filter bank the empty slots of their repeats, so no
+    // frame may be held. Five or more leave none, and their figure is a known residual hold,
+    // printed but not judged here.
+    task automatic pairs_in_turn_with_sweep(int pairs, bit [31:0] interval, bit residual);
+      longint run_cycles = 6000;
+      longint sweep_start;
+      longint held_before;
+      longint extra;
+      int shard;
+      int step;
+      real cycles_per_descriptor;
+      string label;
+      pairs_in_shard(pairs, shard);
+      label = $sformatf("%0d hairpin pairs in turn in shard %0d, SWEEP_INTERVAL %0d", pairs, shard, interval);
+      set_sweep(interval);
+      sweep_start = cycle;
+      held_before = frames_held;
+      step = 0;
+      start_measure();
+      while (cycle - sweep_start < run_cycles) begin
+        if (send_queue.size() < 3) begin
+          send(hairpin(turn_a[step % pairs], turn_b[step % pairs]), 0, CODE_FORWARD);
+          step++;
+        end
+        @(posedge clk);
+      end
+      finish_measure(label, cycles_per_descriptor);
+      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
+      $display("%s: %0.3f cycles per descriptor, %0d frames held", label, cycles_per_descriptor,
+               frames_held - held_before);
+      if (!residual && extra != 0)
+        fail($sformatf("%s: intake held for %0d cycles, %0.3f cycles per descriptor", label, extra,
+                       cycles_per_descriptor));
+      set_sweep(32'd0);
+      wait_idle();
+      check_counters();
+    endtask
+
+    // Three pairs in turn with the sweep stopped. In place of every 100th hairpin the host of A1,
+    // A2 or A3 sends to a new remote whose filter set lies in the shard (20 in 4000 cycles). Each
+    // filter write and +1 must drain without a held frame, and every new remote must be inserted
+    // and counted, which the limit then checks.
+    task automatic new_remotes_beside_pairs_in_turn();
+      int frames = 2000;
+      int shard;
+      int pair;
+      int taken;
+      bit [31:0] remote;
+      bit [31:0] fresh[$];
+      int fresh_pair[$];
+      int added;
+      location_t set;
+      location_t chosen[$];
+      longint held_before;
+      longint extra;
+      real cycles_per_descriptor;
+      string label;
+      pairs_in_shard(3, shard);
+      foreach (turn_a[p])
+        if (install_count(turn_a[p]) != 1) fail($sformatf("test plan: count %0d before the pairs, expected 1",
+                                                          install_count(turn_a[p])));
+      label = $sformatf("three hairpin pairs in turn in shard %0d with new remotes there", shard);
+      held_before = frames_held;
+      start_measure();
+      for (int frame = 0; frame < frames; frame++) begin
+        pair = frame % 3;
+        if (frame % 100 == 50) begin
+          for (int attempt = 0; attempt < 100; attempt++) begin
+            remote = remote_in_shard(turn_a[pair], shard);
+            set = filter_here(id_of(turn_a[pair]), remote);
+            taken = 0;
+            foreach (chosen[c]) if (chosen[c].shard == set.shard && chosen[c].index == set.index) taken++;
+            if (free_ways_of(set) > taken) break;
+          end
+          chosen.push_back(set);
+          fresh.push_back(remote);
+          fresh_pair.push_back(pair);
+          send(outbound(turn_a[pair], remote), 0, CODE_FORWARD);
+        end else begin
+          send(hairpin(turn_a[pair], turn_b[pair]), 0, CODE_FORWARD);
+        end
+      end
+      finish_measure(label, cycles_per_descriptor);
+      if (fresh.size() != 20) fail($sformatf("test plan: %0d new remotes, expected 20", fresh.size()));
+      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
+      $display("%s: %0.3f cycles per descriptor, %0d frames held", label, cycles_per_descriptor,
+               frames_held - held_before);
+      if (extra != 0)
+        fail($sformatf("%s: intake held for %0d cycles, %0.3f cycles per descriptor", label, extra,
+                       cycles_per_descriptor));
+      wait_idle();
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), "INSERTED after new remotes beside three pairs");
+      foreach (fresh[i]) send(inbound(turn_a[fresh_pair[i]], fresh[i]), 0, CODE_FORWARD);
+      wait_idle();
+      for (int p = 0; p < 3; p++) begin
+        added = 0;
+        foreach (fresh_pair[i]) if (fresh_pair[i] == p) added++;
+        if (install_count(turn_a[p]) != 1 + added)
+          fail($sformatf("test plan: count %0d of A%0d after the pairs, expected %0d", install_count(turn_a[p]), p + 1,
+                         1 + added));
+        add_remotes(turn_a[p], 15 - install_count(turn_a[p]));
+        send_alone(outbound(turn_a[p], random_remote()), CODE_LIMIT);
+      end
       check_counters();
     endtask
 
@@ -3379,6 +3520,7 @@ module adf_tb;
       int read_ticket;
       bit [127:0] word;
       longint waited;
+      real cycles_per_descriptor;
       watchdog_cycles = 60000;
       start_run(32'h64400000, 17'h4000, 32'd0);
       install_flows(16, 0);
@@ -3393,6 +3535,7 @@ module adf_tb;
       miss_percent = 0;
       traffic_hairpin_percent = 100;
       wait_cycles(60);
+      start_measure(1'b0);
       flow = new_flow(8'd6);
       write_word(flows[flow].forward, model.mapping_forward_word(flows[flow], 0));
       word = model.mapping_reverse_word(flows[flow], 1'b0);
@@ -3413,6 +3556,7 @@ module adf_tb;
 
       // The table write completes on the clk side
       wait_cycles(400);
+      finish_measure("full hairpin load with a table write cut by axi_rst_n", cycles_per_descriptor, 1'b0);
       model.advance(cycle);
       model.table_write(flows[flow].reverse.shard, flows[flow].reverse.way, flows[flow].reverse.index, word, 1'b0);
       check_register(REG_STATUS, "STATUS after axi_rst_n");
@@ -3854,17 +3998,19 @@ module adf_tb;
       foreach (owners[i]) send_alone(inbound(owners[i], owner_remote[i]), CODE_FORWARD);
     endtask
 
-    // The two directions of a hairpin pair keep one filter bank busy in two frames of every three,
-    // neither repeating the other, so that a sweep flag often reaches that shard in a busy cycle. Each step then waits for the next idle cycle
-    // and the epoch keeps its length: a remote planted there and never seen again is evicted
-    // within three epochs, while the flows that run stay.
+    // Both directions of three hairpin pairs, whose words all lie in one shard, keep its filter
+    // bank busy in two frames of every three. No operation repeats one of the four frames before,
+    // so a sweep flag often reaches that shard in a busy cycle. Each step then waits for the next
+    // idle cycle and the epoch keeps its length: a remote planted there and never seen again is
+    // evicted within three epochs, while the flows that run stay.
     task automatic sweep_beside_busy_bank();
-      int a;
-      int b;
+      int a[3];
+      int b[3];
       int shard;
       int planted;
       int flow;
       int step;
+      int busy_step;
       int next_quiet;
       int quiet_flow[$];
       bit [31:0] quiet_remote[$];
@@ -3873,9 +4019,11 @@ module adf_tb;
       longint sweep_start;
       longint epoch;
       shard = random_below(8);
-      shard_pair(shard, a, b);
-      install(a);
-      install(b);
+      foreach (a[p]) begin
+        shard_pair(shard, a[p], b[p]);
+        install(a[p]);
+        install(b[p]);
+      end
       planted = new_flow(8'd6);
       install(planted);
       planted_remote = remote_in_shard(planted, shard);
@@ -3893,24 +4041,27 @@ module adf_tb;
           quiet_remote.push_back(remote);
         end
       end
-      send_alone(hairpin(b, a), CODE_DROP);
-      send_alone(hairpin(a, b), CODE_FORWARD);
+      foreach (a[p]) begin
+        send_alone(hairpin(b[p], a[p]), CODE_DROP);
+        send_alone(hairpin(a[p], b[p]), CODE_FORWARD);
+      end
 
       // Every third frame carries a compare in another shard and leaves this bank idle
       epoch = 256 * 8;
       set_sweep(32'd8);
       sweep_start = cycle;
       step = 0;
+      busy_step = 0;
       next_quiet = 0;
       while (cycle - sweep_start < 3 * epoch + epoch / 2) begin
         if (send_queue.size() < 3) begin
           if (step % 3 == 2) begin
             send(inbound(quiet_flow[next_quiet], quiet_remote[next_quiet]), 0, CODE_FORWARD);
             next_quiet = (next_quiet + 1) % quiet_flow.size();
-          end else if (step % 3 == 1) begin
-            send(hairpin(b, a), 0, CODE_FORWARD);
           end else begin
-            send(hairpin(a, b), 0, CODE_FORWARD);
+            if (busy_step % 2 == 0) send(hairpin(a[busy_step / 2 % 3], b[busy_step / 2 % 3]), 0, CODE_FORWARD);
+            else send(hairpin(b[busy_step / 2 % 3], a[busy_step / 2 % 3]), 0, CODE_FORWARD);
+            busy_step++;
           end
           step++;
         end
@@ -4065,6 +4216,9 @@ module adf_tb;
       limit_triples();
       limit_gap_after_nine();
       held_remotes_in_turn();
+      new_remote_beside_rotation(0);
+      new_remote_beside_rotation(2);
+      new_remote_beside_rotation(1);
       held_remote_every_frame();
       held_list_without_repeats();
       held_list_replaced_at_decision();
@@ -4154,6 +4308,148 @@ module adf_tb;
       check_words_held(flow, 11, "after the flow");
       add_remotes(flow, 4);
       send_alone(outbound(flow, random_remote()), CODE_LIMIT);
+    endtask
+
+    // Codes of the outputs that the engine gave descriptors to a remote while transfers were
+    // recorded, in the order of their descriptors, which the fixed latency keeps
+    function automatic void codes_to(bit [31:0] remote, output int codes[$]);
+      int code_at[longint];
+      descriptor_t d;
+      codes.delete();
+      for (int c = 0; c < 2; c++) begin
+        foreach (transfer_words[c][i]) begin
+          d = unpack_descriptor(transfer_words[c][i]);
+          if (!d.side && d.dst == remote) code_at[transfer_cycles[c][i]] = int'(d.top);
+        end
+      end
+      foreach (code_at[t]) codes.push_back(code_at[t]);
+    endfunction
+
+    // The code that the engine itself gives one descriptor sent alone
+    task automatic engine_code(bit [127:0] data, output int code);
+      descriptor_t d;
+      code = -1;
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      send_alone(data);
+      record_transfers = '{1'b0, 1'b0};
+      for (int c = 0; c < 2; c++) begin
+        foreach (transfer_words[c][i]) begin
+          d = unpack_descriptor(transfer_words[c][i]);
+          code = int'(d.top);
+        end
+      end
+    endtask
+
+    // Mapping M holds 14 remotes R1 to R14 and mapping O holds 10, Q1 to Q10, each inserted
+    // alone, with a pool of 4096 addresses. For 420 frames M's host sends to R1, R2 and on in
+    // turn in even frames and O's host to Q1, Q2 and on in odd ones, 24 remotes in rotation,
+    // more than the held list keeps. From M's descriptor j = 21 on, every one with j mod 3 equal
+    // to phase goes to a new remote N instead. At a count of 14 N must be inserted, with at most
+    // its first descriptor deferred and every one after the insert forwarded, and M must end at
+    // 15 words and a count of 15. The engine's own outputs and counters are judged here besides
+    // the model's check.
+    task automatic new_remote_beside_rotation(int phase);
+      int m;
+      int o;
+      int j;
+      int deferred;
+      int forwarded;
+      int others;
+      int code;
+      int codes[$];
+      int refused_late;
+      bit [31:0] held_m[14];
+      bit [31:0] held_o[10];
+      bit [31:0] fresh;
+      bit [31:0] inserted_before;
+      bit [31:0] deferred_before;
+      bit [31:0] inserted_after;
+      bit [31:0] deferred_after;
+      real cycles_per_descriptor;
+      string label;
+      axi_write(REG_POOL_SIZE, 32'h1000);
+      m = new_flow(8'd6);
+      o = new_flow(8'd6);
+      install(m);
+      install(o);
+      foreach (held_m[i]) begin
+        held_m[i] = roomy_remote(m);
+        send(outbound(m, held_m[i]), 22, CODE_FORWARD);
+      end
+      foreach (held_o[i]) begin
+        held_o[i] = roomy_remote(o);
+        send(outbound(o, held_o[i]), 22, CODE_FORWARD);
+      end
+      wait_idle();
+      wait_cycles(30);
+      fresh = roomy_remote(m);
+      label = $sformatf("new remote of a mapping at 14 beside 24 remotes in rotation, j mod 3 = %0d", phase);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_before);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_DEFERRED), deferred_before);
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      start_measure();
+      j = 0;
+      for (int frame = 0; frame < 420; frame++) begin
+        if (frame % 2 == 1) begin
+          send(outbound(o, held_o[(frame / 2) % 10]), 0, CODE_FORWARD);
+        end else begin
+          if (j >= 21 && j % 3 == phase) send(outbound(m, fresh));
+          else send(outbound(m, held_m[j % 14]), 0, CODE_FORWARD);
+          j++;
+        end
+      end
+      finish_measure(label, cycles_per_descriptor);
+      if (cycles_per_descriptor != 2.0)
+        fail($sformatf("%s: %0.3f cycles per descriptor, not at full rate", label, cycles_per_descriptor));
+      wait_idle();
+      record_transfers = '{1'b0, 1'b0};
+
+      // N's outputs: one DEFERRED at most, then FORWARD only
+      codes_to(fresh, codes);
+      if (codes.size() != 63) fail($sformatf("test plan: %s: %0d outputs to N, expected 63", label, codes.size()));
+      deferred = 0;
+      forwarded = 0;
+      others = 0;
+      refused_late = 0;
+      foreach (codes[i]) begin
+        if (codes[i] == CODE_FORWARD) forwarded++;
+        else if (codes[i] == CODE_DEFERRED) deferred++;
+        else others++;
+        if (codes[i] != CODE_FORWARD && forwarded > 0) refused_late++;
+      end
+      $display("%s: N forwarded %0d times, deferred %0d, other codes %0d", label, forwarded, deferred, others);
+      if (forwarded == 0 || deferred > 1 || others > 0 || refused_late > 0)
+        fail($sformatf("%s: N forwarded %0d times, deferred %0d times, %0d other codes, %0d refused after a forward",
+                       label, forwarded, deferred, others, refused_late));
+
+      // Counters read from the engine, then against the model
+      axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_after);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_DEFERRED), deferred_after);
+      if (inserted_after - inserted_before != 1)
+        fail($sformatf("%s: INSERTED rose by %0d, expected 1", label, inserted_after - inserted_before));
+      if (deferred_after - deferred_before > 1)
+        fail($sformatf("%s: DEFERRED rose by %0d, expected 1 at most", label, deferred_after - deferred_before));
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), {"INSERTED after ", label});
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), {"DEFERRED after ", label});
+
+      // M holds N and is at its limit, in the model and in the engine
+      if (words_held(m) != 15 || install_count(m) != 15)
+        fail($sformatf("%s: the model holds %0d filter words of M at a count of %0d, expected 15", label, words_held(m),
+                       install_count(m)));
+      engine_code(inbound(m, fresh), code);
+      if (code != CODE_FORWARD) fail($sformatf("%s: a reply from N gave %s, expected FORWARD", label, code_name(code)));
+      engine_code(outbound(m, roomy_remote(m)), code);
+      if (code != CODE_LIMIT)
+        fail($sformatf("%s: a further new remote of M gave %s, expected LIMIT", label, code_name(code)));
+      axi_write(REG_POOL_SIZE, 32'h4000);
     endtask
 
     // Fourteen remotes held and one flow that sends to the first in every frame, and to a new
@@ -4286,11 +4582,11 @@ module adf_tb;
     // A stale mark costs a deferral, never an insert. At a count of 13 remote R is inserted with
     // two flipped bits, so the list holds R and its word is uncorrectable. R's next descriptor
     // finds the error and drops the word, leaving the count one high at 14. Before that result
-    // clears the list, R's descriptor five frames later is still marked known held: it only
-    // compares, misses and is deferred. A new remote a frame after it then meets a count of 14 and
-    // nothing pending, and is inserted: a count of 15 over one word. Had the marked descriptor
-    // inserted R again and been left out of the new remote's pending inserts, both +1s would land
-    // and take the count word past 15.
+    // clears the list, R's descriptor five frames later, past the frames that a repeat reaches,
+    // is still marked known held: it only compares, misses and is deferred. A new remote a frame
+    // after it then meets a count of 14 and nothing pending, and is inserted: a count of 15 over
+    // one word. Had the marked descriptor inserted R again and been left out of the new remote's
+    // pending inserts, both +1s would land and take the count word past 15.
     task automatic stale_mark_compares();
       int flow;
       bit [31:0] stale;
@@ -4589,8 +4885,8 @@ module adf_tb;
       wait_idle();
     endtask
 
-    // Inserts into a filter bank that one hairpin flow reaches in one frame of three, its repeats
-    // leaving the others idle; each outbound frame leaves an idle cycle too, so none is deferred
+    // Inserts into a filter bank that one hairpin flow reaches only between its repeats, which
+    // leave the other frames idle; each outbound frame leaves an idle cycle too, so none is deferred
     task automatic starved_filter_bank(int shard);
       int a;
       int b;
@@ -4599,6 +4895,7 @@ module adf_tb;
       int starved_before;
       bit [31:0] remote;
       bit [31:0] remotes[$];
+      real cycles_per_descriptor;
       shard_pair(shard, a, b);
       install(a);
       install(b);
@@ -4609,6 +4906,7 @@ module adf_tb;
       send_alone(hairpin(b, a), CODE_DROP);
       send_alone(hairpin(a, b), CODE_FORWARD);
       starved_before = holds_for_starvation;
+      start_measure();
       for (int i = 0; i < 48; i++) begin
         for (int frame = 0; frame < 15; frame++) send(hairpin(a, b), 0, CODE_FORWARD);
         for (int attempt = 0; attempt < 100; attempt++) begin
@@ -4620,6 +4918,7 @@ module adf_tb;
         send(outbound(inserters[i % 4], remote), 0, CODE_FORWARD);
         while (send_queue.size() > 8) @(posedge clk);
       end
+      finish_measure($sformatf("inserts into the busy filter bank of shard %0d", shard), cycles_per_descriptor);
       wait_idle();
       $display("inserts into the busy filter bank of shard %0d: intake held in %0d frames", shard,
                holds_for_starvation - starved_before);
@@ -4627,71 +4926,118 @@ module adf_tb;
       wait_idle();
     endtask
 
-    // Three hairpin flows in turn, between two pairs whose words all lie in one shard, repeat
-    // nothing, so both banks of that shard have no idle cycle. The first descriptor of one of
-    // them inserts a new remote, whose filter write and +1 find no granted cycle and wait until
-    // intake is held for a busy bank (Timing); the remote is then found.
+    // Five hairpin flows in turn, both ways of two pairs and one way of a third, whose words all
+    // lie in one shard. No lookup or filter operation repeats one of the four frames before, so
+    // both banks of that shard have no idle cycle. The first descriptor of the third pair inserts a
+    // new remote, whose filter write and +1 find no granted cycle and wait until intake is held for
+    // a busy bank (Timing); the remote is then found.
     task automatic starved_without_repeats(int shard);
-      int pair[2][2];
+      int pair[3][2];
       int a;
       int b;
       int holds_before;
+      real cycles_per_descriptor;
       foreach (pair[p]) begin
         shard_pair(shard, a, b);
         install(a);
         install(b);
         pair[p] = '{a, b};
       end
-      send_alone(hairpin(pair[0][1], pair[0][0]), CODE_DROP);
-      send_alone(hairpin(pair[0][0], pair[0][1]), CODE_FORWARD);
-      send_alone(hairpin(pair[1][1], pair[1][0]), CODE_DROP);
+      foreach (pair[p]) send_alone(hairpin(pair[p][1], pair[p][0]), CODE_DROP);
+      for (int p = 0; p < 2; p++) send_alone(hairpin(pair[p][0], pair[p][1]), CODE_FORWARD);
       holds_before = holds_for_starvation;
+      start_measure();
       for (int i = 0; i < 40; i++) begin
-        send(hairpin(pair[0][0], pair[0][1]), 0, CODE_FORWARD);
-        send(hairpin(pair[0][1], pair[0][0]), 0, CODE_FORWARD);
-        send(hairpin(pair[1][0], pair[1][1]), 0, CODE_FORWARD);
+        for (int p = 0; p < 2; p++) begin
+          send(hairpin(pair[p][0], pair[p][1]), 0, CODE_FORWARD);
+          send(hairpin(pair[p][1], pair[p][0]), 0, CODE_FORWARD);
+        end
+        send(hairpin(pair[2][0], pair[2][1]), 0, CODE_FORWARD);
       end
+      finish_measure($sformatf("five hairpin flows in turn in shard %0d with a new remote", shard),
+                     cycles_per_descriptor);
       wait_idle();
-      $display("three hairpin flows in turn in shard %0d: intake held in %0d frames for a busy bank", shard,
+      $display("five hairpin flows in turn in shard %0d: intake held in %0d frames for a busy bank", shard,
                holds_for_starvation - holds_before);
-      if (holds_for_starvation == holds_before) fail("a write under three flows in turn drained without a held frame");
-      send_alone(inbound(pair[1][0], external_here(flows[pair[1][1]].external_offset)), CODE_FORWARD);
-      add_remotes(pair[1][0], 15 - install_count(pair[1][0]));
-      send_alone(outbound(pair[1][0], random_remote()), CODE_LIMIT);
+      if (holds_for_starvation == holds_before) fail("a write under five flows in turn drained without a held frame");
+      send_alone(inbound(pair[2][0], external_here(flows[pair[2][1]].external_offset)), CODE_FORWARD);
+      add_remotes(pair[2][0], 15 - install_count(pair[2][0]));
+      send_alone(outbound(pair[2][0], random_remote()), CODE_LIMIT);
     endtask
 
-    // A -1 and then +1s for a mapping whose forward word sits in a mapping bank that one hairpin
-    // flow keeps busy; they drain in held frames and the count stays exact
-    task automatic starved_mapping_bank(int shard);
+    // Five hairpin flows in turn whose lookups all land in one shard: both ways of two pairs and
+    // one way of a third, each pair with both words of each mapping there and its filter sets
+    // where the hash puts them. No lookup repeats one of the four frames before, so the shard's
+    // mapping bank has no idle cycle while they run.
+    int rotation_from[$];
+    int rotation_to[$];
+    int rotation_next = 0;
+    int rotation_shard = -1;
+
+    task automatic lookup_rotation(int shard);
       int a;
       int b;
+      rotation_from.delete();
+      rotation_to.delete();
+      rotation_next = 0;
+      rotation_shard = shard;
+      for (int p = 0; p < 3; p++) begin
+        a = new_flow(8'd6, shard, shard);
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          b = new_flow(8'd6, shard, shard);
+          if (pair_has_room(a, b)) break;
+        end
+        if (!pair_has_room(a, b)) fail($sformatf("test plan: no pair of mappings with room in shard %0d", shard));
+        install(a);
+        install(b);
+        send_alone(hairpin(b, a), CODE_DROP);
+        send_alone(hairpin(a, b), CODE_FORWARD);
+        rotation_from.push_back(a);
+        rotation_to.push_back(b);
+        if (p < 2) begin
+          rotation_from.push_back(b);
+          rotation_to.push_back(a);
+        end
+      end
+    endtask
+
+    function automatic bit [127:0] rotation_hairpin();
+      int step;
+      step = rotation_next;
+      rotation_next = (rotation_next + 1) % rotation_from.size();
+      return hairpin(rotation_from[step], rotation_to[step]);
+    endfunction
+
+    // A -1 and then +1s for a mapping whose forward word sits in a mapping bank that five hairpin
+    // flows in turn keep busy; they drain in held frames and the count stays exact
+    task automatic starved_mapping_bank(int shard);
       int counted;
       bit [31:0] gone;
       longint sweep_start;
       longint epoch;
-      shard_pair(shard, a, b);
-      install(a);
-      install(b);
+      real cycles_per_descriptor;
+      lookup_rotation(shard);
       counted = new_flow(8'd6, shard, -1);
       install(counted);
       gone = roomy_remote(counted);
       send_alone(outbound(counted, gone), CODE_FORWARD);
-      send_alone(hairpin(b, a), CODE_DROP);
-      send_alone(hairpin(a, b), CODE_FORWARD);
 
-      // The flow runs until the remote has aged out, then new remotes join
+      // The flows run until the remote has aged out, then new remotes join
       epoch = 256 * 8;
       set_sweep(32'd8);
       sweep_start = cycle;
+      start_measure();
       while (cycle - sweep_start < 3 * epoch + epoch / 2) begin
-        if (send_queue.size() < 3) send(hairpin(a, b), 0, CODE_FORWARD);
+        if (send_queue.size() < 3) send(rotation_hairpin(), 0, CODE_FORWARD);
         @(posedge clk);
       end
       for (int i = 0; i < 12; i++) begin
-        for (int frame = 0; frame < 15; frame++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int frame = 0; frame < 15; frame++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(outbound(counted, roomy_remote(counted)), 0, CODE_FORWARD);
         while (send_queue.size() > 8) @(posedge clk);
       end
+      finish_measure($sformatf("five hairpin flows beside count changes of another mapping in shard %0d", shard),
+                     cycles_per_descriptor);
       wait_idle();
       $display("sweep evicted %0d filter words", model.sweep_settle(sweep_start, cycle, epoch));
       set_sweep(32'd0);
@@ -4700,11 +5046,10 @@ module adf_tb;
       send_alone(outbound(counted, random_remote()), CODE_LIMIT);
     endtask
 
-    // A table write issued while the hairpin flow from b to a keeps the mapping bank of their
-    // shard busy. That flow reads only b's forward word and a's reverse word, so the word written
-    // is read only by descriptors accepted after the write response, the first of them while it
-    // is still queued.
-    task automatic busy_table_write(location_t where, bit [127:0] word, bit invert_parity, int a, int b);
+    // A table write issued while five hairpin flows in turn keep the mapping bank of the shard
+    // busy. They read only their own words, so the word written is read only by descriptors
+    // accepted after the write response, the first of them while it is still queued.
+    task automatic busy_table_write(location_t where, bit [127:0] word, bit invert_parity);
       int ticket;
       for (int i = 0; i < 4; i++) begin
         if (model.register_value(REG_TABLE_DATA0 + 12'(4 * i)) != word[32*i+:32])
@@ -4713,7 +5058,7 @@ module adf_tb;
       ticket = axi_start(1'b1, REG_TABLE_WRITE, {15'b0, invert_parity, 4'b0, 8'(where.index), 1'(where.way),
                                                 3'(where.shard)});
       while (!axi_ticket_done(ticket)) begin
-        if (send_queue.size() < 3) send(hairpin(b, a), 0, CODE_FORWARD);
+        if (send_queue.size() < 3) send(rotation_hairpin(), 0, CODE_FORWARD);
         @(posedge clk);
       end
     endtask
@@ -4726,7 +5071,7 @@ module adf_tb;
         word = forward_word(1'b1, flows[flow].generation, flows[flow].protocol, flows[flow].inside_port,
                             flows[flow].inside_address, ports[k], flows[flow].external_offset,
                             4'(install_count(flow)));
-        busy_table_write(flows[flow].forward, word, 1'b0, a, b);
+        busy_table_write(flows[flow].forward, word, 1'b0);
         send(hairpin(flow, b), 0, CODE_FORWARD);
         send(hairpin(b, a), 0, CODE_FORWARD);
         send(hairpin(flow, b), 0, CODE_FORWARD);
@@ -4764,6 +5109,7 @@ module adf_tb;
         send_alone(hairpin(b, twin), CODE_DROP);
         send_alone(hairpin(twin, b), CODE_FORWARD);
       end
+      lookup_rotation(shard);
       foreach (ports[k]) ports[k] = 16'(random32());
       foreach (twin_ports[k]) twin_ports[k] = 16'(random32());
       for (int pass = 0; pass < 2; pass++) begin
@@ -4775,7 +5121,7 @@ module adf_tb;
 
       word = model.mapping_forward_word(flows[a], 4'(install_count(a)));
       for (int i = 0; i < 12; i++) begin
-        busy_table_write(flows[a].forward, word, 1'b1, a, b);
+        busy_table_write(flows[a].forward, word, 1'b1);
         send(hairpin(a, b), 0, CODE_MAP_ERROR);
         send(hairpin(a, b), 0, CODE_MAP_ERROR);
         for (int frame = 0; frame < 3; frame++) send(hairpin(b, a), 0, CODE_FORWARD);
@@ -4802,7 +5148,7 @@ module adf_tb;
       word = forward_word(1'b1, flows[other].generation, flows[other].protocol, flows[other].inside_port,
                           flows[other].inside_address, ~flows[other].external_port, flows[other].external_offset,
                           4'(install_count(other)));
-      busy_table_write(flows[other].forward, word, 1'b0, a, b);
+      busy_table_write(flows[other].forward, word, 1'b0);
       send(hairpin(a, b), 0, CODE_MAP_ERROR);
       send(outbound(other, remote), 0, CODE_FORWARD);
       send(hairpin(b, a), 0, CODE_FORWARD);
@@ -5006,15 +5352,15 @@ module adf_tb;
     // slot carries the dropped compare, whose fields are W's own. The write-back keeps W's old age
     // all the same, and the step of epoch 5 evicts W. F, a word without error inserted just
     // before W, takes way 0, so that W's write-back goes to way 1.
-    // The bank is kept busy by three hairpin flows in turn, between two pairs of mappings whose
-    // words all lie in the shard, so that no filter operation repeats one of the two frames
-    // before and every slot reaches the bank. Their inserts are refused at the limit and take no
+    // The bank is kept busy by five hairpin flows in turn, both ways of two pairs and one way of a
+    // third, whose words all lie in the shard, so that no filter operation repeats one of the four
+    // frames before and every slot reaches the bank. Their inserts are refused at the limit and take no
     // armed injection. The case runs at an odd interval, where a step under such traffic takes
     // the interval rounded up to whole frames and the held frame.
     task automatic sweep_in_busy_bank(int shard);
       int a;
       int b;
-      int pair[2][2];
+      int pair[3][2];
       int owner;
       int partner_x;
       int partner_x2;
@@ -5030,6 +5376,7 @@ module adf_tb;
       int z_index;
       longint pacing_steps;
       longint pacing_cycles;
+      real cycles_per_descriptor;
       location_t word_w;
       bit [31:0] interval;
       bit [127:0] compares[$];
@@ -5148,12 +5495,14 @@ module adf_tb;
 
       // The flows, then the sweep; the interval is known before its write response
       busy_flow_steps = '{hairpin(pair[0][0], pair[0][1]), hairpin(pair[0][1], pair[0][0]),
-                          hairpin(pair[1][0], pair[1][1])};
+                          hairpin(pair[1][0], pair[1][1]), hairpin(pair[1][1], pair[1][0]),
+                          hairpin(pair[2][0], pair[2][1])};
       busy_flow_next = 0;
       busy_flow_on = 1'b1;
       fork
         busy_flow_loop();
       join_none
+      start_measure(1'b0);
       wait_cycles(100);
       base = frames_held;
       interval = 32'd9;
@@ -5246,6 +5595,7 @@ module adf_tb;
         fail($sformatf("sweep took %0d cycles for %0d steps at SWEEP_INTERVAL %0d under one flow, not %0d a step",
                        pacing_cycles, pacing_steps, interval, sweep_step_cycles(interval, 1'b1)));
       busy_flow_on = 1'b0;
+      finish_measure($sformatf("sweep in the busy bank of shard %0d", shard), cycles_per_descriptor);
       set_sweep(32'd0);
       wait_idle();
       check_counters();
@@ -5411,6 +5761,7 @@ module adf_tb;
       int frames;
       bit [31:0] olds[$];
       bit [127:0] word;
+      real cycles_per_descriptor;
       mapping_t m;
       location_t set;
       shard_pair(shard, a, b);
@@ -5462,6 +5813,7 @@ module adf_tb;
       ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[a].forward.index), 1'(flows[a].forward.way),
                                                 3'(flows[a].forward.shard)});
       frames = 0;
+      start_measure();
       while (!axi_ticket_done(ticket)) begin
         if (send_queue.size() < 3) begin
           frames++;
@@ -5470,6 +5822,8 @@ module adf_tb;
         end
         @(posedge clk);
       end
+      finish_measure($sformatf("one hairpin flow beside a table write in shard %0d", shard), cycles_per_descriptor,
+                     1'b0);
       for (int i = 0; i < 4; i++) send(hairpin(a, b), 0, CODE_FORWARD);
       foreach (partners[k]) send(hairpin(a, partners[k]), 0, CODE_FORWARD);
 
@@ -5484,10 +5838,12 @@ module adf_tb;
       wait_idle();
       foreach (partners[k]) send_alone(hairpin(partners[k], a), CODE_FORWARD);
 
-      // New remotes of a near its limit while its +1s wait in the busy mapping bank
+      // New remotes of a near its limit while its +1s wait in the mapping bank, which five hairpin
+      // flows in turn keep busy
+      lookup_rotation(shard);
       for (int i = 0; i < 6; i++) begin
-        send(hairpin(a, b), 0, CODE_FORWARD);
-        send(hairpin(a, b), 0, CODE_FORWARD);
+        send(rotation_hairpin(), 0, CODE_FORWARD);
+        send(rotation_hairpin(), 0, CODE_FORWARD);
         send(outbound(a, roomy_remote(a)));
       end
       wait_idle();
@@ -5582,8 +5938,9 @@ module adf_tb;
       return -1;
     endfunction
 
-    // Count updates of two words at one index, queued behind a mapping bank that one hairpin
-    // flow keeps busy; the lookups read them through the queue, up to the limit
+    // Count updates of two words at one index, queued behind a mapping bank that the five hairpin
+    // flows in turn of queued_writes keep busy; the lookups read them through the queue, up to the
+    // limit
     task automatic queued_counts(int shard);
       int a;
       int b;
@@ -5594,22 +5951,29 @@ module adf_tb;
       install(b);
       twin = twin_of(a);
       if (twin < 0) begin
+        twin = a;
+        a = b;
+        b = twin;
+        twin = twin_of(a);
+      end
+      if (twin < 0) begin
         $display("no free way beside the pair's forward words in shard %0d", shard);
         return;
       end
       install(twin);
       send_alone(hairpin(b, a), CODE_DROP);
       send_alone(hairpin(a, b), CODE_FORWARD);
+      if (rotation_shard != shard) fail($sformatf("test plan: no flows in turn in shard %0d", shard));
       for (int round = 0; round < 3; round++) begin
         for (int i = 0; i < 8; i++) begin
           flow = (i % 2 == 0) ? a : twin;
-          send(hairpin(a, b), 0, CODE_FORWARD);
-          send(hairpin(a, b), 0, CODE_FORWARD);
+          send(rotation_hairpin(), 0, CODE_FORWARD);
+          send(rotation_hairpin(), 0, CODE_FORWARD);
           send(outbound(flow, roomy_remote(flow)));
         end
         wait_idle();
       end
-      rewritten_count(shard, a, b);
+      rewritten_count(shard);
       wait_cycles(30);
       add_remotes(a, 15 - install_count(a));
       send_alone(outbound(a, random_remote()), CODE_LIMIT);
@@ -5640,11 +6004,20 @@ module adf_tb;
       descriptor_t d;
       bit [15:0] offset;
       bit taken;
+      location_t set;
       for (int attempt = 0; attempt < 1000; attempt++) begin
         offset = 16'(random_below(int'(model.pool_size)));
         taken = 1'b0;
         foreach (flows[f]) if (flows[f].external_offset == offset) taken = 1'b1;
         if (taken || free_ways_of(filter_here(id_of(flow), external_here(offset))) == 0) continue;
+
+        // A pool address that the flow already holds would hit, not insert
+        set = filter_here(id_of(flow), external_here(offset));
+        for (int w = 0; w < 4; w++)
+          if (model.filter[set.shard][set.index][w].valid && model.filter[set.shard][set.index][w].mapping_id == id_of(flow)
+              && model.filter[set.shard][set.index][w].remote == external_here(offset))
+            taken = 1'b1;
+        if (taken) continue;
         d = unpack_descriptor(hairpin(flow, flow));
         d.dst = external_here(offset);
         for (int port = 0; port < 64; port++) begin
@@ -5658,11 +6031,11 @@ module adf_tb;
       return pack_descriptor(d);
     endfunction
 
-    // Count updates of a way 0 word at 13 wait behind the hairpin flow from a to b, which keeps
-    // both lane 0 slots of every frame in this shard, and between the first and the second
-    // software removes the way 1 word at the same index. The removal ends nothing of way 0, so
-    // a lookup in a slot after the second +1 must find the mapping full. The removal takes slot B
-    // of two outbound frames of a, which keep the bank busy in slot A. Each round queues five
+    // Count updates of a way 0 word at 13 wait behind five hairpin flows in turn, which keep both
+    // lane 0 slots of every frame in this shard, and between the first and the second software
+    // removes the way 1 word at the same index. The removal ends nothing of way 0, so a lookup in
+    // a slot after the second +1 must find the mapping full. The removal takes slot B of an
+    // outbound frame of a and one of b, which keep the bank busy in slot A. Each round queues five
     // writes in that bank (the count written back to 13, a new remote of a or b, both +1s and
     // the removal), so sixteen rounds place the first +1 in every entry of its write queue.
     task automatic count_beside_removal(int shard);
@@ -5673,6 +6046,7 @@ module adf_tb;
       int ticket;
       int fillers;
       bit [31:0] known;
+      bit [31:0] known_b;
       bit [127:0] word;
       shard_pair(shard, a, b);
       install(a);
@@ -5689,9 +6063,12 @@ module adf_tb;
       end
       install(counted);
       known = roomy_remote(a);
+      known_b = roomy_remote(b);
       send_alone(outbound(a, known), CODE_FORWARD);
+      send_alone(outbound(b, known_b), CODE_FORWARD);
       send_alone(hairpin(b, a), CODE_DROP);
       send_alone(hairpin(a, b), CODE_FORWARD);
+      lookup_rotation(shard);
       word = model.mapping_forward_word(flows[counted], 4'd13);
 
       for (int round = 0; round < 16; round++) begin
@@ -5700,21 +6077,21 @@ module adf_tb;
         send_alone(outbound(round % 2 == 0 ? a : b, roomy_remote(round % 2 == 0 ? a : b)), CODE_FORWARD);
 
         // The removal waits behind full frames before the first +1 is issued
-        for (int i = 0; i < 20; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 20; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[twin].forward.index), 1'(flows[twin].forward.way),
                                                   3'(flows[twin].forward.shard)});
         while (transactions[ticket].state != AXI_WAITING && transactions[ticket].state != AXI_DONE) @(posedge clk);
         wait_cycles(4);
         fillers = send_queue.size();
         send(reverse_miss(counted, shard), 0, CODE_NO_REVERSE);
-        for (int i = 0; i < 5; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 5; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(reverse_miss(counted, shard), 0, CODE_NO_REVERSE);
-        for (int i = 0; i < 5; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 5; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(outbound(a, known), 0, CODE_FORWARD);
-        send(outbound(a, known), 0, CODE_FORWARD);
-        for (int i = 0; i < 4; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        send(outbound(b, known_b), 0, CODE_FORWARD);
+        for (int i = 0; i < 4; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(outbound(counted, roomy_remote(counted)), 0, CODE_LIMIT);
-        for (int i = 0; i < 3; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 3; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         if (fillers < 2) fail($sformatf("test plan: %0d frames left ahead of the +1s", fillers));
         axi_wait(ticket);
         if (send_queue.size() > 9) fail("test plan: the removal was answered before the outbound frames");
@@ -5725,20 +6102,25 @@ module adf_tb;
       send_alone(outbound(counted, roomy_remote(counted)), CODE_LIMIT);
     endtask
 
-    // A +1 waits behind the hairpin flow from a to b, which takes both lane 0 slots of every frame
-    // in this shard, when software rewrites that forward word with its generation and a count of
-    // 13. A frame left empty carries the write's two beats. A new remote
+    // A +1 waits behind the five hairpin flows in turn of queued_writes, which take both lane 0
+    // slots of every frame in this shard, when software rewrites that forward word with its
+    // generation and a count of 13. A frame left empty carries the write's two beats. A new remote
     // after the write response adds to 13, and a third, 24 cycles later, reads 14 and is still
     // allowed: the first +1 ended with the rewrite. Both ways of one index are tried.
-    task automatic rewritten_count(int shard, int a, int b);
+    task automatic rewritten_count(int shard);
       int counted[2];
       int partners[$];
       int flow;
       int ticket;
+      longint gap_taken;
+      real cycles_per_descriptor;
       mapping_t m;
       bit [127:0] word;
-      counted[0] = new_flow(8'd6, shard, -1);
-      counted[1] = twin_of(counted[0]);
+      counted[1] = -1;
+      for (int attempt = 0; attempt < 40 && counted[1] < 0; attempt++) begin
+        counted[0] = new_flow(8'd6, shard, -1);
+        if (flows[counted[0]].forward.way == 0) counted[1] = twin_of(counted[0]);
+      end
       if (counted[1] < 0) begin
         $display("no free way beside a forward word of shard %0d", shard);
         return;
@@ -5763,26 +6145,36 @@ module adf_tb;
         fail($sformatf("test plan: no partners found for shard %0d", shard));
         return;
       end
+      if (rotation_shard != shard) fail($sformatf("test plan: no flows in turn in shard %0d", shard));
 
       foreach (counted[k]) begin
         flow = counted[k];
         word = model.mapping_forward_word(flows[flow], 4'd13);
         for (int i = 0; i < 4; i++) axi_write(REG_TABLE_DATA0 + 12'(4 * i), word[32*i+:32]);
-        for (int i = 0; i < 8; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 8; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(hairpin(flow, partners[3 * k]), 0, CODE_DROP);
-        for (int i = 0; i < 11; i++) send(hairpin(a, b), 0, CODE_FORWARD);
-        send(hairpin(a, b), 3, CODE_FORWARD);
+        for (int i = 0; i < 11; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
+        send(rotation_hairpin(), 3, CODE_FORWARD);
+        gap_taken = accepted_total + send_queue.size();
         while (send_queue.size() > 12) @(posedge clk);
         ticket = axi_start(1'b1, REG_TABLE_WRITE, {20'b0, 8'(flows[flow].forward.index), 1'(flows[flow].forward.way),
                                                   3'(flows[flow].forward.shard)});
+
+        // Measured from the descriptor after the gap
         while (!axi_ticket_done(ticket)) begin
-          if (send_queue.size() < 3) send(hairpin(a, b), 0, CODE_FORWARD);
+          if (send_queue.size() < 3) send(rotation_hairpin(), 0, CODE_FORWARD);
+          if (!measuring && accepted_total >= gap_taken) start_measure(1'b0);
           @(posedge clk);
         end
         send(hairpin(flow, partners[3 * k + 1]), 0, CODE_DROP);
-        for (int i = 0; i < 11; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 11; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
         send(hairpin(flow, partners[3 * k + 2]), 0, CODE_DROP);
-        for (int i = 0; i < 3; i++) send(hairpin(a, b), 0, CODE_FORWARD);
+        for (int i = 0; i < 3; i++) send(rotation_hairpin(), 0, CODE_FORWARD);
+        while (!measuring) begin
+          if (accepted_total >= gap_taken) start_measure(1'b0);
+          else @(posedge clk);
+        end
+        finish_measure($sformatf("five hairpin flows beside a count rewrite in shard %0d", shard), cycles_per_descriptor);
         wait_idle();
         if (install_count(flow) != 15) fail($sformatf("test plan: rewritten count reads %0d", install_count(flow)));
         check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), $sformatf("INSERTED after a rewrite in shard %0d", shard));
@@ -6024,7 +6416,6 @@ module adf_tb;
         send(hairpin(a[0], b[0]), 0, CODE_FORWARD);
       end
       finish_measure("invalidation beside two hairpin pairs in alternate frames", cycles_per_descriptor);
-      $display("FIGURE cycles_per_descriptor %0.3f", cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
       if (extra != 0) fail($sformatf("invalidation beside two hairpin pairs: intake held for %0d cycles", extra));
       wait_idle();
