@@ -104,8 +104,9 @@ module adf_sequencer
   localparam int STARVE_BITS = $clog2(STARVE_CYCLES + 1);
 
   // Hairpin frames in a row, each with both filter operations in one shard,
-  // that make the filter run of that shard trusted for the frames in flight
-  localparam int TRUST_FRAMES = 4;
+  // that make the filter run of that shard trusted for the frames in flight:
+  // more than a run of flows in turn whose repeats break it
+  localparam int TRUST_FRAMES = REPEAT_FRAMES + 1;
 
   // Frames from the intake register to the issue of lane 1 slot B
   localparam int FILTER_FRAMES = 7;
@@ -184,6 +185,8 @@ module adf_sequencer
   logic sweep_hold;
 
   logic [FILTER_FRAMES-1:0] hairpin_line;
+  logic [FILTER_FRAMES-1:0] held_line;
+  logic hold_taken;
   logic slot_a_busy;
   logic [2:0] slot_a_shard;
   logic frame_full;
@@ -879,25 +882,30 @@ module adf_sequencer
   // Sweep holds. Hairpin frames whose operations all land in one shard and
   // are all issued keep that filter bank busy in every cycle, and a step
   // then waits for a held frame, whose empty lane 1 slots reach the bank 13
-  // cycles after the hold. One flow, or two in alternate frames, leaves
-  // repeats, whose empty slots break the run; three or more flows in turn
-  // leave none. The hold is therefore planned at intake: it is taken when
-  // the frames already accepted would keep the bank busy for a whole
-  // interval up to the held frame's slots, so the step lands once every
-  // interval plus the held frame. A hairpin frame is assumed to keep the
-  // run while in flight, once the last TRUST_FRAMES hairpin frames issued
-  // on lane 1 each had both operations issued to that shard.
+  // cycles after the hold. Up to REPEAT_FRAMES flows in turn leave repeats,
+  // whose empty slots break the run; more leave none. The hold is therefore
+  // planned at intake: it is taken when the frames already accepted would
+  // keep the bank busy for a whole interval up to the held frame's slots,
+  // so the step lands once every interval plus the held frame. A hairpin
+  // frame is assumed to keep the run while in flight, once the last
+  // TRUST_FRAMES frames issued on lane 1 were hairpin frames each with both
+  // operations issued to that shard.
   always_ff @(posedge clk) begin
     sweep_enabled <= sweep_interval != '0;
   end
 
   assign intake_full = slot_a_owned && intake_hairpin;
 
+  // Frames with a hairpin at intake, and frames that a hold left empty
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hairpin_line <= '0;
+      held_line <= '0;
+      hold_taken <= 1'b0;
     end else if (frame_last) begin
       hairpin_line <= {hairpin_line[FILTER_FRAMES-2:0], intake_full};
+      held_line <= {held_line[FILTER_FRAMES-2:0], hold_taken};
+      hold_taken <= hold_intake;
     end
   end
 
@@ -913,12 +921,13 @@ module adf_sequencer
   assign full_break = !frame_last && hairpin_line[FILTER_FRAMES-1]
                       && !(frame_full && (full_frames == '0 || lane1_issue.hop == full_shard));
 
+  // A frame without a hairpin ends the run, unless a hold left it empty
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full_frames <= '0;
       full_shard <= '0;
-    end else if (!frame_last && hairpin_line[FILTER_FRAMES-1]) begin
-      if (!frame_full) begin
+    end else if (!frame_last && !held_line[FILTER_FRAMES-1]) begin
+      if (!hairpin_line[FILTER_FRAMES-1] || !frame_full) begin
         full_frames <= '0;
       end else if (full_break) begin
         full_frames <= 3'd1;

@@ -4348,9 +4348,10 @@ module adf_tb;
     // alone, with a pool of 4096 addresses. For 420 frames M's host sends to R1, R2 and on in
     // turn in even frames and O's host to Q1, Q2 and on in odd ones, 24 remotes in rotation,
     // more than the held list keeps. From M's descriptor j = 21 on, every one with j mod 3 equal
-    // to phase goes to a new remote N instead. At a count of 14 N must be inserted, with at most
-    // its first descriptor deferred and every one after the insert forwarded, and M must end at
-    // 15 words and a count of 15. The engine's own outputs and counters are judged here besides
+    // to phase goes to a new remote N instead, one every 12 cycles. At a count of 14 N must be
+    // inserted by its first descriptor accepted 24 cycles or more after a deferred one, so at
+    // most its first two are deferred, every one after the insert is forwarded, and M must end
+    // at 15 words and a count of 15. The engine's own outputs and counters are judged here besides
     // the model's check.
     task automatic new_remote_beside_rotation(int phase);
       int m;
@@ -4412,7 +4413,7 @@ module adf_tb;
       wait_idle();
       record_transfers = '{1'b0, 1'b0};
 
-      // N's outputs: one DEFERRED at most, then FORWARD only
+      // N's outputs: two DEFERRED at most, then FORWARD only
       codes_to(fresh, codes);
       if (codes.size() != 63) fail($sformatf("test plan: %s: %0d outputs to N, expected 63", label, codes.size()));
       deferred = 0;
@@ -4426,7 +4427,7 @@ module adf_tb;
         if (codes[i] != CODE_FORWARD && forwarded > 0) refused_late++;
       end
       $display("%s: N forwarded %0d times, deferred %0d, other codes %0d", label, forwarded, deferred, others);
-      if (forwarded == 0 || deferred > 1 || others > 0 || refused_late > 0)
+      if (forwarded == 0 || deferred > 2 || others > 0 || refused_late > 0)
         fail($sformatf("%s: N forwarded %0d times, deferred %0d times, %0d other codes, %0d refused after a forward",
                        label, forwarded, deferred, others, refused_late));
 
@@ -4435,8 +4436,8 @@ module adf_tb;
       axi_read(REG_COUNTERS + 12'(4 * CNT_DEFERRED), deferred_after);
       if (inserted_after - inserted_before != 1)
         fail($sformatf("%s: INSERTED rose by %0d, expected 1", label, inserted_after - inserted_before));
-      if (deferred_after - deferred_before > 1)
-        fail($sformatf("%s: DEFERRED rose by %0d, expected 1 at most", label, deferred_after - deferred_before));
+      if (deferred_after - deferred_before > 2)
+        fail($sformatf("%s: DEFERRED rose by %0d, expected 2 at most", label, deferred_after - deferred_before));
       check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), {"INSERTED after ", label});
       check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), {"DEFERRED after ", label});
 
