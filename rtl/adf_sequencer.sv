@@ -921,13 +921,19 @@ module adf_sequencer
   assign full_break = !frame_last && hairpin_line[FILTER_FRAMES-1]
                       && !(frame_full && (full_frames == '0 || lane1_issue.hop == full_shard));
 
-  // A frame without a hairpin ends the run, unless a hold left it empty
+  // A frame without a hairpin, unless a hold left it empty, ends a run
+  // that is not yet trusted; a trusted run ends only at a hairpin frame
+  // that is not full
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full_frames <= '0;
       full_shard <= '0;
     end else if (!frame_last && !held_line[FILTER_FRAMES-1]) begin
-      if (!hairpin_line[FILTER_FRAMES-1] || !frame_full) begin
+      if (!hairpin_line[FILTER_FRAMES-1]) begin
+        if (!full_trusted) begin
+          full_frames <= '0;
+        end
+      end else if (!frame_full) begin
         full_frames <= '0;
       end else if (full_break) begin
         full_frames <= 3'd1;
