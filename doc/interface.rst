@@ -394,6 +394,13 @@ engine counts the interval in whole frames and the held frame starts on a
 frame boundary, so while such traffic lasts a step comes every
 ``SWEEP_INTERVAL + 2`` cycles at an even interval and every
 ``SWEEP_INTERVAL + 3`` cycles at an odd one (12 cycles at an interval of 9).
+The engine plans the hold only once five frames in a row have issued both
+filter operations to that shard, and keeps that trust across frames
+without a hairpin until a hairpin frame leaves a slot empty. The step that
+is due when such traffic begins after traffic that did not fill the bank
+therefore comes later: 26, 24 and 22 cycles after the step before at
+intervals of 8, 9 and 10 in the bench's runs of five hairpin pairs in turn
+from a fresh engine.
 
 An epoch therefore lasts ``256 * SWEEP_INTERVAL`` cycles, or up to
 ``256 * (SWEEP_INTERVAL + 3)`` under such traffic. In the 768 intervals of
@@ -413,8 +420,10 @@ this reason. A word of a removed generation is written last by a descriptor
 accepted before the removal's write response, within a round trip of it, and
 is gone 1024 steps later. Counted at ``SWEEP_INTERVAL + 3`` cycles a step,
 the longer step time of the two parities, those steps have all been taken
-before software gives the generation again, whatever the traffic and the
-interval. Three nominal epochs would leave up to 6 steps of the 768 untaken
+before software gives the generation again, whatever the interval, under
+traffic that fills a bank for good or never fills it. A start of such
+traffic after traffic that left repeats adds the late step above once, and
+the rule does not count it. Three nominal epochs would leave up to 6 steps of the 768 untaken
 at an interval of 256 under such traffic, 9 at 255, and more at shorter
 intervals.
 
