@@ -37,7 +37,7 @@ engine    sequencer          owns every slot of both lanes, count updates, table
                              writes, echo probes, sweep flags, write grants,
                              write-queue mirror
 engine    join               filter hash, insert decision from the tracker window,
-                             repeats of the last two frames' filter operations
+                             repeats of the last four frames' filter operations
 engine    context store      32 descriptors in flight or waiting at an output
 engine    verdict and punt   header rewrite, checksum adjustment, output stages
 engine    register block     AXI4-Lite port on ``axi_clk``, registers on ``clk``
@@ -471,7 +471,13 @@ found or wrote, with their mapping IDs and generations, and clears a
 mapping's entries with its eviction notices (interface document, Held list).
 Every issued insert is allowed by the count rule whatever the list holds, so
 a wrong mark costs a deferral and never a remote over the limit. The mark
-meets the count compare in the last gate of the insert decision. An insert
+meets the count compare in the last gate of the insert decision. The list is
+shared by all mappings, so a flow that sends to more remotes in turn than it
+keeps still pends; an insert deferred for in-flight inserts alone whose
+remote its filter bank then finds absent therefore reserves the mapping's
+room for that remote, in one of four reservations beside the list, and the
+mapping's other remotes are marked while it stands, so that the remote's
+next descriptor 24 cycles or more later meets nothing in flight. An insert
 that only in-flight inserts or its own mark stand in the way of is deferred:
 the descriptor punts with its own code and the next packet to that remote
 tries again. The window has
@@ -736,14 +742,16 @@ idle cycle for a sweep step or for a write that no request repeats, such as
 the insert of a new remote. A held frame for each step would cost 2.016
 cycles per descriptor at an interval of 256 and 2.500 at 8. The flow's filter operations repeat every frame, and the answer to a
 repeated operation is already known, so the join keeps the operands of each
-lane 1 slot's last two operations and does not issue one that equals either
-(the rule is in the interface document, Lane 1). The slot leaves empty, and
-the outcome forms its response from the tail response of the operation it
-repeats, two or four cycles back, and ORs it into the raw tail from a
-register, so the tail path gains one gate. A repeat is never repeated, so
-one flow issues one operation per slot in three frames, and two flows in
-alternate frames one in two. Three flows in turn leave no repeat, and the
-sweep and starvation holds remain for them.
+lane 1 slot's last four operations and does not issue one that equals any
+of them (the rule is in the interface document, Lane 1). The slot leaves
+empty, and the outcome forms its response from the tail response of the
+operation it repeats, two cycles back for each frame, and ORs it into the
+raw tail from a register, so the tail path gains one gate. A repeat is never
+repeated, so one flow issues one operation per slot in five frames, and up
+to four flows in turn leave half of the frames or more. Five or more flows
+in turn leave no repeat, and the sweep and starvation holds remain for
+them. The sweep hold trusts a run of full frames only after five in a row,
+one more than four flows in turn issue between their repeats.
 
 The answer is what the repeat would have got served right after the
 operation it repeats. The one write that must not be missed is an insert
