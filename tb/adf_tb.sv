@@ -4225,6 +4225,8 @@ module adf_tb;
       held_list_after_uncorrectable();
       stale_mark_compares();
       remotes_under_own_flow();
+      granted_count_changes(1 + random_below(7), 1'b0);
+      granted_count_changes(random_below(8), 1'b1);
       held_list_after_eviction();
       repeat_not_pending();
       print_latency_figure();
@@ -4735,6 +4737,81 @@ module adf_tb;
       wait_idle();
       if (install_count(a) != 4) fail($sformatf("test plan: count %0d after the flow, expected 4", install_count(a)));
       add_remotes(a, 15 - install_count(a));
+      send_alone(outbound(a, random_remote()), CODE_LIMIT);
+    endtask
+
+    // A hairpin pair whose forward word of A and reverse word of B share one index of a shard
+    task automatic pair_at_one_index(int shard, output int a, output int b);
+      mapping_t m;
+      b = -1;
+      for (int attempt = 0; attempt < 50 && b < 0; attempt++) begin
+        a = new_flow(8'd6, shard, -1);
+        if (model.reserved[shard][1 - flows[a].forward.way][flows[a].forward.index]) continue;
+        for (int inner = 0; inner < 200000; inner++) begin
+          m = candidate_mapping(8'd6);
+          if (!keys_free(m)) continue;
+          m.reverse = model.mapping_place(1'b1, reverse_key(m.external_offset, m.external_port, m.protocol));
+          if (m.reverse.shard != shard || m.reverse.index != flows[a].forward.index) continue;
+          if (!model.place_mapping(m)) continue;
+          b = add_flow(m);
+          break;
+        end
+      end
+      if (b < 0) fail($sformatf("test plan: no hairpin pair at one index of shard %0d", shard));
+    endtask
+
+    // Count changes that only granted cycles can take. Five hairpin flows in turn keep the shard's
+    // mapping bank busy, and A, whose forward word shares its index with B's reverse word, sends
+    // to two new remotes. The first +1 arrives in the frame before two frames of A to B (one frame
+    // apart, or two with a rotation frame between when far is set); the first of those takes its
+    // read over and the second, issued because the second +1 rides in its slot, grants its write
+    // through map_write_grant (or map_write_grant_far). The next two frames of A to B repeat and
+    // leave just the idle cycles that the second +1 needs. The rotation then fills the bank again
+    // for 40 frames, which must hold nothing, because no reserved write is left there.
+    task automatic granted_count_changes(int shard, bit far);
+      int a;
+      int b;
+      int target[2];
+      longint extra;
+      real cycles_per_descriptor;
+      string grant;
+      grant = far ? "far" : "near";
+      pair_at_one_index(shard, a, b);
+      install(a);
+      install(b);
+      send_alone(hairpin(b, a), CODE_DROP);
+      send_alone(hairpin(a, b), CODE_FORWARD);
+      foreach (target[i]) begin
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          target[i] = new_flow(8'd6, -1, shard);
+          if (free_ways_of(filter_here(id_of(a), external_here(flows[target[i]].external_offset))) > 1
+              && flows[target[i]].external_offset != flows[b].external_offset
+              && (i == 0 || flows[target[i]].external_offset != flows[target[0]].external_offset)) break;
+        end
+        install(target[i]);
+      end
+      lookup_rotation(shard);
+
+      // A +1 rides in slot A of the frame eleven after its descriptor's
+      start_measure();
+      for (int frame = 0; frame < 12; frame++) send(rotation_hairpin(), 0, CODE_FORWARD);
+      send(hairpin(a, target[0]), 0, CODE_DROP);
+      for (int frame = 1; frame <= 1 + far; frame++) send(rotation_hairpin(), 0, CODE_FORWARD);
+      send(hairpin(a, target[1]), 0, CODE_DROP);
+      for (int frame = 3 + far; frame <= 11; frame++) send(rotation_hairpin(), 0, CODE_FORWARD);
+      send(hairpin(a, b), 0, CODE_FORWARD);
+      if (far) send(rotation_hairpin(), 0, CODE_FORWARD);
+      for (int frame = 0; frame < 3; frame++) send(hairpin(a, b), 0, CODE_FORWARD);
+      for (int frame = 0; frame < 40; frame++) send(rotation_hairpin(), 0, CODE_FORWARD);
+      finish_measure($sformatf("count changes granted in shard %0d beside five flows in turn, %s grant", shard, grant),
+                     cycles_per_descriptor);
+      extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
+      if (extra != 0)
+        fail($sformatf("count changes granted in shard %0d: intake held for %0d cycles", shard, extra));
+      wait_idle();
+      if (install_count(a) != 3) fail($sformatf("test plan: count %0d after the new remotes, expected 3",
+                                                install_count(a)));
+      add_remotes(a, 12);
       send_alone(outbound(a, random_remote()), CODE_LIMIT);
     endtask
 
