@@ -111,7 +111,7 @@ module adf_engine
   logic [1:0] event_uncorrectable;
 
   // Engine logic
-  logic frame_last;
+  logic [FRAME_COPIES-1:0] frame_copies;
   logic hold_intake;
   logic context_full;
   logic [10:0] seed_hash;
@@ -282,7 +282,7 @@ module adf_engine
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_data(desc_data),
-    .frame_last(frame_last),
+    .frame_last(frame_copies[FRAME_INTAKE]),
     .accept_allowed(core_ready && !context_full && !hold_intake),
     .pool_base(pool_base),
     .pool_size(pool_size),
@@ -313,7 +313,7 @@ module adf_engine
     .clk(clk),
     .rst_n(core_rst_n[RESET_HUB]),
     .scan_en(scan_en),
-    .frame_last(frame_last),
+    .frame_last(frame_copies[FRAME_CONTEXT]),
     .intake_valid(intake_valid),
     .intake_context(intake_context),
     .joined(joined),
@@ -338,7 +338,7 @@ module adf_engine
     .clk(clk),
     .rst_n(core_rst_n[RESET_HELD]),
     .scan_en(scan_en),
-    .frame_last(frame_last),
+    .frame_last(frame_copies[FRAME_HELD]),
     .joiner_remote(early_stage[5].descriptor.destination),
     .joiner_shard(early_stage[5].shard),
     .joiner_index(early_stage[5].index),
@@ -359,7 +359,7 @@ module adf_engine
   adf_join u_join (
     .clk(clk),
     .rst_n(core_rst_n[RESET_SEQUENCE]),
-    .frame_last(frame_last),
+    .frame_last(frame_copies[FRAME_JOIN]),
     .pool_base(applied_base),
     .pool_high_next(applied_high_next),
     .seed_hash(seed_hash),
@@ -391,7 +391,7 @@ module adf_engine
   adf_outcome u_outcome (
     .clk(clk),
     .rst_n(core_rst_n[RESET_HUB]),
-    .frame_last(frame_last),
+    .frame_last(frame_copies[FRAME_OUTCOME]),
     .late_stage(late_stage[11:7]),
     .late_valid(late_valid[11:11]),
     .final_valid(final_valid),
@@ -424,7 +424,7 @@ module adf_engine
     .rst_n(core_rst_n[RESET_SEQUENCE]),
     .port_rst_n(rst_n),
     .scan_en(scan_en),
-    .frame_last(frame_last),
+    .frame_copies(frame_copies),
     .block(),
     .core_ready(core_ready),
     .tables_cleared(tables_cleared),

@@ -40,6 +40,15 @@ package adf_engine_pkg;
   // Frames back that a repeat may reach, on either lane
   localparam int REPEAT_FRAMES = 4;
 
+  // Copies of the frame register, one for each group of engine loads
+  localparam int FRAME_SEQUENCER = 0;
+  localparam int FRAME_INTAKE = 1;
+  localparam int FRAME_CONTEXT = 2;
+  localparam int FRAME_HELD = 3;
+  localparam int FRAME_JOIN = 4;
+  localparam int FRAME_OUTCOME = 5;
+  localparam int FRAME_COPIES = 6;
+
   // Descriptor bits 123:0
   typedef struct packed {
     logic [2:0] tag;

@@ -23,8 +23,8 @@ module adf_sequencer
   input  logic port_rst_n,
   input  logic scan_en,
 
-  // Frame, reset and holds
-  output logic frame_last,
+  // Frame, one copy for each group of engine loads, reset and holds
+  output logic [FRAME_COPIES-1:0] frame_copies,
   output logic block,
   output logic core_ready,
   output logic tables_cleared,
@@ -206,6 +206,7 @@ module adf_sequencer
   logic evict_go;
   logic evict_slot_valid;
   notice_t evict_slot;
+  logic frame_last;
   logic table_room;
   logic table_waiting_any;
   logic table_low_go;
@@ -255,14 +256,22 @@ module adf_sequencer
   // verilator lint_on UNUSEDSIGNAL
   lane0_response_t answer;
 
-  // Frames
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_last <= 1'b0;
-    end else begin
-      frame_last <= !frame_last;
+  // Frames. The copies toggle alike; kept apart, each one's tree can stand
+  // near its group of loads, and copy 0 is the sequencer's own.
+  for (genvar i = 0; i < FRAME_COPIES; i++) begin : g_frame
+    (* keep *) logic copy;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= !copy;
+      end
     end
+    assign frame_copies[i] = copy;
   end
+
+  assign frame_last = frame_copies[FRAME_SEQUENCER];
 
   // From rst_n until the core reset has taken effect, results may still
   // reach the outputs; they are blocked there and readiness stays low.
