@@ -173,6 +173,10 @@ report, review finding or failing test that needs them:
 | `131de37` | mapping bank write grant at four cycles, lane 1 bit 86 | goal `bench_max_cycles_per_descriptor`: 2.020 for two hairpin pairs in alternate frames |
 | `3f0aea5`, `c657e0e` | held list; a known-held insert only compares | bench `test=limits`: every descriptor to a new remote DEFERRED below the limit (cases of 10 and 14 remotes); Murphi run `count-held-inserts` |
 | `b2790b3` | core reset's second stage in seven kept copies, one for each group of engine loads | r27 (-323.4 ps placed, a chain of 17 repeaters from the one reset register to the verdict station) |
+| `1405f21`, `c4a5ff6` | lane 1 repeats reach four frames back; a refusal for pending inserts whose remote is absent reserves the mapping's room for it | goal `bench_max_cycles_per_descriptor`: 2.015 at SWEEP_INTERVAL 256, 2.500 at 8, 2.400 at 9 under three hairpin pairs in turn in one shard, 2.020 with new remotes beside them; bench `test=limits`: a new remote of a mapping at 14 beside 24 remotes in rotation deferred 63 of 63 times |
+| `b18f34d` | lane 0 lookups that repeat an issued lookup of their slot up to four frames back, answered by the engine | bench `test=throughput`: one hairpin pair beside six evicted remotes of other mappings of its shard, 2.045 at SWEEP_INTERVAL 8 |
+| `0b34fe1`, `2c7b325` | sweep hold trusts a busy filter run after five full frames, across gaps once trusted | bench `test=throughput`: four pairs in turn held 600 frames at SWEEP_INTERVAL 8, three pairs one or two at the start of a run |
+| `a2609ee` | frame register in six kept copies, one for each group of engine loads | r29 placement (-143.0 ps, 469 of 578 failing endpoints from the one frame register) |
 
 ## Layout of the repository
 
