@@ -1894,8 +1894,8 @@ module adf_tb;
     // Throughput of each kind, one repeated flow in one shard, and installs under load
 
     // One hairpin flow in one shard: its first descriptor inserts a new remote, whose count
-    // update and filter word take granted cycles under the flow's own requests. No frame in the
-    // window may be held for a busy bank.
+    // update and filter word drain in the slots that the flow's repeats leave empty. No frame in
+    // the window may be held for a busy bank.
     int one_flow_shards[3] = '{0, 4, 5};
 
     task automatic one_flow_in_shard(int shard, output int a, output int b);
@@ -1916,10 +1916,10 @@ module adf_tb;
       wait_idle();
     endtask
 
-    // Two hairpin flows of one shard in alternate frames. Each repeats its own operations of two
-    // frames before, so the filter bank has idle cycles; a count update of a new remote finds no
-    // granted cycle in the busy mapping bank, and the frames held for it are allowed here and
-    // counted in the figure.
+    // Two hairpin flows of one shard in alternate frames. Each repeats its own lookups and
+    // operations of two frames before, so the count update and filter word of a new remote drain
+    // in idle cycles of both banks. Frames held for a busy bank are allowed here and counted in
+    // the figure.
     task automatic alternate_flows_in_shard(int a, int b);
       bit [31:0] remote_a;
       bit [31:0] remote_b;
@@ -2059,10 +2059,9 @@ module adf_tb;
       set_sweep(32'd65536);
     endtask
 
-    // The same pairs two frames each in turn, so that each forward word is read twice four cycles
-    // apart and then not for eight: only the grant under the lookup two cycles later reaches its
-    // writes. A new remote of A1 and one of A2, whose filter sets lie in other shards, add +1s of
-    // those words; no frame may be held.
+    // The same pairs two frames each in turn. A new remote of A1 and one of A2, whose filter sets
+    // lie in other shards, add +1s of their forward words, which drain in the slots that the
+    // pairs' repeated lookups leave empty. No frame may be held.
     task automatic paired_frames_in_shard(int shard);
       int a[2];
       int b[2];
@@ -3901,10 +3900,10 @@ module adf_tb;
       send_alone(outbound(owners[0], random_remote()), CODE_LIMIT);
     endtask
 
-    // An outbound flow reads one filter set in every frame while the sweep runs at SWEEP_INTERVAL 8.
-    // Its word and the words of a second mapping in that set are refreshed each epoch, so writes
-    // of several ways at that index wait in the queue when a sweep flag arrives beside a granted
-    // cycle. Every word must still be found at its own way afterwards.
+    // An outbound flow sends to one filter set in every frame while the sweep runs at
+    // SWEEP_INTERVAL 8. Its word and the words of a second mapping in that set are refreshed each
+    // epoch, and those writes drain in the slots that the flow's repeats leave empty. Every word
+    // must still be found at its own way afterwards.
     task automatic sweep_beside_refreshed_set();
       int a;
       int b;
@@ -3950,10 +3949,10 @@ module adf_tb;
     endtask
 
     // Inbound flows compare one filter set in every frame, and between their frames a new remote of
-    // another mapping lands in that set. Its write waits in the queue for the flow's next compare,
-    // which is granted. Over nine trials one sweep flag reaches the shard in the cycle in which the
-    // bank arms that drain, and the step that takes the drain over must leave the write to a later
-    // cycle: every remote is still found in its set afterwards.
+    // another mapping lands in that set. Its write drains in a slot that the flow's repeats leave
+    // empty. Over nine trials one sweep flag reaches the shard in the cycle in which the bank arms
+    // that drain, and the step that takes the drain over, in an idle cycle, must leave the write
+    // to a later cycle: every remote is still found in its set afterwards.
     task automatic sweep_flag_beside_granted_write();
       int owners[3];
       int stranger;
@@ -3970,7 +3969,7 @@ module adf_tb;
           if (free_ways_of(filter_here(id_of(owners[i]), remote)) == 4) break;
         end
         set[i] = filter_here(id_of(owners[i]), remote);
-        if (free_ways_of(set[i]) != 4) fail("test plan: no empty filter set for a granted write");
+        if (free_ways_of(set[i]) != 4) fail("test plan: no empty filter set for a queued write");
         owner_remote[i] = remote;
         send_alone(outbound(owners[i], remote), CODE_FORWARD);
       end
@@ -3988,10 +3987,10 @@ module adf_tb;
         for (int i = 0; i < 5; i++) send(inbound(owners[t / 3], owner_remote[t / 3]), 0, CODE_FORWARD);
       end
       wait_idle();
-      $display("sweep flags beside granted writes evicted %0d filter words",
+      $display("sweep flags beside queued writes evicted %0d filter words",
                model.sweep_settle(sweep_start, cycle, 256 * 9));
       set_sweep(32'd0);
-      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED beside granted writes");
+      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED beside queued writes");
 
       // Every word in its own way
       foreach (stranger_remote[t]) send_alone(inbound(stranger, stranger_remote[t]), CODE_FORWARD);
@@ -4715,11 +4714,10 @@ module adf_tb;
       send_alone(outbound(m, random_remote()), CODE_LIMIT);
     endtask
 
-    // A hairpin flow whose lookups fill one mapping bank adds three new remotes in consecutive
-    // frames, after the remote of its own first descriptor. Their +1s for one word meet no idle
-    // cycle: each read is taken over and each write granted, and the lookup granted with one +1
-    // takes over the read of the next, so that change starts from the word just written. The
-    // count is then checked through the limit.
+    // A hairpin flow in one shard adds three new remotes in consecutive frames, after the remote
+    // of its own first descriptor. Their +1s for one word drain in the slots that the flow's
+    // repeats leave empty, and a lookup of the flow may take a read over. The count is then
+    // checked through the limit.
     task automatic remotes_under_own_flow();
       int a;
       int b;
@@ -6367,11 +6365,11 @@ module adf_tb;
       send_alone(outbound(first, remote), CODE_FORWARD);
     endtask
 
-    // A word with inverted parity in way 1 beside the forward word of a hairpin flow that keeps its
-    // mapping bank busy in every cycle. A lookup of an unused key at that index queues the
-    // invalidation, which then takes a granted cycle under the flow's next forward lookup. That
-    // lookup reads the other way and must see the invalidated word, not the bad one.
-    task automatic invalidation_granted();
+    // A word with inverted parity in way 1 beside the forward word of a hairpin flow in one shard.
+    // A lookup of an unused key at that index queues the invalidation, which drains in the slot
+    // that a repeat of the flow's next forward lookup leaves empty. That lookup, two cycles after
+    // the probe, must see the invalidated word, not the bad one.
+    task automatic invalidation_under_hairpin_flow();
       int a;
       int b;
       int shard;
@@ -6454,11 +6452,10 @@ module adf_tb;
       check_counters();
     endtask
 
-    // The same beside two hairpin pairs of one shard in alternate frames, whose forward lookups
-    // repeat four cycles apart: the invalidation takes a granted cycle under A1's forward lookup
-    // of the frame after next, through the far grant bit. That lookup must see the invalidated
-    // word, and no frame may be held.
-    task automatic invalidation_granted_far();
+    // The same beside two hairpin pairs of one shard in alternate frames. The invalidation drains
+    // in the slot that a repeat of A2's lookup leaves empty, just after A1's forward lookup of the
+    // frame after next. That lookup must see the invalidated word, and no frame may be held.
+    task automatic invalidation_under_two_pairs();
       int a[2];
       int b[2];
       int shard;
@@ -6576,8 +6573,8 @@ module adf_tb;
       send_alone(hairpin(q, e), CODE_FORWARD);
 
       invalidations_under_flow();
-      invalidation_granted();
-      invalidation_granted_far();
+      invalidation_under_hairpin_flow();
+      invalidation_under_two_pairs();
 
       // One wrong bit: used corrected, written back, counted once
       arm_inject(5);
