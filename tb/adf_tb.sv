@@ -1946,12 +1946,11 @@ module adf_tb;
 
     // Two hairpin pairs, A1 to B1 and A2 to B2, whose eight operations all land in one shard, in
     // alternate frames at full rate with the sweep stopped, each B having permitted its A and each A
-    // holding its B. Every lane 0 slot of the shard is taken and each word's index repeats four
-    // cycles apart. Once every 100 frames the host of A1 or A2 sends to a new remote instead, whose
-    // +1 of the forward word finds no idle cycle; its filter set lies in that shard, or elsewhere
-    // when sets_here is 0, which leaves the +1 the only write that the shard's traffic starves. No
-    // frame may be held, and every new remote must be inserted and counted, which the limit then
-    // checks.
+    // holding its B. Each lookup repeats its slot's lookup two frames earlier, which the engine
+    // answers, leaving the mapping bank idle cycles. Once every 100 frames the host of A1 or A2
+    // sends to a new remote instead, whose +1 of the forward word drains in such a cycle; its
+    // filter set lies in that shard, or elsewhere when sets_here is 0. No frame may be held, and
+    // every new remote must be inserted and counted, which the limit then checks.
     task automatic alternate_pairs_in_shard(int shard, int frames, bit sets_here);
       int a[2];
       int b[2];
