@@ -3824,6 +3824,7 @@ module adf_tb;
       send_alone(inbound(other, flow_remotes[other][0]), CODE_DROP);
       sweep_beside_busy_bank();
       sweep_beside_refreshed_set();
+      sweep_flag_beside_queued_write();
       sweep_flag_beside_granted_write();
       queue_wrap_ages_out();
       print_latency_figure();
@@ -3952,7 +3953,7 @@ module adf_tb;
     // empty. Over nine trials one sweep flag reaches the shard in the cycle in which the bank arms
     // that drain, and the step that takes the drain over, in an idle cycle, must leave the write
     // to a later cycle: every remote is still found in its set afterwards.
-    task automatic sweep_flag_beside_granted_write();
+    task automatic sweep_flag_beside_queued_write();
       int owners[3];
       int stranger;
       bit [31:0] owner_remote[3];
@@ -3994,6 +3995,65 @@ module adf_tb;
       // Every word in its own way
       foreach (stranger_remote[t]) send_alone(inbound(stranger, stranger_remote[t]), CODE_FORWARD);
       foreach (owners[i]) send_alone(inbound(owners[i], owner_remote[i]), CODE_FORWARD);
+    endtask
+
+    // The same race in a granted cycle. In each trial a new remote of stranger lands in a set,
+    // and owner, at its limit, reads that set with a hairpin, whose compare keeps the next cycle
+    // busy, and then with an outbound insert, which is granted. Nothing repeats, so the bank is
+    // busy from the cycle in which the write is queued until that grant. Twelve trials of five
+    // frames at SWEEP_INTERVAL 9 meet every phase of the flags, and in one of them a flag arrives
+    // with the hairpin's compare. The step then takes over the armed drain, and the write must
+    // land once, in a later idle cycle.
+    task automatic sweep_flag_beside_granted_write();
+      int owner;
+      int stranger;
+      int partner[3];
+      bit [31:0] read_remote[3];
+      bit [31:0] stranger_remote[12];
+      location_t set[3];
+      longint sweep_start;
+      longint first_accept;
+      owner = new_flow(8'd6);
+      install(owner, 4'd15);
+      foreach (set[j]) begin
+        partner[j] = -1;
+        for (int attempt = 0; attempt < 50 && partner[j] < 0; attempt++) begin
+          bit used;
+          set[j] = filter_here(id_of(owner), random_remote());
+          used = 1'b0;
+          for (int k = 0; k < j; k++) if (set[k].shard == set[j].shard && set[k].index == set[j].index) used = 1'b1;
+          if (used || free_ways_of(set[j]) != 4) continue;
+          partner[j] = set_partner(owner, set[j]);
+        end
+        if (partner[j] < 0) begin
+          fail("test plan: no partner for a granted write");
+          return;
+        end
+        install(partner[j]);
+        read_remote[j] = remote_in_set(owner, set[j]);
+      end
+      stranger = new_flow(8'd6);
+      install(stranger);
+      foreach (stranger_remote[t]) stranger_remote[t] = remote_in_set(stranger, set[t / 4]);
+
+      // Empty frames after the new remote and after the granted insert
+      set_sweep(32'd9);
+      sweep_start = cycle;
+      for (int t = 0; t < 12; t++) begin
+        send(outbound(stranger, stranger_remote[t]), 3, CODE_FORWARD);
+        send(hairpin(owner, partner[t / 4]), 3, CODE_DROP);
+        send(outbound(owner, read_remote[t / 4]), 0, CODE_LIMIT);
+      end
+      while (send_queue.size() == 36) @(posedge clk);
+      first_accept = last_accept;
+      wait_idle();
+      if (last_accept - first_accept != 116)
+        fail($sformatf("test plan: trials took %0d cycles, not 116", last_accept - first_accept));
+      $display("sweep flags beside granted writes evicted %0d filter words",
+               model.sweep_settle(sweep_start, cycle, 256 * 9));
+      set_sweep(32'd0);
+      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED beside granted writes");
+      foreach (stranger_remote[t]) send_alone(inbound(stranger, stranger_remote[t]), CODE_FORWARD);
     endtask
 
     // Both directions of three hairpin pairs, whose words all lie in one shard, keep its filter
