@@ -2,9 +2,9 @@ include = ["signoff/adf_engine.limits.toml", "signoff/adf_engine.bumps.toml"]
 design = "designs/adf_engine.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# Final stage: the second ECO pass (-D stage=6_final reads the routed database)
+# Final stage: the ECO pass (-D stage=6_final reads the routed database)
 [vars]
-stage = "6_eco2"
+stage = "6_eco"
 
 [files]
 synth = "build/adf_engine/1_synth.v"

@@ -5,8 +5,8 @@ ENGINE_BUILD ?= $(BUILD)/adf_engine
 ENGINE_SLANG_ARGS ?= --blackboxed-module adf_shard
 ENGINE_SDC ?= constraints/adf_engine.sdc
 ENGINE_NETLIST ?= $(ENGINE_BUILD)/1_synth.v
-# Database that sign-off reads: the second ECO pass on the routed engine
-ENGINE_FINAL_STAGE ?= 6_eco2
+# Database that sign-off reads: the ECO pass on the routed engine
+ENGINE_FINAL_STAGE ?= 6_eco
 SHARD_LEF ?= $(SHARD_BUILD)/adf_shard.lef
 SHARD_LIB ?= $(SHARD_BUILD)/adf_shard_SS.lib
 ENGINE_ENV = BUILD_DIR=$(ENGINE_BUILD) NETLIST=$(ENGINE_NETLIST) SDC=$(ENGINE_SDC) \
@@ -106,7 +106,7 @@ $(ENGINE_BUILD)/6_final.spef: $(ENGINE_BUILD)/6_spef.sum
 # ECO on the routed database: slew buffers, sizing and hold repair on the
 # extracted wires, local re-route and extraction
 .PHONY: engine-eco
-engine-eco: $(ENGINE_BUILD)/6_eco2.spef
+engine-eco: $(ENGINE_BUILD)/6_eco.spef
 
 $(ENGINE_BUILD)/6_eco.sum: FORCE | $(ENGINE_BUILD)/6_final.spef
 	$(call checksum,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4,$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.spef $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl eco.tcl))
@@ -117,7 +117,7 @@ $(ENGINE_BUILD)/6_eco.spef: $(ENGINE_BUILD)/6_eco.sum
 
 $(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/6_eco.def $(ENGINE_BUILD)/6_eco.v: $(ENGINE_BUILD)/6_eco.spef ;
 
-# Second pass from the first's extraction
+# Second pass from the first's extraction, outside the build
 $(ENGINE_BUILD)/6_eco2.sum: FORCE | $(ENGINE_BUILD)/6_eco.spef
 	$(call checksum,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4 ECO_FROM=6_eco ECO_TO=6_eco2,$(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/6_eco.spef $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl eco.tcl))
 
