@@ -58,6 +58,12 @@ r28_engine_reset       b2790b3  engine    placement     -135.7     -12  \-      
 r28_engine_reset       b2790b3  engine    clock tree    -121.8     -121 -27 FF   \-  8,866 hold buffers
 r28_engine_reset       b2790b3  engine    routed        -80.6      -9.8 -29 FF   0   DRT 42.5 min; GR 0 ovf
 r28_engine_reset       b2790b3  engine    ECO pass 1    -29.9      -0.3 -4.4 FF  0   flow extraction; 9 slew pins
+r29_engine_frame       73eaf14  shard     sign-off run  +1.8       0.0  +9.9 FF  0   rebuilt from empty; SIGNOFF PASS
+r29_engine_frame       a2609ee  engine    placement     -14.1      -0.1 \-       \-  frame in 6 copies; 65,082 cells
+r29_engine_frame       a2609ee  engine    clock tree    -79.1      -1.7 -23 FF   \-  8,973 hold buffers
+r29_engine_frame       a2609ee  engine    routed        -134.7     -8.1 -18 FF   0   DRT 43.4 min; GR 0 ovf
+r29_engine_frame       a2609ee  engine    ECO pass 1    -242.5     -2.5 -2.1 FF  0   640 hold buffers on wire loads
+r29_engine_frame       66d5d99  engine    sign-off run  -241.7     -2.5 -1.6 FF  0   6_eco; FAIL on clocks; ECO 2: -306.8
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

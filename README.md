@@ -8,58 +8,59 @@ to the packet buffer or punts the descriptor to the slow path. It is built as
 the engine logic (`adf_engine`) and eight copies of one hardened shard
 (`adf_shard`), 48 SRAM macros in all, in an L-shaped outline.
 
-![Routed engine, r28](runs/figures/engine_route_r28.png)
+![Routed engine, r29](runs/figures/engine_route_r29.png)
 
 ![Routed shard, r26](runs/figures/shard_route_r26.png)
 
 ## Targets and results
 
-Both levels are laid out on the current RTL and constraints: the shard as
-r26 (`6_eco`, rebuilt unchanged and signed off again in r28), the engine as
-r28 (`6_eco`, one ECO pass on the routed database), each judged by a full
-run of the sign-off command (records `runs/r26_shard_derates.rst` and
-`runs/r28_engine_reset.rst`). Since r25 the RTL answers filter operations
-that repeat one of their slot issued one or two frames earlier in the
-engine, gives the mapping bank a write grant at four cycles, keeps a held
-list whose known-held inserts only compare, switches the pool check as a
-whole before the write response, and drives the core reset from seven
-copies of its second stage; the constraints derate the SRAMs' typical view
-by corner from the kit's own scaling (the plan, SRAM derates) and time
-`scan_en` per capture clock in the flow and free in the shift mode.
+Both levels are laid out on the current RTL and constraints, built by
+`make` from an empty build folder in r29 (record `runs/r29_engine_frame.rst`):
+the shard as in r26 (`6_eco`, the same figures), the engine on the RTL of
+`a2609ee` through one ECO pass (`6_eco`), each judged by a full run of the
+sign-off command. The engine's ECO pass leaves setup far worse than r28's
+(below), since its hold buffers stand on setup paths once routed. Since
+r28 the RTL answers lane 0 lookups and lane 1 operations that repeat their
+slot's up to four frames back in the engine, reserves a mapping's room for
+a new remote refused for pending inserts, trusts a busy filter run for the
+sweep hold only after five full frames, and drives the frame count from
+six copies; the constraints derate the SRAMs' typical view by corner from
+the kit's own scaling (the plan, SRAM derates) and time `scan_en` per
+capture clock in the flow and free in the shift mode.
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one hairpin flow in one shard (A0, A4, B2), also with the sweep at intervals 256, 9 and 8; two hairpin flows, and two hairpin pairs with a new remote every 100 frames, in alternate frames in one shard. Below 2.000: four installs under full hairpin load 2.009 and an install under full inbound load 2.007 (table writes wait 64 frames for a slot); three hairpin flows in turn in one shard hold a frame per sweep step (12.00 cycles a step at interval 9) and per starved write. Goal `bench_max_cycles_per_descriptor` reads 2.009 | missed for table writes under full load and three flows in turn, `signoff/pending`; met at RTL otherwise |
+| throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one to four hairpin pairs in turn in one shard, with the sweep at intervals 256, 9 and 8 (four pairs at 8); two pairs in alternate frames, and two or three pairs with a new remote every 100 frames, in one shard; one pair beside six evicted remotes of other mappings of its shard at interval 8; a new remote of a mapping at 10 or 14 beside its own and another mapping's flows. Below 2.000: five pairs in turn in one shard 2.498 at interval 8, and 2.397 at 9 in a busy bank (12.00 cycles a sweep step); five flows in turn beside writes that no request reaches 2.041 (count changes of another mapping), 2.010 (a new remote) and 2.100 over 21 descriptors (a count rewrite); table writes under full load 2.009 (four installs, hairpin), 2.007 (one install, inbound) and 2.010 (a write cut by `axi_rst_n`). Every run prints `FIGURE cycles_per_descriptor`; goal `bench_max_cycles_per_descriptor` reads 2.498 (r29 engine sign-off run) | missed for five or more flows in turn in one shard and for table writes under full load, `signoff/pending`; met at RTL otherwise |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
-| bench | every run passes | 16 of 16 (r28 engine sign-off run; clean-checkout CI on `f4735cd`) | met |
-| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (r28 engine sign-off run) | met; survivors below |
-| mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (r28 shard sign-off run) | met; survivors below |
-| coverage | 90% of lines and branches | lines 99.8%, branches 99.0% (r28 engine sign-off run) | met |
-| shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (33.9 mW) and IR (r26, `6_eco`, SRAMs derated by corner; run again on the same layout at `b2790b3`, r28) | met (estimate) |
+| bench | every run passes | 16 of 16 (r29 engine sign-off run; clean-checkout CI on `0a44535`) | met |
+| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (r29 engine sign-off run) | met; survivors below |
+| mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (r29 shard sign-off run) | met; survivors below |
+| coverage | 90% of lines and branches | passes, 3 of 3 items (r29 engine sign-off run); lines 99.8%, branches 99.0% in r28 | met |
+| shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (33.7 mW) and IR (r26's layout, `6_eco`, SRAMs derated by corner; rebuilt from an empty build with the same figures and run again at `73eaf14`, r29) | met (estimate) |
 | shard setup, SS | no negative slack | +1.8 ps at sign-off after one ECO pass, -2.4 ps routed (r26, SRAM read 353 ps at SS); r22: +0.2 ps with the 10% SRAM derate | met (estimate) |
 | shard hold, FF | no negative slack | +9.9 ps at sign-off (r26) | met (estimate) |
 | shard slew | at most 320 ps | no pin over at any corner (r26 sign-off; 8 pins at 321 to 327 ps before its ECO pass) | met |
 | shard static drop | at most 0.5% (its share of 3%) | 0.246% (VDD), 0.240% (VSS) with the SRAM figures of the requirements (r26 sign-off) | met |
-| engine static drop | at most 2.5% (its share of 3%) | 2.23% (VDD), 2.35% (VSS) on r28's `6_eco` with the ECO delay cells' supplies connected (`--only grid,ir`); the full run on `6_eco` could not count four cells with open supplies; r25: 2.24%, 2.34% | met on the connected copy; open, `signoff/pending` |
-| shard utilization | 52% | 52.85% (own script on `6_eco`, r28) | met |
-| shard clock | skew at the port registers | 22.3 ps from the mean at SS, 17.0 ps at FF (own script on `6_eco`, r28); mean register arrival 218.5 ps at SS | met |
-| engine placement | WNS no worse than -42 ps | -135.7 ps (r28), led by the shards' scan outputs into the scan hub flops on placement parasitics and the join's repeat decision (`joined[105]`, -107.1 ps); no reset path fails; r27, with one reset register: -323.4 ps; r25: -69.8 ps | missed at placement (estimate) |
-| A4 to B2 hop at placement | meets its budget | +114.3 ps slack placed, +195.8 ps on M6 and M7 (r28) | met (estimate) |
-| engine clock tree | hold met at both corners | structure with delay-cell balance (r28): hub registers 681.4 to 719.2 ps at SS against 703.7; after 8,866 hold buffers hold -26.5 ps (FF), setup -121.8 ps (SS), placement parasitics; on extracted wires the ECO stage aligned the south group from -67.1 ps to +4.3 ps of the clk mean | open (estimate) |
-| engine route | routed, no overflow | r28: global route 0 edges over in 1.3 min, detailed route 0 violations in 42.5 min; the ECO pass re-routed 1,442 nets with 0 violations in 40.5 min | met |
-| engine sign-off | SIGNOFF PASS | r28 on `6_eco`, every check: SIGNOFF FAIL with 23 passing, among them drc, lvs, routing, equiv, rtl, gatesim (24 of 24), mutants, levels, crossings, clocks (port skew 17.0 ps, clock slew 46.2 ps) and power (296.4 mW, each shard at its own run's 33.9 mW); fails on grid and ir (8 open supply pins of ECO delay cells, below), and on clocks only through its old pending row, since removed; open on slack, electrical and the throughput goal | open, `signoff/pending` (estimate) |
-| engine setup, SS | no negative slack | -29.9 ps, 46 endpoints, TNS -0.30 ns (r28 sign-off, `6_eco`); -80.6 ps routed before the ECO pass; -14.4 ps after a second pass (flow's extraction, not signed); r25: -82.4 ps | open (estimate) |
-| engine hold | no negative slack | -4.5 ps at FF, 4 endpoints, worst `scan_in[17]` into a scan hub flop (r28 sign-off, `6_eco`); -29.2 ps routed before the ECO pass; +1.2 ps after a second pass (not signed) | open (estimate) |
-| engine slew | at most 320 ps | 5 pins over at SS (worst 345.6 ps), 4 at FF at 320.1 to 320.3 ps (r28 sign-off, `6_eco`); 171 lines in the flow's report before the ECO pass | open |
-| engine clock | port skew at most 42 ps | sign-off: 17.0 ps for clk, 6.3 ps for axi_clk, every clock pin within its slew (r28 `6_eco`); own script 17.0 ps at SS, 24.4 ps at FF | met |
-| flat timing | no negative slack at any hop | r28 `6_eco`: func setup at SS -54.8 ps (A4 to B2, 85 ends; hub to A0 -39.0 ps; B0 to hub -17.2 ps), hold at FF -14.3 ps in func and shift (B0 to hub -0.7 ps, descriptor wire -4.1 ps); shift at SS passes; every 12 um hop meets | open (estimate) |
-| SLVT share | at most 35% of cells | shard 8.2%, engine 10.4% (own script on `6_eco`, r28) | met |
-| cells | about 22,000 per shard, 16,000 engine | 39,279 per shard (r26 synthesis, far grant), 36,120 engine (synthesis of `b2790b3`; 30,783 before the repeats, the pool check, the far grant and the held list, of which the held list takes about 3,100) | over plan, under the limits (1.5 times 44,000 and 32,000) |
+| engine static drop | at most 2.5% (its share of 3%) | 2.22% (VDD), 2.37% (VSS) (r29 sign-off, `6_eco`); r28: 2.23%, 2.35% on a copy with four open supplies connected | met |
+| shard utilization | 52% | 52.85% (own script on `6_eco`, r29) | met |
+| shard clock | skew at the port registers | 22.3 ps from the mean at SS, 17.0 ps at FF (own script on `6_eco`, r29); mean register arrival 218.5 ps at SS | met |
+| engine placement | WNS no worse than -42 ps | -14.1 ps, TNS -0.05 ns, 10 endpoints: the scan hub flops of shards 3 and 4 and four join and sequencer registers (r29, frame register in six copies); r29 before the copies: -143.0 ps, 469 of 578 failing endpoints from the one frame register; r28: -135.7 ps | met at placement (estimate) |
+| A4 to B2 hop at placement | meets its budget | +114.3 ps slack placed, +195.8 ps on M6 and M7 (r29, as in r28) | met (estimate) |
+| engine clock tree | hold met at both corners | structure with delay-cell balance (r29): hub registers 649.7 to 711.9 ps at SS against 675.1; after 8,973 hold buffers hold -22.9 ps (FF), setup -79.1 ps (SS), placement parasitics; on extracted wires the ECO stage aligned the south group from -40.8 ps to -6.8 ps and the station group from -46.4 ps to -12.2 ps of the clk mean | open (estimate) |
+| engine route | routed, no overflow | r29: global route 0 edges over in 2.4 min, detailed route 0 violations in 43.4 min; the ECO pass re-routed 1,729 nets with 0 violations in 46.2 min (the second pass, not used, left 1) | met |
+| engine sign-off | SIGNOFF PASS | r29 on `6_eco`, every check: SIGNOFF FAIL with 23 passing, among them drc, lvs, routing, equiv, rtl, gatesim (24 of 24), mutants, levels, crossings and power (300.0 mW, each shard at its own run's 33.75 mW); fails on clocks (port skew 45.4 ps, clock slew 70.1 ps at TT), and on grid and ir only through their old pending rows, since removed (grid passes, drop 2.22% and 2.37%); open on slack, electrical and the throughput goal | open, `signoff/pending` (estimate) |
+| engine setup, SS | no negative slack | -241.7 ps, 90 endpoints, TNS -2.54 ns (r29 sign-off, `6_eco`), worst `rst_n` to `core_ready_reg` through two hold buffers of the ECO pass (HB4xp67, 173.6 and 227.0 ps); -41.0 ps at TT on the same path; -134.7 ps routed before the ECO pass; -306.8 ps after a second pass (flow's extraction, not used); r28: -29.9 ps | open (estimate) |
+| engine hold | no negative slack | -1.6 ps at FF, 2 endpoints, worst `scan_in[32]` into `u_punt_station.buffer_word[132]` (r29 sign-off, `6_eco`); -18.1 ps routed before the ECO pass | open (estimate) |
+| engine slew | at most 320 ps | 8 pins over at SS in func and shift (worst 331.3 ps), none at FF (r29 sign-off, `6_eco`); 144 lines in the flow's report before the ECO pass | open |
+| engine clock | port skew at most 42 ps | sign-off: clk port skew 45.4 ps at SS, 44.6 ps at TT, 43.6 ps at FF (`punt_data[8]` and 12 more port registers late), clock slew 70.1 ps at TT at 7 pins against 60 ps; axi_clk passes (r29 `6_eco`); own script 45.4 ps at SS, 43.6 ps at FF; r28: 17.0 ps | open, `signoff/pending` |
+| flat timing | no negative slack at any hop | r29 `6_eco`: func setup at SS -218.3 ps, TNS -6.66 ns, led by the engine's own paths through the ECO's hold buffers; at the hops hub to A0 -66.2 ps (84 of 583 ends), A4 to B2 -45.0 ps (78 of 753), B0 to hub -39.8 ps (21 of 4,617), verdict wire -0.6 ps (1 of 391); hold at FF -15.2 ps in func and shift, descriptor wire -0.3 ps (1 of 126); shift setup passes | open (estimate) |
+| SLVT share | at most 35% of cells | shard 8.2%, engine 8.9% (own script on `6_eco`, r29) | met |
+| cells | about 22,000 per shard, 16,000 engine | 39,279 per shard (r26 synthesis, far grant), 42,497 engine (r29 synthesis of `a2609ee`; 36,120 in r28, before the lane 0 repeats, the four-frame repeat window, the reservations and the frame copies) | over plan, under the limits (1.5 times 44,000 and 32,000) |
 | outline | 557 x 371 um L; bounding box at most 308,000 um2 | 677.4 x 451.4 um L, box 305,795 um2, L 244,375 um2 (shard 111.0 x 208.4 um, hub 32.0 um, notch edges on the router's tiles, r24) | over plan, within the goal |
-| channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script on `6_eco`, r28) | met |
-| scan flush | every chain shifts | shard: 4 chains, 5,758 flops; engine: 37 chains, 11,732 engine flops and the eight shards' chains (r28, `6_eco` of both levels) | met |
-| reset | one clk edge of reset suffices | four-state check passes on the RTL of `b2790b3` (559 cycles after release, `desc_ready` high 276 cycles after `rst_n` rose) | met at RTL |
+| channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script on `6_eco`, r29) | met |
+| scan flush | every chain shifts | shard: 4 chains, 5,758 flops; engine: 37 chains, 13,383 engine flops and the eight shards' chains (r29, `6_eco` of both levels) | met |
+| reset | one clk edge of reset suffices | four-state check passes on the RTL of `a2609ee` (559 cycles after release, `desc_ready` high 276 cycles after `rst_n` rose) | met at RTL |
 
 An estimate's figure includes paths into or out of the SRAMs, directly or
 through the shard's timing views, and so rests on the SRAMs' typical-only
@@ -68,7 +69,7 @@ scaling (the plan, SRAM derates); earlier runs derated it by 10% at every
 corner.
 
 Round trip and latency on the gate netlists (`make netlist-latency`, zero
-delay): the engine's netlist of r28 (`6_eco`) with the shard's (`6_eco`) at
+delay): the engine's netlist of r29 (`6_eco`) with the shard's (`6_eco`) at
 every placement, against 11 cycles for the round trip, equal for all
 shards, and 26 for the latency. Every one of the 23 kinds and outcomes of
 the latency run took 26 cycles. The simulation has no delays, so timing
@@ -86,50 +87,50 @@ rests on flat timing, which it does not cover.
 | 7 | 10 | 10 | 10 | 26 |
 
 The design is not signed off. The shard passes on the current RTL and
-constraints (r26, run again in r28); the engine's sign-off run on r28
-fails on grid and ir and is open on the rest below. Open, in order of what
-they block:
+constraints (r26's layout, rebuilt and run again in r29); the engine's
+sign-off run on r29 fails on clocks and is open on slack, electrical and
+the throughput goal. Open, in order of what they block:
 
-- Engine timing (r28, `6_eco`, sign-off): setup -29.9 ps at SS (46
-  endpoints, -0.30 ns in all), worst `lane0_issue[13]` from the
-  sequencer's table state, then the held list's entry gate enables,
-  `intake_context` and `lane1_issue[85]`; hold -4.5 ps at FF on four
-  endpoints, worst `scan_in[17]` into a scan hub flop. Routed before the
-  ECO pass it read -80.6 ps and -29.2 ps, with the punt send words and
-  output store entry words from the tail (`rsp_out_lane1` of B0 through
-  the outcome's repeat answer) and the lane issue registers worst. A second ECO pass, run
-  outside the build and not signed, reads -14.4 ps at SS and +1.2 ps at
-  FF on the flow's extraction (record r28).
-- Engine grid (r28): the ECO pass left VDD and VSS open on the four delay
-  cells that it put ahead of the south group's clock root, since
-  `global_connect` skips do-not-touch cells and the pass holds the clock
-  cells. The ECO script now releases them and stops on an open supply pin;
-  it has not been run again on the engine.
-- Engine drop: the full run could not count the four cells above. On a
-  copy of `6_eco` with their supplies connected by the same lines, grid
-  passes and the drop reads 2.23% (VDD) and 2.35% (VSS) against 2.5%.
-- Engine slew (r28, `6_eco`): 5 pins over 320 ps at SS (worst 345.6 ps)
-  and 4 at FF (the output store's entry gates' `SE`, 320.1 to 320.3 ps).
-- Flat timing (r28, `6_eco`): func setup at SS -54.8 ps, on A4 to B2 (85
-  ends), hub to A0 (-39.0 ps) and B0 to hub (-17.2 ps); hold at FF
-  -14.3 ps in both modes, B0 to hub -0.7 ps and the descriptor wire
-  -4.1 ps. The ECO stage aligns the engine's clk groups but no shard clock
-  pin, and the shard views' scalar setup, taken at an ideal input edge,
-  reads short of flat timing at a slow input edge (36.5 ps inside A0 at
-  170 ps of slew, r24).
-- Throughput below 2.000 (`signoff/pending`): table writes and probes under
-  full inbound or hairpin load wait 64 frames for a lane 0 slot (2.009 with
-  four installs, 2.007 with one), and three or more hairpin flows in turn
-  whose operations all land in one shard leave no repeat, so the sweep and
-  starvation holds still take a frame (12.00 cycles a sweep step at an
-  interval of 9).
-- Engine clock: met on r28. Sign-off's clock checks pass, and the own
-  script reads 17.0 ps of port skew at SS and 24.4 ps at FF.
+- Engine timing (r29, `6_eco`, sign-off): setup -241.7 ps at SS (90
+  endpoints, -2.54 ns in all), worst `rst_n` to `core_ready_reg`, then the
+  output store's verdict and punt send words; hold -1.6 ps at FF on two
+  endpoints. Routed before the ECO pass it read -134.7 ps and -18.1 ps, led
+  by the send words from `u_output_store.select_punt` through a fanout
+  tree into a slow OA21 (300 ps of slew at the D pin). The ECO pass's hold
+  repair reads its new nets on wire-load models (`EST-0027`, no estimated
+  parasitics once the SPEF is read), and once routed some of its 640 hold
+  buffers stand on setup paths (the worst passes two HB4xp67 at 173.6 and
+  227.0 ps); a second pass, with 220 more, read -306.8 ps and left one
+  routing violation, so it is not used. The hold repair needs estimated
+  wires for the nets it makes and a setup margin on extracted wires.
+- Engine clock (r29, `6_eco`, sign-off): clk port skew 45.4 ps at SS
+  against 42 ps, 13 port registers late, and clock slew 70.1 ps at TT at 7
+  pins against 60 ps; r28 passed every clock item.
+- Engine slew (r29, `6_eco`): 8 pins over 320 ps at SS (worst 331.3 ps).
+- Flat timing (r29, `6_eco`): func setup at SS -218.3 ps, on the engine's
+  own paths, and at the hops hub to A0 (-66.2 ps), A4 to B2 (-45.0 ps), B0
+  to hub (-39.8 ps) and the verdict wire (-0.6 ps); hold at FF -15.2 ps in
+  both modes, descriptor wire -0.3 ps. The ECO stage aligns the engine's
+  clk groups but no shard clock pin, and the shard views' scalar setup,
+  taken at an ideal input edge, reads short of flat timing at a slow input
+  edge (36.5 ps inside A0 at 170 ps of slew, r24).
+- Throughput below 2.000 (`signoff/pending`): the engine answers a
+  repeated operation only from the last four frames, so five or more
+  hairpin pairs in turn whose operations all land in one shard leave the
+  bank no idle cycle, and each sweep step and each write that no request
+  reaches holds intake for a frame (2.498 at an interval of 8, 2.397 at 9;
+  2.041, 2.010 and 2.100 beside writes); table writes and probes under
+  full inbound or hairpin load wait 64 frames for a lane 0 slot (2.009
+  with four installs, 2.007 with one, 2.010 with a write cut by
+  `axi_rst_n`). When traffic of five or more flows in turn begins, the
+  step then due comes 26, 24 and 22 cycles after the step before at
+  intervals of 8, 9 and 10, and the generation reuse rule does not count
+  that late step (interface, Age and sweep).
 - Shard closure: met on r26. The current shard under the SRAM derates by
   corner routed at -2.4 ps (a filter-way read of 353 ps into the syndrome
   tree), and one ECO pass took it to +1.8 ps at SS and +9.9 ps at FF, with
-  no slew pin over; the command gives SIGNOFF PASS, again at `b2790b3` in
-  r28 on the same layout, rebuilt byte for byte. r22's second and third
+  no slew pin over; the command gives SIGNOFF PASS, again at `73eaf14` in
+  r29 on the same layout, rebuilt from an empty build with the same figures. r22's second and third
   ECO passes are not needed by this layout.
 - Mutant survivors. No input reaches any of them, so no bench run can
   catch them:
@@ -158,6 +159,24 @@ they block:
   slot of a compare dropped after a parity error in the reverse lookup,
   whose fields are those of the word it corrects, and the word's eviction
   one round later shows that its write-back kept the old age.
+
+- Bench weaknesses, found by hand-made faults and coverage, not by the
+  sign-off mutants:
+  - no run fails with the filter bank's write grant held at 0; since the
+    engine answers repeats, filter writes under the bench's traffic drain
+    in idle cycles, and `sweep_flag_beside_granted_write`, the one case
+    that meets a granted filter drain, passes without it. The mapping
+    bank's grants are checked (`granted_count_changes`, near and far);
+  - no run reaches a granted whole-word write of the mapping bank (an
+    invalidation or a table word) handed over to the next lookup
+    (`s1_handover_slot` in `rtl/adf_mapping_bank.sv`), nor a handed-over
+    reverse word (the other case of `handover_word.kind ==
+    KIND_FORWARD`), so the grant's handover rests on the count updates'
+    cases alone;
+  - the model does not see the sweep's -1 count updates when it predicts
+    which lookups the engine answers as repeats (`lookup_source`), so a
+    lookup just after a -1 of its word, which the engine issues, would be
+    predicted answered from the earlier result.
 
 RTL freeze: the RTL is frozen at commit `466583a`. Later RTL changes cite the
 report, review finding or failing test that needs them:
@@ -209,14 +228,18 @@ after flat timing and outside `make signoff`, reads every bus segment's
 route, repeaters, stations and slack from the final engine database and
 the flat timing tables (`doc/bus_plan.rst`). It has taken both
 levels to GDS and through their sign-off runs (r11 for the shard, r14 for
-the engine). The final database of each level is its first ECO pass (`6_eco`,
-`make shard-eco`, `make engine-eco`), which `make signoff` builds on the
-way to each GDS. The second and third passes that r22 needed (`6_eco2`, `6_eco3`, run
-at commit `ae2aca4`) stay as make targets outside the build. The whole of
-`make signoff` has not been run from a clean checkout since r14.
-A clean-checkout run of `bash .ci/run` on `f4735cd` passed in 1,128 s, with
-the engine's sign-off run beside it; the mutants (1,069 s with the bench)
-run beside the shard's placement.
+the engine). The final database of each level is its first ECO pass
+(`6_eco`, `make shard-eco`, `make engine-eco`), which `make signoff` builds
+on the way to each GDS. The shard's second and third passes that r22
+needed (`6_eco2`, `6_eco3`, run at commit `ae2aca4`) and the engine's
+second pass (`build/adf_engine/6_eco2.odb`, worse than the first in r29)
+stay as make targets outside the build. In r29 `make` built both levels
+to GDS from an empty build folder, and the sign-off command and own
+checks ran on the result; `make signoff` as one command has not been run
+from a clean checkout since r14. 
+A clean-checkout run of `bash .ci/run` on `0a44535` passed in 1,073 s
+beside the layout runs of r29; the mutants run with the bench beside the
+shard's placement.
 
 `make handoff` writes the views of both levels into `build/handoff/` from
 their final databases as they stand: GDS, LEF, Liberty at SS, TT and FF,
