@@ -3,18 +3,18 @@ adf_engine,bench_cycles_per_descriptor,2
 adf_engine,bench_latency_cycles,26
 adf_engine,bench_round_trip_cycles,10
 adf_engine,bench_round_trip_spread_cycles,0
-adf_engine,cell_area_um2,10411.8
+adf_engine,cell_area_um2,10367.8
 adf_engine,core_area_um2,305039
 adf_engine,die_area_um2,305795
 adf_engine,excepted_endpoints,0
 adf_engine,exceptions,1
-adf_engine,hold_slack_ns,-0.001649
+adf_engine,hold_slack_ns,-0.002544
 adf_engine,period_ns,0.84
-adf_engine,power_mw,299.964
-adf_engine,setup_slack_ns,-0.241658
+adf_engine,power_mw,299.971
+adf_engine,setup_slack_ns,-0.048906
 adf_engine,synth_cells,42497
 adf_engine,timed_endpoints,73468
-adf_engine,wire_length_um,883920
+adf_engine,wire_length_um,876906
 adf_shard,bench_cycles_per_descriptor,2
 adf_shard,bench_latency_cycles,26
 adf_shard,bench_round_trip_cycles,10

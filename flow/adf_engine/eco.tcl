@@ -12,6 +12,7 @@ foreach corner {slow fast} {
 # Port budgets on the extracted wires, as sign-off reads them
 read_sdc $sdc
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 report_corners ${eco_to}_before
@@ -22,6 +23,14 @@ proc net_pins {net} {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
   return [lsort $pins]
+}
+
+proc pin_delay {from to} {
+  set delay 0.0
+  foreach edge {rise fall} {
+    set delay [expr {max($delay, [get_property $to arrival_max_$edge] - [get_property $from arrival_max_$edge])}]
+  }
+  return $delay
 }
 
 proc worst_slack {args} {
@@ -44,6 +53,68 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [net_pins $net]
   }
 }
+
+# Slow tree buffers on extracted wires
+# A buffer of the tree whose own delay at SS exceeds 60 ps takes the tree's
+# largest buffer, if that is faster by 5 ps (r29: clkbuf_leaf_20_clk_hub_root,
+# a BUFx8 into 37.7 fF of four clock gates' wires, 80.9 ps, put the punt
+# port's registers 44.7 ps and the punt send words 75 ps after the clk mean).
+# Delay cells keep their size; upsizing every buffer over 45 ps moved 52
+# leaves and read -151.8 ps.
+set db [ord::get_db]
+set big_clock_buffer [$db findMaster BUFx16f_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+set upsized_clock 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [string match *clk_delay_* [$driver getName]]} continue
+  set master [$driver getMaster]
+  if {![regexp {^BUFx([0-9]+)f?_} [$master getName] -> size] || $size >= 16} continue
+  set delay [pin_delay [sta::find_pin [$driver getName]/A] [sta::find_pin [$driver getName]/Y]]
+  if {$delay <= 60.0} continue
+  $driver swapMaster $big_clock_buffer
+  set upsized [pin_delay [sta::find_pin [$driver getName]/A] [sta::find_pin [$driver getName]/Y]]
+  if {$upsized > $delay - 5.0} {
+    $driver swapMaster $master
+  } else {
+    incr upsized_clock
+  }
+  puts [format "$eco_to: clock buffer %s, %s at %.1f ps, %.1f ps as %s, %s" [$driver getName] [$master getName] $delay \
+    $upsized [$big_clock_buffer getName] [expr {$upsized > $delay - 5.0 ? "kept" : "upsized"}]]
+}
+puts "$eco_to: $upsized_clock tree buffers upsized"
+
+# Registers on functional port paths, kept within the port-skew limit of
+# 42 ps (5% of the period); the scan ports reach every register and do not
+# count, as in mode func
+set port_registers [dict create]
+set functional_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+foreach path [find_timing_paths -from $functional_inputs -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to $functional_outputs -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [get_property $path startpoint]
+  if {[string first / [get_full_name $pin]] >= 0} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+puts "$eco_to: [dict size $port_registers] registers on functional port paths"
 
 # Group alignment on extracted wires
 # The tree aligned the clk groups on placement parasitics, which read the
@@ -83,6 +154,14 @@ foreach group {south station hub} {
   if {$count > 8} {
     utl::error FLW 731 "clk group $group needs $count delay cells, more than the tree step allows"
   }
+  # and puts no port register of the group more than 30 ps after the mean
+  set port_latest -1e9
+  foreach iterm $registers {
+    if {[dict exists $port_registers [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]]} {
+      set port_latest [expr {max($port_latest, [late_arrival $iterm])}]
+    }
+  }
+  set count [expr {min($count, int(floor(($clk_mean + 30.0 - $port_latest) / $delay_step)))}]
   if {$count > 0} {
     delay_before [clock_input $root] $count
   }
@@ -90,6 +169,108 @@ foreach group {south station hub} {
     $group [llength $registers] [expr {-$deficit}] [expr {max($count, 0)}] \
     [expr {[mean_arrival $registers] - [clk_register_mean]}]]
 }
+
+# Late port registers
+# The gated trees were balanced on placement parasitics. Extracted, the punt
+# port's gated tree stood 44.7 ps after the clk mean at SS, behind a delay
+# cell of the tree (r29: clk_delay_1449, 13 port registers over the limit).
+# The delay cell nearest to a port register more than 30 ps late goes, when
+# no port register below it comes more than 30 ps early, the registers below
+# keep their setup, and the paths they launch keep 2 ps of hold at FF
+# without it, or miss by at most 15 ps where setup has 60 ps for the hold
+# repair below (r29: the punt port's output hold, 1.2 ps without the cell).
+proc db_cells {iterms} {
+  return [get_cells -of_objects [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
+}
+set clk_mean [clk_register_mean]
+set late_delays [dict create]
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [clock_input $inst]
+  if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL" || [late_arrival $clock_pin] <= $clk_mean + 30.0} continue
+  set driver [net_driver [$clock_pin getNet]]
+  for {set hop 0} {$hop < 40 && $driver ne ""} {incr hop} {
+    if {[string match clk_delay_* [$driver getName]]} {
+      dict set late_delays [$driver getName] 1
+      break
+    }
+    set input [clock_input $driver]
+    if {$input eq "" || [$input getNet] eq "NULL"} break
+    set driver [net_driver [$input getNet]]
+  }
+}
+set removed_delays 0
+foreach name [dict keys $late_delays] {
+  set inst [$block findInst $name]
+  set below [downstream_registers [[$inst findITerm Y] getNet]]
+  set delay [pin_delay [sta::find_pin $name/A] [sta::find_pin $name/Y]]
+  set earliest 1e9
+  foreach iterm $below {
+    if {[dict exists $port_registers [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]]} {
+      set earliest [expr {min($earliest, [late_arrival $iterm])}]
+    }
+  }
+  set cells [db_cells $below]
+  set setup [worst_slack -path_delay max -scenes slow -to $cells]
+  set hold [worst_slack -path_delay min -scenes fast -from $cells]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm Y]]
+  set status kept
+  if {$earliest - $delay >= $clk_mean - 30.0 && $setup >= $delay && [llength $loads] == 1} {
+    # Hold is read again without the cell, and the cell put back if it fails
+    set load [lindex $loads 0]
+    remove_delay $inst
+    set hold [worst_slack -path_delay min -scenes fast -from $cells]
+    set hold_end_setup 1e9
+    if {$hold < 2.0} {
+      set hold_path [lindex [find_timing_paths -path_delay min -scenes fast -from $cells] 0]
+      set hold_end_setup [worst_slack -path_delay max -scenes slow -to [get_property $hold_path endpoint]]
+    }
+    if {$hold >= 2.0 || ($hold >= -15.0 && $hold_end_setup >= 60.0)} {
+      set status removed
+      incr removed_delays
+    } else {
+      delay_before $load 1
+      set status "kept, hold without it"
+    }
+  }
+  puts [format "$eco_to: %s ahead of %d registers, %.1f ps at SS, setup %.1f ps, hold %.1f ps, %s" $name [llength $below] \
+    $delay $setup $hold $status]
+}
+puts "$eco_to: $removed_delays delay cells taken from late port registers"
+
+# Clock slew on extracted wires
+# The limit is 60 ps at TT, and SS reads about 2 ps more (r29: a leaf of
+# verdict_send_clock, a BUFx12f with 8 registers, 71.7 ps at SS and 70.1 ps
+# at TT). The register pins of a clock net over 55 ps at SS get a buffer
+# of the tree's size of their own, at their centre.
+set clock_buffer [lindex [get_lib_cells BUFx12f_ASAP7_75t_[vt_tag [lindex $vt_list 0]]] 0]
+set slow_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 55.0} {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_slew_buffers 0
+dict for {name pins} $slow_clock_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $pins]
+  set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+  set buffer_name clk_slew_$clock_slew_buffers
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] -buffer_name $buffer_name
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  puts [format "$eco_to: clock net %s, %d pins over 55 ps at SS, worst %.1f ps, buffered" $name $count $worst]
+  incr clock_slew_buffers
+}
+puts "$eco_to: $clock_slew_buffers clock buffers for slew"
 
 # Clock nets and their cells stay as the tree left them
 set clock_cells 0
@@ -150,7 +331,6 @@ foreach line [split $slew_report "\n"] {
 # parasitics here and would be read at zero wire (shard r21). Hold repair
 # gets the kit's hold-buffer cells, as at the route stage.
 global_route -start_incremental
-set dbu [$block getDbUnitsPerMicron]
 set slew_buffers 0
 set slew_pins 0
 dict for {name loads} $slew_loads {
@@ -222,17 +402,9 @@ repair_timing -setup -repair_tns 100 -max_iterations 300 -skip_pin_swap -skip_ga
 # a register takes delay cells on its own clock pin, one at a time, while
 # the paths it launches keep 5 ps at SS and its hold at FF stays met. A port
 # register stops 30 ps after the mean of the clk registers, inside the
-# port-skew limit of 42 ps.
-set port_registers [dict create]
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 1000000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-}
-foreach path [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1] {
-  set pin [get_property $path startpoint]
-  if {[string first / [get_full_name $pin]] >= 0} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
+# port-skew limit of 42 ps. A clock gate whose enable is short takes the
+# cells the same way, its gated registers' paths checked as its own (r29:
+# the held list's entry gates, -56.5 ps from shard 7, left by sizing).
 set lent_registers 0
 set lent_cells 0
 # A path list lasts only until the next search, so endpoints go by name.
@@ -250,22 +422,45 @@ foreach name [failing_endpoints -path_delay max -scenes slow -slack_max 0] {
   set pin [get_pins [string map {[ \\[ ] \\]} $name]]
   set cell [get_cells -of_objects $pin]
   set inst [sta::sta_to_db_inst $cell]
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-  set latest [expr {[dict exists $port_registers [get_full_name $cell]] ? $clk_mean + 30.0 : 1e9}]
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
   set clock_pin [clock_input $inst]
+  set launch $cell
+  set capture $cell
+  set ports {}
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    # A clock gate's enable: its gated registers launch and capture later
+    set gated [downstream_registers [[$inst findITerm GCLK] getNet]]
+    if {[llength $gated] == 0} continue
+    set launch [db_cells $gated]
+    set capture [concat [list $cell] $launch]
+    foreach iterm $gated {
+      if {[dict exists $port_registers [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]]} {
+        lappend ports $iterm
+      }
+    }
+  } elseif {[dict exists $port_registers [get_full_name $cell]]} {
+    lappend ports $clock_pin
+  }
   set leaf [$clock_pin getNet]
   $leaf setDoNotTouch 0
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set added {}
   while {[llength $added] < 6 && [worst_slack -path_delay max -scenes slow -to $pin] < 0} {
     lappend added {*}[delay_before $clock_pin 1]
-    if {[worst_slack -path_delay max -scenes slow -from $cell] < 5 || [worst_slack -path_delay min -scenes fast -to $cell] < 0
-        || [late_arrival $clock_pin] > $latest} {
+    set latest 0.0
+    foreach port $ports {
+      set latest [expr {max($latest, [late_arrival $port] - $clk_mean)}]
+    }
+    if {[worst_slack -path_delay max -scenes slow -from $launch] < 5 || [worst_slack -path_delay min -scenes fast -to $capture] < 0
+        || $latest > 30.0} {
       remove_delay [lindex $added end]
       set added [lrange $added 0 end-1]
       break
     }
   }
   $leaf setDoNotTouch 1
+  $inst setDoNotTouch $held
   if {[llength $added] > 0} {
     incr lent_registers
     incr lent_cells [llength $added]
@@ -274,8 +469,80 @@ foreach name [failing_endpoints -path_delay max -scenes slow -slack_max 0] {
 }
 puts "$eco_to: $lent_cells delay cells lend clock to $lent_registers registers"
 
+# Hold cells off failing setup paths
+# The route stage repaired hold on global-route estimates, and some of its
+# hold cells lie on paths that miss setup on extracted wires (r29: hold31613,
+# 90 ps on select_punt to verdict_send_word[15]). Such a cell goes when the
+# hold slack through it at FF exceeds its own delay on the early paths by
+# 3 ps.
+set removed_holds 0
+foreach name [failing_endpoints -path_delay max -scenes slow -slack_max 0] {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins [string map {[ \\[ ] \\]} $name]]] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && [string match HB* [get_property $cell ref_name]]} {
+      lappend cells [get_full_name $cell]
+    }
+  }
+  foreach cell [lsort -unique $cells] {
+    set inst [sta::sta_to_db_inst [get_cells [string map {[ \\[ ] \\]} $cell]]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} continue
+    set a [sta::find_pin [$inst getName]/A]
+    set y [sta::find_pin [$inst getName]/Y]
+    set early 0.0
+    foreach edge {rise fall} {
+      set early [expr {max($early, [get_property $y arrival_min_$edge] - [get_property $a arrival_min_$edge])}]
+    }
+    set margin [expr {[worst_slack -path_delay min -scenes fast -through $y] - $early}]
+    if {$margin < 3.0} continue
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed_holds
+  }
+}
+puts "$eco_to: $removed_holds hold cells taken off failing setup paths"
+
+# Hold repair
+# Margins on extracted wires: 6 ps of hold, since the clock cells added above
+# are read at zero wire and come later once routed, and no cell where setup
+# would keep less than 20 ps. The new nets have no parasitics here, so each new
+# hold cell is placed at its loads: the old driver keeps the long wire and
+# the cell drives a stub (r29: cells left at rst_n's pad buffer drove the
+# wire to core_ready_reg, 227 ps).
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 6 -setup_margin 20 -max_buffer_percent 10
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_hold [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+  }
+  incr hold_buffers
+}
+puts "$eco_to: $hold_buffers hold buffers, each at its loads"
 
 # Hold left by repair
 # repair_timing leaves a few endpoints in each round (RSZ-0064), the punt

@@ -109,7 +109,7 @@ $(ENGINE_BUILD)/6_final.spef: $(ENGINE_BUILD)/6_spef.sum
 engine-eco: $(ENGINE_BUILD)/6_eco.spef
 
 $(ENGINE_BUILD)/6_eco.sum: FORCE | $(ENGINE_BUILD)/6_final.spef
-	$(call checksum,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4,$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.spef $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl eco.tcl))
+	$(call checksum,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4,$(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.spef $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl eco.tcl clock_procs.tcl))
 
 $(ENGINE_BUILD)/6_eco.spef: $(ENGINE_BUILD)/6_eco.sum
 	$(call run_stage,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4 $(OPENROAD) flow/adf_engine/eco.tcl,$(ENGINE_BUILD)/6_eco)
@@ -119,7 +119,7 @@ $(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/6_eco.def $(ENGINE_BUILD)/6_eco.v: $(E
 
 # Second pass from the first's extraction, outside the build
 $(ENGINE_BUILD)/6_eco2.sum: FORCE | $(ENGINE_BUILD)/6_eco.spef
-	$(call checksum,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4 ECO_FROM=6_eco ECO_TO=6_eco2,$(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/6_eco.spef $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl eco.tcl))
+	$(call checksum,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4 ECO_FROM=6_eco ECO_TO=6_eco2,$(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/6_eco.spef $(ENGINE_VIEWS) $(ENGINE_SDC) $(FLOW_LIB) $(addprefix flow/adf_engine/,setup.tcl eco.tcl clock_procs.tcl))
 
 $(ENGINE_BUILD)/6_eco2.spef: $(ENGINE_BUILD)/6_eco2.sum
 	$(call run_stage,$(ENGINE_BACKEND_ENV) FLOW_THREADS=4 ECO_FROM=6_eco ECO_TO=6_eco2 $(OPENROAD) flow/adf_engine/eco.tcl,$(ENGINE_BUILD)/6_eco2)

@@ -8,7 +8,7 @@ to the packet buffer or punts the descriptor to the slow path. It is built as
 the engine logic (`adf_engine`) and eight copies of one hardened shard
 (`adf_shard`), 48 SRAM macros in all, in an L-shaped outline.
 
-![Routed engine, r29](runs/figures/engine_route_r29.png)
+![Engine after its ECO pass, r30](runs/figures/engine_eco_r30.png)
 
 ![Routed shard, r26](runs/figures/shard_route_r26.png)
 
@@ -17,9 +17,9 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 Both levels are laid out on the current RTL and constraints, built by
 `make` from an empty build folder in r29 (record `runs/r29_engine_frame.rst`):
 the shard as in r26 (`6_eco`, the same figures), the engine on the RTL of
-`a2609ee` through one ECO pass (`6_eco`), each judged by a full run of the
-sign-off command. The engine's ECO pass leaves setup far worse than r28's
-(below), since its hold buffers stand on setup paths once routed. Since
+`a2609ee`. The engine's ECO pass was rewritten in r30 (record
+`runs/r30_engine_eco.rst`) and run again on r29's routed engine (`6_eco`),
+each level judged by a full run of the sign-off command. Since
 r28 the RTL answers lane 0 lookups and lane 1 operations that repeat their
 slot's up to four frames back in the engine, reserves a mapping's room for
 a new remote refused for pending inserts, trusts a busy filter run for the
@@ -33,33 +33,33 @@ capture clock in the flow and free in the shift mode.
 | throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one to four hairpin pairs in turn in one shard, with the sweep at intervals 256, 9 and 8 (four pairs at 8); two pairs in alternate frames, and two or three pairs with a new remote every 100 frames, in one shard; one pair beside six evicted remotes of other mappings of its shard at interval 8; a new remote of a mapping at 10 or 14 beside its own and another mapping's flows. Below 2.000: five pairs in turn in one shard 2.498 at interval 8, and 2.397 at 9 in a busy bank (12.00 cycles a sweep step); five flows in turn beside writes that no request reaches 2.041 (count changes of another mapping), 2.010 (a new remote) and 2.100 over 21 descriptors (a count rewrite); table writes under full load 2.009 (four installs, hairpin), 2.007 (one install, inbound) and 2.010 (a write cut by `axi_rst_n`). Every run prints `FIGURE cycles_per_descriptor`; goal `bench_max_cycles_per_descriptor` reads 2.498 (r29 engine sign-off run) | missed for five or more flows in turn in one shard and for table writes under full load, `signoff/pending`; met at RTL otherwise |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
-| bench | every run passes | 16 of 16 (r29 engine sign-off run; clean-checkout CI on `0a44535`) | met |
-| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (r29 engine sign-off run) | met; survivors below |
+| bench | every run passes | 16 of 16 (r30 engine sign-off run; clean-checkout CI on `0390414`) | met |
+| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (r30 engine sign-off run) | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (r29 shard sign-off run) | met; survivors below |
-| coverage | 90% of lines and branches | passes, 3 of 3 items (r29 engine sign-off run); lines 99.8%, branches 99.0% in r28 | met |
+| coverage | 90% of lines and branches | passes, 3 of 3 items (r30 engine sign-off run); lines 99.8%, branches 99.0% in r28 | met |
 | shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (33.7 mW) and IR (r26's layout, `6_eco`, SRAMs derated by corner; rebuilt from an empty build with the same figures and run again at `73eaf14`, r29) | met (estimate) |
 | shard setup, SS | no negative slack | +1.8 ps at sign-off after one ECO pass, -2.4 ps routed (r26, SRAM read 353 ps at SS); r22: +0.2 ps with the 10% SRAM derate | met (estimate) |
 | shard hold, FF | no negative slack | +9.9 ps at sign-off (r26) | met (estimate) |
 | shard slew | at most 320 ps | no pin over at any corner (r26 sign-off; 8 pins at 321 to 327 ps before its ECO pass) | met |
 | shard static drop | at most 0.5% (its share of 3%) | 0.246% (VDD), 0.240% (VSS) with the SRAM figures of the requirements (r26 sign-off) | met |
-| engine static drop | at most 2.5% (its share of 3%) | 2.22% (VDD), 2.37% (VSS) (r29 sign-off, `6_eco`); r28: 2.23%, 2.35% on a copy with four open supplies connected | met |
+| engine static drop | at most 2.5% (its share of 3%) | 2.22% (VDD), 2.37% (VSS) (r30 sign-off, `6_eco`; r29 the same); r28: 2.23%, 2.35% on a copy with four open supplies connected | met |
 | shard utilization | 52% | 52.85% (own script on `6_eco`, r29) | met |
 | shard clock | skew at the port registers | 22.3 ps from the mean at SS, 17.0 ps at FF (own script on `6_eco`, r29); mean register arrival 218.5 ps at SS | met |
 | engine placement | WNS no worse than -42 ps | -14.1 ps, TNS -0.05 ns, 10 endpoints: the scan hub flops of shards 3 and 4 and four join and sequencer registers (r29, frame register in six copies); r29 before the copies: -143.0 ps, 469 of 578 failing endpoints from the one frame register; r28: -135.7 ps | met at placement (estimate) |
 | A4 to B2 hop at placement | meets its budget | +114.3 ps slack placed, +195.8 ps on M6 and M7 (r29, as in r28) | met (estimate) |
-| engine clock tree | hold met at both corners | structure with delay-cell balance (r29): hub registers 649.7 to 711.9 ps at SS against 675.1; after 8,973 hold buffers hold -22.9 ps (FF), setup -79.1 ps (SS), placement parasitics; on extracted wires the ECO stage aligned the south group from -40.8 ps to -6.8 ps and the station group from -46.4 ps to -12.2 ps of the clk mean | open (estimate) |
-| engine route | routed, no overflow | r29: global route 0 edges over in 2.4 min, detailed route 0 violations in 43.4 min; the ECO pass re-routed 1,729 nets with 0 violations in 46.2 min (the second pass, not used, left 1) | met |
-| engine sign-off | SIGNOFF PASS | r29 on `6_eco`, every check: SIGNOFF FAIL with 23 passing, among them drc, lvs, routing, equiv, rtl, gatesim (24 of 24), mutants, levels, crossings and power (300.0 mW, each shard at its own run's 33.75 mW); fails on clocks (port skew 45.4 ps, clock slew 70.1 ps at TT), and on grid and ir only through their old pending rows, since removed (grid passes, drop 2.22% and 2.37%); open on slack, electrical and the throughput goal | open, `signoff/pending` (estimate) |
-| engine setup, SS | no negative slack | -241.7 ps, 90 endpoints, TNS -2.54 ns (r29 sign-off, `6_eco`), worst `rst_n` to `core_ready_reg` through two hold buffers of the ECO pass (HB4xp67, 173.6 and 227.0 ps); -41.0 ps at TT on the same path; -134.7 ps routed before the ECO pass; -306.8 ps after a second pass (flow's extraction, not used); r28: -29.9 ps | open (estimate) |
-| engine hold | no negative slack | -1.6 ps at FF, 2 endpoints, worst `scan_in[32]` into `u_punt_station.buffer_word[132]` (r29 sign-off, `6_eco`); -18.1 ps routed before the ECO pass | open (estimate) |
-| engine slew | at most 320 ps | 8 pins over at SS in func and shift (worst 331.3 ps), none at FF (r29 sign-off, `6_eco`); 144 lines in the flow's report before the ECO pass | open |
-| engine clock | port skew at most 42 ps | sign-off: clk port skew 45.4 ps at SS, 44.6 ps at TT, 43.6 ps at FF (`punt_data[8]` and 12 more port registers late), clock slew 70.1 ps at TT at 7 pins against 60 ps; axi_clk passes (r29 `6_eco`); own script 45.4 ps at SS, 43.6 ps at FF; r28: 17.0 ps | open, `signoff/pending` |
-| flat timing | no negative slack at any hop | r29 `6_eco`: func setup at SS -218.3 ps, TNS -6.66 ns, led by the engine's own paths through the ECO's hold buffers; at the hops hub to A0 -66.2 ps (84 of 583 ends), A4 to B2 -45.0 ps (78 of 753), B0 to hub -39.8 ps (21 of 4,617), verdict wire -0.6 ps (1 of 391); hold at FF -15.2 ps in func and shift, descriptor wire -0.3 ps (1 of 126); shift setup passes | open (estimate) |
-| SLVT share | at most 35% of cells | shard 8.2%, engine 8.9% (own script on `6_eco`, r29) | met |
+| engine clock tree | hold met at both corners | structure with delay-cell balance (r29): hub registers 649.7 to 711.9 ps at SS against 675.1; after 8,973 hold buffers hold -22.9 ps (FF), setup -79.1 ps (SS), placement parasitics; on extracted wires the ECO stage (r30) upsized one leaf buffer (`clkbuf_leaf_20_clk_hub_root`, 80.9 to 61.1 ps) and aligned the south group from -40.3 ps to -6.2 ps and the station group from -45.8 ps to -11.6 ps of the clk mean | open (estimate) |
+| engine route | routed, no overflow | r29: global route 0 edges over in 2.4 min, detailed route 0 violations in 43.4 min; r30's ECO pass re-routed 876 nets with 0 violations in 45.5 min | met |
+| engine sign-off | SIGNOFF PASS | r30 on `6_eco`, every check: SIGNOFF FAIL with 25 passing, among them drc, lvs, routing, equiv, rtl, gatesim (24 of 24), mutants, levels, crossings, grid, ir (2.22%, 2.37%) and power (300.0 mW); every clock item passes, and clocks fails only on its pending row, since removed; open on slack, electrical and the throughput goal | open, `signoff/pending` (estimate) |
+| engine setup, SS | no negative slack | -48.9 ps, 62 endpoints, TNS -0.98 ns (r30 sign-off, `6_eco`), worst `u_output_store.select_punt` to `punt_send_word[76]`; +81.1 ps at TT; -134.7 ps routed before the ECO pass; r29's pass: -241.7 ps; r28: -29.9 ps | open (estimate) |
+| engine hold | no negative slack | -2.5 ps at SS (3 endpoints, SI pins of output store entries) and -0.8 ps at FF (`scan_in[2]` into `u_shard_0_scan_in_2`), +6.5 ps at TT (r30 sign-off, `6_eco`); -18.1 ps at FF routed before the ECO pass | open (estimate) |
+| engine slew | at most 320 ps | 7 pins over at SS in func and shift (worst `_66223_/A1` 328.8 ps), none at FF (r30 sign-off, `6_eco`); 144 lines in the flow's report before the ECO pass | open |
+| engine clock | port skew at most 42 ps | sign-off: clk port skew 25.3 ps at SS, 27.6 ps at TT, 28.2 ps at FF, clock slew 47.0 ps at TT against 60 ps; axi_clk 6.0 ps (r30 `6_eco`); own script 25.2 ps at SS, 28.2 ps at FF; r29: 45.4 ps and 70.1 ps | met |
+| flat timing | no negative slack at any hop | r30 `6_eco`: func setup at SS -57.8 ps, TNS -5.23 ns, at the hops A4 to B2 -57.8 ps (87 of 753 ends), hub to A0 -55.9 ps (83 of 583), B0 to hub -51.2 ps (31 of 4,617); the descriptor and verdict wires pass; hold -2.5 ps at SS and -13.8 ps at FF in func and shift (TNS -0.46 ns), B0 to hub -5.2 ps (2 ends); shift setup passes | open (estimate) |
+| SLVT share | at most 35% of cells | shard 8.2% (r29), engine 9.2% (r30; own script on `6_eco`) | met |
 | cells | about 22,000 per shard, 16,000 engine | 39,279 per shard (r26 synthesis, far grant), 42,497 engine (r29 synthesis of `a2609ee`; 36,120 in r28, before the lane 0 repeats, the four-frame repeat window, the reservations and the frame copies) | over plan, under the limits (1.5 times 44,000 and 32,000) |
 | outline | 557 x 371 um L; bounding box at most 308,000 um2 | 677.4 x 451.4 um L, box 305,795 um2, L 244,375 um2 (shard 111.0 x 208.4 um, hub 32.0 um, notch edges on the router's tiles, r24) | over plan, within the goal |
 | channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script on `6_eco`, r29) | met |
-| scan flush | every chain shifts | shard: 4 chains, 5,758 flops; engine: 37 chains, 13,383 engine flops and the eight shards' chains (r29, `6_eco` of both levels) | met |
+| scan flush | every chain shifts | shard: 4 chains, 5,758 flops; engine: 37 chains, 13,383 engine flops and the eight shards' chains (r30, `6_eco` of both levels) | met |
 | reset | one clk edge of reset suffices | four-state check passes on the RTL of `a2609ee` (559 cycles after release, `desc_ready` high 276 cycles after `rst_n` rose) | met at RTL |
 
 An estimate's figure includes paths into or out of the SRAMs, directly or
@@ -69,7 +69,7 @@ scaling (the plan, SRAM derates); earlier runs derated it by 10% at every
 corner.
 
 Round trip and latency on the gate netlists (`make netlist-latency`, zero
-delay): the engine's netlist of r29 (`6_eco`) with the shard's (`6_eco`) at
+delay): the engine's netlist of r30 (`6_eco`) with the shard's (`6_eco`) at
 every placement, against 11 cycles for the round trip, equal for all
 shards, and 26 for the latency. Every one of the 23 kinds and outcomes of
 the latency run took 26 cycles. The simulation has no delays, so timing
@@ -88,32 +88,28 @@ rests on flat timing, which it does not cover.
 
 The design is not signed off. The shard passes on the current RTL and
 constraints (r26's layout, rebuilt and run again in r29); the engine's
-sign-off run on r29 fails on clocks and is open on slack, electrical and
-the throughput goal. Open, in order of what they block:
+sign-off run on r30 fails only on the clocks check's pending row, since
+removed (every clock item passes), and is open on slack, electrical and the
+throughput goal. Open, in order of what they block:
 
-- Engine timing (r29, `6_eco`, sign-off): setup -241.7 ps at SS (90
-  endpoints, -2.54 ns in all), worst `rst_n` to `core_ready_reg`, then the
-  output store's verdict and punt send words; hold -1.6 ps at FF on two
-  endpoints. Routed before the ECO pass it read -134.7 ps and -18.1 ps, led
-  by the send words from `u_output_store.select_punt` through a fanout
-  tree into a slow OA21 (300 ps of slew at the D pin). The ECO pass's hold
-  repair reads its new nets on wire-load models (`EST-0027`, no estimated
-  parasitics once the SPEF is read), and once routed some of its 640 hold
-  buffers stand on setup paths (the worst passes two HB4xp67 at 173.6 and
-  227.0 ps); a second pass, with 220 more, read -306.8 ps and left one
-  routing violation, so it is not used. The hold repair needs estimated
-  wires for the nets it makes and a setup margin on extracted wires.
-- Engine clock (r29, `6_eco`, sign-off): clk port skew 45.4 ps at SS
-  against 42 ps, 13 port registers late, and clock slew 70.1 ps at TT at 7
-  pins against 60 ps; r28 passed every clock item.
-- Engine slew (r29, `6_eco`): 8 pins over 320 ps at SS (worst 331.3 ps).
-- Flat timing (r29, `6_eco`): func setup at SS -218.3 ps, on the engine's
-  own paths, and at the hops hub to A0 (-66.2 ps), A4 to B2 (-45.0 ps), B0
-  to hub (-39.8 ps) and the verdict wire (-0.6 ps); hold at FF -15.2 ps in
-  both modes, descriptor wire -0.3 ps. The ECO stage aligns the engine's
-  clk groups but no shard clock pin, and the shard views' scalar setup,
-  taken at an ideal input edge, reads short of flat timing at a slow input
-  edge (36.5 ps inside A0 at 170 ps of slew, r24).
+- Engine timing (r30, `6_eco`, sign-off): setup -48.9 ps at SS (62
+  endpoints, -0.98 ns in all), led by `u_output_store.select_punt` into
+  the verdict and punt send words through a fanout tree of three buffers
+  of fanout 10 on long wires (110 to 146 ps each), then the held list's
+  16 entry gate enables from `u_shard_7` (-43.9 ps; eight of them took
+  clock lent by the ECO pass, the others' gated registers allow none);
+  hold -2.5 ps at SS on three SI pins of output store entries and -0.8 ps
+  at FF at the scan input flops of shards 0, 1 and 7. Routed before the
+  ECO pass it read -134.7 ps and -18.1 ps. The ECO pass's hold cells now
+  stand at their loads with 20 ps of setup margin; the select fanout and
+  the enables need a change before routing (placement or RTL), not done.
+- Engine slew (r30, `6_eco`): 7 pins over 320 ps at SS (worst 328.8 ps).
+- Flat timing (r30, `6_eco`): func setup at SS -57.8 ps, at the hops A4 to
+  B2 (-57.8 ps), hub to A0 (-55.9 ps) and B0 to hub (-51.2 ps); hold
+  -2.5 ps at SS and -13.8 ps at FF in both modes. The ECO stage aligns the
+  engine's clk groups but no shard clock pin, and the shard views' scalar
+  setup, taken at an ideal input edge, reads short of flat timing at a
+  slow input edge (36.5 ps inside A0 at 170 ps of slew, r24).
 - Throughput below 2.000 (`signoff/pending`): the engine answers a
   repeated operation only from the last four frames, so five or more
   hairpin pairs in turn whose operations all land in one shard leave the
@@ -235,10 +231,12 @@ needed (`6_eco2`, `6_eco3`, run at commit `ae2aca4`) and the engine's
 second pass (`build/adf_engine/6_eco2.odb`, worse than the first in r29)
 stay as make targets outside the build. In r29 `make` built both levels
 to GDS from an empty build folder, and the sign-off command and own
-checks ran on the result; `make signoff` as one command has not been run
+checks ran on the result; in r30 the engine's ECO pass ran the committed
+script outside `make` with the stage's environment and was installed as
+`6_eco` under its sum (record); `make signoff` as one command has not been run
 from a clean checkout since r14. 
-A clean-checkout run of `bash .ci/run` on `0a44535` passed in 1,073 s
-beside the layout runs of r29; the mutants run with the bench beside the
+A clean-checkout run of `bash .ci/run` on `0390414` passed in 1,041 s
+beside the ECO runs of r30; the mutants run with the bench beside the
 shard's placement.
 
 `make handoff` writes the views of both levels into `build/handoff/` from
