@@ -64,8 +64,8 @@ r29_engine_frame       a2609ee  engine    clock tree    -79.1      -1.7 -23 FF  
 r29_engine_frame       a2609ee  engine    routed        -134.7     -8.1 -18 FF   0   DRT 43.4 min; GR 0 ovf
 r29_engine_frame       a2609ee  engine    ECO pass 1    -242.5     -2.5 -2.1 FF  0   640 hold buffers on wire loads
 r29_engine_frame       66d5d99  engine    sign-off run  -241.7     -2.5 -1.6 FF  0   6_eco; FAIL on clocks; ECO 2: -306.8
-r30_engine_eco         a2609ee  engine    ECO pass 1    -48.9      -1.0 -1.4 FF  0   rewritten pass on r29's 6_final; 187 hold buffers
-r30_engine_eco         a2609ee  engine    sign-off run  -48.9      -1.0 -2.5 SS  0   6_eco; clocks pass; slack, slew open
+r30_engine_eco         ad94cc3  engine    ECO pass 1    -48.9      -1.0 -1.4 FF  0   rewritten pass on r29's 6_final; 187 hold buffers
+r30_engine_eco         ad94cc3  engine    sign-off run  -48.9      -1.0 -2.5 SS  0   6_eco; clocks pass; slack, slew open
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05
