@@ -154,7 +154,8 @@ electrical       slew: 7 pins at SS in func and shift, worst ``_66223_/A1``
 clocks           every item passes: clk port skew 25.3 ps at SS, 27.6 ps at
                  TT, 28.2 ps at FF (0 of 476 over), clock slew 47.0 ps at TT,
                  axi_clk 6.0 ps; fails only on its pending row, which is
-                 removed
+                 removed; ``--only clocks`` run again without the row:
+                 PASS, 16 of 16 items
 ir, grid         2.22% (VDD), 2.37% (VSS); grid passes
 power            300.0 mW at TT
 drc, lvs,        pass
