@@ -382,50 +382,48 @@ generation still matches. A step that finds a word with one wrong bit counts
 it in CORRECTED and, unless it evicts the word, writes it back corrected.
 
 The engine asks every shard for a step with the sweep flag of a lane 1 slot,
-and each shard takes the step in its next cycle without a filter request.
-Ordinary traffic leaves every bank idle in most cycles, and up to four flows
-in turn whose operations all land in one shard leave the empty slots of their
-repeats (Lane 1). Only when a shard's filter
-bank has had no idle cycle for a whole interval, as under five or more
-hairpin flows in turn whose filter operations all land in that shard, does
-the engine hold intake for one frame, which costs one frame per
-``SWEEP_INTERVAL`` at most. The step then lands in the held frame. The
-engine counts the interval in whole frames and the held frame starts on a
-frame boundary, so while such traffic lasts a step comes every
-``SWEEP_INTERVAL + 2`` cycles at an even interval and every
-``SWEEP_INTERVAL + 3`` cycles at an odd one (12 cycles at an interval of 9).
-The engine plans the hold only once five frames in a row have issued both
-filter operations to that shard, and keeps that trust across frames
-without a hairpin until a hairpin frame leaves a slot empty. The step that
-is due when such traffic begins after traffic that did not fill the bank
-therefore comes later: 26, 24 and 22 cycles after the step before at
-intervals of 8, 9 and 10 in the bench's runs of five hairpin pairs in turn
-from a fresh engine.
+and each shard takes the step in its next cycle without a filter request. A
+flag leaves ``SWEEP_INTERVAL`` cycles after the one before, once every shard
+has had two idle filter slots since that flag, one for the previous step's
+evictions and one for the step. Ordinary traffic leaves every bank idle in
+most cycles, and up to four flows in turn whose operations all land in one
+shard leave the empty slots of their repeats (Lane 1), so steps come every
+``SWEEP_INTERVAL`` cycles.
 
-An epoch therefore lasts ``256 * SWEEP_INTERVAL`` cycles, or up to
-``256 * (SWEEP_INTERVAL + 3)`` under such traffic. In the 768 intervals of
-three nominal epochs the sweep then takes ``768 * SWEEP_INTERVAL`` cycles
-divided by the step time, which is 762 steps at an interval of 256, 759 at
-255 and 614 at 8.
-A word not written again is evicted by the first step that finds it two
-epochs old, at most 768 steps after its last write. A step leaves a word
-alone while a write of it is queued (Write queues, below), and when that write
-is a corrected write-back, which keeps the old age, the word goes one round
-later, at most 1024 steps after its last write. A remote that is not seen
-again is therefore evicted between one and three epochs after its last
+The engine also counts the steps that the sweep owes, one every
+``SWEEP_INTERVAL + 2`` cycles from the write of ``SWEEP_INTERVAL``. Every flag
+pays one, and the count never goes below zero, so steps taken early are no
+credit for later. The engine holds intake for one frame when three steps are
+owed beyond the held frames whose slots have not yet reached the banks, or
+when a step has waited 24 cycles for its idle slots with no such frame on its
+way. A held frame leaves both lane 1 slots empty in every shard, which takes
+the waiting step. Such holds need traffic that leaves some shard's filter
+bank fewer idle slots than the steps take, such as five or more flows in turn
+whose filter operations all land in that shard, or four hairpin flows and an
+outbound flow in turn there. Under such traffic a step comes on average every
+``SWEEP_INTERVAL + 2`` cycles, one held frame each, and never more than about
+60 cycles behind the owed count (three owed steps and the hold's way to the
+bank at short intervals, 24 cycles and that way at long ones).
+
+An epoch therefore lasts ``256 * SWEEP_INTERVAL`` cycles under ordinary
+traffic, and the owed count bounds it under any traffic: the 1024 steps that
+follow any cycle are taken within ``1024 * (SWEEP_INTERVAL + 2)`` cycles and
+the delay above. A word not written again is evicted by the first step that
+finds it two epochs old, at most 768 steps after its last write. A step leaves
+a word alone while a write of it is queued (Write queues, below), and when
+that write is a corrected write-back, which keeps the old age, the word goes
+one round later, at most 1024 steps after its last write. A remote that is not
+seen again is therefore evicted between one and three epochs after its last
 packet, or four after such a step.
 
-The reuse rule for generations counts four epochs at the longer figure for
-this reason. A word of a removed generation is written last by a descriptor
-accepted before the removal's write response, within a round trip of it, and
-is gone 1024 steps later. Counted at ``SWEEP_INTERVAL + 3`` cycles a step,
-the longer step time of the two parities, those steps have all been taken
-before software gives the generation again, whatever the interval, under
-traffic that fills a bank for good or never fills it. A start of such
-traffic after traffic that left repeats adds the late step above once, and
-the rule does not count it. Three nominal epochs would leave up to 6 steps of the 768 untaken
-at an interval of 256 under such traffic, 9 at 255, and more at shorter
-intervals.
+The reuse rule for generations counts four epochs of
+``256 * (SWEEP_INTERVAL + 3)`` cycles for this reason. A word of a removed
+generation is written last by a descriptor accepted before the removal's
+write response, within a round trip of it, and is gone 1024 steps later.
+Those steps are owed within ``1024 * (SWEEP_INTERVAL + 2)`` cycles of that
+write and taken at most about 60 cycles later, which leaves 1024 cycles
+against the round trip and that delay, whatever the interval and the
+traffic.
 
 Timing
 ------
@@ -446,9 +444,12 @@ other moves.
 - the context store holds 32 descriptors in flight or waiting at an output.
   A descriptor counts until its verdict or punt is taken, and with a word
   taken in cycle ``t``, ``desc_ready`` can be high again from cycle ``t + 3``,
-- a sweep step has been starved for a whole interval (one frame per
-  ``SWEEP_INTERVAL`` at most), which needs five or more hairpin flows in
-  turn whose filter operations all land in one shard (Age and sweep),
+- the sweep owes three steps beyond the held frames on their way, or a step
+  has waited 24 cycles for its idle slots (one frame per
+  ``SWEEP_INTERVAL + 2`` cycles on average), which needs traffic that leaves
+  one shard's filter bank fewer idle slots than the steps take, such as five
+  or more flows in turn whose filter operations all land there (Age and
+  sweep),
 - a bank has had no idle cycle for 16 frames while a write that the engine
   reserved there is queued or on its way. The engine counts these frames
   without regard to granted cycles (Bank schedule), so the hold needs
@@ -981,8 +982,9 @@ five or more flows in turn, lane 0   none for a write to a word that  as in
 five or more flows in turn, lane 1   none for a write whose index     as in
                                      does not repeat two cycles apart Timing
 five or more flows in turn, lane 1   the sweep step waits for a held  one per
-full, sweep running                  frame, and the bank is not armed interval
-                                     while it waits
+with fewer idle slots than the       frame, and the bank is not armed owed step
+steps take, sweep running            while it waits                   (Age and
+                                                                      sweep)
 ==================================== ================================ ===========
 
 A flow takes one slot of a lane in a shard when it is outbound or inbound,

@@ -33,9 +33,9 @@ package adf_model;
   localparam int REMOTE_LIMIT = 15;
   localparam int ECHO_ROUND_TRIP = 10;
 
-  // A sweep step that waits for a held frame comes this many cycles after its interval,
-  // rounded up to whole frames
-  localparam int SWEEP_HOLD_CYCLES = 2;
+  // Under traffic that keeps a filter bank busy, the engine holds a frame for each step owed,
+  // and steps are owed this many cycles beyond the interval
+  localparam int SWEEP_OWED_EXTRA = 2;
   localparam int EPOCH_STEPS = 256;
 
   // Counter indices, in register order
@@ -410,13 +410,11 @@ package adf_model;
     return place_of_hash(crc32(seed, {20'b0, mapping_id, remote}));
   endfunction
 
-  // Time of one sweep step: the interval, or under traffic without repeats that keeps the
-  // shard's filter bank busy (three or more flows in turn), the interval in whole frames and
-  // the held frame. The hold starts on a frame boundary,
-  // so an odd interval costs one cycle more.
+  // Time of one sweep step: the interval, or on average under traffic that keeps a shard's
+  // filter bank busy (five or more flows in turn), the owed pace
   function automatic longint sweep_step_cycles(bit [31:0] interval, bit busy_bank);
     if (!busy_bank) return longint'(interval);
-    return 2 * ((longint'(interval) + 1) / 2) + SWEEP_HOLD_CYCLES;
+    return longint'(interval) + SWEEP_OWED_EXTRA;
   endfunction
 
   // Lane 0 slots of a descriptor's frame: slot A belongs to every descriptor, whatever its

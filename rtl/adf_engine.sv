@@ -430,7 +430,6 @@ module adf_engine
     .tables_cleared(tables_cleared),
     .hold_intake(hold_intake),
     .slot_a_owned(intake_valid),
-    .intake_hairpin(intake_context.hairpin),
     .lookup_a(lookup_a),
     .slot_b_owned(stage1_reverse),
     .lookup_b(lookup_b),

@@ -6,10 +6,9 @@
 // sequencer mirrors each shard's write queues from its own reservations and
 // the drained bitmaps, and sets the mapping banks' grant bits beside a
 // lookup that repeats the lookup of two or of four cycles before. It holds
-// intake for a frame when one shard's filter bank would otherwise go a
-// whole sweep interval without an idle cycle, when a bank with a reserved
-// write queued has been busy for 16 frames, and when a table write or
-// probe has waited 64 frames. A filter operation that the join answers itself
+// intake for a frame when the sweep falls behind its owed steps, when a
+// bank with a reserved write queued has been busy for 16 frames, and when a
+// table write or probe has waited 64 frames. A filter operation that the join answers itself
 // leaves an empty slot, which every bank and both holds count as idle, and
 // so does a lookup that repeats an issued lookup of its slot one to
 // REPEAT_FRAMES frames earlier; the sequencer answers it at the tail from
@@ -32,7 +31,6 @@ module adf_sequencer
 
   // Lane 0 sources
   input  logic slot_a_owned,
-  input  logic intake_hairpin,
   input  lane0_request_t lookup_a,
   input  logic slot_b_owned,
   input  lane0_request_t lookup_b,
@@ -103,10 +101,10 @@ module adf_sequencer
   localparam int STARVE_CYCLES = 32;
   localparam int STARVE_BITS = $clog2(STARVE_CYCLES + 1);
 
-  // Hairpin frames in a row, each with both filter operations in one shard,
-  // that make the filter run of that shard trusted for the frames in flight:
-  // more than a run of flows in turn whose repeats break it
-  localparam int TRUST_FRAMES = REPEAT_FRAMES + 1;
+  // A step still waiting this long, or this many steps owed beyond the
+  // held frames in flight, holds intake
+  localparam int STEP_LATE_CYCLES = 24;
+  localparam int OWED_HOLD = 3;
 
   // Frames from the intake register to the issue of lane 1 slot B
   localparam int FILTER_FRAMES = 7;
@@ -177,28 +175,22 @@ module adf_sequencer
   logic [3:0][7:0] sweep_timer;
   logic [2:0] sweep_carry;
   logic [7:0][1:0] step_wait;
-  logic sweep_due;
   logic sweep_expired;
   logic steps_done;
   logic sweep_go;
   logic sweep_enabled;
   logic sweep_hold;
 
-  logic [FILTER_FRAMES-1:0] hairpin_line;
   logic [FILTER_FRAMES-1:0] held_line;
   logic hold_taken;
-  logic slot_a_busy;
-  logic [2:0] slot_a_shard;
-  logic frame_full;
-  logic [2:0] full_shard;
-  logic [2:0] full_frames;
-  logic full_trusted;
-  logic full_break;
-  logic intake_full;
-  logic full_restart;
-  logic [3:0][7:0] full_run;
-  logic [2:0] full_run_carry;
-  logic full_run_reached;
+  logic [3:0][7:0] owed_timer;
+  logic [2:0] owed_carry;
+  logic owed_expired;
+  logic owed_tick;
+  logic [3:0] steps_owed;
+  logic [4:0] step_age;
+  logic [3:0] holds_in_flight;
+  logic sweep_short;
 
   logic next_slot_owned;
   logic free_slot;
@@ -848,9 +840,8 @@ module adf_sequencer
   // Sweep flags, SWEEP_INTERVAL cycles apart once every shard has had two
   // idle filter slots since the last flag: one may go to writing back the
   // previous step's evictions, the other takes the step.
-  assign sweep_due = core_ready && sweep_expired;
   assign steps_done = step_wait == '0;
-  assign sweep_go = sweep_due && steps_done;
+  assign sweep_go = core_ready && sweep_expired && steps_done;
 
   // The timer counts a byte per cycle with registered carries, so an upper
   // byte follows a carry a cycle late. It reads 2 in the flag's cycle, one
@@ -888,122 +879,103 @@ module adf_sequencer
     end
   end
 
-  // Sweep holds. Hairpin frames whose operations all land in one shard and
-  // are all issued keep that filter bank busy in every cycle, and a step
-  // then waits for a held frame, whose empty lane 1 slots reach the bank 13
-  // cycles after the hold. Up to REPEAT_FRAMES flows in turn leave repeats,
-  // whose empty slots break the run; more leave none. The hold is therefore
-  // planned at intake: it is taken when the frames already accepted would
-  // keep the bank busy for a whole interval up to the held frame's slots,
-  // so the step lands once every interval plus the held frame. A hairpin
-  // frame is assumed to keep the run while in flight, once the last
-  // TRUST_FRAMES frames issued on lane 1 were hairpin frames each with both
-  // operations issued to that shard.
+  // Steps owed, one every SWEEP_INTERVAL + 2 cycles apart from the flags.
+  // Every flag pays one, and the count never goes below zero, so steps
+  // taken early are no credit for later. The count only plans holds.
   always_ff @(posedge clk) begin
     sweep_enabled <= sweep_interval != '0;
   end
 
-  assign intake_full = slot_a_owned && intake_hairpin;
+  assign owed_tick = core_ready && owed_expired;
 
-  // Frames with a hairpin at intake, and frames that a hold left empty
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hairpin_line <= '0;
+      owed_timer <= '0;
+      owed_carry <= '0;
+      owed_expired <= 1'b0;
+    end else begin
+      if (owed_tick) begin
+        owed_timer <= '0;
+        owed_carry <= '0;
+      end else if (owed_timer != '1) begin
+        owed_timer[0] <= owed_timer[0] + 8'd1;
+        owed_carry[0] <= owed_timer[0] == 8'hFF;
+        for (int byte_index = 1; byte_index < 4; byte_index++) begin
+          owed_timer[byte_index] <= owed_timer[byte_index] + {7'b0, owed_carry[byte_index - 1]};
+          if (byte_index < 3) begin
+            owed_carry[byte_index] <= owed_carry[byte_index - 1] && owed_timer[byte_index] == 8'hFF;
+          end
+        end
+      end
+      owed_expired <= !owed_tick && sweep_interval != '0 && owed_timer >= sweep_interval;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !sweep_enabled) begin
+      steps_owed <= '0;
+    end else begin
+      case ({owed_tick, sweep_go})
+        2'b10: begin
+          if (steps_owed != '1) begin
+            steps_owed <= steps_owed + 1'b1;
+          end
+        end
+        2'b01: begin
+          if (steps_owed != '0) begin
+            steps_owed <= steps_owed - 1'b1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Cycles since the flag of a step that is still waiting
+  always_ff @(posedge clk) begin
+    if (!rst_n || sweep_go) begin
+      step_age <= '0;
+    end else if (!steps_done && step_age != 5'(STEP_LATE_CYCLES)) begin
+      step_age <= step_age + 5'd1;
+    end
+  end
+
+  // Sweep holds. A held frame leaves both lane 1 slots empty in every shard
+  // when it reaches the issue register, FILTER_FRAMES frames after intake,
+  // which gives a waiting step its idle slots. A frame is held when
+  // OWED_HOLD steps are owed beyond the held frames in flight, or when a
+  // step has waited STEP_LATE_CYCLES with none in flight. Either needs a
+  // filter bank kept busy in almost every slot, and each hold pays for one
+  // step.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       held_line <= '0;
       hold_taken <= 1'b0;
     end else if (frame_last) begin
-      hairpin_line <= {hairpin_line[FILTER_FRAMES-2:0], intake_full};
       held_line <= {held_line[FILTER_FRAMES-2:0], hold_taken};
       hold_taken <= hold_intake;
     end
   end
 
-  // Slot A of a frame issues in its last cycle, slot B in the next
-  always_ff @(posedge clk) begin
-    if (frame_last) begin
-      slot_a_busy <= lane1_issue.valid;
-      slot_a_shard <= lane1_issue.hop;
+  always_comb begin
+    holds_in_flight = 4'(hold_taken);
+    for (int frame = 0; frame < FILTER_FRAMES; frame++) begin
+      holds_in_flight = holds_in_flight + 4'(held_line[frame]);
     end
   end
 
-  assign frame_full = slot_a_busy && lane1_issue.valid && lane1_issue.hop == slot_a_shard;
-  assign full_break = !frame_last && hairpin_line[FILTER_FRAMES-1]
-                      && !(frame_full && (full_frames == '0 || lane1_issue.hop == full_shard));
-
-  // A frame without a hairpin, unless a hold left it empty, ends a run
-  // that is not yet trusted; a trusted run ends only at a hairpin frame
-  // that is not full
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      full_frames <= '0;
-      full_shard <= '0;
-    end else if (!frame_last && !held_line[FILTER_FRAMES-1]) begin
-      if (!hairpin_line[FILTER_FRAMES-1]) begin
-        if (!full_trusted) begin
-          full_frames <= '0;
-        end
-      end else if (!frame_full) begin
-        full_frames <= '0;
-      end else if (full_break) begin
-        full_frames <= 3'd1;
-        full_shard <= lane1_issue.hop;
-      end else begin
-        full_shard <= lane1_issue.hop;
-        if (full_frames != 3'(TRUST_FRAMES)) begin
-          full_frames <= full_frames + 3'd1;
-        end
-      end
-    end
-  end
-
-  assign full_trusted = full_frames == 3'(TRUST_FRAMES);
-
-  // Hairpin frames in a row up to the intake register, plus one. A frame
-  // found not full at issue starts the count again. Every frame counts, and
-  // a frame without a hairpin restarts the count a cycle later, so that the
-  // pool check reaches no counter bit; the compare ignores that cycle.
-  // Bytes count with registered carries, which only delays a hold by a
-  // frame at a byte boundary; the count stops once it covers any interval.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      full_restart <= 1'b0;
+      sweep_short <= 1'b0;
     end else begin
-      full_restart <= frame_last && !intake_full;
+      sweep_short <= sweep_enabled
+                     && (5'(steps_owed) >= 5'(OWED_HOLD) + 5'(holds_in_flight)
+                         || (!steps_done && step_age == 5'(STEP_LATE_CYCLES) && holds_in_flight == '0));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || full_break || full_restart) begin
-      full_run <= 32'd1;
-      full_run_carry <= '0;
-    end else begin
-      if (frame_last && !full_run[3][7]) begin
-        full_run[0] <= full_run[0] + 8'd1;
-      end
-      full_run_carry[0] <= frame_last && !full_run[3][7] && full_run[0] == 8'hFF;
-      for (int byte_index = 1; byte_index < 4; byte_index++) begin
-        full_run[byte_index] <= full_run[byte_index] + {7'b0, full_run_carry[byte_index - 1]};
-        if (byte_index < 3) begin
-          full_run_carry[byte_index] <= full_run_carry[byte_index - 1] && full_run[byte_index] == 8'hFF;
-        end
-      end
-    end
-  end
-
-  // Two cycles per frame: the run with the frame at intake covers the
-  // interval when twice the count reaches it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      full_run_reached <= 1'b0;
-    end else begin
-      full_run_reached <= !full_break && !full_restart
-                          && (full_run[3][7]
-                              || at_least32({full_run[3][6:0], full_run[2], full_run[1], full_run[0], 1'b0},
-                                            sweep_interval));
-    end
-  end
-
-  assign sweep_hold = core_ready && sweep_enabled && full_trusted && full_run_reached && intake_full;
+  assign sweep_hold = core_ready && sweep_short;
 
   // Holds take effect in the last cycle of a frame. A frame held for a
   // starved bank leaves its slots empty, so a waiting table write takes the

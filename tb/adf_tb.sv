@@ -248,6 +248,16 @@ module adf_tb;
   longint filter_write_cycle[8] = '{default: -1000};
   longint mapping_write_cycle[8] = '{default: -1000};
 
+  // Filter slots of recent frames at intake: the shards that slots A and B take, with -1 for a
+  // repeat or an empty slot, and whether intake was held. A frame that is not recorded left
+  // both slots empty.
+  localparam int SLOT_FRAMES = 32;
+  localparam int SLOT_FRAMES_SHORT = 20;
+  longint slot_frame_cycle[SLOT_FRAMES] = '{default: -1};
+  int slot_shard_a[SLOT_FRAMES];
+  int slot_shard_b[SLOT_FRAMES];
+  bit slot_held[SLOT_FRAMES];
+
   // Clock cycle in which a table write or echo was handed over, while it waits for its response
   longint slot_wait_since = -1;
 
@@ -388,10 +398,12 @@ module adf_tb;
     expected[outcome.punt ? 1 : 0].push_back(item);
     void'(send_queue.pop_front());
 
+    record_slots(cycle, (outcome.insert_shard >= 0 && !outcome.insert_repeat) ? outcome.insert_shard : -1,
+                 (outcome.compare_shard >= 0 && !outcome.compare_repeat) ? outcome.compare_shard : -1, 1'b0);
+
     // A bank has no idle cycle only while both slots of its lane in every frame land in its shard
-    // and neither is a repeat, which the engine answers itself. The sweep hold is planned at
-    // intake, where a hairpin counts as filling both slots, so one whose compare is dropped after
-    // a parity error keeps the run that its insert continues.
+    // and neither is a repeat, which the engine answers itself. A hairpin whose compare is
+    // dropped after a parity error keeps the run that its insert continues.
     if ((outcome.insert_shard >= 0 && outcome.insert_shard == outcome.compare_shard
          && !outcome.insert_repeat && !outcome.compare_repeat)
         || (outcome.kind == KIND_HAIRPIN && outcome.insert_shard == saturated_shard && outcome.compare_shard < 0
@@ -619,14 +631,52 @@ module adf_tb;
     end
   endfunction
 
+  function automatic void record_slots(longint frame_cycle, int shard_a, int shard_b, bit held);
+    int entry;
+    entry = int'((frame_cycle / 2) % SLOT_FRAMES);
+    slot_frame_cycle[entry] = frame_cycle;
+    slot_shard_a[entry] = shard_a;
+    slot_shard_b[entry] = shard_b;
+    slot_held[entry] = held;
+  endfunction
+
+  // A sweep hold needs a shard whose filter bank the traffic left with fewer idle slots than
+  // the owed steps take, two a step and one step every SWEEP_INTERVAL + 2 cycles: over the
+  // frames of the last SLOT_FRAMES at intake, or at most one idle slot over the last
+  // SLOT_FRAMES_SHORT. Held frames count as busy here.
+  function automatic bit sweep_starved(bit [31:0] interval);
+    int idle_long;
+    int idle_short;
+    int idle;
+    int entry;
+    longint frame_cycle;
+    longint owed;
+    owed = (2 * SLOT_FRAMES + longint'(interval) + 1) / (longint'(interval) + 2);
+    for (int shard = 0; shard < 8; shard++) begin
+      idle_long = 0;
+      idle_short = 0;
+      for (int back = 1; back <= SLOT_FRAMES; back++) begin
+        frame_cycle = cycle - 2 * back;
+        entry = int'((frame_cycle / 2) % SLOT_FRAMES);
+        if (frame_cycle < 0) idle = 2;
+        else if (slot_frame_cycle[entry] != frame_cycle) idle = 2;
+        else if (slot_held[entry]) idle = 0;
+        else idle = (slot_shard_a[entry] == shard ? 0 : 1) + (slot_shard_b[entry] == shard ? 0 : 1);
+        idle_long += idle;
+        if (back <= SLOT_FRAMES_SHORT) idle_short += idle;
+      end
+      if (idle_short <= 1 || longint'(idle_long) < 2 * owed) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Reasons the specification gives for desc_ready low in the first cycle of a frame
   function automatic bit hold_explained();
     if (accepted_total - dropped_by_reset - delivered_history[2] >= CONTEXT_ENTRIES) begin
       holds_for_context++;
       return 1'b1;
     end
-    if (model.sweep_interval != 0 && saturated_last >= cycle - SWEEP_HOLD_DELAY
-        && saturated_last - saturated_since >= longint'(model.sweep_interval) - 2) begin
+    if (model.sweep_interval != 0 && sweep_starved(model.sweep_interval)) begin
       holds_for_sweep++;
       return 1'b1;
     end
@@ -685,6 +735,7 @@ module adf_tb;
     end
     frames_held++;
     last_hold = cycle;
+    record_slots(cycle, -1, -1, 1'b1);
     if (hold_explained()) return;
     holds_unexplained++;
     if (holds_unexplained <= 5)
@@ -5363,9 +5414,80 @@ module adf_tb;
       queued_table_words();
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after queued table words");
       sweep_in_busy_bank(0);
+      reuse_after_busy_sweep();
 
       print_latency_figure();
       finish_run();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Generation reuse under a busy shard. Four hairpin pairs and an outbound flow in turn, all in
+    // one shard, leave its filter bank one idle slot in ten cycles. V's remotes, inserted once the
+    // sweep has wrapped twice, must all be gone four epochs of 256 * (SWEEP_INTERVAL + 3) cycles
+    // after V's removal, so that V installed again with the same generation permits none of them.
+    task automatic reuse_after_busy_sweep();
+      longint reuse_cycles = 4 * 256 * (8 + 3);
+      int shard;
+      int other;
+      int c;
+      int v;
+      int step;
+      int ticket;
+      bit [31:0] y;
+      bit [31:0] remotes[12];
+      bit [127:0] steps[$];
+      longint sweep_start;
+      longint removed_at;
+      longint held_before;
+      real cycles_per_descriptor;
+      string label;
+      pairs_in_shard(4, shard);
+      c = new_flow(8'd6);
+      install(c);
+      y = remote_in_shard(c, shard);
+      send_alone(outbound(c, y), CODE_FORWARD);
+      other = (shard + 1 + random_below(7)) % 8;
+      v = new_flow(8'd6, other, other);
+      install(v);
+      foreach (turn_a[p]) steps.push_back(hairpin(turn_a[p], turn_b[p]));
+      steps.push_back(outbound(c, y));
+
+      set_sweep(32'd8);
+      sweep_start = cycle;
+      wait_cycles(4112);
+      foreach (remotes[i]) begin
+        remotes[i] = random_remote();
+        send_alone(outbound(v, remotes[i]), CODE_FORWARD);
+      end
+      remove(v);
+      removed_at = cycle;
+
+      label = $sformatf("four hairpin pairs and an outbound flow in turn in shard %0d, SWEEP_INTERVAL 8", shard);
+      held_before = frames_held;
+      step = 0;
+      // The sweep is stopped before the window ends, which only makes the case stricter
+      start_measure(1'b0);
+      ticket = -1;
+      while (cycle - removed_at < reuse_cycles) begin
+        if (send_queue.size() < 3) begin
+          send(steps[step % steps.size()], 0, CODE_FORWARD);
+          step++;
+        end
+        if (cycle - removed_at == reuse_cycles - 40) ticket = axi_start(1'b1, REG_SWEEP_INTERVAL, 32'd0);
+        @(posedge clk);
+      end
+      finish_measure(label, cycles_per_descriptor);
+      axi_wait(ticket);
+      if (transactions[ticket].taken_cycle >= removed_at + reuse_cycles)
+        fail("test plan: the sweep stopped after the window");
+      $display("%s: %0.3f cycles per descriptor, %0d frames held", label, cycles_per_descriptor,
+               frames_held - held_before);
+      wait_idle();
+      $display("sweep evicted %0d filter words", model.sweep_settle(sweep_start, removed_at + reuse_cycles, 256 * 8));
+
+      install(v);
+      foreach (remotes[i]) send_alone(inbound(v, remotes[i]), CODE_DROP);
+      check_counters();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -5490,8 +5612,8 @@ module adf_tb;
     // The bank is kept busy by five hairpin flows in turn, both ways of two pairs and one way of a
     // third, whose words all lie in the shard, so that no filter operation repeats one of the four
     // frames before and every slot reaches the bank. Their inserts are refused at the limit and take no
-    // armed injection. The case runs at an odd interval, where a step under such traffic takes
-    // the interval rounded up to whole frames and the held frame.
+    // armed injection. The case runs at an odd interval, where the held frames that pay for the
+    // owed steps come 10 and 12 cycles apart.
     task automatic sweep_in_busy_bank(int shard);
       int a;
       int b;
@@ -5726,7 +5848,9 @@ module adf_tb;
       after_hold(base, 1293, hairpin(partner_w, owner_w), CODE_DROP);
       $display("sweep in the busy bank of shard %0d: %0d steps in %0d cycles, %0.2f cycles a step at SWEEP_INTERVAL %0d",
                shard, pacing_steps, pacing_cycles, real'(pacing_cycles) / real'(pacing_steps), interval);
-      if (pacing_cycles != pacing_steps * sweep_step_cycles(interval, 1'b1))
+      // Holds start on frame boundaries, so the two ends may each be off by part of a step
+      if (pacing_cycles > pacing_steps * sweep_step_cycles(interval, 1'b1) + sweep_step_cycles(interval, 1'b1)
+          || pacing_cycles < pacing_steps * sweep_step_cycles(interval, 1'b1) - sweep_step_cycles(interval, 1'b1))
         fail($sformatf("sweep took %0d cycles for %0d steps at SWEEP_INTERVAL %0d under one flow, not %0d a step",
                        pacing_cycles, pacing_steps, interval, sweep_step_cycles(interval, 1'b1)));
       busy_flow_on = 1'b0;
