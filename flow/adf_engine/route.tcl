@@ -57,17 +57,19 @@ if {$step eq "global"} {
   # As at the shard, the repaired placement is routed again in full: the
   # incremental route stops on GRT-0232 once cells have moved. Setup repair
   # is bounded, and hold repair gets the kit's hold-buffer cells, as at the
-  # tree.
+  # tree. Both keep 40 ps of setup margin, since extracted wires read
+  # 50 to 60 ps slower than these estimates on the worst paths (r29: -72.4
+  # ps here, -134.7 ps routed).
   set start [clock seconds]
   set legal_reach {60 120}
   repair_design
   detailed_placement -max_displacement $legal_reach
   global_route -allow_congestion -congestion_report_file $report_dir/5_1_congestion_design.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 0 -max_iterations 300 -verbose
+  repair_timing -setup -setup_margin 40 -repair_tns 0 -max_iterations 300 -verbose
   set cells_before [llength [[ord::get_db_block] getInsts]]
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+  repair_timing -hold -hold_margin 10 -setup_margin 40 -max_buffer_percent 40 -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   puts "5_1_grt: hold buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
   detailed_placement -max_displacement $legal_reach
