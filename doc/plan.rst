@@ -194,6 +194,11 @@ will then be ``written``, so the read select still comes straight from hub
 registers. ``select_punt`` is chosen a cycle ahead and cannot know of that
 entry, but while the other output's list is empty both selects are
 ``written``, so the entry is read whichever output ``select_punt`` names.
+The read select is a register of its own, loaded with the next select of the
+output that ``select_punt`` will name, so that no single register drives the
+31 AND-OR columns of 128 bits in front of the output registers. The flags
+that choose these next selects compare the waiting count with the cycle's
+read and enqueue, because the new count comes too late for them.
 While the punt list holds entries and ``select_punt`` names it, the verdict
 entry joins its own list and is read a cycle later, so verdicts can stay two
 cycles late for as long as punts wait in the store, and the same holds the

@@ -59,6 +59,10 @@ module adf_output_store
   logic [INDEX_BITS-1:0] punt_tail;
   logic [ENTRIES-1:0] verdict_select;
   logic [ENTRIES-1:0] punt_select;
+  logic [ENTRIES-1:0] verdict_select_next;
+  logic [ENTRIES-1:0] punt_select_next;
+  logic verdict_head_load;
+  logic punt_head_load;
   logic [ENTRIES-1:0] verdict_second_select;
   logic [ENTRIES-1:0] punt_second_select;
 
@@ -74,6 +78,8 @@ module adf_output_store
   logic punt_direct;
   logic [INDEX_BITS:0] verdict_count_next;
   logic [INDEX_BITS:0] punt_count_next;
+  logic verdict_empty_next;
+  logic punt_empty_next;
   logic verdict_listed;
   logic punt_listed;
   logic verdict_read_ok;
@@ -81,6 +87,7 @@ module adf_output_store
   logic prefer_punt;
   logic prefer_punt_next;
   logic select_punt;
+  logic select_punt_next;
   logic read_verdict;
   logic read_punt;
   logic [ENTRIES-1:0] read_select;
@@ -164,7 +171,6 @@ module adf_output_store
   assign punt_read_ok = punt_listed && punt_room;
   assign read_verdict = verdict_read_ok && (!select_punt || (!punt_listed && !verdict_waiting));
   assign read_punt = punt_read_ok && (select_punt || (!verdict_listed && !punt_waiting));
-  assign read_select = select_punt ? punt_select : verdict_select;
 
   always_comb begin
     queued_word = '0;
@@ -183,6 +189,12 @@ module adf_output_store
   assign verdict_count_next = verdict_count + (INDEX_BITS + 1)'(enqueue_verdict) - (INDEX_BITS + 1)'(read_verdict);
   assign punt_count_next = punt_count + (INDEX_BITS + 1)'(enqueue_punt) - (INDEX_BITS + 1)'(read_punt);
 
+  // Lists empty in the next cycle
+  // Compared without the sum, since these flags choose the next read and
+  // arrive late.
+  assign verdict_empty_next = verdict_count == (INDEX_BITS + 1)'(read_verdict) - (INDEX_BITS + 1)'(enqueue_verdict);
+  assign punt_empty_next = punt_count == (INDEX_BITS + 1)'(read_punt) - (INDEX_BITS + 1)'(enqueue_punt);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_credit <= 2'd3;
@@ -194,7 +206,6 @@ module adf_output_store
       verdict_waiting <= 1'b0;
       punt_waiting <= 1'b0;
       prefer_punt <= 1'b0;
-      select_punt <= 1'b0;
     end else begin
       verdict_credit <= verdict_credit_next;
       punt_credit <= punt_credit_next;
@@ -202,11 +213,27 @@ module adf_output_store
       punt_room <= punt_credit_next != 2'd0;
       verdict_count <= verdict_count_next;
       punt_count <= punt_count_next;
-      verdict_waiting <= verdict_count_next != '0;
-      punt_waiting <= punt_count_next != '0;
+      verdict_waiting <= !verdict_empty_next;
+      punt_waiting <= !punt_empty_next;
       prefer_punt <= prefer_punt_next;
-      select_punt <= next_select_punt(verdict_count_next != '0, punt_count_next != '0, verdict_credit_next != 2'd0,
-                                      punt_credit_next != 2'd0, prefer_punt_next);
+    end
+  end
+
+  // Output and entry read in the next cycle
+  // read_select is registered from the next head selects, so that no single
+  // register fans out into the 31 x 128 AND-OR ahead of the output
+  // registers. In reset it takes the verdict select, since select_punt is
+  // cleared.
+  assign select_punt_next = next_select_punt(!verdict_empty_next, !punt_empty_next, verdict_credit_next != 2'd0,
+                                             punt_credit_next != 2'd0, prefer_punt_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_punt <= 1'b0;
+      read_select <= verdict_select_next;
+    end else begin
+      select_punt <= select_punt_next;
+      read_select <= select_punt_next ? punt_select_next : verdict_select_next;
     end
   end
 
@@ -288,27 +315,43 @@ module adf_output_store
   // The head of an emptied list is loaded from the entry being queued, and
   // the select of a list that is empty in the next cycle from the entry that
   // will then be written
+  assign verdict_head_load = enqueue_verdict
+                             && (!verdict_waiting || (read_verdict && verdict_count == (INDEX_BITS + 1)'(1)));
+  assign punt_head_load = enqueue_punt && (!punt_waiting || (read_punt && punt_count == (INDEX_BITS + 1)'(1)));
+
+  always_comb begin
+    verdict_select_next = verdict_select;
+    if (verdict_empty_next) begin
+      verdict_select_next = written_next;
+    end else if (verdict_head_load) begin
+      verdict_select_next = written;
+    end else if (read_verdict) begin
+      verdict_select_next = verdict_second_select;
+    end
+
+    punt_select_next = punt_select;
+    if (punt_empty_next) begin
+      punt_select_next = written_next;
+    end else if (punt_head_load) begin
+      punt_select_next = written;
+    end else if (read_punt) begin
+      punt_select_next = punt_second_select;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (enqueue_verdict && (!verdict_waiting || (read_verdict && verdict_count == (INDEX_BITS + 1)'(1)))) begin
+    if (verdict_head_load) begin
       verdict_head <= written_index;
-      verdict_select <= written;
     end else if (read_verdict) begin
       verdict_head <= next_entry[verdict_head];
-      verdict_select <= verdict_second_select;
     end
-    if (enqueue_punt && (!punt_waiting || (read_punt && punt_count == (INDEX_BITS + 1)'(1)))) begin
+    if (punt_head_load) begin
       punt_head <= written_index;
-      punt_select <= written;
     end else if (read_punt) begin
       punt_head <= next_entry[punt_head];
-      punt_select <= punt_second_select;
     end
-    if (verdict_count_next == '0) begin
-      verdict_select <= written_next;
-    end
-    if (punt_count_next == '0) begin
-      punt_select <= written_next;
-    end
+    verdict_select <= verdict_select_next;
+    punt_select <= punt_select_next;
     if (enqueue_verdict) begin
       verdict_tail <= written_index;
     end
