@@ -4277,6 +4277,8 @@ module adf_tb;
       new_remote_beside_rotation(0);
       new_remote_beside_rotation(2);
       new_remote_beside_rotation(1);
+      new_remote_beside_rotation(0, 1'b1);
+      new_remote_beside_reservation();
       held_remote_every_frame();
       held_list_without_repeats();
       held_list_replaced_at_decision();
@@ -4412,10 +4414,14 @@ module adf_tb;
     // inserted by its first descriptor accepted 24 cycles or more after a deferred one, so at
     // most its first two are deferred, every one after the insert is forwarded, and M must end
     // at 15 words and a count of 15. The engine's own outputs and counters are judged here besides
-    // the model's check.
-    task automatic new_remote_beside_rotation(int phase);
+    // the model's check. With taken set, four mappings P1 to P4 at 14 first take all four
+    // reservations for new remotes W1 to W4 that never come again, so N must replace one.
+    task automatic new_remote_beside_rotation(int phase, bit taken = 1'b0);
       int m;
       int o;
+      int holders[4];
+      bit [31:0] holder_first[4];
+      bit [31:0] holder_new[4];
       int j;
       int deferred;
       int forwarded;
@@ -4433,6 +4439,16 @@ module adf_tb;
       real cycles_per_descriptor;
       string label;
       axi_write(REG_POOL_SIZE, 32'h1000);
+      if (taken) begin
+        foreach (holders[h]) begin
+          holders[h] = new_flow(8'd6);
+          install(holders[h]);
+          holder_first[h] = roomy_remote(holders[h]);
+          send(outbound(holders[h], holder_first[h]), 22, CODE_FORWARD);
+          for (int i = 1; i < 14; i++) send(outbound(holders[h], roomy_remote(holders[h])), 22, CODE_FORWARD);
+          wait_idle();
+        end
+      end
       m = new_flow(8'd6);
       o = new_flow(8'd6);
       install(m);
@@ -4447,8 +4463,21 @@ module adf_tb;
       end
       wait_idle();
       wait_cycles(30);
+
+      // Each Wi meets its mapping's pending insert at 14 and reserves
+      if (taken) begin
+        foreach (holders[h]) begin
+          holder_new[h] = roomy_remote(holders[h]);
+          send(outbound(holders[h], holder_first[h]), 0, CODE_FORWARD);
+          send(outbound(holders[h], holder_new[h]), 0, CODE_DEFERRED);
+          wait_idle();
+          if (accepted_gap != 2) fail($sformatf("test plan: W%0d accepted %0d cycles after its mapping's first remote",
+                                                h + 1, accepted_gap));
+        end
+      end
       fresh = roomy_remote(m);
       label = $sformatf("new remote of a mapping at 14 beside 24 remotes in rotation, j mod 3 = %0d", phase);
+      if (taken) label = {label, ", four reservations taken"};
       axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_before);
       axi_read(REG_COUNTERS + 12'(4 * CNT_DEFERRED), deferred_before);
       for (int c = 0; c < 2; c++) begin
@@ -4507,6 +4536,99 @@ module adf_tb;
                        install_count(m)));
       engine_code(inbound(m, fresh), code);
       if (code != CODE_FORWARD) fail($sformatf("%s: a reply from N gave %s, expected FORWARD", label, code_name(code)));
+      engine_code(outbound(m, roomy_remote(m)), code);
+      if (code != CODE_LIMIT)
+        fail($sformatf("%s: a further new remote of M gave %s, expected LIMIT", label, code_name(code)));
+      axi_write(REG_POOL_SIZE, 32'h4000);
+    endtask
+
+    // A reservation needs room for its own remote only. M holds R1 to R10, and O's ten and P's six
+    // remotes after them leave none of M's in the held list. In six frames in a row M's host sends
+    // to R1 to R5 and to a new remote N, which meets five pending inserts at 10, is deferred and
+    // reserves M's room for N. From 200 cycles later a second new remote N2 is sent once every
+    // 100 frames, eight times, with nothing else of M in flight. N2 meets a count of 10 and N's
+    // reservation, so its first descriptor must insert it and every one must be forwarded. M
+    // then holds 11 remotes at a count of 11, N's own descriptor still inserts N, and three more
+    // remotes take M to its limit.
+    task automatic new_remote_beside_reservation();
+      int m;
+      int o;
+      int p;
+      int code;
+      int codes[$];
+      int forwarded;
+      bit [31:0] held_m[10];
+      bit [31:0] fresh;
+      bit [31:0] second;
+      bit [31:0] inserted_before;
+      bit [31:0] deferred_before;
+      bit [31:0] inserted_after;
+      bit [31:0] deferred_after;
+      string label;
+      label = "new remote of a mapping at 10 beside a reservation for another";
+      axi_write(REG_POOL_SIZE, 32'h1000);
+      m = new_flow(8'd6);
+      o = new_flow(8'd6);
+      p = new_flow(8'd6);
+      install(m);
+      install(o);
+      install(p);
+      foreach (held_m[i]) begin
+        held_m[i] = roomy_remote(m);
+        send(outbound(m, held_m[i]), 22, CODE_FORWARD);
+      end
+      for (int i = 0; i < 10; i++) send(outbound(o, roomy_remote(o)), 22, CODE_FORWARD);
+      for (int i = 0; i < 6; i++) send(outbound(p, roomy_remote(p)), 22, CODE_FORWARD);
+      wait_idle();
+      wait_cycles(30);
+
+      // N deferred for five pending inserts, and reserved
+      fresh = roomy_remote(m);
+      for (int i = 0; i < 5; i++) send(outbound(m, held_m[i]), 0, CODE_FORWARD);
+      send(outbound(m, fresh), 0, CODE_DEFERRED);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: N accepted %0d cycles after R5", accepted_gap));
+
+      // N2 every 100 frames
+      second = roomy_remote(m);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_before);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_DEFERRED), deferred_before);
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      for (int i = 0; i < 8; i++) send(outbound(m, second), 198, CODE_FORWARD);
+      wait_idle();
+      record_transfers = '{1'b0, 1'b0};
+      if (accepted_gap != 200) fail($sformatf("test plan: N2 sent %0d cycles apart", accepted_gap));
+
+      // N2's outputs from the engine
+      codes_to(second, codes);
+      forwarded = 0;
+      foreach (codes[i]) if (codes[i] == CODE_FORWARD) forwarded++;
+      $display("%s: N2 forwarded %0d of %0d times", label, forwarded, codes.size());
+      if (codes.size() != 8 || forwarded != 8)
+        fail($sformatf("%s: N2 forwarded %0d of %0d times, expected 8 of 8", label, forwarded, codes.size()));
+      axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_after);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_DEFERRED), deferred_after);
+      if (inserted_after - inserted_before != 1)
+        fail($sformatf("%s: INSERTED rose by %0d, expected 1", label, inserted_after - inserted_before));
+      if (deferred_after != deferred_before)
+        fail($sformatf("%s: DEFERRED rose by %0d, expected 0", label, deferred_after - deferred_before));
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), {"INSERTED after ", label});
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), {"DEFERRED after ", label});
+
+      // M at 11, then N and three more to the limit
+      if (words_held(m) != 11 || install_count(m) != 11)
+        fail($sformatf("%s: the model holds %0d filter words of M at a count of %0d, expected 11", label, words_held(m),
+                       install_count(m)));
+      engine_code(inbound(m, second), code);
+      if (code != CODE_FORWARD) fail($sformatf("%s: a reply from N2 gave %s, expected FORWARD", label, code_name(code)));
+      engine_code(outbound(m, fresh), code);
+      if (code != CODE_FORWARD) fail($sformatf("%s: N's own descriptor gave %s, expected FORWARD", label, code_name(code)));
+      add_remotes(m, 3);
+      check_words_held(m, 15, {"after ", label});
       engine_code(outbound(m, roomy_remote(m)), code);
       if (code != CODE_LIMIT)
         fail($sformatf("%s: a further new remote of M gave %s, expected LIMIT", label, code_name(code)));
