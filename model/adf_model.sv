@@ -136,11 +136,12 @@ package adf_model;
     longint written;
   } held_entry_t;
 
-  // Reservation of a mapping's room for a remote whose insert was refused only for pending
-  // inserts and found absent. It is written at the end of cycle a+24 of that descriptor, unless
-  // an equal one stands, and valid from the next cycle until the end of the cycle in which it
-  // ends: the same cycle of a later result that finds the remote held or inserts it, or
-  // 2 * RESERVE_FRAMES cycles after it was written.
+  // Reservation of one unit of a mapping's room for a remote whose insert was refused for
+  // pending inserts alone and found absent. It is written at the end of cycle a+24 of that
+  // descriptor, unless an equal one stands, in place of the oldest when all are taken, and
+  // valid from the next cycle until the end of the cycle in which it ends: the same cycle of a
+  // later result that finds the remote held or inserts it, of a new reservation that replaces
+  // it, or 2 * RESERVE_FRAMES cycles after it was written.
   localparam int RESERVATIONS = 4;
   localparam int RESERVE_FRAMES = 1024;
 
@@ -880,16 +881,11 @@ package adf_model;
       int seen;
       bit odd_gap;
       int decision;
+      int unit;
       resolved = 0;
       odd_gap = 1'b0;
       last_known_held = known_held(mapping_id_of(forward), generation, remote, accepted);
-      // A reservation valid in the precompute cycle a+11 for another remote marks this one
-      reservations_catch_up(accepted + 11);
-      last_reserved = 1'b0;
-      foreach (reservations[e])
-        if (reservation_valid(reservations[e], accepted + 11) && reservations[e].mapping_id == mapping_id_of(forward)
-            && reservations[e].generation == generation && reservations[e].remote != remote)
-          last_reserved = 1'b1;
+      last_reserved = reserved_for_other(forward, generation, remote, accepted + 11);
       last_held_unsure = held_uncertain && held_offered.exists({mapping_id_of(forward), generation, remote})
                          && held_offered[{mapping_id_of(forward), generation, remote}] <= accepted;
       foreach (events[e]) begin
@@ -925,19 +921,22 @@ package adf_model;
         if (pending_unsure[p]) unsure++;
         else if (pending_allowed[p]) sure_counted++;
       end
-      if (count_read + resolved + counted < REMOTE_LIMIT && count_read + resolved + counted + marked >= REMOTE_LIMIT)
+      unit = int'(last_reserved);
+      if (count_read + resolved + counted + unit < REMOTE_LIMIT
+          && count_read + resolved + counted + unit + marked >= REMOTE_LIMIT)
         held_turnable.push_back('{mapping_id: mapping_id_of(forward), decided: accepted + 11});
-      if (count_read + resolved + sure_counted < REMOTE_LIMIT && count_read + resolved + sure_counted + unsure >= REMOTE_LIMIT)
+      if (count_read + resolved + sure_counted + unit < REMOTE_LIMIT
+          && count_read + resolved + sure_counted + unit + unsure >= REMOTE_LIMIT)
         note_open("insert decision that unsure held marks could turn, after an eviction the list may have seen");
       last_count_read = count_read;
       last_resolved = resolved;
       last_pending = counted;
-      last_unmarked_allowed = count_read + resolved + counted < REMOTE_LIMIT;
+      last_unmarked_allowed = count_read + resolved + counted + unit < REMOTE_LIMIT;
       if (explain) begin
         decision_note = $sformatf("mapping %0d/%0d/%0d generation %0d: count read %0d, resolved %0d, pending %0d of %0d, known held %0d",
                                   forward.shard, forward.way, forward.index, generation, count_read, resolved,
                                   counted, pending.size(), last_known_held);
-        if (last_reserved) decision_note = {decision_note, ", reserved for another remote"};
+        if (last_reserved) decision_note = {decision_note, ", one unit reserved for another remote"};
         decision_note = {decision_note, $sformatf(", filter shard %0d", filter_location(hash_seed, mapping_id_of(forward), remote).shard)};
         foreach (events[e]) begin
           if (events[e].accepted >= accepted - 40 && events[e].allowed && !same_location(events[e].forward, forward))
@@ -952,10 +951,10 @@ package adf_model;
         end
       end
       if (count_read + resolved >= REMOTE_LIMIT) decision = DECIDE_LIMIT;
-      else if (last_known_held || last_reserved || count_read + resolved + counted >= REMOTE_LIMIT)
-        decision = DECIDE_DEFERRED;
+      else if (last_known_held || count_read + resolved + counted + unit >= REMOTE_LIMIT) decision = DECIDE_DEFERRED;
       else decision = DECIDE_ALLOW;
-      last_pending_refusal = decision == DECIDE_DEFERRED && !last_known_held && !last_reserved;
+      last_pending_refusal = decision == DECIDE_DEFERRED && !last_known_held
+                             && count_read + resolved + counted >= REMOTE_LIMIT;
       return decision;
     endfunction
 
@@ -963,26 +962,54 @@ package adf_model;
       return entry.written < at && at <= entry.ends;
     endfunction
 
-    // Results before the given cycle: a new reservation takes a free entry if there is one and
-    // no equal one stands, and a found or inserted remote ends its own
+    // A reservation valid in the precompute cycle of another remote of the decision's mapping ID
+    // and generation, which counts one unit. Where reservations at the mapping's shard and index
+    // hold the decision's own remote, of any way or generation, only those older than all of
+    // them count.
+    function bit reserved_for_other(location_t forward, bit [9:0] generation, bit [31:0] remote, longint at);
+      longint own_oldest;
+      reservations_catch_up(at);
+      own_oldest = -1;
+      foreach (reservations[e])
+        if (reservation_valid(reservations[e], at) && reservations[e].remote == remote
+            && reservations[e].mapping_id[11:9] == forward.shard && reservations[e].mapping_id[7:0] == forward.index
+            && (own_oldest < 0 || reservations[e].written < own_oldest))
+          own_oldest = reservations[e].written;
+      foreach (reservations[e])
+        if (reservation_valid(reservations[e], at) && reservations[e].mapping_id == mapping_id_of(forward)
+            && reservations[e].generation == generation && reservations[e].remote != remote
+            && (own_oldest < 0 || reservations[e].written < own_oldest))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Results before the given cycle: a new reservation takes a free entry, or replaces the
+    // oldest when all are taken, unless an equal one stands, and a found or inserted remote
+    // ends its own
     function void reservations_catch_up(longint limit);
       int taken;
+      int oldest;
       bit equal;
       reservation_t change;
       while (reservations_due.size() > 0 && reservations_due[0].written < limit) begin
         change = reservations_due.pop_front();
         taken = 0;
+        oldest = -1;
         equal = 1'b0;
         foreach (reservations[e]) begin
           if (!reservation_valid(reservations[e], change.written)) continue;
           taken++;
+          if (oldest < 0 || reservations[e].written < reservations[oldest].written) oldest = e;
           if (reservations[e].mapping_id == change.mapping_id && reservations[e].generation == change.generation
               && reservations[e].remote == change.remote) begin
             equal = 1'b1;
             if (!change.create) reservations[e].ends = change.written;
           end
         end
-        if (change.create && taken < RESERVATIONS && !equal) reservations.push_back(change);
+        if (change.create && !equal) begin
+          if (taken >= RESERVATIONS) reservations[oldest].ends = change.written;
+          reservations.push_back(change);
+        end
       end
       for (int e = reservations.size() - 1; e >= 0; e--)
         if (reservations[e].ends < limit) reservations.delete(e);

@@ -139,6 +139,7 @@ module adf_engine
   forward_word_t tail_forward;
   // verilator lint_on UNUSEDSIGNAL
   logic known_held;
+  logic room_reserved;
   logic notice_arrival;
   final_context_t finished;
   lane1_request_t filter_request;
@@ -345,6 +346,7 @@ module adf_engine
     .joiner_way(lane0_response.way),
     .joiner_generation(tail_forward.generation),
     .held(known_held),
+    .reserved(room_reserved),
     .response(lane1_tail),
     .result_remote(final_stage.descriptor.destination),
     .result_map_id(final_stage.location),
@@ -371,6 +373,7 @@ module adf_engine
     .window_stage(window_stage),
     .resolved_inserted(finished.inserted),
     .known_held(known_held),
+    .reserved(room_reserved),
     .response(lane0_response),
     .filter_free(filter_free),
     .map_free(map_free),

@@ -8,15 +8,16 @@
 // eviction notice clears the entries of its mapping ID, and an
 // uncorrectable filter word clears them all.
 //
-// Reservations: an insert refused only for pending inserts, whose filter
-// bank then finds its remote absent, reserves its mapping's room for that
-// remote. While the reservation stands, the mapping's inserts of other
-// remotes are marked as known held, so none of them pends, and the
-// reserved remote's next insert meets only the count and the resolved
-// inserts. A reservation is written in the first cycle of the frame after
-// the result, unless an equal one stands, and ends in that cycle of a
-// later result that finds its remote held or inserts it, or after
-// RESERVE_FRAMES frames.
+// Reservations: an insert refused for pending inserts alone, whose filter
+// bank then finds its remote absent, reserves one unit of its mapping's
+// room for that remote. A standing reservation of the joiner's mapping ID
+// and generation for another remote adds one unit to the joiner's count,
+// unless the joiner's own remote holds an older reservation at that place,
+// so every insert that can pend beside the reserved remote's next one has
+// left it room. A reservation is written in the first cycle of the frame
+// after the result, unless an equal one stands, in the lowest free entry
+// or else in place of the oldest, and ends in that cycle of a later result
+// that finds its remote held or inserts it, or after RESERVE_FRAMES frames.
 module adf_held_list
   import adf_pkg::*;
 (
@@ -34,7 +35,7 @@ module adf_held_list
   input  logic joiner_way,
   input  logic [GEN_BITS-1:0] joiner_generation,
   output logic held,
-
+  output logic reserved,
 
   // Lane 1 tail, whose slot A result in the last cycle of a frame is the
   // insert of stage 11
@@ -88,16 +89,19 @@ module adf_held_list
   logic [RESERVATIONS-1:0][GEN_BITS-1:0] reserve_generation;
   logic [RESERVATIONS-1:0][10:0] reserve_frames;
   logic [RESERVATIONS-1:0] reserve_result;
+  logic [RESERVATIONS-1:0][RESERVATIONS-1:0] reserve_newer;
   logic [RESERVATIONS-1:0] reserve_place_next;
   logic [RESERVATIONS-1:0] reserve_remote_next;
-  logic [RESERVATIONS-1:0] reserve_place;
-  logic [RESERVATIONS-1:0] reserve_same_remote;
+  logic [RESERVATIONS-1:0] reserve_own_next;
+  logic [RESERVATIONS-1:0] reserve_counted_next;
+  logic [RESERVATIONS-1:0] reserve_counted;
   logic [RESERVATIONS-1:0] reserve_class;
+  logic [RESERVATIONS-1:0] reserve_oldest;
   logic [RESERVATIONS-1:0] reserve_load;
+  logic [RESERVATIONS-1:0] reserve_write;
   logic [RESERVATIONS-1:0] reserve_end;
   logic result_absent;
   logic reserve_new;
-  logic reserved_other;
 
   // Comparator operands: the joiner's remote, shard and index and the new
   // entry's way and generation in the last cycle of a frame, the others in
@@ -126,10 +130,12 @@ module adf_held_list
     end
   end
 
-  assign held = |(joiner_equal & class_equal) || reserved_other;
+  assign held = |(joiner_equal & class_equal);
 
-  // Reservations: the joiner's remote, shard and index in the last cycle of
-  // the precompute frame, its way and generation in the join
+  // Reservations that the joiner counts: the remote, shard, index and age in
+  // the last cycle of the precompute frame, the way and generation in the
+  // join. An entry with the joiner's remote at its place is its own, whatever
+  // its way and generation, so that the age test stays off the join cycle.
   always_comb begin
     for (int entry = 0; entry < RESERVATIONS; entry++) begin
       reserve_place_next[entry] = reserve_valid[entry] && reserve_map_id[entry].shard == joiner_shard
@@ -137,16 +143,24 @@ module adf_held_list
       reserve_remote_next[entry] = reserve_remote[entry] == joiner_remote;
       reserve_class[entry] = reserve_map_id[entry].way == joiner_way && reserve_generation[entry] == joiner_generation;
     end
+    reserve_own_next = reserve_place_next & reserve_remote_next;
+    for (int entry = 0; entry < RESERVATIONS; entry++) begin
+      reserve_counted_next[entry] = reserve_place_next[entry] && !reserve_remote_next[entry];
+      for (int own = 0; own < RESERVATIONS; own++) begin
+        if (own != entry && reserve_own_next[own] && !reserve_newer[own][entry]) begin
+          reserve_counted_next[entry] = 1'b0;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (frame_last) begin
-      reserve_place <= reserve_place_next;
-      reserve_same_remote <= reserve_remote_next;
+      reserve_counted <= reserve_counted_next;
     end
   end
 
-  assign reserved_other = |(reserve_place & ~reserve_same_remote & reserve_class);
+  assign reserved = |(reserve_counted & reserve_class);
 
   // A refused insert's compare that found its remote absent
   always_ff @(posedge clk) begin
@@ -167,14 +181,29 @@ module adf_held_list
 
   assign reserve_new = !frame_last && result_absent && result_pending_refusal && !(|reserve_result);
 
+  // Oldest entry, the one that no other entry is older than
+  always_comb begin
+    for (int entry = 0; entry < RESERVATIONS; entry++) begin
+      reserve_oldest[entry] = 1'b1;
+      for (int other = 0; other < RESERVATIONS; other++) begin
+        if (other != entry && reserve_newer[entry][other]) begin
+          reserve_oldest[entry] = 1'b0;
+        end
+      end
+    end
+  end
+
   // The lowest free entry takes the stage 12 operands in the first cycle of
-  // every frame, and becomes valid only for a new reservation
+  // every frame, and becomes valid only for a new reservation. With every
+  // entry valid, a new reservation replaces the oldest.
   always_comb begin
     logic taken;
     taken = 1'b0;
     for (int entry = 0; entry < RESERVATIONS; entry++) begin
-      reserve_load[entry] = !frame_last && !reserve_valid[entry] && !taken;
+      reserve_load[entry] = !frame_last && ((!reserve_valid[entry] && !taken)
+                                            || (&reserve_valid && reserve_oldest[entry] && reserve_new));
       taken = taken || !reserve_valid[entry];
+      reserve_write[entry] = reserve_load[entry] && reserve_new;
       reserve_end[entry] = reserve_frames[entry] == 11'(RESERVE_FRAMES) || (result_pending && reserve_result[entry]);
     end
   end
@@ -182,9 +211,17 @@ module adf_held_list
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve_valid <= '0;
+      reserve_newer <= '0;
     end else if (!frame_last) begin
       for (int entry = 0; entry < RESERVATIONS; entry++) begin
-        reserve_valid[entry] <= (reserve_valid[entry] && !reserve_end[entry]) || (reserve_load[entry] && reserve_new);
+        reserve_valid[entry] <= (reserve_valid[entry] && !reserve_end[entry]) || reserve_write[entry];
+        for (int other = 0; other < RESERVATIONS; other++) begin
+          if (reserve_write[entry]) begin
+            reserve_newer[entry][other] <= other != entry;
+          end else if (reserve_write[other]) begin
+            reserve_newer[entry][other] <= 1'b0;
+          end
+        end
       end
     end
   end

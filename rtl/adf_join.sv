@@ -38,8 +38,10 @@ module adf_join
   // Insert result of the stage 11 descriptor, in the last cycle of a frame
   input  logic resolved_inserted,
 
-  // Joiner's remote found in the held list, in the join cycle
+  // Joiner's remote found in the held list, and a reservation of its class
+  // for another remote, in the join cycle
   input  logic known_held,
+  input  logic reserved,
 
   // verilator lint_off UNUSEDSIGNAL
   // Tail response of lane 0; the drained bitmap and the zero field are not the join's
@@ -116,6 +118,7 @@ module adf_join
   logic [WINDOW_SPAN:1] pre_match_way0;
   logic [WINDOW_SPAN:1] pre_match_way1;
   logic [WINDOW_SPAN:1][3:0] over_threshold;
+  logic [WINDOW_SPAN:1][3:0] reserved_threshold;
   logic [WINDOW_SPAN:1][3:0] limit_threshold;
   logic [PENDING_SPAN:1] own_equal;
   logic [10:0] hash_base;
@@ -125,8 +128,11 @@ module adf_join
   logic insert_issued;
   logic [WINDOW_SPAN:1] selected;
   logic [WINDOW_SPAN:1] over;
+  logic [WINDOW_SPAN:1] over_reserved;
   logic [WINDOW_SPAN:1] at_limit;
   logic limit;
+  logic count_room;
+  logic count_room_reserved;
   logic count_allowed;
   logic pending_refusal;
   logic join_pending_refusal;
@@ -313,13 +319,15 @@ module adf_join
                           ^ (precompute.inbound ? 11'b0 : map_id_term({precompute.shard, 1'b0, precompute.index}));
 
   // A count read of n refuses the insert when n plus the class count
-  // reaches the limit, so the threshold is the count inverted
+  // reaches the limit, so the threshold is the count inverted. A second
+  // threshold counts one more unit, for a standing reservation.
   always_ff @(posedge clk) begin
     if (frame_last) begin
       pre_match_way0 <= located_final & ~way_final;
       pre_match_way1 <= located_final & way_final;
       for (int position = 1; position <= WINDOW_SPAN; position++) begin
         over_threshold[position] <= ~count_final[position];
+        reserved_threshold[position] <= ~(count_final[position] + 4'd1);
         limit_threshold[position] <= ~{1'b0, resolved_final[position]};
       end
       own_equal <= position_equal;
@@ -346,11 +354,16 @@ module adf_join
     end
     for (int position = 1; position <= WINDOW_SPAN; position++) begin
       over[position] = forward.count >= over_threshold[position];
+      over_reserved[position] = forward.count >= reserved_threshold[position];
       at_limit[position] = forward.count >= limit_threshold[position];
     end
   end
 
-  assign count_allowed = forward.count != 4'(REMOTE_LIMIT) && !(|(selected & over));
+  // A reservation selects the threshold with one more unit, in one
+  // multiplexer after both compares
+  assign count_room = forward.count != 4'(REMOTE_LIMIT) && !(|(selected & over));
+  assign count_room_reserved = forward.count < 4'(REMOTE_LIMIT - 1) && !(|(selected & over_reserved));
+  assign count_allowed = reserved ? count_room_reserved : count_room;
   assign limit = forward.count == 4'(REMOTE_LIMIT) || (|(selected & at_limit));
 
   // Filter hash and queue room
@@ -361,9 +374,11 @@ module adf_join
   assign queue_ok = (response.way ? filter_free[filter_shard_way1] : filter_free[filter_shard_way0])
                     && map_free[joiner.shard];
   // A remote known held only compares, so a wrong mark costs a deferral
-  // and never an insert. The mark meets the count compare in one gate.
+  // and never an insert. The mark meets the count compare in one gate. A
+  // refusal that the count leaves without the reservation unit is no
+  // pending refusal, and writes no reservation.
   assign allowed = insert_issued && count_allowed && queue_ok && !known_held;
-  assign pending_refusal = insert_issued && !count_allowed && !limit && queue_ok && !known_held;
+  assign pending_refusal = insert_issued && !count_room && !limit && queue_ok && !known_held;
 
   // Error injection rides on the next allowed insert, once per arming. The
   // bits go out with any insert, since the shard applies them only to a

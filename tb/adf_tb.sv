@@ -4279,6 +4279,7 @@ module adf_tb;
       new_remote_beside_rotation(1);
       new_remote_beside_rotation(0, 1'b1);
       new_remote_beside_reservation();
+      reservations_of_one_mapping();
       held_remote_every_frame();
       held_list_without_repeats();
       held_list_replaced_at_decision();
@@ -4539,6 +4540,21 @@ module adf_tb;
       engine_code(outbound(m, roomy_remote(m)), code);
       if (code != CODE_LIMIT)
         fail($sformatf("%s: a further new remote of M gave %s, expected LIMIT", label, code_name(code)));
+
+      // N's reservation replaced W1's, the oldest, so P1 has its last unit back and P2 not
+      if (taken) begin
+        engine_code(outbound(holders[0], roomy_remote(holders[0])), code);
+        if (code != CODE_FORWARD)
+          fail($sformatf("%s: a new remote of P1 after W1's reservation was replaced gave %s, expected FORWARD", label,
+                         code_name(code)));
+        engine_code(outbound(holders[1], roomy_remote(holders[1])), code);
+        if (code != CODE_DEFERRED)
+          fail($sformatf("%s: a new remote of P2 beside W2's reservation gave %s, expected DEFERRED", label,
+                         code_name(code)));
+        engine_code(outbound(holders[1], holder_new[1]), code);
+        if (code != CODE_FORWARD)
+          fail($sformatf("%s: W2 gave %s, expected FORWARD", label, code_name(code)));
+      end
       axi_write(REG_POOL_SIZE, 32'h4000);
     endtask
 
@@ -4633,6 +4649,49 @@ module adf_tb;
       if (code != CODE_LIMIT)
         fail($sformatf("%s: a further new remote of M gave %s, expected LIMIT", label, code_name(code)));
       axi_write(REG_POOL_SIZE, 32'h4000);
+    endtask
+
+    // Two reservations of one mapping at 14. M's remote R1, outrun in the held list by sixteen
+    // remotes of O and P, pends in front of two new remotes N1 and N2 in the next two frames, so both
+    // are deferred and both reserve. The older reservation counts no newer one of its class: N2
+    // alone is then deferred for N1's unit, N1 is inserted, and N2 meets the limit. Were each
+    // reserved remote to count the other's unit, both would wait out their reservations.
+    task automatic reservations_of_one_mapping();
+      int m;
+      int o;
+      int p;
+      int code;
+      bit [31:0] first;
+      bit [31:0] fresh[2];
+      string label;
+      label = "two reservations of a mapping at 14";
+      m = new_flow(8'd6);
+      o = new_flow(8'd6);
+      p = new_flow(8'd6);
+      install(m, 4'd13);
+      install(o);
+      install(p);
+      first = roomy_remote(m);
+      send_alone(outbound(m, first), CODE_FORWARD);
+      for (int i = 0; i < 16; i++) send(outbound(i < 10 ? o : p, roomy_remote(i < 10 ? o : p)), 22, CODE_FORWARD);
+      wait_idle();
+      wait_cycles(30);
+      foreach (fresh[i]) fresh[i] = roomy_remote(m);
+      send(outbound(m, first), 0, CODE_FORWARD);
+      send(outbound(m, fresh[0]), 0, CODE_DEFERRED);
+      send(outbound(m, fresh[1]), 0, CODE_DEFERRED);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: N2 accepted %0d cycles after N1", accepted_gap));
+      wait_cycles(30);
+      engine_code(outbound(m, fresh[1]), code);
+      if (code != CODE_DEFERRED) fail($sformatf("%s: N2 before N1 gave %s, expected DEFERRED", label, code_name(code)));
+      engine_code(outbound(m, fresh[0]), code);
+      if (code != CODE_FORWARD) fail($sformatf("%s: N1 gave %s, expected FORWARD", label, code_name(code)));
+      engine_code(outbound(m, fresh[1]), code);
+      if (code != CODE_LIMIT) fail($sformatf("%s: N2 after N1 gave %s, expected LIMIT", label, code_name(code)));
+      if (words_held(m) != 2 || install_count(m) != 15)
+        fail($sformatf("%s: the model holds %0d filter words of M at a count of %0d, expected 2 at 15", label,
+                       words_held(m), install_count(m)));
     endtask
 
     // Fourteen remotes held and one flow that sends to the first in every frame, and to a new
