@@ -4,7 +4,7 @@
 // A joiner's insert is known held when an entry equals it: the remote,
 // shard and index are compared in the last cycle of the precompute frame,
 // the way and generation with the lookup response in the join. A new entry
-// takes the same two comparators in the other cycle of each frame. An
+// takes the place comparator in the other cycle of each frame. An
 // eviction notice clears the entries of its mapping ID, and an
 // uncorrectable filter word clears them all.
 //
@@ -70,10 +70,9 @@ module adf_held_list
   logic [31:0] key_remote;
   logic [2:0] key_shard;
   logic [INDEX_BITS-1:0] key_index;
-  logic key_way;
-  logic [GEN_BITS-1:0] key_generation;
   logic [ENTRIES-1:0] place_equal;
   logic [ENTRIES-1:0] class_equal;
+  logic [ENTRIES-1:0] result_class_equal;
   logic [ENTRIES-1:0] joiner_equal;
   logic [ENTRIES-1:0] result_equal;
   logic result_held;
@@ -103,20 +102,21 @@ module adf_held_list
   logic result_absent;
   logic reserve_new;
 
-  // Comparator operands: the joiner's remote, shard and index and the new
-  // entry's way and generation in the last cycle of a frame, the others in
-  // the first
+  // Place comparator operands: the joiner's remote, shard and index in the
+  // last cycle of a frame, the new entry's in the first. The new entry's way
+  // and generation have a comparator of their own, so that the entry gate
+  // enables start from registers alone and not from the lookup response.
   assign key_remote = frame_last ? joiner_remote : result_remote;
   assign key_shard = frame_last ? joiner_shard : result_map_id.shard;
   assign key_index = frame_last ? joiner_index : result_map_id.index;
-  assign key_way = frame_last ? result_map_id.way : joiner_way;
-  assign key_generation = frame_last ? result_generation : joiner_generation;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       place_equal[entry] = entry_valid[entry] && entry_remote[entry] == key_remote
                            && entry_map_id[entry].shard == key_shard && entry_map_id[entry].index == key_index;
-      class_equal[entry] = entry_map_id[entry].way == key_way && entry_generation[entry] == key_generation;
+      class_equal[entry] = entry_map_id[entry].way == joiner_way && entry_generation[entry] == joiner_generation;
+      result_class_equal[entry] = entry_map_id[entry].way == result_map_id.way
+                                  && entry_generation[entry] == result_generation;
     end
   end
 
@@ -250,7 +250,7 @@ module adf_held_list
     end
   end
 
-  assign present = |(result_equal & class_equal);
+  assign present = |(result_equal & result_class_equal);
   assign add = frame_last && result_pending && !present;
 
   always_comb begin
