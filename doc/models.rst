@@ -57,6 +57,16 @@ marked at its decision when a record of its remote and generation stands,
 and a notice of the mapping that reaches the engine clears every record and
 mark. With ``ANY_MARK`` the mark is chosen freely at every decision instead.
 
+A descriptor refused for pending inserts alone, whose result finds its
+remote absent, reserves a unit for its remote and generation, and a result
+that finds the remote or inserts it ends that reservation. A reservation
+may also end at any time, which stands for its 1024 frames and for its
+replacement by another mapping's. A decision counts one unit when a
+reservation of its generation for another remote stands that is older than
+every reservation of its own remote. The model keeps one reservation for
+each remote and generation, ranked by age, so it may hold more than the
+engine's four, which only adds states.
+
 The model keeps only what decides the outcome:
 
 - A request takes effect when it is issued. Every operation crosses all
@@ -90,29 +100,34 @@ Properties, checked in every state:
 - no word of a removed mapping matches a lookup of the new mapping,
 - no count update of a removed mapping changes the new count,
 - the count never passes the limit or goes below zero,
-- a new remote whose count read and resolved inserts are under the limit
-  is allowed when no other insert of its generation pends, whatever
-  known-held descriptors are in flight,
+- a new remote whose count read, resolved inserts and reservation unit
+  are under the limit is allowed when no other insert of its generation
+  pends, whatever known-held descriptors are in flight,
+- a remote whose reservation is the oldest of its generation is allowed
+  when its count read and resolved inserts are under the limit and every
+  insert pending beside it counted that reservation and had no insert of
+  its own remote pending at its decision (an insert that had counts that
+  one once more when it resolves),
 - the write queue never overflows and no age wraps,
 - a quiet network is always reachable (liveness), and there is no deadlock.
 
 ========================= ===================================== ========== =====
 run                       size                                  states     time
 ========================= ===================================== ========== =====
-count-reuse               limit 1, 2 ways, 2 remotes, 3 in      1,795,364  34 s
+count-reuse               limit 1, 2 ways, 2 remotes, 3 in      9,969,324  214 s
                           flight, 1-bit generation, removals
                           and bit errors
-count-held-keep           as count-reuse, marks kept across a   2,494,180  87 s
+count-held-keep           as count-reuse, marks kept across a   8,083,748  172 s
                           notice
-count-held-any-generation as count-reuse, a record marks any    1,879,800  62 s
+count-held-any-generation as count-reuse, a record marks any    9,896,688  213 s
                           generation
-count-notice-overtakes    as count-reuse, a notice may arrive   3,374,948  123 s
+count-notice-overtakes    as count-reuse, a notice may arrive   17,447,712 380 s
                           ahead of a result
-count-limit               limit 2, 3 ways, 3 remotes, 3 in      930,492    21 s
+count-limit               limit 2, 3 ways, 3 remotes, 3 in      4,048,670  101 s
                           flight, no removals
-count-any-mark            as count-limit, any mark at every     2,633,755  61 s
+count-any-mark            as count-limit, any mark at every     10,524,534 282 s
                           decision
-count-held-inserts-room   as count-held-inserts (Findings),     1,597,247  37 s
+count-held-inserts-room   as count-held-inserts (Findings),     5,780,043  146 s
                           with a count field that holds the
                           limit plus one
 ========================= ===================================== ========== =====
@@ -281,16 +296,16 @@ Findings
 Each counterexample is a run of ``make model`` that must fail. The first
 nine also have a directed test in ``tests/cases/murphi``: the first two
 confirm the design review, the next four were new with the first models,
-and the next three come from the write grants. The last four check the held
-list, repeats and the far grant.
+and the next three come from the write grants. The last five check the held
+list, the reservations, repeats and the far grant.
 The models pass with the change given for each.
 
 =========================== ======================================= ==========
 run                         test case                               states
 =========================== ======================================= ==========
 count-early-release         ``limit_windows.txt``                   175
-count-wrap                  ``generation_reuse.txt``                2,890
-count-revive                ``eviction_against_writeback.txt``      8,680
+count-wrap                  ``generation_reuse.txt``                3,102
+count-revive                ``eviction_against_writeback.txt``      9,998
 mapping-no-starve-hold      ``mapping_queue_starved.txt``           42,319
 filter-sweep-hold-only      ``filter_queue_starved.txt``            122,320
 mapping-first-come          ``table_write_against_evictions.txt``   572,104
@@ -298,7 +313,8 @@ mapping-double-read         ``count_read_twice.txt``                23,053
 mapping-stale-arm           ``stale_arming.txt``                    332
 filter-late-sweep           ``late_sweep_grant.txt``                105,117
 count-pending-all           none                                    307
-count-held-inserts          ``stale_mark_compares`` (bench)         29,457
+count-held-inserts          ``stale_mark_compares`` (bench)         37,180
+count-reserve-all           ``reservations_of_one_mapping`` (bench) 21,571
 filter-no-repeats           none                                    79,042
 mapping-no-far-grant        none                                    253,321
 =========================== ======================================= ==========
@@ -413,6 +429,15 @@ the -1 of the old word: the count word reaches 3 with two words in the set,
 and at limit 15 a 4-bit count field wraps. A known-held descriptor that only
 compares, its miss refused like an insert over the limit, fixes it: every
 issued insert is then allowed by the count rule alone.
+
+Reservations that wait for each other (count-reserve-all: a reserved remote
+counts every other reservation of its generation). At limit 2 a remote R is
+inserted (count 1), and R's second descriptor pends in front of descriptors
+of two new remotes A and B. Both are refused for that pending insert alone,
+both are absent, and both reserve. A's next descriptor then counts B's
+reservation, 1 + 0 + 0 + 1 = 2, and is refused, and B's counts A's, so
+neither gets in until a reservation ends. Counting only older reservations
+fixes it: A, the older, counts none and is inserted.
 
 Decisions the models had to make, which the specification should state:
 

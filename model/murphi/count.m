@@ -39,11 +39,17 @@ const
   -- Marks chosen freely at every decision, in place of the held list
   ANY_MARK: false;
 
+  -- Reservations of the mapping's room: a reserved remote counts every
+  -- standing reservation of its class for another remote (the variant),
+  -- instead of only those older than its own
+  FAULT_RESERVE_ALL: false;
+
 type
   Remote: scalarset(REMOTES);
   Way: 0..WAYS-1;
   Generation: 0..GENERATIONS-1;
   Lag: 0..3;
+  Rank: 0..REMOTES * GENERATIONS - 1;
   Count: 0..LIMIT + COUNT_ROOM;
   Slot: 0..DESCRIPTORS-1;
   Position: 0..QUEUE_DEPTH-1;
@@ -86,8 +92,13 @@ type
     retired: boolean;
     allowed: boolean;
     known_held: boolean;
+    pending_refusal: boolean;
     outcome: Outcome;
     aged: boolean;
+    -- Ghosts: the decision counted the remote's reservation, and an
+    -- allowed insert of its own remote was pending at it
+    covered: array [Remote] of boolean;
+    shadowed: boolean;
   end;
 
   -- Eviction notice on its way to the engine, behind the results of the
@@ -102,6 +113,13 @@ type
   Held: record
     valid: boolean;
     generation: Generation;
+  end;
+
+  -- Reservation of one unit of room for a remote and generation, ranked
+  -- by age among the standing ones, 0 the oldest
+  Reservation: record
+    valid: boolean;
+    rank: Rank;
   end;
 
   View: array [Way] of FilterWord;
@@ -119,6 +137,7 @@ var
   -- Engine: notices taken, their -1s not yet issued
   decrements: array [Generation] of array [boolean] of 0..NOTICE_DEPTH;
   held: array [Remote] of Held;
+  reserved: array [Remote] of array [Generation] of Reservation;
   pipeline: array [Slot] of Descriptor;
   inflight: 0..DESCRIPTORS;
 
@@ -369,6 +388,79 @@ begin
   undefine pipeline[inflight];
 end;
 
+function standing(): 0..REMOTES * GENERATIONS;
+var
+  total: 0..REMOTES * GENERATIONS;
+begin
+  total := 0;
+  for r: Remote do
+    for g: Generation do
+      if reserved[r][g].valid then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+-- Reservation of another remote that a decision of remote own counts: of
+-- the decision's generation, and older than every reservation of own
+function counted(x: Remote; own: Remote; generation: Generation): boolean;
+begin
+  if x = own | !reserved[x][generation].valid then
+    return false;
+  end;
+  if FAULT_RESERVE_ALL then
+    return true;
+  end;
+  for g: Generation do
+    if reserved[own][g].valid then
+      if reserved[own][g].rank < reserved[x][generation].rank then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure reserve(r: Remote; g: Generation);
+begin
+  if !reserved[r][g].valid then
+    reserved[r][g].rank := standing();
+    reserved[r][g].valid := true;
+  end;
+end;
+
+-- An ended reservation no longer covers the inserts decided under it
+procedure release(r: Remote; g: Generation);
+var
+  rank: Rank;
+begin
+  if reserved[r][g].valid then
+    rank := reserved[r][g].rank;
+    undefine reserved[r][g];
+    reserved[r][g].valid := false;
+    for i := 0 to DESCRIPTORS - 1 do
+      if i < inflight then
+        if pipeline[i].stage = ISSUED then
+          if pipeline[i].allowed & pipeline[i].generation = g then
+            pipeline[i].covered[r] := false;
+          end;
+        end;
+      end;
+    end;
+    for x: Remote do
+      for h: Generation do
+        if reserved[x][h].valid then
+          if reserved[x][h].rank > rank then
+            reserved[x][h].rank := reserved[x][h].rank - 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
 -- Count update at the mapping bank, as the shard applies it
 procedure count_update(generation: Generation; increment: boolean; retired: boolean);
 begin
@@ -402,6 +494,10 @@ begin
   for r: Remote do
     undefine held[r];
     held[r].valid := false;
+    for g: Generation do
+      undefine reserved[r][g];
+      reserved[r][g].valid := false;
+    end;
   end;
   for g: Generation do
     decrements[g][false] := 0;
@@ -482,7 +578,8 @@ end;
 
 -- Insert decision and filter operation of the oldest undecided descriptor
 -- A known-held descriptor only compares: its miss is refused like an insert
--- over the limit, so a wrong mark costs a deferral and never an insert.
+-- over the limit, so a wrong mark costs a deferral and never an insert. A
+-- standing reservation that the decision counts adds one unit to its count.
 ruleset mark: boolean do
 rule "decide and issue"
   reads() > 0 & (ANY_MARK | !mark)
@@ -492,9 +589,11 @@ var
   generation: Generation;
   resolved_inserts: 0..TRACKERS * DESCRIPTORS;
   pending_inserts: 0..REMOTES;
+  unit: 0..1;
   allowed: boolean;
   known_held: boolean;
   new_remote: boolean;
+  room: boolean;
   view: View;
   match: boolean;
   match_way: Way;
@@ -537,9 +636,69 @@ begin
     known_held := mark;
   end;
 
-  allowed := pipeline[slot].count + resolved_inserts + pending_inserts < LIMIT
+  -- One unit for the reservations of other remotes that this one counts
+  unit := 0;
+  for x: Remote do
+    if counted(x, pipeline[slot].remote, generation) then
+      unit := 1;
+    end;
+  end;
+
+  allowed := pipeline[slot].count + resolved_inserts + pending_inserts + unit < LIMIT
              & reservations() < RESERVED_LIMIT
              & (FAULT_PENDING_ALL | FAULT_HELD_INSERTS | !known_held);
+
+  -- Refused for pending inserts alone, and so reserving if absent
+  pipeline[slot].pending_refusal :=
+    pipeline[slot].count + resolved_inserts < LIMIT
+    & pipeline[slot].count + resolved_inserts + pending_inserts >= LIMIT
+    & reservations() < RESERVED_LIMIT
+    & !known_held;
+
+  -- The oldest reservation of its class leaves its remote room when every
+  -- insert pending beside it counted the reservation. An insert that had
+  -- its own remote pending left that one out, which a later decision counts
+  -- once resolved, so such inserts are left out of the claim.
+  if reserved[pipeline[slot].remote][generation].valid
+     & !(exists x: Remote do
+           x != pipeline[slot].remote
+           & reserved[x][generation].valid
+           & reserved[x][generation].rank < reserved[pipeline[slot].remote][generation].rank
+         endexists)
+     & pipeline[slot].count + resolved_inserts < LIMIT
+     & reservations() < RESERVED_LIMIT
+     & !known_held then
+    room := true;
+    for i: Slot do
+      if i < slot then
+        if pipeline[i].stage = ISSUED
+           & pipeline[i].allowed
+           & pipeline[i].generation = generation
+           & pipeline[i].remote != pipeline[slot].remote then
+          if !pipeline[i].covered[pipeline[slot].remote] | pipeline[i].shadowed then
+            room := false;
+          end;
+        end;
+      end;
+    end;
+    if room then
+      assert allowed "a reserved remote is allowed beside inserts that counted its reservation";
+    end;
+  end;
+
+  -- Ghosts of allowed inserts only, which alone pend
+  if allowed then
+    for x: Remote do
+      pipeline[slot].covered[x] := counted(x, pipeline[slot].remote, generation);
+    end;
+    pipeline[slot].shadowed := exists i: Slot do
+        i < slot
+        & pipeline[i].stage = ISSUED
+        & pipeline[i].allowed
+        & pipeline[i].generation = generation
+        & pipeline[i].remote = pipeline[slot].remote
+      endexists;
+  end;
 
   -- A new remote under the limit is refused by no known-held insert
   view := forwarded();
@@ -551,7 +710,7 @@ begin
           i < slot & pipeline[i].remote = pipeline[slot].remote & pipeline[i].generation = generation
         endexists);
   if new_remote
-     & pipeline[slot].count + resolved_inserts < LIMIT
+     & pipeline[slot].count + resolved_inserts + unit < LIMIT
      & reservations() < RESERVED_LIMIT
      & !(exists i: Slot do
            i < slot
@@ -643,6 +802,14 @@ begin
     held[pipeline[0].remote].generation := pipeline[0].generation;
   end;
 
+  -- A result that finds the remote or inserts it ends its reservation, and
+  -- a refusal for pending inserts alone that finds it absent writes one
+  if pipeline[0].outcome != REFUSED then
+    release(pipeline[0].remote, pipeline[0].generation);
+  elsif pipeline[0].pending_refusal then
+    reserve(pipeline[0].remote, pipeline[0].generation);
+  end;
+
   -- Notices behind this result may now arrive
   for i := 0 to NOTICE_DEPTH - 1 do
     if i < notice_count then
@@ -652,6 +819,16 @@ begin
     end;
   end;
   pop_descriptor();
+end;
+
+-- A reservation ends after its frames, or is replaced by another mapping's
+ruleset r: Remote; g: Generation do
+  rule "reservation ends"
+    reserved[r][g].valid
+  ==>
+  begin
+    release(r, g);
+  end;
 end;
 
 -- Sweep visits the set once per epoch

@@ -73,6 +73,13 @@ count-held-inserts-room.model := count
 count-held-inserts-room.set := $(COUNT_LIMIT) FAULT_HELD_INSERTS=true COUNT_ROOM=1
 count-held-inserts-room.expect :=
 
+# A reserved remote that counts every other reservation of its class, newer
+# ones too: two reservations at the limit less one refuse each other
+MODEL_RUNS += count-reserve-all
+count-reserve-all.model := count
+count-reserve-all.set := $(COUNT_LIMIT) FAULT_RESERVE_ALL=true
+count-reserve-all.expect := a reserved remote is allowed beside inserts that counted its reservation
+
 # The protocol runs keep to index 0 and leave parity errors out; the grant
 # runs add the second index, X's -1s and parity errors on a saturated shard.
 MAPPING_PROTOCOL := INDICES=1 ERROR_CHOICES=1 NEIGHBOURS=false
