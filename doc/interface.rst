@@ -286,16 +286,17 @@ same mapping and generation that is not yet part of that count:
   remote other than this descriptor's own counts once, since a pending insert
   of the same remote can only make this one a hit.
 
-With ``n`` the count read, ``r`` the resolved inserts and ``p`` the pending
-ones, the insert is allowed when ``n + r + p < 15`` and its remote is not
-known held (Held list, below). It is refused with LIMIT when ``n + r >= 15``,
-and with DEFERRED otherwise, because then only inserts whose result is still
-unknown, or the remote's own mark, stand in the way. A deferred descriptor
-punts. One refused for pending inserts alone, whose compare then finds its
-remote absent, reserves the mapping's room for that remote (Held list,
-below), so that the remote's next descriptor meets no pending insert of the
-mapping. A refused insert still compares: a descriptor to a remote that is
-already permitted is forwarded whatever the count.
+With ``n`` the count read, ``r`` the resolved inserts, ``p`` the pending
+ones and ``u`` one unit when a reservation of the mapping for another remote
+stands (Held list, below), the insert is allowed when ``n + r + p + u < 15``
+and its remote is not known held. It is refused with LIMIT when
+``n + r >= 15``, and with DEFERRED otherwise, because then only inserts whose
+result is still unknown, a reservation, or the remote's own mark stand in
+the way. A deferred descriptor punts. One refused for pending inserts alone
+(``n + r + p >= 15``), whose compare then finds its remote absent, reserves
+one unit of the mapping's room for that remote, so that the remote's next
+descriptor finds room. A refused insert still compares: a descriptor to a
+remote that is already permitted is forwarded whatever the count.
 
 An insert is also deferred when the engine already holds 12 reservations in
 the write queue of its filter bank, or of its mapping bank for the count
@@ -325,32 +326,50 @@ never a pending insert, and a new remote beside a flow to held remotes meets
 only the count and the resolved inserts.
 
 The engine also keeps four reservations, each a remote with its mapping ID
-and generation. The result of a slot A insert that was refused with DEFERRED
-for pending inserts alone (``n + r < 15``, not known held) and that the
-filter bank answers with refused_limit and without an uncorrectable word
-writes a reservation in cycle ``a+24``, in a free entry, unless an equal one
-stands. A descriptor accepted 14 cycles or more later sees it. While it
-stands, a descriptor of its mapping and generation whose remote differs is
-known held too: it only compares, and so never pends. A reservation ends in
-cycle ``a+24`` of a later result that finds its remote held or inserts it,
-or 1024 frames after it was written.
+and generation, shared by all mappings. The result of a slot A insert that
+was refused with DEFERRED for pending inserts alone (``n + r < 15`` and
+``n + r + p >= 15``, not known held) and that the filter bank answers with
+refused_limit and without an uncorrectable word writes a reservation in
+cycle ``a+24``, unless an equal one stands. It takes a free entry, or
+replaces the oldest of the four when none is free. A descriptor accepted 14
+cycles or more later sees it.
+
+A standing reservation is the unit ``u`` of Remote count and limit for the
+inserts of its mapping ID and generation whose remote differs. Several
+reservations of one mapping count one unit together. A descriptor whose own
+remote holds a reservation at the mapping's shard and index, of any way or
+generation, counts only the reservations older than its own, so the oldest
+reservation of a mapping counts none. A reservation ends in cycle ``a+24`` of
+a later result that finds its remote held or inserts it, when a new
+reservation replaces it, or 1024 frames after it was written.
 
 A new remote whose descriptor is deferred for pending inserts is therefore
 inserted by its first descriptor accepted 24 cycles or more after that one,
-when the count and the resolved inserts leave room: by then every insert of
-its mapping that could pend was decided under the reservation. Its
-descriptors in between may be deferred too. A mapping's other new remotes
-are deferred while a reservation of that mapping stands.
+when the count and the resolved inserts leave room and its reservation is
+still the oldest of its mapping. By then every insert of its mapping that
+could pend was decided with the reservation counted, and so left it its
+unit. The descriptors in between may be deferred too. A younger reservation
+of the same mapping waits until the older ones end. While a reservation
+stands, the mapping's other new remotes are inserted as long as the count,
+the pending inserts and that unit leave room, so at a count of 14 they are
+deferred until it ends.
 
-An eviction notice clears every entry of its mapping ID in the cycle in which
-it reaches the engine. An uncorrectable filter word, found by a filter
-operation or by the sweep, clears every entry in the cycle after its flag
-reaches the engine, except one written in that cycle.
+A replaced reservation no longer holds room for its remote. That remote's
+next descriptor meets the mapping's pending inserts like any other, and when
+it is deferred for them again it writes a new reservation, which replaces
+the oldest in turn.
+
+An eviction notice clears every list entry of its mapping ID in the cycle in
+which it reaches the engine. An uncorrectable filter word, found by a filter
+operation or by the sweep, clears every list entry in the cycle after its
+flag reaches the engine, except one written in that cycle. Neither ends a
+reservation.
 
 Safety does not rest on the list or the reservations. A mark only turns an
-allowed insert into a compare, so every insert that the engine issues is
-allowed by the count rule above, whatever the list holds. A wrong or stale entry costs at most a
-deferral. The clears keep that cost short, and the generation keeps an entry
+allowed insert into a compare, and a reservation only adds to the count, so
+every insert that the engine issues is allowed by the count rule above,
+whatever the list and the reservations hold. A wrong or stale entry costs at
+most a deferral. The clears keep that cost short, and the generation keeps an entry
 from marking a later use of its mapping ID.
 
 Residual limits:
@@ -364,9 +383,22 @@ Residual limits:
   flow after an eviction notice of its mapping or an uncorrectable word, can
   defer a new remote of a mapping that holds 10 or more. Its reservation then
   lets its next descriptor accepted 24 cycles or more later in, as above.
-- A deferred remote whose next descriptor comes more than 1024 frames later,
-  or whose reservation finds all four entries taken, is deferred again
-  whenever an insert of its mapping pends at its decision.
+  When a remote's insert resolves while a later descriptor of the same
+  remote still pends, a decision counts that remote twice, which can defer
+  the reserved remote's descriptor once more.
+- A reservation whose remote does not come again holds its unit for 1024
+  frames, unless four newer reservations replace it first, so a mapping at
+  14 defers its other new remotes meanwhile.
+- A deferred remote whose reservation ends before its next descriptor,
+  because that comes more than 1024 frames later or after four newer
+  reservations, is deferred again whenever an insert of its mapping pends at
+  its decision. Five or more new remotes, of any mappings, that each meet a
+  pending insert at every descriptor and come in turn far enough apart that
+  four others reserve between two descriptors of each, replace each other's
+  reservations and are deferred for as long as that traffic lasts. For
+  example, with five mappings at 14 whose hosts take turns every 10 frames,
+  each sending to one of its held remotes that the list does not keep and
+  in the next frame to its own new remote, every new remote is deferred.
 
 Age and sweep
 ~~~~~~~~~~~~~

@@ -471,14 +471,17 @@ found or wrote, with their mapping IDs and generations, and clears a
 mapping's entries with its eviction notices (interface document, Held list).
 Every issued insert is allowed by the count rule whatever the list holds, so
 a wrong mark costs a deferral and never a remote over the limit. The mark
-meets the count compare in the last gate of the insert decision. The list is
+meets the count compare in the last gate of the insert decision, and a
+standing reservation picks between two count compares, with and without its
+unit, in one multiplexer before that gate. The list is
 shared by all mappings, so a flow that sends to more remotes in turn than it
 keeps still pends; an insert deferred for in-flight inserts alone whose
-remote its filter bank then finds absent therefore reserves the mapping's
-room for that remote, in one of four reservations beside the list, and the
-mapping's other remotes are marked while it stands, so that the remote's
-next descriptor 24 cycles or more later meets nothing in flight. An insert
-that only in-flight inserts or its own mark stand in the way of is deferred:
+remote its filter bank then finds absent therefore reserves one unit of the
+mapping's room for that remote, in one of four reservations beside the list,
+which the mapping's inserts of other remotes count while it stands, so that
+the remote's next descriptor 24 cycles or more later finds room. An insert
+that only in-flight inserts, a reservation or its own mark stand in the way
+of is deferred:
 the descriptor punts with its own code and the next packet to that remote
 tries again. The window has
 one entry per frame and cannot overflow, so the tracker never holds intake.

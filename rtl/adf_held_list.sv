@@ -17,7 +17,8 @@
 // left it room. A reservation is written in the first cycle of the frame
 // after the result, unless an equal one stands, in the lowest free entry
 // or else in place of the oldest, and ends in that cycle of a later result
-// that finds its remote held or inserts it, or after RESERVE_FRAMES frames.
+// that finds its remote held or inserts it, when replaced, or after
+// RESERVE_FRAMES frames.
 module adf_held_list
   import adf_pkg::*;
 (
