@@ -2353,11 +2353,11 @@ module adf_tb;
     int turn_a[$];
     int turn_b[$];
 
-    task automatic pairs_in_shard(int pairs, output int shard);
+    task automatic pairs_in_shard(int pairs, output int shard, input int chosen = -1);
       int a;
       int b;
       start_run(32'h64400000, 17'h1000, 32'd0);
-      shard = random_below(8);
+      shard = chosen >= 0 ? chosen : random_below(8);
       turn_a.delete();
       turn_b.delete();
       for (int p = 0; p < pairs; p++) begin
@@ -5622,7 +5622,8 @@ module adf_tb;
       longint held_before;
       real cycles_per_descriptor;
       string label;
-      pairs_in_shard(4, shard);
+      // Shard 0 is the busy bank of sweep_in_busy_bank, so this case takes another
+      pairs_in_shard(4, shard, 1 + random_below(7));
       c = new_flow(8'd6);
       install(c);
       y = remote_in_shard(c, shard);
@@ -5633,9 +5634,12 @@ module adf_tb;
       foreach (turn_a[p]) steps.push_back(hairpin(turn_a[p], turn_b[p]));
       steps.push_back(outbound(c, y));
 
+      // The flows' words are seen once in epoch 1, so that the second wrap leaves them
       set_sweep(32'd8);
       sweep_start = cycle;
-      wait_cycles(4112);
+      wait_cycles(256 * 8);
+      foreach (steps[i]) send_alone(steps[i], CODE_FORWARD);
+      while (cycle - sweep_start < 4112) @(posedge clk);
       foreach (remotes[i]) begin
         remotes[i] = random_remote();
         send_alone(outbound(v, remotes[i]), CODE_FORWARD);
