@@ -30,7 +30,7 @@ capture clock in the flow and free in the shift mode.
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one to four hairpin pairs in turn in one shard, with the sweep at intervals 256, 9 and 8 (four pairs at 8); two pairs in alternate frames, and two or three pairs with a new remote every 100 frames, in one shard; one pair beside six evicted remotes of other mappings of its shard at interval 8; a new remote of a mapping at 10 or 14 beside its own and another mapping's flows. Below 2.000: five pairs in turn in one shard 2.498 at interval 8, and 2.397 at 9 in a busy bank (12.00 cycles a sweep step); five flows in turn beside writes that no request reaches 2.041 (count changes of another mapping), 2.010 (a new remote) and 2.100 over 21 descriptors (a count rewrite); table writes under full load 2.009 (four installs, hairpin), 2.007 (one install, inbound) and 2.010 (a write cut by `axi_rst_n`). Every run prints `FIGURE cycles_per_descriptor`; goal `bench_max_cycles_per_descriptor` reads 2.498 (r29 engine sign-off run) | missed for five or more flows in turn in one shard and for table writes under full load, `signoff/pending`; met at RTL otherwise |
+| throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one to four hairpin pairs in turn in one shard, with the sweep at intervals 256, 9 and 8 (four pairs at 8); two pairs in alternate frames, and two or three pairs with a new remote every 100 frames, in one shard; one pair beside six evicted remotes of other mappings of its shard at interval 8; a new remote of a mapping at 10 or 14 beside its own and another mapping's flows, and beside a reservation for another remote or four reservations of other mappings. Below 2.000: five pairs in turn in one shard 2.496 at interval 8, and 2.439 at 9 in a busy bank (11.01 cycles a sweep step); four pairs and an outbound flow in turn in one shard 2.494 at interval 8; five flows in turn beside writes that no request reaches 2.041 (count changes of another mapping), 2.010 (a new remote) and 2.100 over 21 descriptors (a count rewrite); table writes under full load 2.009 (four installs, hairpin), 2.007 (one install, inbound) and 2.010 (a write cut by `axi_rst_n`). Every run that measures throughput or holds intake under full traffic prints `FIGURE cycles_per_descriptor`; goal `bench_max_cycles_per_descriptor` reads 2.496 (bench of `7450ca0`) | missed where traffic leaves one shard's filter bank fewer idle slots than the sweep takes, for five or more flows in turn in one shard, and for table writes under full load, `signoff/pending`; met at RTL otherwise |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
 | bench | every run passes | 16 of 16 (r30 engine sign-off run; clean-checkout CI on `3027aad`) | met |
@@ -113,15 +113,20 @@ throughput goal. Open, in order of what they block:
 - Throughput below 2.000 (`signoff/pending`): the engine answers a
   repeated operation only from the last four frames, so five or more
   hairpin pairs in turn whose operations all land in one shard leave the
-  bank no idle cycle, and each sweep step and each write that no request
-  reaches holds intake for a frame (2.498 at an interval of 8, 2.397 at 9;
-  2.041, 2.010 and 2.100 beside writes); table writes and probes under
-  full inbound or hairpin load wait 64 frames for a lane 0 slot (2.009
-  with four installs, 2.007 with one, 2.010 with a write cut by
-  `axi_rst_n`). When traffic of five or more flows in turn begins, the
-  step then due comes 26, 24 and 22 cycles after the step before at
-  intervals of 8, 9 and 10, and the generation reuse rule does not count
-  that late step (interface, Age and sweep).
+  bank no idle cycle, and each write that no request reaches holds intake
+  for a frame (2.041, 2.010 and 2.100 beside writes). The sweep owes one
+  step every `SWEEP_INTERVAL + 2` cycles, and where traffic leaves a
+  shard's filter bank fewer idle slots than its steps take, each owed step
+  holds a frame (2.496 for five pairs at an interval of 8, 2.439 at 9, and
+  2.494 for four pairs and an outbound flow in turn at 8). Table writes and
+  probes under full inbound or hairpin load wait 64 frames for a lane 0
+  slot (2.009 with four installs, 2.007 with one, 2.010 with a write cut by
+  `axi_rst_n`).
+- Remote limit: five or more mappings at 14 that each send to a new remote
+  right after an insert of a remote they hold, in turn, replace each
+  other's reservations, and each new remote is deferred for as long as the
+  traffic lasts (interface, Residual limits; seen in a bench run that is not
+  part of the bench).
 - Shard closure: met on r26. The current shard under the SRAM derates by
   corner routed at -2.4 ps (a filter-way read of 353 ps into the syndrome
   tree), and one ECO pass took it to +1.8 ps at SS and +9.9 ps at FF, with
@@ -192,6 +197,10 @@ report, review finding or failing test that needs them:
 | `b18f34d` | lane 0 lookups that repeat an issued lookup of their slot up to four frames back, answered by the engine | bench `test=throughput`: one hairpin pair beside six evicted remotes of other mappings of its shard, 2.045 at SWEEP_INTERVAL 8 |
 | `0b34fe1`, `2c7b325` | sweep hold trusts a busy filter run after five full frames, across gaps once trusted | bench `test=throughput`: four pairs in turn held 600 frames at SWEEP_INTERVAL 8, three pairs one or two at the start of a run |
 | `a2609ee` | frame register in six kept copies, one for each group of engine loads | r29 placement (-143.0 ps, 469 of 578 failing endpoints from the one frame register) |
+| `9e3776c` | sweep holds planned from the steps owed, one every `SWEEP_INTERVAL + 2` cycles; the trusted-run planning removed | bench `test=cases` `reuse_after_busy_sweep`: 7 of 12 remotes of a removed mapping forwarded after its generation was given again, sweep at one step in 20 cycles |
+| `4972afc` | a reservation counts one unit for its mapping's other inserts instead of marking them held; a new one replaces the oldest when all four stand | bench `test=limits`: a new remote at 10 deferred 8 of 8 beside a reservation for another remote; at 14 deferred 63 of 63 with four reservations of other mappings standing; two reservations of one mapping deferring each other |
+| `1ec34bb` | output store's read select registered from the next head selects | r30 (-48.9 ps from `select_punt` into the send words) |
+| `306bcd7` | held list's new entry compared for way and generation on its own comparator | r30 (-43.9 ps from `u_shard_7` to the entry gate enables) |
 
 ## Layout of the repository
 
