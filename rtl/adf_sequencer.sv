@@ -172,8 +172,7 @@ module adf_sequencer
   logic slot_request;
   logic slot_grant;
 
-  logic [3:0][7:0] sweep_timer;
-  logic [2:0] sweep_carry;
+  logic [31:0] sweep_timer;
   logic [7:0][1:0] step_wait;
   logic sweep_expired;
   logic steps_done;
@@ -183,8 +182,7 @@ module adf_sequencer
 
   logic [FILTER_FRAMES-1:0] held_line;
   logic hold_taken;
-  logic [3:0][7:0] owed_timer;
-  logic [2:0] owed_carry;
+  logic [31:0] owed_timer;
   logic owed_expired;
   logic owed_tick;
   logic [3:0] steps_owed;
@@ -843,29 +841,18 @@ module adf_sequencer
   assign steps_done = step_wait == '0;
   assign sweep_go = core_ready && sweep_expired && steps_done;
 
-  // The timer counts a byte per cycle with registered carries, so an upper
-  // byte follows a carry a cycle late. It reads 2 in the flag's cycle, one
-  // ahead, since the compare is registered, so that a flag leaves every
-  // SWEEP_INTERVAL cycles.
+  // The timer reads 2 in the flag's cycle, one ahead, since the compare is
+  // registered, so that a flag leaves every SWEEP_INTERVAL cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_timer <= '0;
-      sweep_carry <= '0;
       sweep_expired <= 1'b0;
       step_wait <= '0;
     end else begin
       if (sweep_go) begin
         sweep_timer <= 32'd2;
-        sweep_carry <= '0;
       end else if (sweep_timer != '1) begin
-        sweep_timer[0] <= sweep_timer[0] + 8'd1;
-        sweep_carry[0] <= sweep_timer[0] == 8'hFF;
-        for (int byte_index = 1; byte_index < 4; byte_index++) begin
-          sweep_timer[byte_index] <= sweep_timer[byte_index] + {7'b0, sweep_carry[byte_index - 1]};
-          if (byte_index < 3) begin
-            sweep_carry[byte_index] <= sweep_carry[byte_index - 1] && sweep_timer[byte_index] == 8'hFF;
-          end
-        end
+        sweep_timer <= sweep_timer + 32'd1;
       end
       sweep_expired <= !sweep_go && sweep_interval != '0 && sweep_timer >= sweep_interval;
       for (int shard = 0; shard < 8; shard++) begin
@@ -891,21 +878,12 @@ module adf_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_timer <= '0;
-      owed_carry <= '0;
       owed_expired <= 1'b0;
     end else begin
       if (owed_tick) begin
         owed_timer <= '0;
-        owed_carry <= '0;
       end else if (owed_timer != '1) begin
-        owed_timer[0] <= owed_timer[0] + 8'd1;
-        owed_carry[0] <= owed_timer[0] == 8'hFF;
-        for (int byte_index = 1; byte_index < 4; byte_index++) begin
-          owed_timer[byte_index] <= owed_timer[byte_index] + {7'b0, owed_carry[byte_index - 1]};
-          if (byte_index < 3) begin
-            owed_carry[byte_index] <= owed_carry[byte_index - 1] && owed_timer[byte_index] == 8'hFF;
-          end
-        end
+        owed_timer <= owed_timer + 32'd1;
       end
       owed_expired <= !owed_tick && sweep_interval != '0 && owed_timer >= sweep_interval;
     end
@@ -943,11 +921,12 @@ module adf_sequencer
 
   // Sweep holds. A held frame leaves both lane 1 slots empty in every shard
   // when it reaches the issue register, FILTER_FRAMES frames after intake,
-  // which gives a waiting step its idle slots. A frame is held when
-  // OWED_HOLD steps are owed beyond the held frames in flight, or when a
-  // step has waited STEP_LATE_CYCLES with none in flight. Either needs a
-  // filter bank kept busy in almost every slot, and each hold pays for one
-  // step.
+  // which gives a waiting step its idle slots. While a flagged step waits,
+  // a frame is held when OWED_HOLD steps are owed beyond the held frames in
+  // flight, or when the step has waited STEP_LATE_CYCLES with none in
+  // flight. Either needs a filter bank kept busy in almost every slot, and
+  // each hold pays for one step. Without a waiting step no hold can help,
+  // as after SWEEP_INTERVAL is raised with steps owed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_line <= '0;
@@ -969,9 +948,9 @@ module adf_sequencer
     if (!rst_n) begin
       sweep_short <= 1'b0;
     end else begin
-      sweep_short <= sweep_enabled
+      sweep_short <= sweep_enabled && !steps_done
                      && (5'(steps_owed) >= 5'(OWED_HOLD) + 5'(holds_in_flight)
-                         || (!steps_done && step_age == 5'(STEP_LATE_CYCLES) && holds_in_flight == '0));
+                         || (step_age == 5'(STEP_LATE_CYCLES) && holds_in_flight == '0));
     end
   end
 

@@ -2232,6 +2232,7 @@ module adf_tb;
       pairs_in_turn_with_sweep(3, 32'd9, 1'b0);
       pairs_in_turn_with_sweep(4, 32'd8, 1'b0);
       pairs_in_turn_with_sweep(5, 32'd8, 1'b1);
+      raised_interval_beside_pairs();
       new_remotes_beside_pairs_in_turn();
       print_latency_figure();
       finish_run();
@@ -2405,6 +2406,52 @@ module adf_tb;
       if (!residual && extra != 0)
         fail($sformatf("%s: intake held for %0d cycles, %0.3f cycles per descriptor", label, extra,
                        cycles_per_descriptor));
+      set_sweep(32'd0);
+      wait_idle();
+      check_counters();
+    endtask
+
+    // Five pairs in turn hold intake for the sweep's owed steps at an interval of 8. Once the
+    // interval is raised to 2^20 no step is flagged for that long, so no hold can help, and
+    // intake may be held only for the step that was waiting.
+    task automatic raised_interval_beside_pairs();
+      longint phase_cycles = 3000;
+      longint start;
+      longint held_base;
+      int shard;
+      int step;
+      int ticket;
+      bit measuring_raised;
+      real cycles_per_descriptor;
+      string label;
+      pairs_in_shard(5, shard);
+      label = $sformatf("5 hairpin pairs in turn in shard %0d, SWEEP_INTERVAL raised from 8 to 2^20", shard);
+      set_sweep(32'd8);
+      start = cycle;
+      step = 0;
+      ticket = -1;
+      measuring_raised = 1'b0;
+      held_base = 0;
+      while (cycle - start < 2 * phase_cycles) begin
+        if (send_queue.size() < 3) begin
+          send(hairpin(turn_a[step % 5], turn_b[step % 5]), 0, CODE_FORWARD);
+          step++;
+        end
+        if (cycle - start == phase_cycles) ticket = axi_start(1'b1, REG_SWEEP_INTERVAL, 32'h0010_0000);
+        if (!measuring_raised && ticket >= 0 && transactions[ticket].taken_cycle >= 0
+            && cycle - transactions[ticket].taken_cycle == 64) begin
+          measuring_raised = 1'b1;
+          held_base = frames_held;
+          start_measure(1'b0);
+        end
+        @(posedge clk);
+      end
+      finish_measure(label, cycles_per_descriptor);
+      $display("%s: %0d frames held from 64 cycles after the write", label, frames_held - held_base);
+      if (!measuring_raised) fail("test plan: SWEEP_INTERVAL not written");
+      else if (frames_held != held_base)
+        fail($sformatf("%s: intake held in %0d frames with no step flagged", label, frames_held - held_base));
+      axi_wait(ticket);
       set_sweep(32'd0);
       wait_idle();
       check_counters();
