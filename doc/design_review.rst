@@ -346,3 +346,56 @@ database.
      - The bench sees a word left on offer through a reset only later and indirectly: its check of the flag during a reset skips one-cycle resets, its only reset with ready low lasts one cycle, and the station's overflow assertion is not built.
      - The bench checks both flags low from edge k+1 to m+2 for every reset length, takes a multi-cycle reset with both readies low and a word on offer at each port, and checks the three-word bound itself.
      - bench ``test=reset_core``
+
+Review of the owed sweep steps
+------------------------------
+
+The sweep holds planned from the steps owed (interface document, Age and
+sweep) were reviewed after their RTL was written, by working cases through
+the documents and the RTL with cycle models of the filter bank and the
+sequencer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - serious
+     - The engine counts a step as taken after two idle filter slots, but a shard without notice-queue room or with its previous step in its pipeline takes it later, and a flag that meets a waiting step merges with it. A full table of stale words evicted at an interval of 8 (32 notices a step, one -1 a cycle) stretches a round to about four times its length, and a removed mapping's word outlives the reuse window (about 12,300 cycles against 11,264).
+     - Open. It needs the shards to report the steps they take, so that flags and the owed count follow taken steps; the interface document lists the case as not covered.
+     - \-
+   * - O2
+     - serious
+     - Under five flows in turn in one shard, a held frame's two idle slots go to the step and its evictions, so the shard's own queued writes drain only beside steps that evict nothing. A stale word with a queued corrected write-back is left by the step in every round, and its 2-bit age wraps before it is evicted (about 16,900 cycles after its last write). A reserved insert waited 2,497 cycles.
+     - Open. It needs a held frame with a slot for the queue, or a step that evicts a stale word whose only queued write is the shard's own write-back; listed in the interface document.
+     - \-
+   * - O3
+     - serious
+     - SWEEP_INTERVAL raised from 8 to 2^20 with steps owed kept the holds firing while no flag could come: 163 frames held in 2,900 cycles of five pairs in turn, and with traffic stopped 22% of frames held for up to 2^20 cycles.
+     - A hold needs a flagged step that still waits.
+     - bench ``test=throughput`` ``raised_interval_beside_pairs``
+   * - O4
+     - serious
+     - The reuse rule did not say which interval counts when SWEEP_INTERVAL is written after the removal, nor that time at 0 does not count: a removal at 8, 0 written at +100 and 8 at +11,000, reused at +11,264, finds the old words still there.
+     - The cycles are counted from the later of the removal's response and the last write of SWEEP_INTERVAL, at the largest interval written since, none at 0.
+     - interface document, Age and sweep
+   * - O5
+     - minor
+     - The timers' registered byte carries made flags one to three cycles late and owed steps three to five cycles beyond the interval at multiples of 256, 2^16 and 2^24, past the rule's figure at multiples of 2^24.
+     - Both timers count in plain binary.
+     - bench ``test=cases`` busy-bank pace at 9; ``test=throughput`` one flow with the sweep
+   * - O6
+     - minor
+     - The stated delay of about 60 cycles behind the owed count is short at intervals of 12 to 40, where three steps stay owed (113 cycles at 30, 137 at 38, plus 8 to the farthest shard).
+     - The bound is stated as ``3 * (SWEEP_INTERVAL + 2) + 30`` below 40 and 60 above, at most 160 in the rule.
+     - interface document, Age and sweep
+   * - O7
+     - minor
+     - The plan and README still described the trusted-run hold, Timing gave the 24-cycle trigger without its condition, and figures were stated twice.
+     - The texts state the rule as built, once.
+     - \-

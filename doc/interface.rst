@@ -255,7 +255,9 @@ removal can still insert a remote with the old generation, so software may
 give a generation to a location again only when four epochs of
 ``256 * (SWEEP_INTERVAL + 3)`` cycles have passed since the write response of
 the removal that retired it, and never while ``SWEEP_INTERVAL`` is 0. Age and
-sweep (below) derives this figure.
+sweep (below) derives this figure, says how the cycles are counted when
+``SWEEP_INTERVAL`` is written meanwhile, and gives two cases that it does not
+cover.
 
 Filter words
 ~~~~~~~~~~~~
@@ -413,49 +415,67 @@ eviction to the engine, which decrements the mapping's count if the
 generation still matches. A step that finds a word with one wrong bit counts
 it in CORRECTED and, unless it evicts the word, writes it back corrected.
 
-The engine asks every shard for a step with the sweep flag of a lane 1 slot,
-and each shard takes the step in its next cycle without a filter request. A
-flag leaves ``SWEEP_INTERVAL`` cycles after the one before, once every shard
-has had two idle filter slots since that flag, one for the previous step's
-evictions and one for the step. Ordinary traffic leaves every bank idle in
-most cycles, and up to four flows in turn whose operations all land in one
-shard leave the empty slots of their repeats (Lane 1), so steps come every
-``SWEEP_INTERVAL`` cycles.
+The engine asks every shard for a step with the sweep flag of a lane 1 slot.
+A shard takes the step in an idle cycle of its filter bank once its
+eviction register has drained and its notice queue has room (Write queues,
+below). A flag leaves ``SWEEP_INTERVAL`` cycles after the one before, once
+every shard has had two idle filter slots since that flag, one for the
+previous step's evictions and one for the step. Ordinary traffic leaves every
+bank idle in most cycles, and up to four flows in turn whose operations all
+land in one shard leave the empty slots of their repeats (Lane 1), so steps
+come every ``SWEEP_INTERVAL`` cycles.
 
 The engine also counts the steps that the sweep owes, one every
-``SWEEP_INTERVAL + 2`` cycles from the write of ``SWEEP_INTERVAL``. Every flag
-pays one, and the count never goes below zero, so steps taken early are no
-credit for later. The engine holds intake for one frame when three steps are
-owed beyond the held frames whose slots have not yet reached the banks, or
-when a step has waited 24 cycles for its idle slots with no such frame on its
+``SWEEP_INTERVAL + 2`` cycles. Every flag pays one, and the count never goes
+below zero, so steps taken early are no credit for later. While a flagged
+step waits for its idle slots, the engine holds intake for one frame when
+three steps are owed beyond the held frames whose slots have not yet reached
+the banks, or when the step has waited 24 cycles with no such frame on its
 way. A held frame leaves both lane 1 slots empty in every shard, which takes
 the waiting step. Such holds need traffic that leaves some shard's filter
-bank fewer idle slots than the steps take, such as five or more flows in turn
-whose filter operations all land in that shard, or four hairpin flows and an
-outbound flow in turn there. Under such traffic a step comes on average every
-``SWEEP_INTERVAL + 2`` cycles, one held frame each, and never more than about
-60 cycles behind the owed count (three owed steps and the hold's way to the
-bank at short intervals, 24 cycles and that way at long ones).
+bank fewer idle slots than the steps take, such as five or more flows in
+turn whose filter operations all land in that shard, or four hairpin flows
+and an outbound flow in turn there. Under such traffic a step comes on
+average every ``SWEEP_INTERVAL + 2`` cycles, one held frame each. A step is
+then flagged at most ``3 * (SWEEP_INTERVAL + 2) + 30`` cycles after it is
+owed at intervals below 40, where three steps stay owed, and at most 60
+cycles after at longer ones, where the 24-cycle wait decides.
 
 An epoch therefore lasts ``256 * SWEEP_INTERVAL`` cycles under ordinary
-traffic, and the owed count bounds it under any traffic: the 1024 steps that
-follow any cycle are taken within ``1024 * (SWEEP_INTERVAL + 2)`` cycles and
-the delay above. A word not written again is evicted by the first step that
-finds it two epochs old, at most 768 steps after its last write. A step leaves
-a word alone while a write of it is queued (Write queues, below), and when
-that write is a corrected write-back, which keeps the old age, the word goes
-one round later, at most 1024 steps after its last write. A remote that is not
-seen again is therefore evicted between one and three epochs after its last
+traffic, and the owed count bounds it under the traffic above. A word not
+written again is evicted by the first step that finds it two epochs old, at
+most 768 steps after its last write. A step leaves a word alone while a
+write of it is queued (Write queues, below), and when that write is a
+corrected write-back, which keeps the old age, the word goes one round
+later, at most 1024 steps after its last write. A remote that is not seen
+again is therefore evicted between one and three epochs after its last
 packet, or four after such a step.
 
 The reuse rule for generations counts four epochs of
-``256 * (SWEEP_INTERVAL + 3)`` cycles for this reason. A word of a removed
-generation is written last by a descriptor accepted before the removal's
-write response, within a round trip of it, and is gone 1024 steps later.
-Those steps are owed within ``1024 * (SWEEP_INTERVAL + 2)`` cycles of that
-write and taken at most about 60 cycles later, which leaves 1024 cycles
-against the round trip and that delay, whatever the interval and the
-traffic.
+``256 * (SWEEP_INTERVAL + 3)`` cycles for this reason. The cycles are
+counted from the later of the removal's write response and the last write of
+``SWEEP_INTERVAL``, at the largest interval written since the removal, and
+none of them while ``SWEEP_INTERVAL`` is 0. A word of a removed generation is
+written last by a descriptor accepted before the removal's write response,
+within a round trip of it, and is gone 1024 steps later. Those steps are
+owed within ``1024 * (SWEEP_INTERVAL + 2)`` cycles of that write and flagged
+at most 160 cycles later, which leaves 1024 cycles against the round trip
+and that delay.
+
+Two cases are not covered, and the rule does not hold in them. The engine
+counts a step as taken once every shard has had two idle filter slots after
+its flag, without word from the shards. A shard whose notice queue has no
+room, or whose previous step is still in its pipeline, takes the step later,
+and a flag that meets a step still waiting there is merged with it. When the
+sweep evicts many words at once, such as a full table of stale words whose
+notices come 32 to a step while the engine takes one -1 a cycle, a shard's
+round then takes several times ``256 * SWEEP_INTERVAL`` cycles. Under five or
+more flows in turn whose filter operations all land in one shard, a held
+frame's two idle slots go to the step and its evictions, so the shard's own
+queued writes drain only beside steps that evict nothing. A corrected
+write-back of a stale word that does not drain keeps the step from the word
+in every round it meets, and the 2-bit age can wrap before the word is
+evicted.
 
 Timing
 ------
@@ -476,12 +496,11 @@ other moves.
 - the context store holds 32 descriptors in flight or waiting at an output.
   A descriptor counts until its verdict or punt is taken, and with a word
   taken in cycle ``t``, ``desc_ready`` can be high again from cycle ``t + 3``,
-- the sweep owes three steps beyond the held frames on their way, or a step
-  has waited 24 cycles for its idle slots (one frame per
-  ``SWEEP_INTERVAL + 2`` cycles on average), which needs traffic that leaves
+- a flagged sweep step waits for its idle slots and the sweep has fallen
+  behind its owed steps (Age and sweep), one frame per
+  ``SWEEP_INTERVAL + 2`` cycles on average, which needs traffic that leaves
   one shard's filter bank fewer idle slots than the steps take, such as five
-  or more flows in turn whose filter operations all land there (Age and
-  sweep),
+  or more flows in turn whose filter operations all land there,
 - a bank has had no idle cycle for 16 frames while a write that the engine
   reserved there is queued or on its way. The engine counts these frames
   without regard to granted cycles (Bank schedule), so the hold needs

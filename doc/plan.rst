@@ -758,8 +758,10 @@ raw tail from a register, so the tail path gains one gate. A repeat is never
 repeated, so one flow issues one operation per slot in five frames, and up
 to four flows in turn leave half of the frames or more. Five or more flows
 in turn leave no repeat, and the sweep and starvation holds remain for
-them. The sweep hold trusts a run of full frames only after five in a row,
-one more than four flows in turn issue between their repeats.
+them. The sequencer plans the sweep holds from the steps it owes, one every
+``SWEEP_INTERVAL + 2`` cycles, and holds a frame only while a flagged step
+waits and the sweep has fallen behind (interface document, Age and sweep),
+so no traffic pattern needs to be recognised at intake.
 
 The answer is what the repeat would have got served right after the
 operation it repeats. The one write that must not be missed is an insert
