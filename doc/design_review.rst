@@ -388,7 +388,7 @@ sequencer.
      - minor
      - The timers' registered byte carries made flags one to three cycles late and owed steps three to five cycles beyond the interval at multiples of 256, 2^16 and 2^24, past the rule's figure at multiples of 2^24.
      - Both timers count in plain binary.
-     - bench ``test=cases`` busy-bank pace at 9; ``test=throughput`` one flow with the sweep
+     - \- (no bench run checks the pace at a multiple of 256)
    * - O6
      - minor
      - The stated delay of about 60 cycles behind the owed count is short at intervals of 12 to 40, where three steps stay owed (113 cycles at 30, 137 at 38, plus 8 to the farthest shard).
