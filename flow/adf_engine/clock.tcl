@@ -203,6 +203,51 @@ foreach size {BUFx4 BUFx8 BUFx12f} {
 # time with 20 more rounds, for over two hours (trial on r17's placement).
 clock_tree_synthesis -clk_nets [join $tree_roots " "] -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# Clones of the tree builder
+# The tree builder splits a root's register sinks from its clock gate sinks
+# onto a clone of the root, and may clone a clock gate, each beside its
+# original. A clone stands outside its group's taps and leaf balance, and
+# in r31 a clone of the verdict send gate took its clock 450 ps early, so
+# every clone's sinks go back to the original's net and the clone goes.
+set clones {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+    lappend clones [list $inst [$block findInst $original_name]]
+  }
+}
+foreach pair $clones {
+  lassign $pair clone original
+  if {$original eq "NULL"} {
+    utl::error FLW 805 "clone [$clone getName] has no original"
+  }
+  set from_net ""
+  set to_net ""
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set from_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$original getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set to_net [$iterm getNet]
+    }
+  }
+  set moved 0
+  foreach iterm [$from_net getITerms] {
+    if {[$iterm getInst] ne $clone} {
+      $iterm disconnect
+      $iterm connect $to_net
+      incr moved
+    }
+  }
+  puts "clock: clone [$clone getName], $moved sinks back to [$to_net getName]"
+  foreach iterm [$clone getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $from_net
+}
 set legal_reach {60 120}
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
