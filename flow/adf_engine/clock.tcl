@@ -207,9 +207,11 @@ clock_tree_synthesis -clk_nets [join $tree_roots " "] -buf_list $clock_buffers -
 # Clones of the tree builder
 # The tree builder splits a root's register sinks from its clock gate sinks
 # onto a clone of the root, and may clone a clock gate, each beside its
-# original. A clone stands outside its group's taps and leaf balance, and
-# in r31 a clone of the verdict send gate took its clock 450 ps early, so
-# every clone's sinks go back to the original's net and the clone goes.
+# original. In r31 a clone of the verdict send gate took its clock 450 ps
+# early, from high in the tree, for 12 of the gate's 128 registers, and
+# moving those registers onto the gate's own net loaded it to 427 ps of
+# slew. A cloned gate therefore takes its clock from the original's clock
+# net, and a cloned buffer gives its sinks back to the original.
 set clones {}
 foreach inst [$block getInsts] {
   if {[regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
@@ -220,6 +222,13 @@ foreach pair $clones {
   lassign $pair clone original
   if {$original eq "NULL"} {
     utl::error FLW 805 "clone [$clone getName] has no original"
+  }
+  if {[string match ICG* [[$clone getMaster] getName]]} {
+    set parent [[$original findITerm CLK] getNet]
+    [$clone findITerm CLK] disconnect
+    [$clone findITerm CLK] connect $parent
+    puts "clock: clone [$clone getName] clocked from [$parent getName]"
+    continue
   }
   set from_net ""
   set to_net ""
