@@ -14,29 +14,30 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 
 ## Targets and results
 
-Both levels are laid out on the current RTL and constraints, built by
-`make` from an empty build folder in r29 (record `runs/r29_engine_frame.rst`):
-the shard as in r26 (`6_eco`, the same figures), the engine on the RTL of
-`a2609ee`. The engine's ECO pass was rewritten in r30 (record
-`runs/r30_engine_eco.rst`) and run again on r29's routed engine (`6_eco`),
-each level judged by a full run of the sign-off command. Since
-r28 the RTL answers lane 0 lookups and lane 1 operations that repeat their
-slot's up to four frames back in the engine, reserves a mapping's room for
-a new remote refused for pending inserts, trusts a busy filter run for the
-sweep hold only after five full frames, and drives the frame count from
-six copies; the constraints derate the SRAMs' typical view by corner from
-the kit's own scaling (the plan, SRAM derates) and time `scan_en` per
-capture clock in the flow and free in the shift mode.
+The shard is laid out as in r26 (`6_eco`), rebuilt from an empty build in
+r29 with the same figures; its RTL has not changed since. The engine's last
+layout with a sign-off run is r30: r29's routed engine on the RTL of
+`a2609ee` (record `runs/r29_engine_frame.rst`) with the ECO pass rewritten
+(record `runs/r30_engine_eco.rst`), and the figures below are of that run
+where they name it. Run r31 (record `runs/r31_engine_sweep.rst`) took the
+engine on the RTL of `72918b1` (sweep holds planned from the steps owed,
+reservations that count one unit, the registered read select of the output
+store and the held list's own comparator) through the clock tree and
+routing; it has no ECO pass and no sign-off run. The RTL at the head adds
+the sweep hold's waiting-step condition and binary sweep timers
+(`8b71025`), which no layout has. The constraints derate the SRAMs' typical
+view by corner from the kit's own scaling (the plan, SRAM derates) and time
+`scan_en` per capture clock in the flow and free in the shift mode.
 
 | target | requirement | measured | status |
 |---|---|---|---|
 | throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one to four hairpin pairs in turn in one shard, with the sweep at intervals 256, 9 and 8 (four pairs at 8); two pairs in alternate frames, and two or three pairs with a new remote every 100 frames, in one shard; one pair beside six evicted remotes of other mappings of its shard at interval 8; a new remote of a mapping at 10 or 14 beside its own and another mapping's flows, and beside a reservation for another remote or four reservations of other mappings. Below 2.000: five pairs in turn in one shard 2.496 at interval 8, and 2.439 at 9 in a busy bank (11.01 cycles a sweep step); four pairs and an outbound flow in turn in one shard 2.494 at interval 8; five flows in turn beside writes that no request reaches 2.041 (count changes of another mapping), 2.010 (a new remote) and 2.100 over 21 descriptors (a count rewrite); table writes under full load 2.009 (four installs, hairpin), 2.007 (one install, inbound) and 2.010 (a write cut by `axi_rst_n`). Every run that measures throughput or holds intake under full traffic prints `FIGURE cycles_per_descriptor`; goal `bench_max_cycles_per_descriptor` reads 2.496 (bench of `7450ca0`) | missed where traffic leaves one shard's filter bank fewer idle slots than the sweep takes, for five or more flows in turn in one shard, and for table writes under full load, `signoff/pending`; met at RTL otherwise |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
-| bench | every run passes | 16 of 16 (r30 engine sign-off run; clean-checkout CI on `3027aad`) | met |
-| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (r30 engine sign-off run) | met; survivors below |
+| bench | every run passes | 16 of 16 (sign-off command's RTL checks on `8b71025`; clean-checkout CI on `72918b1`) | met |
+| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (sign-off command's RTL checks on `8b71025`) | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (r29 shard sign-off run) | met; survivors below |
-| coverage | 90% of lines and branches | passes, 3 of 3 items (r30 engine sign-off run); lines 99.8%, branches 99.0% in r28 | met |
+| coverage | 90% of lines and branches | passes, 3 of 3 items: lines 99.8%, branches 98.6% (sign-off command's RTL checks on `8b71025`) | met |
 | shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (33.7 mW) and IR (r26's layout, `6_eco`, SRAMs derated by corner; rebuilt from an empty build with the same figures and run again at `73eaf14`, r29) | met (estimate) |
 | shard setup, SS | no negative slack | +1.8 ps at sign-off after one ECO pass, -2.4 ps routed (r26, SRAM read 353 ps at SS); r22: +0.2 ps with the 10% SRAM derate | met (estimate) |
 | shard hold, FF | no negative slack | +9.9 ps at sign-off (r26) | met (estimate) |
@@ -45,7 +46,7 @@ capture clock in the flow and free in the shift mode.
 | engine static drop | at most 2.5% (its share of 3%) | 2.22% (VDD), 2.37% (VSS) (r30 sign-off, `6_eco`; r29 the same); r28: 2.23%, 2.35% on a copy with four open supplies connected | met |
 | shard utilization | 52% | 52.85% (own script on `6_eco`, r29) | met |
 | shard clock | skew at the port registers | 22.3 ps from the mean at SS, 17.0 ps at FF (own script on `6_eco`, r29); mean register arrival 218.5 ps at SS | met |
-| engine placement | WNS no worse than -42 ps | -14.1 ps, TNS -0.05 ns, 10 endpoints: the scan hub flops of shards 3 and 4 and four join and sequencer registers (r29, frame register in six copies); r29 before the copies: -143.0 ps, 469 of 578 failing endpoints from the one frame register; r28: -135.7 ps | met at placement (estimate) |
+| engine placement | WNS no worse than -42 ps | r31: -48.9 ps, TNS -0.31 ns, 13 endpoints, 11 of them verdict send words from the registered read select and two shard scan-out flops; r29: -14.1 ps, TNS -0.05 ns, 10 endpoints: the scan hub flops of shards 3 and 4 and four join and sequencer registers (r29, frame register in six copies); r29 before the copies: -143.0 ps, 469 of 578 failing endpoints from the one frame register; r28: -135.7 ps | missed at r31's placement by 6.9 ps, met in r29 (estimate) |
 | A4 to B2 hop at placement | meets its budget | +114.3 ps slack placed, +195.8 ps on M6 and M7 (r29, as in r28) | met (estimate) |
 | engine clock tree | hold met at both corners | structure with delay-cell balance (r29): hub registers 649.7 to 711.9 ps at SS against 675.1; after 8,973 hold buffers hold -22.9 ps (FF), setup -79.1 ps (SS), placement parasitics; on extracted wires the ECO stage (r30) upsized one leaf buffer (`clkbuf_leaf_20_clk_hub_root`, 80.9 to 61.1 ps) and aligned the south group from -40.3 ps to -6.2 ps and the station group from -45.8 ps to -11.6 ps of the clk mean | open (estimate) |
 | engine route | routed, no overflow | r29: global route 0 edges over in 2.4 min, detailed route 0 violations in 43.4 min; r30's ECO pass re-routed 876 nets with 0 violations in 45.5 min | met |
@@ -56,7 +57,7 @@ capture clock in the flow and free in the shift mode.
 | engine clock | port skew at most 42 ps | sign-off: clk port skew 25.3 ps at SS, 27.6 ps at TT, 28.2 ps at FF, clock slew 47.0 ps at TT against 60 ps; axi_clk 6.0 ps (r30 `6_eco`); own script 25.2 ps at SS, 28.2 ps at FF; r29: 45.4 ps and 70.1 ps | met |
 | flat timing | no negative slack at any hop | r30 `6_eco`: func setup at SS -57.8 ps, TNS -5.23 ns, at the hops A4 to B2 -57.8 ps (87 of 753 ends), hub to A0 -55.9 ps (83 of 583), B0 to hub -51.2 ps (31 of 4,617); the descriptor and verdict wires pass; hold -2.5 ps at SS and -13.8 ps at FF in func and shift (TNS -0.46 ns), B0 to hub -5.2 ps (2 ends); shift setup passes | open (estimate) |
 | SLVT share | at most 35% of cells | shard 8.2% (r29), engine 9.2% (r30; own script on `6_eco`) | met |
-| cells | about 22,000 per shard, 16,000 engine | 39,279 per shard (r26 synthesis, far grant), 42,497 engine (r29 synthesis of `a2609ee`; 36,120 in r28, before the lane 0 repeats, the four-frame repeat window, the reservations and the frame copies) | over plan, under the limits (1.5 times 44,000 and 32,000) |
+| cells | about 22,000 per shard, 16,000 engine | 39,279 per shard (r26 synthesis, far grant), 43,166 engine (r31 synthesis of `72918b1`; 42,497 in r29; 36,120 in r28, before the lane 0 repeats, the four-frame repeat window, the reservations and the frame copies) | over plan, under the limits (1.5 times 44,000 and 32,000) |
 | outline | 557 x 371 um L; bounding box at most 308,000 um2 | 677.4 x 451.4 um L, box 305,795 um2, L 244,375 um2 (shard 111.0 x 208.4 um, hub 32.0 um, notch edges on the router's tiles, r24) | over plan, within the goal |
 | channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script on `6_eco`, r29) | met |
 | scan flush | every chain shifts | shard: 4 chains, 5,758 flops; engine: 37 chains, 13,383 engine flops and the eight shards' chains (r30, `6_eco` of both levels) | met |
@@ -101,8 +102,21 @@ throughput goal. Open, in order of what they block:
   hold -2.5 ps at SS on three SI pins of output store entries and -0.8 ps
   at FF at the scan input flops of shards 0, 1 and 7. Routed before the
   ECO pass it read -134.7 ps and -18.1 ps. The ECO pass's hold cells now
-  stand at their loads with 20 ps of setup margin; the select fanout and
-  the enables need a change before routing (placement or RTL), not done.
+  stand at their loads with 20 ps of setup margin. The RTL of r31 registers
+  the read select and gives the held list's new entry its own comparator.
+  r31's placement reads -48.9 ps into the verdict send words, from the
+  read select through a chain of four buffers and six wire repeaters to
+  send registers placed between the store and the verdict station, and
+  its tree left the verdict send gate's registers late (record).
+- Sweep and generation reuse (design review O1, O2): the engine counts a
+  sweep step as taken after two idle filter slots, without word from the
+  shards, so under mass evictions (a full table of stale words) the
+  shards' rounds run several times longer than the owed count and the
+  reuse rule's wait does not cover it; under five or more flows in turn in
+  one shard a held frame's slots leave the shard's own write-backs queued,
+  and a stale word with a queued corrected write-back can outlive the
+  wait. Both need shard changes (a report of each step taken, and a slot
+  for the queue), not made.
 - Engine slew (r30, `6_eco`): 7 pins over 320 ps at SS (worst 328.8 ps).
 - Flat timing (r30, `6_eco`): func setup at SS -57.8 ps, at the hops A4 to
   B2 (-57.8 ps), hub to A0 (-55.9 ps) and B0 to hub (-51.2 ps); hold
@@ -134,13 +148,13 @@ throughput goal. Open, in order of what they block:
   r29 on the same layout, rebuilt from an empty build with the same figures. r22's second and third
   ECO passes are not needed by this layout.
 - Mutant survivors. No input reaches any of them, so no bench run can
-  catch them:
+  catch them (numbers of the draw on `8b71025`):
   - context store, `context_full = held_above[2]` stuck at 0 (engine 101,
     control). That flag means 33 or more descriptors held after a cycle in
     which one output leaves and none enters, and intake stops at 32, so it
     is 0 in every state after reset;
   - filter bank, `!rst_n` stuck at 0 in the block of `eviction_valid`,
-    `eviction_pop_pending` and `epoch` (engine 111, control), and mapping
+    `eviction_pop_pending` and `epoch` (engine 109, control), and mapping
     bank, the same in the block of `word_valid`, `word_head` and
     `word_tail` (shard 109 in an earlier draw; the latest draw has no such
     survivor). `clearing` resets both blocks one edge later and holds them
