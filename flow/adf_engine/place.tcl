@@ -223,39 +223,6 @@ foreach inst $pinned {
 }
 odb::dbBlockage_destroy $fence
 
-# Clock gates at their registers
-# The placer leaves a gate near its enable logic, and its gated tree then
-# runs to registers placed elsewhere: in r31 the verdict send gate stood
-# 125 um from its 128 registers, which took their clock 450 ps after the
-# hub's. Each gate that is not pinned moves to the centre of the cells it
-# clocks, since its enable has a cycle and its clock pin the ungated tree.
-set gates_moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $pinned $inst] >= 0} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set sinks 0
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr sinks
-    }
-  }
-  if {$sinks > 0} {
-    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-    incr gates_moved
-  }
-}
-puts "clock gates at their registers: $gates_moved"
-
 # Tie cells
 # Synthesis leaves one tie cell for every constant, and one TIELOx1 drove
 # 335 of shard A0's chain-end inputs (1.52 ns of slew, r14). Each load pin
