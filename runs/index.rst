@@ -66,6 +66,9 @@ r29_engine_frame       a2609ee  engine    ECO pass 1    -242.5     -2.5 -2.1 FF 
 r29_engine_frame       66d5d99  engine    sign-off run  -241.7     -2.5 -1.6 FF  0   6_eco; FAIL on clocks; ECO 2: -306.8
 r30_engine_eco         ad94cc3  engine    ECO pass 1    -48.9      -1.0 -1.4 FF  0   rewritten pass on r29's 6_final; 187 hold buffers
 r30_engine_eco         ad94cc3  engine    sign-off run  -48.9      -1.0 -2.5 SS  0   6_eco; clocks pass; slack, slew open
+r31_engine_sweep       72918b1  engine    placement     -48.9      -0.3 \-       \-  43,166 cells synth; read select into send words
+r31_engine_sweep       72918b1  engine    clock tree    -478.6     -29  +9.6 SS  \-  tree builder's clone of the verdict send gate 450 ps early; stopped
+r31_engine_sweep       72918b1  engine    clock tree    \-         \-   \-       \-  clones handled (2344c0b); hub 656.8 to 905.7 ps at SS; 4_cts not reached
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

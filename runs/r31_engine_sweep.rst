@@ -1,5 +1,5 @@
 r31: engine on the owed-step sweep and the reservation rule; the tree builder's clones
-=====================================================================================
+======================================================================================
 
 The engine on the RTL of ``72918b1``: sweep holds planned from the steps
 owed (``9e3776c``), reservations that count one unit of the count
@@ -86,3 +86,35 @@ after the hub's::
 The move is taken out again, and the clones' handling of ``2344c0b``
 stays.
 
+Placement and tree again, gates where the placer puts them, with the
+clones' handling of ``2344c0b``: placement -48.9 ps, TNS -0.31 ns, the same
+13 endpoints as the first; the tree::
+
+    clock: clone clone_1_u_output_store.verdict_send_gate.gate clocked from net22566
+    clock: clone clone_1_clk_hub_root, 0 sinks back to clk_hub_root
+    clock: group hub, 1390 leaves (0 nets of registers and clock cells left as built),
+           1443 delay cells, registers 656.8 to 905.7 ps at SS against 680.6
+
+The late registers are still the verdict send words, about 280 ps after
+the hub's median, and the clone's 12 registers about 520 ps after it, since
+the clone drives them with no tree of its own and the gate's clock net
+carries the placement's repair buffers.
+
+Not run
+-------
+
+The ECO pass, the sign-off run and the own checks were not run on r31, and
+its global and detailed routes were not reached before the landing. Left
+for the next run: buffers that the placement's repair puts on clock nets
+ahead of the tree, and a cloned gate's registers, which belong on the
+leaves of the original gate's tree.
+
+======================================= =========== =========== ===========
+figure                                  r29         r31 first   r31 last
+======================================= =========== =========== ===========
+engine cells, synthesis                 42,497      43,166      43,166
+placement WNS                           -14.1 ps    -48.9 ps    -48.9 ps
+hub registers at SS, after the tree     649.7 to    656.8 to    656.8 to
+                                        711.9 ps    1145.4 ps   905.7 ps
+4_cts setup, SS                         -79.1 ps    -478.6 ps   not reached
+======================================= =========== =========== ===========
