@@ -36,7 +36,7 @@ view by corner from the kit's own scaling (the plan, SRAM derates) and time
 | throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one to four hairpin pairs in turn in one shard, with the sweep at intervals 256, 9 and 8 (four pairs at 8); two pairs in alternate frames, and two or three pairs with a new remote every 100 frames, in one shard; one pair beside six evicted remotes of other mappings of its shard at interval 8; a new remote of a mapping at 10 or 14 beside its own and another mapping's flows, and beside a reservation for another remote or four reservations of other mappings. Below 2.000: five pairs in turn in one shard 2.496 at interval 8, and 2.439 at 9 in a busy bank (11.01 cycles a sweep step); four pairs and an outbound flow in turn in one shard 2.494 at interval 8; five flows in turn beside writes that no request reaches 2.041 (count changes of another mapping), 2.010 (a new remote) and 2.100 over 21 descriptors (a count rewrite); table writes under full load 2.009 (four installs, hairpin), 2.007 (one install, inbound) and 2.010 (a write cut by `axi_rst_n`). Every run that measures throughput or holds intake under full traffic prints `FIGURE cycles_per_descriptor`; goal `bench_max_cycles_per_descriptor` reads 2.496 (bench of `7450ca0`) | missed where traffic leaves one shard's filter bank fewer idle slots than the sweep takes, for five or more flows in turn in one shard, and for table writes under full load, `signoff/pending`; met at RTL otherwise |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
-| bench | every run passes | 16 of 16 (sign-off command's RTL checks on `8b71025`; clean-checkout CI on `72918b1`) | met |
+| bench | every run passes | 16 of 16 (sign-off command's RTL checks on `8b71025`; clean-checkout CI on `940570b`) | met |
 | mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (sign-off command's RTL checks on `8b71025`) | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (r29 shard sign-off run) | met; survivors below |
 | coverage | 90% of lines and branches | passes, 3 of 3 items: lines 99.8%, branches 98.6% (sign-off command's RTL checks on `8b71025`) | met |
@@ -260,8 +260,8 @@ checks ran on the result; in r30 the engine's ECO pass ran the committed
 script outside `make` with the stage's environment and was installed as
 `6_eco` under its sum (record); `make signoff` as one command has not been run
 from a clean checkout since r14. 
-A clean-checkout run of `bash .ci/run` on `3027aad` passed in 1,012 s
-beside the ECO runs of r30; the mutants run with the bench beside the
+A clean-checkout run of `bash .ci/run` on `940570b` passed in 894 s
+beside the placement of r31; the mutants run with the bench beside the
 shard's placement.
 
 `make handoff` writes the views of both levels into `build/handoff/` from
