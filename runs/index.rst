@@ -68,7 +68,7 @@ r30_engine_eco         ad94cc3  engine    ECO pass 1    -48.9      -1.0 -1.4 FF 
 r30_engine_eco         ad94cc3  engine    sign-off run  -48.9      -1.0 -2.5 SS  0   6_eco; clocks pass; slack, slew open
 r31_engine_sweep       72918b1  engine    placement     -48.9      -0.3 \-       \-  43,166 cells synth; read select into send words
 r31_engine_sweep       72918b1  engine    clock tree    -478.6     -29  +9.6 SS  \-  tree builder's clone of the verdict send gate 450 ps early; stopped
-r31_engine_sweep       72918b1  engine    clock tree    \-         \-   \-       \-  clones handled (2344c0b); hub 656.8 to 905.7 ps at SS; 4_cts not reached
+r31_engine_sweep       72918b1  engine    clock tree    -147.9     -7.4 -66 FF   \-  clones handled (2344c0b); 9,356 hold buffers; send words late
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

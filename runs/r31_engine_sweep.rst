@@ -100,11 +100,22 @@ the hub's median, and the clone's 12 registers about 520 ps after it, since
 the clone drives them with no tree of its own and the gate's clock net
 carries the placement's repair buffers.
 
+The tree stage's repair then read::
+
+    hold buffers: 9356
+    4_cts slow: setup wns -147.9 tns -7430.8, hold wns -68.2 tns -999.6
+    4_cts fast: setup wns 82.5 tns 0.0, hold wns -66.4 tns -4035.8
+
+The worst endpoints are verdict send words (-147.9 ps at ``[36]``), the
+scan-out flop of shard 4 (-90.0 ps) and the held list's entry gate enables
+(-89.8 ps at entry 7, whose path was not read). r29's tree stage read -79.1 ps and -23 ps at FF with
+8,973 hold buffers.
+
 Not run
 -------
 
 The ECO pass, the sign-off run and the own checks were not run on r31, and
-its global and detailed routes were not reached before the landing. Left
+its detailed route was not reached before the landing. Left
 for the next run: buffers that the placement's repair puts on clock nets
 ahead of the tree, and a cloned gate's registers, which belong on the
 leaves of the original gate's tree.
@@ -116,5 +127,7 @@ engine cells, synthesis                 42,497      43,166      43,166
 placement WNS                           -14.1 ps    -48.9 ps    -48.9 ps
 hub registers at SS, after the tree     649.7 to    656.8 to    656.8 to
                                         711.9 ps    1145.4 ps   905.7 ps
-4_cts setup, SS                         -79.1 ps    -478.6 ps   not reached
+4_cts setup, SS                         -79.1 ps    -478.6 ps   -147.9 ps
+4_cts hold, FF                          -23 ps      +1.8 ps     -66.4 ps
+hold buffers at the tree stage          8,973       \-          9,356
 ======================================= =========== =========== ===========

@@ -24,8 +24,9 @@ where they name it. Run r31 (record `runs/r31_engine_sweep.rst`, placement pictu
 engine on the RTL of `72918b1` (sweep holds planned from the steps owed,
 reservations that count one unit, the registered read select of the output
 store and the held list's own comparator) through placement and the
-clock tree, where the tree builder's clones left the verdict send words
-late; it has no route, no ECO pass and no sign-off run. The RTL at the head adds
+clock tree (-147.9 ps, hold -66.4 ps at FF), where the tree builder's
+clones left the verdict send words late; it has no detailed route, no ECO
+pass and no sign-off run. The RTL at the head adds
 the sweep hold's waiting-step condition and binary sweep timers
 (`8b71025`), which no layout has. The constraints derate the SRAMs' typical
 view by corner from the kit's own scaling (the plan, SRAM derates) and time
@@ -50,7 +51,7 @@ view by corner from the kit's own scaling (the plan, SRAM derates) and time
 | shard clock | skew at the port registers | 22.3 ps from the mean at SS, 17.0 ps at FF (own script on `6_eco`, r29); mean register arrival 218.5 ps at SS | met |
 | engine placement | WNS no worse than -42 ps | r31: -48.9 ps, TNS -0.31 ns, 13 endpoints, 11 of them verdict send words from the registered read select and two shard scan-out flops; r29: -14.1 ps, TNS -0.05 ns, 10 endpoints: the scan hub flops of shards 3 and 4 and four join and sequencer registers (r29, frame register in six copies); r29 before the copies: -143.0 ps, 469 of 578 failing endpoints from the one frame register; r28: -135.7 ps | missed at r31's placement by 6.9 ps, met in r29 (estimate) |
 | A4 to B2 hop at placement | meets its budget | +114.3 ps slack placed, +195.8 ps on M6 and M7 (r29, as in r28) | met (estimate) |
-| engine clock tree | hold met at both corners | r31: the tree builder clones the verdict send gate, and with the clone clocked from the original's net the hub registers stand 656.8 to 905.7 ps at SS against 680.6, the verdict send words late; not carried to repair (record). Structure with delay-cell balance (r29): hub registers 649.7 to 711.9 ps at SS against 675.1; after 8,973 hold buffers hold -22.9 ps (FF), setup -79.1 ps (SS), placement parasitics; on extracted wires the ECO stage (r30) upsized one leaf buffer (`clkbuf_leaf_20_clk_hub_root`, 80.9 to 61.1 ps) and aligned the south group from -40.3 ps to -6.2 ps and the station group from -45.8 ps to -11.6 ps of the clk mean | open (estimate) |
+| engine clock tree | hold met at both corners | r31: the tree builder clones the verdict send gate, and with the clone clocked from the original's net the hub registers stand 656.8 to 905.7 ps at SS against 680.6, the verdict send words late; after 9,356 hold buffers setup -147.9 ps (SS) and hold -66.4 ps (FF) at the tree stage (record). Structure with delay-cell balance (r29): hub registers 649.7 to 711.9 ps at SS against 675.1; after 8,973 hold buffers hold -22.9 ps (FF), setup -79.1 ps (SS), placement parasitics; on extracted wires the ECO stage (r30) upsized one leaf buffer (`clkbuf_leaf_20_clk_hub_root`, 80.9 to 61.1 ps) and aligned the south group from -40.3 ps to -6.2 ps and the station group from -45.8 ps to -11.6 ps of the clk mean | open (estimate) |
 | engine route | routed, no overflow | r29: global route 0 edges over in 2.4 min, detailed route 0 violations in 43.4 min; r30's ECO pass re-routed 876 nets with 0 violations in 45.5 min | met |
 | engine sign-off | SIGNOFF PASS | r30 on `6_eco`, every check: SIGNOFF FAIL with 25 passing, among them drc, lvs, routing, equiv, rtl, gatesim (24 of 24), mutants, levels, crossings, grid, ir (2.22%, 2.37%) and power (300.0 mW); every clock item passes, and clocks fails only on its pending row, since removed; open on slack, electrical and the throughput goal | open, `signoff/pending` (estimate) |
 | engine setup, SS | no negative slack | -48.9 ps, 62 endpoints, TNS -0.98 ns (r30 sign-off, `6_eco`), worst `u_output_store.select_punt` to `punt_send_word[76]`; +81.1 ps at TT; -134.7 ps routed before the ECO pass; r29's pass: -241.7 ps; r28: -29.9 ps | open (estimate) |
