@@ -69,6 +69,7 @@ r30_engine_eco         ad94cc3  engine    sign-off run  -48.9      -1.0 -2.5 SS 
 r31_engine_sweep       72918b1  engine    placement     -48.9      -0.3 \-       \-  43,166 cells synth; read select into send words
 r31_engine_sweep       72918b1  engine    clock tree    -478.6     -29  +9.6 SS  \-  tree builder's clone of the verdict send gate 450 ps early; stopped
 r31_engine_sweep       72918b1  engine    clock tree    -147.9     -7.4 -66 FF   \-  clones handled (2344c0b); 9,356 hold buffers; send words late
+r31_engine_sweep       72918b1  engine    global route  -456.6     -91  -93 SS   \-  before repair; repair stopped at the landing
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

@@ -111,11 +111,20 @@ scan-out flop of shard 4 (-90.0 ps) and the held list's entry gate enables
 (-89.8 ps at entry 7, whose path was not read). r29's tree stage read -79.1 ps and -23 ps at FF with
 8,973 hold buffers.
 
+Global route took 6.9 minutes. Before its repair it read::
+
+    5_1_grt slow: setup wns -456.6 tns -91116.1, hold wns -92.7 tns -1172.1
+    5_1_grt fast: setup wns -139.0 tns -612.2, hold wns -75.7 tns -5758.4
+
+The repair on routed lengths was running when the run was stopped at the
+landing, so its figures and the overflow are not known.
+
 Not run
 -------
 
 The ECO pass, the sign-off run and the own checks were not run on r31, and
-its detailed route was not reached before the landing. Left
+neither the global route's repair nor the detailed route finished before
+the landing. Left
 for the next run: buffers that the placement's repair puts on clock nets
 ahead of the tree, and a cloned gate's registers, which belong on the
 leaves of the original gate's tree.
