@@ -91,6 +91,7 @@ module adf_output_store
   logic read_verdict;
   logic read_punt;
   logic [ENTRIES-1:0] read_select;
+  logic [3:0][ENTRIES-1:0] read_select_copies;
   logic [127:0] queued_word;
   logic verdict_send;
   logic punt_send;
@@ -172,10 +173,14 @@ module adf_output_store
   assign read_verdict = verdict_read_ok && (!select_punt || (!punt_listed && !verdict_waiting));
   assign read_punt = punt_read_ok && (select_punt || (!verdict_listed && !punt_waiting));
 
+  // One select copy for each quarter of the word
   always_comb begin
     queued_word = '0;
-    for (int index = 0; index < ENTRIES; index++) begin
-      queued_word = queued_word | (read_select[index] ? entry[index] : 128'h0);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        queued_word[32*quarter +: 32] = queued_word[32*quarter +: 32]
+                                        | (read_select_copies[quarter][index] ? entry[index][32*quarter +: 32] : 32'h0);
+      end
     end
   end
 
@@ -235,6 +240,21 @@ module adf_output_store
       select_punt <= select_punt_next;
       read_select <= select_punt_next ? punt_select_next : verdict_select_next;
     end
+  end
+
+  // Copies of the select for the word's quarters, kept apart in synthesis,
+  // so that no select bit fans out to all 128 bits of its entry.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : select_copies
+    (* keep *) logic [ENTRIES-1:0] copy;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy <= verdict_select_next;
+      end else begin
+        copy <= select_punt_next ? punt_select_next : verdict_select_next;
+      end
+    end
+    assign read_select_copies[quarter] = copy;
   end
 
   function automatic logic next_select_punt(input logic verdict_waits, input logic punt_waits,
