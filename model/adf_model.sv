@@ -181,7 +181,7 @@ package adf_model;
   } lookup_t;
 
   // Frames back that a repeat may reach
-  localparam int REPEAT_FRAMES = 4;
+  localparam int REPEAT_FRAMES = 5;
 
   // A filter operation issued in a lane 1 slot, kept while a later one may repeat it
   typedef struct {
@@ -412,7 +412,7 @@ package adf_model;
   endfunction
 
   // Time of one sweep step: the interval, or on average under traffic that keeps a shard's
-  // filter bank busy (five or more flows in turn), the owed pace
+  // filter bank busy (more flows in turn than REPEAT_FRAMES), the owed pace
   function automatic longint sweep_step_cycles(bit [31:0] interval, bit busy_bank);
     if (!busy_bank) return longint'(interval);
     return longint'(interval) + SWEEP_OWED_EXTRA;
@@ -542,6 +542,9 @@ package adf_model;
     // Lane 1 operations of the last frames, slot A (inserts) and slot B (compares)
     slot_operation_t slot_history[2][$];
     bit last_repeat;
+    // Frames back that the insert of the descriptor accepted in insert_accepted repeats, 0 for none
+    longint insert_accepted = -1;
+    int insert_distance;
     bit last_lookup_repeat;
     // Lane 0 lookups of the last frames, slot A (forward) and slot B (reverse), the +1s issued
     // since, and the table writes, each at its write response
@@ -1071,7 +1074,8 @@ package adf_model;
     // Operation of a slot up to REPEAT_FRAMES frames earlier that this one repeats, the
     // nearest: equal remote, mapping ID, generation and hash, issued and not itself a repeat,
     // without an armed injection on either. An INSERT repeats only an INSERT. A compare does not repeat one
-    // that a served INSERT of its operands followed, in a frame between or in its own frame.
+    // that a served INSERT of its operands followed, in a frame between or in its own frame, nor
+    // one of the frame whose insert its own frame's insert repeats.
     function int repeat_source(int slot, longint accepted, bit [31:0] remote, bit [11:0] mapping_id,
                                bit [9:0] generation, bit insert, bit injected);
       location_t where;
@@ -1091,6 +1095,7 @@ package adf_model;
           if (slot_history[slot][e].where.shard != where.shard || slot_history[slot][e].where.index != where.index)
             continue;
           if (slot == 0 && insert && !slot_history[slot][e].insert) continue;
+          if (slot == 1 && insert_accepted == accepted && insert_distance == distance) continue;
           hazard = 1'b0;
           if (slot == 1) begin
             foreach (slot_history[0][i]) begin
@@ -1133,6 +1138,10 @@ package adf_model;
       injected = slot == 0 && allowed && (inject[0] || inject[7]);
       source = repeat_source(slot, accepted, remote, mapping_id, generation, slot == 0 && allowed, injected);
       last_repeat = source >= 0;
+      if (slot == 0) begin
+        insert_accepted = accepted;
+        insert_distance = last_repeat ? int'((accepted - slot_history[slot][source].accepted) / 2) : 0;
+      end
       if (last_repeat) begin
         result = repeated_result(slot_history[slot][source].result, slot == 0 && !allowed);
         last_found = slot_history[slot][source].found || slot_history[slot][source].result == FILTER_INSERTED;

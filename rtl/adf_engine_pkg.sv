@@ -37,8 +37,10 @@ package adf_engine_pkg;
   // their own two-cycle reset pipeline, with margin
   localparam int CLEAR_CYCLES = 256 + 16;
 
-  // Frames back that a repeat may reach, on either lane
-  localparam int REPEAT_FRAMES = 4;
+  // Frames back that a repeat may reach, on either lane. Five flows in turn in
+  // one shard still leave its banks idle slots; each further frame costs about
+  // 1,800 cells of history and compares.
+  localparam int REPEAT_FRAMES = 5;
 
   // Copies of the frame register, one for each group of engine loads
   localparam int FRAME_SEQUENCER = 0;

@@ -536,12 +536,16 @@ module adf_join
   assign hash_b = remote_hash_b ^ map_id_term(reverse_b.map_id);
 
   // Repeat of slot B, unless a served INSERT of its operands came after the
-  // compare that it would repeat
+  // compare that it would repeat. A compare never repeats the frame that its
+  // own frame's insert repeats: both slots of one frame would then leave the
+  // bank together and be served together, and flows in turn would bunch into
+  // runs of busy frames as long as the turn, in which a sweep step waits.
   assign remote_b = joiner.inbound ? joiner.descriptor.source : join_new_source;
 
   always_comb begin
     for (int earlier = 1; earlier <= R; earlier++) begin
-      same_b[earlier] = source_b[earlier] && !hazard_b[earlier] && remote_b == source_b_remote[earlier]
+      same_b[earlier] = source_b[earlier] && !hazard_b[earlier] && !join_insert_repeat[earlier - 1]
+                        && remote_b == source_b_remote[earlier]
                         && remote_hash_b == source_b_remote_hash[earlier]
                         && reverse_b.map_id == source_b_map_id[earlier]
                         && reverse_b.generation == source_b_generation[earlier];

@@ -17,7 +17,7 @@ module adf_tb;
   localparam int SLOT_HOLD_WINDOW = 2 * (2 * SLOT_WAIT_FRAMES + 64);
   localparam int CONTEXT_ENTRIES = 32;
   // Frames back that a repeat of either lane reaches
-  localparam int REPEAT_FRAMES = 4;
+  localparam int REPEAT_FRAMES = 5;
 
   // Ports
   logic clk = 1'b0;
@@ -2158,7 +2158,7 @@ module adf_tb;
       int new_flows[$];
       int holds;
       longint extra;
-      watchdog_cycles = 160000;
+      watchdog_cycles = 300000;
       start_run(32'h64400000, 17'h4000, 32'd65536);
       install_flows(32, 0);
       for (int r = 0; r < 3; r++) begin
@@ -2226,14 +2226,19 @@ module adf_tb;
       one_flow_with_sweep(32'd8);
       one_flow_with_sweep(32'd9);
 
-      // Hairpin pairs in turn in one shard with the sweep running; five are a known residual hold
+      // Hairpin pairs in turn in one shard with the sweep running, up to REPEAT_FRAMES of them;
+      // one more is the residual hold, measured
       pairs_in_turn_with_sweep(3, 32'd256, 1'b0);
       pairs_in_turn_with_sweep(3, 32'd8, 1'b0);
       pairs_in_turn_with_sweep(3, 32'd9, 1'b0);
-      pairs_in_turn_with_sweep(4, 32'd8, 1'b0);
-      pairs_in_turn_with_sweep(5, 32'd8, 1'b1);
+      for (int pairs = 4; pairs <= REPEAT_FRAMES; pairs++) pairs_in_turn_with_sweep(pairs, 32'd8, 1'b0);
+      pairs_in_turn_with_sweep(REPEAT_FRAMES + 1, 32'd8, 1'b1);
+      turns_at_intervals(5, 1'b0);
+      turns_at_intervals(4, 1'b1);
       raised_interval_beside_pairs();
-      new_remotes_beside_pairs_in_turn();
+      new_remotes_beside_pairs_in_turn(3);
+      new_remotes_beside_pairs_in_turn(5);
+      new_remotes_beside_pairs_in_turn(REPEAT_FRAMES + 1);
       print_latency_figure();
       finish_run();
     endtask
@@ -2373,9 +2378,9 @@ module adf_tb;
     endtask
 
     // Hairpins A1 to B1, A2 to B2 and on in turn in every frame for 6000 cycles, the sweep
-    // running. Up to four pairs leave the filter bank the empty slots of their repeats, so no
-    // frame may be held. Five or more leave none, and their figure is a known residual hold,
-    // printed but not judged here.
+    // running. Up to REPEAT_FRAMES pairs leave the filter bank an empty slot of their repeats in
+    // every frame, so no frame may be held. More leave none, and their figure is the residual
+    // hold, printed but not judged here.
     task automatic pairs_in_turn_with_sweep(int pairs, bit [31:0] interval, bit residual);
       longint run_cycles = 6000;
       longint sweep_start;
@@ -2411,10 +2416,133 @@ module adf_tb;
       check_counters();
     endtask
 
-    // Five pairs in turn hold intake for the sweep's owed steps at an interval of 8. Once the
-    // interval is raised to 2^20 no step is flagged for that long, so no hold can help, and
-    // intake may be held only for the step that was waiting.
+    // Flows in turn in one engine at SWEEP_INTERVAL 256, 9 and 8: pairs hairpins A1 to B1, A2 to
+    // B2 and on in every frame for 6000 cycles at each interval, the sweep stopped and 100 idle
+    // cycles between. With with_outbound, the last flow of the turn is an outbound descriptor of a
+    // mapping C in the shard to a remote Y that C holds, whose filter set lies there. Up to
+    // REPEAT_FRAMES flows in turn repeat their operations, so every frame must be taken, and the
+    // sweep keeps its pace: at the short intervals a word planted before the run, d steps ahead of
+    // the sweep in the shard, must leave at step 512 + d. The sweep's position is counted from the
+    // intervals and the cycles of their writes, one step at each write and one per interval after.
+    task automatic turns_at_intervals(int pairs, bit with_outbound);
+      longint run_cycles = 6000;
+      longint read_margin = 160;
+      bit [31:0] intervals[3] = '{32'd256, 32'd9, 32'd8};
+      int turn;
+      int shard;
+      int step;
+      int planted;
+      int c;
+      int ticket_before;
+      int ticket_after;
+      bit check_pace;
+      bit busy[256];
+      bit [31:0] y;
+      bit [31:0] planted_remote;
+      bit [31:0] evicted_before;
+      location_t set;
+      longint sweep_position;
+      longint sweep_start;
+      longint held_before;
+      longint due;
+      longint extra;
+      real cycles_per_descriptor;
+      string label;
+      string kind;
+      pairs_in_shard(pairs, shard);
+      turn = with_outbound ? pairs + 1 : pairs;
+      kind = with_outbound ? $sformatf("%0d hairpin pairs and an outbound flow", pairs) : $sformatf("%0d hairpin pairs", pairs);
+      foreach (busy[i]) busy[i] = 1'b0;
+      for (int p = 0; p < pairs; p++) begin
+        busy[filter_here(id_of(turn_a[p]), external_here(flows[turn_b[p]].external_offset)).index] = 1'b1;
+        busy[filter_here(id_of(turn_b[p]), external_here(flows[turn_a[p]].external_offset)).index] = 1'b1;
+      end
+      c = -1;
+      if (with_outbound) begin
+        c = new_flow(8'd6, shard, -1);
+        install(c);
+        for (int attempt = 0; attempt < 100; attempt++) begin
+          y = remote_in_shard(c, shard);
+          if (free_ways_of(filter_here(id_of(c), y)) > 0) break;
+        end
+        send_alone(outbound(c, y), CODE_FORWARD);
+        busy[filter_here(id_of(c), y).index] = 1'b1;
+      end
+
+      // The planted words' -1s go to a forward word in another shard
+      planted = new_flow(8'd6, (shard + 1) % 8);
+      install(planted);
+      set.shard = shard;
+      set.way = -1;
+      sweep_position = 0;
+      foreach (intervals[run]) begin
+        check_pace = intervals[run] < 64;
+        if (check_pace) begin
+          do set.index = int'((sweep_position + 2 + random_below(40)) % 256); while (busy[set.index]);
+          planted_remote = remote_in_set(planted, set);
+          send_alone(outbound(planted, planted_remote), CODE_FORWARD);
+        end
+        evicted_before = model.counter[CNT_EVICTED];
+        wait_cycles(100);
+        label = $sformatf("%s in turn in shard %0d, SWEEP_INTERVAL %0d", kind, shard, intervals[run]);
+        set_sweep(intervals[run]);
+        sweep_start = cycle;
+        due = sweep_start + (512 + (longint'(set.index) - sweep_position % 256 + 256) % 256) * longint'(intervals[run]);
+        ticket_before = -1;
+        ticket_after = -1;
+        held_before = frames_held;
+        step = 0;
+        start_measure();
+        while (cycle - sweep_start < run_cycles) begin
+          if (send_queue.size() < 3) begin
+            if (with_outbound && step % turn == pairs) send(outbound(c, y), 0, CODE_FORWARD);
+            else send(hairpin(turn_a[step % turn], turn_b[step % turn]), 0, CODE_FORWARD);
+            step++;
+          end
+          if (check_pace && cycle == due - read_margin)
+            ticket_before = axi_start(1'b0, REG_COUNTERS + 12'(4 * CNT_EVICTED), '0);
+          if (check_pace && cycle == due + read_margin)
+            ticket_after = axi_start(1'b0, REG_COUNTERS + 12'(4 * CNT_EVICTED), '0);
+          @(posedge clk);
+        end
+        finish_measure(label, cycles_per_descriptor);
+        extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
+        $display("%s: %0.3f cycles per descriptor, %0d frames held", label, cycles_per_descriptor,
+                 frames_held - held_before);
+        if (extra != 0)
+          fail($sformatf("%s: intake held for %0d cycles, %0.3f cycles per descriptor", label, extra,
+                         cycles_per_descriptor));
+        set_sweep(32'd0);
+        sweep_position += 1 + (cycle - sweep_start - 1) / longint'(intervals[run]);
+        wait_idle();
+        if (check_pace) begin
+          if (ticket_before < 0 || ticket_after < 0) begin
+            fail("test plan: EVICTED not read around the planted word's step");
+          end else begin
+            axi_wait(ticket_before);
+            axi_wait(ticket_after);
+            $display("%s: EVICTED %0d at cycle %0d, %0d at cycle %0d, planted word at index %0d", label,
+                     transactions[ticket_before].read_data, due - read_margin - sweep_start,
+                     transactions[ticket_after].read_data, due + read_margin - sweep_start, set.index);
+            if (transactions[ticket_before].read_data != evicted_before)
+              fail($sformatf("%s: EVICTED %0d before the planted word's step, expected %0d", label,
+                             transactions[ticket_before].read_data, evicted_before));
+            if (transactions[ticket_after].read_data != evicted_before + 1)
+              fail($sformatf("%s: EVICTED %0d after the planted word's step, expected %0d", label,
+                             transactions[ticket_after].read_data, evicted_before + 1));
+          end
+          model.evict(word_of(planted, planted_remote));
+          send_alone(inbound(planted, planted_remote), CODE_DROP);
+        end
+        check_counters();
+      end
+    endtask
+
+    // REPEAT_FRAMES + 1 pairs in turn hold intake for the sweep's owed steps at an interval of 8.
+    // Once the interval is raised to 2^20 no step is flagged for that long, so no hold can help,
+    // and intake may be held only for the step that was waiting.
     task automatic raised_interval_beside_pairs();
+      int pairs = REPEAT_FRAMES + 1;
       longint phase_cycles = 3000;
       longint start;
       longint held_base;
@@ -2424,8 +2552,8 @@ module adf_tb;
       bit measuring_raised;
       real cycles_per_descriptor;
       string label;
-      pairs_in_shard(5, shard);
-      label = $sformatf("5 hairpin pairs in turn in shard %0d, SWEEP_INTERVAL raised from 8 to 2^20", shard);
+      pairs_in_shard(pairs, shard);
+      label = $sformatf("%0d hairpin pairs in turn in shard %0d, SWEEP_INTERVAL raised from 8 to 2^20", pairs, shard);
       set_sweep(32'd8);
       start = cycle;
       step = 0;
@@ -2434,7 +2562,7 @@ module adf_tb;
       held_base = 0;
       while (cycle - start < 2 * phase_cycles) begin
         if (send_queue.size() < 3) begin
-          send(hairpin(turn_a[step % 5], turn_b[step % 5]), 0, CODE_FORWARD);
+          send(hairpin(turn_a[step % pairs], turn_b[step % pairs]), 0, CODE_FORWARD);
           step++;
         end
         if (cycle - start == phase_cycles) ticket = axi_start(1'b1, REG_SWEEP_INTERVAL, 32'h0010_0000);
@@ -2457,11 +2585,13 @@ module adf_tb;
       check_counters();
     endtask
 
-    // Three pairs in turn with the sweep stopped. In place of every 100th hairpin the host of A1,
-    // A2 or A3 sends to a new remote whose filter set lies in the shard (20 in 4000 cycles). Each
-    // filter write and +1 must drain without a held frame, and every new remote must be inserted
-    // and counted, which the limit then checks.
-    task automatic new_remotes_beside_pairs_in_turn();
+    // Pairs in turn with the sweep stopped. In place of the 50th, 150th, 250th ... hairpin the
+    // host of A1, A2 and on in turn sends to a new remote whose filter set lies in the shard (20
+    // in 4000 cycles). Up to REPEAT_FRAMES pairs, each filter write and +1 must drain without a
+    // held frame. Beyond that no operation repeats, and the writes that no request reaches wait
+    // for a frame held for a busy bank, which is measured. Every new remote must be inserted and
+    // counted, which the limit then checks.
+    task automatic new_remotes_beside_pairs_in_turn(int pairs);
       int frames = 2000;
       int shard;
       int pair;
@@ -2476,16 +2606,17 @@ module adf_tb;
       longint extra;
       real cycles_per_descriptor;
       string label;
-      pairs_in_shard(3, shard);
+      pairs_in_shard(pairs, shard);
       foreach (turn_a[p])
         if (install_count(turn_a[p]) != 1) fail($sformatf("test plan: count %0d before the pairs, expected 1",
                                                           install_count(turn_a[p])));
-      label = $sformatf("three hairpin pairs in turn in shard %0d with new remotes there", shard);
+      label = $sformatf("%0d hairpin pairs in turn in shard %0d with new remotes there", pairs, shard);
       held_before = frames_held;
       start_measure();
       for (int frame = 0; frame < frames; frame++) begin
-        pair = frame % 3;
-        if (frame % 100 == 50) begin
+        pair = frame % pairs;
+        if (frame % 100 == 49) begin
+          pair = (frame / 100) % pairs;
           for (int attempt = 0; attempt < 100; attempt++) begin
             remote = remote_in_shard(turn_a[pair], shard);
             set = filter_here(id_of(turn_a[pair]), remote);
@@ -2506,14 +2637,16 @@ module adf_tb;
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
       $display("%s: %0.3f cycles per descriptor, %0d frames held", label, cycles_per_descriptor,
                frames_held - held_before);
-      if (extra != 0)
+      if (pairs <= REPEAT_FRAMES && extra != 0)
         fail($sformatf("%s: intake held for %0d cycles, %0.3f cycles per descriptor", label, extra,
                        cycles_per_descriptor));
+      if (pairs > REPEAT_FRAMES && extra == 0)
+        fail($sformatf("%s: writes that no request reaches drained without a held frame", label));
       wait_idle();
-      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), "INSERTED after new remotes beside three pairs");
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), $sformatf("INSERTED after new remotes beside %0d pairs", pairs));
       foreach (fresh[i]) send(inbound(turn_a[fresh_pair[i]], fresh[i]), 0, CODE_FORWARD);
       wait_idle();
-      for (int p = 0; p < 3; p++) begin
+      for (int p = 0; p < pairs; p++) begin
         added = 0;
         foreach (fresh_pair[i]) if (fresh_pair[i] == p) added++;
         if (install_count(turn_a[p]) != 1 + added)
@@ -4155,7 +4288,7 @@ module adf_tb;
     endtask
 
     // Both directions of three hairpin pairs, whose words all lie in one shard, keep its filter
-    // bank busy in two frames of every three. No operation repeats one of the four frames before,
+    // bank busy in two frames of every three. No operation repeats one of the five frames before,
     // so a sweep flag often reaches that shard in a busy cycle. Each step then waits for the next
     // idle cycle and the epoch keeps its length: a remote planted there and never seen again is
     // evicted within three epochs, while the flows that run stay.
@@ -4922,7 +5055,7 @@ module adf_tb;
     // A stale mark costs a deferral, never an insert. At a count of 13 remote R is inserted with
     // two flipped bits, so the list holds R and its word is uncorrectable. R's next descriptor
     // finds the error and drops the word, leaving the count one high at 14. Before that result
-    // clears the list, R's descriptor five frames later, past the frames that a repeat reaches,
+    // clears the list, R's descriptor REPEAT_FRAMES + 1 frames later, past the frames that a repeat reaches,
     // is still marked known held: it only compares, misses and is deferred. A new remote a frame
     // after it then meets a count of 14 and nothing pending, and is inserted: a count of 15 over
     // one word. Had the marked descriptor inserted R again and been left out of the new remote's
@@ -4939,7 +5072,7 @@ module adf_tb;
       wait_cycles(30);
       fresh = roomy_remote(flow);
       send(outbound(flow, stale), 0, CODE_FILTER_ERROR);
-      send(outbound(flow, stale), 8, CODE_DEFERRED);
+      send(outbound(flow, stale), 2 * REPEAT_FRAMES, CODE_DEFERRED);
       send(outbound(flow, fresh), 0, CODE_FORWARD);
       wait_idle();
       if (accepted_gap != 2) fail($sformatf("test plan: new remote accepted %0d cycles after the stale one", accepted_gap));
@@ -5096,7 +5229,7 @@ module adf_tb;
       if (b < 0) fail($sformatf("test plan: no hairpin pair at one index of shard %0d", shard));
     endtask
 
-    // Count changes that only granted cycles can take. Five hairpin flows in turn keep the shard's
+    // Count changes that only granted cycles can take. Six hairpin flows in turn keep the shard's
     // mapping bank busy, and A, whose forward word shares its index with B's reverse word, sends
     // to two new remotes. The first +1 arrives in the frame before two frames of A to B (one frame
     // apart, or two with a rotation frame between when far is set); the first of those takes its
@@ -5139,7 +5272,7 @@ module adf_tb;
       if (far) send(rotation_hairpin(), 0, CODE_FORWARD);
       for (int frame = 0; frame < 3; frame++) send(hairpin(a, b), 0, CODE_FORWARD);
       for (int frame = 0; frame < 40; frame++) send(rotation_hairpin(), 0, CODE_FORWARD);
-      finish_measure($sformatf("count changes granted in shard %0d beside five flows in turn, %s grant", shard, grant),
+      finish_measure($sformatf("count changes granted in shard %0d beside six flows in turn, %s grant", shard, grant),
                      cycles_per_descriptor);
       extra = (measure_last - measure_first) - 2 * longint'(measure_count - 1);
       if (extra != 0)
@@ -5340,49 +5473,59 @@ module adf_tb;
       wait_idle();
     endtask
 
-    // Five hairpin flows in turn, both ways of two pairs and one way of a third, whose words all
-    // lie in one shard. No lookup or filter operation repeats one of the four frames before, so
-    // both banks of that shard have no idle cycle. The first descriptor of the third pair inserts a
-    // new remote, whose filter write and +1 find no granted cycle and wait until intake is held for
-    // a busy bank (Timing); the remote is then found.
+    // REPEAT_FRAMES + 1 hairpin flows in turn, both ways of pairs and one way of the last, whose
+    // words all lie in one shard. No lookup or filter operation repeats one of the REPEAT_FRAMES
+    // frames before, so both banks of that shard have no idle cycle. The first descriptor of the
+    // last pair inserts a new remote, whose filter write and +1 find no granted cycle and wait
+    // until intake is held for a busy bank (Timing); the remote is then found.
     task automatic starved_without_repeats(int shard);
-      int pair[3][2];
+      int from[$];
+      int to[$];
       int a;
       int b;
+      int fresh_a;
+      int fresh_b;
       int holds_before;
       real cycles_per_descriptor;
-      foreach (pair[p]) begin
+      while (from.size() < REPEAT_FRAMES) begin
         shard_pair(shard, a, b);
         install(a);
         install(b);
-        pair[p] = '{a, b};
+        send_alone(hairpin(b, a), CODE_DROP);
+        send_alone(hairpin(a, b), CODE_FORWARD);
+        from.push_back(a);
+        to.push_back(b);
+        if (from.size() < REPEAT_FRAMES) begin
+          from.push_back(b);
+          to.push_back(a);
+        end
       end
-      foreach (pair[p]) send_alone(hairpin(pair[p][1], pair[p][0]), CODE_DROP);
-      for (int p = 0; p < 2; p++) send_alone(hairpin(pair[p][0], pair[p][1]), CODE_FORWARD);
+      shard_pair(shard, fresh_a, fresh_b);
+      install(fresh_a);
+      install(fresh_b);
+      send_alone(hairpin(fresh_b, fresh_a), CODE_DROP);
       holds_before = holds_for_starvation;
       start_measure();
       for (int i = 0; i < 40; i++) begin
-        for (int p = 0; p < 2; p++) begin
-          send(hairpin(pair[p][0], pair[p][1]), 0, CODE_FORWARD);
-          send(hairpin(pair[p][1], pair[p][0]), 0, CODE_FORWARD);
-        end
-        send(hairpin(pair[2][0], pair[2][1]), 0, CODE_FORWARD);
+        foreach (from[k]) send(hairpin(from[k], to[k]), 0, CODE_FORWARD);
+        send(hairpin(fresh_a, fresh_b), 0, CODE_FORWARD);
       end
-      finish_measure($sformatf("five hairpin flows in turn in shard %0d with a new remote", shard),
+      finish_measure($sformatf("%0d hairpin flows in turn in shard %0d with a new remote", from.size() + 1, shard),
                      cycles_per_descriptor);
       wait_idle();
-      $display("five hairpin flows in turn in shard %0d: intake held in %0d frames for a busy bank", shard,
-               holds_for_starvation - holds_before);
-      if (holds_for_starvation == holds_before) fail("a write under five flows in turn drained without a held frame");
-      send_alone(inbound(pair[2][0], external_here(flows[pair[2][1]].external_offset)), CODE_FORWARD);
-      add_remotes(pair[2][0], 15 - install_count(pair[2][0]));
-      send_alone(outbound(pair[2][0], random_remote()), CODE_LIMIT);
+      $display("%0d hairpin flows in turn in shard %0d: intake held in %0d frames for a busy bank", from.size() + 1,
+               shard, holds_for_starvation - holds_before);
+      if (holds_for_starvation == holds_before)
+        fail($sformatf("a write under %0d flows in turn drained without a held frame", from.size() + 1));
+      send_alone(inbound(fresh_a, external_here(flows[fresh_b].external_offset)), CODE_FORWARD);
+      add_remotes(fresh_a, 15 - install_count(fresh_a));
+      send_alone(outbound(fresh_a, random_remote()), CODE_LIMIT);
     endtask
 
-    // Five hairpin flows in turn whose lookups all land in one shard: both ways of two pairs and
-    // one way of a third, each pair with both words of each mapping there and its filter sets
-    // where the hash puts them. No lookup repeats one of the four frames before, so the shard's
-    // mapping bank has no idle cycle while they run.
+    // REPEAT_FRAMES + 1 hairpin flows in turn whose lookups all land in one shard: both ways of
+    // pairs, the last pair one way when the count is odd, each pair with both words of each
+    // mapping there and its filter sets where the hash puts them. No lookup repeats one of the
+    // REPEAT_FRAMES frames before, so the shard's mapping bank has no idle cycle while they run.
     int rotation_from[$];
     int rotation_to[$];
     int rotation_next = 0;
@@ -5395,7 +5538,7 @@ module adf_tb;
       rotation_to.delete();
       rotation_next = 0;
       rotation_shard = shard;
-      for (int p = 0; p < 3; p++) begin
+      while (rotation_from.size() < REPEAT_FRAMES + 1) begin
         a = new_flow(8'd6, shard, shard);
         for (int attempt = 0; attempt < 20; attempt++) begin
           b = new_flow(8'd6, shard, shard);
@@ -5408,7 +5551,7 @@ module adf_tb;
         send_alone(hairpin(a, b), CODE_FORWARD);
         rotation_from.push_back(a);
         rotation_to.push_back(b);
-        if (p < 2) begin
+        if (rotation_from.size() < REPEAT_FRAMES + 1) begin
           rotation_from.push_back(b);
           rotation_to.push_back(a);
         end
@@ -5422,7 +5565,7 @@ module adf_tb;
       return hairpin(rotation_from[step], rotation_to[step]);
     endfunction
 
-    // A -1 and then +1s for a mapping whose forward word sits in a mapping bank that five hairpin
+    // A -1 and then +1s for a mapping whose forward word sits in a mapping bank that six hairpin
     // flows in turn keep busy; they drain in held frames and the count stays exact
     task automatic starved_mapping_bank(int shard);
       int counted;
@@ -5450,7 +5593,7 @@ module adf_tb;
         send(outbound(counted, roomy_remote(counted)), 0, CODE_FORWARD);
         while (send_queue.size() > 8) @(posedge clk);
       end
-      finish_measure($sformatf("five hairpin flows beside count changes of another mapping in shard %0d", shard),
+      finish_measure($sformatf("six hairpin flows beside count changes of another mapping in shard %0d", shard),
                      cycles_per_descriptor);
       wait_idle();
       $display("sweep evicted %0d filter words", model.sweep_settle(sweep_start, cycle, epoch));
@@ -5460,7 +5603,7 @@ module adf_tb;
       send_alone(outbound(counted, random_remote()), CODE_LIMIT);
     endtask
 
-    // A table write issued while five hairpin flows in turn keep the mapping bank of the shard
+    // A table write issued while six hairpin flows in turn keep the mapping bank of the shard
     // busy. They read only their own words, so the word written is read only by descriptors
     // accepted after the write response, the first of them while it is still queued.
     task automatic busy_table_write(location_t where, bit [127:0] word, bit invert_parity);
@@ -5538,7 +5681,7 @@ module adf_tb;
         busy_table_write(flows[a].forward, word, 1'b1);
         send(hairpin(a, b), 0, CODE_MAP_ERROR);
         send(hairpin(a, b), 0, CODE_MAP_ERROR);
-        for (int frame = 0; frame < 3; frame++) send(hairpin(b, a), 0, CODE_FORWARD);
+        for (int frame = 0; frame < REPEAT_FRAMES - 1; frame++) send(hairpin(b, a), 0, CODE_FORWARD);
         send(hairpin(a, b), 0, CODE_NO_FORWARD);
         send(hairpin(b, a), 0, CODE_FORWARD);
         wait_idle();
@@ -5670,7 +5813,7 @@ module adf_tb;
       real cycles_per_descriptor;
       string label;
       // Shard 0 is the busy bank of sweep_in_busy_bank, so this case takes another
-      pairs_in_shard(4, shard, 1 + random_below(7));
+      pairs_in_shard(REPEAT_FRAMES, shard, 1 + random_below(7));
       c = new_flow(8'd6);
       install(c);
       y = remote_in_shard(c, shard);
@@ -5694,7 +5837,8 @@ module adf_tb;
       remove(v);
       removed_at = cycle;
 
-      label = $sformatf("four hairpin pairs and an outbound flow in turn in shard %0d, SWEEP_INTERVAL 8", shard);
+      label = $sformatf("%0d hairpin pairs and an outbound flow in turn in shard %0d, SWEEP_INTERVAL 8", REPEAT_FRAMES,
+                        shard);
       held_before = frames_held;
       step = 0;
       // The sweep is stopped before the window ends, which only makes the case stricter
@@ -5841,15 +5985,15 @@ module adf_tb;
     // slot carries the dropped compare, whose fields are W's own. The write-back keeps W's old age
     // all the same, and the step of epoch 5 evicts W. F, a word without error inserted just
     // before W, takes way 0, so that W's write-back goes to way 1.
-    // The bank is kept busy by five hairpin flows in turn, both ways of two pairs and one way of a
-    // third, whose words all lie in the shard, so that no filter operation repeats one of the four
-    // frames before and every slot reaches the bank. Their inserts are refused at the limit and take no
-    // armed injection. The case runs at an odd interval, where the held frames that pay for the
+    // The bank is kept busy by REPEAT_FRAMES + 1 hairpin flows in turn, both ways of pairs and one
+    // way of the last when the count is odd, whose words all lie in the shard, so that no filter
+    // operation repeats one of the REPEAT_FRAMES frames before and every slot reaches the bank.
+    // Their inserts are refused at the limit and take no armed injection. The case runs at an odd interval, where the held frames that pay for the
     // owed steps come 10 and 12 cycles apart.
     task automatic sweep_in_busy_bank(int shard);
       int a;
       int b;
-      int pair[3][2];
+      int pair[(REPEAT_FRAMES + 2) / 2][2];
       int owner;
       int partner_x;
       int partner_x2;
@@ -5983,9 +6127,11 @@ module adf_tb;
       install(blocker, 4'd0, 1'b0, 1'b0, 1'b1);
 
       // The flows, then the sweep; the interval is known before its write response
-      busy_flow_steps = '{hairpin(pair[0][0], pair[0][1]), hairpin(pair[0][1], pair[0][0]),
-                          hairpin(pair[1][0], pair[1][1]), hairpin(pair[1][1], pair[1][0]),
-                          hairpin(pair[2][0], pair[2][1])};
+      busy_flow_steps.delete();
+      foreach (pair[p]) begin
+        busy_flow_steps.push_back(hairpin(pair[p][0], pair[p][1]));
+        if (busy_flow_steps.size() < REPEAT_FRAMES + 1) busy_flow_steps.push_back(hairpin(pair[p][1], pair[p][0]));
+      end
       busy_flow_next = 0;
       busy_flow_on = 1'b1;
       fork
@@ -6329,7 +6475,7 @@ module adf_tb;
       wait_idle();
       foreach (partners[k]) send_alone(hairpin(partners[k], a), CODE_FORWARD);
 
-      // New remotes of a near its limit while its +1s wait in the mapping bank, which five hairpin
+      // New remotes of a near its limit while its +1s wait in the mapping bank, which six hairpin
       // flows in turn keep busy
       lookup_rotation(shard);
       for (int i = 0; i < 6; i++) begin
@@ -6429,7 +6575,7 @@ module adf_tb;
       return -1;
     endfunction
 
-    // Count updates of two words at one index, queued behind a mapping bank that the five hairpin
+    // Count updates of two words at one index, queued behind a mapping bank that the six hairpin
     // flows in turn of queued_writes keep busy; the lookups read them through the queue, up to the
     // limit
     task automatic queued_counts(int shard);
@@ -6522,7 +6668,7 @@ module adf_tb;
       return pack_descriptor(d);
     endfunction
 
-    // Count updates of a way 0 word at 13 wait behind five hairpin flows in turn, which keep both
+    // Count updates of a way 0 word at 13 wait behind six hairpin flows in turn, which keep both
     // lane 0 slots of every frame in this shard, and between the first and the second software
     // removes the way 1 word at the same index. The removal ends nothing of way 0, so a lookup in
     // a slot after the second +1 must find the mapping full. The removal takes slot B of an
@@ -6593,7 +6739,7 @@ module adf_tb;
       send_alone(outbound(counted, roomy_remote(counted)), CODE_LIMIT);
     endtask
 
-    // A +1 waits behind the five hairpin flows in turn of queued_writes, which take both lane 0
+    // A +1 waits behind the six hairpin flows in turn of queued_writes, which take both lane 0
     // slots of every frame in this shard, when software rewrites that forward word with its
     // generation and a count of 13. A frame left empty carries the write's two beats. A new remote
     // after the write response adds to 13, and a third, 24 cycles later, reads 14 and is still
@@ -6665,7 +6811,7 @@ module adf_tb;
           if (accepted_total >= gap_taken) start_measure(1'b0);
           else @(posedge clk);
         end
-        finish_measure($sformatf("five hairpin flows beside a count rewrite in shard %0d", shard), cycles_per_descriptor);
+        finish_measure($sformatf("six hairpin flows beside a count rewrite in shard %0d", shard), cycles_per_descriptor);
         wait_idle();
         if (install_count(flow) != 15) fail($sformatf("test plan: rewritten count reads %0d", install_count(flow)));
         check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), $sformatf("INSERTED after a rewrite in shard %0d", shard));
