@@ -421,9 +421,9 @@ eviction register has drained and its notice queue has room (Write queues,
 below). A flag leaves ``SWEEP_INTERVAL`` cycles after the one before, once
 every shard has had two idle filter slots since that flag, one for the
 previous step's evictions and one for the step. Ordinary traffic leaves every
-bank idle in most cycles, and up to four flows in turn whose operations all
-land in one shard leave the empty slots of their repeats (Lane 1), so steps
-come every ``SWEEP_INTERVAL`` cycles.
+bank idle in most cycles, and up to five flows in turn whose operations all
+land in one shard leave one empty slot of their repeats in every frame
+(Lane 1), so steps come every ``SWEEP_INTERVAL`` cycles.
 
 The engine also counts the steps that the sweep owes, one every
 ``SWEEP_INTERVAL + 2`` cycles. Every flag pays one, and the count never goes
@@ -433,8 +433,8 @@ three steps are owed beyond the held frames whose slots have not yet reached
 the banks, or when the step has waited 24 cycles with no such frame on its
 way. A held frame leaves both lane 1 slots empty in every shard, which takes
 the waiting step. Such holds need traffic that leaves some shard's filter
-bank fewer idle slots than the steps take, such as five or more flows in
-turn whose filter operations all land in that shard, or four hairpin flows
+bank fewer idle slots than the steps take, such as six or more flows in
+turn whose filter operations all land in that shard, or five hairpin flows
 and an outbound flow in turn there. Under such traffic a step comes on
 average every ``SWEEP_INTERVAL + 2`` cycles, one held frame each. A step is
 then flagged at most ``3 * (SWEEP_INTERVAL + 2) + 30`` cycles after it is
@@ -469,7 +469,7 @@ room, or whose previous step is still in its pipeline, takes the step later,
 and a flag that meets a step still waiting there is merged with it. When the
 sweep evicts many words at once, such as a full table of stale words whose
 notices come 32 to a step while the engine takes one -1 a cycle, a shard's
-round then takes several times ``256 * SWEEP_INTERVAL`` cycles. Under five or
+round then takes several times ``256 * SWEEP_INTERVAL`` cycles. Under six or
 more flows in turn whose filter operations all land in one shard, a held
 frame's two idle slots go to the step and its evictions, so the shard's own
 queued writes drain only beside steps that evict nothing. A corrected
@@ -499,15 +499,15 @@ other moves.
 - a flagged sweep step waits for its idle slots and the sweep has fallen
   behind its owed steps (Age and sweep), one frame per
   ``SWEEP_INTERVAL + 2`` cycles on average, which needs traffic that leaves
-  one shard's filter bank fewer idle slots than the steps take, such as five
+  one shard's filter bank fewer idle slots than the steps take, such as six
   or more flows in turn whose filter operations all land there,
 - a bank has had no idle cycle for 16 frames while a write that the engine
   reserved there is queued or on its way. The engine counts these frames
   without regard to granted cycles (Bank schedule), so the hold needs
   traffic that fills every slot of one lane in one shard with issued
   requests (a repeat of Lane 0 or Lane 1 leaves its slot empty) for 16
-  frames and
-  reserved writes that do not leave in that time, such as writes that no
+  frames, such as six or more flows in turn whose operations all land
+  there, and reserved writes that do not leave in that time, such as writes that no
   granted cycle can take or a run of count changes of one word. The held
   frame leaves both lanes' slots empty, so every bank drains one write. A
   count update drains in one such frame when a lookup has already read its
@@ -759,15 +759,16 @@ forward word of the same generation. A lookup sees every count update and
 table write that was issued in the same slot or earlier, because the shard
 forwards them from its write queue.
 
-A LOOKUP is a repeat when, for some k from 1 to 4, the lookup of the same
+A LOOKUP is a repeat when, for some k from 1 to 5, the lookup of the same
 slot k frames earlier (2k cycles earlier at the issue register) was an
 issued LOOKUP, not itself a repeat, of the same key and kind under the same
 seed, and no count update at the same hop and index and no table beat
 (TABLE_LOW or TABLE_HIGH) at all was issued after it, up to and including
 the repeat's own slot. The nearest such lookup is the one repeated. For
 example, one flow whose lookups both land in one shard issues its lookups in
-one frame of five, and two such flows in alternate frames issue theirs in
-one frame of six each.
+one frame of six, two such flows in alternate frames issue theirs in one
+frame of six each, and three to five flows in turn issue theirs in half of
+the frames.
 
 The engine does not issue a repeat. Its slot leaves empty (valid 0), with
 its count-update field used as in any slot, and no bank reads it. When the
@@ -811,7 +812,7 @@ writes any evictions in a dedicated register that drains ahead of the write
 queue.
 
 A filter operation is a repeat when it equals the operation of the same
-slot (A for inserts, B for compares) one to four frames earlier, that earlier
+slot (A for inserts, B for compares) one to five frames earlier, that earlier
 operation was issued and was not itself a repeat, and neither operation
 takes an armed injection (INJECT in Registers). Equal operations have the
 same remote, mapping ID and generation, hash to the same shard and index,
@@ -822,10 +823,16 @@ when an INSERT of the same remote, mapping ID and generation was issued
 after the compare it would repeat, in a frame between them or in slot A of
 its own frame. For example, an inbound descriptor from S misses in frame
 ``f``, an outbound one to S inserts S in frame ``f+1``, and the inbound one
-from S in frame ``f+2`` is issued and hits. One flow issues each of its
-filter operations in one frame of five, two flows in alternate frames each in
-one frame of six, and three or four flows in turn in half of the frames.
-Five or more flows in turn repeat nothing.
+from S in frame ``f+2`` is issued and hits. Nor does a COMPARE repeat the
+frame whose operation the insert of its own frame repeats, so it takes the
+nearest other match. Without this rule both slots of a frame would leave
+the bank together and be issued again together, and flows in turn would
+keep their shard's bank busy in runs as long as the turn, in which a sweep
+step waits. One flow issues each of its filter operations in one frame of
+six, its compare a frame after its insert, two flows in alternate frames
+each in one frame of six, and three to five flows in turn in half of the
+frames, the compares in the frames whose inserts repeat, so every frame
+leaves one slot empty. Six or more flows in turn repeat nothing.
 
 The engine does not issue a repeat. Its slot leaves empty (valid 0), with
 the grant bits and the sweep flag set as for any slot, and no bank reads or
@@ -1010,10 +1017,10 @@ traffic in one shard                 cycles for the bank's writes     frames hel
 flows spread by the hash             idle cycles, about seven in      none
                                      eight
 one flow, one slot per lane          every second cycle is idle       none
-one flow, both slots of lane 0       idle cycles in four frames of    none
-                                     five, left by its repeats
-one flow, both slots of lane 1       idle cycles in four frames of    none
-                                     five, left by its repeats
+one flow, both slots of lane 0       idle cycles in five frames of    none
+                                     six, left by its repeats
+one flow, both slots of lane 1       idle cycles in every frame, both none
+                                     slots in four frames of six
 one flow, count changes of one word  idle cycles left by the repeats  none
                                      of the lookup that does not read
                                      that word's index
@@ -1024,15 +1031,18 @@ read by both its lookups             taken over and its write         Timing,
                                                                       16 frames
 flows in alternate frames, lane 0    idle cycles in two frames of     none
                                      three, left by their repeats
-flows in alternate frames, lane 1    idle cycles in two frames of     none
-                                     three, left by their repeats
-three or four flows in turn, lane 1  idle cycles in every second      none
-                                     frame, left by their repeats
-five or more flows in turn, lane 0   none for a write to a word that  as in
+flows in alternate frames, lane 1    idle cycles in every frame, both none
+                                     slots in one frame of three
+three to five flows in turn, lane 0  idle cycles in half of the       none
+                                     frames, in runs as long as the
+                                     turn
+three to five flows in turn, lane 1  one idle cycle in every frame,   none
+                                     left by their repeats
+six or more flows in turn, lane 0    none for a write to a word that  as in
                                      the lookups do not read          Timing
-five or more flows in turn, lane 1   none for a write whose index     as in
+six or more flows in turn, lane 1    none for a write whose index     as in
                                      does not repeat two cycles apart Timing
-five or more flows in turn, lane 1   the sweep step waits for a held  one per
+six or more flows in turn, lane 1    the sweep step waits for a held  one per
 with fewer idle slots than the       frame, and the bank is not armed owed step
 steps take, sweep running            while it waits                   (Age and
                                                                       sweep)
@@ -1043,19 +1053,22 @@ or a hairpin whose two words (or two filter sets) lie in different shards,
 and both slots when a hairpin's two words (or two filter sets) lie in that
 shard. A write to a word that the lookups do not read is, for example, a -1
 or a table word for another mapping in that shard. A lane is full when
-every slot of that lane goes to that shard and is issued. Four or fewer
+every slot of that lane goes to that shard and is issued. Five or fewer
 flows in turn never fill either lane, since a flow's operation or lookup
-that follows its issued one within four frames repeats it. A count change ends the repeats at its word's
+that follows its issued one within five frames repeats it. A count change ends the repeats at its word's
 index, so a run of count changes of a word whose index both lookups of a
 flow read keeps lane 0 full.
 
-Up to four flows of any kind and placement in turn are therefore accepted
+Up to five flows of any kind and placement in turn are therefore accepted
 at one descriptor every two cycles, with the sweep running and with -1s and
 new remotes of other mappings in their shard. A run of new remotes of one
 mapping faster than one every four cycles can reach the hold of Timing when
-both lookups of its flow read the changed word's index, and five or more
+both lookups of its flow read the changed word's index, and six or more
 flows in turn whose operations all land in one shard reach the holds of
-Timing.
+Timing. Six hairpin pairs in turn in one shard, for example, run at 2.496
+cycles per descriptor at ``SWEEP_INTERVAL`` 8, with one frame in five held
+for the sweep, and at 2.020 with the sweep stopped and a new remote every
+100 frames, with one frame held for each new remote.
 
 Engine schedule
 ~~~~~~~~~~~~~~~

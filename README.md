@@ -34,7 +34,7 @@ view by corner from the kit's own scaling (the plan, SRAM derates) and time
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one to four hairpin pairs in turn in one shard, with the sweep at intervals 256, 9 and 8 (four pairs at 8); two pairs in alternate frames, and two or three pairs with a new remote every 100 frames, in one shard; one pair beside six evicted remotes of other mappings of its shard at interval 8; a new remote of a mapping at 10 or 14 beside its own and another mapping's flows, and beside a reservation for another remote or four reservations of other mappings. Below 2.000: five pairs in turn in one shard 2.496 at interval 8, and 2.439 at 9 in a busy bank (11.01 cycles a sweep step); four pairs and an outbound flow in turn in one shard 2.494 at interval 8; five flows in turn beside writes that no request reaches 2.041 (count changes of another mapping), 2.010 (a new remote) and 2.100 over 21 descriptors (a count rewrite); table writes under full load 2.009 (four installs, hairpin), 2.007 (one install, inbound) and 2.010 (a write cut by `axi_rst_n`). Every run that measures throughput or holds intake under full traffic prints `FIGURE cycles_per_descriptor`; goal `bench_max_cycles_per_descriptor` reads 2.496 (bench of `7450ca0`) | missed where traffic leaves one shard's filter bank fewer idle slots than the sweep takes, for five or more flows in turn in one shard, and for table writes under full load, `signoff/pending`; met at RTL otherwise |
+| throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one to five hairpin pairs in turn in one shard with the sweep running (three pairs at intervals 256, 9 and 8, four and five at 8), and five pairs, and four pairs with an outbound flow, in turn at 256, 9 and 8 in one engine with a planted word evicted on time; two pairs in alternate frames, and two, three or five pairs with a new remote every 100 frames, in one shard; one pair beside six evicted remotes of other mappings of its shard at interval 8; a new remote of a mapping at 10 or 14 beside its own and another mapping's flows, and beside a reservation for another remote or four reservations of other mappings. Below 2.000, past the five frames that a repeat reaches: six pairs in turn in one shard 2.496 at interval 8, and six flows 2.439 at 9 in a busy bank (11.01 cycles a sweep step); five pairs and an outbound flow in turn 2.495 at interval 8; six flows in turn beside writes that no request reaches 2.041 (count changes of another mapping), 2.008 and 2.020 (new remotes) and 2.100 over 21 descriptors (a count rewrite); table writes under full load 2.009 (four installs, hairpin), 2.007 (one install, inbound) and 2.010 (a write cut by `axi_rst_n`). Every run that measures throughput or holds intake under full traffic prints `FIGURE cycles_per_descriptor`; goal `bench_max_cycles_per_descriptor` reads 2.496 (bench of `e637820`, six pairs at interval 8) | missed for six or more flows in turn in one shard and for table writes under full load, `signoff/pending`; met at RTL otherwise |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
 | bench | every run passes | 16 of 16 (sign-off command's RTL checks on `8b71025`; clean-checkout CI on `940570b`) | met |
@@ -115,7 +115,7 @@ throughput goal. Open, in order of what they block:
   sweep step as taken after two idle filter slots, without word from the
   shards, so under mass evictions (a full table of stale words) the
   shards' rounds run several times longer than the owed count and the
-  reuse rule's wait does not cover it; under five or more flows in turn in
+  reuse rule's wait does not cover it; under six or more flows in turn in
   one shard a held frame's slots leave the shard's own write-backs queued,
   and a stale word with a queued corrected write-back can outlive the
   wait. Both need shard changes (a report of each step taken, and a slot
@@ -128,14 +128,15 @@ throughput goal. Open, in order of what they block:
   setup, taken at an ideal input edge, reads short of flat timing at a
   slow input edge (36.5 ps inside A0 at 170 ps of slew, r24).
 - Throughput below 2.000 (`signoff/pending`): the engine answers a
-  repeated operation only from the last four frames, so five or more
-  hairpin pairs in turn whose operations all land in one shard leave the
-  bank no idle cycle, and each write that no request reaches holds intake
-  for a frame (2.041, 2.010 and 2.100 beside writes). The sweep owes one
+  repeated operation only from the last five frames, so six or more
+  flows in turn whose operations all land in one shard leave the bank no
+  idle cycle, and each write that no request reaches holds intake for a
+  frame (2.041, 2.008, 2.020 and 2.100 beside writes). The sweep owes one
   step every `SWEEP_INTERVAL + 2` cycles, and where traffic leaves a
   shard's filter bank fewer idle slots than its steps take, each owed step
-  holds a frame (2.496 for five pairs at an interval of 8, 2.439 at 9, and
-  2.494 for four pairs and an outbound flow in turn at 8). Table writes and
+  holds a frame (2.496 for six pairs at an interval of 8, 2.439 for six
+  flows at 9, and 2.495 for five pairs and an outbound flow in turn at 8).
+  Each frame more of the window costs about 1,800 engine cells. Table writes and
   probes under full inbound or hairpin load wait 64 frames for a lane 0
   slot (2.009 with four installs, 2.007 with one, 2.010 with a write cut by
   `axi_rst_n`).
@@ -218,6 +219,7 @@ report, review finding or failing test that needs them:
 | `4972afc` | a reservation counts one unit for its mapping's other inserts instead of marking them held; a new one replaces the oldest when all four stand | bench `test=limits`: a new remote at 10 deferred 8 of 8 beside a reservation for another remote; at 14 deferred 63 of 63 with four reservations of other mappings standing; two reservations of one mapping deferring each other |
 | `1ec34bb` | output store's read select registered from the next head selects | r30 (-48.9 ps from `select_punt` into the send words) |
 | `306bcd7` | held list's new entry compared for way and generation on its own comparator | r30 (-43.9 ps from `u_shard_7` to the entry gate enables) |
+| `e637820` | repeats of both lanes reach five frames back; a compare never repeats the frame that its frame's insert repeats | bench `test=throughput`: five hairpin pairs in turn in one shard 2.015, 2.441 and 2.496 at SWEEP_INTERVAL 256, 9 and 8, four pairs and an outbound flow 2.198 at 9 and 2.494 at 8, five pairs with new remotes 2.020 (sweep stopped) |
 
 ## Layout of the repository
 
