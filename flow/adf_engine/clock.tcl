@@ -198,65 +198,37 @@ set clock_buffers {}
 foreach size {BUFx4 BUFx8 BUFx12f} {
   lappend clock_buffers ${size}_ASAP7_75t_$lvt
 }
+
+# Roots and gates held in place
+# The tree builder moves a clock gate to the centre of its registers and
+# clones a root or gate whose sinks lie in clusters apart, unless the driver
+# is fixed. In r31 a clone of the verdict send gate took its clock 450 ps
+# early, from high in the tree, for 12 of the gate's 128 registers. The
+# drivers of the tree roots are therefore firm while the trees are built.
+set held_drivers {}
+foreach name $tree_roots {
+  set driver [net_driver [$block findNet $name]]
+  if {$driver ne "" && [$driver getPlacementStatus] eq "PLACED"} {
+    $driver setPlacementStatus FIRM
+    lappend held_drivers $driver
+  }
+}
+
 # No wide-wire rule: on the clock nets that carried one, global routing
 # left overflow after its rounds and then dropped the rule net by net, each
 # time with 20 more rounds, for over two hours (trial on r17's placement).
 clock_tree_synthesis -clk_nets [join $tree_roots " "] -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
-
-# Clones of the tree builder
-# The tree builder splits a root's register sinks from its clock gate sinks
-# onto a clone of the root, and may clone a clock gate, each beside its
-# original. In r31 a clone of the verdict send gate took its clock 450 ps
-# early, from high in the tree, for 12 of the gate's 128 registers, and
-# moving those registers onto the gate's own net loaded it to 427 ps of
-# slew. A cloned gate therefore takes its clock from the original's clock
-# net, and a cloned buffer gives its sinks back to the original.
-set clones {}
+foreach driver $held_drivers {
+  $driver setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
-  if {[regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
-    lappend clones [list $inst [$block findInst $original_name]]
+  if {[string match clone_* [$inst getName]]} {
+    utl::error FLW 805 "the tree builder cloned a root or gate: [$inst getName]"
   }
 }
-foreach pair $clones {
-  lassign $pair clone original
-  if {$original eq "NULL"} {
-    utl::error FLW 805 "clone [$clone getName] has no original"
-  }
-  if {[string match ICG* [[$clone getMaster] getName]]} {
-    set parent [[$original findITerm CLK] getNet]
-    [$clone findITerm CLK] disconnect
-    [$clone findITerm CLK] connect $parent
-    puts "clock: clone [$clone getName] clocked from [$parent getName]"
-    continue
-  }
-  set from_net ""
-  set to_net ""
-  foreach iterm [$clone getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set from_net [$iterm getNet]
-    }
-  }
-  foreach iterm [$original getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set to_net [$iterm getNet]
-    }
-  }
-  set moved 0
-  foreach iterm [$from_net getITerms] {
-    if {[$iterm getInst] ne $clone} {
-      $iterm disconnect
-      $iterm connect $to_net
-      incr moved
-    }
-  }
-  puts "clock: clone [$clone getName], $moved sinks back to [$to_net getName]"
-  foreach iterm [$clone getITerms] {
-    $iterm disconnect
-  }
-  odb::dbInst_destroy $clone
-  odb::dbNet_destroy $from_net
-}
+puts "clock: [llength $held_drivers] roots and gates held in place for the tree builder"
+
 set legal_reach {60 120}
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
