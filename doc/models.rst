@@ -219,7 +219,8 @@ planned drain into a step. Filter operations land at one index, or at
 either of two, and the sequencer sets the grant bit beside an operation at
 the index of the one issued two cycles earlier. In the repeat runs the
 engine answers an operation of the same kind and index as one that the
-bank served one to four frames earlier in the same slot, as under one flow,
+bank served one to four frames earlier in the same slot, as under one flow
+(the RTL reaches five frames back, and its compare rule is not modelled),
 so the slot arrives empty, and an insert so answered reserves nothing.
 Properties:
 

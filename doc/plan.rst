@@ -37,7 +37,7 @@ engine    sequencer          owns every slot of both lanes, count updates, table
                              writes, echo probes, sweep flags, write grants,
                              write-queue mirror
 engine    join               filter hash, insert decision from the tracker window,
-                             repeats of the last four frames' filter operations
+                             repeats of the last five frames' filter operations
 engine    context store      32 descriptors in flight or waiting at an output
 engine    verdict and punt   header rewrite, checksum adjustment, output stages
 engine    register block     AXI4-Lite port on ``axi_clk``, registers on ``clk``
@@ -750,15 +750,18 @@ idle cycle for a sweep step or for a write that no request repeats, such as
 the insert of a new remote. A held frame for each step would cost 2.016
 cycles per descriptor at an interval of 256 and 2.500 at 8. The flow's filter operations repeat every frame, and the answer to a
 repeated operation is already known, so the join keeps the operands of each
-lane 1 slot's last four operations and does not issue one that equals any
+lane 1 slot's last five operations and does not issue one that equals any
 of them (the rule is in the interface document, Lane 1). The slot leaves
 empty, and the outcome forms its response from the tail response of the
 operation it repeats, two cycles back for each frame, and ORs it into the
 raw tail from a register, so the tail path gains one gate. A repeat is never
-repeated, so one flow issues one operation per slot in five frames, and up
-to four flows in turn leave half of the frames or more. Five or more flows
-in turn leave no repeat, and the sweep and starvation holds remain for
-them. The sequencer plans the sweep holds from the steps it owes, one every
+repeated, so one flow issues one operation per slot in six frames, and up
+to five flows in turn leave half of the frames or more. A compare never
+repeats the frame whose operation its own frame's insert repeats, so that
+flows in turn leave an empty slot in every frame rather than runs of busy
+frames as long as the turn, in which a sweep step would wait. Six or more
+flows in turn leave no repeat, and the sweep and starvation holds remain
+for them. The sequencer plans the sweep holds from the steps it owes, one every
 ``SWEEP_INTERVAL + 2`` cycles, and holds a frame only while a flagged step
 waits and the sweep has fallen behind (interface document, Age and sweep),
 so no traffic pattern needs to be recognised at intake.
@@ -789,16 +792,16 @@ there, or a write under flows whose lookups repeat at other distances, has
 neither an idle nor a granted cycle, and waits for the starvation hold.
 Lookups repeat the same way as filter operations, so the sequencer answers
 them too (the rule is in the interface document, Lane 0). It keeps the key,
-kind, seed, hop and index of the last seven lane 0 requests, two cycles
-apart for each slot up to four frames back, and a touched flag for each,
+kind, seed, hop and index of the last nine lane 0 requests, two cycles
+apart for each slot up to five frames back, and a touched flag for each,
 set by a count update at the entry's hop and index or by any table beat.
 The compares run from registers beside the grant compares, and the next
 slot's count-update flag, which the insert result drives late, only
 selects between two prepared decisions. The repeat leaves its slot empty
 and carries its source's distance to the tail, where the raw tail of the
-last seven cycles is kept and the answer is ORed in from a register, as for
+last nine cycles is kept and the answer is ORed in from a register, as for
 lane 1. A repeat is never repeated, so one flow in one shard issues its
-lookups in one frame of five and leaves the other four idle. Five or more
+lookups in one frame of six and leaves the other five idle. Six or more
 flows in turn leave no repeat, and the starvation hold remains for them.
 The event counters read the raw tail, so MAP_ERRORS counts only lookups that
 a bank served.
