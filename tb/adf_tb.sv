@@ -4250,7 +4250,7 @@ module adf_tb;
       bit [31:0] permitted[$];
       int burst[$];
       int shard;
-      watchdog_cycles = 90000;
+      watchdog_cycles = 130000;
       start_run(32'h64400000, 17'h4000, 32'd0);
       m = new_flow(8'd6);
       n = new_flow(8'd6);
@@ -4378,6 +4378,8 @@ module adf_tb;
       new_remote_beside_rotation(0, 1'b1);
       new_remote_beside_reservation();
       reservations_of_one_mapping();
+      new_remotes_of_mappings_in_turn(5, 60, 3);
+      new_remotes_of_mappings_in_turn(9, 20, 4);
       held_remote_every_frame();
       held_list_without_repeats();
       held_list_replaced_at_decision();
@@ -4790,6 +4792,110 @@ module adf_tb;
       if (words_held(m) != 2 || install_count(m) != 15)
         fail($sformatf("%s: the model holds %0d filter words of M at a count of %0d, expected 2 at 15", label,
                        words_held(m), install_count(m)));
+    endtask
+
+    // New remotes of several mappings at 14 in turn. Mappings P1 to Pm hold 14 remotes each,
+    // inserted alone, with a pool of 4096 addresses. In every round, each Pi in turn sends to the
+    // next of its held remotes, which the held list does not keep, and two cycles later to its
+    // new remote Ni, one mapping every 20 cycles. Each Ni meets its mapping's pending insert at
+    // 14, is deferred and reserves, and with m above four the others reserve before its next
+    // descriptor. Each Ni must be inserted by its descriptor number bound, every later one must
+    // be forwarded, and every Pi must end at 15 words and a count of 15.
+    task automatic new_remotes_of_mappings_in_turn(int mappings, int rounds, int bound);
+      int holders[$];
+      bit [31:0] held[$][14];
+      bit [31:0] fresh[$];
+      bit [31:0] remotes[14];
+      int codes[$];
+      int deferred;
+      int forwarded;
+      int others;
+      int refused_late;
+      int first_forward;
+      int worst;
+      int code;
+      bit [31:0] inserted_before;
+      bit [31:0] inserted_after;
+      string label;
+      label = $sformatf("new remotes of %0d mappings at 14 in turn", mappings);
+      axi_write(REG_POOL_SIZE, 32'h1000);
+      for (int h = 0; h < mappings; h++) begin
+        holders.push_back(new_flow(8'd6));
+        install(holders[h]);
+      end
+      for (int h = 0; h < mappings; h++) begin
+        foreach (remotes[i]) begin
+          remotes[i] = roomy_remote(holders[h]);
+          send(outbound(holders[h], remotes[i]), 38, CODE_FORWARD);
+        end
+        held.push_back(remotes);
+        fresh.push_back(roomy_remote(holders[h]));
+      end
+      wait_idle();
+      wait_cycles(30);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_before);
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      for (int round = 0; round < rounds; round++) begin
+        for (int h = 0; h < mappings; h++) begin
+          send(outbound(holders[h], held[h][round % 14]), 16, CODE_FORWARD);
+          send(outbound(holders[h], fresh[h]), 0);
+        end
+      end
+      wait_idle();
+      record_transfers = '{1'b0, 1'b0};
+      if (accepted_gap != 2) fail($sformatf("test plan: %s: N%0d accepted %0d cycles after its mapping's held remote",
+                                            label, mappings, accepted_gap));
+
+      // Each Ni's outputs: DEFERRED up to its insert, then FORWARD only
+      worst = 0;
+      for (int h = 0; h < mappings; h++) begin
+        codes_to(fresh[h], codes);
+        if (codes.size() != rounds)
+          fail($sformatf("test plan: %s: %0d outputs to N%0d, expected %0d", label, codes.size(), h + 1, rounds));
+        deferred = 0;
+        forwarded = 0;
+        others = 0;
+        refused_late = 0;
+        first_forward = 0;
+        foreach (codes[i]) begin
+          if (codes[i] == CODE_FORWARD) begin
+            if (forwarded == 0) first_forward = i + 1;
+            forwarded++;
+          end else if (codes[i] == CODE_DEFERRED) begin
+            deferred++;
+          end else begin
+            others++;
+          end
+          if (codes[i] != CODE_FORWARD && forwarded > 0) refused_late++;
+        end
+        if (first_forward > worst) worst = first_forward;
+        if (forwarded == 0 || first_forward > bound || others > 0 || refused_late > 0)
+          fail($sformatf("%s: N%0d forwarded %0d times, first by its descriptor %0d, deferred %0d times, %0d other codes, %0d refused after a forward",
+                         label, h + 1, forwarded, first_forward, deferred, others, refused_late));
+      end
+      $display("%s: every new remote forwarded by its descriptor %0d at the latest", label, worst);
+
+      // Engine counters, then each mapping at its limit in the model and in the engine
+      axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_after);
+      if (inserted_after - inserted_before != mappings)
+        fail($sformatf("%s: INSERTED rose by %0d, expected %0d", label, inserted_after - inserted_before, mappings));
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), {"INSERTED after ", label});
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), {"DEFERRED after ", label});
+      for (int h = 0; h < mappings; h++) begin
+        if (words_held(holders[h]) != 15 || install_count(holders[h]) != 15)
+          fail($sformatf("%s: the model holds %0d filter words of P%0d at a count of %0d, expected 15", label,
+                         words_held(holders[h]), h + 1, install_count(holders[h])));
+        engine_code(inbound(holders[h], fresh[h]), code);
+        if (code != CODE_FORWARD)
+          fail($sformatf("%s: a reply from N%0d gave %s, expected FORWARD", label, h + 1, code_name(code)));
+      end
+      engine_code(outbound(holders[0], roomy_remote(holders[0])), code);
+      if (code != CODE_LIMIT) fail($sformatf("%s: a further new remote of P1 gave %s, expected LIMIT", label, code_name(code)));
+      axi_write(REG_POOL_SIZE, 32'h4000);
     endtask
 
     // Fourteen remotes held and one flow that sends to the first in every frame, and to a new
