@@ -137,11 +137,13 @@ package adf_model;
   } held_entry_t;
 
   // Reservation of one unit of a mapping's room for a remote whose insert was refused for
-  // pending inserts alone and found absent. It is written at the end of cycle a+24 of that
-  // descriptor, unless an equal one stands, in place of the oldest when all are taken, and
-  // valid from the next cycle until the end of the cycle in which it ends: the same cycle of a
-  // later result that finds the remote held or inserts it, of a new reservation that replaces
-  // it, or 2 * RESERVE_FRAMES cycles after it was written.
+  // pending inserts alone, or for the unit of expired reservations alone, and found absent. It
+  // is written at the end of cycle a+24 of that descriptor, unless an equal one stands, in a
+  // free entry, or else in place of the newest expired one, or else of the newest, and valid
+  // from the next cycle until the end of the cycle in which it ends: the same cycle of a later
+  // result that finds the remote held or inserts it, of a new reservation that replaces it, or,
+  // once expired, of a result of its class that reserves or would reserve for another remote.
+  // It is expired in every cycle from 2 * RESERVE_FRAMES cycles after it was written.
   localparam int RESERVATIONS = 4;
   localparam int RESERVE_FRAMES = 1024;
 
@@ -558,6 +560,7 @@ package adf_model;
     int last_pending;
     bit last_known_held;
     bit last_reserved;
+    bit last_reserved_current;
     bit last_held_unsure;
     bit last_unmarked_allowed;
     bit last_found;
@@ -883,7 +886,7 @@ package adf_model;
       resolved = 0;
       odd_gap = 1'b0;
       last_known_held = known_held(mapping_id_of(forward), generation, remote, accepted);
-      last_reserved = reserved_for_other(forward, generation, remote, accepted + 11);
+      last_reserved = reserved_for_other(forward, generation, remote, accepted + 11, last_reserved_current);
       last_held_unsure = held_uncertain && held_offered.exists({mapping_id_of(forward), generation, remote})
                          && held_offered[{mapping_id_of(forward), generation, remote}] <= accepted;
       foreach (events[e]) begin
@@ -935,6 +938,7 @@ package adf_model;
                                   forward.shard, forward.way, forward.index, generation, count_read, resolved,
                                   counted, pending.size(), last_known_held);
         if (last_reserved) decision_note = {decision_note, ", one unit reserved for another remote"};
+        if (last_reserved && !last_reserved_current) decision_note = {decision_note, " by expired reservations"};
         decision_note = {decision_note, $sformatf(", filter shard %0d", filter_location(hash_seed, mapping_id_of(forward), remote).shard)};
         foreach (events[e]) begin
           if (events[e].accepted >= accepted - 40 && events[e].allowed && !same_location(events[e].forward, forward))
@@ -952,7 +956,7 @@ package adf_model;
       else if (last_known_held || count_read + resolved + counted + unit >= REMOTE_LIMIT) decision = DECIDE_DEFERRED;
       else decision = DECIDE_ALLOW;
       last_pending_refusal = decision == DECIDE_DEFERRED && !last_known_held
-                             && count_read + resolved + counted >= REMOTE_LIMIT;
+                             && (count_read + resolved + counted >= REMOTE_LIMIT || !last_reserved_current);
       return decision;
     endfunction
 
@@ -960,12 +964,20 @@ package adf_model;
       return entry.written < at && at <= entry.ends;
     endfunction
 
+    function bit reservation_expired(reservation_t entry, longint at);
+      return at >= entry.written + 2 * RESERVE_FRAMES;
+    endfunction
+
     // A reservation valid in the precompute cycle of another remote of the decision's mapping ID
     // and generation, which counts one unit. Where reservations at the mapping's shard and index
     // hold the decision's own remote, of any way or generation, only those older than all of
-    // them count.
-    function bit reserved_for_other(location_t forward, bit [9:0] generation, bit [31:0] remote, longint at);
+    // them count. Current tells whether one that counts has not expired.
+    function bit reserved_for_other(location_t forward, bit [9:0] generation, bit [31:0] remote, longint at,
+                                    output bit current);
       longint own_oldest;
+      bit found;
+      current = 1'b0;
+      found = 1'b0;
       reservations_catch_up(at);
       own_oldest = -1;
       foreach (reservations[e])
@@ -976,37 +988,49 @@ package adf_model;
       foreach (reservations[e])
         if (reservation_valid(reservations[e], at) && reservations[e].mapping_id == mapping_id_of(forward)
             && reservations[e].generation == generation && reservations[e].remote != remote
-            && (own_oldest < 0 || reservations[e].written < own_oldest))
-          return 1'b1;
-      return 1'b0;
+            && (own_oldest < 0 || reservations[e].written < own_oldest)) begin
+          found = 1'b1;
+          if (!reservation_expired(reservations[e], at)) current = 1'b1;
+        end
+      return found;
     endfunction
 
-    // Results before the given cycle: a new reservation takes a free entry, or replaces the
-    // oldest when all are taken, unless an equal one stands, and a found or inserted remote
-    // ends its own
+    // Results before the given cycle: a new reservation, unless an equal one stands, takes a
+    // free entry, or replaces the newest expired one, or else the newest. Equal or not, it ends
+    // the expired ones of its class for other remotes. A found or inserted remote ends its own.
     function void reservations_catch_up(longint limit);
       int taken;
-      int oldest;
+      int newest;
+      int newest_expired;
       bit equal;
       reservation_t change;
       while (reservations_due.size() > 0 && reservations_due[0].written < limit) begin
         change = reservations_due.pop_front();
         taken = 0;
-        oldest = -1;
+        newest = -1;
+        newest_expired = -1;
         equal = 1'b0;
         foreach (reservations[e]) begin
           if (!reservation_valid(reservations[e], change.written)) continue;
           taken++;
-          if (oldest < 0 || reservations[e].written < reservations[oldest].written) oldest = e;
+          if (newest < 0 || reservations[e].written > reservations[newest].written) newest = e;
+          if (reservation_expired(reservations[e], change.written)
+              && (newest_expired < 0 || reservations[e].written > reservations[newest_expired].written))
+            newest_expired = e;
           if (reservations[e].mapping_id == change.mapping_id && reservations[e].generation == change.generation
               && reservations[e].remote == change.remote) begin
             equal = 1'b1;
             if (!change.create) reservations[e].ends = change.written;
           end
         end
-        if (change.create && !equal) begin
-          if (taken >= RESERVATIONS) reservations[oldest].ends = change.written;
-          reservations.push_back(change);
+        if (change.create) begin
+          if (!equal && taken >= RESERVATIONS) reservations[newest_expired >= 0 ? newest_expired : newest].ends = change.written;
+          foreach (reservations[e])
+            if (reservation_valid(reservations[e], change.written) && reservation_expired(reservations[e], change.written)
+                && reservations[e].mapping_id == change.mapping_id && reservations[e].generation == change.generation
+                && reservations[e].remote != change.remote)
+              reservations[e].ends = change.written;
+          if (!equal) reservations.push_back(change);
         end
       end
       for (int e = reservations.size() - 1; e >= 0; e--)
@@ -1165,7 +1189,7 @@ package adf_model;
       if ((last_pending_refusal && !last_repeat && result == FILTER_REFUSED_LIMIT)
           || (!last_repeat && (result == FILTER_HIT || result == FILTER_INSERTED)))
         reservations_due.push_back('{mapping_id: mapping_id_of(forward.where), generation: generation, remote: remote,
-                                     written: accepted + 24, ends: accepted + 24 + 2 * RESERVE_FRAMES,
+                                     written: accepted + 24, ends: longint'(1) << 62,
                                      create: result == FILTER_REFUSED_LIMIT});
       // A marked miss that its mark alone refused would have inserted unmarked
       if (last_known_held && last_unmarked_allowed && result == FILTER_REFUSED_LIMIT)

@@ -140,6 +140,7 @@ module adf_engine
   // verilator lint_on UNUSEDSIGNAL
   logic known_held;
   logic room_reserved;
+  logic room_reserved_current;
   logic notice_arrival;
   final_context_t finished;
   lane1_request_t filter_request;
@@ -347,6 +348,7 @@ module adf_engine
     .joiner_generation(tail_forward.generation),
     .held(known_held),
     .reserved(room_reserved),
+    .reserved_current(room_reserved_current),
     .response(lane1_tail),
     .result_remote(final_stage.descriptor.destination),
     .result_map_id(final_stage.location),
@@ -374,6 +376,7 @@ module adf_engine
     .resolved_inserted(finished.inserted),
     .known_held(known_held),
     .reserved(room_reserved),
+    .reserved_current(room_reserved_current),
     .response(lane0_response),
     .filter_free(filter_free),
     .map_free(map_free),

@@ -8,17 +8,20 @@
 // eviction notice clears the entries of its mapping ID, and an
 // uncorrectable filter word clears them all.
 //
-// Reservations: an insert refused for pending inserts alone, whose filter
-// bank then finds its remote absent, reserves one unit of its mapping's
-// room for that remote. A standing reservation of the joiner's mapping ID
-// and generation for another remote adds one unit to the joiner's count,
-// unless the joiner's own remote holds an older reservation at that place,
-// so every insert that can pend beside the reserved remote's next one has
-// left it room. A reservation is written in the first cycle of the frame
-// after the result, unless an equal one stands, in the lowest free entry
-// or else in place of the oldest, and ends in that cycle of a later result
-// that finds its remote held or inserts it, when replaced, or after
-// RESERVE_FRAMES frames.
+// Reservations: an insert refused for pending inserts alone, or for the
+// unit of expired reservations alone, whose filter bank then finds its
+// remote absent, reserves one unit of its mapping's room for that remote.
+// A standing reservation of the joiner's mapping ID and generation for
+// another remote adds one unit to the joiner's count, unless the joiner's
+// own remote holds an older reservation at that place, so every insert that
+// can pend beside the reserved remote's next one has left it room. A
+// reservation is written in the first cycle of the frame after the result,
+// unless an equal one stands. It takes the lowest free entry, or else the
+// place of the newest expired entry, or else of the newest, so that the
+// older reservations stand until their remotes come again. It ends in that
+// cycle of a later result that finds its remote held or inserts it, when
+// replaced, or, once it has stood RESERVE_FRAMES frames, at a result of its
+// class that would reserve for another remote.
 module adf_held_list
   import adf_pkg::*;
 (
@@ -37,6 +40,7 @@ module adf_held_list
   input  logic [GEN_BITS-1:0] joiner_generation,
   output logic held,
   output logic reserved,
+  output logic reserved_current,
 
   // Lane 1 tail, whose slot A result in the last cycle of a frame is the
   // insert of stage 11
@@ -95,12 +99,19 @@ module adf_held_list
   logic [RESERVATIONS-1:0] reserve_own_next;
   logic [RESERVATIONS-1:0] reserve_counted_next;
   logic [RESERVATIONS-1:0] reserve_counted;
+  logic [RESERVATIONS-1:0] reserve_counted_current;
   logic [RESERVATIONS-1:0] reserve_class;
-  logic [RESERVATIONS-1:0] reserve_oldest;
+  logic [RESERVATIONS-1:0] reserve_expired;
+  logic [RESERVATIONS-1:0] reserve_result_class;
+  logic [RESERVATIONS-1:0] reserve_superseded;
+  logic [RESERVATIONS-1:0] reserve_newest;
+  logic [RESERVATIONS-1:0] reserve_newest_expired;
+  logic [RESERVATIONS-1:0] reserve_victim;
   logic [RESERVATIONS-1:0] reserve_load;
   logic [RESERVATIONS-1:0] reserve_write;
   logic [RESERVATIONS-1:0] reserve_end;
   logic result_absent;
+  logic reserve_refusal;
   logic reserve_new;
 
   // Place comparator operands: the joiner's remote, shard and index in the
@@ -155,13 +166,21 @@ module adf_held_list
     end
   end
 
+  always_comb begin
+    for (int entry = 0; entry < RESERVATIONS; entry++) begin
+      reserve_expired[entry] = reserve_frames[entry] == 11'(RESERVE_FRAMES);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (frame_last) begin
       reserve_counted <= reserve_counted_next;
+      reserve_counted_current <= reserve_counted_next & ~reserve_expired;
     end
   end
 
   assign reserved = |(reserve_counted & reserve_class);
+  assign reserved_current = |(reserve_counted_current & reserve_class);
 
   // A refused insert's compare that found its remote absent
   always_ff @(posedge clk) begin
@@ -172,40 +191,48 @@ module adf_held_list
     end
   end
 
-  // Reservations equal to the stage 12 operands
+  // Reservations of the stage 12 class, and those equal to its operands
   always_comb begin
     for (int entry = 0; entry < RESERVATIONS; entry++) begin
-      reserve_result[entry] = reserve_valid[entry] && reserve_remote[entry] == result_remote
-                              && reserve_map_id[entry] == result_map_id && reserve_generation[entry] == result_generation;
+      reserve_result_class[entry] = reserve_valid[entry] && reserve_map_id[entry] == result_map_id
+                                    && reserve_generation[entry] == result_generation;
+      reserve_result[entry] = reserve_result_class[entry] && reserve_remote[entry] == result_remote;
+      reserve_superseded[entry] = reserve_result_class[entry] && reserve_expired[entry] && !reserve_result[entry];
     end
   end
 
-  assign reserve_new = !frame_last && result_absent && result_pending_refusal && !(|reserve_result);
+  assign reserve_refusal = !frame_last && result_absent && result_pending_refusal;
+  assign reserve_new = reserve_refusal && !(|reserve_result);
 
-  // Oldest entry, the one that no other entry is older than
+  // Newest entry, and newest expired entry
   always_comb begin
     for (int entry = 0; entry < RESERVATIONS; entry++) begin
-      reserve_oldest[entry] = 1'b1;
+      reserve_newest[entry] = 1'b1;
+      reserve_newest_expired[entry] = reserve_expired[entry];
       for (int other = 0; other < RESERVATIONS; other++) begin
-        if (other != entry && reserve_newer[entry][other]) begin
-          reserve_oldest[entry] = 1'b0;
+        if (other != entry && reserve_newer[other][entry]) begin
+          reserve_newest[entry] = 1'b0;
+          if (reserve_expired[other]) begin
+            reserve_newest_expired[entry] = 1'b0;
+          end
         end
       end
     end
+    reserve_victim = |reserve_expired ? reserve_newest_expired : reserve_newest;
   end
 
   // The lowest free entry takes the stage 12 operands in the first cycle of
   // every frame, and becomes valid only for a new reservation. With every
-  // entry valid, a new reservation replaces the oldest.
+  // entry valid, a new reservation replaces the victim.
   always_comb begin
     logic taken;
     taken = 1'b0;
     for (int entry = 0; entry < RESERVATIONS; entry++) begin
       reserve_load[entry] = !frame_last && ((!reserve_valid[entry] && !taken)
-                                            || (&reserve_valid && reserve_oldest[entry] && reserve_new));
+                                            || (&reserve_valid && reserve_victim[entry] && reserve_new));
       taken = taken || !reserve_valid[entry];
       reserve_write[entry] = reserve_load[entry] && reserve_new;
-      reserve_end[entry] = reserve_frames[entry] == 11'(RESERVE_FRAMES) || (result_pending && reserve_result[entry]);
+      reserve_end[entry] = (result_pending && reserve_result[entry]) || (reserve_refusal && reserve_superseded[entry]);
     end
   end
 
@@ -234,7 +261,7 @@ module adf_held_list
         reserve_map_id[entry] <= result_map_id;
         reserve_generation[entry] <= result_generation;
         reserve_frames[entry] <= '0;
-      end else if (frame_last) begin
+      end else if (frame_last && !reserve_expired[entry]) begin
         reserve_frames[entry] <= reserve_frames[entry] + 11'd1;
       end
     end

@@ -39,9 +39,10 @@ module adf_join
   input  logic resolved_inserted,
 
   // Joiner's remote found in the held list, and a reservation of its class
-  // for another remote, in the join cycle
+  // for another remote, any and one not expired, in the join cycle
   input  logic known_held,
   input  logic reserved,
+  input  logic reserved_current,
 
   // verilator lint_off UNUSEDSIGNAL
   // Tail response of lane 0; the drained bitmap and the zero field are not the join's
@@ -375,10 +376,11 @@ module adf_join
                     && map_free[joiner.shard];
   // A remote known held only compares, so a wrong mark costs a deferral
   // and never an insert. The mark meets the count compare in one gate. A
-  // refusal that the count leaves without the reservation unit is no
-  // pending refusal, and writes no reservation.
+  // refusal that the count leaves without the unit of a reservation that
+  // has not expired is no pending refusal, and writes no reservation.
   assign allowed = insert_issued && count_allowed && queue_ok && !known_held;
-  assign pending_refusal = insert_issued && !count_room && !limit && queue_ok && !known_held;
+  assign pending_refusal = insert_issued && !count_allowed && !limit && queue_ok && !known_held
+                           && (!count_room || !reserved_current);
 
   // Error injection rides on the next allowed insert, once per arming. The
   // bits go out with any insert, since the shard applies them only to a

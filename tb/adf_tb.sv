@@ -4380,6 +4380,7 @@ module adf_tb;
       reservations_of_one_mapping();
       new_remotes_of_mappings_in_turn(5, 60, 3);
       new_remotes_of_mappings_in_turn(9, 20, 4);
+      reservations_past_expiry();
       held_remote_every_frame();
       held_list_without_repeats();
       held_list_replaced_at_decision();
@@ -4516,7 +4517,7 @@ module adf_tb;
     // most its first two are deferred, every one after the insert is forwarded, and M must end
     // at 15 words and a count of 15. The engine's own outputs and counters are judged here besides
     // the model's check. With taken set, four mappings P1 to P4 at 14 first take all four
-    // reservations for new remotes W1 to W4 that never come again, so N must replace one.
+    // reservations for new remotes W1 to W4 that do not come again, so N must replace one.
     task automatic new_remote_beside_rotation(int phase, bit taken = 1'b0);
       int m;
       int o;
@@ -4641,19 +4642,20 @@ module adf_tb;
       if (code != CODE_LIMIT)
         fail($sformatf("%s: a further new remote of M gave %s, expected LIMIT", label, code_name(code)));
 
-      // N's reservation replaced W1's, the oldest, so P1 has its last unit back and P2 not
+      // N's reservation replaced W4's, the newest, none having expired, so P4 has its last unit
+      // back and P1 not
       if (taken) begin
+        engine_code(outbound(holders[3], roomy_remote(holders[3])), code);
+        if (code != CODE_FORWARD)
+          fail($sformatf("%s: a new remote of P4 after W4's reservation was replaced gave %s, expected FORWARD", label,
+                         code_name(code)));
         engine_code(outbound(holders[0], roomy_remote(holders[0])), code);
-        if (code != CODE_FORWARD)
-          fail($sformatf("%s: a new remote of P1 after W1's reservation was replaced gave %s, expected FORWARD", label,
-                         code_name(code)));
-        engine_code(outbound(holders[1], roomy_remote(holders[1])), code);
         if (code != CODE_DEFERRED)
-          fail($sformatf("%s: a new remote of P2 beside W2's reservation gave %s, expected DEFERRED", label,
+          fail($sformatf("%s: a new remote of P1 beside W1's reservation gave %s, expected DEFERRED", label,
                          code_name(code)));
-        engine_code(outbound(holders[1], holder_new[1]), code);
+        engine_code(outbound(holders[0], holder_new[0]), code);
         if (code != CODE_FORWARD)
-          fail($sformatf("%s: W2 gave %s, expected FORWARD", label, code_name(code)));
+          fail($sformatf("%s: W1 gave %s, expected FORWARD", label, code_name(code)));
       end
       axi_write(REG_POOL_SIZE, 32'h4000);
     endtask
@@ -4896,6 +4898,101 @@ module adf_tb;
       engine_code(outbound(holders[0], roomy_remote(holders[0])), code);
       if (code != CODE_LIMIT) fail($sformatf("%s: a further new remote of P1 gave %s, expected LIMIT", label, code_name(code)));
       axi_write(REG_POOL_SIZE, 32'h4000);
+    endtask
+
+    // Sixteen inserts of new remotes into two fresh mappings, which leave no earlier remote in
+    // the held list
+    task automatic outrun_held_list();
+      int o;
+      int p;
+      o = new_flow(8'd6);
+      p = new_flow(8'd6);
+      install(o);
+      install(p);
+      for (int i = 0; i < 16; i++) send(outbound(i < 10 ? o : p, roomy_remote(i < 10 ? o : p)), 22, CODE_FORWARD);
+      wait_idle();
+      wait_cycles(30);
+    endtask
+
+    // Reservations past RESERVE_FRAMES. M at 14 sends to its remote R1, outrun in the held list,
+    // and two cycles later to a new remote N, which is deferred and reserves. N comes again
+    // 1,100 frames later, two cycles after R1 once more: its expired reservation still counts
+    // for R1, so R1 only compares and N must be inserted. Q at 14 reserves for a new remote W in
+    // the same way, and W never comes again. After 1,100 frames a second new remote Y of Q is
+    // refused for W's expired unit alone and takes its place, so Y must be inserted by its
+    // second descriptor, and W then meets the limit.
+    task automatic reservations_past_expiry();
+      int m;
+      int q;
+      int code;
+      int codes[$];
+      int deferred;
+      bit [31:0] first_m;
+      bit [31:0] first_q;
+      bit [31:0] fresh;
+      bit [31:0] lost;
+      bit [31:0] second;
+      string label;
+      label = "reservations past their frames";
+      m = new_flow(8'd6);
+      q = new_flow(8'd6);
+      install(m, 4'd13);
+      install(q, 4'd13);
+      first_m = roomy_remote(m);
+      first_q = roomy_remote(q);
+      send_alone(outbound(m, first_m), CODE_FORWARD);
+      send_alone(outbound(q, first_q), CODE_FORWARD);
+      outrun_held_list();
+      fresh = roomy_remote(m);
+      lost = roomy_remote(q);
+      send(outbound(m, first_m), 0, CODE_FORWARD);
+      send(outbound(m, fresh), 0, CODE_DEFERRED);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: %s: N accepted %0d cycles after R1", label, accepted_gap));
+      send(outbound(q, first_q), 0, CODE_FORWARD);
+      send(outbound(q, lost), 0, CODE_DEFERRED);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: %s: W accepted %0d cycles after R1", label, accepted_gap));
+      wait_cycles(2200);
+      outrun_held_list();
+
+      // N two cycles after R1
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      send(outbound(m, first_m), 0, CODE_FORWARD);
+      send(outbound(m, fresh), 0);
+      wait_idle();
+      record_transfers = '{1'b0, 1'b0};
+      if (accepted_gap != 2) fail($sformatf("test plan: %s: N accepted %0d cycles after R1", label, accepted_gap));
+      codes_to(fresh, codes);
+      if (codes.size() != 1 || codes[0] != CODE_FORWARD)
+        fail($sformatf("%s: N 1,100 frames after its reservation gave %s, expected FORWARD", label,
+                       codes.size() == 1 ? code_name(codes[0]) : "no single output"));
+      if (words_held(m) != 2 || install_count(m) != 15)
+        fail($sformatf("%s: the model holds %0d filter words of M at a count of %0d, expected 2 at 15", label,
+                       words_held(m), install_count(m)));
+
+      // Y in W's place
+      second = roomy_remote(q);
+      deferred = 0;
+      for (int i = 0; i < 3; i++) begin
+        engine_code(outbound(q, second), code);
+        if (code == CODE_FORWARD) break;
+        if (code == CODE_DEFERRED) deferred++;
+        else fail($sformatf("%s: Y gave %s", label, code_name(code)));
+      end
+      $display("%s: Y deferred %0d times beside W's expired reservation", label, deferred);
+      if (code != CODE_FORWARD || deferred > 1)
+        fail($sformatf("%s: Y deferred %0d times and then gave %s, expected FORWARD by its second", label, deferred,
+                       code_name(code)));
+      engine_code(outbound(q, lost), code);
+      if (code != CODE_LIMIT) fail($sformatf("%s: W after Y gave %s, expected LIMIT", label, code_name(code)));
+      if (words_held(q) != 2 || install_count(q) != 15)
+        fail($sformatf("%s: the model holds %0d filter words of Q at a count of %0d, expected 2 at 15", label,
+                       words_held(q), install_count(q)));
     endtask
 
     // Fourteen remotes held and one flow that sends to the first in every frame, and to a new
