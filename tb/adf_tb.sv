@@ -4914,34 +4914,44 @@ module adf_tb;
       wait_cycles(30);
     endtask
 
-    // Reservations past RESERVE_FRAMES. M at 14 sends to its remote R1, outrun in the held list,
+    // Reservations older than 1024 frames. M at 14 sends to its remote R1, outrun in the held list,
     // and two cycles later to a new remote N, which is deferred and reserves. N comes again
     // 1,100 frames later, two cycles after R1 once more: its expired reservation still counts
     // for R1, so R1 only compares and N must be inserted. Q at 14 reserves for a new remote W in
     // the same way, and W never comes again. After 1,100 frames a second new remote Y of Q is
     // refused for W's expired unit alone and takes its place, so Y must be inserted by its
-    // second descriptor, and W then meets the limit.
+    // second descriptor, and W then meets the limit. S at 14 reserves for two new remotes S1 and
+    // S2 in the same way, three descriptors in a row, and S1 never comes again. S2 is deferred for
+    // S1's unit until that expires, then once more, which ends S1's reservation, and must be
+    // inserted by its second descriptor after the 1,100 frames.
     task automatic reservations_past_expiry();
       int m;
       int q;
+      int t;
       int code;
       int codes[$];
       int deferred;
       bit [31:0] first_m;
       bit [31:0] first_q;
+      bit [31:0] first_t;
       bit [31:0] fresh;
       bit [31:0] lost;
       bit [31:0] second;
+      bit [31:0] pair[2];
       string label;
       label = "reservations past their frames";
       m = new_flow(8'd6);
       q = new_flow(8'd6);
+      t = new_flow(8'd6);
       install(m, 4'd13);
       install(q, 4'd13);
+      install(t, 4'd13);
       first_m = roomy_remote(m);
       first_q = roomy_remote(q);
+      first_t = roomy_remote(t);
       send_alone(outbound(m, first_m), CODE_FORWARD);
       send_alone(outbound(q, first_q), CODE_FORWARD);
+      send_alone(outbound(t, first_t), CODE_FORWARD);
       outrun_held_list();
       fresh = roomy_remote(m);
       lost = roomy_remote(q);
@@ -4953,6 +4963,16 @@ module adf_tb;
       send(outbound(q, lost), 0, CODE_DEFERRED);
       wait_idle();
       if (accepted_gap != 2) fail($sformatf("test plan: %s: W accepted %0d cycles after R1", label, accepted_gap));
+      foreach (pair[i]) pair[i] = roomy_remote(t);
+      send(outbound(t, first_t), 0, CODE_FORWARD);
+      send(outbound(t, pair[0]), 0, CODE_DEFERRED);
+      send(outbound(t, pair[1]), 0, CODE_DEFERRED);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: %s: S2 accepted %0d cycles after S1", label, accepted_gap));
+      wait_cycles(30);
+      engine_code(outbound(t, pair[1]), code);
+      if (code != CODE_DEFERRED) fail($sformatf("%s: S2 beside S1's reservation gave %s, expected DEFERRED", label,
+                                                code_name(code)));
       wait_cycles(2200);
       outrun_held_list();
 
@@ -4993,6 +5013,24 @@ module adf_tb;
       if (words_held(q) != 2 || install_count(q) != 15)
         fail($sformatf("%s: the model holds %0d filter words of Q at a count of %0d, expected 2 at 15", label,
                        words_held(q), install_count(q)));
+
+      // S2 in S1's place
+      deferred = 0;
+      for (int i = 0; i < 3; i++) begin
+        engine_code(outbound(t, pair[1]), code);
+        if (code == CODE_FORWARD) break;
+        if (code == CODE_DEFERRED) deferred++;
+        else fail($sformatf("%s: S2 gave %s", label, code_name(code)));
+      end
+      $display("%s: S2 deferred %0d times beside S1's expired reservation", label, deferred);
+      if (code != CODE_FORWARD || deferred > 1)
+        fail($sformatf("%s: S2 deferred %0d times and then gave %s, expected FORWARD by its second", label, deferred,
+                       code_name(code)));
+      engine_code(outbound(t, pair[0]), code);
+      if (code != CODE_LIMIT) fail($sformatf("%s: S1 after S2 gave %s, expected LIMIT", label, code_name(code)));
+      if (words_held(t) != 2 || install_count(t) != 15)
+        fail($sformatf("%s: the model holds %0d filter words of S at a count of %0d, expected 2 at 15", label,
+                       words_held(t), install_count(t)));
     endtask
 
     // Fourteen remotes held and one flow that sends to the first in every frame, and to a new
