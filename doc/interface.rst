@@ -295,10 +295,11 @@ and its remote is not known held. It is refused with LIMIT when
 ``n + r >= 15``, and with DEFERRED otherwise, because then only inserts whose
 result is still unknown, a reservation, or the remote's own mark stand in
 the way. A deferred descriptor punts. One refused for pending inserts alone
-(``n + r + p >= 15``), whose compare then finds its remote absent, reserves
-one unit of the mapping's room for that remote, so that the remote's next
-descriptor finds room. A refused insert still compares: a descriptor to a
-remote that is already permitted is forwarded whatever the count.
+(``n + r + p >= 15``), or for the unit of expired reservations alone, whose
+compare then finds its remote absent, reserves one unit of the mapping's
+room for that remote, so that the remote's next descriptor finds room. A
+refused insert still compares: a descriptor to a remote that is already
+permitted is forwarded whatever the count.
 
 An insert is also deferred when the engine already holds 12 reservations in
 the write queue of its filter bank, or of its mapping bank for the count
@@ -329,12 +330,13 @@ only the count and the resolved inserts.
 
 The engine also keeps four reservations, each a remote with its mapping ID
 and generation, shared by all mappings. The result of a slot A insert that
-was refused with DEFERRED for pending inserts alone (``n + r < 15`` and
-``n + r + p >= 15``, not known held) and that the filter bank answers with
-refused_limit and without an uncorrectable word writes a reservation in
-cycle ``a+24``, unless an equal one stands. It takes a free entry, or
-replaces the oldest of the four when none is free. A descriptor accepted 14
-cycles or more later sees it.
+was refused with DEFERRED, not known held, and that the filter bank answers
+with refused_limit and without an uncorrectable word writes a reservation in
+cycle ``a+24`` when the refusal was for pending inserts alone (``n + r < 15``
+and ``n + r + p >= 15``) or for the unit of expired reservations alone,
+unless an equal one stands. It takes a free entry. When all four stand, it
+replaces the newest expired one, or the newest one when none has expired. A
+descriptor accepted 14 cycles or more later sees it.
 
 A standing reservation is the unit ``u`` of Remote count and limit for the
 inserts of its mapping ID and generation whose remote differs. Several
@@ -342,24 +344,44 @@ reservations of one mapping count one unit together. A descriptor whose own
 remote holds a reservation at the mapping's shard and index, of any way or
 generation, counts only the reservations older than its own, so the oldest
 reservation of a mapping counts none. A reservation ends in cycle ``a+24`` of
-a later result that finds its remote held or inserts it, when a new
-reservation replaces it, or 1024 frames after it was written.
+a later result that finds its remote held or inserts it, or when a new
+reservation replaces it.
+
+A reservation expires 1024 frames after it was written, so a descriptor
+accepted 2,061 cycles or more after the one that wrote it sees it expired.
+An expired reservation still counts its unit, and it still stands for its
+remote, but it gives way to the other remotes of its class: a refusal for
+the units of expired reservations alone reserves, and the result of any
+refusal that reserves, or finds its own reservation standing, ends in that
+cycle every expired reservation of its mapping ID and generation for
+another remote.
 
 A new remote whose descriptor is deferred for pending inserts is therefore
 inserted by its first descriptor accepted 24 cycles or more after that one,
-when the count and the resolved inserts leave room and its reservation is
-still the oldest of its mapping. By then every insert of its mapping that
-could pend was decided with the reservation counted, and so left it its
-unit. The descriptors in between may be deferred too. A younger reservation
-of the same mapping waits until the older ones end. While a reservation
-stands, the mapping's other new remotes are inserted as long as the count,
-the pending inserts and that unit leave room, so at a count of 14 they are
-deferred until it ends.
+when the count and the resolved inserts leave room and its reservation
+still stands and is the oldest of its mapping. By then every insert of its
+mapping that could pend was decided with the reservation counted, and so
+left it its unit. The descriptors in between may be deferred too. A younger
+reservation of the same mapping waits until the older ones end. While a
+reservation stands, the mapping's other new remotes are inserted as long as
+the count, the pending inserts and that unit leave room, so at a count of
+14 they are deferred until it ends.
 
-A replaced reservation no longer holds room for its remote. That remote's
-next descriptor meets the mapping's pending inserts like any other, and when
-it is deferred for them again it writes a new reservation, which replaces
-the oldest in turn.
+Only the newest reservation, or the newest expired one, gives way to a new
+one, because it is the one whose remote comes again last when several
+mappings send to new remotes in turn. The oldest standing reservation is
+never replaced before it expires, since every other entry is then newer.
+When several new remotes are deferred in turn, each coming again within
+1024 frames and 24 cycles or more after its last descriptor, at most one of
+the reservations standing at the start of a turn is replaced within it, so
+at least three of them are inserted in every turn, and each of ``M`` such
+new remotes is inserted by its descriptor number ``ceil(M / 3) + 1``. With
+five mappings at 14 whose hosts each send to a held remote that the list
+does not keep and then to a new remote, one mapping every 20 cycles, every
+new remote is inserted by its third descriptor, and with nine mappings by
+its fourth. A replaced reservation no longer holds room for its remote. That
+remote's next descriptor meets the mapping's pending inserts like any other,
+and when it is deferred for them again it writes a new reservation.
 
 An eviction notice clears every list entry of its mapping ID in the cycle in
 which it reaches the engine. An uncorrectable filter word, found by a filter
@@ -384,23 +406,31 @@ Residual limits:
   than the list keeps, several busy mappings at once, or the first round of a
   flow after an eviction notice of its mapping or an uncorrectable word, can
   defer a new remote of a mapping that holds 10 or more. Its reservation then
-  lets its next descriptor accepted 24 cycles or more later in, as above.
-  When a remote's insert resolves while a later descriptor of the same
-  remote still pends, a decision counts that remote twice, which can defer
-  the reserved remote's descriptor once more.
-- A reservation whose remote does not come again holds its unit for 1024
-  frames, unless four newer reservations replace it first, so a mapping at
-  14 defers its other new remotes meanwhile.
-- A deferred remote whose reservation ends before its next descriptor,
-  because that comes more than 1024 frames later or after four newer
-  reservations, is deferred again whenever an insert of its mapping pends at
-  its decision. Five or more new remotes, of any mappings, that each meet a
-  pending insert at every descriptor and come in turn far enough apart that
-  four others reserve between two descriptors of each, replace each other's
-  reservations and are deferred for as long as that traffic lasts. For
-  example, with five mappings at 14 whose hosts take turns every 10 frames,
-  each sending to one of its held remotes that the list does not keep and
-  in the next frame to its own new remote, every new remote is deferred.
+  lets it in within the bounds above. When a remote's insert resolves while a
+  later descriptor of the same remote still pends, a decision counts that
+  remote twice, which can defer the reserved remote's descriptor once more.
+- A reservation whose remote does not come again holds its unit, so a
+  mapping at 14 defers its other new remotes until the reservation expires,
+  1024 frames after it was written. The first of them refused after that
+  takes its place and is inserted by its next descriptor accepted 24 cycles
+  or more later.
+- Reservations whose remotes do not come again also hold their entries
+  until they expire. While three such stand, the new remotes that reserve
+  share the fourth entry and replace each other, so they can be deferred
+  until 1024 frames after the last of the three was written. Four such make
+  the newest of them give way, which leaves the same three.
+- A remote whose descriptors come more than 1024 frames apart finds its
+  reservation expired. It keeps it unless another new remote of its mapping
+  is refused meanwhile, or a new reservation finds all four entries taken
+  and it is the newest expired one.
+- The bound in turns holds for new remotes that come again in turn. Under
+  other orders, a reservation that is the newest whenever the next one is
+  written, with no entry freed in between, is replaced each time before its
+  remote comes again. This needs the three older entries to stand
+  meanwhile, and each of them ends only when its remote comes again and is
+  inserted, or when it has expired and gives way, so the deferral lasts as
+  long as other new remotes keep taking those entries in that order. It has
+  no bound in frames.
 
 Age and sweep
 ~~~~~~~~~~~~~

@@ -60,12 +60,15 @@ mark. With ``ANY_MARK`` the mark is chosen freely at every decision instead.
 A descriptor refused for pending inserts alone, whose result finds its
 remote absent, reserves a unit for its remote and generation, and a result
 that finds the remote or inserts it ends that reservation. A reservation
-may also end at any time, which stands for its 1024 frames and for its
-replacement by another mapping's. A decision counts one unit when a
-reservation of its generation for another remote stands that is older than
-every reservation of its own remote. The model keeps one reservation for
-each remote and generation, ranked by age, so it may hold more than the
-engine's four, which only adds states.
+may also end at any time, which stands for its replacement by another
+mapping's and for its end, once expired, at a refusal of its class for
+another remote. Whether the reservations that a decision counts have
+expired is chosen at the decision, and a refusal for their unit alone
+reserves like one for pending inserts (``EXPIRY``). A decision counts one
+unit when a reservation of its generation for another remote stands that
+is older than every reservation of its own remote. The model keeps one
+reservation for each remote and generation, ranked by age, so it may hold
+more than the engine's four, which only adds states.
 
 The model keeps only what decides the outcome:
 
@@ -123,8 +126,8 @@ count-held-any-generation as count-reuse, a record marks any    9,896,688  213 s
                           generation
 count-notice-overtakes    as count-reuse, a notice may arrive   17,447,712 380 s
                           ahead of a result
-count-limit               limit 2, 3 ways, 3 remotes, 3 in      4,048,670  101 s
-                          flight, no removals
+count-limit               limit 2, 3 ways, 3 remotes, 3 in      6,199,909  226 s
+                          flight, no removals, expiry
 count-any-mark            as count-limit, any mark at every     10,524,534 282 s
                           decision
 count-held-inserts-room   as count-held-inserts (Findings),     5,780,043  146 s
@@ -140,12 +143,18 @@ count-held-inserts-room shows that the old rule kept the words within the
 limit while the count field passed it.
 
 With removals the limit-2 size did not finish in five minutes (over 51
-million states), so removal and reinstall are checked at limit 1. The model
-leaves out inbound compares, whose read is the insert's without the write,
-and the reverse word, which it takes as written together with the forward
-word. Parity and uncorrectable errors are left out because they change the
-count by design. A second location is left out because its words would only
-take ways of the set, as the removed mapping's words already do.
+million states), so removal and reinstall are checked at limit 1. The
+expiry of reservations only adds reservations, which only refuse, so the
+runs at limit 1, count-any-mark and count-held-inserts-room leave it out.
+With it count-reuse explored over 27 million states and had not finished
+its liveness check after five minutes, and count-any-mark took 536 s for
+14,756,280 states. count-limit and the faulty variants at limit 2 include
+it. The model leaves out inbound compares, whose read is the insert's
+without the write, and the reverse word, which it takes as written
+together with the forward word. Parity and uncorrectable errors are left
+out because they change the count by design. A second location is left out
+because its words would only take ways of the set, as the removed
+mapping's words already do.
 
 Lanes, cycle by cycle
 ---------------------
@@ -313,8 +322,8 @@ mapping-double-read         ``count_read_twice.txt``                23,053
 mapping-stale-arm           ``stale_arming.txt``                    332
 filter-late-sweep           ``late_sweep_grant.txt``                105,117
 count-pending-all           none                                    307
-count-held-inserts          ``stale_mark_compares`` (bench)         37,180
-count-reserve-all           ``reservations_of_one_mapping`` (bench) 21,571
+count-held-inserts          ``stale_mark_compares`` (bench)         37,379
+count-reserve-all           ``reservations_of_one_mapping`` (bench) 21,586
 filter-no-repeats           none                                    79,042
 mapping-no-far-grant        none                                    253,321
 =========================== ======================================= ==========

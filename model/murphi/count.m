@@ -44,6 +44,10 @@ const
   -- instead of only those older than its own
   FAULT_RESERVE_ALL: false;
 
+  -- Reservations that expire, so that a refusal for their unit alone
+  -- reserves
+  EXPIRY: true;
+
 type
   Remote: scalarset(REMOTES);
   Way: 0..WAYS-1;
@@ -580,9 +584,12 @@ end;
 -- A known-held descriptor only compares: its miss is refused like an insert
 -- over the limit, so a wrong mark costs a deferral and never an insert. A
 -- standing reservation that the decision counts adds one unit to its count.
-ruleset mark: boolean do
+-- Expired picks whether the reservations counted have all expired, so that
+-- a refusal for their unit alone reserves. Their end at its result is one
+-- of the ends that the rule below allows at any time.
+ruleset mark: boolean; expired: boolean do
 rule "decide and issue"
-  reads() > 0 & (ANY_MARK | !mark)
+  reads() > 0 & (ANY_MARK | !mark) & (EXPIRY | !expired)
 ==>
 var
   slot: Slot;
@@ -648,10 +655,12 @@ begin
              & reservations() < RESERVED_LIMIT
              & (FAULT_PENDING_ALL | FAULT_HELD_INSERTS | !known_held);
 
-  -- Refused for pending inserts alone, and so reserving if absent
+  -- Refused for pending inserts alone, or for expired reservations alone,
+  -- and so reserving if absent
   pipeline[slot].pending_refusal :=
     pipeline[slot].count + resolved_inserts < LIMIT
-    & pipeline[slot].count + resolved_inserts + pending_inserts >= LIMIT
+    & (pipeline[slot].count + resolved_inserts + pending_inserts >= LIMIT
+       | (EXPIRY & expired & pipeline[slot].count + resolved_inserts + pending_inserts + unit >= LIMIT))
     & reservations() < RESERVED_LIMIT
     & !known_held;
 
@@ -821,7 +830,8 @@ begin
   pop_descriptor();
 end;
 
--- A reservation ends after its frames, or is replaced by another mapping's
+-- A reservation is replaced by another mapping's, or ends once expired at a
+-- result of its class for another remote
 ruleset r: Remote; g: Generation do
   rule "reservation ends"
     reserved[r][g].valid

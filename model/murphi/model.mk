@@ -12,41 +12,46 @@ MODEL_SECONDS ?= 900
 # property fails. Such runs use one thread, so the trace is the shortest.
 MODEL_RUNS :=
 
+# The expiry of reservations only adds reservations, which only refuse. The
+# runs at limit 1 and the held list runs at limit 2 leave it out, since it
+# takes them past five minutes.
+COUNT_REUSE := EXPIRY=false
+
 MODEL_RUNS += count-reuse
 count-reuse.model := count
-count-reuse.set :=
+count-reuse.set := $(COUNT_REUSE)
 count-reuse.expect :=
 
 MODEL_RUNS += count-wrap
 count-wrap.model := count
-count-wrap.set := FAULT_WRAP=true
+count-wrap.set := $(COUNT_REUSE) FAULT_WRAP=true
 count-wrap.expect := filter word of a removed mapping matches the new mapping
 
 MODEL_RUNS += count-early-release
 count-early-release.model := count
-count-early-release.set := FAULT_EARLY_RELEASE=true
+count-early-release.set := $(COUNT_REUSE) FAULT_EARLY_RELEASE=true
 count-early-release.expect := count never exceeds the limit
 
 MODEL_RUNS += count-revive
 count-revive.model := count
-count-revive.set := FAULT_REVIVE=true
+count-revive.set := $(COUNT_REUSE) FAULT_REVIVE=true
 count-revive.expect := count balances the current filter words
 
 # Held list faults that broke the rule under which a known-held descriptor
 # inserted: with known-held descriptors only comparing, each is safe
 MODEL_RUNS += count-held-keep
 count-held-keep.model := count
-count-held-keep.set := FAULT_HELD_KEEP=true
+count-held-keep.set := $(COUNT_REUSE) FAULT_HELD_KEEP=true
 count-held-keep.expect :=
 
 MODEL_RUNS += count-held-any-generation
 count-held-any-generation.model := count
-count-held-any-generation.set := FAULT_HELD_ANY_GENERATION=true
+count-held-any-generation.set := $(COUNT_REUSE) FAULT_HELD_ANY_GENERATION=true
 count-held-any-generation.expect :=
 
 MODEL_RUNS += count-notice-overtakes
 count-notice-overtakes.model := count
-count-notice-overtakes.set := FAULT_NOTICE_OVERTAKES=true
+count-notice-overtakes.set := $(COUNT_REUSE) FAULT_NOTICE_OVERTAKES=true
 count-notice-overtakes.expect :=
 
 COUNT_LIMIT := LIMIT=2 WAYS=3 REMOTES=3 NOTICE_DEPTH=3 REMOVALS=false
@@ -64,13 +69,13 @@ count-limit.model := count
 count-limit.set := $(COUNT_LIMIT)
 count-limit.expect :=
 count-any-mark.model := count
-count-any-mark.set := $(COUNT_LIMIT) ANY_MARK=true
+count-any-mark.set := $(COUNT_LIMIT) EXPIRY=false ANY_MARK=true
 count-any-mark.expect :=
 count-held-inserts.model := count
 count-held-inserts.set := $(COUNT_LIMIT) FAULT_HELD_INSERTS=true
 count-held-inserts.expect := count passes the remote limit
 count-held-inserts-room.model := count
-count-held-inserts-room.set := $(COUNT_LIMIT) FAULT_HELD_INSERTS=true COUNT_ROOM=1
+count-held-inserts-room.set := $(COUNT_LIMIT) EXPIRY=false FAULT_HELD_INSERTS=true COUNT_ROOM=1
 count-held-inserts-room.expect :=
 
 # A reserved remote that counts every other reservation of its class, newer

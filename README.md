@@ -139,11 +139,13 @@ throughput goal. Open, in order of what they block:
   probes under full inbound or hairpin load wait 64 frames for a lane 0
   slot (2.009 with four installs, 2.007 with one, 2.010 with a write cut by
   `axi_rst_n`).
-- Remote limit: five or more mappings at 14 that each send to a new remote
-  right after an insert of a remote they hold, in turn, replace each
-  other's reservations, and each new remote is deferred for as long as the
-  traffic lasts (interface, Residual limits; seen in a bench run that is not
-  part of the bench).
+- Remote limit: a new remote deferred for pending inserts reserves room in
+  one of four shared entries, and only the newest entry gives way, so each
+  of M new remotes deferred in turn is inserted by its descriptor number
+  ceil(M / 3) + 1 (bench `test=limits`: five mappings at 14 in turn by the
+  third, nine by the fourth). A reservation whose remote does not come
+  again holds its entry, and its mapping's last unit, for 1024 frames
+  (interface, Residual limits).
 - Shard closure: met on r26. The current shard under the SRAM derates by
   corner routed at -2.4 ps (a filter-way read of 353 ps into the syndrome
   tree), and one ECO pass took it to +1.8 ps at SS and +9.9 ps at FF, with
