@@ -220,6 +220,7 @@ report, review finding or failing test that needs them:
 | `4972afc` | a reservation counts one unit for its mapping's other inserts instead of marking them held; a new one replaces the oldest when all four stand | bench `test=limits`: a new remote at 10 deferred 8 of 8 beside a reservation for another remote; at 14 deferred 63 of 63 with four reservations of other mappings standing; two reservations of one mapping deferring each other |
 | `1ec34bb` | output store's read select registered from the next head selects | r30 (-48.9 ps from `select_punt` into the send words) |
 | `306bcd7` | held list's new entry compared for way and generation on its own comparator | r30 (-43.9 ps from `u_shard_7` to the entry gate enables) |
+| `0250d25` | a new reservation replaces the newest expired one or else the newest; an expired reservation stands until a refusal of its class for another remote | bench `test=limits`: new remotes of five mappings at 14 in turn deferred 300 of 300 (of nine, 180 of 180); a new remote 1,100 frames after its reservation deferred |
 
 ## Layout of the repository
 
