@@ -4923,7 +4923,11 @@ module adf_tb;
     // second descriptor, and W then meets the limit. S at 14 reserves for two new remotes S1 and
     // S2 in the same way, three descriptors in a row, and S1 never comes again. S2 is deferred for
     // S1's unit until that expires, then once more, which ends S1's reservation, and must be
-    // inserted by its second descriptor after the 1,100 frames.
+    // inserted by its second descriptor after the 1,100 frames. Then expired entries give way
+    // first: 1,100 frames later four mappings E1 to E4 reserve in the same way for new remotes
+    // that never come again, which fills the four entries, and 1,100 frames after that three more,
+    // F1 to F3, replace E4, E3 and E2. G's reservation must replace E1, the one left expired, and
+    // not F3, the newest, so F3's new remote must be inserted when it comes again.
     task automatic reservations_past_expiry();
       int m;
       int q;
@@ -4938,6 +4942,9 @@ module adf_tb;
       bit [31:0] lost;
       bit [31:0] second;
       bit [31:0] pair[2];
+      int holders[8];
+      bit [31:0] held[8];
+      bit [31:0] waiting[8];
       string label;
       label = "reservations past their frames";
       m = new_flow(8'd6);
@@ -5031,6 +5038,39 @@ module adf_tb;
       if (words_held(t) != 2 || install_count(t) != 15)
         fail($sformatf("%s: the model holds %0d filter words of S at a count of %0d, expected 2 at 15", label,
                        words_held(t), install_count(t)));
+
+      // E1 to E4, F1 to F3 and G
+      foreach (holders[h]) begin
+        holders[h] = new_flow(8'd6);
+        install(holders[h], 4'd13);
+        held[h] = roomy_remote(holders[h]);
+        send_alone(outbound(holders[h], held[h]), CODE_FORWARD);
+        waiting[h] = roomy_remote(holders[h]);
+      end
+      outrun_held_list();
+      wait_cycles(2200);
+      foreach (holders[h]) begin
+        if (h == 4) wait_cycles(2200);
+        send(outbound(holders[h], held[h]), 0, CODE_FORWARD);
+        send(outbound(holders[h], waiting[h]), 0, CODE_DEFERRED);
+        wait_idle();
+        if (accepted_gap != 2) fail($sformatf("test plan: %s: new remote %0d accepted %0d cycles after its held remote",
+                                              label, h, accepted_gap));
+      end
+      outrun_held_list();
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      send(outbound(holders[6], held[6]), 0, CODE_FORWARD);
+      send(outbound(holders[6], waiting[6]), 0);
+      wait_idle();
+      record_transfers = '{1'b0, 1'b0};
+      codes_to(waiting[6], codes);
+      if (codes.size() != 1 || codes[0] != CODE_FORWARD)
+        fail($sformatf("%s: F3's new remote beside G's reservation gave %s, expected FORWARD", label,
+                       codes.size() == 1 ? code_name(codes[0]) : "no single output"));
     endtask
 
     // Fourteen remotes held and one flow that sends to the first in every frame, and to a new
