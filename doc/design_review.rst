@@ -116,7 +116,7 @@ Second review
      - serious
      - S1's residue: inserts of remotes that the mapping already holds pend as if new. With 10 remotes sent in turn at full rate and a new remote in every frame f with f mod 6 = 5, or 14 remotes with one of them sent every frame and a new remote in every seventh, the new remote is deferred for as long as the flow runs (95 of 95 and 43 of 43 descriptors). With the list below, a mapping at 14 whose 14 remotes go in turn in even frames beside another mapping's 10 in odd frames (24 in rotation, more than the list keeps) still defers a new remote in every third of its descriptors for as long as the traffic lasts (63 of 63, at j mod 3 = 0 or 2). Reservations that marked the mapping's other remotes as known held deferred a second new remote of a mapping at 10 for as long as one stood (8 of 8), and four reservations of other mappings left a remote refused beside that rotation without one (63 of 63). Five mappings at 14 in turn, each sending to a held remote that the list does not keep and then to a new remote, one mapping every 20 cycles, replaced each other's reservations, oldest first, before each new remote came again (300 of 300 deferred); a reservation that ended after 1024 frames left a remote that comes more slowly deferred at each descriptor.
      - A list of 16 remotes known held, with mapping ID and generation, filled from hit and inserted results; a known-held descriptor only compares (INSERT_LIMITED), so it never pends, and a wrong mark costs a deferral, never an insert; an eviction notice clears its mapping's entries and an uncorrectable word the whole list. Beside it, four reservations shared by all mappings: an insert deferred for pending inserts alone whose remote its filter bank finds absent reserves one unit of the mapping's room for that remote from cycle a+24, in a free entry, or else in place of the newest expired one, or else of the newest, so the older reservations stand until their remotes come again and M new remotes deferred in turn are each inserted by their descriptor number ceil(M / 3) + 1. A standing reservation adds one unit to the count of the mapping's inserts of other remotes, and a reserved remote counts only older reservations, so the oldest reserved remote's first descriptor accepted 24 cycles or more later is inserted when the count leaves room. A reservation ends with a result that finds its remote held or inserts it, or when replaced. After 1024 frames it expires: it still counts, but a refusal for expired units alone reserves, and such a refusal of its class for another remote ends it (interface document, Held list).
-     - bench ``test=limits``: both cases, the rotation beside another mapping at all three phases and with four reservations of other mappings standing (at most two of N's descriptors deferred, then inserted, and the newest reservation replaced), new remotes of five and of nine mappings at 14 in turn (each inserted by its third and fourth descriptor), a reservation 1,100 frames old that still inserts its remote and one that gives way to another remote of its mapping, a second new remote beside a reservation (8 of 8 forwarded), two reservations of one mapping at 14 (the older inserted), a stale listed remote evicted before it returns beside a new one, a stale mark of an uncorrectable word beside a new remote at 14, repeats, and an uncorrectable word; Murphi ``count-limit`` (with the reservations and their room), ``count-any-mark``, ``count-held-inserts`` and ``count-reserve-all``
+     - bench ``test=limits``: both cases, the rotation beside another mapping at all three phases and with four reservations of other mappings standing (at most two of N's descriptors deferred, then inserted, and the newest reservation replaced), new remotes of five and of nine mappings at 14 in turn (each inserted by its third and fourth descriptor), a reservation 1,100 frames old that still inserts its remote, expired ones that give way to another remote of their mapping and to a new reservation before the newest does, a second new remote beside a reservation (8 of 8 forwarded), two reservations of one mapping at 14 (the older inserted), a stale listed remote evicted before it returns beside a new one, a stale mark of an uncorrectable word beside a new remote at 14, repeats, and an uncorrectable word; Murphi ``count-limit`` (with the reservations and their room), ``count-any-mark``, ``count-held-inserts`` and ``count-reserve-all``
 
 Protocol models
 ---------------

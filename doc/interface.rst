@@ -367,10 +367,10 @@ reservation stands, the mapping's other new remotes are inserted as long as
 the count, the pending inserts and that unit leave room, so at a count of
 14 they are deferred until it ends.
 
-Only the newest reservation, or the newest expired one, gives way to a new
-one, because it is the one whose remote comes again last when several
-mappings send to new remotes in turn. The oldest standing reservation is
-never replaced before it expires, since every other entry is then newer.
+A new reservation replaces an expired one first, and otherwise the newest,
+because that is the one whose remote comes again last when several mappings
+send to new remotes in turn. The oldest standing reservation is never
+replaced before it expires, since every other entry is then newer.
 When several new remotes are deferred in turn, each coming again within
 1024 frames and 24 cycles or more after its last descriptor, at most one of
 the reservations standing at the start of a turn is replaced within it, so
