@@ -414,8 +414,8 @@ Residual limits:
   1024 frames after it was written. The first of them refused after that
   takes its place and is inserted by its next descriptor accepted 24 cycles
   or more later.
-- Reservations whose remotes do not come again also hold their entries
-  until they expire. While three such stand, the new remotes that reserve
+- Reservations whose remotes do not come again, or come again only to meet
+  the limit, also hold their entries until they expire. While three such stand, the new remotes that reserve
   share the fourth entry and replace each other, so they can be deferred
   until 1024 frames after the last of the three was written. Four such make
   the newest of them give way, which leaves the same three.
