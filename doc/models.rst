@@ -126,7 +126,7 @@ count-held-any-generation as count-reuse, a record marks any    9,896,688  213 s
                           generation
 count-notice-overtakes    as count-reuse, a notice may arrive   17,447,712 380 s
                           ahead of a result
-count-limit               limit 2, 3 ways, 3 remotes, 3 in      6,199,909  226 s
+count-limit               limit 2, 3 ways, 3 remotes, 3 in      6,199,909  204 s
                           flight, no removals, expiry
 count-any-mark            as count-limit, any mark at every     10,524,534 282 s
                           decision
