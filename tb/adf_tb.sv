@@ -4383,7 +4383,7 @@ module adf_tb;
       bit [31:0] permitted[$];
       int burst[$];
       int shard;
-      watchdog_cycles = 90000;
+      watchdog_cycles = 130000;
       start_run(32'h64400000, 17'h4000, 32'd0);
       m = new_flow(8'd6);
       n = new_flow(8'd6);
@@ -4511,6 +4511,9 @@ module adf_tb;
       new_remote_beside_rotation(0, 1'b1);
       new_remote_beside_reservation();
       reservations_of_one_mapping();
+      new_remotes_of_mappings_in_turn(5, 60, 3);
+      new_remotes_of_mappings_in_turn(9, 20, 4);
+      reservations_past_expiry();
       held_remote_every_frame();
       held_list_without_repeats();
       held_list_replaced_at_decision();
@@ -4647,7 +4650,7 @@ module adf_tb;
     // most its first two are deferred, every one after the insert is forwarded, and M must end
     // at 15 words and a count of 15. The engine's own outputs and counters are judged here besides
     // the model's check. With taken set, four mappings P1 to P4 at 14 first take all four
-    // reservations for new remotes W1 to W4 that never come again, so N must replace one.
+    // reservations for new remotes W1 to W4 that do not come again, so N must replace one.
     task automatic new_remote_beside_rotation(int phase, bit taken = 1'b0);
       int m;
       int o;
@@ -4772,19 +4775,20 @@ module adf_tb;
       if (code != CODE_LIMIT)
         fail($sformatf("%s: a further new remote of M gave %s, expected LIMIT", label, code_name(code)));
 
-      // N's reservation replaced W1's, the oldest, so P1 has its last unit back and P2 not
+      // N's reservation replaced W4's, the newest, none having expired, so P4 has its last unit
+      // back and P1 not
       if (taken) begin
+        engine_code(outbound(holders[3], roomy_remote(holders[3])), code);
+        if (code != CODE_FORWARD)
+          fail($sformatf("%s: a new remote of P4 after W4's reservation was replaced gave %s, expected FORWARD", label,
+                         code_name(code)));
         engine_code(outbound(holders[0], roomy_remote(holders[0])), code);
-        if (code != CODE_FORWARD)
-          fail($sformatf("%s: a new remote of P1 after W1's reservation was replaced gave %s, expected FORWARD", label,
-                         code_name(code)));
-        engine_code(outbound(holders[1], roomy_remote(holders[1])), code);
         if (code != CODE_DEFERRED)
-          fail($sformatf("%s: a new remote of P2 beside W2's reservation gave %s, expected DEFERRED", label,
+          fail($sformatf("%s: a new remote of P1 beside W1's reservation gave %s, expected DEFERRED", label,
                          code_name(code)));
-        engine_code(outbound(holders[1], holder_new[1]), code);
+        engine_code(outbound(holders[0], holder_new[0]), code);
         if (code != CODE_FORWARD)
-          fail($sformatf("%s: W2 gave %s, expected FORWARD", label, code_name(code)));
+          fail($sformatf("%s: W1 gave %s, expected FORWARD", label, code_name(code)));
       end
       axi_write(REG_POOL_SIZE, 32'h4000);
     endtask
@@ -4923,6 +4927,283 @@ module adf_tb;
       if (words_held(m) != 2 || install_count(m) != 15)
         fail($sformatf("%s: the model holds %0d filter words of M at a count of %0d, expected 2 at 15", label,
                        words_held(m), install_count(m)));
+    endtask
+
+    // New remotes of several mappings at 14 in turn. Mappings P1 to Pm hold 14 remotes each,
+    // inserted alone, with a pool of 4096 addresses. In every round, each Pi in turn sends to the
+    // next of its held remotes, which the held list does not keep, and two cycles later to its
+    // new remote Ni, one mapping every 20 cycles. Each Ni meets its mapping's pending insert at
+    // 14, is deferred and reserves, and with m above four the others reserve before its next
+    // descriptor. Each Ni must be inserted by its descriptor number bound, every later one must
+    // be forwarded, and every Pi must end at 15 words and a count of 15.
+    task automatic new_remotes_of_mappings_in_turn(int mappings, int rounds, int bound);
+      int holders[$];
+      bit [31:0] held[$][14];
+      bit [31:0] fresh[$];
+      bit [31:0] remotes[14];
+      int codes[$];
+      int deferred;
+      int forwarded;
+      int others;
+      int refused_late;
+      int first_forward;
+      int worst;
+      int code;
+      bit [31:0] inserted_before;
+      bit [31:0] inserted_after;
+      string label;
+      label = $sformatf("new remotes of %0d mappings at 14 in turn", mappings);
+      axi_write(REG_POOL_SIZE, 32'h1000);
+      for (int h = 0; h < mappings; h++) begin
+        holders.push_back(new_flow(8'd6));
+        install(holders[h]);
+      end
+      for (int h = 0; h < mappings; h++) begin
+        foreach (remotes[i]) begin
+          remotes[i] = roomy_remote(holders[h]);
+          send(outbound(holders[h], remotes[i]), 38, CODE_FORWARD);
+        end
+        held.push_back(remotes);
+        fresh.push_back(roomy_remote(holders[h]));
+      end
+      wait_idle();
+      wait_cycles(30);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_before);
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      for (int round = 0; round < rounds; round++) begin
+        for (int h = 0; h < mappings; h++) begin
+          send(outbound(holders[h], held[h][round % 14]), 16, CODE_FORWARD);
+          send(outbound(holders[h], fresh[h]), 0);
+        end
+      end
+      wait_idle();
+      record_transfers = '{1'b0, 1'b0};
+      if (accepted_gap != 2) fail($sformatf("test plan: %s: N%0d accepted %0d cycles after its mapping's held remote",
+                                            label, mappings, accepted_gap));
+
+      // Each Ni's outputs: DEFERRED up to its insert, then FORWARD only
+      worst = 0;
+      for (int h = 0; h < mappings; h++) begin
+        codes_to(fresh[h], codes);
+        if (codes.size() != rounds)
+          fail($sformatf("test plan: %s: %0d outputs to N%0d, expected %0d", label, codes.size(), h + 1, rounds));
+        deferred = 0;
+        forwarded = 0;
+        others = 0;
+        refused_late = 0;
+        first_forward = 0;
+        foreach (codes[i]) begin
+          if (codes[i] == CODE_FORWARD) begin
+            if (forwarded == 0) first_forward = i + 1;
+            forwarded++;
+          end else if (codes[i] == CODE_DEFERRED) begin
+            deferred++;
+          end else begin
+            others++;
+          end
+          if (codes[i] != CODE_FORWARD && forwarded > 0) refused_late++;
+        end
+        if (first_forward > worst) worst = first_forward;
+        if (forwarded == 0 || first_forward > bound || others > 0 || refused_late > 0)
+          fail($sformatf("%s: N%0d forwarded %0d times, first by its descriptor %0d, deferred %0d times, %0d other codes, %0d refused after a forward",
+                         label, h + 1, forwarded, first_forward, deferred, others, refused_late));
+      end
+      $display("%s: every new remote forwarded by its descriptor %0d at the latest", label, worst);
+
+      // Engine counters, then each mapping at its limit in the model and in the engine
+      axi_read(REG_COUNTERS + 12'(4 * CNT_INSERTED), inserted_after);
+      if (inserted_after - inserted_before != mappings)
+        fail($sformatf("%s: INSERTED rose by %0d, expected %0d", label, inserted_after - inserted_before, mappings));
+      check_register(REG_COUNTERS + 12'(4 * CNT_INSERTED), {"INSERTED after ", label});
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), {"DEFERRED after ", label});
+      for (int h = 0; h < mappings; h++) begin
+        if (words_held(holders[h]) != 15 || install_count(holders[h]) != 15)
+          fail($sformatf("%s: the model holds %0d filter words of P%0d at a count of %0d, expected 15", label,
+                         words_held(holders[h]), h + 1, install_count(holders[h])));
+        engine_code(inbound(holders[h], fresh[h]), code);
+        if (code != CODE_FORWARD)
+          fail($sformatf("%s: a reply from N%0d gave %s, expected FORWARD", label, h + 1, code_name(code)));
+      end
+      engine_code(outbound(holders[0], roomy_remote(holders[0])), code);
+      if (code != CODE_LIMIT) fail($sformatf("%s: a further new remote of P1 gave %s, expected LIMIT", label, code_name(code)));
+      axi_write(REG_POOL_SIZE, 32'h4000);
+    endtask
+
+    // Sixteen inserts of new remotes into two fresh mappings, which leave no earlier remote in
+    // the held list
+    task automatic outrun_held_list();
+      int o;
+      int p;
+      o = new_flow(8'd6);
+      p = new_flow(8'd6);
+      install(o);
+      install(p);
+      for (int i = 0; i < 16; i++) send(outbound(i < 10 ? o : p, roomy_remote(i < 10 ? o : p)), 22, CODE_FORWARD);
+      wait_idle();
+      wait_cycles(30);
+    endtask
+
+    // Reservations older than 1024 frames. M at 14 sends to its remote R1, outrun in the held list,
+    // and two cycles later to a new remote N, which is deferred and reserves. N comes again
+    // 1,100 frames later, two cycles after R1 once more: its expired reservation still counts
+    // for R1, so R1 only compares and N must be inserted. Q at 14 reserves for a new remote W in
+    // the same way, and W never comes again. After 1,100 frames a second new remote Y of Q is
+    // refused for W's expired unit alone and takes its place, so Y must be inserted by its
+    // second descriptor, and W then meets the limit. S at 14 reserves for two new remotes S1 and
+    // S2 in the same way, three descriptors in a row, and S1 never comes again. S2 is deferred for
+    // S1's unit until that expires, then once more, which ends S1's reservation, and must be
+    // inserted by its second descriptor after the 1,100 frames. Then expired entries give way
+    // first: 1,100 frames later four mappings E1 to E4 reserve in the same way for new remotes
+    // that never come again, which fills the four entries, and 1,100 frames after that three more,
+    // F1 to F3, replace E4, E3 and E2. G's reservation must replace E1, the one left expired, and
+    // not F3, the newest, so F3's new remote must be inserted when it comes again.
+    task automatic reservations_past_expiry();
+      int m;
+      int q;
+      int t;
+      int code;
+      int codes[$];
+      int deferred;
+      bit [31:0] first_m;
+      bit [31:0] first_q;
+      bit [31:0] first_t;
+      bit [31:0] fresh;
+      bit [31:0] lost;
+      bit [31:0] second;
+      bit [31:0] pair[2];
+      int holders[8];
+      bit [31:0] held[8];
+      bit [31:0] waiting[8];
+      string label;
+      label = "reservations past their frames";
+      m = new_flow(8'd6);
+      q = new_flow(8'd6);
+      t = new_flow(8'd6);
+      install(m, 4'd13);
+      install(q, 4'd13);
+      install(t, 4'd13);
+      first_m = roomy_remote(m);
+      first_q = roomy_remote(q);
+      first_t = roomy_remote(t);
+      send_alone(outbound(m, first_m), CODE_FORWARD);
+      send_alone(outbound(q, first_q), CODE_FORWARD);
+      send_alone(outbound(t, first_t), CODE_FORWARD);
+      outrun_held_list();
+      fresh = roomy_remote(m);
+      lost = roomy_remote(q);
+      send(outbound(m, first_m), 0, CODE_FORWARD);
+      send(outbound(m, fresh), 0, CODE_DEFERRED);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: %s: N accepted %0d cycles after R1", label, accepted_gap));
+      send(outbound(q, first_q), 0, CODE_FORWARD);
+      send(outbound(q, lost), 0, CODE_DEFERRED);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: %s: W accepted %0d cycles after R1", label, accepted_gap));
+      foreach (pair[i]) pair[i] = roomy_remote(t);
+      send(outbound(t, first_t), 0, CODE_FORWARD);
+      send(outbound(t, pair[0]), 0, CODE_DEFERRED);
+      send(outbound(t, pair[1]), 0, CODE_DEFERRED);
+      wait_idle();
+      if (accepted_gap != 2) fail($sformatf("test plan: %s: S2 accepted %0d cycles after S1", label, accepted_gap));
+      wait_cycles(30);
+      engine_code(outbound(t, pair[1]), code);
+      if (code != CODE_DEFERRED) fail($sformatf("%s: S2 beside S1's reservation gave %s, expected DEFERRED", label,
+                                                code_name(code)));
+      wait_cycles(2200);
+      outrun_held_list();
+
+      // N two cycles after R1
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      send(outbound(m, first_m), 0, CODE_FORWARD);
+      send(outbound(m, fresh), 0);
+      wait_idle();
+      record_transfers = '{1'b0, 1'b0};
+      if (accepted_gap != 2) fail($sformatf("test plan: %s: N accepted %0d cycles after R1", label, accepted_gap));
+      codes_to(fresh, codes);
+      if (codes.size() != 1 || codes[0] != CODE_FORWARD)
+        fail($sformatf("%s: N 1,100 frames after its reservation gave %s, expected FORWARD", label,
+                       codes.size() == 1 ? code_name(codes[0]) : "no single output"));
+      if (words_held(m) != 2 || install_count(m) != 15)
+        fail($sformatf("%s: the model holds %0d filter words of M at a count of %0d, expected 2 at 15", label,
+                       words_held(m), install_count(m)));
+
+      // Y in W's place
+      second = roomy_remote(q);
+      deferred = 0;
+      for (int i = 0; i < 3; i++) begin
+        engine_code(outbound(q, second), code);
+        if (code == CODE_FORWARD) break;
+        if (code == CODE_DEFERRED) deferred++;
+        else fail($sformatf("%s: Y gave %s", label, code_name(code)));
+      end
+      $display("%s: Y deferred %0d times beside W's expired reservation", label, deferred);
+      if (code != CODE_FORWARD || deferred > 1)
+        fail($sformatf("%s: Y deferred %0d times and then gave %s, expected FORWARD by its second", label, deferred,
+                       code_name(code)));
+      engine_code(outbound(q, lost), code);
+      if (code != CODE_LIMIT) fail($sformatf("%s: W after Y gave %s, expected LIMIT", label, code_name(code)));
+      if (words_held(q) != 2 || install_count(q) != 15)
+        fail($sformatf("%s: the model holds %0d filter words of Q at a count of %0d, expected 2 at 15", label,
+                       words_held(q), install_count(q)));
+
+      // S2 in S1's place
+      deferred = 0;
+      for (int i = 0; i < 3; i++) begin
+        engine_code(outbound(t, pair[1]), code);
+        if (code == CODE_FORWARD) break;
+        if (code == CODE_DEFERRED) deferred++;
+        else fail($sformatf("%s: S2 gave %s", label, code_name(code)));
+      end
+      $display("%s: S2 deferred %0d times beside S1's expired reservation", label, deferred);
+      if (code != CODE_FORWARD || deferred > 1)
+        fail($sformatf("%s: S2 deferred %0d times and then gave %s, expected FORWARD by its second", label, deferred,
+                       code_name(code)));
+      engine_code(outbound(t, pair[0]), code);
+      if (code != CODE_LIMIT) fail($sformatf("%s: S1 after S2 gave %s, expected LIMIT", label, code_name(code)));
+      if (words_held(t) != 2 || install_count(t) != 15)
+        fail($sformatf("%s: the model holds %0d filter words of S at a count of %0d, expected 2 at 15", label,
+                       words_held(t), install_count(t)));
+
+      // E1 to E4, F1 to F3 and G
+      foreach (holders[h]) begin
+        holders[h] = new_flow(8'd6);
+        install(holders[h], 4'd13);
+        held[h] = roomy_remote(holders[h]);
+        send_alone(outbound(holders[h], held[h]), CODE_FORWARD);
+        waiting[h] = roomy_remote(holders[h]);
+      end
+      outrun_held_list();
+      wait_cycles(2200);
+      foreach (holders[h]) begin
+        if (h == 4) wait_cycles(2200);
+        send(outbound(holders[h], held[h]), 0, CODE_FORWARD);
+        send(outbound(holders[h], waiting[h]), 0, CODE_DEFERRED);
+        wait_idle();
+        if (accepted_gap != 2) fail($sformatf("test plan: %s: new remote %0d accepted %0d cycles after its held remote",
+                                              label, h, accepted_gap));
+      end
+      outrun_held_list();
+      for (int c = 0; c < 2; c++) begin
+        transfer_cycles[c].delete();
+        transfer_words[c].delete();
+      end
+      record_transfers = '{1'b1, 1'b1};
+      send(outbound(holders[6], held[6]), 0, CODE_FORWARD);
+      send(outbound(holders[6], waiting[6]), 0);
+      wait_idle();
+      record_transfers = '{1'b0, 1'b0};
+      codes_to(waiting[6], codes);
+      if (codes.size() != 1 || codes[0] != CODE_FORWARD)
+        fail($sformatf("%s: F3's new remote beside G's reservation gave %s, expected FORWARD", label,
+                       codes.size() == 1 ? code_name(codes[0]) : "no single output"));
     endtask
 
     // Fourteen remotes held and one flow that sends to the first in every frame, and to a new

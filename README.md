@@ -140,11 +140,13 @@ throughput goal. Open, in order of what they block:
   probes under full inbound or hairpin load wait 64 frames for a lane 0
   slot (2.009 with four installs, 2.007 with one, 2.010 with a write cut by
   `axi_rst_n`).
-- Remote limit: five or more mappings at 14 that each send to a new remote
-  right after an insert of a remote they hold, in turn, replace each
-  other's reservations, and each new remote is deferred for as long as the
-  traffic lasts (interface, Residual limits; seen in a bench run that is not
-  part of the bench).
+- Remote limit: a new remote deferred for pending inserts reserves room in
+  one of four shared entries, and only the newest entry gives way, so each
+  of M new remotes deferred in turn is inserted by its descriptor number
+  ceil(M / 3) + 1 (bench `test=limits`: five mappings at 14 in turn by the
+  third, nine by the fourth). A reservation whose remote does not come
+  again holds its entry, and its mapping's last unit, for 1024 frames
+  (interface, Residual limits).
 - Shard closure: met on r26. The current shard under the SRAM derates by
   corner routed at -2.4 ps (a filter-way read of 353 ps into the syndrome
   tree), and one ECO pass took it to +1.8 ps at SS and +9.9 ps at FF, with
@@ -220,6 +222,7 @@ report, review finding or failing test that needs them:
 | `1ec34bb` | output store's read select registered from the next head selects | r30 (-48.9 ps from `select_punt` into the send words) |
 | `306bcd7` | held list's new entry compared for way and generation on its own comparator | r30 (-43.9 ps from `u_shard_7` to the entry gate enables) |
 | `e637820` | repeats of both lanes reach five frames back; a compare never repeats the frame that its frame's insert repeats | bench `test=throughput`: five hairpin pairs in turn in one shard 2.015, 2.441 and 2.496 at SWEEP_INTERVAL 256, 9 and 8, four pairs and an outbound flow 2.198 at 9 and 2.494 at 8, five pairs with new remotes 2.020 (sweep stopped) |
+| `0250d25` | a new reservation replaces the newest expired one or else the newest; an expired reservation stands until a refusal of its class for another remote | bench `test=limits`: new remotes of five mappings at 14 in turn deferred 300 of 300 (of nine, 180 of 180); a new remote 1,100 frames after its reservation deferred |
 
 ## Layout of the repository
 
