@@ -367,13 +367,13 @@ sequencer.
    * - O1
      - serious
      - The engine counts a step as taken after two idle filter slots, but a shard without notice-queue room or with its previous step in its pipeline takes it later, and a flag that meets a waiting step merges with it. A full table of stale words evicted at an interval of 8 (32 notices a step, one -1 a cycle) stretches a round to about four times its length, and a removed mapping's word outlives the reuse window (about 12,300 cycles against 11,264).
-     - Open. It needs the shards to report the steps they take, so that flags and the owed count follow taken steps; the interface document lists the case as not covered.
-     - \-
+     - Each shard counts the flags it owes and takes them in order, and reports every step in the lane 1 response's stepped bitmap; no flag leaves while a shard has seven out, and no step is owed meanwhile. The notice path still takes one -1 a cycle, so the rule holds up to the number of evictions that the interface document (Age and sweep) gives, about 3,400 at an interval of 8; a full table of stale words stays beyond it.
+     - bench ``test=mass_evictions`` ``reuse_after_mass_evictions`` (a listed miss)
    * - O2
      - serious
      - Under five flows in turn in one shard, a held frame's two idle slots go to the step and its evictions, so the shard's own queued writes drain only beside steps that evict nothing. A stale word with a queued corrected write-back is left by the step in every round, and its 2-bit age wraps before it is evicted (about 16,900 cycles after its last write). A reserved insert waited 2,497 cycles.
-     - Open. It needs a held frame with a slot for the queue, or a step that evicts a stale word whose only queued write is the shard's own write-back; listed in the interface document.
-     - \-
+     - A step evicts a stale word that has a write queued and voids that write, which then drains as an empty word.
+     - bench ``test=cases`` ``sweep_in_busy_bank`` (word X)
    * - O3
      - serious
      - SWEEP_INTERVAL raised from 8 to 2^20 with steps owed kept the holds firing while no flag could come: 163 frames held in 2,900 cycles of five pairs in turn, and with traffic stopped 22% of frames held for up to 2^20 cycles.

@@ -256,8 +256,8 @@ give a generation to a location again only when four epochs of
 ``256 * (SWEEP_INTERVAL + 3)`` cycles have passed since the write response of
 the removal that retired it, and never while ``SWEEP_INTERVAL`` is 0. Age and
 sweep (below) derives this figure, says how the cycles are counted when
-``SWEEP_INTERVAL`` is written meanwhile, and gives two cases that it does not
-cover.
+``SWEEP_INTERVAL`` is written meanwhile, and gives the number of evictions
+beyond which it does not hold.
 
 Filter words
 ~~~~~~~~~~~~
@@ -416,17 +416,22 @@ generation still matches. A step that finds a word with one wrong bit counts
 it in CORRECTED and, unless it evicts the word, writes it back corrected.
 
 The engine asks every shard for a step with the sweep flag of a lane 1 slot.
-A shard takes the step in an idle cycle of its filter bank once its
-eviction register has drained and its notice queue has room (Write queues,
-below). A flag leaves ``SWEEP_INTERVAL`` cycles after the one before, once
-every shard has had two idle filter slots since that flag, one for the
-previous step's evictions and one for the step. Ordinary traffic leaves every
-bank idle in most cycles, and up to four flows in turn whose operations all
-land in one shard leave the empty slots of their repeats (Lane 1), so steps
-come every ``SWEEP_INTERVAL`` cycles.
+A shard counts the flags that it has not yet taken and takes them in order,
+each in an idle cycle of its filter bank once its eviction register has
+drained and its notice queue has room (Write queues, below), and reports
+each step in the stepped bitmap of the lane 1 response (Lane 1). A flag
+leaves ``SWEEP_INTERVAL`` cycles after the one before, once every shard has
+had two idle filter slots since that flag, one for the previous step's
+evictions and one for the step, and while no shard has seven flags out that
+it has not reported. Ordinary traffic leaves every bank idle in most cycles,
+and up to four flows in turn whose operations all land in one shard leave
+the empty slots of their repeats (Lane 1), so steps come every
+``SWEEP_INTERVAL`` cycles.
 
 The engine also counts the steps that the sweep owes, one every
-``SWEEP_INTERVAL + 2`` cycles. Every flag pays one, and the count never goes
+``SWEEP_INTERVAL + 2`` cycles, except while a shard has seven flags out,
+when the steps wait for notices and a held frame cannot help. Every flag
+pays one, since every shard takes every flag, and the count never goes
 below zero, so steps taken early are no credit for later. While a flagged
 step waits for its idle slots, the engine holds intake for one frame when
 three steps are owed beyond the held frames whose slots have not yet reached
@@ -444,38 +449,39 @@ cycles after at longer ones, where the 24-cycle wait decides.
 An epoch therefore lasts ``256 * SWEEP_INTERVAL`` cycles under ordinary
 traffic, and the owed count bounds it under the traffic above. A word not
 written again is evicted by the first step that finds it two epochs old, at
-most 768 steps after its last write. A step leaves a word alone while a
-write of it is queued (Write queues, below), and when that write is a
-corrected write-back, which keeps the old age, the word goes one round
-later, at most 1024 steps after its last write. A remote that is not seen
-again is therefore evicted between one and three epochs after its last
-packet, or four after such a step.
+most 768 steps after its last write. When a write of that word is still
+queued (Write queues, below), such as a corrected write-back, which keeps
+the old age, the step evicts the word all the same and voids the queued
+write, which then drains as an empty word. A remote that is not seen again
+is therefore evicted between one and three epochs after its last packet.
 
 The reuse rule for generations counts four epochs of
-``256 * (SWEEP_INTERVAL + 3)`` cycles for this reason. The cycles are
-counted from the later of the removal's write response and the last write of
-``SWEEP_INTERVAL``, at the largest interval written since the removal, and
-none of them while ``SWEEP_INTERVAL`` is 0. A word of a removed generation is
-written last by a descriptor accepted before the removal's write response,
-within a round trip of it, and is gone 1024 steps later. Those steps are
-owed within ``1024 * (SWEEP_INTERVAL + 2)`` cycles of that write and flagged
-at most 160 cycles later, which leaves 1024 cycles against the round trip
-and that delay.
+``256 * (SWEEP_INTERVAL + 3)`` cycles. The cycles are counted from the later
+of the removal's write response and the last write of ``SWEEP_INTERVAL``, at
+the largest interval written since the removal, and none of them while
+``SWEEP_INTERVAL`` is 0. A word of a removed generation is written last by a
+descriptor accepted before the removal's write response, within a round trip
+of it, and is gone 768 steps later. Those steps are owed within
+``768 * (SWEEP_INTERVAL + 2)`` cycles of that write and flagged at most 160
+cycles later, which leaves ``256 * SWEEP_INTERVAL + 1536`` cycles against
+the round trip, that delay, and the eviction notices.
 
-Two cases are not covered, and the rule does not hold in them. The engine
-counts a step as taken once every shard has had two idle filter slots after
-its flag, without word from the shards. A shard whose notice queue has no
-room, or whose previous step is still in its pipeline, takes the step later,
-and a flag that meets a step still waiting there is merged with it. When the
-sweep evicts many words at once, such as a full table of stale words whose
-notices come 32 to a step while the engine takes one -1 a cycle, a shard's
-round then takes several times ``256 * SWEEP_INTERVAL`` cycles. Under five or
-more flows in turn whose filter operations all land in one shard, a held
-frame's two idle slots go to the step and its evictions, so the shard's own
-queued writes drain only beside steps that evict nothing. A corrected
-write-back of a stale word that does not drain keeps the step from the word
-in every round it meets, and the 2-bit age can wrap before the word is
-evicted.
+The notices bound the rule. A step's evictions wait as notices, and the
+engine takes at most one a cycle: a lane 1 response carries one notice, a
+lane 0 slot one count update, which the +1 of an insert takes first, and a
+mapping bank changes one count in four of its idle cycles. A shard whose
+notices wait takes its steps later than its flags. Each notice delays the
+steps by at most a cycle, so with ``E`` evictions in all shards between the
+removal and the step that takes the word, and ``r`` count changes a cycle
+(1 without inserts, 1/2 with an insert every frame), the rule holds when
+``E <= r * (256 * SWEEP_INTERVAL + 1336)``: at ``SWEEP_INTERVAL`` 8 and
+``r`` 1 about 3,400 evictions. It holds for more when the evictions fall in
+the word's own round, as the steps of that round run beside the notices,
+but not for a full table: with 7,900 stale words, all evicted in the third
+round at an interval of 8, the last words of that round go about 12,000
+cycles after the write of ``SWEEP_INTERVAL``, past the rule's 11,264, and the
+remotes of a removed mapping among them can still match a new mapping with
+the same generation, and their -1s change its count.
 
 Timing
 ------
@@ -866,7 +872,8 @@ uncorrectable words are reported the same way, as single-bit events in the
 first passing response whose field is clear. Both responses carry a drained bitmap: each
 station shifts it left by one and sets bit 0 when its bank drained a write of
 the kind that the engine reserves, so that bit ``j`` at the tail belongs to
-shard ``7 - j``.
+shard ``7 - j``. The lane 1 response carries a stepped bitmap in the same
+way, bit 0 set by a station when its filter bank started a sweep step.
 
 Write queues
 ~~~~~~~~~~~~
@@ -891,9 +898,9 @@ Every read of a bank sees every write queued ahead of it.
 A count update needs a read of its word and a write of the changed word (Bank
 schedule). In an idle cycle the filter bank serves its eviction register
 first, then a pending sweep step, then the queue. A sweep step waits for room
-in the notice queue, and it skips a word that has a write queued, which it
-takes in the next round, so that a queued write-back never revives an evicted
-word. The ``write_queued`` flag of a lane 1 response reports an inserted word
+in the notice queue. It evicts a stale word that has a write queued and voids
+that write, so that a queued write-back never revives an evicted word, and
+leaves other words that have a write queued for the next round. The ``write_queued`` flag of a lane 1 response reports an inserted word
 only.
 
 Bank schedule

@@ -340,9 +340,12 @@ evicts the word through the eviction register, which drains first, and the
 write-back then makes the word valid again after its -1 has been sent. The
 count is one low from then on, and a second eviction takes it lower. A
 reserved write to an evicted word cannot exist, because the sweep sees it and
-its age is fresh. The design does not cancel the write-back. Instead a step
-leaves a word alone while a write of it is queued and takes it in the next
-round (Write queues), which the specification states. In the RTL a step also
+its age is fresh. The design cancels the write-back: a step that evicts a
+stale word with a write of it queued voids that write, which then drains as
+an empty word (Write queues). The filter lane model does not model the void:
+its step leaves such a word for the next round, and its flag arrives only
+while no step is pending, where the RTL now counts the flags that a shard
+owes. In the RTL a step also
 corrects a word that it does not evict, so the word reaches its evicting step
 with its wrong bit only when the step before found its own insert still
 queued. The bench sets that up in a bank that three hairpin flows in turn keep

@@ -24,6 +24,7 @@ module adf_filter_bank
   output logic respond,
   output lane1_response_t response,
   output logic drained,
+  output logic stepped,
   output logic notice_valid,
   output notice_t notice,
   input  logic notice_taken,
@@ -97,8 +98,11 @@ module adf_filter_bank
   filter_entry_t [DEPTH-1:0] queue;
   logic [DEPTH-1:0] queue_valid;
   logic [DEPTH-1:0] superseded;
+  logic [DEPTH-1:0] voided;
   logic [DEPTH-1:0] head;
   logic [DEPTH-1:0] tail;
+  logic [DEPTH-1:0] insert_lands;
+  logic [DEPTH-1:0] own_lands;
   logic [COUNT_BITS-1:0] queued_count;
   logic [COUNT_BITS-1:0] pushed_count;
   logic [63:0] head_word;
@@ -110,6 +114,7 @@ module adf_filter_bank
   logic eviction_pop_pending;
   logic [INDEX_BITS-1:0] eviction_index;
   logic [WAYS-1:0] eviction_mask;
+  logic [2:0] sweep_owed;
   logic sweep_pending;
   logic [INDEX_BITS-1:0] sweep_index;
   logic [1:0] epoch;
@@ -180,15 +185,17 @@ module adf_filter_bank
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
       drained <= 1'b0;
+      stepped <= 1'b0;
     end else begin
       drained <= drain && chosen.reserved;
+      stepped <= sweep_start;
     end
   end
 
   always_comb begin
     head_word = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      head_word = head_word | (head[slot] ? queue[slot].word : '0);
+      head_word = head_word | ((head[slot] && !voided[slot]) ? queue[slot].word : '0);
     end
   end
 
@@ -303,13 +310,16 @@ module adf_filter_bank
     end
   end
 
-  // Sweep requests and index
+  // Steps owed, taken in the order of their flags. The engine keeps at most
+  // seven flags out per shard.
+  assign sweep_pending = sweep_owed != 3'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
-      sweep_pending <= 1'b0;
+      sweep_owed <= '0;
       sweep_index <= '0;
     end else begin
-      sweep_pending <= (sweep_pending && !sweep_start) || request.sweep;
+      sweep_owed <= sweep_owed + 3'(request.sweep) - 3'(sweep_start);
       if (sweep_start) begin
         sweep_index <= sweep_index + 1'b1;
       end
@@ -369,10 +379,11 @@ module adf_filter_bank
   // that ends its drain, and the read of a request in this stage took the
   // cycle before, so every write that the read missed is still queued. An
   // entry written in a granted cycle counts for one more cycle, since its
-  // request did not read that way.
+  // request did not read that way. A voided entry reads as zero.
   logic [WAYS-1:0] queued;
   logic [WAYS-1:0][63:0] queued_word;
   logic [WAYS-1:0][6:0] queued_syndrome;
+  logic [WAYS-1:0][DEPTH-1:0] queued_slot;
 
   always_comb begin
     logic [DEPTH-1:0] newest;
@@ -388,6 +399,13 @@ module adf_filter_bank
       insert_target = s3_insert && s3_insert_way == FILTER_WAY_BITS'(way) && s3_index == s1_index;
       own_target = s3_own[way] && s3_index == s1_index;
       queued[way] = insert_target || own_target || (|newest);
+      if (insert_target) begin
+        queued_slot[way] = insert_lands;
+      end else if (own_target) begin
+        queued_slot[way] = own_lands;
+      end else begin
+        queued_slot[way] = newest;
+      end
 
       if (insert_target) begin
         queued_word[way] = insert_push.word;
@@ -399,8 +417,9 @@ module adf_filter_bank
         queued_word[way] = '0;
         queued_syndrome[way] = '0;
         for (int slot = 0; slot < DEPTH; slot++) begin
-          queued_word[way] = queued_word[way] | (newest[slot] ? queue[slot].word : '0);
-          queued_syndrome[way] = queued_syndrome[way] | (newest[slot] ? queue[slot].syndrome : '0);
+          queued_word[way] = queued_word[way] | ((newest[slot] && !voided[slot]) ? queue[slot].word : '0);
+          queued_syndrome[way] = queued_syndrome[way]
+                                 | ((newest[slot] && !voided[slot]) ? queue[slot].syndrome : '0);
         end
       end
     end
@@ -422,6 +441,7 @@ module adf_filter_bank
   logic [WAYS-1:0][6:0] s2_read_syndrome;
   logic [WAYS-1:0][6:0] s2_queued_syndrome;
   logic [WAYS-1:0] s2_queued;
+  logic [WAYS-1:0][DEPTH-1:0] s2_queued_slot;
   logic s2_previous_index_match;
   logic s2_previous_remote_match;
   logic s2_eviction_index_match;
@@ -453,6 +473,9 @@ module adf_filter_bank
     s2_previous_index_match <= s2_index == s1_index;
     s2_previous_remote_match <= s2_remote == s1_remote && s2_map_id == s1_map_id && s2_generation == s1_generation;
     s2_eviction_index_match <= (s2_sweep ? s2_index : eviction_index) == s1_index;
+    if (s1_sweep) begin
+      s2_queued_slot <= queued_slot;
+    end
   end
 
   // Stage 2: correction of every way
@@ -479,7 +502,10 @@ module adf_filter_bank
   logic [WAYS-1:0] current_single;
   logic [WAYS-1:0] current_double;
   logic [WAYS-1:0] pending_write;
+  logic [WAYS-1:0] previous_insert;
+  logic [WAYS-1:0] previous_own;
   logic [WAYS-1:0] match;
+  logic [WAYS-1:0] s3_void;
 
   assign s3_single_flag = s3_inject[0] ^ s3_inject[7];
   assign s3_double_flag = s3_inject[0] && s3_inject[7] && s3_inject[6:1] != s3_inject[13:8];
@@ -496,6 +522,8 @@ module adf_filter_bank
       own_target = s3_own[way] && s2_previous_index_match;
       evicted = eviction_valid && eviction_mask[way] && s2_eviction_index_match && !s2_queued[way];
       pending_write[way] = insert_target || own_target || s2_queued[way];
+      previous_insert[way] = insert_target;
+      previous_own[way] = own_target;
 
       stored_match = stored[way].valid && !stored_double[way] && stored[way].remote == s2_remote
                      && stored[way].map_id == s2_map_id && stored[way].generation == s2_generation;
@@ -512,7 +540,8 @@ module adf_filter_bank
         current_single[way] = 1'b0;
         current_double[way] = 1'b0;
         match[way] = own_match;
-      end else if (evicted) begin
+      end else if (evicted || (s3_void[way] && s2_previous_index_match)) begin
+        // A queued write that the step just before voided was read unvoided
         current[way] = '0;
         current_single[way] = 1'b0;
         current_double[way] = 1'b0;
@@ -590,11 +619,13 @@ module adf_filter_bank
 
   assign respond = s2_serve;
 
-  // Stage 2: sweep step. A way with a write still on its way to the SRAM is
-  // left for the next round, since its eviction would drain ahead of that
-  // write and the write would bring the word back.
+  // Stage 2: sweep step. A stale word whose way has a write still on its way
+  // to the SRAM is evicted too, and that write is voided, since the write
+  // would drain after the eviction and bring the word back. A way with a
+  // pending write is otherwise left alone.
   logic [WAYS-1:0] sweep_evict;
   logic [WAYS-1:0] sweep_notice;
+  logic [WAYS-1:0] sweep_void;
   logic [WAYS-1:0] sweep_writeback;
   logic [TALLY_BITS-1:0] sweep_corrected_count;
   logic [TALLY_BITS-1:0] sweep_uncorrectable_count;
@@ -608,7 +639,9 @@ module adf_filter_bank
     for (int way = 0; way < WAYS; way++) begin
       stale = 2'(epoch - current[way].age) >= 2'd2;
       examine = s2_sweep && !pending_write[way];
-      sweep_notice[way] = examine && !current_double[way] && current[way].valid && stale;
+      sweep_void[way] = s2_sweep && pending_write[way] && !previous_insert[way] && !current_double[way]
+                        && current[way].valid && stale;
+      sweep_notice[way] = (examine && !current_double[way] && current[way].valid && stale) || sweep_void[way];
       sweep_evict[way] = sweep_notice[way] || (examine && current_double[way]);
       sweep_writeback[way] = examine && current_single[way] && !sweep_evict[way];
       sweep_corrected_count = sweep_corrected_count + TALLY_BITS'(examine && current_single[way]);
@@ -640,12 +673,14 @@ module adf_filter_bank
     if (!rst_n || clearing) begin
       s3_insert <= 1'b0;
       s3_own <= '0;
+      s3_void <= '0;
       s3_sweep <= 1'b0;
       s3_corrected_count <= '0;
       s3_uncorrectable_count <= '0;
     end else begin
       s3_insert <= inserted;
       s3_own <= own_pick;
+      s3_void <= sweep_void;
       s3_sweep <= s2_sweep;
       s3_corrected_count <= sweep_corrected_count;
       s3_uncorrectable_count <= sweep_uncorrectable_count;
@@ -778,8 +813,6 @@ module adf_filter_bank
 
   // Write queue. Entries land at the tail and leave from the head, so the
   // storage loads only on a push.
-  logic [DEPTH-1:0] insert_lands;
-  logic [DEPTH-1:0] own_lands;
 
   assign insert_lands = s3_insert ? tail : '0;
   assign own_lands = (|s3_own) ? (s3_insert ? {tail[DEPTH-2:0], tail[DEPTH-1]} : tail) : '0;
@@ -813,6 +846,39 @@ module adf_filter_bank
         superseded[slot] <= 1'b0;
       end else if (overwritten[slot]) begin
         superseded[slot] <= 1'b1;
+      end
+    end
+  end
+
+  // A step voids the queued write of each way that it evicts with a write
+  // pending: the newest queued entry, or the shard's own write entering now
+  logic [DEPTH-1:0] void_slots;
+  logic void_own_push;
+
+  always_comb begin
+    void_slots = '0;
+    void_own_push = 1'b0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (sweep_void[way] && previous_own[way]) begin
+        void_own_push = 1'b1;
+      end else if (sweep_void[way]) begin
+        void_slots = void_slots | s2_queued_slot[way];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing) begin
+      voided <= '0;
+    end else begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (insert_lands[slot]) begin
+          voided[slot] <= 1'b0;
+        end else if (own_lands[slot]) begin
+          voided[slot] <= void_own_push;
+        end else if (void_slots[slot]) begin
+          voided[slot] <= 1'b1;
+        end
       end
     end
   end

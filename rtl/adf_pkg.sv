@@ -153,7 +153,8 @@ package adf_pkg;
 
   // Lane 1 response
   typedef struct packed {
-    logic [118:0] zero;
+    logic [110:0] zero;
+    logic [7:0] stepped;
     logic [7:0] drained;
     logic sweep_uncorrectable;
     logic sweep_corrected;

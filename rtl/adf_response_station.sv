@@ -1,7 +1,7 @@
 // Response stations of both lanes. A response of this shard replaces the
-// idle one passing in its slot; drained bitmaps shift by one station, and
-// the shard's pending events (eviction notices, error flags) take any slot
-// whose field arrives empty.
+// idle one passing in its slot; drained and stepped bitmaps shift by one
+// station, and the shard's pending events (eviction notices, error flags)
+// take any slot whose field arrives empty.
 module adf_response_station
   import adf_pkg::*;
 (
@@ -22,6 +22,7 @@ module adf_response_station
   input  lane1_response_t filter_response,
   // verilator lint_on UNUSEDSIGNAL
   input  logic filter_drained,
+  input  logic filter_stepped,
   input  logic notice_valid,
   input  notice_t notice,
   output logic notice_taken,
@@ -84,6 +85,7 @@ module adf_response_station
     lane1_next.sweep_corrected = lane1_in.sweep_corrected || corrected_event;
     lane1_next.sweep_uncorrectable = lane1_in.sweep_uncorrectable || uncorrectable_event;
     lane1_next.drained = {lane1_in.drained[6:0], filter_drained};
+    lane1_next.stepped = {lane1_in.stepped[6:0], filter_stepped};
     lane1_next.zero = '0;
     if (!rst_n) begin
       lane1_next.valid = 1'b0;
@@ -91,6 +93,7 @@ module adf_response_station
       lane1_next.sweep_corrected = 1'b0;
       lane1_next.sweep_uncorrectable = 1'b0;
       lane1_next.drained = '0;
+      lane1_next.stepped = '0;
     end
   end
 

@@ -95,6 +95,9 @@ module adf_sequencer
   localparam int NOTICE_QUEUE = 12;
   localparam int NOTICE_BLOCK_LEVEL = 3;
   localparam int STEP_IDLE_SLOTS = 2;
+  // Flags sent to a shard and not yet reported taken; its count of steps
+  // owed holds that many
+  localparam int FLAGS_OUT_LIMIT = 7;
 
   // A bank busy in every slot for 16 frames with a reserved write queued
   // holds intake
@@ -174,6 +177,9 @@ module adf_sequencer
 
   logic [31:0] sweep_timer;
   logic [7:0][1:0] step_wait;
+  logic [7:0] stepped;
+  logic [7:0][2:0] flags_out;
+  logic flags_room;
   logic sweep_expired;
   logic steps_done;
   logic sweep_go;
@@ -837,9 +843,32 @@ module adf_sequencer
 
   // Sweep flags, SWEEP_INTERVAL cycles apart once every shard has had two
   // idle filter slots since the last flag: one may go to writing back the
-  // previous step's evictions, the other takes the step.
+  // previous step's evictions, the other takes the step. A shard owes every
+  // flag until it reports the step in the stepped bitmap (bit j is shard
+  // 7-j), and no flag leaves while a shard has FLAGS_OUT_LIMIT out.
   assign steps_done = step_wait == '0;
-  assign sweep_go = core_ready && sweep_expired && steps_done;
+  assign sweep_go = core_ready && sweep_expired && steps_done && flags_room;
+
+  always_comb begin
+    flags_room = 1'b1;
+    for (int shard = 0; shard < 8; shard++) begin
+      if (flags_out[shard] == 3'(FLAGS_OUT_LIMIT)) begin
+        flags_room = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stepped <= '0;
+      flags_out <= '0;
+    end else begin
+      stepped <= by_shard(lane1_tail.stepped);
+      for (int shard = 0; shard < 8; shard++) begin
+        flags_out[shard] <= flags_out[shard] + 3'(sweep_go) - 3'(stepped[shard]);
+      end
+    end
+  end
 
   // The timer reads 2 in the flag's cycle, one ahead, since the compare is
   // registered, so that a flag leaves every SWEEP_INTERVAL cycles.
@@ -867,8 +896,11 @@ module adf_sequencer
   end
 
   // Steps owed, one every SWEEP_INTERVAL + 2 cycles apart from the flags.
-  // Every flag pays one, and the count never goes below zero, so steps
-  // taken early are no credit for later. The count only plans holds.
+  // Every flag pays one, since every shard takes every flag, and the count
+  // never goes below zero, so steps taken early are no credit for later.
+  // The count only plans holds, and none accrue while a shard is
+  // FLAGS_OUT_LIMIT steps behind, such as behind its eviction notices,
+  // where a held frame cannot help.
   always_ff @(posedge clk) begin
     sweep_enabled <= sweep_interval != '0;
   end
@@ -893,7 +925,7 @@ module adf_sequencer
     if (!rst_n || !sweep_enabled) begin
       steps_owed <= '0;
     end else begin
-      case ({owed_tick, sweep_go})
+      case ({owed_tick && flags_room, sweep_go})
         2'b10: begin
           if (steps_owed != '1) begin
             steps_owed <= steps_owed + 1'b1;

@@ -45,6 +45,7 @@ module adf_shard
   logic filter_respond;
   lane1_response_t filter_response;
   logic filter_drained;
+  logic filter_stepped;
   logic notice_valid;
   notice_t notice;
   logic notice_taken;
@@ -114,6 +115,7 @@ module adf_shard
     .respond(filter_respond),
     .response(filter_response),
     .drained(filter_drained),
+    .stepped(filter_stepped),
     .notice_valid(notice_valid),
     .notice(notice),
     .notice_taken(notice_taken),
@@ -136,6 +138,7 @@ module adf_shard
     .filter_respond(filter_respond),
     .filter_response(filter_response),
     .filter_drained(filter_drained),
+    .filter_stepped(filter_stepped),
     .notice_valid(notice_valid),
     .notice(notice),
     .notice_taken(notice_taken),

@@ -5570,6 +5570,14 @@ module adf_tb;
       send_alone(outbound(other, remote), CODE_FORWARD);
     endtask
 
+    // Generation reuse after a round that evicts nearly the whole filter table
+    task automatic run_mass_evictions();
+      watchdog_cycles = 120000;
+      start_run(32'h0A000000, 17'h10000, 32'd0);
+      reuse_after_mass_evictions();
+      finish_run();
+    endtask
+
     task automatic run_cases();
       int reused;
       int quiet;
@@ -5723,6 +5731,82 @@ module adf_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Generation reuse under mass evictions. 7,900 of the 8,192 filter words are valid when the
+    // sweep starts, four in nearly every set, so a round of steps evicts them all. Four mappings
+    // whose 60 remotes lie last in the sweep order are removed; installed again with the same
+    // generations four epochs of 256 * (SWEEP_INTERVAL + 3) cycles after the write of
+    // SWEEP_INTERVAL, they must permit none of the old remotes and keep their count.
+    task automatic reuse_after_mass_evictions();
+      longint reuse_cycles = 4 * 256 * (8 + 3);
+      int others = 523;
+      int other_remotes = 7840;
+      int removed[4];
+      int owners[$];
+      int planned[8][256];
+      bit [31:0] other_list[$];
+      bit [31:0] remote;
+      bit [31:0] old_remotes[4][15];
+      location_t set;
+      longint sweep_start;
+      bit [31:0] evicted;
+      for (int s = 0; s < 8; s++) for (int i = 0; i < 256; i++) planned[s][i] = 0;
+      for (int v = 0; v < 4; v++) begin
+        removed[v] = new_flow(8'd6);
+        install(removed[v]);
+        for (int r = 0; r < 15; r++) begin
+          for (int attempt = 0; attempt < 1000; attempt++) begin
+            set.shard = random_below(8);
+            set.index = 248 + random_below(8);
+            set.way = -1;
+            if (planned[set.shard][set.index] < 4) break;
+          end
+          remote = remote_in_set(removed[v], set);
+          planned[set.shard][set.index]++;
+          old_remotes[v][r] = remote;
+        end
+      end
+      for (int f = 0; f < others; f++) begin
+        owners.push_back(new_flow(8'd6));
+        install(owners[f]);
+      end
+      // Remote k belongs to mapping k % others, so the list takes the mappings in turn
+      for (int k = 0; k < other_remotes; k++) begin
+        for (int attempt = 0; attempt < 10000; attempt++) begin
+          remote = random_remote();
+          set = filter_here(id_of(owners[k % others]), remote);
+          if (planned[set.shard][set.index] < 4) break;
+        end
+        if (planned[set.shard][set.index] >= 4) fail("test plan: no free filter way left");
+        planned[set.shard][set.index]++;
+        other_list.push_back(remote);
+      end
+
+      // The mappings take turns, one outbound descriptor each, at full rate
+      for (int r = 0; r * others < other_remotes; r++) begin
+        for (int v = 0; v < 4; v++) if (r < 15) send(outbound(removed[v], old_remotes[v][r]), 0, CODE_FORWARD);
+        for (int k = r * others; k < (r + 1) * others && k < other_remotes; k++)
+          send(outbound(owners[k % others], other_list[k]), 0, CODE_FORWARD);
+        wait_sent();
+      end
+      wait_idle();
+      for (int v = 0; v < 4; v++) remove(removed[v]);
+      set_sweep(32'd8);
+      sweep_start = cycle;
+      for (int at = 1; at <= 3; at++) begin
+        while (cycle - sweep_start < at * reuse_cycles / 3) @(posedge clk);
+        axi_read(REG_COUNTERS + 12'(4 * CNT_EVICTED), evicted);
+        $display("EVICTED reads %0d at %0d cycles after the write of SWEEP_INTERVAL", evicted, cycle - sweep_start);
+      end
+      while (cycle - sweep_start < reuse_cycles + 12) @(posedge clk);
+      $display("sweep evicted %0d filter words by the reuse", model.sweep_settle(sweep_start, cycle, 256 * 8));
+      for (int v = 0; v < 4; v++) install(removed[v]);
+      for (int v = 0; v < 4; v++) for (int r = 0; r < 15; r++) send_alone(inbound(removed[v], old_remotes[v][r]), CODE_DROP);
+      for (int v = 0; v < 4; v++) send_alone(outbound(removed[v], random_remote()), CODE_FORWARD);
+      wait_cycles(4000);
+      check_counters();
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Sweep steps in a filter bank that hairpin flows in turn keep busy. There every step takes a
     // frame that the engine holds for it, and nothing else holds intake, so after a fresh clear
     // the step of hold h is the sweep's step h - 1 at index (h - 1) % 256, in epoch (h - 1) / 256.
@@ -5830,8 +5914,8 @@ module adf_tb;
     //     their eviction waits in the eviction register, and the others after it has drained, a
     //     miss every time,
     //   X: read two steps before its step of epoch 3, behind V's refresh, so its write-back is
-    //     still queued at the step, which leaves X for the next round. EVICTED stays, and X goes
-    //     with its old age at its step of epoch 4,
+    //     still queued at the step, which evicts X all the same and voids the write-back, so that
+    //     X never comes back,
     //   X3: no read ahead. The step of epoch 4 finds the wrong bit and evicts X3, counting it as
     //     corrected and evicted. Compares while the eviction waits and after it has drained miss
     //     and correct nothing.
@@ -6035,14 +6119,17 @@ module adf_tb;
       model.evict(word_of(owner, external_here(flows[partner_e].external_offset)));
 
       // End of epoch 2: V's refresh, the read of X's set, and X3 behind X's write-back. Hold 768
-      // drains the refresh, so the step of hold 769 finds both writes of index 0 queued.
+      // drains the refresh, so the step of hold 769 finds both writes of index 0 queued and
+      // evicts X, whose write-back keeps its old age.
       arm_inject(33);
       compares = '{hairpin(partner_v, owner), hairpin(partner_y, owner), hairpin(owner, partner_x3)};
       codes = '{CODE_LIMIT, CODE_DROP, CODE_DROP};
       after_hold_all(base, 767, compares, codes);
+      while (frames_held - base < 769) @(posedge clk);
+      model.evict(word_of(owner, external_here(flows[partner_x].external_offset)));
       while (frames_held - base < 771) @(posedge clk);
-      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED after the step that leaves X");
-      check_register(REG_COUNTERS + 12'(4 * CNT_CORRECTED), "CORRECTED after the step that leaves X");
+      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED after the step that evicts X beside its write-back");
+      check_register(REG_COUNTERS + 12'(4 * CNT_CORRECTED), "CORRECTED after the step that evicts X");
 
       // Epoch 3: F and W after their step
       after_hold(base, 790, hairpin(owner_w, partner_f), CODE_DROP);
@@ -6052,9 +6139,8 @@ module adf_tb;
       word_w = word_of(owner_w, external_here(flows[partner_w].external_offset));
       if (word_w.way != 1) fail($sformatf("test plan: W in way %0d", word_w.way));
 
-      // Epoch 4: X and X3 leave at the step of hold 1025, X3 with its bit still wrong
+      // Epoch 4: X3 leaves at the step of hold 1025 with its bit still wrong
       while (frames_held - base < 1025) @(posedge clk);
-      model.evict(word_of(owner, external_here(flows[partner_x].external_offset)));
       model.evict(word_of(owner, external_here(flows[partner_x3].external_offset)));
       compares = '{hairpin(partner_x3, owner), hairpin(partner_x, owner), hairpin(partner_x2, owner)};
       codes = '{CODE_DROP, CODE_DROP, CODE_DROP};
@@ -7124,6 +7210,7 @@ module adf_tb;
       "errors": runs.run_errors();
       "shards": runs.run_shards();
       "cases": runs.run_cases();
+      "mass_evictions": runs.run_mass_evictions();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_now();

@@ -111,15 +111,15 @@ throughput goal. Open, in order of what they block:
   read select through a chain of four buffers and six wire repeaters to
   send registers placed between the store and the verdict station, and
   its tree left the verdict send gate's registers late (record).
-- Sweep and generation reuse (design review O1, O2): the engine counts a
-  sweep step as taken after two idle filter slots, without word from the
-  shards, so under mass evictions (a full table of stale words) the
-  shards' rounds run several times longer than the owed count and the
-  reuse rule's wait does not cover it; under five or more flows in turn in
-  one shard a held frame's slots leave the shard's own write-backs queued,
-  and a stale word with a queued corrected write-back can outlive the
-  wait. Both need shard changes (a report of each step taken, and a slot
-  for the queue), not made.
+- Sweep and generation reuse under mass evictions (design review O1): the
+  shards owe every sweep flag and report each step, and a stale word with a
+  queued write-back goes on its round (O2), but the eviction notices still
+  reach the counts at one a cycle, so the reuse rule holds only up to the
+  number of evictions that the interface document (Age and sweep) gives,
+  about 3,400 at `SWEEP_INTERVAL` 8. Bench `test=mass_evictions` (7,900 stale
+  words at interval 8) is a listed miss; widening the count-change path
+  needs new request bits and a second count change a cycle in the mapping
+  banks, not made.
 - Engine slew (r30, `6_eco`): 7 pins over 320 ps at SS (worst 328.8 ps).
 - Flat timing (r30, `6_eco`): func setup at SS -57.8 ps, at the hops A4 to
   B2 (-57.8 ps), hub to A0 (-55.9 ps) and B0 to hub (-51.2 ps); hold
