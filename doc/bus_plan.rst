@@ -3,9 +3,11 @@ Bus plan
 
 Two lanes leave the hub's issue registers, pass the eight shards in chain
 order (A0 to A4 along the south row, round the notch's inner corner into B2,
-then B1 and B0 along the north row) and come back into the hub. Each lane is
-a request of 96 bits and a response of 160 bits, so every hop between two
-shards carries 512 wires. Every segment runs from a register to a register
+then B1 and B0 along the north row) and come back into the hub. Lane 0 is a
+request of 96 bits and a response of 160 bits, lane 1 a request of 110 bits
+and a response of 160 bits, so every hop between two shards carries 526
+wires. The layouts recorded below have a lane 1 request of 96 bits, 512
+wires a hop. Every segment runs from a register to a register
 within one cycle. A shard's request and response stations drive its output
 pins, and the next shard takes the request from its input pins straight into
 its SRAMs and merges the response into its own station, so no hop has a

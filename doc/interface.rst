@@ -467,21 +467,26 @@ cycles later, which leaves ``256 * SWEEP_INTERVAL + 1536`` cycles against
 the round trip, that delay, and the eviction notices.
 
 The notices bound the rule. A step's evictions wait as notices, and the
-engine takes at most one a cycle: a lane 1 response carries one notice, a
-lane 0 slot one count update, which the +1 of an insert takes first, and a
-mapping bank changes one count in four of its idle cycles. A shard whose
-notices wait takes its steps later than its flags. Each notice delays the
-steps by at most a cycle, so with ``E`` evictions in all shards between the
-removal and the step that takes the word, and ``r`` count changes a cycle
-(1 without inserts, 1/2 with an insert every frame), the rule holds when
-``E <= r * (256 * SWEEP_INTERVAL + 1336)``: at ``SWEEP_INTERVAL`` 8 and
-``r`` 1 about 3,400 evictions. It holds for more when the evictions fall in
-the word's own round, as the steps of that round run beside the notices,
-but not for a full table: with 7,900 stale words, all evicted in the third
-round at an interval of 8, the last words of that round go about 12,000
-cycles after the write of ``SWEEP_INTERVAL``, past the rule's 11,264, and the
-remotes of a removed mapping among them can still match a new mapping with
-the same generation, and their -1s change its count.
+engine takes at most two a cycle: a lane 1 response carries two notice
+fields, a lane 0 slot one count update, which the +1 of an insert takes
+first, and a lane 1 slot one -1, for another mapping bank than the lane 0
+slot's (Lane 0, Lane 1). A mapping bank changes one count in four of its
+idle cycles, and a -1 whose bank has no free entry holds its decrement
+queue. A shard whose notices wait takes its steps later than its flags.
+Each notice delays the steps by at most ``1 / r`` cycles, where ``r`` is
+the number of count changes a cycle, so with ``E`` evictions in all shards
+between the removal and the step that takes the word, the rule holds when
+``E <= r * (256 * SWEEP_INTERVAL + 1336)``. With ``i`` inserts a cycle,
+``r`` is at most ``2 - i``, and at most ``u / (4 * f)`` when a mapping bank
+with a share ``f`` of the evictions is idle in a share ``u`` of its cycles:
+2 for evictions spread evenly over idle banks, 1/4 when all belong to
+mappings of one bank. A full table of stale words whose mappings spread
+over the banks at random gives about 1.45, 4,900 evictions at
+``SWEEP_INTERVAL`` 8. The rule holds for more when the evictions fall in
+the word's own round, as the steps of that round run beside the notices:
+with 7,900 stale words, all evicted in the third round at an interval of 8,
+the last leaves 9,444 to 9,518 cycles after the write of
+``SWEEP_INTERVAL`` on four placements, within the rule's 11,264.
 
 Timing
 ------
@@ -742,7 +747,9 @@ reads its SRAM in cycle ``t + k + 1``, merges its response in cycle
 
 The request and response layouts are the packed structures of ``adf_pkg``
 (``lane0_request_t``, ``lane1_request_t``, ``lane0_response_t``,
-``lane1_response_t``), least significant field first as listed there.
+``lane1_response_t``), least significant field first as listed there. A
+lane 0 request has 96 bits, a lane 1 request 110, and a response of either
+lane 160.
 
 Lane 0
 ~~~~~~
@@ -761,16 +768,20 @@ ECHO           respond with echo set
 Every lane 0 slot also carries a count update. It has its own hop count, and
 the shard at hop 0 queues a read-modify-write of the word at its way and
 index, which adds or removes one from the count when the word is a valid
-forward word of the same generation. A lookup sees every count update and
-table write that was issued in the same slot or earlier, because the shard
-forwards them from its write queue.
+forward word of the same generation. Every lane 1 slot carries a second
+count update (``evict_update``, bits 109:87), which only removes one; the
+engine never sends it to the shard of the lane 0 count update issued in the
+same cycle, so a mapping bank queues at most one count change a cycle, from
+either lane. A lookup sees every count update and table write that was
+issued in the same slot or earlier, because the shard forwards them from its
+write queue.
 
 A LOOKUP is a repeat when, for some k from 1 to 4, the lookup of the same
 slot k frames earlier (2k cycles earlier at the issue register) was an
 issued LOOKUP, not itself a repeat, of the same key and kind under the same
-seed, and no count update at the same hop and index and no table beat
-(TABLE_LOW or TABLE_HIGH) at all was issued after it, up to and including
-the repeat's own slot. The nearest such lookup is the one repeated. For
+seed, and no count update of either lane at the same hop and index and no
+table beat (TABLE_LOW or TABLE_HIGH) at all was issued after it, up to and
+including the repeat's own slot. The nearest such lookup is the one repeated. For
 example, one flow whose lookups both land in one shard issues its lookups in
 one frame of five, and two such flows in alternate frames issue theirs in
 one frame of six each.
@@ -862,12 +873,14 @@ neither. An allowed INSERT that is a repeat reserves no write-queue entry
 and is not a pending insert of Remote count and limit, since it writes
 nothing.
 
-A lane 1 response also carries one eviction notice (mapping ID and
-generation), taken from the shard's own notice queue whenever the slot's
-notice field arrives empty. The engine holds back the shards' notices when
-its own queue of count decrements is nearly full, by sending the slot into
-shard 0 with the notice field already taken, and drops that placeholder at
-the tail. Parity-dropped count updates and the sweep's corrected and
+A lane 1 response also carries two eviction notice fields (mapping ID and
+generation each). A shard puts the head of its own notice queue, at most one
+a cycle, into the first field that arrives empty. The engine keeps a queue
+of count decrements for each field, the first feeding the lane 0 count
+updates and the second the lane 1 ones. It holds back the shards' notices
+for a field when that field's queue is nearly full, by sending the slot into
+shard 0 with the field already taken, and drops that placeholder at the
+tail. Parity-dropped count updates and the sweep's corrected and
 uncorrectable words are reported the same way, as single-bit events in the
 first passing response whose field is clear. Both responses carry a drained bitmap: each
 station shifts it left by one and sets bit 0 when its bank drained a write of
@@ -887,7 +900,10 @@ them written, or until the response shows that no write was queued (an
 insert that hit or was refused, and its count update), and keeps at most 12
 reserved per bank. A +1 is reserved at
 the insert decision, a table write at its first beat and a -1 when it is
-issued. When a -1 and a table write wait for the same bank, the older takes
+issued. A -1 of the first decrement queue (Lane 1) takes the lane 0 count
+update of the next slot when no +1 takes it, and one of the second queue the
+lane 1 count update of the next slot when its bank is not the lane 0
+update's. When a -1 and a table write wait for the same bank, the older takes
 the next free entry, and a +1 never takes an entry that a waiting -1 or table
 write needs, so an insert may be deferred from 10 reservations on while those
 wait. The shard adds its own writes (age refreshes, corrected write-backs and
@@ -1006,7 +1022,7 @@ its slot leaves empty. A repeat (Lane 0) is not an issued LOOKUP, so its
 slot carries neither mapping bit, and a lookup two or four cycles later
 does not take it as the earlier LOOKUP. A bank acts on a bit only when its own lane's request arrives with hop 0
 and the bank is armed for that bit, and every station passes the bits on
-unchanged. They come from the lane 1 zero field, which keeps bits 95:87.
+unchanged.
 
 Whether a bank runs short of cycles for its writes depends on how the
 traffic fills its slots:
@@ -1099,7 +1115,7 @@ empty in cycle ``a+2`` or ``a+3``, and its response is formed in cycle
 The windows in Remote count and limit follow from this table. An insert's
 result is known to the engine in cycle ``a+23`` and its count update reaches
 lookups issued from cycle ``a+24`` on. Eviction count updates take the
-count-update fields that no descriptor uses.
+lane 0 count-update fields that no descriptor uses and the lane 1 ones.
 
 Lane 0 slot A of a frame belongs to the descriptor accepted in it, whatever
 its kind, and slot B only to a descriptor with a reverse lookup (inbound or

@@ -167,7 +167,12 @@ and measure waits.
 
 The mapping lane model issues the forward lookup in slot A, the hairpin's
 reverse lookup in slot B, table writes as two beats in free op slots, the
-+1 in slot A's count field at ``a + 12`` and -1s in free count fields. The
++1 in slot A's count field at ``a + 12`` and -1s in free count fields. It
+leaves out the -1 of the lane 1 request. The engine sends that -1 only to
+another bank than the lane 0 count update of its cycle, so the modelled
+bank still meets at most one count update a cycle, as its free -1s already
+give. The model checks neither that rule, which RTL assertions check in
+every bench run, nor the second decrement queue. The
 mapping bank is modelled as the RTL schedules it (Bank schedule in the
 specification): a plan for each outcome of the cycle before, a count read
 in an idle cycle or taken over from a lookup in stage 1, the changed word
@@ -466,7 +471,8 @@ Decisions the models had to make, which the specification should state:
   the engine ahead of the result of an operation that its bank served
   before the step, and the engine answers a repeated insert without a
   reservation.
-- The engine takes every eviction notice that reaches it. The placeholder
-  by which it holds notices back (Shard network, Lane 1) is left out of
-  the models, so the size of its decrement queue and the threshold at which
-  it sends the placeholder still need a check of their own.
+- The engine takes every eviction notice that reaches it. The two notice
+  fields of a lane 1 response and the placeholders by which the engine holds
+  notices back (Shard network, Lane 1) are left out of the models, so the
+  size of its two decrement queues and the threshold at which it sends a
+  placeholder still need a check of their own.

@@ -105,7 +105,7 @@ module adf_engine
   logic [0:0] event_limited;
   logic [0:0] event_deferred;
   logic [0:0] event_full;
-  logic [0:0] event_evicted;
+  logic [1:0] event_evicted;
   logic [1:0] event_map_error;
   logic [1:0] event_corrected;
   logic [1:0] event_uncorrectable;
@@ -140,7 +140,7 @@ module adf_engine
   // verilator lint_on UNUSEDSIGNAL
   logic known_held;
   logic room_reserved;
-  logic notice_arrival;
+  logic [1:0] notice_arrival;
   final_context_t finished;
   lane1_request_t filter_request;
   logic reserve_filter;
@@ -176,7 +176,7 @@ module adf_engine
   // verilator lint_off UNUSEDSIGNAL
   // Shard 7's request outputs end the chain
   logic [8:0][REQ_BITS-1:0] request_lane0;
-  logic [8:0][REQ_BITS-1:0] request_lane1;
+  logic [8:0][REQ_LANE1_BITS-1:0] request_lane1;
   // verilator lint_on UNUSEDSIGNAL
   logic [8:0][RSP_BITS-1:0] response_lane0;
   logic [8:0][RSP_BITS-1:0] response_lane1;
@@ -353,7 +353,7 @@ module adf_engine
     .result_generation(final_stage.generation),
     .result_pending_refusal(final_stage.pending_refusal),
     .notice_arrival(notice_arrival),
-    .notice_map_id(lane1_tail.evict_map_id),
+    .notice_map_id({lane1_tail.second_evict_map_id, lane1_tail.evict_map_id}),
     .uncorrectable(|event_uncorrectable)
   );
 

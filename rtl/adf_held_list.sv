@@ -4,9 +4,9 @@
 // A joiner's insert is known held when an entry equals it: the remote,
 // shard and index are compared in the last cycle of the precompute frame,
 // the way and generation with the lookup response in the join. A new entry
-// takes the place comparator in the other cycle of each frame. An
-// eviction notice clears the entries of its mapping ID, and an
-// uncorrectable filter word clears them all.
+// takes the place comparator in the other cycle of each frame. Each of the
+// two eviction notices of a cycle clears the entries of its mapping ID, and
+// an uncorrectable filter word clears them all.
 //
 // Reservations: an insert refused for pending inserts alone, whose filter
 // bank then finds its remote absent, reserves one unit of its mapping's
@@ -51,9 +51,9 @@ module adf_held_list
   input  logic [GEN_BITS-1:0] result_generation,
   input  logic result_pending_refusal,
 
-  // Eviction notice at the tail, and an uncorrectable filter word
-  input  logic notice_arrival,
-  input  map_id_t notice_map_id,
+  // Eviction notices at the tail, and an uncorrectable filter word
+  input  logic [1:0] notice_arrival,
+  input  map_id_t [1:0] notice_map_id,
   input  logic uncorrectable
 );
 
@@ -257,7 +257,8 @@ module adf_held_list
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       written[entry] = add && oldest == POINTER_BITS'(entry);
-      cleared[entry] = uncorrectable || (notice_arrival && entry_map_id[entry] == notice_map_id);
+      cleared[entry] = uncorrectable || (notice_arrival[0] && entry_map_id[entry] == notice_map_id[0])
+                       || (notice_arrival[1] && entry_map_id[entry] == notice_map_id[1]);
     end
   end
 

@@ -4,11 +4,12 @@
 // generation, beside the newest queued word of each way; the third cycle
 // forms the hit and the count. The write queue holds count changes, table
 // writes and invalidations in order, the table words wait in a word store
-// beside it. A count change at the head reads its word in an idle cycle, or
-// takes over the read of a lookup of that word, and writes it back changed
-// three cycles later. The head's write may also take a granted cycle: the
-// lookup that arrives with a grant bit reads the other way, and the
-// written word is handed to it.
+// beside it. A count change comes from the lane 0 request or, as a -1,
+// from the lane 1 request beside it. A count change at the head reads its
+// word in an idle cycle, or takes over the read of a lookup of that word,
+// and writes it back changed three cycles later. The head's write may also
+// take a granted cycle: the lookup that arrives with a grant bit reads the
+// other way, and the written word is handed to it.
 module adf_mapping_bank
   import adf_pkg::*;
 (
@@ -19,6 +20,7 @@ module adf_mapping_bank
   input  logic clear_write,
   input  logic [INDEX_BITS-1:0] clear_index,
   input  lane0_request_t request,
+  input  evict_update_t evict_update,
   input  logic write_grant,
   input  logic write_grant_far,
   output logic respond,
@@ -320,6 +322,13 @@ module adf_mapping_bank
 
   assign s1_handover_slot = s1_handover_entry ? {head[0], head[DEPTH-1:1]} : '0;
 
+  // Count updates at this bank: the engine never sends both in one cycle
+  logic lane0_update;
+  logic lane1_update;
+
+  assign lane0_update = request.count_update.valid && request.count_update.hop == 3'd0;
+  assign lane1_update = evict_update.valid && evict_update.hop == 3'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_lookup <= 1'b0;
@@ -337,7 +346,7 @@ module adf_mapping_bank
       s1_echo <= at_hop && request.op == OP0_ECHO;
       s1_respond <= at_hop && (request.op == OP0_LOOKUP || request.op == OP0_TABLE_LOW
                                || request.op == OP0_TABLE_HIGH || request.op == OP0_ECHO);
-      s1_update <= request.count_update.valid && request.count_update.hop == 3'd0 && !clearing;
+      s1_update <= (lane0_update || lane1_update) && !clearing;
     end
   end
 
@@ -350,10 +359,17 @@ module adf_mapping_bank
       s1_update_decrement <= 1'b0;
     end else begin
       s1_payload <= request.payload;
-      s1_update_generation <= request.count_update.generation;
-      s1_update_index <= request.count_update.index;
-      s1_update_way <= request.count_update.way;
-      s1_update_decrement <= request.count_update.decrement;
+      if (lane1_update) begin
+        s1_update_generation <= evict_update.generation;
+        s1_update_index <= evict_update.index;
+        s1_update_way <= evict_update.way;
+        s1_update_decrement <= 1'b1;
+      end else begin
+        s1_update_generation <= request.count_update.generation;
+        s1_update_index <= request.count_update.index;
+        s1_update_way <= request.count_update.way;
+        s1_update_decrement <= request.count_update.decrement;
+      end
     end
   end
 
@@ -982,6 +998,7 @@ module adf_mapping_bank
         else $error("mapping word store overflow");
 
       assert (!drain_now || |(head & queue_valid)) else $error("mapping write queue drained while empty");
+      assert (!(lane0_update && lane1_update)) else $error("two count updates at one mapping bank in one cycle");
 
       // A granted write lands at the request's index, which must be its
       // queue head's

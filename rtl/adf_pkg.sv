@@ -9,6 +9,7 @@ package adf_pkg;
   localparam int GEN_BITS = 10;
   localparam int MAPID_BITS = 12;
   localparam int REQ_BITS = 96;
+  localparam int REQ_LANE1_BITS = 110;
   localparam int RSP_BITS = 160;
   localparam int REMOTE_LIMIT = 15;
   localparam int SHARD_SCAN_CHAINS = 4;
@@ -92,6 +93,15 @@ package adf_pkg;
     logic valid;
   } count_update_t;
 
+  // An eviction's -1 carried beside every lane 1 slot
+  typedef struct packed {
+    logic [GEN_BITS-1:0] generation;
+    logic [INDEX_BITS-1:0] index;
+    logic way;
+    logic [2:0] hop;
+    logic valid;
+  } evict_update_t;
+
   // Lane 0 request
   typedef struct packed {
     count_update_t count_update;
@@ -118,8 +128,10 @@ package adf_pkg;
 
   // Lane 1 request. The grant bits ride here, the mapping bank's two beside
   // the lane 0 request of the same cycle, since lane 0 has no bit to spare.
+  // The -1 goes to another mapping bank than the lane 0 count update of
+  // its cycle.
   typedef struct packed {
-    logic [8:0] zero;
+    evict_update_t evict_update;
     logic map_write_grant_far;
     logic map_write_grant;
     logic filter_write_grant;
@@ -153,7 +165,10 @@ package adf_pkg;
 
   // Lane 1 response
   typedef struct packed {
-    logic [110:0] zero;
+    logic [87:0] zero;
+    logic [GEN_BITS-1:0] second_evict_generation;
+    map_id_t second_evict_map_id;
+    logic second_evict_valid;
     logic [7:0] stepped;
     logic [7:0] drained;
     logic sweep_uncorrectable;

@@ -66,7 +66,7 @@ module adf_registers
   input  logic [0:0] event_limited,
   input  logic [0:0] event_deferred,
   input  logic [0:0] event_full,
-  input  logic [0:0] event_evicted,
+  input  logic [1:0] event_evicted,
   input  logic [1:0] event_map_error,
   input  logic [1:0] event_corrected,
   input  logic [1:0] event_uncorrectable
@@ -433,7 +433,7 @@ module adf_registers
   assign event_now[5] = {1'b0, event_limited};
   assign event_now[6] = {1'b0, event_deferred};
   assign event_now[7] = {1'b0, event_full};
-  assign event_now[8] = {1'b0, event_evicted};
+  assign event_now[8] = event_evicted;
   assign event_now[9] = event_map_error;
   assign event_now[10] = event_corrected;
   assign event_now[11] = event_uncorrectable;

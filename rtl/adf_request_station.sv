@@ -21,11 +21,12 @@ module adf_request_station
     lane0_next.count_update.hop = lane0_in.count_update.hop - 3'd1;
     lane1_next = lane1_in;
     lane1_next.hop = lane1_in.hop - 3'd1;
-    lane1_next.zero = '0;
+    lane1_next.evict_update.hop = lane1_in.evict_update.hop - 3'd1;
     if (!rst_n) begin
       lane0_next.valid = 1'b0;
       lane0_next.count_update.valid = 1'b0;
       lane1_next.valid = 1'b0;
+      lane1_next.evict_update.valid = 1'b0;
       lane1_next.sweep = 1'b0;
     end
   end

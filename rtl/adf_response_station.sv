@@ -1,7 +1,8 @@
 // Response stations of both lanes. A response of this shard replaces the
 // idle one passing in its slot; drained and stepped bitmaps shift by one
 // station, and the shard's pending events (eviction notices, error flags)
-// take any slot whose field arrives empty.
+// take any slot whose field arrives empty. A notice takes the first of the
+// two notice fields that is empty.
 module adf_response_station
   import adf_pkg::*;
 (
@@ -38,7 +39,7 @@ module adf_response_station
   lane1_response_t lane1_next;
 
   assign parity_event_taken = parity_event && !lane0_in.parity_dropped;
-  assign notice_taken = notice_valid && !lane1_in.evict_valid;
+  assign notice_taken = notice_valid && !(lane1_in.evict_valid && lane1_in.second_evict_valid);
   assign corrected_taken = corrected_event && !lane1_in.sweep_corrected;
   assign uncorrectable_taken = uncorrectable_event && !lane1_in.sweep_uncorrectable;
 
@@ -77,10 +78,14 @@ module adf_response_station
       lane1_next.corrected = filter_response.corrected;
       lane1_next.write_queued = filter_response.write_queued;
     end
-    if (notice_taken) begin
+    if (notice_taken && !lane1_in.evict_valid) begin
       lane1_next.evict_valid = 1'b1;
       lane1_next.evict_map_id = notice.map_id;
       lane1_next.evict_generation = notice.generation;
+    end else if (notice_taken) begin
+      lane1_next.second_evict_valid = 1'b1;
+      lane1_next.second_evict_map_id = notice.map_id;
+      lane1_next.second_evict_generation = notice.generation;
     end
     lane1_next.sweep_corrected = lane1_in.sweep_corrected || corrected_event;
     lane1_next.sweep_uncorrectable = lane1_in.sweep_uncorrectable || uncorrectable_event;
@@ -90,6 +95,7 @@ module adf_response_station
     if (!rst_n) begin
       lane1_next.valid = 1'b0;
       lane1_next.evict_valid = 1'b0;
+      lane1_next.second_evict_valid = 1'b0;
       lane1_next.sweep_corrected = 1'b0;
       lane1_next.sweep_uncorrectable = 1'b0;
       lane1_next.drained = '0;

@@ -2,7 +2,8 @@
 // frame and slot B in the second; a descriptor owns its slots, and free ones
 // carry table beats and echo probes. Every lane 0 slot's count-update field
 // carries the +1 of a new remote at its fixed slot, or else an eviction's
-// -1. Lane 1 carries the join's filter operations and the sweep flag. The
+// -1, and every lane 1 slot another -1 for another mapping bank. Lane 1
+// carries the join's filter operations and the sweep flag. The
 // sequencer mirrors each shard's write queues from its own reservations and
 // the drained bitmaps, and sets the mapping banks' grant bits beside a
 // lookup that repeats the lookup of two or of four cycles before. It holds
@@ -82,16 +83,17 @@ module adf_sequencer
   output logic echo_done,
   output logic [7:0] echo_cycles,
 
-  // Eviction notices at the tail, and events
-  output logic notice_arrival,
-  output logic event_evicted,
+  // Eviction notices at the tail, one per notice field, and events
+  output logic [1:0] notice_arrival,
+  output logic [1:0] event_evicted,
   output logic [1:0] event_map_error,
   output logic [1:0] event_corrected,
   output logic [1:0] event_uncorrectable
 );
 
-  // Notices are held off at shard 0 before the queue can overflow: up to
-  // eight more are already in the response stations, and one at the tail.
+  // Each notice field has its queue. Notices are held off at shard 0
+  // before a queue can overflow: up to eight more are already in the
+  // response stations, and one at the tail.
   localparam int NOTICE_QUEUE = 12;
   localparam int NOTICE_BLOCK_LEVEL = 3;
   localparam int STEP_IDLE_SLOTS = 2;
@@ -141,11 +143,11 @@ module adf_sequencer
   logic [7:0] map_drained;
   logic [7:0] filter_drained;
   logic [7:0][2:0] map_pending;
+  logic [1:0][7:0] notice_waiting;
   logic [7:0] evict_room_by_shard;
   logic [7:0] table_room_by_shard;
-  logic [7:0] notice_waiting;
   logic [7:0] table_waiting;
-  logic [3:0] notices_ahead;
+  logic [1:0][3:0] notices_ahead;
   logic table_older;
 
   logic [7:0][RESERVE_BITS-1:0] map_queued;
@@ -158,15 +160,12 @@ module adf_sequencer
   logic drain_grant;
   logic [2:0] drain_frame;
 
-  notice_t [NOTICE_QUEUE-1:0] notice_entry;
-  logic [3:0] notice_head;
-  logic [3:0] notice_tail;
-  logic [3:0] notice_count;
-  notice_t notice;
-  logic notice_valid;
-  notice_t arriving;
-  logic notice_block;
-  logic [7:0] dummy_line;
+  logic [1:0][3:0] notice_count;
+  notice_t [1:0] notice;
+  logic [1:0] notice_valid;
+  logic [1:0] evict_field_valid;
+  notice_t [1:0] arriving;
+  logic [1:0] notice_block;
 
   table_state_t table_state;
   echo_state_t echo_state;
@@ -198,10 +197,11 @@ module adf_sequencer
 
   logic next_slot_owned;
   logic free_slot;
-  logic evict_room;
-  logic evict_go;
-  logic evict_slot_valid;
-  notice_t evict_slot;
+  logic [1:0] evict_room;
+  logic [1:0] evict_go;
+  logic [1:0] evict_slot_valid;
+  notice_t [1:0] evict_slot;
+  logic increment_collides;
   logic frame_last;
   logic table_room;
   logic table_waiting_any;
@@ -220,6 +220,7 @@ module adf_sequencer
 
   lane0_request_t owned_lookup;
   count_update_t next_count_update;
+  evict_update_t next_evict_update;
   // verilator lint_off UNUSEDSIGNAL
   // The index follows from the key, kind and seed
   lookup_payload_t owned_payload;
@@ -235,6 +236,7 @@ module adf_sequencer
   logic [HISTORY:1] history_touched;
   logic table_beat_next;
   logic [HISTORY:0] count_here;
+  logic [HISTORY:0] evict_here;
   logic [REPEAT_FRAMES-1:0] source_match;
   logic [REPEAT_FRAMES-1:0] source_open;
   logic [REPEAT_FRAMES-1:0] source_kept;
@@ -315,7 +317,9 @@ module adf_sequencer
       join_map_pending[shard] = reserve_map && reserve_map_shard == 3'(shard);
       join_filter_pending[shard] = reserve_filter && reserve_filter_shard == 3'(shard);
       map_pending[shard] = {evict_pending[shard], table_pending[shard], join_map_pending[shard]};
-      notice_waiting[shard] = notice_valid && notice.map_id.shard == 3'(shard);
+      for (int field = 0; field < 2; field++) begin
+        notice_waiting[field][shard] = notice_valid[field] && notice[field].map_id.shard == 3'(shard);
+      end
       table_waiting[shard] = table_state == TABLE_LOW && table_shard == 3'(shard);
     end
   end
@@ -328,45 +332,57 @@ module adf_sequencer
   // The join decides in the first cycle of a frame, when no +1 of its own
   // is pending
   for (genvar shard = 0; shard < 8; shard++) begin : room
-    assign evict_room_by_shard[shard] = reserve_room(map_reserved[shard], {map_pending[shard],
+    assign evict_room_by_shard[shard] = reserve_room(map_reserved[shard], {1'b0, map_pending[shard],
                                                      table_older && table_waiting[shard]});
     assign table_room_by_shard[shard] = reserve_room(map_reserved[shard], {map_pending[shard],
-                                                     !table_older && notice_waiting[shard]});
+                                                     !table_older && notice_waiting[0][shard],
+                                                     !table_older && notice_waiting[1][shard]});
     assign map_free[shard] = reserve_room(map_reserved[shard], {evict_pending[shard], table_pending[shard],
-                                                                notice_waiting[shard], table_waiting[shard]});
+                                                                notice_waiting[0][shard], notice_waiting[1][shard],
+                                                                table_waiting[shard]});
     assign filter_free[shard] = filter_reserved[shard] < RESERVE_BITS'(RESERVE_LIMIT);
   end
 
-  // A -1 is taken from the queue a cycle ahead of the slot whose free count
-  // field carries it. The +1 of a result owns the field of slot A, and
-  // whether it will is known a cycle before.
-  assign evict_room = evict_room_by_shard[notice.map_id.shard];
+  // A -1 is taken from its queue a cycle ahead of the slot whose count
+  // field carries it: the first queue's to the lane 0 field, the second's
+  // to the lane 1 field. The +1 of a result owns the lane 0 field of slot
+  // A, and whether it will, and for which bank, is known a cycle before.
+  // The lane 1 field takes no -1 for the bank of the lane 0 field.
+  assign evict_room[0] = evict_room_by_shard[notice[0].map_id.shard];
+  assign evict_room[1] = evict_room_by_shard[notice[1].map_id.shard];
   assign table_room = table_room_by_shard[table_shard];
-  assign evict_go = core_ready && notice_valid && (frame_last || !increment_next) && evict_room;
+  assign increment_collides = !frame_last && increment_next && increment.hop == notice[1].map_id.shard;
+  assign evict_go[0] = core_ready && notice_valid[0] && (frame_last || !increment_next) && evict_room[0];
+  assign evict_go[1] = core_ready && notice_valid[1] && evict_room[1] && !increment_collides
+                       && !(evict_go[0] && notice[0].map_id.shard == notice[1].map_id.shard);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evict_slot_valid <= 1'b0;
+      evict_slot_valid <= '0;
     end else begin
       evict_slot_valid <= evict_go;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (evict_go) begin
-      evict_slot <= notice;
+    for (int field = 0; field < 2; field++) begin
+      if (evict_go[field]) begin
+        evict_slot[field] <= notice[field];
+      end
     end
   end
 
   // Notices ahead of a waiting table write: those queued when it arrived,
   // or one more when a -1 left in that cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      notices_ahead <= '0;
-    end else if (table_state == TABLE_IDLE) begin
-      notices_ahead <= notice_count;
-    end else if (evict_go && notices_ahead != '0) begin
-      notices_ahead <= notices_ahead - 4'd1;
+    for (int field = 0; field < 2; field++) begin
+      if (!rst_n) begin
+        notices_ahead[field] <= '0;
+      end else if (table_state == TABLE_IDLE) begin
+        notices_ahead[field] <= notice_count[field];
+      end else if (evict_go[field] && notices_ahead[field] != '0) begin
+        notices_ahead[field] <= notices_ahead[field] - 4'd1;
+      end
     end
   end
 
@@ -397,14 +413,22 @@ module adf_sequencer
     next_count_update = '0;
     if (increment_owned) begin
       next_count_update = increment;
-    end else if (evict_slot_valid) begin
+    end else if (evict_slot_valid[0]) begin
       next_count_update.valid = 1'b1;
       next_count_update.decrement = 1'b1;
-      next_count_update.hop = evict_slot.map_id.shard;
-      next_count_update.way = evict_slot.map_id.way;
-      next_count_update.index = evict_slot.map_id.index;
-      next_count_update.generation = evict_slot.generation;
+      next_count_update.hop = evict_slot[0].map_id.shard;
+      next_count_update.way = evict_slot[0].map_id.way;
+      next_count_update.index = evict_slot[0].map_id.index;
+      next_count_update.generation = evict_slot[0].generation;
     end
+  end
+
+  always_comb begin
+    next_evict_update.valid = evict_slot_valid[1];
+    next_evict_update.hop = evict_slot[1].map_id.shard;
+    next_evict_update.way = evict_slot[1].map_id.way;
+    next_evict_update.index = evict_slot[1].map_id.index;
+    next_evict_update.generation = evict_slot[1].generation;
   end
 
   always_comb begin
@@ -433,8 +457,8 @@ module adf_sequencer
 
   // Lookup history. Entry d holds the lane 0 request issued d cycles
   // before this one, so entry 2k-1 is the slot k frames before the next
-  // slot. An entry is touched once a count update at its hop and index, or
-  // any table beat, is issued after it. Keys, kinds and seeds are compared
+  // slot. An entry is touched once a count update of either lane at its hop
+  // and index, or any table beat, is issued after it. Keys, kinds and seeds are compared
   // rather than hashes, which keeps the compares beside the CRC.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -458,17 +482,21 @@ module adf_sequencer
 
   always_comb begin
     count_here[0] = next_count_update.hop == lane0_issue.hop && next_count_update.index == issue_payload.index;
+    evict_here[0] = next_evict_update.valid && next_evict_update.hop == lane0_issue.hop
+                    && next_evict_update.index == issue_payload.index;
     for (int entry = 1; entry <= HISTORY; entry++) begin
       count_here[entry] = next_count_update.hop == history_hop[entry]
                           && next_count_update.index == history_index[entry];
+      evict_here[entry] = next_evict_update.valid && next_evict_update.hop == history_hop[entry]
+                          && next_evict_update.index == history_index[entry];
     end
   end
 
   always_ff @(posedge clk) begin
-    history_touched[1] <= table_beat_next || (next_count_update.valid && count_here[0]);
+    history_touched[1] <= table_beat_next || (next_count_update.valid && count_here[0]) || evict_here[0];
     for (int entry = 2; entry <= HISTORY; entry++) begin
       history_touched[entry] <= history_touched[entry - 1] || table_beat_next
-                                || (next_count_update.valid && count_here[entry - 1]);
+                                || (next_count_update.valid && count_here[entry - 1]) || evict_here[entry - 1];
     end
   end
 
@@ -483,7 +511,8 @@ module adf_sequencer
                                  && history_key[2 * frames - 1] == owned_payload.key
                                  && history_kind[2 * frames - 1] == owned_payload.kind
                                  && history_seed[2 * frames - 1] == seed_hash;
-      source_open[frames - 1] = source_match[frames - 1] && !history_touched[2 * frames - 1];
+      source_open[frames - 1] = source_match[frames - 1] && !history_touched[2 * frames - 1]
+                                && !evict_here[2 * frames - 1];
       source_kept[frames - 1] = source_open[frames - 1] && !count_here[2 * frames - 1];
     end
   end
@@ -553,6 +582,7 @@ module adf_sequencer
   always_comb begin
     lane1_next = filter_request;
     lane1_next.sweep = sweep_go;
+    lane1_next.evict_update = next_evict_update;
     lane1_next.map_write_grant = map_grant;
     lane1_next.map_write_grant_far = map_grant_far;
   end
@@ -565,6 +595,7 @@ module adf_sequencer
       lane0_issue.valid <= 1'b0;
       lane0_issue.count_update.valid <= 1'b0;
       lane1_issue.valid <= 1'b0;
+      lane1_issue.evict_update.valid <= 1'b0;
       lane1_issue.sweep <= 1'b0;
     end
   end
@@ -585,7 +616,8 @@ module adf_sequencer
       filter_drained <= '0;
     end else begin
       for (int shard = 0; shard < 8; shard++) begin
-        evict_pending[shard] <= evict_go && notice.map_id.shard == 3'(shard);
+        evict_pending[shard] <= (evict_go[0] && notice[0].map_id.shard == 3'(shard))
+                                || (evict_go[1] && notice[1].map_id.shard == 3'(shard));
         table_pending[shard] <= table_low_go && table_shard == 3'(shard);
         map_release_pending[shard] <= release_map && release_map_shard == 3'(shard);
         filter_release_pending[shard] <= release_filter && release_filter_shard == 3'(shard);
@@ -628,6 +660,8 @@ module adf_sequencer
         map_queued[shard] <= map_queued[shard]
                              + RESERVE_BITS'(lane0_issue.count_update.valid
                                              && lane0_issue.count_update.hop == 3'(shard))
+                             + RESERVE_BITS'(lane1_issue.evict_update.valid
+                                             && lane1_issue.evict_update.hop == 3'(shard))
                              + RESERVE_BITS'(lane0_issue.valid && lane0_issue.op == OP0_TABLE_HIGH
                                              && lane0_issue.hop == 3'(shard))
                              - RESERVE_BITS'(map_drained[shard]);
@@ -671,79 +705,98 @@ module adf_sequencer
 
   assign bank_starved = map_run_cycles[STARVE_BITS-1] || filter_run_cycles[STARVE_BITS-1];
 
-  // Eviction notices waiting for a count-update field
-  assign notice_arrival = lane1_tail.evict_valid && !dummy_line[7];
+  // Eviction notices waiting for a count-update field, a queue for each
+  // notice field of the tail
+  assign evict_field_valid = {lane1_tail.second_evict_valid, lane1_tail.evict_valid};
+  assign arriving[0].map_id = lane1_tail.evict_map_id;
+  assign arriving[0].generation = lane1_tail.evict_generation;
+  assign arriving[1].map_id = lane1_tail.second_evict_map_id;
+  assign arriving[1].generation = lane1_tail.second_evict_generation;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      notice_count <= '0;
-    end else begin
-      notice_count <= evict_go ? notice_count + {3'b0, notice_arrival} - 4'd1 : notice_count + {3'b0, notice_arrival};
-    end
-  end
+  for (genvar field = 0; field < 2; field++) begin : notice_fields
+    notice_t [NOTICE_QUEUE-1:0] notice_entry;
+    logic [3:0] notice_head;
+    logic [3:0] notice_tail;
+    logic [7:0] dummy_line;
+    logic [3:0] count;
+    notice_t head_notice;
+    logic block;
 
-  assign arriving.map_id = lane1_tail.evict_map_id;
-  assign arriving.generation = lane1_tail.evict_generation;
+    assign notice_arrival[field] = evict_field_valid[field] && !dummy_line[7];
 
-  // A ring of entries, each loaded only by its own arrival
-  for (genvar entry = 0; entry < NOTICE_QUEUE; entry++) begin : notices
-    logic entry_clock;
-    notice_t entry_notice;
-
-    adf_clock_gate entry_gate (
-      .clk(clk),
-      .enable(notice_arrival && notice_tail == 4'(entry)),
-      .scan_en(scan_en),
-      .clk_gated(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry_notice <= arriving;
-    end
-
-    assign notice_entry[entry] = entry_notice;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      notice_head <= '0;
-      notice_tail <= '0;
-    end else begin
-      if (evict_go) begin
-        notice_head <= notice_head == 4'(NOTICE_QUEUE - 1) ? 4'd0 : notice_head + 4'd1;
-      end
-      if (notice_arrival) begin
-        notice_tail <= notice_tail == 4'(NOTICE_QUEUE - 1) ? 4'd0 : notice_tail + 4'd1;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= evict_go[field] ? count + {3'b0, notice_arrival[field]} - 4'd1
+                                 : count + {3'b0, notice_arrival[field]};
       end
     end
-  end
 
-  // The head entry is kept in a register of its own, so that the room
-  // checks start from a register
-  always_ff @(posedge clk) begin
-    if (evict_go && notice_count != 4'd1) begin
-      notice <= notice_entry[notice_head == 4'(NOTICE_QUEUE - 1) ? 4'd0 : notice_head + 4'd1];
-    end else if (notice_arrival && (notice_count == '0 || evict_go)) begin
-      notice <= arriving;
+    // A ring of entries, each loaded only by its own arrival
+    for (genvar entry = 0; entry < NOTICE_QUEUE; entry++) begin : notices
+      logic entry_clock;
+      notice_t entry_notice;
+
+      adf_clock_gate entry_gate (
+        .clk(clk),
+        .enable(notice_arrival[field] && notice_tail == 4'(entry)),
+        .scan_en(scan_en),
+        .clk_gated(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_notice <= arriving[field];
+      end
+
+      assign notice_entry[entry] = entry_notice;
     end
-  end
 
-  assign notice_valid = notice_count != '0;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        notice_head <= '0;
+        notice_tail <= '0;
+      end else begin
+        if (evict_go[field]) begin
+          notice_head <= notice_head == 4'(NOTICE_QUEUE - 1) ? 4'd0 : notice_head + 4'd1;
+        end
+        if (notice_arrival[field]) begin
+          notice_tail <= notice_tail == 4'(NOTICE_QUEUE - 1) ? 4'd0 : notice_tail + 4'd1;
+        end
+      end
+    end
 
-  // A marked field reaches the tail eight cycles after it leaves here
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      notice_block <= 1'b0;
-      dummy_line <= '0;
-    end else begin
-      notice_block <= notice_count >= 4'(NOTICE_BLOCK_LEVEL);
-      dummy_line <= {dummy_line[6:0], notice_block};
+    // The head entry is kept in a register of its own, so that the room
+    // checks start from a register
+    always_ff @(posedge clk) begin
+      if (evict_go[field] && notice_count[field] != 4'd1) begin
+        head_notice <= notice_entry[notice_head == 4'(NOTICE_QUEUE - 1) ? 4'd0 : notice_head + 4'd1];
+      end else if (notice_arrival[field] && (notice_count[field] == '0 || evict_go[field])) begin
+        head_notice <= arriving[field];
+      end
+    end
+
+    assign notice_count[field] = count;
+    assign notice[field] = head_notice;
+    assign notice_block[field] = block;
+    assign notice_valid[field] = count != '0;
+
+    // A marked field reaches the tail eight cycles after it leaves here
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        block <= 1'b0;
+        dummy_line <= '0;
+      end else begin
+        block <= notice_count[field] >= 4'(NOTICE_BLOCK_LEVEL);
+        dummy_line <= {dummy_line[6:0], notice_block[field]};
+      end
     end
   end
 
   always_comb begin
     lane1_idle = '0;
-    lane1_idle.evict_valid = notice_block;
+    lane1_idle.evict_valid = notice_block[0];
+    lane1_idle.second_evict_valid = notice_block[1];
   end
 
   // Table writes: TABLE_LOW, then TABLE_HIGH once its mapping bank has room
@@ -1006,12 +1059,12 @@ module adf_sequencer
   // Events seen at the tail
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_evicted <= 1'b0;
+      event_evicted <= '0;
       event_map_error <= '0;
       event_corrected <= '0;
       event_uncorrectable <= '0;
     end else begin
-      event_evicted <= notice_arrival;
+      event_evicted <= {notice_arrival[0] && notice_arrival[1], notice_arrival[0] ^ notice_arrival[1]};
       event_map_error <= {1'b0, lane0_tail.valid && lane0_tail.error} + {1'b0, lane0_tail.parity_dropped};
       event_corrected <= {1'b0, lane1_tail.valid && lane1_tail.corrected} + {1'b0, lane1_tail.sweep_corrected};
       event_uncorrectable <= {1'b0, lane1_tail.valid && lane1_tail.uncorrectable}
@@ -1022,24 +1075,31 @@ module adf_sequencer
   // Room for one more reservation in a bank: its reserved entries and
   // those pending, one for each bit set, stay below RESERVE_LIMIT. Each
   // possible number pending is checked against the counter alone.
-  function automatic logic reserve_room(input logic [RESERVE_BITS-1:0] reserved, input logic [3:0] pending);
-    logic [4:0] at_least;
+  function automatic logic reserve_room(input logic [RESERVE_BITS-1:0] reserved, input logic [4:0] pending);
+    logic [5:0] at_least;
     logic below;
-    at_least[0] = 1'b1;
-    at_least[1] = |pending;
-    at_least[2] = (pending[0] && pending[1]) || (pending[0] && pending[2]) || (pending[0] && pending[3])
-                  || (pending[1] && pending[2]) || (pending[1] && pending[3]) || (pending[2] && pending[3]);
-    at_least[3] = (pending[0] && pending[1] && pending[2]) || (pending[0] && pending[1] && pending[3])
-                  || (pending[0] && pending[2] && pending[3]) || (pending[1] && pending[2] && pending[3]);
-    at_least[4] = &pending;
+    for (int others = 0; others <= 5; others++) begin
+      at_least[others] = $countones(pending) >= others;
+    end
     below = 1'b1;
-    for (int others = 0; others <= 4; others++) begin
+    for (int others = 0; others <= 5; others++) begin
       if (at_least[others] && !(int'(reserved) + others < RESERVE_LIMIT)) begin
         below = 1'b0;
       end
     end
     return below;
   endfunction
+
+`ifndef SYNTHESIS
+  // The two count-update fields of a cycle go to two mapping banks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(lane0_issue.count_update.valid && lane1_issue.evict_update.valid
+                && lane0_issue.count_update.hop == lane1_issue.evict_update.hop))
+        else $error("two count updates for mapping bank %0d in one cycle", lane0_issue.count_update.hop);
+    end
+  end
+`endif
 
   // Drained bitmap at the tail, bit j for shard 7-j, in shard order
   function automatic logic [7:0] by_shard(input logic [7:0] drained);

@@ -5570,11 +5570,14 @@ module adf_tb;
       send_alone(outbound(other, remote), CODE_FORWARD);
     endtask
 
-    // Generation reuse after a round that evicts nearly the whole filter table
+    // Generation reuse after a round that evicts nearly the whole filter table, on four
+    // placements
     task automatic run_mass_evictions();
-      watchdog_cycles = 120000;
-      start_run(32'h0A000000, 17'h10000, 32'd0);
-      reuse_after_mass_evictions();
+      watchdog_cycles = 400000;
+      for (int placement = 0; placement < 4; placement++) begin
+        start_run(32'h0A000000, 17'h10000, 32'd0);
+        reuse_after_mass_evictions();
+      end
       finish_run();
     endtask
 
@@ -5749,6 +5752,8 @@ module adf_tb;
       location_t set;
       longint sweep_start;
       bit [31:0] evicted;
+      bit [31:0] forwarded_before;
+      bit [31:0] forwarded_after;
       for (int s = 0; s < 8; s++) for (int i = 0; i < 256; i++) planned[s][i] = 0;
       for (int v = 0; v < 4; v++) begin
         removed[v] = new_flow(8'd6);
@@ -5796,11 +5801,24 @@ module adf_tb;
         while (cycle - sweep_start < at * reuse_cycles / 3) @(posedge clk);
         axi_read(REG_COUNTERS + 12'(4 * CNT_EVICTED), evicted);
         $display("EVICTED reads %0d at %0d cycles after the write of SWEEP_INTERVAL", evicted, cycle - sweep_start);
+        // The last evictions, read every 64 cycles
+        while (at == 2 && evicted < other_remotes + 60 && cycle - sweep_start < reuse_cycles - 64) begin
+          wait_cycles(64);
+          axi_read(REG_COUNTERS + 12'(4 * CNT_EVICTED), evicted);
+          if (evicted >= other_remotes + 60)
+            $display("EVICTED reads %0d at %0d cycles after the write of SWEEP_INTERVAL", evicted, cycle - sweep_start);
+        end
       end
       while (cycle - sweep_start < reuse_cycles + 12) @(posedge clk);
       $display("sweep evicted %0d filter words by the reuse", model.sweep_settle(sweep_start, cycle, 256 * 8));
+      // The sweep stops at the reuse, so the old remotes must be gone by then, and the new
+      // remotes below stay
+      set_sweep(32'd0);
       for (int v = 0; v < 4; v++) install(removed[v]);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_FORWARDED), forwarded_before);
       for (int v = 0; v < 4; v++) for (int r = 0; r < 15; r++) send_alone(inbound(removed[v], old_remotes[v][r]), CODE_DROP);
+      axi_read(REG_COUNTERS + 12'(4 * CNT_FORWARDED), forwarded_after);
+      $display("old remotes forwarded: %0d of 60", forwarded_after - forwarded_before);
       for (int v = 0; v < 4; v++) send_alone(outbound(removed[v], random_remote()), CODE_FORWARD);
       wait_cycles(4000);
       check_counters();

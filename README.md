@@ -112,14 +112,20 @@ throughput goal. Open, in order of what they block:
   send registers placed between the store and the verdict station, and
   its tree left the verdict send gate's registers late (record).
 - Sweep and generation reuse under mass evictions (design review O1): the
-  shards owe every sweep flag and report each step, and a stale word with a
-  queued write-back goes on its round (O2), but the eviction notices still
-  reach the counts at one a cycle, so the reuse rule holds only up to the
-  number of evictions that the interface document (Age and sweep) gives,
-  about 3,400 at `SWEEP_INTERVAL` 8. Bench `test=mass_evictions` (7,900 stale
-  words at interval 8) is a listed miss; widening the count-change path
-  needs new request bits and a second count change a cycle in the mapping
-  banks, not made.
+  shards owe every sweep flag and report each step, a stale word with a
+  queued write-back goes on its round (O2), and the eviction notices reach
+  the counts at up to two a cycle (two notice fields in the lane 1 response,
+  a second count update in the lane 1 request, 96 to 110 bits). The reuse
+  rule holds up to `r * (256 * SWEEP_INTERVAL + 1336)` evictions, where the
+  count changes a cycle `r` are at most 2 less the inserts a cycle and at
+  most a quarter of each mapping bank's idle cycles for its share (interface
+  document, Age and sweep): about 1.45 and 4,900 evictions at
+  `SWEEP_INTERVAL` 8 for a full table spread over the banks, 1/4 when all
+  belong to one bank. Bench `test=mass_evictions` (7,900 stale words at
+  interval 8, all in one round, four placements) passes: the last eviction
+  leaves 9,444 to 9,518 cycles after the write of `SWEEP_INTERVAL`, within
+  the rule's 11,264. The wider lane 1 request ports of the shard are in no
+  layout yet.
 - Engine slew (r30, `6_eco`): 7 pins over 320 ps at SS (worst 328.8 ps).
 - Flat timing (r30, `6_eco`): func setup at SS -57.8 ps, at the hops A4 to
   B2 (-57.8 ps), hub to A0 (-55.9 ps) and B0 to hub (-51.2 ps); hold
