@@ -353,8 +353,11 @@ module adf_sequencer
   assign table_room = table_room_by_shard[table_shard];
   assign increment_collides = !frame_last && increment_next && increment.hop == notice[1].map_id.shard;
   assign evict_go[0] = core_ready && notice_valid[0] && (frame_last || !increment_next) && evict_room[0];
+  // Heads of one bank share its room, so the second waits whenever the
+  // first may go, without the first's room check in its path
   assign evict_go[1] = core_ready && notice_valid[1] && evict_room[1] && !increment_collides
-                       && !(evict_go[0] && notice[0].map_id.shard == notice[1].map_id.shard);
+                       && !(notice_valid[0] && (frame_last || !increment_next)
+                            && notice[0].map_id.shard == notice[1].map_id.shard);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
