@@ -5578,7 +5578,73 @@ module adf_tb;
         start_run(32'h0A000000, 17'h10000, 32'd0);
         reuse_after_mass_evictions();
       end
+      start_run(32'h64400000, 17'h4000, 32'd0);
+      decrements_beside_increments();
       finish_run();
+    endtask
+
+    // -1s beside +1s for one mapping bank. Old remotes of five mappings of one shard fill one way
+    // in four shards' filter sets at eleven indices ten apart, so each of those steps of the
+    // third round sends four notices at once, and both lanes' count fields carry their -1s.
+    // Meanwhile twelve other mappings of that shard insert new remotes, one every five frames,
+    // so the +1 of slot A meets -1s of its bank. Every count is then checked through the limit.
+    task automatic decrements_beside_increments();
+      longint epoch = 256 * 8;
+      int shard;
+      int first_shard;
+      int next;
+      int old_owners[$];
+      int inserters[$];
+      location_t set;
+      longint sweep_start;
+      longint stream_start;
+      longint stream_end;
+      shard = random_below(8);
+      first_shard = random_below(8);
+      for (int k = 0; k < 5; k++) begin
+        old_owners.push_back(new_flow(8'd6, shard, -1));
+        install(old_owners[k]);
+      end
+      for (int k = 0; k < 12; k++) begin
+        inserters.push_back(new_flow(8'd6, shard, -1));
+        install(inserters[k]);
+      end
+      next = 0;
+      set.way = -1;
+      for (int b = 0; b < 11; b++) begin
+        for (int j = 0; j < 4; j++) begin
+          set.shard = (first_shard + 2 * j) % 8;
+          set.index = 140 + 10 * b;
+          send(outbound(old_owners[next % 5], remote_in_set(old_owners[next % 5], set)), 6, CODE_FORWARD);
+          next++;
+        end
+      end
+      wait_idle();
+
+      // The third round reaches index 140 about 2 * epoch + 140 * 8 cycles after the write.
+      // The new remotes stay within the model's last epoch at the check.
+      set_sweep(32'd8);
+      sweep_start = cycle;
+      stream_start = sweep_start + 2 * epoch + 140 * 8 - 40;
+      stream_end = sweep_start + 2 * epoch + 240 * 8 + 80;
+      wait_cycles(int'(stream_start - cycle));
+      next = 0;
+      while (cycle < stream_end) begin
+        send(outbound(inserters[next % 12], roomy_remote(inserters[next % 12])), 0, CODE_FORWARD);
+        next++;
+        wait_cycles(10);
+      end
+      wait_idle();
+      while (cycle - sweep_start < 3 * epoch + epoch / 4 + 4) @(posedge clk);
+      $display("-1s beside %0d new remotes in mapping shard %0d: %0d filter words evicted", next, shard,
+               model.sweep_settle(sweep_start, cycle, epoch));
+      set_sweep(32'd0);
+      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED beside new remotes");
+      foreach (old_owners[k]) check_emptied(old_owners[k]);
+      foreach (inserters[k]) begin
+        add_remotes(inserters[k], 15 - install_count(inserters[k]));
+        send_alone(outbound(inserters[k], random_remote()), CODE_LIMIT);
+      end
     endtask
 
     task automatic run_cases();

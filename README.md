@@ -224,6 +224,7 @@ report, review finding or failing test that needs them:
 | `4972afc` | a reservation counts one unit for its mapping's other inserts instead of marking them held; a new one replaces the oldest when all four stand | bench `test=limits`: a new remote at 10 deferred 8 of 8 beside a reservation for another remote; at 14 deferred 63 of 63 with four reservations of other mappings standing; two reservations of one mapping deferring each other |
 | `1ec34bb` | output store's read select registered from the next head selects | r30 (-48.9 ps from `select_punt` into the send words) |
 | `306bcd7` | held list's new entry compared for way and generation on its own comparator | r30 (-43.9 ps from `u_shard_7` to the entry gate enables) |
+| `686ab8e`, `97fa8d9` | a second eviction notice field in the lane 1 response and a -1 count update in the lane 1 request, for another mapping bank than the lane 0 update's (shard ports `req_in_lane1`, `req_out_lane1` 96 to 110 bits) | bench `test=mass_evictions`: 60 of 60 old remotes of removed mappings forwarded after their generations were given again, on each of four placements at `b691c0b`; design review O1 |
 
 ## Layout of the repository
 
