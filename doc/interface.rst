@@ -256,8 +256,8 @@ give a generation to a location again only when four epochs of
 ``256 * (SWEEP_INTERVAL + 3)`` cycles have passed since the write response of
 the removal that retired it, and never while ``SWEEP_INTERVAL`` is 0. Age and
 sweep (below) derives this figure, says how the cycles are counted when
-``SWEEP_INTERVAL`` is written meanwhile, and gives two cases that it does not
-cover.
+``SWEEP_INTERVAL`` is written meanwhile, and gives the number of evictions
+beyond which it does not hold.
 
 Filter words
 ~~~~~~~~~~~~
@@ -446,17 +446,22 @@ generation still matches. A step that finds a word with one wrong bit counts
 it in CORRECTED and, unless it evicts the word, writes it back corrected.
 
 The engine asks every shard for a step with the sweep flag of a lane 1 slot.
-A shard takes the step in an idle cycle of its filter bank once its
-eviction register has drained and its notice queue has room (Write queues,
-below). A flag leaves ``SWEEP_INTERVAL`` cycles after the one before, once
-every shard has had two idle filter slots since that flag, one for the
-previous step's evictions and one for the step. Ordinary traffic leaves every
-bank idle in most cycles, and up to five flows in turn whose operations all
-land in one shard leave one empty slot of their repeats in every frame
-(Lane 1), so steps come every ``SWEEP_INTERVAL`` cycles.
+A shard counts the flags that it has not yet taken and takes them in order,
+each in an idle cycle of its filter bank once its eviction register has
+drained and its notice queue has room (Write queues, below), and reports
+each step in the stepped bitmap of the lane 1 response (Lane 1). A flag
+leaves ``SWEEP_INTERVAL`` cycles after the one before, once every shard has
+had two idle filter slots since that flag, one for the previous step's
+evictions and one for the step, and while no shard has seven flags out that
+it has not reported. Ordinary traffic leaves every bank idle in most cycles,
+and up to five flows in turn whose operations all land in one shard leave
+one empty slot of their repeats in every frame (Lane 1), so steps come
+every ``SWEEP_INTERVAL`` cycles.
 
 The engine also counts the steps that the sweep owes, one every
-``SWEEP_INTERVAL + 2`` cycles. Every flag pays one, and the count never goes
+``SWEEP_INTERVAL + 2`` cycles, except while a shard has seven flags out,
+when the steps wait for notices and a held frame cannot help. Every flag
+pays one, since every shard takes every flag, and the count never goes
 below zero, so steps taken early are no credit for later. While a flagged
 step waits for its idle slots, the engine holds intake for one frame when
 three steps are owed beyond the held frames whose slots have not yet reached
@@ -474,38 +479,44 @@ cycles after at longer ones, where the 24-cycle wait decides.
 An epoch therefore lasts ``256 * SWEEP_INTERVAL`` cycles under ordinary
 traffic, and the owed count bounds it under the traffic above. A word not
 written again is evicted by the first step that finds it two epochs old, at
-most 768 steps after its last write. A step leaves a word alone while a
-write of it is queued (Write queues, below), and when that write is a
-corrected write-back, which keeps the old age, the word goes one round
-later, at most 1024 steps after its last write. A remote that is not seen
-again is therefore evicted between one and three epochs after its last
-packet, or four after such a step.
+most 768 steps after its last write. When a write of that word is still
+queued (Write queues, below), such as a corrected write-back, which keeps
+the old age, the step evicts the word all the same and voids the queued
+write, which then drains as an empty word. A remote that is not seen again
+is therefore evicted between one and three epochs after its last packet.
 
 The reuse rule for generations counts four epochs of
-``256 * (SWEEP_INTERVAL + 3)`` cycles for this reason. The cycles are
-counted from the later of the removal's write response and the last write of
-``SWEEP_INTERVAL``, at the largest interval written since the removal, and
-none of them while ``SWEEP_INTERVAL`` is 0. A word of a removed generation is
-written last by a descriptor accepted before the removal's write response,
-within a round trip of it, and is gone 1024 steps later. Those steps are
-owed within ``1024 * (SWEEP_INTERVAL + 2)`` cycles of that write and flagged
-at most 160 cycles later, which leaves 1024 cycles against the round trip
-and that delay.
+``256 * (SWEEP_INTERVAL + 3)`` cycles. The cycles are counted from the later
+of the removal's write response and the last write of ``SWEEP_INTERVAL``, at
+the largest interval written since the removal, and none of them while
+``SWEEP_INTERVAL`` is 0. A word of a removed generation is written last by a
+descriptor accepted before the removal's write response, within a round trip
+of it, and is gone 768 steps later. Those steps are owed within
+``768 * (SWEEP_INTERVAL + 2)`` cycles of that write and flagged at most 160
+cycles later, which leaves ``256 * SWEEP_INTERVAL + 1536`` cycles against
+the round trip, that delay, and the eviction notices.
 
-Two cases are not covered, and the rule does not hold in them. The engine
-counts a step as taken once every shard has had two idle filter slots after
-its flag, without word from the shards. A shard whose notice queue has no
-room, or whose previous step is still in its pipeline, takes the step later,
-and a flag that meets a step still waiting there is merged with it. When the
-sweep evicts many words at once, such as a full table of stale words whose
-notices come 32 to a step while the engine takes one -1 a cycle, a shard's
-round then takes several times ``256 * SWEEP_INTERVAL`` cycles. Under six or
-more flows in turn whose filter operations all land in one shard, a held
-frame's two idle slots go to the step and its evictions, so the shard's own
-queued writes drain only beside steps that evict nothing. A corrected
-write-back of a stale word that does not drain keeps the step from the word
-in every round it meets, and the 2-bit age can wrap before the word is
-evicted.
+The notices bound the rule. A step's evictions wait as notices, and the
+engine takes at most two a cycle: a lane 1 response carries two notice
+fields, a lane 0 slot one count update, which the +1 of an insert takes
+first, and a lane 1 slot one -1, for another mapping bank than the lane 0
+slot's (Lane 0, Lane 1). A mapping bank changes one count in four of its
+idle cycles, and a -1 whose bank has no free entry holds its decrement
+queue. A shard whose notices wait takes its steps later than its flags.
+Each notice delays the steps by at most ``1 / r`` cycles, where ``r`` is
+the number of count changes a cycle, so with ``E`` evictions in all shards
+between the removal and the step that takes the word, the rule holds when
+``E <= r * (256 * SWEEP_INTERVAL + 1336)``. With ``i`` inserts a cycle,
+``r`` is at most ``2 - i``, and at most ``u / (4 * f)`` when a mapping bank
+with a share ``f`` of the evictions is idle in a share ``u`` of its cycles:
+2 for evictions spread evenly over idle banks, 1/4 when all belong to
+mappings of one bank. A full table of stale words whose mappings spread
+over the banks at random gives about 1.45, 4,900 evictions at
+``SWEEP_INTERVAL`` 8. The rule holds for more when the evictions fall in
+the word's own round, as the steps of that round run beside the notices:
+with 7,900 stale words, all evicted in the third round at an interval of 8,
+the last leaves 9,444 to 9,518 cycles after the write of
+``SWEEP_INTERVAL`` on four placements, within the rule's 11,264.
 
 Timing
 ------
@@ -766,7 +777,9 @@ reads its SRAM in cycle ``t + k + 1``, merges its response in cycle
 
 The request and response layouts are the packed structures of ``adf_pkg``
 (``lane0_request_t``, ``lane1_request_t``, ``lane0_response_t``,
-``lane1_response_t``), least significant field first as listed there.
+``lane1_response_t``), least significant field first as listed there. A
+lane 0 request has 96 bits, a lane 1 request 110, and a response of either
+lane 160.
 
 Lane 0
 ~~~~~~
@@ -785,16 +798,20 @@ ECHO           respond with echo set
 Every lane 0 slot also carries a count update. It has its own hop count, and
 the shard at hop 0 queues a read-modify-write of the word at its way and
 index, which adds or removes one from the count when the word is a valid
-forward word of the same generation. A lookup sees every count update and
-table write that was issued in the same slot or earlier, because the shard
-forwards them from its write queue.
+forward word of the same generation. Every lane 1 slot carries a second
+count update (``evict_update``, bits 109:87), which only removes one; the
+engine never sends it to the shard of the lane 0 count update issued in the
+same cycle, so a mapping bank queues at most one count change a cycle, from
+either lane. A lookup sees every count update and table write that was
+issued in the same slot or earlier, because the shard forwards them from its
+write queue.
 
 A LOOKUP is a repeat when, for some k from 1 to 5, the lookup of the same
 slot k frames earlier (2k cycles earlier at the issue register) was an
 issued LOOKUP, not itself a repeat, of the same key and kind under the same
-seed, and no count update at the same hop and index and no table beat
-(TABLE_LOW or TABLE_HIGH) at all was issued after it, up to and including
-the repeat's own slot. The nearest such lookup is the one repeated. For
+seed, and no count update of either lane at the same hop and index and no
+table beat (TABLE_LOW or TABLE_HIGH) at all was issued after it, up to and
+including the repeat's own slot. The nearest such lookup is the one repeated. For
 example, one flow whose lookups both land in one shard issues its lookups in
 one frame of six, two such flows in alternate frames issue theirs in one
 frame of six each, and three to five flows in turn issue theirs in half of
@@ -893,17 +910,20 @@ neither. An allowed INSERT that is a repeat reserves no write-queue entry
 and is not a pending insert of Remote count and limit, since it writes
 nothing.
 
-A lane 1 response also carries one eviction notice (mapping ID and
-generation), taken from the shard's own notice queue whenever the slot's
-notice field arrives empty. The engine holds back the shards' notices when
-its own queue of count decrements is nearly full, by sending the slot into
-shard 0 with the notice field already taken, and drops that placeholder at
-the tail. Parity-dropped count updates and the sweep's corrected and
+A lane 1 response also carries two eviction notice fields (mapping ID and
+generation each). A shard puts the head of its own notice queue, at most one
+a cycle, into the first field that arrives empty. The engine keeps a queue
+of count decrements for each field, the first feeding the lane 0 count
+updates and the second the lane 1 ones. It holds back the shards' notices
+for a field when that field's queue is nearly full, by sending the slot into
+shard 0 with the field already taken, and drops that placeholder at the
+tail. Parity-dropped count updates and the sweep's corrected and
 uncorrectable words are reported the same way, as single-bit events in the
 first passing response whose field is clear. Both responses carry a drained bitmap: each
 station shifts it left by one and sets bit 0 when its bank drained a write of
 the kind that the engine reserves, so that bit ``j`` at the tail belongs to
-shard ``7 - j``.
+shard ``7 - j``. The lane 1 response carries a stepped bitmap in the same
+way, bit 0 set by a station when its filter bank started a sweep step.
 
 Write queues
 ~~~~~~~~~~~~
@@ -917,7 +937,10 @@ them written, or until the response shows that no write was queued (an
 insert that hit or was refused, and its count update), and keeps at most 12
 reserved per bank. A +1 is reserved at
 the insert decision, a table write at its first beat and a -1 when it is
-issued. When a -1 and a table write wait for the same bank, the older takes
+issued. A -1 of the first decrement queue (Lane 1) takes the lane 0 count
+update of the next slot when no +1 takes it, and one of the second queue the
+lane 1 count update of the next slot when its bank is not the lane 0
+update's. When a -1 and a table write wait for the same bank, the older takes
 the next free entry, and a +1 never takes an entry that a waiting -1 or table
 write needs, so an insert may be deferred from 10 reservations on while those
 wait. The shard adds its own writes (age refreshes, corrected write-backs and
@@ -928,9 +951,9 @@ Every read of a bank sees every write queued ahead of it.
 A count update needs a read of its word and a write of the changed word (Bank
 schedule). In an idle cycle the filter bank serves its eviction register
 first, then a pending sweep step, then the queue. A sweep step waits for room
-in the notice queue, and it skips a word that has a write queued, which it
-takes in the next round, so that a queued write-back never revives an evicted
-word. The ``write_queued`` flag of a lane 1 response reports an inserted word
+in the notice queue. It evicts a stale word that has a write queued and voids
+that write, so that a queued write-back never revives an evicted word, and
+leaves other words that have a write queued for the next round. The ``write_queued`` flag of a lane 1 response reports an inserted word
 only.
 
 Bank schedule
@@ -1036,7 +1059,7 @@ its slot leaves empty. A repeat (Lane 0) is not an issued LOOKUP, so its
 slot carries neither mapping bit, and a lookup two or four cycles later
 does not take it as the earlier LOOKUP. A bank acts on a bit only when its own lane's request arrives with hop 0
 and the bank is armed for that bit, and every station passes the bits on
-unchanged. They come from the lane 1 zero field, which keeps bits 95:87.
+unchanged.
 
 Whether a bank runs short of cycles for its writes depends on how the
 traffic fills its slots:
@@ -1135,7 +1158,7 @@ empty in cycle ``a+2`` or ``a+3``, and its response is formed in cycle
 The windows in Remote count and limit follow from this table. An insert's
 result is known to the engine in cycle ``a+23`` and its count update reaches
 lookups issued from cycle ``a+24`` on. Eviction count updates take the
-count-update fields that no descriptor uses.
+lane 0 count-update fields that no descriptor uses and the lane 1 ones.
 
 Lane 0 slot A of a frame belongs to the descriptor accepted in it, whatever
 its kind, and slot B only to a descriptor with a reverse lookup (inbound or

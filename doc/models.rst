@@ -176,7 +176,12 @@ and measure waits.
 
 The mapping lane model issues the forward lookup in slot A, the hairpin's
 reverse lookup in slot B, table writes as two beats in free op slots, the
-+1 in slot A's count field at ``a + 12`` and -1s in free count fields. The
++1 in slot A's count field at ``a + 12`` and -1s in free count fields. It
+leaves out the -1 of the lane 1 request. The engine sends that -1 only to
+another bank than the lane 0 count update of its cycle, so the modelled
+bank still meets at most one count update a cycle, as its free -1s already
+give. The model checks neither that rule, which RTL assertions check in
+every bench run, nor the second decrement queue. The
 mapping bank is modelled as the RTL schedules it (Bank schedule in the
 specification): a plan for each outcome of the cycle before, a count read
 in an idle cycle or taken over from a lookup in stage 1, the changed word
@@ -350,9 +355,12 @@ evicts the word through the eviction register, which drains first, and the
 write-back then makes the word valid again after its -1 has been sent. The
 count is one low from then on, and a second eviction takes it lower. A
 reserved write to an evicted word cannot exist, because the sweep sees it and
-its age is fresh. The design does not cancel the write-back. Instead a step
-leaves a word alone while a write of it is queued and takes it in the next
-round (Write queues), which the specification states. In the RTL a step also
+its age is fresh. The design cancels the write-back: a step that evicts a
+stale word with a write of it queued voids that write, which then drains as
+an empty word (Write queues). The filter lane model does not model the void:
+its step leaves such a word for the next round, and its flag arrives only
+while no step is pending, where the RTL now counts the flags that a shard
+owes. In the RTL a step also
 corrects a word that it does not evict, so the word reaches its evicting step
 with its wrong bit only when the step before found its own insert still
 queued. The bench sets that up in a bank that three hairpin flows in turn keep
@@ -473,7 +481,8 @@ Decisions the models had to make, which the specification should state:
   the engine ahead of the result of an operation that its bank served
   before the step, and the engine answers a repeated insert without a
   reservation.
-- The engine takes every eviction notice that reaches it. The placeholder
-  by which it holds notices back (Shard network, Lane 1) is left out of
-  the models, so the size of its decrement queue and the threshold at which
-  it sends the placeholder still need a check of their own.
+- The engine takes every eviction notice that reaches it. The two notice
+  fields of a lane 1 response and the placeholders by which the engine holds
+  notices back (Shard network, Lane 1) are left out of the models, so the
+  size of its two decrement queues and the threshold at which it sends a
+  placeholder still need a check of their own.

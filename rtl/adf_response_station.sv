@@ -1,7 +1,8 @@
 // Response stations of both lanes. A response of this shard replaces the
-// idle one passing in its slot; drained bitmaps shift by one station, and
-// the shard's pending events (eviction notices, error flags) take any slot
-// whose field arrives empty.
+// idle one passing in its slot; drained and stepped bitmaps shift by one
+// station, and the shard's pending events (eviction notices, error flags)
+// take any slot whose field arrives empty. A notice takes the first of the
+// two notice fields that is empty.
 module adf_response_station
   import adf_pkg::*;
 (
@@ -22,6 +23,7 @@ module adf_response_station
   input  lane1_response_t filter_response,
   // verilator lint_on UNUSEDSIGNAL
   input  logic filter_drained,
+  input  logic filter_stepped,
   input  logic notice_valid,
   input  notice_t notice,
   output logic notice_taken,
@@ -37,7 +39,7 @@ module adf_response_station
   lane1_response_t lane1_next;
 
   assign parity_event_taken = parity_event && !lane0_in.parity_dropped;
-  assign notice_taken = notice_valid && !lane1_in.evict_valid;
+  assign notice_taken = notice_valid && !(lane1_in.evict_valid && lane1_in.second_evict_valid);
   assign corrected_taken = corrected_event && !lane1_in.sweep_corrected;
   assign uncorrectable_taken = uncorrectable_event && !lane1_in.sweep_uncorrectable;
 
@@ -76,21 +78,28 @@ module adf_response_station
       lane1_next.corrected = filter_response.corrected;
       lane1_next.write_queued = filter_response.write_queued;
     end
-    if (notice_taken) begin
+    if (notice_taken && !lane1_in.evict_valid) begin
       lane1_next.evict_valid = 1'b1;
       lane1_next.evict_map_id = notice.map_id;
       lane1_next.evict_generation = notice.generation;
+    end else if (notice_taken) begin
+      lane1_next.second_evict_valid = 1'b1;
+      lane1_next.second_evict_map_id = notice.map_id;
+      lane1_next.second_evict_generation = notice.generation;
     end
     lane1_next.sweep_corrected = lane1_in.sweep_corrected || corrected_event;
     lane1_next.sweep_uncorrectable = lane1_in.sweep_uncorrectable || uncorrectable_event;
     lane1_next.drained = {lane1_in.drained[6:0], filter_drained};
+    lane1_next.stepped = {lane1_in.stepped[6:0], filter_stepped};
     lane1_next.zero = '0;
     if (!rst_n) begin
       lane1_next.valid = 1'b0;
       lane1_next.evict_valid = 1'b0;
+      lane1_next.second_evict_valid = 1'b0;
       lane1_next.sweep_corrected = 1'b0;
       lane1_next.sweep_uncorrectable = 1'b0;
       lane1_next.drained = '0;
+      lane1_next.stepped = '0;
     end
   end
 

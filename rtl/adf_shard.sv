@@ -8,11 +8,11 @@ module adf_shard
   input  logic clk,
   input  logic rst_n,
   input  logic [REQ_BITS-1:0] req_in_lane0,
-  input  logic [REQ_BITS-1:0] req_in_lane1,
+  input  logic [REQ_LANE1_BITS-1:0] req_in_lane1,
   input  logic [RSP_BITS-1:0] rsp_in_lane0,
   input  logic [RSP_BITS-1:0] rsp_in_lane1,
   output logic [REQ_BITS-1:0] req_out_lane0,
-  output logic [REQ_BITS-1:0] req_out_lane1,
+  output logic [REQ_LANE1_BITS-1:0] req_out_lane1,
   output logic [RSP_BITS-1:0] rsp_out_lane0,
   output logic [RSP_BITS-1:0] rsp_out_lane1,
   input  logic scan_en,
@@ -45,6 +45,7 @@ module adf_shard
   logic filter_respond;
   lane1_response_t filter_response;
   logic filter_drained;
+  logic filter_stepped;
   logic notice_valid;
   notice_t notice;
   logic notice_taken;
@@ -94,6 +95,7 @@ module adf_shard
     .clear_write(clear_write),
     .clear_index(clear_index),
     .request(lane0_request),
+    .evict_update(lane1_request.evict_update),
     .write_grant(lane1_request.map_write_grant),
     .write_grant_far(lane1_request.map_write_grant_far),
     .respond(map_respond),
@@ -114,6 +116,7 @@ module adf_shard
     .respond(filter_respond),
     .response(filter_response),
     .drained(filter_drained),
+    .stepped(filter_stepped),
     .notice_valid(notice_valid),
     .notice(notice),
     .notice_taken(notice_taken),
@@ -136,6 +139,7 @@ module adf_shard
     .filter_respond(filter_respond),
     .filter_response(filter_response),
     .filter_drained(filter_drained),
+    .filter_stepped(filter_stepped),
     .notice_valid(notice_valid),
     .notice(notice),
     .notice_taken(notice_taken),

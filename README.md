@@ -111,15 +111,21 @@ throughput goal. Open, in order of what they block:
   read select through a chain of four buffers and six wire repeaters to
   send registers placed between the store and the verdict station, and
   its tree left the verdict send gate's registers late (record).
-- Sweep and generation reuse (design review O1, O2): the engine counts a
-  sweep step as taken after two idle filter slots, without word from the
-  shards, so under mass evictions (a full table of stale words) the
-  shards' rounds run several times longer than the owed count and the
-  reuse rule's wait does not cover it; under six or more flows in turn in
-  one shard a held frame's slots leave the shard's own write-backs queued,
-  and a stale word with a queued corrected write-back can outlive the
-  wait. Both need shard changes (a report of each step taken, and a slot
-  for the queue), not made.
+- Sweep and generation reuse under mass evictions (design review O1): the
+  shards owe every sweep flag and report each step, a stale word with a
+  queued write-back goes on its round (O2), and the eviction notices reach
+  the counts at up to two a cycle (two notice fields in the lane 1 response,
+  a second count update in the lane 1 request, 96 to 110 bits). The reuse
+  rule holds up to `r * (256 * SWEEP_INTERVAL + 1336)` evictions, where the
+  count changes a cycle `r` are at most 2 less the inserts a cycle and at
+  most a quarter of each mapping bank's idle cycles for its share (interface
+  document, Age and sweep): about 1.45 and 4,900 evictions at
+  `SWEEP_INTERVAL` 8 for a full table spread over the banks, 1/4 when all
+  belong to one bank. Bench `test=mass_evictions` (7,900 stale words at
+  interval 8, all in one round, four placements) passes: the last eviction
+  leaves 9,444 to 9,518 cycles after the write of `SWEEP_INTERVAL`, within
+  the rule's 11,264. The wider lane 1 request ports of the shard are in no
+  layout yet.
 - Engine slew (r30, `6_eco`): 7 pins over 320 ps at SS (worst 328.8 ps).
 - Flat timing (r30, `6_eco`): func setup at SS -57.8 ps, at the hops A4 to
   B2 (-57.8 ps), hub to A0 (-55.9 ps) and B0 to hub (-51.2 ps); hold
@@ -223,6 +229,7 @@ report, review finding or failing test that needs them:
 | `306bcd7` | held list's new entry compared for way and generation on its own comparator | r30 (-43.9 ps from `u_shard_7` to the entry gate enables) |
 | `e637820` | repeats of both lanes reach five frames back; a compare never repeats the frame that its frame's insert repeats | bench `test=throughput`: five hairpin pairs in turn in one shard 2.015, 2.441 and 2.496 at SWEEP_INTERVAL 256, 9 and 8, four pairs and an outbound flow 2.198 at 9 and 2.494 at 8, five pairs with new remotes 2.020 (sweep stopped) |
 | `0250d25` | a new reservation replaces the newest expired one or else the newest; an expired reservation stands until a refusal of its class for another remote | bench `test=limits`: new remotes of five mappings at 14 in turn deferred 300 of 300 (of nine, 180 of 180); a new remote 1,100 frames after its reservation deferred |
+| `686ab8e`, `97fa8d9` | a second eviction notice field in the lane 1 response and a -1 count update in the lane 1 request, for another mapping bank than the lane 0 update's (shard ports `req_in_lane1`, `req_out_lane1` 96 to 110 bits) | bench `test=mass_evictions`: 60 of 60 old remotes of removed mappings forwarded after their generations were given again, on each of four placements at `b691c0b`; design review O1 |
 
 ## Layout of the repository
 
