@@ -75,7 +75,8 @@
    "+test=limits",
    "+test=errors",
    "+test=shards",
-   "+test=cases"
+   "+test=cases",
+   "+test=mass_evictions"
   ]
  },
  "spec": "doc/interface.rst",

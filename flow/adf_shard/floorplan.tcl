@@ -255,13 +255,13 @@ foreach row [$block getRows] {
 
 # Bus pins
 # From the north edge down: lane 0 lookup fields (valid, hop, operation,
-# payload), the lane 1 request, the lane 0 count sidecar, then the response
-# pass-through of both lanes. Each bank's grant bits follow the fields of its
+# payload), the lane 1 request with its -1 last, the lane 0 count sidecar,
+# then the response pass-through of both lanes. Each bank's grant bits follow the fields of its
 # own lane that reach the SRAMs (valid, hop, operation and index), since they
 # drive the SRAM write enables.
 set inputs [concat [bus_bits req_in_lane0 0 15] [bus_bits req_in_lane1 85 86] [bus_bits req_in_lane0 16 71] \
   [bus_bits req_in_lane1 0 14] [bus_bits req_in_lane1 84 84] [bus_bits req_in_lane1 15 83] \
-  [bus_bits req_in_lane1 87 95] [bus_bits req_in_lane0 72 95] \
+  [bus_bits req_in_lane1 87 109] [bus_bits req_in_lane0 72 95] \
   [bus_bits rsp_in_lane0 0 159] [bus_bits rsp_in_lane1 0 159]]
 set outputs [string map {_in_ _out_} $inputs]
 set bus_top [expr {$die_height - $core_margin_y}]

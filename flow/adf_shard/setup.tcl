@@ -49,7 +49,7 @@ set filter_master fakeram_256x64
 # both rows, since the north row is placed R180.
 set bus_layer M4
 set bus_track_step 2
-set bus_band 50.0
+set bus_band 52.0
 
 # Placement
 # Output station registers are upsized, since the output budget leaves them
