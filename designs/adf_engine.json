@@ -75,8 +75,7 @@
    "+test=limits",
    "+test=errors",
    "+test=shards",
-   "+test=cases",
-   "+test=mass_evictions"
+   "+test=cases"
   ]
  },
  "spec": "doc/interface.rst",

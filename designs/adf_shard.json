@@ -64,8 +64,7 @@
    "+test=limits",
    "+test=errors",
    "+test=shards",
-   "+test=cases",
-   "+test=mass_evictions"
+   "+test=cases"
   ]
  },
  "spec": "doc/interface.rst",

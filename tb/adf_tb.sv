@@ -5996,15 +5996,15 @@ module adf_tb;
 
     // Generation reuse after a round that evicts nearly the whole filter table, on four
     // placements
-    task automatic run_mass_evictions();
-      watchdog_cycles = 400000;
+    // Mass evictions, run after the cases in the same run
+    task automatic mass_evictions();
+      watchdog_cycles = cycle + 400000;
       for (int placement = 0; placement < 4; placement++) begin
         start_run(32'h0A000000, 17'h10000, 32'd0);
         reuse_after_mass_evictions();
       end
       start_run(32'h64400000, 17'h4000, 32'd0);
       decrements_beside_increments();
-      finish_run();
     endtask
 
     // -1s beside +1s for one mapping bank. Old remotes of five mappings of one shard fill one way
@@ -6144,6 +6144,7 @@ module adf_tb;
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after queued table words");
       sweep_in_busy_bank(0);
       reuse_after_busy_sweep();
+      mass_evictions();
 
       print_latency_figure();
       finish_run();
@@ -7721,7 +7722,6 @@ module adf_tb;
       "errors": runs.run_errors();
       "shards": runs.run_shards();
       "cases": runs.run_cases();
-      "mass_evictions": runs.run_mass_evictions();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_now();

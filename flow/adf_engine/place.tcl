@@ -190,6 +190,56 @@ foreach inst $station {
 }
 puts "verdict station: [llength $station] cells in [expr {$row_index + 1}] rows beside the pins"
 
+# Verdict send words
+# The store's output registers go to the hub's east edge at the row
+# channel, packed in the hub rows nearest it, and stay there through global
+# placement, so that the store's read multiplexer is placed beside them and
+# the register-to-register wire to the station has the whole cycle. Left to
+# the placer, 13 of the 128 went towards the station, and the multiplexer's
+# output took 370 ps of wire repeaters ahead of them (r32 placement).
+set send_words [lmap inst [$block getInsts] {
+  if {![regexp $send_word_cells [$inst getName]]} continue
+  set inst
+}]
+set hub_edge [$core xMax]
+set channel_y [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set hub_edge [expr {min($hub_edge, [[$inst getBBox] xMin])}]
+    if {[$inst getOrient] eq "R180"} {
+      set channel_y [expr {min($channel_y, [[$inst getBBox] yMin])}]
+    }
+  }
+}
+set hub_edge [expr {$hub_edge - round($shard_halo * $dbu)}]
+set send_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $hub_edge && [$box xMax] >= $hub_edge} {
+    lappend send_rows [list [expr {abs([$box yMin] + [$box dy] / 2 - $channel_y)}] [$box yMin] [$box xMin]]
+  }
+}
+set send_rows [lsort -integer -increasing -index 0 $send_rows]
+set send_span [expr {round($send_word_span * $dbu)}]
+set row_index 0
+lassign [lindex $send_rows 0] distance y row_left
+set x $hub_edge
+foreach inst $send_words {
+  set width [[$inst getMaster] getWidth]
+  if {$x - $width < max($row_left, $hub_edge - $send_span)} {
+    incr row_index
+    if {$row_index >= [llength $send_rows]} {
+      utl::error FLW 310 "send words: [llength $send_words] registers do not fit the hub's edge"
+    }
+    lassign [lindex $send_rows $row_index] distance y row_left
+    set x $hub_edge
+  }
+  set x [expr {$x - 2 * $width}]
+  $inst setLocation $x $y
+  lappend pinned $inst
+}
+puts "send words: [llength $send_words] registers in [expr {$row_index + 1}] rows at the hub's edge"
+
 foreach inst $pinned {
   $inst setPlacementStatus FIRM
 }

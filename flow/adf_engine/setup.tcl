@@ -72,6 +72,10 @@ set station_cells {^u_verdict_station[./]}
 set station_port_room 4.0
 set shard_insertion_slow 217.0
 
+# Verdict send words, in the hub rows within 12 um of its east edge
+set send_word_cells {^u_output_store\.verdict_send_word}
+set send_word_span 12.0
+
 # Timing during placement
 set placement_density 0.55
 

@@ -121,7 +121,7 @@ throughput goal. Open, in order of what they block:
   most a quarter of each mapping bank's idle cycles for its share (interface
   document, Age and sweep): about 1.45 and 4,900 evictions at
   `SWEEP_INTERVAL` 8 for a full table spread over the banks, 1/4 when all
-  belong to one bank. Bench `test=mass_evictions` (7,900 stale words at
+  belong to one bank. Bench `test=cases` `reuse_after_mass_evictions` (7,900 stale words at
   interval 8, all in one round, four placements) passes: the last eviction
   leaves 9,444 to 9,518 cycles after the write of `SWEEP_INTERVAL`, within
   the rule's 11,264. The wider lane 1 request ports of the shard are in no
@@ -229,7 +229,7 @@ report, review finding or failing test that needs them:
 | `306bcd7` | held list's new entry compared for way and generation on its own comparator | r30 (-43.9 ps from `u_shard_7` to the entry gate enables) |
 | `e637820` | repeats of both lanes reach five frames back; a compare never repeats the frame that its frame's insert repeats | bench `test=throughput`: five hairpin pairs in turn in one shard 2.015, 2.441 and 2.496 at SWEEP_INTERVAL 256, 9 and 8, four pairs and an outbound flow 2.198 at 9 and 2.494 at 8, five pairs with new remotes 2.020 (sweep stopped) |
 | `0250d25` | a new reservation replaces the newest expired one or else the newest; an expired reservation stands until a refusal of its class for another remote | bench `test=limits`: new remotes of five mappings at 14 in turn deferred 300 of 300 (of nine, 180 of 180); a new remote 1,100 frames after its reservation deferred |
-| `686ab8e`, `97fa8d9` | a second eviction notice field in the lane 1 response and a -1 count update in the lane 1 request, for another mapping bank than the lane 0 update's (shard ports `req_in_lane1`, `req_out_lane1` 96 to 110 bits) | bench `test=mass_evictions`: 60 of 60 old remotes of removed mappings forwarded after their generations were given again, on each of four placements at `b691c0b`; design review O1 |
+| `686ab8e`, `97fa8d9` | a second eviction notice field in the lane 1 response and a -1 count update in the lane 1 request, for another mapping bank than the lane 0 update's (shard ports `req_in_lane1`, `req_out_lane1` 96 to 110 bits) | bench `test=cases` `reuse_after_mass_evictions`: 60 of 60 old remotes of removed mappings forwarded after their generations were given again, on each of four placements at `b691c0b`; design review O1 |
 
 ## Layout of the repository
 
