@@ -215,30 +215,33 @@ set hub_edge [expr {$hub_edge - round($shard_halo * $dbu)}]
 set send_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] < $hub_edge && [$box xMax] >= $hub_edge} {
-    lappend send_rows [list [expr {abs([$box yMin] + [$box dy] / 2 - $channel_y)}] [$box yMin] [$box xMin]]
+  set right [expr {min([$box xMax], $hub_edge)}]
+  if {[$box xMin] < $right} {
+    lappend send_rows [list [expr {abs([$box yMin] + [$box dy] / 2 - $channel_y)}] [$box yMin] [$box xMin] $right]
   }
 }
 set send_rows [lsort -integer -increasing -index 0 $send_rows]
 set send_span [expr {round($send_word_span * $dbu)}]
 set row_index 0
-lassign [lindex $send_rows 0] distance y row_left
-set x $hub_edge
+lassign [lindex $send_rows 0] distance y row_left x
+set row_right $x
 foreach inst $send_words {
   set width [[$inst getMaster] getWidth]
-  if {$x - $width < max($row_left, $hub_edge - $send_span)} {
+  while {$x - 2 * $width < max($row_left, $row_right - $send_span)} {
     incr row_index
     if {$row_index >= [llength $send_rows]} {
       utl::error FLW 310 "send words: [llength $send_words] registers do not fit the hub's edge"
     }
-    lassign [lindex $send_rows $row_index] distance y row_left
-    set x $hub_edge
+    lassign [lindex $send_rows $row_index] distance y row_left x
+    set row_right $x
   }
   set x [expr {$x - 2 * $width}]
   $inst setLocation $x $y
   lappend pinned $inst
 }
-puts "send words: [llength $send_words] registers in [expr {$row_index + 1}] rows at the hub's edge"
+puts [format "send words: %d registers in %d rows at the hub's edge, %.1f to %.1f um from the channel" \
+  [llength $send_words] [expr {$row_index + 1}] [expr {[lindex $send_rows 0 0] / double($dbu)}] \
+  [expr {[lindex $send_rows $row_index 0] / double($dbu)}]]
 
 foreach inst $pinned {
   $inst setPlacementStatus FIRM
