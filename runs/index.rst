@@ -70,6 +70,11 @@ r31_engine_sweep       72918b1  engine    placement     -48.9      -0.3 \-      
 r31_engine_sweep       72918b1  engine    clock tree    -478.6     -29  +9.6 SS  \-  tree builder's clone of the verdict send gate 450 ps early; stopped
 r31_engine_sweep       72918b1  engine    clock tree    -147.9     -7.4 -66 FF   \-  clones handled (2344c0b); 9,356 hold buffers; send words late
 r31_engine_sweep       72918b1  engine    global route  -456.6     -91  -93 SS   \-  before repair; repair stopped at the landing
+r32_engine_tree        f66d217  shard     sign-off run  +1.8       0.0  +9.9 FF  0   r26's layout rebuilt on a new machine; SIGNOFF PASS
+r32_engine_tree        f66d217  engine    placement     -47.2      -0.1 \-       \-  45,010 cells synth; 13 send words beside the station
+r32_engine_tree        f66d217  engine    clock tree    -214.3     -55  -326 SS  \-  no clones; send words 290 ps late; stopped in repair
+r32_engine_tree        (tree)   engine    placement     -13.9      -0.0 \-       \-  r32b: send words at the hub's edge
+r32_engine_tree        (tree)   engine    clock tree    -154.3     -64  -218 SS  \-  r32b: 16 send words legalized north; stopped
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

@@ -26,7 +26,7 @@ adf_shard,excepted_endpoints,0
 adf_shard,exceptions,1
 adf_shard,hold_slack_ns,0.009859
 adf_shard,period_ns,0.84
-adf_shard,power_mw,33.7482
+adf_shard,power_mw,33.7098
 adf_shard,setup_slack_ns,0.001822
 adf_shard,synth_cells,39279
 adf_shard,timed_endpoints,30692
