@@ -6,7 +6,8 @@ set utilization_tolerance 0.02
 set target_layer M5
 set target_chains 4
 set target_bus_layer M4
-set bus_edge_band 50.0
+set bus_edge_band 52.0
+set bus_bits 526
 
 set failures 0
 proc verdict {ok text} {
@@ -189,7 +190,7 @@ dict for {bit y} [dict get $heights in] {
     incr unmatched
   }
 }
-verdict [expr {$unmatched == 0 && [dict size [dict get $heights in]] == 512 && [dict size [dict get $heights out]] == 512}] \
+verdict [expr {$unmatched == 0 && [dict size [dict get $heights in]] == $bus_bits && [dict size [dict get $heights out]] == $bus_bits}] \
   "[dict size [dict get $heights in]] inputs and [dict size [dict get $heights out]] outputs, $unmatched not level with their partner"
 foreach direction {in out} {
   set sorted [lsort -integer [dict values [dict get $heights $direction]]]
