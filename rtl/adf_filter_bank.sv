@@ -98,11 +98,12 @@ module adf_filter_bank
   filter_entry_t [DEPTH-1:0] queue;
   logic [DEPTH-1:0] queue_valid;
   logic [DEPTH-1:0] superseded;
-  logic [DEPTH-1:0] voided;
   logic [DEPTH-1:0] head;
   logic [DEPTH-1:0] tail;
   logic [DEPTH-1:0] insert_lands;
   logic [DEPTH-1:0] own_lands;
+  logic [DEPTH-1:0] void_slots;
+  logic void_own_push;
   logic [COUNT_BITS-1:0] queued_count;
   logic [COUNT_BITS-1:0] pushed_count;
   logic [63:0] head_word;
@@ -195,7 +196,7 @@ module adf_filter_bank
   always_comb begin
     head_word = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      head_word = head_word | ((head[slot] && !voided[slot]) ? queue[slot].word : '0);
+      head_word = head_word | (head[slot] ? queue[slot].word : '0);
     end
   end
 
@@ -417,9 +418,8 @@ module adf_filter_bank
         queued_word[way] = '0;
         queued_syndrome[way] = '0;
         for (int slot = 0; slot < DEPTH; slot++) begin
-          queued_word[way] = queued_word[way] | ((newest[slot] && !voided[slot]) ? queue[slot].word : '0);
-          queued_syndrome[way] = queued_syndrome[way]
-                                 | ((newest[slot] && !voided[slot]) ? queue[slot].syndrome : '0);
+          queued_word[way] = queued_word[way] | (newest[slot] ? queue[slot].word : '0);
+          queued_syndrome[way] = queued_syndrome[way] | (newest[slot] ? queue[slot].syndrome : '0);
         end
       end
     end
@@ -812,7 +812,10 @@ module adf_filter_bank
   end
 
   // Write queue. Entries land at the tail and leave from the head, so the
-  // storage loads only on a push.
+  // storage loads only on a push, or when a step voids an entry.
+  // A voided entry's word and check bits are cleared where they are stored,
+  // rather than masked where they are read, so that the void stays off the
+  // paths into the SRAMs' write data and the stage 1 reads.
 
   assign insert_lands = s3_insert ? tail : '0;
   assign own_lands = (|s3_own) ? (s3_insert ? {tail[DEPTH-2:0], tail[DEPTH-1]} : tail) : '0;
@@ -823,6 +826,13 @@ module adf_filter_bank
         queue[slot] <= insert_push;
       end else if (own_lands[slot]) begin
         queue[slot] <= own_push;
+        if (void_own_push) begin
+          queue[slot].word <= '0;
+          queue[slot].syndrome <= '0;
+        end
+      end else if (void_slots[slot]) begin
+        queue[slot].word <= '0;
+        queue[slot].syndrome <= '0;
       end
     end
   end
@@ -852,9 +862,6 @@ module adf_filter_bank
 
   // A step voids the queued write of each way that it evicts with a write
   // pending: the newest queued entry, or the shard's own write entering now
-  logic [DEPTH-1:0] void_slots;
-  logic void_own_push;
-
   always_comb begin
     void_slots = '0;
     void_own_push = 1'b0;
@@ -863,22 +870,6 @@ module adf_filter_bank
         void_own_push = 1'b1;
       end else if (sweep_void[way]) begin
         void_slots = void_slots | s2_queued_slot[way];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clearing) begin
-      voided <= '0;
-    end else begin
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        if (insert_lands[slot]) begin
-          voided[slot] <= 1'b0;
-        end else if (own_lands[slot]) begin
-          voided[slot] <= void_own_push;
-        end else if (void_slots[slot]) begin
-          voided[slot] <= 1'b1;
-        end
       end
     end
   end
