@@ -4516,6 +4516,7 @@ module adf_tb;
       reservations_past_expiry();
       held_remote_every_frame();
       held_list_without_repeats();
+      held_mark_in_every_entry();
       held_list_replaced_at_decision();
       held_list_after_uncorrectable();
       stale_mark_compares();
@@ -5253,6 +5254,44 @@ module adf_tb;
       wait_idle();
       check_words_held(flow, 15, "after a new remote beside repeated ones");
       send_alone(outbound(flow, random_remote()), CODE_LIMIT);
+    endtask
+
+    // Every entry of the held list marks its remote. Sixteen mappings at 14 each hold one remote
+    // H, inserted alone, and send to H again and then, 2 to 10 cycles later, to a new remote. H is
+    // known held and only compares, so the new remote meets nothing pending and is inserted;
+    // were H's entry to miss, H's insert would pend and defer it. The list gains two entries a
+    // round, H and the new remote, so one more remote of another mapping after the eighth round
+    // puts the later Hs in the entries between. The model's copy of the list shows the entry.
+    task automatic held_mark_in_every_entry();
+      bit probed[16];
+      int spare;
+      int flow;
+      int distance;
+      bit [31:0] marked;
+      foreach (probed[e]) probed[e] = 1'b0;
+      spare = new_flow(8'd6);
+      install(spare);
+      for (int round = 0; round < 16; round++) begin
+        if (round == 8) send_alone(outbound(spare, roomy_remote(spare)), CODE_FORWARD);
+        flow = new_flow(8'd6);
+        install(flow, 4'd13);
+        marked = roomy_remote(flow);
+        send_alone(outbound(flow, marked), CODE_FORWARD);
+        wait_cycles(30);
+        distance = 2 + 2 * (round % 5);
+        send(outbound(flow, marked), 0, CODE_FORWARD);
+        send(outbound(flow, roomy_remote(flow)), distance - 1, CODE_FORWARD);
+        wait_idle();
+        if (accepted_gap != distance)
+          fail($sformatf("test plan: new remote accepted %0d cycles after H, meant %0d", accepted_gap, distance));
+        foreach (model.held[e])
+          if (model.held[e].valid && model.held[e].remote == marked && model.held[e].mapping_id == id_of(flow))
+            probed[e] = 1'b1;
+        wait_cycles(30);
+        send_alone(outbound(flow, roomy_remote(flow)), CODE_LIMIT);
+      end
+      foreach (probed[e]) if (!probed[e]) fail($sformatf("test plan: no H in entry %0d of the held list", e));
+      check_register(REG_COUNTERS + 12'(4 * CNT_DEFERRED), "DEFERRED after a held remote in every entry");
     endtask
 
     // An entry that an addition replaces in the last cycle of a joiner's precompute frame is not
@@ -6143,6 +6182,7 @@ module adf_tb;
       queued_table_words();
       check_register(REG_COUNTERS + 12'(4 * CNT_MAP_ERRORS), "MAP_ERRORS after queued table words");
       sweep_in_busy_bank(0);
+      for (shard = 0; shard < 8; shard++) kept_words_beside_queued_writes(shard);
       reuse_after_busy_sweep();
       mass_evictions();
 
@@ -6693,6 +6733,112 @@ module adf_tb;
       send_alone(outbound(owner, random_remote()), CODE_LIMIT);
       add_remotes(owner_w, 15 - install_count(owner_w));
       send_alone(outbound(owner_w, random_remote()), CODE_LIMIT);
+    endtask
+
+    // A step that finds a queued write of a word that it keeps leaves that write, in every way.
+    // In the busy bank of one shard every held frame takes one step, that of index hold - 1, and
+    // drains one queued write, as in the case above. Owner's sets at indexes 40, 42, 44 and 46 of
+    // that shard hold 0 to 3 of its words before the sweep. Its next word in each, which takes the
+    // next way, is inserted after the hold whose step is one index short of the set, right behind
+    // a word at index 100 to 103. The next hold's step reads the set and its drain takes the
+    // other word, so the write is still queued when the step decides. Every word must stay.
+    task automatic kept_words_beside_queued_writes(int shard);
+      int pair[(REPEAT_FRAMES + 2) / 2][2];
+      int partners[4][4];
+      int others[4];
+      int owner;
+      int a;
+      int b;
+      bit found;
+      longint base;
+      location_t set;
+      location_t word;
+      mapping_t m;
+      start_run(32'h64400000, 17'h4000, 32'd0);
+
+      // The flows' own words keep out of owner's sets
+      foreach (pair[p]) begin
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          location_t first;
+          location_t second;
+          shard_pair(shard, a, b);
+          first = filter_here(id_of(a), external_here(flows[b].external_offset));
+          second = filter_here(id_of(b), external_here(flows[a].external_offset));
+          if (!(first.index inside {[40:46], [100:103]}) && !(second.index inside {[40:46], [100:103]})) break;
+        end
+        install(a, 4'd14);
+        install(b, 4'd14);
+        send_alone(hairpin(b, a), CODE_DROP);
+        send_alone(hairpin(a, b), CODE_FORWARD);
+        pair[p] = '{a, b};
+      end
+
+      // Owner's mapping words lie in other shards, its partners' remotes in the sets
+      set.shard = shard;
+      set.way = -1;
+      found = 1'b0;
+      for (int attempt = 0; attempt < 50 && !found; attempt++) begin
+        owner = -1;
+        for (int inner = 0; inner < 2000 && owner < 0; inner++) begin
+          m = candidate_mapping(8'd6);
+          if (!keys_free(m) || !model.place_mapping(m, 1'b0)) continue;
+          if (m.forward.shard == shard || m.reverse.shard == shard) continue;
+          model.reserve_mapping(m);
+          owner = add_flow(m);
+        end
+        found = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          set.index = 40 + 2 * k;
+          for (int w = 0; w <= k; w++) begin
+            partners[k][w] = found ? set_partner(owner, set) : -1;
+            if (partners[k][w] < 0) found = 1'b0;
+          end
+          set.index = 100 + k;
+          others[k] = found ? set_partner(owner, set) : -1;
+          if (others[k] < 0) found = 1'b0;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("test plan: no partners for queued writes beside steps in shard %0d", shard));
+        return;
+      end
+      install(owner);
+      for (int k = 0; k < 4; k++) begin
+        for (int w = 0; w <= k; w++) install(partners[k][w], 4'd15);
+        install(others[k], 4'd15);
+        for (int w = 0; w < k; w++) send_alone(hairpin(owner, partners[k][w]), CODE_DROP);
+      end
+
+      busy_flow_steps.delete();
+      foreach (pair[p]) begin
+        busy_flow_steps.push_back(hairpin(pair[p][0], pair[p][1]));
+        if (busy_flow_steps.size() < REPEAT_FRAMES + 1) busy_flow_steps.push_back(hairpin(pair[p][1], pair[p][0]));
+      end
+      busy_flow_next = 0;
+      busy_flow_on = 1'b1;
+      fork
+        busy_flow_loop();
+      join_none
+      wait_cycles(100);
+      base = frames_held;
+      model.sweep_interval = 32'd9;
+      set_sweep(32'd9);
+      for (int k = 0; k < 4; k++)
+        after_hold_all(base, 40 + 2 * k, '{hairpin(owner, others[k]), hairpin(owner, partners[k][k])}, '{CODE_DROP, CODE_DROP});
+      while (frames_held - base < 50) @(posedge clk);
+      busy_flow_on = 1'b0;
+      set_sweep(32'd0);
+      wait_idle();
+      check_register(REG_COUNTERS + 12'(4 * CNT_EVICTED), "EVICTED after queued writes beside steps");
+      for (int k = 0; k < 4; k++) begin
+        for (int w = 0; w <= k; w++) begin
+          word = word_of(owner, external_here(flows[partners[k][w]].external_offset));
+          if (word.index != 40 + 2 * k || word.way != w)
+            fail($sformatf("test plan: word %0d of set %0d at index %0d way %0d", w, k, word.index, word.way));
+          send_alone(hairpin(partners[k][w], owner), CODE_LIMIT);
+        end
+        send_alone(hairpin(others[k], owner), CODE_LIMIT);
+      end
     endtask
 
     // ---------------------------------------------------------------------------
