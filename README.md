@@ -14,21 +14,23 @@ the engine logic (`adf_engine`) and eight copies of one hardened shard
 
 ## Targets and results
 
-The shard is laid out as in r26 (`6_eco`), rebuilt from an empty build in
-r29 with the same figures; its RTL has not changed since. The engine's last
-layout with a sign-off run is r30: r29's routed engine on the RTL of
-`a2609ee` (record `runs/r29_engine_frame.rst`) with the ECO pass rewritten
-(record `runs/r30_engine_eco.rst`), and the figures below are of that run
-where they name it. Run r31 (record `runs/r31_engine_sweep.rst`, placement picture
-`runs/figures/engine_place_r31.png`) took the
-engine on the RTL of `72918b1` (sweep holds planned from the steps owed,
-reservations that count one unit, the registered read select of the output
-store and the held list's own comparator) through placement and the
-clock tree (-147.9 ps, hold -66.4 ps at FF), where the tree builder's
-clones left the verdict send words late; it has no detailed route, no ECO
-pass and no sign-off run. The RTL at the head adds
-the sweep hold's waiting-step condition and binary sweep timers
-(`8b71025`), which no layout has. The constraints derate the SRAMs' typical
+The RTL at the head has every mend of the sweep, the repeats and the
+reservations: shards that owe every sweep flag, report each step and void
+a stale word's queued write, two eviction notices and two count changes a
+cycle (the shard's lane 1 request ports grow from 96 to 110 bits), the
+five-frame repeat window with its compare rule, and a reservation rule
+under which only the newest entry gives way. No layout has all of them,
+and the design is not signed off. The last layouts with a sign-off run are
+r30 for the engine (RTL of `a2609ee`, none of these mends; record
+`runs/r30_engine_eco.rst`) and r26 for the shard, whose RTL then had none of
+the shard mends; r32 rebuilt that shard on this machine with the same
+figures and SIGNOFF PASS (record `runs/r32_engine_tree.rst`). r32 and r32b
+took the engine on the RTL of `f66d217` (the repeat window, without the
+shard and reservation mends) through placement and the clock tree. Run r33
+(record `runs/r33_final.rst`) takes both levels on the RTL of `a9bd9bf`,
+which has every mend, and the shard again on `c345eb4`; it had not
+finished when this landed, and its record gives the stages reached.
+The constraints derate the SRAMs' typical
 view by corner from the kit's own scaling (the plan, SRAM derates) and time
 `scan_en` per capture clock in the flow and free in the shift mode.
 
@@ -160,7 +162,15 @@ throughput goal. Open, in order of what they block:
   r29 on the same layout, rebuilt from an empty build with the same figures. r22's second and third
   ECO passes are not needed by this layout.
 - Mutant survivors. No input reaches any of them, so no bench run can
-  catch them (numbers of the draw on `8b71025`):
+  catch them (numbers of the draws on `8b71025` and, for 110, on
+  `01514b5`):
+  - sequencer, bit 2 of the reset value of `notices_ahead` stuck at 1
+    (engine 110, control). `notices_ahead` is read only through
+    `table_older`, and that only while a table write waits in TABLE_LOW.
+    The same reset puts the table state in TABLE_IDLE, and every edge in
+    TABLE_IDLE loads `notices_ahead` from the notice counts, including the
+    edge that leaves it, so the wrong reset value is replaced before any
+    table write can read it;
   - context store, `context_full = held_above[2]` stuck at 0 (engine 101,
     control). That flag means 33 or more descriptors held after a cycle in
     which one output leaves and none enters, and intake stops at 32, so it
@@ -180,6 +190,15 @@ throughput goal. Open, in order of what they block:
   - reset pipeline, `first_n` stuck at 1 (shard 10). The shard leaves reset
     one cycle early and ends its table clear a cycle early, and the engine
     issues nothing to a shard until its own count of the clear has ended.
+
+  The draw on `01514b5` also left the held list's `class_equal[5]` stuck
+  at 0 (engine 3) and a shard's `sweep_void[2]` stuck at 1 as the void's
+  condition (engine 30) alive. Both are now caught: `held_mark_in_every_entry`
+  (run `test=limits`) holds a remote in every entry of the list and needs
+  the mark to insert a new remote at 14, and `kept_words_beside_queued_writes`
+  (run `test=cases`, every shard) keeps a word of each way with its insert
+  queued at its step, which a wrongful void deletes; each failed with its
+  fault made by hand and passes without it.
 
   The filter bank's `s2_serve` stuck at 1 as the select of `s3_own_data`
   (shard 17) is caught in run `test=cases`. A step there takes the empty
@@ -230,6 +249,9 @@ report, review finding or failing test that needs them:
 | `e637820` | repeats of both lanes reach five frames back; a compare never repeats the frame that its frame's insert repeats | bench `test=throughput`: five hairpin pairs in turn in one shard 2.015, 2.441 and 2.496 at SWEEP_INTERVAL 256, 9 and 8, four pairs and an outbound flow 2.198 at 9 and 2.494 at 8, five pairs with new remotes 2.020 (sweep stopped) |
 | `0250d25` | a new reservation replaces the newest expired one or else the newest; an expired reservation stands until a refusal of its class for another remote | bench `test=limits`: new remotes of five mappings at 14 in turn deferred 300 of 300 (of nine, 180 of 180); a new remote 1,100 frames after its reservation deferred |
 | `686ab8e`, `97fa8d9` | a second eviction notice field in the lane 1 response and a -1 count update in the lane 1 request, for another mapping bank than the lane 0 update's (shard ports `req_in_lane1`, `req_out_lane1` 96 to 110 bits) | bench `test=cases` `reuse_after_mass_evictions`: 60 of 60 old remotes of removed mappings forwarded after their generations were given again, on each of four placements at `b691c0b`; design review O1 |
+| `b691c0b` | shards owe every sweep flag and report each step; a step evicts a stale word with a queued write and voids that write | bench `test=cases` `sweep_in_busy_bank`: word X with a queued write-back outlived its step (design review O2) |
+| `19a5ceb` | output store's read select in four copies, one for each quarter of the word | r31 placement (a chain of four BUFx2 on one select bit's fanout, 298 ps, into the verdict send words) |
+| `c345eb4` | a voided write queue entry's word cleared where it is stored, not masked where it is read | r33 shard route (-71.4 ps at SS, the voided flags' fanout into the SRAMs' write data among the worst) |
 
 ## Layout of the repository
 
