@@ -43,17 +43,17 @@ view by corner from the kit's own scaling (the plan, SRAM derates) and time
 | mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (sign-off command's RTL checks on `8b71025`) | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (r29 shard sign-off run) | met; survivors below |
 | coverage | 90% of lines and branches | passes, 3 of 3 items: lines 99.8%, branches 98.6% (sign-off command's RTL checks on `8b71025`) | met |
-| shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (33.7 mW) and IR (r26's layout, `6_eco`, SRAMs derated by corner; rebuilt from an empty build with the same figures and run again at `73eaf14`, r29) | met (estimate) |
-| shard setup, SS | no negative slack | +1.8 ps at sign-off after one ECO pass, -2.4 ps routed (r26, SRAM read 353 ps at SS); r22: +0.2 ps with the 10% SRAM derate | met (estimate) |
+| shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (33.7 mW) and IR (r26's layout, `6_eco`, SRAMs derated by corner; rebuilt from an empty build with the same figures and run again at `73eaf14`, r29, and on this machine at `f66d217`, r32). The shard RTL with the notice path (`a9bd9bf`) routed at -71.4 ps and read -76.0 ps after its ECO pass (r33), on the filter ways' SRAM inputs; not signed | met on r26's RTL (estimate); open on the head's |
+| shard setup, SS | no negative slack | r26 layout: +1.8 ps at sign-off after one ECO pass, -2.4 ps routed (SRAM read 353 ps at SS); RTL of `a9bd9bf` (r33): -71.4 ps routed, -76.0 ps after the ECO pass, and `c345eb4` (r33b) -85.6 ps placed and -90.5 ps at its tree stage, on the hop decode from the request pins to the filter ways' address, write enable and write data | met on r26 (estimate); missed on the RTL with every mend |
 | shard hold, FF | no negative slack | +9.9 ps at sign-off (r26) | met (estimate) |
 | shard slew | at most 320 ps | no pin over at any corner (r26 sign-off; 8 pins at 321 to 327 ps before its ECO pass) | met |
 | shard static drop | at most 0.5% (its share of 3%) | 0.246% (VDD), 0.240% (VSS) with the SRAM figures of the requirements (r26 sign-off) | met |
 | engine static drop | at most 2.5% (its share of 3%) | 2.22% (VDD), 2.37% (VSS) (r30 sign-off, `6_eco`; r29 the same); r28: 2.23%, 2.35% on a copy with four open supplies connected | met |
 | shard utilization | 52% | 52.85% (own script on `6_eco`, r29) | met |
 | shard clock | skew at the port registers | 22.3 ps from the mean at SS, 17.0 ps at FF (own script on `6_eco`, r29); mean register arrival 218.5 ps at SS | met |
-| engine placement | WNS no worse than -42 ps | r31: -48.9 ps, TNS -0.31 ns, 13 endpoints, 11 of them verdict send words from the registered read select and two shard scan-out flops; r29: -14.1 ps, TNS -0.05 ns, 10 endpoints: the scan hub flops of shards 3 and 4 and four join and sequencer registers (r29, frame register in six copies); r29 before the copies: -143.0 ps, 469 of 578 failing endpoints from the one frame register; r28: -135.7 ps | missed at r31's placement by 6.9 ps, met in r29 (estimate) |
+| engine placement | WNS no worse than -42 ps | r33 (`a9bd9bf`): -262.7 ps, TNS -7.23 ns, the lane 0 repeat's distance line to its answer registers through repeaters in the north strip and a shard gap, the repeat history spilling out of the hub (64.3% of its rows); r32b (`f66d217`, send words at the hub's edge): -13.9 ps, TNS -0.04 ns; r32: -47.2 ps with 13 send words placed beside the station; r29: -14.1 ps | missed in r33; met in r32b (estimate) |
 | A4 to B2 hop at placement | meets its budget | +114.3 ps slack placed, +195.8 ps on M6 and M7 (r29, as in r28) | met (estimate) |
-| engine clock tree | hold met at both corners | r31: the tree builder clones the verdict send gate, and with the clone clocked from the original's net the hub registers stand 656.8 to 905.7 ps at SS against 680.6, the verdict send words late; after 9,356 hold buffers setup -147.9 ps (SS) and hold -66.4 ps (FF) at the tree stage (record). Structure with delay-cell balance (r29): hub registers 649.7 to 711.9 ps at SS against 675.1; after 8,973 hold buffers hold -22.9 ps (FF), setup -79.1 ps (SS), placement parasitics; on extracted wires the ECO stage (r30) upsized one leaf buffer (`clkbuf_leaf_20_clk_hub_root`, 80.9 to 61.1 ps) and aligned the south group from -40.3 ps to -6.2 ps and the station group from -45.8 ps to -11.6 ps of the clk mean | open (estimate) |
+| engine clock tree | hold met at both corners | r32 and r32b: with the roots and gates firm the tree builder clones and moves nothing (r31: two clones); r32's send words, partly beside the station, stood 290 ps after the hub's mean (tree stage before repair -214.3 ps setup, -326.3 ps hold at SS), and r32b's, 16 of them legalized into the north strip, 193 ps after it (-154.3 ps, -218.1 ps); the hub rows near the channel now take them (`0eb684b`), not yet through a tree stage. r29 (delay-cell balance): hub registers 649.7 to 711.9 ps at SS, hold -22.9 ps (FF) after 8,973 hold buffers | open (estimate) |
 | engine route | routed, no overflow | r29: global route 0 edges over in 2.4 min, detailed route 0 violations in 43.4 min; r30's ECO pass re-routed 876 nets with 0 violations in 45.5 min | met |
 | engine sign-off | SIGNOFF PASS | r30 on `6_eco`, every check: SIGNOFF FAIL with 25 passing, among them drc, lvs, routing, equiv, rtl, gatesim (24 of 24), mutants, levels, crossings, grid, ir (2.22%, 2.37%) and power (300.0 mW); every clock item passes, and clocks fails only on its pending row, since removed; open on slack, electrical and the throughput goal | open, `signoff/pending` (estimate) |
 | engine setup, SS | no negative slack | -48.9 ps, 62 endpoints, TNS -0.98 ns (r30 sign-off, `6_eco`), worst `u_output_store.select_punt` to `punt_send_word[76]`; +81.1 ps at TT; -134.7 ps routed before the ECO pass; r29's pass: -241.7 ps; r28: -29.9 ps | open (estimate) |
@@ -62,8 +62,8 @@ view by corner from the kit's own scaling (the plan, SRAM derates) and time
 | engine clock | port skew at most 42 ps | sign-off: clk port skew 25.3 ps at SS, 27.6 ps at TT, 28.2 ps at FF, clock slew 47.0 ps at TT against 60 ps; axi_clk 6.0 ps (r30 `6_eco`); own script 25.2 ps at SS, 28.2 ps at FF; r29: 45.4 ps and 70.1 ps | met |
 | flat timing | no negative slack at any hop | r30 `6_eco`: func setup at SS -57.8 ps, TNS -5.23 ns, at the hops A4 to B2 -57.8 ps (87 of 753 ends), hub to A0 -55.9 ps (83 of 583), B0 to hub -51.2 ps (31 of 4,617); the descriptor and verdict wires pass; hold -2.5 ps at SS and -13.8 ps at FF in func and shift (TNS -0.46 ns), B0 to hub -5.2 ps (2 ends); shift setup passes | open (estimate) |
 | SLVT share | at most 35% of cells | shard 8.2% (r29), engine 9.2% (r30; own script on `6_eco`) | met |
-| cells | about 22,000 per shard, 16,000 engine | 39,279 per shard (r26 synthesis, far grant), 43,166 engine (r31 synthesis of `72918b1`; 42,497 in r29; 36,120 in r28, before the lane 0 repeats, the four-frame repeat window, the reservations and the frame copies) | over plan, under the limits (1.5 times 44,000 and 32,000) |
-| outline | 557 x 371 um L; bounding box at most 308,000 um2 | 677.4 x 451.4 um L, box 305,795 um2, L 244,375 um2 (shard 111.0 x 208.4 um, hub 32.0 um, notch edges on the router's tiles, r24) | over plan, within the goal |
+| cells | about 22,000 per shard, 16,000 engine | 40,176 per shard and 46,612 engine (r33 synthesis of `a9bd9bf`, every mend); 39,279 per shard (r26) and 45,010 engine (r32, `f66d217`) before the shard's notice path and the reservation rule; 43,166 engine in r31 | over plan, under the limits (1.5 times 44,000 and 32,000) |
+| outline | 557 x 371 um L; bounding box at most 308,000 um2 | 677.4 x 451.4 um L, box 305,795 um2, L 244,375 um2 (shard 111.0 x 208.4 um, hub 32.0 um, notch edges on the router's tiles, r24); r33 on the RTL with every mend: 692.9 x 461.7 um, box 319,925 um2, since its shard (40,176 cells at 52%, 111.0 x 210.6 um) moves the notch a step of 5.13 um north | over plan; over the goal in r33, `signoff/pending` |
 | channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script on `6_eco`, r29) | met |
 | scan flush | every chain shifts | shard: 4 chains, 5,758 flops; engine: 37 chains, 13,383 engine flops and the eight shards' chains (r30, `6_eco` of both levels) | met |
 | reset | one clk edge of reset suffices | four-state check passes on the RTL of `a2609ee` (559 cycles after release, `desc_ready` high 276 cycles after `rst_n` rose) | met at RTL |
@@ -92,11 +92,11 @@ rests on flat timing, which it does not cover.
 | 6 | 10 | 10 | 10 | 26 |
 | 7 | 10 | 10 | 10 | 26 |
 
-The design is not signed off. The shard passes on the current RTL and
-constraints (r26's layout, rebuilt and run again in r29); the engine's
-sign-off run on r30 fails only on the clocks check's pending row, since
-removed (every clock item passes), and is open on slack, electrical and the
-throughput goal. Open, in order of what they block:
+The design is not signed off. The shard passed on r26's RTL (run again in
+r32); the RTL at the head changes it and misses setup on the filter ways'
+SRAM inputs (r33). The engine's last sign-off run, on r30, failed only on
+the clocks check's pending row, since removed (every clock item passes),
+and was open on slack, electrical and the throughput goal. Open, in order of what they block:
 
 - Engine timing (r30, `6_eco`, sign-off): setup -48.9 ps at SS (62
   endpoints, -0.98 ns in all), led by `u_output_store.select_punt` into
@@ -109,10 +109,13 @@ throughput goal. Open, in order of what they block:
   ECO pass it read -134.7 ps and -18.1 ps. The ECO pass's hold cells now
   stand at their loads with 20 ps of setup margin. The RTL of r31 registers
   the read select and gives the held list's new entry its own comparator.
-  r31's placement reads -48.9 ps into the verdict send words, from the
-  read select through a chain of four buffers and six wire repeaters to
-  send registers placed between the store and the verdict station, and
-  its tree left the verdict send gate's registers late (record).
+  r31's placement read -48.9 ps into the verdict send words, from the
+  read select through a chain of four buffers and six wire repeaters; with
+  the select in four copies and the send words packed at the hub's edge
+  the RTL of `f66d217` (r32b) placed at -13.9 ps. On the RTL with every mend (r33)
+  placement reads -262.7 ps: the lane 0 repeat history of the five-frame
+  window no longer fits the hub (64.3% of its rows), and its registers and
+  their repeaters spread into the strips and gaps (record).
 - Sweep and generation reuse under mass evictions (design review O1): the
   shards owe every sweep flag and report each step, a stale word with a
   queued write-back goes on its round (O2), and the eviction notices reach
@@ -155,12 +158,15 @@ throughput goal. Open, in order of what they block:
   third, nine by the fourth). A reservation whose remote does not come
   again holds its entry, and its mapping's last unit, for 1024 frames
   (interface, Residual limits).
-- Shard closure: met on r26. The current shard under the SRAM derates by
-  corner routed at -2.4 ps (a filter-way read of 353 ps into the syndrome
-  tree), and one ECO pass took it to +1.8 ps at SS and +9.9 ps at FF, with
-  no slew pin over; the command gives SIGNOFF PASS, again at `73eaf14` in
-  r29 on the same layout, rebuilt from an empty build with the same figures. r22's second and third
-  ECO passes are not needed by this layout.
+- Shard closure: met on r26, whose RTL lacked the notice path. On the RTL
+  with every mend the shard routed at -71.4 ps and read -76.0 ps after its
+  ECO pass (r33), from the request pins' hop decode into the filter ways'
+  address, write enable and write data, and from the write queue's voided
+  flags into the write data; `c345eb4` takes the voided flags off that
+  path, and its placement read -85.6 ps on the pin paths alone (r33b). At
+  52% the taller shard (210.6 um) moves the engine's notch and grows the die
+  over the box; a shard of at most 209.4 um keeps the notch where it was.
+  r22's second and third ECO passes are not needed by r26's layout.
 - Mutant survivors. No input reaches any of them, so no bench run can
   catch them (numbers of the draws on `8b71025` and, for 110, on
   `01514b5`):
