@@ -941,16 +941,18 @@ west edge, 6 um north of B2's bus pins, and the verdict station has the
 rows of the strip between B2 and the notch next to them as a region of its
 own, which keeps the wire from the hub to the station at about 450 um. At
 the inner corner of the notch's south edge, pins and station stood in the
-row channel under the notch, where the 512 wires of the A4 to B2 hop pass,
+row channel under the notch, where the wires of the A4 to B2 hop pass,
 and global route left 8,530 edges over there (run r23). ``verdict_ready``
 acts only on the station's registers at the pins,
 and every wire between the station and the hub runs from a register to a
 register with a cycle of its own. In run r12 the port's registers stood at
 the pins with ``block`` and ``taken`` crossing the die within a cycle, and
-those wires missed by up to 611.6 ps after the tree. The hub is 32 um wide
+those wires missed by up to 611.6 ps after the tree. The hub is 36 um wide
 rather than the 20 um first planned, because the engine netlist has about
-28,700 cells against the 16,000 of the plan. At 20 um its rows would be 78%
-full before repair.
+46,600 cells against the 16,000 of the plan. At 32 um its rows were 64%
+full after repair, and the lane 0 repeat history spilled into the strips
+and gaps (run r33); at 36 um they are 57% full. The die's width follows
+its 3:2 aspect, so the wider hub takes only from the strip east of A4.
 
 Inside a shard the six SRAMs stand in one band along the south edge, in two
 facing pairs, each pair a 256x128 beside two stacked 256x64 with their pin

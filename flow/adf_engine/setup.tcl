@@ -24,7 +24,7 @@ set notch_height_share 0.5
 # Strips and channels
 # Shard origins sit on a 0.432 um grid (M5 pitch and site width), so the hub
 # and the gaps are rounded to it, the gaps downwards.
-set hub_width 32.0
+set hub_width 36.0
 set shard_gap 12.0
 set row_channel 12.0
 set access_strip 6.0

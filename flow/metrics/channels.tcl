@@ -3,14 +3,14 @@ source [file dirname [file normalize [info script]]]/common.tcl
 
 # Limits
 # Plan, Floorplan, Sizes: gaps of at most 12 um between the shards of a row,
-# and a row channel of at most 12 um. The hub strip is 32 um, the width that
+# and a row channel of at most 12 um. The hub strip is 36 um, the width that
 # the engine's cell area needs, held to one step of the 0.432 um grid that
 # the shard origins sit on. The strip east of
 # A4 and the one between B2 and the notch give the engine access to those
 # shards' pins, and are at least the 6 um that the plan allows for them.
 set shard_gap_um 12.0
 set row_channel_um 12.0
-set hub_strip_um 32.0
+set hub_strip_um 36.0
 set hub_strip_step_um 0.432
 set access_strip_um 6.0
 tighten shard_gap_um max

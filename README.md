@@ -64,7 +64,7 @@ view by corner from the kit's own scaling (the plan, SRAM derates) and time
 | SLVT share | at most 35% of cells | shard 8.2% (r29), engine 9.2% (r30; own script on `6_eco`) | met |
 | cells | about 22,000 per shard, 16,000 engine | 40,176 per shard and 46,612 engine (r33 synthesis of `a9bd9bf`, every mend); 39,279 per shard (r26) and 45,010 engine (r32, `f66d217`) before the shard's notice path and the reservation rule; 43,166 engine in r31 | over plan, under the limits (1.5 times 44,000 and 32,000) |
 | outline | 557 x 371 um L; bounding box at most 308,000 um2 | 677.4 x 451.4 um L, box 305,795 um2, L 244,375 um2 (shard 111.0 x 208.4 um, hub 32.0 um, notch edges on the router's tiles, r24); r33 on the RTL with every mend: 692.9 x 461.7 um, box 319,925 um2, since its shard (40,176 cells at 52%, 111.0 x 210.6 um) moves the notch a step of 5.13 um north | over plan; over the goal in r33, `signoff/pending` |
-| channels | 12 um gaps and channel, hub from the engine's cell area (32 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script on `6_eco`, r29) | met |
+| channels | 12 um gaps and channel, hub from the engine's cell area (36 um) | gaps 11.664 um, row channel 11.976 um; hub strip 31.968 um (own script on `6_eco`, r29); 35.856 um in r33c's floorplan | met on r29; not measured on a finished layout since |
 | scan flush | every chain shifts | shard: 4 chains, 5,758 flops; engine: 37 chains, 13,383 engine flops and the eight shards' chains (r30, `6_eco` of both levels) | met |
 | reset | one clk edge of reset suffices | four-state check passes on the RTL of `a2609ee` (559 cycles after release, `desc_ready` high 276 cycles after `rst_n` rose) | met at RTL |
 
