@@ -11,6 +11,11 @@ const
   OWN_BELOW: 4;
   EVICTIONS: 2;
   NOTICE_DEPTH: 2;
+
+  -- Flags a shard may owe, as its 3-bit count holds, and the idle slots
+  -- that the engine counts after a flag before the next one may leave
+  FLAGS_OUT: 7;
+  IDLE_SLOTS: 2;
   HOLD_AFTER: 4;
   BUSY_BOUND: 16;
   STEP_BOUND: 32;
@@ -34,6 +39,13 @@ const
   INDICES: 2;
   WAYS_USED: 2;
 
+  -- Own writes may be corrected write-backs of stale words
+  WRITEBACKS: true;
+
+  -- A step that evicts a stale word with a write of it queued leaves that
+  -- write in place, which then revives the word
+  FAULT_NO_VOID: false;
+
   -- Specification as written: the hold serves only a pending sweep step,
   -- so a bank with no step asked for, as with SWEEP_INTERVAL 0, gets none
   FAULT_SWEEP_HOLD_ONLY: false;
@@ -54,6 +66,11 @@ type
   Operation: enum { NONE, ELSEWHERE, PLAIN, INSERT };
   Compare: enum { NO_COMPARE, COMPARE_ELSEWHERE, COMPARE_HERE };
 
+  -- A queued write's word: fresh, a write-back of a stale word, voided by
+  -- the step that evicts that word, and (ghosts) such a write left in place
+  -- before and after the eviction register has written the word
+  Word: enum { FRESH, STALE, VOIDED, EVICTED, REVIVES };
+
   -- What the bank does with this cycle: a read's outcome and own writes,
   -- or the evictions that a sweep step finds
   BankEvent: enum { QUIET, OWN_ONE, OWN_TWO, INSERTED, INSERTED_OWN_ONE, INSERTED_OWN_TWO,
@@ -72,6 +89,7 @@ type
     way: Way;
     index: Index;
     reserved: boolean;
+    word: Word;
   end;
 
   -- The bank's plan for a cycle, as its registers hold it
@@ -92,6 +110,7 @@ var
   slot_a_index: Index;
   network: array [Stage] of Request;
   drained: array [Position] of boolean;
+  stepped: array [Position] of boolean;
 
   -- Modelled shard
   queue: array [0..QUEUE_DEPTH-1] of Entry;
@@ -102,7 +121,7 @@ var
   s1_index: Index;
   evicting: boolean;
   notices: 0..NOTICE_DEPTH;
-  step_pending: boolean;
+  owed: 0..FLAGS_OUT;
   queue_served: boolean;
 
   -- Sequencer: filter operations at the modelled shard in the last two
@@ -114,9 +133,12 @@ var
   served: array [0..1] of array [0..REPEAT_FRAMES-1] of Operation;
   served_index: array [0..1] of array [0..REPEAT_FRAMES-1] of Index;
 
-  -- Sequencer's mirror and its view of the sweep
+  -- Sequencer's mirror and its view of the sweep: flags sent to the
+  -- modelled shard and not yet reported stepped, and idle slots since the
+  -- last flag
   mirror: 0..RESERVED_LIMIT;
-  step_asked: boolean;
+  flags_out: 0..FLAGS_OUT;
+  idle_slots: 0..IDLE_SLOTS;
   busy_run: 0..HOLD_AFTER;
 
   -- Waits, measured only when saturated
@@ -139,13 +161,92 @@ begin
   return total;
 end;
 
-procedure push(way: Way; index: Index; reserved: boolean);
+procedure push(way: Way; index: Index; reserved: boolean; word: Word);
 begin
   assert queued < QUEUE_DEPTH "filter write queue overflows";
   queue[queued].way := way;
   queue[queued].index := index;
   queue[queued].reserved := reserved;
+  queue[queued].word := word;
   queued := queued + 1;
+end;
+
+-- The newest queued write of a way at an index (QUEUE_DEPTH: none)
+function newest(way: Way; index: Index): 0..QUEUE_DEPTH;
+var
+  found: 0..QUEUE_DEPTH;
+begin
+  found := QUEUE_DEPTH;
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < queued then
+      if queue[i].way = way & queue[i].index = index then
+        found := i;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+-- Ways whose newest queued write at the index is a stale word's write-back,
+-- which a step there evicts
+function stale_queued(index: Index): 0..2;
+var
+  total: 0..2;
+  i: 0..QUEUE_DEPTH;
+begin
+  total := 0;
+  for way: Way do
+    i := newest(way, index);
+    if i < QUEUE_DEPTH then
+      if queue[i].word = STALE then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+-- The step at an index evicts each stale word with a write queued and
+-- voids its newest write; a write of that word left in place revives it
+-- when it drains after the eviction register
+procedure void_stale(index: Index);
+var
+  i: 0..QUEUE_DEPTH;
+begin
+  for way: Way do
+    i := newest(way, index);
+    if i < QUEUE_DEPTH then
+      if queue[i].word = STALE then
+        for j := 0 to QUEUE_DEPTH - 1 do
+          if j < queued then
+            if queue[j].way = way & queue[j].index = index & queue[j].word = STALE then
+              queue[j].word := ((j = i & !FAULT_NO_VOID) ? VOIDED : EVICTED);
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- Flags on their way to the bank, owed there, or stepped and not yet
+-- reported to the engine
+function flags_owed(): 0..3 * FLAGS_OUT;
+var
+  total: 0..3 * FLAGS_OUT;
+begin
+  total := owed;
+  for i: Stage do
+    if i <= POSITION & network[i].sweep then
+      total := total + 1;
+    end;
+  end;
+  for i: Position do
+    if stepped[i] then
+      total := total + 1;
+    end;
+  end;
+  return total;
 end;
 
 procedure clear_plan(var p: Plan);
@@ -195,10 +296,13 @@ begin
   served_index[slot][0] := ((operation = PLAIN | operation = INSERT) ? index : 0);
 end;
 
--- Engine's view: a step is pending from its flag to the bank's next idle cycle
-function flag_outstanding(): boolean;
+-- The bank takes a sweep step in this cycle
+function stepping(): boolean;
+var
+  at_hop: boolean;
 begin
-  return step_asked | flag_in_flight();
+  at_hop := network[POSITION].operation = PLAIN | network[POSITION].operation = INSERT;
+  return !at_hop & candidate[took].sweep_ready & (candidate[took].sweep | owed > 0);
 end;
 
 -- Every reserved write from the decision until its release or reported drain
@@ -244,6 +348,7 @@ begin
   end;
   for i: Position do
     drained[i] := false;
+    stepped[i] := false;
   end;
   undefine queue;
   queued := 0;
@@ -255,7 +360,7 @@ begin
   s1_index := 0;
   evicting := false;
   notices := 0;
-  step_pending := false;
+  owed := 0;
   queue_served := true;
   issued[0] := 2;
   issued[1] := 2;
@@ -266,7 +371,8 @@ begin
     end;
   end;
   mirror := 0;
-  step_asked := false;
+  flags_out := 0;
+  idle_slots := IDLE_SLOTS;
   busy_run := 0;
   step_wait := 0;
   starved := 0;
@@ -275,8 +381,10 @@ end;
 
 -- One clock cycle
 -- The choices are the traffic (a descriptor offered, its filter operations,
--- their indices and their outcome at the bank, the shard's own writes and
--- their ways), the sweep flag and the evictions that a step finds.
+-- their indices and their outcome at the bank, the shard's own writes, their
+-- ways and whether the first is a stale word's write-back), the sweep flag,
+-- the index of a step and the evictions that it finds beside the stale
+-- words with a write queued.
 ruleset
   offered: boolean;
   decided: Operation;
@@ -285,6 +393,8 @@ ruleset
   index: 0..INDICES-1;
   bank: BankEvent;
   way: 0..WAYS_USED-1;
+  writeback: boolean;
+  sweep_at: 0..INDICES-1;
   flag: boolean
 do
   rule "cycle"
@@ -301,13 +411,17 @@ do
           & (network[POSITION].operation = PLAIN | network[POSITION].operation = INSERT))
        | ((bank = INSERTED | bank = INSERTED_OWN_ONE | bank = INSERTED_OWN_TWO)
           & network[POSITION].operation = INSERT)
-       | ((bank = EVICT_ONE | bank = EVICT_TWO)
-          & candidate[took].sweep_ready & (candidate[took].sweep | step_pending)
-          & (network[POSITION].operation = NONE | network[POSITION].operation = ELSEWHERE)))
+       | ((bank = EVICT_ONE | bank = EVICT_TWO) & stepping()
+          & stale_queued(sweep_at) + (bank = EVICT_ONE ? 1 : 2) <= EVICTIONS))
     & (way = 0 | bank = OWN_ONE | bank = INSERTED | bank = INSERTED_OWN_ONE | bank = INSERTED_OWN_TWO)
-    -- A flag waits until the last step's evictions have drained, as the
-    -- engine's two idle slots per shard between flags provide
-    & (!flag | (!step_pending & !evicting & !flag_outstanding() & (!SATURATE | queue_served)))
+    & (!writeback
+       | (WRITEBACKS & (bank = OWN_ONE | bank = OWN_TWO | bank = INSERTED_OWN_ONE | bank = INSERTED_OWN_TWO)))
+    & (sweep_at = 0 | stepping())
+    -- A flag leaves once the engine has seen two idle slots of the shard
+    -- since the last one, and while the shard owes fewer than FLAGS_OUT.
+    -- Saturated, it also waits for a queued write to drain since the last
+    -- step, as a sweep interval longer than the held frames' spacing gives.
+    & (!flag | (flags_out < FLAGS_OUT & idle_slots = IDLE_SLOTS & (!SATURATE | queue_served)))
 
     -- Saturated: every slot offered, every filter operation at this shard
     & (!SATURATE | phase = 1 | offered = ready())
@@ -336,6 +450,9 @@ do
     target: Index;
     issue: Request;
     first_way: Way;
+    own_way: Way;
+    stepped_now: boolean;
+    voids: 0..2;
   begin
     inserted := bank = INSERTED | bank = INSERTED_OWN_ONE | bank = INSERTED_OWN_TWO;
     own := (bank = OWN_ONE | bank = INSERTED_OWN_ONE ? 1 : (bank = OWN_TWO | bank = INSERTED_OWN_TWO ? 2 : 0));
@@ -356,11 +473,12 @@ do
     arriving := network[POSITION];
     at_hop := arriving.operation = PLAIN | arriving.operation = INSERT;
     plan := candidate[took];
-    plan_sweep := plan.sweep | (plan.sweep_ready & step_pending);
+    plan_sweep := plan.sweep | (plan.sweep_ready & owed > 0);
     plan_drain := plan.drain & !plan_sweep;
     armed := plan.armed & (plan_drain | FAULT_LATE_SWEEP);
     granted := at_hop & arriving.grant & armed;
     drained_now := false;
+    stepped_now := false;
     wrote := false;
 
     -- Plans for the next cycle, for the busy (0) and idle or granted (1)
@@ -373,7 +491,7 @@ do
       sweep_allowed := !evict_waiting & !(outcome = 1 & plan_sweep) & room;
       clear_plan(next[outcome]);
       next[outcome].evict := evict_waiting;
-      next[outcome].sweep := sweep_allowed & step_pending & !(outcome = 1 & plan_sweep);
+      next[outcome].sweep := sweep_allowed & owed > 0;
       next[outcome].sweep_ready := sweep_allowed;
       if !evict_waiting & !next[outcome].sweep & queued > shift then
         next[outcome].drain := true;
@@ -385,7 +503,7 @@ do
 
     -- Every shard takes the sweep flag whatever the hop
     if arriving.sweep then
-      assert !step_pending "sweep flag arrives while the last step is still pending";
+      assert owed < FLAGS_OUT "flags owed overflow the count";
     end;
 
     if plan_drain & (granted | !at_hop) then
@@ -394,6 +512,7 @@ do
       assert queued > 0 "write drains an empty queue";
       target := (granted ? arriving.index : plan.index);
       assert queue[0].way = plan.way & queue[0].index = target "write lands elsewhere than its queue entry";
+      assert queue[0].word != REVIVES "a voided write never revives an evicted word";
       drained_now := queue[0].reserved;
       wrote := true;
       for i := 0 to QUEUE_DEPTH - 2 do
@@ -410,6 +529,7 @@ do
       -- Armed for a drain that a late sweep step took over
       assert queued > 0 "write drains an empty queue";
       assert queue[0].way = plan.way & queue[0].index = arriving.index "write lands elsewhere than its queue entry";
+      assert queue[0].word != REVIVES "a voided write never revives an evicted word";
       drained_now := queue[0].reserved;
       wrote := true;
       for i := 0 to QUEUE_DEPTH - 2 do
@@ -421,10 +541,22 @@ do
       undefine queue[queued];
     elsif !at_hop & plan.evict then
       evicting := false;
+      for i := 0 to QUEUE_DEPTH - 1 do
+        if i < queued then
+          if queue[i].word = EVICTED then
+            queue[i].word := REVIVES;
+          end;
+        end;
+      end;
     elsif !at_hop & plan_sweep then
-      step_pending := false;
-      evicting := evictions > 0;
-      notices := notices + evictions;
+      -- Steps in the order of their flags; stale words with a write queued
+      -- are evicted beside the ones found in the set
+      owed := owed - 1;
+      stepped_now := true;
+      voids := stale_queued(sweep_at);
+      void_stale(sweep_at);
+      evicting := evictions + voids > 0;
+      notices := notices + evictions + voids;
       if SATURATE then
         queue_served := false;
       end;
@@ -435,7 +567,7 @@ do
       first_way := way;
       if arriving.operation = INSERT then
         if inserted then
-          push(way, arriving.index, true);
+          push(way, arriving.index, true, FRESH);
           first_way := (WAYS_USED = 2 ? 1 - way : 0);
         else
           network[POSITION].release := true;
@@ -443,7 +575,10 @@ do
       end;
       for i := 1 to 2 do
         if i <= own & queued < OWN_BELOW then
-          push((WAYS_USED = 2 ? (i = 1 ? first_way : 1 - first_way) : 0), arriving.index, false);
+          -- A write-back reads the stored word, so none of it is queued
+          own_way := (WAYS_USED = 2 ? (i = 1 ? first_way : 1 - first_way) : 0);
+          push(own_way, arriving.index, false,
+               ((i = 1 & writeback & newest(own_way, arriving.index) = QUEUE_DEPTH) ? STALE : FRESH));
         end;
       end;
       network[POSITION].operation := NONE;
@@ -455,7 +590,7 @@ do
     s1_serve := at_hop;
     s1_index := (at_hop ? arriving.index : 0);
     if arriving.sweep then
-      step_pending := true;
+      owed := owed + 1;
       network[POSITION].sweep := false;
     end;
 
@@ -472,6 +607,10 @@ do
     if drained[SHARDS - 1 - POSITION] then
       assert mirror > 0 "drain reported without a reservation";
       mirror := mirror - 1;
+    end;
+    if stepped[SHARDS - 1 - POSITION] then
+      assert flags_out > 0 "step reported without a flag";
+      flags_out := flags_out - 1;
     end;
 
     -- Lane 1 slot issued this cycle
@@ -513,28 +652,29 @@ do
       issued[0] := 2;
     end;
 
-    -- Sequencer's view of the modelled bank: a step is taken in the first
-    -- idle cycle after the one in which its flag arrives
+    -- Sequencer's view of the sweep: a flag waits for two idle slots of
+    -- the shard since the last one, counted at issue, and the hold serves
+    -- a flagged step that has not had them
+    if flag then
+      flags_out := flags_out + 1;
+      idle_slots := 0;
+    elsif (issue.operation = NONE | issue.operation = ELSEWHERE) & idle_slots < IDLE_SLOTS then
+      idle_slots := idle_slots + 1;
+    end;
     if !at_hop then
       busy_run := 0;
-      if !flag_in_flight() & !arriving.sweep then
-        step_asked := false;
-      end;
-    elsif (flag_outstanding() & !flag_in_flight()) | (!FAULT_SWEEP_HOLD_ONLY & mirror > 0) then
+    elsif (idle_slots < IDLE_SLOTS & !flag_in_flight()) | (!FAULT_SWEEP_HOLD_ONLY & mirror > 0) then
       if busy_run < HOLD_AFTER then
         busy_run := busy_run + 1;
       end;
     end;
-    if flag then
-      step_asked := true;
-    end;
 
     -- Waits
     if SATURATE then
-      if step_pending & step_wait < STEP_BOUND then
-        step_wait := step_wait + 1;
-      elsif !step_pending then
+      if owed = 0 | stepped_now then
         step_wait := 0;
+      elsif step_wait < STEP_BOUND then
+        step_wait := step_wait + 1;
       end;
       if !at_hop | granted | reserved_queued() = 0 then
         starved := 0;
@@ -555,8 +695,10 @@ do
     network[0] := issue;
     for i := SHARDS - 1 to 1 by -1 do
       drained[i] := drained[i - 1];
+      stepped[i] := stepped[i - 1];
     end;
     drained[0] := drained_now;
+    stepped[0] := stepped_now;
     for i: Stage do
       if i > POSITION then
         network[i].operation := NONE;
@@ -571,6 +713,7 @@ do
     for i: Position do
       if i > SHARDS - 1 - POSITION then
         drained[i] := false;
+        stepped[i] := false;
       end;
     end;
 
@@ -587,6 +730,9 @@ end;
 
 invariant "mirror counts every reserved write until its release or reported drain"
   mirror = reserved_writes();
+
+invariant "the engine's flags out equal the steps that the shard owes or has not reported"
+  flags_out = flags_owed();
 
 invariant "a sweep step is taken within a bounded time"
   step_wait < STEP_BOUND;

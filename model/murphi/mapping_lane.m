@@ -25,6 +25,15 @@ const
   -- The hairpin's reverse word at index 0 beside W, or at either index
   INDICES: 2;
 
+  -- The lane 1 request's count field: -1s of the second decrement queue,
+  -- each sent in a cycle whose lane 0 count field has no change for the
+  -- modelled bank
+  SECOND_FIELD: true;
+
+  -- Both count fields of a cycle may carry a change for the modelled bank,
+  -- of which the bank queues the lane 1 one
+  FAULT_SHARED_BANK: false;
+
   -- Far grant: a LOOKUP of the key looked up four cycles earlier may take
   -- the write of a bank armed for the index it served four cycles earlier
   FAR_GRANT: true;
@@ -95,13 +104,16 @@ type
 
   -- A lane 0 slot as the modelled shard sees it: an operation at hop 0
   -- here (busy), a LOOKUP here (read, at index), a lookup of M (lookup),
-  -- the count field, the second table beat, and the grant bits
+  -- the count field, the lane 1 request's count field (a -1 or none), the
+  -- second table beat, and the grant bits
+  Field: 0..1;
   Slot: record
     busy: boolean;
     read: boolean;
     index: Index;
     lookup: boolean;
     update: Update;
+    evict: Update;
     table: boolean;
     grant: boolean;
     far_grant: boolean;
@@ -155,14 +167,16 @@ var
   mirror: 0..RESERVED_LIMIT;
   starve: 0..STARVE_WAIT;
 
-  notices: array [0..NOTICE_BUFFER-1] of Target;
-  notice_count: 0..NOTICE_BUFFER;
-  notice_wait: 0..WAIT_BOUND;
+  -- Decrement queues of the lane 0 and lane 1 count fields
+  notices: array [Field] of array [0..NOTICE_BUFFER-1] of Target;
+  notice_count: array [Field] of 0..NOTICE_BUFFER;
+  notice_wait: array [Field] of 0..WAIT_BOUND;
 
   table_state: TableState;
   table_target: Target;
   table_wait: 0..WAIT_BOUND;
-  table_older: boolean;
+  -- Notices of each queue that arrived before the waiting table write
+  ahead: array [Field] of 0..NOTICE_BUFFER;
   stuck: 0..WAIT_BOUND;
 
   -- Ghost: +1s of M allowed or inserted that have not reached the bank
@@ -235,6 +249,9 @@ begin
     if network[i].update != NONE then
       total := total + 1;
     end;
+    if network[i].evict != NONE then
+      total := total + 1;
+    end;
     if network[i].table then
       total := total + 1;
     end;
@@ -267,9 +284,14 @@ begin
 end;
 
 -- Writes to the modelled bank that wait for a reservation
-function notice_waiting(): boolean;
+function notice_waiting(field: Field): 0..1;
 begin
-  return !FAULT_FIRST_COME & notice_count > 0 & notices[0] != OTHER;
+  return ((!FAULT_FIRST_COME & notice_count[field] > 0 & notices[field][0] != OTHER) ? 1 : 0);
+end;
+
+function table_older(): boolean;
+begin
+  return ahead[0] = 0 & ahead[1] = 0;
 end;
 
 function table_waiting(): boolean;
@@ -277,16 +299,19 @@ begin
   return !FAULT_FIRST_COME & table_state = WAITING & table_target = MAPPING;
 end;
 
-procedure pop_notice();
+procedure pop_notice(field: Field);
 begin
   for i := 0 to NOTICE_BUFFER - 1 do
-    if i + 1 < notice_count then
-      notices[i] := notices[i + 1];
+    if i + 1 < notice_count[field] then
+      notices[field][i] := notices[field][i + 1];
     end;
   end;
-  notice_count := notice_count - 1;
-  undefine notices[notice_count];
-  notice_wait := 0;
+  notice_count[field] := notice_count[field] - 1;
+  undefine notices[field][notice_count[field]];
+  notice_wait[field] := 0;
+  if ahead[field] > 0 then
+    ahead[field] := ahead[field] - 1;
+  end;
 end;
 
 procedure push(e: Entry);
@@ -500,7 +525,8 @@ begin
   s1_lookup := at_hop & arriving.read;
   s1_index := arriving.index;
   s1_fresh := lookup_fresh;
-  s1_update := arriving.update;
+  -- The bank registers one count change a cycle, the lane 1 one first
+  s1_update := (arriving.evict != NONE ? arriving.evict : arriving.update);
   s1_table := arriving.table;
 
   -- Values that no later step reads are held at one value
@@ -538,6 +564,7 @@ begin
     network[i].read := false;
     network[i].index := 0;
     network[i].update := NONE;
+    network[i].evict := NONE;
     network[i].table := false;
     network[i].lookup := false;
     network[i].grant := false;
@@ -578,12 +605,14 @@ begin
   mirror := 0;
   starve := 0;
   undefine notices;
-  notice_count := 0;
-  notice_wait := 0;
+  for k: Field do
+    notice_count[k] := 0;
+    notice_wait[k] := 0;
+    ahead[k] := 0;
+  end;
   table_state := IDLE;
   undefine table_target;
   table_wait := 0;
-  table_older := false;
   stuck := 0;
   unlanded := 0;
 end;
@@ -599,6 +628,7 @@ ruleset
   reverse: 0..INDICES-1;
   flag: boolean;
   notice: NoticeChoice;
+  notice_field: Field;
   table: Choice;
   fault: 0..ERROR_CHOICES-1
 do
@@ -615,7 +645,8 @@ do
        | (pipeline[RESULT_AGE].accepted
           & (pipeline[RESULT_AGE].target = OTHER
              | (pipeline[RESULT_AGE].target = MAPPING & pipeline[RESULT_AGE].insert))))
-    & (notice = NO_NOTICE | (NOTICES & notice_count < NOTICE_BUFFER))
+    & (notice_field = 0 | (SECOND_FIELD & notice != NO_NOTICE))
+    & (notice = NO_NOTICE | (NOTICES & notice_count[notice_field] < NOTICE_BUFFER))
     & (notice != NOTICE_NEIGHBOUR | NEIGHBOURS)
     & (table = NOTHING | (TABLE_WRITES & table_state = IDLE))
     & (fault = 0 | (s2_lookup & queued < OWN_LIMIT))
@@ -682,7 +713,7 @@ do
         undefine pipeline[DECIDE_AGE].missing;
 
         -- A new +1 never takes an entry that a waiting write needs
-        if flag & mirror + (notice_waiting() ? 1 : 0) + (table_waiting() ? 1 : 0) < RESERVED_LIMIT then
+        if flag & mirror + notice_waiting(0) + notice_waiting(1) + (table_waiting() ? 1 : 0) < RESERVED_LIMIT then
           pipeline[DECIDE_AGE].insert := true;
           mirror := mirror + 1;
           adjust_missing(true);
@@ -716,6 +747,7 @@ do
     issue.read := false;
     issue.index := 0;
     issue.update := NONE;
+    issue.evict := NONE;
     issue.table := false;
     issue.lookup := false;
     issue.grant := false;
@@ -756,13 +788,27 @@ do
     -- Eviction -1 in a free count field, reserved like every write
     -- Of a waiting -1 and a waiting table write, the older one gets the
     -- last free entry, or a stream of either could starve the other.
-    if field_free & notice_count > 0 then
-      if notices[0] = OTHER then
-        pop_notice();
-      elsif mirror + (table_waiting() & table_older ? 1 : 0) < RESERVED_LIMIT then
+    if field_free & notice_count[0] > 0 then
+      if notices[0][0] = OTHER then
+        pop_notice(0);
+      elsif mirror + (table_waiting() & table_older() ? 1 : 0) < RESERVED_LIMIT then
         mirror := mirror + 1;
-        issue.update := (notices[0] = MAPPING ? DECREMENT : NEIGHBOUR_DECREMENT);
-        pop_notice();
+        issue.update := (notices[0][0] = MAPPING ? DECREMENT : NEIGHBOUR_DECREMENT);
+        pop_notice(0);
+      end;
+    end;
+
+    -- Lane 1 -1 in every cycle, for the modelled bank only when the lane 0
+    -- field carries no change for it
+    issue.evict := NONE;
+    if notice_count[1] > 0 then
+      if notices[1][0] = OTHER then
+        pop_notice(1);
+      elsif (issue.update = NONE | FAULT_SHARED_BANK)
+            & mirror + (table_waiting() & table_older() ? 1 : 0) < RESERVED_LIMIT then
+        mirror := mirror + 1;
+        issue.evict := (notices[1][0] = MAPPING ? DECREMENT : NEIGHBOUR_DECREMENT);
+        pop_notice(1);
       end;
     end;
 
@@ -771,7 +817,7 @@ do
       if table_state = WAITING then
         if table_target = OTHER then
           table_state := LOW_ISSUED;
-        elsif mirror + (notice_waiting() & !table_older ? 1 : 0) < RESERVED_LIMIT then
+        elsif mirror + (table_older() ? 0 : notice_waiting(0) + notice_waiting(1)) < RESERVED_LIMIT then
           mirror := mirror + 1;
           issue.busy := true;
           table_state := LOW_ISSUED;
@@ -802,20 +848,19 @@ do
     if table != NOTHING then
       table_state := WAITING;
       table_target := (table = HERE ? MAPPING : OTHER);
-      table_older := notice_count = 0;
+      ahead[0] := notice_count[0];
+      ahead[1] := notice_count[1];
     end;
 
     if notice != NO_NOTICE then
-      if notice_count = 0 then
-        table_older := table_state = WAITING;
-      end;
-      notices[notice_count] := (notice = NOTICE_MAPPING ? MAPPING
+      notices[notice_field][notice_count[notice_field]] := (notice = NOTICE_MAPPING ? MAPPING
                                 : (notice = NOTICE_NEIGHBOUR ? NEIGHBOUR : OTHER));
-      notice_count := notice_count + 1;
+      notice_count[notice_field] := notice_count[notice_field] + 1;
     end;
 
-    if !(table_state = WAITING & notice_count > 0) then
-      table_older := false;
+    if table_state != WAITING then
+      ahead[0] := 0;
+      ahead[1] := 0;
     end;
 
     -- Drained bitmap reaches the engine SHARDS - POSITION cycles after the drain
@@ -838,6 +883,7 @@ do
         network[i].read := false;
         network[i].index := 0;
         network[i].update := NONE;
+        network[i].evict := NONE;
         network[i].table := false;
         network[i].lookup := false;
         network[i].grant := false;
@@ -857,8 +903,10 @@ do
       else
         starve := 0;
       end;
-      if SATURATE & notice_count > 0 & notice_wait < WAIT_BOUND then
-        notice_wait := notice_wait + 1;
+      for k: Field do
+        if SATURATE & notice_count[k] > 0 & notice_wait[k] < WAIT_BOUND then
+          notice_wait[k] := notice_wait[k] + 1;
+        end;
       end;
       if table_state != IDLE & table_wait < (SATURATE ? WAIT_BOUND : TABLE_WAIT) then
         table_wait := table_wait + 1;
@@ -905,7 +953,7 @@ invariant "mirror counts every reserved write until its drain is reported"
   mirror = reserved_writes();
 
 invariant "an eviction count update waits a bounded time"
-  notice_wait < WAIT_BOUND;
+  notice_wait[0] < WAIT_BOUND & notice_wait[1] < WAIT_BOUND;
 
 invariant "a table write waits a bounded time"
   table_wait < WAIT_BOUND;

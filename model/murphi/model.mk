@@ -158,6 +158,12 @@ mapping-stale-arm.model := mapping_lane
 mapping-stale-arm.set := SATURATE=true TABLE_WRITES=false NOTICES=false NEIGHBOURS=false EVENTUALLY_EMPTY=false FAULT_STALE_ARM=true
 mapping-stale-arm.expect := write lands elsewhere than its queue entry
 
+# Both count fields of a cycle at the modelled bank, which registers one
+MODEL_RUNS += mapping-shared-bank
+mapping-shared-bank.model := mapping_lane
+mapping-shared-bank.set := SATURATE=true TABLE_WRITES=false EVENTUALLY_EMPTY=false FAULT_SHARED_BANK=true $(MAPPING_PROTOCOL)
+mapping-shared-bank.expect := mirror counts every reserved write until its drain is reported
+
 # Flows in alternate frames, every lookup at the shard, no starvation hold:
 # with parity errors and -1s of M and X, and without the far grant
 MAPPING_ALTERNATE := SATURATE=true ALTERNATE=true FAULT_NO_STARVE_HOLD=true TABLE_WRITES=false EVENTUALLY_EMPTY=false
@@ -245,6 +251,13 @@ MODEL_RUNS += filter-no-repeats
 filter-no-repeats.model := filter_lane
 filter-no-repeats.set := SATURATE=true HOLD=false $(FILTER_PROTOCOL)
 filter-no-repeats.expect := a bank with a reserved write queued drains it or gets an idle cycle within a bounded time
+
+# A step that evicts a stale word with its write-back queued and leaves
+# that write in place
+MODEL_RUNS += filter-no-void
+filter-no-void.model := filter_lane
+filter-no-void.set := SATURATE=true FAULT_NO_VOID=true $(FILTER_PROTOCOL)
+filter-no-void.expect := a voided write never revives an evicted word
 
 # One run: set the constants, generate and compile the verifier, check the result
 # A constant that sed did not find fails the run, so a renamed constant
