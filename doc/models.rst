@@ -19,15 +19,17 @@ file                              contents
                                   mapping bank's plan, write queue, count read
                                   and write, takeover, near and far write
                                   grants, the mirror and drained bitmap, the
-                                  +1 and -1
-                                  count updates, table writes, the tracker
+                                  +1 and the -1s of both count fields and
+                                  decrement queues, table writes, the tracker
                                   windows, intake holds
 ``model/murphi/filter_lane.m``    lane 1 cycle by cycle: frames and slots, one
                                   filter bank's plan and write queue under the
                                   4-reserved, 8-deep rule, write grants, the
-                                  mirror, the sweep flag, step and eviction
-                                  register, repeats answered by the engine,
-                                  the starvation hold
+                                  mirror, sweep flags owed as a count and
+                                  the stepped report, step and eviction
+                                  register, the void of a stale word's
+                                  queued write-back, repeats answered by the
+                                  engine, the starvation hold
 ================================= ==============================================
 
 ``make model`` builds and runs every configuration below and fails on an
@@ -35,7 +37,7 @@ invariant or assertion, a deadlock, or a run past fifteen minutes. Runs of a
 faulty variant pass only when the named property fails, so each
 counterexample stays reproducible. Verifiers are compiled with
 ``cc -O2 -mcx16`` and run on four threads (faulty variants on one, for the
-shortest trace). The whole target takes about fifty minutes, and logs with
+shortest trace). The tables below give each run's time, and logs with
 full traces are left in ``build/model``.
 
 Count protocol
@@ -176,12 +178,20 @@ and measure waits.
 
 The mapping lane model issues the forward lookup in slot A, the hairpin's
 reverse lookup in slot B, table writes as two beats in free op slots, the
-+1 in slot A's count field at ``a + 12`` and -1s in free count fields. It
-leaves out the -1 of the lane 1 request. The engine sends that -1 only to
-another bank than the lane 0 count update of its cycle, so the modelled
-bank still meets at most one count update a cycle, as its free -1s already
-give. The model checks neither that rule, which RTL assertions check in
-every bench run, nor the second decrement queue. The
++1 in slot A's count field at ``a + 12`` and -1s of the first decrement
+queue in free lane 0 count fields. The lane 1 request's count field takes
+-1s of the second decrement queue in every cycle. With one bank modelled,
+the rule that this -1 goes to another bank than the lane 0 count update
+of its cycle becomes: a lane 1 -1 for the modelled bank is sent only in a
+cycle whose lane 0 field carries no +1 or -1 for it. The mirror reserves
+both fields' -1s at their issue, and a table write that arrived before
+every waiting notice of both queues is the older one. Notices arrive one
+a cycle, into either queue. Only mapping-fields-0, mapping-second-field
+and mapping-shared-bank send lane 1 -1s. The other runs leave them out:
+on a saturated shard a lane 1 -1 waits without bound (Findings), and with
+them mapping-notices-0 passed 12 million states in five minutes, so
+mapping-fields-0 checks them under free traffic with 2 reserved entries of
+6. The
 mapping bank is modelled as the RTL schedules it (Bank schedule in the
 specification): a plan for each outcome of the cycle before, a count read
 in an idle cycle or taken over from a lookup in stage 1, the changed word
@@ -223,7 +233,14 @@ would multiply the states by the values of every word in flight.
 The filter lane model reserves an insert at its decision, releases it with a
 response that shows no insert, and frees it from the drained bitmap. Every
 read may add one or two own writes, each only while fewer than 4 entries
-are queued, at the read's index and in either of two ways. The bank plans
+are queued, at the read's index and in either of two ways, and the first
+may be the corrected write-back of a stale word that has no write queued.
+The bank counts the sweep flags it owes, up to 7, and takes them in order.
+A flag leaves once the engine has counted two idle slots of the shard at
+issue since the last flag, and while fewer than 7 are out, which the
+stepped bitmap reports back. A step at an index evicts the stale word of
+each way whose newest queued write is such a write-back and voids that
+write, beside the evictions it finds in the set, at most two in all. The bank plans
 each cycle in the cycle before, for both outcomes: the eviction register
 first, then a pending sweep step (when the notice queue has room for its
 evictions), then the queue head, armed when the head that the outcome
@@ -239,6 +256,10 @@ so the slot arrives empty, and an insert so answered reserves nothing.
 Properties:
 
 - the mirror equals the reserved writes,
+- the engine's flags out equal the flags on their way, owed and stepped
+  but not yet reported, and no flag finds the count full,
+- a voided write never revives an evicted word: no write of an evicted
+  word that was queued before its step drains after the eviction register,
 - no reserved write finds the queue full, and no more than the reserved
   limit are queued,
 - every write, idle or granted, drains the queue head at its way and index,
@@ -250,39 +271,50 @@ Properties:
 =============================== =============================== ========== =====
 run                             configuration                   states     time
 =============================== =============================== ========== =====
-mapping-notices-0, -1           descriptors and -1s             4,932,548  125 s
-                                                                7,614,936  176 s
-mapping-tables-0, -1            descriptors and table writes    10,127,417 202 s
+mapping-notices-0, -1 *         descriptors and -1s, lane 0     4,932,548  125 s
+                                field only                      7,614,936  176 s
+mapping-fields-0                descriptors and -1s of both     4,082,741  144 s
+                                fields, 2 of 6
+mapping-tables-0, -1 *          descriptors and table writes    10,127,417 202 s
                                                                 14,418,464 275 s
-mapping-saturated-0, -1         every lookup at the shard, -1s  446,017    43 s
-                                and table writes, waits,        726,230    72 s
+mapping-saturated-0, -1         every lookup at the shard, -1s  446,017    61 s
+                                and table writes, waits,        726,230    99 s
                                 liveness
-mapping-grants-errors-0, -1     every lookup at the shard, both 153,050    4 s
-                                indexes, parity errors, waits   215,382    6 s
-mapping-grants-neighbours-0, -1 every lookup at the shard, both 470,313    10 s
-                                indexes, -1s of M and X, waits  850,756    18 s
-filter-0, -1                    free traffic and sweep          1,351,860  45 s
+mapping-grants-errors-0, -1     every lookup at the shard, both 153,050    6 s
+                                indexes, parity errors, waits   215,382    8 s
+mapping-grants-neighbours-0, -1 every lookup at the shard, both 470,313    13 s
+                                indexes, -1s of M and X, waits  850,756    23 s
+filter-0, -1 *                  free traffic and sweep          4,085,241  245 s
                                                                 2,404,759  87 s
-filter-saturated-0, -1          every operation at the shard,   264,375    8 s
-                                waits                           315,785    12 s
-filter-grants                   as filter-saturated-0, both     3,034,888  412 s
+filter-saturated-0, -1          every operation at the shard,   1,499,782  82 s
+                                waits                           2,722,113  149 s
+filter-grants *                 as filter-saturated-0, both     3,034,888  412 s
                                 indexes and ways, 2 of 3
-mapping-notices-16              as mapping-notices-0, 12 of 16  16,605,757 500 s
+mapping-notices-16 *            as mapping-notices-0, 12 of 16  16,605,757 500 s
 mapping-saturated-16            as mapping-saturated-0, 12 of   37,696     1 s
                                 16, -1s only, no liveness
-mapping-far-grant-0, -1         every lookup at the shard in    2,988,485  98 s
+mapping-far-grant-0, -1 *       every lookup at the shard in    2,988,485  135 s
                                 alternate frames, parity        6,390,725  220 s
                                 errors, -1s of M and X, waits,
                                 no starvation hold
-filter-16                       as filter-0, 12 of 16           2,317,433  90 s
-filter-saturated-16-0           as filter-saturated-0, 12 of 16 385,954    12 s
-filter-saturated-16-1           as filter-saturated-1, 12 of 16 451,332    16 s
-filter-repeats-0, -1            every operation at the shard as 46,106     2 s
-                                under one flow, repeats, waits, 48,718     2 s
+filter-16 *                     as filter-0, 12 of 16           2,317,433  90 s
+filter-saturated-16-0           as filter-saturated-0, 12 of 16 2,596,425  158 s
+filter-saturated-16-1 *         as filter-saturated-1, 12 of 16 451,332    16 s
+filter-repeats-0, -1            every operation at the shard as 182,781    11 s
+                                under one flow, repeats, waits, 289,650    17 s
                                 no intake hold
-filter-repeats-ways             as filter-repeats-0, either way 177,461    9 s
-filter-repeats-16               as filter-repeats-0, 12 of 16   46,106     2 s
+filter-repeats-ways             as filter-repeats-0, either way 2,540,680  286 s
+filter-repeats-16               as filter-repeats-0, 12 of 16   182,781    13 s
 =============================== =============================== ========== =====
+
+The figures of the rows marked * are those of the models before the
+sweep flags owed, the void and the lane 1 -1, except filter-0 and
+mapping-far-grant-0, which were run on the present models. Of the present
+models, filter-saturated-16-1 and mapping-notices-0 with the lane 1 -1
+ran past five minutes (mapping-notices-0 passed 12 million states), and
+the others marked were not run again. The mapping runs without notices
+and those that leave the lane 1 -1 out have the state space they had
+before (the saturated and grant runs kept their exact counts).
 
 The protocol runs keep every lookup and filter operation at index 0, the
 filter bank's writes in one way, and leave X and parity errors out; the
@@ -299,8 +331,13 @@ only tell bounded from unbounded, since the hold thresholds are scaled down
 (2 frames for the table write's 64, 2 frames and 4 cycles for the
 starvation holds). The alternate and repeat runs have no intake hold at
 all, so their writes and steps drain only through grants and the idle
-cycles that repeats leave. Left out: other shards' banks, filter word
-errors, echo, output back-pressure, and the engine's handling of a full
+cycles that repeats leave. In the saturated filter runs a flag also waits
+until the queue has drained a write since the last step, which stands for
+a sweep interval longer than the held frames' spacing: with every step
+evicting and a step owed at every held frame, the held frames' idle
+cycles all go to steps and evictions, and a reserved write waits for a
+step that evicts nothing. Left out: other shards' banks, filter word
+errors other than the stale write-backs, echo, output back-pressure, and the engine's handling of a full
 notice buffer, since these models let the engine take every notice.
 Notices and table writes are checked in separate runs, because together
 they did not finish in fifteen minutes. Both meet in the saturated runs.
@@ -311,8 +348,9 @@ Findings
 Each counterexample is a run of ``make model`` that must fail. The first
 nine also have a directed test in ``tests/cases/murphi``: the first two
 confirm the design review, the next four were new with the first models,
-and the next three come from the write grants. The last five check the held
-list, the reservations, repeats and the far grant.
+and the next three come from the write grants. The next five check the held
+list, the reservations, repeats and the far grant, and the last two the
+void and the second count field (design review O2 and O1).
 The models pass with the change given for each.
 
 =========================== ======================================= ==========
@@ -322,16 +360,18 @@ count-early-release         ``limit_windows.txt``                   175
 count-wrap                  ``generation_reuse.txt``                3,102
 count-revive                ``eviction_against_writeback.txt``      9,998
 mapping-no-starve-hold      ``mapping_queue_starved.txt``           42,319
-filter-sweep-hold-only      ``filter_queue_starved.txt``            122,320
+filter-sweep-hold-only      ``filter_queue_starved.txt``            241,581
 mapping-first-come          ``table_write_against_evictions.txt``   572,104
 mapping-double-read         ``count_read_twice.txt``                23,053
 mapping-stale-arm           ``stale_arming.txt``                    332
-filter-late-sweep           ``late_sweep_grant.txt``                105,117
+filter-late-sweep           ``late_sweep_grant.txt``                242,309
 count-pending-all           none                                    307
 count-held-inserts          ``stale_mark_compares`` (bench)         37,379
 count-reserve-all           ``reservations_of_one_mapping`` (bench) 21,586
-filter-no-repeats           none                                    79,042
+filter-no-repeats           none                                    120,979
 mapping-no-far-grant        none                                    253,321
+filter-no-void              ``writeback_revives_evicted.txt``       351,824
+mapping-shared-bank         ``count_fields_one_bank.txt``           19,245
 =========================== ======================================= ==========
 
 Early release (design review R3). Two new remotes of a mapping at the limit
@@ -357,10 +397,11 @@ count is one low from then on, and a second eviction takes it lower. A
 reserved write to an evicted word cannot exist, because the sweep sees it and
 its age is fresh. The design cancels the write-back: a step that evicts a
 stale word with a write of it queued voids that write, which then drains as
-an empty word (Write queues). The filter lane model does not model the void:
-its step leaves such a word for the next round, and its flag arrives only
-while no step is pending, where the RTL now counts the flags that a shard
-owes. In the RTL a step also
+an empty word (Write queues). The filter lane model checks the void
+(filter-no-void, ``writeback_revives_evicted.txt``): without it, a compare
+under one flow queues a stale word's write-back, the next step evicts the
+word, the eviction register writes the way in the next idle cycle and the
+write-back in the one after. In the RTL a step also
 corrects a word that it does not evict, so the word reaches its evicting step
 with its wrong bit only when the step before found its own insert still
 queued. The bench sets that up in a bank that three hairpin flows in turn keep
@@ -457,6 +498,25 @@ reservation, 1 + 0 + 0 + 1 = 2, and is refused, and B's counts A's, so
 neither gets in until a reservation ends. Counting only older reservations
 fixes it: A, the older, counts none and is inserted.
 
+Both count fields at one bank (mapping-shared-bank: the lane 1 -1 sent
+beside a lane 0 change for the same bank). Notices of M reach both
+decrement queues, and a -1 of each leaves in one cycle. The bank registers
+one count update a cycle, the lane 1 one, so the lane 0 -1 is lost: the
+mirror keeps its entry reserved with no drain to free it, and M's count
+stays one high. The rule of Lane 0, a lane 1 -1 only for another bank than
+the lane 0 update of its cycle, fixes it.
+
+Lane 1 -1 behind the lane 0 field (mapping-second-field, open: the run
+fails on the design). Every lookup lands in the shard, whose queue is at
+the reserved limit. A notice of M waits in the second decrement queue,
+while notices of M reach the first queue every other frame. Whenever an
+entry frees, the lane 0 field's -1 takes it, since a lane 1 -1 never goes
+to the bank of the lane 0 field's, and the lane 1 -1 waits past 16 frames,
+for as long as the first queue has a -1 for that bank. The wait is bounded
+only by the supply of such notices. An age rule between the two queues'
+heads for one bank, like the one between a -1 and a table write, would
+bound it.
+
 Decisions the models had to make, which the specification should state:
 
 - A count update is read once, in an idle cycle or by taking over a
@@ -472,11 +532,11 @@ Decisions the models had to make, which the specification should state:
   queued entries. A refresh after an insert's hit is an own write, and the
   ``write_queued`` flag of a lane 1 response reports only the inserted
   word.
-- The sequencer takes a requested sweep step as done at the bank's first
-  idle cycle after the cycle in which the flag arrives, since the bank
-  sees the flag a cycle late. A held frame gives two idle cycles in a row,
-  so the step is taken even when the eviction register takes the first,
-  and the next flag waits until the last step's evictions have drained.
+- The sequencer takes a flagged step as served once it has counted two
+  idle filter slots of every shard since the flag, one for the previous
+  step's evictions and one for the step. A shard that takes it later owes
+  it in its count, and the stepped bitmap ends the engine's count of
+  flags out.
 - A held record carries its result's generation, a notice never reaches
   the engine ahead of the result of an operation that its bank served
   before the step, and the engine answers a repeated insert without a

@@ -89,13 +89,25 @@ count-reserve-all.expect := a reserved remote is allowed beside inserts that cou
 # runs add the second index, X's -1s and parity errors on a saturated shard.
 MAPPING_PROTOCOL := INDICES=1 ERROR_CHOICES=1 NEIGHBOURS=false
 
+# The saturated runs and the faulty variants leave the lane 1 -1 out: on a
+# saturated shard its -1 waits without bound behind the lane 0 field's
+# (mapping-second-field). With it mapping-notices-0 passed 12 million
+# states in five minutes, so the notice runs leave it out too, and
+# mapping-fields-0 checks it with descriptors and -1s, 2 reserved of 6.
+MAPPING_ONE_FIELD := SECOND_FIELD=false
+
 MODEL_RUNS += mapping-notices-0 mapping-notices-1
 mapping-notices-0.model := mapping_lane
-mapping-notices-0.set := POSITION=0 TABLE_WRITES=false EVENTUALLY_EMPTY=false $(MAPPING_PROTOCOL)
+mapping-notices-0.set := POSITION=0 TABLE_WRITES=false EVENTUALLY_EMPTY=false $(MAPPING_PROTOCOL) $(MAPPING_ONE_FIELD)
 mapping-notices-0.expect :=
 mapping-notices-1.model := mapping_lane
-mapping-notices-1.set := POSITION=1 TABLE_WRITES=false EVENTUALLY_EMPTY=false $(MAPPING_PROTOCOL)
+mapping-notices-1.set := POSITION=1 TABLE_WRITES=false EVENTUALLY_EMPTY=false $(MAPPING_PROTOCOL) $(MAPPING_ONE_FIELD)
 mapping-notices-1.expect :=
+
+MODEL_RUNS += mapping-fields-0
+mapping-fields-0.model := mapping_lane
+mapping-fields-0.set := POSITION=0 RESERVED_LIMIT=2 QUEUE_DEPTH=6 TABLE_WRITES=false EVENTUALLY_EMPTY=false $(MAPPING_PROTOCOL)
+mapping-fields-0.expect :=
 
 MODEL_RUNS += mapping-tables-0 mapping-tables-1
 mapping-tables-0.model := mapping_lane
@@ -107,10 +119,10 @@ mapping-tables-1.expect :=
 
 MODEL_RUNS += mapping-saturated-0 mapping-saturated-1
 mapping-saturated-0.model := mapping_lane
-mapping-saturated-0.set := POSITION=0 SATURATE=true $(MAPPING_PROTOCOL)
+mapping-saturated-0.set := POSITION=0 SATURATE=true $(MAPPING_PROTOCOL) $(MAPPING_ONE_FIELD)
 mapping-saturated-0.expect :=
 mapping-saturated-1.model := mapping_lane
-mapping-saturated-1.set := POSITION=1 SATURATE=true $(MAPPING_PROTOCOL)
+mapping-saturated-1.set := POSITION=1 SATURATE=true $(MAPPING_PROTOCOL) $(MAPPING_ONE_FIELD)
 mapping-saturated-1.expect :=
 
 MODEL_RUNS += mapping-grants-errors-0 mapping-grants-errors-1
@@ -123,34 +135,40 @@ mapping-grants-errors-1.expect :=
 
 MODEL_RUNS += mapping-grants-neighbours-0 mapping-grants-neighbours-1
 mapping-grants-neighbours-0.model := mapping_lane
-mapping-grants-neighbours-0.set := POSITION=0 SATURATE=true TABLE_WRITES=false ERROR_CHOICES=1 EVENTUALLY_EMPTY=false
+mapping-grants-neighbours-0.set := POSITION=0 SATURATE=true TABLE_WRITES=false ERROR_CHOICES=1 EVENTUALLY_EMPTY=false $(MAPPING_ONE_FIELD)
 mapping-grants-neighbours-0.expect :=
 mapping-grants-neighbours-1.model := mapping_lane
-mapping-grants-neighbours-1.set := POSITION=1 SATURATE=true TABLE_WRITES=false ERROR_CHOICES=1 EVENTUALLY_EMPTY=false
+mapping-grants-neighbours-1.set := POSITION=1 SATURATE=true TABLE_WRITES=false ERROR_CHOICES=1 EVENTUALLY_EMPTY=false $(MAPPING_ONE_FIELD)
 mapping-grants-neighbours-1.expect :=
+
+# The lane 1 -1 on a saturated shard, as mapping-grants-neighbours-0
+MODEL_RUNS += mapping-second-field
+mapping-second-field.model := mapping_lane
+mapping-second-field.set := POSITION=0 SATURATE=true TABLE_WRITES=false ERROR_CHOICES=1 EVENTUALLY_EMPTY=false
+mapping-second-field.expect :=
 
 # Write queues at the interface's size, 12 reserved of 16, where it fits
 MODEL_RUNS += mapping-notices-16 mapping-saturated-16
 mapping-notices-16.model := mapping_lane
-mapping-notices-16.set := RESERVED_LIMIT=12 QUEUE_DEPTH=16 TABLE_WRITES=false EVENTUALLY_EMPTY=false $(MAPPING_PROTOCOL)
+mapping-notices-16.set := RESERVED_LIMIT=12 QUEUE_DEPTH=16 TABLE_WRITES=false EVENTUALLY_EMPTY=false $(MAPPING_PROTOCOL) $(MAPPING_ONE_FIELD)
 mapping-notices-16.expect :=
 mapping-saturated-16.model := mapping_lane
-mapping-saturated-16.set := RESERVED_LIMIT=12 QUEUE_DEPTH=16 SATURATE=true EVENTUALLY_EMPTY=false TABLE_WRITES=false $(MAPPING_PROTOCOL)
+mapping-saturated-16.set := RESERVED_LIMIT=12 QUEUE_DEPTH=16 SATURATE=true EVENTUALLY_EMPTY=false TABLE_WRITES=false $(MAPPING_PROTOCOL) $(MAPPING_ONE_FIELD)
 mapping-saturated-16.expect :=
 
 MODEL_RUNS += mapping-no-starve-hold
 mapping-no-starve-hold.model := mapping_lane
-mapping-no-starve-hold.set := SATURATE=true TABLE_WRITES=false FAULT_NO_STARVE_HOLD=true INDICES=1 ERROR_CHOICES=1
+mapping-no-starve-hold.set := SATURATE=true TABLE_WRITES=false FAULT_NO_STARVE_HOLD=true INDICES=1 ERROR_CHOICES=1 $(MAPPING_ONE_FIELD)
 mapping-no-starve-hold.expect := a queue holding a reserved write drains one within a bounded time
 
 MODEL_RUNS += mapping-first-come
 mapping-first-come.model := mapping_lane
-mapping-first-come.set := SATURATE=true FAULT_FIRST_COME=true $(MAPPING_PROTOCOL)
+mapping-first-come.set := SATURATE=true FAULT_FIRST_COME=true $(MAPPING_PROTOCOL) $(MAPPING_ONE_FIELD)
 mapping-first-come.expect := a table write waits a bounded time
 
 MODEL_RUNS += mapping-double-read
 mapping-double-read.model := mapping_lane
-mapping-double-read.set := TABLE_WRITES=false EVENTUALLY_EMPTY=false FAULT_DOUBLE_READ=true $(MAPPING_PROTOCOL)
+mapping-double-read.set := TABLE_WRITES=false EVENTUALLY_EMPTY=false FAULT_DOUBLE_READ=true $(MAPPING_PROTOCOL) $(MAPPING_ONE_FIELD)
 mapping-double-read.expect := count change formed twice
 
 MODEL_RUNS += mapping-stale-arm
@@ -170,15 +188,15 @@ MAPPING_ALTERNATE := SATURATE=true ALTERNATE=true FAULT_NO_STARVE_HOLD=true TABL
 
 MODEL_RUNS += mapping-far-grant-0 mapping-far-grant-1
 mapping-far-grant-0.model := mapping_lane
-mapping-far-grant-0.set := POSITION=0 $(MAPPING_ALTERNATE)
+mapping-far-grant-0.set := POSITION=0 $(MAPPING_ALTERNATE) $(MAPPING_ONE_FIELD)
 mapping-far-grant-0.expect :=
 mapping-far-grant-1.model := mapping_lane
-mapping-far-grant-1.set := POSITION=1 $(MAPPING_ALTERNATE)
+mapping-far-grant-1.set := POSITION=1 $(MAPPING_ALTERNATE) $(MAPPING_ONE_FIELD)
 mapping-far-grant-1.expect :=
 
 MODEL_RUNS += mapping-no-far-grant
 mapping-no-far-grant.model := mapping_lane
-mapping-no-far-grant.set := POSITION=0 $(MAPPING_ALTERNATE) ERROR_CHOICES=1 FAR_GRANT=false
+mapping-no-far-grant.set := POSITION=0 $(MAPPING_ALTERNATE) ERROR_CHOICES=1 FAR_GRANT=false $(MAPPING_ONE_FIELD)
 mapping-no-far-grant.expect := a queue holding a reserved write drains one within a bounded time
 
 FILTER_PROTOCOL := INDICES=1 WAYS_USED=1
