@@ -271,8 +271,8 @@ Properties:
 =============================== =============================== ========== =====
 run                             configuration                   states     time
 =============================== =============================== ========== =====
-mapping-notices-0, -1 *         descriptors and -1s, lane 0     4,932,548  125 s
-                                field only                      7,614,936  176 s
+mapping-notices-0, -1           descriptors and -1s, lane 0     4,932,548  137 s
+                                field only                      7,614,936  204 s
 mapping-fields-0                descriptors and -1s of both     4,082,741  144 s
                                 fields, 2 of 6
 mapping-tables-0, -1 *          descriptors and table writes    10,127,417 202 s
