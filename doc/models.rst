@@ -293,8 +293,8 @@ filter-grants *                 as filter-saturated-0, both     3,034,888  412 s
 mapping-notices-16 *            as mapping-notices-0, 12 of 16  16,605,757 500 s
 mapping-saturated-16            as mapping-saturated-0, 12 of   37,696     1 s
                                 16, -1s only, no liveness
-mapping-far-grant-0, -1 *       every lookup at the shard in    2,988,485  135 s
-                                alternate frames, parity        6,390,725  220 s
+mapping-far-grant-0, -1         every lookup at the shard in    2,988,485  135 s
+                                alternate frames, parity        6,390,725  298 s
                                 errors, -1s of M and X, waits,
                                 no starvation hold
 filter-16 *                     as filter-0, 12 of 16           2,317,433  90 s
@@ -308,8 +308,8 @@ filter-repeats-16               as filter-repeats-0, 12 of 16   182,781    13 s
 =============================== =============================== ========== =====
 
 The figures of the rows marked * are those of the models before the
-sweep flags owed, the void and the lane 1 -1, except filter-0 and
-mapping-far-grant-0, which were run on the present models. Of the present
+sweep flags owed, the void and the lane 1 -1, except filter-0, which was
+run on the present models. Of the present
 models, filter-saturated-16-1 and mapping-notices-0 with the lane 1 -1
 ran past five minutes (mapping-notices-0 passed 12 million states), and
 the others marked were not run again. The mapping runs without notices
