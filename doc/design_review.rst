@@ -399,3 +399,8 @@ sequencer.
      - The plan and README still described the trusted-run hold, Timing gave the 24-cycle trigger without its condition, and figures were stated twice.
      - The texts state the rule as built, once.
      - \-
+   * - O8
+     - serious
+     - A -1 in the second decrement queue (the lane 1 request's count field) never goes to the bank of the lane 0 field's change, and at a bank whose queue stands at the reserved limit a freed entry goes to the lane 0 field's -1. With notices of one bank reaching the first queue every other frame, the lane 1 -1 waits past 16 frames, for as long as that supply lasts, and the count it changes, and so the reuse rule's wait, are late by as much.
+     - Open. An age rule between the two queues' heads for one bank, like the one between a -1 and a table write, would bound the wait.
+     - Murphi run ``mapping-second-field`` (fails on the design)
