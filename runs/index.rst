@@ -75,6 +75,14 @@ r32_engine_tree        f66d217  engine    placement     -47.2      -0.1 \-      
 r32_engine_tree        f66d217  engine    clock tree    -214.3     -55  -326 SS  \-  no clones; send words 290 ps late; stopped in repair
 r32_engine_tree        (tree)   engine    placement     -13.9      -0.0 \-       \-  r32b: send words at the hub's edge
 r32_engine_tree        (tree)   engine    clock tree    -154.3     -64  -218 SS  \-  r32b: 16 send words legalized north; stopped
+r33_final              a9bd9bf  shard     placement     -45.9      -1.2 \-       \-  40,176 cells; 111.0 x 210.6 um
+r33_final              a9bd9bf  shard     routed        -71.4      -1.9 +6.1 FF  0   SRAM inputs from the hop decode; DRT 26.4 min
+r33_final              a9bd9bf  shard     ECO pass 1    -76.0      -2.4 +9.7 FF  0   6_eco; not signed
+r33_final              c345eb4  shard     clock tree    -90.5      -6.6 +8.7 FF  \-  r33b: voids cleared in storage; stopped at GR
+r33_final              0eb684b  engine    placement     -262.7     -7.2 \-       \-  46,612 cells; repeat history out of the hub
+r33_final              0eb684b  engine    clock tree    -111.8     -43  -77 FF   \-  hub 805.5 to 864.1 ps; 10,531 hold buffers
+r33_final              0eb684b  engine    global route  -148.0     -65  -55 FF   \-  before repair; GR 0 ovf; stopped
+r33_final              b074580  engine    placement     -26.6      -0.1 \-       \-  r33c: hub strip 36 um, 57.4%
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

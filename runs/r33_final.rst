@@ -95,11 +95,48 @@ The lane 0 tail history, 666 registers for the nine cycles of the
 five-frame window, reaches x = 207.6 um, out of the 32 um hub into the
 strips and gaps, with the hub's rows at 64.3%.
 
+Clock tree and global route
+---------------------------
+
+With the send words in the hub rows at the channel, the tree has no late
+group: the hub's registers stand within 35 ps of their mean, with 624
+delay cells where r32 needed 2,059, and no clone::
+
+    clock: 127 roots and gates held in place for the tree builder
+    clock: group hub, 1608 leaves (1 nets of registers and clock cells left as built),
+           624 delay cells, registers 805.5 to 864.1 ps at SS against 828.9
+    clock: hub registers 881.5 ps at SS, -3.1 ps from the latest
+    4_cts_tree slow: setup wns -324.6 tns -106439.5, hold wns -96.4 tns -78518.8
+    4_cts_tree fast: setup wns 18.2 tns 0.0, hold wns -123.0 tns -120495.6
+    hold buffers: 10531
+    4_cts slow: setup wns -111.8 tns -43480.3, hold wns -29.2 tns -149.0
+    4_cts fast: setup wns 127.8 tns 0.0, hold wns -76.7 tns -6553.2
+
+Global route left 0 edges over (10.1% of the resources used) and read, before
+its repair::
+
+    5_1_grt slow: setup wns -148.0 tns -65191.9, hold wns -20.8 tns -507.8
+    5_1_grt fast: setup wns 66.9 tns 0.0, hold wns -55.3 tns -4864.6
+
+The run was stopped during that repair, for r33c below.
+
+Hub strip, run r33c
+-------------------
+
+The same netlist and shard views, with the hub strip 36 um wide (35.856 um
+on the origin grid, ``b074580``), placed at::
+
+    hub strip        35.856 um
+    strip east of A4 55.296 um, between B2 and the notch 23.274 um
+    engine cells    70370, taps and endcaps included
+    hub cell area   8845.2 um2 of 15420.3 um2 of rows, utilization 57.4%
+    worst slack     -26.6 ps
+    total negative  -96.1 ps
+
 Not run
 -------
 
-The tree stage, routing, the ECO pass and the sign-off runs of r33 had not
-finished when this landed, nor the own checks. Left for the next run: the
-shard's pin-to-SRAM paths (the hop decode at the pins), the outline (a shard
-no taller than 209.4 um keeps the notch at 225.72 um), and the hub's room
-for the longer repeat history.
+No detailed route, ECO pass, sign-off run or own check was made on r33.
+Left for the next run: the shard's pin-to-SRAM paths (the hop decode at
+the pins), and the outline (a shard no taller than 209.4 um keeps the
+notch at 225.72 um).
