@@ -51,9 +51,9 @@ view by corner from the kit's own scaling (the plan, SRAM derates) and time
 | engine static drop | at most 2.5% (its share of 3%) | 2.22% (VDD), 2.37% (VSS) (r30 sign-off, `6_eco`; r29 the same); r28: 2.23%, 2.35% on a copy with four open supplies connected | met |
 | shard utilization | 52% | 52.85% (own script on `6_eco`, r29) | met |
 | shard clock | skew at the port registers | 22.3 ps from the mean at SS, 17.0 ps at FF (own script on `6_eco`, r29); mean register arrival 218.5 ps at SS | met |
-| engine placement | WNS no worse than -42 ps | r33 (`a9bd9bf`): -262.7 ps, TNS -7.23 ns, the lane 0 repeat's distance line to its answer registers through repeaters in the north strip and a shard gap, the repeat history spilling out of the hub (64.3% of its rows); r32b (`f66d217`, send words at the hub's edge): -13.9 ps, TNS -0.04 ns; r32: -47.2 ps with 13 send words placed beside the station; r29: -14.1 ps | missed in r33; met in r32b (estimate) |
+| engine placement | WNS no worse than -42 ps | r33 (`a9bd9bf`): -262.7 ps, TNS -7.23 ns, the lane 0 repeat's distance line to its answer registers through repeaters in the north strip and a shard gap, the repeat history spilling out of the hub (64.3% of its rows); r32b (`f66d217`, send words at the hub's edge): -13.9 ps, TNS -0.04 ns; r32: -47.2 ps with 13 send words placed beside the station; r29: -14.1 ps | missed in r33 (32 um hub); met in r33c with the 36 um hub (-26.6 ps, TNS -0.10 ns) and in r32b (estimate) |
 | A4 to B2 hop at placement | meets its budget | +114.3 ps slack placed, +195.8 ps on M6 and M7 (r29, as in r28) | met (estimate) |
-| engine clock tree | hold met at both corners | r32 and r32b: with the roots and gates firm the tree builder clones and moves nothing (r31: two clones); r32's send words, partly beside the station, stood 290 ps after the hub's mean (tree stage before repair -214.3 ps setup, -326.3 ps hold at SS), and r32b's, 16 of them legalized into the north strip, 193 ps after it (-154.3 ps, -218.1 ps); the hub rows near the channel now take them (`0eb684b`), not yet through a tree stage. r29 (delay-cell balance): hub registers 649.7 to 711.9 ps at SS, hold -22.9 ps (FF) after 8,973 hold buffers | open (estimate) |
+| engine clock tree | hold met at both corners | r32 and r32b: with the roots and gates firm the tree builder clones and moves nothing (r31: two clones); r32's send words, partly beside the station, stood 290 ps after the hub's mean (tree stage before repair -214.3 ps setup, -326.3 ps hold at SS), and r32b's, 16 of them legalized into the north strip, 193 ps after it (-154.3 ps, -218.1 ps); with the hub rows near the channel taking them (`0eb684b`), r33's tree on the RTL with every mend has no late group: hub registers 805.5 to 864.1 ps at SS against 828.9 with 624 delay cells, and after 10,531 hold buffers setup -111.8 ps (SS) and hold -29.2 ps (SS) and -76.7 ps (FF) at the tree stage, on a placement at -262.7 ps. r29 (delay-cell balance): hub registers 649.7 to 711.9 ps at SS, hold -22.9 ps (FF) after 8,973 hold buffers | open (estimate) |
 | engine route | routed, no overflow | r29: global route 0 edges over in 2.4 min, detailed route 0 violations in 43.4 min; r30's ECO pass re-routed 876 nets with 0 violations in 45.5 min | met |
 | engine sign-off | SIGNOFF PASS | r30 on `6_eco`, every check: SIGNOFF FAIL with 25 passing, among them drc, lvs, routing, equiv, rtl, gatesim (24 of 24), mutants, levels, crossings, grid, ir (2.22%, 2.37%) and power (300.0 mW); every clock item passes, and clocks fails only on its pending row, since removed; open on slack, electrical and the throughput goal | open, `signoff/pending` (estimate) |
 | engine setup, SS | no negative slack | -48.9 ps, 62 endpoints, TNS -0.98 ns (r30 sign-off, `6_eco`), worst `u_output_store.select_punt` to `punt_send_word[76]`; +81.1 ps at TT; -134.7 ps routed before the ECO pass; r29's pass: -241.7 ps; r28: -29.9 ps | open (estimate) |
