@@ -133,6 +133,22 @@ on the origin grid, ``b074580``), placed at::
     worst slack     -26.6 ps
     total negative  -96.1 ps
 
+Its tree and the tree stage's repair read::
+
+    clock: group hub, 1489 leaves (0 nets of registers and clock cells left as built),
+           2931 delay cells, registers 853.6 to 897.1 ps at SS against 876.9
+    4_cts_tree slow: setup wns -183.7 tns -51862.6, hold wns -105.6 tns -110770.7
+    4_cts_tree fast: setup wns 94.0 tns 0.0, hold wns -85.4 tns -118121.5
+    hold buffers: 10799
+    4_cts slow: setup wns -111.7 tns -19993.6, hold wns -50.5 tns -89.6
+    4_cts fast: setup wns 107.8 tns 0.0, hold wns -44.2 tns -2625.1
+
+The worst endpoints are the engine's scan-out flops of shard 4 at the
+south edge's scan pins (-111.7 ps: 469.7 ps from the shard's clock pin to
+its ``scan_out[0]`` in the view, then 520 ps of repeated wire), as in r31,
+then the join's ``joined[85]`` into ``late_stage[101]`` (-103.1 ps).
+r33c was left at the tree stage.
+
 Not run
 -------
 
