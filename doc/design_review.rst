@@ -401,6 +401,6 @@ sequencer.
      - \-
    * - O8
      - serious
-     - A -1 in the second decrement queue (the lane 1 request's count field) never goes to the bank of the lane 0 field's change, and at a bank whose queue stands at the reserved limit a freed entry goes to the lane 0 field's -1. With notices of one bank reaching the first queue every other frame, the lane 1 -1 waits past 16 frames, for as long as that supply lasts, and the count it changes, and so the reuse rule's wait, are late by as much.
-     - Open. An age rule between the two queues' heads for one bank, like the one between a -1 and a table write, would bound the wait.
-     - Murphi run ``mapping-second-field`` (fails on the design)
+     - A -1 in the second decrement queue (the lane 1 request's count field) never went to the bank of the lane 0 field's change, and at a bank whose queue stood at the reserved limit a freed entry went to the lane 0 field's -1. With notices of one bank reaching the first queue every other frame, the lane 1 -1 waited past 16 frames, for as long as that supply lasted, and the count it changed, and so the reuse rule's wait, were late by as much.
+     - Of the two queues' heads for one bank, the one that became head first takes the next free entry, the first queue's on a tie, so a head waits for at most one -1 of the other queue and one older table write. The lane 1 field never goes to the bank of the lane 0 field's change.
+     - Murphi runs ``mapping-second-field`` (every lookup at the shard, -1s of both fields, waits below 24 frames) and ``mapping-fields-0``

@@ -940,7 +940,10 @@ the insert decision, a table write at its first beat and a -1 when it is
 issued. A -1 of the first decrement queue (Lane 1) takes the lane 0 count
 update of the next slot when no +1 takes it, and one of the second queue the
 lane 1 count update of the next slot when its bank is not the lane 0
-update's. When a -1 and a table write wait for the same bank, the older takes
+update's. When both queues' heads wait for the same bank, the one that
+became head first takes the next free entry, the first queue's on a tie,
+so a head waits for at most one -1 of the other queue and one older table
+write. When a -1 and a table write wait for the same bank, the older takes
 the next free entry, and a +1 never takes an entry that a waiting -1 or table
 write needs, so an insert may be deferred from 10 reservations on while those
 wait. The shard adds its own writes (age refreshes, corrected write-backs and

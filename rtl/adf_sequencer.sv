@@ -199,6 +199,9 @@ module adf_sequencer
   logic free_slot;
   logic [1:0] evict_room;
   logic [1:0] evict_go;
+  logic heads_shared;
+  logic [1:0] head_new;
+  logic second_older;
   logic [1:0] evict_slot_valid;
   notice_t [1:0] evict_slot;
   logic increment_collides;
@@ -352,12 +355,25 @@ module adf_sequencer
   assign evict_room[1] = evict_room_by_shard[notice[1].map_id.shard];
   assign table_room = table_room_by_shard[table_shard];
   assign increment_collides = !frame_last && increment_next && increment.hop == notice[1].map_id.shard;
-  assign evict_go[0] = core_ready && notice_valid[0] && (frame_last || !increment_next) && evict_room[0];
-  // Heads of one bank share its room, so the second waits whenever the
-  // first may go, without the first's room check in its path
+  assign heads_shared = notice_valid[0] && notice_valid[1] && notice[0].map_id.shard == notice[1].map_id.shard;
+  // Heads of one bank share its room, so the younger waits whenever the
+  // older may go, without the older's room check in its path. The first
+  // queue's head may go only in a slot where the second's may, so the rule
+  // never costs a free entry.
+  assign evict_go[0] = core_ready && notice_valid[0] && (frame_last || !increment_next) && evict_room[0]
+                       && !(second_older && heads_shared);
   assign evict_go[1] = core_ready && notice_valid[1] && evict_room[1] && !increment_collides
-                       && !(notice_valid[0] && (frame_last || !increment_next)
-                            && notice[0].map_id.shard == notice[1].map_id.shard);
+                       && !(!second_older && heads_shared && (frame_last || !increment_next));
+
+  // Of the two heads, the one that became head first is the older; the
+  // first queue's when both became heads in one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n || head_new[1]) begin
+      second_older <= 1'b0;
+    end else if (head_new[0]) begin
+      second_older <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -779,6 +795,8 @@ module adf_sequencer
       end
     end
 
+    assign head_new[field] = evict_go[field] ? notice_count[field] != 4'd1 || notice_arrival[field]
+                                             : notice_arrival[field] && notice_count[field] == '0;
     assign notice_count[field] = count;
     assign notice[field] = head_notice;
     assign notice_block[field] = block;

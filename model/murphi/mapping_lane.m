@@ -171,6 +171,8 @@ var
   notices: array [Field] of array [0..NOTICE_BUFFER-1] of Target;
   notice_count: array [Field] of 0..NOTICE_BUFFER;
   notice_wait: array [Field] of 0..WAIT_BOUND;
+  -- The lane 1 head became head before the lane 0 head
+  second_older: boolean;
 
   table_state: TableState;
   table_target: Target;
@@ -309,6 +311,9 @@ begin
   notice_count[field] := notice_count[field] - 1;
   undefine notices[field][notice_count[field]];
   notice_wait[field] := 0;
+  if notice_count[field] > 0 then
+    second_older := field = 0;
+  end;
   if ahead[field] > 0 then
     ahead[field] := ahead[field] - 1;
   end;
@@ -610,6 +615,7 @@ begin
     notice_wait[k] := 0;
     ahead[k] := 0;
   end;
+  second_older := false;
   table_state := IDLE;
   undefine table_target;
   table_wait := 0;
@@ -787,11 +793,13 @@ do
 
     -- Eviction -1 in a free count field, reserved like every write
     -- Of a waiting -1 and a waiting table write, the older one gets the
-    -- last free entry, or a stream of either could starve the other.
+    -- last free entry, or a stream of either could starve the other. Of
+    -- the two heads, the one that became head first goes first.
     if field_free & notice_count[0] > 0 then
       if notices[0][0] = OTHER then
         pop_notice(0);
-      elsif mirror + (table_waiting() & table_older() ? 1 : 0) < RESERVED_LIMIT then
+      elsif !(second_older & notice_waiting(1) = 1)
+            & mirror + (table_waiting() & table_older() ? 1 : 0) < RESERVED_LIMIT then
         mirror := mirror + 1;
         issue.update := (notices[0][0] = MAPPING ? DECREMENT : NEIGHBOUR_DECREMENT);
         pop_notice(0);
@@ -853,9 +861,16 @@ do
     end;
 
     if notice != NO_NOTICE then
+      if notice_count[notice_field] = 0 then
+        second_older := notice_field = 0;
+      end;
       notices[notice_field][notice_count[notice_field]] := (notice = NOTICE_MAPPING ? MAPPING
                                 : (notice = NOTICE_NEIGHBOUR ? NEIGHBOUR : OTHER));
       notice_count[notice_field] := notice_count[notice_field] + 1;
+    end;
+
+    if notice_count[0] = 0 | notice_count[1] = 0 then
+      second_older := false;
     end;
 
     if table_state != WAITING then

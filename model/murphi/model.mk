@@ -89,11 +89,10 @@ count-reserve-all.expect := a reserved remote is allowed beside inserts that cou
 # runs add the second index, X's -1s and parity errors on a saturated shard.
 MAPPING_PROTOCOL := INDICES=1 ERROR_CHOICES=1 NEIGHBOURS=false
 
-# The saturated runs and the faulty variants leave the lane 1 -1 out: on a
-# saturated shard its -1 waits without bound behind the lane 0 field's
-# (mapping-second-field). With it mapping-notices-0 passed 12 million
-# states in five minutes, so the notice runs leave it out too, and
-# mapping-fields-0 checks it with descriptors and -1s, 2 reserved of 6.
+# Most runs leave the lane 1 -1 out: with it mapping-notices-0 passed 12
+# million states in five minutes. mapping-fields-0 checks it with
+# descriptors and -1s, 2 reserved of 6, and mapping-second-field on a
+# saturated shard.
 MAPPING_ONE_FIELD := SECOND_FIELD=false
 
 MODEL_RUNS += mapping-notices-0 mapping-notices-1
@@ -141,10 +140,12 @@ mapping-grants-neighbours-1.model := mapping_lane
 mapping-grants-neighbours-1.set := POSITION=1 SATURATE=true TABLE_WRITES=false ERROR_CHOICES=1 EVENTUALLY_EMPTY=false $(MAPPING_ONE_FIELD)
 mapping-grants-neighbours-1.expect :=
 
-# The lane 1 -1 on a saturated shard, as mapping-grants-neighbours-0
+# The lane 1 -1 on a saturated shard, as mapping-grants-neighbours-0. The
+# younger of two heads for one bank waits for two drains, which can pass
+# 16 frames, so the waits are bounded at 24.
 MODEL_RUNS += mapping-second-field
 mapping-second-field.model := mapping_lane
-mapping-second-field.set := POSITION=0 SATURATE=true TABLE_WRITES=false ERROR_CHOICES=1 EVENTUALLY_EMPTY=false
+mapping-second-field.set := POSITION=0 SATURATE=true TABLE_WRITES=false ERROR_CHOICES=1 EVENTUALLY_EMPTY=false WAIT_BOUND=24
 mapping-second-field.expect :=
 
 # Write queues at the interface's size, 12 reserved of 16, where it fits

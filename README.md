@@ -151,11 +151,6 @@ and was open on slack, electrical and the throughput goal. Open, in order of wha
   probes under full inbound or hairpin load wait 64 frames for a lane 0
   slot (2.009 with four installs, 2.007 with one, 2.010 with a write cut by
   `axi_rst_n`).
-- Second decrement queue (design review O8): the Murphi run
-  `mapping-second-field` fails on the design, since a lane 1 -1 can wait
-  past 16 frames for a bank while the lane 0 field's -1s take every entry
-  that frees there, for as long as such notices come; `make model` fails on
-  that run until an age rule between the two queues' heads bounds it.
 - Remote limit: a new remote deferred for pending inserts reserves room in
   one of four shared entries, and only the newest entry gives way, so each
   of M new remotes deferred in turn is inserted by its descriptor number
