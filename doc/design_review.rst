@@ -367,7 +367,7 @@ sequencer.
    * - O1
      - serious
      - The engine counts a step as taken after two idle filter slots, but a shard without notice-queue room or with its previous step in its pipeline takes it later, and a flag that meets a waiting step merges with it. A full table of stale words evicted at an interval of 8 (32 notices a step, one -1 a cycle) stretches a round to about four times its length, and a removed mapping's word outlives the reuse window (about 12,300 cycles against 11,264).
-     - Each shard counts the flags it owes and takes them in order, and reports every step in the lane 1 response's stepped bitmap; no flag leaves while a shard has seven out, and no step is owed meanwhile. A lane 1 response carries two notices and a lane 1 request a second count update, a -1 for another mapping bank than the lane 0 update of its cycle, so the count changes reach two a cycle when the evictions spread evenly over idle banks. The rule holds up to the number of evictions that the interface document (Age and sweep) gives, about 4,900 at an interval of 8 for a full table spread over the banks at random (1.45 changes a cycle), and for a full table of stale words evicted in one round: the last of 7,900 leaves 9,444 to 9,518 cycles after the write of SWEEP_INTERVAL on four placements, against 11,264. Evictions whose mappings all lie in one mapping bank still take a count change per four of its idle cycles.
+     - Each shard counts the flags it owes and takes them in order, and reports every step in the lane 1 response's stepped bitmap; no flag leaves while a shard has seven out, and no step is owed meanwhile. A lane 1 response carries two notices and a lane 1 request a second count update, a -1 for another mapping bank than the lane 0 update of its cycle, so the count changes reach two a cycle when the evictions spread evenly over idle banks. The rule holds up to the number of evictions that the interface document (Age and sweep) gives, about 4,900 at an interval of 8 for a full table spread over the banks at random (1.45 changes a cycle), and for a full table of stale words evicted in one round: the last of 7,900 leaves 9,444 cycles after the write of SWEEP_INTERVAL on each of four placements, against 11,264. Evictions whose mappings all lie in one mapping bank still take a count change per four of its idle cycles.
      - bench ``test=cases`` ``reuse_after_mass_evictions`` (four placements), ``decrements_beside_increments`` (the two count fields beside +1s of one bank)
    * - O2
      - serious

@@ -515,8 +515,8 @@ over the banks at random gives about 1.45, 4,900 evictions at
 ``SWEEP_INTERVAL`` 8. The rule holds for more when the evictions fall in
 the word's own round, as the steps of that round run beside the notices:
 with 7,900 stale words, all evicted in the third round at an interval of 8,
-the last leaves 9,444 to 9,518 cycles after the write of
-``SWEEP_INTERVAL`` on four placements, within the rule's 11,264.
+the last leaves 9,444 cycles after the write of ``SWEEP_INTERVAL`` on
+each of four placements, within the rule's 11,264.
 
 Timing
 ------

@@ -128,7 +128,7 @@ and was open on slack, electrical and the throughput goal. Open, in order of wha
   `SWEEP_INTERVAL` 8 for a full table spread over the banks, 1/4 when all
   belong to one bank. Bench `test=cases` `reuse_after_mass_evictions` (7,900 stale words at
   interval 8, all in one round, four placements) passes: the last eviction
-  leaves 9,444 to 9,518 cycles after the write of `SWEEP_INTERVAL`, within
+  leaves 9,444 cycles after the write of `SWEEP_INTERVAL` on each, within
   the rule's 11,264. The wider lane 1 request ports of the shard are in no
   layout yet.
 - Engine slew (r30, `6_eco`): 7 pins over 320 ps at SS (worst 328.8 ps).
