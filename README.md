@@ -128,7 +128,7 @@ and was open on slack, electrical and the throughput goal. Open, in order of wha
   `SWEEP_INTERVAL` 8 for a full table spread over the banks, 1/4 when all
   belong to one bank. Bench `test=cases` `reuse_after_mass_evictions` (7,900 stale words at
   interval 8, all in one round, four placements) passes: the last eviction
-  leaves 9,444 to 9,518 cycles after the write of `SWEEP_INTERVAL`, within
+  leaves 9,444 cycles after the write of `SWEEP_INTERVAL` on each, within
   the rule's 11,264. The wider lane 1 request ports of the shard are in no
   layout yet.
 - Engine slew (r30, `6_eco`): 7 pins over 320 ps at SS (worst 328.8 ps).
@@ -151,11 +151,6 @@ and was open on slack, electrical and the throughput goal. Open, in order of wha
   probes under full inbound or hairpin load wait 64 frames for a lane 0
   slot (2.009 with four installs, 2.007 with one, 2.010 with a write cut by
   `axi_rst_n`).
-- Second decrement queue (design review O8): the Murphi run
-  `mapping-second-field` fails on the design, since a lane 1 -1 can wait
-  past 16 frames for a bank while the lane 0 field's -1s take every entry
-  that frees there, for as long as such notices come; `make model` fails on
-  that run until an age rule between the two queues' heads bounds it.
 - Remote limit: a new remote deferred for pending inserts reserves room in
   one of four shared entries, and only the newest entry gives way, so each
   of M new remotes deferred in turn is inserted by its descriptor number
