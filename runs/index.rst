@@ -84,6 +84,7 @@ r33_final              0eb684b  engine    clock tree    -111.8     -43  -77 FF  
 r33_final              0eb684b  engine    global route  -148.0     -65  -55 FF   \-  before repair; GR 0 ovf; stopped
 r33_final              b074580  engine    placement     -26.6      -0.1 \-       \-  r33c: hub strip 36 um, 57.4%
 r33_final              b074580  engine    clock tree    -111.7     -20  -44 FF   \-  r33c: 10,799 hold buffers; shard 4 scan-out
+r33_final              b074580  engine    global route  -125.8     -31  -47 SS   \-  r33c: before repair; stopped
 ====================== ======== ========= ============= ========== ==== ======== === ========================
 
 The records of these runs are the ``.rst`` files beside this one. In r05

@@ -5,7 +5,8 @@ Both levels on the RTL of ``a9bd9bf``: shards that owe every sweep flag,
 report each step and void a stale word's queued write, two eviction
 notices and two count changes a cycle (lane 1 request 110 bits), the
 five-frame repeat window with its compare rule, and the reservation rule
-under which only the newest entry gives way; the flow of ``0eb684b`` (roots
+under which only the newest entry gives way (the age rule between the two
+decrement queues' heads, ``4b9921f``, came later); the flow of ``0eb684b`` (roots
 and gates firm in the tree builder, send words at the hub's edge). The
 shard ran again on ``c345eb4`` (r33b), whose filter bank clears a voided
 entry where it is stored. Both were made by ``make`` in checkouts of those
@@ -147,7 +148,12 @@ The worst endpoints are the engine's scan-out flops of shard 4 at the
 south edge's scan pins (-111.7 ps: 469.7 ps from the shard's clock pin to
 its ``scan_out[0]`` in the view, then 520 ps of repeated wire), as in r31,
 then the join's ``joined[85]`` into ``late_stage[101]`` (-103.1 ps).
-r33c was left at the tree stage.
+Global route, 0 edges over, read before its repair::
+
+    5_1_grt slow: setup wns -125.8 tns -31020.8, hold wns -47.4 tns -66.3
+    5_1_grt fast: setup wns 114.4 tns 0.0, hold wns -41.3 tns -2383.4
+
+and r33c was stopped during that repair, at the landing.
 
 Not run
 -------

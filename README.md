@@ -18,8 +18,9 @@ The RTL at the head has every mend of the sweep, the repeats and the
 reservations: shards that owe every sweep flag, report each step and void
 a stale word's queued write, two eviction notices and two count changes a
 cycle (the shard's lane 1 request ports grow from 96 to 110 bits), the
-five-frame repeat window with its compare rule, and a reservation rule
-under which only the newest entry gives way. No layout has all of them,
+five-frame repeat window with its compare rule, a reservation rule under
+which only the newest entry gives way, and an age rule between the two
+decrement queues' heads for one bank. No layout has all of them,
 and the design is not signed off. The last layouts with a sign-off run are
 r30 for the engine (RTL of `a2609ee`, none of these mends; record
 `runs/r30_engine_eco.rst`) and r26 for the shard, whose RTL then had none of
@@ -28,7 +29,9 @@ figures and SIGNOFF PASS (record `runs/r32_engine_tree.rst`). r32 and r32b
 took the engine on the RTL of `f66d217` (the repeat window, without the
 shard and reservation mends) through placement and the clock tree. Run r33
 (record `runs/r33_final.rst`) takes both levels on the RTL of `a9bd9bf`,
-which has every mend, and the shard again on `c345eb4`; it had not
+which has the mends above but not the age rule between the two decrement
+queues' heads (`4b9921f`, design review O8) or the void cleared where it
+is stored (`c345eb4`), and the shard again on `c345eb4`; it had not
 finished when this landed, and its record gives the stages reached.
 The constraints derate the SRAMs' typical
 view by corner from the kit's own scaling (the plan, SRAM derates) and time
