@@ -42,10 +42,10 @@ view by corner from the kit's own scaling (the plan, SRAM derates) and time
 | throughput | 2 cycles per descriptor, any mix | 2.000 for inbound, outbound, hairpin and mixed traffic; one to five hairpin pairs in turn in one shard with the sweep running (three pairs at intervals 256, 9 and 8, four and five at 8), and five pairs, and four pairs with an outbound flow, in turn at 256, 9 and 8 in one engine with a planted word evicted on time; two pairs in alternate frames, and two, three or five pairs with a new remote every 100 frames, in one shard; one pair beside six evicted remotes of other mappings of its shard at interval 8; a new remote of a mapping at 10 or 14 beside its own and another mapping's flows, and beside a reservation for another remote or four reservations of other mappings. Below 2.000, past the five frames that a repeat reaches: six pairs in turn in one shard 2.496 at interval 8, and six flows 2.439 at 9 in a busy bank (11.01 cycles a sweep step); five pairs and an outbound flow in turn 2.495 at interval 8; six flows in turn beside writes that no request reaches 2.041 (count changes of another mapping), 2.008 and 2.020 (new remotes) and 2.100 over 21 descriptors (a count rewrite); table writes under full load 2.009 (four installs, hairpin), 2.007 (one install, inbound) and 2.010 (a write cut by `axi_rst_n`). Every run that measures throughput or holds intake under full traffic prints `FIGURE cycles_per_descriptor`; goal `bench_max_cycles_per_descriptor` reads 2.496 (bench of `e637820`, six pairs at interval 8) | missed for six or more flows in turn in one shard and for table writes under full load, `signoff/pending`; met at RTL otherwise |
 | latency | at most 26 cycles | 26 for every kind and outcome | met at RTL |
 | shard round trip | at most 11, equal for all | 10 for every shard, spread 0 | met at RTL |
-| bench | every run passes | 12 of 12 runs, 16 of 16 items (clean-checkout CI of `9be443d`, 1,543 s); 12 of 12 by hand on the head | met |
-| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (clean-checkout CI of `9be443d`); survivors 100, 109 and 112, below | met; survivors below |
+| bench | every run passes | 12 of 12 runs, 16 of 16 items (clean-checkout CI of `5660445`, 1,504 s); 12 of 12 by hand on the head | met |
+| mutants, engine | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 (clean-checkout CI of `5660445`); survivors 100, 109 and 112, below | met; survivors below |
 | mutants, shard | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (r29 shard sign-off run) | met; survivors below |
-| coverage | 90% of lines and branches | passes, 3 of 3 items: lines 99.6%, branches 98.4% (clean-checkout CI of `9be443d`); no run reaches the void of the shard's own write entering the queue (`rtl/adf_filter_bank.sv`, `void_own_push`) | met |
+| coverage | 90% of lines and branches | passes, 3 of 3 items: lines 99.6%, branches 98.5% (clean-checkout CI of `5660445`); no run reaches the void of the shard's own write entering the queue (`rtl/adf_filter_bank.sv`, `void_own_push`) | met |
 | shard sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, among them slack, electrical, lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, power (33.7 mW) and IR (r26's layout, `6_eco`, SRAMs derated by corner; rebuilt from an empty build with the same figures and run again at `73eaf14`, r29, and on this machine at `f66d217`, r32). The shard RTL with the notice path (`a9bd9bf`) routed at -71.4 ps and read -76.0 ps after its ECO pass (r33), on the filter ways' SRAM inputs; not signed | met on r26's RTL (estimate); open on the head's |
 | shard setup, SS | no negative slack | r26 layout: +1.8 ps at sign-off after one ECO pass, -2.4 ps routed (SRAM read 353 ps at SS); RTL of `a9bd9bf` (r33): -71.4 ps routed, -76.0 ps after the ECO pass, and `c345eb4` (r33b) -85.6 ps placed and -90.5 ps at its tree stage, on the hop decode from the request pins to the filter ways' address, write enable and write data | met on r26 (estimate); missed on the RTL with every mend |
 | shard hold, FF | no negative slack | +9.9 ps at sign-off (r26) | met (estimate) |
@@ -171,7 +171,7 @@ and was open on slack, electrical and the throughput goal. Open, in order of wha
   over the box; a shard of at most 209.4 um keeps the notch where it was.
   r22's second and third ECO passes are not needed by r26's layout.
 - Mutant survivors. No input reaches any of them, so no bench run can
-  catch them (numbers of the draw in the clean-checkout CI of `9be443d`):
+  catch them (numbers of the draw in the clean-checkout CI of `5660445`):
   - sequencer, bit 2 of the reset value of `notices_ahead` stuck at 1
     (engine 109, control). `notices_ahead` is read only through
     `table_older`, and that only while a table write waits in TABLE_LOW.
@@ -303,7 +303,7 @@ checks ran on the result; in r30 the engine's ECO pass ran the committed
 script outside `make` with the stage's environment and was installed as
 `6_eco` under its sum (record); `make signoff` as one command has not been run
 from a clean checkout since r14. 
-A clean-checkout run of `bash .ci/run` on `9be443d` passed in 1,543 s
+A clean-checkout run of `bash .ci/run` on `5660445` passed in 1,504 s
 beside the engine stages of r33; the mutants run with the bench beside the
 shard's placement.
 
